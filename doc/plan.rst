@@ -1,0 +1,421 @@
+Lynton-C2C specification
+========================
+
+Lynton-C2C carries compiler-scheduled vectors between dies. It is a strip of
+eight identical link slices (``c2c_slice``), four on each side of a spine, in
+ASAP7. Each slice serves one link of four PHY lanes in each direction. On
+receive it locks, deskews and descrambles the lanes, corrects and checks each
+frame, drops idle words, buffers the frame in two-clock SRAMs and releases its
+320-byte vector on the receive stream in exactly the core cycle that the frame's
+schedule tag names. On transmit it takes vectors from the transmit stream,
+frames them with a tag taken from the schedule counter, adds CRC and
+Reed-Solomon parity, scrambles them and sends them to the PHY with idle words
+between frames. Nothing in either path stalls, retries or applies
+back-pressure.
+
+The spine (``c2c_spine``) holds the schedule counter, loaded by the chip's sync
+pulse, and the configuration decoder. Register accesses arrive as reserved
+beats on a slice's transmit stream and travel on a 32-bit configuration ring
+that passes through every slice.
+
+Each slice moves one vector each way every 11 core cycles. The block has about
+294,000 placed cells and 128 SRAM macros.
+
+Levels
+------
+
+============================  ============  ==========================================================  =========
+level                         module        contents                                                    instances
+============================  ============  ==========================================================  =========
+slice, hardened               ``c2c_slice`` receive and transmit paths, 16 SRAM macros, registers,         8
+                                            schedule entry and compare registers, two ring hops
+top                           ``c2c_top``   spine, core clock H-tree, eight slices, port buffers        1
+============================  ============  ==========================================================  =========
+
+Slices are numbered 0 to 7 from west to east. Slices 0 to 3 lie west of the
+spine and are placed mirrored about the vertical axis (MY). Slices 4 to 7 lie
+east of it and are placed as drawn. In the slice's own frame the spine side is
+the inner edge (west) and the far side is the outer edge (east). A slice learns
+its number from the strap input ``slice_id``, tied at the top. Its position from
+the spine is ``p = 3 - id`` in the west and ``p = id - 4`` in the east.
+
+The slice count is the sizing parameter. It is 8 in this implementation; the
+plan accepts 4, 6 or 8, in mirrored pairs.
+
+Clocks and modes
+----------------
+
+=====================  ===================================  ============================  =========
+clock                  SDC name, slice / top                func                          shift
+=====================  ===================================  ============================  =========
+core clock             ``core_clk`` / ``core_clk``          678 ps (1.475 GHz)            10 ns
+receive word clock     ``phy_rx_clk`` / ``phy<k>_rx_clk``   1204.7 ps (830.08 MHz)        10 ns
+transmit word clock    ``phy_tx_clk`` / ``phy<k>_tx_clk``   1204.7 ps                     10 ns
+=====================  ===================================  ============================  =========
+
+The word clocks are asynchronous to the core clock and to each other. The
+receive word clock is forwarded by the PHY with its data, so receive PHY inputs
+are timed against the clock at the pin. In ``shift`` mode every clock runs at
+100 MHz from its own port and ``scan_en`` is 1.
+
+Setup uncertainty is 20 ps and hold uncertainty 8 ps in both modes. Timing is
+signed off at SS, 0.63 V, 100 C with 5% on-chip variation, and hold also at FF.
+
+Frame format
+------------
+
+A frame is six PHY words of 512 bits (384 bytes). A PHY word has four lanes.
+Lane ``l`` of a word is bits ``[128*l+127 : 128*l]``, and byte ``j`` of lane
+``l`` (``j`` = 0 to 15) is bits ``[128*l+8*j+7 : 128*l+8*j]``. Word byte ``b``
+is bits ``[8*b+7 : 8*b]``, so byte ``j`` of lane ``l`` is word byte ``16*l+j``.
+
+Reed-Solomon code
+~~~~~~~~~~~~~~~~~
+
+Each word holds four interleaved RS(16,14) codewords over GF(2^8), shortened
+from RS(255,253). The field polynomial is x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and
+alpha is 0x02. Byte ``j`` of lane ``l`` belongs to codeword ``c = j mod 4``, as
+symbol
+
+    ``i = 4*l + j div 4``   (symbols 0 to 15).
+
+Symbols 0 to 13 carry the message and symbols 14 and 15 the parity. The parity
+symbols of every codeword therefore sit in lane 3, bytes 8 to 15, which are word
+bits ``[511:448]``. Word bits ``[447:0]`` are the word's 56 message bytes, in
+word byte order.
+
+A codeword is the polynomial ``s0*x^15 + s1*x^14 + ... + s15``. It is valid when
+both syndromes are zero:
+
+    ``S0 = s0 + s1 + ... + s15``
+    ``S1 = s0*a^15 + s1*a^14 + ... + s15``
+
+with ``a`` = alpha. The encoder chooses ``s14`` and ``s15`` so that both are
+zero. With ``A`` = the sum of ``s0`` to ``s13`` and ``B`` = the sum of
+``s_i*a^(15-i)`` for ``i`` = 0 to 13,
+
+    ``s14 = (A + B) / (a + 1)``, ``s15 = A + s14``.
+
+The decoder corrects one symbol per codeword:
+
+=====================================================  ============================================
+syndromes                                              result
+=====================================================  ============================================
+``S0 = 0`` and ``S1 = 0``                               no error
+``S0 != 0``, ``S1 != 0`` and ``S1 = S0*a^k``, k 0..15   symbol ``15-k`` is XORed with ``S0`` (corrected)
+any other                                              uncorrectable, symbols left as received
+=====================================================  ============================================
+
+A burst of up to four bytes within one lane touches four different codewords
+and is corrected. Two bad symbols in one codeword are uncorrectable or, for
+about 6% of such pairs, miscorrected into another codeword; the header check
+code and the CRC-32 catch that case.
+
+Message
+~~~~~~~
+
+The 336 message bytes of a frame are numbered ``m = 56*w + b`` for word ``w``
+(0 to 5) and word byte ``b`` (0 to 55).
+
+===========  =========  ==============================================================
+bytes        field      content
+===========  =========  ==============================================================
+0 to 3       tag        schedule tag, little-endian
+4            kind       0x01 for a vector frame; any other value is a bad header
+5            sequence   frame number of the sending slice, modulo 256
+6 to 9       reserved   zero
+10 and 11    check      CRC-16 over bytes 0 to 9, little-endian
+12 to 331    vector     the 320-byte vector; beat ``n`` carries bytes ``12+32*n`` to ``43+32*n``
+332 to 335   CRC        CRC-32 over bytes 0 to 331, little-endian
+===========  =========  ==============================================================
+
+Vector beat ``n`` (0 to 9) on a stream is 256 bits, and its byte ``q`` (bits
+``[8*q+7 : 8*q]``) is frame byte ``12 + 32*n + q``.
+
+The header check code is CRC-16 with polynomial 0x1021, initial value 0xFFFF,
+bits taken most significant first, no reflection and no final XOR (the
+CRC-16/CCITT-FALSE form). The frame CRC is the CRC-32 of IEEE 802.3: polynomial
+0x04C11DB7, reflected, initial value 0xFFFFFFFF and final XOR 0xFFFFFFFF.
+
+The header check code exists because RS(16,14) miscorrects some double-byte
+errors, and a wrong tag that looks good would hold the receive buffer. The
+receiver checks it in the header word before the tag is used.
+
+Scrambling
+~~~~~~~~~~
+
+Every frame word is scrambled by XOR with a keystream that restarts at the
+first word of each frame, so the keystream is the same for every frame. Each
+lane has its own 15-bit linear feedback shift register with the polynomial
+x^15 + x^14 + 1. The registers of lanes 0 to 3 start at 0x1A2B, 0x2C3D, 0x3E4F
+and 0x5061, and each step produces the bit ``t = r[14] ^ r[13]`` and then shifts it in
+(``r = (r << 1 | t) & 0x7FFF``). The first step's bit scrambles bit 0 of the
+lane in word 0, the 128th bit 127 of the lane in word 0, the 129th bit 0 of the
+lane in word 1, and so on to word 5. Parity is computed before scrambling and
+checked after descrambling. Idle words are never scrambled.
+
+Idle word
+~~~~~~~~~
+
+An idle word carries byte ``0xB4 + l`` in all 16 bytes of lane ``l``. Idle words
+stand only between frames. The reference model confirms that the fixed header
+bytes (kind and reserved), once scrambled, differ from the idle byte of their
+lane, so the first word of a frame can match the idle pattern in at most 59 of
+its 64 bytes, whatever the vector.
+
+The receiver makes two decisions on idle patterns:
+
+* A lane marker is set for a lane whose 16 bytes match that lane's idle byte in
+  at least 12 places. Markers are used for deskew and for the lane alignment
+  check.
+* A deskewed word is idle when at least 60 of its 64 bytes match the idle
+  pattern. This tolerates the same damage that the code corrects in a frame word,
+  a burst of four bytes in one lane, so one damaged idle does not shift the frame
+  boundary.
+
+Receive path
+------------
+
+============  =========  ===============================================================
+stage         domain     work
+============  =========  ===============================================================
+1             rx word    input register at the south pins, lane markers
+2             rx word    deskew of up to three words per lane in flops, lock state machine
+3             rx word    idle decision, frame tracking, idle drop, descrambling
+4 to 6        rx word    RS syndromes, error location, correction
+7             rx word    CRC-32 and header check code
+8             rx word    write one word into the receive buffer
+9 and on      core       header prefetch, tag compare, read, 448-to-256 gearbox, stream register
+============  =========  ===============================================================
+
+Lock and deskew
+~~~~~~~~~~~~~~~
+
+After reset the receiver hunts. It watches each lane for a marker that follows a
+word without one (a rising marker). When all four lanes show a rising marker
+within four consecutive words, the receiver delays each lane by the number of
+words by which its rising marker came before the latest one (0 to 3 words) and
+waits for a deskewed idle word. It is then locked, and the first deskewed word
+that is not idle is word 0 of a frame.
+
+While locked the receiver counts words in frame. At a frame boundary an idle
+word is dropped, and any other word starts a frame. Inside a frame (words 1 to
+5) a deskewed idle word aborts the frame: the frame is discarded, counted in
+``RX_ABORT``, and the idle is dropped. At a frame boundary, a word in which one
+to three lanes carry a marker but which is not idle shows lanes out of
+alignment: lock is lost, the word is dropped and the receiver hunts again. Lock
+state is shown in ``STATUS``.
+
+Receive buffer
+~~~~~~~~~~~~~~
+
+The receive buffer is eight ``fakeregfile_128x64`` macros side by side, macro
+``n`` holding bits ``[64*n+63 : 64*n]`` of each word, one word per address. It
+is used as 21 frame slots of six words. Slot ``s`` holds words ``6*s`` to
+``6*s+5``; addresses 126 and 127 are unused.
+
+The stored word is the corrected message in bits ``[447:0]`` and the word's
+status in place of the parity:
+
+===========  ==============================================================
+bits         status
+===========  ==============================================================
+451:448      codeword ``c`` uncorrectable, one bit per codeword
+455:452      codeword ``c`` corrected
+456          header check code good (word 0 only, else 0)
+457          CRC-32 good (word 5 only, else 0)
+511:458      zero
+===========  ==============================================================
+
+The writer admits a frame at its word 0 only if a slot is free, that is, if
+fewer than 21 frames are published and unreleased as far as the writer knows.
+Otherwise the whole frame is dropped and counted in ``RX_FULL``. The writer and
+the reader each keep a frame count modulo 32 and derive their word addresses
+locally. Only the counts cross between the clocks, in Gray code, through
+two-stage synchronizers. The write count advances once a frame's sixth word is
+written, so the reader never sees part of a frame, and each crossing count
+changes one bit at a time. A frame that is aborted or cut by a reset is
+discarded by returning the local write address to the slot's first word.
+
+Playout
+~~~~~~~
+
+The core side reads the header word of the oldest unreleased frame (the head)
+ahead of time. A head is dropped, and counted, when:
+
+==============================================================  ===================
+condition                                                       counter
+==============================================================  ===================
+a codeword of word 0 is uncorrectable, the header check code     ``RX_BAD_HEADER``
+fails, or the kind is not 0x01
+its release time has passed (``d`` from 2^31 to 2^32 - 1)        ``RX_LATE``
+its release time comes while a vector is being sent             ``RX_LATE``
+its release time is more than 231 cycles ahead (``d`` from 232   ``RX_EARLY``
+to 2^31 - 1)
+==============================================================  ===================
+
+Here ``d = (tag - RX_OFFSET - S) mod 2^32``, with ``S`` the slice's schedule
+count defined under Schedule counter. A good head is released in the cycle in
+which ``d`` reaches zero. Its ten beats then leave on consecutive cycles. A head
+whose sequence number is not one more than that of the previous good header
+is still released, and counted in ``RX_GAP``.
+
+The limit of 231 cycles is the reach of a full buffer: 21 frames at one frame
+per 11 cycles. A legal schedule never puts the head further ahead, and a
+corrupted tag is either caught by the header check or dropped here, so no head
+can hold the buffer for long.
+
+The release decision takes one core cycle: the equality and the read enables of
+all eight receive macros are decided in one cycle, with a read-enable and
+address register beside each macro. Beside the equality, off that path, a
+registered modular difference gives the late and early flags.
+
+A frame with a CRC-32 error or an uncorrectable codeword in words 1 to 5 is
+released on time. ``rx_error`` is then high on its last beat.
+
+Transmit path
+-------------
+
+=======  ========  ===============================================================
+stage    domain    work
+=======  ========  ===============================================================
+1        core      input register at the north pins, register beats split off
+2        core      header with the tag, 256-to-448 gearbox, CRC-32
+3        core      RS parity for four codewords per word
+4        core      scrambling, write into the transmit buffer
+5        tx word   at each frame boundary, a whole buffered frame or one idle word
+6        tx word   output register at the south pins
+=======  ========  ===============================================================
+
+The tag of a vector is ``S + TX_OFFSET`` in the cycle in which its first beat is
+taken. The sequence number counts admitted vectors.
+
+The transmit buffer is eight ``fakeregfile_64x64`` macros, used as 10 frame
+slots of six words (addresses 60 to 63 unused), with frame counts modulo 16
+crossing in Gray code as on receive. A vector is admitted at its first beat only
+if a slot is free and the buffer is open; otherwise it is dropped and counted in
+``TX_DROP``. A vector whose beats stop before the tenth is discarded and counted
+in ``TX_DROP``. The word side starts a frame only when all six words are
+published, so an idle never cuts a frame.
+
+Schedule counter
+----------------
+
+The spine registers ``sync_pulse`` at its north edge. The counter is kept as two
+equal copies, one at each edge of the spine; each is loaded with ``SYNC_LOAD`` in
+the cycle after a sync pulse is registered and otherwise counts up by one every
+core cycle, modulo 2^32. Each copy drives ``sched_in`` of the neighbouring slice.
+
+Every slice registers ``sched_in`` at its inner edge (the entry register), which
+drives ``sched_out``. The entry register of the slice at position ``p`` holds the
+count ``p + 1`` cycles late. The compare register takes, through a multiplexer
+that ``slice_id`` holds static, ``sched_in`` at ``p = 3``, the entry register at
+``p = 2``, and the entry register behind one or two more registers at ``p = 1``
+and ``p = 0``. Every slice's compare register holds the spine's count exactly
+four cycles late.
+
+The slice's schedule count ``S(e)`` is the compare register's value in the core
+cycle that ends with rising edge ``e``. When ``sync_pulse`` is sampled high at
+edge ``e_s``,
+
+    ``S(e) = SYNC_LOAD + (e - e_s) - 6``  for ``e >= e_s + 6``
+
+until the next sync pulse, with edges counted in core cycles. After reset the
+counter starts at 0, but its phase to the edges depends on the reset
+synchronizer, so schedules start with a sync pulse.
+
+Configuration ring
+------------------
+
+The ring is 32 data bits with a valid and a first-word flag and one register per
+hop. Each slice has two hops, forward and return. The ring runs from the
+decoder through the forward hops of slices 3, 2, 1 and 0, turns at the west end
+into the return hops of 0, 1, 2 and 3, crosses the spine through one ring
+register, runs through the forward hops of 4, 5, 6 and 7, turns at the east end,
+returns through 7, 6, 5 and 4, and ends at the decoder. The turn is a wire at
+the top from the end slice's ``cfg_fwd_out`` to its own ``cfg_ret_in``.
+
+The decoder frames the ring in slots of two words. It drives the first-word flag
+high on every other cycle, on valid and empty slots alike, and every hop keeps
+the framing. A message fills one slot:
+
+=====  ======  =====================================================
+word   bits    field
+=====  ======  =====================================================
+0      15:0    register address
+0      23:16   request identifier, from the access beat
+0      24      write
+0      25      error (address decodes to no register)
+0      28:26   source slice
+0      30:29   kind: 0 request, 1 command, 2 response
+0      31      zero
+1      31:0    data: write data, or read data once executed
+=====  ======  =====================================================
+
+A slice puts a request into an empty slot at its return hop. The decoder takes
+requests in the order in which they arrive, into a queue of eight (one for
+each slice, so it cannot overflow), and executes them one at a time. A spine
+register it executes itself. For a slice register it sends a command round the
+ring. The target slice executes the command at its forward hop, writes the
+register or puts the read data into word 1, and passes the command on. When the
+command returns, the decoder sends a response to the source slice, which takes
+it off the ring at its forward hop. An address of a slice that does not exist
+is answered by the decoder with the error bit set. Every access gets exactly one
+response, writes included.
+
+A slice has at most one access outstanding, from its request until its response
+has left on the receive stream. Further access beats wait in a queue of two. A
+beat that finds the queue full is dropped and counted in ``REG_DROP``, because
+neither the stream nor the ring can stall.
+
+Resets
+------
+
+Each clock domain of each slice, and the spine, has its own reset synchronizer
+(asynchronous assertion, release two edges after the reset input rises). The
+rest of the logic uses synchronous resets, because the kit has no scan flop with
+an asynchronous reset.
+
+======================  ==========================================================================
+reset alone             effect
+======================  ==========================================================================
+``core_rst_n``           Clears counters, registers, queues, the playout state and the core side of
+                         both buffers. Every buffered frame is lost, in both directions. The other
+                         side of each buffer finishes the frame it is on, discards its buffer state
+                         and reopens at a frame boundary once both sides show reset done. Register
+                         values return to their reset values.
+``phy<k>_rx_rst_n``      The receiver returns to hunting. A frame in progress is discarded, and every
+                         frame in the receive buffer that has not started to leave is dropped. A
+                         vector already leaving on the receive stream completes.
+``phy<k>_tx_rst_n``      The sender drives idle words. Every frame in the transmit buffer is dropped,
+                         including one in progress on the PHY, which is cut. The receiver at the
+                         far end aborts that frame. Vectors arriving on the transmit stream are
+                         dropped and counted until the buffer reopens.
+======================  ==========================================================================
+
+Each reset must stay low for at least four cycles of its own clock, with its
+clock running. A reset that ends while the other clock of a buffer is stopped
+takes effect in that buffer when the other clock runs again. A buffer reopens
+within 24 core cycles after the later of its two resets ends, with both clocks
+running.
+
+The ports accept transfers from the third rising edge of their clock at which
+the reset input is high; a beat or access before that is ignored. A vector on
+the transmit stream is then admitted once its buffer has reopened.
+
+Test
+----
+
+Every flop except the reset synchronizers' is a scan flop. Each slice has one
+chain per clock domain (``scan_in[0]``/``scan_out[0]`` for the core clock, ``[1]``
+for the receive word clock, ``[2]`` for the transmit word clock) and the spine
+has one, so the top has 25 chains. No chain mixes clock domains, so no lock-up
+latches are needed. No chain ends on the first stage of a synchronizer. Clock
+gates are the kit's ICG cells behind a wrapper, with their test enable on
+``scan_en``.
+
+Floorplan
+---------
+
+The floorplan sizes below are derived from the trial synthesis and recorded with
+the run that produced them (see the runs table).
