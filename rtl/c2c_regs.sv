@@ -1,0 +1,117 @@
+// Slice registers
+
+module c2c_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        reg_read,
+  input  logic        reg_write,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+  output logic        reg_error,
+  input  logic        ev_late,
+  input  logic        ev_early,
+  input  logic        ev_bad_header,
+  input  logic        ev_full,
+  input  logic        ev_abort,
+  input  logic        ev_corrected,
+  input  logic        ev_error,
+  input  logic        ev_gap,
+  input  logic        ev_tx_drop,
+  input  logic        ev_reg_drop,
+  input  logic        rx_locked,
+  input  logic        rx_open,
+  input  logic        tx_open,
+  output logic [31:0] rx_offset,
+  output logic [31:0] tx_offset
+);
+
+  localparam int COUNTERS = 10;
+  localparam logic [11:0] ADDR_RX_OFFSET = 12'h000;
+  localparam logic [11:0] ADDR_TX_OFFSET = 12'h001;
+  localparam logic [11:0] ADDR_STATUS = 12'h002;
+  localparam logic [11:0] ADDR_COUNTERS = 12'h010;
+
+  logic                hit_rx_offset;
+  logic                hit_tx_offset;
+  logic                hit_status;
+  logic [COUNTERS-1:0] hit_counter;
+  logic [COUNTERS-1:0] events;
+  logic [15:0]         counters [COUNTERS];
+  logic                offset_enable;
+  logic                offset_clk;
+
+  // Decode the offset
+  assign hit_rx_offset = reg_addr == ADDR_RX_OFFSET;
+  assign hit_tx_offset = reg_addr == ADDR_TX_OFFSET;
+  assign hit_status = reg_addr == ADDR_STATUS;
+
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_hit
+    assign hit_counter[index] = reg_addr == ADDR_COUNTERS + 12'(index);
+  end
+
+  assign reg_error = !(hit_rx_offset || hit_tx_offset || hit_status || |hit_counter);
+
+  // Offsets behind one clock gate
+  assign offset_enable = !rst_n || (reg_write && (hit_rx_offset || hit_tx_offset));
+
+  c2c_clock_gate u_offset_gate (
+    .clk       (clk),
+    .enable    (offset_enable),
+    .scan_en   (scan_en),
+    .gated_clk (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    if (!rst_n) begin
+      rx_offset <= '0;
+      tx_offset <= '0;
+    end else begin
+      if (reg_write && hit_rx_offset) begin
+        rx_offset <= reg_wdata;
+      end
+      if (reg_write && hit_tx_offset) begin
+        tx_offset <= reg_wdata;
+      end
+    end
+  end
+
+  // Event counters in address order
+  assign events = {ev_reg_drop, ev_tx_drop, ev_gap, ev_error, ev_corrected,
+                   ev_abort, ev_full, ev_bad_header, ev_early, ev_late};
+
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        counters[index] <= '0;
+      end else if (reg_write && hit_counter[index]) begin
+        counters[index] <= '0;
+      end else if (events[index] && counters[index] != 16'hFFFF) begin
+        counters[index] <= counters[index] + 16'd1;
+      end
+    end
+  end
+
+  // Read multiplexer
+  always_comb begin
+    reg_rdata = '0;
+    if (reg_read) begin
+      if (hit_rx_offset) begin
+        reg_rdata = rx_offset;
+      end
+      if (hit_tx_offset) begin
+        reg_rdata = tx_offset;
+      end
+      if (hit_status) begin
+        reg_rdata = {29'd0, tx_open, rx_open, rx_locked};
+      end
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (hit_counter[index]) begin
+          reg_rdata = {16'd0, counters[index]};
+        end
+      end
+    end
+  end
+
+endmodule
