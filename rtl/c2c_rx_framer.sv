@@ -1,0 +1,97 @@
+// Receive frame tracking and descrambling
+
+module c2c_rx_framer
+  import c2c_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [WORD_BITS-1:0]  deskew_word,
+  input  logic [LANES-1:0][4:0] lane_count,
+  input  logic                  aligned,
+  output logic                  relock,
+  output logic                  locked,
+  output logic                  frame_valid,
+  output logic [2:0]            frame_index,
+  output logic                  frame_abort,
+  output logic [WORD_BITS-1:0]  frame_word
+);
+
+  localparam logic [WORD_BITS-1:0] KEY_0 = scramble_key(0);
+  localparam logic [WORD_BITS-1:0] KEY_1 = scramble_key(1);
+  localparam logic [WORD_BITS-1:0] KEY_2 = scramble_key(2);
+  localparam logic [WORD_BITS-1:0] KEY_3 = scramble_key(3);
+  localparam logic [WORD_BITS-1:0] KEY_4 = scramble_key(4);
+  localparam logic [WORD_BITS-1:0] KEY_5 = scramble_key(5);
+
+  logic [6:0]           idle_total;
+  logic                 idle;
+  logic [LANES-1:0]     lane_marked;
+  logic                 misaligned;
+  logic [2:0]           position;
+  logic                 emit;
+  logic                 cut;
+  logic [WORD_BITS-1:0] key;
+
+  // Decide idle and lane alignment
+  always_comb begin
+    idle_total = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      idle_total = idle_total + {2'b00, lane_count[lane]};
+      lane_marked[lane] = lane_count[lane] >= 5'd12;
+    end
+    idle = idle_total >= 7'd60;
+    misaligned = ~idle & (|lane_marked) & ~(&lane_marked);
+  end
+
+  // Classify the word
+  always_comb begin
+    relock = locked & (position == 3'd0) & misaligned;
+    emit = locked & ~idle & ~relock;
+    cut = locked & idle & (position != 3'd0);
+  end
+
+  // Track lock and the word in frame
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      position <= 3'd0;
+    end else if (!locked) begin
+      locked <= aligned & idle;
+      position <= 3'd0;
+    end else if (relock || idle || position == 3'd5) begin
+      locked <= ~relock;
+      position <= 3'd0;
+    end else begin
+      position <= position + 3'd1;
+    end
+  end
+
+  // Select the keystream of the word
+  always_comb begin
+    case (position)
+      3'd0: key = KEY_0;
+      3'd1: key = KEY_1;
+      3'd2: key = KEY_2;
+      3'd3: key = KEY_3;
+      3'd4: key = KEY_4;
+      default: key = KEY_5;
+    endcase
+  end
+
+  // Register the descrambled word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_valid <= 1'b0;
+      frame_abort <= 1'b0;
+    end else begin
+      frame_valid <= emit;
+      frame_abort <= cut;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_index <= position;
+    frame_word <= deskew_word ^ key;
+  end
+
+endmodule

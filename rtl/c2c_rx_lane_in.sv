@@ -1,0 +1,38 @@
+// Receive input register and lane markers
+
+module c2c_rx_lane_in
+  import c2c_pkg::*;
+(
+  input  logic                 clk,
+  input  logic [WORD_BITS-1:0] phy_rx_data,
+  output logic [WORD_BITS-1:0] word,
+  output logic [LANES-1:0]     marker
+);
+
+  logic [4:0] idle_count [LANES];
+
+  // Register the word at the pins
+  always_ff @(posedge clk) begin
+    word <= phy_rx_data;
+  end
+
+  // Count idle bytes per lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    c2c_rx_idle_count #(
+      .IDLE (idle_byte(lane))
+    ) u_count (
+      .lane_data (word[128*lane +: 128]),
+      .count     (idle_count[lane])
+    );
+  end
+
+  // Register the markers
+  // A marker belongs to the word one cycle older than the pin register, so it
+  // lines up with the first delay tap of the deskew.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      marker[lane] <= idle_count[lane] >= 5'd12;
+    end
+  end
+
+endmodule
