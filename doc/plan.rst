@@ -24,13 +24,21 @@ Each slice moves one vector each way every 11 core cycles. The block has about
 Levels
 ------
 
-============================  ============  ==========================================================  =========
-level                         module        contents                                                    instances
-============================  ============  ==========================================================  =========
-slice, hardened               ``c2c_slice`` receive and transmit paths, 16 SRAM macros, registers,         8
-                                            schedule entry and compare registers, two ring hops
-top                           ``c2c_top``   spine, core clock H-tree, eight slices, port buffers        1
-============================  ============  ==========================================================  =========
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+     - instances
+   * - slice, hardened
+     - ``c2c_slice``
+     - receive and transmit paths, 16 SRAM macros, registers, schedule entry and compare registers, two ring hops
+     - 8
+   * - top
+     - ``c2c_top``
+     - spine, core clock H-tree, eight slices, port buffers
+     - 1
 
 Slices are numbered 0 to 7 from west to east. Slices 0 to 3 lie west of the
 spine and are placed mirrored about the vertical axis (MY). Slices 4 to 7 lie

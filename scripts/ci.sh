@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+#
+# Each step prints its own progress. A step that cannot run counts as failed.
+set -u
+cd "$(dirname "$0")/.."
+
+export HOME="${HOME:-/tmp/c2c-ci-home}"
+mkdir -p "$HOME" build
+threads="${CI_THREADS:-8}"
+passed=0
+failed=0
+failed_steps=""
+
+# Run one named step and count its result
+step() {
+  local name=$1
+  shift
+  echo "=== step ${name}: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== step ${name}: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps="${failed_steps} ${name}"
+    echo "=== step ${name}: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# Sign-off on sources: lock, design description and bench
+step signoff-slice-sources signoff run signoff/c2c_slice.toml -j "$threads" \
+  --only lock,design,bench --out build/ci/signoff_slice_sources
+step signoff-top-sources signoff run signoff/c2c_top.toml -j "$threads" \
+  --only lock,design,bench --out build/ci/signoff_top_sources
+
+# Full-size flow as far as it goes at every level
+step flow make -j1 ci-flow THREADS="$threads"
+
+# Early sign-off on each level's placed design
+step early-slice signoff run signoff/c2c_slice.toml -j "$threads" \
+  --early build/c2c_slice/3_place.def --out build/ci/early_slice
+step early-top signoff run signoff/c2c_top.toml -j "$threads" \
+  --early build/c2c_top/3_place.def --out build/ci/early_top
+
+# Placed design against the floorplan and scan targets
+step floorplan-check make check-floorplan
+
+echo "failed steps:${failed_steps:- none}"
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
