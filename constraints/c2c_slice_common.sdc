@@ -1,0 +1,114 @@
+# c2c_slice constraints shared by both modes
+
+# Clock margins
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register files have a typical view only, so their own arcs and
+# checks get 10% either way in place of a slow and a fast corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_*]
+
+# Port electrical environment
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+# Transmit and receive streams: the top's 340 ps outside plus 50 ps for
+# the top's port buffer, wire and tap spread
+set stream_inputs [get_ports {tx_valid tx_first tx_reg tx_data[*]}]
+set stream_outputs [get_ports {rx_valid rx_first rx_last rx_error rx_reg rx_data[*]}]
+set_input_delay {*}$core_outside -max 390 $stream_inputs
+set_input_delay {*}$core_outside -min 0 $stream_inputs
+set_output_delay {*}$core_outside -max 390 $stream_outputs
+set_output_delay {*}$core_outside -min 0 $stream_outputs
+
+# Neighbour hops (schedule count and ring) take one core cycle from the
+# register in one slice to the register in the next. Of the 658 ps left
+# after uncertainty, the sending slice gets 200 ps to its pin, 120 ps
+# cover the clock skew between slices and 80 ps the channel, so the
+# receiving slice sees its inputs by 400 ps (output delay 678 - 200).
+# For hold the 120 ps of skew are split evenly: outputs change no earlier
+# than 60 ps after the clock, and inputs may change 60 ps before it.
+set hop_inputs [get_ports {sched_in[*] cfg_fwd_in_* cfg_ret_in_*}]
+set hop_outputs [get_ports {sched_out[*] cfg_fwd_out_* cfg_ret_out_*}]
+set_input_delay {*}$core_outside -max 400 $hop_inputs
+set_input_delay {*}$core_outside -min -60 $hop_inputs
+set_output_delay {*}$core_outside -max 478 $hop_outputs
+set_output_delay {*}$core_outside -min -60 $hop_outputs
+
+# PHY words: the top's 420 ps plus 50 ps, counted from the word clock at
+# the pin because the PHY forwards that clock with its data
+set_input_delay -clock phy_rx_clk -max 470 [get_ports {phy_rx_data[*]}]
+set_input_delay -clock phy_rx_clk -min 0 [get_ports {phy_rx_data[*]}]
+set_output_delay -clock phy_tx_clk -max 470 [get_ports {phy_tx_data[*]}]
+set_output_delay -clock phy_tx_clk -min 0 [get_ports {phy_tx_data[*]}]
+
+# Scan chains, one per clock, a fifth of the period each way
+set_input_delay -clock core_clk -max [expr {0.2 * $core_period}] [get_ports {scan_in[0]}]
+set_input_delay -clock core_clk -min 0 [get_ports {scan_in[0]}]
+set_output_delay -clock core_clk -max [expr {0.2 * $core_period}] [get_ports {scan_out[0]}]
+set_output_delay -clock core_clk -min 0 [get_ports {scan_out[0]}]
+set_input_delay -clock phy_rx_clk -max [expr {0.2 * $word_period}] [get_ports {scan_in[1]}]
+set_input_delay -clock phy_rx_clk -min 0 [get_ports {scan_in[1]}]
+set_output_delay -clock phy_rx_clk -max [expr {0.2 * $word_period}] [get_ports {scan_out[1]}]
+set_output_delay -clock phy_rx_clk -min 0 [get_ports {scan_out[1]}]
+set_input_delay -clock phy_tx_clk -max [expr {0.2 * $word_period}] [get_ports {scan_in[2]}]
+set_input_delay -clock phy_tx_clk -min 0 [get_ports {scan_in[2]}]
+set_output_delay -clock phy_tx_clk -max [expr {0.2 * $word_period}] [get_ports {scan_out[2]}]
+set_output_delay -clock phy_tx_clk -min 0 [get_ports {scan_out[2]}]
+
+# Strap and reset inputs are bounded by the exceptions below. A zero
+# delay on the clock that reads each of them marks them as timed inputs.
+set_input_delay -clock core_clk 0 [get_ports {slice_id[*] core_rst_n}]
+set_input_delay -clock phy_rx_clk 0 [get_ports phy_rx_rst_n]
+set_input_delay -clock phy_tx_clk 0 [get_ports phy_tx_rst_n]
+
+# slice_id is tied differently in each of the eight copies, so case
+# analysis cannot fix it. It is static from power-up, and the schedule
+# multiplexer that it steers is never timed through a change of it.
+set_false_path -from [get_ports {slice_id[*]}]
+
+# Reset inputs assert asynchronously into the reset synchronizers and
+# their release is resynchronized, so the wire keeps a bound of one
+# period of the clock that it resets
+set_max_delay $core_period -from [get_ports core_rst_n]
+# Hold has no meaning on an asynchronous assertion
+set_false_path -hold -from [get_ports core_rst_n]
+# Receive word reset, bounded as the core reset
+set_max_delay $word_period -from [get_ports phy_rx_rst_n]
+# Hold has no meaning on an asynchronous assertion
+set_false_path -hold -from [get_ports phy_rx_rst_n]
+# Transmit word reset, bounded as the core reset
+set_max_delay $word_period -from [get_ports phy_tx_rst_n]
+# Hold has no meaning on an asynchronous assertion
+set_false_path -hold -from [get_ports phy_tx_rst_n]
+
+# Word and core clocks are asynchronous. Every crossing ends in a
+# two-stage synchronizer or carries a Gray-coded count, so the wire is
+# bounded by one period of the faster clock, without clock latency.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_rx_clk]
+# Asynchronous crossing, core to receive word clock, has no hold relation
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_rx_clk]
+# Asynchronous crossing, receive word clock to core, bounded as above
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks phy_rx_clk] -to [get_clocks core_clk]
+# Asynchronous crossing, receive word clock to core, has no hold relation
+set_false_path -hold -from [get_clocks phy_rx_clk] -to [get_clocks core_clk]
+# Asynchronous crossing, core to transmit word clock, bounded as above
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_tx_clk]
+# Asynchronous crossing, core to transmit word clock, has no hold relation
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_tx_clk]
+# Asynchronous crossing, transmit word clock to core, bounded as above
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks phy_tx_clk] -to [get_clocks core_clk]
+# Asynchronous crossing, transmit word clock to core, has no hold relation
+set_false_path -hold -from [get_clocks phy_tx_clk] -to [get_clocks core_clk]

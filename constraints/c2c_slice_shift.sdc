@@ -1,0 +1,13 @@
+# c2c_slice scan shift mode
+
+set core_period 10000
+set word_period 10000
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name phy_rx_clk -period $word_period [get_ports phy_rx_clk]
+create_clock -name phy_tx_clk -period $word_period [get_ports phy_tx_clk]
+
+# Scan shift holds scan_en at 1 for the whole mode
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] c2c_slice_common.sdc]
