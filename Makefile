@@ -1,0 +1,120 @@
+# Lynton-C2C build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci-flow
+
+include tools/tools.mk
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+SLICE_DIR := $(BUILD)/c2c_slice
+
+RTL := rtl/c2c_pkg.sv $(filter-out rtl/c2c_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Stages rerun when the content of their inputs changes, not their dates.
+# A stamp holds the md5 sum of the inputs and the tool versions, and is
+# rewritten only when that sum changes.
+update_stamp = @{ md5sum $(1); echo '$(TOOL_VERSIONS)'; } | md5sum > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(SYNTH_DIR) $(SLICE_DIR):
+	mkdir -p $@
+
+# Synthesis of every level
+
+SLICE_SDC := constraints/c2c_slice_func.sdc
+SLICE_CONSTRAINTS := $(SLICE_SDC) constraints/c2c_slice_common.sdc
+TOP_SDC := $(or $(wildcard constraints/c2c_top_func.sdc),-)
+TOP_CONSTRAINTS := $(wildcard constraints/c2c_top_*.sdc)
+
+$(SYNTH_DIR)/rtl.f: FORCE | $(SYNTH_DIR)
+	@printf '%s\n' $(RTL) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/c2c_slice.md5: FORCE | $(SYNTH_DIR)
+	$(call update_stamp,$(RTL) tools/synth.tcl $(SLICE_CONSTRAINTS))
+
+$(SYNTH_DIR)/c2c_spine.md5: FORCE | $(SYNTH_DIR)
+	$(call update_stamp,$(RTL) tools/synth.tcl)
+
+$(SYNTH_DIR)/c2c_top.md5: FORCE | $(SYNTH_DIR)
+	$(call update_stamp,$(RTL) tools/synth.tcl $(TOP_CONSTRAINTS))
+
+$(SYNTH_DIR)/c2c_slice.v: $(SYNTH_DIR)/c2c_slice.md5 $(SYNTH_DIR)/rtl.f
+	$(call synth_level,c2c_slice,$@,$(SLICE_SDC),$(SYNTH_DIR)/rtl.f,)
+
+$(SYNTH_DIR)/c2c_spine.v: $(SYNTH_DIR)/c2c_spine.md5 $(SYNTH_DIR)/rtl.f
+	$(call synth_level,c2c_spine,$@,-,$(SYNTH_DIR)/rtl.f,)
+
+# The top keeps every slice as a black box
+$(SYNTH_DIR)/c2c_top.v: $(SYNTH_DIR)/c2c_top.md5 $(SYNTH_DIR)/rtl.f
+	$(call synth_level,c2c_top,$@,$(TOP_SDC),$(SYNTH_DIR)/rtl.f,c2c_slice)
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/c2c_slice.v $(SYNTH_DIR)/c2c_spine.v $(SYNTH_DIR)/c2c_top.v
+	@for level in c2c_slice c2c_spine c2c_top; do \
+	  printf '%-10s ' $$level; grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/$$level.results.txt | tr '\n' ' '; echo; \
+	done
+
+# Slice floorplan, power grid and scan swap
+
+SLICE_ENV := SLICE_BUILD=$(SLICE_DIR) SLICE_NETLIST=$(SYNTH_DIR)/c2c_slice.v SLICE_SDC=$(SLICE_SDC)
+
+$(SLICE_DIR)/2_floorplan.md5: FORCE $(SYNTH_DIR)/c2c_slice.v | $(SLICE_DIR)
+	$(call update_stamp,$(SYNTH_DIR)/c2c_slice.v flow/slice/floorplan.tcl flow/slice/pins.tcl \
+	  flow/slice/pdn.tcl flow/common/kit.tcl flow/common/scan_swap.tcl $(SLICE_CONSTRAINTS))
+
+$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/2_floorplan.md5 $(SYNTH_DIR)/c2c_slice.v
+	$(SLICE_ENV) $(call pnr_stage,flow/slice/floorplan.tcl,$(SLICE_DIR)/2_floorplan.log)
+	@grep -E '^(floorplan|scan swap):' $(SLICE_DIR)/2_floorplan.log
+
+.PHONY: slice-floorplan
+slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
+
+# Slice placement, scan stitch and repair
+
+$(SLICE_DIR)/3_place.md5: FORCE $(SLICE_DIR)/2_floorplan.odb | $(SLICE_DIR)
+	$(call update_stamp,$(SLICE_DIR)/2_floorplan.def flow/slice/place.tcl flow/common/kit.tcl \
+	  flow/common/scan_stitch.tcl $(SLICE_CONSTRAINTS))
+
+$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.md5 $(SLICE_DIR)/2_floorplan.odb
+	$(SLICE_ENV) $(call pnr_stage,flow/slice/place.tcl,$(SLICE_DIR)/3_place.log)
+	@grep -E '^(place|scan stitch):' $(SLICE_DIR)/3_place.log
+
+$(SLICE_DIR)/3_place.def $(SLICE_DIR)/c2c_slice.lef $(SLICE_DIR)/c2c_slice.def: $(SLICE_DIR)/3_place.odb
+
+$(SLICE_DIR)/3_place.png: $(SLICE_DIR)/3_place.def flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl \
+	  > $(SLICE_DIR)/3_place_picture.log 2>&1
+
+.PHONY: slice-place
+slice-place: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.png
+
+# Placed slice against the floorplan and scan targets
+.PHONY: check-floorplan
+check-floorplan: $(SLICE_DIR)/3_place.def
+	python3 scripts/check_floorplan.py $(SLICE_DIR)/3_place.def
+
+# Models, bench and CI
+
+.PHONY: model bench ci
+model:
+	bash model/run_models.sh
+
+bench:
+	signoff run signoff/c2c_slice.toml --only design,bench
+	signoff run signoff/c2c_top.toml --only design,bench
+
+ci:
+	bash scripts/ci.sh
+
+# The top level adds its own stages to CI_FLOW_TARGETS
+CI_FLOW_TARGETS := synth slice-place
+-include flow/top/top.mk
+
+.PHONY: ci-flow
+ci-flow: $(CI_FLOW_TARGETS)

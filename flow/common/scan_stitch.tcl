@@ -1,0 +1,171 @@
+# Scan chain stitch by location
+
+# One chain per clock domain, in the order of the clock ports below. Each
+# chain runs in vertical strips, down one strip and up the next, so that
+# it starts and ends at the north edge where its scan pins are.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_clocks {core_clk phy_rx_clk phy_tx_clk}
+set strip_width 6.0
+
+# Follow a clock or data input back through cells of one input (buffers,
+# inverters) and clock gates to a port or to the first other driver
+proc trace_back {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      return [list register $inst]
+    }
+    set inputs [lmap iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL" && [llength $inputs] == 1} {
+      set next [lindex $inputs 0]
+    }
+    if {$next eq "NULL"} {
+      return [list cell $inst]
+    }
+    set net [$next getNet]
+  }
+  return {}
+}
+
+proc clock_of {inst} {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return ""
+  }
+  set source [trace_back $clock_pin]
+  if {[lindex $source 0] eq "port"} {
+    return [lindex $source 1]
+  }
+  return ""
+}
+
+# Collect the scan flops by clock, and the first stages of synchronizers
+# (a flop whose data comes straight from a flop of another clock)
+set chains [dict create]
+foreach clock $chain_clocks {
+  dict set chains $clock {}
+}
+set first_stages [dict create]
+set unclocked 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [clock_of $inst]
+  if {![dict exists $chains $clock]} {
+    incr unclocked
+    continue
+  }
+  dict lappend chains $clock $inst
+  set source [trace_back [$inst findITerm D]]
+  if {[lindex $source 0] eq "register" && [clock_of [lindex $source 1]] ni [list "" $clock]} {
+    dict set first_stages [$inst getName] 1
+  }
+}
+if {$unclocked} {
+  error "scan stitch: $unclocked scan flops are on no clock port of the chains"
+}
+puts "scan stitch: [dict size $first_stages] synchronizer first stages found"
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Connect one chain through its flops, from scan_in to scan_out
+set chain_index 0
+foreach clock $chain_clocks {
+  set flops [dict get $chains $clock]
+
+  # Order the flops in an even number of strips, north to south in the
+  # first strip, south to north in the next
+  set xs [lmap inst $flops { lindex [centre $inst] 0 }]
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set strip_dbu [expr {$strip_width * [$block getDefUnits]}]
+  set strip_count [expr {max(2, 2 * round(($x_high - $x_low) / $strip_dbu / 2))}]
+  set strip_span [expr {($x_high - $x_low + 1.0) / $strip_count}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    set strip [expr {int(($x - $x_low) / $strip_span)}]
+    set key [expr {$strip % 2 ? $y : -$y}]
+    lappend keyed [list $strip $key $inst]
+  }
+  set order [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
+
+  # Never end on the first stage of a synchronizer: bring the last other
+  # flop to the end
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![dict exists $first_stages [[lindex $order $index] getName]]} break
+  }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
+  # Scan input to the first flop, each flop's QN to the next flop's SI
+  set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
+  set previous_net [$scan_in getNet]
+  if {$previous_net eq "NULL"} {
+    set previous_net [odb::dbNet_create $block "scan_in\[$chain_index\]"]
+    $scan_in connect $previous_net
+  }
+  set link 0
+  foreach inst $order {
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+    }
+    $scan_input connect $previous_net
+    set output [$inst findITerm QN]
+    set previous_net [$output getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [odb::dbNet_create $block "scan_link_${chain_index}_$link"]
+      $output connect $previous_net
+    }
+    incr link
+  }
+
+  # The scan output leaves its tie and is driven through a buffer beside
+  # the last flop, so that the functional net keeps its name
+  set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
+  set old_net [$scan_out getNet]
+  if {$old_net ne "NULL"} {
+    $scan_out disconnect
+    if {[llength [$old_net getBTerms]] == 0} {
+      foreach iterm [$old_net getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+        }
+      }
+      if {[llength [$old_net getITerms]] == 0} {
+        odb::dbNet_destroy $old_net
+      }
+    }
+  }
+  set out_net [odb::dbNet_create $block "scan_chain_out_$chain_index"]
+  $scan_out connect $out_net
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain_index"]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $out_net
+  set last [lindex $order end]
+  $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+
+  puts "scan stitch: chain $chain_index on $clock, [llength $order] flops in $strip_count strips, ends at [[lindex $order end] getName]"
+  incr chain_index
+}
+global_connect

@@ -1,0 +1,171 @@
+# c2c_slice floorplan
+
+set build $::env(SLICE_BUILD)
+source flow/common/kit.tcl
+
+# Read the synthesized netlist and its constraints
+read_verilog $::env(SLICE_NETLIST)
+link_design c2c_slice
+set scan_en_free 1
+read_sdc $::env(SLICE_SDC)
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set db [ord::get_db]
+
+proc master_area {master} {
+  expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}
+}
+
+# Measure the netlist: cells, macros, the scan swap still to come, and the
+# share of the receive and transmit units
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+set unit_area [dict create rx 0.0 tx 0.0 shared 0.0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [master_area $master]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set scan_growth [expr {$scan_growth + [master_area $twin] - $area}]
+  }
+  switch -glob [$inst getName] {
+    u_rx_link.* - u_rx_rel.* { set unit rx }
+    u_tx.* { set unit tx }
+    default { set unit shared }
+  }
+  dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
+}
+
+# Size the core: cells with scan, grown by what the clock tree, repair,
+# hold buffers and taps added in the last placement, plus the macros, at
+# 62% utilization once routed, about 1.2 wide to 1 high
+set routed_growth 1.16
+set utilization 0.62
+set aspect 1.2
+set routed_cell_area [expr {($cell_area + $scan_growth) * $routed_growth}]
+set core_area [expr {($routed_cell_area + $macro_area) / $utilization}]
+set site_width 0.054
+set row_height 0.270
+set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+
+# Keep a margin of four rows round the core for pins and the rings' ends
+set margin 1.08
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Split receive from transmit by area, the shared units counted half to each
+set rx_share [expr {([dict get $unit_area rx] + [dict get $unit_area shared] / 2) \
+  / ([dict get $unit_area rx] + [dict get $unit_area tx] + [dict get $unit_area shared])}]
+set boundary_x [expr {$margin + $site_width * round($rx_share * $core_width / $site_width)}]
+
+puts [format "floorplan: cells %.0f um2, scan swap %+.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
+puts [format "floorplan: core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um" \
+  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
+puts [format "floorplan: receive %.0f um2, transmit %.0f um2, shared %.0f um2, boundary at x = %.2f um (%.0f%%)" \
+  [dict get $unit_area rx] [dict get $unit_area tx] [dict get $unit_area shared] $boundary_x [expr {100 * $rx_share}]]
+
+# Macro blocks: two rows of two facing pairs. In each pair the left macro
+# is mirrored (MY) so that both face a shared vertical channel with their
+# pins. The backs of neighbouring pairs stand two halos apart, which
+# leaves no row between them.
+set halo 1.08
+set macro_grid 2.16
+
+proc snap {value grid} {
+  expr {$grid * round($value / $grid)}
+}
+
+proc macros_of {master_name} {
+  lsort -dictionary [lmap inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    $inst getName
+  }]
+}
+
+proc place_macro_block {master_name left_x low_y channel} {
+  global block halo macro_grid site_width
+  set master [$::db findMaster $master_name]
+  set width [expr {[$master getWidth] / double($::dbu)}]
+  set height [expr {[$master getHeight] / double($::dbu)}]
+  set pair_width [expr {2 * $width + $channel}]
+  set low_y [snap $low_y $macro_grid]
+
+  # Macro n holds word bits 64n to 64n+63 (in name order): lanes run west
+  # to east, the two macros of a lane one above the other
+  set index 0
+  foreach name [macros_of $master_name] {
+    set column [expr {$index / 2}]
+    set row [expr {1 - $index % 2}]
+    set x [expr {$left_x + ($column / 2) * ($pair_width + 2 * $halo)}]
+    if {$column % 2} {
+      set x [expr {$x + $width + $channel}]
+      set orient R0
+    } else {
+      set orient MY
+    }
+    set y [snap [expr {$low_y + $row * ($height + 2 * $halo)}] $macro_grid]
+    place_macro -macro_name $name -location [list [snap $x $site_width] $y] -orientation $orient
+    [$block findInst $name] setPlacementStatus FIRM
+    incr index
+  }
+  set block_width [expr {2 * $pair_width + 2 * $halo}]
+  list $left_x $low_y [expr {$left_x + $block_width}] [expr {$low_y + 2 * $height + 2 * $halo}]
+}
+
+# The channel holds the interface registers of two macros and their hold
+# buffers; it narrows where the transmit part is not wide enough for it
+set macro_width [expr {[[$db findMaster fakeregfile_64x64] getWidth] / double($dbu)}]
+set core_left $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+set tx_room [expr {$core_right - $boundary_x - $halo}]
+set channel [expr {min(10.8, $site_width * floor(($tx_room - 4 * $macro_width - 2 * $halo) / 2 / $site_width))}]
+set block_width [expr {4 * $macro_width + 2 * $channel + 2 * $halo}]
+
+# Receive block in the north of the receive part, against the boundary,
+# with room above it for the stream registers
+set rx_height [expr {[[$db findMaster fakeregfile_128x64] getHeight] / double($dbu)}]
+set rx_low [expr {$core_top - 12.0 - 2 * $rx_height - 2 * $halo}]
+set rx_left [snap [expr {$boundary_x - $halo - $block_width}] $site_width]
+set rx_block [place_macro_block fakeregfile_128x64 $rx_left $rx_low $channel]
+
+# Transmit block in the south of the transmit part, against the boundary,
+# with room below it for the word-side sender
+set tx_left [snap [expr {$boundary_x + $halo}] $site_width]
+set tx_block [place_macro_block fakeregfile_64x64 $tx_left [expr {$margin + 20.0}] $channel]
+puts "floorplan: channel $channel um, receive macros $rx_block, transmit macros $tx_block"
+
+# Rows, taps and end caps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Supply grid
+source flow/slice/pdn.tcl
+
+# Pins
+source flow/slice/pins.tcl
+
+# Routing layers of the slice
+set_routing_layers -signal M2-M5 -clock M2-M5
+
+# Swap every flop for its scan twin
+source flow/common/scan_swap.tcl
+
+report_design_area
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def
