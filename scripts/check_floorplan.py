@@ -13,6 +13,7 @@ ASPECT_RANGE = (1.1, 1.3)
 HALO = 1.08
 TOP_LAYER = 5
 CHAINS = {"core_clk": 0, "phy_rx_clk": 1, "phy_tx_clk": 2}
+SLVT_SHARE = 0.28
 MIN_CHANNEL = 5.0
 
 EDGES = [
@@ -180,6 +181,12 @@ def main():
     report.check(UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
                  f"utilization {100 * utilization:.1f}% of a {core_width:.2f} x {core_height:.2f} um core "
                  f"(placed, within {100 * UTILIZATION_RANGE[0]:.0f} to {100 * UTILIZATION_RANGE[1]:.0f}%)")
+    logic_cells = [c["master"] for c in components.values()
+                   if c["master"] in masters and masters[c["master"]]["class"] == "CORE"]
+    slvt = sum(1 for master in logic_cells if master.endswith("_SL"))
+    report.check(slvt <= SLVT_SHARE * len(logic_cells),
+                 f"SLVT {slvt} of {len(logic_cells)} cells ({100 * slvt / max(1, len(logic_cells)):.1f}%, "
+                 f"at most {100 * SLVT_SHARE:.0f}%)")
     aspect = core_width / core_height
     report.check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
                  f"aspect {aspect:.2f} (width over height, {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]})")
