@@ -10,11 +10,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The register files have a typical view only, so their own arcs and
-# checks get 10% either way in place of a slow and a fast corner.
+# The register files have a typical view only, so their arcs get 10%
+# either way in place of a slow and a fast corner, and their setup checks
+# 10% more
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_*]
 
 # Port electrical environment
@@ -75,9 +75,11 @@ set_input_delay -clock phy_rx_clk 0 [get_ports phy_rx_rst_n]
 set_input_delay -clock phy_tx_clk 0 [get_ports phy_tx_rst_n]
 
 # slice_id is tied differently in each of the eight copies, so case
-# analysis cannot fix it. It is static from power-up, and the schedule
-# multiplexer that it steers is never timed through a change of it.
-set_false_path -from [get_ports {slice_id[*]}]
+# analysis cannot fix it. It is static from power-up, so its wire keeps
+# only a bound of one core period.
+set_max_delay $core_period -from [get_ports {slice_id[*]}]
+# A static strap has no hold relation to the clock
+set_false_path -hold -from [get_ports {slice_id[*]}]
 
 # Reset inputs assert asynchronously into the reset synchronizers and
 # their release is resynchronized, so the wire keeps a bound of one
