@@ -1,0 +1,164 @@
+// Transmit stream input
+
+module c2c_tx_input
+  import c2c_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 tx_valid,
+  input  logic                 tx_first,
+  input  logic                 tx_reg,
+  input  logic [BEAT_BITS-1:0] tx_data,
+  input  logic [31:0]          count,
+  input  logic [31:0]          tx_offset,
+  input  logic                 buffer_open,
+  input  logic [3:0]           read_count,
+  output logic                 beat_valid,
+  output logic [3:0]           beat_index,
+  output logic [BEAT_BITS-1:0] beat_data,
+  output logic [31:0]          beat_tag,
+  output logic [7:0]           beat_sequence,
+  output logic                 acc_valid,
+  output logic [63:0]          acc_data,
+  output logic                 ev_tx_drop
+);
+
+  logic                 pin_valid;
+  logic                 pin_first;
+  logic                 pin_reg;
+  logic [BEAT_BITS-1:0] pin_data;
+  logic [31:0]          pin_tag;
+
+  logic       in_vector;
+  logic       admitted;
+  logic [3:0] beat_count;
+  logic [3:0] reserved;
+  logic [7:0] sequence_number;
+  logic [1:0] drops_pending;
+
+  logic       access;
+  logic       start;
+  logic       follow;
+  logic       discard;
+  logic [3:0] reserved_kept;
+  logic [3:0] frames_held;
+  logic       admit;
+  logic [1:0] drop_events;
+  logic [2:0] drops_total;
+
+  // Register the stream and the tag at the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      pin_first <= 1'b0;
+      pin_reg <= 1'b0;
+    end else begin
+      pin_valid <= tx_valid;
+      pin_first <= tx_first;
+      pin_reg <= tx_reg;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_data <= tx_data;
+    pin_tag <= count + tx_offset;
+  end
+
+  // Classify the beat
+  assign access = pin_valid & pin_reg;
+  assign start = pin_valid & ~pin_reg & pin_first;
+  assign follow = pin_valid & ~pin_reg & ~pin_first & in_vector;
+
+  // Drop an admitted vector that stops early or loses its buffer
+  assign discard = in_vector & admitted & (~follow | ~buffer_open);
+
+  // Admit at the first beat when a slot is free
+  assign reserved_kept = reserved - {3'b000, discard};
+  assign frames_held = reserved_kept - read_count;
+  assign admit = start & buffer_open & (frames_held < 4'(TX_SLOTS));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_vector <= 1'b0;
+      admitted <= 1'b0;
+      beat_count <= '0;
+      reserved <= '0;
+      sequence_number <= '0;
+    end else begin
+      if (start) begin
+        in_vector <= 1'b1;
+        admitted <= admit;
+        beat_count <= '0;
+      end else if (follow) begin
+        in_vector <= beat_count != 4'(VECTOR_BEATS - 2);
+        admitted <= admitted & buffer_open;
+        beat_count <= beat_count + 4'd1;
+      end else begin
+        in_vector <= 1'b0;
+        admitted <= 1'b0;
+      end
+
+      if (!buffer_open) begin
+        reserved <= '0;
+      end else begin
+        reserved <= reserved_kept + {3'b000, admit};
+      end
+
+      if (admit) begin
+        sequence_number <= sequence_number + 8'd1;
+      end
+    end
+  end
+
+  // Pass beats of admitted vectors on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= admit | (follow & admitted & buffer_open);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= pin_data;
+    if (start) begin
+      beat_index <= '0;
+    end else begin
+      beat_index <= beat_count + 4'd1;
+    end
+    if (admit) begin
+      beat_tag <= pin_tag;
+      beat_sequence <= sequence_number;
+    end
+  end
+
+  // Split register accesses off
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_valid <= 1'b0;
+    end else begin
+      acc_valid <= access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    acc_data <= pin_data[63:0];
+  end
+
+  // Count drops, two can fall in one cycle
+  assign drop_events = {1'b0, start & ~admit} + {1'b0, discard};
+  assign drops_total = {1'b0, drops_pending} + {1'b0, drop_events};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drops_pending <= '0;
+      ev_tx_drop <= 1'b0;
+    end else begin
+      ev_tx_drop <= drops_total != '0;
+      if (drops_total != '0) begin
+        drops_pending <= 2'(drops_total - 3'd1);
+      end
+    end
+  end
+
+endmodule
