@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match DFFHQNx* $master_name]} {
     lappend plain_flops $inst
-  } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+  } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* $master_name]} {
     lappend other_flops "[$inst getName] ($master_name)"
   }
 }

@@ -14,6 +14,18 @@ proc checkpoint {name} {
   write_def $::build/$name.def
 }
 
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  expr {$area / ($dbu * $dbu)}
+}
+
 proc report_stage {name} {
   foreach clock {core_clk phy_rx_clk phy_tx_clk} {
     set paths [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 -slack_max 0]
@@ -32,6 +44,9 @@ proc report_stage {name} {
   puts [format "place: %-14s utilization %.1f%% (cells, taps and macros over the core)" \
     $name [expr {100 * $area / ([$core dx] * double([$core dy]))}]]
 }
+
+# Cells of the scan netlist with their taps, the base of the growth
+set scan_netlist_area [cell_area]
 
 # Tie cells beside their loads, buffers at the ports
 repair_tie_fanout
@@ -68,6 +83,9 @@ report_stage repair_timing
 checkpoint 3_5_timing
 
 # Results
+set placed_area [cell_area]
+puts [format "place: cells %.0f um2 after placement, %.0f um2 in the scan netlist with taps, growth %.1f%%" \
+  $placed_area $scan_netlist_area [expr {100 * ($placed_area / $scan_netlist_area - 1)}]]
 check_placement
 report_checks -path_delay max -group_path_count 5 -format end
 foreach clock {core_clk phy_rx_clk phy_tx_clk} {
