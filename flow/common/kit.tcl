@@ -14,10 +14,11 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
   read_lef $platform/lef/$macro.lef
 }
 
-# Slow corner timing, register files last
+# Timing of one corner, slow unless KIT_CORNER names FF, register files last
+set corner [expr {[info exists ::env(KIT_CORNER)] ? $::env(KIT_CORNER) : "SS"}]
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
