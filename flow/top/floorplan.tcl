@@ -3,10 +3,6 @@
 source [file join [file dirname [info script]] libs.tcl]
 
 # Read the design
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
 read_lef $::env(TOP_SLICE_LEF)
 read_verilog $::env(TOP_NETLIST)
 link_design c2c_top

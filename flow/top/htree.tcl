@@ -143,9 +143,8 @@ puts [format "htree: tap arrivals %s ps, mean %.1f, spread %.1f" \
   [join [lmap a $arrivals { format %.1f $a }] " "] $tap_mean $tap_spread]
 
 # Delay the spine's own registers to the slices' mean register arrival:
-# the tap arrival plus the slice's own insertion (TOP_SLICE_LATENCY, ps),
-# less what the spine's leaf tree will add
-set slice_latency [expr {[info exists ::env(TOP_SLICE_LATENCY)] ? $::env(TOP_SLICE_LATENCY) : 400.0}]
+# the tap arrival plus the slice's own insertion, less what the spine's
+# leaf tree will add
 set spine_leaf 60.0
 set spine_target [expr {$tap_mean + $slice_latency - $spine_leaf}]
 set spine_net $root_out

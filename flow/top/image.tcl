@@ -1,6 +1,6 @@
-# Layout picture
+# Top layout picture
 
-set platform $::env(PLATFORM_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -8,11 +8,22 @@ foreach vt {R L SL} {
 read_lef $::env(TOP_SLICE_LEF)
 read_def $::env(IMAGE_DEF)
 
-# Draw the whole strip, then a close view of the spine and its neighbours
-save_image -resolution 1.0 $::env(IMAGE_PNG)
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set height [expr {[$die dy] / double($dbu)}]
-save_image -area [list [expr {$middle - 240}] 0 [expr {$middle + 240}] $height] -resolution 0.25 \
-  [file rootname $::env(IMAGE_PNG)]_spine.png
+# Draw cells, slices and clock wires without the supply grid: the whole
+# strip, then the spine with its two neighbours
+set image [file normalize $::env(IMAGE_PNG)]
+set spine_image [file rootname $image]_spine.png
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die dx]]
+set height [ord::dbu_to_microns [$die dy]]
+set middle [expr {$width / 2}]
+set spine_area [list [expr {$middle - 230}] 0 [expr {$middle + 230}] $height]
+gui::show "
+  gui::set_display_controls {Nets/Signal} visible false
+  gui::set_display_controls {Nets/Power} visible false
+  gui::set_display_controls {Nets/Ground} visible false
+  gui::set_display_controls {Misc/Scale bar} visible true
+  gui::fit
+  save_image -resolution [expr {$width / 2400.0}] $image
+  save_image -area {$spine_area} -resolution [expr {460.0 / 2400}] $spine_image
+" false

@@ -1,14 +1,11 @@
-# Top libraries
+# Top views
 
-set platform $::env(PLATFORM_DIR)
-set results $::env(TOP_RESULTS)
-set_thread_count $::env(TOP_THREADS)
+set results $::env(TOP_BUILD)
+source flow/common/kit.tcl
 
-# Read the slow corner, all three thresholds, and the slice view
-set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
-}
+# Read the slice's slow corner view
 read_liberty $::env(TOP_SLICE_LIB)
+
+# The slices' own clock insertion from their taps to their registers, ps.
+# 400 is the plan's share: 650 in all, of which about 250 in the H-tree.
+set slice_latency [expr {[info exists ::env(TOP_SLICE_LATENCY)] ? $::env(TOP_SLICE_LATENCY) : 400.0}]

@@ -7,7 +7,7 @@ read_sdc constraints/c2c_top_func.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M6
 set_routing_layers -signal M2-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+set_dont_use [concat $dont_use_cells {*_SL}]
 
 # Give every port its own buffer, and every tied pin its own tie cell.
 # buffer_ports passes over clock ports: the H-tree root serves core_clk,
@@ -32,7 +32,6 @@ set tap_latency 0.0
 foreach pin $taps {
   set tap_latency [expr {$tap_latency + [get_property $pin arrival_max_rise] / [llength $taps]}]
 }
-set slice_latency [expr {[info exists ::env(TOP_SLICE_LATENCY)] ? $::env(TOP_SLICE_LATENCY) : 400.0}]
 unset_propagated_clock [get_clocks core_clk]
 set_clock_latency [expr {$tap_latency + $slice_latency}] [get_clocks core_clk]
 set_clock_latency $tap_latency $taps
@@ -46,6 +45,7 @@ repair_design
 detailed_placement
 improve_placement
 write_db $results/5_1_place.odb
+write_def $results/5_1_place.def
 
 # Repair setup on ideal clocks, then legalize again
 estimate_parasitics -placement
