@@ -8,6 +8,7 @@ module c2c_tx_framer
   input  logic                 beat_valid,
   input  logic [3:0]           beat_index,
   input  logic [BEAT_BITS-1:0] beat_data,
+  input  logic [31:0]          beat_crc,
   input  logic [31:0]          beat_tag,
   input  logic [7:0]           beat_sequence,
   output logic                 word_valid,
@@ -36,20 +37,7 @@ module c2c_tx_framer
     return advance_beat(crc32_update(32'hFFFF_FFFF, MSG_BITS'(header_of(fields)), 12));
   endfunction
 
-  // Build the XOR masks of every linear map
-  function automatic logic [31:0][BEAT_BITS-1:0] beat_masks();
-    logic [31:0][BEAT_BITS-1:0] masks;
-    logic [31:0] column;
-    masks = '0;
-    for (int position = 0; position < BEAT_BITS; position++) begin
-      column = crc32_update(32'h0, MSG_BITS'(1) << position, BEAT_BITS / 8);
-      for (int out = 0; out < 32; out++) begin
-        masks[out][position] = column[out];
-      end
-    end
-    return masks;
-  endfunction
-
+  // Build the XOR masks of the linear maps
   function automatic logic [31:0][31:0] state_masks();
     logic [31:0][31:0] masks;
     logic [31:0] column;
@@ -89,7 +77,6 @@ module c2c_tx_framer
     return masks;
   endfunction
 
-  localparam logic [31:0][BEAT_BITS-1:0]  BEAT_MASKS = beat_masks();
   localparam logic [31:0][31:0]           STATE_MASKS = state_masks();
   localparam logic [31:0][FIELD_BITS-1:0] HEADER_MASKS = header_masks();
   localparam logic [31:0]                 HEADER_BASE = header_crc('0);
@@ -101,6 +88,9 @@ module c2c_tx_framer
   logic [95:0]           header;
   logic [31:0]           crc;
   logic [31:0]           crc_next;
+  logic                  first;
+  logic [31:0]           crc_kept;
+  logic [FIELD_BITS-1:0] fields_kept;
   logic [MSG_BITS-1:0]   partial;
   logic [MSG_BITS-1:0]   partial_next;
   logic                  tail;
@@ -119,15 +109,15 @@ module c2c_tx_framer
 
   assign header = {check, 32'h0, beat_sequence, KIND_VECTOR, beat_tag};
 
-  // Advance the CRC-32 by one beat, header folded into beat 0
+  // Advance the CRC-32 by one beat, header folded into beat 0, state and header gated at the leaves
+  assign first = beat_index == 4'd0;
+  assign crc_kept = crc & {32{~first}};
+  assign fields_kept = fields & {FIELD_BITS{first}};
+
   always_comb begin
     for (int out = 0; out < 32; out++) begin
-      crc_next[out] = ^(beat_data & BEAT_MASKS[out]);
-      if (beat_index == 4'd0) begin
-        crc_next[out] = crc_next[out] ^ HEADER_BASE[out] ^ (^(fields & HEADER_MASKS[out]));
-      end else begin
-        crc_next[out] = crc_next[out] ^ (^(crc & STATE_MASKS[out]));
-      end
+      crc_next[out] = beat_crc[out] ^ (^(crc_kept & STATE_MASKS[out])) ^ (^(fields_kept & HEADER_MASKS[out]))
+                    ^ (first & HEADER_BASE[out]);
     end
   end
 

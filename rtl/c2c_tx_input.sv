@@ -16,6 +16,7 @@ module c2c_tx_input
   output logic                 beat_valid,
   output logic [3:0]           beat_index,
   output logic [BEAT_BITS-1:0] beat_data,
+  output logic [31:0]          beat_crc,
   output logic [31:0]          beat_tag,
   output logic [7:0]           beat_sequence,
   output logic                 acc_valid,
@@ -23,11 +24,28 @@ module c2c_tx_input
   output logic                 ev_tx_drop
 );
 
+  // CRC-32 term of each beat bit, state zero
+  function automatic logic [31:0][BEAT_BITS-1:0] beat_masks();
+    logic [31:0][BEAT_BITS-1:0] masks;
+    logic [31:0] column;
+    masks = '0;
+    for (int position = 0; position < BEAT_BITS; position++) begin
+      column = crc32_update(32'h0, MSG_BITS'(1) << position, BEAT_BITS / 8);
+      for (int out = 0; out < 32; out++) begin
+        masks[out][position] = column[out];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][BEAT_BITS-1:0] BEAT_MASKS = beat_masks();
+
   logic                 pin_valid;
   logic                 pin_first;
   logic                 pin_reg;
   logic [BEAT_BITS-1:0] pin_data;
-  logic [31:0]          pin_tag;
+  logic [31:0]          pin_count;
+  logic [31:0]          pin_offset;
 
   logic       in_vector;
   logic       admitted;
@@ -46,7 +64,7 @@ module c2c_tx_input
   logic [1:0] drop_events;
   logic [2:0] drops_total;
 
-  // Register the stream and the tag at the pins
+  // Register the stream, count and offset at the pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
@@ -61,7 +79,8 @@ module c2c_tx_input
 
   always_ff @(posedge clk) begin
     pin_data <= tx_data;
-    pin_tag <= count + tx_offset;
+    pin_count <= count;
+    pin_offset <= tx_offset;
   end
 
   // Classify the beat
@@ -119,15 +138,19 @@ module c2c_tx_input
     end
   end
 
+  // Register the beat with its CRC-32 term, which the framer adds to the running state
   always_ff @(posedge clk) begin
     beat_data <= pin_data;
+    for (int out = 0; out < 32; out++) begin
+      beat_crc[out] <= ^(pin_data & BEAT_MASKS[out]);
+    end
     if (start) begin
       beat_index <= '0;
     end else begin
       beat_index <= beat_count + 4'd1;
     end
     if (admit) begin
-      beat_tag <= pin_tag;
+      beat_tag <= pin_count + pin_offset;
       beat_sequence <= sequence_number;
     end
   end

@@ -26,6 +26,7 @@ module c2c_tx_path
   logic                 beat_valid;
   logic [3:0]           beat_index;
   logic [BEAT_BITS-1:0] beat_data;
+  logic [31:0]          beat_crc;
   logic [31:0]          beat_tag;
   logic [7:0]           beat_sequence;
   logic                 message_valid;
@@ -66,6 +67,7 @@ module c2c_tx_path
     .beat_valid    (beat_valid),
     .beat_index    (beat_index),
     .beat_data     (beat_data),
+    .beat_crc      (beat_crc),
     .beat_tag      (beat_tag),
     .beat_sequence (beat_sequence),
     .acc_valid     (acc_valid),
@@ -80,6 +82,7 @@ module c2c_tx_path
     .beat_valid    (beat_valid),
     .beat_index    (beat_index),
     .beat_data     (beat_data),
+    .beat_crc      (beat_crc),
     .beat_tag      (beat_tag),
     .beat_sequence (beat_sequence),
     .word_valid    (message_valid),
