@@ -109,7 +109,7 @@ module c2c_tx_framer
 
   assign header = {check, 32'h0, beat_sequence, KIND_VECTOR, beat_tag};
 
-  // Advance the CRC-32 by one beat, header folded into beat 0, state and header gated at the leaves
+  // Advance the CRC-32 by one beat, with the header folded into beat 0
   assign first = beat_index == 4'd0;
   assign crc_kept = crc & {32{~first}};
   assign fields_kept = fields & {FIELD_BITS{first}};

@@ -91,7 +91,8 @@ module c2c_tx_input
   // Drop an admitted vector that stops early or loses its buffer
   assign discard = in_vector & admitted & (~follow | ~buffer_open);
 
-  // Admit at the first beat when a slot is free
+  // Admit at the first beat when a slot is free. The reservation count runs ahead of
+  // the published frames by the vectors still in the pipeline, so they hold their slots.
   assign reserved_kept = reserved - {3'b000, discard};
   assign frames_held = reserved_kept - read_count;
   assign admit = start & buffer_open & (frames_held < 4'(TX_SLOTS));
@@ -168,7 +169,7 @@ module c2c_tx_input
     acc_data <= pin_data[63:0];
   end
 
-  // Count drops, two can fall in one cycle
+  // Pulse once per drop, holding a second drop of the same cycle for the next one
   assign drop_events = {1'b0, start & ~admit} + {1'b0, discard};
   assign drops_total = {1'b0, drops_pending} + {1'b0, drop_events};
 
