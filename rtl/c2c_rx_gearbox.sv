@@ -1,0 +1,118 @@
+// Receive gearbox, 448 to 256 bits
+
+module c2c_rx_gearbox
+  import c2c_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [WORD_BITS-1:0] read_data,
+  input  logic                 header_capture,
+  input  logic                 start,
+  output logic                 beat_valid,
+  output logic                 beat_first,
+  output logic                 beat_last,
+  output logic                 beat_error,
+  output logic [BEAT_BITS-1:0] beat_data,
+  output logic                 ev_error
+);
+
+  localparam int STEPS = 11;
+  localparam int OFFSETS [8] = '{12, 28, 36, 44, 52, 60, 68, 76};
+
+  logic [STEPS:2]      step;
+  logic [43:0][7:0]    header;
+  logic [55:0][7:0]    older;
+  logic [55:0][7:0]    newest;
+  logic                failed;
+  logic                capture;
+  logic                shift;
+  logic [111:0][7:0]   window;
+  logic [7:0]          select;
+
+  // Step through the release, one bit per cycle after the decision
+  // Steps 2 to 11 carry beats 0 to 9, and words 1 to 5 of the frame arrive
+  // from the macros in steps 2, 4, 5, 7 and 9.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else begin
+      step <= {step[STEPS-1:2], start};
+    end
+  end
+
+  assign capture = step[2] || step[4] || step[5] || step[7] || step[9];
+  assign shift = step[4] || step[5] || step[7] || step[9];
+
+  // Hold the header word, bytes 12 to 55
+  always_ff @(posedge clk) begin
+    if (header_capture) begin
+      header <= read_data[447:96];
+    end
+  end
+
+  // Hold the two latest frame words
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      newest <= read_data[MSG_BITS-1:0];
+    end
+    if (shift) begin
+      older <= newest;
+    end
+  end
+
+  // Collect uncorrectable codewords and the CRC-32 result
+  always_ff @(posedge clk) begin
+    if (start) begin
+      failed <= 1'b0;
+    end else if (capture) begin
+      failed <= failed || |read_data[451:448] || (step[9] && !read_data[457]);
+    end
+  end
+
+  // Place the header word or the older word below the newest
+  // The header stands in for word 0 in beats 0 and 1, and its bytes 0 to 11
+  // are never selected.
+  always_comb begin
+    window[55:0] = older;
+    if (step[2] || step[3]) begin
+      window[11:0] = '0;
+      window[55:12] = header;
+    end
+    window[111:56] = newest;
+  end
+
+  // Select each beat from the window by its first byte
+  always_comb begin
+    select[0] = step[2];
+    select[1] = step[6];
+    select[2] = step[8];
+    select[3] = step[3] || step[10];
+    select[4] = step[5];
+    select[5] = step[7];
+    select[6] = step[9];
+    select[7] = step[4] || step[11];
+  end
+
+  always_comb begin
+    beat_data = '0;
+    for (int choice = 0; choice < 8; choice++) begin
+      if (select[choice]) begin
+        beat_data = beat_data | window[OFFSETS[choice] +: 32];
+      end
+    end
+  end
+
+  assign beat_valid = |step;
+  assign beat_first = step[2];
+  assign beat_last = step[11];
+  assign beat_error = step[11] && failed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_error <= 1'b0;
+    end else begin
+      ev_error <= beat_error;
+    end
+  end
+
+endmodule
