@@ -25,7 +25,7 @@ module c2c_tx_sender
   logic [3:0] write_gray_sync;
   logic [3:0] write_gray_seen;
   logic       open;
-  logic       drained;
+  logic       closing;
   logic       active;
   logic [2:0] position;
   logic [2:0] next_position;
@@ -61,24 +61,23 @@ module c2c_tx_sender
     end
   end
 
-  // Reset handshake, word side
+  // Reset handshake, word side. The acknowledge rises with the cleared read count, which
+  // is safe because the core opens two cycles after it sees the acknowledge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_req <= 1'b1;
       word_ack <= 1'b0;
       open <= 1'b0;
-      drained <= 1'b0;
     end else begin
       if (core_ack_seen) begin
         word_req <= 1'b0;
       end
       if (!core_req_seen) begin
         word_ack <= 1'b0;
-      end else if (drained) begin
+      end else if (!issue) begin
         word_ack <= 1'b1;
       end
       open <= ~word_req & ~word_ack & ~core_req_seen;
-      drained <= ~open & ~active;
     end
   end
 
@@ -90,6 +89,9 @@ module c2c_tx_sender
 
   assign re = issue;
   assign raddr = base + 6'(next_position);
+
+  // Clear the counts in any cycle without a read while the buffer is closing
+  assign closing = ~open | core_req_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,7 +109,7 @@ module c2c_tx_sender
         base <= (base == 6'(LAST_BASE)) ? 6'd0 : base + 6'(FRAME_WORDS);
         read_count <= read_count + 4'd1;
         read_gray <= (read_count + 4'd1) ^ ((read_count + 4'd1) >> 1);
-      end else if (!open && !active) begin
+      end else if (closing && !issue) begin
         base <= '0;
         read_count <= '0;
         read_gray <= '0;
