@@ -1,0 +1,191 @@
+// Configuration ring node
+
+module c2c_ring_node (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [2:0]  slice_id,
+
+  // Ring hops
+  input  logic        cfg_fwd_in_valid,
+  input  logic        cfg_fwd_in_first,
+  input  logic [31:0] cfg_fwd_in_data,
+  output logic        cfg_fwd_out_valid,
+  output logic        cfg_fwd_out_first,
+  output logic [31:0] cfg_fwd_out_data,
+  input  logic        cfg_ret_in_valid,
+  input  logic        cfg_ret_in_first,
+  input  logic [31:0] cfg_ret_in_data,
+  output logic        cfg_ret_out_valid,
+  output logic        cfg_ret_out_first,
+  output logic [31:0] cfg_ret_out_data,
+
+  // Access beats and responses
+  input  logic        acc_valid,
+  input  logic [63:0] acc_data,
+  output logic        ev_reg_drop,
+  output logic        rsp_valid,
+  output logic [63:0] rsp_data,
+  input  logic        rsp_taken,
+
+  // Register port
+  output logic        reg_read,
+  output logic        reg_write,
+  output logic [11:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic [31:0] reg_rdata,
+  input  logic        reg_error
+);
+
+  localparam logic [1:0] KIND_REQUEST = 2'd0;
+  localparam logic [1:0] KIND_COMMAND = 2'd1;
+  localparam logic [1:0] KIND_RESPONSE = 2'd2;
+
+  typedef struct packed {
+    logic [7:0]  id;
+    logic        write;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+  } access_t;
+
+  logic          fwd_head;
+  logic          command_here;
+  logic          response_here;
+  logic          command_data;
+  logic          command_write;
+  logic [11:0]   command_addr;
+  logic          response_data;
+
+  access_t       queue [2];
+  logic [1:0]    queue_count;
+  access_t       beat;
+  logic          push;
+  logic          pop;
+  logic          outstanding;
+  logic          inject;
+  logic          inject_data;
+  logic [31:0]   inject_wdata;
+
+  // Recognise commands and responses for this slice
+  assign fwd_head = cfg_fwd_in_valid && cfg_fwd_in_first;
+  assign command_here = fwd_head && cfg_fwd_in_data[30:29] == KIND_COMMAND
+                        && cfg_fwd_in_data[15:12] == {1'b0, slice_id};
+  assign response_here = fwd_head && cfg_fwd_in_data[30:29] == KIND_RESPONSE
+                         && cfg_fwd_in_data[28:26] == slice_id;
+
+  // Register access as the command's data word passes
+  assign reg_addr = command_data ? command_addr : cfg_fwd_in_data[11:0];
+  assign reg_read = command_data && !command_write;
+  assign reg_write = command_data && command_write;
+  assign reg_wdata = cfg_fwd_in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_data <= 1'b0;
+      response_data <= 1'b0;
+    end else begin
+      command_data <= command_here;
+      response_data <= response_here;
+    end
+    if (command_here) begin
+      command_write <= cfg_fwd_in_data[24];
+      command_addr <= cfg_fwd_in_data[11:0];
+    end
+  end
+
+  // Forward hop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_fwd_out_valid <= 1'b0;
+      cfg_fwd_out_first <= 1'b0;
+    end else begin
+      cfg_fwd_out_valid <= cfg_fwd_in_valid && !response_here && !response_data;
+      cfg_fwd_out_first <= cfg_fwd_in_first;
+    end
+    if (command_here) begin
+      cfg_fwd_out_data <= {cfg_fwd_in_data[31:26], reg_error, cfg_fwd_in_data[24:0]};
+    end else if (command_data && !command_write) begin
+      cfg_fwd_out_data <= reg_rdata;
+    end else begin
+      cfg_fwd_out_data <= cfg_fwd_in_data;
+    end
+  end
+
+  // Hold the response until the stream takes it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+    end else if (response_data) begin
+      rsp_valid <= 1'b1;
+    end else if (rsp_taken) begin
+      rsp_valid <= 1'b0;
+    end
+    if (response_here) begin
+      rsp_data[63:32] <= {cfg_fwd_in_data[23:16], 6'd0, cfg_fwd_in_data[25:24], cfg_fwd_in_data[15:0]};
+    end
+    if (response_data) begin
+      rsp_data[31:0] <= cfg_fwd_in_data;
+    end
+  end
+
+  // Access queue of two, the head leaving as it is injected
+  assign beat = '{id: acc_data[63:56], write: acc_data[48], addr: acc_data[47:32], wdata: acc_data[31:0]};
+  assign pop = inject;
+  assign push = acc_valid && (queue_count != 2'd2 || pop);
+  assign ev_reg_drop = acc_valid && !push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count + 2'(push) - 2'(pop);
+    end
+    if (pop) begin
+      queue[0] <= queue[1];
+    end
+    if (push && (queue_count == 2'd0 || (queue_count == 2'd1 && pop))) begin
+      queue[0] <= beat;
+    end
+    if (push && ((queue_count == 2'd1 && !pop) || queue_count == 2'd2)) begin
+      queue[1] <= beat;
+    end
+  end
+
+  // Inject the head into an empty slot, one access outstanding
+  assign inject = cfg_ret_in_first && !cfg_ret_in_valid && queue_count != 2'd0 && !outstanding;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= 1'b0;
+      inject_data <= 1'b0;
+    end else begin
+      if (inject) begin
+        outstanding <= 1'b1;
+      end else if (rsp_taken) begin
+        outstanding <= 1'b0;
+      end
+      inject_data <= inject;
+    end
+    if (inject) begin
+      inject_wdata <= queue[0].wdata;
+    end
+  end
+
+  // Return hop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_ret_out_valid <= 1'b0;
+      cfg_ret_out_first <= 1'b0;
+    end else begin
+      cfg_ret_out_valid <= cfg_ret_in_valid || inject || inject_data;
+      cfg_ret_out_first <= cfg_ret_in_first;
+    end
+    if (inject) begin
+      cfg_ret_out_data <= {1'b0, KIND_REQUEST, slice_id, 1'b0, queue[0].write, queue[0].id, queue[0].addr};
+    end else if (inject_data) begin
+      cfg_ret_out_data <= inject_wdata;
+    end else begin
+      cfg_ret_out_data <= cfg_ret_in_data;
+    end
+  end
+
+endmodule
