@@ -66,7 +66,7 @@ module c2c_decoder (
   assign push = in_head_seen && ring_in_valid && !ring_in_first && in_head[30:29] == KIND_REQUEST;
   assign command_back = in_head_seen && ring_in_valid && !ring_in_first && in_head[30:29] == KIND_COMMAND;
 
-  // Requests in arrival order
+  // Queue requests in arrival order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -117,7 +117,7 @@ module c2c_decoder (
     end
   end
 
-  // One access at a time: command out and back, then the response
+  // Execute one access at a time
   assign pop = state == FREE && fill != '0;
 
   always_ff @(posedge clk) begin
@@ -147,7 +147,7 @@ module c2c_decoder (
     end
   end
 
-  // Message to send: command, spine response or error response
+  // Prepare the command or response
   always_ff @(posedge clk) begin
     if (pop) begin
       if (head_target < TARGET_SPINE) begin
@@ -166,7 +166,7 @@ module c2c_decoder (
     end
   end
 
-  // Drive the slots, first flag on every other cycle
+  // Drive the slots with the first flag on every other cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_out_valid <= 1'b0;

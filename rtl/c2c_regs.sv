@@ -53,7 +53,8 @@ module c2c_regs (
 
   assign reg_error = !(hit_rx_offset || hit_tx_offset || hit_status || |hit_counter);
 
-  // Offsets behind one clock gate
+  // Gate the offset registers' clock. The gate also opens during reset,
+  // because the offsets clear through it.
   assign offset_enable = !rst_n || (reg_write && (hit_rx_offset || hit_tx_offset));
 
   c2c_clock_gate u_offset_gate (
@@ -77,7 +78,7 @@ module c2c_regs (
     end
   end
 
-  // Event counters in address order
+  // Count events in address order
   assign events = {ev_reg_drop, ev_tx_drop, ev_gap, ev_error, ev_corrected,
                    ev_abort, ev_full, ev_bad_header, ev_early, ev_late};
 
@@ -93,7 +94,7 @@ module c2c_regs (
     end
   end
 
-  // Read multiplexer
+  // Select the read data
   always_comb begin
     reg_rdata = '0;
     if (reg_read) begin

@@ -65,14 +65,15 @@ module c2c_ring_node (
   logic          inject_data;
   logic [31:0]   inject_wdata;
 
-  // Recognise commands and responses for this slice
+  // Recognize commands and responses for this slice
   assign fwd_head = cfg_fwd_in_valid && cfg_fwd_in_first;
   assign command_here = fwd_head && cfg_fwd_in_data[30:29] == KIND_COMMAND
                         && cfg_fwd_in_data[15:12] == {1'b0, slice_id};
   assign response_here = fwd_head && cfg_fwd_in_data[30:29] == KIND_RESPONSE
                          && cfg_fwd_in_data[28:26] == slice_id;
 
-  // Register access as the command's data word passes
+  // Decode the incoming address while word 0 passes, for its error bit, and
+  // access the register with the held address while word 1 passes.
   assign reg_addr = command_data ? command_addr : cfg_fwd_in_data[11:0];
   assign reg_read = command_data && !command_write;
   assign reg_write = command_data && command_write;
@@ -127,7 +128,8 @@ module c2c_ring_node (
     end
   end
 
-  // Access queue of two, the head leaving as it is injected
+  // The head leaves the queue as its request is injected, so a beat that
+  // arrives in that cycle still finds room.
   assign beat = '{id: acc_data[63:56], write: acc_data[48], addr: acc_data[47:32], wdata: acc_data[31:0]};
   assign pop = inject;
   assign push = acc_valid && (queue_count != 2'd2 || pop);
@@ -150,7 +152,7 @@ module c2c_ring_node (
     end
   end
 
-  // Inject the head into an empty slot, one access outstanding
+  // Inject the head into an empty slot
   assign inject = cfg_ret_in_first && !cfg_ret_in_valid && queue_count != 2'd0 && !outstanding;
 
   always_ff @(posedge clk) begin

@@ -87,7 +87,7 @@ module c2c_slice (
   logic         rx_open;
   logic         tx_open;
 
-  // Reset synchronizers, one per clock
+  // Synchronize each reset to its clock
   c2c_reset_sync u_core_rst (
     .clk      (core_clk),
     .rst_n_in (core_rst_n),
@@ -238,7 +238,7 @@ module c2c_slice (
     .tx_offset     (tx_offset)
   );
 
-  // Scan is stitched after synthesis
+  // Tie off scan until it is stitched after synthesis
   assign scan_out = '0;
 
 endmodule

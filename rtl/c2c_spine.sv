@@ -41,7 +41,7 @@ module c2c_spine (
     .count_east (sched_east)
   );
 
-  // Ring from the west return hops to the east forward hops
+  // Pass the ring across the spine
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       cfg_east_out_valid <= 1'b0;
@@ -66,7 +66,7 @@ module c2c_spine (
     .ring_out_data  (cfg_west_out_data)
   );
 
-  // Scan is stitched after synthesis
+  // Tie off scan until it is stitched after synthesis
   assign scan_out = 1'b0;
 
 endmodule
