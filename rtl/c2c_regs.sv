@@ -37,6 +37,10 @@ module c2c_regs (
   logic                hit_tx_offset;
   logic                hit_status;
   logic [COUNTERS-1:0] hit_counter;
+  logic                select_rx_offset;
+  logic                select_tx_offset;
+  logic                select_status;
+  logic [COUNTERS-1:0] select_counter;
   logic [COUNTERS-1:0] events;
   logic [15:0]         counters [COUNTERS];
   logic                offset_enable;
@@ -53,9 +57,19 @@ module c2c_regs (
 
   assign reg_error = !(hit_rx_offset || hit_tx_offset || hit_status || |hit_counter);
 
+  // The address comes a cycle ahead of reg_read and reg_write. Register the
+  // decode here, so that the ring input that carries the address reaches
+  // only the error bit, never the read data or the clock gate.
+  always_ff @(posedge clk) begin
+    select_rx_offset <= hit_rx_offset;
+    select_tx_offset <= hit_tx_offset;
+    select_status <= hit_status;
+    select_counter <= hit_counter;
+  end
+
   // Gate the offset registers' clock. The gate also opens during reset,
   // because the offsets clear through it.
-  assign offset_enable = !rst_n || (reg_write && (hit_rx_offset || hit_tx_offset));
+  assign offset_enable = !rst_n || (reg_write && (select_rx_offset || select_tx_offset));
 
   c2c_clock_gate u_offset_gate (
     .clk       (clk),
@@ -69,10 +83,10 @@ module c2c_regs (
       rx_offset <= '0;
       tx_offset <= '0;
     end else begin
-      if (reg_write && hit_rx_offset) begin
+      if (reg_write && select_rx_offset) begin
         rx_offset <= reg_wdata;
       end
-      if (reg_write && hit_tx_offset) begin
+      if (reg_write && select_tx_offset) begin
         tx_offset <= reg_wdata;
       end
     end
@@ -86,7 +100,7 @@ module c2c_regs (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         counters[index] <= '0;
-      end else if (reg_write && hit_counter[index]) begin
+      end else if (reg_write && select_counter[index]) begin
         counters[index] <= '0;
       end else if (events[index] && counters[index] != 16'hFFFF) begin
         counters[index] <= counters[index] + 16'd1;
@@ -98,17 +112,17 @@ module c2c_regs (
   always_comb begin
     reg_rdata = '0;
     if (reg_read) begin
-      if (hit_rx_offset) begin
+      if (select_rx_offset) begin
         reg_rdata = rx_offset;
       end
-      if (hit_tx_offset) begin
+      if (select_tx_offset) begin
         reg_rdata = tx_offset;
       end
-      if (hit_status) begin
+      if (select_status) begin
         reg_rdata = {29'd0, tx_open, rx_open, rx_locked};
       end
       for (int index = 0; index < COUNTERS; index++) begin
-        if (hit_counter[index]) begin
+        if (select_counter[index]) begin
           reg_rdata = {16'd0, counters[index]};
         end
       end

@@ -52,7 +52,6 @@ module c2c_ring_node (
   logic          response_here;
   logic          command_data;
   logic          command_write;
-  logic [11:0]   command_addr;
   logic          response_data;
 
   access_t       queue [2];
@@ -60,6 +59,7 @@ module c2c_ring_node (
   access_t       beat;
   logic          push;
   logic          pop;
+  logic          drop;
   logic          outstanding;
   logic          inject;
   logic          inject_data;
@@ -72,9 +72,9 @@ module c2c_ring_node (
   assign response_here = fwd_head && cfg_fwd_in_data[30:29] == KIND_RESPONSE
                          && cfg_fwd_in_data[28:26] == slice_id;
 
-  // Decode the incoming address while word 0 passes, for its error bit, and
-  // access the register with the held address while word 1 passes.
-  assign reg_addr = command_data ? command_addr : cfg_fwd_in_data[11:0];
+  // Present the address with word 0, for the error bit, and access the
+  // register while word 1 passes
+  assign reg_addr = cfg_fwd_in_data[11:0];
   assign reg_read = command_data && !command_write;
   assign reg_write = command_data && command_write;
   assign reg_wdata = cfg_fwd_in_data;
@@ -89,7 +89,6 @@ module c2c_ring_node (
     end
     if (command_here) begin
       command_write <= cfg_fwd_in_data[24];
-      command_addr <= cfg_fwd_in_data[11:0];
     end
   end
 
@@ -133,13 +132,15 @@ module c2c_ring_node (
   assign beat = '{id: acc_data[63:56], write: acc_data[48], addr: acc_data[47:32], wdata: acc_data[31:0]};
   assign pop = inject;
   assign push = acc_valid && (queue_count != 2'd2 || pop);
-  assign ev_reg_drop = acc_valid && !push;
+  assign drop = acc_valid && !push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
+      ev_reg_drop <= 1'b0;
     end else begin
       queue_count <= queue_count + 2'(push) - 2'(pop);
+      ev_reg_drop <= drop;
     end
     if (pop) begin
       queue[0] <= queue[1];
