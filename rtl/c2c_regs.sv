@@ -33,43 +33,41 @@ module c2c_regs (
   localparam logic [11:0] ADDR_STATUS = 12'h002;
   localparam logic [11:0] ADDR_COUNTERS = 12'h010;
 
-  logic                hit_rx_offset;
-  logic                hit_tx_offset;
-  logic                hit_status;
-  logic [COUNTERS-1:0] hit_counter;
-  logic                select_rx_offset;
-  logic                select_tx_offset;
-  logic                select_status;
-  logic [COUNTERS-1:0] select_counter;
+  logic [11:0]         address;
+  logic [12:0]         hit;
+  logic [12:0]         select;
   logic [COUNTERS-1:0] events;
   logic [15:0]         counters [COUNTERS];
   logic                offset_enable;
   logic                offset_clk;
 
-  // Decode the offset
-  assign hit_rx_offset = reg_addr == ADDR_RX_OFFSET;
-  assign hit_tx_offset = reg_addr == ADDR_TX_OFFSET;
-  assign hit_status = reg_addr == ADDR_STATUS;
+  // Decode one address into one bit per register
+  function automatic logic [12:0] decode(input logic [11:0] offset);
+    logic [12:0] bits;
+    bits[0] = offset == ADDR_RX_OFFSET;
+    bits[1] = offset == ADDR_TX_OFFSET;
+    bits[2] = offset == ADDR_STATUS;
+    for (int index = 0; index < COUNTERS; index++) begin
+      bits[3+index] = offset == ADDR_COUNTERS + 12'(index);
+    end
+    return bits;
+  endfunction
 
-  for (genvar index = 0; index < COUNTERS; index++) begin : g_hit
-    assign hit_counter[index] = reg_addr == ADDR_COUNTERS + 12'(index);
-  end
+  // The address comes a cycle ahead of reg_read and reg_write. Register it
+  // here, so that the ring input that carries it reaches only the error bit,
+  // never the read data or the clock gate.
+  assign hit = decode(reg_addr);
+  assign reg_error = hit == '0;
 
-  assign reg_error = !(hit_rx_offset || hit_tx_offset || hit_status || |hit_counter);
-
-  // The address comes a cycle ahead of reg_read and reg_write. Register the
-  // decode here, so that the ring input that carries the address reaches
-  // only the error bit, never the read data or the clock gate.
   always_ff @(posedge clk) begin
-    select_rx_offset <= hit_rx_offset;
-    select_tx_offset <= hit_tx_offset;
-    select_status <= hit_status;
-    select_counter <= hit_counter;
+    address <= reg_addr;
   end
+
+  assign select = decode(address);
 
   // Gate the offset registers' clock. The gate also opens during reset,
   // because the offsets clear through it.
-  assign offset_enable = !rst_n || (reg_write && (select_rx_offset || select_tx_offset));
+  assign offset_enable = !rst_n || (reg_write && (select[0] || select[1]));
 
   c2c_clock_gate u_offset_gate (
     .clk       (clk),
@@ -83,10 +81,10 @@ module c2c_regs (
       rx_offset <= '0;
       tx_offset <= '0;
     end else begin
-      if (reg_write && select_rx_offset) begin
+      if (reg_write && select[0]) begin
         rx_offset <= reg_wdata;
       end
-      if (reg_write && select_tx_offset) begin
+      if (reg_write && select[1]) begin
         tx_offset <= reg_wdata;
       end
     end
@@ -100,7 +98,7 @@ module c2c_regs (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         counters[index] <= '0;
-      end else if (reg_write && select_counter[index]) begin
+      end else if (reg_write && select[3+index]) begin
         counters[index] <= '0;
       end else if (events[index] && counters[index] != 16'hFFFF) begin
         counters[index] <= counters[index] + 16'd1;
@@ -112,17 +110,17 @@ module c2c_regs (
   always_comb begin
     reg_rdata = '0;
     if (reg_read) begin
-      if (select_rx_offset) begin
+      if (select[0]) begin
         reg_rdata = rx_offset;
       end
-      if (select_tx_offset) begin
+      if (select[1]) begin
         reg_rdata = tx_offset;
       end
-      if (select_status) begin
+      if (select[2]) begin
         reg_rdata = {29'd0, tx_open, rx_open, rx_locked};
       end
       for (int index = 0; index < COUNTERS; index++) begin
-        if (select_counter[index]) begin
+        if (select[3+index]) begin
           reg_rdata = {16'd0, counters[index]};
         end
       end

@@ -54,16 +54,15 @@ module c2c_ring_node (
   logic          command_write;
   logic          response_data;
 
+  logic          beat_valid;
+  access_t       beat;
   access_t       queue [2];
   logic [1:0]    queue_count;
-  access_t       beat;
   logic          push;
   logic          pop;
-  logic          drop;
   logic          outstanding;
   logic          inject;
   logic          inject_data;
-  logic [31:0]   inject_wdata;
 
   // Recognize commands and responses for this slice
   assign fwd_head = cfg_fwd_in_valid && cfg_fwd_in_first;
@@ -87,12 +86,11 @@ module c2c_ring_node (
       command_data <= command_here;
       response_data <= response_here;
     end
-    if (command_here) begin
-      command_write <= cfg_fwd_in_data[24];
-    end
+    command_write <= cfg_fwd_in_data[24];
   end
 
-  // Forward hop
+  // Forward hop. Only the error bit depends on the match in the same cycle,
+  // which keeps the ring input off wide enables.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_fwd_out_valid <= 1'b0;
@@ -101,16 +99,16 @@ module c2c_ring_node (
       cfg_fwd_out_valid <= cfg_fwd_in_valid && !response_here && !response_data;
       cfg_fwd_out_first <= cfg_fwd_in_first;
     end
-    if (command_here) begin
-      cfg_fwd_out_data <= {cfg_fwd_in_data[31:26], reg_error, cfg_fwd_in_data[24:0]};
-    end else if (command_data && !command_write) begin
+    if (reg_read) begin
       cfg_fwd_out_data <= reg_rdata;
     end else begin
       cfg_fwd_out_data <= cfg_fwd_in_data;
+      cfg_fwd_out_data[25] <= cfg_fwd_in_data[25] || (command_here && reg_error);
     end
   end
 
-  // Hold the response until the stream takes it
+  // Hold the response until the stream takes it. Word 0 is still in the
+  // forward hop register while word 1 passes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
@@ -119,28 +117,32 @@ module c2c_ring_node (
     end else if (rsp_taken) begin
       rsp_valid <= 1'b0;
     end
-    if (response_here) begin
-      rsp_data[63:32] <= {cfg_fwd_in_data[23:16], 6'd0, cfg_fwd_in_data[25:24], cfg_fwd_in_data[15:0]};
-    end
     if (response_data) begin
-      rsp_data[31:0] <= cfg_fwd_in_data;
+      rsp_data <= {cfg_fwd_out_data[23:16], 6'd0, cfg_fwd_out_data[25:24], cfg_fwd_out_data[15:0], cfg_fwd_in_data};
     end
   end
 
-  // The head leaves the queue as its request is injected, so a beat that
-  // arrives in that cycle still finds room.
-  assign beat = '{id: acc_data[63:56], write: acc_data[48], addr: acc_data[47:32], wdata: acc_data[31:0]};
-  assign pop = inject;
-  assign push = acc_valid && (queue_count != 2'd2 || pop);
-  assign drop = acc_valid && !push;
+  // Register each access beat before it meets the queue. The head leaves
+  // the queue in the cycle after its injection, so a beat judged then still
+  // finds room, as if it had arrived in the cycle of the injection.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= acc_valid;
+    end
+    beat <= '{id: acc_data[63:56], write: acc_data[48], addr: acc_data[47:32], wdata: acc_data[31:0]};
+  end
+
+  assign pop = inject_data;
+  assign push = beat_valid && (queue_count != 2'd2 || pop);
+  assign ev_reg_drop = beat_valid && !push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
-      ev_reg_drop <= 1'b0;
     end else begin
       queue_count <= queue_count + 2'(push) - 2'(pop);
-      ev_reg_drop <= drop;
     end
     if (pop) begin
       queue[0] <= queue[1];
@@ -168,9 +170,6 @@ module c2c_ring_node (
       end
       inject_data <= inject;
     end
-    if (inject) begin
-      inject_wdata <= queue[0].wdata;
-    end
   end
 
   // Return hop
@@ -185,7 +184,7 @@ module c2c_ring_node (
     if (inject) begin
       cfg_ret_out_data <= {1'b0, KIND_REQUEST, slice_id, 1'b0, queue[0].write, queue[0].id, queue[0].addr};
     end else if (inject_data) begin
-      cfg_ret_out_data <= inject_wdata;
+      cfg_ret_out_data <= queue[0].wdata;
     end else begin
       cfg_ret_out_data <= cfg_ret_in_data;
     end
