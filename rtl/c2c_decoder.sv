@@ -28,8 +28,10 @@ module c2c_decoder (
     WAIT
   } state_t;
 
-  logic                     in_head_seen;
-  logic [31:0]              in_head;
+  logic                     in_first_seen;
+  logic                     in_message;
+  logic [31:0]              in_word;
+  logic [31:0]              in_word_prev;
   logic                     push;
   logic [63:0]              fifo [DEPTH];
   logic [POINTER_BITS-1:0]  write_pointer;
@@ -51,20 +53,22 @@ module c2c_decoder (
   logic [31:0]              spine_data;
   logic                     spine_error;
 
-  // Frame the input by its own first flag
+  // Frame the input by its own first flag. Both words are registered
+  // before they are used, because the ring arrives from across the spine.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_head_seen <= 1'b0;
+      in_first_seen <= 1'b0;
+      in_message <= 1'b0;
     end else begin
-      in_head_seen <= ring_in_valid && ring_in_first;
+      in_first_seen <= ring_in_valid && ring_in_first;
+      in_message <= in_first_seen && ring_in_valid && !ring_in_first;
     end
-    if (ring_in_valid && ring_in_first) begin
-      in_head <= ring_in_data;
-    end
+    in_word <= ring_in_data;
+    in_word_prev <= in_word;
   end
 
-  assign push = in_head_seen && ring_in_valid && !ring_in_first && in_head[30:29] == KIND_REQUEST;
-  assign command_back = in_head_seen && ring_in_valid && !ring_in_first && in_head[30:29] == KIND_COMMAND;
+  assign push = in_message && in_word_prev[30:29] == KIND_REQUEST;
+  assign command_back = in_message && in_word_prev[30:29] == KIND_COMMAND;
 
   // Queue requests in arrival order
   always_ff @(posedge clk) begin
@@ -82,7 +86,7 @@ module c2c_decoder (
       fill <= fill + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
     end
     if (push) begin
-      fifo[write_pointer] <= {ring_in_data, in_head};
+      fifo[write_pointer] <= {in_word, in_word_prev};
     end
   end
 
@@ -161,8 +165,8 @@ module c2c_decoder (
         out_data <= head_write ? head_data : 32'd0;
       end
     end else if (state == WAIT && command_back) begin
-      out_word <= {in_head[31], KIND_RESPONSE, in_head[28:0]};
-      out_data <= ring_in_data;
+      out_word <= {in_word_prev[31], KIND_RESPONSE, in_word_prev[28:0]};
+      out_data <= in_word;
     end
   end
 
