@@ -130,7 +130,7 @@ bits        field
 31:0        read data; for a write, the data written
 47:32       address
 48          1 for a write
-49          error: the address decodes to no register (read data 0)
+49          error: the address decodes to no register (a read then returns 0)
 63:56       request identifier
 255:64      zero
 ==========  ====================================
@@ -204,7 +204,8 @@ same register, accesses from two slices            Executed in the order in whic
 read after write, one slice                        The write's response leaves before the read's request is sent,
                                                    so the read returns the written value.
 register response and vector beat, same cycle      The vector beat goes out; the response waits for the first cycle
-                                                   without a vector beat, at most ten cycles.
+                                                   without a vector beat. Vectors released back to back hold it
+                                                   until the run of beats ends; it is never lost.
 access beat with the queue full                    Dropped and counted in ``REG_DROP``; no response.
 access beat inside a vector                        The vector is discarded (``TX_DROP``) and the access is taken.
 two frames whose tags are equal or closer than     The second head's time comes while the first is being sent:

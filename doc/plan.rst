@@ -281,6 +281,20 @@ registered modular difference gives the late and early flags.
 A frame with a CRC-32 error or an uncorrectable codeword in words 1 to 5 is
 released on time. ``rx_error`` is then high on its last beat.
 
+In one cycle the decisions on a head take this priority: a bad header, then the
+equality (a release, or a drop as late when a vector is being sent), then the
+late flag, then the early flag. The late and early flags come from the
+difference registered in the previous cycle, and are ignored until the current
+head's held release value has been valid for one cycle, so that a stale
+difference never drops a new head. The header word of the next head is read in
+the cycle in which the previous head is released or dropped, so that a tag
+exactly ten cycles after the previous one is released on time. A write to
+``RX_OFFSET`` reaches the held release value one cycle after the write.
+
+The read count that crosses to the writer advances when a dropped head is
+retired, or after the last word of a released vector has been read, never at the
+release decision, so the writer cannot reuse a slot that is still being read.
+
 Transmit path
 -------------
 
@@ -388,9 +402,11 @@ an asynchronous reset.
 reset alone             effect
 ======================  ==========================================================================
 ``core_rst_n``           Clears counters, registers, queues, the playout state and the core side of
-                         both buffers. Every buffered frame is lost, in both directions. The other
-                         side of each buffer finishes the frame it is on, discards its buffer state
-                         and reopens at a frame boundary once both sides show reset done. Register
+                         both buffers. Every buffered frame is lost, in both directions, except that
+                         the transmit word side may still send one whole frame that it starts in
+                         the two or three word cycles before the reset reaches it. The other side
+                         of each buffer finishes the frame it is on, discards its buffer state and
+                         reopens at a frame boundary once both sides show reset done. Register
                          values return to their reset values.
 ``phy<k>_rx_rst_n``      The receiver returns to hunting. A frame in progress is discarded, and every
                          frame in the receive buffer that has not started to leave is dropped. A
@@ -398,7 +414,8 @@ reset alone             effect
 ``phy<k>_tx_rst_n``      The sender drives idle words. Every frame in the transmit buffer is dropped,
                          including one in progress on the PHY, which is cut. The receiver at the
                          far end aborts that frame. Vectors arriving on the transmit stream are
-                         dropped and counted until the buffer reopens.
+                         dropped and counted until the buffer reopens. A vector already taken
+                         whole but not yet written into the buffer is lost without a count.
 ======================  ==========================================================================
 
 Each reset must stay low for at least four cycles of its own clock, with its
