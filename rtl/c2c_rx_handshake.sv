@@ -11,7 +11,8 @@ module c2c_rx_handshake (
   output logic acknowledge,
   output logic down,
   output logic clear,
-  output logic open
+  output logic open,
+  output logic peer_down_seen
 );
 
   logic seen_request;
@@ -62,5 +63,6 @@ module c2c_rx_handshake (
   end
 
   assign open = !down && !acknowledge && !clearing && !seen_request && !seen_down;
+  assign peer_down_seen = seen_down;
 
 endmodule

@@ -1,0 +1,266 @@
+// Receive playout controller
+
+module c2c_rx_playout
+  import c2c_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [31:0]          count,
+  input  logic [31:0]          rx_offset,
+  input  logic [4:0]           write_count_gray,
+  input  logic                 open,
+  input  logic                 clear,
+  output logic                 permit,
+  input  logic [WORD_BITS-1:0] read_data,
+  output logic                 read_enable,
+  output logic [6:0]           read_address,
+  output logic [4:0]           read_count_gray,
+  output logic                 header_capture,
+  output logic                 start,
+  output logic                 ev_late,
+  output logic                 ev_early,
+  output logic                 ev_bad_header,
+  output logic                 ev_gap
+);
+
+  // Cycles from the release decision to the first beat at the port
+  localparam logic [31:0] LATENCY = 32'd3;
+  localparam logic [6:0] LAST_SLOT_BASE = 7'(FRAME_WORDS * (RX_SLOTS - 1));
+  localparam int STEPS = 9;
+
+  logic [4:0]  write_count_seen;
+  logic [4:0]  write_count;
+  logic [4:0]  frames_waiting;
+  logic [4:0]  head_count;
+  logic [6:0]  head_base;
+  logic [6:0]  head_word1;
+  logic [4:0]  release_count;
+  logic [6:0]  release_base;
+  logic [4:0]  read_count;
+  logic [4:0]  freed_limit;
+  logic [STEPS:1] step;
+  logic        reading;
+  logic        busy;
+  logic        fetch_issued;
+  logic        fetch_reading;
+  logic        fetch;
+  logic        head_valid;
+  logic [1:0]  head_age;
+  logic [31:0] tag;
+  logic [7:0]  kind;
+  logic [7:0]  sequence_number;
+  logic [3:0]  uncorrectable;
+  logic        check_good;
+  logic        head_good;
+  logic [31:0] release_value;
+  logic [31:0] distance;
+  logic        late;
+  logic        early;
+  logic        held;
+  logic        judged;
+  logic        due;
+  logic        release_now;
+  logic        drop_bad;
+  logic        drop_busy;
+  logic        drop_late;
+  logic        drop_early;
+  logic        retire;
+  logic        scheduled;
+  logic [6:0]  scheduled_address;
+  logic [7:0]  last_sequence;
+  logic        sequence_known;
+
+  c2c_sync #(
+    .WIDTH (5)
+  ) u_write_count_sync (
+    .clk (clk),
+    .d   (write_count_gray),
+    .q   (write_count_seen)
+  );
+
+  // Convert the writer's count from Gray code
+  always_comb begin
+    for (int index = 0; index < 5; index++) begin
+      write_count[index] = ^(write_count_seen >> index);
+    end
+  end
+
+  // Step through a release, one bit per cycle after the decision
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else begin
+      step <= {step[STEPS-1:1], release_now};
+    end
+  end
+
+  assign start = step[1];
+
+  // Words 2 to 5 of the released frame are read in steps 2, 3, 5 and 7
+  // Word 1 is read by the decision itself.
+  always_comb begin
+    scheduled = step[2] || step[3] || step[5] || step[7];
+    unique case (1'b1)
+      step[2]: scheduled_address = release_base + 7'd2;
+      step[3]: scheduled_address = release_base + 7'd3;
+      step[5]: scheduled_address = release_base + 7'd4;
+      default: scheduled_address = release_base + 7'd5;
+    endcase
+  end
+
+  // Block a second release until the last beat of this one has been decided
+  // The last word is read at the end of step 8.
+  assign busy = |step;
+  assign reading = |step[8:1];
+  assign permit = !reading;
+
+  // Fetch the next header word as soon as a whole frame waits and the port is free
+  assign frames_waiting = write_count - head_count;
+  assign fetch = open && !clear && !head_valid && !fetch_issued && !fetch_reading && !scheduled &&
+                 frames_waiting != 5'd0 && frames_waiting <= 5'(RX_SLOTS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      fetch_issued <= 1'b0;
+      fetch_reading <= 1'b0;
+    end else begin
+      fetch_issued <= fetch;
+      fetch_reading <= fetch_issued;
+    end
+  end
+
+  assign header_capture = fetch_reading;
+
+  // Hold the header fields of the head
+  always_ff @(posedge clk) begin
+    if (header_capture) begin
+      tag <= read_data[31:0];
+      kind <= read_data[39:32];
+      sequence_number <= read_data[47:40];
+      uncorrectable <= read_data[451:448];
+      check_good <= read_data[456];
+    end
+  end
+
+  // Age the head from its capture, so that each stage below is used only once valid
+  // Age 1: header check and release value; age 3: late and early flags.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || retire) begin
+      head_valid <= 1'b0;
+      head_age <= '0;
+    end else if (header_capture) begin
+      head_valid <= 1'b1;
+      head_age <= '0;
+    end else if (head_valid && head_age != 2'd3) begin
+      head_age <= head_age + 2'd1;
+    end
+  end
+
+  assign held = head_valid && head_age != 2'd0;
+  assign judged = head_valid && head_age == 2'd3;
+
+  // Hold the release value, recomputed every cycle from the current offset
+  always_ff @(posedge clk) begin
+    head_good <= kind == KIND_VECTOR && check_good && uncorrectable == '0;
+    release_value <= tag - rx_offset - LATENCY;
+  end
+
+  // Measure the distance to the release time off the decision path
+  // The difference of this cycle is the distance two cycles on, when the
+  // flags made from it are used.
+  always_ff @(posedge clk) begin
+    distance <= release_value - count + 32'd1;
+    late <= distance[31] || distance < LATENCY;
+    early <= !distance[31] && distance > EARLY_LIMIT;
+  end
+
+  // Decide the release in one cycle
+  assign due = count == release_value;
+  assign release_now = due && held && head_good && open && !busy;
+
+  // Drop a head by priority: bad header, time while busy, late, early
+  always_comb begin
+    drop_bad = held && !head_good && open;
+    drop_busy = due && held && head_good && open && busy;
+    drop_late = judged && head_good && open && !due && late;
+    drop_early = judged && head_good && open && !due && !late && early;
+  end
+
+  assign retire = release_now || drop_bad || drop_busy || drop_late || drop_early;
+
+  // Drive the read port beside each macro
+  assign read_enable = release_now || scheduled || fetch;
+  assign read_address = release_now ? head_word1 : (scheduled ? scheduled_address : head_base);
+
+  // Advance the head after a release or drop
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      head_count <= '0;
+      head_base <= '0;
+      head_word1 <= 7'd1;
+    end else if (retire) begin
+      head_count <= head_count + 5'd1;
+      if (head_base == LAST_SLOT_BASE) begin
+        head_base <= '0;
+        head_word1 <= 7'd1;
+      end else begin
+        head_base <= head_base + 7'(FRAME_WORDS);
+        head_word1 <= head_base + 7'(FRAME_WORDS + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_now) begin
+      release_count <= head_count;
+      release_base <= head_base;
+    end
+  end
+
+  // Free frames one at a time, never past a vector still being read
+  assign freed_limit = reading ? release_count : head_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      read_count <= '0;
+    end else if (read_count != freed_limit) begin
+      read_count <= read_count + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_count_gray <= '0;
+    end else begin
+      read_count_gray <= read_count ^ (read_count >> 1);
+    end
+  end
+
+  // Check the sequence number of every good header
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sequence_known <= 1'b0;
+      last_sequence <= '0;
+    end else if (held && head_age == 2'd1 && head_good && open) begin
+      sequence_known <= 1'b1;
+      last_sequence <= sequence_number;
+    end
+  end
+
+  // Raise one event per dropped head
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_late <= 1'b0;
+      ev_early <= 1'b0;
+      ev_bad_header <= 1'b0;
+      ev_gap <= 1'b0;
+    end else begin
+      ev_late <= drop_busy || drop_late;
+      ev_early <= drop_early;
+      ev_bad_header <= drop_bad;
+      ev_gap <= held && head_age == 2'd1 && head_good && open && sequence_known &&
+                sequence_number != last_sequence + 8'd1;
+    end
+  end
+
+endmodule
