@@ -26,8 +26,9 @@ module c2c_rx_gearbox
   logic                failed;
   logic                capture;
   logic                shift;
-  logic [111:0][7:0]   window;
-  logic [7:0]          select;
+  logic [3:0][111:0][7:0] window;
+  logic [3:0][7:0]     select;
+  logic [3:0]          use_header;
 
   // Step through the release, one bit per cycle after the decision
   // Steps 2 to 11 carry beats 0 to 9, and words 1 to 5 of the frame arrive
@@ -73,31 +74,38 @@ module c2c_rx_gearbox
   // The header stands in for word 0 in beats 0 and 1, and its bytes 0 to 11
   // are never selected.
   always_comb begin
-    window[55:0] = older;
-    if (step[2] || step[3]) begin
-      window[11:0] = '0;
-      window[55:12] = header;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      window[quarter][55:0] = older;
+      if (use_header[quarter]) begin
+        window[quarter][11:0] = '0;
+        window[quarter][55:12] = header;
+      end
+      window[quarter][111:56] = newest;
     end
-    window[111:56] = newest;
   end
 
-  // Select each beat from the window by its first byte
-  always_comb begin
-    select[0] = step[2];
-    select[1] = step[6];
-    select[2] = step[8];
-    select[3] = step[3] || step[10];
-    select[4] = step[5];
-    select[5] = step[7];
-    select[6] = step[9];
-    select[7] = step[4] || step[11];
+  // Register the beat selects a cycle ahead, one copy per quarter of the beat
+  // Each select drives every bit of the beat, so the copies split the load.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select <= '0;
+      use_header <= '0;
+    end else begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        select[quarter] <= {step[3] || step[10], step[8], step[6], step[4], step[2] || step[9],
+                            step[7], step[5], start};
+        use_header[quarter] <= start || step[2];
+      end
+    end
   end
 
   always_comb begin
     beat_data = '0;
-    for (int choice = 0; choice < 8; choice++) begin
-      if (select[choice]) begin
-        beat_data = beat_data | window[OFFSETS[choice] +: 32];
+    for (int index = 0; index < 32; index++) begin
+      for (int choice = 0; choice < 8; choice++) begin
+        if (select[index / 8][choice]) begin
+          beat_data[8*index +: 8] = beat_data[8*index +: 8] | window[index / 8][OFFSETS[choice] + index];
+        end
       end
     end
   end

@@ -31,6 +31,8 @@ module c2c_rx_playout
   logic [4:0]  write_count_seen;
   logic [4:0]  write_count;
   logic [4:0]  frames_waiting;
+  logic [4:0]  frames_after;
+  logic        frame_waits;
   logic [4:0]  head_count;
   logic [6:0]  head_base;
   logic [6:0]  head_word1;
@@ -45,7 +47,7 @@ module c2c_rx_playout
   logic        fetch_reading;
   logic        fetch;
   logic        head_valid;
-  logic [1:0]  head_age;
+  logic [2:0]  head_age;
   logic [31:0] tag;
   logic [7:0]  kind;
   logic [7:0]  sequence_number;
@@ -56,8 +58,13 @@ module c2c_rx_playout
   logic [31:0] distance;
   logic        late;
   logic        early;
-  logic        held;
+  logic        checked;
   logic        judged;
+  logic        held_next;
+  logic        armed;
+  logic        blocked;
+  logic [31:0] tag_early;
+  logic [31:0] count_delayed;
   logic        due;
   logic        release_now;
   logic        drop_bad;
@@ -109,15 +116,30 @@ module c2c_rx_playout
   end
 
   // Block a second release until the last beat of this one has been decided
-  // The last word is read at the end of step 8.
+  // The last word is read at the end of step 8. A release in the cycle in
+  // which a clear request is first seen is finished before the clear.
   assign busy = |step;
   assign reading = |step[8:1];
-  assign permit = !reading;
+  assign permit = !reading && !release_now;
 
   // Fetch the next header word as soon as a whole frame waits and the port is free
+  // Whether a frame waits is registered, for the head as it will be after
+  // this cycle's release or drop.
   assign frames_waiting = write_count - head_count;
+  assign frames_after = frames_waiting - 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      frame_waits <= 1'b0;
+    end else if (retire) begin
+      frame_waits <= frames_after != 5'd0 && frames_after <= 5'(RX_SLOTS);
+    end else begin
+      frame_waits <= frames_waiting != 5'd0 && frames_waiting <= 5'(RX_SLOTS);
+    end
+  end
+
   assign fetch = open && !clear && !head_valid && !fetch_issued && !fetch_reading && !scheduled &&
-                 frames_waiting != 5'd0 && frames_waiting <= 5'(RX_SLOTS);
+                 frame_waits;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -143,7 +165,7 @@ module c2c_rx_playout
   end
 
   // Age the head from its capture, so that each stage below is used only once valid
-  // Age 1: header check and release value; age 3: late and early flags.
+  // Age 1: header check; age 2: release value; age 4: late and early flags.
   always_ff @(posedge clk) begin
     if (!rst_n || clear || retire) begin
       head_valid <= 1'b0;
@@ -151,37 +173,54 @@ module c2c_rx_playout
     end else if (header_capture) begin
       head_valid <= 1'b1;
       head_age <= '0;
-    end else if (head_valid && head_age != 2'd3) begin
-      head_age <= head_age + 2'd1;
+    end else if (head_valid && head_age != 3'd4) begin
+      head_age <= head_age + 3'd1;
     end
   end
 
-  assign held = head_valid && head_age != 2'd0;
-  assign judged = head_valid && head_age == 2'd3;
+  assign checked = head_valid && head_age != 3'd0;
+  assign judged = head_valid && head_age == 3'd4;
 
   // Hold the release value, recomputed every cycle from the current offset
   always_ff @(posedge clk) begin
     head_good <= kind == KIND_VECTOR && check_good && uncorrectable == '0;
-    release_value <= tag - rx_offset - LATENCY;
+    tag_early <= tag - LATENCY;
+    release_value <= tag_early - rx_offset;
   end
 
   // Measure the distance to the release time off the decision path
-  // The difference of this cycle is the distance two cycles on, when the
-  // flags made from it are used.
+  // The count is registered first, so the difference of this cycle is the
+  // distance three cycles on, when the flags made from it are used.
   always_ff @(posedge clk) begin
-    distance <= release_value - count + 32'd1;
+    count_delayed <= count;
+    distance <= release_value - count_delayed;
     late <= distance[31] || distance < LATENCY;
     early <= !distance[31] && distance > EARLY_LIMIT;
   end
 
+  // Arm the decision a cycle ahead
+  // Armed: a good head with its release value held next cycle and no vector
+  // then being read out. Blocked: the same head while a vector is out.
+  assign held_next = head_valid && head_age >= 3'd1 && !retire && !clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      blocked <= 1'b0;
+    end else begin
+      armed <= held_next && head_good && open && !reading && !release_now;
+      blocked <= held_next && head_good && open && (reading || release_now);
+    end
+  end
+
   // Decide the release in one cycle
   assign due = count == release_value;
-  assign release_now = due && held && head_good && open && !busy;
+  assign release_now = due && armed;
 
   // Drop a head by priority: bad header, time while busy, late, early
   always_comb begin
-    drop_bad = held && !head_good && open;
-    drop_busy = due && held && head_good && open && busy;
+    drop_bad = checked && !head_good && open;
+    drop_busy = due && blocked;
     drop_late = judged && head_good && open && !due && late;
     drop_early = judged && head_good && open && !due && !late && early;
   end
@@ -241,7 +280,7 @@ module c2c_rx_playout
     if (!rst_n) begin
       sequence_known <= 1'b0;
       last_sequence <= '0;
-    end else if (held && head_age == 2'd1 && head_good && open) begin
+    end else if (checked && head_age == 3'd1 && head_good && open) begin
       sequence_known <= 1'b1;
       last_sequence <= sequence_number;
     end
@@ -258,7 +297,7 @@ module c2c_rx_playout
       ev_late <= drop_busy || drop_late;
       ev_early <= drop_early;
       ev_bad_header <= drop_bad;
-      ev_gap <= held && head_age == 2'd1 && head_good && open && sequence_known &&
+      ev_gap <= checked && head_age == 3'd1 && head_good && open && sequence_known &&
                 sequence_number != last_sequence + 8'd1;
     end
   end
