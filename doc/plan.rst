@@ -287,7 +287,7 @@ late flag, then the early flag. The late and early flags come from the
 difference registered in the previous cycle, and are ignored until the current
 head's held release value has been valid for one cycle, so that a stale
 difference never drops a new head. The header word of the next head is read in
-the cycle in which the previous head is released or dropped, so that a tag
+the cycle after the previous head is released or dropped, so that a tag
 exactly ten cycles after the previous one is released on time. A write to
 ``RX_OFFSET`` reaches the held release value one cycle after the write.
 
