@@ -75,7 +75,13 @@ estimate_parasitics -placement
 report_stage detailed
 checkpoint 3_4_detail
 
-# Setup repair on the placed design, then legal sites again
+# Setup repair on the placed design, then a timing pass of the annealer
+# and a second repair, which balance registers between long hops
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+improve_placement -timing_only
+estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
