@@ -53,7 +53,7 @@ repair_tie_fanout
 buffer_ports
 
 # Timing-driven global placement
-global_placement -timing_driven -routability_driven -density 0.68
+global_placement -timing_driven -routability_driven -density 0.60
 estimate_parasitics -placement
 report_stage global
 checkpoint 3_1_global
