@@ -14,6 +14,7 @@ HALO = 1.08
 TOP_LAYER = 5
 CHAINS = {"core_clk": 0, "phy_rx_clk": 1, "phy_tx_clk": 2}
 SLVT_SHARE = 0.28
+SPILL_SHARE = 0.05
 MIN_CHANNEL = 5.0
 
 EDGES = [
@@ -233,6 +234,31 @@ def main():
         boundary = (rx_box[2] + tx_box[0]) / 2
     else:
         boundary = (core[0] + core[2]) / 2
+
+    # Density of the receive and transmit parts, and cells placed in the
+    # part of the other path
+    part_area = {"receive": 0.0, "transmit": 0.0}
+    spill = {"receive": [0.0, 0.0], "transmit": [0.0, 0.0]}
+    for name, component in components.items():
+        if component["xy"] is None or component["master"] not in masters:
+            continue
+        cell = box(name)
+        area = (cell[2] - cell[0]) * (cell[3] - cell[1])
+        part = "receive" if (cell[0] + cell[2]) / 2 < boundary else "transmit"
+        part_area[part] += area
+        home = "receive" if name.startswith(("u_rx_link.", "u_rx_rel.")) else \
+            "transmit" if name.startswith("u_tx.") else None
+        if home:
+            spill[home][0] += area
+            if part != home:
+                spill[home][1] += area
+    for part, (low, high) in (("receive", (core[0], boundary)), ("transmit", (boundary, core[2]))):
+        share = part_area[part] / ((high - low) * core_height)
+        report.check(share <= UTILIZATION_RANGE[1], f"{part} part {100 * share:.1f}% used "
+                     f"(at most {100 * UTILIZATION_RANGE[1]:.0f}%)")
+        moved = spill[part][1] / max(1.0, spill[part][0])
+        report.check(moved <= SPILL_SHARE, f"{100 * moved:.1f}% of the {part} path's area placed in the other part "
+                     f"(at most {100 * SPILL_SHARE:.0f}%)")
 
     # Keep-outs round the macros
     halo_boxes = [(b[0] - HALO + 1e-3, b[1] - HALO + 1e-3, b[2] + HALO - 1e-3, b[3] + HALO - 1e-3)
