@@ -1,10 +1,13 @@
 # c2c_top constraints shared by both modes
 
+# Slices of the strip, west to east
+set slices {0 1 2 3 4 5}
+
 # Core clock, from the spine's north pin
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # Word clocks, one pair per slice from its PHY on the south edge
-foreach k {0 1 2 3 4 5 6 7} {
+foreach k $slices {
   create_clock -name phy${k}_rx_clk -period $word_period [get_ports phy${k}_rx_clk]
   create_clock -name phy${k}_tx_clk -period $word_period [get_ports phy${k}_tx_clk]
 }
@@ -38,7 +41,7 @@ set_input_delay {*}$core_outside -min 0 [get_ports sync_pulse]
 
 # PHY words, counted from the word clock at the pin because the PHY
 # forwards that clock with its data
-foreach k {0 1 2 3 4 5 6 7} {
+foreach k $slices {
   set_input_delay -clock phy${k}_rx_clk -max 420 [get_ports "phy${k}_rx_data[*]"]
   set_input_delay -clock phy${k}_rx_clk -min 0 [get_ports "phy${k}_rx_data[*]"]
   set_output_delay -clock phy${k}_tx_clk -max 420 [get_ports "phy${k}_tx_data[*]"]
@@ -46,10 +49,12 @@ foreach k {0 1 2 3 4 5 6 7} {
 }
 
 # Scan chains: bits 3k to 3k+2 are slice k's core, receive word and
-# transmit word chains, bit 24 is the spine's. A fifth of the period each way.
-set scan_core_in {scan_in[24]}
-set scan_core_out {scan_out[24]}
-foreach k {0 1 2 3 4 5 6 7} {
+# transmit word chains, the last bit is the spine's. A fifth of the period
+# each way.
+set spine_chain [expr {3 * [llength $slices]}]
+set scan_core_in "scan_in\[$spine_chain\]"
+set scan_core_out "scan_out\[$spine_chain\]"
+foreach k $slices {
   lappend scan_core_in "scan_in[[expr {3 * $k}]]"
   lappend scan_core_out "scan_out[[expr {3 * $k}]]"
   foreach chain {rx tx} offset {1 2} {
