@@ -20,9 +20,11 @@ foreach inst [$block getInsts] {
   }
 }
 set slices [lmap entry [lsort -integer -index 0 $slices] { lindex $entry 1 }]
-if {[llength $slices] != 8} {
-  error "expected 8 slices, found [llength $slices]"
+set slice_count [llength $slices]
+if {$slice_count ni {4 6 8}} {
+  error "expected 4, 6 or 8 slices, found $slice_count"
 }
+set west_count [expr {$slice_count / 2}]
 
 # Read the slice outline and the row site
 set slice_master [$db findMaster c2c_slice]
@@ -42,17 +44,15 @@ set margin [expr {9 * $row_height}]
 set channel [expr {floor((12.0 - 0.1) / $site_width) * $site_width}]
 set spine_width [expr {round(100.0 / $site_width) * $site_width}]
 
-# Lay out the row: slices 0 to 3, spine, slices 4 to 7
+# Lay out the row: the west slices, spine, the east slices
 set x $margin
 set slice_y $margin
-foreach inst $slices index {0 1 2 3 4 5 6 7} {
+for {set index 0} {$index < $slice_count} {incr index} {
   set origin($index) $x
   set x [expr {$x + $slice_width}]
-  if {$index == 3} {
-    set spine_x0 $x
+  if {$index == $west_count - 1} {
     set x [expr {$x + $spine_width}]
-    set spine_x1 $x
-  } elseif {$index < 7} {
+  } elseif {$index < $slice_count - 1} {
     set x [expr {$x + $channel}]
   }
 }
@@ -67,12 +67,14 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site [$site getName]
 source $platform/openRoad/make_tracks.tcl
 
-# Place the slices: the west four mirrored so that their inner edges face the spine
-foreach inst $slices index {0 1 2 3 4 5 6 7} {
-  set orientation [expr {$index < 4 ? "MY" : "R0"}]
+# Place the slices: the west half mirrored so that their inner edges face the spine
+set index 0
+foreach inst $slices {
+  set orientation [expr {$index < $west_count ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $origin($index) $slice_y] \
     -orientation $orientation
   $inst setPlacementStatus FIRM
+  incr index
 }
 
 # Report the channels as placed

@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_height [expr {[$die dy] / double($dbu)}]
 
-# Find the slices and the spine between slices 3 and 4
+# Find the slices and the spine between the west and east halves
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "c2c_slice"} continue
   regexp {(\d+)$} [$inst getName] -> number
@@ -16,8 +16,10 @@ foreach inst [$block getInsts] {
   set span($number) [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
   set slice_number($inst) $number
 }
-set spine_x0 [lindex $span(3) 1]
-set spine_x1 [lindex $span(4) 0]
+set slice_count [array size span]
+set west_last [expr {$slice_count / 2 - 1}]
+set spine_x0 [lindex $span($west_last) 1]
+set spine_x1 [lindex $span([expr {$west_last + 1}]) 0]
 set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
 
 # Pins go on M5 tracks, every second one, clear of the margins' supply straps
@@ -91,16 +93,16 @@ foreach bterm [$block getBTerms] {
       set wish_slice $slice_number($inst)
     }
   }
-  if {[regexp {^(?:tx|rx)(\d)_} $name -> number]} {
+  if {[regexp {^(?:tx|rx)(\d+)_} $name -> number]} {
     set group north$number
-  } elseif {[regexp {^phy(\d)_} $name -> number]} {
+  } elseif {[regexp {^phy(\d+)_} $name -> number]} {
     set group south$number
   } else {
     set group spine
   }
   if {$group eq "spine"} {
     # Spine ports line up by the slice that they serve, west to east
-    set order [expr {$wish eq "" || $name eq "scan_en" || [string match *rst* $name] ? 3.5 : $wish_slice}]
+    set order [expr {$wish eq "" || $name eq "scan_en" || [string match *rst* $name] ? $west_last + 0.5 : $wish_slice}]
     lappend members(spine) [list $order $name]
   } else {
     if {$wish eq ""} {
@@ -131,7 +133,7 @@ puts "pins: spine [llength $spine_ports] + core_clk at $clock_x um"
 # Place the stream and PHY ports over their slice, one um clear of its sides
 foreach group [lsort [array names members]] {
   if {$group eq "spine"} continue
-  regexp {^(north|south)(\d)$} $group -> edge number
+  regexp {^(north|south)(\d+)$} $group -> edge number
   set y [expr {$edge eq "north" ? $die_height : 0}]
   set entries [lsort -real -index 0 $members($group)]
   lassign $span($number) x0 x1
