@@ -32,16 +32,43 @@ proc box_x {box} {
   expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}
 }
 
-# Branch points sit in the channels, the root in the middle of the spine
-foreach left {0 1 2 4 5 6} {
-  set right [expr {$left + 1}]
-  set channel($left$right) [expr {([microns [[$slice($left) getBBox] xMax]] + [microns [[$slice($right) getBBox] xMin]]) / 2}]
+# Order each side's slices by their position from the spine
+set slice_count [array size slice]
+set west_count [expr {$slice_count / 2}]
+if {$west_count != 3} {
+  error "htree: the tree is laid out for three slices a side, found $west_count"
 }
-set root_x [expr {([microns [[$slice(3) getBBox] xMax]] + [microns [[$slice(4) getBBox] xMin]]) / 2}]
+set side_slices(west) {}
+set side_slices(east) {}
+for {set number 0} {$number < $slice_count} {incr number} {
+  if {$number < $west_count} {
+    set side_slices(west) [linsert $side_slices(west) 0 $number]
+  } else {
+    lappend side_slices(east) $number
+  }
+}
 
-# The trunk runs five um below the taps, which are on the slices' north edges
-set tap_y [microns [[$tap(4) getBBox] yMin]]
-set tree_y [expr {[microns [[$slice(4) getBBox] yMax]] - 5.0}]
+# The root stands in the middle of the spine, the branch buffers in the
+# channels between positions 0 and 1 and between positions 1 and 2
+set west_inner [lindex $side_slices(west) 0]
+set east_inner [lindex $side_slices(east) 0]
+set root_x [expr {([microns [[$slice($west_inner) getBBox] xMax]] + [microns [[$slice($east_inner) getBBox] xMin]]) / 2}]
+proc channel_x {left right} {
+  global slice
+  set boxes [list [$slice($left) getBBox] [$slice($right) getBBox]]
+  set edges [lsort -real [list [microns [[lindex $boxes 0] xMin]] [microns [[lindex $boxes 0] xMax]] \
+    [microns [[lindex $boxes 1] xMin]] [microns [[lindex $boxes 1] xMax]]]]
+  expr {([lindex $edges 1] + [lindex $edges 2]) / 2}
+}
+foreach side {west east} {
+  lassign $side_slices($side) position0 position1 position2
+  set inner_x($side) [channel_x $position0 $position1]
+  set outer_x($side) [channel_x $position1 $position2]
+}
+set slice_pitch [expr {abs($outer_x(east) - $inner_x(east))}]
+
+# The tree runs five um below the taps, which are on the slices' north edges
+set tree_y [expr {[microns [[$slice($east_inner) getBBox] yMax]] - 5.0}]
 
 # Find a free, legal spot in the row at y, nearest x, for a cell centred there
 proc place_at {inst x y} {
@@ -92,11 +119,29 @@ proc add_buffer {name master x y input} {
   return $output
 }
 
-# Build the tree: root, a repeater and a branch point on each side, then a
-# leaf buffer in each outer channel pair. Every root-to-tap path has four
-# buffers and the same wire length, because the branch points mirror each other.
-# The tree takes SLVT buffers: in RVT its four stages and 600 um of wire
-# took 330 to 390 ps at the slow corner, against about 250 planned.
+proc tap_arrivals {} {
+  global tap_pin
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach number [lsort -integer [array names tap_pin]] {
+    lappend arrivals [get_property [get_pins $tap_pin($number)] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc spread {values} {
+  expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+# Build the tree. On each side the inner buffer in the channel between
+# positions 0 and 1 drives those two taps, and the outer buffer in the
+# channel between positions 1 and 2 drives the last, each over half a slice
+# pitch. The root drives the outer buffer straight and the inner one through
+# a turn buffer half a pitch below it in the spine. The turn's detour down
+# and back makes up the pitch by which the inner channel is nearer, so every
+# root-to-tap path has the same wire.
+# The tree takes SLVT buffers: in RVT its stages and 500 um of wire take
+# far more than the 250 ps that the clock budget gives it.
 set tree_buffer BUFx16f_ASAP7_75t_SL
 foreach iterm [$clock_net getITerms] {
   lappend sinks $iterm
@@ -106,21 +151,42 @@ foreach iterm $sinks {
 }
 set root_out [add_buffer htree_root $tree_buffer $root_x $tree_y $clock_net]
 set tree_nets [list $clock_net $root_out]
-foreach side {west east} inner_channel {23 45} branch_channel {12 56} leaf_channels {{01 23} {45 67}} {
+set turn_y [expr {$tree_y - $slice_pitch / 2}]
+foreach side {west east} {
   set sign [expr {$side eq "west" ? -1 : 1}]
-  # The repeater stands beside the leaf buffer of the same channel, on the
-  # side of the branch point, so that it adds no wire to any path
-  set repeater_out [add_buffer htree_${side}_repeater $tree_buffer \
-    [expr {$channel($inner_channel) + $sign * 1.5}] $tree_y $root_out]
-  set branch_out [add_buffer htree_${side}_branch $tree_buffer $channel($branch_channel) $tree_y $repeater_out]
-  lappend tree_nets $repeater_out $branch_out
-  foreach pair $leaf_channels {
-    set leaf_out [add_buffer htree_${side}_leaf$pair $tree_buffer $channel($pair) $tree_y $branch_out]
-    lappend tree_nets $leaf_out
-    foreach number [split $pair ""] {
-      $tap($number) connect $leaf_out
-    }
+  lassign $side_slices($side) position0 position1 position2
+  set outer_out [add_buffer htree_${side}_outer $tree_buffer $outer_x($side) $tree_y $root_out]
+  $tap($position2) connect $outer_out
+  # The two turn buffers stand side by side; what one's offset adds to the
+  # leg down it takes off the leg out
+  set turn_out [add_buffer htree_${side}_turn $tree_buffer [expr {$root_x + $sign * 1.0}] $turn_y $root_out]
+  set inner_out [add_buffer htree_${side}_inner $tree_buffer $inner_x($side) $tree_y $turn_out]
+  $tap($position0) connect $inner_out
+  $tap($position1) connect $inner_out
+  lappend tree_nets $outer_out $turn_out $inner_out
+}
+
+# Stand in for the slice's clock tree root at every tap while the slice
+# view has no tree of its own, at the tap pin
+set tap_load [get_property [get_lib_pins c2c_slice/core_clk] capacitance]
+set standins {}
+foreach number [array names tap] {
+  set tap_pin($number) [$slice($number) getName]/core_clk
+}
+if {$tap_load > $tap_standin_above} {
+  foreach number [array names tap] {
+    set net [$tap($number) getNet]
+    $tap($number) disconnect
+    set standin [odb::dbInst_create $block [$db findMaster $tap_standin] htree_standin$number]
+    set box [$tap($number) getBBox]
+    $standin setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 1000}]
+    $standin setPlacementStatus PLACED
+    [$standin findITerm A] connect $net
+    set tap_pin($number) htree_standin$number/A
+    lappend standins $standin
   }
+  puts [format "htree: slice view has %.0f fF on core_clk, timed against %s at the taps" \
+    $tap_load $tap_standin]
 }
 
 # Double width and spacing on M6 and M7 for every net of the tree
@@ -129,18 +195,44 @@ foreach net $tree_nets {
   assign_ndr -ndr clock_tree -net [$net getName]
 }
 
-# Measure the taps
+# Size the inner and outer buffers against each other for equal arrival,
+# because the inner one carries two taps and the turn buffer's stage
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set arrivals {}
-foreach number [lsort [array names tap]] {
-  set pin [get_pins [$slice($number) getName]/core_clk]
-  lappend arrivals [get_property $pin arrival_max_rise]
+set candidates {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set best_spread [spread [tap_arrivals]]
+puts [format "htree: spread %.1f ps with %s throughout" $best_spread $tree_buffer]
+foreach pass {1 2} {
+  foreach role {outer inner turn} {
+    set chosen [[[$block findInst htree_west_$role] getMaster] getName]
+    foreach candidate $candidates {
+      foreach side {west east} {
+        set inst [$block findInst htree_${side}_$role]
+        $inst swapMaster [$db findMaster $candidate]
+        place_at $inst [box_x [$inst getBBox]] [microns [[$inst getBBox] yMin]]
+      }
+      set candidate_spread [spread [tap_arrivals]]
+      if {$candidate_spread < $best_spread - 0.05} {
+        set best_spread $candidate_spread
+        set chosen $candidate
+      }
+    }
+    foreach side {west east} {
+      set inst [$block findInst htree_${side}_$role]
+      $inst swapMaster [$db findMaster $chosen]
+      place_at $inst [box_x [$inst getBBox]] [microns [[$inst getBBox] yMin]]
+    }
+  }
 }
+foreach role {turn inner outer} {
+  puts "htree: $role buffers [[[$block findInst htree_west_$role] getMaster] getName]"
+}
+
+# Measure the taps
+set arrivals [tap_arrivals]
 set tap_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set tap_spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 puts [format "htree: tap arrivals %s ps, mean %.1f, spread %.1f" \
-  [join [lmap a $arrivals { format %.1f $a }] " "] $tap_mean $tap_spread]
+  [join [lmap a $arrivals { format %.1f $a }] " "] $tap_mean [spread $arrivals]]
 
 # Delay the spine's own registers to the slices' mean register arrival:
 # the tap arrival plus the slice's own insertion, less what the spine's
@@ -169,9 +261,33 @@ foreach iterm $sinks {
 puts [format "htree: spine branch %d stages, %.1f ps at its tap for a target of %.1f ps" \
   $stages $spine_arrival $spine_target]
 
-# Report the planned wire of each root-to-tap path
-foreach number [lsort [array names tap]] {
-  set length 0.0
+# Measure the taps again with the spine branch on the root
+set arrivals [tap_arrivals]
+puts [format "htree: tap arrivals with the spine branch %s ps, mean %.1f, spread %.1f" \
+  [join [lmap a $arrivals { format %.1f $a }] " "] \
+  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [spread $arrivals]]
+set early [lmap number [lsort -integer [array names tap_pin]] {
+  get_property [get_pins $tap_pin($number)] arrival_min_rise
+}]
+set slews [lmap number [lsort -integer [array names tap_pin]] {
+  get_property [get_pins $tap_pin($number)] slew_max_rise
+}]
+puts [format "htree: early tap arrivals %.1f to %.1f ps, tap slew at most %.1f ps" \
+  [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] [tcl::mathfunc::max {*}$slews]]
+
+# Put the taps back and keep the estimate for placement
+foreach standin $standins {
+  regexp {(\d+)$} [$standin getName] -> number
+  set net [[$standin findITerm A] getNet]
+  odb::dbInst_destroy $standin
+  $tap($number) connect $net
+}
+odb::dbDoubleProperty_create $block htree_tap_arrival \
+  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# Report the planned wire of each root-to-tap path, leg by leg from the root
+foreach number [lsort -integer [array names tap]] {
+  set legs {}
   set iterm $tap($number)
   while {1} {
     set driver ""
@@ -183,11 +299,12 @@ foreach number [lsort [array names tap]] {
     if {$driver eq ""} break
     set from [$driver getBBox]
     set to [$iterm getBBox]
-    set length [expr {$length + abs([box_x $from] - [box_x $to]) \
-      + abs([microns [$from yMin]] - [microns [$to yMin]])}]
+    set legs [linsert $legs 0 [expr {abs([box_x $from] - [box_x $to]) \
+      + abs([microns [$from yMin]] - [microns [$to yMin]])}]]
     set iterm [[$driver getInst] findITerm A]
   }
-  puts [format "htree: root to slice %s tap %.1f um" $number $length]
+  puts [format "htree: root to slice %s tap %.1f um (%s)" $number [tcl::mathop::+ {*}$legs] \
+    [join [lmap leg $legs { format %.1f $leg }] " + "]]
 }
 
 # Keep the tree as built through placement and repair
