@@ -88,10 +88,13 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.md5 $(SLICE_DIR)/2_floorplan.odb
 $(SLICE_DIR)/3_place.def $(SLICE_DIR)/c2c_slice.lef $(SLICE_DIR)/c2c_slice.def: $(SLICE_DIR)/3_place.odb
 
 # Timing views of the placed slice for the top, one session a corner
-$(SLICE_DIR)/c2c_slice_slow.lib: $(SLICE_DIR)/3_place.odb flow/slice/views.tcl
+$(SLICE_DIR)/views.md5: FORCE $(SLICE_DIR)/3_place.odb | $(SLICE_DIR)
+	$(call update_stamp,$(SLICE_DIR)/3_place.def flow/slice/views.tcl flow/common/kit.tcl $(SLICE_CONSTRAINTS))
+
+$(SLICE_DIR)/c2c_slice_slow.lib: $(SLICE_DIR)/views.md5
 	$(SLICE_ENV) KIT_CORNER=SS $(call pnr_stage,flow/slice/views.tcl,$(SLICE_DIR)/views_slow.log)
 
-$(SLICE_DIR)/c2c_slice_fast.lib: $(SLICE_DIR)/3_place.odb flow/slice/views.tcl
+$(SLICE_DIR)/c2c_slice_fast.lib: $(SLICE_DIR)/views.md5
 	$(SLICE_ENV) KIT_CORNER=FF $(call pnr_stage,flow/slice/views.tcl,$(SLICE_DIR)/views_fast.log)
 
 $(SLICE_DIR)/3_place.png: $(SLICE_DIR)/3_place.def flow/common/picture.tcl
