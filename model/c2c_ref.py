@@ -106,8 +106,7 @@ def rs_decode(codeword):
     return list(codeword), "uncorrectable"
 
 
-# Word layout: byte j of lane l is word byte 16*l + j, codeword j mod 4,
-# symbol 4*l + j div 4
+# Word layout
 
 def byte_position(codeword, symbol):
     lane, quarter = divmod(symbol, 4)
@@ -410,7 +409,7 @@ def error_cases(frames):
     add(7, 2, single_codeword_pair(1, (2, 9), (0x10, 0x33)), OUTCOME_ERROR)
     add(8, 0, single_codeword_pair(0, (0, 5), (0x10, 0x33)), OUTCOME_BAD_HEADER)
 
-    # miscorrection in word 0 that changes the tag; only the header check catches it
+    # find a miscorrected tag in word 0 that only the header check catches
     frame = frames[9 % 8]
     tag = decode_frame(frame)["tag"]
     mask = find_miscorrection(
@@ -419,14 +418,14 @@ def error_cases(frames):
         range(0, 14), codeword_choices=[0])
     add(9, 0, mask, OUTCOME_BAD_HEADER)
 
-    # miscorrection in word 3; only the CRC-32 catches it
+    # find a miscorrection in word 3 that only the CRC-32 catches
     mask = find_miscorrection(frames[10 % 8], 3, lambda r: not r["crc_good"], range(0, 16))
     add(10, 3, mask, OUTCOME_ERROR)
 
     add(11, 0, byte_mask([0, 1, 2, 3, 4], 0x81), OUTCOME_BAD_HEADER)
     add(12, 5, single_codeword_pair(3, (1, 13), (0x77, 0x01)), OUTCOME_ERROR)
 
-    # miscorrection in the vector part of word 0: header intact, CRC-32 catches it
+    # find a miscorrection in the vector part of word 0, header intact
     frame = frames[13 % 8]
     mask = find_miscorrection(
         frame, 0,
@@ -562,7 +561,7 @@ def selftest(fault=None):
             single_ok &= status == "corrected" and fixed == codeword
     check("every single-symbol error of 16 x 255 corrected", single_ok)
 
-    # double errors: uncorrectable or miscorrected, never silently clean
+    # double errors
     outcomes = {"clean": 0, "corrected": 0, "uncorrectable": 0}
     for first in range(16):
         for second in range(first + 1, 16):
@@ -609,9 +608,7 @@ def selftest(fault=None):
     check("word 0 of case 3 is one byte short of lane markers",
           matches[1] == 11 and matches[2] == 11 and not any(lane_markers(worst)))
 
-    # no frame word can reach the idle threshold, whatever the vector: the
-    # nearest codeword to each descrambled idle codeword is two symbols away
-    # unless it is one error from a codeword
+    # count the fewest bytes by which any frame word can differ from idle
     fewest = []
     for w in range(FRAME_WORDS):
         target = xor_bytes(idle_word(), KEYSTREAM[w])

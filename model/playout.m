@@ -1,7 +1,7 @@
 -- Receive playout pipeline
 
--- Times are kept relative to the schedule count: a frame holds
--- d = tag - RX_OFFSET - S, and the held release value holds H - S, so every
+-- Times are kept relative to the schedule count. A frame holds
+-- d = tag - RX_OFFSET - S and the held release value holds H - S, so every
 -- value drops by one each cycle and by the jump at a sync reload. The beat
 -- count, the buffer and both moduli are scaled down.
 
@@ -29,9 +29,9 @@ type
     d: time_t;
   end;
 
-  -- core cycle input: m < TM advances the count by m (1 normal, any other
-  -- value a sync reload); m >= TM is a normal step with an RX_OFFSET write
-  -- that moves the offset by m - TM + 1
+  -- A core cycle input m below TM advances the count by m, where 1 is the
+  -- normal step and any other value a sync reload. From TM on it is a normal
+  -- step with an RX_OFFSET write that moves the offset by m - TM + 1.
   motion_t: 0..2*TM-2;
 
 var
@@ -79,7 +79,7 @@ begin
   endif;
 end;
 
--- Move every frame's d by an offset change; the held value keeps the old one
+-- Move every frame's d by an offset change (the held value keeps the old one)
 procedure shift_offset(delta: time_t);
 begin
   for s: slot_t do
@@ -89,7 +89,7 @@ begin
   endfor;
 end;
 
--- Retire the head: release it or drop it, exactly once
+-- Release or drop the head, exactly once
 procedure retire_head(released: boolean; busy: boolean);
 begin
   alias sl: slots[slot_of(hidx)] do
@@ -150,7 +150,7 @@ begin
   offsetlag := false;
 end;
 
--- Receive word side: a frame's word 0 arrives with any tag
+-- Start a frame on the receive word side, with any tag
 ruleset t: time_t; good: boolean do
 rule "frame starts"
   !writing & (good | t = 0)
@@ -249,7 +249,7 @@ begin
     next_hown := hidx;
   endif;
 
-  -- send the vector's beats; the slot frees after its last read
+  -- send the vector's beats and free the slot after its last read
   if beat then
     remaining := remaining - 1;
     if remaining = 0 then
@@ -286,7 +286,7 @@ begin
     endif;
   endif;
 
-  -- publish the read count: frames before the one being sent are free
+  -- publish the read count up to the vector being sent
   rcount := (remaining > 0 ? sendidx : hidx);
 
   -- note whether the oldest frame is in time once the reader can see it
@@ -316,7 +316,7 @@ begin
     response := true;
   endif;
 
-  -- move the schedule count; a reload or offset write voids the timing claim
+  -- move the schedule count, voiding the timing claim on a reload or offset write
   if !isundefined(ontime) & m != 1 then
     ontime := false;
   endif;

@@ -1,9 +1,9 @@
 -- Configuration ring messages
 
--- Two slices, one on each side of the spine, so requests from both meet at
--- the decoder. Ring order: decoder output register, forward hop of slice 0,
--- return hop of slice 0, spine ring register, forward hop of slice 1, return
--- hop of slice 1, decoder input.
+-- Two slices sit on opposite sides of the spine, so their requests meet at
+-- the decoder. The ring runs from the decoder's output register through the
+-- forward and return hops of slice 0, the spine ring register and the forward
+-- and return hops of slice 1 back to the decoder.
 
 const
   SLICES: 2;
@@ -24,8 +24,9 @@ type
   owner_t: enum {IDLE, AWAIT, RECEIVING, HELD};
   busy_t: enum {FREE, CMDOUT, CMDDATA, CMDWAIT, RSPOUT, RSPDATA};
 
-  -- slice inputs: bit 0 an access beat arrives; a / 2 is 0 for nothing,
-  -- 1 when the held response leaves, 2 + c when access c goes on the ring
+  -- Bit 0 of a slice input is an arriving access beat. The rest, a / 2, is 0
+  -- for nothing, 1 when the held response leaves and 2 + c when access c
+  -- goes on the ring.
   action_t: 0..2*(2+CHOICES)-1;
 
   word_t: record
@@ -130,9 +131,9 @@ begin
   endif;
 end;
 
--- Map an access choice to its target; each run checks one pair of targets
--- sharing every register between both slices, because all four targets in
--- one run exceed the time limit
+-- Map an access choice to its target. Each start state checks one pair of
+-- targets, shared by both slices, because all four in one run exceed the
+-- time limit.
 function access_target(c: 0..CHOICES-1): target_t;
 begin
   if pair = 0 then
@@ -142,7 +143,7 @@ begin
   endif;
 end;
 
--- Forward hop: take off own responses, execute own commands
+-- Take own responses off and execute own commands at the forward hop
 function forward_hop(s: slice_t; w: word_t): word_t;
 var o: word_t;
 begin
@@ -190,7 +191,7 @@ begin
   return o;
 end;
 
--- Return hop: put the queued request into an empty slot
+-- Put the queued request into an empty slot at the return hop
 function return_hop(s: slice_t; w: word_t; c: -2..CHOICES-1): word_t;
 var o: word_t;
 begin
@@ -226,7 +227,7 @@ begin
   return o;
 end;
 
--- Decoder input: requests into the queue, returning commands complete
+-- Queue arriving requests and complete returning commands
 procedure decoder_input(w: word_t);
 begin
   if w.first then
@@ -268,7 +269,7 @@ begin
   endif;
 end;
 
--- Decoder output: the next word of a command, a response or an empty slot
+-- Drive the next word of a command, a response or an empty slot
 function decoder_output(): word_t;
 var o: word_t;
 begin
@@ -298,7 +299,7 @@ begin
   return o;
 end;
 
--- Decoder execution: one access at a time, oldest first
+-- Execute one access at a time, oldest first
 procedure decoder_execute();
 var e: entry_t;
 begin
@@ -448,14 +449,14 @@ begin
     undefine sl.rerr;
   endif;
 
-  -- queue an access beat; a beat that finds the queue full leaves no trace
+  -- queue an access beat (a beat that finds the queue full leaves no trace)
   if a % 2 = 1 then
     sl.qlen := sl.qlen + 1;
   endif;
   endalias;
 end;
 
--- One core cycle: every register moves at once
+-- Move every register at once, one core cycle
 ruleset a0: action_t; a1: action_t do
 rule "cycle"
   (a0 % 2 = 0 | slices[0].qlen < QDEPTH) &

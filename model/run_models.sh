@@ -15,7 +15,7 @@ fi
 failed=0
 passed=0
 
-# Build and run one model; expect "pass" or "fail"
+# Build and run one model, expecting "pass" or "fail"
 check() {
     local name=$1 source=$2 expect=$3
     local log=$work/$name.log
@@ -49,7 +49,7 @@ check() {
     fi
 }
 
-# Make a broken copy of a model; the edit must apply
+# Make a broken copy of a model and make sure the edit applied
 mutate() {
     local source=$1 target=$2 pattern=$3
     sed "$pattern" "$source" >"$target"
