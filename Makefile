@@ -117,8 +117,8 @@ model:
 	bash model/run_models.sh
 
 bench:
-	signoff run signoff/c2c_slice.toml --only design,bench
-	signoff run signoff/c2c_top.toml --only design,bench
+	signoff run signoff/c2c_slice.toml --only design,bench --out $(BUILD)/bench/c2c_slice
+	signoff run signoff/c2c_top.toml --only design,bench --out $(BUILD)/bench/c2c_top
 
 ci:
 	bash scripts/ci.sh

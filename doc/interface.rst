@@ -9,7 +9,7 @@ refers to its sections by name.
 Top ports
 ---------
 
-``<k>`` is the slice number, 0 to 7. Inputs on the core clock are sampled at the
+``<k>`` is the slice number, 0 to 5. Inputs on the core clock are sampled at the
 rising edge of ``core_clk``; outputs change after it.
 
 ==========================  =====  =====  ===========  ==================================================
@@ -19,8 +19,8 @@ port                        dir    width  clock        function
 ``core_rst_n``              in     1      async        core reset, active low
 ``sync_pulse``              in     1      core_clk     loads the schedule counter from ``SYNC_LOAD``
 ``scan_en``                 in     1                   scan shift enable; 0 in functional mode
-``scan_in``                 in     25                  scan chain inputs
-``scan_out``                out    25                  scan chain outputs
+``scan_in``                 in     19                  scan chain inputs
+``scan_out``                out    19                  scan chain outputs
 ``tx<k>_valid``             in     1      core_clk     transmit beat valid
 ``tx<k>_first``             in     1      core_clk     first beat of a vector
 ``tx<k>_reg``               in     1      core_clk     the beat is a register access
@@ -148,7 +148,7 @@ lag the earliest lane by up to three words.
 Registers
 ---------
 
-An address is 16 bits. Bits 15:12 select the target: 0 to 7 a slice, 8 the
+An address is 16 bits. Bits 15:12 select the target: 0 to 5 a slice, 8 the
 spine. Bits 11:0 select the register. An address with any other target, or an
 offset that is not listed, decodes to no register: a read returns 0, a write
 changes nothing, and the response has its error bit set.

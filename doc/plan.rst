@@ -2,7 +2,7 @@ Lynton-C2C specification
 ========================
 
 Lynton-C2C carries compiler-scheduled vectors between dies. It is a strip of
-eight identical link slices (``c2c_slice``), four on each side of a spine, in
+six identical link slices (``c2c_slice``), three on each side of a spine, in
 ASAP7. Each slice serves one link of four PHY lanes in each direction. On
 receive it locks, deskews and descrambles the lanes, corrects and checks each
 frame, drops idle words, buffers the frame in two-clock SRAMs and releases its
@@ -37,18 +37,22 @@ Levels
      - 8
    * - top
      - ``c2c_top``
-     - spine, core clock H-tree, eight slices, port buffers
+     - spine, core clock H-tree, six slices, port buffers
      - 1
 
-Slices are numbered 0 to 7 from west to east. Slices 0 to 3 lie west of the
-spine and are placed mirrored about the vertical axis (MY). Slices 4 to 7 lie
+Slices are numbered 0 to 5 from west to east. Slices 0 to 2 lie west of the
+spine and are placed mirrored about the vertical axis (MY). Slices 3 to 5 lie
 east of it and are placed as drawn. In the slice's own frame the spine side is
 the inner edge (west) and the far side is the outer edge (east). A slice learns
 its number from the strap input ``slice_id``, tied at the top. Its position from
-the spine is ``p = 3 - id`` in the west and ``p = id - 4`` in the east.
+the spine is ``p = 2 - id`` in the west and ``p = id - 3`` in the east.
 
-The slice count is the sizing parameter. It is 8 in this implementation; the
-plan accepts 4, 6 or 8, in mirrored pairs.
+The slice count is the sizing parameter, 4, 6 or 8 in mirrored pairs, planned
+at 8 and set from the trial synthesis. That synthesis gave 44,312 cells for one
+slice and 2,828 for the top's own logic, so six slices give 268,700 cells and
+eight give 357,300. Six is nearest the planned 294,000 cells, and the block has
+six slices. Every slice is the same hardened block, so the count changes only
+the top.
 
 Clocks and modes
 ----------------
@@ -174,8 +178,9 @@ its 64 bytes, whatever the vector.
 The receiver makes two decisions on idle patterns:
 
 * A lane marker is set for a lane whose 16 bytes match that lane's idle byte in
-  at least 12 places. Markers are used for deskew and for the lane alignment
-  check.
+  at least 12 places. Markers are used only while hunting, for deskew. Vector
+  data can raise a marker in lanes 1 to 3 of a frame word, so a marker in a
+  locked stream means nothing by itself.
 * A deskewed word is idle when at least 60 of its 64 bytes match the idle
   pattern. This tolerates the same damage that the code corrects in a frame word,
   a burst of four bytes in one lane, so one damaged idle does not shift the frame
@@ -209,10 +214,22 @@ that is not idle is word 0 of a frame.
 While locked the receiver counts words in frame. At a frame boundary an idle
 word is dropped, and any other word starts a frame. Inside a frame (words 1 to
 5) a deskewed idle word aborts the frame: the frame is discarded, counted in
-``RX_ABORT``, and the idle is dropped. At a frame boundary, a word in which one
-to three lanes carry a marker but which is not idle shows lanes out of
-alignment: lock is lost, the word is dropped and the receiver hunts again. Lock
-state is shown in ``STATUS``.
+``RX_ABORT``, and the idle is dropped.
+
+Lock is lost when two frames in a row have a bad header word, that is, an
+uncorrectable codeword in word 0, a failed header check code or a kind other
+than 0x01. A lane that slips by a word, or an idle damaged beyond four bytes and
+taken for a frame's first word, puts every later frame out of place, so every
+later header is bad. A single bad header, from errors on the link, does not
+lose lock. The decision is made when the second bad header has been checked,
+about five words after that header entered the receiver; the frame then in
+progress is aborted and counted in ``RX_ABORT``, and the receiver hunts again.
+Lock state is shown in ``STATUS``.
+
+A lane alignment check on markers at frame boundaries was considered and
+rejected: a vector whose bytes 4 to 19 are ``a2847b21e1dacad995986da82f3c1e93``
+raises a full marker in lane 1 of its first word, and such a check would lose
+lock on a good frame.
 
 Receive buffer
 ~~~~~~~~~~~~~~
@@ -331,9 +348,9 @@ core cycle, modulo 2^32. Each copy drives ``sched_in`` of the neighbouring slice
 Every slice registers ``sched_in`` at its inner edge (the entry register), which
 drives ``sched_out``. The entry register of the slice at position ``p`` holds the
 count ``p + 1`` cycles late. The compare register takes, through a multiplexer
-that ``slice_id`` holds static, ``sched_in`` at ``p = 3``, the entry register at
-``p = 2``, and the entry register behind one or two more registers at ``p = 1``
-and ``p = 0``. Every slice's compare register holds the spine's count exactly
+that ``slice_id`` holds static, the entry register at ``p = 2`` and the entry
+register behind one or two more registers at ``p = 1`` and ``p = 0``. Every
+slice's compare register holds the spine's count exactly
 four cycles late.
 
 The slice's schedule count ``S(e)`` is the compare register's value in the core
@@ -351,10 +368,10 @@ Configuration ring
 
 The ring is 32 data bits with a valid and a first-word flag and one register per
 hop. Each slice has two hops, forward and return. The ring runs from the
-decoder through the forward hops of slices 3, 2, 1 and 0, turns at the west end
-into the return hops of 0, 1, 2 and 3, crosses the spine through one ring
-register, runs through the forward hops of 4, 5, 6 and 7, turns at the east end,
-returns through 7, 6, 5 and 4, and ends at the decoder. The turn is a wire at
+decoder through the forward hops of slices 2, 1 and 0, turns at the west end
+into the return hops of 0, 1 and 2, crosses the spine through one ring
+register, runs through the forward hops of 3, 4 and 5, turns at the east end,
+returns through 5, 4 and 3, and ends at the decoder. The turn is a wire at
 the top from the end slice's ``cfg_fwd_out`` to its own ``cfg_ret_in``.
 
 The decoder frames the ring in slots of two words. It drives the first-word flag
@@ -375,8 +392,9 @@ word   bits    field
 =====  ======  =====================================================
 
 A slice puts a request into an empty slot at its return hop. The decoder takes
-requests in the order in which they arrive, into a queue of eight (one for
-each slice, so it cannot overflow), and executes them one at a time. A spine
+requests in the order in which they arrive, into a queue of eight (more than
+the six slices can fill, since each has one access outstanding), and executes
+them one at a time. A spine
 register it executes itself. For a slice register it sends a command round the
 ring. The target slice executes the command at its forward hop, writes the
 register or puts the read data into word 1, and passes the command on. When the
@@ -434,7 +452,7 @@ Test
 Every flop except the reset synchronizers' is a scan flop. Each slice has one
 chain per clock domain (``scan_in[0]``/``scan_out[0]`` for the core clock, ``[1]``
 for the receive word clock, ``[2]`` for the transmit word clock) and the spine
-has one, so the top has 25 chains. No chain mixes clock domains, so no lock-up
+has one, so the top has 19 chains. No chain mixes clock domains, so no lock-up
 latches are needed. No chain ends on the first stage of a synchronizer. Clock
 gates are the kit's ICG cells behind a wrapper, with their test enable on
 ``scan_en``.

@@ -41,7 +41,7 @@ step flow make -j1 ci-flow THREADS="$threads"
 step early-slice signoff run signoff/c2c_slice.toml -j "$threads" \
   --early build/c2c_slice/3_place.def --out build/ci/early_slice
 step early-top signoff run signoff/c2c_top.toml -j "$threads" \
-  --early build/c2c_top/3_place.def --out build/ci/early_top
+  --early build/c2c_top/5_place.def --out build/ci/early_top
 
 # Placed design against the floorplan and scan targets
 step floorplan-check make check-floorplan

@@ -1,0 +1,48 @@
+# Sign-off configuration of the block top
+include = "signoff/c2c_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/c2c_top.v"
+def = "build/c2c_top/5_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/c2c_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/c2c_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "c2c_slice"
+lef = "build/c2c_slice/c2c_slice.lef"
+lib = { slow = "build/c2c_slice/c2c_slice_slow.lib", fast = "build/c2c_slice/c2c_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# Scan ports carry a share of the shift period, and every port in shift mode
+# keeps the functional budget of the stream ports
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
