@@ -22,21 +22,22 @@ repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
 
 # Until the spine's leaf tree exists, time on ideal clocks that carry the
-# latencies of the tree: the H-tree's own arrival at the slice taps, and the
-# slices' mean register arrival, which the spine's branch matches, on the
-# rest. Port delays then count from that mean, as they will after the tree.
-set_propagated_clock [get_clocks core_clk]
-estimate_parasitics -placement
+# latencies of the tree: the H-tree's own arrival at the slice taps, as its
+# step estimated it, and the slices' mean register arrival, which the
+# spine's branch matches, on the rest. Port delays then count from that
+# mean, as they will after the tree.
+set tap_latency [[odb::dbDoubleProperty_find [ord::get_db_block] htree_tap_arrival] getValue]
 set taps [get_pins -of_objects [get_cells -filter "ref_name == c2c_slice" *] -filter "name == core_clk"]
-set tap_latency 0.0
-foreach pin $taps {
-  set tap_latency [expr {$tap_latency + [get_property $pin arrival_max_rise] / [llength $taps]}]
-}
-unset_propagated_clock [get_clocks core_clk]
 set_clock_latency [expr {$tap_latency + $slice_latency}] [get_clocks core_clk]
-set_clock_latency $tap_latency $taps
-puts [format "place: core clock latency %.1f ps at the slice taps, %.1f ps elsewhere" \
-  $tap_latency [expr {$tap_latency + $slice_latency}]]
+# A slice view written before the slice's own tree counts its arcs from its
+# registers, one written after it from the tap
+set view_latency $tap_latency
+if {[get_property [get_lib_pins c2c_slice/core_clk] capacitance] > $tap_standin_above} {
+  set view_latency [expr {$tap_latency + $slice_latency}]
+}
+set_clock_latency $view_latency $taps
+puts [format "place: core clock latency %.1f ps at the slice taps, slice arcs from %.1f ps, %.1f ps elsewhere" \
+  $tap_latency $view_latency [expr {$tap_latency + $slice_latency}]]
 
 # Place the spine, the port buffers and the tie cells around the fixed tree
 global_placement -timing_driven -density 0.6
@@ -47,9 +48,19 @@ improve_placement
 write_db $results/5_1_place.odb
 write_def $results/5_1_place.def
 
-# Repair setup on ideal clocks, then legalize again
+# Repair setup on ideal clocks, then legalize again. Setup repair may use
+# SLVT: without it the far slices' scan outputs and the spine's counter miss
+# by up to 14 ps, and the top's few hundred cells barely move the block's
+# SLVT share.
+unset_dont_use {*_SL}
+set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_timing -setup
+detailed_placement
+
+# Mend the slews that setup repair left, where it took out buffers
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 
