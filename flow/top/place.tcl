@@ -50,7 +50,7 @@ write_def $results/5_1_place.def
 
 # Repair setup on ideal clocks, then legalize again. Setup repair may use
 # SLVT: without it the far slices' scan outputs and the spine's counter miss
-# by up to 14 ps, and the top's few hundred cells barely move the block's
+# by up to 6 ps, and the top's few hundred cells barely move the block's
 # SLVT share.
 unset_dont_use {*_SL}
 set_dont_use $dont_use_cells
