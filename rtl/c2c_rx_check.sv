@@ -14,7 +14,9 @@ module c2c_rx_check
   output logic                 word_valid,
   output logic [2:0]           word_index,
   output logic [WORD_BITS-1:0] word_data,
-  output logic                 frame_abort
+  output logic                 frame_abort,
+  output logic                 header_done,
+  output logic                 header_bad
 );
 
   localparam int CRC_INPUTS = MSG_BITS + 32;
@@ -68,6 +70,8 @@ module c2c_rx_check
   logic [15:0]           header_code;
   logic                  crc_good;
   logic                  header_good;
+  logic                  header_first;
+  logic                  header_fault;
   logic [MSG_BITS-1:0]   message;
   logic [3:0]            corrected;
   logic [3:0]            uncorrectable;
@@ -100,14 +104,24 @@ module c2c_rx_check
     header_good = (in_index == 3'd0) & (header_code == in_message[95:80]);
   end
 
+  // Judge the header word for the lock state
+  always_comb begin
+    header_first = in_valid & (in_index == 3'd0);
+    header_fault = ~header_good | (|in_uncorrectable) | (in_message[39:32] != KIND_VECTOR);
+  end
+
   // Register the word with its status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       frame_abort <= 1'b0;
+      header_done <= 1'b0;
+      header_bad <= 1'b0;
     end else begin
       word_valid <= in_valid;
       frame_abort <= in_abort;
+      header_done <= header_first;
+      header_bad <= header_first & header_fault;
     end
   end
 

@@ -8,6 +8,8 @@ module c2c_rx_framer
   input  logic [WORD_BITS-1:0]  deskew_word,
   input  logic [LANES-1:0][4:0] lane_count,
   input  logic                  aligned,
+  input  logic                  header_done,
+  input  logic                  header_bad,
   output logic                  relock,
   output logic                  locked,
   output logic                  frame_valid,
@@ -25,29 +27,57 @@ module c2c_rx_framer
 
   logic [6:0]           idle_total;
   logic                 idle;
-  logic [LANES-1:0]     lane_marked;
-  logic                 misaligned;
+  logic                 bad_last;
+  logic                 lose;
+  logic [1:0]           drain;
   logic [2:0]           position;
   logic                 emit;
   logic                 cut;
   logic [WORD_BITS-1:0] key;
 
-  // Decide idle and lane alignment
+  // Decide idle
   always_comb begin
     idle_total = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       idle_total = idle_total + {2'b00, lane_count[lane]};
-      lane_marked[lane] = lane_count[lane] >= 5'd12;
     end
     idle = idle_total >= 7'd60;
-    misaligned = ~idle & (|lane_marked) & ~(&lane_marked);
+  end
+
+  // Count bad headers in a row
+  // A header result comes back from stage 7 five cycles after its word 0
+  // stood here, so a loss cuts that frame in place of its word 5.
+  assign lose = locked & header_done & header_bad & bad_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bad_last <= 1'b0;
+    end else if (!locked) begin
+      bad_last <= 1'b0;
+    end else if (header_done) begin
+      bad_last <= header_bad;
+    end
+  end
+
+  // Hold off the next lock while the old one drains
+  // Header results of words sent before a loss leave stage 7 up to four
+  // cycles after it, and must not count against the new lock.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain <= 2'd0;
+    end else if (lose) begin
+      drain <= 2'd3;
+    end else if (drain != 2'd0) begin
+      drain <= drain - 2'd1;
+    end
   end
 
   // Classify the word
+  // On a loss the frame in progress is aborted in place of its next word.
   always_comb begin
-    relock = locked & (position == 3'd0) & misaligned;
-    emit = locked & ~idle & ~relock;
-    cut = locked & idle & (position != 3'd0);
+    relock = lose;
+    emit = locked & ~idle & ~lose;
+    cut = locked & (position != 3'd0) & (idle | lose);
   end
 
   // Track lock and the word in frame
@@ -56,10 +86,10 @@ module c2c_rx_framer
       locked <= 1'b0;
       position <= 3'd0;
     end else if (!locked) begin
-      locked <= aligned & idle;
+      locked <= aligned & idle & (drain == 2'd0);
       position <= 3'd0;
-    end else if (relock || idle || position == 3'd5) begin
-      locked <= ~relock;
+    end else if (lose || idle || position == 3'd5) begin
+      locked <= ~lose;
       position <= 3'd0;
     end else begin
       position <= position + 3'd1;

@@ -22,6 +22,8 @@ module c2c_rx_link
   logic                  frame_valid;
   logic [2:0]            frame_index;
   logic                  framer_abort;
+  logic                  header_done;
+  logic                  header_bad;
   logic [WORD_BITS-1:0]  frame_word;
   logic                  decode_valid;
   logic [2:0]            decode_index;
@@ -54,6 +56,8 @@ module c2c_rx_link
     .deskew_word (deskew_word),
     .lane_count  (lane_count),
     .aligned     (aligned),
+    .header_done (header_done),
+    .header_bad  (header_bad),
     .relock      (relock),
     .locked      (locked),
     .frame_valid (frame_valid),
@@ -89,7 +93,9 @@ module c2c_rx_link
     .word_valid       (word_valid),
     .word_index       (word_index),
     .word_data        (word_data),
-    .frame_abort      (frame_abort)
+    .frame_abort      (frame_abort),
+    .header_done      (header_done),
+    .header_bad       (header_bad)
   );
 
 endmodule
