@@ -113,7 +113,12 @@ other beats.
 The first beat of a frame with tag ``T`` is seen in the core cycle that ends with
 edge ``e1``, where
 
-    ``S(e1) + RX_OFFSET = T`` (modulo 2^32).
+    ``S(e1 - 3) + 3 + RX_OFFSET = T`` (modulo 2^32).
+
+The release is decided at edge ``e1 - 3``. Without a sync pulse or ``RX_OFFSET``
+write taking effect between ``e1 - 3`` and ``e1``, this is ``S(e1) + RX_OFFSET = T``.
+A vector whose release was decided before a reload or offset write leaves as
+decided.
 
 With no sync pulse in between, a vector sampled at edge ``e0`` on one slice's
 transmit stream therefore leaves the receiving slice at
@@ -215,8 +220,9 @@ frame more than 231 cycles ahead                   Dropped and counted in ``RX_E
 receive buffer full at a frame's first word        That frame is dropped and counted in ``RX_FULL``.
 transmit buffer full or closed at a first beat     That vector is dropped and counted in ``TX_DROP``.
 sync pulse or ``RX_OFFSET`` write during traffic   Heads are judged against the new count from the cycle it takes
-                                                   effect. A vector already leaving completes. Heads now behind are
-                                                   dropped as late, heads too far ahead as early.
+                                                   effect. A vector already leaving, or decided in the three cycles
+                                                   before, completes. Heads now behind are dropped as late, heads too
+                                                   far ahead as early.
 counter write and counted event, same cycle        The counter is cleared; the event is not counted.
 ``TX_OFFSET`` write during traffic                 Vectors whose first beat is sampled after the write completes
                                                    carry the new offset.

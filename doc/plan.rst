@@ -274,14 +274,24 @@ condition                                                       counter
 a codeword of word 0 is uncorrectable, the header check code     ``RX_BAD_HEADER``
 fails, or the kind is not 0x01
 its release time has passed (``d`` from 2^31 to 2^32 - 1)        ``RX_LATE``
-its release time comes while a vector is being sent             ``RX_LATE``
-its release time is more than 231 cycles ahead (``d`` from 232   ``RX_EARLY``
-to 2^31 - 1)
+its release decision comes while a vector is being sent         ``RX_LATE``
+its release time is more than 231 cycles ahead (``d + 2`` from   ``RX_EARLY``
+232 to 2^31 - 1)
 ==============================================================  ===================
 
-Here ``d = (tag - RX_OFFSET - S) mod 2^32``, with ``S`` the slice's schedule
-count defined under Schedule counter. A good head is released in the cycle in
-which ``d`` reaches zero. Its ten beats then leave on consecutive cycles. A head
+The release is decided three cycles ahead of its first beat. At a core edge
+``D`` the playout computes
+
+    ``d = (tag - RX_OFFSET - 3 - S(D)) mod 2^32``,
+
+with ``S`` the slice's schedule count defined under Schedule counter. A good head
+is released when ``d`` is zero, and its first beat is seen in the cycle that
+ends with edge ``e1 = D + 3``. Without a sync pulse or ``RX_OFFSET`` write in
+those three cycles, ``S(e1) + RX_OFFSET = tag``. A reload or an offset write that
+takes effect within them does not stop a decided release. Its ten beats then
+leave on consecutive cycles. The late and early flags are taken from the
+difference of two cycles before, so the early bound is met when ``d + 2``
+exceeds 231, and a head whose ``d`` has passed zero is late. A head
 whose sequence number is not one more than that of the previous good header
 is still released, and counted in ``RX_GAP``.
 

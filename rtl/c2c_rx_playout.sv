@@ -107,7 +107,7 @@ module c2c_rx_playout
   // Word 1 is read by the decision itself.
   always_comb begin
     scheduled = step[2] || step[3] || step[5] || step[7];
-    unique case (1'b1)
+    case (1'b1)
       step[2]: scheduled_address = release_base + 7'd2;
       step[3]: scheduled_address = release_base + 7'd3;
       step[5]: scheduled_address = release_base + 7'd4;
