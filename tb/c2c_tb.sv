@@ -1,0 +1,1420 @@
+// Lynton-C2C top-level testbench
+
+module c2c_tb;
+  import c2c_tb_pkg::*;
+
+  localparam int WORKLOAD_VECTORS = 48;
+  localparam int SYNC_VECTORS = 84;
+  localparam int OVERLOAD_VECTORS = 220;
+
+  // Run options
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 0.678;
+  string case_dir = "tests/cases";
+  longint half_period_ps = 339;
+  longint watchdog_edges = 30000;
+  bit started = 0;
+
+  // Clocks, resets and sync
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic sync_pulse = 1'b0;
+  logic [SLICES-1:0] phy_rx_rst_n = '0;
+  logic [SLICES-1:0] phy_tx_rst_n = '0;
+  wire [SLICES-1:0] phy_rx_clk;
+  wire [SLICES-1:0] phy_tx_clk;
+  longint sync_plan [$];
+
+  // Streams and PHY words
+  logic [SLICES-1:0] tx_valid = '0;
+  logic [SLICES-1:0] tx_first = '0;
+  logic [SLICES-1:0] tx_reg = '0;
+  logic [SLICES-1:0][255:0] tx_data = '0;
+  wire [SLICES-1:0] rx_valid;
+  wire [SLICES-1:0] rx_first;
+  wire [SLICES-1:0] rx_last;
+  wire [SLICES-1:0] rx_error;
+  wire [SLICES-1:0] rx_reg;
+  wire [SLICES-1:0][255:0] rx_data;
+  logic [SLICES-1:0][511:0] phy_rx_data = '0;
+  wire [SLICES-1:0][511:0] phy_tx_data;
+  wire [24:0] scan_out;
+
+  slice_model slices [SLICES];
+
+  c2c_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .sync_pulse(sync_pulse),
+    .scan_en(1'b0),
+    .scan_in(25'h0),
+    .scan_out(scan_out),
+    .tx0_valid(tx_valid[0]),
+    .tx0_first(tx_first[0]),
+    .tx0_reg(tx_reg[0]),
+    .tx0_data(tx_data[0]),
+    .rx0_valid(rx_valid[0]),
+    .rx0_first(rx_first[0]),
+    .rx0_last(rx_last[0]),
+    .rx0_error(rx_error[0]),
+    .rx0_reg(rx_reg[0]),
+    .rx0_data(rx_data[0]),
+    .phy0_rx_clk(phy_rx_clk[0]),
+    .phy0_rx_rst_n(phy_rx_rst_n[0]),
+    .phy0_rx_data(phy_rx_data[0]),
+    .phy0_tx_clk(phy_tx_clk[0]),
+    .phy0_tx_rst_n(phy_tx_rst_n[0]),
+    .phy0_tx_data(phy_tx_data[0]),
+    .tx1_valid(tx_valid[1]),
+    .tx1_first(tx_first[1]),
+    .tx1_reg(tx_reg[1]),
+    .tx1_data(tx_data[1]),
+    .rx1_valid(rx_valid[1]),
+    .rx1_first(rx_first[1]),
+    .rx1_last(rx_last[1]),
+    .rx1_error(rx_error[1]),
+    .rx1_reg(rx_reg[1]),
+    .rx1_data(rx_data[1]),
+    .phy1_rx_clk(phy_rx_clk[1]),
+    .phy1_rx_rst_n(phy_rx_rst_n[1]),
+    .phy1_rx_data(phy_rx_data[1]),
+    .phy1_tx_clk(phy_tx_clk[1]),
+    .phy1_tx_rst_n(phy_tx_rst_n[1]),
+    .phy1_tx_data(phy_tx_data[1]),
+    .tx2_valid(tx_valid[2]),
+    .tx2_first(tx_first[2]),
+    .tx2_reg(tx_reg[2]),
+    .tx2_data(tx_data[2]),
+    .rx2_valid(rx_valid[2]),
+    .rx2_first(rx_first[2]),
+    .rx2_last(rx_last[2]),
+    .rx2_error(rx_error[2]),
+    .rx2_reg(rx_reg[2]),
+    .rx2_data(rx_data[2]),
+    .phy2_rx_clk(phy_rx_clk[2]),
+    .phy2_rx_rst_n(phy_rx_rst_n[2]),
+    .phy2_rx_data(phy_rx_data[2]),
+    .phy2_tx_clk(phy_tx_clk[2]),
+    .phy2_tx_rst_n(phy_tx_rst_n[2]),
+    .phy2_tx_data(phy_tx_data[2]),
+    .tx3_valid(tx_valid[3]),
+    .tx3_first(tx_first[3]),
+    .tx3_reg(tx_reg[3]),
+    .tx3_data(tx_data[3]),
+    .rx3_valid(rx_valid[3]),
+    .rx3_first(rx_first[3]),
+    .rx3_last(rx_last[3]),
+    .rx3_error(rx_error[3]),
+    .rx3_reg(rx_reg[3]),
+    .rx3_data(rx_data[3]),
+    .phy3_rx_clk(phy_rx_clk[3]),
+    .phy3_rx_rst_n(phy_rx_rst_n[3]),
+    .phy3_rx_data(phy_rx_data[3]),
+    .phy3_tx_clk(phy_tx_clk[3]),
+    .phy3_tx_rst_n(phy_tx_rst_n[3]),
+    .phy3_tx_data(phy_tx_data[3]),
+    .tx4_valid(tx_valid[4]),
+    .tx4_first(tx_first[4]),
+    .tx4_reg(tx_reg[4]),
+    .tx4_data(tx_data[4]),
+    .rx4_valid(rx_valid[4]),
+    .rx4_first(rx_first[4]),
+    .rx4_last(rx_last[4]),
+    .rx4_error(rx_error[4]),
+    .rx4_reg(rx_reg[4]),
+    .rx4_data(rx_data[4]),
+    .phy4_rx_clk(phy_rx_clk[4]),
+    .phy4_rx_rst_n(phy_rx_rst_n[4]),
+    .phy4_rx_data(phy_rx_data[4]),
+    .phy4_tx_clk(phy_tx_clk[4]),
+    .phy4_tx_rst_n(phy_tx_rst_n[4]),
+    .phy4_tx_data(phy_tx_data[4]),
+    .tx5_valid(tx_valid[5]),
+    .tx5_first(tx_first[5]),
+    .tx5_reg(tx_reg[5]),
+    .tx5_data(tx_data[5]),
+    .rx5_valid(rx_valid[5]),
+    .rx5_first(rx_first[5]),
+    .rx5_last(rx_last[5]),
+    .rx5_error(rx_error[5]),
+    .rx5_reg(rx_reg[5]),
+    .rx5_data(rx_data[5]),
+    .phy5_rx_clk(phy_rx_clk[5]),
+    .phy5_rx_rst_n(phy_rx_rst_n[5]),
+    .phy5_rx_data(phy_rx_data[5]),
+    .phy5_tx_clk(phy_tx_clk[5]),
+    .phy5_tx_rst_n(phy_tx_rst_n[5]),
+    .phy5_tx_data(phy_tx_data[5]),
+    .tx6_valid(tx_valid[6]),
+    .tx6_first(tx_first[6]),
+    .tx6_reg(tx_reg[6]),
+    .tx6_data(tx_data[6]),
+    .rx6_valid(rx_valid[6]),
+    .rx6_first(rx_first[6]),
+    .rx6_last(rx_last[6]),
+    .rx6_error(rx_error[6]),
+    .rx6_reg(rx_reg[6]),
+    .rx6_data(rx_data[6]),
+    .phy6_rx_clk(phy_rx_clk[6]),
+    .phy6_rx_rst_n(phy_rx_rst_n[6]),
+    .phy6_rx_data(phy_rx_data[6]),
+    .phy6_tx_clk(phy_tx_clk[6]),
+    .phy6_tx_rst_n(phy_tx_rst_n[6]),
+    .phy6_tx_data(phy_tx_data[6]),
+    .tx7_valid(tx_valid[7]),
+    .tx7_first(tx_first[7]),
+    .tx7_reg(tx_reg[7]),
+    .tx7_data(tx_data[7]),
+    .rx7_valid(rx_valid[7]),
+    .rx7_first(rx_first[7]),
+    .rx7_last(rx_last[7]),
+    .rx7_error(rx_error[7]),
+    .rx7_reg(rx_reg[7]),
+    .rx7_data(rx_data[7]),
+    .phy7_rx_clk(phy_rx_clk[7]),
+    .phy7_rx_rst_n(phy_rx_rst_n[7]),
+    .phy7_rx_data(phy_rx_data[7]),
+    .phy7_tx_clk(phy_tx_clk[7]),
+    .phy7_tx_rst_n(phy_tx_rst_n[7]),
+    .phy7_tx_data(phy_tx_data[7])
+  );
+
+  // Word clocks, channel and word resets of each link
+  longint link_period_fs [SLICES];
+  longint link_start_ps [SLICES];
+  int link_phase_ps [SLICES];
+  int rx_reset_request [SLICES];
+  int rx_reset_left [SLICES];
+  int tx_reset_request [SLICES];
+  int tx_reset_left [SLICES];
+
+  initial begin
+    for (int k = 0; k < SLICES; k++) begin
+      link_period_fs[k] = 0;
+      link_start_ps[k] = 0;
+      link_phase_ps[k] = 0;
+      rx_reset_request[k] = 0;
+      rx_reset_left[k] = 0;
+      tx_reset_request[k] = 0;
+      tx_reset_left[k] = 0;
+    end
+  end
+
+  for (genvar k = 0; k < SLICES; k++) begin : link
+    c2c_tb_word_clock word_clock (
+      .period_fs(link_period_fs[k]),
+      .start_ps(link_start_ps[k]),
+      .phase_ps(link_phase_ps[k]),
+      .tx_clk(phy_tx_clk[k]),
+      .rx_clk(phy_rx_clk[k])
+    );
+
+    word_t next_word;
+
+    always @(negedge phy_tx_clk[k]) begin
+      next_word <= slices[k].carry_word(phy_tx_data[k], phy_tx_rst_n[k]);
+    end
+
+    always @(negedge phy_rx_clk[k]) begin
+      phy_rx_data[k] <= next_word;
+    end
+
+    // Word resets are asserted on a falling edge and held for the requested cycles
+    always @(negedge phy_rx_clk[k]) begin
+      if (rx_reset_request[k] > 0) begin
+        phy_rx_rst_n[k] <= 1'b0;
+        slices[k].rx_reset();
+        rx_reset_left[k] = rx_reset_request[k];
+        rx_reset_request[k] = 0;
+      end else if (rx_reset_left[k] > 0) begin
+        rx_reset_left[k]--;
+        if (rx_reset_left[k] == 0) begin
+          phy_rx_rst_n[k] <= 1'b1;
+        end
+      end
+    end
+
+    always @(negedge phy_tx_clk[k]) begin
+      if (tx_reset_request[k] > 0) begin
+        phy_tx_rst_n[k] <= 1'b0;
+        slices[k].tx_reset();
+        tx_reset_left[k] = tx_reset_request[k];
+        tx_reset_request[k] = 0;
+      end else if (tx_reset_left[k] > 0) begin
+        tx_reset_left[k]--;
+        if (tx_reset_left[k] == 0) begin
+          phy_tx_rst_n[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Core cycle: judge the receive streams, then drive the transmit streams for the next edge
+  function automatic void core_tick();
+    longint cycle;
+    logic valid;
+    logic first;
+    logic access_beat;
+    logic [255:0] data;
+    cycle = edge_count + 1;
+    sync_pulse = 1'b0;
+    foreach (sync_plan[index]) begin
+      if (sync_plan[index] == cycle) begin
+        sync_pulse = 1'b1;
+      end
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      if (core_rst_n) begin
+        slices[k].watch_rx(cycle, rx_valid[k], rx_first[k], rx_last[k], rx_error[k], rx_reg[k], rx_data[k]);
+      end
+      slices[k].overdue(cycle);
+      data = tx_data[k];
+      slices[k].drive_tx(cycle, valid, first, access_beat, data);
+      tx_valid[k] = valid;
+      tx_first[k] = first;
+      tx_reg[k] = access_beat;
+      tx_data[k] = data;
+    end
+  endfunction
+
+  // Register accesses
+  task automatic wait_access(access_record a);
+    longint limit;
+    limit = edge_count + 3000;
+    while (!a.done && edge_count < limit) begin
+      @(posedge core_clk);
+    end
+    if (!a.done) begin
+      fail($sformatf("slice %0d access id %02h to %04h issued at edge %0d got no response in 3000 cycles",
+                     a.slice, a.id, a.address, a.issue_edge));
+      a.done = 1;
+    end
+  endtask
+
+  function automatic bit counter_offset(logic [11:0] offset);
+    return offset >= 12'h010 && offset <= 12'h019;
+  endfunction
+
+  // The bench model follows writes to offsets and counters
+  task automatic write_register(int k, logic [15:0] address, logic [31:0] data);
+    access_record a;
+    int target;
+    target = int'(address[15:12]);
+    if (target < SLICES) begin
+      if (address[11:0] == REG_TX_OFFSET || address[11:0] == REG_RX_OFFSET) begin
+        slices[target].offset_write_begins(address[11:0] == REG_RX_OFFSET, data);
+      end else if (counter_offset(address[11:0])) begin
+        slices[target].counter_write_begins(int'(address[11:0] - 12'h010));
+      end
+    end
+    a = slices[k].queue_access(address, 1, data, edge_count + 1);
+    wait_access(a);
+    if (target < SLICES) begin
+      if (address[11:0] == REG_TX_OFFSET || address[11:0] == REG_RX_OFFSET) begin
+        slices[target].offset_write_ends(address[11:0] == REG_RX_OFFSET, data, a.response_edge);
+      end else if (counter_offset(address[11:0])) begin
+        slices[target].counter_write_ends(int'(address[11:0] - 12'h010));
+      end
+    end
+  endtask
+
+  task automatic read_register(int k, logic [15:0] address, output logic [31:0] value);
+    access_record a;
+    a = slices[k].queue_access(address, 0, 32'h0, edge_count + 1);
+    wait_access(a);
+    value = a.response_data;
+  endtask
+
+  task automatic expect_register(int k, logic [15:0] address, logic [31:0] value, string what);
+    logic [31:0] got;
+    read_register(k, address, got);
+    if (got != value) begin
+      fail($sformatf("%s: slice %0d reads %04h = %08h, expected %08h", what, k, address, got, value));
+    end
+  endtask
+
+  task automatic check_counter(int k, int index);
+    logic [31:0] got;
+    int low;
+    int high;
+    read_register(k, counter_address(k, index), got);
+    low = slices[k].count_min[index] < 0 ? 0 : slices[k].count_min[index];
+    high = slices[k].count_max[index] > 65535 ? 65535 : slices[k].count_max[index];
+    if (int'(got) < low || int'(got) > high) begin
+      if (low == high) begin
+        fail($sformatf("slice %0d %s = %0d, expected %0d", k, counter_name(index), got, low));
+      end else begin
+        fail($sformatf("slice %0d %s = %0d, expected %0d to %0d", k, counter_name(index), got, low, high));
+      end
+    end
+  endtask
+
+  // Read the given counters of each slice, slices in parallel
+  task automatic check_counters(int targets[$], int indices[$]);
+    int active;
+    active = targets.size();
+    foreach (targets[position]) begin
+      automatic int k = targets[position];
+      fork
+        begin
+          foreach (indices[item]) begin
+            check_counter(k, indices[item]);
+          end
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Program offsets and check STATUS on each slice, slices in parallel
+  task automatic program_slices(int targets[$], logic [31:0] tx_value, logic [31:0] rx_value, bit check_status = 1);
+    int active;
+    active = targets.size();
+    foreach (targets[position]) begin
+      automatic int k = targets[position];
+      fork
+        begin
+          write_register(k, register_address(k, REG_TX_OFFSET), tx_value);
+          if (rx_value != slices[k].rx_offset) begin
+            write_register(k, register_address(k, REG_RX_OFFSET), rx_value);
+          end
+          if (check_status) begin
+            expect_register(k, register_address(k, REG_STATUS), 32'h7, "STATUS before traffic");
+          end
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Schedule count
+  function automatic void schedule_sync(longint pulse_edge, logic [31:0] load);
+    sync_plan.push_back(pulse_edge);
+    sync_edges.push_back(pulse_edge);
+    sync_loads.push_back(load);
+    for (int k = 0; k < SLICES; k++) begin
+      slices[k].rejudge(-NEVER);
+    end
+  endfunction
+
+  task automatic load_and_sync(int k, logic [31:0] load, output longint pulse_edge);
+    write_register(k, register_address(SPINE, REG_SYNC_LOAD), load);
+    pulse_edge = edge_count + 2;
+    schedule_sync(pulse_edge, load);
+    note($sformatf("sync pulse at edge %0d loads %08h", pulse_edge, load));
+  endtask
+
+  // Queue a vector every spacing cycles on each slice, the n-th slice n cycles later
+  function automatic void stream(int targets[$], int count, int spacing, longint first_edge);
+    foreach (targets[position]) begin
+      for (int index = 0; index < count; index++) begin
+        void'(slices[targets[position]].queue_vector(first_edge + position + longint'(index) * spacing));
+      end
+    end
+  endfunction
+
+  task automatic wait_ps(int picoseconds);
+    longint delay;
+    delay = longint'(picoseconds);
+    #(delay * 1ps);
+  endtask
+
+  task automatic wait_edges(longint count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (edge_count < target) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Wait until every queued vector and access has come out, or fail at the limit
+  task automatic drain(longint limit_cycles);
+    longint limit;
+    bit busy;
+    limit = edge_count + limit_cycles;
+    forever begin
+      busy = 0;
+      for (int k = 0; k < SLICES; k++) begin
+        if (slices[k].busy()) begin
+          busy = 1;
+        end
+      end
+      if (!busy) begin
+        break;
+      end
+      if (edge_count >= limit) begin
+        fail($sformatf("traffic still in flight %0d cycles later", limit_cycles));
+        break;
+      end
+      @(posedge core_clk);
+    end
+    wait_edges(12);
+  endtask
+
+  // Power-on: every reset low from time zero, each released after hold cycles of its own clock
+  // The channels carry nothing until both word resets of their link have ended, so
+  // that every receiver sees each lane's first idle word as a rising marker.
+  task automatic bring_up(int hold);
+    for (int k = 0; k < SLICES; k++) begin
+      rx_reset_left[k] = hold + random_range(0, 3);
+      tx_reset_left[k] = hold + random_range(0, 3);
+    end
+    wait_edges(hold);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_phy_resets();
+    wait_edges(4);
+    for (int k = 0; k < SLICES; k++) begin
+      slices[k].link_up = 1;
+    end
+    wait_edges(30);
+    note("resets released, links up");
+  endtask
+
+  // Start a word reset of four cycles on the next falling edge of its clock
+  function automatic void start_phy_reset(int k, bit receive);
+    if (receive) begin
+      rx_reset_request[k] = 4;
+    end else begin
+      tx_reset_request[k] = 4;
+    end
+  endfunction
+
+  task automatic wait_phy_resets();
+    bit waiting;
+    do begin
+      wait_edges(1);
+      waiting = 0;
+      for (int k = 0; k < SLICES; k++) begin
+        if (rx_reset_request[k] > 0 || rx_reset_left[k] > 0 || tx_reset_request[k] > 0 || tx_reset_left[k] > 0) begin
+          waiting = 1;
+        end
+      end
+    end while (waiting);
+  endtask
+
+  // Hold core_rst_n low from now for four core cycles, released on a falling edge
+  task automatic pulse_core_reset(output longint first_edge);
+    realtime assert_time;
+    core_rst_n = 1'b0;
+    for (int k = 0; k < SLICES; k++) begin
+      slices[k].core_reset();
+    end
+    sync_edges.delete();
+    sync_loads.delete();
+    sync_plan.delete();
+    assert_time = $realtime;
+    note("core_rst_n low");
+    while ($realtime < assert_time + 8.0 * half_period_ps * 1ps) begin
+      @(negedge core_clk);
+    end
+    core_rst_n = 1'b1;
+    first_edge = edge_count + 1;
+    note($sformatf("core_rst_n high, first edge %0d", first_edge));
+  endtask
+
+  // Read STATUS until the receiver is locked, then send a probe vector. A hunting
+  // receiver needs an idle word after a frame, and a receiver that locked on words
+  // already in flight when its reset ended can hold a wrong lane alignment until
+  // the next frame, so the link counts as settled only once a probe comes out.
+  task automatic await_lock(int k, int reader);
+    access_record a;
+    vector_record probe;
+    for (int round = 0; round < 8; round++) begin
+      a = slices[reader].queue_access(register_address(k, REG_STATUS), 0, 32'h0, edge_count + 1);
+      wait_access(a);
+      probe = slices[k].queue_vector(edge_count + 1);
+      probe.override = FATE_MAYBE;
+      while (slices[k].jobs.size() > 0 || !probe.on_link) begin
+        @(posedge core_clk);
+        if (probe.send_edge >= 0 && edge_count > probe.send_edge + 300) begin
+          break;
+        end
+      end
+      wait_until(max2(probe.release_edge, edge_count) + 2);
+      if (a.response_data[0] && probe.released) begin
+        slices[k].rx_unsettled_until = probe.link_edge + 1;
+        note($sformatf("slice %0d receiver locked", k));
+        return;
+      end
+    end
+    fail($sformatf("slice %0d receiver not locked after eight rounds", k));
+  endtask
+
+  // Figure of the workload: worst slice's mean spacing of released vectors
+  function automatic real worst_spacing(int targets[$]);
+    real worst;
+    real spacing;
+    worst = 0.0;
+    foreach (targets[position]) begin
+      slice_model model;
+      model = slices[targets[position]];
+      if (model.release_count < 2) begin
+        spacing = 1.0e9;
+      end else begin
+        spacing = real'(model.release_last - model.release_first) / real'(model.release_count - 1);
+      end
+      if (spacing > worst) begin
+        worst = spacing;
+      end
+    end
+    return worst;
+  endfunction
+
+  // Case files from the reference model
+  function automatic int count_lines(string path);
+    int handle;
+    int lines;
+    string text;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return -1;
+    end
+    lines = 0;
+    while ($fgets(text, handle) > 0) begin
+      if (text.len() > 1 && text.substr(0, 1) != "//") begin
+        lines++;
+      end
+    end
+    $fclose(handle);
+    return lines;
+  endfunction
+
+  function automatic bit load_cases();
+    string names [5];
+    int sizes [5];
+    int lines;
+    names = '{"tx_vectors.hex", "tx_meta.hex", "tx_frames.hex", "rx_errors.hex", "idle_errors.hex"};
+    sizes = '{80, 8, 48, 16, 8};
+    foreach (names[index]) begin
+      lines = count_lines({case_dir, "/", names[index]});
+      if (lines < 0) begin
+        fail($sformatf("cannot open %s/%s", case_dir, names[index]));
+        return 0;
+      end
+      if (lines != sizes[index]) begin
+        fail($sformatf("%s/%s has %0d lines, expected %0d", case_dir, names[index], lines, sizes[index]));
+        return 0;
+      end
+    end
+    $readmemh({case_dir, "/tx_vectors.hex"}, case_beats);
+    $readmemh({case_dir, "/tx_meta.hex"}, case_meta);
+    $readmemh({case_dir, "/tx_frames.hex"}, case_frames);
+    $readmemh({case_dir, "/rx_errors.hex"}, error_cases);
+    $readmemh({case_dir, "/idle_errors.hex"}, idle_cases);
+    return 1;
+  endfunction
+
+  // Run 1: a vector every 11 cycles on every slice, both ways
+  task automatic test_workload();
+    int targets [$];
+    longint first_edge;
+    longint pulse;
+    real figure;
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    bring_up(8);
+    program_slices(targets, 32'h0000_2078, 32'h0000_2000);
+    load_and_sync(0, random32(), pulse);
+    first_edge = edge_count + 20;
+    measure_from = first_edge;
+    stream(targets, WORKLOAD_VECTORS, 11, first_edge);
+    note($sformatf("streaming %0d vectors per slice, one every 11 cycles", WORKLOAD_VECTORS));
+    drain(WORKLOAD_VECTORS * 11 + 600);
+    foreach (targets[position]) begin
+      if (slices[targets[position]].release_count != WORKLOAD_VECTORS) begin
+        fail($sformatf("slice %0d released %0d of %0d vectors", targets[position],
+                       slices[targets[position]].release_count, WORKLOAD_VECTORS));
+      end
+    end
+    figure = worst_spacing(targets);
+    $display("FIGURE cycles_per_vector %0.3f", figure);
+    if (figure > 11.0) begin
+      fail($sformatf("worst mean spacing %0.3f cycles per vector exceeds 11", figure));
+    end
+    check_counters(targets, '{RX_LATE, TX_DROP});
+  endtask
+
+  // Run 2: reference frames on the PHY, close tags, a frame after its time
+  task automatic test_frames();
+    int k;
+    logic [31:0] offset;
+    logic [31:0] count;
+    logic [31:0] delta;
+    longint next_edge;
+    longint send_edge;
+    longint pulse;
+    bit synced;
+    vector_record cases [8];
+    vector_record first;
+    vector_record second;
+
+    if (!load_cases()) begin
+      return;
+    end
+    k = random_range(0, SLICES - 1);
+    slices[k].frame_check = 1;
+    offset = 32'h0001_0000;
+    bring_up(8);
+    program_slices('{k}, offset, offset - 32'd120);
+
+    // Send the eight cases first after reset, timed so that they carry the reference tags
+    synced = 0;
+    next_edge = edge_count + 10;
+    for (int index = 0; index < 8; index++) begin
+      logic [31:0] target;
+      target = case_meta[index][31:0] - offset;
+      send_edge = -1;
+      if (synced && count_at(next_edge, count)) begin
+        delta = target - count;
+        if (delta < 32'd400) begin
+          send_edge = next_edge + longint'(delta);
+        end
+      end
+      if (send_edge < 0) begin
+        if (synced) begin
+          drain(1000);
+        end
+        load_and_sync(k, target - 32'd20, pulse);
+        send_edge = pulse + 26;
+        synced = 1;
+      end
+      cases[index] = slices[k].case_vector(index);
+      slices[k].queue_record(cases[index], send_edge);
+      next_edge = send_edge + 10;
+    end
+    note($sformatf("eight reference cases queued on slice %0d", k));
+    drain(3000);
+    for (int index = 0; index < 8; index++) begin
+      if (!cases[index].on_link) begin
+        fail($sformatf("case %0d never left on the PHY", index));
+      end else if (cases[index].tag != case_meta[index][31:0] || cases[index].seq_number != case_meta[index][39:32]) begin
+        fail($sformatf("case %0d has tag %08h sequence %0d, reference %08h %0d", index, cases[index].tag,
+                       cases[index].seq_number, case_meta[index][31:0], case_meta[index][39:32]));
+      end
+    end
+    if (slices[k].frame_check_done != 8) begin
+      fail($sformatf("%0d of 8 reference frames compared", slices[k].frame_check_done));
+    end
+
+    // Tags five cycles apart: a sync pulse during the first vector moves the count back by six
+    send_edge = edge_count + 60;
+    void'(count_at(send_edge, count));
+    write_register(k, register_address(SPINE, REG_SYNC_LOAD), count + 32'd5);
+    first = slices[k].queue_vector(send_edge);
+    schedule_sync(send_edge + 5, count + 32'd5);
+    second = slices[k].queue_vector(send_edge + 11);
+    note("two tags five cycles apart");
+    drain(1000);
+    if (first.tag + 32'd5 != second.tag) begin
+      fail($sformatf("close tags came out as %08h and %08h", first.tag, second.tag));
+    end
+
+    // A frame that arrives after its release time, then one on time
+    write_register(k, register_address(k, REG_RX_OFFSET), offset - 32'd5);
+    void'(slices[k].queue_vector(edge_count + 2));
+    note("frame sent five cycles ahead of its release");
+    drain(1000);
+    write_register(k, register_address(k, REG_RX_OFFSET), offset - 32'd120);
+    void'(slices[k].queue_vector(edge_count + 2));
+    drain(1000);
+    check_counters('{k}, '{RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_ERROR, RX_ABORT, TX_DROP});
+  endtask
+
+  // Damage one idle word, four idle words from now
+  task automatic damage_idle(int k, word_t mask);
+    longint limit;
+    slices[k].idle_damage_mask = mask;
+    slices[k].idle_damage_index = slices[k].idle_count + 4;
+    limit = edge_count + 200;
+    while (slices[k].idle_damage_index >= 0 && edge_count < limit) begin
+      @(posedge core_clk);
+    end
+    if (slices[k].idle_damage_index >= 0) begin
+      fail($sformatf("slice %0d sent no idle words to damage", k));
+      slices[k].idle_damage_index = -1;
+    end
+  endtask
+
+  // Run 3: damaged frames and damaged idle words
+  task automatic test_errors();
+    int k;
+    longint send_edge;
+    longint pulse;
+    vector_record r;
+    logic [31:0] status;
+
+    if (!load_cases()) begin
+      return;
+    end
+    k = random_range(0, SLICES - 1);
+    bring_up(8);
+    program_slices('{k}, 32'h0000_0078, 32'h0);
+    load_and_sync(k, random32(), pulse);
+
+    // Reference damage, each case vector twice
+    send_edge = edge_count + 10;
+    for (int index = 0; index < 16; index++) begin
+      logic [7:0] outcome;
+      outcome = error_cases[index][527:520];
+      r = slices[k].case_vector(index % 8);
+      r.error_word = int'(error_cases[index][519:512]);
+      r.error_mask = error_cases[index][511:0];
+      case (outcome)
+        8'd0: begin
+          r.corrected_min = r.error_mask != '0 ? 1 : 0;
+          r.corrected_max = r.corrected_min;
+        end
+        8'd1: begin
+          r.expect_error = 1;
+          r.corrected_max = 1;
+        end
+        8'd2: begin
+          r.bad_header = 1;
+          r.corrected_max = 1;
+        end
+        default: fail($sformatf("rx_errors line %0d has outcome %0d", index, outcome));
+      endcase
+      slices[k].queue_record(r, send_edge);
+      send_edge += 33;
+    end
+
+    // One random byte per frame, always corrected
+    for (int index = 0; index < 8; index++) begin
+      int byte_index;
+      r = slices[k].queue_vector(send_edge);
+      r.error_word = random_range(0, 5);
+      byte_index = random_range(0, 63);
+      r.error_mask[8*byte_index +: 8] = 8'(random_range(1, 255));
+      r.corrected_min = 1;
+      r.corrected_max = 1;
+      send_edge += 33;
+    end
+    note("damaged frames queued");
+    drain(2000);
+
+    // Idle words damaged within what the receiver tolerates
+    for (int index = 0; index < 4; index++) begin
+      damage_idle(k, idle_cases[index]);
+      void'(slices[k].queue_vector(edge_count + 1));
+      wait_edges(40);
+    end
+    drain(1000);
+    read_register(k, register_address(k, REG_STATUS), status);
+    if (!status[0]) begin
+      fail($sformatf("slice %0d lost lock on a tolerated idle error", k));
+    end
+    note("tolerated idle errors done");
+
+    // Idle words damaged into lanes out of alignment: lock is lost, and regained after a frame
+    for (int index = 4; index < 8; index++) begin
+      damage_idle(k, idle_cases[index]);
+      wait_edges(16);
+      read_register(k, register_address(k, REG_STATUS), status);
+      if (status[0]) begin
+        fail($sformatf("slice %0d still locked after idle error case %0d", k, index));
+      end
+      r = slices[k].queue_vector(edge_count + 1);
+      r.lost = 1;
+      wait_edges(40);
+      await_lock(k, k);
+      void'(slices[k].queue_vector(edge_count + 1));
+      void'(slices[k].queue_vector(edge_count + 40));
+      drain(1000);
+    end
+    note("lock-loss idle errors done");
+    check_counters('{k}, '{RX_ERROR, RX_BAD_HEADER, RX_CORRECTED, RX_ABORT, RX_GAP, RX_LATE});
+  endtask
+
+  // Run 4: sync reloads and an RX_OFFSET write during traffic
+  task automatic test_sync();
+    int first;
+    int second;
+    int writer;
+    logic [31:0] offset;
+    logic [31:0] count;
+    logic [31:0] load;
+    longint start;
+    longint release_a;
+    longint pulse;
+    vector_record a;
+
+    first = random_range(0, 3);
+    second = random_range(4, 7);
+    writer = (first + 2) % 4;
+    offset = 32'h0000_1000;
+    bring_up(8);
+    program_slices('{first, second}, offset + 32'd120, offset);
+    load_and_sync(first, random32(), pulse);
+    start = edge_count + 10;
+    stream('{first, second}, SYNC_VECTORS, 11, start);
+
+    // Vector A releasing, a pulse three cycles later puts the count five ahead
+    a = slices[first].jobs[12].vector;
+    release_a = start + 12 * 11 + 120;
+    void'(count_at(release_a, count));
+    load = count + 32'd8;
+    write_register(writer, register_address(SPINE, REG_SYNC_LOAD), load);
+    pulse = release_a - 3;
+    schedule_sync(pulse, load);
+    note($sformatf("pulse at edge %0d loads %08h while vector A leaves", pulse, load));
+    wait_until(pulse + 20);
+    if (a.fate != FATE_RELEASE || a.release_edge != release_a) begin
+      fail($sformatf("vector A expected at edge %0d, bench model gives %0d", release_a, a.release_edge));
+    end
+
+    // Count 300 ahead: waiting heads are late
+    pulse = pulse + 180;
+    void'(count_at(pulse + 6, count));
+    load = count + 32'd300;
+    write_register(writer, register_address(SPINE, REG_SYNC_LOAD), load);
+    schedule_sync(pulse, load);
+    note($sformatf("pulse at edge %0d puts the count 300 ahead", pulse));
+    wait_until(pulse + 20);
+
+    // Count 300 back: waiting heads are too far ahead
+    pulse = pulse + 180;
+    void'(count_at(pulse + 6, count));
+    load = count - 32'd300;
+    write_register(writer, register_address(SPINE, REG_SYNC_LOAD), load);
+    schedule_sync(pulse, load);
+    note($sformatf("pulse at edge %0d puts the count 300 back", pulse));
+    wait_until(pulse + 120);
+
+    // RX_OFFSET 300 lower: waiting heads are early; TX_OFFSET follows
+    note($sformatf("RX_OFFSET of slice %0d lowered by 300 during traffic", second));
+    write_register(writer, register_address(second, REG_RX_OFFSET), offset - 32'd300);
+    write_register(writer, register_address(second, REG_TX_OFFSET), offset - 32'd180);
+    drain(SYNC_VECTORS * 11 + 800);
+    check_counters('{first, second}, '{RX_LATE, RX_EARLY, TX_DROP});
+  endtask
+
+  // Run 5: register accesses meeting on the ring and at the stream
+  task automatic test_registers();
+    logic [15:0] targets [4];
+    access_record writes [SLICES];
+    access_record reads [SLICES];
+    access_record burst [6];
+    access_record count_read;
+    access_record inside_access;
+    logic [31:0] final_value;
+    logic [31:0] value;
+    logic [31:0] load;
+    logic [31:0] low;
+    logic [31:0] high;
+    longint start;
+    longint pulse;
+    int answered;
+    bit answered_prefix;
+    int stream_slice;
+    int cut_slice;
+    vector_record cut_vector;
+
+    bring_up(8);
+
+    // Same register from two slices at once, four pairs on the ring together
+    targets[0] = register_address(2, REG_TX_OFFSET);
+    targets[1] = register_address(7, REG_RX_OFFSET);
+    targets[2] = register_address(5, REG_TX_OFFSET);
+    targets[3] = register_address(SPINE, REG_SYNC_LOAD);
+    start = edge_count + 2;
+    for (int k = 0; k < SLICES; k++) begin
+      writes[k] = slices[k].queue_access(targets[k % 4], 1, random32(), start);
+      reads[k] = slices[k].queue_access(targets[k % 4], 0, 32'h0, start + 1);
+    end
+    note("eight slices write and read four registers in pairs");
+    for (int k = 0; k < SLICES; k++) begin
+      wait_access(writes[k]);
+      wait_access(reads[k]);
+    end
+    for (int pair = 0; pair < 4; pair++) begin
+      logic [31:0] own;
+      logic [31:0] other;
+      logic [31:0] read_a;
+      logic [31:0] read_b;
+      own = writes[pair].data;
+      other = writes[pair + 4].data;
+      read_a = reads[pair].response_data;
+      read_b = reads[pair + 4].response_data;
+      read_register(pair, targets[pair], final_value);
+      if ((read_a != own && read_a != other) || (read_b != own && read_b != other)) begin
+        fail($sformatf("register %04h reads %08h and %08h, written %08h and %08h", targets[pair], read_a, read_b,
+                       own, other));
+      end else if (read_a == other && read_b == own && own != other) begin
+        fail($sformatf("register %04h: each slice read the other's write, which no order gives", targets[pair]));
+      end else if ((read_a == other && final_value != other) || (read_b == own && final_value != own)
+                   || (final_value != own && final_value != other)) begin
+        fail($sformatf("register %04h ends at %08h after reads %08h and %08h", targets[pair], final_value, read_a,
+                       read_b));
+      end
+      if (pair < 3) begin
+        slice_model model;
+        model = slices[targets[pair][15:12]];
+        if (targets[pair][11:0] == REG_TX_OFFSET) begin
+          model.tx_offset = final_value;
+        end else begin
+          model.rx_offset = final_value;
+        end
+      end
+    end
+
+    // Read after write from one slice
+    value = random32();
+    write_register(1, register_address(6, REG_RX_OFFSET), value);
+    expect_register(1, register_address(6, REG_RX_OFFSET), value, "read after write");
+    write_register(1, register_address(6, REG_RX_OFFSET), 32'h0);
+
+    // Spine SYNC_LOAD and COUNT
+    load = random32();
+    load_and_sync(5, load, pulse);
+    expect_register(3, register_address(SPINE, REG_SYNC_LOAD), load, "SYNC_LOAD");
+    count_read = slices[5].queue_access(register_address(SPINE, REG_COUNT), 0, 32'h0, edge_count + 1);
+    wait_access(count_read);
+    void'(count_at(count_read.issue_edge + 4, low));
+    void'(count_at(count_read.response_edge + 4, high));
+    if (count_read.response_data - low > high - low) begin
+      fail($sformatf("COUNT reads %08h, the spine counted from %08h to %08h during the access",
+                     count_read.response_data, low, high));
+    end
+
+    // Addresses that decode to no register change nothing
+    value = slices[0].tx_offset;
+    write_register(2, 16'h0003, 32'h1234_5678);
+    write_register(2, 16'h001A, 32'h1234_5678);
+    write_register(2, 16'h9001, 32'h1234_5678);
+    expect_register(2, 16'h8002, 32'h0, "unmapped spine offset");
+    expect_register(2, 16'hF000, 32'h0, "unmapped target");
+    expect_register(2, 16'h000F, 32'h0, "unmapped slice offset");
+    expect_register(2, register_address(0, REG_TX_OFFSET), value, "TX_OFFSET after unmapped writes");
+
+    // Six access beats back to back: one outstanding, two queued, the rest dropped
+    start = edge_count + 2;
+    for (int index = 0; index < 6; index++) begin
+      burst[index] = slices[6].queue_access(register_address(6, REG_STATUS), 0, 32'h0, start + index);
+      burst[index].expect_response = 0;
+    end
+    wait_edges(600);
+    answered = 0;
+    answered_prefix = 1;
+    for (int index = 0; index < 6; index++) begin
+      if (burst[index].response_edge >= 0) begin
+        answered++;
+        if (index >= answered) begin
+          answered_prefix = 0;
+        end
+      end
+    end
+    if (answered < 2 || answered > 3 || !answered_prefix) begin
+      fail($sformatf("six back-to-back accesses got %0d responses, expected the first two or three", answered));
+    end
+    slices[6].expect_count(REG_DROP, 6 - answered, 6 - answered);
+    note($sformatf("%0d of six back-to-back accesses answered", answered));
+
+    // Access beat inside a vector: the vector is discarded and the access taken
+    cut_slice = 3;
+    start = edge_count + 2;
+    cut_vector = slices[cut_slice].make_vector();
+    slices[cut_slice].queue_record(cut_vector, start, 4);
+    inside_access = slices[cut_slice].queue_access(register_address(cut_slice, REG_STATUS), 0, 32'h0, start);
+    wait_access(inside_access);
+
+    // Responses wait for cycles without a vector beat; a TX_OFFSET write during traffic
+    stream_slice = 4;
+    program_slices('{stream_slice}, 32'h0000_0300 + 32'd120, 32'h0000_0300);
+    start = edge_count + 5;
+    for (int index = 0; index < 30; index++) begin
+      void'(slices[stream_slice].queue_vector(start + 11 * index));
+      if (index % 6 == 3) begin
+        void'(slices[stream_slice].queue_access(register_address(stream_slice, REG_STATUS), 0, 32'h0,
+                                                start + 11 * index + 10));
+      end
+    end
+    wait_edges(150);
+    write_register(0, register_address(stream_slice, REG_TX_OFFSET), 32'h0000_0300 + 32'd127);
+    note("TX_OFFSET of the streaming slice moved by seven during traffic");
+    drain(1500);
+    check_counters('{6, cut_slice, stream_slice}, '{REG_DROP, TX_DROP, RX_LATE});
+  endtask
+
+  // Run 6: the transmit stream outruns the link
+  task automatic test_overload();
+    int targets [$];
+    longint start;
+    longint pulse;
+    logic [31:0] status;
+    targets = '{random_range(0, 3), random_range(4, 7)};
+    bring_up(8);
+    program_slices(targets, 32'h0000_00DC, 32'h0);
+    load_and_sync(targets[0], random32(), pulse);
+    start = edge_count + 10;
+    foreach (targets[position]) begin
+      for (int index = 0; index < OVERLOAD_VECTORS; index++) begin
+        vector_record r;
+        r = slices[targets[position]].queue_vector(start + position + 10 * index);
+        r.must_link = 0;
+      end
+    end
+    note($sformatf("%0d vectors per slice, one every 10 cycles", OVERLOAD_VECTORS));
+    wait_until(start + 10 * OVERLOAD_VECTORS + 20);
+    stream(targets, 10, 12, edge_count + 5);
+    drain(1200);
+    foreach (targets[position]) begin
+      int k;
+      k = targets[position];
+      note($sformatf("slice %0d dropped %0d vectors on transmit", k, slices[k].count_min[TX_DROP]));
+      if (slices[k].count_min[TX_DROP] == 0) begin
+        fail($sformatf("slice %0d dropped nothing at one vector every 10 cycles", k));
+      end
+      read_register(k, register_address(k, REG_STATUS), status);
+      if (status[2:0] != 3'b111) begin
+        fail($sformatf("slice %0d STATUS %0h after the overload", k, status));
+      end
+    end
+    check_counters(targets, '{TX_DROP, RX_LATE, RX_FULL, RX_ABORT});
+  endtask
+
+  // Runs 7 to 10: resets in mid-traffic
+  task automatic test_reset_core();
+    int targets [$];
+    int vector_slice;
+    int register_slice;
+    int third_slice;
+    longint first_edge;
+    longint pulse;
+    access_record ignored_write;
+    access_record accepted_read;
+    vector_record ignored_vector;
+    vector_record accepted_vector;
+
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    bring_up(8);
+    program_slices(targets, 32'h4000_0078, 32'h4000_0000);
+    load_and_sync(0, 32'h4000_0000 + (random32() & 32'hFFFF), pulse);
+    stream(targets, 30, 13, edge_count + 5);
+    wait_edges(150 + longint'(random_range(0, 40)));
+    wait_ps(random_range(1, int'(2 * half_period_ps) - 1));
+    pulse_core_reset(first_edge);
+
+    // First edge after the reset: ignored; third edge: accepted
+    vector_slice = random_range(0, SLICES - 1);
+    register_slice = (vector_slice + random_range(1, SLICES - 1)) % SLICES;
+    third_slice = (vector_slice + 4) % SLICES;
+    if (third_slice == register_slice) begin
+      third_slice = (third_slice + 1) % SLICES;
+    end
+    if (third_slice == vector_slice) begin
+      third_slice = (third_slice + 1) % SLICES;
+    end
+    ignored_vector = slices[vector_slice].make_vector();
+    ignored_vector.tx_ignored = 1;
+    slices[vector_slice].queue_record(ignored_vector, first_edge, 1);
+    accepted_vector = slices[vector_slice].queue_vector(first_edge + 2);
+    accepted_vector.must_link = 0;
+    accepted_vector.override = FATE_ANY;
+    ignored_write = slices[register_slice].queue_access(register_address(register_slice, REG_RX_OFFSET), 1,
+                                                        32'h5A5A_5A5A, first_edge);
+    ignored_write.ignored = 1;
+    ignored_write.expect_response = 0;
+    accepted_read = slices[register_slice].queue_access(register_address(register_slice, REG_RX_OFFSET), 0,
+                                                        32'h0, first_edge + 2);
+    wait_access(accepted_read);
+    if (accepted_read.response_data != 32'h0) begin
+      fail($sformatf("RX_OFFSET of slice %0d reads %08h after reset and an ignored write", register_slice,
+                     accepted_read.response_data));
+    end
+
+    // Buffers reopen within 24 cycles; registers are back at their reset values
+    wait_until(first_edge + 30);
+    program_slices('{vector_slice, register_slice, third_slice}, 32'h0000_0078, 32'h0);
+    expect_register(third_slice, register_address(SPINE, REG_SYNC_LOAD), 32'h0, "SYNC_LOAD after core reset");
+    foreach (targets[position]) begin
+      int k;
+      k = targets[position];
+      if (k != vector_slice && k != register_slice && k != third_slice && k % 2 == 0) begin
+        expect_register(k, register_address(k, REG_TX_OFFSET), 32'h0, "TX_OFFSET after core reset");
+      end
+    end
+
+    // Normal traffic after a new sync
+    load_and_sync(third_slice, 32'hC000_0000 + (random32() & 32'hFFFF), pulse);
+    stream('{vector_slice, register_slice, third_slice}, 20, 11, edge_count + 5);
+    drain(1200);
+    check_counters('{vector_slice, register_slice, third_slice}, '{TX_DROP, RX_ABORT, RX_ERROR});
+  endtask
+
+  task automatic test_reset_rx();
+    int k;
+    int other;
+    int reader;
+    longint release_edge;
+    longint pulse;
+    access_record first_read;
+    access_record third_read;
+    logic [31:0] status;
+
+    k = random_range(0, SLICES - 1);
+    other = (k + 1 + random_range(0, 5)) % SLICES;
+    reader = (other + 1) % SLICES == k ? (other + 2) % SLICES : (other + 1) % SLICES;
+    bring_up(8);
+    program_slices('{k, other}, 32'h0000_0078, 32'h0);
+    load_and_sync(other, random32(), pulse);
+    stream('{k, other}, 40, 15, edge_count + 5);
+    wait_edges(200 + longint'(random_range(0, 30)));
+    wait_ps(random_range(0, 1204));
+    start_phy_reset(k, 1);
+    wait_phy_resets();
+    release_edge = edge_count + 1;
+    note($sformatf("phy%0d_rx_rst_n high, first core edge %0d", k, release_edge));
+
+    // Accesses in the first core cycle after the reset and at the third edge
+    first_read = slices[reader].queue_access(register_address(k, REG_STATUS), 0, 32'h0, release_edge);
+    third_read = slices[other].queue_access(register_address(k, REG_STATUS), 0, 32'h0, release_edge + 2);
+    wait_access(first_read);
+    wait_access(third_read);
+    wait_until(release_edge + 30);
+    read_register(reader, register_address(k, REG_STATUS), status);
+    if (!status[1]) begin
+      fail($sformatf("slice %0d receive buffer closed 30 cycles after phy_rx_rst_n rose", k));
+    end
+    await_lock(k, reader);
+    drain(1500);
+    stream('{k}, 10, 11, edge_count + 5);
+    drain(600);
+    check_counters('{k, other}, '{TX_DROP, RX_ERROR});
+  endtask
+
+  task automatic test_reset_tx();
+    int k;
+    int other;
+    longint release_edge;
+    longint pulse;
+    vector_record first_vector;
+    access_record access;
+    logic [31:0] status;
+
+    k = random_range(0, SLICES - 1);
+    other = (k + 1 + random_range(0, 6)) % SLICES;
+    bring_up(8);
+    program_slices('{k, other}, 32'h0000_0078, 32'h0);
+    load_and_sync(other, random32(), pulse);
+    stream('{k, other}, 16, 15, edge_count + 5);
+    wait_edges(120 + longint'(random_range(0, 30)));
+    wait_ps(random_range(0, 1204));
+    slices[k].jobs.delete();
+    start_phy_reset(k, 0);
+    wait_phy_resets();
+    release_edge = edge_count + 1;
+    note($sformatf("phy%0d_tx_rst_n high, first core edge %0d", k, release_edge));
+    foreach (slices[k].sent[index]) begin
+      slices[k].sent[index].must_link = 0;
+    end
+
+    // A vector in the first cycle after the reset, an access at the third edge
+    first_vector = slices[k].queue_vector(release_edge);
+    first_vector.must_link = 0;
+    access = slices[other].queue_access(register_address(k, REG_STATUS), 0, 32'h0, release_edge + 2);
+    wait_access(access);
+    wait_until(release_edge + 30);
+    read_register(k, register_address(k, REG_STATUS), status);
+    if (status[2:0] != 3'b111) begin
+      fail($sformatf("slice %0d STATUS %0h 30 cycles after phy_tx_rst_n rose", k, status));
+    end
+    slices[k].cut_allowed = 0;
+    stream('{k}, 12, 11, edge_count + 5);
+    drain(1200);
+    check_counters('{k, other}, '{TX_DROP, RX_ABORT, RX_ERROR});
+  endtask
+
+  task automatic test_reset_all();
+    int targets [$];
+    longint first_edge;
+    longint pulse;
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+
+    // Every reset at its minimum length from a random start
+    bring_up(4);
+    program_slices(targets, 32'h0000_0078, 32'h0);
+    load_and_sync(0, random32(), pulse);
+    stream(targets, 15, 11, edge_count + 5);
+    drain(800);
+    check_counters(targets, '{RX_LATE});
+
+    // Every reset together in mid-traffic, then normal traffic again
+    stream(targets, 12, 13, edge_count + 5);
+    wait_edges(60 + longint'(random_range(0, 40)));
+    wait_ps(random_range(1, 1000));
+    note("every reset low together");
+    for (int k = 0; k < SLICES; k++) begin
+      start_phy_reset(k, 1);
+      start_phy_reset(k, 0);
+    end
+    pulse_core_reset(first_edge);
+    wait_phy_resets();
+    for (int k = 0; k < SLICES; k++) begin
+      foreach (slices[k].sent[index]) begin
+        slices[k].sent[index].must_link = 0;
+      end
+    end
+    wait_edges(30);
+    for (int k = 0; k < SLICES; k++) begin
+      slices[k].cut_allowed = 0;
+    end
+    program_slices('{1, 6}, 32'h0000_0078, 32'h0, 0);
+    load_and_sync(1, random32(), pulse);
+    await_lock(1, 1);
+    await_lock(6, 6);
+    stream('{1, 6}, 12, 11, edge_count + 5);
+    drain(1000);
+    check_counters('{1, 6}, '{RX_ERROR, RX_BAD_HEADER});
+  endtask
+
+  // Run 11: an idle inside a frame, and a lane slip
+  task automatic test_lockloss();
+    int k;
+    int lane;
+    longint start;
+    longint pulse;
+    vector_record r;
+
+    k = random_range(0, SLICES - 1);
+    bring_up(8);
+    program_slices('{k}, 32'h0000_0078, 32'h0);
+    load_and_sync(k, random32(), pulse);
+
+    // An idle word replaces the rest of one frame
+    start = edge_count + 5;
+    for (int index = 0; index < 8; index++) begin
+      r = slices[k].queue_vector(start + 30 * index);
+      if (index == 4) begin
+        r.cut_word = random_range(1, 5);
+        note($sformatf("frame of vector %0d cut from word %0d", r.number, r.cut_word));
+      end
+    end
+    drain(800);
+
+    // One lane slips by a word between frames; the next frame is lost to the lock loss
+    lane = random_range(0, 3);
+    slices[k].lane_skew[lane] = slices[k].lane_skew[lane] == 3 ? 2 : slices[k].lane_skew[lane] + 1;
+    note($sformatf("lane %0d of slice %0d slips to a skew of %0d words", lane, k, slices[k].lane_skew[lane]));
+    r = slices[k].queue_vector(edge_count + 5);
+    r.lost = 1;
+    wait_edges(60);
+    await_lock(k, k);
+    start = edge_count + 5;
+    for (int index = 0; index < 4; index++) begin
+      void'(slices[k].queue_vector(start + 20 * index));
+    end
+    drain(800);
+    check_counters('{k}, '{RX_ABORT, RX_GAP, RX_LATE, RX_ERROR});
+  endtask
+
+  // Run selection, clocks and watchdog
+  function automatic int unsigned name_hash(string text);
+    int unsigned hash;
+    hash = 32'd2166136261;
+    for (int index = 0; index < text.len(); index++) begin
+      hash = (hash ^ int'(text[index])) * 32'd16777619;
+    end
+    return hash;
+  endfunction
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.678;
+    end
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
+    half_period_ps = longint'(period_ns * 500.0);
+    init_tables();
+    random_seed(seed ^ name_hash(test_name));
+
+    // Give every link its own word clock, phase and lane skew
+    for (int k = 0; k < SLICES; k++) begin
+      slices[k] = new(k);
+      link_period_fs[k] = 64'd1204700 + longint'(random_range(-240, 240));
+      link_start_ps[k] = longint'(random_range(0, 1204));
+      link_phase_ps[k] = random_range(40, 560);
+      for (int lane = 0; lane < 4; lane++) begin
+        slices[k].lane_skew[lane] = random_range(0, 3);
+      end
+      note($sformatf("link %0d: word clock %0d fs, receive phase %0d ps, lane skew %0d %0d %0d %0d", k,
+                     link_period_fs[k], link_phase_ps[k], slices[k].lane_skew[0], slices[k].lane_skew[1],
+                     slices[k].lane_skew[2], slices[k].lane_skew[3]));
+    end
+    note($sformatf("test %s, seed %0d, core clock %0d ps", test_name, seed, 2 * half_period_ps));
+    started = 1;
+
+    case (test_name)
+      "workload": test_workload();
+      "frames": test_frames();
+      "errors": test_errors();
+      "sync": test_sync();
+      "registers": test_registers();
+      "overload": begin
+        watchdog_edges = 60000;
+        test_overload();
+      end
+      "reset_core": test_reset_core();
+      "reset_rx": test_reset_rx();
+      "reset_tx": test_reset_tx();
+      "reset_all": test_reset_all();
+      "lockloss": test_lockloss();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin : core_clock
+    wait (started);
+    forever begin
+      #(half_period_ps * 1ps);
+      core_clk = 1'b1;
+      edge_count++;
+      #(half_period_ps * 1ps);
+      core_clk = 1'b0;
+      core_tick();
+    end
+  end
+
+  initial begin : watchdog
+    wait (started);
+    while (edge_count < watchdog_edges) begin
+      @(posedge core_clk);
+    end
+    fail($sformatf("watchdog: test %s still running at edge %0d", test_name, edge_count));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    note($sformatf("test %s done", test_name));
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d check(s) failed in test %s", failures, test_name);
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+endmodule

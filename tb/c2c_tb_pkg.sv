@@ -1,0 +1,1266 @@
+// Lynton-C2C testbench package
+
+package c2c_tb_pkg;
+
+  typedef logic [255:0] beat_t;
+  typedef logic [511:0] word_t;
+  typedef logic [9:0][255:0] vector_t;
+  typedef logic [5:0][511:0] frame_t;
+
+  // Expected receive outcome of a vector
+  typedef enum int {
+    FATE_RELEASE,   // released intact at its release edge
+    FATE_ERROR,     // released at its release edge with rx_error, data unchecked
+    FATE_DROP,      // never released
+    FATE_MAYBE,     // released intact at its release edge, or never
+    FATE_ANY        // released intact at any edge, or never
+  } fate_e;
+
+  // Why a vector is expected to be dropped
+  typedef enum int {
+    CAUSE_NONE,
+    CAUSE_LATE,
+    CAUSE_EARLY,
+    CAUSE_BAD_HEADER,
+    CAUSE_UNCOUNTED,  // dropped, counter not defined or not known
+    CAUSE_OTHER       // never reaches the receive buffer
+  } cause_e;
+
+  localparam int SLICES = 8;
+  localparam int SPINE = 8;
+
+  // Register offsets
+  localparam logic [11:0] REG_RX_OFFSET = 12'h000;
+  localparam logic [11:0] REG_TX_OFFSET = 12'h001;
+  localparam logic [11:0] REG_STATUS = 12'h002;
+  localparam logic [11:0] REG_SYNC_LOAD = 12'h000;
+  localparam logic [11:0] REG_COUNT = 12'h001;
+
+  // Counter indices, offset 0x010 + index
+  localparam int RX_LATE = 0;
+  localparam int RX_EARLY = 1;
+  localparam int RX_BAD_HEADER = 2;
+  localparam int RX_FULL = 3;
+  localparam int RX_ABORT = 4;
+  localparam int RX_CORRECTED = 5;
+  localparam int RX_ERROR = 6;
+  localparam int RX_GAP = 7;
+  localparam int TX_DROP = 8;
+  localparam int REG_DROP = 9;
+  localparam int COUNTERS = 10;
+
+  function automatic string counter_name(int index);
+    case (index)
+      RX_LATE: return "RX_LATE";
+      RX_EARLY: return "RX_EARLY";
+      RX_BAD_HEADER: return "RX_BAD_HEADER";
+      RX_FULL: return "RX_FULL";
+      RX_ABORT: return "RX_ABORT";
+      RX_CORRECTED: return "RX_CORRECTED";
+      RX_ERROR: return "RX_ERROR";
+      RX_GAP: return "RX_GAP";
+      TX_DROP: return "TX_DROP";
+      default: return "REG_DROP";
+    endcase
+  endfunction
+
+  function automatic logic [15:0] register_address(int target, logic [11:0] offset);
+    return {4'(target), offset};
+  endfunction
+
+  function automatic logic [15:0] counter_address(int slice, int index);
+    return {4'(slice), 12'h010 + 12'(index)};
+  endfunction
+
+  // Failure log
+  int failures = 0;
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= 40) begin
+      $display("BENCH FAIL %s", text);
+    end else if (failures == 41) begin
+      $display("BENCH FAIL (further failures counted, not shown)");
+    end
+  endfunction
+
+  // Random numbers, own generator so that every simulator draws the same sequence
+  logic [63:0] random_state = 64'h2545F4914F6CDD1D;
+
+  function automatic void random_seed(int unsigned seed);
+    random_state = 64'h9E3779B97F4A7C15 ^ {32'h0, seed} ^ ({32'h0, seed} << 29);
+    if (random_state == 0) begin
+      random_state = 64'h1;
+    end
+    for (int step = 0; step < 8; step++) begin
+      void'(random32());
+    end
+  endfunction
+
+  function automatic logic [31:0] random32();
+    logic [63:0] state;
+    state = random_state;
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    random_state = state;
+    return state[63:32] ^ state[31:0];
+  endfunction
+
+  // Uniform integer in [low, high]
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic beat_t random_beat();
+    beat_t beat;
+    for (int part = 0; part < 8; part++) begin
+      beat[32*part +: 32] = random32();
+    end
+    return beat;
+  endfunction
+
+  // Code tables
+  logic [7:0] gf_exp [510];
+  int gf_log [256];
+  logic [31:0] crc32_table [256];
+  word_t scramble_key [6];
+  word_t idle_word;
+
+  function automatic void init_tables();
+    logic [7:0] value;
+    logic [31:0] crc;
+    logic [14:0] lfsr;
+    logic feedback;
+
+    // Build GF(2^8) exponent and log tables, polynomial 0x11D
+    value = 8'h01;
+    for (int index = 0; index < 256; index++) begin
+      gf_log[index] = 0;
+    end
+    for (int power = 0; power < 255; power++) begin
+      gf_exp[power] = value;
+      gf_exp[power + 255] = value;
+      gf_log[value] = power;
+      value = {value[6:0], 1'b0} ^ (value[7] ? 8'h1D : 8'h00);
+    end
+
+    // Build the reflected CRC-32 table
+    for (int index = 0; index < 256; index++) begin
+      crc = 32'(index);
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        crc = crc[0] ? ((crc >> 1) ^ 32'hEDB88320) : (crc >> 1);
+      end
+      crc32_table[index] = crc;
+    end
+
+    // Build the keystream of the six frame words
+    for (int word_index = 0; word_index < 6; word_index++) begin
+      scramble_key[word_index] = '0;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      case (lane)
+        0: lfsr = 15'h1A2B;
+        1: lfsr = 15'h2C3D;
+        2: lfsr = 15'h3E4F;
+        default: lfsr = 15'h5061;
+      endcase
+      for (int step = 0; step < 768; step++) begin
+        feedback = lfsr[14] ^ lfsr[13];
+        lfsr = {lfsr[13:0], feedback};
+        scramble_key[step / 128][128*lane + step % 128] = feedback;
+      end
+    end
+
+    // Build the idle word
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int byte_index = 0; byte_index < 16; byte_index++) begin
+        idle_word[128*lane + 8*byte_index +: 8] = 8'hB4 + 8'(lane);
+      end
+    end
+  endfunction
+
+  function automatic logic [7:0] gf_mul(logic [7:0] a, logic [7:0] b);
+    if (a == 0 || b == 0) begin
+      return 8'h00;
+    end
+    return gf_exp[gf_log[a] + gf_log[b]];
+  endfunction
+
+  // Both syndromes of all four codewords of a descrambled word are zero
+  function automatic bit word_code_ok(word_t word);
+    logic [7:0] symbol;
+    logic [7:0] syndrome0;
+    logic [7:0] syndrome1;
+    for (int codeword = 0; codeword < 4; codeword++) begin
+      syndrome0 = 8'h00;
+      syndrome1 = 8'h00;
+      for (int index = 0; index < 16; index++) begin
+        symbol = word[8*(16*(index / 4) + 4*(index % 4) + codeword) +: 8];
+        syndrome0 = syndrome0 ^ symbol;
+        syndrome1 = syndrome1 ^ gf_mul(symbol, gf_exp[15 - index]);
+      end
+      if (syndrome0 != 0 || syndrome1 != 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Message byte m of a descrambled frame
+  function automatic logic [7:0] message_byte(frame_t plain, int index);
+    return plain[index / 56][8*(index % 56) +: 8];
+  endfunction
+
+  function automatic logic [15:0] header_check(frame_t plain);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    for (int index = 0; index < 10; index++) begin
+      crc = crc ^ {message_byte(plain, index), 8'h00};
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        crc = crc[15] ? ((crc << 1) ^ 16'h1021) : (crc << 1);
+      end
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] frame_crc(frame_t plain);
+    logic [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    for (int index = 0; index < 332; index++) begin
+      crc = (crc >> 8) ^ crc32_table[crc[7:0] ^ message_byte(plain, index)];
+    end
+    return ~crc;
+  endfunction
+
+  function automatic vector_t frame_vector(frame_t plain);
+    vector_t vector;
+    for (int beat = 0; beat < 10; beat++) begin
+      for (int index = 0; index < 32; index++) begin
+        vector[beat][8*index +: 8] = message_byte(plain, 12 + 32*beat + index);
+      end
+    end
+    return vector;
+  endfunction
+
+  // Beat 0 as it stands in word 0 (vector bytes 0 to 31 are message bytes 12 to 43)
+  function automatic beat_t word0_beat(word_t plain_word0);
+    return plain_word0[351:96];
+  endfunction
+
+  // Findings of the frame check, empty when the frame is good
+  function automatic string frame_faults(frame_t plain);
+    string faults;
+    logic [31:0] crc;
+    faults = "";
+    for (int word_index = 0; word_index < 6; word_index++) begin
+      if (!word_code_ok(plain[word_index])) begin
+        faults = {faults, $sformatf(" parity of word %0d", word_index)};
+      end
+    end
+    if (plain[0][39:32] != 8'h01) begin
+      faults = {faults, $sformatf(" kind 0x%02h", plain[0][39:32])};
+    end
+    if (plain[0][79:48] != 32'h0) begin
+      faults = {faults, $sformatf(" reserved 0x%08h", plain[0][79:48])};
+    end
+    if (plain[0][95:80] != header_check(plain)) begin
+      faults = {faults, $sformatf(" header check 0x%04h, expected 0x%04h", plain[0][95:80], header_check(plain))};
+    end
+    crc = {message_byte(plain, 335), message_byte(plain, 334), message_byte(plain, 333), message_byte(plain, 332)};
+    if (crc != frame_crc(plain)) begin
+      faults = {faults, $sformatf(" CRC-32 0x%08h, expected 0x%08h", crc, frame_crc(plain))};
+    end
+    return faults;
+  endfunction
+
+
+  // Bench time and the schedule count model, shared by every slice
+  localparam int ARRIVAL_MAX = 48;
+  localparam int PREFETCH_MAX = 8;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  longint edge_count = 0;
+  longint sync_edges [$];
+  logic [31:0] sync_loads [$];
+  longint measure_from = NEVER;
+  longint measure_to = NEVER;
+
+  // Cases from the reference model
+  logic [255:0] case_beats [80];
+  logic [63:0] case_meta [8];
+  logic [511:0] case_frames [48];
+  logic [527:0] error_cases [16];
+  logic [511:0] idle_cases [8];
+
+  function automatic void note(string text);
+    $display("[%0d] %s", edge_count, text);
+  endfunction
+
+  function automatic longint max2(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // Schedule count S(e) of the bench model; false before the first sync takes effect
+  function automatic bit count_at(longint edge_index, output logic [31:0] count);
+    int found;
+    found = -1;
+    count = 32'h0;
+    foreach (sync_edges[index]) begin
+      if (sync_edges[index] + 6 <= edge_index) begin
+        found = index;
+      end
+    end
+    if (found < 0) begin
+      return 0;
+    end
+    count = sync_loads[found] + 32'(edge_index - sync_edges[found] - 6);
+    return 1;
+  endfunction
+
+  function automatic longint next_boundary(longint edge_index);
+    longint boundary;
+    boundary = NEVER;
+    foreach (sync_edges[index]) begin
+      if (sync_edges[index] + 6 > edge_index && sync_edges[index] + 6 < boundary) begin
+        boundary = sync_edges[index] + 6;
+      end
+    end
+    return boundary;
+  endfunction
+
+  function automatic bit address_decodes(logic [15:0] address);
+    if (address[15:12] < 8) begin
+      return address[11:0] <= 12'h002 || (address[11:0] >= 12'h010 && address[11:0] <= 12'h019);
+    end
+    if (address[15:12] == 8) begin
+      return address[11:0] <= 12'h001;
+    end
+    return 0;
+  endfunction
+
+  // Register access and its response
+  class access_record;
+    int slice = 0;
+    logic [7:0] id = 8'h00;
+    logic [15:0] address = 16'h0000;
+    bit write = 0;
+    logic [31:0] data = 32'h0;
+    bit expect_response = 1;
+    bit ignored = 0;
+    longint issue_edge = -1;
+    bit done = 0;
+    longint response_edge = -1;
+    logic [31:0] response_data = 32'h0;
+    bit response_error = 0;
+
+    function logic [255:0] beat();
+      logic [255:0] value;
+      value = '0;
+      value[31:0] = data;
+      value[47:32] = address;
+      value[48] = write;
+      value[63:56] = id;
+      return value;
+    endfunction
+  endclass
+
+  // A vector sent by the bench, followed from the transmit stream to the receive stream
+  class vector_record;
+    int slice = 0;
+    int number = 0;
+    vector_t data = '0;
+    longint send_edge = -1;
+    bit tag_known = 0;
+    logic [31:0] tag = 32'h0;
+    bit alternative_known = 0;
+    logic [31:0] alternative_tag = 32'h0;
+
+    // Transmit side
+    bit must_link = 1;
+    bit tx_ignored = 0;
+    bit tx_flushable = 0;
+    bit stale = 0;
+
+    // Channel damage: a mask into one frame word, or idle words from cut_word on
+    int error_word = -1;
+    word_t error_mask = '0;
+    int cut_word = -1;
+
+    // Receive outcome as the test sets it up
+    bit lost = 0;
+    bit bad_header = 0;
+    bit expect_error = 0;
+    int corrected_min = 0;
+    int corrected_max = 0;
+    fate_e override = FATE_RELEASE;
+    bit unsettled = 0;
+
+    // Seen on the link and judged
+    bit on_link = 0;
+    longint link_edge = -1;
+    logic [7:0] seq_number = 8'h00;
+    fate_e fate = FATE_RELEASE;
+    cause_e cause = CAUSE_NONE;
+    bit gap = 0;
+    longint release_edge = -1;
+    bit released = 0;
+  endclass
+
+  // A transmit stream job: a vector, possibly cut short, or a register access
+  class tx_job;
+    int kind = 0;                  // 0 vector, 1 register access
+    longint not_before = 0;
+    int beats = 10;
+    vector_record vector = null;
+    access_record access = null;
+  endclass
+
+  // One slice as the bench sees it: its transmit stream, its link channel and its receive stream
+  class slice_model;
+    int slice;
+
+    // Registers and counters as the bench expects them
+    logic [31:0] rx_offset = 32'h0;
+    logic [31:0] tx_offset = 32'h0;
+    bit tx_offset_moving = 0;
+    logic [31:0] tx_offset_next = 32'h0;
+    bit rx_offset_moving = 0;
+    int count_min [COUNTERS];
+    int count_max [COUNTERS];
+    int counter_base [COUNTERS];
+
+    // Transmit stream
+    tx_job jobs [$];
+    tx_job current = null;
+    int tx_beat = 0;
+    int vector_count = 0;
+    logic [7:0] next_id = 8'h00;
+    vector_record sent [$];
+    access_record pending [$];
+
+    // Link channel
+    bit link_up = 0;
+    int lane_skew [4];
+    word_t history [4];
+    int link_word = 0;
+    frame_t link_words = '0;
+    vector_record link_record = null;
+    longint idle_count = 0;
+    longint idle_damage_index = -1;
+    word_t idle_damage_mask = '0;
+    bit cut_allowed = 0;
+    longint stale_words = 0;
+    bit sequence_known = 0;
+    logic [7:0] sequence_next = 8'h00;
+    bit frame_check = 0;
+    int frame_check_done = 0;
+
+    // Receive stream
+    vector_record expected [$];
+    vector_record rx_record = null;
+    int rx_beat = 0;
+    longint last_release_edge = -NEVER;
+    longint rx_unsettled_until = -NEVER;
+    longint judge_start = -NEVER;
+    bit judge_certain = 1;
+    longint judge_head = -NEVER;
+    bit gap_known = 0;
+    logic [7:0] gap_last = 8'h00;
+    int release_count = 0;
+    longint release_first = 0;
+    longint release_last = 0;
+
+    function new(int slice_index);
+      slice = slice_index;
+      for (int index = 0; index < COUNTERS; index++) begin
+        count_min[index] = 0;
+        count_max[index] = 0;
+        counter_base[index] = 0;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_skew[lane] = 0;
+        history[lane] = '0;
+      end
+    endfunction
+
+    function void expect_count(int index, int low, int high);
+      count_min[index] += low;
+      count_max[index] += high;
+    endfunction
+
+    // Counter expectations of one receive outcome, added or taken back
+    function void account(vector_record r, int sign);
+      case (r.fate)
+        FATE_DROP: begin
+          case (r.cause)
+            CAUSE_LATE: expect_count(RX_LATE, sign, sign);
+            CAUSE_EARLY: expect_count(RX_EARLY, sign, sign);
+            CAUSE_BAD_HEADER: expect_count(RX_BAD_HEADER, sign, sign);
+            CAUSE_UNCOUNTED: begin
+              expect_count(RX_LATE, 0, sign);
+              expect_count(RX_EARLY, 0, sign);
+            end
+            default: begin
+            end
+          endcase
+        end
+        FATE_ERROR: expect_count(RX_ERROR, sign, sign);
+        FATE_MAYBE, FATE_ANY: begin
+          expect_count(RX_LATE, 0, sign);
+          expect_count(RX_EARLY, 0, sign);
+          if (r.expect_error) begin
+            expect_count(RX_ERROR, 0, sign);
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (r.lost && r.cut_word >= 0) begin
+        expect_count(RX_ABORT, sign, sign);
+      end
+      expect_count(RX_CORRECTED, sign * r.corrected_min, sign * r.corrected_max);
+      if (r.gap) begin
+        expect_count(RX_GAP, sign, sign);
+      end
+    endfunction
+
+    // Receive outcome of a frame on the link, judged in link order against the
+    // count model; head_latest bounds when the frame can be judged as the head.
+    function void judge(vector_record r, longint from_edge);
+      logic [31:0] count;
+      logic [31:0] distance;
+      longint at;
+      longint boundary;
+      longint head_latest;
+      bit uncertain;
+
+      r.release_edge = -1;
+      r.cause = CAUSE_NONE;
+      r.gap = 0;
+      uncertain = 0;
+      head_latest = max2(r.link_edge + ARRIVAL_MAX, max2(judge_start, judge_head) + PREFETCH_MAX);
+      judge_head = head_latest;
+
+      // Count sequence gaps among good headers
+      if (!r.lost && !r.bad_header) begin
+        if (gap_known && r.seq_number != gap_last + 8'd1) begin
+          r.gap = 1;
+        end
+        gap_known = 1;
+        gap_last = r.seq_number;
+      end
+
+      if (r.lost) begin
+        r.fate = FATE_DROP;
+        r.cause = CAUSE_OTHER;
+        return;
+      end
+      if (r.bad_header) begin
+        r.fate = FATE_DROP;
+        r.cause = CAUSE_BAD_HEADER;
+        return;
+      end
+      if (r.override == FATE_DROP) begin
+        r.fate = FATE_DROP;
+        r.cause = CAUSE_UNCOUNTED;
+        return;
+      end
+      if (r.unsettled || rx_offset_moving) begin
+        r.unsettled = 1;
+        r.fate = FATE_ANY;
+        return;
+      end
+
+      // Walk the count segments from the first judgement
+      at = max2(r.link_edge, from_edge);
+      forever begin
+        if (!count_at(at, count)) begin
+          r.fate = FATE_ANY;
+          return;
+        end
+        distance = r.tag - rx_offset - count;
+        if (distance[31]) begin
+          r.fate = FATE_DROP;
+          r.cause = CAUSE_LATE;
+          return;
+        end
+        if (distance > 32'd231) begin
+          if (longint'(distance) - max2(head_latest - at, 0) > 231) begin
+            r.fate = FATE_DROP;
+            r.cause = CAUSE_EARLY;
+            return;
+          end
+          uncertain = 1;
+        end
+        boundary = next_boundary(at);
+        if (at + longint'(distance) < boundary) begin
+          r.release_edge = at + longint'(distance);
+          break;
+        end
+        at = boundary;
+        head_latest = max2(head_latest, at + PREFETCH_MAX);
+      end
+
+      // Judge timing against the head wait and the vector before
+      if (r.release_edge < head_latest) begin
+        uncertain = 1;
+      end
+      if (r.release_edge < judge_start + 10) begin
+        if (judge_certain && !uncertain) begin
+          r.fate = FATE_DROP;
+          r.cause = CAUSE_LATE;
+          return;
+        end
+        uncertain = 1;
+      end
+      if (r.link_edge < rx_unsettled_until) begin
+        uncertain = 1;
+      end
+      if (r.override == FATE_ANY) begin
+        r.fate = FATE_ANY;
+        return;
+      end
+      if (uncertain || r.override == FATE_MAYBE) begin
+        r.fate = FATE_MAYBE;
+      end else begin
+        r.fate = r.expect_error ? FATE_ERROR : FATE_RELEASE;
+      end
+      judge_start = r.release_edge;
+      judge_certain = (r.fate != FATE_MAYBE);
+    endfunction
+
+    // Judge every waiting frame again, after the count model or an offset changed;
+    // a frame dropped before the change stays dropped
+    function void rejudge(longint from_edge);
+      judge_start = last_release_edge;
+      judge_certain = 1;
+      judge_head = last_release_edge;
+      gap_known = 0;
+      foreach (expected[index]) begin
+        vector_record r;
+        r = expected[index];
+        if (!(r.fate == FATE_DROP && r.link_edge + ARRIVAL_MAX < from_edge)) begin
+          account(r, -1);
+          judge(r, from_edge);
+          account(r, 1);
+        end
+      end
+    endfunction
+
+    // Transmit side accounting of a vector that never reached the link
+    function void not_transmitted(vector_record r);
+      if (r.tx_flushable) begin
+        expect_count(TX_DROP, 0, 1);
+        return;
+      end
+      if (r.must_link) begin
+        fail($sformatf("slice %0d vector %0d sent at edge %0d never left on the PHY", slice, r.number, r.send_edge));
+      end
+      expect_count(TX_DROP, 1, 1);
+    endfunction
+
+    // Link channel: check and damage the sender's words, then skew the lanes
+    function word_t carry_word(word_t word, logic tx_rst_n);
+      word_t damaged;
+      word_t out;
+      int position;
+
+      if (!link_up) begin
+        link_word = 0;
+        link_record = null;
+        for (int depth = 0; depth < 4; depth++) begin
+          history[depth] = '0;
+        end
+        return '0;
+      end
+
+      damaged = word;
+      position = -1;
+      stale_words++;
+      if ($isunknown(word)) begin
+        fail($sformatf("slice %0d phy_tx_data unknown at edge %0d", slice, edge_count));
+      end else begin
+        if (!tx_rst_n && word != idle_word && link_word == 0 && stale_words > 2) begin
+          fail($sformatf("slice %0d sends a frame word while phy_tx_rst_n is low, edge %0d", slice, edge_count));
+        end
+        if (link_word == 0) begin
+          if (word == idle_word) begin
+            idle_count++;
+            if (idle_damage_index == idle_count) begin
+              damaged = word ^ idle_damage_mask;
+              idle_damage_index = -1;
+            end
+          end else begin
+            frame_start(word);
+            position = 0;
+            link_word = 1;
+          end
+        end else if (word == idle_word) begin
+          frame_cut();
+          link_word = 0;
+          idle_count++;
+        end else begin
+          position = link_word;
+          link_words[position] = word;
+          link_word++;
+        end
+      end
+
+      // Damage the frame word as the test asked
+      if (position >= 0 && link_record != null) begin
+        if (link_record.error_word == position) begin
+          damaged = damaged ^ link_record.error_mask;
+        end
+        if (link_record.cut_word >= 0 && position >= link_record.cut_word) begin
+          damaged = idle_word;
+        end
+      end
+      if (link_word == 6) begin
+        frame_end();
+        link_word = 0;
+      end
+
+      // Delay each lane by its skew
+      for (int depth = 3; depth > 0; depth--) begin
+        history[depth] = history[depth - 1];
+      end
+      history[0] = damaged;
+      for (int lane = 0; lane < 4; lane++) begin
+        out[128*lane +: 128] = history[lane_skew[lane]][128*lane +: 128];
+      end
+      return out;
+    endfunction
+
+    function void frame_start(word_t word);
+      word_t plain;
+      beat_t beat0;
+      int found;
+
+      link_words[0] = word;
+      link_record = null;
+      plain = word ^ scramble_key[0];
+      beat0 = word0_beat(plain);
+      found = -1;
+      foreach (sent[index]) begin
+        if (found < 0 && sent[index].data[0] == beat0) begin
+          found = index;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("slice %0d frame on the PHY at edge %0d (tag %08h, sequence %0d) matches no vector sent",
+                       slice, edge_count, plain[31:0], plain[47:40]));
+        return;
+      end
+      for (int index = 0; index < found; index++) begin
+        not_transmitted(sent.pop_front());
+      end
+      link_record = sent.pop_front();
+      if (link_record.stale && stale_words > 8) begin
+        fail($sformatf("slice %0d sends vector %0d, buffered before a reset, %0d words after the reset",
+                       slice, link_record.number, stale_words));
+      end
+    endfunction
+
+    // The sender put an idle word inside a frame
+    function void frame_cut();
+      if (!cut_allowed) begin
+        fail($sformatf("slice %0d frame cut by an idle word after word %0d on the PHY, edge %0d",
+                       slice, link_word - 1, edge_count));
+      end
+      if (link_record != null) begin
+        link_record.lost = 1;
+        expect_count(TX_DROP, 0, 1);
+        expect_count(RX_ABORT, 1, 1);
+      end
+      link_record = null;
+      sequence_known = 0;
+    endfunction
+
+    function void frame_end();
+      frame_t plain;
+      string faults;
+      vector_record r;
+      logic [31:0] tag;
+      logic [7:0] seq_number;
+
+      for (int word_index = 0; word_index < 6; word_index++) begin
+        plain[word_index] = link_words[word_index] ^ scramble_key[word_index];
+      end
+      faults = frame_faults(plain);
+      tag = plain[0][31:0];
+      seq_number = plain[0][47:40];
+      if (faults != "") begin
+        fail($sformatf("slice %0d frame on the PHY at edge %0d (tag %08h):%s", slice, edge_count, tag, faults));
+      end
+
+      // Compare with the reference frames, word for word
+      if (frame_check && frame_check_done < 8) begin
+        for (int word_index = 0; word_index < 6; word_index++) begin
+          if (link_words[word_index] != case_frames[6*frame_check_done + word_index]) begin
+            fail($sformatf("slice %0d case %0d frame word %0d differs from the reference in bits %h",
+                           slice, frame_check_done, word_index,
+                           link_words[word_index] ^ case_frames[6*frame_check_done + word_index]));
+          end
+        end
+        frame_check_done++;
+      end
+
+      // Sequence numbers run on from frame to frame, except after a frame sent before a reset
+      r = link_record;
+      link_record = null;
+      if (sequence_known && seq_number != sequence_next) begin
+        fail($sformatf("slice %0d frame sequence %0d, expected %0d, edge %0d", slice, seq_number, sequence_next,
+                       edge_count));
+      end
+      sequence_known = r != null && !r.stale;
+      sequence_next = seq_number + 8'd1;
+      if (r == null) begin
+        return;
+      end
+      if (frame_vector(plain) != r.data) begin
+        fail($sformatf("slice %0d vector %0d differs on the PHY", slice, r.number));
+      end
+      if (r.tag_known && tag != r.tag && !(r.alternative_known && tag == r.alternative_tag)) begin
+        fail($sformatf("slice %0d vector %0d sent at edge %0d carries tag %08h, expected %08h",
+                       slice, r.number, r.send_edge, tag, r.tag));
+      end
+      r.tag = tag;
+      r.tag_known = 1;
+      r.seq_number = seq_number;
+      r.on_link = 1;
+      r.link_edge = edge_count;
+      if (r.cut_word >= 0) begin
+        r.lost = 1;
+      end
+      judge(r, r.link_edge);
+      account(r, 1);
+      expected.push_back(r);
+    endfunction
+
+    // Receive stream, sampled in the cycle that ends with edge cycle
+    function void watch_rx(longint cycle, logic valid, logic first, logic last, logic error, logic access_beat,
+                           logic [255:0] data);
+      int beat;
+
+      // Continue a vector being released
+      if (rx_beat > 0) begin
+        beat = rx_beat;
+        if (!valid || access_beat || first) begin
+          fail($sformatf("slice %0d beat %0d of the vector released at edge %0d missing at edge %0d (valid %0d reg %0d first %0d)",
+                         slice, beat, cycle - longint'(beat), cycle, valid, access_beat, first));
+          rx_beat = 0;
+          return;
+        end
+        if (last != (beat == 9)) begin
+          fail($sformatf("slice %0d rx_last %0d on beat %0d, edge %0d", slice, last, beat, cycle));
+        end
+        if (rx_record != null) begin
+          if (error != (beat == 9 && rx_record.fate == FATE_ERROR)) begin
+            fail($sformatf("slice %0d rx_error %0d on beat %0d of vector %0d, edge %0d", slice, error, beat,
+                           rx_record.number, cycle));
+          end
+          if (rx_record.fate != FATE_ERROR && data != rx_record.data[beat]) begin
+            fail($sformatf("slice %0d beat %0d of vector %0d differs at edge %0d", slice, beat, rx_record.number,
+                           cycle));
+          end
+        end
+        rx_beat = beat == 9 ? 0 : beat + 1;
+        return;
+      end
+
+      // A response, a new vector, or nothing
+      if (valid && access_beat) begin
+        take_response(cycle, data);
+      end else if (valid) begin
+        if (!first) begin
+          fail($sformatf("slice %0d vector beat without rx_first at edge %0d", slice, cycle));
+        end
+        if (error || last) begin
+          fail($sformatf("slice %0d rx_error or rx_last on a first beat at edge %0d", slice, cycle));
+        end
+        take_release(cycle, data);
+      end
+    endfunction
+
+    function void take_release(longint cycle, logic [255:0] data);
+      vector_record r;
+      int found;
+      found = -1;
+      foreach (expected[index]) begin
+        if (found < 0) begin
+          if (expected[index].fate == FATE_ANY || expected[index].fate == FATE_DROP) begin
+            if (expected[index].data[0] == data) begin
+              found = index;
+            end
+          end else if (expected[index].release_edge == cycle) begin
+            found = index;
+          end
+        end
+      end
+      rx_beat = 1;
+      rx_record = null;
+      if (found < 0) begin
+        fail($sformatf("slice %0d releases an unexpected vector at edge %0d (beat 0 low word %08h)",
+                       slice, cycle, data[31:0]));
+        return;
+      end
+      for (int index = 0; index < found; index++) begin
+        settle(expected.pop_front());
+      end
+      r = expected.pop_front();
+      if (r.fate == FATE_DROP) begin
+        fail($sformatf("slice %0d releases vector %0d at edge %0d, expected dropped (%s)",
+                       slice, r.number, cycle, r.cause.name()));
+        return;
+      end
+      if (r.fate != FATE_ERROR && data != r.data[0]) begin
+        fail($sformatf("slice %0d beat 0 at edge %0d differs from vector %0d (low word %08h, expected %08h)",
+                       slice, cycle, r.number, data[31:0], r.data[0][31:0]));
+      end
+      rx_record = r;
+      r.released = 1;
+      last_release_edge = cycle;
+      if (r.send_edge >= measure_from && r.send_edge < measure_to) begin
+        if (release_count == 0) begin
+          release_first = cycle;
+        end
+        release_count++;
+        release_last = cycle;
+      end
+    endfunction
+
+    // A waiting frame whose time has passed without a release
+    function void settle(vector_record r);
+      if (r.fate == FATE_RELEASE || r.fate == FATE_ERROR) begin
+        fail($sformatf("slice %0d vector %0d (tag %08h, sent at edge %0d) not released at edge %0d",
+                       slice, r.number, r.tag, r.send_edge, r.release_edge));
+      end
+    endfunction
+
+    function void overdue(longint cycle);
+      int index;
+      index = 0;
+      while (index < expected.size()) begin
+        vector_record r;
+        r = expected[index];
+        if ((r.fate != FATE_ANY && r.fate != FATE_DROP && r.release_edge < cycle)
+            || ((r.fate == FATE_DROP || r.fate == FATE_ANY) && r.link_edge + 600 < cycle)) begin
+          settle(r);
+          expected.delete(index);
+        end else begin
+          index++;
+        end
+      end
+
+      // A vector that stays unsent this long was dropped on transmit
+      while (sent.size() > 0 && sent[0].send_edge + 300 < cycle && link_record != sent[0]) begin
+        not_transmitted(sent.pop_front());
+      end
+    endfunction
+
+    function void take_response(longint cycle, logic [255:0] data);
+      access_record a;
+      int found;
+      found = -1;
+      foreach (pending[index]) begin
+        if (found < 0 && pending[index].id == data[63:56]) begin
+          found = index;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("slice %0d response with id %02h at edge %0d matches no access", slice, data[63:56], cycle));
+        return;
+      end
+      for (int index = 0; index < found; index++) begin
+        a = pending.pop_front();
+        if (a.expect_response) begin
+          fail($sformatf("slice %0d access id %02h (address %04h) got no response", slice, a.id, a.address));
+        end
+        a.done = 1;
+      end
+      a = pending.pop_front();
+      a.done = 1;
+      a.response_edge = cycle;
+      a.response_data = data[31:0];
+      a.response_error = data[49];
+      if (a.ignored) begin
+        fail($sformatf("slice %0d answers access id %02h, which was ignored or lost to a reset", slice, a.id));
+      end
+      if (data[47:32] != a.address || data[48] != a.write || data[255:64] != '0 || data[55:50] != '0) begin
+        fail($sformatf("slice %0d response id %02h: address %04h write %0d (expected %04h %0d), upper bits set %0d",
+                       slice, a.id, data[47:32], data[48], a.address, a.write, data[255:50] != '0));
+      end
+      if (data[49] == address_decodes(a.address)) begin
+        fail($sformatf("slice %0d response id %02h for address %04h has error bit %0d", slice, a.id, a.address,
+                       data[49]));
+      end
+      if (a.write && data[31:0] != a.data) begin
+        fail($sformatf("slice %0d write response id %02h returns %08h, written %08h", slice, a.id, data[31:0],
+                       a.data));
+      end
+      if (!a.write && data[49] && data[31:0] != 32'h0) begin
+        fail($sformatf("slice %0d read of unmapped address %04h returns %08h", slice, a.address, data[31:0]));
+      end
+    endfunction
+
+    // Transmit stream, driven for the edge cycle
+    function void drive_tx(longint cycle, output logic valid, output logic first, output logic access_beat,
+                           inout logic [255:0] data);
+      tx_job job;
+      valid = 1'b0;
+      first = 1'b0;
+      access_beat = 1'b0;
+      if (tx_beat > 0) begin
+        valid = 1'b1;
+        data = current.vector.data[tx_beat];
+        tx_beat = tx_beat + 1 >= current.beats ? 0 : tx_beat + 1;
+        return;
+      end
+      if (jobs.size() == 0 || jobs[0].not_before > cycle) begin
+        return;
+      end
+      job = jobs.pop_front();
+      valid = 1'b1;
+      if (job.kind == 1) begin
+        job.access.issue_edge = cycle;
+        pending.push_back(job.access);
+        access_beat = 1'b1;
+        data = job.access.beat();
+        return;
+      end
+      start_vector(job.vector, cycle, job.beats < 10);
+      first = 1'b1;
+      data = job.vector.data[0];
+      if (job.beats > 1) begin
+        current = job;
+        tx_beat = 1;
+      end
+    endfunction
+
+    // A vector cut short on the stream is never admitted; if it shows on the PHY
+    // the channel finds no vector for it.
+    function void start_vector(vector_record r, longint cycle, bit cut);
+      logic [31:0] count;
+      r.send_edge = cycle;
+      if (cut) begin
+        if (!r.tx_ignored) begin
+          expect_count(TX_DROP, 1, 1);
+        end
+        return;
+      end
+      if (count_at(cycle, count)) begin
+        r.tag_known = 1;
+        r.tag = count + tx_offset;
+        if (tx_offset_moving) begin
+          r.alternative_known = 1;
+          r.alternative_tag = count + tx_offset_next;
+        end
+      end
+      if (rx_offset_moving) begin
+        r.override = FATE_ANY;
+      end
+      sent.push_back(r);
+    endfunction
+
+    function bit busy();
+      if (jobs.size() > 0 || tx_beat > 0 || sent.size() > 0 || link_record != null || rx_beat > 0) begin
+        return 1;
+      end
+      foreach (expected[index]) begin
+        if (expected[index].fate == FATE_DROP ? expected[index].link_edge + ARRIVAL_MAX >= edge_count
+                                              : expected[index].fate != FATE_ANY) begin
+          return 1;
+        end
+      end
+      foreach (pending[index]) begin
+        if (pending[index].expect_response && !pending[index].done) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Jobs: vectors and register accesses
+    function vector_record make_vector();
+      vector_record r;
+      r = new;
+      r.slice = slice;
+      r.number = vector_count;
+      vector_count++;
+      for (int beat = 0; beat < 10; beat++) begin
+        r.data[beat] = random_beat();
+      end
+      r.data[0][31:0] = {8'(slice), 24'(r.number)};
+      return r;
+    endfunction
+
+    function vector_record case_vector(int case_index);
+      vector_record r;
+      r = new;
+      r.slice = slice;
+      r.number = vector_count;
+      vector_count++;
+      for (int beat = 0; beat < 10; beat++) begin
+        r.data[beat] = case_beats[10*case_index + beat];
+      end
+      return r;
+    endfunction
+
+    function void queue_record(vector_record r, longint not_before, int beats = 10);
+      tx_job job;
+      job = new;
+      job.kind = 0;
+      job.vector = r;
+      job.not_before = not_before;
+      job.beats = beats;
+      jobs.push_back(job);
+    endfunction
+
+    function vector_record queue_vector(longint not_before);
+      vector_record r;
+      r = make_vector();
+      queue_record(r, not_before);
+      return r;
+    endfunction
+
+    function access_record queue_access(logic [15:0] address, bit write, logic [31:0] data, longint not_before);
+      access_record a;
+      tx_job job;
+      a = new;
+      a.slice = slice;
+      a.id = next_id;
+      next_id = next_id + 8'd1;
+      a.address = address;
+      a.write = write;
+      a.data = data;
+      job = new;
+      job.kind = 1;
+      job.access = a;
+      job.not_before = not_before;
+      jobs.push_back(job);
+      return a;
+    endfunction
+
+    // Offsets move between the request of a write and its response
+    function void offset_write_begins(bit receive, logic [31:0] data);
+      if (!receive) begin
+        tx_offset_moving = 1;
+        tx_offset_next = data;
+        return;
+      end
+      rx_offset_moving = 1;
+      foreach (expected[index]) begin
+        if (expected[index].fate != FATE_DROP) begin
+          account(expected[index], -1);
+          expected[index].unsettled = 1;
+          expected[index].fate = FATE_ANY;
+          account(expected[index], 1);
+        end
+      end
+    endfunction
+
+    // Frames whose old release edge lies well after the response are judged with the new offset
+    function void offset_write_ends(bit receive, logic [31:0] data, longint response_edge);
+      if (!receive) begin
+        tx_offset = data;
+        tx_offset_moving = 0;
+        return;
+      end
+      rx_offset = data;
+      rx_offset_moving = 0;
+      foreach (expected[index]) begin
+        if (expected[index].unsettled && expected[index].release_edge > response_edge + PREFETCH_MAX) begin
+          expected[index].unsettled = 0;
+        end
+      end
+      rejudge(response_edge);
+    endfunction
+
+    function void counter_write_begins(int index);
+      counter_base[index] = count_max[index];
+    endfunction
+
+    function void counter_write_ends(int index);
+      count_min[index] = 0;
+      count_max[index] = count_max[index] - counter_base[index];
+    endfunction
+
+    // Core reset: playout, queues, registers and counters are lost
+    function void core_reset();
+      foreach (expected[index]) begin
+        if (expected[index].fate == FATE_RELEASE || expected[index].fate == FATE_ERROR) begin
+          expected[index].fate = FATE_DROP;
+          expected[index].cause = CAUSE_UNCOUNTED;
+        end
+      end
+      foreach (sent[index]) begin
+        sent[index].tx_flushable = 1;
+        sent[index].must_link = 0;
+        sent[index].stale = 1;
+        sent[index].override = FATE_DROP;
+      end
+      if (link_record != null) begin
+        link_record.override = FATE_DROP;
+        link_record.stale = 1;
+      end
+      stale_words = 0;
+      foreach (pending[index]) begin
+        pending[index].expect_response = 0;
+        pending[index].ignored = 1;
+      end
+      jobs.delete();
+      tx_beat = 0;
+      rx_beat = 0;
+      rx_record = null;
+      rx_offset = 32'h0;
+      tx_offset = 32'h0;
+      for (int index = 0; index < COUNTERS; index++) begin
+        count_min[index] = 0;
+        count_max[index] = 0;
+      end
+      sequence_known = 0;
+      gap_known = 0;
+      judge_start = -NEVER;
+      judge_certain = 1;
+      judge_head = -NEVER;
+    endfunction
+
+    // Transmit word reset: buffered frames are dropped, a frame on the PHY is cut
+    function void tx_reset();
+      cut_allowed = 1;
+      foreach (sent[index]) begin
+        sent[index].tx_flushable = 1;
+        sent[index].must_link = 0;
+        sent[index].stale = 1;
+      end
+      if (link_record != null) begin
+        link_record.stale = 1;
+      end
+      stale_words = 0;
+      sequence_known = 0;
+    endfunction
+
+    // Receive word reset: frames that have not started to leave are dropped,
+    // frames still arriving may be lost until the receiver locks again
+    function void rx_reset();
+      foreach (expected[index]) begin
+        vector_record r;
+        r = expected[index];
+        if (r.fate != FATE_DROP && (r.fate == FATE_ANY || r.release_edge > edge_count)) begin
+          account(r, -1);
+          if (r.fate != FATE_ANY && r.release_edge <= edge_count + PREFETCH_MAX) begin
+            r.fate = FATE_MAYBE;
+          end else if (r.fate != FATE_ANY) begin
+            r.fate = FATE_DROP;
+            r.cause = CAUSE_UNCOUNTED;
+          end
+          account(r, 1);
+        end
+      end
+      rx_unsettled_until = NEVER;
+      gap_known = 0;
+    endfunction
+  endclass
+
+endpackage
