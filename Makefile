@@ -97,13 +97,16 @@ $(SLICE_DIR)/c2c_slice_slow.lib: $(SLICE_DIR)/views.md5
 $(SLICE_DIR)/c2c_slice_fast.lib: $(SLICE_DIR)/views.md5
 	$(SLICE_ENV) KIT_CORNER=FF $(call pnr_stage,flow/slice/views.tcl,$(SLICE_DIR)/views_fast.log)
 
+$(SLICE_DIR)/c2c_slice_typical.lib: $(SLICE_DIR)/views.md5
+	$(SLICE_ENV) KIT_CORNER=TT $(call pnr_stage,flow/slice/views.tcl,$(SLICE_DIR)/views_typical.log)
+
 $(SLICE_DIR)/3_place.png: $(SLICE_DIR)/3_place.def flow/common/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl \
 	  > $(SLICE_DIR)/3_place_picture.log 2>&1
 
 .PHONY: slice-place
 slice-place: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.png $(SLICE_DIR)/c2c_slice_slow.lib \
-  $(SLICE_DIR)/c2c_slice_fast.lib
+  $(SLICE_DIR)/c2c_slice_fast.lib $(SLICE_DIR)/c2c_slice_typical.lib
 
 # Placed slice against the floorplan and scan targets
 .PHONY: check-floorplan

@@ -25,7 +25,7 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "c2c_slice"
 lef = "build/c2c_slice/c2c_slice.lef"
-lib = { slow = "build/c2c_slice/c2c_slice_slow.lib", fast = "build/c2c_slice/c2c_slice_fast.lib" }
+lib = { slow = "build/c2c_slice/c2c_slice_slow.lib", typical = "build/c2c_slice/c2c_slice_typical.lib", fast = "build/c2c_slice/c2c_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -10,6 +10,6 @@ read_sdc $::env(SLICE_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-set view [dict get {SS slow FF fast} $corner]
+set view [dict get {SS slow TT typical FF fast} $corner]
 write_timing_model -library_name c2c_slice_$view $build/c2c_slice_$view.lib
 puts "views: wrote $build/c2c_slice_$view.lib for the $view corner from the placed slice"
