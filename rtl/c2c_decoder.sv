@@ -1,6 +1,8 @@
 // Configuration decoder
 
-module c2c_decoder (
+module c2c_decoder
+  import c2c_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic [31:0] count,
@@ -133,7 +135,7 @@ module c2c_decoder (
         FREE: begin
           if (pop) begin
             state <= SEND;
-            await_command <= head_target < TARGET_SPINE;
+            await_command <= head_target < 4'(SLICE_COUNT);
           end
         end
         SEND: begin
@@ -154,7 +156,7 @@ module c2c_decoder (
   // Prepare the command or response
   always_ff @(posedge clk) begin
     if (pop) begin
-      if (head_target < TARGET_SPINE) begin
+      if (head_target < 4'(SLICE_COUNT)) begin
         out_word <= {head_word[31], KIND_COMMAND, head_word[28:0]};
         out_data <= head_data;
       end else if (head_target == TARGET_SPINE) begin

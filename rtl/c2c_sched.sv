@@ -1,6 +1,8 @@
 // Schedule entry and compare registers
 
-module c2c_sched (
+module c2c_sched
+  import c2c_pkg::*;
+(
   input  logic        clk,
   input  logic [2:0]  slice_id,
   input  logic [31:0] sched_in,
@@ -15,10 +17,10 @@ module c2c_sched (
 
   // Derive the position from the spine
   always_comb begin
-    if (slice_id[2]) begin
-      position = slice_id[1:0];
+    if (slice_id >= 3'(SLICE_COUNT / 2)) begin
+      position = 2'(slice_id - 3'(SLICE_COUNT / 2));
     end else begin
-      position = ~slice_id[1:0];
+      position = 2'(3'(SLICE_COUNT / 2 - 1) - slice_id);
     end
   end
 
@@ -34,7 +36,6 @@ module c2c_sched (
   // Pick the tap four cycles behind the spine
   always_ff @(posedge clk) begin
     case (position)
-      2'd3: count <= sched_in;
       2'd2: count <= entry;
       2'd1: count <= delay1;
       default: count <= delay2;

@@ -5,8 +5,8 @@ module c2c_top (
   input  logic         core_rst_n,
   input  logic         sync_pulse,
   input  logic         scan_en,
-  input  logic [24:0]  scan_in,
-  output logic [24:0]  scan_out,
+  input  logic [18:0]  scan_in,
+  output logic [18:0]  scan_out,
 
   // Slice 0
   input  logic         tx0_valid,
@@ -114,43 +114,7 @@ module c2c_top (
   input  logic [511:0] phy5_rx_data,
   input  logic         phy5_tx_clk,
   input  logic         phy5_tx_rst_n,
-  output logic [511:0] phy5_tx_data,
-
-  // Slice 6
-  input  logic         tx6_valid,
-  input  logic         tx6_first,
-  input  logic         tx6_reg,
-  input  logic [255:0] tx6_data,
-  output logic         rx6_valid,
-  output logic         rx6_first,
-  output logic         rx6_last,
-  output logic         rx6_error,
-  output logic         rx6_reg,
-  output logic [255:0] rx6_data,
-  input  logic         phy6_rx_clk,
-  input  logic         phy6_rx_rst_n,
-  input  logic [511:0] phy6_rx_data,
-  input  logic         phy6_tx_clk,
-  input  logic         phy6_tx_rst_n,
-  output logic [511:0] phy6_tx_data,
-
-  // Slice 7
-  input  logic         tx7_valid,
-  input  logic         tx7_first,
-  input  logic         tx7_reg,
-  input  logic [255:0] tx7_data,
-  output logic         rx7_valid,
-  output logic         rx7_first,
-  output logic         rx7_last,
-  output logic         rx7_error,
-  output logic         rx7_reg,
-  output logic [255:0] rx7_data,
-  input  logic         phy7_rx_clk,
-  input  logic         phy7_rx_rst_n,
-  input  logic [511:0] phy7_rx_data,
-  input  logic         phy7_tx_clk,
-  input  logic         phy7_tx_rst_n,
-  output logic [511:0] phy7_tx_data
+  output logic [511:0] phy5_tx_data
 );
 
   typedef struct packed {
@@ -159,14 +123,14 @@ module c2c_top (
     logic [31:0] data;
   } ring_word_t;
 
-  logic [31:0] sched_in [8];
-  logic [31:0] sched_out [8];
+  logic [31:0] sched_in [6];
+  logic [31:0] sched_out [6];
   logic [31:0] sched_west;
   logic [31:0] sched_east;
-  ring_word_t  fwd_in [8];
-  ring_word_t  fwd_out [8];
-  ring_word_t  ret_in [8];
-  ring_word_t  ret_out [8];
+  ring_word_t  fwd_in [6];
+  ring_word_t  fwd_out [6];
+  ring_word_t  ret_in [6];
+  ring_word_t  ret_out [6];
   ring_word_t  spine_west_out;
   ring_word_t  spine_west_in;
   ring_word_t  spine_east_out;
@@ -177,8 +141,8 @@ module c2c_top (
     .core_rst_n         (core_rst_n),
     .sync_pulse         (sync_pulse),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[24]),
-    .scan_out           (scan_out[24]),
+    .scan_in            (scan_in[18]),
+    .scan_out           (scan_out[18]),
     .sched_west         (sched_west),
     .sched_east         (sched_east),
     .cfg_west_out_valid (spine_west_out.valid),
@@ -196,9 +160,9 @@ module c2c_top (
   );
 
   // Chain the west slices outward from the spine
-  assign sched_in[3] = sched_west;
-  assign fwd_in[3] = spine_west_out;
-  for (genvar k = 0; k < 3; k++) begin : g_west
+  assign sched_in[2] = sched_west;
+  assign fwd_in[2] = spine_west_out;
+  for (genvar k = 0; k < 2; k++) begin : g_west
     assign sched_in[k] = sched_out[k+1];
     assign fwd_in[k] = fwd_out[k+1];
     assign ret_in[k+1] = ret_out[k];
@@ -208,22 +172,22 @@ module c2c_top (
   assign ret_in[0] = fwd_out[0];
 
   // Cross the spine through its ring register
-  assign spine_west_in = ret_out[3];
-  assign fwd_in[4] = spine_east_out;
+  assign spine_west_in = ret_out[2];
+  assign fwd_in[3] = spine_east_out;
 
   // Chain the east slices outward from the spine
-  assign sched_in[4] = sched_east;
-  for (genvar k = 5; k < 8; k++) begin : g_east
+  assign sched_in[3] = sched_east;
+  for (genvar k = 4; k < 6; k++) begin : g_east
     assign sched_in[k] = sched_out[k-1];
     assign fwd_in[k] = fwd_out[k-1];
     assign ret_in[k-1] = ret_out[k];
   end
 
   // Turn the ring at the east end
-  assign ret_in[7] = fwd_out[7];
+  assign ret_in[5] = fwd_out[5];
 
   // Return to the decoder
-  assign spine_east_in = ret_out[4];
+  assign spine_east_in = ret_out[3];
 
   c2c_slice u_slice0 (
     .core_clk          (core_clk),
@@ -459,82 +423,5 @@ module c2c_top (
     .cfg_ret_out_data  (ret_out[5].data)
   );
 
-  c2c_slice u_slice6 (
-    .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
-    .scan_en           (scan_en),
-    .scan_in           (scan_in[20:18]),
-    .scan_out          (scan_out[20:18]),
-    .slice_id          (3'd6),
-    .tx_valid          (tx6_valid),
-    .tx_first          (tx6_first),
-    .tx_reg            (tx6_reg),
-    .tx_data           (tx6_data),
-    .rx_valid          (rx6_valid),
-    .rx_first          (rx6_first),
-    .rx_last           (rx6_last),
-    .rx_error          (rx6_error),
-    .rx_reg            (rx6_reg),
-    .rx_data           (rx6_data),
-    .phy_rx_clk        (phy6_rx_clk),
-    .phy_rx_rst_n      (phy6_rx_rst_n),
-    .phy_rx_data       (phy6_rx_data),
-    .phy_tx_clk        (phy6_tx_clk),
-    .phy_tx_rst_n      (phy6_tx_rst_n),
-    .phy_tx_data       (phy6_tx_data),
-    .sched_in          (sched_in[6]),
-    .sched_out         (sched_out[6]),
-    .cfg_fwd_in_valid  (fwd_in[6].valid),
-    .cfg_fwd_in_first  (fwd_in[6].first),
-    .cfg_fwd_in_data   (fwd_in[6].data),
-    .cfg_fwd_out_valid (fwd_out[6].valid),
-    .cfg_fwd_out_first (fwd_out[6].first),
-    .cfg_fwd_out_data  (fwd_out[6].data),
-    .cfg_ret_in_valid  (ret_in[6].valid),
-    .cfg_ret_in_first  (ret_in[6].first),
-    .cfg_ret_in_data   (ret_in[6].data),
-    .cfg_ret_out_valid (ret_out[6].valid),
-    .cfg_ret_out_first (ret_out[6].first),
-    .cfg_ret_out_data  (ret_out[6].data)
-  );
-
-  c2c_slice u_slice7 (
-    .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
-    .scan_en           (scan_en),
-    .scan_in           (scan_in[23:21]),
-    .scan_out          (scan_out[23:21]),
-    .slice_id          (3'd7),
-    .tx_valid          (tx7_valid),
-    .tx_first          (tx7_first),
-    .tx_reg            (tx7_reg),
-    .tx_data           (tx7_data),
-    .rx_valid          (rx7_valid),
-    .rx_first          (rx7_first),
-    .rx_last           (rx7_last),
-    .rx_error          (rx7_error),
-    .rx_reg            (rx7_reg),
-    .rx_data           (rx7_data),
-    .phy_rx_clk        (phy7_rx_clk),
-    .phy_rx_rst_n      (phy7_rx_rst_n),
-    .phy_rx_data       (phy7_rx_data),
-    .phy_tx_clk        (phy7_tx_clk),
-    .phy_tx_rst_n      (phy7_tx_rst_n),
-    .phy_tx_data       (phy7_tx_data),
-    .sched_in          (sched_in[7]),
-    .sched_out         (sched_out[7]),
-    .cfg_fwd_in_valid  (fwd_in[7].valid),
-    .cfg_fwd_in_first  (fwd_in[7].first),
-    .cfg_fwd_in_data   (fwd_in[7].data),
-    .cfg_fwd_out_valid (fwd_out[7].valid),
-    .cfg_fwd_out_first (fwd_out[7].first),
-    .cfg_fwd_out_data  (fwd_out[7].data),
-    .cfg_ret_in_valid  (ret_in[7].valid),
-    .cfg_ret_in_first  (ret_in[7].first),
-    .cfg_ret_in_data   (ret_in[7].data),
-    .cfg_ret_out_valid (ret_out[7].valid),
-    .cfg_ret_out_first (ret_out[7].first),
-    .cfg_ret_out_data  (ret_out[7].data)
-  );
 
 endmodule

@@ -39,7 +39,7 @@ module c2c_tb;
   wire [SLICES-1:0][255:0] rx_data;
   logic [SLICES-1:0][511:0] phy_rx_data = '0;
   wire [SLICES-1:0][511:0] phy_tx_data;
-  wire [24:0] scan_out;
+  wire [18:0] scan_out;
 
   slice_model slices [SLICES];
 
@@ -48,7 +48,7 @@ module c2c_tb;
     .core_rst_n(core_rst_n),
     .sync_pulse(sync_pulse),
     .scan_en(1'b0),
-    .scan_in(25'h0),
+    .scan_in(19'h0),
     .scan_out(scan_out),
     .tx0_valid(tx_valid[0]),
     .tx0_first(tx_first[0]),
@@ -145,39 +145,7 @@ module c2c_tb;
     .phy5_rx_data(phy_rx_data[5]),
     .phy5_tx_clk(phy_tx_clk[5]),
     .phy5_tx_rst_n(phy_tx_rst_n[5]),
-    .phy5_tx_data(phy_tx_data[5]),
-    .tx6_valid(tx_valid[6]),
-    .tx6_first(tx_first[6]),
-    .tx6_reg(tx_reg[6]),
-    .tx6_data(tx_data[6]),
-    .rx6_valid(rx_valid[6]),
-    .rx6_first(rx_first[6]),
-    .rx6_last(rx_last[6]),
-    .rx6_error(rx_error[6]),
-    .rx6_reg(rx_reg[6]),
-    .rx6_data(rx_data[6]),
-    .phy6_rx_clk(phy_rx_clk[6]),
-    .phy6_rx_rst_n(phy_rx_rst_n[6]),
-    .phy6_rx_data(phy_rx_data[6]),
-    .phy6_tx_clk(phy_tx_clk[6]),
-    .phy6_tx_rst_n(phy_tx_rst_n[6]),
-    .phy6_tx_data(phy_tx_data[6]),
-    .tx7_valid(tx_valid[7]),
-    .tx7_first(tx_first[7]),
-    .tx7_reg(tx_reg[7]),
-    .tx7_data(tx_data[7]),
-    .rx7_valid(rx_valid[7]),
-    .rx7_first(rx_first[7]),
-    .rx7_last(rx_last[7]),
-    .rx7_error(rx_error[7]),
-    .rx7_reg(rx_reg[7]),
-    .rx7_data(rx_data[7]),
-    .phy7_rx_clk(phy_rx_clk[7]),
-    .phy7_rx_rst_n(phy_rx_rst_n[7]),
-    .phy7_rx_data(phy_rx_data[7]),
-    .phy7_tx_clk(phy_tx_clk[7]),
-    .phy7_tx_rst_n(phy_tx_rst_n[7]),
-    .phy7_tx_data(phy_tx_data[7])
+    .phy5_tx_data(phy_tx_data[5])
   );
 
   // Word clocks, channel and word resets of each link
@@ -849,8 +817,8 @@ module c2c_tb;
     longint pulse;
     vector_record a;
 
-    first = random_range(0, 3);
-    second = random_range(4, 7);
+    first = random_range(0, 2);
+    second = random_range(3, 5);
     writer = (first + 2) % 4;
     offset = 32'h0000_1000;
     bring_up(8);
@@ -970,9 +938,9 @@ module c2c_tb;
 
     // Read after write from one slice
     value = random32();
-    write_register(1, register_address(6, REG_RX_OFFSET), value);
-    expect_register(1, register_address(6, REG_RX_OFFSET), value, "read after write");
-    write_register(1, register_address(6, REG_RX_OFFSET), 32'h0);
+    write_register(1, register_address(5, REG_RX_OFFSET), value);
+    expect_register(1, register_address(5, REG_RX_OFFSET), value, "read after write");
+    write_register(1, register_address(5, REG_RX_OFFSET), 32'h0);
 
     // Spine SYNC_LOAD and COUNT
     load = random32();
@@ -1000,7 +968,7 @@ module c2c_tb;
     // Six access beats back to back: one outstanding, two queued, the rest dropped
     start = edge_count + 2;
     for (int index = 0; index < 6; index++) begin
-      burst[index] = slices[6].queue_access(register_address(6, REG_STATUS), 0, 32'h0, start + index);
+      burst[index] = slices[5].queue_access(register_address(5, REG_STATUS), 0, 32'h0, start + index);
       burst[index].expect_response = 0;
     end
     wait_edges(600);
@@ -1017,7 +985,7 @@ module c2c_tb;
     if (answered < 2 || answered > 3 || !answered_prefix) begin
       fail($sformatf("six back-to-back accesses got %0d responses, expected the first two or three", answered));
     end
-    slices[6].expect_count(REG_DROP, 6 - answered, 6 - answered);
+    slices[5].expect_count(REG_DROP, 6 - answered, 6 - answered);
     note($sformatf("%0d of six back-to-back accesses answered", answered));
 
     // Access beat inside a vector: the vector is discarded and the access taken
@@ -1043,7 +1011,7 @@ module c2c_tb;
     write_register(0, register_address(stream_slice, REG_TX_OFFSET), 32'h0000_0300 + 32'd127);
     note("TX_OFFSET of the streaming slice moved by seven during traffic");
     drain(1500);
-    check_counters('{6, cut_slice, stream_slice}, '{REG_DROP, TX_DROP, RX_LATE});
+    check_counters('{5, cut_slice, stream_slice}, '{REG_DROP, TX_DROP, RX_LATE});
   endtask
 
   // Run 6: the transmit stream outruns the link
@@ -1052,7 +1020,7 @@ module c2c_tb;
     longint start;
     longint pulse;
     logic [31:0] status;
-    targets = '{random_range(0, 3), random_range(4, 7)};
+    targets = '{random_range(0, 2), random_range(3, 5)};
     bring_up(8);
     program_slices(targets, 32'h0000_00DC, 32'h0);
     load_and_sync(targets[0], random32(), pulse);
@@ -1165,7 +1133,7 @@ module c2c_tb;
     logic [31:0] status;
 
     k = random_range(0, SLICES - 1);
-    other = (k + 1 + random_range(0, 5)) % SLICES;
+    other = (k + 1 + random_range(0, SLICES - 2)) % SLICES;
     reader = (other + 1) % SLICES == k ? (other + 2) % SLICES : (other + 1) % SLICES;
     bring_up(8);
     program_slices('{k, other}, 32'h0000_0078, 32'h0);
@@ -1205,7 +1173,7 @@ module c2c_tb;
     logic [31:0] status;
 
     k = random_range(0, SLICES - 1);
-    other = (k + 1 + random_range(0, 6)) % SLICES;
+    other = (k + 1 + random_range(0, SLICES - 2)) % SLICES;
     bring_up(8);
     program_slices('{k, other}, 32'h0000_0078, 32'h0);
     load_and_sync(other, random32(), pulse);
@@ -1273,13 +1241,13 @@ module c2c_tb;
     for (int k = 0; k < SLICES; k++) begin
       slices[k].cut_allowed = 0;
     end
-    program_slices('{1, 6}, 32'h0000_0078, 32'h0, 0);
+    program_slices('{1, 5}, 32'h0000_0078, 32'h0, 0);
     load_and_sync(1, random32(), pulse);
     await_lock(1, 1);
-    await_lock(6, 6);
-    stream('{1, 6}, 12, 11, edge_count + 5);
+    await_lock(5, 5);
+    stream('{1, 5}, 12, 11, edge_count + 5);
     drain(1000);
-    check_counters('{1, 6}, '{RX_ERROR, RX_BAD_HEADER});
+    check_counters('{1, 5}, '{RX_ERROR, RX_BAD_HEADER});
   endtask
 
   // Run 11: an idle inside a frame, and a lane slip

@@ -26,7 +26,7 @@ package c2c_tb_pkg;
     CAUSE_OTHER       // never reaches the receive buffer
   } cause_e;
 
-  localparam int SLICES = 8;
+  localparam int SLICES = 6;
   localparam int SPINE = 8;
 
   // Register offsets
