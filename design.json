@@ -210,8 +210,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/c2c_top_func.sdc",
-      "constraints/c2c_top_common.sdc"
+      "constraints/c2c_top_func.sdc"
     ]
   },
   "goal": {

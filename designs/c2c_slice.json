@@ -110,8 +110,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/c2c_slice_func.sdc",
-      "constraints/c2c_slice_common.sdc"
+      "constraints/c2c_slice_func.sdc"
     ]
   },
   "goal": {
