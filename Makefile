@@ -113,6 +113,11 @@ slice-place: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.png $(SLICE_DIR)/c2c_
 check-floorplan: $(SLICE_DIR)/3_place.def
 	python3 scripts/check_floorplan.py $(SLICE_DIR)/3_place.def
 
+# Placed slack of both levels against the open items
+.PHONY: check-slack
+check-slack:
+	python3 scripts/check_slack.py $(SLICE_DIR)/3_place.log $(BUILD)/c2c_top/5_place.log signoff/pending
+
 # Models, bench and CI
 
 .PHONY: model bench ci

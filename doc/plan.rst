@@ -470,5 +470,105 @@ gates are the kit's ICG cells behind a wrapper, with their test enable on
 Floorplan
 ---------
 
-The floorplan sizes below are derived from the trial synthesis and recorded with
-the run that produced them (see the runs table).
+The slice is sized from its own synthesized netlist each time the floorplan
+runs. The figures below are from the full-size run recorded as ``place-6`` in
+the runs table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - standard cells, synthesized
+     - measured
+     - 7,042 um2
+   * - scan swap
+     - each DFFHQN against its SDFH twin
+     - +848 um2
+   * - growth to the routed slice
+     - clock tree, repair, hold buffers and taps, 16% (the plan's allowance; placement measured 6.7 to 7.3%)
+     - 9,153 um2
+   * - macros
+     - 8 x 8.36 x 33.6 um plus 8 x 8.36 x 28.0 um
+     - 4,120 um2
+   * - core
+     - (cells + macros) / 0.62, cut at 1.2 to 1
+     - 160.27 x 133.65 um
+   * - die
+     - core plus 1.08 um on each side for pins and rings
+     - 162.43 x 135.81 um
+   * - receive/transmit boundary
+     - synthesized area of the receive units against the transmit unit
+     - 64% of the width from the inner edge
+
+The receive macros form a block of two rows of two facing pairs (MY and R0, pins
+toward a shared channel) in the north of the receive part, and the transmit
+macros the same in the south of the transmit part. PHY pins sit on the south
+edge under their part, stream pins on the north edge above it, ``core_clk`` at
+the middle of the north edge, and the neighbour ports on the inner and outer
+edges, each level with its partner. The slice routes on M1 to M5 and brings its
+supplies up on M5.
+
+The top places the six slices in one row, the west three mirrored, with a spine
+of 100 um between slices 2 and 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - die width
+     - 2 x 2.43 + 6 x 162.43 + 4 x 11.88 + 100.01
+     - 1,127.0 um
+   * - die height
+     - 135.81 + 2 x 2.43
+     - 140.67 um
+   * - channels
+     - between neighbouring slices, after snapping to the M5 tracks
+     - 11.86 to 11.90 um
+   * - slice pitch P
+     - slice width plus channel
+     - 174.3 um
+
+The strip is 8.0:1, shorter than the planned 11:1 because it holds six slices.
+
+Core clock tree
+---------------
+
+The core clock enters at the middle of the spine's north edge. A scripted tree
+on M6 and M7 with a double-width, double-spacing rule drives one tap per slice,
+the slice's ``core_clk`` pin at the middle of its north edge, which is the same
+place in mirrored copies. With three taps a side a binary tree cannot give
+equal lengths, so each side has an outer buffer in the channel between
+positions 1 and 2, driven from the root, for the tap at position 2, and an inner
+buffer in the channel between positions 0 and 1 for the taps at positions 0 and
+1. The root reaches the inner buffer through a turn buffer placed in the spine
+half a slice pitch below it, so both paths are equally long. Every root-to-tap
+path is 484.0 to 486.0 um. The spine's own registers hang on a branch from the
+root delayed to match the slices' mean arrival.
+
+In the placed top the tree reaches the taps at 210.6 to 211.2 ps at SS. This is
+an estimate: the slice's timing view was written before the slice has a clock
+tree, so each tap is timed against a stand-in buffer.
+
+Power
+-----
+
+The 3% static drop per rail is split between the levels, since their drops add:
+0.5% inside the slice and 2.5% from the bumps to the slice pins, with 1.5 mW per
+SRAM macro. The slice builds its grid on M1 to M5 with M5 pins; the top adds M8
+and M9 straps with via stacks to the slices' M5 pins. The bumps are modelled as
+pad-sized source areas on the M9 straps.
+
+Verification
+------------
+
+The top-level testbench is written from this specification and the interface
+document by an author other than the RTL's. It loops each slice's PHY transmit
+port back to its receive port through a channel model with its own word clock,
+drift, lane skew and byte damage, and checks exact release cycles, beat data,
+flags, counters and register responses. The reference model in ``model/``
+generates its case files, and the protocol models in ``model/`` check the ring
+and the playout pipeline; their findings are part of this specification.

@@ -46,6 +46,9 @@ step early-top signoff run signoff/c2c_top.toml -j "$threads" \
 # Placed design against the floorplan and scan targets
 step floorplan-check make check-floorplan
 
+# Placed slack against the open items
+step slack-check make check-slack
+
 echo "failed steps:${failed_steps:- none}"
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

@@ -13,7 +13,8 @@ read_def $::env(PICTURE_DEF)
 # Draw cells, macros and pins over the supply straps, without signal wires
 set image [file normalize $::env(PICTURE_PNG)]
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-set resolution [expr {$height / 900.0}]
+set pixels [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 900}]
+set resolution [expr {$height / double($pixels)}]
 gui::show "
   gui::fit
   gui::set_display_controls {Nets/Signal} visible false

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+# Placed slack of both levels against the open items
+#
+# Reads the slack lines that the placement scripts print and fails on any
+# negative slack whose key is not listed in signoff/pending. A missing log, or
+# a log without the expected lines, fails too.
+import re
+import sys
+from pathlib import Path
+
+SLICE_LINE = re.compile(r"^place: repair_timing\s+(\S+)\s+WNS\s+(-?[\d.]+) ps")
+TOP_LINE = re.compile(r"^place: (.+?)\s+(\d+) ends\s+max\s+(-?[\d.]+|none)(?: ps)?\s+min\s+(-?[\d.]+|none)")
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words and not line.startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
+def slice_figures(log):
+    figures = {}
+    for line in log.read_text().splitlines():
+        match = SLICE_LINE.match(line)
+        if match:
+            figures[f"slack_place_slice_{match[1]}_setup"] = float(match[2])
+    return figures
+
+
+def top_figures(log):
+    figures = {}
+    for line in log.read_text().splitlines():
+        match = TOP_LINE.match(line)
+        if match:
+            name = match[1].strip().replace(" ", "_").lower()
+            for kind, value in (("setup", match[3]), ("hold", match[4])):
+                if value != "none":
+                    figures[f"slack_place_top_{name}_{kind}"] = float(value)
+    return figures
+
+
+def main():
+    slice_log = Path(sys.argv[1] if len(sys.argv) > 1 else "build/c2c_slice/3_place.log")
+    top_log = Path(sys.argv[2] if len(sys.argv) > 2 else "build/c2c_top/5_place.log")
+    pending = pending_keys(Path(sys.argv[3] if len(sys.argv) > 3 else "signoff/pending"))
+    failed = 0
+    for log, read, expected in ((slice_log, slice_figures, 3), (top_log, top_figures, 9)):
+        if not log.exists():
+            print(f"check_slack: FAIL: {log} is missing")
+            failed += 1
+            continue
+        figures = read(log)
+        if len(figures) < expected:
+            print(f"check_slack: FAIL: {log} gives {len(figures)} slack figures, expected at least {expected}")
+            failed += 1
+        for key, value in sorted(figures.items()):
+            if value >= 0:
+                print(f"check_slack: pass: {key} {value:+.1f} ps")
+            elif key in pending:
+                print(f"check_slack: open: {key} {value:+.1f} ps (listed in signoff/pending)")
+            else:
+                print(f"check_slack: FAIL: {key} {value:+.1f} ps, not listed in signoff/pending")
+                failed += 1
+    print(f"check_slack: {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
