@@ -1185,9 +1185,7 @@ module c2c_tb;
     wait_phy_resets();
     release_edge = edge_count + 1;
     note($sformatf("phy%0d_tx_rst_n high, first core edge %0d", k, release_edge));
-    foreach (slices[k].sent[index]) begin
-      slices[k].sent[index].must_link = 0;
-    end
+    slices[k].excuse_unsent();
 
     // A vector in the first cycle after the reset, an access at the third edge
     first_vector = slices[k].queue_vector(release_edge);
@@ -1233,9 +1231,7 @@ module c2c_tb;
     pulse_core_reset(first_edge);
     wait_phy_resets();
     for (int k = 0; k < SLICES; k++) begin
-      foreach (slices[k].sent[index]) begin
-        slices[k].sent[index].must_link = 0;
-      end
+      slices[k].excuse_unsent();
     end
     wait_edges(30);
     for (int k = 0; k < SLICES; k++) begin

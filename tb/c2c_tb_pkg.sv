@@ -1241,6 +1241,15 @@ package c2c_tb_pkg;
       sequence_known = 0;
     endfunction
 
+    // Excuse the vectors still unsent when a transmit reset ends
+    // Loop here, not through slices[k].sent[index]: Verilator writes that through a
+    // bounds-checked copy of the queue when the slice count is not a power of two.
+    function void excuse_unsent();
+      foreach (sent[index]) begin
+        sent[index].must_link = 0;
+      end
+    endfunction
+
     // Receive word reset: frames that have not started to leave are dropped,
     // frames still arriving may be lost until the receiver locks again
     function void rx_reset();
