@@ -148,6 +148,7 @@ set tx_left [snap [expr {$boundary_x + $halo}] $site_width]
 set tx_block [place_macro_block fakeregfile_64x64 $tx_left [expr {$margin + 20.0}] $channel]
 puts "floorplan: channel $channel um, receive macros $rx_block, transmit macros $tx_block"
 
+
 # Rows, taps and end caps
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
@@ -165,6 +166,33 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 
 # Swap every flop for its scan twin
 source flow/common/scan_swap.tcl
+
+# Hold each path's cells in its own part. The regions leave the top and
+# bottom rows free, because the placer closes a region to every cell outside
+# its group: the shared units and the port buffers need rows of their own.
+# The macros join their unit's group, or they would be counted against the
+# free rows.
+set free_north 6.48
+set free_south 2.16
+
+proc part_region {name patterns left right} {
+  global block dbu margin core_top free_north free_south
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round(($margin + $free_south) * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round(($core_top - $free_north) * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach cell [get_cells $patterns] {
+    set inst [sta::sta_to_db_inst $cell]
+    $group addInst $inst
+    set area [expr {$area + [master_area [$inst getMaster]]}]
+  }
+  puts [format "floorplan: region %s from x = %.2f to %.2f um, %d cells, %.0f um2" \
+    $name $left $right [llength [$group getInsts]] $area]
+}
+
+part_region receive_part {u_rx_link.* u_rx_rel.*} $core_left $boundary_x
+part_region transmit_part {u_tx.*} $boundary_x $core_right
 
 report_design_area
 write_db $build/2_floorplan.odb

@@ -58,6 +58,14 @@ estimate_parasitics -placement
 report_stage global
 checkpoint 3_1_global
 
+# Release the parts' regions, so that repair buffers stay beside their loads
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # Scan chains by the placed flops
 source flow/common/scan_stitch.tcl
 checkpoint 3_2_stitch
