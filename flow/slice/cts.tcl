@@ -1,0 +1,261 @@
+# c2c_slice clock trees
+
+set build $::env(SLICE_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
+suppress_message STA 1212
+
+# Read the kit at the slow corner for setup and the fast one for hold
+define_corners slow fast
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+  read_lef $platform/lef/$macro.lef
+}
+foreach {corner kit_corner} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+read_db $build/3_place.odb
+set scan_en_free 1
+read_sdc $::env(SLICE_SDC)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDF* ICG*}
+source $platform/setRC.tcl
+
+set clocks {core_clk phy_rx_clk phy_tx_clk}
+set block [ord::get_db_block]
+
+proc checkpoint {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+}
+
+# Clock arrival at a pin, midway between early and late, in ps
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set values {}
+  foreach {all early late} [regexp -all -inline {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+    lappend values [expr {($early + $late) / 2}]
+  }
+  if {![llength $values]} { return "" }
+  tcl::mathfunc::min {*}$values
+}
+
+proc tns {paths} {
+  tcl::mathop::+ 0.0 {*}[lmap path $paths { get_property $path slack }]
+}
+
+proc report_stage {name} {
+  foreach clock $::clocks {
+    set setup [find_timing_paths -path_group $clock -scenes slow -sort_by_slack -group_path_count 100000 -slack_max 0]
+    set hold [find_timing_paths -path_group $clock -scenes fast -path_delay min -sort_by_slack -group_path_count 100000 -slack_max 0]
+    set worst_setup [get_property [lindex [find_timing_paths -path_group $clock -scenes slow] 0] slack]
+    set worst_hold [get_property [lindex [find_timing_paths -path_group $clock -scenes fast -path_delay min] 0] slack]
+    puts [format "cts: %-8s %-10s setup WNS %7.1f ps, TNS %8.1f ps, %4d failing; hold WNS %7.1f ps, TNS %8.1f ps, %4d failing" \
+      $name $clock $worst_setup [tns $setup] [llength $setup] $worst_hold [tns $hold] [llength $hold]]
+  }
+}
+
+proc report_tree {name} {
+  foreach clock $::clocks {
+    foreach corner {slow fast} {
+      set arrivals {}
+      foreach pin [get_pins -quiet [all_registers -clock $clock -edge_triggered -clock_pins]] {
+        if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set arrival [clock_arrival $pin $corner]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+      }
+      set low [tcl::mathfunc::min {*}$arrivals]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts [format "cts: %-8s %-10s %-4s %5d registers, insertion %6.1f to %6.1f ps, mean %6.1f, spread %5.1f ps" \
+        $name $clock $corner [llength $arrivals] $low $high $mean [expr {$high - $low}]]
+    }
+  }
+  report_clock_skew -scenes slow -digits 1
+  report_clock_skew -hold -scenes fast -digits 1
+}
+
+# Take the register files off the clocks, so that the tree builder
+# balances the registers alone. The kit places macro and register sinks
+# on one tree otherwise, and the macros end up far ahead of their flops.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin_name {wclk rclk} {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    lappend macro_clocks [list $inst $pin_name [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] register file clock pins taken off their trees"
+
+# Estimate clock wires on M5 and build BUFx12 trees with bounded skew
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
+  -sink_clustering_buffer BUFx12_ASAP7_75t_L -max_skew 25
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+
+# Hang each register file clock pin on the tree net of its clock that
+# arrives 30 to 40 ps ahead of the registers that drive its inputs, the
+# nearest such net first. The early clock gives the macro's 50 ps input
+# hold a margin without hold buffers, and the read data the same time
+# more to reach its register.
+estimate_parasitics -placement
+set tree_nets {}
+foreach clock $clocks {
+  set port [$block findBTerm $clock]
+  set port_box [$port getBBox]
+  dict lappend tree_nets $clock [list $clock 0.0 [list 1 [$port_box xMin] [$port_box yMin]]]
+  set frontier [list [[$block findNet $clock] getName]]
+  while {[llength $frontier]} {
+    set net_name [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set net [$block findNet $net_name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+      if {[$iterm isInputSignal] && [regexp {^(BUF|CKINV|INV)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend frontier [[$out getNet] getName]
+          }
+        }
+      }
+    }
+    if {[info exists driver]} {
+      set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      set arrival [clock_arrival $driver_pin slow]
+      if {$arrival ne ""} {
+        dict lappend tree_nets $clock [list $net_name $arrival [$driver getAvgXY]]
+      }
+      unset driver
+    }
+  }
+  puts "cts: $clock tree has [llength [dict get $tree_nets $clock]] nets"
+}
+
+set inputs_of {wclk {wen_in waddr_in* wdata_in* wmask_in*} rclk {ren_in raddr_in*}}
+set dbu [$block getDefUnits]
+
+# Tree net of a clock whose driver leads the given arrival by about lead
+# ps, the nearest to the pin where several do
+proc pick_tap {clock register_arrival lead pin_x pin_y} {
+  set best ""
+  set best_cost 1e30
+  foreach candidate [dict get $::tree_nets $clock] {
+    lassign $candidate net_name arrival location
+    lassign $location found x y
+    set early_by [expr {$register_arrival - $arrival}]
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
+    set cost [expr {$distance + 10 * abs($early_by - $lead)}]
+    if {$cost < $best_cost} {
+      set best [list $net_name $early_by $distance]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Measure the registers that drive each register file port
+set macro_taps {}
+foreach entry $macro_clocks {
+  lassign $entry inst pin_name clock
+  set inst_name [$inst getName]
+  set pins [get_pins -quiet [lmap pattern [dict get $inputs_of $pin_name] { string cat $inst_name / $pattern }]]
+  set registers [get_pins -quiet -filter "is_register_clock == 1" [get_fanin -to $pins -startpoints_only]]
+  set arrivals [lmap pin $registers { clock_arrival $pin slow }]
+  set arrivals [lsearch -all -inline -not $arrivals {}]
+  set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
+  dict set macro_taps "$inst_name/$pin_name" [list $inst $pin_name $clock $register_arrival [llength $arrivals] $pin_x $pin_y]
+}
+
+# Drive each register file clock pin through a buffer of its own beside
+# the pin. The pin loads 25 fF, as much as 50 flops, and slowed every
+# register on a shared tree net by up to 150 ps.
+set macro_buffers {}
+set index 0
+dict for {pin tap} $macro_taps {
+  lassign $tap inst pin_name clock register_arrival register_count pin_x pin_y
+  lassign [pick_tap $clock $register_arrival 65 $pin_x $pin_y] net_name
+  [$inst findITerm $pin_name] connect [$block findNet $net_name]
+  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list $pin] \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name macro_clock_buffer_$index -net_name macro_clock_net_$index]
+  dict set macro_buffers $pin [get_full_name $buffer]
+  incr index
+}
+
+# Move each buffer to the tree net that brings its pin 30 to 40 ps ahead,
+# by the buffer delay measured on the first choice
+estimate_parasitics -placement
+dict for {pin tap} $macro_taps {
+  lassign $tap inst pin_name clock register_arrival register_count pin_x pin_y
+  set buffer [$block findInst [dict get $macro_buffers $pin]]
+  set input [$buffer findITerm A]
+  set net_name [[$input getNet] getName]
+  set buffer_delay [expr {[clock_arrival [get_pins $pin] slow] - [clock_arrival [get_pins [dict get $macro_buffers $pin]/A] slow]}]
+  lassign [pick_tap $clock $register_arrival [expr {35 + $buffer_delay}] $pin_x $pin_y] net_name
+  $input disconnect
+  $input connect [$block findNet $net_name]
+  dict set macro_taps $pin [concat [dict get $macro_taps $pin] [list $net_name]]
+}
+set_dont_touch [get_cells [dict values $macro_buffers]]
+
+# Report where the register file clocks arrive
+estimate_parasitics -placement
+dict for {pin tap} $macro_taps {
+  lassign $tap inst pin_name clock register_arrival register_count pin_x pin_y net_name
+  set arrival [clock_arrival [get_pins $pin] slow]
+  puts [format "cts: macro clock %-46s from %-28s %6.1f ps, %5.1f ps ahead of %3d registers" \
+    $pin $net_name $arrival [expr {$register_arrival - $arrival}] $register_count]
+}
+
+report_tree tree
+report_stage tree
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+checkpoint 4_1_tree
+
+# Read the constraints again, so that port budgets follow the built tree
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage budgets
+
+# Repair setup, then hold with a small margin
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+report_stage setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+estimate_parasitics -placement
+report_stage hold
+checkpoint 4_2_repair
+
+# Results
+check_placement
+report_tree final
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+write_db $build/4_cts.odb
+write_def $build/4_cts.def
+write_sdc $build/4_cts.sdc
