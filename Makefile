@@ -134,6 +134,7 @@ ci:
 # The top level adds its own stages to CI_FLOW_TARGETS
 CI_FLOW_TARGETS := synth slice-place
 -include flow/top/top.mk
+-include flow/slice/backend.mk
 
 .PHONY: ci-flow
 ci-flow: $(CI_FLOW_TARGETS)

@@ -61,6 +61,36 @@ slice after the stage, without macros.
      - n/m
      - n/m
      - 8,577
+   * - ``place-7``
+     - slice
+     - b8d1d78
+     - placement with receive and transmit regions
+     - +15.2
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - 8,577
+   * - ``cts-1``
+     - slice
+     - b50c537
+     - clock trees and repair (fails)
+     - -32.9
+     - -5,048
+     - -52.7 (FF, 109 ends)
+     - n/m
+     - n/m
+     - n/m
+   * - ``route-1``
+     - slice
+     - 841ea77
+     - detailed routing (fails)
+     - -300.3 (global route)
+     - n/m
+     - 0 (global route)
+     - 0
+     - 2,318
+     - n/m
    * - ``top-place-6``
      - top
      - f48e84d
@@ -78,6 +108,7 @@ Records
 * ``synth-1.rst``: the trial synthesis and the slice count.
 * ``place.rst``: slice placement, density and the ring hop.
 * ``top-place.rst``: the six-slice top, its tree and its interfaces.
+* ``route-1.rst``: the first clock tree and routing of the slice, which failed.
 
 The layout pictures ``c2c_slice_place.png`` and ``c2c_top_place.png`` are from
 ``place-6`` and ``top-place-6``.

@@ -41,8 +41,15 @@ the cells. The three scan chains hold 5,247, 5,780 and 606 flops. The floorplan
 check failed one item, the transmit part at 62.7% against its 62% bound, with
 5.0% of the receive path's area placed in the transmit part. Moving the
 boundary either way traded that failure for the other (62.5% used, or 6.6% of
-the receive area spilled), so the next step is a placement region for each
+the receive area spilled), so the next step was a placement region for each
 path rather than another boundary.
+
+``place-7`` builds a region for each part after the scan swap, with the macros
+in their unit's group and free rows along the north and south edges for the
+shared units and port buffers, and removes the regions after global placement
+so that repair and clock buffers stay free. Receive 60.1% and transmit 57.9%
+used, no spill either way, and ``core_clk`` WNS +15.2 ps, ``phy_rx_clk`` +62.1
+ps, ``phy_tx_clk`` +484.0 ps. The floorplan check passes.
 
 Not measured: clock trees, hold, routing, extraction. The slack figures use
 ideal clocks.
