@@ -34,9 +34,8 @@ planned 30 to 40, and the eight transmit read clocks 11 to 25 ps behind.
 Global routing needed 39 congestion rounds to reach no overflow. Timing on the
 global routes fell to -433.9 ps on ``core_clk`` and -148.7 ps on ``phy_rx_clk``,
 and -300.3 ps after repair. Detailed routing ended after six rounds with 2,318
-violations (1,293 LEF rule, 600 shorts, 183 cut spacing, 122 metal spacing)::
-
-  detailed route: 2318 violations after 6 iterations
+violations (1,293 LEF rule, 600 shorts, 183 cut spacing, 122 metal spacing),
+and the router reported that the count fell too slowly for the room it had.
 
 Diagnosis: the hold buffers took the slice past the placement's utilization,
 and the ring hops across the slice lose most on real wires. Next: set the
