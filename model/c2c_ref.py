@@ -463,7 +463,7 @@ def idle_error_masks():
             assert is_idle(word), "idle mask %d does not keep the word idle" % index
         else:
             assert not is_idle(word) and 0 < sum(markers) < LANES, \
-                "idle mask %d does not show lanes out of alignment" % index
+                "idle mask %d does not make a word taken for a frame's first word" % index
     return masks
 
 
