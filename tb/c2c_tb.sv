@@ -869,7 +869,7 @@ module c2c_tb;
 
   // Run 5: register accesses meeting on the ring and at the stream
   task automatic test_registers();
-    logic [15:0] targets [4];
+    logic [15:0] targets [3];
     access_record writes [SLICES];
     access_record reads [SLICES];
     access_record burst [6];
@@ -883,37 +883,36 @@ module c2c_tb;
     longint start;
     longint pulse;
     int answered;
-    bit answered_prefix;
+    bit first_two;
     int stream_slice;
     int cut_slice;
     vector_record cut_vector;
 
     bring_up(8);
 
-    // Same register from two slices at once, four pairs on the ring together
+    // Same register from a west and an east slice at once, three pairs on the ring together
     targets[0] = register_address(2, REG_TX_OFFSET);
-    targets[1] = register_address(7, REG_RX_OFFSET);
-    targets[2] = register_address(5, REG_TX_OFFSET);
-    targets[3] = register_address(SPINE, REG_SYNC_LOAD);
+    targets[1] = register_address(5, REG_RX_OFFSET);
+    targets[2] = register_address(SPINE, REG_SYNC_LOAD);
     start = edge_count + 2;
     for (int k = 0; k < SLICES; k++) begin
-      writes[k] = slices[k].queue_access(targets[k % 4], 1, random32(), start);
-      reads[k] = slices[k].queue_access(targets[k % 4], 0, 32'h0, start + 1);
+      writes[k] = slices[k].queue_access(targets[k % 3], 1, random32(), start);
+      reads[k] = slices[k].queue_access(targets[k % 3], 0, 32'h0, start + 1);
     end
-    note("eight slices write and read four registers in pairs");
+    note("six slices write and read three registers in pairs");
     for (int k = 0; k < SLICES; k++) begin
       wait_access(writes[k]);
       wait_access(reads[k]);
     end
-    for (int pair = 0; pair < 4; pair++) begin
+    for (int pair = 0; pair < 3; pair++) begin
       logic [31:0] own;
       logic [31:0] other;
       logic [31:0] read_a;
       logic [31:0] read_b;
       own = writes[pair].data;
-      other = writes[pair + 4].data;
+      other = writes[pair + 3].data;
       read_a = reads[pair].response_data;
-      read_b = reads[pair + 4].response_data;
+      read_b = reads[pair + 3].response_data;
       read_register(pair, targets[pair], final_value);
       if ((read_a != own && read_a != other) || (read_b != own && read_b != other)) begin
         fail($sformatf("register %04h reads %08h and %08h, written %08h and %08h", targets[pair], read_a, read_b,
@@ -925,7 +924,7 @@ module c2c_tb;
         fail($sformatf("register %04h ends at %08h after reads %08h and %08h", targets[pair], final_value, read_a,
                        read_b));
       end
-      if (pair < 3) begin
+      if (int'(targets[pair][15:12]) < SLICES) begin
         slice_model model;
         model = slices[targets[pair][15:12]];
         if (targets[pair][11:0] == REG_TX_OFFSET) begin
@@ -960,12 +959,18 @@ module c2c_tb;
     write_register(2, 16'h0003, 32'h1234_5678);
     write_register(2, 16'h001A, 32'h1234_5678);
     write_register(2, 16'h9001, 32'h1234_5678);
+    write_register(2, register_address(6, REG_RX_OFFSET), 32'h1234_5678);
+    write_register(2, register_address(7, REG_TX_OFFSET), 32'h1234_5678);
     expect_register(2, 16'h8002, 32'h0, "unmapped spine offset");
     expect_register(2, 16'hF000, 32'h0, "unmapped target");
+    expect_register(2, register_address(6, REG_RX_OFFSET), 32'h0, "target 6");
+    expect_register(2, register_address(7, REG_STATUS), 32'h0, "target 7");
+    expect_register(2, register_address(9, REG_SYNC_LOAD), 32'h0, "target 9");
     expect_register(2, 16'h000F, 32'h0, "unmapped slice offset");
     expect_register(2, register_address(0, REG_TX_OFFSET), value, "TX_OFFSET after unmapped writes");
 
-    // Six access beats back to back: one outstanding, two queued, the rest dropped
+    // Six access beats back to back: beats 0 and 1 are queued, and one later beat
+    // finds room once beat 0 has gone on the ring, which depends on the slot timing
     start = edge_count + 2;
     for (int index = 0; index < 6; index++) begin
       burst[index] = slices[5].queue_access(register_address(5, REG_STATUS), 0, 32'h0, start + index);
@@ -973,17 +978,15 @@ module c2c_tb;
     end
     wait_edges(600);
     answered = 0;
-    answered_prefix = 1;
+    first_two = burst[0].response_edge >= 0 && burst[1].response_edge >= 0;
     for (int index = 0; index < 6; index++) begin
       if (burst[index].response_edge >= 0) begin
         answered++;
-        if (index >= answered) begin
-          answered_prefix = 0;
-        end
       end
     end
-    if (answered < 2 || answered > 3 || !answered_prefix) begin
-      fail($sformatf("six back-to-back accesses got %0d responses, expected the first two or three", answered));
+    if (answered < 2 || answered > 3 || !first_two) begin
+      fail($sformatf("six back-to-back accesses got %0d responses, expected beats 0 and 1 and at most one more",
+                     answered));
     end
     slices[5].expect_count(REG_DROP, 6 - answered, 6 - answered);
     note($sformatf("%0d of six back-to-back accesses answered", answered));
@@ -1078,7 +1081,7 @@ module c2c_tb;
     // First edge after the reset: ignored; third edge: accepted
     vector_slice = random_range(0, SLICES - 1);
     register_slice = (vector_slice + random_range(1, SLICES - 1)) % SLICES;
-    third_slice = (vector_slice + 4) % SLICES;
+    third_slice = (vector_slice + 3) % SLICES;
     if (third_slice == register_slice) begin
       third_slice = (third_slice + 1) % SLICES;
     end

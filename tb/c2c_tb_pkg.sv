@@ -330,7 +330,7 @@ package c2c_tb_pkg;
   endfunction
 
   function automatic bit address_decodes(logic [15:0] address);
-    if (address[15:12] < 8) begin
+    if (address[15:12] < SLICES) begin
       return address[11:0] <= 12'h002 || (address[11:0] >= 12'h010 && address[11:0] <= 12'h019);
     end
     if (address[15:12] == 8) begin
