@@ -1,6 +1,12 @@
 // Lynton-C2C top-level testbench
 
 module c2c_tb;
+
+  // Set the time unit here: the delays are in picoseconds, and a simulator whose
+  // default precision is coarser rounds them to zero
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import c2c_tb_pkg::*;
 
   localparam int WORKLOAD_VECTORS = 48;

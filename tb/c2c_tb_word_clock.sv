@@ -8,6 +8,9 @@ module c2c_tb_word_clock (
   output logic   rx_clk
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // Edges are kept in femtoseconds and rounded to picoseconds one by one, so the
   // few-ppm offsets between links accumulate instead of rounding away.
   initial begin
