@@ -29,6 +29,9 @@ module c2c_rs_encode
     return found;
   endfunction
 
+  // Evaluate the search once, since elaboration bounds the steps of each call
+  localparam logic [7:0] INVERSE_OF_3 = inverse_of_3();
+
   // Parity bits of each single message bit, s14 in 7:0 and s15 in 15:8
   function automatic logic [15:0][DATA_BITS-1:0] parity_masks();
     logic [15:0][DATA_BITS-1:0] masks;
@@ -37,13 +40,15 @@ module c2c_rs_encode
     logic [7:0] weighted;
     logic [7:0] parity14;
     logic [7:0] parity15;
+    logic [7:0] weight;
     masks = '0;
     for (int index = 0; index < DATA_SYMBOLS; index++) begin
+      weight = gf_alpha_pow(15 - index);
       for (int position = 0; position < 8; position++) begin
         symbol = 8'(1) << position;
         sum = symbol;
-        weighted = gf_mul(symbol, gf_alpha_pow(15 - index));
-        parity14 = gf_mul(sum ^ weighted, inverse_of_3());
+        weighted = gf_mul(symbol, weight);
+        parity14 = gf_mul(sum ^ weighted, INVERSE_OF_3);
         parity15 = sum ^ parity14;
         for (int out = 0; out < 8; out++) begin
           masks[out][8*index+position] = parity14[out];
