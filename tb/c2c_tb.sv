@@ -508,6 +508,7 @@ module c2c_tb;
       wait_access(a);
       probe = slices[k].queue_vector(edge_count + 1);
       probe.override = FATE_MAYBE;
+      probe.maybe_lost = 1;
       while (slices[k].jobs.size() > 0 || !probe.on_link) begin
         @(posedge core_clk);
         if (probe.send_edge >= 0 && edge_count > probe.send_edge + 300) begin
@@ -632,6 +633,7 @@ module c2c_tb;
     vector_record cases [8];
     vector_record first;
     vector_record second;
+    vector_record marker;
 
     if (!load_cases()) begin
       return;
@@ -702,10 +704,18 @@ module c2c_tb;
     write_register(k, register_address(k, REG_RX_OFFSET), offset - 32'd120);
     void'(slices[k].queue_vector(edge_count + 2));
     drain(1000);
+
+    // A vector whose bytes 4 to 19 put a full lane marker in lane 1 of word 0 is an
+    // ordinary frame, since markers serve only the hunt
+    marker = slices[k].queue_vector(edge_count + 2);
+    marker.data[0][159:32] = 128'h931e3c2fa86d9895d9cadae1217b84a2;
+    void'(slices[k].queue_vector(edge_count + 20));
+    note("vector with a lane marker in its first word");
+    drain(1000);
     check_counters('{k}, '{RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_ERROR, RX_ABORT, TX_DROP});
   endtask
 
-  // Damage one idle word, four idle words from now
+  // Damage one idle word, four idle words from now, that another idle word follows
   task automatic damage_idle(int k, word_t mask);
     longint limit;
     slices[k].idle_damage_mask = mask;
@@ -720,13 +730,61 @@ module c2c_tb;
     end
   endtask
 
+  // Wait until a vector's frame has been carried whole, so that damage after it
+  // never reaches the receiver first
+  task automatic wait_on_link(vector_record r);
+    longint limit;
+    limit = edge_count + 300;
+    while (!r.on_link && edge_count < limit) begin
+      @(posedge core_clk);
+    end
+    if (!r.on_link) begin
+      fail($sformatf("slice %0d vector %0d not on the PHY 300 cycles after it was queued", r.slice, r.number));
+    end
+    wait_edges(10);
+  endtask
+
+  task automatic expect_locked(int k, string what);
+    logic [31:0] status;
+    read_register(k, register_address(k, REG_STATUS), status);
+    if (!status[0]) begin
+      fail($sformatf("slice %0d not locked %s", k, what));
+    end
+  endtask
+
+  // Damage the last idle word before three frames back to back, or slip a lane
+  // there. Bursts of eight vectors ten cycles apart are sent until such a run
+  // comes; lock must then be lost in the run and regained after it.
+  task automatic lose_lock_in_run(int k, int action, word_t mask, int lane, int skew);
+    longint start;
+    slices[k].arm_run(action, mask, lane, skew);
+    for (int attempt = 0; attempt < 4 && !slices[k].run_done; attempt++) begin
+      start = edge_count + 5;
+      for (int index = 0; index < 8; index++) begin
+        void'(slices[k].queue_vector(start + 10 * index));
+      end
+      drain(1500);
+    end
+    if (!slices[k].run_done) begin
+      fail($sformatf("slice %0d sent no three frames back to back in four bursts", k));
+      slices[k].arm_run(0, '0, 0, 0);
+      return;
+    end
+    expect_locked(k, "after the run");
+    start = edge_count + 5;
+    for (int index = 0; index < 4; index++) begin
+      void'(slices[k].queue_vector(start + 20 * index));
+    end
+    drain(800);
+  endtask
+
   // Run 3: damaged frames and damaged idle words
   task automatic test_errors();
     int k;
     longint send_edge;
     longint pulse;
     vector_record r;
-    logic [31:0] status;
+    logic [7:0] previous_outcome;
 
     if (!load_cases()) begin
       return;
@@ -737,10 +795,16 @@ module c2c_tb;
     load_and_sync(k, random32(), pulse);
 
     // Reference damage, each case vector twice
+    // A good frame goes between two bad headers, because two in a row lose lock.
     send_edge = edge_count + 10;
+    previous_outcome = 8'd0;
     for (int index = 0; index < 16; index++) begin
       logic [7:0] outcome;
       outcome = error_cases[index][527:520];
+      if (outcome == 8'd2 && previous_outcome == 8'd2) begin
+        void'(slices[k].queue_vector(send_edge));
+        send_edge += 33;
+      end
       r = slices[k].case_vector(index % 8);
       r.error_word = int'(error_cases[index][519:512]);
       r.error_mask = error_cases[index][511:0];
@@ -761,6 +825,7 @@ module c2c_tb;
       endcase
       slices[k].queue_record(r, send_edge);
       send_edge += 33;
+      previous_outcome = outcome;
     end
 
     // One random byte per frame, always corrected
@@ -780,31 +845,28 @@ module c2c_tb;
     // Idle words damaged within what the receiver tolerates
     for (int index = 0; index < 4; index++) begin
       damage_idle(k, idle_cases[index]);
-      void'(slices[k].queue_vector(edge_count + 1));
-      wait_edges(40);
+      r = slices[k].queue_vector(edge_count + 1);
+      wait_on_link(r);
     end
     drain(1000);
-    read_register(k, register_address(k, REG_STATUS), status);
-    if (!status[0]) begin
-      fail($sformatf("slice %0d lost lock on a tolerated idle error", k));
-    end
+    expect_locked(k, "after tolerated idle errors");
     note("tolerated idle errors done");
 
-    // Idle words damaged into lanes out of alignment: lock is lost, and regained after a frame
+    // Idle words damaged beyond four bytes with idle words after them: each starts
+    // a frame that the next idle word aborts, and lock is kept
     for (int index = 4; index < 8; index++) begin
       damage_idle(k, idle_cases[index]);
-      wait_edges(16);
-      read_register(k, register_address(k, REG_STATUS), status);
-      if (status[0]) begin
-        fail($sformatf("slice %0d still locked after idle error case %0d", k, index));
-      end
+      slices[k].expect_count(RX_ABORT, 1, 1);
       r = slices[k].queue_vector(edge_count + 1);
-      r.lost = 1;
-      wait_edges(40);
-      await_lock(k, k);
-      void'(slices[k].queue_vector(edge_count + 1));
-      void'(slices[k].queue_vector(edge_count + 40));
-      drain(1000);
+      wait_on_link(r);
+    end
+    drain(1000);
+    expect_locked(k, "after damaged idle words between frames");
+    note("idle words taken for a frame's first word done");
+
+    // The same damage just before frames back to back: two bad headers lose lock
+    for (int index = 4; index < 8; index++) begin
+      lose_lock_in_run(k, 1, idle_cases[index], 0, 0);
     end
     note("lock-loss idle errors done");
     check_counters('{k}, '{RX_ERROR, RX_BAD_HEADER, RX_CORRECTED, RX_ABORT, RX_GAP, RX_LATE});
@@ -821,11 +883,13 @@ module c2c_tb;
     longint start;
     longint release_a;
     longint pulse;
+    int decided;
     vector_record a;
 
+    decided = 0;
     first = random_range(0, 2);
     second = random_range(3, 5);
-    writer = (first + 2) % 4;
+    writer = (first + 1 + random_range(0, 1)) % 3;
     offset = 32'h0000_1000;
     bring_up(8);
     program_slices('{first, second}, offset + 32'd120, offset);
@@ -864,6 +928,21 @@ module c2c_tb;
     schedule_sync(pulse, load);
     note($sformatf("pulse at edge %0d puts the count 300 back", pulse));
     wait_until(pulse + 120);
+
+    // Vectors decided in the three cycles before a reload leave as decided
+    foreach (slices[first].made[index]) begin
+      vector_record record;
+      record = slices[first].made[index];
+      if (record.fate == FATE_RELEASE && record.release_edge >= pulse + 6 && record.release_edge < pulse + 6 + DECISION_LEAD) begin
+        decided++;
+        note($sformatf("slice %0d vector %0d decided before the reload, release expected at edge %0d", first,
+                       record.number, record.release_edge));
+      end
+    end
+    if (decided == 0) begin
+      fail($sformatf("no vector of slice %0d was decided in the three cycles before the reload at edge %0d", first,
+                     pulse + 6));
+    end
 
     // RX_OFFSET 300 lower: waiting heads are early; TX_OFFSET follows
     note($sformatf("RX_OFFSET of slice %0d lowered by 300 during traffic", second));
@@ -1008,18 +1087,23 @@ module c2c_tb;
     // Responses wait for cycles without a vector beat; a TX_OFFSET write during traffic
     stream_slice = 4;
     program_slices('{stream_slice}, 32'h0000_0300 + 32'd120, 32'h0000_0300);
+    // Send pairs of vectors ten cycles apart, so that releases run back to back for
+    // twenty cycles and a response can wait longer than one vector
     start = edge_count + 5;
-    for (int index = 0; index < 30; index++) begin
-      void'(slices[stream_slice].queue_vector(start + 11 * index));
-      if (index % 6 == 3) begin
+    for (int pair = 0; pair < 14; pair++) begin
+      void'(slices[stream_slice].queue_vector(start + 21 * pair));
+      void'(slices[stream_slice].queue_vector(start + 21 * pair + 10));
+      if (pair % 3 == 1) begin
         void'(slices[stream_slice].queue_access(register_address(stream_slice, REG_STATUS), 0, 32'h0,
-                                                start + 11 * index + 10));
+                                                start + 21 * pair + 20));
       end
     end
     wait_edges(150);
     write_register(0, register_address(stream_slice, REG_TX_OFFSET), 32'h0000_0300 + 32'd127);
     note("TX_OFFSET of the streaming slice moved by seven during traffic");
     drain(1500);
+    note($sformatf("longest run of vector beats before a response on slice %0d: %0d", stream_slice,
+                   slices[stream_slice].response_wait_max));
     check_counters('{5, cut_slice, stream_slice}, '{REG_DROP, TX_DROP, RX_LATE});
   endtask
 
@@ -1279,20 +1363,10 @@ module c2c_tb;
     end
     drain(800);
 
-    // One lane slips by a word between frames; the next frame is lost to the lock loss
+    // One lane slips by a word just before frames back to back
     lane = random_range(0, 3);
-    slices[k].lane_skew[lane] = slices[k].lane_skew[lane] == 3 ? 2 : slices[k].lane_skew[lane] + 1;
-    note($sformatf("lane %0d of slice %0d slips to a skew of %0d words", lane, k, slices[k].lane_skew[lane]));
-    r = slices[k].queue_vector(edge_count + 5);
-    r.lost = 1;
-    wait_edges(60);
-    await_lock(k, k);
-    start = edge_count + 5;
-    for (int index = 0; index < 4; index++) begin
-      void'(slices[k].queue_vector(start + 20 * index));
-    end
-    drain(800);
-    check_counters('{k}, '{RX_ABORT, RX_GAP, RX_LATE, RX_ERROR});
+    lose_lock_in_run(k, 2, '0, lane, slices[k].lane_skew[lane] == 3 ? 2 : slices[k].lane_skew[lane] + 1);
+    check_counters('{k}, '{RX_ABORT, RX_BAD_HEADER, RX_GAP, RX_LATE, RX_ERROR});
   endtask
 
   // Run selection, clocks and watchdog

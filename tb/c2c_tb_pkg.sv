@@ -275,9 +275,51 @@ package c2c_tb_pkg;
   endfunction
 
 
+  // Header word as the receiver judges it: one symbol corrected per codeword, then
+  // the kind and the header check code
+  function automatic bit header_good(word_t plain, output int corrected);
+    frame_t frame;
+    logic [7:0] symbol;
+    logic [7:0] syndrome0;
+    logic [7:0] syndrome1;
+    int place;
+    int power;
+    corrected = 0;
+    frame = '0;
+    for (int codeword = 0; codeword < 4; codeword++) begin
+      syndrome0 = 8'h00;
+      syndrome1 = 8'h00;
+      for (int index = 0; index < 16; index++) begin
+        symbol = plain[8*(16*(index / 4) + 4*(index % 4) + codeword) +: 8];
+        syndrome0 = syndrome0 ^ symbol;
+        syndrome1 = syndrome1 ^ gf_mul(symbol, gf_exp[15 - index]);
+      end
+      if (syndrome0 == 0 && syndrome1 == 0) begin
+        continue;
+      end
+      if (syndrome0 == 0 || syndrome1 == 0) begin
+        return 0;
+      end
+      power = (gf_log[syndrome1] - gf_log[syndrome0] + 255) % 255;
+      if (power > 15) begin
+        return 0;
+      end
+      place = 15 - power;
+      plain[8*(16*(place / 4) + 4*(place % 4) + codeword) +: 8] ^= syndrome0;
+      corrected++;
+    end
+    frame[0] = plain;
+    return plain[39:32] == 8'h01 && plain[95:80] == header_check(frame);
+  endfunction
+
   // Bench time and the schedule count model, shared by every slice
   localparam int ARRIVAL_MAX = 48;
   localparam int PREFETCH_MAX = 8;
+  localparam int DECISION_LEAD = 3;
+  localparam int EARLY_LIMIT = 231;
+  localparam int LOOKAHEAD = 13;
+  localparam int SETTLE_WORDS = 8;
+  localparam int STALE_START_MAX = 8;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   longint edge_count = 0;
@@ -389,6 +431,7 @@ package c2c_tb_pkg;
 
     // Receive outcome as the test sets it up
     bit lost = 0;
+    bit maybe_lost = 0;
     bit bad_header = 0;
     bit expect_error = 0;
     int corrected_min = 0;
@@ -402,7 +445,8 @@ package c2c_tb_pkg;
     logic [7:0] seq_number = 8'h00;
     fate_e fate = FATE_RELEASE;
     cause_e cause = CAUSE_NONE;
-    bit gap = 0;
+    bit gap_min = 0;
+    bit gap_max = 0;
     longint release_edge = -1;
     bit released = 0;
   endclass
@@ -439,10 +483,17 @@ package c2c_tb_pkg;
     vector_record sent [$];
     access_record pending [$];
 
-    // Link channel
+    // Link channel, with the sender's words held LOOKAHEAD words before they are carried
     bit link_up = 0;
     int lane_skew [4];
     word_t history [4];
+    word_t pipe_word [$];
+    bit pipe_in_reset [$];
+    longint pipe_age [$];
+    int pipe_epoch [$];
+    int reset_epoch = 0;
+    int stale_starts = 0;
+    longint idle_streak = 0;
     int link_word = 0;
     frame_t link_words = '0;
     vector_record link_record = null;
@@ -451,6 +502,18 @@ package c2c_tb_pkg;
     word_t idle_damage_mask = '0;
     bit cut_allowed = 0;
     longint stale_words = 0;
+
+    // Damage or a lane slip at the last idle word before three frames back to back
+    int run_action = 0;
+    word_t run_mask = '0;
+    int run_lane = 0;
+    int run_skew = 0;
+    bit run_done = 0;
+    bit run_lost = 0;
+    bit run_first_good = 0;
+    int run_frames = 0;
+    int settle_idles = -1;
+
     bit sequence_known = 0;
     logic [7:0] sequence_next = 8'h00;
     bit frame_check = 0;
@@ -465,8 +528,11 @@ package c2c_tb_pkg;
     longint judge_start = -NEVER;
     bit judge_certain = 1;
     longint judge_head = -NEVER;
-    bit gap_known = 0;
-    logic [7:0] gap_last = 8'h00;
+    int gap_last [$];
+    bit gap_wild = 0;
+    int beat_streak = 0;
+    int response_wait_max = 0;
+    vector_record made [$];
     int release_count = 0;
     longint release_first = 0;
     longint release_last = 0;
@@ -482,6 +548,7 @@ package c2c_tb_pkg;
         lane_skew[lane] = 0;
         history[lane] = '0;
       end
+      gap_last.push_back(-1);
     endfunction
 
     function void expect_count(int index, int low, int high);
@@ -519,37 +586,57 @@ package c2c_tb_pkg;
       if (r.lost && r.cut_word >= 0) begin
         expect_count(RX_ABORT, sign, sign);
       end
-      expect_count(RX_CORRECTED, sign * r.corrected_min, sign * r.corrected_max);
-      if (r.gap) begin
-        expect_count(RX_GAP, sign, sign);
+      expect_count(RX_CORRECTED, r.maybe_lost ? 0 : sign * r.corrected_min, sign * r.corrected_max);
+      expect_count(RX_GAP, sign * int'(r.gap_min), sign * int'(r.gap_max));
+    endfunction
+
+    // Sequence gap of a good header against every header that may have come before;
+    // a frame that may never reach the buffer leaves both possibilities open
+    function void sequence_gap(vector_record r);
+      bit any_gap;
+      bit all_gap;
+      r.gap_min = 0;
+      r.gap_max = 0;
+      if (r.lost || r.bad_header) begin
+        return;
+      end
+      any_gap = gap_wild;
+      all_gap = !gap_wild;
+      foreach (gap_last[index]) begin
+        bit skips;
+        skips = gap_last[index] >= 0 && r.seq_number != 8'(gap_last[index] + 1);
+        any_gap |= skips;
+        all_gap &= skips;
+      end
+      r.gap_min = all_gap && !r.maybe_lost;
+      r.gap_max = any_gap;
+      if (r.maybe_lost) begin
+        gap_last.push_back(int'(r.seq_number));
+      end else begin
+        gap_last.delete();
+        gap_last.push_back(int'(r.seq_number));
+        gap_wild = 0;
       end
     endfunction
 
     // Receive outcome of a frame on the link, judged in link order against the
-    // count model; head_latest bounds when the frame can be judged as the head.
+    // count model. The release is decided DECISION_LEAD cycles ahead of the first
+    // beat, on the count at the decision edge. head_latest bounds when the frame
+    // can be judged as the head; judge_start is the previous decision edge.
     function void judge(vector_record r, longint from_edge);
       logic [31:0] count;
       logic [31:0] distance;
       longint at;
       longint boundary;
       longint head_latest;
+      longint decision;
       bit uncertain;
 
       r.release_edge = -1;
       r.cause = CAUSE_NONE;
-      r.gap = 0;
       uncertain = 0;
       head_latest = max2(r.link_edge + ARRIVAL_MAX, max2(judge_start, judge_head) + PREFETCH_MAX);
       judge_head = head_latest;
-
-      // Count sequence gaps among good headers
-      if (!r.lost && !r.bad_header) begin
-        if (gap_known && r.seq_number != gap_last + 8'd1) begin
-          r.gap = 1;
-        end
-        gap_known = 1;
-        gap_last = r.seq_number;
-      end
 
       if (r.lost) begin
         r.fate = FATE_DROP;
@@ -579,34 +666,46 @@ package c2c_tb_pkg;
           r.fate = FATE_ANY;
           return;
         end
-        distance = r.tag - rx_offset - count;
+        distance = r.tag - rx_offset - 32'(DECISION_LEAD) - count;
+        boundary = next_boundary(at);
+
+        // Take a late or early drop as certain only if the count cannot jump
+        // before the head is judged
         if (distance[31]) begin
+          if (boundary <= head_latest) begin
+            r.fate = FATE_ANY;
+            return;
+          end
           r.fate = FATE_DROP;
           r.cause = CAUSE_LATE;
           return;
         end
-        if (distance > 32'd231) begin
-          if (longint'(distance) - max2(head_latest - at, 0) > 231) begin
+        if (longint'(distance) + 2 > EARLY_LIMIT) begin
+          if (longint'(distance) + 2 - max2(head_latest - at, 0) > EARLY_LIMIT && boundary > head_latest) begin
             r.fate = FATE_DROP;
             r.cause = CAUSE_EARLY;
             return;
           end
           uncertain = 1;
         end
-        boundary = next_boundary(at);
         if (at + longint'(distance) < boundary) begin
-          r.release_edge = at + longint'(distance);
+          decision = at + longint'(distance);
           break;
         end
         at = boundary;
         head_latest = max2(head_latest, at + PREFETCH_MAX);
       end
+      r.release_edge = decision + DECISION_LEAD;
 
       // Judge timing against the head wait and the vector before
-      if (r.release_edge < head_latest) begin
+      if (decision < head_latest) begin
+        if (next_boundary(decision) <= head_latest) begin
+          r.fate = FATE_ANY;
+          return;
+        end
         uncertain = 1;
       end
-      if (r.release_edge < judge_start + 10) begin
+      if (decision < judge_start + 10) begin
         if (judge_certain && !uncertain) begin
           r.fate = FATE_DROP;
           r.cause = CAUSE_LATE;
@@ -626,17 +725,16 @@ package c2c_tb_pkg;
       end else begin
         r.fate = r.expect_error ? FATE_ERROR : FATE_RELEASE;
       end
-      judge_start = r.release_edge;
+      judge_start = decision;
       judge_certain = (r.fate != FATE_MAYBE);
     endfunction
 
     // Judge every waiting frame again, after the count model or an offset changed;
     // a frame dropped before the change stays dropped
     function void rejudge(longint from_edge);
-      judge_start = last_release_edge;
+      judge_start = last_release_edge - DECISION_LEAD;
       judge_certain = 1;
-      judge_head = last_release_edge;
-      gap_known = 0;
+      judge_head = last_release_edge - DECISION_LEAD;
       foreach (expected[index]) begin
         vector_record r;
         r = expected[index];
@@ -660,39 +758,83 @@ package c2c_tb_pkg;
       expect_count(TX_DROP, 1, 1);
     endfunction
 
-    // Link channel: check and damage the sender's words, then skew the lanes
+    // Link channel: hold the sender's words for LOOKAHEAD words, so that damage
+    // can depend on the words that follow, then check, damage and skew them
     function word_t carry_word(word_t word, logic tx_rst_n);
-      word_t damaged;
-      word_t out;
-      int position;
-
       if (!link_up) begin
         link_word = 0;
         link_record = null;
+        pipe_word.delete();
+        pipe_in_reset.delete();
+        pipe_age.delete();
+        pipe_epoch.delete();
         for (int depth = 0; depth < 4; depth++) begin
           history[depth] = '0;
         end
         return '0;
       end
+      stale_words++;
+      pipe_word.push_back(word);
+      pipe_in_reset.push_back(!tx_rst_n);
+      pipe_age.push_back(stale_words);
+      pipe_epoch.push_back(reset_epoch);
+      if (pipe_word.size() <= LOOKAHEAD) begin
+        return '0;
+      end
+      return pass_word(pipe_word.pop_front(), pipe_in_reset.pop_front(), pipe_age.pop_front(),
+                       pipe_epoch.pop_front());
+    endfunction
+
+    // Three whole frames follow back to back
+    function bit run_follows();
+      if (pipe_word.size() < 13) begin
+        return 0;
+      end
+      for (int index = 0; index < 13; index++) begin
+        if ($isunknown(pipe_word[index]) || pipe_word[index] == idle_word || pipe_in_reset[index]) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function word_t pass_word(word_t word, bit in_reset, longint age, int epoch);
+      word_t damaged;
+      word_t out;
+      int position;
 
       damaged = word;
       position = -1;
-      stale_words++;
       if ($isunknown(word)) begin
         fail($sformatf("slice %0d phy_tx_data unknown at edge %0d", slice, edge_count));
       end else begin
-        if (!tx_rst_n && word != idle_word && link_word == 0 && stale_words > 2) begin
+        if (in_reset && word != idle_word && link_word == 0 && age > 2) begin
           fail($sformatf("slice %0d sends a frame word while phy_tx_rst_n is low, edge %0d", slice, edge_count));
         end
         if (link_word == 0) begin
           if (word == idle_word) begin
             idle_count++;
+            idle_streak++;
+            idle_word_passed();
+
+            // Damage an idle word that another idle word follows
             if (idle_damage_index == idle_count) begin
-              damaged = word ^ idle_damage_mask;
-              idle_damage_index = -1;
+              if (pipe_word.size() > 0 && pipe_word[0] == idle_word) begin
+                damaged = word ^ idle_damage_mask;
+                idle_damage_index = -1;
+              end else begin
+                idle_damage_index++;
+              end
+            end else if (run_action != 0 && run_follows() && (run_action == 1 || idle_streak >= 4)) begin
+              start_run(word);
+              if (run_action == 1) begin
+                damaged = word ^ run_mask;
+              end
+              run_action = 0;
             end
           end else begin
-            frame_start(word);
+            idle_streak = 0;
+            frame_start(word, age, epoch);
             position = 0;
             link_word = 1;
           end
@@ -700,6 +842,8 @@ package c2c_tb_pkg;
           frame_cut();
           link_word = 0;
           idle_count++;
+          idle_streak = 1;
+          idle_word_passed();
         end else begin
           position = link_word;
           link_words[position] = word;
@@ -732,7 +876,62 @@ package c2c_tb_pkg;
       return out;
     endfunction
 
-    function void frame_start(word_t word);
+    // A damaged idle word taken for a frame's first word, or a lane slip, puts the
+    // frames of the run out of place. The second bad header loses lock, so every
+    // frame of the run is lost and the receiver locks again on the idle words after
+    // it. Frames that start within SETTLE_WORDS idle words of the run's end may find
+    // the receiver still hunting.
+    function void start_run(word_t word);
+      word_t first_word;
+      int corrected;
+
+      // Build the first displaced word 0 as the receiver will see it
+      if (run_action == 1) begin
+        first_word = word ^ run_mask;
+      end else begin
+        first_word = run_skew > lane_skew[run_lane] ? pipe_word[0] : word;
+        first_word[128*run_lane +: 128] = run_skew > lane_skew[run_lane] ? word[128*run_lane +: 128]
+                                                                        : pipe_word[0][128*run_lane +: 128];
+        lane_skew[run_lane] = run_skew;
+      end
+
+      // A slip can leave the header lane whole and miscorrect every codeword of the
+      // slipped lane; the first frame is then a good head with a CRC-32 error, and
+      // lock is lost after the next two
+      run_first_good = header_good(first_word ^ scramble_key[0], corrected);
+      if (run_first_good) begin
+        note($sformatf("slice %0d: the first displaced header passes, %0d codewords miscorrected", slice, corrected));
+        if (run_action == 1) begin
+          fail($sformatf("slice %0d: a damaged idle word decodes to a good header, which the bench cannot follow",
+                         slice));
+        end
+      end
+      run_done = 1;
+      run_lost = 1;
+      run_frames = 0;
+      settle_idles = -1;
+      expect_count(RX_BAD_HEADER, 1, 2);
+      expect_count(RX_ABORT, 1, 1);
+      expect_count(RX_CORRECTED, 0, 2);
+      note($sformatf("slice %0d: %s before three frames back to back", slice,
+                     run_action == 1 ? "idle word damaged" : $sformatf("lane %0d slips to skew %0d", run_lane, run_skew)));
+    endfunction
+
+    function void idle_word_passed();
+      if (run_lost) begin
+        run_lost = 0;
+        settle_idles = 0;
+        note($sformatf("slice %0d: run of %0d frames ends", slice, run_frames));
+      end
+      if (settle_idles >= 0) begin
+        settle_idles++;
+        if (settle_idles >= SETTLE_WORDS) begin
+          settle_idles = -1;
+        end
+      end
+    endfunction
+
+    function void frame_start(word_t word, longint age, int epoch);
       word_t plain;
       beat_t beat0;
       int found;
@@ -756,9 +955,32 @@ package c2c_tb_pkg;
         not_transmitted(sent.pop_front());
       end
       link_record = sent.pop_front();
-      if (link_record.stale && stale_words > 8) begin
-        fail($sformatf("slice %0d sends vector %0d, buffered before a reset, %0d words after the reset",
-                       slice, link_record.number, stale_words));
+
+      // Only one whole frame, started within a few words, may follow a reset
+      if (link_record.stale && epoch == reset_epoch) begin
+        stale_starts++;
+        if (age > STALE_START_MAX || stale_starts > 1) begin
+          fail($sformatf("slice %0d sends vector %0d, buffered before a reset, %0d words after the reset (frame %0d)",
+                         slice, link_record.number, age, stale_starts));
+        end
+      end
+
+      // Mark the frames of a run out of place, and those that may find the receiver hunting
+      if (run_lost) begin
+        if (run_first_good && run_frames == 0) begin
+          link_record.expect_error = 1;
+          link_record.corrected_min = 1;
+          link_record.corrected_max = 1;
+        end else begin
+          link_record.lost = 1;
+        end
+        run_frames++;
+      end else if (settle_idles >= 0) begin
+        link_record.maybe_lost = 1;
+        if (link_record.override == FATE_RELEASE) begin
+          link_record.override = FATE_MAYBE;
+        end
+        settle_idles = 0;
       end
     endfunction
 
@@ -833,6 +1055,10 @@ package c2c_tb_pkg;
       if (r.cut_word >= 0) begin
         r.lost = 1;
       end
+      if (r.link_edge < rx_unsettled_until) begin
+        r.maybe_lost = 1;
+      end
+      sequence_gap(r);
       judge(r, r.link_edge);
       account(r, 1);
       expected.push_back(r);
@@ -842,6 +1068,16 @@ package c2c_tb_pkg;
     function void watch_rx(longint cycle, logic valid, logic first, logic last, logic error, logic access_beat,
                            logic [255:0] data);
       int beat;
+
+      // Count the vector beats just before a response
+      if (valid && !access_beat) begin
+        beat_streak++;
+      end else begin
+        if (valid && access_beat && beat_streak > response_wait_max) begin
+          response_wait_max = beat_streak;
+        end
+        beat_streak = 0;
+      end
 
       // Continue a vector being released
       if (rx_beat > 0) begin
@@ -1092,6 +1328,7 @@ package c2c_tb_pkg;
         r.data[beat] = random_beat();
       end
       r.data[0][31:0] = {8'(slice), 24'(r.number)};
+      made.push_back(r);
       return r;
     endfunction
 
@@ -1104,6 +1341,7 @@ package c2c_tb_pkg;
       for (int beat = 0; beat < 10; beat++) begin
         r.data[beat] = case_beats[10*case_index + beat];
       end
+      made.push_back(r);
       return r;
     endfunction
 
@@ -1199,12 +1437,16 @@ package c2c_tb_pkg;
         sent[index].must_link = 0;
         sent[index].stale = 1;
         sent[index].override = FATE_DROP;
+        sent[index].maybe_lost = 1;
       end
       if (link_record != null) begin
         link_record.override = FATE_DROP;
         link_record.stale = 1;
+        link_record.maybe_lost = 1;
       end
       stale_words = 0;
+      stale_starts = 0;
+      reset_epoch++;
       foreach (pending[index]) begin
         pending[index].expect_response = 0;
         pending[index].ignored = 1;
@@ -1220,7 +1462,9 @@ package c2c_tb_pkg;
         count_max[index] = 0;
       end
       sequence_known = 0;
-      gap_known = 0;
+      gap_last.delete();
+      gap_last.push_back(-1);
+      gap_wild = 0;
       judge_start = -NEVER;
       judge_certain = 1;
       judge_head = -NEVER;
@@ -1238,7 +1482,19 @@ package c2c_tb_pkg;
         link_record.stale = 1;
       end
       stale_words = 0;
+      stale_starts = 0;
+      reset_epoch++;
       sequence_known = 0;
+    endfunction
+
+    // Arm damage (action 1) or a lane slip (action 2) at the last idle word before
+    // three frames back to back
+    function void arm_run(int action, word_t mask, int lane, int skew);
+      run_action = action;
+      run_mask = mask;
+      run_lane = lane;
+      run_skew = skew;
+      run_done = 0;
     endfunction
 
     // Excuse the vectors still unsent when a transmit reset ends
@@ -1251,24 +1507,36 @@ package c2c_tb_pkg;
     endfunction
 
     // Receive word reset: frames that have not started to leave are dropped,
-    // frames still arriving may be lost until the receiver locks again
+    // frames still arriving may be lost until the receiver locks again. A dropped
+    // frame never reaches the head, so its sequence number is no longer known to
+    // have been seen.
     function void rx_reset();
       foreach (expected[index]) begin
         vector_record r;
         r = expected[index];
         if (r.fate != FATE_DROP && (r.fate == FATE_ANY || r.release_edge > edge_count)) begin
           account(r, -1);
+          r.maybe_lost = 1;
+          r.gap_min = 0;
           if (r.fate != FATE_ANY && r.release_edge <= edge_count + PREFETCH_MAX) begin
             r.fate = FATE_MAYBE;
           end else if (r.fate != FATE_ANY) begin
             r.fate = FATE_DROP;
             r.cause = CAUSE_UNCOUNTED;
+            r.gap_max = 0;
           end
           account(r, 1);
         end
       end
       rx_unsettled_until = NEVER;
-      gap_known = 0;
+      gap_wild = 1;
+
+      // Allow one wrong lock: a frame cut short in flight can make the lanes rise
+      // at different words within four, the hunt then deskews them wrongly, and
+      // two bad headers lose that lock again
+      expect_count(RX_BAD_HEADER, 0, 2);
+      expect_count(RX_ABORT, 0, 1);
+      expect_count(RX_CORRECTED, 0, 2);
     endfunction
   endclass
 
