@@ -34,7 +34,7 @@ Levels
    * - slice, hardened
      - ``c2c_slice``
      - receive and transmit paths, 16 SRAM macros, registers, schedule entry and compare registers, two ring hops
-     - 8
+     - 6
    * - top
      - ``c2c_top``
      - spine, core clock H-tree, six slices, port buffers
@@ -224,7 +224,13 @@ later header is bad. A single bad header, from errors on the link, does not
 lose lock. The decision is made when the second bad header has been checked,
 about five words after that header entered the receiver; the frame then in
 progress is aborted and counted in ``RX_ABORT``, and the receiver hunts again.
-Lock state is shown in ``STATUS``.
+Lock state is shown in ``STATUS``. A frame aborted by an idle counts as a bad
+header toward the two in a row.
+
+The hunt can lock with a lane one or two words off when a frame cut short by a
+reset at the far end makes the lanes' rising markers come apart. The two-bad-
+header rule then recovers lock, at a cost of up to two ``RX_BAD_HEADER``, one
+``RX_ABORT`` and two ``RX_CORRECTED`` counts for that receive reset.
 
 A lane alignment check on markers at frame boundaries was considered and
 rejected: a vector whose bytes 4 to 19 are ``a2847b21e1dacad995986da82f3c1e93``
