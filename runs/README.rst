@@ -101,6 +101,16 @@ slice after the stage, without macros.
      - n/m
      - n/m
      - n/m
+   * - ``top-place-7``
+     - top
+     - b8d1d78
+     - placement on the ``place-7`` slice
+     - -2.4 (scan out)
+     - -2.4
+     - n/m
+     - n/m
+     - n/m
+     - n/m
 
 Records
 -------
@@ -111,4 +121,4 @@ Records
 * ``route-1.rst``: the first clock tree and routing of the slice, which failed.
 
 The layout pictures ``c2c_slice_place.png`` and ``c2c_top_place.png`` are from
-``place-6`` and ``top-place-6``.
+``place-7`` and ``top-place-7``.

@@ -46,3 +46,9 @@ against the 50 ps that the slice budgets reserve for them; the slack above
 still holds because the slice's own paths are short of their budgets.
 
 Not measured: routing, hold at FF, IR drop.
+
+``top-place-7`` repeats the placement on the ``place-7`` slice, whose receive
+scan chain now ends on a flop away from the north scan pins. Every interface
+still meets setup and hold except the scan outputs (-2.4 ps on ``scan_out[15]``,
+listed in ``signoff/pending``); stream outputs +89.6 ps, spine registers +55.0
+ps.

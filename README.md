@@ -12,8 +12,11 @@ word clocks 830.08 MHz.
 
 ![placed top: six slices around the spine](runs/c2c_top_place.png)
 
+The placed slice is in `runs/c2c_slice_place.png`.
+
 The block is **not signed off**. Both levels are placed at full size at the
-target clock; clock trees, routing, GDS and the sign-off runs are the next
+target clock. The first clock tree and routing of the slice failed
+(`runs/route-1.rst`); closing them, GDS and the sign-off runs are the next
 work. `signoff/pending` lists every open item.
 
 ## Targets and results
@@ -23,18 +26,18 @@ measured yet. Placement figures use ideal clocks and estimated wires.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 678 ps, WNS >= 0 | slice +1.2 ps, top +0.1 ps after placement | place-6, top-place-6 |
-| word clocks, setup at SS | 1204.7 ps | receive +70.2 ps, transmit +477.8 ps after placement | place-6 |
-| hold at FF | >= 0 | n/m | |
-| vector rate, each slice, each way | one every 11 core cycles | see the bench's workload figure | bench |
-| cells | about 294,000 | 6 x 44,350 + 2,648 = 268,748 synthesized | place-6 |
-| slice utilization | 62% routed | 59.3% placed | place-6 |
-| channels between slices | at most 12 um | 11.86 to 11.90 um | top-place-6 |
+| core clock, setup at SS with OCV | 678 ps, WNS >= 0 | slice +15.2 ps after placement; top interfaces +41.4 ps or better except scan out -2.4 ps; slice after clock tree -32.9 ps (first try) | place-7, top-place-7, cts-1 |
+| word clocks, setup at SS | 1204.7 ps | receive +62.1 ps, transmit +484.0 ps after placement | place-7 |
+| hold at FF | >= 0 | slice -52.7 ps after the first clock tree (6,694 hold buffers) | cts-1 |
+| vector rate, each slice, each way | one every 11 core cycles | 11.000 cycles per vector, worst slice | bench, test=workload |
+| cells | about 294,000 | 6 x 44,350 + 2,648 = 268,748 synthesized | place-7 |
+| slice utilization | 62% routed | 59.3% placed; routing failed with 2,318 violations | place-7, route-1 |
+| channels between slices | at most 12 um | 11.86 to 11.90 um | top-place-7 |
 | layers | slice M1-M5, top M1-M7, tree M6-M7, supply M8-M9 | as configured; not routed | |
-| tap arrival spread | 20 ps | 0.6 ps (estimate, stand-in tap load) | top-place-6 |
+| tap arrival spread | 20 ps | 0.6 ps (estimate, stand-in tap load) | top-place-7 |
 | flop skew in a slice / across the block | 60 ps / 120 ps | n/m | |
-| insertion delay | at most 650 ps | 211 ps in the tree; slice tree n/m | top-place-6 |
-| SLVT share | at most 28% of cells | 5.9% (slice, placed) | place-6 |
+| insertion delay | at most 650 ps | 211 ps in the top tree (estimate) plus 215 to 248 ps in the slice (first try) | top-place-7, cts-1 |
+| SLVT share | at most 28% of cells | 4.2% (slice, placed) | place-7 |
 | hold buffers | under 7% of cell area | n/m | |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | n/m | |
 
