@@ -28,11 +28,12 @@ step() {
   fi
 }
 
-# Sign-off on sources: lock, design description and bench
+# Sign-off on sources: lock, design description and bench at both levels,
+# and the mutants at the top, whose RTL holds every module
 step signoff-slice-sources signoff run signoff/c2c_slice.toml -j "$threads" \
   --only lock,design,bench --out build/ci/signoff_slice_sources
 step signoff-top-sources signoff run signoff/c2c_top.toml -j "$threads" \
-  --only lock,design,bench --out build/ci/signoff_top_sources
+  --only lock,design,bench,mutants --out build/ci/signoff_top_sources
 
 # Full-size flow as far as it goes at every level
 step flow make -j1 ci-flow THREADS="$threads"
