@@ -411,14 +411,14 @@ module c2c_tb;
   endtask
 
   // Wait until every queued vector and access has come out, or fail at the limit
-  task automatic drain(longint limit_cycles);
+  task automatic drain(longint limit_cycles, int only = -1);
     longint limit;
     bit busy;
     limit = edge_count + limit_cycles;
     forever begin
       busy = 0;
       for (int k = 0; k < SLICES; k++) begin
-        if (slices[k].busy()) begin
+        if ((only < 0 || only == k) && slices[k].busy()) begin
           busy = 1;
         end
       end
@@ -426,7 +426,11 @@ module c2c_tb;
         break;
       end
       if (edge_count >= limit) begin
-        fail($sformatf("traffic still in flight %0d cycles later", limit_cycles));
+        if (only < 0) begin
+          fail($sformatf("traffic still in flight %0d cycles later", limit_cycles));
+        end else begin
+          fail($sformatf("slice %0d traffic still in flight %0d cycles later", only, limit_cycles));
+        end
         break;
       end
       @(posedge core_clk);
@@ -617,7 +621,8 @@ module c2c_tb;
     if (figure > 11.0) begin
       fail($sformatf("worst mean spacing %0.3f cycles per vector exceeds 11", figure));
     end
-    check_counters(targets, '{RX_LATE, TX_DROP});
+    check_counters(targets, '{RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_FULL, RX_ABORT, RX_CORRECTED, RX_ERROR, RX_GAP,
+                              TX_DROP, REG_DROP});
   endtask
 
   // Run 2: reference frames on the PHY, close tags, a frame after its time
@@ -763,7 +768,7 @@ module c2c_tb;
       for (int index = 0; index < 8; index++) begin
         void'(slices[k].queue_vector(start + 10 * index));
       end
-      drain(1500);
+      drain(1500, k);
     end
     if (!slices[k].run_done) begin
       fail($sformatf("slice %0d sent no three frames back to back in four bursts", k));
@@ -775,24 +780,46 @@ module c2c_tb;
     for (int index = 0; index < 4; index++) begin
       void'(slices[k].queue_vector(start + 20 * index));
     end
-    drain(800);
+    drain(800, k);
   endtask
 
   // Run 3: damaged frames and damaged idle words
+  // Run the whole damage sequence on every slice at once
   task automatic test_errors();
-    int k;
-    longint send_edge;
+    int targets [$];
+    int active;
     longint pulse;
-    vector_record r;
-    logic [7:0] previous_outcome;
 
     if (!load_cases()) begin
       return;
     end
-    k = random_range(0, SLICES - 1);
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
     bring_up(8);
-    program_slices('{k}, 32'h0000_0078, 32'h0);
-    load_and_sync(k, random32(), pulse);
+    program_slices(targets, 32'h0000_0078, 32'h0);
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      fork
+        begin
+          errors_on_slice(slice);
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+    check_counters(targets, '{RX_ERROR, RX_BAD_HEADER, RX_CORRECTED, RX_ABORT, RX_GAP, RX_LATE, RX_EARLY, RX_FULL,
+                              TX_DROP});
+  endtask
+
+  task automatic errors_on_slice(int k);
+    longint send_edge;
+    vector_record r;
+    logic [7:0] previous_outcome;
 
     // Reference damage, each case vector twice
     // A good frame goes between two bad headers, because two in a row lose lock.
@@ -839,8 +866,21 @@ module c2c_tb;
       r.corrected_max = 1;
       send_edge += 33;
     end
-    note("damaged frames queued");
-    drain(2000);
+
+    // Sweep the symbol positions: frame n damages symbol n of all four codewords of one
+    // word (bytes 4n to 4n+3), so that every locator of the decoder is hit once
+    for (int symbol = 0; symbol < 16; symbol++) begin
+      r = slices[k].queue_vector(send_edge);
+      r.error_word = random_range(0, 5);
+      for (int codeword = 0; codeword < 4; codeword++) begin
+        r.error_mask[8*(4*symbol + codeword) +: 8] = 8'(random_range(1, 255));
+      end
+      r.corrected_min = 1;
+      r.corrected_max = 1;
+      send_edge += 33;
+    end
+    note($sformatf("damaged frames queued on slice %0d", k));
+    drain(2000, k);
 
     // Idle words damaged within what the receiver tolerates
     for (int index = 0; index < 4; index++) begin
@@ -848,9 +888,9 @@ module c2c_tb;
       r = slices[k].queue_vector(edge_count + 1);
       wait_on_link(r);
     end
-    drain(1000);
+    drain(1000, k);
     expect_locked(k, "after tolerated idle errors");
-    note("tolerated idle errors done");
+    note($sformatf("slice %0d tolerated idle errors done", k));
 
     // Idle words damaged beyond four bytes with idle words after them: each starts
     // a frame that the next idle word aborts, and lock is kept
@@ -860,16 +900,15 @@ module c2c_tb;
       r = slices[k].queue_vector(edge_count + 1);
       wait_on_link(r);
     end
-    drain(1000);
+    drain(1000, k);
     expect_locked(k, "after damaged idle words between frames");
-    note("idle words taken for a frame's first word done");
+    note($sformatf("slice %0d idle words taken for a frame's first word done", k));
 
     // The same damage just before frames back to back: two bad headers lose lock
     for (int index = 4; index < 8; index++) begin
       lose_lock_in_run(k, 1, idle_cases[index], 0, 0);
     end
-    note("lock-loss idle errors done");
-    check_counters('{k}, '{RX_ERROR, RX_BAD_HEADER, RX_CORRECTED, RX_ABORT, RX_GAP, RX_LATE});
+    note($sformatf("slice %0d lock-loss idle errors done", k));
   endtask
 
   // Run 4: sync reloads and an RX_OFFSET write during traffic
@@ -884,6 +923,7 @@ module c2c_tb;
     longint release_a;
     longint pulse;
     int decided;
+    int targets [$];
     vector_record a;
 
     decided = 0;
@@ -892,10 +932,20 @@ module c2c_tb;
     writer = (first + 1 + random_range(0, 1)) % 3;
     offset = 32'h0000_1000;
     bring_up(8);
-    program_slices('{first, second}, offset + 32'd120, offset);
+    // The writer carries no vectors, so that its SYNC_LOAD writes are answered in time
+    targets = '{first, second};
+    for (int k = 0; k < SLICES; k++) begin
+      if (k != first && k != second && k != writer) begin
+        targets.push_back(k);
+      end
+    end
+    program_slices(targets, offset + 32'd120, offset);
     load_and_sync(first, random32(), pulse);
     start = edge_count + 10;
     stream('{first, second}, SYNC_VECTORS, 11, start);
+    for (int position = 2; position < targets.size(); position++) begin
+      stream('{targets[position]}, SYNC_VECTORS, 11, start + position % 2);
+    end
 
     // Vector A releasing, a pulse three cycles later puts the count five ahead
     a = slices[first].jobs[12].vector;
@@ -949,7 +999,7 @@ module c2c_tb;
     write_register(writer, register_address(second, REG_RX_OFFSET), offset - 32'd300);
     write_register(writer, register_address(second, REG_TX_OFFSET), offset - 32'd180);
     drain(SYNC_VECTORS * 11 + 800);
-    check_counters('{first, second}, '{RX_LATE, RX_EARLY, TX_DROP});
+    check_counters(targets, '{RX_LATE, RX_EARLY, TX_DROP, RX_BAD_HEADER, RX_ABORT, RX_ERROR, RX_CORRECTED, RX_GAP});
   endtask
 
   // Run 5: register accesses meeting on the ring and at the stream
@@ -957,9 +1007,10 @@ module c2c_tb;
     logic [15:0] targets [3];
     access_record writes [SLICES];
     access_record reads [SLICES];
-    access_record burst [6];
+    access_record burst [SLICES][6];
     access_record count_read;
-    access_record inside_access;
+    access_record inside_reads [SLICES];
+    int everyone [$];
     logic [31:0] final_value;
     logic [31:0] value;
     logic [31:0] load;
@@ -970,9 +1021,12 @@ module c2c_tb;
     int answered;
     bit first_two;
     int stream_slice;
-    int cut_slice;
+    int writer;
     vector_record cut_vector;
 
+    for (int k = 0; k < SLICES; k++) begin
+      everyone.push_back(k);
+    end
     bring_up(8);
 
     // Same register from a west and an east slice at once, three pairs on the ring together
@@ -1054,57 +1108,70 @@ module c2c_tb;
     expect_register(2, 16'h000F, 32'h0, "unmapped slice offset");
     expect_register(2, register_address(0, REG_TX_OFFSET), value, "TX_OFFSET after unmapped writes");
 
-    // Six access beats back to back: beats 0 and 1 are queued, and one later beat
-    // finds room once beat 0 has gone on the ring, which depends on the slot timing
+    // Six access beats back to back on every slice: beats 0 and 1 are queued, and one
+    // later beat finds room once beat 0 has gone on the ring, which depends on the slot timing
     start = edge_count + 2;
-    for (int index = 0; index < 6; index++) begin
-      burst[index] = slices[5].queue_access(register_address(5, REG_STATUS), 0, 32'h0, start + index);
-      burst[index].expect_response = 0;
-    end
-    wait_edges(600);
-    answered = 0;
-    first_two = burst[0].response_edge >= 0 && burst[1].response_edge >= 0;
-    for (int index = 0; index < 6; index++) begin
-      if (burst[index].response_edge >= 0) begin
-        answered++;
+    for (int k = 0; k < SLICES; k++) begin
+      for (int index = 0; index < 6; index++) begin
+        burst[k][index] = slices[k].queue_access(register_address(k, REG_STATUS), 0, 32'h0, start + index);
+        burst[k][index].expect_response = 0;
       end
     end
-    if (answered < 2 || answered > 3 || !first_two) begin
-      fail($sformatf("six back-to-back accesses got %0d responses, expected beats 0 and 1 and at most one more",
-                     answered));
+    wait_edges(600);
+    for (int k = 0; k < SLICES; k++) begin
+      answered = 0;
+      first_two = burst[k][0].response_edge >= 0 && burst[k][1].response_edge >= 0;
+      for (int index = 0; index < 6; index++) begin
+        if (burst[k][index].response_edge >= 0) begin
+          answered++;
+        end
+      end
+      if (answered < 2 || answered > 3 || !first_two) begin
+        fail($sformatf("slice %0d: six back-to-back accesses got %0d responses, expected beats 0 and 1 and at most one more",
+                       k, answered));
+      end
+      slices[k].expect_count(REG_DROP, 6 - answered, 6 - answered);
+      note($sformatf("slice %0d: %0d of six back-to-back accesses answered", k, answered));
     end
-    slices[5].expect_count(REG_DROP, 6 - answered, 6 - answered);
-    note($sformatf("%0d of six back-to-back accesses answered", answered));
 
-    // Access beat inside a vector: the vector is discarded and the access taken
-    cut_slice = 3;
+    // Access beat inside a vector on every slice: the vector is discarded and the access taken
     start = edge_count + 2;
-    cut_vector = slices[cut_slice].make_vector();
-    slices[cut_slice].queue_record(cut_vector, start, 4);
-    inside_access = slices[cut_slice].queue_access(register_address(cut_slice, REG_STATUS), 0, 32'h0, start);
-    wait_access(inside_access);
+    for (int k = 0; k < SLICES; k++) begin
+      cut_vector = slices[k].make_vector();
+      slices[k].queue_record(cut_vector, start, 4);
+      inside_reads[k] = slices[k].queue_access(register_address(k, REG_STATUS), 0, 32'h0, start);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      wait_access(inside_reads[k]);
+    end
 
-    // Responses wait for cycles without a vector beat; a TX_OFFSET write during traffic
-    stream_slice = 4;
-    program_slices('{stream_slice}, 32'h0000_0300 + 32'd120, 32'h0000_0300);
+    // Responses wait for cycles without a vector beat on every slice; a TX_OFFSET
+    // write during traffic on one of them
+    stream_slice = random_range(0, SLICES - 1);
+    writer = (stream_slice + 1) % SLICES;
+    program_slices(everyone, 32'h0000_0300 + 32'd120, 32'h0000_0300);
     // Send pairs of vectors ten cycles apart, so that releases run back to back for
     // twenty cycles and a response can wait longer than one vector
     start = edge_count + 5;
-    for (int pair = 0; pair < 14; pair++) begin
-      void'(slices[stream_slice].queue_vector(start + 21 * pair));
-      void'(slices[stream_slice].queue_vector(start + 21 * pair + 10));
-      if (pair % 3 == 1) begin
-        void'(slices[stream_slice].queue_access(register_address(stream_slice, REG_STATUS), 0, 32'h0,
-                                                start + 21 * pair + 20));
+    for (int k = 0; k < SLICES; k++) begin
+      for (int pair = 0; pair < 14; pair++) begin
+        void'(slices[k].queue_vector(start + k + 21 * pair));
+        void'(slices[k].queue_vector(start + k + 21 * pair + 10));
+        if (pair % 3 == 1 && k != writer) begin
+          void'(slices[k].queue_access(register_address(k, REG_STATUS), 0, 32'h0, start + k + 21 * pair + 20));
+        end
       end
     end
     wait_edges(150);
-    write_register(0, register_address(stream_slice, REG_TX_OFFSET), 32'h0000_0300 + 32'd127);
-    note("TX_OFFSET of the streaming slice moved by seven during traffic");
+    write_register(writer, register_address(stream_slice, REG_TX_OFFSET), 32'h0000_0300 + 32'd127);
+    note($sformatf("TX_OFFSET of slice %0d moved by seven during traffic", stream_slice));
     drain(1500);
-    note($sformatf("longest run of vector beats before a response on slice %0d: %0d", stream_slice,
-                   slices[stream_slice].response_wait_max));
-    check_counters('{5, cut_slice, stream_slice}, '{REG_DROP, TX_DROP, RX_LATE});
+    for (int k = 0; k < SLICES; k++) begin
+      note($sformatf("longest run of vector beats before a response on slice %0d: %0d", k,
+                     slices[k].response_wait_max));
+    end
+    check_counters(everyone, '{REG_DROP, TX_DROP, RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_ABORT, RX_ERROR,
+                               RX_CORRECTED});
   endtask
 
   // Run 6: the transmit stream outruns the link
@@ -1215,27 +1282,65 @@ module c2c_tb;
     check_counters('{vector_slice, register_slice, third_slice}, '{TX_DROP, RX_ABORT, RX_ERROR});
   endtask
 
-  task automatic test_reset_rx();
-    int k;
+  // Wait until the word resets of one link have ended
+  task automatic wait_link_resets(int k);
+    do begin
+      wait_edges(1);
+    end while (rx_reset_request[k] > 0 || rx_reset_left[k] > 0 || tx_reset_request[k] > 0 || tx_reset_left[k] > 0);
+  endtask
+
+  // Run the reset sequence of one kind on every slice, each at its own moment
+  task automatic reset_every_slice(bit receive);
+    int targets [$];
+    int active;
+    longint pulse;
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    bring_up(8);
+    program_slices(targets, 32'h0000_0078, 32'h0);
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+    stream(targets, receive ? 40 : 16, 15, edge_count + 5);
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      automatic longint delay = (receive ? 200 : 120) + longint'(random_range(0, 90));
+      automatic int phase = random_range(0, 1204);
+      fork
+        begin
+          wait_edges(delay);
+          wait_ps(phase);
+          if (receive) begin
+            reset_rx_on_slice(slice);
+          end else begin
+            reset_tx_on_slice(slice);
+          end
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+    if (receive) begin
+      check_counters(targets, '{TX_DROP, RX_ERROR});
+    end else begin
+      check_counters(targets, '{TX_DROP, RX_ABORT, RX_ERROR});
+    end
+  endtask
+
+  task automatic reset_rx_on_slice(int k);
     int other;
     int reader;
     longint release_edge;
-    longint pulse;
     access_record first_read;
     access_record third_read;
     logic [31:0] status;
 
-    k = random_range(0, SLICES - 1);
-    other = (k + 1 + random_range(0, SLICES - 2)) % SLICES;
-    reader = (other + 1) % SLICES == k ? (other + 2) % SLICES : (other + 1) % SLICES;
-    bring_up(8);
-    program_slices('{k, other}, 32'h0000_0078, 32'h0);
-    load_and_sync(other, random32(), pulse);
-    stream('{k, other}, 40, 15, edge_count + 5);
-    wait_edges(200 + longint'(random_range(0, 30)));
-    wait_ps(random_range(0, 1204));
+    other = (k + 2) % SLICES;
+    reader = (k + 1) % SLICES;
     start_phy_reset(k, 1);
-    wait_phy_resets();
+    wait_link_resets(k);
     release_edge = edge_count + 1;
     note($sformatf("phy%0d_rx_rst_n high, first core edge %0d", k, release_edge));
 
@@ -1250,32 +1355,23 @@ module c2c_tb;
       fail($sformatf("slice %0d receive buffer closed 30 cycles after phy_rx_rst_n rose", k));
     end
     await_lock(k, reader);
-    drain(1500);
+    drain(1500, k);
     stream('{k}, 10, 11, edge_count + 5);
-    drain(600);
-    check_counters('{k, other}, '{TX_DROP, RX_ERROR});
+    drain(600, k);
   endtask
 
-  task automatic test_reset_tx();
-    int k;
+  task automatic reset_tx_on_slice(int k);
     int other;
     longint release_edge;
-    longint pulse;
     vector_record first_vector;
     access_record access;
     logic [31:0] status;
 
-    k = random_range(0, SLICES - 1);
-    other = (k + 1 + random_range(0, SLICES - 2)) % SLICES;
-    bring_up(8);
-    program_slices('{k, other}, 32'h0000_0078, 32'h0);
-    load_and_sync(other, random32(), pulse);
-    stream('{k, other}, 16, 15, edge_count + 5);
-    wait_edges(120 + longint'(random_range(0, 30)));
-    wait_ps(random_range(0, 1204));
-    slices[k].jobs.delete();
+    // Drop the queued vectors but keep the accesses that other slices' sequences queued here
+    other = (k + 1) % SLICES;
+    slices[k].drop_queued_vectors();
     start_phy_reset(k, 0);
-    wait_phy_resets();
+    wait_link_resets(k);
     release_edge = edge_count + 1;
     note($sformatf("phy%0d_tx_rst_n high, first core edge %0d", k, release_edge));
     slices[k].excuse_unsent();
@@ -1292,8 +1388,15 @@ module c2c_tb;
     end
     slices[k].cut_allowed = 0;
     stream('{k}, 12, 11, edge_count + 5);
-    drain(1200);
-    check_counters('{k, other}, '{TX_DROP, RX_ABORT, RX_ERROR});
+    drain(1200, k);
+  endtask
+
+  task automatic test_reset_rx();
+    reset_every_slice(1);
+  endtask
+
+  task automatic test_reset_tx();
+    reset_every_slice(0);
   endtask
 
   task automatic test_reset_all();
@@ -1341,16 +1444,36 @@ module c2c_tb;
 
   // Run 11: an idle inside a frame, and a lane slip
   task automatic test_lockloss();
-    int k;
+    int targets [$];
+    int active;
+    longint pulse;
+
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    bring_up(8);
+    program_slices(targets, 32'h0000_0078, 32'h0);
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      fork
+        begin
+          lockloss_on_slice(slice);
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+    check_counters(targets, '{RX_ABORT, RX_BAD_HEADER, RX_GAP, RX_LATE, RX_EARLY, RX_ERROR, RX_FULL, TX_DROP});
+  endtask
+
+  task automatic lockloss_on_slice(int k);
     int lane;
     longint start;
-    longint pulse;
     vector_record r;
-
-    k = random_range(0, SLICES - 1);
-    bring_up(8);
-    program_slices('{k}, 32'h0000_0078, 32'h0);
-    load_and_sync(k, random32(), pulse);
 
     // An idle word replaces the rest of one frame
     start = edge_count + 5;
@@ -1358,15 +1481,14 @@ module c2c_tb;
       r = slices[k].queue_vector(start + 30 * index);
       if (index == 4) begin
         r.cut_word = random_range(1, 5);
-        note($sformatf("frame of vector %0d cut from word %0d", r.number, r.cut_word));
+        note($sformatf("slice %0d frame of vector %0d cut from word %0d", k, r.number, r.cut_word));
       end
     end
-    drain(800);
+    drain(800, k);
 
     // One lane slips by a word just before frames back to back
     lane = random_range(0, 3);
     lose_lock_in_run(k, 2, '0, lane, slices[k].lane_skew[lane] == 3 ? 2 : slices[k].lane_skew[lane] + 1);
-    check_counters('{k}, '{RX_ABORT, RX_BAD_HEADER, RX_GAP, RX_LATE, RX_ERROR});
   endtask
 
   // Run selection, clocks and watchdog

@@ -1497,6 +1497,17 @@ package c2c_tb_pkg;
       run_done = 0;
     endfunction
 
+    // Drop the queued vectors, keeping the queued accesses
+    function void drop_queued_vectors();
+      tx_job kept [$];
+      foreach (jobs[index]) begin
+        if (jobs[index].kind != 0) begin
+          kept.push_back(jobs[index]);
+        end
+      end
+      jobs = kept;
+    endfunction
+
     // Excuse the vectors still unsent when a transmit reset ends
     // Loop here, not through slices[k].sent[index]: Verilator writes that through a
     // bounds-checked copy of the queue when the slice count is not a power of two.
