@@ -1180,7 +1180,9 @@ module c2c_tb;
     longint start;
     longint pulse;
     logic [31:0] status;
-    targets = '{random_range(0, 2), random_range(3, 5)};
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
     bring_up(8);
     program_slices(targets, 32'h0000_00DC, 32'h0);
     load_and_sync(targets[0], random32(), pulse);
