@@ -136,5 +136,9 @@ CI_FLOW_TARGETS := synth slice-place
 -include flow/top/top.mk
 -include flow/slice/backend.mk
 
+# Own checks and tool-specific runs, one include each
+-include $(wildcard scripts/mk/*.mk)
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+
 .PHONY: ci-flow
 ci-flow: $(CI_FLOW_TARGETS)
