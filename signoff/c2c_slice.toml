@@ -28,6 +28,59 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "phy_rx_rst_n", "phy_tx_rst_n"]
+to = ["u_core_rst.stage*", "u_rx_rst.stage*", "u_tx_rst.stage*"]
+reason = "each reset enters its own clock domain through a two-stage reset synchronizer, asserted at once and released two edges after the input rises"
+
+# The reset synchronizers are the only flops without a scan twin, so shift
+# reaches them just as the main mode does
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["core_rst_n", "phy_rx_rst_n", "phy_tx_rst_n"]
+to = ["u_core_rst.stage*", "u_rx_rst.stage*", "u_tx_rst.stage*"]
+reason = "the reset synchronizers keep their asynchronous clear in shift mode and are on no scan chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_rel.u_writer.write_count_gray", "u_rx_rel.u_playout.read_count_gray"]
+reason = "receive buffer frame counts modulo 32 in Gray code, one bit changing per published or retired frame, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx.u_writer.write_gray", "u_tx.u_sender.read_gray"]
+reason = "transmit buffer frame counts modulo 16 in Gray code, one bit changing per published or sent frame, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_rel.u_rx_handshake.request", "u_rx_rel.u_rx_handshake.acknowledge", "u_rx_rel.u_rx_handshake.down", "u_rx_rel.u_core_handshake.request", "u_rx_rel.u_core_handshake.acknowledge", "u_rx_rel.u_core_handshake.down"]
+reason = "receive buffer reset handshake: request, acknowledge and down are registered levels that each side holds until the far side's answer comes back through its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx.u_writer.core_req", "u_tx.u_writer.core_ack", "u_tx.u_sender.word_req", "u_tx.u_sender.word_ack"]
+reason = "transmit buffer reset handshake: registered request and acknowledge levels, each held until the far side's answer is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_rel.u_full_sync.src_toggle", "u_rx_rel.u_abort_sync.src_toggle", "u_rx_rel.u_corrected_sync.src_toggle"]
+reason = "receive word events cross as toggles: one level change per event, at most one event per frame of six word cycles, detected on the core side by an edge detector behind the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_link.u_framer.locked"]
+reason = "lock state is a registered level shown in STATUS, which may lag by up to four core cycles"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "strap tied to a constant at the top, so it never changes while a clock runs"
+
 # Port budgets of the slice, one set for every placement: the top's figures
 # plus 50 ps for the top's port buffer, wire and tap spread
 [[timing.port]]
