@@ -33,6 +33,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_spine.u_rst.stage*"]
+reason = "the spine's core reset enters through a two-stage reset synchronizer, asserted at once and released two edges after the input rises"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["core_rst_n"]
+to = ["u_spine.u_rst.stage*"]
+reason = "the spine's reset synchronizer keeps its asynchronous clear in shift mode and is on no scan chain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "phy*_rx_rst_n", "phy*_tx_rst_n"]
+to = ["u_slice*.core_rst_n", "u_slice*.phy_rx_rst_n", "u_slice*.phy_tx_rst_n"]
+reason = "the raw resets go to the slices' reset pins, and every slice synchronizes each reset to its own clock; the slice's own crossings check verifies those synchronizers"
+
 # Scan ports carry a share of the shift period, and every port in shift mode
 # keeps the functional budget of the stream ports
 [[timing.port]]
