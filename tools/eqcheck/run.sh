@@ -1,14 +1,12 @@
 #!/usr/bin/env bash
-# Equivalence of one level's netlist with the RTL
-#
-# usage: tools/eqcheck/run.sh LEVEL NETLIST WORK_DIR
-#   LEVEL     slice (c2c_slice) or top (c2c_top, slices as black boxes)
-#   NETLIST   the netlist to prove, such as build/c2c_slice/3_place.v
-#   WORK_DIR  scratch folder, emptied first
-# Environment: THREADS (2), EQUIV_BUDGET_S (3600). Exit 0 only on a proof.
+# Equivalence of one level with the RTL
 
 set -euo pipefail
 
+if [[ $# -ne 3 ]]; then
+  echo "usage: tools/eqcheck/run.sh slice|top NETLIST WORK_DIR" >&2
+  exit 5
+fi
 level=$1
 netlist=$2
 work=$3
