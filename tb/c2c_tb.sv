@@ -12,6 +12,8 @@ module c2c_tb;
   localparam int WORKLOAD_VECTORS = 48;
   localparam int SYNC_VECTORS = 84;
   localparam int OVERLOAD_VECTORS = 220;
+  localparam int FILL_VECTORS = 24;
+  localparam int RX_SLOTS = 21;
 
   // Run options
   string test_name = "workload";
@@ -994,6 +996,37 @@ module c2c_tb;
                      pulse + 6));
     end
 
+    // Count two back just after a release, so that it meets the released head's value
+    // again while the next head is still being read; that head leaves on the new count
+    a = null;
+    foreach (slices[first].jobs[index]) begin
+      if (a == null && slices[first].jobs[index].kind == 0 && slices[first].jobs[index].not_before >= edge_count + 10) begin
+        a = slices[first].jobs[index].vector;
+        release_a = slices[first].jobs[index].not_before + 120;
+      end
+    end
+    if (a == null) begin
+      fail($sformatf("slice %0d has no vector left to release before the reload", first));
+    end else begin
+      void'(count_at(release_a - DECISION_LEAD, load));
+      write_register(writer, register_address(SPINE, REG_SYNC_LOAD), load);
+      pulse = release_a - DECISION_LEAD + 2 - 6;
+      if (edge_count >= pulse) begin
+        fail($sformatf("SYNC_LOAD write answered at edge %0d, after the pulse edge %0d", edge_count, pulse));
+      end
+      schedule_sync(pulse, load);
+      note($sformatf("pulse at edge %0d moves the count two back after vector %0d of slice %0d is decided",
+                     pulse, a.number, first));
+      wait_until(release_a + 40);
+      if (a.fate != FATE_RELEASE || a.release_edge != release_a) begin
+        fail($sformatf("vector %0d expected at edge %0d, bench model gives %0d", a.number, release_a,
+                       a.release_edge));
+      end
+      if (slices[first].made[a.number + 1].fate != FATE_RELEASE) begin
+        fail($sformatf("vector %0d after the reload is not an exact release in the bench model", a.number + 1));
+      end
+    end
+
     // RX_OFFSET 300 lower: waiting heads are early; TX_OFFSET follows
     note($sformatf("RX_OFFSET of slice %0d lowered by 300 during traffic", second));
     write_register(writer, register_address(second, REG_RX_OFFSET), offset - 32'd300);
@@ -1010,6 +1043,7 @@ module c2c_tb;
     access_record burst [SLICES][6];
     access_record count_read;
     access_record inside_reads [SLICES];
+    access_record held_reads [SLICES][2];
     int everyone [$];
     logic [31:0] final_value;
     logic [31:0] value;
@@ -1166,6 +1200,35 @@ module c2c_tb;
     write_register(writer, register_address(stream_slice, REG_TX_OFFSET), 32'h0000_0300 + 32'd127);
     note($sformatf("TX_OFFSET of slice %0d moved by seven during traffic", stream_slice));
     drain(1500);
+
+    // Two access beats inside a run of vectors ten cycles apart on every slice, 60 cycles
+    // later on each slice so that the accesses do not queue at the decoder. The first
+    // response waits for the gap that the beats leave in the releases, and the second
+    // request is sent only after it.
+    start = edge_count + 5;
+    for (int k = 0; k < SLICES; k++) begin
+      longint beats_edge;
+      beats_edge = start + 61 * k + 120;
+      for (int index = 0; index < 12; index++) begin
+        void'(slices[k].queue_vector(start + 61 * k + 10 * index));
+      end
+      held_reads[k][0] = slices[k].queue_access(register_address(k, REG_STATUS), 0, 32'h0, beats_edge);
+      held_reads[k][1] = slices[k].queue_access(register_address(k, REG_STATUS), 0, 32'h0, beats_edge + 1);
+      for (int index = 0; index < 12; index++) begin
+        void'(slices[k].queue_vector(beats_edge + 2 + 10 * index));
+      end
+    end
+    note("two access beats inside a run of back-to-back releases on every slice");
+    drain(1300);
+    for (int k = 0; k < SLICES; k++) begin
+      if (held_reads[k][0].response_edge < 0 || held_reads[k][1].response_edge < 0) begin
+        fail($sformatf("slice %0d: an access inside the release run got no response", k));
+      end else begin
+        note($sformatf("slice %0d: responses at edges %0d and %0d, beats issued at %0d and %0d", k,
+                       held_reads[k][0].response_edge, held_reads[k][1].response_edge,
+                       held_reads[k][0].issue_edge, held_reads[k][1].issue_edge));
+      end
+    end
     for (int k = 0; k < SLICES; k++) begin
       note($sformatf("longest run of vector beats before a response on slice %0d: %0d", k,
                      slices[k].response_wait_max));
@@ -1211,6 +1274,66 @@ module c2c_tb;
       end
     end
     check_counters(targets, '{TX_DROP, RX_LATE, RX_FULL, RX_ABORT});
+    fill_receive_buffers(targets);
+  endtask
+
+  // Hold every head with a reload that moves the count 180 back, 30 cycles before
+  // the first release, while 24 frames arrive back to back: 21 fill the buffer
+  // and the last three are dropped at the writer. The pulse edge follows from
+  // SYNC_LOAD, because the write's response time is not known beforehand.
+  task automatic fill_receive_buffers(int targets[$]);
+    logic [31:0] count;
+    logic [31:0] load;
+    longint now;
+    longint hold;
+    longint start;
+    vector_record fill [SLICES][FILL_VECTORS];
+
+    program_slices(targets, 32'h0000_0200 + 32'd270, 32'h0000_0200);
+    now = edge_count + 1;
+    void'(count_at(now, count));
+    load = count + 32'd200;
+    write_register(targets[0], register_address(SPINE, REG_SYNC_LOAD), load);
+    hold = now + 380;
+    start = hold - 237;
+    if (edge_count + 2 > start) begin
+      fail($sformatf("SYNC_LOAD write answered at edge %0d, too late for the fill starting at %0d", edge_count, start));
+      return;
+    end
+    schedule_sync(hold - 6, load);
+    foreach (targets[position]) begin
+      int k;
+      k = targets[position];
+      for (int index = 0; index < FILL_VECTORS; index++) begin
+        fill[k][index] = slices[k].queue_vector(start + position + 10 * index);
+        fill[k][index].full = index >= RX_SLOTS;
+      end
+    end
+    note($sformatf("%0d vectors per slice ten cycles apart, count held back by 180 at edge %0d", FILL_VECTORS, hold));
+    drain(FILL_VECTORS * 10 + 900);
+
+    // Each dropped frame must have arrived long before the first slot was freed
+    foreach (targets[position]) begin
+      int k;
+      k = targets[position];
+      for (int index = RX_SLOTS; index < FILL_VECTORS; index++) begin
+        if (!fill[k][index].on_link
+            || fill[k][index].link_edge + ARRIVAL_MAX >= fill[k][0].release_edge - DECISION_LEAD) begin
+          fail($sformatf("slice %0d vector %0d reached the link at edge %0d, too late for a full buffer",
+                         k, fill[k][index].number, fill[k][index].link_edge));
+        end
+      end
+    end
+    check_counters(targets, '{RX_FULL, RX_LATE, RX_EARLY, RX_GAP, RX_BAD_HEADER, TX_DROP});
+
+    // Clear RX_FULL and TX_DROP by writes
+    foreach (targets[position]) begin
+      int k;
+      k = targets[position];
+      write_register(k, counter_address(k, RX_FULL), random32());
+      write_register(k, counter_address(k, TX_DROP), 32'h0);
+    end
+    check_counters(targets, '{RX_FULL, TX_DROP});
   endtask
 
   // Runs 7 to 10: resets in mid-traffic

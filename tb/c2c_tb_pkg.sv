@@ -23,6 +23,7 @@ package c2c_tb_pkg;
     CAUSE_EARLY,
     CAUSE_BAD_HEADER,
     CAUSE_UNCOUNTED,  // dropped, counter not defined or not known
+    CAUSE_FULL,       // dropped at the writer, the receive buffer being full
     CAUSE_OTHER       // never reaches the receive buffer
   } cause_e;
 
@@ -431,6 +432,7 @@ package c2c_tb_pkg;
 
     // Receive outcome as the test sets it up
     bit lost = 0;
+    bit full = 0;
     bit maybe_lost = 0;
     bit bad_header = 0;
     bit expect_error = 0;
@@ -564,6 +566,7 @@ package c2c_tb_pkg;
             CAUSE_LATE: expect_count(RX_LATE, sign, sign);
             CAUSE_EARLY: expect_count(RX_EARLY, sign, sign);
             CAUSE_BAD_HEADER: expect_count(RX_BAD_HEADER, sign, sign);
+            CAUSE_FULL: expect_count(RX_FULL, sign, sign);
             CAUSE_UNCOUNTED: begin
               expect_count(RX_LATE, 0, sign);
               expect_count(RX_EARLY, 0, sign);
@@ -597,7 +600,7 @@ package c2c_tb_pkg;
       bit all_gap;
       r.gap_min = 0;
       r.gap_max = 0;
-      if (r.lost || r.bad_header) begin
+      if (r.lost || r.full || r.bad_header) begin
         return;
       end
       any_gap = gap_wild;
@@ -641,6 +644,11 @@ package c2c_tb_pkg;
       if (r.lost) begin
         r.fate = FATE_DROP;
         r.cause = CAUSE_OTHER;
+        return;
+      end
+      if (r.full) begin
+        r.fate = FATE_DROP;
+        r.cause = CAUSE_FULL;
         return;
       end
       if (r.bad_header) begin
