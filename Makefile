@@ -15,8 +15,9 @@ RTL := rtl/c2c_pkg.sv $(filter-out rtl/c2c_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Stages rerun when the content of their inputs changes, not their dates.
 # A stamp holds the md5 sum of the inputs and the tool versions, and is
-# rewritten only when that sum changes.
-update_stamp = @{ md5sum $(1); echo '$(TOOL_VERSIONS)'; } | md5sum > $@.new; \
+# rewritten only when that sum changes. The tool hooks count for every
+# stage.
+update_stamp = @{ md5sum $(1) $(wildcard tools/hooks/*.tcl); echo '$(TOOL_VERSIONS)'; } | md5sum > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 
 .PHONY: FORCE

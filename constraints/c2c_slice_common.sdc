@@ -39,13 +39,14 @@ set_output_delay {*}$core_outside -min 0 $stream_outputs
 # Neighbour hops (schedule count and ring) take one core cycle from the
 # register in one slice to the register in the next. Of the 658 ps left
 # after uncertainty, the sending slice gets 200 ps to its pin, 120 ps
-# cover the clock skew between slices and 80 ps the channel, so the
-# receiving slice sees its inputs by 400 ps (output delay 678 - 200).
+# cover the clock skew between slices and 10 ps the 12 um channel, so the
+# receiving slice sees its inputs by 350 ps and keeps 308 ps for the path
+# across it (the return ring crosses the whole slice).
 # For hold the 120 ps of skew are split evenly: outputs change no earlier
 # than 60 ps after the clock, and inputs may change 60 ps before it.
 set hop_inputs [get_ports {sched_in[*] cfg_fwd_in_* cfg_ret_in_*}]
 set hop_outputs [get_ports {sched_out[*] cfg_fwd_out_* cfg_ret_out_*}]
-set_input_delay {*}$core_outside -max 400 $hop_inputs
+set_input_delay {*}$core_outside -max 350 $hop_inputs
 set_input_delay {*}$core_outside -min -60 $hop_inputs
 set_output_delay {*}$core_outside -max 478 $hop_outputs
 set_output_delay {*}$core_outside -min -60 $hop_outputs
@@ -77,7 +78,7 @@ set_input_delay -clock core_clk 0 [get_ports {slice_id[*] core_rst_n}]
 set_input_delay -clock phy_rx_clk 0 [get_ports phy_rx_rst_n]
 set_input_delay -clock phy_tx_clk 0 [get_ports phy_tx_rst_n]
 
-# slice_id is tied differently in each of the eight copies, so case
+# slice_id is tied differently in each of the six copies, so case
 # analysis cannot fix it. It is static from power-up, so its wire keeps
 # only a bound of one core period.
 set_max_delay $core_period -from [get_ports {slice_id[*]}]

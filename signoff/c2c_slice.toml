@@ -110,15 +110,15 @@ against = "pin"
 # Neighbour hops: one core cycle with up to 120 ps of skew between slices
 [[timing.port]]
 name = "sched_in*"
-input_ns = [-0.060, 0.400]
+input_ns = [-0.060, 0.350]
 
 [[timing.port]]
 name = "cfg_fwd_in_*"
-input_ns = [-0.060, 0.400]
+input_ns = [-0.060, 0.350]
 
 [[timing.port]]
 name = "cfg_ret_in_*"
-input_ns = [-0.060, 0.400]
+input_ns = [-0.060, 0.350]
 
 [[timing.port]]
 name = "sched_out*"

@@ -245,7 +245,13 @@ repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 report_stage setup
-repair_timing -hold -hold_margin 5
+# Pad hold with the kit's delay cells, which give three times the delay
+# of a buffer for 1.4 times its area. The PHY inputs need about 130 ps each
+# (0 ps minimum input delay against the tree's insertion at FF), and
+# buffers alone took 6,694 cells and crowded the south edge.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 estimate_parasitics -placement
 report_stage hold

@@ -77,10 +77,10 @@ puts [format "floorplan: core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um" \
 puts [format "floorplan: receive %.0f um2, transmit %.0f um2, shared %.0f um2, boundary at x = %.2f um (%.0f%%)" \
   [dict get $unit_area rx] [dict get $unit_area tx] [dict get $unit_area shared] $boundary_x [expr {100 * $rx_share}]]
 
-# Macro blocks: two rows of two facing pairs. In each pair the left macro
-# is mirrored (MY) so that both face a shared vertical channel with their
-# pins. The backs of neighbouring pairs stand two halos apart, which
-# leaves no row between them.
+# Macro blocks of facing pairs. In each pair the left macro is mirrored
+# (MY) so that both face a shared vertical channel with their pins. The
+# backs of neighbouring pairs stand two halos apart, which leaves no row
+# between them.
 set halo 1.08
 set macro_grid 2.16
 
@@ -95,7 +95,7 @@ proc macros_of {master_name} {
   }]
 }
 
-proc place_macro_block {master_name left_x low_y channel} {
+proc place_macro_block {master_name left_x low_y channel rows} {
   global block halo macro_grid site_width
   set master [$::db findMaster $master_name]
   set width [expr {[$master getWidth] / double($::dbu)}]
@@ -104,11 +104,11 @@ proc place_macro_block {master_name left_x low_y channel} {
   set low_y [snap $low_y $macro_grid]
 
   # Macro n holds word bits 64n to 64n+63 (in name order): lanes run west
-  # to east, the two macros of a lane one above the other
+  # to east, in two rows the two macros of a lane one above the other
   set index 0
   foreach name [macros_of $master_name] {
-    set column [expr {$index / 2}]
-    set row [expr {1 - $index % 2}]
+    set column [expr {$index / $rows}]
+    set row [expr {$rows - 1 - $index % $rows}]
     set x [expr {$left_x + ($column / 2) * ($pair_width + 2 * $halo)}]
     if {$column % 2} {
       set x [expr {$x + $width + $channel}]
@@ -121,8 +121,9 @@ proc place_macro_block {master_name left_x low_y channel} {
     [$block findInst $name] setPlacementStatus FIRM
     incr index
   }
-  set block_width [expr {2 * $pair_width + 2 * $halo}]
-  list $left_x $low_y [expr {$left_x + $block_width}] [expr {$low_y + 2 * $height + 2 * $halo}]
+  set columns [expr {$index / $rows}]
+  set block_width [expr {$columns / 2 * $pair_width + ($columns / 2 - 1) * 2 * $halo}]
+  list $left_x $low_y [expr {$left_x + $block_width}] [expr {$low_y + $rows * $height + ($rows - 1) * 2 * $halo}]
 }
 
 # The channel holds the interface registers of two macros and their hold
@@ -135,18 +136,27 @@ set tx_room [expr {$core_right - $boundary_x - $halo}]
 set channel [expr {min(10.8, $site_width * floor(($tx_room - 4 * $macro_width - 2 * $halo) / 2 / $site_width))}]
 set block_width [expr {4 * $macro_width + 2 * $channel + 2 * $halo}]
 
-# Receive block in the north of the receive part, against the boundary,
-# with room above it for the stream registers
-set rx_height [expr {[[$db findMaster fakeregfile_128x64] getHeight] / double($dbu)}]
-set rx_low [expr {$core_top - 12.0 - 2 * $rx_height - 2 * $halo}]
-set rx_left [snap [expr {$boundary_x - $halo - $block_width}] $site_width]
-set rx_block [place_macro_block fakeregfile_128x64 $rx_left $rx_low $channel]
+# Receive macros in one row across the north of the receive part, with
+# room above it for the stream registers and the hop wires. Macros block
+# M2 to M4, so horizontal routes cannot cross them: a block of two rows
+# cut 69 um of height, and the wires between its channels overflowed. In
+# one row the channels open north to the stream registers for read data
+# and south to the link for write data, and vertical routes pass over the
+# macros on M5.
+set rx_master [$db findMaster fakeregfile_128x64]
+set rx_width [expr {[$rx_master getWidth] / double($dbu)}]
+set rx_height [expr {[$rx_master getHeight] / double($dbu)}]
+set rx_low [expr {$core_top - 12.0 - $rx_height}]
+set rx_left [snap [expr {$core_left + $halo}] $site_width]
+set rx_room [expr {$boundary_x - $halo - $rx_left}]
+set rx_channel [expr {$site_width * floor(($rx_room - 8 * $rx_width - 6 * $halo) / 4 / $site_width)}]
+set rx_block [place_macro_block fakeregfile_128x64 $rx_left $rx_low $rx_channel 1]
 
 # Transmit block in the south of the transmit part, against the boundary,
 # with room below it for the word-side sender
 set tx_left [snap [expr {$boundary_x + $halo}] $site_width]
-set tx_block [place_macro_block fakeregfile_64x64 $tx_left [expr {$margin + 20.0}] $channel]
-puts "floorplan: channel $channel um, receive macros $rx_block, transmit macros $tx_block"
+set tx_block [place_macro_block fakeregfile_64x64 $tx_left [expr {$margin + 20.0}] $channel 2]
+puts "floorplan: channels $rx_channel and $channel um, receive macros $rx_block, transmit macros $tx_block"
 
 
 # Rows, taps and end caps

@@ -61,15 +61,16 @@ set tx_word [port_names {phy_tx_data[*]}]
 set tx_word [linsert $tx_word 256 phy_tx_clk phy_tx_rst_n]
 spread_ports $tx_word $south_y [expr {$boundary_x + 1.0}] [expr {$core_right - 1.0}]
 
-# Neighbour hops in the north half, each outer pin at the height of its
-# inner partner, so that a hop is a straight wire in mirrored copies too
+# Neighbour hops in the strip above the receive macros, each outer pin at
+# the height of its inner partner, so that a hop is a straight wire in
+# mirrored copies too
 set hop_pairs {
   {sched_in[*]} {sched_out[*]}
   {cfg_fwd_in_valid cfg_fwd_in_first cfg_fwd_in_data[*]} {cfg_fwd_out_valid cfg_fwd_out_first cfg_fwd_out_data[*]}
   {cfg_ret_out_valid cfg_ret_out_first cfg_ret_out_data[*]} {cfg_ret_in_valid cfg_ret_in_first cfg_ret_in_data[*]}
 }
-set hop_pitch [expr {8 * $m4_pitch}]
-set y [expr {$die_height - 8.0}]
+set hop_pitch [expr {2 * $m4_pitch}]
+set y [expr {$die_height - 1.5}]
 foreach {inner outer} $hop_pairs {
   foreach inner_name [port_names $inner] outer_name [port_names $outer] {
     set track_y [on_track $y $m4_offset $m4_pitch]

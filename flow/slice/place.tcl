@@ -52,6 +52,42 @@ set scan_netlist_area [cell_area]
 repair_tie_fanout
 buffer_ports
 
+# Tie the 64 write mask pins of each register file from one cell. A tie
+# cell for each pin put 1,024 cells into the channels between the
+# macros, where the pins crowd the routes already.
+set block [ord::get_db_block]
+set shared_ties 0
+set macros [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inst
+}]
+foreach macro $macros {
+  set mask_net ""
+  foreach iterm [$macro getITerms] {
+    if {![string match wmask_in* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$mask_net eq ""} {
+      set mask_net $net
+      continue
+    }
+    if {[$net getName] eq [$mask_net getName]} continue
+    set ties [lmap driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      $driver getInst
+    }]
+    $iterm disconnect
+    $iterm connect $mask_net
+    if {[llength [$net getITerms]] == 1} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  incr shared_ties
+}
+puts "place: write masks of $shared_ties register files tied from one cell each"
+
 # Timing-driven global placement
 global_placement -timing_driven -routability_driven -density 0.60
 estimate_parasitics -placement
@@ -65,6 +101,31 @@ foreach region [[ord::get_db_block] getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+
+# Move the registers of the neighbour hops beside their output pins. Each
+# hop enters on one edge and leaves on the other, and the output side has
+# the smaller share of the cycle (180 ps against 308 ps), so the crossing
+# must fall before the register. The placer puts these registers midway
+# because they also feed the slice's own logic.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set hop_registers 0
+foreach port [get_ports {sched_out[*] cfg_fwd_out_* cfg_ret_out_*}] {
+  set pin_box [[$block findBTerm [get_name $port]] getBBox]
+  set x [expr {min(max([$pin_box xCenter], [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu)}]
+  set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - $dbu)}]
+  foreach cell [get_fanin -to $port -only_cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL"} continue
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {[[$inst getMaster] isSequential]} {
+      incr hop_registers
+    }
+  }
+}
+puts "place: $hop_registers hop registers moved beside their output pins"
 
 # Scan chains by the placed flops
 source flow/common/scan_stitch.tcl
@@ -97,6 +158,7 @@ report_stage repair_timing
 checkpoint 3_5_timing
 
 # Results
+run_hook slice_place_end
 set placed_area [cell_area]
 puts [format "place: cells %.0f um2 after placement, %.0f um2 in the scan netlist with taps, growth %.1f%%" \
   $placed_area $scan_netlist_area [expr {100 * ($placed_area / $scan_netlist_area - 1)}]]

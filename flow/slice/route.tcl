@@ -68,7 +68,9 @@ report_stage global
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
