@@ -49,12 +49,12 @@ reason = "the reset synchronizers keep their asynchronous clear in shift mode an
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx_rel.u_writer.write_count_gray", "u_rx_rel.u_playout.read_count_gray"]
-reason = "receive buffer frame counts modulo 32 in Gray code, one bit changing per published or retired frame, each into a two-stage synchronizer"
+reason = "receive buffer frame counts modulo 32 in Gray code, one bit changing per published or retired frame, each into a two-stage synchronizer; a reset or buffer clear returns a count to zero only while the reset handshake keeps the buffer closed"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tx.u_writer.write_gray", "u_tx.u_sender.read_gray"]
-reason = "transmit buffer frame counts modulo 16 in Gray code, one bit changing per published or sent frame, each into a two-stage synchronizer"
+reason = "transmit buffer frame counts modulo 16 in Gray code, one bit changing per published or sent frame, each into a two-stage synchronizer; a reset or buffer clear returns a count to zero only while the reset handshake keeps the buffer closed"
 
 [[crossing]]
 scheme = "synchroniser"
