@@ -12,7 +12,6 @@ netlist=$2
 work=$3
 threads=${THREADS:-2}
 budget=${EQUIV_BUDGET_S:-3600}
-root=$(pwd)
 here=$(dirname "$0")
 platform=$FLOW_HOME/platforms/asap7
 
