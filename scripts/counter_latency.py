@@ -379,6 +379,7 @@ class Graph:
         self.constants = {}
         self.cells = []
         self.subs = []
+        self.mismatches = []
         self.port_bits = {}
         for port in module.ports:
             for bit in bit_names(port, module.ranges.get(port)):
@@ -398,6 +399,12 @@ class Graph:
         for cell_name, name, connections in module.instances:
             if cell_name in modules:
                 child = modules[cell_name]
+                named = {pin.lstrip("\\").split("[")[0] for pin in connections}
+                strangers = sorted(named - set(child.directions))
+                open_inputs = sorted(port for port, direction in child.directions.items()
+                                     if direction == "input" and port not in named)
+                if strangers or open_inputs:
+                    self.mismatches.append((name, strangers, open_inputs))
                 mapping = {}
                 for pin, bits in connections.items():
                     pin = pin.lstrip("\\")
@@ -727,6 +734,18 @@ def main():
     say(f"{len(slices)} instances of {arguments.slice_module}: "
         f"{' '.join(design.contexts[index].path for index in slices)}")
 
+    # Match the pins of each slice instance with the slice's ports
+    failures = []
+    for graph in design.graphs.values():
+        for instance, strangers, open_inputs in graph.mismatches:
+            if strangers:
+                failures.append(f"{instance}: the top names pins that {arguments.slice_module} lacks: "
+                                f"{' '.join(strangers[:8])}")
+            if open_inputs:
+                failures.append(f"{instance}: inputs left open by the top: {' '.join(open_inputs[:8])}")
+    if not failures:
+        say(f"ports: every slice instance connects exactly the ports of {arguments.slice_module}")
+
     # Hold the mode's constants and carry them through the logic
     forced = {}
     for item in arguments.hold:
@@ -746,7 +765,6 @@ def main():
         targets[context] = [(context, index) for index, (cell, name, pins) in enumerate(graph.cells)
                             if cell.sequential and target_pattern.search(name)]
     say(f"{len(sources)} counter registers match {arguments.source}")
-    failures = []
     if not sources:
         failures.append("no counter register found")
     if len(slices) != arguments.slices:
