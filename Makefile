@@ -86,28 +86,14 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.md5 $(SLICE_DIR)/2_floorplan.odb
 	$(SLICE_ENV) $(call pnr_stage,flow/slice/place.tcl,$(SLICE_DIR)/3_place.log)
 	@grep -E '^(place|scan stitch):' $(SLICE_DIR)/3_place.log
 
-$(SLICE_DIR)/3_place.def $(SLICE_DIR)/c2c_slice.lef $(SLICE_DIR)/c2c_slice.def: $(SLICE_DIR)/3_place.odb
-
-# Timing views of the placed slice for the top, one session a corner
-$(SLICE_DIR)/views.md5: FORCE $(SLICE_DIR)/3_place.odb | $(SLICE_DIR)
-	$(call update_stamp,$(SLICE_DIR)/3_place.def flow/slice/views.tcl flow/common/kit.tcl $(SLICE_CONSTRAINTS))
-
-$(SLICE_DIR)/c2c_slice_slow.lib: $(SLICE_DIR)/views.md5
-	$(SLICE_ENV) KIT_CORNER=SS $(call pnr_stage,flow/slice/views.tcl,$(SLICE_DIR)/views_slow.log)
-
-$(SLICE_DIR)/c2c_slice_fast.lib: $(SLICE_DIR)/views.md5
-	$(SLICE_ENV) KIT_CORNER=FF $(call pnr_stage,flow/slice/views.tcl,$(SLICE_DIR)/views_fast.log)
-
-$(SLICE_DIR)/c2c_slice_typical.lib: $(SLICE_DIR)/views.md5
-	$(SLICE_ENV) KIT_CORNER=TT $(call pnr_stage,flow/slice/views.tcl,$(SLICE_DIR)/views_typical.log)
+$(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v: $(SLICE_DIR)/3_place.odb
 
 $(SLICE_DIR)/3_place.png: $(SLICE_DIR)/3_place.def flow/common/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl \
 	  > $(SLICE_DIR)/3_place_picture.log 2>&1
 
 .PHONY: slice-place
-slice-place: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.png $(SLICE_DIR)/c2c_slice_slow.lib \
-  $(SLICE_DIR)/c2c_slice_fast.lib $(SLICE_DIR)/c2c_slice_typical.lib
+slice-place: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.png
 
 # Placed slice against the floorplan and scan targets
 .PHONY: check-floorplan

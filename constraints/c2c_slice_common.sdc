@@ -37,19 +37,21 @@ set_output_delay {*}$core_outside -max 390 $stream_outputs
 set_output_delay {*}$core_outside -min 0 $stream_outputs
 
 # Neighbour hops (schedule count and ring) take one core cycle from the
-# register in one slice to the register in the next. Of the 658 ps left
-# after uncertainty, the sending slice gets 200 ps to its pin, 120 ps
-# cover the clock skew between slices and 10 ps the 12 um channel, so the
-# receiving slice sees its inputs by 350 ps and keeps 308 ps for the path
-# across it (the return ring crosses the whole slice).
-# For hold the 120 ps of skew are split evenly: outputs change no earlier
-# than 60 ps after the clock, and inputs may change 60 ps before it.
+# register in one slice to the register in the next. Every slice has the
+# same tree, so neighbours differ by the tap spread of the top's tree (20 ps)
+# and its variation (5% of the unshared part, about 20 ps at SS). Of the
+# 658 ps left after uncertainty, the sending slice gets 200 ps to its pin,
+# 60 ps cover the skew and 10 ps the 12 um channel, so the receiving slice
+# sees its inputs by 300 ps and keeps 358 ps for the path across it (the
+# return ring crosses the whole slice). For hold, 40 ps cover the skew at
+# FF: outputs change no earlier than 20 ps after the clock, and inputs may
+# change 20 ps before it.
 set hop_inputs [get_ports {sched_in[*] cfg_fwd_in_* cfg_ret_in_*}]
 set hop_outputs [get_ports {sched_out[*] cfg_fwd_out_* cfg_ret_out_*}]
-set_input_delay {*}$core_outside -max 350 $hop_inputs
-set_input_delay {*}$core_outside -min -60 $hop_inputs
+set_input_delay {*}$core_outside -max 300 $hop_inputs
+set_input_delay {*}$core_outside -min -20 $hop_inputs
 set_output_delay {*}$core_outside -max 478 $hop_outputs
-set_output_delay {*}$core_outside -min -60 $hop_outputs
+set_output_delay {*}$core_outside -min -20 $hop_outputs
 
 # PHY words: the top's 420 ps plus 50 ps, counted from the word clock at
 # the pin because the PHY forwards that clock with its data

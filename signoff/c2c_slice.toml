@@ -107,30 +107,31 @@ name = "phy_tx_data*"
 output_ns = [0.0, 0.470]
 against = "pin"
 
-# Neighbour hops: one core cycle with up to 120 ps of skew between slices
+# Neighbour hops: one core cycle with up to 60 ps of skew between slices
+# at SS and 40 ps at FF
 [[timing.port]]
 name = "sched_in*"
-input_ns = [-0.060, 0.350]
+input_ns = [-0.020, 0.300]
 
 [[timing.port]]
 name = "cfg_fwd_in_*"
-input_ns = [-0.060, 0.350]
+input_ns = [-0.020, 0.300]
 
 [[timing.port]]
 name = "cfg_ret_in_*"
-input_ns = [-0.060, 0.350]
+input_ns = [-0.020, 0.300]
 
 [[timing.port]]
 name = "sched_out*"
-output_ns = [-0.060, 0.478]
+output_ns = [-0.020, 0.478]
 
 [[timing.port]]
 name = "cfg_fwd_out_*"
-output_ns = [-0.060, 0.478]
+output_ns = [-0.020, 0.478]
 
 [[timing.port]]
 name = "cfg_ret_out_*"
-output_ns = [-0.060, 0.478]
+output_ns = [-0.020, 0.478]
 
 [[timing.port]]
 name = "scan_in*"

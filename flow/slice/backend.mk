@@ -1,4 +1,4 @@
-# Slice clock trees and routing, included by the Makefile
+# Slice clock trees, routing and hand-off views, included by the Makefile
 
 # Clock trees, timing repair after them
 $(SLICE_DIR)/4_cts.md5: FORCE $(SLICE_DIR)/3_place.odb | $(SLICE_DIR)
@@ -25,3 +25,30 @@ $(SLICE_DIR)/5_route.def $(SLICE_DIR)/5_route.v: $(SLICE_DIR)/5_route.odb
 
 .PHONY: slice-route
 slice-route: $(SLICE_DIR)/5_route.odb
+
+# Hand-off layout, netlist, parasitics and abstract of the routed slice
+$(SLICE_DIR)/6_final.md5: FORCE $(SLICE_DIR)/5_route.odb | $(SLICE_DIR)
+	$(call update_stamp,$(SLICE_DIR)/5_route.def flow/slice/final.tcl)
+
+$(SLICE_DIR)/6_final.def: $(SLICE_DIR)/6_final.md5 $(SLICE_DIR)/5_route.odb
+	$(SLICE_ENV) $(call pnr_stage,flow/slice/final.tcl,$(SLICE_DIR)/6_final.log)
+	@grep -E '^final:' $(SLICE_DIR)/6_final.log
+
+$(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/c2c_slice.lef: $(SLICE_DIR)/6_final.def
+
+# Timing views of the routed slice for the top, one session a corner
+$(SLICE_DIR)/views.md5: FORCE $(SLICE_DIR)/6_final.def | $(SLICE_DIR)
+	$(call update_stamp,$(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.spef flow/slice/views.tcl flow/common/kit.tcl $(SLICE_CONSTRAINTS))
+
+$(SLICE_DIR)/c2c_slice_slow.lib: $(SLICE_DIR)/views.md5
+	$(SLICE_ENV) KIT_CORNER=SS $(call pnr_stage,flow/slice/views.tcl,$(SLICE_DIR)/views_slow.log)
+
+$(SLICE_DIR)/c2c_slice_fast.lib: $(SLICE_DIR)/views.md5
+	$(SLICE_ENV) KIT_CORNER=FF $(call pnr_stage,flow/slice/views.tcl,$(SLICE_DIR)/views_fast.log)
+
+$(SLICE_DIR)/c2c_slice_typical.lib: $(SLICE_DIR)/views.md5
+	$(SLICE_ENV) KIT_CORNER=TT $(call pnr_stage,flow/slice/views.tcl,$(SLICE_DIR)/views_typical.log)
+
+.PHONY: slice-final
+slice-final: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/c2c_slice_slow.lib $(SLICE_DIR)/c2c_slice_fast.lib \
+  $(SLICE_DIR)/c2c_slice_typical.lib

@@ -137,7 +137,8 @@ set channel [expr {min(10.8, $site_width * floor(($tx_room - 4 * $macro_width - 
 set block_width [expr {4 * $macro_width + 2 * $channel + 2 * $halo}]
 
 # Receive macros in one row across the north of the receive part, with
-# room above it for the stream registers and the hop wires. Macros block
+# 24 um above it for the read side, the stream registers and the hop
+# wires (12 um left the channels' south ends with read and write data). Macros block
 # M2 to M4, so horizontal routes cannot cross them: a block of two rows
 # cut 69 um of height, and the wires between its channels overflowed. In
 # one row the channels open north to the stream registers for read data
@@ -146,7 +147,7 @@ set block_width [expr {4 * $macro_width + 2 * $channel + 2 * $halo}]
 set rx_master [$db findMaster fakeregfile_128x64]
 set rx_width [expr {[$rx_master getWidth] / double($dbu)}]
 set rx_height [expr {[$rx_master getHeight] / double($dbu)}]
-set rx_low [expr {$core_top - 12.0 - $rx_height}]
+set rx_low [expr {$core_top - 24.0 - $rx_height}]
 set rx_left [snap [expr {$core_left + $halo}] $site_width]
 set rx_room [expr {$boundary_x - $halo - $rx_left}]
 set rx_channel [expr {$site_width * floor(($rx_room - 8 * $rx_width - 6 * $halo) / 4 / $site_width)}]

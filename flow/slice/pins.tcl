@@ -69,7 +69,7 @@ set hop_pairs {
   {cfg_fwd_in_valid cfg_fwd_in_first cfg_fwd_in_data[*]} {cfg_fwd_out_valid cfg_fwd_out_first cfg_fwd_out_data[*]}
   {cfg_ret_out_valid cfg_ret_out_first cfg_ret_out_data[*]} {cfg_ret_in_valid cfg_ret_in_first cfg_ret_in_data[*]}
 }
-set hop_pitch [expr {2 * $m4_pitch}]
+set hop_pitch [expr {4 * $m4_pitch}]
 set y [expr {$die_height - 1.5}]
 foreach {inner outer} $hop_pairs {
   foreach inner_name [port_names $inner] outer_name [port_names $outer] {

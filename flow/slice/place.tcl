@@ -170,5 +170,3 @@ foreach clock {core_clk phy_rx_clk phy_tx_clk} {
 write_db $build/3_place.odb
 write_def $build/3_place.def
 write_verilog $build/3_place.v
-write_abstract_lef -bloat_occupied_layers $build/c2c_slice.lef
-write_def $build/c2c_slice.def

@@ -71,6 +71,7 @@ repair_timing -setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -setup
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -84,8 +85,10 @@ if {$antenna_count > 0} {
   repair_antennas -jumper_only
 }
 
-# Route in detail
-detailed_route -output_drc $build/5_2_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+# Route in detail; a route that does not close in its first rounds
+# starts again while that gains, for up to half an hour
+detailed_route -output_drc $build/5_2_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1 \
+  -droute_time_limit 1800
 set report [open $build/5_2_drc.rpt]
 set drc_count [regexp -all -line {^violation type:} [read $report]]
 close $report

@@ -4,9 +4,12 @@ TOP_DIR := $(BUILD)/c2c_top
 TOP_NETLIST ?= $(SYNTH_DIR)/c2c_top.v
 TOP_SLICE_LEF ?= $(SLICE_DIR)/c2c_slice.lef
 TOP_SLICE_LIB ?= $(SLICE_DIR)/c2c_slice_slow.lib
+TOP_SLICE_GDS ?= $(SLICE_DIR)/6_final.gds
+TOP_SLICE_LATENCY_FILE ?= $(SLICE_DIR)/core_clk_latency.txt
 TOP_CONSTRAINTS_ALL := constraints/c2c_top_func.sdc constraints/c2c_top_common.sdc
-TOP_VIEWS := flow/top/libs.tcl flow/common/kit.tcl $(TOP_SLICE_LIB)
+TOP_VIEWS := flow/top/libs.tcl flow/common/kit.tcl $(TOP_SLICE_LIB) $(TOP_SLICE_LATENCY_FILE)
 TOP_ENV := TOP_BUILD=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SLICE_LEF=$(TOP_SLICE_LEF) \
+  TOP_SLICE_GDS=$(TOP_SLICE_GDS) TOP_SLICE_LATENCY=$$(cat $(TOP_SLICE_LATENCY_FILE)) \
   TOP_SLICE_LIB=$(TOP_SLICE_LIB)
 
 $(TOP_DIR):
@@ -59,12 +62,30 @@ $(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place.def flow/top/image.tcl
 	TOP_SLICE_LEF=$(TOP_SLICE_LEF) IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/top/image.tcl > $(TOP_DIR)/5_place_picture.log 2>&1
 
-.PHONY: top-floorplan top-pdn top-pins top-htree top-place top-image
+# Spine leaf tree, routing and fill
+$(TOP_DIR)/6_route.md5: FORCE $(TOP_DIR)/5_place.odb
+	$(call update_stamp,$(TOP_DIR)/5_place.def $(TOP_VIEWS) flow/top/route.tcl $(TOP_CONSTRAINTS_ALL))
+
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.md5
+	$(TOP_ENV) $(call pnr_stage,flow/top/route.tcl,$(TOP_DIR)/6_route.log)
+	@grep -E '^route:' $(TOP_DIR)/6_route.log
+
+# Hand-off layout with the slices merged, netlist, parasitics and abstract
+$(TOP_DIR)/7_final.md5: FORCE $(TOP_DIR)/6_route.odb
+	$(call update_stamp,$(TOP_DIR)/6_route.def $(TOP_SLICE_GDS) flow/top/final.tcl)
+
+$(TOP_DIR)/7_final.def: $(TOP_DIR)/7_final.md5
+	$(TOP_ENV) $(call pnr_stage,flow/top/final.tcl,$(TOP_DIR)/7_final.log)
+	@grep -E '^final:' $(TOP_DIR)/7_final.log
+
+.PHONY: top-floorplan top-pdn top-pins top-htree top-place top-image top-route top-final
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
 top-pins: $(TOP_DIR)/3_pins.odb
 top-htree: $(TOP_DIR)/4_htree.odb
 top-place: $(TOP_DIR)/5_place.odb
 top-image: $(TOP_DIR)/5_place.png
+top-route: $(TOP_DIR)/6_route.odb
+top-final: $(TOP_DIR)/7_final.def
 
 CI_FLOW_TARGETS += top-place

@@ -1,0 +1,15 @@
+# Top hand-off views
+
+source [file join [file dirname [info script]] libs.tcl]
+read_db $results/6_route.odb
+
+# Layout, netlist and abstract
+write_def $results/7_final.def
+write_verilog $results/7_final.v
+write_abstract_lef -bloat_occupied_layers $results/c2c_top.lef
+run_hook top_final
+
+# Parasitics of the top's own wires; the slices keep theirs
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/7_final.spef
+puts "final: wrote $results/7_final.def, 7_final.v, 7_final.spef and c2c_top.lef"

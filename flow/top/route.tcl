@@ -1,0 +1,107 @@
+# Top clock tree of the spine and routing
+
+source [file join [file dirname [info script]] libs.tcl]
+read_db $results/5_place.odb
+set scan_en_free 1
+read_sdc constraints/c2c_top_func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M6
+set_dont_use [concat $dont_use_cells {*_SL}]
+set block [ord::get_db_block]
+
+proc checkpoint {name} {
+  write_db $::results/$name.odb
+  write_def $::results/$name.def
+}
+
+proc tns {paths} {
+  tcl::mathop::+ 0.0 {*}[lmap path $paths { get_property $path slack }]
+}
+
+proc report_stage {name} {
+  foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+    set setup [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 -slack_max 0]
+    set worst [lindex [find_timing_paths -path_group $clock -sort_by_slack] 0]
+    if {$worst eq ""} continue
+    set hold [find_timing_paths -path_group $clock -path_delay min -sort_by_slack -group_path_count 100000 -slack_max 0]
+    set worst_hold [lindex [find_timing_paths -path_group $clock -path_delay min -sort_by_slack] 0]
+    puts [format "route: %-8s %-12s setup WNS %7.1f ps, TNS %8.1f ps, %4d failing; hold WNS %7.1f ps, %4d failing (slow view)" \
+      $name $clock [get_property $worst slack] [tns $setup] [llength $setup] \
+      [get_property $worst_hold slack] [llength $hold]]
+  }
+}
+
+# Leaf tree of the spine's registers below the delayed branch, whose end
+# the H-tree step chose to arrive with the slices' registers
+set spine_tap [lindex [lsort -dictionary [lmap inst [$block getInsts] {
+  if {![string match htree_spine_delay* [$inst getName]]} continue
+  $inst getName
+}]] end]
+set spine_net [[[$block findInst $spine_tap] findITerm Y] getNet]
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -clk_nets [$spine_net getName] -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
+  -max_skew 10
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+
+# Read the constraints again, so that port budgets follow the built tree
+read_sdc constraints/c2c_top_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage tree
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+checkpoint 6_1_cts
+
+# Keep the H-tree on M6 and M7 and route globally
+set tree_nets [list core_clk]
+foreach inst [$block getInsts] {
+  if {[regexp {^htree_(root|west_|east_)} [$inst getName]]} {
+    lappend tree_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+run_hook top_route_start
+set_routing_layers -signal M2-M7 -clock M2-M7
+global_route -guide_file $results/6_route.guide -congestion_report_file $results/6_congestion.rpt
+estimate_parasitics -global_routing
+report_stage global
+
+# Repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage repair
+checkpoint 6_2_global
+
+# Route in detail
+detailed_route -output_drc $results/6_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+  -droute_time_limit 1800
+set report [open $results/6_drc.rpt]
+set drc_count [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "route: $drc_count violations after detailed route"
+
+# Fill the rows
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+write_db $results/6_route.odb
+write_def $results/6_route.def
+
+# Time on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage extracted
+puts "route: [check_wiring] wiring faults, [check_antennas] antenna violations"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
