@@ -26,13 +26,15 @@ proc clock_arrival {pin} {
   expr {($late + $early) / 2.0}
 }
 
-# Rising-edge flops of a clock, by instance: clock gates and macros are no
-# sinks of the tree
+# Rising-edge flops of a clock, by instance. The register files take their
+# clocks from earlier tree nets on purpose, so they are no flops here.
+set register_files {fakeregfile_*}
+
 proc clock_sinks {clock_name} {
   set sinks {}
   foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} {
+    if {[string match $::register_files [get_property $cell ref_name]]} {
       continue
     }
     set arrival [clock_arrival $pin]

@@ -3,10 +3,13 @@
 FLAT_DIR := $(BUILD)/flat
 FLAT_TOP_NETLIST ?= $(BUILD)/c2c_top/6_final.v
 FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/6_final.v
-FLAT_TOP_SPEF_slow ?= $(BUILD)/c2c_top/6_final_slow.spef
-FLAT_TOP_SPEF_fast ?= $(BUILD)/c2c_top/6_final_fast.spef
-FLAT_SLICE_SPEF_slow ?= $(SLICE_DIR)/6_final_slow.spef
-FLAT_SLICE_SPEF_fast ?= $(SLICE_DIR)/6_final_fast.spef
+
+# Parasitics of each corner, or the one set that serves every corner
+flat_spef = $(firstword $(wildcard $(1)_$(2).spef) $(1).spef)
+FLAT_TOP_SPEF_slow ?= $(call flat_spef,$(BUILD)/c2c_top/6_final,slow)
+FLAT_TOP_SPEF_fast ?= $(call flat_spef,$(BUILD)/c2c_top/6_final,fast)
+FLAT_SLICE_SPEF_slow ?= $(call flat_spef,$(SLICE_DIR)/6_final,slow)
+FLAT_SLICE_SPEF_fast ?= $(call flat_spef,$(SLICE_DIR)/6_final,fast)
 
 # Setup at the slow corner, hold at the fast one, in both modes; the clock
 # figures come with the functional run at the slow corner
