@@ -35,14 +35,14 @@ case $variant in
       [[ -f $netlist ]] || { echo "reset_x: FAIL, no netlist $netlist" >&2; exit 1; }
     done
     mkdir -p "$work/cells"
-    for model in "$stdcell"/asap7sc7p5t_*.v; do
+    for model in "$stdcell"/asap7sc7p5t_*.v "$stdcell/empty.v"; do
       name=$(basename "$model" .v)
       cp "$model" "$work/cells/$name.v"
       for flavor in L SL; do
         sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" "$model" > "$work/cells/${name}_$flavor.v"
       done
     done
-    { ls "$work"/cells/*.v; echo "$stdcell/empty.v"; echo "$slice_netlist"; echo "$top_netlist";
+    { ls "$work"/cells/*.v; echo "$slice_netlist"; echo "$top_netlist";
       ls tb/macros/fakeregfile_*.sv; } > "$work/files.f"
     options+=(-nospecify)
     ;;
