@@ -15,9 +15,8 @@ RTL := rtl/c2c_pkg.sv $(filter-out rtl/c2c_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Stages rerun when the content of their inputs changes, not their dates.
 # A stamp holds the md5 sum of the inputs and the tool versions, and is
-# rewritten only when that sum changes. The tool hooks count for every
-# stage.
-update_stamp = @{ md5sum $(1) $(wildcard tools/hooks/*.tcl); echo '$(TOOL_VERSIONS)'; } | md5sum > $@.new; \
+# rewritten only when that sum changes.
+update_stamp = @{ md5sum $(1); echo '$(TOOL_VERSIONS)'; } | md5sum > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 
 .PHONY: FORCE
@@ -80,7 +79,7 @@ slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
 
 $(SLICE_DIR)/3_place.md5: FORCE $(SLICE_DIR)/2_floorplan.odb | $(SLICE_DIR)
 	$(call update_stamp,$(SLICE_DIR)/2_floorplan.def flow/slice/place.tcl flow/common/kit.tcl \
-	  flow/common/scan_stitch.tcl $(SLICE_CONSTRAINTS))
+	  flow/common/scan_stitch.tcl tools/hooks/slice_place_end.tcl $(SLICE_CONSTRAINTS))
 
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.md5 $(SLICE_DIR)/2_floorplan.odb
 	$(SLICE_ENV) $(call pnr_stage,flow/slice/place.tcl,$(SLICE_DIR)/3_place.log)
@@ -105,6 +104,11 @@ check-floorplan: $(SLICE_DIR)/3_place.def
 check-slack:
 	python3 scripts/check_slack.py $(SLICE_DIR)/3_place.log $(BUILD)/c2c_top/5_place.log signoff/pending
 
+# Routed slack and router faults of both levels against the open items
+.PHONY: check-route
+check-route:
+	python3 scripts/check_route.py signoff/pending slice $(SLICE_DIR)/5_route.log top $(BUILD)/c2c_top/6_route.log
+
 # Models, bench and CI
 
 .PHONY: model bench ci
@@ -118,8 +122,8 @@ bench:
 ci:
 	bash scripts/ci.sh
 
-# The top level adds its own stages to CI_FLOW_TARGETS
-CI_FLOW_TARGETS := synth slice-place
+# The flow at full size through routing and the hand-off views, both levels
+CI_FLOW_TARGETS := synth slice-place slice-cts slice-route slice-final top-place top-route top-final
 -include flow/top/top.mk
 -include flow/slice/backend.mk
 

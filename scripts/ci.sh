@@ -35,7 +35,7 @@ step signoff-slice-sources signoff run signoff/c2c_slice.toml -j "$threads" \
 step signoff-top-sources signoff run signoff/c2c_top.toml -j "$threads" \
   --only lock,design,bench,mutants --out build/ci/signoff_top_sources
 
-# Full-size flow as far as it goes at every level
+# Full-size flow through routing and the hand-off views at both levels
 step flow make -j1 ci-flow THREADS="$threads"
 
 # Early sign-off on each level's placed design
@@ -49,6 +49,9 @@ step floorplan-check make check-floorplan
 
 # Placed slack against the open items
 step slack-check make check-slack
+
+# Routed slack and router faults against the open items
+step route-check make check-route
 
 echo "failed steps:${failed_steps:- none}"
 echo "${passed} passed, ${failed} failed"

@@ -28,7 +28,7 @@ slice-route: $(SLICE_DIR)/5_route.odb
 
 # Hand-off layout, netlist, parasitics and abstract of the routed slice
 $(SLICE_DIR)/6_final.md5: FORCE $(SLICE_DIR)/5_route.odb | $(SLICE_DIR)
-	$(call update_stamp,$(SLICE_DIR)/5_route.def flow/slice/final.tcl)
+	$(call update_stamp,$(SLICE_DIR)/5_route.def flow/slice/final.tcl tools/hooks/slice_final.tcl)
 
 $(SLICE_DIR)/6_final.def: $(SLICE_DIR)/6_final.md5 $(SLICE_DIR)/5_route.odb
 	$(SLICE_ENV) $(call pnr_stage,flow/slice/final.tcl,$(SLICE_DIR)/6_final.log)

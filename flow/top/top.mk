@@ -64,7 +64,7 @@ $(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place.def flow/top/image.tcl
 
 # Spine leaf tree, routing and fill
 $(TOP_DIR)/6_route.md5: FORCE $(TOP_DIR)/5_place.odb
-	$(call update_stamp,$(TOP_DIR)/5_place.def $(TOP_VIEWS) flow/top/route.tcl $(TOP_CONSTRAINTS_ALL))
+	$(call update_stamp,$(TOP_DIR)/5_place.def $(TOP_VIEWS) flow/top/route.tcl tools/hooks/top_route_start.tcl $(TOP_CONSTRAINTS_ALL))
 
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.md5
 	$(TOP_ENV) $(call pnr_stage,flow/top/route.tcl,$(TOP_DIR)/6_route.log)
@@ -72,7 +72,7 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.md5
 
 # Hand-off layout with the slices merged, netlist, parasitics and abstract
 $(TOP_DIR)/7_final.md5: FORCE $(TOP_DIR)/6_route.odb
-	$(call update_stamp,$(TOP_DIR)/6_route.def $(TOP_SLICE_GDS) flow/top/final.tcl)
+	$(call update_stamp,$(TOP_DIR)/6_route.def $(TOP_SLICE_GDS) flow/top/final.tcl tools/hooks/top_final.tcl)
 
 $(TOP_DIR)/7_final.def: $(TOP_DIR)/7_final.md5
 	$(TOP_ENV) $(call pnr_stage,flow/top/final.tcl,$(TOP_DIR)/7_final.log)
@@ -88,4 +88,3 @@ top-image: $(TOP_DIR)/5_place.png
 top-route: $(TOP_DIR)/6_route.odb
 top-final: $(TOP_DIR)/7_final.def
 
-CI_FLOW_TARGETS += top-place

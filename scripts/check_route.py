@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+# Routed slack and router faults of both levels against the open items
+#
+# Reads the lines that the routing scripts print after extraction and fails
+# on negative slack, router violations or wiring faults whose key is not
+# listed in signoff/pending. A missing log, or one without those lines,
+# fails too.
+import re
+import sys
+from pathlib import Path
+
+SLACK_LINE = re.compile(r"^route: extracted\s+(\S+)\s+setup WNS\s+(-?[\d.]+) ps.*hold WNS\s+(-?[\d.]+) ps")
+DRC_LINE = re.compile(r"^route: (\d+) violations after detailed route")
+WIRING_LINE = re.compile(r"^route: (\d+) wiring faults, (\d+) antenna violations")
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words and not line.startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
+def route_figures(level, log):
+    figures = {}
+    for line in log.read_text().splitlines():
+        match = SLACK_LINE.match(line)
+        if match:
+            figures[f"slack_route_{level}_{match[1]}_setup"] = float(match[2])
+            figures[f"slack_route_{level}_{match[1]}_hold"] = float(match[3])
+        match = DRC_LINE.match(line)
+        if match:
+            figures[f"router_violations_{level}"] = -float(match[1])
+        match = WIRING_LINE.match(line)
+        if match:
+            figures[f"wiring_faults_{level}"] = -float(match[1])
+            figures[f"antenna_violations_{level}"] = -float(match[2])
+    return figures
+
+
+def main():
+    if len(sys.argv) < 4 or len(sys.argv) % 2:
+        print("usage: check_route.py PENDING LEVEL LOG [LEVEL LOG ...]")
+        return 2
+    pending = pending_keys(Path(sys.argv[1]))
+    failed = 0
+    for level, name in zip(sys.argv[2::2], sys.argv[3::2]):
+        log = Path(name)
+        if not log.exists():
+            print(f"check_route: FAIL: {log} is missing")
+            failed += 1
+            continue
+        figures = route_figures(level, log)
+        counts = [key for key in figures if not key.startswith("slack")]
+        slacks = [key for key in figures if key.startswith("slack")]
+        if len(counts) < 3 or len(slacks) < 2:
+            print(f"check_route: FAIL: {log} gives {len(slacks)} slack figures and {len(counts)} counts, "
+                  "expected a clock's setup and hold and the violation, wiring and antenna counts")
+            failed += 1
+        for key, value in sorted(figures.items()):
+            shown = f"{value:+.1f} ps" if key.startswith("slack") else f"{-value:.0f}"
+            if value >= 0:
+                print(f"check_route: pass: {key} {shown}")
+            elif key in pending:
+                print(f"check_route: open: {key} {shown} (listed in signoff/pending)")
+            else:
+                print(f"check_route: FAIL: {key} {shown}, not listed in signoff/pending")
+                failed += 1
+    print(f"check_route: {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
