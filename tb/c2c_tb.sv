@@ -762,22 +762,35 @@ module c2c_tb;
   // Damage the last idle word before three frames back to back, or slip a lane
   // there. Bursts of eight vectors ten cycles apart are sent until such a run
   // comes; lock must then be lost in the run and regained after it.
-  task automatic lose_lock_in_run(int k, int action, word_t mask, int lane, int skew);
+  task automatic lose_lock_in_run(int k, int action, word_t mask, int lane, int skew, int relock_idles = -1);
     longint start;
     slices[k].arm_run(action, mask, lane, skew);
+    slices[k].relock_idles = relock_idles;
     for (int attempt = 0; attempt < 4 && !slices[k].run_done; attempt++) begin
       start = edge_count + 5;
       for (int index = 0; index < 8; index++) begin
         void'(slices[k].queue_vector(start + 10 * index));
+      end
+      if (relock_idles >= 0) begin
+        void'(slices[k].queue_vector(start + 140));
       end
       drain(1500, k);
     end
     if (!slices[k].run_done) begin
       fail($sformatf("slice %0d sent no three frames back to back in four bursts", k));
       slices[k].arm_run(0, '0, 0, 0);
+      slices[k].relock_idles = -1;
       return;
     end
     expect_locked(k, "after the run");
+    if (relock_idles >= 0 && slices[k].relock_record != null) begin
+      if (slices[k].relock_record.released) begin
+        note($sformatf("slice %0d: frame after %0d clean idle words released", k, relock_idles));
+      end else begin
+        note($sformatf("slice %0d: frame after %0d clean idle words lost to the hunt", k, relock_idles));
+      end
+      slices[k].relock_record = null;
+    end
     start = edge_count + 5;
     for (int index = 0; index < 4; index++) begin
       void'(slices[k].queue_vector(start + 20 * index));
@@ -1573,6 +1586,9 @@ module c2c_tb;
     int active;
     longint pulse;
 
+    if (!load_cases()) begin
+      return;
+    end
     for (int k = 0; k < SLICES; k++) begin
       targets.push_back(k);
     end
@@ -1614,6 +1630,12 @@ module c2c_tb;
     // One lane slips by a word just before frames back to back
     lane = random_range(0, 3);
     lose_lock_in_run(k, 2, '0, lane, slices[k].lane_skew[lane] == 3 ? 2 : slices[k].lane_skew[lane] + 1);
+
+    // Relock on one to five clean idle words just before a frame: the frame is
+    // either word 0 of a frame or lost to the hunt, never misframed
+    for (int idles = 1; idles <= 5; idles++) begin
+      lose_lock_in_run(k, 1, idle_cases[4 + idles % 4], 0, 0, idles);
+    end
   endtask
 
   // Run selection, clocks and watchdog

@@ -516,6 +516,12 @@ package c2c_tb_pkg;
     int run_frames = 0;
     int settle_idles = -1;
 
+    // After a run, spoil the idle words that the hunt could use, except the last
+    // relock_idles before the next frame
+    int relock_idles = -1;
+    bit relock_guard = 0;
+    vector_record relock_record = null;
+
     bit sequence_known = 0;
     logic [7:0] sequence_next = 8'h00;
     bit frame_check = 0;
@@ -833,6 +839,8 @@ package c2c_tb_pkg;
               end else begin
                 idle_damage_index++;
               end
+            end else if (relock_guard && spoil_idle()) begin
+              damaged = word ^ spoil_mask();
             end else if (run_action != 0 && run_follows() && (run_action == 1 || idle_streak >= 4)) begin
               start_run(word);
               if (run_action == 1) begin
@@ -925,9 +933,32 @@ package c2c_tb_pkg;
                      run_action == 1 ? "idle word damaged" : $sformatf("lane %0d slips to skew %0d", run_lane, run_skew)));
     endfunction
 
+    // Count the idle words up to the next frame in view; with no frame in view, spoil
+    function bit spoil_idle();
+      int ahead;
+      ahead = 0;
+      while (ahead < pipe_word.size() && pipe_word[ahead] == idle_word) begin
+        ahead++;
+      end
+      return ahead == pipe_word.size() || ahead + 1 > relock_idles;
+    endfunction
+
+    // Six bytes of every lane, so that no lane marker rises
+    function word_t spoil_mask();
+      word_t mask;
+      mask = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int byte_index = 0; byte_index < 6; byte_index++) begin
+          mask[128*lane + 8*byte_index +: 8] = 8'h5A;
+        end
+      end
+      return mask;
+    endfunction
+
     function void idle_word_passed();
       if (run_lost) begin
         run_lost = 0;
+        relock_guard = relock_idles >= 0;
         settle_idles = 0;
         note($sformatf("slice %0d: run of %0d frames ends", slice, run_frames));
       end
@@ -974,6 +1005,13 @@ package c2c_tb_pkg;
       end
 
       // Mark the frames of a run out of place, and those that may find the receiver hunting
+      if (relock_guard) begin
+        note($sformatf("slice %0d: frame after %0d clean idle words while hunting", slice, relock_idles));
+        relock_record = link_record;
+        relock_guard = 0;
+        relock_idles = -1;
+        settle_idles = 0;
+      end
       if (run_lost) begin
         if (run_first_good && run_frames == 0) begin
           link_record.expect_error = 1;
