@@ -1,12 +1,12 @@
 # Equivalence of each level's last netlist with the RTL
 
-EQUIV_DIR := $(BUILD)/v2/eq
+EQUIV_DIR := $(BUILD)/eqcheck
 EQUIV_THREADS ?= 2
 EQUIV_BUDGET_S ?= 3600
 
 # Last netlist of each level: routed once it exists
 SLICE_EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD)/c2c_slice/6_final.v) $(BUILD)/c2c_slice/3_place.v)
-TOP_EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD)/c2c_top/6_final.v) $(BUILD)/synth/c2c_top.v)
+TOP_EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD)/c2c_top/7_final.v) $(BUILD)/synth/c2c_top.v)
 
 equiv_run = THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/eqcheck/run.sh $(1) $(2) $(EQUIV_DIR)/$(3)
 

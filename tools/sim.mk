@@ -1,6 +1,6 @@
 # Four-state reset runs of the top
 
-RESET_X_DIR := $(BUILD)/v2/reset_x
+RESET_X_DIR := $(BUILD)/reset_x
 RESET_X_THREADS ?= 2
 RESET_X_SLICE_NETLIST ?= $(BUILD)/synth/c2c_slice.v
 RESET_X_TOP_NETLIST ?= $(BUILD)/synth/c2c_top.v
