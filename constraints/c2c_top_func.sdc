@@ -10,3 +10,10 @@ if {![info exists scan_en_free]} {
 }
 
 source [file join [file dirname [info script]] c2c_top_common.sdc]
+
+# Functional mode holds scan_en at 0, which closes the scan input of every
+# scan flop, so no data leaves a scan input port in this mode. The slices'
+# timing views keep the setup check at their scan pins all the same, and
+# the chains cross up to half the block from the spine, so the setup from
+# the scan inputs is dropped here. Shift mode times these paths.
+set_false_path -setup -from [get_ports {scan_in[*]}]

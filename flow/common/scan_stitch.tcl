@@ -1,11 +1,17 @@
 # Scan chain stitch by location
 
-# One chain per clock domain, in the order of the clock ports below. Each
+# One chain per clock domain, in the order of the clock ports below (a
+# level may set chain_clocks and first_chain before it sources this). Each
 # chain runs in vertical strips, down one strip and up the next, so that
 # it starts and ends at the north edge where its scan pins are.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set chain_clocks {core_clk phy_rx_clk phy_tx_clk}
+if {![info exists chain_clocks]} {
+  set chain_clocks {core_clk phy_rx_clk phy_tx_clk}
+}
+if {![info exists first_chain]} {
+  set first_chain 0
+}
 set strip_width 6.0
 
 # Follow a clock or data input back through cells of one input (buffers,
@@ -86,8 +92,33 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Remove the cells that drove a net which has lost its last load, and
+# theirs in turn: the RTL ties each scan output low through a buffer
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] > 0} return
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs [$input getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_drivers $input
+  }
+}
+
 # Connect one chain through its flops, from scan_in to scan_out
-set chain_index 0
+set chain_index $first_chain
 foreach clock $chain_clocks {
   set flops [dict get $chains $clock]
 
@@ -144,17 +175,7 @@ foreach clock $chain_clocks {
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
     $scan_out disconnect
-    if {[llength [$old_net getBTerms]] == 0} {
-      foreach iterm [$old_net getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-          odb::dbInst_destroy $tie
-        }
-      }
-      if {[llength [$old_net getITerms]] == 0} {
-        odb::dbNet_destroy $old_net
-      }
-    }
+    remove_dead_drivers $old_net
   }
   set out_net [odb::dbNet_create $block "scan_chain_out_$chain_index"]
   $scan_out connect $out_net

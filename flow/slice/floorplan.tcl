@@ -84,6 +84,11 @@ puts [format "floorplan: receive %.0f um2, transmit %.0f um2, shared %.0f um2, b
 set halo 1.08
 set macro_grid 2.16
 
+# Macro x on a common multiple of the site and the M3, M4 and M5 pitches,
+# so that every macro meets the tracks alike. Macros off it left their pin
+# edges hemmed in, with 19 router violations along each.
+set macro_x_grid 0.432
+
 proc snap {value grid} {
   expr {$grid * round($value / $grid)}
 }
@@ -96,7 +101,7 @@ proc macros_of {master_name} {
 }
 
 proc place_macro_block {master_name left_x low_y channel rows} {
-  global block halo macro_grid site_width
+  global block halo macro_grid macro_x_grid site_width
   set master [$::db findMaster $master_name]
   set width [expr {[$master getWidth] / double($::dbu)}]
   set height [expr {[$master getHeight] / double($::dbu)}]
@@ -117,7 +122,8 @@ proc place_macro_block {master_name left_x low_y channel rows} {
       set orient MY
     }
     set y [snap [expr {$low_y + $row * ($height + 2 * $halo)}] $macro_grid]
-    place_macro -macro_name $name -location [list [snap $x $site_width] $y] -orientation $orient
+    set x [expr {$macro_x_grid * floor($x / $macro_x_grid + 1e-6)}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
     [$block findInst $name] setPlacementStatus FIRM
     incr index
   }

@@ -88,10 +88,10 @@ foreach macro $macros {
 }
 puts "place: write masks of $shared_ties register files tied from one cell each"
 
-# Keep a free site beside every cell of the receive link. Its Reed-Solomon
+# Keep a free site on each side of every cell of the receive link. Its Reed-Solomon
 # and CRC logic is small cells with many pins, and at the placer's density
-# it left 2,470 router violations where it stood.
-set_placement_padding -instances [get_cells u_rx_link.*] -right 1
+# it left 2,470 router violations where it stood, and 500 with one site.
+set_placement_padding -instances [get_cells u_rx_link.*] -left 1 -right 1
 
 # Timing-driven global placement
 global_placement -timing_driven -routability_driven -density 0.60

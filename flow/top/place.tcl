@@ -39,8 +39,17 @@ set_clock_latency $view_latency $taps
 puts [format "place: core clock latency %.1f ps at the slice taps, slice arcs from %.1f ps, %.1f ps elsewhere" \
   $tap_latency $view_latency [expr {$tap_latency + $slice_latency}]]
 
+# Swap the spine's flops for scan flops
+source flow/common/scan_swap.tcl
+
 # Place the spine, the port buffers and the tie cells around the fixed tree
 global_placement -timing_driven -density 0.6
+
+# Stitch the spine's flops into the top's own chain, bit 18 of the scan
+# ports, by location
+set chain_clocks {core_clk}
+set first_chain 18
+source flow/common/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,13 +1,13 @@
 # Flat timing of both levels, clock figures and counter latency
 
 FLAT_DIR := $(BUILD)/flat
-FLAT_TOP_NETLIST ?= $(BUILD)/c2c_top/6_final.v
+FLAT_TOP_NETLIST ?= $(BUILD)/c2c_top/7_final.v
 FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/6_final.v
 
 # Parasitics of each corner, or the one set that serves every corner
 flat_spef = $(firstword $(wildcard $(1)_$(2).spef) $(1).spef)
-FLAT_TOP_SPEF_slow ?= $(call flat_spef,$(BUILD)/c2c_top/6_final,slow)
-FLAT_TOP_SPEF_fast ?= $(call flat_spef,$(BUILD)/c2c_top/6_final,fast)
+FLAT_TOP_SPEF_slow ?= $(call flat_spef,$(BUILD)/c2c_top/7_final,slow)
+FLAT_TOP_SPEF_fast ?= $(call flat_spef,$(BUILD)/c2c_top/7_final,fast)
 FLAT_SLICE_SPEF_slow ?= $(call flat_spef,$(SLICE_DIR)/6_final,slow)
 FLAT_SLICE_SPEF_fast ?= $(call flat_spef,$(SLICE_DIR)/6_final,fast)
 

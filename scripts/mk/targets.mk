@@ -1,11 +1,11 @@
 # Layout targets and scan shift
 
-TARGETS_WORK := $(BUILD)/t2
+TARGETS_WORK := $(BUILD)/targets
 CHECK_TARGETS := python3 scripts/check_targets.py
 
 # Routed databases once they exist, placed ones until then
 TARGETS_SLICE_DEF ?= $(firstword $(wildcard $(BUILD)/c2c_slice/6_final.def) $(BUILD)/c2c_slice/3_place.def)
-TARGETS_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/c2c_top/6_final.def) $(BUILD)/c2c_top/5_place.def)
+TARGETS_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/c2c_top/7_final.def) $(BUILD)/c2c_top/5_place.def)
 TARGETS_SLICE_LEF ?= $(BUILD)/c2c_slice/c2c_slice.lef
 SCAN_SHIFT_NETLIST ?= $(firstword $(wildcard $(BUILD)/c2c_slice/6_final.v) $(BUILD)/c2c_slice/3_place.v)
 

@@ -283,7 +283,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default="build/c2c_slice/3_place.v")
     parser.add_argument("--module", default="c2c_slice")
-    parser.add_argument("--out", default="build/t2/scan_shift")
+    parser.add_argument("--out", default="build/scan_shift")
     parser.add_argument("--simulator", required=True,
                         help="simulator command that takes a file list as its last argument, then plusargs")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
