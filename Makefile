@@ -122,6 +122,14 @@ bench:
 ci:
 	bash scripts/ci.sh
 
+# Every level from the sources to GDS, the whole sign-off of each level
+# (slice first), then the project's own checks. Outside CI.
+.PHONY: signoff
+signoff: ci-flow
+	signoff run signoff/c2c_slice.toml -j $(THREADS) --out $(BUILD)/signoff/c2c_slice
+	signoff run signoff/c2c_top.toml -j $(THREADS) --out $(BUILD)/signoff/c2c_top
+	$(MAKE) flat-timing counter-latency check-targets scan-shift reset-x eqcheck
+
 # The flow at full size through routing and the hand-off views, both levels
 CI_FLOW_TARGETS := synth slice-place slice-cts slice-route slice-final top-place top-route top-final
 -include flow/top/top.mk

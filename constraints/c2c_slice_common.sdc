@@ -60,19 +60,18 @@ set_input_delay -clock phy_rx_clk -min 0 [get_ports {phy_rx_data[*]}]
 set_output_delay -clock phy_tx_clk -max 470 [get_ports {phy_tx_data[*]}]
 set_output_delay -clock phy_tx_clk -min 0 [get_ports {phy_tx_data[*]}]
 
-# Scan chains, one per clock, a fifth of the period each way
-set_input_delay -clock core_clk -max [expr {0.2 * $core_period}] [get_ports {scan_in[0]}]
-set_input_delay -clock core_clk -min 0 [get_ports {scan_in[0]}]
-set_output_delay -clock core_clk -max [expr {0.2 * $core_period}] [get_ports {scan_out[0]}]
-set_output_delay -clock core_clk -min 0 [get_ports {scan_out[0]}]
-set_input_delay -clock phy_rx_clk -max [expr {0.2 * $word_period}] [get_ports {scan_in[1]}]
-set_input_delay -clock phy_rx_clk -min 0 [get_ports {scan_in[1]}]
-set_output_delay -clock phy_rx_clk -max [expr {0.2 * $word_period}] [get_ports {scan_out[1]}]
-set_output_delay -clock phy_rx_clk -min 0 [get_ports {scan_out[1]}]
-set_input_delay -clock phy_tx_clk -max [expr {0.2 * $word_period}] [get_ports {scan_in[2]}]
-set_input_delay -clock phy_tx_clk -min 0 [get_ports {scan_in[2]}]
-set_output_delay -clock phy_tx_clk -max [expr {0.2 * $word_period}] [get_ports {scan_out[2]}]
-set_output_delay -clock phy_tx_clk -min 0 [get_ports {scan_out[2]}]
+# Scan chains, one per clock, a fifth of the period each way, counted
+# from the mean arrival of the chain's clock like the other ports
+set scan_clocks {core_clk phy_rx_clk phy_tx_clk}
+set scan_periods [list $core_period $word_period $word_period]
+foreach chain {0 1 2} {
+  set outside [at_mean_arrival [lindex $scan_clocks $chain]]
+  set budget [expr {0.2 * [lindex $scan_periods $chain]}]
+  set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # Strap and reset inputs are bounded by the exceptions below. A zero
 # delay on the clock that reads each of them marks them as timed inputs.

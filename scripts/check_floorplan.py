@@ -9,6 +9,8 @@ import sys
 
 # Targets from the Lynton-C2C specification, sections Floorplan and Test
 UTILIZATION_RANGE = (0.50, 0.62)
+# Receive macros stand in one row, transmit macros in two
+MACRO_ROWS = {"fakeregfile_128x64": 1, "fakeregfile_64x64": 2}
 ASPECT_RANGE = (1.1, 1.3)
 HALO = 1.08
 TOP_LAYER = 5
@@ -222,7 +224,8 @@ def main():
                 pairs += 1
         report.check(pairs == 4, f"{master}: {pairs} pairs facing a channel of at least {MIN_CHANNEL} um (4)")
         heights = sorted({round(box(n)[1], 3) for n in names})
-        report.check(len(heights) == 2, f"{master}: two rows of macros, at {heights}")
+        rows = MACRO_ROWS.get(master, 2)
+        report.check(len(heights) == rows, f"{master}: {rows} row(s) of macros, at {heights}")
     rx_macros = blocks.get("fakeregfile_128x64", [])
     tx_macros = blocks.get("fakeregfile_64x64", [])
     if rx_macros and tx_macros:

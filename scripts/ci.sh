@@ -33,7 +33,7 @@ step() {
 step signoff-slice-sources signoff run signoff/c2c_slice.toml -j "$threads" \
   --only lock,design,bench --out build/ci/signoff_slice_sources
 step signoff-top-sources signoff run signoff/c2c_top.toml -j "$threads" \
-  --only lock,design,bench,mutants --out build/ci/signoff_top_sources
+  --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_sources
 
 # Full-size flow through routing and the hand-off views at both levels
 step flow make -j1 ci-flow THREADS="$threads"
@@ -52,6 +52,14 @@ step slack-check make check-slack
 
 # Routed slack and router faults against the open items
 step route-check make check-route
+
+# Last netlist of each level against the RTL
+step equivalence make eqcheck
+
+# Scan shift through every chain of the routed slice, and the reset run in
+# four states
+step scan-shift make scan-shift
+step reset-x make reset-x
 
 echo "failed steps:${failed_steps:- none}"
 echo "${passed} passed, ${failed} failed"

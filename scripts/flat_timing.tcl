@@ -258,6 +258,7 @@ foreach side {max min} {
     set slack [get_property $path slack]
     if {![info exists clock_worst($key)] || $slack < $clock_worst($key)} {
       set clock_worst($key) $slack
+      set clock_path($key) [get_full_name [get_property $path endpoint]]
     }
   }
 }
@@ -272,7 +273,9 @@ foreach clock_object [all_clocks] {
     set slack $clock_worst($clock_name,$side)
     append line [format "  %s %9.1f ps" $label $slack]
     if {$slack < 0} {
-      fail [format "clock %s: %s slack %.1f ps" $clock_name $label $slack]
+      fail [format "clock %s: %s slack %.1f ps at %s" $clock_name $label $slack $clock_path($clock_name,$side)]
+      with_output_to_variable text {report_checks -to $clock_path($clock_name,$side) -path_delay $side -digits 1 -fields {slew cap}}
+      lappend ::path_reports "Clock $clock_name, worst $label path" $text
     }
   }
   note $line

@@ -4,7 +4,8 @@ design = "designs/c2c_slice.json"
 
 [files]
 synth = "build/synth/c2c_slice.v"
-def = "build/c2c_slice/3_place.def"
+def = "build/c2c_slice/6_final.def"
+gds = "build/c2c_slice/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,12 @@
 # Sign-off configuration of the block top
-include = "signoff/c2c_top.limits.toml"
+# The bump points come from the power grid step of the flow
+include = ["signoff/c2c_top.limits.toml", "build/c2c_top/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/c2c_top.v"
-def = "build/c2c_top/5_place.def"
+def = "build/c2c_top/7_final.def"
+gds = "build/c2c_top/7_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +27,7 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "c2c_slice"
 lef = "build/c2c_slice/c2c_slice.lef"
+gds = "build/c2c_slice/6_final.gds"
 lib = { slow = "build/c2c_slice/c2c_slice_slow.lib", typical = "build/c2c_slice/c2c_slice_typical.lib", fast = "build/c2c_slice/c2c_slice_fast.lib" }
 
 [[inserted]]

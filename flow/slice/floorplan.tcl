@@ -86,7 +86,11 @@ set macro_grid 2.16
 
 # Macro x on a common multiple of the site and the M3, M4 and M5 pitches,
 # so that every macro meets the tracks alike. Macros off it left their pin
-# edges hemmed in, with 19 router violations along each.
+# edges hemmed in, with 19 router violations along each. Unmirrored macros
+# have their pins on the other edge and stand off the grid by the phase
+# that puts those pins where the mirrored ones have theirs, between the M5
+# tracks: a via dropped onto a pin on a track came within 24 nm of the
+# macro's supply stripes.
 set macro_x_grid 0.432
 
 proc snap {value grid} {
@@ -122,7 +126,8 @@ proc place_macro_block {master_name left_x low_y channel rows} {
       set orient MY
     }
     set y [snap [expr {$low_y + $row * ($height + 2 * $halo)}] $macro_grid]
-    set x [expr {$macro_x_grid * floor($x / $macro_x_grid + 1e-6)}]
+    set phase [expr {$orient eq "R0" ? fmod($width - 0.024, $macro_x_grid) : 0.0}]
+    set x [expr {$macro_x_grid * floor(($x - $phase) / $macro_x_grid + 1e-6) + $phase}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
     [$block findInst $name] setPlacementStatus FIRM
     incr index

@@ -66,7 +66,7 @@ report_stage global
 
 # Repair on global routes, hold with a small margin
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
@@ -92,6 +92,30 @@ detailed_route -output_drc $build/5_2_drc.rpt -bottom_routing_layer M2 -top_rout
 set report [open $build/5_2_drc.rpt]
 set drc_count [regexp -all -line {^violation type:} [read $report]]
 close $report
+puts "route: $drc_count violations after the first detailed route"
+
+# Route the nets at the violations that are left once more, from scratch
+# with their neighbours in place
+if {$drc_count > 0} {
+  set report [open $build/5_2_drc.rpt]
+  set names {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    if {$name ni {VDD VSS} && $name ni $names} {
+      lappend names $name
+    }
+  }
+  close $report
+  global_route -start_incremental
+  foreach name $names {
+    odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/5_2_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+  set report [open $build/5_2_drc.rpt]
+  set drc_count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  puts "route: [llength $names] nets routed again"
+}
 puts "route: $drc_count violations after detailed route"
 checkpoint 5_2_detail
 

@@ -236,7 +236,9 @@ puts [format "htree: tap arrivals %s ps, mean %.1f, spread %.1f" \
 
 # Delay the spine's own registers to the slices' mean register arrival:
 # the tap arrival plus the slice's own insertion, less what the spine's
-# leaf tree will add
+# leaf tree will add. The delay cells are LVT like the slices' tree, so
+# that the branch keeps step with the slices at FF too: an RVT branch
+# matched at SS came 47 ps early at FF and failed hold at the top's ports.
 set spine_leaf 60.0
 set spine_target [expr {$tap_mean + $slice_latency - $spine_leaf}]
 set spine_net $root_out
@@ -246,7 +248,7 @@ set spine_arrival [get_property [get_pins htree_root/Y] arrival_max_rise]
 while {$stages < 40} {
   set spine_y [expr {$spine_y - 2.0}]
   incr stages
-  set spine_net [add_buffer htree_spine_delay$stages BUFx4_ASAP7_75t_R $root_x $spine_y $spine_net]
+  set spine_net [add_buffer htree_spine_delay$stages BUFx4_ASAP7_75t_L $root_x $spine_y $spine_net]
   estimate_parasitics -placement
   set previous $spine_arrival
   set spine_arrival [get_property [get_pins htree_spine_delay$stages/Y] arrival_max_rise]

@@ -1,10 +1,40 @@
 # Top views
 
 set results $::env(TOP_BUILD)
-source flow/common/kit.tcl
+if {![info exists top_corners]} {
+  source flow/common/kit.tcl
 
-# Read the slice's slow corner view
-read_liberty $::env(TOP_SLICE_LIB)
+  # Read the slice's slow corner view
+  read_liberty $::env(TOP_SLICE_LIB)
+} else {
+  # Slow and fast corners together, for hold repair at FF: the kit's cells,
+  # the register files and the slice's view of each corner
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
+  suppress_message STA 1212
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+    read_lef $platform/lef/$macro.lef
+  }
+  define_corners slow fast
+  foreach {scene kit_corner} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty -corner $scene \
+          [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*]] 0]
+      }
+    }
+    foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+      read_liberty -corner $scene $platform/lib/NLDM/$macro.lib
+    }
+    read_liberty -corner $scene [regsub {_slow\.lib$} $::env(TOP_SLICE_LIB) _$scene.lib]
+  }
+  set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDF* ICG*}
+  source flow/common/hooks.tcl
+}
 
 # The slices' own clock insertion from their taps to their registers, ps.
 # 400 is the plan's share: 650 in all, of which about 250 in the H-tree.

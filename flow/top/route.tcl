@@ -1,5 +1,6 @@
 # Top clock tree of the spine and routing
 
+set top_corners {slow fast}
 source [file join [file dirname [info script]] libs.tcl]
 read_db $results/5_place.odb
 set scan_en_free 1
@@ -20,12 +21,12 @@ proc tns {paths} {
 
 proc report_stage {name} {
   foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-    set setup [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 -slack_max 0]
-    set worst [lindex [find_timing_paths -path_group $clock -sort_by_slack] 0]
+    set setup [find_timing_paths -path_group $clock -scenes slow -sort_by_slack -group_path_count 100000 -slack_max 0]
+    set worst [lindex [find_timing_paths -path_group $clock -scenes slow -sort_by_slack] 0]
     if {$worst eq ""} continue
-    set hold [find_timing_paths -path_group $clock -path_delay min -sort_by_slack -group_path_count 100000 -slack_max 0]
-    set worst_hold [lindex [find_timing_paths -path_group $clock -path_delay min -sort_by_slack] 0]
-    puts [format "route: %-8s %-12s setup WNS %7.1f ps, TNS %8.1f ps, %4d failing; hold WNS %7.1f ps, %4d failing (slow view)" \
+    set hold [find_timing_paths -path_group $clock -scenes fast -path_delay min -sort_by_slack -group_path_count 100000 -slack_max 0]
+    set worst_hold [lindex [find_timing_paths -path_group $clock -scenes fast -path_delay min -sort_by_slack] 0]
+    puts [format "route: %-8s %-12s setup WNS %7.1f ps, TNS %8.1f ps, %4d failing; hold WNS %7.1f ps, %4d failing (FF)" \
       $name $clock [get_property $worst slack] [tns $setup] [llength $setup] \
       [get_property $worst_hold slack] [llength $hold]]
   }
@@ -81,6 +82,7 @@ checkpoint 6_2_global
 # Route in detail
 detailed_route -output_drc $results/6_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
   -droute_time_limit 1800
+run_hook top_route_end
 set report [open $results/6_drc.rpt]
 set drc_count [regexp -all -line {^violation type:} [read $report]]
 close $report

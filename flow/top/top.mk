@@ -7,7 +7,7 @@ TOP_SLICE_LIB ?= $(SLICE_DIR)/c2c_slice_slow.lib
 TOP_SLICE_GDS ?= $(SLICE_DIR)/6_final.gds
 TOP_SLICE_LATENCY_FILE ?= $(SLICE_DIR)/core_clk_latency.txt
 TOP_CONSTRAINTS_ALL := constraints/c2c_top_func.sdc constraints/c2c_top_common.sdc
-TOP_VIEWS := flow/top/libs.tcl flow/common/kit.tcl $(TOP_SLICE_LIB) $(TOP_SLICE_LATENCY_FILE)
+TOP_VIEWS := flow/top/libs.tcl flow/common/kit.tcl flow/common/hooks.tcl $(TOP_SLICE_LIB) $(TOP_SLICE_LATENCY_FILE)
 TOP_ENV := TOP_BUILD=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SLICE_LEF=$(TOP_SLICE_LEF) \
   TOP_SLICE_GDS=$(TOP_SLICE_GDS) TOP_SLICE_LATENCY=$$(cat $(TOP_SLICE_LATENCY_FILE)) \
   TOP_SLICE_LIB=$(TOP_SLICE_LIB)
@@ -64,7 +64,7 @@ $(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place.def flow/top/image.tcl
 
 # Spine leaf tree, routing and fill
 $(TOP_DIR)/6_route.md5: FORCE $(TOP_DIR)/5_place.odb
-	$(call update_stamp,$(TOP_DIR)/5_place.def $(TOP_VIEWS) flow/top/route.tcl tools/hooks/top_route_start.tcl $(TOP_CONSTRAINTS_ALL))
+	$(call update_stamp,$(TOP_DIR)/5_place.def $(TOP_VIEWS) $(TOP_SLICE_LIB:_slow.lib=_fast.lib) flow/top/route.tcl tools/hooks/top_route_start.tcl tools/hooks/top_route_end.tcl $(TOP_CONSTRAINTS_ALL))
 
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.md5
 	$(TOP_ENV) $(call pnr_stage,flow/top/route.tcl,$(TOP_DIR)/6_route.log)
