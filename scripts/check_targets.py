@@ -295,8 +295,16 @@ def main():
     if args.level == "top":
         channels(design, masters, args.slice_master, args.spine_prefix, report, args.max_channel)
 
-    # Threshold share and hold buffers of the level
-    share_figures(args.level, counts, areas, args, report)
+    # Threshold share and hold buffers of the level. The specification's
+    # limits are of the block's cells: the slice, a whole partition, is held
+    # to them too, while the top's own few cells are only reported.
+    if args.level == "top":
+        print(f"figure: slvt_share_top {percent(counts['slvt'] / counts['cells'])} "
+              f"(not judged alone: {counts['slvt']} of {counts['cells']} cells)")
+        print(f"figure: hold_buffer_area_top {percent(areas['hold'] / areas['cells'])} "
+              f"(not judged alone: {counts['hold']} cells, {areas['hold']:.1f} of {areas['cells']:.1f} um2)")
+    else:
+        share_figures(args.level, counts, areas, args, report)
 
     # Add six slices to the top's own cells for the block
     if args.level == "top":

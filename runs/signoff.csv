@@ -1,0 +1,15 @@
+name,figure,value
+c2c_slice,bench_cycles_per_vector,11
+c2c_slice,cell_area_um2,8927.83
+c2c_slice,core_area_um2,21362.7
+c2c_slice,die_area_um2,22001.4
+c2c_slice,excepted_endpoints,308
+c2c_slice,exceptions,18
+c2c_slice,hold_slack_ns,0.00363
+c2c_slice,max_delays_ns,11.8827
+c2c_slice,period_ns,0.678
+c2c_slice,power_mw,154.377
+c2c_slice,setup_slack_ns,0.04003
+c2c_slice,synth_cells,44177
+c2c_slice,timed_endpoints,50724
+c2c_slice,wire_length_um,533561
