@@ -66,7 +66,7 @@ SLICE_ENV := SLICE_BUILD=$(SLICE_DIR) SLICE_NETLIST=$(SYNTH_DIR)/c2c_slice.v SLI
 
 $(SLICE_DIR)/2_floorplan.md5: FORCE $(SYNTH_DIR)/c2c_slice.v | $(SLICE_DIR)
 	$(call update_stamp,$(SYNTH_DIR)/c2c_slice.v flow/slice/floorplan.tcl flow/slice/pins.tcl \
-	  flow/slice/pdn.tcl flow/common/kit.tcl flow/common/scan_swap.tcl $(SLICE_CONSTRAINTS))
+	  flow/slice/pdn.tcl flow/common/kit.tcl flow/common/hooks.tcl flow/common/scan_swap.tcl $(SLICE_CONSTRAINTS))
 
 $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/2_floorplan.md5 $(SYNTH_DIR)/c2c_slice.v
 	$(SLICE_ENV) $(call pnr_stage,flow/slice/floorplan.tcl,$(SLICE_DIR)/2_floorplan.log)
@@ -78,7 +78,7 @@ slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
 # Slice placement, scan stitch and repair
 
 $(SLICE_DIR)/3_place.md5: FORCE $(SLICE_DIR)/2_floorplan.odb | $(SLICE_DIR)
-	$(call update_stamp,$(SLICE_DIR)/2_floorplan.def flow/slice/place.tcl flow/common/kit.tcl \
+	$(call update_stamp,$(SLICE_DIR)/2_floorplan.def flow/slice/place.tcl flow/common/kit.tcl flow/common/hooks.tcl \
 	  flow/common/scan_stitch.tcl tools/hooks/slice_place_end.tcl $(SLICE_CONSTRAINTS))
 
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.md5 $(SLICE_DIR)/2_floorplan.odb

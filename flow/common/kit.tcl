@@ -28,10 +28,5 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
 # Cells that repair may not add, as in synthesis
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDF* ICG*}
 
-# Source the tool-specific hook of a stage from tools/hooks, if there is one
-proc run_hook {name} {
-  set path [file join tools hooks $name.tcl]
-  if {[file exists $path]} {
-    uplevel #0 [list source $path]
-  }
-}
+# Tool hooks of the stages
+source flow/common/hooks.tcl

@@ -38,7 +38,7 @@ $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef $(SLICE_DIR)/6_final.gds $(SLIC
 
 # Timing views of the routed slice for the top, one session a corner
 $(SLICE_DIR)/views.md5: FORCE $(SLICE_DIR)/6_final.def | $(SLICE_DIR)
-	$(call update_stamp,$(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.spef flow/slice/views.tcl flow/common/kit.tcl $(SLICE_CONSTRAINTS))
+	$(call update_stamp,$(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.spef flow/slice/views.tcl flow/common/kit.tcl flow/common/hooks.tcl $(SLICE_CONSTRAINTS))
 
 $(SLICE_DIR)/c2c_slice_slow.lib: $(SLICE_DIR)/views.md5
 	$(SLICE_ENV) KIT_CORNER=SS $(call pnr_stage,flow/slice/views.tcl,$(SLICE_DIR)/views_slow.log)
