@@ -111,6 +111,86 @@ slice after the stage, without macros.
      - n/m
      - n/m
      - n/m
+   * - ``cts-2``
+     - slice
+     - ffa1fe4
+     - clock trees and repair, delay cells for hold
+     - +1.9
+     - 0
+     - +10.0 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``route-2``
+     - slice
+     - bc6ef45
+     - one-row receive macros, detailed routing (fails)
+     - +8.6 (extracted)
+     - 0
+     - +4.3
+     - 0
+     - 2,470
+     - n/m
+   * - ``route-3``
+     - slice
+     - 81896f9
+     - 24 um read strip, hop budgets of 20 ps (fails)
+     - +14.0 (extracted)
+     - 0
+     - +3.5
+     - 0
+     - 1,400
+     - n/m
+   * - ``route-4``
+     - slice
+     - 793b723
+     - macros on a common grid, second pass (fails)
+     - +27.0 (extracted)
+     - 0
+     - +6.7
+     - 0
+     - 8
+     - n/m
+   * - ``route-5``
+     - slice
+     - ffa1fe4
+     - detailed routing, fill, GDS, views
+     - +8.5 (extracted)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 8,928
+   * - ``top-route-3``
+     - top
+     - 6a1a6d4
+     - spine tree, routing at two corners, GDS
+     - -1.8 (slice views)
+     - -23.7
+     - -0.6 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat-2``
+     - block
+     - 6a1a6d4
+     - flat timing, both levels, extracted
+     - -12.7 (stream out)
+     - n/m
+     - -3.5 (FF, scan out)
+     - n/m
+     - n/m
+     - n/m
+   * - ``signoff-slice-2``
+     - slice
+     - ffa1fe4
+     - whole sign-off (fails on static drop)
+     - +40.0
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 8,928
 
 Records
 -------
@@ -119,6 +199,12 @@ Records
 * ``place.rst``: slice placement, density and the ring hop.
 * ``top-place.rst``: the six-slice top, its tree and its interfaces.
 * ``route-1.rst``: the first clock tree and routing of the slice, which failed.
+* ``route-2.rst``: hold cells, hop budgets and the floorplan that routed the slice clean.
+* ``top-route.rst``: the top's spine tree, routing and flat timing.
+* ``signoff-1.rst``: the first whole sign-off runs of both levels.
 
 The layout pictures ``c2c_slice_place.png`` and ``c2c_top_place.png`` are from
-``place-7`` and ``top-place-7``.
+``place-7`` and ``top-place-7``, ``c2c_slice_route.png`` from ``route-5`` and
+``c2c_top_route.png`` from ``top-route-3``. ``signoff.csv`` holds the main
+figures of the last recorded sign-off run of each level, as the sign-off
+command's ``--record`` option writes them.

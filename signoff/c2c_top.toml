@@ -58,6 +58,13 @@ from = ["core_rst_n", "phy*_rx_rst_n", "phy*_tx_rst_n"]
 to = ["u_slice*.core_rst_n", "u_slice*.phy_rx_rst_n", "u_slice*.phy_tx_rst_n"]
 reason = "the raw resets go to the slices' reset pins, and every slice synchronizes each reset to its own clock; the slice's own crossings check verifies those synchronizers"
 
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "functional mode holds scan_en at 0, so no scan flop reads its scan input; the setup from the scan inputs is dropped in that mode only, and shift mode times these paths"
+
 # Scan ports carry a share of the shift period, and every port in shift mode
 # keeps the functional budget of the stream ports
 [[timing.port]]
