@@ -477,8 +477,7 @@ Floorplan
 ---------
 
 The slice is sized from its own synthesized netlist each time the floorplan
-runs. The figures below are from the full-size run recorded as ``place-6`` in
-the runs table.
+runs. The figures below are from the routed run ``route-5``.
 
 .. list-table::
    :header-rows: 1
@@ -488,33 +487,40 @@ the runs table.
      - value
    * - standard cells, synthesized
      - measured
-     - 7,042 um2
+     - 7,024 um2
    * - scan swap
      - each DFFHQN against its SDFH twin
      - +848 um2
    * - growth to the routed slice
-     - clock tree, repair, hold buffers and taps, 16% (the plan's allowance; placement measured 6.7 to 7.3%)
-     - 9,153 um2
+     - clock tree, repair, hold cells and taps, 16% (placement measured 6.6%)
+     - 9,132 um2
    * - macros
      - 8 x 8.36 x 33.6 um plus 8 x 8.36 x 28.0 um
      - 4,120 um2
    * - core
      - (cells + macros) / 0.62, cut at 1.2 to 1
-     - 160.27 x 133.65 um
+     - 160.16 x 133.38 um
    * - die
      - core plus 1.08 um on each side for pins and rings
-     - 162.43 x 135.81 um
+     - 162.32 x 135.54 um
    * - receive/transmit boundary
      - synthesized area of the receive units against the transmit unit
      - 64% of the width from the inner edge
 
-The receive macros form a block of two rows of two facing pairs (MY and R0, pins
-toward a shared channel) in the north of the receive part, and the transmit
-macros the same in the south of the transmit part. PHY pins sit on the south
-edge under their part, stream pins on the north edge above it, ``core_clk`` at
-the middle of the north edge, and the neighbour ports on the inner and outer
-edges, each level with its partner. The slice routes on M1 to M5 and brings its
-supplies up on M5.
+The receive macros stand in one row of four facing pairs (MY and R0, pins
+toward a shared channel) across the north of the receive part, with 24 um above
+the row for the read side, the stream registers and the hop wires. The
+transmit macros form a block of two rows of two facing pairs in the south of
+the transmit part. Macro x positions lie on a 0.432 um grid that meets the
+site and the M3 to M5 pitches, and the R0 macros are offset from it so that
+their pins fall between the M5 tracks, as those of the MY macros do.
+
+PHY pins sit on the south edge under their part, stream pins on the north edge
+above it, and ``core_clk`` at the middle of the north edge. The neighbour ports
+stand on the inner and outer edges in the strip above the receive macros, each
+level with its partner. The slice routes on M1 to M5 and brings its supplies up
+on M5. The routed slice uses 61.08% of its core, and hold cells take 4.43% of
+its cell area.
 
 The top places the six slices in one row, the west three mirrored, with a spine
 of 100 um between slices 2 and 3:
@@ -526,19 +532,68 @@ of 100 um between slices 2 and 3:
      - derivation
      - value
    * - die width
-     - 2 x 2.43 + 6 x 162.43 + 4 x 11.88 + 100.01
-     - 1,127.0 um
+     - 2 x 2.43 + 6 x 162.324 + 4 x 11.88 + 100.008
+     - 1,126.3 um
    * - die height
-     - 135.81 + 2 x 2.43
-     - 140.67 um
+     - 135.54 + 2 x 2.43
+     - 140.40 um
    * - channels
      - between neighbouring slices, after snapping to the M5 tracks
-     - 11.86 to 11.90 um
+     - 11.87 to 11.92 um
    * - slice pitch P
      - slice width plus channel
-     - 174.3 um
+     - 174.2 um
 
 The strip is 8.0:1, shorter than the planned 11:1 because it holds six slices.
+
+Port budgets
+------------
+
+Every slice has one set of port budgets, which holds in all six placements.
+Core clock ports count from the mean arrival of ``core_clk`` at the slice's
+registers, and PHY ports from the word clock at the pin. The stream and PHY
+budgets are the top's figures plus 50 ps for the top's port buffer, wire and
+tap spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - delay (ps)
+   * - ``tx_*``
+     - input
+     - 0 to 390
+   * - ``rx_*``
+     - output
+     - 0 to 390
+   * - ``phy_rx_data*``
+     - input
+     - 0 to 470
+   * - ``phy_tx_data*``
+     - output
+     - 0 to 470
+   * - ``sched_in*``, ``cfg_fwd_in_*``, ``cfg_ret_in_*``
+     - input
+     - -20 to 300
+   * - ``sched_out*``, ``cfg_fwd_out_*``, ``cfg_ret_out_*``
+     - output
+     - -20 to 478
+   * - ``scan_in*``, ``scan_out*``
+     - both
+     - 0 to 20% of the chain's clock period, from its mean arrival
+
+Every port loads 5 fF and is driven by a BUFx4_ASAP7_75t_R.
+
+A neighbour hop takes one core cycle from a register in one slice to a
+register in the next. Every slice has the same tree, so neighbours differ only
+by the tap spread of the H-tree and its variation. Of the 658 ps left after
+uncertainty, the sending slice takes 200 ps to its pin, 60 ps cover the skew
+and 10 ps the channel, so the receiving slice sees its inputs by 300 ps and
+keeps 358 ps for the path across it. For hold, 40 ps cover the skew at FF, so
+outputs change no earlier than 20 ps after the clock and inputs may change
+20 ps before it. The register that drives each hop output stands beside its
+output pin, because the output side has the smaller share of the cycle.
 
 Core clock tree
 ---------------
@@ -551,22 +606,53 @@ equal lengths, so each side has an outer buffer in the channel between
 positions 1 and 2, driven from the root, for the tap at position 2, and an inner
 buffer in the channel between positions 0 and 1 for the taps at positions 0 and
 1. The root reaches the inner buffer through a turn buffer placed in the spine
-half a slice pitch below it, so both paths are equally long. Every root-to-tap
-path is 484.0 to 486.0 um. The spine's own registers hang on a branch from the
-root delayed to match the slices' mean arrival.
+half a slice pitch below it, so both paths are equally long, 484.6 um by
+design and 483.3 to 486.4 um as placed in ``top-route-3``. The tree's buffers
+are SLVT.
 
-In the placed top the tree reaches the taps at 210.6 to 211.2 ps at SS. This is
-an estimate: the slice's timing view was written before the slice has a clock
-tree, so each tap is timed against a stand-in buffer.
+Each slice builds its own trees from LVT buffers and hangs each register
+file's clock pin, through a buffer of its own, on the tree net that arrives 30
+to 40 ps ahead of the macro's interface registers. The slice hand-off states
+the mean arrival of its core clock at its registers, 172.5 ps from the slice
+pin at SS in ``route-5``. The spine's own registers hang on a leaf tree below
+a branch of LVT buffers from the root. The branch ends 60 ps, the leaf tree's
+share, before the slices' mean register arrival, which is the tap arrival plus
+the slice's own. LVT keeps the branch in step with the slices' trees at FF as
+well as at SS.
+
+Flat timing of the routed block (``flat-2``) gave these figures at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - target
+   * - core clock arrival spread at the slice taps
+     - 10.9 ps
+     - 20 ps
+   * - flop skew within a slice
+     - 27.4 ps
+     - 60 ps
+   * - flop skew across the block
+     - 41.2 ps
+     - 120 ps
+   * - insertion delay
+     - 426.3 ps
+     - 650 ps
+
+These are estimates, because the register files have a typical view only.
 
 Power
 -----
 
 The 3% static drop per rail is split between the levels, since their drops add:
 0.5% inside the slice and 2.5% from the bumps to the slice pins, with 1.5 mW per
-SRAM macro. The slice builds its grid on M1 to M5 with M5 pins; the top adds M8
-and M9 straps with via stacks to the slices' M5 pins. The bumps are modelled as
-pad-sized source areas on the M9 straps.
+SRAM macro. The slice builds its grid from M1 and M2 rails and M5 straps every
+2.7 um, which are its supply pins and cross the macros to join their M4 supply
+pins. Straps every 5.4 um gave 1.1% of drop at the register files. The top adds
+M8 and M9 straps with via stacks to the slices' M5 pins. The bumps are modelled
+as pad-sized source areas on the M9 straps.
 
 Verification
 ------------
