@@ -28,15 +28,17 @@ step() {
   fi
 }
 
+# Full-size flow through routing and the hand-off views at both levels
+step flow make -j1 ci-flow THREADS="$threads"
+
 # Sign-off on sources: lock, design description and bench at both levels,
-# and the mutants at the top, whose RTL holds every module
+# and mutants and coverage at the top, whose RTL holds every module. They
+# follow the flow, because the top's configuration reads the bump points
+# that its power grid step writes.
 step signoff-slice-sources signoff run signoff/c2c_slice.toml -j "$threads" \
   --only lock,design,bench --out build/ci/signoff_slice_sources
 step signoff-top-sources signoff run signoff/c2c_top.toml -j "$threads" \
   --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_sources
-
-# Full-size flow through routing and the hand-off views at both levels
-step flow make -j1 ci-flow THREADS="$threads"
 
 # Early sign-off on each level's placed design
 step early-slice signoff run signoff/c2c_slice.toml -j "$threads" \

@@ -61,10 +61,11 @@ add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch {0.114 0.114}
 
 pdngen
 
-# Model the bumps as 16 um pads in two rows, alternating between the rails
-# so that each rail's bumps stand 50 um apart. Every M9 strap of the pad's
-# rail under the pad gets four source points, because one point per bump
-# overstates the drop on the thin M9.
+# Model the bumps as 16 um pads in four rows, 25 um apart along a row and
+# alternating between the rails, so that each rail's bumps stand 50 um
+# apart. Two rows left 10.5% of drop midway between them. Every M9 strap of
+# the pad's rail under the pad gets four source points, because one point
+# per bump overstates the drop on the thin M9.
 set die_width [expr {[$die dx] / double($dbu)}]
 set pad 16.0
 foreach net {VDD VSS} {
@@ -79,7 +80,7 @@ foreach net {VDD VSS} {
   set sources($net) {}
 }
 set bumps 0
-foreach row {0 1} bump_y [list [expr {$die_height / 4}] [expr {3 * $die_height / 4}]] {
+foreach row {0 1 2 3} bump_y [lmap eighth {1 3 5 7} { expr {$eighth * $die_height / 8} }] {
   for {set index 0} {25.0 * ($index + 1) < $die_width} {incr index} {
     set net [expr {($index + $row) % 2 ? "VSS" : "VDD"}]
     set bump_x [expr {25.0 * ($index + 1)}]
