@@ -24,7 +24,7 @@ First review
      - The counter, through a spine register and three entry registers, reaches slice 0 five cycles late, or puts the one-cycle playout decision across a slice boundary.
      - serious
      - Two counter copies at the spine's edges drive ``sched_in``. Each slice registers it on entry, and the compare register takes ``sched_in``, the entry register or one or two delay registers by ``slice_id``.
-     - ``test=workload`` (the same tag on all eight slices releases in one cycle); flat timing of the ``sched_in`` paths
+     - ``test=workload`` (the same tag on all six slices releases in one cycle); flat timing of the ``sched_in`` paths
    * - 2
      - The ring hop from slice 3 to slice 4 crosses the 100 um spine with the whole tree's variation.
      - minor
@@ -108,3 +108,35 @@ Second review
      - serious
      - A busy flag covers the ten beats. A head whose time comes while busy is dropped as late.
      - ``test=sync``; playout model
+
+Results
+-------
+
+The table gives the result of the run or test that covers each finding, from
+the runs named (see the runs table). Bench runs pass on seeds 1 to 20 on the
+RTL, and on the synthesized and routed netlists in the sign-off command's
+gate-level check (``signoff-slice-2``, ``signoff-top-1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - no.
+     - result
+   * - 1
+     - ``test=workload`` passes on all six slices. The counter reaches every slice's compare register in 4 register stages (``make counter-latency``). Flat timing (``flat-2``): every counter hop meets setup by 79.1 ps or more at SS and hold at FF.
+   * - 2
+     - Flat timing (``flat-2``): the ring hop into the spine meets setup by 279.2 ps at SS and hold by 68.0 ps; every ring hop into a slice meets both.
+   * - 3
+     - The four reset runs pass.
+   * - 4 to 7
+     - ``test=sync``, ``test=errors``, ``test=overload``, ``test=lockloss`` and ``test=registers`` pass; the ring model passes (761,298 states).
+   * - 8
+     - Placement regions hold each part to its share; the receive part is now 59% used (``route-5`` floorplan).
+   * - 9
+     - The routed slice is 61.1% utilized (``make check-targets`` on ``route-5``), within the 62% of the specification.
+   * - 10
+     - Open. The slice's static drop is 0.73% against its 0.5% share (``signoff-slice-2``). The top's drop was 10.5% with two rows of bumps (``signoff-top-1``); the bumps now stand in four rows and the next run measures it.
+   * - 11
+     - Open in part. The top's port buffer and wire take up to 80 ps on stream outputs against the 50 ps reserve; flat timing misses one stream output by 12.7 ps (``flat-2``), and the top misses setup by 4.8 ps on stream inputs on the slices' views (``signoff-top-1``).
+   * - 12 to 15
+     - ``test=workload``, the reset runs, ``test=errors`` and ``test=sync`` pass; the slice's ``crossings`` check passes (11 of 11 items, ``signoff-slice-2``); the playout model passes.

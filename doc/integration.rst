@@ -8,7 +8,7 @@ the frame format, clocks and resets in the Lynton-C2C specification.
 Outline and pins
 ----------------
 
-The block is a strip of 1,127.0 x 140.67 um (run ``top-place-6``) with six
+The block is a strip of 1,126.3 x 140.40 um (run ``top-route-3``) with six
 slices in one row. PHY ports leave on the south edge, each slice's ports in
 front of its own PHY. Stream ports leave on the north edge above their slice,
 in slice order. ``core_clk``, ``core_rst_n``, ``sync_pulse`` and the scan ports
@@ -52,6 +52,11 @@ transmit word clocks); chain 18 is the spine's.
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are written once the
-block is routed; the present flow writes the placed slice's abstract LEF and
-slow, typical and fast timing views under ``build/c2c_slice/``.
+The routed slice's GDS, abstract LEF, netlist and SPEF are
+``build/c2c_slice/6_final.gds``, ``c2c_slice.lef``, ``6_final.v`` and
+``6_final.spef``, with one timing view for each corner
+(``c2c_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``) written in a session
+of its own from constraints without a driving cell. The block's merged GDS,
+abstract, netlist and SPEF are ``build/c2c_top/7_final.gds``, ``c2c_top.lef``,
+``7_final.v`` and ``7_final.spef``. The constraints of each level and mode are
+in ``constraints/``.

@@ -629,16 +629,16 @@ Flat timing of the routed block (``flat-2``) gave these figures at SS:
      - value
      - target
    * - core clock arrival spread at the slice taps
-     - 10.9 ps
+     - 10.8 ps
      - 20 ps
    * - flop skew within a slice
      - 27.4 ps
      - 60 ps
    * - flop skew across the block
-     - 41.2 ps
+     - 41.6 ps
      - 120 ps
    * - insertion delay
-     - 426.3 ps
+     - 426.7 ps
      - 650 ps
 
 These are estimates, because the register files have a typical view only.
@@ -664,3 +664,31 @@ drift, lane skew and byte damage, and checks exact release cycles, beat data,
 flags, counters and register responses. The reference model in ``model/``
 generates its case files, and the protocol models in ``model/`` check the ring
 and the playout pipeline; their findings are part of this specification.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b902ec5``, the last change to ``rtl/``. Both
+levels have been routed, streamed to GDS and run through the whole sign-off
+from that RTL, and the bench covers 100% of its lines and branches. From here
+on an RTL change needs a reason from a report, a review finding or a failing
+test. The outlines at freeze are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+   * - ``c2c_slice``
+     - 162.324 x 135.540 um (22,001 um2)
+     - 160.164 x 133.380 um (21,363 um2)
+   * - ``c2c_top``
+     - 1126.332 x 140.400 um (158,137 um2)
+     - six slices, the spine and 2.43 um margins
+
+Still open at freeze, with their figures in the open items of the sign-off
+configuration: the slice's static drop, the top's static drop with the new
+bump rows, setup on the top's stream inputs on the slices' views, and two
+flat timing misses (a far stream output at SS and the spine's scan output at
+FF).

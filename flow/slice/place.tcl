@@ -109,7 +109,7 @@ foreach region [[ord::get_db_block] getRegions] {
 
 # Move the registers of the neighbour hops beside their output pins. Each
 # hop enters on one edge and leaves on the other, and the output side has
-# the smaller share of the cycle (180 ps against 308 ps), so the crossing
+# the smaller share of the cycle (180 ps against 358 ps), so the crossing
 # must fall before the register. The placer puts these registers midway
 # because they also feed the slice's own logic.
 set block [ord::get_db_block]

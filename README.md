@@ -10,36 +10,42 @@ vector on a 256-bit stream in exactly the core cycle that its schedule tag
 names. Transmit mirrors this. The core clock is 1.475 GHz (678 ps), the PHY
 word clocks 830.08 MHz.
 
-![placed top: six slices around the spine](runs/c2c_top_place.png)
+![routed top: six slices around the spine, with the H-tree on M6 and M7](runs/c2c_top_route.png)
 
-The placed slice is in `runs/c2c_slice_place.png`.
+The routed slice is in `runs/c2c_slice_route.png`.
 
-The block is **not signed off**. Both levels are placed at full size at the
-target clock. The first clock tree and routing of the slice failed
-(`runs/route-1.rst`); closing them, GDS and the sign-off runs are the next
-work. `signoff/pending` lists every open item.
+The block is **not signed off**. Both levels are routed with no router
+violation, streamed to GDS and run through the whole sign-off command. The
+slice passes every check but the static drop; the top misses setup by 4.8 ps on
+its stream inputs and its static drop (`runs/signoff-1.rst`). The RTL is frozen
+at commit `b902ec5` (see the specification's section RTL freeze).
+`signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
-Figures are from the runs named (see `runs/README.rst`); "n/m" means not
-measured yet. Placement figures use ideal clocks and estimated wires.
+Figures are from the runs named (see `runs/README.rst`). Timing is at SS with
+5% OCV for setup and at FF for hold, on extracted wires. Figures that rest on
+the register files' typical-only view are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 678 ps, WNS >= 0 | slice +15.2 ps after placement; top interfaces +41.4 ps or better except scan out -2.4 ps; slice after clock tree -32.9 ps (first try) | place-7, top-place-7, cts-1 |
-| word clocks, setup at SS | 1204.7 ps | receive +62.1 ps, transmit +484.0 ps after placement | place-7 |
-| hold at FF | >= 0 | slice -52.7 ps after the first clock tree (6,694 hold buffers) | cts-1 |
-| vector rate, each slice, each way | one every 11 core cycles | 11.000 cycles per vector, worst slice | bench, test=workload |
-| cells | about 294,000 | 6 x 44,350 + 2,648 = 268,748 synthesized | place-7 |
-| slice utilization | 62% routed | 59.3% placed; routing failed with 2,318 violations | place-7, route-1 |
-| channels between slices | at most 12 um | 11.86 to 11.90 um | top-place-7 |
-| layers | slice M1-M5, top M1-M7, tree M6-M7, supply M8-M9 | as configured; not routed | |
-| tap arrival spread | 20 ps | 0.6 ps (estimate, stand-in tap load) | top-place-7 |
-| flop skew in a slice / across the block | 60 ps / 120 ps | n/m | |
-| insertion delay | at most 650 ps | 211 ps in the top tree (estimate) plus 215 to 248 ps in the slice (first try) | top-place-7, cts-1 |
-| SLVT share | at most 28% of cells | 4.2% (slice, placed) | place-7 |
-| hold buffers | under 7% of cell area | n/m | |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | n/m | |
+| core clock, setup | 678 ps, WNS >= 0 | slice +40.0 ps (sign-off); top -4.8 ps on 64 stream inputs on the slices' views; flat -12.7 ps on one stream output | signoff-slice-2, signoff-top-1, flat-2 |
+| word clocks, setup | 1204.7 ps | slice receive +59.7 ps, transmit +283.6 ps | route-5 |
+| hold at FF | >= 0 | slice +3.6 ps (sign-off); flat -3.5 ps on the spine's scan output | signoff-slice-2, flat-2 |
+| vector rate, each slice, each way | one every 11 core cycles | 11.000 cycles per vector | bench, test=workload |
+| cells | about 294,000 | 268,700 synthesized; 57,972 placed in a slice, 366,134 in the block | synth-1, route-5 |
+| slice utilization | 62% routed | 61.1% | route-5 (make check-targets) |
+| channels between slices | at most 12 um | 11.868 to 11.916 um | top-route-3 |
+| layers | slice M1-M5, top M1-M7, tree M6-M7, supply M8-M9 | slice M2-M5, top M2-M7 with the tree on M6-M7, supply M8-M9 | route-5, top-route-3 |
+| tap arrival spread | 20 ps | 10.8 ps | flat-2 |
+| flop skew in a slice / across the block | 60 ps / 120 ps | 27.4 ps / 41.6 ps | flat-2 |
+| insertion delay | at most 650 ps | 426.7 ps | flat-2 |
+| SLVT share | at most 28% of cells | 6.1% of the block's cells | route-5, top-route-3 |
+| hold buffers | under 7% of cell area | 5.2% of the block's cell area | route-5, top-route-3 |
+| counter latency | equal in every slice, at most 4 | 4 register stages in each slice | make counter-latency |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.73%; top 10.5% with two rows of bumps (four rows since, not yet measured) | signoff-slice-2, signoff-top-1 |
+| coverage | 90% of lines and branches | 100% and 100% | signoff-slice-2 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff-top-1 |
 
 ## Building and testing
 
@@ -47,17 +53,35 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at both levels,
-the flow at full size as far as it goes (`make ci-flow`), the early sign-off on
-each level's placed design and the floorplan check. Other targets: `make synth`,
-`make slice-place`, `make top-place`, `make top-image`, `make check-floorplan`,
-`make bench`, and `make model` (the protocol models, outside CI; needs Debian's
-`rumur`).
+It runs the flow at full size through routing and the hand-off views at both
+levels (`make ci-flow`), the sign-off command's lock, design, bench, mutant and
+coverage checks, the early sign-off on each level's placed design, the
+floorplan check, the placed and routed slack and router checks against
+`signoff/pending`, the equivalence of each level's last netlist with the RTL,
+the scan shift simulation and the four-state reset run.
+
+`make signoff` rebuilds every level, runs the whole sign-off of the slice and
+then the top, and the project's own checks: flat timing across both levels
+(`make flat-timing`), the counter latency, the layout targets
+(`make check-targets`), the scan shift and reset runs and the equivalence
+check. It runs outside CI. Other targets: `make synth`, `make slice-place`,
+`slice-cts`, `slice-route`, `slice-final`, `top-place`, `top-route`,
+`top-final`, `make bench`, and `make model` (the protocol models, outside CI;
+needs Debian's `rumur`).
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`, plus the team's synthesis, layout, simulation and equivalence
 tools described in `tools/README.rst`. `build/` is created by the flow.
+
+## Hand-off
+
+After `make ci-flow`, `build/c2c_slice/` holds the slice's GDS (`6_final.gds`),
+abstract (`c2c_slice.lef`), timing views (`c2c_slice_{slow,typical,fast}.lib`),
+netlist (`6_final.v`) and parasitics (`6_final.spef`), and `build/c2c_top/`
+the block's merged GDS, abstract, netlist and parasitics (`7_final.*`,
+`c2c_top.lef`). The slice budgets are the slice constraints in `constraints/`,
+and the H-tree script is `flow/top/htree.tcl`.
 
 ## Where things are
 
