@@ -191,6 +191,46 @@ slice after the stage, without macros.
      - 0
      - 0
      - 8,928
+   * - ``top-route-4``
+     - top
+     - 34c3f8e
+     - 0.6 um M8 straps, four bump rows
+     - -10.3 (slice views)
+     - -41.0
+     - +0.8 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat-3``
+     - block
+     - 34c3f8e
+     - flat timing on top-route-4
+     - -8.8 (stream in)
+     - n/m
+     - -4.2 (FF, scan out)
+     - n/m
+     - n/m
+     - n/m
+   * - ``signoff-top-1``
+     - top
+     - 863985c
+     - whole sign-off (fails)
+     - -4.8
+     - -88.5
+     - +1.5 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``signoff-top-2``
+     - top
+     - 34c3f8e
+     - slack, crossings, drop, DRC
+     - -6.3
+     - -11.7
+     - -4.5 (FF)
+     - 0
+     - 0
+     - n/m
 
 Records
 -------

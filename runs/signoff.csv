@@ -13,3 +13,17 @@ c2c_slice,setup_slack_ns,0.04003
 c2c_slice,synth_cells,44177
 c2c_slice,timed_endpoints,50724
 c2c_slice,wire_length_um,533561
+c2c_top,bench_cycles_per_vector,11
+c2c_top,cell_area_um2,1802.7
+c2c_top,core_area_um2,158137
+c2c_top,die_area_um2,158137
+c2c_top,excepted_endpoints,99
+c2c_top,exceptions,7
+c2c_top,hold_slack_ns,0.001503
+c2c_top,max_delays_ns,11.8827
+c2c_top,period_ns,0.678
+c2c_top,power_mw,930.897
+c2c_top,setup_slack_ns,-0.004777
+c2c_top,synth_cells,2642
+c2c_top,timed_endpoints,23045
+c2c_top,wire_length_um,90654.9

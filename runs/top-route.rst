@@ -40,35 +40,51 @@ scan inputs failed by up to 385 ps on the way to the far slices.
      - -1.8 (29 ends)
      - -0.6 (3 ends)
      - 0
+   * - ``top-route-4``
+     - M8 straps 0.6 um wide, bumps in four rows
+     - -10.3 (22 ends)
+     - +0.8
+     - 0
 
-Figures are on the slices' views, after extraction. The top adds 6,107 hold
-cells, mostly on the transmit stream inputs, where the fast view asks for more
-than the routed slice needs.
+Figures are on the slices' views, after extraction. ``top-route-4`` changed
+only the power grid (the M6 pads of 0.8 um straps broke the rule of 640 nm at
+most, ``signoff-1.rst``), yet the routes moved: its setup misses are on slice
+0's transmit stream inputs. The top adds about 6,100 hold cells, mostly on the
+transmit stream inputs, where the fast view asks for more than the routed
+slice needs.
 
 Flat timing
 -----------
 
-``make flat-timing`` (``flat-2``) reads both routed netlists, each slice's
-SPEF at its instance and the top's SPEF, in one session for each mode and
-corner. Excerpt of the functional run at SS::
+``make flat-timing`` reads both routed netlists, each slice's SPEF at its
+instance and the top's SPEF, in one session for each mode and corner.
+``flat-2`` timed ``top-route-3`` and ``flat-3`` timed ``top-route-4``. Excerpt
+of ``flat-3``'s functional run at SS::
 
-    flat: group sched hop u_slice2      setup      79.1 ps  hold     269.7 ps
-    flat: group ring into spine         setup     279.2 ps  hold      68.0 ps
+    flat: group sched hop u_slice2      setup      91.3 ps  hold     278.7 ps
+    flat: group ring into spine         setup     276.2 ps  hold      85.5 ps
     flat: group playout u_slice0        setup      92.0 ps  hold     251.3 ps
-    flat: group port stream out         setup     -12.7 ps  hold      88.7 ps
-    flat: group port PHY in             setup     255.3 ps  hold     142.8 ps
-    figure: core_clk_tap_spread 10.8 ps (limit 20)
-    figure: core_clk_skew_block 41.6 ps (limit 120)
+    flat: group port stream in          setup      -8.8 ps  hold     110.0 ps
+    flat: group port stream out         setup       3.5 ps  hold      82.3 ps
+    flat: group port PHY in             setup     254.7 ps  hold     142.9 ps
+    figure: core_clk_tap_spread 14.3 ps (limit 20)
+    figure: core_clk_skew_block 45.8 ps (limit 120)
+    figure: core_clk_insertion 430.8 ps (limit 650)
 
 Every counter hop, ring hop (the spine crossing included), playout decision
-and PHY port path meets setup and hold at SS and FF in both modes. Two misses
-are left:
+and PHY port path meets setup and hold at SS and FF in both modes. The misses:
 
-* The stream output ``rx5_data[120]`` misses setup by 12.7 ps at SS: the far
-  slice's output crosses 87 ps of the top's wire and buffers to its port,
-  against the 50 ps that the slice's budget leaves for it.
-* ``scan_out[18]``, the end of the spine's chain, misses hold by 3.5 ps at FF
-  in both modes, against the mean arrival of all the block's registers.
+* ``flat-2``: the stream output ``rx5_data[120]`` missed setup by 12.7 ps; the
+  far slice's output crossed 87 ps of the top's wire and buffers to its port,
+  against the 50 ps that the slice's budget leaves for it. In ``flat-3`` the
+  stream outputs meet setup by 3.5 ps, and the stream input ``tx0_data[6]``
+  misses it by 8.8 ps instead.
+* ``scan_out[18]``, the end of the spine's chain, misses hold at FF in both
+  modes, by 3.5 ps in ``flat-2`` and 4.2 ps in ``flat-3``, against the mean
+  arrival of all the block's registers.
 
-Both are listed in ``signoff/pending``. The counter reaches every slice's
-compare register in 4 register stages (``make counter-latency``).
+Both are listed in ``signoff/pending``. A wider share for the top in the
+slice's stream budgets (the top's buffer and wire take up to 80 ps, not 50) is
+the next step, and needs the slice to be routed again. The counter reaches
+every slice's compare register in 4 register stages (``make
+counter-latency``).

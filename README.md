@@ -15,11 +15,12 @@ word clocks 830.08 MHz.
 The routed slice is in `runs/c2c_slice_route.png`.
 
 The block is **not signed off**. Both levels are routed with no router
-violation, streamed to GDS and run through the whole sign-off command. The
-slice passes every check but the static drop; the top misses setup by 4.8 ps on
-its stream inputs and its static drop (`runs/signoff-1.rst`). The RTL is frozen
-at commit `b902ec5` (see the specification's section RTL freeze).
-`signoff/pending` lists every open item with its figure.
+violation, streamed to GDS and run through the whole sign-off command
+(`runs/signoff-1.rst`). The slice passes every check but its static drop
+(0.73% against 0.5%). The top misses setup and hold by up to 6.3 ps on slice
+0's stream inputs on the slices' views, and its static drop (7.4% against
+2.5%). The RTL is frozen at commit `b902ec5` (see the specification's section
+RTL freeze). `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
@@ -29,21 +30,21 @@ the register files' typical-only view are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 678 ps, WNS >= 0 | slice +40.0 ps (sign-off); top -4.8 ps on 64 stream inputs on the slices' views; flat -12.7 ps on one stream output | signoff-slice-2, signoff-top-1, flat-2 |
+| core clock, setup | 678 ps, WNS >= 0 | slice +40.0 ps (sign-off); top -6.3 ps on 3 stream inputs of slice 0 (sign-off, slices' views); flat -8.8 ps on the stream input tx0_data[6] | signoff-slice-2, signoff-top-2, flat-3 |
 | word clocks, setup | 1204.7 ps | slice receive +59.7 ps, transmit +283.6 ps | route-5 |
-| hold at FF | >= 0 | slice +3.6 ps (sign-off); flat -3.5 ps on the spine's scan output | signoff-slice-2, flat-2 |
+| hold at FF | >= 0 | slice +3.6 ps (sign-off); top -4.5 ps on 10 stream inputs of slice 0 (sign-off, slices' views); flat -4.2 ps on the spine's scan output | signoff-slice-2, signoff-top-2, flat-3 |
 | vector rate, each slice, each way | one every 11 core cycles | 11.000 cycles per vector | bench, test=workload |
-| cells | about 294,000 | 268,700 synthesized; 57,972 placed in a slice, 366,134 in the block | synth-1, route-5 |
+| cells | about 294,000 | 268,700 synthesized; 57,972 placed in a slice, 366,485 in the block | synth-1, route-5, top-route-4 |
 | slice utilization | 62% routed | 61.1% | route-5 (make check-targets) |
-| channels between slices | at most 12 um | 11.868 to 11.916 um | top-route-3 |
-| layers | slice M1-M5, top M1-M7, tree M6-M7, supply M8-M9 | slice M2-M5, top M2-M7 with the tree on M6-M7, supply M8-M9 | route-5, top-route-3 |
-| tap arrival spread | 20 ps | 10.8 ps | flat-2 |
-| flop skew in a slice / across the block | 60 ps / 120 ps | 27.4 ps / 41.6 ps | flat-2 |
-| insertion delay | at most 650 ps | 426.7 ps | flat-2 |
-| SLVT share | at most 28% of cells | 6.1% of the block's cells | route-5, top-route-3 |
-| hold buffers | under 7% of cell area | 5.2% of the block's cell area | route-5, top-route-3 |
+| channels between slices | at most 12 um | 11.868 to 11.916 um | top-route-4 |
+| layers | slice M1-M5, top M1-M7, tree M6-M7, supply M8-M9 | slice M2-M5, top M2-M7 with the tree on M6-M7, supply M8-M9 | route-5, top-route-4 |
+| tap arrival spread | 20 ps | 14.3 ps | flat-3 |
+| flop skew in a slice / across the block | 60 ps / 120 ps | 27.4 ps / 45.8 ps | flat-3 |
+| insertion delay | at most 650 ps | 430.8 ps | flat-3 |
+| SLVT share | at most 28% of cells | 6.05% of the block's cells | route-5, top-route-4 |
+| hold buffers | under 7% of cell area | 5.24% of the block's cell area | route-5, top-route-4 |
 | counter latency | equal in every slice, at most 4 | 4 register stages in each slice | make counter-latency |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.73%; top 10.5% with two rows of bumps (four rows since, not yet measured) | signoff-slice-2, signoff-top-1 |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.73%; top 7.4% | signoff-slice-2, signoff-top-2 |
 | coverage | 90% of lines and branches | 100% and 100% | signoff-slice-2 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff-top-1 |
 
