@@ -29,8 +29,10 @@ foreach inst [$block getInsts] {
 }
 
 # M8 pairs: one centred on each margin, the rest evenly between, so that
-# the short M5 straps of the margins reach the grid
-set m8_width 0.8
+# the short M5 straps of the margins reach the grid. The via stacks down to
+# M5 leave an M6 pad as wide as the strap, and M6 allows 640 nm at most, so
+# the straps are 0.6 um wide (0.8 um broke the rule 3,808 times).
+set m8_width 0.6
 set m8_spacing 0.5
 set pair [expr {2 * $m8_width + $m8_spacing}]
 set south_centre [expr {$south_margin / 2}]
