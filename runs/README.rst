@@ -193,7 +193,7 @@ slice after the stage, without macros.
      - 8,928
    * - ``top-route-4``
      - top
-     - 34c3f8e
+     - 36e672e
      - 0.6 um M8 straps, four bump rows
      - -10.3 (slice views)
      - -41.0
@@ -203,7 +203,7 @@ slice after the stage, without macros.
      - n/m
    * - ``flat-3``
      - block
-     - 34c3f8e
+     - 36e672e
      - flat timing on top-route-4
      - -8.8 (stream in)
      - n/m
@@ -223,7 +223,7 @@ slice after the stage, without macros.
      - n/m
    * - ``signoff-top-2``
      - top
-     - 34c3f8e
+     - 36e672e
      - slack, crossings, drop, DRC
      - -6.3
      - -11.7
