@@ -78,6 +78,7 @@ budgets passed. It failed on:
     PASS  crossings    6 of 6 items passed
     FAIL  ir           0 of 2 items passed
             fail drop/VDD: 7.4023 % (at most 2.5), 51.8 mV at u_slice0 (83.538, 70.218)
+    PASS  drc          3 of 3 items passed, 2108 s
 
 The drop falls from 10.5% to 7.4% with the extra rows; the slices draw about
 154 mW each (125 mW of it in the register files' views), and the worst point
