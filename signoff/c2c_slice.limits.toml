@@ -9,10 +9,6 @@ ir_drop_pct = 0.5
 top_layer = "M5"
 top_supply_layer = "M5"
 
-[power]
-macro_mw.fakeregfile_128x64 = 1.5
-macro_mw.fakeregfile_64x64 = 1.5
-
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
@@ -34,3 +30,7 @@ uncertainty_ns = [0.008, 0.020]
 [[goal]]
 figure = "bench_cycles_per_vector"
 max = 11.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 21700.0

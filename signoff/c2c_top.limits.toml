@@ -63,3 +63,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_vector"
 max = 11.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 152000.0
