@@ -22,9 +22,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Port electrical environment
+# Port electrical environment. The block's timing views are written with
+# port_drivers set to 0, because a driving cell would count into every arc.
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
