@@ -11,8 +11,11 @@ module c2c_rx_lane_in
 
   logic [4:0] idle_count [LANES];
 
-  // Register the word at the pins
-  always_ff @(posedge clk) begin
+  // Register the word at the pins on the falling edge
+  // The PHY changes its data at the rising edge of the word clock that it
+  // forwards, so a rising-edge capture behind the clock tree needed hold
+  // delay on every input. The falling edge samples the middle of the word.
+  always_ff @(negedge clk) begin
     word <= phy_rx_data;
   end
 
