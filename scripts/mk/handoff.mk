@@ -1,0 +1,158 @@
+# Hand-off views of both levels for chip integration
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_SLICE := $(BUILD)/c2c_slice
+HANDOFF_TOP := $(BUILD)/c2c_top
+HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD)
+HANDOFF_CORNERS := SS:slow TT:typical FF:fast
+HANDOFF_SLICE_COUNT := 6
+
+# Stages of the flow that made the copied files, as stage:NAME:LOG:STAMP
+HANDOFF_SLICE_FINAL := stage:slice-final:c2c_slice/6_final.log:c2c_slice/6_final.md5
+HANDOFF_TOP_FINAL := stage:top-final:c2c_top/7_final.log:c2c_top/7_final.md5
+handoff_slice_views = stage:slice-final:c2c_slice/views_$(1).log:c2c_slice/views.md5
+
+# Files copied into the hand-off, as DESTINATION|SOURCE|MADE-BY
+HANDOFF_COPIES := \
+  c2c_slice/c2c_slice.gds|$(HANDOFF_SLICE)/6_final.gds|$(HANDOFF_SLICE_FINAL) \
+  c2c_slice/c2c_slice.lef|$(HANDOFF_SLICE)/c2c_slice.lef|$(HANDOFF_SLICE_FINAL) \
+  c2c_slice/c2c_slice.v|$(HANDOFF_SLICE)/6_final.v|$(HANDOFF_SLICE_FINAL) \
+  c2c_slice/c2c_slice.spef|$(HANDOFF_SLICE)/6_final.spef|$(HANDOFF_SLICE_FINAL) \
+  c2c_slice/c2c_slice_slow.lib|$(HANDOFF_SLICE)/c2c_slice_slow.lib|$(call handoff_slice_views,slow) \
+  c2c_slice/c2c_slice_typical.lib|$(HANDOFF_SLICE)/c2c_slice_typical.lib|$(call handoff_slice_views,typical) \
+  c2c_slice/c2c_slice_fast.lib|$(HANDOFF_SLICE)/c2c_slice_fast.lib|$(call handoff_slice_views,fast) \
+  c2c_top/c2c_top.gds|$(HANDOFF_TOP)/7_final.gds|$(HANDOFF_TOP_FINAL) \
+  c2c_top/c2c_top.lef|$(HANDOFF_TOP)/c2c_top.lef|$(HANDOFF_TOP_FINAL) \
+  c2c_top/c2c_top.v|$(HANDOFF_TOP)/7_final.v|$(HANDOFF_TOP_FINAL) \
+  c2c_top/c2c_top.spef|$(HANDOFF_TOP)/7_final.spef|$(HANDOFF_TOP_FINAL) \
+  $(foreach sdc,$(sort $(wildcard constraints/c2c_slice_*.sdc constraints/c2c_top_*.sdc)),$(sdc)|$(sdc)|repo) \
+  c2c_top/htree.tcl|flow/top/htree.tcl|repo
+
+handoff_field = $(word $(2),$(subst |, ,$(1)))
+
+# The block views run one session at a time on two threads
+.PHONY: handoff
+handoff: PNR_THREADS := 2
+handoff:
+	@echo "handoff: from $(BUILD) into $(HANDOFF_DIR), commit $(HANDOFF_COMMIT)"
+	@missing=0; for copy in $(foreach copy,$(HANDOFF_COPIES),'$(copy)'); do source=$$(echo "$$copy" | cut -d'|' -f2); \
+	  [ -s "$$source" ] || { echo "handoff: FAIL: input $$source is missing or empty"; missing=1; }; done; exit $$missing
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/c2c_slice $(HANDOFF_DIR)/c2c_top $(HANDOFF_DIR)/constraints
+	@date +%s > $(HANDOFF_LOGS)/started
+
+	@echo "handoff: copying the flow's views and the constraints"
+	@$(foreach copy,$(HANDOFF_COPIES), \
+	  cp $(call handoff_field,$(copy),2) $(HANDOFF_DIR)/$(call handoff_field,$(copy),1) && \
+	  echo "$(copy)" | sed "s|$(BUILD)/|build/|" >> $(HANDOFF_LOGS)/entries.txt &&) true
+
+	@echo "handoff: slice budgets from the constraints"
+	tclsh scripts/handoff/budgets.tcl constraints $(HANDOFF_DIR)/c2c_slice/c2c_slice_budgets.toml $(HANDOFF_COMMIT) \
+	  > $(HANDOFF_LOGS)/budgets.log 2>&1 || { cat $(HANDOFF_LOGS)/budgets.log; exit 1; }
+	@echo "c2c_slice/c2c_slice_budgets.toml|constraints/c2c_slice_*.sdc, c2c_top_*.sdc|handoff:logs/budgets.log" \
+	  >> $(HANDOFF_LOGS)/entries.txt
+
+	@$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "handoff: block view at $(corner)"; start=$$(date +%s); \
+	  VIEW_TOP_NETLIST=$(HANDOFF_TOP)/7_final.v VIEW_SLICE_NETLIST=$(HANDOFF_SLICE)/6_final.v \
+	  VIEW_TOP_SPEF=$(HANDOFF_TOP)/7_final.spef VIEW_SLICE_SPEF=$(HANDOFF_SLICE)/6_final.spef \
+	  VIEW_OUTPUT=$(HANDOFF_DIR)/c2c_top/c2c_top_$(lastword $(subst :, ,$(corner))).lib \
+	  VIEW_SDC_RECORD=$(HANDOFF_LOGS)/views_$(lastword $(subst :, ,$(corner))).sdc \
+	  KIT_CORNER=$(firstword $(subst :, ,$(corner))) PNR_THREADS=2 \
+	  $(call pnr_stage,flow/handoff/block_views.tcl,$(HANDOFF_LOGS)/views_$(lastword $(subst :, ,$(corner))).log) \
+	  || { tail -20 $(HANDOFF_LOGS)/views_$(lastword $(subst :, ,$(corner))).log; exit 1; }; \
+	  grep -E '^views:' $(HANDOFF_LOGS)/views_$(lastword $(subst :, ,$(corner))).log; \
+	  echo "handoff: $$(( $$(date +%s) - start )) s"; \
+	  echo "c2c_top/c2c_top_$(lastword $(subst :, ,$(corner))).lib|flat block, flow/handoff/block_views.tcl|handoff:logs/views_$(lastword $(subst :, ,$(corner))).log" \
+	    >> $(HANDOFF_LOGS)/entries.txt;)
+
+	python3 scripts/handoff/manifest.py write $(HANDOFF_DIR) --build $(BUILD) --entries $(HANDOFF_LOGS)/entries.txt \
+	  --notes scripts/handoff/notes.txt
+	@$(MAKE) --no-print-directory handoff-check BUILD=$(BUILD)
+
+# The block's Liberty against flat timing. Until that check exists this step fails.
+HANDOFF_VIEWS_CHECK ?= $(if $(wildcard scripts/mk/views.mk),$(MAKE) --no-print-directory check-views BUILD=$(BUILD))
+
+# Checks of a written hand-off folder, every one run, any miss failing
+.PHONY: handoff-check
+handoff-check:
+	@status=0; \
+	echo "handoff-check: slice GDS against its LEF"; \
+	$(PYTHON_EXE) scripts/handoff/check_gds.py $(HANDOFF_DIR)/c2c_slice/c2c_slice.gds \
+	  $(HANDOFF_DIR)/c2c_slice/c2c_slice.lef c2c_slice || status=1; \
+	echo "handoff-check: block GDS against its LEF, with every slice"; \
+	$(PYTHON_EXE) scripts/handoff/check_gds.py $(HANDOFF_DIR)/c2c_top/c2c_top.gds $(HANDOFF_DIR)/c2c_top/c2c_top.lef \
+	  c2c_top --instances c2c_slice=$(HANDOFF_SLICE_COUNT) || status=1; \
+	echo "handoff-check: block views read without a port driving cell"; \
+	for view in slow typical fast; do \
+	  bash scripts/handoff/check_no_driver.sh $(HANDOFF_LOGS)/views_$$view.sdc || status=1; done; \
+	echo "handoff-check: manifest"; \
+	python3 scripts/handoff/manifest.py check $(HANDOFF_DIR) || status=1; \
+	echo "handoff-check: block views against flat timing"; \
+	$(if $(strip $(HANDOFF_VIEWS_CHECK)),$(HANDOFF_VIEWS_CHECK) || status=1, \
+	  echo "handoff-check: FAIL: the block's Liberty is not compared with flat timing, since check-views" \
+	    "(scripts/mk/views.mk) is missing"; status=1); \
+	if [ -f $(HANDOFF_LOGS)/started ]; then echo "handoff: $$(( $$(date +%s) - $$(cat $(HANDOFF_LOGS)/started) )) s in all"; fi; \
+	if [ $$status = 0 ]; then echo "handoff-check: PASS"; else echo "handoff-check: FAIL"; fi; \
+	exit $$status
+
+# Each check on a bad input must fail, with its own message
+HANDOFF_SELFTEST := $(BUILD)/handoff_selftest
+handoff_expect_failure = echo "handoff-selftest: $(1)"; \
+  if $(3) > $(HANDOFF_SELFTEST)/$(4).log 2>&1; then \
+    echo "handoff-selftest: FAIL: $(1) passed on a bad input"; status=1; \
+  elif ! grep -qE '$(2)' $(HANDOFF_SELFTEST)/$(4).log; then \
+    echo "handoff-selftest: FAIL: $(1) failed, but not with '$(2)', see $(HANDOFF_SELFTEST)/$(4).log"; status=1; \
+  else echo "handoff-selftest: pass: $(1) failed as it must"; fi
+handoff_expect_pass = echo "handoff-selftest: $(1)"; \
+  if $(2) > $(HANDOFF_SELFTEST)/$(3).log 2>&1; then echo "handoff-selftest: pass: $(1) passed"; \
+  else echo "handoff-selftest: FAIL: $(1) failed on a good input, see $(HANDOFF_SELFTEST)/$(3).log"; status=1; fi
+
+.PHONY: handoff-selftest
+handoff-selftest:
+	@rm -rf $(HANDOFF_SELFTEST); mkdir -p $(HANDOFF_SELFTEST); status=0; \
+	$(PYTHON_EXE) scripts/handoff/bad_inputs.py $(HANDOFF_SELFTEST) || exit 1; \
+	gds_check="$(PYTHON_EXE) scripts/handoff/check_gds.py"; \
+	$(call handoff_expect_pass,GDS check on a matching GDS and LEF,$$gds_check $(HANDOFF_SELFTEST)/good.gds \
+	  $(HANDOFF_SELFTEST)/good.lef c2c_top --instances c2c_slice=6,gds_good); \
+	$(call handoff_expect_failure,GDS check on a LEF with another SIZE,right edge at,$$gds_check \
+	  $(HANDOFF_SELFTEST)/good.gds $(HANDOFF_SELFTEST)/wide.lef c2c_top,gds_size); \
+	$(call handoff_expect_failure,GDS check on a LEF with another ORIGIN,left edge at,$$gds_check \
+	  $(HANDOFF_SELFTEST)/good.gds $(HANDOFF_SELFTEST)/shifted.lef c2c_top,gds_origin); \
+	$(call handoff_expect_failure,GDS check on a GDS with another top cell,top cells are,$$gds_check \
+	  $(HANDOFF_SELFTEST)/renamed.gds $(HANDOFF_SELFTEST)/good.lef c2c_top,gds_name); \
+	$(call handoff_expect_failure,GDS check on a GDS with a stray second top cell,top cells are,$$gds_check \
+	  $(HANDOFF_SELFTEST)/two_tops.gds $(HANDOFF_SELFTEST)/good.lef c2c_top,gds_two_tops); \
+	$(call handoff_expect_failure,GDS check on a block missing one slice,5 instances of c2c_slice,$$gds_check \
+	  $(HANDOFF_SELFTEST)/five_slices.gds $(HANDOFF_SELFTEST)/good.lef c2c_top --instances c2c_slice=6,gds_slices); \
+	$(call handoff_expect_failure,GDS check on a LEF without SIZE,has no SIZE,$$gds_check \
+	  $(HANDOFF_SELFTEST)/good.gds $(HANDOFF_SELFTEST)/no_size.lef c2c_top,gds_no_size); \
+	$(call handoff_expect_failure,GDS check on a missing GDS,absent.gds is missing,$$gds_check \
+	  $(HANDOFF_SELFTEST)/absent.gds $(HANDOFF_SELFTEST)/good.lef c2c_top,gds_absent); \
+	$(call handoff_expect_pass,manifest check on a complete folder,python3 scripts/handoff/manifest.py check \
+	  $(HANDOFF_SELFTEST)/folder_good,manifest_good); \
+	$(call handoff_expect_failure,manifest check with an empty file,is empty,python3 scripts/handoff/manifest.py \
+	  check $(HANDOFF_SELFTEST)/folder_empty,manifest_empty); \
+	$(call handoff_expect_failure,manifest check with a missing file,is missing,python3 scripts/handoff/manifest.py \
+	  check $(HANDOFF_SELFTEST)/folder_missing,manifest_missing); \
+	$(call handoff_expect_failure,manifest check with a changed file,does not match,python3 \
+	  scripts/handoff/manifest.py check $(HANDOFF_SELFTEST)/folder_changed,manifest_changed); \
+	$(call handoff_expect_failure,manifest check with an unlisted file,not in the manifest,python3 \
+	  scripts/handoff/manifest.py check $(HANDOFF_SELFTEST)/folder_unlisted,manifest_unlisted); \
+	$(call handoff_expect_failure,manifest check without a manifest,No such file,python3 \
+	  scripts/handoff/manifest.py check $(HANDOFF_SELFTEST)/folder_none,manifest_none); \
+	$(call handoff_expect_failure,driving cell check on constraints with a driving cell,set_driving_cell,bash \
+	  scripts/handoff/check_no_driver.sh $(HANDOFF_SELFTEST)/driver.sdc,driver); \
+	$(call handoff_expect_failure,driving cell check on a missing file,missing,bash \
+	  scripts/handoff/check_no_driver.sh $(HANDOFF_SELFTEST)/absent.sdc,driver_absent); \
+	mkdir -p $(HANDOFF_SELFTEST)/constraints; cp constraints/*.sdc $(HANDOFF_SELFTEST)/constraints/; \
+	sed -i 's/-max 390 $$stream_inputs/-max 395 $$stream_inputs/' $(HANDOFF_SELFTEST)/constraints/c2c_slice_common.sdc; \
+	if cmp -s constraints/c2c_slice_common.sdc $(HANDOFF_SELFTEST)/constraints/c2c_slice_common.sdc; then \
+	  echo "handoff-selftest: FAIL: the edit left the slice constraints unchanged"; status=1; fi; \
+	$(call handoff_expect_failure,budgets with a stream budget off the block's,plus 55. not plus 50,tclsh \
+	  scripts/handoff/budgets.tcl $(HANDOFF_SELFTEST)/constraints $(HANDOFF_SELFTEST)/budgets.toml,budgets_stream); \
+	$(call handoff_expect_failure,block views check when that check is missing,check-views .* is missing,$(MAKE) \
+	  --no-print-directory handoff-check BUILD=$(BUILD) HANDOFF_VIEWS_CHECK= HANDOFF_DIR=$(HANDOFF_SELFTEST)/folder_good,views_missing); \
+	if [ $$status = 0 ]; then echo "handoff-selftest: PASS"; else echo "handoff-selftest: FAIL"; fi; \
+	exit $$status
