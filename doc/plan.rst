@@ -192,7 +192,7 @@ Receive path
 ============  =========  ===============================================================
 stage         domain     work
 ============  =========  ===============================================================
-1             rx word    input register at the south pins, lane markers
+1             rx word    input register at the south pins on the falling edge, lane markers
 2             rx word    deskew of up to three words per lane in flops, lock state machine
 3             rx word    idle decision, frame tracking, idle drop, descrambling
 4 to 6        rx word    RS syndromes, error location, correction
@@ -200,6 +200,19 @@ stage         domain     work
 8             rx word    write one word into the receive buffer
 9 and on      core       header prefetch, tag compare, read, 448-to-256 gearbox, stream register
 ============  =========  ===============================================================
+
+The PHY changes its data on the rising edge of the word clock that it
+forwards, anywhere from 0 to 420 ps after it. The input register therefore
+samples on the falling edge, in the middle of the word, and every later stage
+uses the rising edge. At SS the falling edge reaches the input register about
+600 ps plus the slice's word clock insertion after the rising edge at the pin,
+so the 470 ps that the slice allows for the PHY and the top leaves about
+300 ps of setup margin, and the next change of the data comes about 450 ps
+after the sampling edge at FF. A rising-edge capture behind a tree of 130 ps
+at FF needed hold delay on each of the 512 inputs (4,770 hold cells in
+``route-5``). The half cycle from the input register to the first deskew tap
+and the lane marker register holds only the idle byte count, and the receive
+path is one word cycle shorter than with a rising-edge capture.
 
 Lock and deskew
 ~~~~~~~~~~~~~~~

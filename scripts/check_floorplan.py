@@ -357,7 +357,7 @@ def main():
                 return (None, None)
             master = components[inst]["master"]
             inputs = [p for p, d in masters[master]["pins"].items() if d == "INPUT"]
-            if master.startswith(("SDFH", "DFF")) or masters[master]["class"] == "BLOCK":
+            if master.startswith(("SDFH", "SDFL", "DFF")) or masters[master]["class"] == "BLOCK":
                 return ("register", inst)
             if master.startswith("ICG"):
                 net = pins_of[inst].get("CLK")
@@ -374,7 +374,7 @@ def main():
         kind, head = trace(net) if net else (None, None)
         return head if kind == "port" else None
 
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    scan_flops = {name for name, c in components.items() if c["master"].startswith(("SDFH", "SDFL"))}
     other_flops = sorted(name for name, c in components.items()
                          if c["master"].startswith(("DFF", "ASYNC")) and name not in scan_flops)
     reset_sync = [name for name in other_flops if components[name]["master"].startswith("DFFASRHQN")]
@@ -404,7 +404,7 @@ def main():
                 inputs = [p for p, d in masters[master]["pins"].items() if d == "INPUT"]
                 if pin == "SI":
                     found.append(inst)
-                elif len(inputs) == 1 and not master.startswith(("SDFH", "DFF")):
+                elif len(inputs) == 1 and not master.startswith(("SDFH", "SDFL", "DFF")):
                     outputs = [p for p, d in masters[master]["pins"].items() if d == "OUTPUT"]
                     pending.extend(pins_of[inst][o] for o in outputs if o in pins_of[inst])
         return found
@@ -429,6 +429,9 @@ def main():
         report.check(closed and domains == {clock},
                      f"chain {index}: {len(order)} flops from scan_in[{index}] to scan_out[{index}], "
                      f"clocks {sorted(d or 'none' for d in domains)}")
+        edges = ["falling" if components[flop]["master"].startswith("SDFL") else "rising" for flop in order]
+        falling = edges.count("falling")
+        report.check(edges == sorted(edges), f"chain {index}: its {falling} falling-edge flops lead its rising-edge ones")
         if order:
             kind, source = trace(pins_of[order[-1]].get("D"))
             first_stage = kind == "register" and clock_of(source) not in (None, clock)

@@ -70,7 +70,7 @@ foreach clock $chain_clocks {
 set first_stages [dict create]
 set unclocked 0
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![regexp {^SDF[HL]} [[$inst getMaster] getName]]} continue
   set clock [clock_of $inst]
   if {![dict exists $chains $clock]} {
     incr unclocked
@@ -139,6 +139,20 @@ foreach clock $chain_clocks {
   }
   set order [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
 
+  # Put the falling-edge flops at the head of the chain, east to west. A
+  # rising-edge flop ahead of a falling-edge one would pass its bit on in
+  # the same cycle, and the chain would come out one bit short.
+  set falling {}
+  set rising {}
+  foreach inst $order {
+    if {[string match SDFL* [[$inst getMaster] getName]]} {
+      lappend falling [list [lindex [centre $inst] 0] $inst]
+    } else {
+      lappend rising $inst
+    }
+  }
+  set order [concat [lmap entry [lsort -integer -decreasing -index 0 $falling] { lindex $entry 1 }] $rising]
+
   # Never end on the first stage of a synchronizer: bring the last other
   # flop to the end
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
@@ -186,7 +200,7 @@ foreach clock $chain_clocks {
   $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
   $buffer setPlacementStatus PLACED
 
-  puts "scan stitch: chain $chain_index on $clock, [llength $order] flops in $strip_count strips, ends at [[lindex $order end] getName]"
+  puts "scan stitch: chain $chain_index on $clock, [llength $order] flops ([llength $falling] on the falling edge first) in $strip_count strips, ends at [[lindex $order end] getName]"
   incr chain_index
 }
 global_connect

@@ -1,8 +1,8 @@
 # Scan flop swap
 
-# Every DFFHQN becomes the SDFH of the same drive and threshold. SDFH stores
-# D as DFFHQN does and has QN only, so the function is unchanged while
-# scan_en is low. Flops with an asynchronous clear (the reset
+# Every DFFHQN becomes the SDFH of the same drive and threshold, and every
+# falling-edge DFFLQN its SDFL. The scan flops store D as their plain twins
+# do and have QN only, so the function is unchanged while scan_en is low. Flops with an asynchronous clear (the reset
 # synchronizers) have no scan twin and stay as they are.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -18,7 +18,7 @@ set plain_flops {}
 set other_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match DFFHQNx* $master_name]} {
+  if {[regexp {^DFF[HL]QNx} $master_name]} {
     lappend plain_flops $inst
   } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* $master_name]} {
     lappend other_flops "[$inst getName] ($master_name)"
@@ -26,8 +26,8 @@ foreach inst [$block getInsts] {
 }
 
 foreach inst $plain_flops {
-  regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt
-  set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> edge drive vt
+  set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
   set name [$inst getName]
   set nets {}
   foreach pin {CLK D QN} {
@@ -44,7 +44,7 @@ foreach inst $plain_flops {
 }
 global_connect
 
-puts "scan swap: [llength $plain_flops] flops swapped to SDFH, [llength $other_flops] left without a scan twin"
+puts "scan swap: [llength $plain_flops] flops swapped to SDFH or SDFL, [llength $other_flops] left without a scan twin"
 foreach entry $other_flops {
   puts "scan swap: kept $entry"
 }

@@ -32,8 +32,8 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive vt]} {
+    set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
     set scan_growth [expr {$scan_growth + [master_area $twin] - $area}]
   }
   switch -glob [$inst getName] {
@@ -45,9 +45,10 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core: cells with scan, grown by what the clock tree, repair,
-# hold buffers and taps added in the last placement, plus the macros, at
-# 62% utilization once routed, about 1.2 wide to 1 high
-set routed_growth 1.16
+# hold buffers and taps added in the last routed run, plus the macros, at
+# 62% utilization once routed, about 1.2 wide to 1 high. route-5 grew
+# 7,872 um2 of cells with scan to 8,928 um2.
+set routed_growth 1.134
 set utilization 0.62
 set aspect 1.2
 set routed_cell_area [expr {($cell_area + $scan_growth) * $routed_growth}]
