@@ -21,10 +21,10 @@ read_lef [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 read_lef [glob $platform/lef/fakeregfile_*.lef]
 
-# Cells kept out: the smallest drives crowd ASAP7's pins, DFFHQx4 and the
-# falling-edge and latch cells have no scan twin, scan flops and clock
+# Cells kept out: the smallest drives crowd ASAP7's pins, DFFHQx4,
+# DFFLQx4 and the latch cells have no scan twin, scan flops and clock
 # gates come only from the scan step and the wrappers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDF* ICG*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG*}
 
 # Registers as written, for the equivalence and structure checks
 set_design_rules -same_polarity
