@@ -42,7 +42,24 @@ set margin [expr {9 * $row_height}]
 # Channels stay 0.1 um under the 12 um limit, so that snapping the
 # slices to the routing tracks cannot widen them past it
 set channel [expr {floor((12.0 - 0.1) / $site_width) * $site_width}]
-set spine_width [expr {round(100.0 / $site_width) * $site_width}]
+
+# The spine holds the top's own cells: the counter copies at its edges, the
+# decoder, the ring register on the crossing, and the H-tree's root, turn
+# buffers and spine branch. Grown by half for the scan swap, the leaf tree
+# and hold cells, they fill 30% of a strip as tall as a slice, which leaves
+# room for the crossing wires and the north pins. It is never narrower
+# than a channel, which the H-tree's buffers need.
+set spine_cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "c2c_slice"} continue
+  set spine_cell_area [expr {$spine_cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set spine_growth 1.5
+set spine_density 0.30
+set spine_width [expr {max($channel, $site_width * ceil($spine_cell_area * $spine_growth / $spine_density / $slice_height / $site_width))}]
+puts [format "floorplan: spine cells %.1f um2, %.3f um wide at %.0f%% density after %.0f%% growth" \
+  $spine_cell_area $spine_width [expr {100 * $spine_density}] [expr {100 * ($spine_growth - 1)}]]
 
 # Lay out the row: the west slices, spine, the east slices
 set x $margin

@@ -122,8 +122,11 @@ set spine_ports [lmap entry [lsort -real -index 0 [lsort -dictionary -index 1 $m
 set spine_ports [lsearch -all -inline -not -exact $spine_ports core_clk]
 set west [expr {[llength $spine_ports] / 2}]
 set east [expr {[llength $spine_ports] - $west}]
-set west_tracks [lrange [free_tracks [expr {$clock_x - 30}] [expr {$clock_x - 2}]] end-[expr {$west - 1}] end]
-set east_tracks [lrange [free_tracks [expr {$clock_x + 2}] [expr {$clock_x + 30}]] 0 [expr {$east - 1}]]
+set west_tracks [lrange [free_tracks [expr {$spine_x0 + 0.5}] [expr {$clock_x - 0.5}]] end-[expr {$west - 1}] end]
+set east_tracks [lrange [free_tracks [expr {$clock_x + 0.5}] [expr {$spine_x1 - 0.5}]] 0 [expr {$east - 1}]]
+if {[llength $west_tracks] < $west || [llength $east_tracks] < $east} {
+  error "pins: the spine has [llength $west_tracks] and [llength $east_tracks] free tracks for $west and $east ports"
+}
 foreach name $spine_ports x [concat $west_tracks $east_tracks] {
   place_pin -pin_name $name -layer M5 -location [list $x $die_height] \
     -pin_size {0.024 0.3} -force_to_die_boundary
