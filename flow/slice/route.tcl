@@ -106,8 +106,12 @@ if {$drc_count > 0} {
   }
   close $report
   global_route -start_incremental
+  # A net at a violation may hold no wire yet
   foreach name $names {
-    odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
   global_route -end_incremental
   detailed_route -output_drc $build/5_2_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
