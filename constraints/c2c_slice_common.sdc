@@ -27,13 +27,14 @@ if {![info exists port_drivers] || $port_drivers} {
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
-# Transmit and receive streams: the top's 340 ps outside plus 50 ps for
-# the top's port buffer, wire and tap spread
+# Transmit and receive streams: the top's 340 ps outside plus 100 ps for
+# the top's port buffer and wire (up to 79 ps measured on the outputs at
+# the top's placement) and the H-tree's tap spread (20 ps)
 set stream_inputs [get_ports {tx_valid tx_first tx_reg tx_data[*]}]
 set stream_outputs [get_ports {rx_valid rx_first rx_last rx_error rx_reg rx_data[*]}]
-set_input_delay {*}$core_outside -max 390 $stream_inputs
+set_input_delay {*}$core_outside -max 440 $stream_inputs
 set_input_delay {*}$core_outside -min 0 $stream_inputs
-set_output_delay {*}$core_outside -max 390 $stream_outputs
+set_output_delay {*}$core_outside -max 440 $stream_outputs
 set_output_delay {*}$core_outside -min 0 $stream_outputs
 
 # Neighbour hops (schedule count and ring) take one core cycle from the

@@ -490,7 +490,10 @@ Floorplan
 ---------
 
 The slice is sized from its own synthesized netlist each time the floorplan
-runs. The figures below are from the routed run ``route-5``.
+runs. The growth to the routed slice is the one measured in ``route-5``
+(7,872 um2 of cells with scan grew to 8,928 um2, 13.4%), less part of its
+396 um2 of hold cells on the PHY inputs, which the falling-edge capture does
+without. The figures below are from the floorplan of ``route-6``.
 
 .. list-table::
    :header-rows: 1
@@ -500,22 +503,22 @@ runs. The figures below are from the routed run ``route-5``.
      - value
    * - standard cells, synthesized
      - measured
-     - 7,024 um2
+     - 7,030 um2
    * - scan swap
-     - each DFFHQN against its SDFH twin
+     - each DFFHQN against its SDFH twin, each DFFLQN against its SDFL
      - +848 um2
    * - growth to the routed slice
-     - clock tree, repair, hold cells and taps, 16% (placement measured 6.6%)
-     - 9,132 um2
+     - clock tree, repair, hold cells and taps, 13%
+     - 8,902 um2
    * - macros
      - 8 x 8.36 x 33.6 um plus 8 x 8.36 x 28.0 um
      - 4,120 um2
    * - core
      - (cells + macros) / 0.62, cut at 1.2 to 1
-     - 160.16 x 133.38 um
+     - 158.76 x 132.30 um
    * - die
      - core plus 1.08 um on each side for pins and rings
-     - 162.32 x 135.54 um
+     - 160.92 x 134.46 um (21,637 um2, goal 21,700 um2)
    * - receive/transmit boundary
      - synthesized area of the receive units against the transmit unit
      - 64% of the width from the inner edge
@@ -535,8 +538,14 @@ level with its partner. The slice routes on M1 to M5 and brings its supplies up
 on M5. The routed slice uses 61.08% of its core, and hold cells take 4.43% of
 its cell area.
 
-The top places the six slices in one row, the west three mirrored, with a spine
-of 100 um between slices 2 and 3:
+The top places the six slices in one row, the west three mirrored, with the
+spine between slices 2 and 3. The spine holds the top's own cells: the two
+counter copies at its edges, the configuration decoder, the ring register on
+the crossing, the H-tree's root and turn buffers, the spine branch, and the
+north pins of the spine, scan and reset. The ring and counter crossings are
+about 200 horizontal wires, which the spine's height gives room for many times
+over, and its 41 north pins take 4 um of its edge. Its width therefore follows from its
+cells:
 
 .. list-table::
    :header-rows: 1
@@ -544,29 +553,42 @@ of 100 um between slices 2 and 3:
    * - item
      - derivation
      - value
+   * - spine cells, synthesized
+     - measured, every top cell outside the slices
+     - 417.6 um2
+   * - spine width
+     - cells grown by 50% for scan, leaf tree and hold cells, at 30% density
+       over the slice height, at least one channel
+     - 15.44 um
    * - die width
-     - 2 x 2.43 + 6 x 162.324 + 4 x 11.88 + 100.008
-     - 1,126.3 um
+     - 2 x 2.43 + 6 x 160.92 + 4 x 11.88 + 15.44
+     - 1,033.3 um
    * - die height
-     - 135.54 + 2 x 2.43
-     - 140.40 um
+     - 134.46 + 2 x 2.43, to whole rows
+     - 139.32 um
+   * - die area
+     - goal 152,000 um2
+     - 143,960 um2
    * - channels
      - between neighbouring slices, after snapping to the M5 tracks
      - 11.87 to 11.92 um
    * - slice pitch P
      - slice width plus channel
-     - 174.2 um
+     - 172.8 um
 
-The strip is 8.0:1, shorter than the planned 11:1 because it holds six slices.
+The strip is 7.4:1, shorter than the planned 11:1 because it holds six slices.
 
 Port budgets
 ------------
 
 Every slice has one set of port budgets, which holds in all six placements.
 Core clock ports count from the mean arrival of ``core_clk`` at the slice's
-registers, and PHY ports from the word clock at the pin. The stream and PHY
-budgets are the top's figures plus 50 ps for the top's port buffer, wire and
-tap spread.
+registers, and PHY ports from the word clock at the pin. The stream budgets
+are the top's 340 ps plus 100 ps for the top: its port buffer and wire took
+up to 79 ps on the stream outputs and 30 ps on the inputs at the top's
+placement (``top-route-5``), and the H-tree's tap spread may take 20 ps. The
+slice keeps 218 ps of the cycle after uncertainty for the path between its
+pin and its register. The PHY budgets are the top's 420 ps plus 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -576,10 +598,10 @@ tap spread.
      - delay (ps)
    * - ``tx_*``
      - input
-     - 0 to 390
+     - 0 to 440
    * - ``rx_*``
      - output
-     - 0 to 390
+     - 0 to 440
    * - ``phy_rx_data*``
      - input
      - 0 to 470
@@ -627,11 +649,16 @@ Each slice builds its own trees from LVT buffers and hangs each register
 file's clock pin, through a buffer of its own, on the tree net that arrives 30
 to 40 ps ahead of the macro's interface registers. The slice hand-off states
 the mean arrival of its core clock at its registers, 172.5 ps from the slice
-pin at SS in ``route-5``. The spine's own registers hang on a leaf tree below
-a branch of LVT buffers from the root. The branch ends 60 ps, the leaf tree's
-share, before the slices' mean register arrival, which is the tap arrival plus
-the slice's own. LVT keeps the branch in step with the slices' trees at FF as
-well as at SS.
+pin at SS in ``route-5``. The spine's own registers hang on an LVT leaf tree
+below a branch that copies a tap's path and then the slice's own tree. From
+the root it runs to a tree buffer in the east inner channel and back into the
+spine over about the wire of a root-to-tap path, then through LVT delay
+cells, and the routing step hangs the leaf tree on the delay stage that brings
+the spine's registers nearest the slices' mean register arrival at SS, the
+tap arrival plus the slice's own. Because the H-tree's wire scales less from
+SS to FF than cells do, a branch of delay cells alone arrived 27 ps after the
+slices' registers at SS and 24 ps before them at FF (``flat-4``), and the
+spine's scan output missed hold at FF against the block's mean arrival.
 
 Flat timing of the routed block (``flat-2``) gave these figures at SS:
 

@@ -236,32 +236,45 @@ puts [format "htree: tap arrivals %s ps, mean %.1f, spread %.1f" \
 
 # Delay the spine's own registers to the slices' mean register arrival:
 # the tap arrival plus the slice's own insertion, less what the spine's
-# leaf tree will add. The delay cells are LVT like the slices' tree, so
-# that the branch keeps step with the slices at FF too: an RVT branch
-# matched at SS came 47 ps early at FF and failed hold at the top's ports.
+# leaf tree will add. The branch copies a tap's path first: a buffer of the
+# tree in the east inner channel, reached over the same M6 and M7 wire as a
+# tap and returning as far, so that the wire's share of the delay is the
+# same at SS and FF. LVT delay cells then stand in for the slice's own LVT
+# tree. A branch of delay cells alone came 27 ps late at SS and 24 ps early
+# at FF, because the H-tree's wire scales less between corners than cells.
+# The chain runs two stages past the target, and the routing step hangs
+# the leaf tree on the stage that meets it once that tree is built.
 set spine_leaf 60.0
 set spine_target [expr {$tap_mean + $slice_latency - $spine_leaf}]
-set spine_net $root_out
-set spine_y $tree_y
+set return_x [expr {$inner_x(east) - 2.0}]
+set spine_net [add_buffer htree_spine_return $tree_buffer $return_x [expr {$tree_y - 2.0}] $root_out]
+assign_ndr -ndr clock_tree -net [$spine_net getName]
+lappend tree_nets $spine_net
+set spine_y [expr {$tree_y - $slice_pitch / 2}]
 set stages 0
-set spine_arrival [get_property [get_pins htree_root/Y] arrival_max_rise]
+set extra -1
+estimate_parasitics -placement
+set spine_arrival [get_property [get_pins htree_spine_return/Y] arrival_max_rise]
 while {$stages < 40} {
   set spine_y [expr {$spine_y - 2.0}]
   incr stages
-  set spine_net [add_buffer htree_spine_delay$stages BUFx4_ASAP7_75t_L $root_x $spine_y $spine_net]
+  set spine_net [add_buffer htree_spine_delay$stages BUFx4_ASAP7_75t_L [expr {$root_x + 2.0}] $spine_y $spine_net]
   estimate_parasitics -placement
   set previous $spine_arrival
   set spine_arrival [get_property [get_pins htree_spine_delay$stages/Y] arrival_max_rise]
-  # Stop within half a stage of the target
-  if {$spine_target - $spine_arrival < ($spine_arrival - $previous) / 2} break
+  if {$extra < 0 && $spine_target - $spine_arrival < ($spine_arrival - $previous) / 2} {
+    set extra 0
+    set target_stage $stages
+  }
+  if {$extra >= 0 && [incr extra] > 2} break
 }
 foreach iterm $sinks {
   if {[[$iterm getInst] getMaster] ne [$slice(0) getMaster]} {
     $iterm connect $spine_net
   }
 }
-puts [format "htree: spine branch %d stages, %.1f ps at its tap for a target of %.1f ps" \
-  $stages $spine_arrival $spine_target]
+puts [format "htree: spine branch %d stages, stage %d nearest the target of %.1f ps, %.1f ps at the last" \
+  $stages $target_stage $spine_target $spine_arrival]
 
 # Measure the taps again with the spine branch on the root
 set arrivals [tap_arrivals]

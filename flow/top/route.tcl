@@ -40,10 +40,81 @@ set spine_tap [lindex [lsort -dictionary [lmap inst [$block getInsts] {
 }]] end]
 set spine_net [[[$block findInst $spine_tap] findITerm Y] getNet]
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets [$spine_net getName] -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
+clock_tree_synthesis -clk_nets [$spine_net getName] -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -max_skew 10
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Clock arrival at a pin in one scene, midway between early and late, in ps
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set values {}
+  foreach {all early late} [regexp -all -inline {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+    lappend values [expr {($early + $late) / 2}]
+  }
+  if {![llength $values]} {
+    error "route: no clock arrival at [get_full_name $pin] in $scene"
+  }
+  tcl::mathfunc::min {*}$values
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Hang the leaf tree on the stage of the spine's delay chain that brings
+# the spine's registers nearest the slices' mean register arrival at SS:
+# the tap arrival plus the slice's own insertion. The leaf tree's own delay
+# is only known now. Stages past the chosen one are removed.
+set spine_clock_pins [get_pins -of_objects [get_cells -filter "is_sequential == 1" u_spine.*] -filter "is_clock == 1"]
+set tap_arrivals {}
+foreach pin [get_pins u_slice*/core_clk] {
+  lappend tap_arrivals [clock_arrival $pin slow]
+}
+set slice_mean [expr {[mean $tap_arrivals] + $slice_latency}]
+set spine_mean [mean [lmap pin $spine_clock_pins { clock_arrival $pin slow }]]
+set last_out [clock_arrival [get_pins $spine_tap/Y] slow]
+set chain [lsort -dictionary [lmap inst [$block getInsts] {
+  if {![string match htree_spine_delay* [$inst getName]]} continue
+  $inst getName
+}]]
+set best ""
+foreach stage $chain {
+  set off [expr {$spine_mean - ($last_out - [clock_arrival [get_pins $stage/Y] slow]) - $slice_mean}]
+  if {$best eq "" || abs($off) < abs($best_off)} {
+    set best $stage
+    set best_off $off
+  }
+}
+if {$best ne $spine_tap} {
+  set leaf_net [[[$block findInst $best] findITerm Y] getNet]
+  set removed [lrange $chain [expr {[lsearch -exact $chain $best] + 1}] end]
+  set removed_nets [lmap stage $removed { [[[$block findInst $stage] findITerm Y] getNet] getName }]
+  unset_dont_touch [get_nets [concat [list [$leaf_net getName]] $removed_nets]]
+  unset_dont_touch [get_cells $removed]
+  foreach iterm [$spine_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+  }
+  foreach stage $removed {
+    odb::dbInst_destroy [$block findInst $stage]
+  }
+  foreach name $removed_nets {
+    odb::dbNet_destroy [$block findNet $name]
+  }
+  set_dont_touch [get_nets [$leaf_net getName]]
+  estimate_parasitics -placement
+}
+set spine_mean [mean [lmap pin $spine_clock_pins { clock_arrival $pin slow }]]
+set fast_taps [lmap pin [get_pins u_slice*/core_clk] { clock_arrival $pin fast }]
+set fast_spine [mean [lmap pin $spine_clock_pins { clock_arrival $pin fast }]]
+puts [format "route: spine leaf tree on %s, spine registers at %.1f ps against %.1f ps at SS (%+.1f)" \
+  $best $spine_mean $slice_mean [expr {$spine_mean - $slice_mean}]]
+puts [format "route: at FF the spine registers arrive %.1f ps, %.1f ps after the mean tap" \
+  $fast_spine [expr {$fast_spine - [mean $fast_taps]}]]
 
 # Read the constraints again, so that port budgets follow the built tree
 read_sdc constraints/c2c_top_func.sdc
@@ -58,7 +129,7 @@ checkpoint 6_1_cts
 # Keep the H-tree on M6 and M7 and route globally
 set tree_nets [list core_clk]
 foreach inst [$block getInsts] {
-  if {[regexp {^htree_(root|west_|east_)} [$inst getName]]} {
+  if {[regexp {^htree_(root|west_|east_|spine_return)} [$inst getName]]} {
     lappend tree_nets [[[$inst findITerm Y] getNet] getName]
   }
 }
