@@ -1,8 +1,9 @@
-# Top ports over their slice pins
+# Top ports and scan order
 
 PORTS_WORK ?= $(BUILD)/ports
 PORTS_TOP_DEF ?= $(BUILD)/c2c_top/7_final.def
 PORTS_SLICE_LEF ?= $(BUILD)/c2c_slice/c2c_slice.lef
+FLOORPLAN_SELFTEST_DEF ?= $(BUILD)/c2c_slice/3_place.def
 CHECK_PORTS := python3 scripts/check_ports.py
 
 $(PORTS_WORK):
@@ -62,3 +63,42 @@ check-ports-selftest: | $(PORTS_WORK)
 	$(call ports_expect_fail,missing_def,is missing,$(PORTS_WORK)/no_such.def $(PORTS_SLICE_LEF)) \
 	echo "check-ports-selftest: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The floorplan check must fail its falling-edge order rule on a slice where
+# one falling-edge flop turns rising-edge ahead of another falling-edge one
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: | $(PORTS_WORK)
+	@echo "check-floorplan-selftest: writing a reordered copy of $(FLOORPLAN_SELFTEST_DEF)"
+	@test -f $(FLOORPLAN_SELFTEST_DEF)
+	# Pick an SDFL flop whose output feeds the scan input of another SDFL flop.
+	# The last falling-edge flop of a chain would not break the order when swapped.
+	@flop=$$(awk ' \
+	  function examine(text,   count, word, i, driver, follower) { \
+	    count = split(text, word, " "); driver = ""; follower = ""; \
+	    for (i = 1; i + 2 <= count; i++) if (word[i] == "(" && (word[i + 1] in falling)) { \
+	      if (word[i + 2] == "QN") driver = word[i + 1]; else if (word[i + 2] == "SI") follower = word[i + 1]; } \
+	    return driver != "" && follower != "" && driver != follower ? driver : ""; } \
+	  /^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && $$3 ~ /^SDFL/ { falling[$$2] = 1 } \
+	  /^NETS/ { nets = 1; next } /^END NETS/ { nets = 0 } \
+	  nets { text = text " " $$0; if ($$0 ~ /;[ \t]*$$/) { found = examine(text); text = ""; if (found != "") { print found; exit } } }' \
+	  $(FLOORPLAN_SELFTEST_DEF)); \
+	if [ -z "$$flop" ]; then \
+	  echo "check-floorplan-selftest: FAIL, no SDFL flop feeds another one's scan input in $(FLOORPLAN_SELFTEST_DEF)"; exit 1; fi; \
+	echo "check-floorplan-selftest: swapping $$flop to SDFH"; \
+	FLOP="$$flop" awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && $$2 == ENVIRON["FLOP"] { sub(/^SDFL/, "SDFH", $$3) } { print }' \
+	  $(FLOORPLAN_SELFTEST_DEF) > $(PORTS_WORK)/rising_first.def
+	@cmp -s $(FLOORPLAN_SELFTEST_DEF) $(PORTS_WORK)/rising_first.def && \
+	  { echo "check-floorplan-selftest: FAIL, the copy is unchanged"; exit 1; } || true
+	@python3 scripts/check_floorplan.py $(FLOORPLAN_SELFTEST_DEF) > $(PORTS_WORK)/floorplan_source.log 2>&1 || true
+	@if python3 scripts/check_floorplan.py $(PORTS_WORK)/rising_first.def > $(PORTS_WORK)/floorplan_rising_first.log 2>&1; then \
+	  echo "check-floorplan-selftest: FAIL, the check passed"; exit 1; fi; \
+	line=$$(grep -Em1 '^check_floorplan: FAIL: chain [0-9]+: its [0-9]+ falling-edge flops lead its rising-edge ones' \
+	  $(PORTS_WORK)/floorplan_rising_first.log) || \
+	  { echo "check-floorplan-selftest: FAIL, the order rule did not fail"; exit 1; }; \
+	chain=$$(echo "$$line" | sed -E 's/.*: chain ([0-9]+):.*/\1/'); \
+	grep -Eq "^check_floorplan: pass: chain $$chain: its [0-9]+ falling-edge flops lead" $(PORTS_WORK)/floorplan_source.log || \
+	  { echo "check-floorplan-selftest: FAIL, chain $$chain fails the order rule on the source too"; exit 1; }; \
+	echo "check-floorplan-selftest: pass, $$line"; \
+	echo "check-floorplan-selftest: 1 passed, 0 failed"
