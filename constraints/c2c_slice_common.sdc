@@ -27,14 +27,15 @@ if {![info exists port_drivers] || $port_drivers} {
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
-# Transmit and receive streams: the top's 340 ps outside plus 100 ps for
-# the top's port buffer and wire (up to 79 ps measured on the outputs at
-# the top's placement) and the H-tree's tap spread (20 ps)
+# Transmit and receive streams: the top's 340 ps outside, plus the top's
+# port buffer and wire as measured at its placement (30 ps in, 79 ps out),
+# the H-tree's tap spread (20 ps) and 5% on the unshared clock paths of
+# the top (25 ps)
 set stream_inputs [get_ports {tx_valid tx_first tx_reg tx_data[*]}]
 set stream_outputs [get_ports {rx_valid rx_first rx_last rx_error rx_reg rx_data[*]}]
-set_input_delay {*}$core_outside -max 440 $stream_inputs
+set_input_delay {*}$core_outside -max 415 $stream_inputs
 set_input_delay {*}$core_outside -min 0 $stream_inputs
-set_output_delay {*}$core_outside -max 440 $stream_outputs
+set_output_delay {*}$core_outside -max 465 $stream_outputs
 set_output_delay {*}$core_outside -min 0 $stream_outputs
 
 # Neighbour hops (schedule count and ring) take one core cycle from the

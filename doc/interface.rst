@@ -147,8 +147,13 @@ PHY ports
 cycle. Frames are whole: six consecutive words. While ``phy_tx_rst_n`` is low,
 and until the transmit buffer has reopened, the sender sends idle words.
 
-``phy_rx_data`` is sampled at each rising edge of ``phy_rx_clk``. Each lane may
-lag the earliest lane by up to three words.
+The PHY changes ``phy_rx_data`` 0 to 420 ps after each rising edge of
+``phy_rx_clk`` at the pins, and the slice samples it at each falling edge, in
+the middle of the word. The falling edge reaches the input register about
+200 ps after it reaches the pin at SS and 120 ps at FF (``route-6``), so the
+word clock's high phase must last 40% to 60% of its period. Each lane may lag
+the earliest lane by up to three words. After ``phy_rx_rst_n`` rises the
+receiver hunts for lock, and no word is used before the lanes are aligned.
 
 Registers
 ---------

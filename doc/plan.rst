@@ -482,7 +482,11 @@ Every flop except the reset synchronizers' is a scan flop. Each slice has one
 chain per clock domain (``scan_in[0]``/``scan_out[0]`` for the core clock, ``[1]``
 for the receive word clock, ``[2]`` for the transmit word clock) and the spine
 has one, so the top has 19 chains. No chain mixes clock domains, so no lock-up
-latches are needed. No chain ends on the first stage of a synchronizer. Clock
+latches are needed. The receive word chain holds the 512 falling-edge input
+registers, which come first, right behind ``scan_in[1]``: a falling-edge flop
+behind a rising-edge one would take its bit in the same cycle, and the chain
+would shift as one flop shorter. No chain ends on the first stage of a
+synchronizer. Clock
 gates are the kit's ICG cells behind a wrapper, with their test enable on
 ``scan_en``.
 
@@ -583,12 +587,15 @@ Port budgets
 
 Every slice has one set of port budgets, which holds in all six placements.
 Core clock ports count from the mean arrival of ``core_clk`` at the slice's
-registers, and PHY ports from the word clock at the pin. The stream budgets
-are the top's 340 ps plus 100 ps for the top: its port buffer and wire took
-up to 79 ps on the stream outputs and 30 ps on the inputs at the top's
-placement (``top-route-5``), and the H-tree's tap spread may take 20 ps. The
-slice keeps 218 ps of the cycle after uncertainty for the path between its
-pin and its register. The PHY budgets are the top's 420 ps plus 50 ps.
+registers, and PHY ports from the word clock at the pin. A stream budget is
+the top's 340 ps plus the top's share: its port buffer and wire as measured
+at the top's placement (``top-route-5``: up to 30 ps on the inputs and 79 ps
+on the outputs), the H-tree's tap spread (20 ps) and 5% on the clock paths
+that the slice's registers and the top's reference do not share (25 ps). That
+gives the top 75 ps on the inputs and 125 ps on the outputs. The slice then
+keeps 243 ps of the cycle after uncertainty from its input pin to its
+register and 193 ps from its register to its output pin. The PHY budgets are
+the top's 420 ps plus 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -598,10 +605,10 @@ pin and its register. The PHY budgets are the top's 420 ps plus 50 ps.
      - delay (ps)
    * - ``tx_*``
      - input
-     - 0 to 440
+     - 0 to 415
    * - ``rx_*``
      - output
-     - 0 to 440
+     - 0 to 465
    * - ``phy_rx_data*``
      - input
      - 0 to 470
@@ -623,9 +630,9 @@ Every port loads 5 fF and is driven by a BUFx4_ASAP7_75t_R.
 A neighbour hop takes one core cycle from a register in one slice to a
 register in the next. Every slice has the same tree, so neighbours differ only
 by the tap spread of the H-tree and its variation. Of the 658 ps left after
-uncertainty, the sending slice takes 200 ps to its pin, 60 ps cover the skew
-and 10 ps the channel, so the receiving slice sees its inputs by 300 ps and
-keeps 358 ps for the path across it. For hold, 40 ps cover the skew at FF, so
+uncertainty, the sending slice takes 180 ps to its pin, 60 ps cover the skew
+and 10 ps the channel, so the inputs arrive by 250 ps, within the 300 ps that
+the receiving slice allows them, and it keeps 358 ps for the path across it. For hold, 40 ps cover the skew at FF, so
 outputs change no earlier than 20 ps after the clock and inputs may change
 20 ps before it. The register that drives each hop output stands beside its
 output pin, because the output side has the smaller share of the cycle.
@@ -708,11 +715,19 @@ and the playout pipeline; their findings are part of this specification.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``b902ec5``, the last change to ``rtl/``. Both
-levels have been routed, streamed to GDS and run through the whole sign-off
-from that RTL, and the bench covers 100% of its lines and branches. From here
-on an RTL change needs a reason from a report, a review finding or a failing
-test. The outlines at freeze are:
+The RTL was frozen at commit ``b902ec5``. Both levels had been routed,
+streamed to GDS and run through the whole sign-off from that RTL, and the
+bench covered 100% of its lines and branches. From there on an RTL change
+needs a reason from a report, a review finding or a failing test.
+
+One change has been made since. Commit ``522343c`` samples the receive word
+at the pins on the falling edge of the word clock (see Receive path). Its
+reason is the routed run ``route-5``, which carried 4,770 hold cells, almost
+all on the 512 receive inputs, behind the rising-edge capture. ``route-6``,
+the same RTL with the falling-edge capture, has 1,744.
+
+The outlines at freeze, which miss the die-area goals of 21,700 um2 and
+152,000 um2, were:
 
 .. list-table::
    :header-rows: 1
@@ -726,6 +741,8 @@ test. The outlines at freeze are:
    * - ``c2c_top``
      - 1126.332 x 140.400 um (158,137 um2)
      - six slices, the spine and 2.43 um margins
+
+The Floorplan section gives the present ones.
 
 Still open at freeze, with their figures in the open items of the sign-off
 configuration: the slice's static drop, the top's static drop with the new

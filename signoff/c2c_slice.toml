@@ -92,11 +92,11 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "tx_*"
-input_ns = [0.0, 0.440]
+input_ns = [0.0, 0.415]
 
 [[timing.port]]
 name = "rx_*"
-output_ns = [0.0, 0.440]
+output_ns = [0.0, 0.465]
 
 [[timing.port]]
 name = "phy_rx_data*"

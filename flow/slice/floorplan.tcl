@@ -46,10 +46,10 @@ foreach inst [$block getInsts] {
 
 # Size the core: cells with scan, grown by what the clock tree, repair,
 # hold buffers and taps added in the last routed run, plus the macros, at
-# 62% utilization once routed, about 1.2 wide to 1 high. route-5 grew
-# 7,872 um2 of cells with scan to 8,928 um2 (13.4%), of which 396 um2 were
-# hold cells on the PHY inputs that the falling-edge capture does without.
-set routed_growth 1.13
+# 62% utilization once routed, about 1.2 wide to 1 high. route-6 grew
+# 7,878 um2 of cells with scan to 8,763 um2 (11.2%) with the falling-edge
+# capture, route-5 to 8,928 um2 without it.
+set routed_growth 1.12
 set utilization 0.62
 set aspect 1.2
 set routed_cell_area [expr {($cell_area + $scan_growth) * $routed_growth}]
