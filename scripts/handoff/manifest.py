@@ -28,29 +28,32 @@ def stamp_time(path):
 
 
 def commit_at(moment):
-    """Commit that was HEAD at a given time, from the branch's history."""
+    """Commit that was HEAD at a given time, from the branch's history"""
     commit = git("rev-list", "-1", f"--before={moment.isoformat()}", "HEAD")
     return commit[:12] if commit else "before the branch's history"
 
 
 def describe_stage(build, stage):
-    """Text naming a flow stage by its log, its stamp and the commit at its start."""
-    name, log, stamp = stage.split(":")
-    log_path = os.path.join(build, log)
-    stamp_path = os.path.join(build, stamp)
-    for path in (log_path, stamp_path):
+    """Text naming a flow stage by its log, its stamp and the commits around it"""
+    name, log, stamp, synth_stamp = stage.split(":")
+    paths = [os.path.join(build, relative) for relative in (log, stamp, synth_stamp)]
+    for path in paths:
         if not os.path.isfile(path):
             raise FileNotFoundError(f"stage {name}: {path} is missing")
-    started = stamp_time(stamp_path)
+    log_path, stamp_path, synth_path = paths
+    stamped = stamp_time(stamp_path)
     stamp_sum = open(stamp_path).read().split()[0]
+    # The flow reads the work tree and records no commit, so name the commits
+    # that were HEAD when the level was synthesized and when the stage was stamped
     return (f"stage {name}, log {log} of {stamp_time(log_path):%Y-%m-%d %H:%M} UTC, "
-            f"stamp {stamp_sum[:12]} of {started:%Y-%m-%d %H:%M} UTC, commit {commit_at(started)} then")
+            f"input stamp {stamp_sum[:12]} of {stamped:%H:%M} UTC; HEAD {commit_at(stamp_time(synth_path))} "
+            f"at synthesis, {commit_at(stamped)} at the stage")
 
 
 def write(args):
     head = git("rev-parse", "HEAD")[:12]
-    dirty = git("status", "--porcelain", "--untracked-files=no")
-    tree = "with local changes" if dirty else "clean"
+    dirty = git("status", "--porcelain", "--", *args.inputs)
+    tree = "its inputs changed in the work tree" if dirty else "its inputs as committed"
     rows = []
     print(f"manifest: hashing the files of {args.folder}")
     # Each line is FILE|SOURCE|MADE-BY, where MADE-BY is stage:NAME:LOG:STAMP, repo or handoff:LOG
@@ -131,6 +134,7 @@ def main():
     writer.add_argument("--build", required=True)
     writer.add_argument("--entries", required=True, help="file of FILE|SOURCE|MADE-BY lines")
     writer.add_argument("--notes", required=True, help="text for the manifest's head")
+    writer.add_argument("--inputs", nargs="+", required=True, help="repository paths that this run reads")
     checker = commands.add_parser("check")
     checker.add_argument("folder")
     args = parser.parse_args()

@@ -8,10 +8,10 @@ HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD)
 HANDOFF_CORNERS := SS:slow TT:typical FF:fast
 HANDOFF_SLICE_COUNT := 6
 
-# Stages of the flow that made the copied files, as stage:NAME:LOG:STAMP
-HANDOFF_SLICE_FINAL := stage:slice-final:c2c_slice/6_final.log:c2c_slice/6_final.md5
-HANDOFF_TOP_FINAL := stage:top-final:c2c_top/7_final.log:c2c_top/7_final.md5
-handoff_slice_views = stage:slice-final:c2c_slice/views_$(1).log:c2c_slice/views.md5
+# Stages of the flow that made the copied files, as stage:NAME:LOG:STAMP:SYNTHESIS-STAMP
+HANDOFF_SLICE_FINAL := stage:slice-final:c2c_slice/6_final.log:c2c_slice/6_final.md5:synth/c2c_slice.md5
+HANDOFF_TOP_FINAL := stage:top-final:c2c_top/7_final.log:c2c_top/7_final.md5:synth/c2c_top.md5
+handoff_slice_views = stage:slice-final:c2c_slice/views_$(1).log:c2c_slice/views.md5:synth/c2c_slice.md5
 
 # Files copied into the hand-off, as DESTINATION|SOURCE|MADE-BY
 HANDOFF_COPIES := \
@@ -27,7 +27,8 @@ HANDOFF_COPIES := \
   c2c_top/c2c_top.v|$(HANDOFF_TOP)/7_final.v|$(HANDOFF_TOP_FINAL) \
   c2c_top/c2c_top.spef|$(HANDOFF_TOP)/7_final.spef|$(HANDOFF_TOP_FINAL) \
   $(foreach sdc,$(sort $(wildcard constraints/c2c_slice_*.sdc constraints/c2c_top_*.sdc)),$(sdc)|$(sdc)|repo) \
-  c2c_top/htree.tcl|flow/top/htree.tcl|repo
+  c2c_top/htree.tcl|flow/top/htree.tcl|repo \
+  README.rst|scripts/handoff/README.rst|repo
 
 handoff_field = $(word $(2),$(subst |, ,$(1)))
 
@@ -68,7 +69,8 @@ handoff:
 	    >> $(HANDOFF_LOGS)/entries.txt;)
 
 	python3 scripts/handoff/manifest.py write $(HANDOFF_DIR) --build $(BUILD) --entries $(HANDOFF_LOGS)/entries.txt \
-	  --notes scripts/handoff/notes.txt
+	  --notes scripts/handoff/notes.txt --inputs constraints flow/common flow/handoff flow/top/htree.tcl scripts/handoff \
+	  scripts/mk/handoff.mk
 	@$(MAKE) --no-print-directory handoff-check BUILD=$(BUILD)
 
 # The block's Liberty against flat timing. Until that check exists this step fails.
