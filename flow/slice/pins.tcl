@@ -1,6 +1,11 @@
 # c2c_slice pin placement
 
-# North and south pins on M5 tracks, inner and outer pins on M4 tracks
+# North and south pins on M5 tracks, inner and outer pins on M4 tracks.
+# Pins reach 0.3 um into the slice: the top's router enters a pin at a
+# crossing track and runs its wire 39 nm past it, which left the slice's
+# 84 nm pins and ran into its blockage 147 times.
+set m5_pin_size {0.024 0.3}
+set m4_pin_size {0.3 0.024}
 set m5_offset 0.012
 set m5_pitch 0.048
 set m4_offset 0.012
@@ -25,7 +30,7 @@ proc spread_ports {names y from to} {
   set index 0
   foreach name $names {
     set x [on_track [expr {$from + ($index + 0.5) * $step}] $::m5_offset $::m5_pitch]
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size $::m5_pin_size -force_to_die_boundary
     incr index
   }
 }
@@ -35,7 +40,7 @@ set north_y $die_height
 set south_y 0.0
 
 # Core clock at the middle of the north edge, the same place in mirrored copies
-place_pin -pin_name core_clk -layer M5 -location [list [on_track $mid_x $m5_offset $m5_pitch] $north_y] -force_to_die_boundary
+place_pin -pin_name core_clk -layer M5 -location [list [on_track $mid_x $m5_offset $m5_pitch] $north_y] -pin_size $m5_pin_size -force_to_die_boundary
 
 # Reset and scan beside the clock
 set window 3.0
@@ -74,14 +79,14 @@ set y [expr {$die_height - 1.5}]
 foreach {inner outer} $hop_pairs {
   foreach inner_name [port_names $inner] outer_name [port_names $outer] {
     set track_y [on_track $y $m4_offset $m4_pitch]
-    place_pin -pin_name $inner_name -layer M4 -location [list 0 $track_y] -force_to_die_boundary
-    place_pin -pin_name $outer_name -layer M4 -location [list $die_width $track_y] -force_to_die_boundary
+    place_pin -pin_name $inner_name -layer M4 -location [list 0 $track_y] -pin_size $m4_pin_size -force_to_die_boundary
+    place_pin -pin_name $outer_name -layer M4 -location [list $die_width $track_y] -pin_size $m4_pin_size -force_to_die_boundary
     set y [expr {$y - $hop_pitch}]
   }
 }
 
 # Strap inputs on the inner edge below the hops
 foreach name [port_names {slice_id[*]}] {
-  place_pin -pin_name $name -layer M4 -location [list 0 [on_track $y $m4_offset $m4_pitch]] -force_to_die_boundary
+  place_pin -pin_name $name -layer M4 -location [list 0 [on_track $y $m4_offset $m4_pitch]] -pin_size $m4_pin_size -force_to_die_boundary
   set y [expr {$y - $hop_pitch}]
 }

@@ -44,6 +44,10 @@ clock_tree_synthesis -clk_nets [$spine_net getName] -buf_list {BUFx4_ASAP7_75t_L
   -max_skew 10
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+
+# Estimate the H-tree as the M6 that it runs on again, not as the leaf
+# tree's M5, which made the taps 70 ps late
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
 # Clock arrival at a pin in one scene, midway between early and late, in ps
