@@ -14,12 +14,13 @@ if {$commit eq ""} {
 # Figures of the derivation that the constraints do not hold as values. They
 # are the specification's (Lynton-C2C specification, sections Port budgets
 # and Core clock tree), and the arithmetic below must close on them.
-set top_margin 50
-set hop_sender_share 200
+set stream_port_wire {input 30 output 79}
+set tap_spread_target 20
+set unshared_variation 25
+set phy_margin 50
 set hop_skew 60
 set hop_channel 10
 set hop_hold_skew 40
-set tap_spread_target 20
 
 set failures 0
 proc fail {text} {
@@ -209,9 +210,9 @@ foreach mode {func shift} {
     continue
   }
   set cycle [expr {$period - $setup_uncertainty}]
-  set sender [expr {$period - [dict get $out_window max]}]
+  set sender [expr {$cycle - [dict get $out_window max]}]
   set receiver [expr {$cycle - [dict get $in_window max]}]
-  set unassigned [expr {[dict get $in_window max] - $sender - $hop_skew - $hop_channel}]
+  set arrival [expr {$sender + $hop_skew + $hop_channel}]
   set hold_cover [expr {-[dict get $out_window min] - [dict get $in_window min]}]
 
   dict for {key window} $slice_windows {
@@ -231,17 +232,35 @@ foreach mode {func shift} {
         fail "$mode: no top budget on $top_ports for slice ports $ports"
         continue
       }
-      set added [expr {$maximum - [dict get $top_window max]}]
-      if {$added != $top_margin} {
-        fail "$mode: $ports max [ps $maximum] is the top's [ps [dict get $top_window max]] plus\
-          [ps $added], not plus $top_margin"
-      }
+      set top_max [dict get $top_window max]
+      set share [expr {$maximum - $top_max}]
       if {$minimum != [dict get $top_window min]} {
         fail "$mode: $ports min [ps $minimum] differs from the top's [ps [dict get $top_window min]]"
       }
-      set derivation "The block's budget on $top_ports, [ps [dict get $top_window min]] to\
-        [ps [dict get $top_window max]] ps, plus [ps $added] ps on the maximum for the top's port buffer,\
-        wire and tap spread."
+      if {[string match phy_* $ports]} {
+        if {$share != $phy_margin} {
+          fail "$mode: $ports max [ps $maximum] is the top's [ps $top_max] plus [ps $share], not plus $phy_margin"
+        }
+        set derivation "The block's budget on $top_ports, [ps [dict get $top_window min]] to [ps $top_max] ps,\
+          plus [ps $share] ps on the maximum, as the specification gives."
+      } else {
+        set wire [dict get $stream_port_wire $direction]
+        set parts [expr {$wire + $tap_spread_target + $unshared_variation}]
+        if {$share < $parts} {
+          fail "$mode: $ports max [ps $maximum] is the top's [ps $top_max] plus [ps $share],\
+            less than the $parts ps of the top's share"
+        }
+        if {$direction eq "input"} {
+          set kept "the slice keeps [ps [expr {$period - $setup_uncertainty - $maximum}]] ps from its pin to its register"
+        } else {
+          set kept "the slice keeps [ps [expr {$period - $setup_uncertainty - $maximum}]] ps from its register to its pin"
+        }
+        set derivation "The block's budget on $top_ports, [ps [dict get $top_window min]] to [ps $top_max] ps,\
+          plus the top's share of [ps $share] ps on the maximum: its port buffer and wire ($wire ps as measured\
+          at the top's placement), the H-tree's tap spread ($tap_spread_target ps) and 5% on the clock paths\
+          that the slice's registers and the top's reference do not share ($unshared_variation ps)[expr {$share > $parts ?\
+          ", with [ps [expr {$share - $parts}]] ps of rounding" : ""}]. Of the cycle after uncertainty, $kept."
+      }
     } elseif {$mode ne "func" && ($ports eq $hop_outputs || $ports eq $hop_inputs)} {
       set func_window [window_of $func_windows $ports $direction]
       if {$func_window ne $window} {
@@ -249,20 +268,19 @@ foreach mode {func shift} {
       }
       set derivation "The functional mode's window, kept unchanged at the [ps $period] ps shift period."
     } elseif {$ports eq $hop_outputs} {
-      set derivation "One core cycle from a register in this slice to one in the neighbour.\
-        The sending slice keeps [ps $period] - [ps $maximum] = [ps $sender] ps to its pin, setup\
-        uncertainty included. For hold, outputs change no earlier than [ps [expr {-$minimum}]] ps after\
-        the clock."
+      set derivation "One core cycle from a register in this slice to one in the neighbour. Of the\
+        [ps $period] - [ps $setup_uncertainty] = [ps $cycle] ps after uncertainty, the sending slice keeps\
+        [ps $cycle] - [ps $maximum] = [ps $sender] ps to its pin. For hold, outputs change no earlier than\
+        [ps [expr {-$minimum}]] ps after the clock."
     } elseif {$ports eq $hop_inputs} {
-      set derivation "Of the [ps $period] - [ps $setup_uncertainty] = [ps $cycle] ps of the cycle,\
-        the sending slice takes [ps $sender] ps to its pin, $hop_skew ps cover the skew between neighbours\
-        (the H-tree's tap spread, $tap_spread_target ps at most, and its on-chip variation) and\
-        $hop_channel ps the channel, and [ps $unassigned] ps are left unassigned, so inputs arrive by\
-        [ps $maximum] ps and the receiving slice keeps [ps $receiver] ps across it. For hold, inputs may\
-        change [ps [expr {-$minimum}]] ps before the clock, so that with the outputs' [ps [expr\
-        {-[dict get $out_window min]}]] ps the hop covers [ps $hold_cover] ps of skew at FF."
-      if {$unassigned < 0} {
-        fail "$mode: hop budgets overspend the cycle by [ps [expr {-$unassigned}]] ps"
+      set derivation "Of the [ps $cycle] ps after uncertainty, the sending slice takes [ps $sender] ps to its pin,\
+        $hop_skew ps cover the skew between neighbours (the H-tree's tap spread, $tap_spread_target ps at most,\
+        and its on-chip variation) and $hop_channel ps the channel, so the inputs arrive by [ps $arrival] ps,\
+        within the [ps $maximum] ps allowed here, and the receiving slice keeps [ps $receiver] ps across it.\
+        For hold, inputs may change [ps [expr {-$minimum}]] ps before the clock, so that with the outputs'\
+        [ps [expr {-[dict get $out_window min]}]] ps the hop covers [ps $hold_cover] ps of skew at FF."
+      if {$arrival > $maximum} {
+        fail "$mode: hop inputs arrive by [ps $arrival] ps, after the [ps $maximum] ps allowed"
       }
       if {$hold_cover != $hop_hold_skew} {
         fail "$mode: hop hold windows cover [ps $hold_cover] ps of skew, not $hop_hold_skew"

@@ -73,8 +73,17 @@ handoff:
 	  scripts/mk/handoff.mk
 	@$(MAKE) --no-print-directory handoff-check BUILD=$(BUILD)
 
-# The block's Liberty against flat timing. Until that check exists this step fails.
-HANDOFF_VIEWS_CHECK ?= $(if $(wildcard scripts/mk/views.mk),$(MAKE) --no-print-directory check-views BUILD=$(BUILD))
+# The block's Liberty against flat timing. check-views times one netlist with
+# one SPEF and cannot read the block's hierarchy, so this stays empty, and the
+# step fails, until a command that compares the block's views is given here.
+HANDOFF_VIEWS_CHECK ?=
+
+# The slice's views against flat timing, on the handed-off files
+HANDOFF_SLICE_VIEWS_CHECK ?= $(if $(wildcard scripts/mk/views.mk),$(MAKE) --no-print-directory check-views \
+  BUILD=$(BUILD) VIEWS_DIR=$(HANDOFF_LOGS)/slice_views VIEWS_NETLIST=$(HANDOFF_DIR)/c2c_slice/c2c_slice.v \
+  VIEWS_SPEF=$(HANDOFF_DIR)/c2c_slice/c2c_slice.spef VIEWS_SDC=$(HANDOFF_DIR)/constraints/c2c_slice_func.sdc \
+  VIEWS_SLOW=$(HANDOFF_DIR)/c2c_slice/c2c_slice_slow.lib VIEWS_TYPICAL=$(HANDOFF_DIR)/c2c_slice/c2c_slice_typical.lib \
+  VIEWS_FAST=$(HANDOFF_DIR)/c2c_slice/c2c_slice_fast.lib)
 
 # Checks of a written hand-off folder, every one run, any miss failing
 .PHONY: handoff-check
@@ -91,10 +100,21 @@ handoff-check:
 	  bash scripts/handoff/check_no_driver.sh $(HANDOFF_LOGS)/views_$$view.sdc || status=1; done; \
 	echo "handoff-check: manifest"; \
 	python3 scripts/handoff/manifest.py check $(HANDOFF_DIR) || status=1; \
+	echo "handoff-check: handed-off constraints and H-tree script as the build read them"; \
+	python3 scripts/handoff/check_sources.py --stamp $(HANDOFF_SLICE)/views.md5 \
+	  $(wildcard constraints/c2c_slice_*.sdc) || status=1; \
+	python3 scripts/handoff/check_sources.py --stamp $(HANDOFF_TOP)/6_route.md5 \
+	  $(wildcard constraints/c2c_top_*.sdc) flow/top/htree.tcl || status=1; \
+	echo "handoff-check: slice views against flat timing"; \
+	$(if $(strip $(HANDOFF_SLICE_VIEWS_CHECK)),$(HANDOFF_SLICE_VIEWS_CHECK) > $(HANDOFF_LOGS)/slice_views.log 2>&1 \
+	  && tail -1 $(HANDOFF_LOGS)/slice_views.log \
+	  || { grep -m 5 FAIL $(HANDOFF_LOGS)/slice_views.log; tail -2 $(HANDOFF_LOGS)/slice_views.log; status=1; }, \
+	  echo "handoff-check: FAIL: the slice views are not compared with flat timing, since check-views" \
+	    "(scripts/mk/views.mk) is missing"; status=1); \
 	echo "handoff-check: block views against flat timing"; \
 	$(if $(strip $(HANDOFF_VIEWS_CHECK)),$(HANDOFF_VIEWS_CHECK) || status=1, \
-	  echo "handoff-check: FAIL: the block's Liberty is not compared with flat timing, since check-views" \
-	    "(scripts/mk/views.mk) is missing"; status=1); \
+	  echo "handoff-check: FAIL: the block's Liberty is not compared with flat timing: check-views" \
+	    "is missing for the block, whose flat run needs both netlists and each slice's SPEF at its instance"; status=1); \
 	if [ -f $(HANDOFF_LOGS)/started ]; then echo "handoff: $$(( $$(date +%s) - $$(cat $(HANDOFF_LOGS)/started) )) s in all"; fi; \
 	if [ $$status = 0 ]; then echo "handoff-check: PASS"; else echo "handoff-check: FAIL"; fi; \
 	exit $$status
@@ -149,12 +169,19 @@ handoff-selftest:
 	$(call handoff_expect_failure,driving cell check on a missing file,missing,bash \
 	  scripts/handoff/check_no_driver.sh $(HANDOFF_SELFTEST)/absent.sdc,driver_absent); \
 	mkdir -p $(HANDOFF_SELFTEST)/constraints; cp constraints/*.sdc $(HANDOFF_SELFTEST)/constraints/; \
-	sed -i 's/-max 390 $$stream_inputs/-max 395 $$stream_inputs/' $(HANDOFF_SELFTEST)/constraints/c2c_slice_common.sdc; \
+	sed -i 's/-max [0-9.]* $$stream_inputs/-max 360 $$stream_inputs/' $(HANDOFF_SELFTEST)/constraints/c2c_slice_common.sdc; \
 	if cmp -s constraints/c2c_slice_common.sdc $(HANDOFF_SELFTEST)/constraints/c2c_slice_common.sdc; then \
 	  echo "handoff-selftest: FAIL: the edit left the slice constraints unchanged"; status=1; fi; \
-	$(call handoff_expect_failure,budgets with a stream budget off the block's,plus 55. not plus 50,tclsh \
+	$(call handoff_expect_failure,budgets with a stream budget below the block's plus the top's share,less than the,tclsh \
 	  scripts/handoff/budgets.tcl $(HANDOFF_SELFTEST)/constraints $(HANDOFF_SELFTEST)/budgets.toml,budgets_stream); \
-	$(call handoff_expect_failure,block views check when that check is missing,check-views .* is missing,$(MAKE) \
-	  --no-print-directory handoff-check BUILD=$(BUILD) HANDOFF_VIEWS_CHECK= HANDOFF_DIR=$(HANDOFF_SELFTEST)/folder_good,views_missing); \
+	touch -d "$$(git log -1 --format=%cI -- constraints/c2c_slice_common.sdc) - 1 minute" $(HANDOFF_SELFTEST)/early.md5; \
+	$(call handoff_expect_failure,source check with a stamp before the last change of the slice constraints,c2c_slice_common.sdc \
+	  changed after the stamp,python3 scripts/handoff/check_sources.py --stamp $(HANDOFF_SELFTEST)/early.md5 \
+	  constraints/c2c_slice_common.sdc,sources_early); \
+	$(call handoff_expect_failure,source check without its stamp,stamp .* is missing,python3 \
+	  scripts/handoff/check_sources.py --stamp $(HANDOFF_SELFTEST)/absent.md5 constraints/c2c_slice_common.sdc,sources_absent); \
+	$(call handoff_expect_failure,view checks when they are missing,check-views is missing for the block,$(MAKE) \
+	  --no-print-directory handoff-check BUILD=$(BUILD) HANDOFF_VIEWS_CHECK= HANDOFF_SLICE_VIEWS_CHECK= \
+	  HANDOFF_DIR=$(HANDOFF_SELFTEST)/folder_good,views_missing); \
 	if [ $$status = 0 ]; then echo "handoff-selftest: PASS"; else echo "handoff-selftest: FAIL"; fi; \
 	exit $$status
