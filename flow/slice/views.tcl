@@ -8,6 +8,14 @@ set port_drivers 0
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
+
+# Leave on-chip variation to the level that reads the view, which derates
+# the slice's arcs again. The register files keep the derates of their own
+# cells, which stand in for the corners that these macros lack.
+foreach side {early late} {
+  set_timing_derate -$side 1.0 -cell_delay
+  set_timing_derate -$side 1.0 -net_delay
+}
 read_spef $build/6_final.spef
 
 set view [dict get {SS slow TT typical FF fast} $corner]
