@@ -184,7 +184,8 @@ foreach clock $chain_clocks {
   }
 
   # The scan output leaves its tie and is driven through a buffer beside
-  # the last flop, so that the functional net keeps its name
+  # its pin, so that the functional net keeps its name. A timing view ends
+  # the output's arc at the buffer, so the long wire goes before it.
   set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
@@ -196,8 +197,11 @@ foreach clock $chain_clocks {
   set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain_index"]
   [$buffer findITerm A] connect $previous_net
   [$buffer findITerm Y] connect $out_net
-  set last [lindex $order end]
-  $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+  set core [$block getCoreArea]
+  set pin_box [$scan_out getBBox]
+  set dbu [$block getDefUnits]
+  $buffer setLocation [expr {min(max([$pin_box xCenter], [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu)}] \
+    [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - $dbu)}]
   $buffer setPlacementStatus PLACED
 
   puts "scan stitch: chain $chain_index on $clock, [llength $order] flops ([llength $falling] on the falling edge first) in $strip_count strips, ends at [[lindex $order end] getName]"

@@ -132,6 +132,28 @@ foreach port [get_ports {sched_out[*] cfg_fwd_out_* cfg_ret_out_*}] {
 }
 puts "place: $hop_registers hop registers moved beside their output pins"
 
+# Move every other output's port buffer beside its pin. The timing views
+# end an output arc at the buffer, so the wire from a buffer that the placer
+# left near its register (91 um for rx_data[120]) was missing from them, and
+# the top counted it as its own.
+set output_buffers 0
+foreach port [get_ports -filter "direction == output" *] {
+  set name [get_name $port]
+  if {[regexp {^(sched_out|cfg_fwd_out_|cfg_ret_out_)} $name]} continue
+  set bterm [$block findBTerm $name]
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  set pin_box [$bterm getBBox]
+  set x [expr {min(max([$pin_box xCenter], [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu)}]
+  set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - $dbu)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr output_buffers
+}
+puts "place: $output_buffers output buffers moved beside their pins"
+
 # Scan chains by the placed flops
 source flow/common/scan_stitch.tcl
 checkpoint 3_2_stitch
