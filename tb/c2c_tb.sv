@@ -14,6 +14,7 @@ module c2c_tb;
   localparam int OVERLOAD_VECTORS = 220;
   localparam int FILL_VECTORS = 24;
   localparam int RX_SLOTS = 21;
+  localparam int SATURATE_BEATS = 66500;
 
   // Run options
   string test_name = "workload";
@@ -23,6 +24,12 @@ module c2c_tb;
   longint half_period_ps = 339;
   longint watchdog_edges = 30000;
   bit started = 0;
+  int first_idles = 3;
+
+  // Probes of the first three edges after a core reset
+  int probe_vector_slice = 0;
+  int probe_register_slice = 0;
+  access_record probe_read = null;
 
   // Clocks, resets and sync
   logic core_clk = 1'b0;
@@ -192,35 +199,51 @@ module c2c_tb;
       next_word <= slices[k].carry_word(phy_tx_data[k], phy_tx_rst_n[k]);
     end
 
-    always @(negedge phy_rx_clk[k]) begin
+    // Change the received word just after the rising edge, as the PHY does; the
+    // slice samples it on the falling edge
+    always @(posedge phy_rx_clk[k]) begin
       phy_rx_data[k] <= next_word;
     end
 
-    // Word resets are asserted on a falling edge and held for the requested cycles
+    // Word resets are asserted on a falling edge and held for the requested cycles.
+    // A reset that a sweep armed starts here too, so that its offset is exact.
     always @(negedge phy_rx_clk[k]) begin
+      if (rx_reset_request[k] == 0 && rx_reset_left[k] == 0 && slices[k] != null
+          && (slices[k].sweep_due(1) || slices[k].take_phy_reset())) begin
+        rx_reset_request[k] = 4;
+      end
       if (rx_reset_request[k] > 0) begin
         phy_rx_rst_n[k] <= 1'b0;
         slices[k].rx_reset();
+        slices[k].rx_release_seen = 0;
         rx_reset_left[k] = rx_reset_request[k];
         rx_reset_request[k] = 0;
       end else if (rx_reset_left[k] > 0) begin
         rx_reset_left[k]--;
         if (rx_reset_left[k] == 0) begin
           phy_rx_rst_n[k] <= 1'b1;
+          slices[k].rx_release_seen = 1;
+          slices[k].rx_release_edge = edge_count;
         end
       end
     end
 
     always @(negedge phy_tx_clk[k]) begin
+      if (tx_reset_request[k] == 0 && tx_reset_left[k] == 0 && slices[k] != null && slices[k].sweep_due(0)) begin
+        tx_reset_request[k] = 4;
+      end
       if (tx_reset_request[k] > 0) begin
         phy_tx_rst_n[k] <= 1'b0;
         slices[k].tx_reset();
+        slices[k].tx_release_seen = 0;
         tx_reset_left[k] = tx_reset_request[k];
         tx_reset_request[k] = 0;
       end else if (tx_reset_left[k] > 0) begin
         tx_reset_left[k]--;
         if (tx_reset_left[k] == 0) begin
           phy_tx_rst_n[k] <= 1'b1;
+          slices[k].tx_release_seen = 1;
+          slices[k].tx_release_edge = edge_count;
         end
       end
     end
@@ -443,10 +466,10 @@ module c2c_tb;
   // Power-on: every reset low from time zero, each released after hold cycles of its own clock
   // The channels carry nothing until both word resets of their link have ended, so
   // that every receiver sees each lane's first idle word as a rising marker.
-  task automatic bring_up(int hold);
+  task automatic bring_up(int hold, bit exact = 0);
     for (int k = 0; k < SLICES; k++) begin
-      rx_reset_left[k] = hold + random_range(0, 3);
-      tx_reset_left[k] = hold + random_range(0, 3);
+      rx_reset_left[k] = hold + (exact ? 0 : random_range(0, 3));
+      tx_reset_left[k] = hold + (exact ? 0 : random_range(0, 3));
     end
     wait_edges(hold);
     @(negedge core_clk);
@@ -1357,10 +1380,6 @@ module c2c_tb;
     int third_slice;
     longint first_edge;
     longint pulse;
-    access_record ignored_write;
-    access_record accepted_read;
-    vector_record ignored_vector;
-    vector_record accepted_vector;
 
     for (int k = 0; k < SLICES; k++) begin
       targets.push_back(k);
@@ -1371,11 +1390,11 @@ module c2c_tb;
     stream(targets, 30, 13, edge_count + 5);
     wait_edges(150 + longint'(random_range(0, 40)));
     wait_ps(random_range(1, int'(2 * half_period_ps) - 1));
-    pulse_core_reset(first_edge);
+    pulse_core_reset_probed(first_edge);
 
-    // First edge after the reset: ignored; third edge: accepted
-    vector_slice = random_range(0, SLICES - 1);
-    register_slice = (vector_slice + random_range(1, SLICES - 1)) % SLICES;
+    // Beats at the first and second edge after the reset are ignored, the third is taken
+    vector_slice = probe_vector_slice;
+    register_slice = probe_register_slice;
     third_slice = (vector_slice + 3) % SLICES;
     if (third_slice == register_slice) begin
       third_slice = (third_slice + 1) % SLICES;
@@ -1383,22 +1402,10 @@ module c2c_tb;
     if (third_slice == vector_slice) begin
       third_slice = (third_slice + 1) % SLICES;
     end
-    ignored_vector = slices[vector_slice].make_vector();
-    ignored_vector.tx_ignored = 1;
-    slices[vector_slice].queue_record(ignored_vector, first_edge, 1);
-    accepted_vector = slices[vector_slice].queue_vector(first_edge + 2);
-    accepted_vector.must_link = 0;
-    accepted_vector.override = FATE_ANY;
-    ignored_write = slices[register_slice].queue_access(register_address(register_slice, REG_RX_OFFSET), 1,
-                                                        32'h5A5A_5A5A, first_edge);
-    ignored_write.ignored = 1;
-    ignored_write.expect_response = 0;
-    accepted_read = slices[register_slice].queue_access(register_address(register_slice, REG_RX_OFFSET), 0,
-                                                        32'h0, first_edge + 2);
-    wait_access(accepted_read);
-    if (accepted_read.response_data != 32'h0) begin
-      fail($sformatf("RX_OFFSET of slice %0d reads %08h after reset and an ignored write", register_slice,
-                     accepted_read.response_data));
+    wait_access(probe_read);
+    if (probe_read.response_data != 32'h0) begin
+      fail($sformatf("RX_OFFSET of slice %0d reads %08h after reset and writes at its first two edges", register_slice,
+                     probe_read.response_data));
     end
 
     // Buffers reopen within 24 cycles; registers are back at their reset values
@@ -1638,6 +1645,833 @@ module c2c_tb;
     end
   endtask
 
+  // Reset sweeps: every cycle offset of a reset against a transfer between clocks
+  localparam int RX_SWEEP_WORDS = 20;
+  localparam int TX_SWEEP_WORDS = 26;
+  localparam int HANDSHAKE_WORDS = 15;
+  localparam int CORE_SWEEP_TX = 50;
+  localparam int CORE_SWEEP_WRITE = 40;
+  localparam int CORE_SWEEP_READ = 24;
+  localparam int HANDSHAKE_CORE = 26;
+  localparam int SWEEP_LATENCY = 100;
+
+  int sweep_hits [string];
+  string window_names [$];
+  int window_low [$];
+  int window_high [$];
+  longint link_latency [SLICES];
+
+  function automatic void sweep_window(string name, int low, int high);
+    window_names.push_back(name);
+    window_low.push_back(low);
+    window_high.push_back(high);
+  endfunction
+
+  function automatic string sweep_key(string name, int offset);
+    return $sformatf("%s @%0d", name, offset);
+  endfunction
+
+  function automatic void sweep_hit(string name, int offset);
+    string key;
+    key = sweep_key(name, offset);
+    if (sweep_hits.exists(key)) begin
+      sweep_hits[key] = sweep_hits[key] + 1;
+    end else begin
+      sweep_hits[key] = 1;
+    end
+  endfunction
+
+  function automatic bit sweep_reached(string name, int offset);
+    return sweep_hits.exists(sweep_key(name, offset));
+  endfunction
+
+  // Print how many resets each window received, and fail on an offset never reached
+  function automatic void sweep_summary();
+    foreach (window_names[index]) begin
+      int missed;
+      int resets;
+      string gaps;
+      missed = 0;
+      resets = 0;
+      gaps = "";
+      for (int offset = window_low[index]; offset <= window_high[index]; offset++) begin
+        if (sweep_reached(window_names[index], offset)) begin
+          resets += sweep_hits[sweep_key(window_names[index], offset)];
+        end else begin
+          missed++;
+          gaps = {gaps, $sformatf(" %0d", offset)};
+        end
+      end
+      $display("SWEEP %s: offsets %0d to %0d, %0d resets, %0d offsets missed", window_names[index],
+               window_low[index], window_high[index], resets, missed);
+      if (missed > 0) begin
+        fail($sformatf("sweep %s never placed a reset at offsets%s", window_names[index], gaps));
+      end
+    end
+  endfunction
+
+  // Read the receive event counters of one slice against the bench model and clear
+  // them. While RX_BAD_HEADER stays at zero no lock was lost, so the allowance for a
+  // wrong lock after a receive reset is taken back and a false event shows.
+  task automatic check_event_counters(int k);
+    logic [31:0] bad;
+    read_register(k, counter_address(k, RX_BAD_HEADER), bad);
+    if (bad == 0) begin
+      slices[k].no_wrong_lock();
+    end else begin
+      note($sformatf("slice %0d: %0d bad headers after the reset, lock lost once", k, bad));
+      slices[k].wrong_lock_allowances = 0;
+    end
+    check_counter(k, RX_BAD_HEADER);
+    check_counter(k, RX_ABORT);
+    check_counter(k, RX_CORRECTED);
+    check_counter(k, RX_FULL);
+    check_counter(k, TX_DROP);
+    write_register(k, counter_address(k, RX_BAD_HEADER), 32'h0);
+    write_register(k, counter_address(k, RX_ABORT), 32'h0);
+    write_register(k, counter_address(k, RX_CORRECTED), 32'h0);
+    write_register(k, counter_address(k, TX_DROP), 32'h0);
+  endtask
+
+  // A vector with one damaged byte, which the receiver corrects
+  function automatic vector_record corrected_vector(int k, longint send_edge);
+    vector_record r;
+    int byte_index;
+    r = slices[k].queue_vector(send_edge);
+    r.error_word = random_range(0, 5);
+    byte_index = random_range(0, 55);
+    r.error_mask[8*byte_index +: 8] = 8'(random_range(1, 255));
+    r.corrected_min = 1;
+    r.corrected_max = 1;
+    return r;
+  endfunction
+
+  task automatic wait_sweep(int k, int limit);
+    longint limit_edge;
+    limit_edge = edge_count + limit;
+    while (!slices[k].sweep_fired && edge_count < limit_edge) begin
+      @(posedge core_clk);
+    end
+    if (!slices[k].sweep_fired) begin
+      fail($sformatf("slice %0d: the swept reset never started", k));
+      slices[k].sweep_kind = -1;
+    end
+  endtask
+
+  // One receive reset against one transfer: 0 the write count and the RX_CORRECTED
+  // toggle (from the frame's last word on the link), 1 the RX_ABORT toggle (from the
+  // idle word that cuts a frame), 2 the read count (from the first beat released),
+  // 3 the reset handshake (from the end of a first receive reset)
+  task automatic sweep_rx_step(int k, int transfer, int offset);
+    string names [4];
+    int reader;
+    longint start;
+    longint release_edge;
+    logic [31:0] status;
+    vector_record v;
+    access_record first_read;
+
+    names = '{"receive write count and RX_CORRECTED toggle, phy_rx_rst_n",
+              "RX_ABORT toggle, phy_rx_rst_n", "receive read count, phy_rx_rst_n",
+              "receive handshake, phy_rx_rst_n twice"};
+    reader = (k + 1) % SLICES;
+    start = edge_count + 5;
+
+    // Send a corrected or cut frame first half the time, so the toggle stands at either level
+    if (transfer < 2 && random_range(0, 1) == 1) begin
+      if (transfer == 0) begin
+        void'(corrected_vector(k, start));
+      end else begin
+        v = slices[k].queue_vector(start);
+        v.cut_word = random_range(1, 5);
+      end
+      start += 33;
+    end
+    case (transfer)
+      0: begin
+        v = corrected_vector(k, start);
+        slices[k].arm_sweep(1, 1, v, offset);
+      end
+      1: begin
+        v = slices[k].queue_vector(start);
+        v.cut_word = random_range(1, 5);
+        slices[k].arm_sweep(1, 2, v, offset);
+      end
+      2: begin
+        v = slices[k].queue_vector(start);
+        void'(slices[k].queue_vector(start + 10));
+        void'(slices[k].queue_vector(start + 40));
+        slices[k].arm_sweep(1, 3, v, offset);
+      end
+      default: begin
+        start_phy_reset(k, 1);
+        slices[k].arm_sweep(1, 6, null, offset);
+      end
+    endcase
+    wait_sweep(k, 700);
+
+    // The reset may come before the receiver sees the cut, and then no abort is counted
+    if (transfer == 1) begin
+      slices[k].expect_count(RX_ABORT, -1, 0);
+    end
+    wait_link_resets(k);
+    release_edge = edge_count + 1;
+    sweep_hit(names[transfer], offset);
+
+    // Register access in the first core cycle after the reset
+    first_read = slices[reader].queue_access(register_address(k, REG_STATUS), 0, 32'h0, release_edge);
+    wait_access(first_read);
+    wait_until(release_edge + 30);
+    read_register(reader, register_address(k, REG_STATUS), status);
+    if (!status[1]) begin
+      fail($sformatf("slice %0d receive buffer closed 30 cycles after phy_rx_rst_n rose (%s, offset %0d)", k,
+                     names[transfer], offset));
+    end
+
+    // Lock again, then traffic and counters
+    await_lock(k, reader);
+    stream('{k}, 2, 11, edge_count + 5);
+    drain(800, k);
+    check_event_counters(k);
+  endtask
+
+  // One transmit reset against one transfer: 0 the write and read counts of the
+  // transmit buffer (from the first beat sent), 1 the reset handshake (from the end
+  // of a first transmit reset)
+  task automatic sweep_tx_step(int k, int transfer, int offset);
+    string names [2];
+    int other;
+    longint release_edge;
+    logic [31:0] status;
+    vector_record v;
+    vector_record w;
+    vector_record first_vector;
+    access_record access;
+
+    names = '{"transmit write and read counts, phy_tx_rst_n", "transmit handshake, phy_tx_rst_n twice"};
+    other = (k + 1) % SLICES;
+    if (transfer == 0) begin
+      v = slices[k].queue_vector(edge_count + 5);
+      w = slices[k].queue_vector(edge_count + 16);
+      w.must_link = 0;
+      slices[k].arm_sweep(0, 5, v, offset);
+    end else begin
+      slices[k].drop_queued_vectors();
+      start_phy_reset(k, 0);
+      slices[k].arm_sweep(0, 6, null, offset);
+    end
+    wait_sweep(k, 400);
+    wait_link_resets(k);
+    release_edge = edge_count + 1;
+    sweep_hit(names[transfer], offset);
+    slices[k].excuse_unsent();
+
+    // A vector in the first cycle after the reset, an access at the third edge
+    first_vector = slices[k].queue_vector(release_edge);
+    first_vector.must_link = 0;
+    access = slices[other].queue_access(register_address(k, REG_STATUS), 0, 32'h0, release_edge + 2);
+    wait_access(access);
+    wait_until(release_edge + 30);
+    read_register(k, register_address(k, REG_STATUS), status);
+    if (status[2:0] != 3'b111) begin
+      fail($sformatf("slice %0d STATUS %0h 30 cycles after phy_tx_rst_n rose (%s, offset %0d)", k, status,
+                     names[transfer], offset));
+    end
+
+    // A vector sent 25 cycles after the reset ends must be admitted
+    slices[k].cut_allowed = 0;
+    stream('{k}, 3, 11, edge_count + 5);
+    drain(1000, k);
+    check_event_counters(k);
+  endtask
+
+  // Give each slice its share of the offsets of every transfer, from a random first slice
+  task automatic run_word_sweep(bit receive);
+    int targets [$];
+    int owners [$];
+    int transfers [$];
+    int offsets [$];
+    int next;
+    int active;
+    int last;
+    longint pulse;
+
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    if (receive) begin
+      sweep_window("receive write count and RX_CORRECTED toggle, phy_rx_rst_n", 0, RX_SWEEP_WORDS);
+      sweep_window("RX_ABORT toggle, phy_rx_rst_n", 0, RX_SWEEP_WORDS);
+      sweep_window("receive read count, phy_rx_rst_n", 0, RX_SWEEP_WORDS);
+      sweep_window("receive handshake, phy_rx_rst_n twice", 0, HANDSHAKE_WORDS);
+    end else begin
+      sweep_window("transmit write and read counts, phy_tx_rst_n", 0, TX_SWEEP_WORDS);
+      sweep_window("transmit handshake, phy_tx_rst_n twice", 0, HANDSHAKE_WORDS);
+    end
+    next = random_range(0, SLICES - 1);
+    for (int transfer = 0; transfer < (receive ? 4 : 2); transfer++) begin
+      if (receive) begin
+        last = transfer == 3 ? HANDSHAKE_WORDS : RX_SWEEP_WORDS;
+      end else begin
+        last = transfer == 1 ? HANDSHAKE_WORDS : TX_SWEEP_WORDS;
+      end
+      for (int offset = 0; offset <= last; offset++) begin
+        owners.push_back(next);
+        transfers.push_back(transfer);
+        offsets.push_back(offset);
+        next = (next + 1) % SLICES;
+      end
+    end
+
+    bring_up(8);
+    program_slices(targets, 32'h0000_0078, 32'h0);
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+    wait_until(pulse + 8);
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      fork
+        begin
+          int done;
+          done = 0;
+          for (int index = 0; index < owners.size(); index++) begin
+            if (owners[index] == slice) begin
+              if (receive) begin
+                sweep_rx_step(slice, transfers[index], offsets[index]);
+              end else begin
+                sweep_tx_step(slice, transfers[index], offsets[index]);
+              end
+              done++;
+            end
+          end
+          note($sformatf("slice %0d: %0d swept resets done", slice, done));
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+    check_counters(targets, '{RX_LATE, RX_EARLY, RX_ERROR, RX_GAP, REG_DROP});
+    sweep_summary();
+  endtask
+
+  task automatic test_sweep_rx();
+    run_word_sweep(1);
+  endtask
+
+  task automatic test_sweep_tx();
+    run_word_sweep(0);
+  endtask
+
+  // Hold core_rst_n low for four core cycles and queue beats for the first three
+  // edges after it. They are queued on the falling edge before the release, because
+  // the release edge has already driven the stream for the first edge when a task
+  // resumes there.
+  task automatic pulse_core_reset_probed(output longint first_edge);
+    realtime assert_time;
+    int vector_slice;
+    vector_record ignored;
+    vector_record accepted;
+    access_record ignored_write;
+
+    core_rst_n = 1'b0;
+    for (int k = 0; k < SLICES; k++) begin
+      slices[k].core_reset();
+    end
+    sync_edges.delete();
+    sync_loads.delete();
+    sync_plan.delete();
+    assert_time = $realtime;
+    note("core_rst_n low");
+    while ($realtime + 2.0 * half_period_ps * 1ps < assert_time + 8.0 * half_period_ps * 1ps) begin
+      @(negedge core_clk);
+    end
+
+    // Beats at the first and second edge are ignored, the third is taken
+    first_edge = edge_count + 2;
+    vector_slice = random_range(0, SLICES - 1);
+    probe_vector_slice = vector_slice;
+    probe_register_slice = (vector_slice + random_range(1, SLICES - 1)) % SLICES;
+    for (int index = 0; index < 2; index++) begin
+      ignored = slices[vector_slice].make_vector();
+      ignored.tx_ignored = 1;
+      slices[vector_slice].queue_record(ignored, first_edge + index, 1);
+      ignored_write = slices[probe_register_slice].queue_access(
+          register_address(probe_register_slice, REG_RX_OFFSET), 1, 32'h5A5A_5A5A ^ 32'(index), first_edge + index);
+      ignored_write.ignored = 1;
+      ignored_write.expect_response = 0;
+    end
+    accepted = slices[vector_slice].queue_vector(first_edge + 2);
+    accepted.must_link = 0;
+    accepted.override = FATE_ANY;
+    probe_read = slices[probe_register_slice].queue_access(register_address(probe_register_slice, REG_RX_OFFSET), 0,
+                                                           32'h0, first_edge + 2);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    if (edge_count + 1 != first_edge) begin
+      fail($sformatf("bench: core_rst_n released before edge %0d, expected before %0d", edge_count + 1, first_edge));
+    end
+    note($sformatf("core_rst_n high, first edge %0d", first_edge));
+  endtask
+
+  // After a core reset: the probes of the first three edges, the buffers reopen,
+  // registers read their reset values, and traffic runs again. settle_edge is the
+  // first edge after the last reset of the step.
+  task automatic core_reset_recover(longint first_edge, longint settle_edge, bit relock, logic [31:0] tx_value,
+                                    logic [31:0] rx_value);
+    int targets [$];
+    int active;
+    longint pulse;
+    logic [31:0] status;
+
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    wait_access(probe_read);
+    if (probe_read.response_data != 32'h0) begin
+      fail($sformatf("RX_OFFSET of slice %0d reads %08h after a core reset and writes at its first two edges",
+                     probe_register_slice, probe_read.response_data));
+      slices[probe_register_slice].rx_offset = probe_read.response_data;
+    end
+
+    // Both buffers reopen within 24 cycles: a vector 25 cycles after the last reset is admitted
+    wait_until(max2(first_edge, settle_edge) + 25);
+    foreach (targets[position]) begin
+      void'(slices[targets[position]].queue_vector(edge_count + 1));
+    end
+    wait_until(max2(first_edge, settle_edge) + 30);
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      slices[slice].cut_allowed = 0;
+      fork
+        begin
+          logic [31:0] value;
+          expect_register(slice, register_address(slice, REG_TX_OFFSET), 32'h0, "TX_OFFSET after core reset");
+          read_register(slice, register_address(slice, REG_STATUS), value);
+          if (value[2:1] != 2'b11) begin
+            fail($sformatf("slice %0d STATUS %0h: a buffer still closed 30 cycles after the resets", slice, value));
+          end
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+    program_slices(targets, tx_value, rx_value, 0);
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+    if (relock) begin
+      active = SLICES;
+      for (int k = 0; k < SLICES; k++) begin
+        automatic int slice = k;
+        fork
+          begin
+            await_lock(slice, slice);
+            active--;
+          end
+        join_none
+      end
+      while (active > 0) begin
+        @(posedge core_clk);
+      end
+    end
+    stream(targets, 2, 11, edge_count + 5);
+    drain(1200);
+    check_counters(targets, '{RX_LATE, RX_EARLY, RX_ERROR});
+    check_event_counters_all();
+  endtask
+
+  task automatic check_event_counters_all();
+    int active;
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      fork
+        begin
+          check_event_counters(slice);
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Assert core_rst_n at a random moment within the cycle after edge reset_edge
+  task automatic core_reset_at(longint reset_edge, output longint first_edge);
+    wait_until(reset_edge);
+    wait_ps(random_range(1, int'(2 * half_period_ps) - 1));
+    pulse_core_reset_probed(first_edge);
+    for (int k = 0; k < SLICES; k++) begin
+      slices[k].core_reset_in_flight();
+    end
+  endtask
+
+  // One core reset with a transfer on every slice: 0 the transmit counts (from the
+  // first beat sent), 1 the receive write count and RX_CORRECTED toggle (from the
+  // frame's last word on the link), 2 the receive read count (from the first beat
+  // released). Each slice aims at an offset not yet reached.
+  task automatic sweep_core_step(int transfer, string name, int low, int high);
+    int wanted [$];
+    int target;
+    longint reset_edge;
+    longint first_edge;
+    longint send_edge;
+    longint reference;
+    string reached;
+    vector_record v [SLICES];
+
+    for (int offset = low; offset <= high; offset++) begin
+      if (!sweep_reached(name, offset)) begin
+        wanted.push_back(offset);
+      end
+    end
+    reset_edge = edge_count + (transfer == 0 ? 70 : transfer == 1 ? 100 : SWEEP_LATENCY + 50);
+    for (int k = 0; k < SLICES; k++) begin
+      target = wanted.size() > 0 ? wanted[k % wanted.size()] : random_range(low, high);
+      case (transfer)
+        0: send_edge = reset_edge - target;
+        1: send_edge = reset_edge - target - link_latency[k];
+        default: send_edge = reset_edge - target - SWEEP_LATENCY;
+      endcase
+      if (transfer == 1) begin
+        v[k] = corrected_vector(k, send_edge);
+      end else begin
+        v[k] = slices[k].queue_vector(send_edge);
+      end
+    end
+    core_reset_at(reset_edge, first_edge);
+
+    // Offsets reached, and the link latency for the next step
+    reached = "";
+    for (int k = 0; k < SLICES; k++) begin
+      case (transfer)
+        0: reference = v[k].send_edge;
+        1: reference = v[k].on_link ? v[k].link_edge : -1;
+        default: reference = v[k].first_beat_edge;
+      endcase
+      if (reference >= 0) begin
+        sweep_hit(name, int'(reset_edge - reference));
+        reached = {reached, $sformatf(" %0d", reset_edge - reference)};
+      end else begin
+        reached = {reached, " -"};
+      end
+      if (transfer == 1 && v[k].on_link && v[k].link_edge <= reset_edge) begin
+        link_latency[k] = v[k].link_edge - v[k].send_edge;
+      end
+    end
+    note($sformatf("%s: offsets%s", name, reached));
+    core_reset_recover(first_edge, first_edge, 0, 32'(SWEEP_LATENCY), 32'h0);
+  endtask
+
+  task automatic test_sweep_core();
+    int targets [$];
+    string names [3];
+    int lows [3];
+    int highs [3];
+    longint pulse;
+    vector_record probes [SLICES];
+    names = '{"transmit write and read counts, core_rst_n", "receive write count and RX_CORRECTED toggle, core_rst_n",
+              "receive read count, core_rst_n"};
+    lows = '{0, 0, -1};
+    highs = '{CORE_SWEEP_TX, CORE_SWEEP_WRITE, CORE_SWEEP_READ};
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+      link_latency[k] = 40;
+    end
+    foreach (names[index]) begin
+      sweep_window(names[index], lows[index], highs[index]);
+    end
+    bring_up(8);
+    program_slices(targets, 32'(SWEEP_LATENCY), 32'h0);
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+
+    // Measure each link's latency from the first beat to the frame's last word on the link
+    for (int k = 0; k < SLICES; k++) begin
+      probes[k] = slices[k].queue_vector(pulse + 10);
+    end
+    drain(600);
+    for (int k = 0; k < SLICES; k++) begin
+      link_latency[k] = probes[k].link_edge - probes[k].send_edge;
+      note($sformatf("slice %0d: %0d cycles from the first beat to the link", k, link_latency[k]));
+    end
+    for (int transfer = 0; transfer < 3; transfer++) begin
+      int steps;
+      steps = 0;
+      for (int offset = lows[transfer]; offset <= highs[transfer]; offset++) begin
+        while (!sweep_reached(names[transfer], offset) && steps < (highs[transfer] - lows[transfer]) / 3 + 6) begin
+          sweep_core_step(transfer, names[transfer], lows[transfer], highs[transfer]);
+          steps++;
+        end
+      end
+      note($sformatf("%s: %0d core resets", names[transfer], steps));
+    end
+    sweep_summary();
+  endtask
+
+  // A core reset and a word reset during each other's handshake: 0 core_rst_n after
+  // phy_rx_rst_n, 1 phy_rx_rst_n after core_rst_n, 2 core_rst_n after phy_tx_rst_n,
+  // 3 phy_tx_rst_n after core_rst_n. Orders 0 and 2 count in core cycles from the
+  // word reset's end, 1 and 3 in word cycles from the core reset's end.
+  task automatic sweep_handshake_step(int order, string name, int low, int high);
+    int wanted [$];
+    int target [SLICES];
+    int active;
+    bit receive;
+    longint reset_edge;
+    longint first_edge;
+    longint settle_edge;
+
+    receive = order < 2;
+    for (int offset = low; offset <= high; offset++) begin
+      if (!sweep_reached(name, offset)) begin
+        wanted.push_back(offset);
+      end
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      target[k] = wanted.size() > 0 ? wanted[k % wanted.size()] : random_range(low, high);
+    end
+    if (!receive) begin
+      for (int k = 0; k < SLICES; k++) begin
+        slices[k].drop_queued_vectors();
+      end
+    end
+    if (order % 2 == 0) begin
+      // Word resets first, each ending target cycles before the core reset
+      reset_edge = edge_count + HANDSHAKE_CORE + 20;
+      active = SLICES;
+      for (int k = 0; k < SLICES; k++) begin
+        automatic int slice = k;
+        automatic longint request_edge = reset_edge - target[k] - 8;
+        fork
+          begin
+            wait_until(request_edge);
+            start_phy_reset(slice, receive);
+            active--;
+          end
+        join_none
+      end
+      core_reset_at(reset_edge, first_edge);
+      while (active > 0) begin
+        @(posedge core_clk);
+      end
+      wait_phy_resets();
+      for (int k = 0; k < SLICES; k++) begin
+        longint release_edge;
+        release_edge = receive ? slices[k].rx_release_edge : slices[k].tx_release_edge;
+        if (release_edge <= reset_edge) begin
+          sweep_hit(name, int'(reset_edge - release_edge));
+        end
+      end
+    end else begin
+      // Core reset first, then each word reset target word cycles after its end
+      core_reset_at(edge_count + 5, first_edge);
+      for (int k = 0; k < SLICES; k++) begin
+        slices[k].arm_sweep(receive, 0, null, target[k]);
+      end
+      for (int k = 0; k < SLICES; k++) begin
+        wait_sweep(k, 200);
+      end
+      wait_phy_resets();
+      for (int k = 0; k < SLICES; k++) begin
+        sweep_hit(name, target[k]);
+      end
+    end
+    settle_edge = first_edge;
+    for (int k = 0; k < SLICES; k++) begin
+      settle_edge = max2(settle_edge, (receive ? slices[k].rx_release_edge : slices[k].tx_release_edge) + 1);
+      slices[k].excuse_unsent();
+    end
+    core_reset_recover(first_edge, settle_edge, receive, 32'h0000_0078, 32'h0);
+  endtask
+
+  task automatic test_sweep_handshake();
+    int targets [$];
+    string names [4];
+    int highs [4];
+    longint pulse;
+    names = '{"receive handshake, core_rst_n after phy_rx_rst_n", "receive handshake, phy_rx_rst_n after core_rst_n",
+              "transmit handshake, core_rst_n after phy_tx_rst_n", "transmit handshake, phy_tx_rst_n after core_rst_n"};
+    highs = '{HANDSHAKE_CORE, HANDSHAKE_WORDS, HANDSHAKE_CORE, HANDSHAKE_WORDS};
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    foreach (names[index]) begin
+      sweep_window(names[index], 0, highs[index]);
+    end
+    bring_up(8);
+    program_slices(targets, 32'h0000_0078, 32'h0);
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+    for (int order = 0; order < 4; order++) begin
+      int steps;
+      steps = 0;
+      for (int offset = 0; offset <= highs[order]; offset++) begin
+        while (!sweep_reached(names[order], offset) && steps < highs[order] / 3 + 6) begin
+          stream(targets, 3, 13, edge_count + 5);
+          wait_edges(20);
+          sweep_handshake_step(order, names[order], 0, highs[order]);
+          steps++;
+        end
+      end
+      note($sformatf("%s: %0d core resets", names[order], steps));
+    end
+    sweep_summary();
+  endtask
+
+  // The receive PHY port takes words from the third edge after its reset: the
+  // channel blanks the link through the reset and its first two edges, then sends
+  // three clean idle words and a frame, which must be released on time. Three is
+  // the fewest clean idle words after which the receiver takes the next frame.
+  task automatic test_reset_phy_first();
+    int targets [$];
+    int active;
+    longint pulse;
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    sweep_window("receive PHY word at the third edge, phy_rx_rst_n", 0, SLICES - 1);
+    bring_up(8);
+    program_slices(targets, 32'h0000_0078, 32'h0);
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+    wait_until(pulse + 8);
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      fork
+        begin
+          for (int round = 0; round < 4; round++) begin
+            vector_record v;
+            longint limit;
+            slices[slice].first_idles = first_idles;
+            v = slices[slice].queue_vector(edge_count + 5);
+            void'(slices[slice].queue_vector(edge_count + 40));
+            limit = edge_count + 300;
+            while (slices[slice].first_idles >= 0 && edge_count < limit) begin
+              @(posedge core_clk);
+            end
+            if (slices[slice].first_idles >= 0) begin
+              fail($sformatf("slice %0d: no frame came with idle words before it", slice));
+              slices[slice].first_idles = -1;
+            end
+            wait_link_resets(slice);
+            drain(800, slice);
+            if (!v.released) begin
+              fail($sformatf("slice %0d vector %0d after %0d idle words from the third edge was not released",
+                             slice, v.number, first_idles));
+            end
+            sweep_hit("receive PHY word at the third edge, phy_rx_rst_n", slice);
+            check_event_counters(slice);
+          end
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+    check_counters(targets, '{RX_LATE, RX_EARLY, RX_ERROR, REG_DROP});
+    sweep_summary();
+  endtask
+
+  // Counters stop at 0xFFFF: access beats on every cycle of every slice keep the
+  // queue full, so nearly all are dropped and counted in REG_DROP
+  task automatic test_saturate();
+    int targets [$];
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    bring_up(8);
+    for (int k = 0; k < SLICES; k++) begin
+      slices[k].flood_left = SATURATE_BEATS;
+    end
+    note($sformatf("%0d access beats back to back on every slice", SATURATE_BEATS));
+    wait_edges(SATURATE_BEATS + 600);
+    for (int k = 0; k < SLICES; k++) begin
+      int dropped;
+      dropped = slices[k].flood_sent - slices[k].flood_answers;
+      note($sformatf("slice %0d: %0d beats sent, %0d answered", k, slices[k].flood_sent, slices[k].flood_answers));
+      if (dropped < 65535 + 100) begin
+        fail($sformatf("slice %0d: only %0d beats dropped, too few to saturate REG_DROP", k, dropped));
+      end
+      slices[k].expect_count(REG_DROP, 65535, 65535);
+    end
+    check_counters(targets, '{REG_DROP, TX_DROP});
+  endtask
+
+  // Every reset at its minimum length from a random start, each alone in
+  // mid-traffic, then all together
+  task automatic test_reset_min();
+    int targets [$];
+    int active;
+    longint first_edge;
+    longint pulse;
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    bring_up(4, 1);
+    program_slices(targets, 32'h0000_0078, 32'h0);
+    load_and_sync(0, random32(), pulse);
+    stream(targets, 8, 11, edge_count + 5);
+    drain(800);
+    check_counters(targets, '{RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_ABORT, RX_CORRECTED, TX_DROP});
+
+    // Each word reset alone, every slice at its own moment
+    for (int receive = 1; receive >= 0; receive--) begin
+      stream(targets, 16, 15, edge_count + 5);
+      active = SLICES;
+      for (int k = 0; k < SLICES; k++) begin
+        automatic int slice = k;
+        automatic longint delay = 40 + longint'(random_range(0, 90));
+        automatic int phase = random_range(0, 1204);
+        fork
+          begin
+            wait_edges(delay);
+            wait_ps(phase);
+            if (receive == 1) begin
+              reset_rx_on_slice(slice);
+            end else begin
+              reset_tx_on_slice(slice);
+            end
+            active--;
+          end
+        join_none
+      end
+      while (active > 0) begin
+        @(posedge core_clk);
+      end
+      drain(1500);
+      check_event_counters_all();
+    end
+
+    // The core reset alone
+    stream(targets, 12, 13, edge_count + 5);
+    core_reset_at(edge_count + 60 + longint'(random_range(0, 40)), first_edge);
+    core_reset_recover(first_edge, first_edge, 0, 32'h0000_0078, 32'h0);
+
+    // Every reset together
+    stream(targets, 12, 13, edge_count + 5);
+    wait_edges(60 + longint'(random_range(0, 40)));
+    wait_ps(random_range(1, 1000));
+    note("every reset low together");
+    for (int k = 0; k < SLICES; k++) begin
+      start_phy_reset(k, 1);
+      start_phy_reset(k, 0);
+    end
+    pulse_core_reset_probed(first_edge);
+    for (int k = 0; k < SLICES; k++) begin
+      slices[k].core_reset_in_flight();
+    end
+    wait_phy_resets();
+    for (int k = 0; k < SLICES; k++) begin
+      slices[k].excuse_unsent();
+    end
+    core_reset_recover(first_edge, edge_count, 1, 32'h0000_0078, 32'h0);
+    check_counters(targets, '{RX_GAP, REG_DROP});
+  endtask
+
   // Run selection, clocks and watchdog
   function automatic int unsigned name_hash(string text);
     int unsigned hash;
@@ -1660,6 +2494,10 @@ module c2c_tb;
     end
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
+    end
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("first_idles=%d", first_idles)) begin
+      first_idles = 3;
     end
     half_period_ps = longint'(period_ns * 500.0);
     init_tables();
@@ -1696,6 +2534,28 @@ module c2c_tb;
       "reset_tx": test_reset_tx();
       "reset_all": test_reset_all();
       "lockloss": test_lockloss();
+      "reset_min": test_reset_min();
+      "reset_phy_first": test_reset_phy_first();
+      "saturate": begin
+        watchdog_edges = 80000;
+        test_saturate();
+      end
+      "sweep_rx": begin
+        watchdog_edges = 200000;
+        test_sweep_rx();
+      end
+      "sweep_tx": begin
+        watchdog_edges = 200000;
+        test_sweep_tx();
+      end
+      "sweep_core": begin
+        watchdog_edges = 200000;
+        test_sweep_core();
+      end
+      "sweep_handshake": begin
+        watchdog_edges = 200000;
+        test_sweep_handshake();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

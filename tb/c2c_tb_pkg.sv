@@ -78,9 +78,9 @@ package c2c_tb_pkg;
 
   function automatic void fail(string text);
     failures++;
-    if (failures <= 40) begin
+    if (failures <= 100) begin
       $display("BENCH FAIL %s", text);
-    end else if (failures == 41) begin
+    end else if (failures == 101) begin
       $display("BENCH FAIL (further failures counted, not shown)");
     end
   endfunction
@@ -322,6 +322,7 @@ package c2c_tb_pkg;
   localparam int SETTLE_WORDS = 8;
   localparam int STALE_START_MAX = 8;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam logic [7:0] FLOOD_ID = 8'hF7;
 
   longint edge_count = 0;
   longint sync_edges [$];
@@ -339,6 +340,9 @@ package c2c_tb_pkg;
   function automatic void note(string text);
     $display("[%0d] %s", edge_count, text);
   endfunction
+
+  // With +verbose, every frame's judgement is printed
+  bit verbose = 0;
 
   function automatic longint max2(longint a, longint b);
     return a > b ? a : b;
@@ -451,6 +455,10 @@ package c2c_tb_pkg;
     bit gap_max = 0;
     longint release_edge = -1;
     bit released = 0;
+
+    // Moments that a reset sweep counts from
+    bit cut_passed = 0;
+    longint first_beat_edge = -1;
   endclass
 
   // A transmit stream job: a vector, possibly cut short, or a register access
@@ -544,6 +552,31 @@ package c2c_tb_pkg;
     int release_count = 0;
     longint release_first = 0;
     longint release_last = 0;
+
+    // Reset sweep: a word reset armed to start a number of word cycles after a moment
+    int sweep_kind = -1;
+    bit sweep_receive = 0;
+    int sweep_delay = 0;
+    vector_record sweep_record = null;
+    bit sweep_fired = 0;
+    bit rx_release_seen = 0;
+    bit tx_release_seen = 0;
+    longint rx_release_edge = -1;
+    longint tx_release_edge = -1;
+    int wrong_lock_allowances = 0;
+    longint last_cut_edge = -NEVER;
+
+    // Access beats on every cycle, with an identifier of their own, to saturate REG_DROP
+    int flood_left = 0;
+    int flood_sent = 0;
+    int flood_answers = 0;
+
+    // A receive reset timed so that the first clean idle words reach the receiver
+    // at the third edge after it, the next frame right after them
+    int first_idles = -1;
+    int blank_words = 0;
+    bit phy_reset_request = 0;
+    bit first_settle = 0;
 
     function new(int slice_index);
       slice = slice_index;
@@ -839,6 +872,12 @@ package c2c_tb_pkg;
               end else begin
                 idle_damage_index++;
               end
+            end else if (first_idles >= 0 && first_word_follows()) begin
+              phy_reset_request = 1;
+              blank_words = 6;
+              note($sformatf("slice %0d: receive reset with %0d clean idle words from its third edge", slice,
+                             first_idles));
+              first_idles = -1;
             end else if (relock_guard && spoil_idle()) begin
               damaged = word ^ spoil_mask();
             end else if (run_action != 0 && run_follows() && (run_action == 1 || idle_streak >= 4)) begin
@@ -874,11 +913,17 @@ package c2c_tb_pkg;
         end
         if (link_record.cut_word >= 0 && position >= link_record.cut_word) begin
           damaged = idle_word;
+          link_record.cut_passed = 1;
         end
       end
       if (link_word == 6) begin
         frame_end();
         link_word = 0;
+      end
+
+      if (blank_words > 0) begin
+        damaged = '0;
+        blank_words--;
       end
 
       // Delay each lane by its skew
@@ -931,6 +976,31 @@ package c2c_tb_pkg;
       expect_count(RX_CORRECTED, 0, 2);
       note($sformatf("slice %0d: %s before three frames back to back", slice,
                      run_action == 1 ? "idle word damaged" : $sformatf("lane %0d slips to skew %0d", run_lane, run_skew)));
+    endfunction
+
+    // The next frame starts first_idles words after the six words that span a receive
+    // reset requested now, with nothing but idle words before it
+    function bit first_word_follows();
+      int start;
+      start = 5 + first_idles;
+      if (pipe_word.size() <= start || pipe_word[start] == idle_word || $isunknown(pipe_word[start])) begin
+        return 0;
+      end
+      for (int index = 0; index < start; index++) begin
+        if (pipe_word[index] != idle_word || pipe_in_reset[index]) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function bit take_phy_reset();
+      if (!phy_reset_request) begin
+        return 0;
+      end
+      phy_reset_request = 0;
+      first_settle = 1;
+      return 1;
     endfunction
 
     // Count the idle words up to the next frame in view; with no frame in view, spoil
@@ -1036,10 +1106,16 @@ package c2c_tb_pkg;
         fail($sformatf("slice %0d frame cut by an idle word after word %0d on the PHY, edge %0d",
                        slice, link_word - 1, edge_count));
       end
+      last_cut_edge = edge_count;
+      if (verbose) begin
+        note($sformatf("slice %0d frame cut on the PHY after word %0d", slice, link_word - 1));
+      end
       if (link_record != null) begin
         link_record.lost = 1;
         expect_count(TX_DROP, 0, 1);
-        expect_count(RX_ABORT, 1, 1);
+
+        // A receiver still hunting after its own reset sees no frame to abort
+        expect_count(RX_ABORT, rx_unsettled_until == NEVER ? 0 : 1, 1);
       end
       link_record = null;
       sequence_known = 0;
@@ -1108,6 +1184,11 @@ package c2c_tb_pkg;
       judge(r, r.link_edge);
       account(r, 1);
       expected.push_back(r);
+      if (verbose) begin
+        note($sformatf("slice %0d vector %0d on the link: tag %08h, %s %s, release %0d, corrected %0d to %0d%s", slice,
+                       r.number, r.tag, r.fate.name(), r.cause.name(), r.release_edge,
+                       r.maybe_lost ? 0 : r.corrected_min, r.corrected_max, r.maybe_lost ? ", may be lost" : ""));
+      end
     endfunction
 
     // Receive stream, sampled in the cycle that ends with edge cycle
@@ -1202,6 +1283,7 @@ package c2c_tb_pkg;
       end
       rx_record = r;
       r.released = 1;
+      r.first_beat_edge = cycle;
       last_release_edge = cycle;
       if (r.send_edge >= measure_from && r.send_edge < measure_to) begin
         if (release_count == 0) begin
@@ -1244,6 +1326,10 @@ package c2c_tb_pkg;
     function void take_response(longint cycle, logic [255:0] data);
       access_record a;
       int found;
+      if (flood_sent > 0 && data[63:56] == FLOOD_ID) begin
+        flood_answers++;
+        return;
+      end
       found = -1;
       foreach (pending[index]) begin
         if (found < 0 && pending[index].id == data[63:56]) begin
@@ -1297,6 +1383,16 @@ package c2c_tb_pkg;
         valid = 1'b1;
         data = current.vector.data[tx_beat];
         tx_beat = tx_beat + 1 >= current.beats ? 0 : tx_beat + 1;
+        return;
+      end
+      if (jobs.size() == 0 && flood_left > 0) begin
+        valid = 1'b1;
+        access_beat = 1'b1;
+        data = '0;
+        data[47:32] = {4'(slice), REG_STATUS};
+        data[63:56] = FLOOD_ID;
+        flood_left--;
+        flood_sent++;
         return;
       end
       if (jobs.size() == 0 || jobs[0].not_before > cycle) begin
@@ -1533,6 +1629,50 @@ package c2c_tb_pkg;
       sequence_known = 0;
     endfunction
 
+    // Arm a word reset: kind 0 counts from now, 1 from the frame's last word on the
+    // link, 2 from the idle word that cuts it, 3 from its first beat released, 5 from
+    // its first beat sent, 6 from the end of the last reset of the same clock
+    function void arm_sweep(bit receive, int kind, vector_record r, int delay);
+      sweep_receive = receive;
+      sweep_kind = kind;
+      sweep_record = r;
+      sweep_delay = delay;
+      sweep_fired = 0;
+      if (kind == 6) begin
+        if (receive) begin
+          rx_release_seen = 0;
+        end else begin
+          tx_release_seen = 0;
+        end
+      end
+    endfunction
+
+    // Called on each falling edge of the word clock while no reset of that clock runs
+    function bit sweep_due(bit receive);
+      bit seen;
+      if (sweep_kind < 0 || receive != sweep_receive) begin
+        return 0;
+      end
+      case (sweep_kind)
+        0: seen = 1;
+        1: seen = sweep_record.on_link;
+        2: seen = sweep_record.cut_passed;
+        3: seen = sweep_record.first_beat_edge >= 0;
+        5: seen = sweep_record.send_edge >= 0;
+        default: seen = receive ? rx_release_seen : tx_release_seen;
+      endcase
+      if (!seen) begin
+        return 0;
+      end
+      if (sweep_delay > 0) begin
+        sweep_delay--;
+        return 0;
+      end
+      sweep_kind = -1;
+      sweep_fired = 1;
+      return 1;
+    endfunction
+
     // Arm damage (action 1) or a lane slip (action 2) at the last idle word before
     // three frames back to back
     function void arm_run(int action, word_t mask, int lane, int skew);
@@ -1571,6 +1711,15 @@ package c2c_tb_pkg;
       foreach (expected[index]) begin
         vector_record r;
         r = expected[index];
+
+        // A head that would be dropped as late or early may be lost to the reset first
+        if (r.fate == FATE_DROP && (r.cause == CAUSE_LATE || r.cause == CAUSE_EARLY)
+            && r.link_edge + ARRIVAL_MAX >= edge_count) begin
+          account(r, -1);
+          r.maybe_lost = 1;
+          r.cause = CAUSE_UNCOUNTED;
+          account(r, 1);
+        end
         if (r.fate != FATE_DROP && (r.fate == FATE_ANY || r.release_edge > edge_count)) begin
           account(r, -1);
           r.maybe_lost = 1;
@@ -1585,7 +1734,8 @@ package c2c_tb_pkg;
           account(r, 1);
         end
       end
-      rx_unsettled_until = NEVER;
+      rx_unsettled_until = first_settle ? edge_count : NEVER;
+      first_settle = 0;
       gap_wild = 1;
 
       // Allow one wrong lock: a frame cut short in flight can make the lanes rise
@@ -1594,6 +1744,40 @@ package c2c_tb_pkg;
       expect_count(RX_BAD_HEADER, 0, 2);
       expect_count(RX_ABORT, 0, 1);
       expect_count(RX_CORRECTED, 0, 2);
+      wrong_lock_allowances++;
+    endfunction
+
+    // Take back the wrong-lock allowance of every receive reset since the last call,
+    // once RX_BAD_HEADER shows that no lock was lost
+    function void no_wrong_lock();
+      expect_count(RX_BAD_HEADER, 0, -2 * wrong_lock_allowances);
+      expect_count(RX_ABORT, 0, -wrong_lock_allowances);
+      expect_count(RX_CORRECTED, 0, -2 * wrong_lock_allowances);
+      wrong_lock_allowances = 0;
+    endfunction
+
+    // After a core reset, a frame still in the receive pipeline can reach a reopened
+    // buffer and be judged on the new count, so it may add a late, early or
+    // corrected count
+    function void core_reset_in_flight();
+      wrong_lock_allowances = 0;
+      if (rx_unsettled_until == NEVER) begin
+        expect_count(RX_BAD_HEADER, 0, 2);
+        expect_count(RX_ABORT, 0, 1);
+        expect_count(RX_CORRECTED, 0, 2);
+        wrong_lock_allowances = 1;
+      end
+      // A frame cut on the link just before can still be aborted after the reset
+      if (last_cut_edge + 24 >= edge_count) begin
+        expect_count(RX_ABORT, 0, 1);
+      end
+      foreach (expected[index]) begin
+        if (expected[index].link_edge + ARRIVAL_MAX >= edge_count) begin
+          expect_count(RX_LATE, 0, 1);
+          expect_count(RX_EARLY, 0, 1);
+          expect_count(RX_CORRECTED, 0, expected[index].corrected_max);
+        end
+      end
     endfunction
   endclass
 
