@@ -79,9 +79,13 @@ puts [format "floorplan: slice %.3f x %.3f um, channel %.3f um, spine %.3f um" \
   $slice_width $slice_height $channel $spine_width]
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
-# Rows cover the whole die, the slices cut them later
+# Rows cover the die but one row and four sites at its edges, the slices
+# cut them later. Rows to the die edge let the rails and wells of the edge
+# cells stand 23 nm outside the outline in the GDS.
+set edge_x [expr {4 * $site_width}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site [$site getName]
+  -core_area [list $edge_x $row_height [expr {$die_width - $edge_x}] [expr {$die_height - $row_height}]] \
+  -site [$site getName]
 source $platform/openRoad/make_tracks.tcl
 
 # Place the slices: the west half mirrored so that their inner edges face the spine
