@@ -26,11 +26,24 @@ $(SLICE_DIR)/5_route.def $(SLICE_DIR)/5_route.v: $(SLICE_DIR)/5_route.odb
 .PHONY: slice-route
 slice-route: $(SLICE_DIR)/5_route.odb
 
-# Hand-off layout, netlist, parasitics and abstract of the routed slice
-$(SLICE_DIR)/6_final.md5: FORCE $(SLICE_DIR)/5_route.odb | $(SLICE_DIR)
-	$(call update_stamp,$(SLICE_DIR)/5_route.def flow/slice/final.tcl tools/hooks/slice_final.tcl)
+# Timing repair on the routed layout
+$(SLICE_DIR)/5_eco.md5: FORCE $(SLICE_DIR)/5_route.odb | $(SLICE_DIR)
+	$(call update_stamp,$(SLICE_DIR)/5_route.def flow/slice/eco.tcl tools/hooks/slice_route_eco.tcl $(SLICE_CONSTRAINTS))
 
-$(SLICE_DIR)/6_final.def: $(SLICE_DIR)/6_final.md5 $(SLICE_DIR)/5_route.odb
+$(SLICE_DIR)/5_eco.odb: $(SLICE_DIR)/5_eco.md5 $(SLICE_DIR)/5_route.odb
+	$(SLICE_ENV) $(call pnr_stage,flow/slice/eco.tcl,$(SLICE_DIR)/5_eco.log)
+	@grep -E '^route:' $(SLICE_DIR)/5_eco.log
+
+$(SLICE_DIR)/5_eco.def $(SLICE_DIR)/5_eco.v: $(SLICE_DIR)/5_eco.odb
+
+.PHONY: slice-eco
+slice-eco: $(SLICE_DIR)/5_eco.odb
+
+# Hand-off layout, netlist, parasitics and abstract of the routed slice
+$(SLICE_DIR)/6_final.md5: FORCE $(SLICE_DIR)/5_eco.odb | $(SLICE_DIR)
+	$(call update_stamp,$(SLICE_DIR)/5_eco.def flow/slice/final.tcl tools/hooks/slice_final.tcl)
+
+$(SLICE_DIR)/6_final.def: $(SLICE_DIR)/6_final.md5 $(SLICE_DIR)/5_eco.odb
 	$(SLICE_ENV) $(call pnr_stage,flow/slice/final.tcl,$(SLICE_DIR)/6_final.log)
 	@grep -E '^final:' $(SLICE_DIR)/6_final.log
 
@@ -38,7 +51,7 @@ $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef $(SLICE_DIR)/6_final.gds $(SLIC
 
 # Timing views of the routed slice for the top, one session a corner
 $(SLICE_DIR)/views.md5: FORCE $(SLICE_DIR)/6_final.def | $(SLICE_DIR)
-	$(call update_stamp,$(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.spef flow/slice/views.tcl flow/common/kit.tcl flow/common/hooks.tcl $(SLICE_CONSTRAINTS))
+	$(call update_stamp,$(SLICE_DIR)/5_eco.def $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.spef flow/slice/views.tcl flow/common/kit.tcl flow/common/hooks.tcl $(SLICE_CONSTRAINTS))
 
 $(SLICE_DIR)/c2c_slice_slow.lib: $(SLICE_DIR)/views.md5
 	$(SLICE_ENV) KIT_CORNER=SS $(call pnr_stage,flow/slice/views.tcl,$(SLICE_DIR)/views_slow.log)

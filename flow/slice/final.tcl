@@ -3,7 +3,7 @@
 set build $::env(SLICE_BUILD)
 source flow/common/kit.tcl
 
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 
 # Layout, netlist and abstract
 write_def $build/6_final.def

@@ -3,7 +3,7 @@
 set build $::env(SLICE_BUILD)
 source flow/common/kit.tcl
 
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 set port_drivers 0
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)

@@ -1,0 +1,89 @@
+# c2c_slice timing repair on the routed layout
+
+set build $::env(SLICE_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
+suppress_message STA 1212
+
+# Read the kit at the slow corner for setup and the fast one for hold
+define_corners slow fast
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+  read_lef $platform/lef/$macro.lef
+}
+foreach {corner kit_corner} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+set scan_en_free 1
+read_sdc $::env(SLICE_SDC)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDF* ICG*}
+source flow/common/hooks.tcl
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+set clocks {core_clk phy_rx_clk phy_tx_clk}
+
+proc checkpoint {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+}
+
+proc tns {paths} {
+  tcl::mathop::+ 0.0 {*}[lmap path $paths { get_property $path slack }]
+}
+
+proc report_stage {name} {
+  foreach clock $::clocks {
+    set setup [find_timing_paths -path_group $clock -scenes slow -sort_by_slack -group_path_count 100000 -slack_max 0]
+    set hold [find_timing_paths -path_group $clock -scenes fast -path_delay min -sort_by_slack -group_path_count 100000 -slack_max 0]
+    set worst_setup [get_property [lindex [find_timing_paths -path_group $clock -scenes slow] 0] slack]
+    set worst_hold [get_property [lindex [find_timing_paths -path_group $clock -scenes fast -path_delay min] 0] slack]
+    puts [format "route: %-8s %-10s setup WNS %7.1f ps, TNS %8.1f ps, %4d failing; hold WNS %7.1f ps, TNS %8.1f ps, %4d failing" \
+      $name $clock $worst_setup [tns $setup] [llength $setup] $worst_hold [tns $hold] [llength $hold]]
+  }
+}
+
+# Repair the last setup and hold misses on extracted wires, with the
+# fillers out of the way, then fill the rows again
+remove_fillers
+run_hook slice_route_eco
+set report [open $build/5_eco_drc.rpt]
+set drc_count [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "route: $drc_count violations after detailed route"
+
+# Fill the rows
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# Time on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage extracted
+puts "route: [check_wiring] wiring faults, [check_antennas] antenna violations"
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+write_db $build/5_eco.odb
+write_def $build/5_eco.def
+write_verilog $build/5_eco.v
