@@ -107,7 +107,7 @@ check-slack:
 # Routed slack and router faults of both levels against the open items
 .PHONY: check-route
 check-route:
-	python3 scripts/check_route.py signoff/pending slice $(SLICE_DIR)/5_route.log top $(BUILD)/c2c_top/6_route.log
+	python3 scripts/check_route.py signoff/pending slice $(SLICE_DIR)/5_eco.log top $(BUILD)/c2c_top/6_route.log
 
 # Models, bench and CI
 
@@ -128,10 +128,11 @@ ci:
 signoff: ci-flow
 	signoff run signoff/c2c_slice.toml -j $(THREADS) --out $(BUILD)/signoff/c2c_slice
 	signoff run signoff/c2c_top.toml -j $(THREADS) --out $(BUILD)/signoff/c2c_top
-	$(MAKE) flat-timing counter-latency check-targets scan-shift reset-x eqcheck
+	$(MAKE) -k flat-timing counter-latency check-targets scan-shift reset-x eqcheck ir-slice ir-top \
+	  check-views check-ports cell-classes reset-sweep
 
 # The flow at full size through routing and the hand-off views, both levels
-CI_FLOW_TARGETS := synth slice-place slice-cts slice-route slice-final top-place top-route top-final
+CI_FLOW_TARGETS := synth slice-place slice-cts slice-route slice-eco slice-final top-place top-route top-final
 -include flow/top/top.mk
 -include flow/slice/backend.mk
 
