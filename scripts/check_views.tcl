@@ -85,8 +85,19 @@ foreach clock [all_clocks] {
           if {[get_name [get_property $path endpoint_clock]] ne $clock_name} continue
           if {[get_name [get_property $path startpoint_clock]] ne $clock_name} continue
           set slack [get_property $path slack]
-          set value [expr {$side eq "max" ? $period - $slack : -$slack}]
-          puts $handle [format "input %s %s rise %s %s %.3f" $name $clock_name $check $rf $value]
+
+          # A falling-edge register captures half a period after the
+          # launch for setup, and its hold counts from the falling edge
+          # half a period before it
+          set end_cell [get_cells -of_objects [get_property $path endpoint]]
+          if {[regexp {^(SDFL|DFFL)} [get_property $end_cell ref_name]]} {
+            set edge fall
+            set value [expr {$period / 2 - $slack}]
+          } else {
+            set edge rise
+            set value [expr {$side eq "max" ? $period - $slack : -$slack}]
+          }
+          puts $handle [format "input %s %s %s %s %s %.3f" $name $clock_name $edge $check $rf $value]
           dict set timed_ports $name 1
         }
       }

@@ -116,6 +116,7 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set hop_registers 0
+set held_cells {}
 foreach port [get_ports {sched_out[*] cfg_fwd_out_* cfg_ret_out_*}] {
   set pin_box [[$block findBTerm [get_name $port]] getBBox]
   set x [expr {min(max([$pin_box xCenter], [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu)}]
@@ -125,6 +126,7 @@ foreach port [get_ports {sched_out[*] cfg_fwd_out_* cfg_ret_out_*}] {
     if {$inst eq "NULL"} continue
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    lappend held_cells $inst
     if {[[$inst getMaster] isSequential]} {
       incr hop_registers
     }
@@ -150,9 +152,17 @@ foreach port [get_ports -filter "direction == output" *] {
   set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - $dbu)}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  lappend held_cells $inst
   incr output_buffers
 }
-puts "place: $output_buffers output buffers moved beside their pins"
+
+# Legalize the hop cells and buffers there and hold them, because later
+# placement passes took them up to 21 um back towards their drivers
+detailed_placement
+foreach inst $held_cells {
+  $inst setPlacementStatus FIRM
+}
+puts "place: $output_buffers output buffers moved beside their pins and held there"
 
 # Scan chains by the placed flops
 source flow/common/scan_stitch.tcl

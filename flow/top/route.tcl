@@ -45,11 +45,6 @@ clock_tree_synthesis -clk_nets [$spine_net getName] -buf_list {BUFx4_ASAP7_75t_L
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
-# Estimate the H-tree as the M6 that it runs on again, not as the leaf
-# tree's M5, which made the taps 70 ps late
-set_wire_rc -clock -layer M6
-estimate_parasitics -placement
-
 # Clock arrival at a pin in one scene, midway between early and late, in ps
 proc clock_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
@@ -66,59 +61,6 @@ proc clock_arrival {pin scene} {
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
-
-# Hang the leaf tree on the stage of the spine's delay chain that brings
-# the spine's registers nearest the slices' mean register arrival at SS:
-# the tap arrival plus the slice's own insertion. The leaf tree's own delay
-# is only known now. Stages past the chosen one are removed.
-set spine_clock_pins [get_pins -of_objects [get_cells -filter "is_sequential == 1" u_spine.*] -filter "is_clock == 1"]
-set tap_arrivals {}
-foreach pin [get_pins u_slice*/core_clk] {
-  lappend tap_arrivals [clock_arrival $pin slow]
-}
-set slice_mean [expr {[mean $tap_arrivals] + $slice_latency}]
-set spine_mean [mean [lmap pin $spine_clock_pins { clock_arrival $pin slow }]]
-set last_out [clock_arrival [get_pins $spine_tap/Y] slow]
-set chain [lsort -dictionary [lmap inst [$block getInsts] {
-  if {![string match htree_spine_delay* [$inst getName]]} continue
-  $inst getName
-}]]
-set best ""
-foreach stage $chain {
-  set off [expr {$spine_mean - ($last_out - [clock_arrival [get_pins $stage/Y] slow]) - $slice_mean}]
-  if {$best eq "" || abs($off) < abs($best_off)} {
-    set best $stage
-    set best_off $off
-  }
-}
-if {$best ne $spine_tap} {
-  set leaf_net [[[$block findInst $best] findITerm Y] getNet]
-  set removed [lrange $chain [expr {[lsearch -exact $chain $best] + 1}] end]
-  set removed_nets [lmap stage $removed { [[[$block findInst $stage] findITerm Y] getNet] getName }]
-  unset_dont_touch [get_nets [concat [list [$leaf_net getName]] $removed_nets]]
-  unset_dont_touch [get_cells $removed]
-  foreach iterm [$spine_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
-  }
-  foreach stage $removed {
-    odb::dbInst_destroy [$block findInst $stage]
-  }
-  foreach name $removed_nets {
-    odb::dbNet_destroy [$block findNet $name]
-  }
-  set_dont_touch [get_nets [$leaf_net getName]]
-  estimate_parasitics -placement
-}
-set spine_mean [mean [lmap pin $spine_clock_pins { clock_arrival $pin slow }]]
-set fast_taps [lmap pin [get_pins u_slice*/core_clk] { clock_arrival $pin fast }]
-set fast_spine [mean [lmap pin $spine_clock_pins { clock_arrival $pin fast }]]
-puts [format "route: spine leaf tree on %s, spine registers at %.1f ps against %.1f ps at SS (%+.1f)" \
-  $best $spine_mean $slice_mean [expr {$spine_mean - $slice_mean}]]
-puts [format "route: at FF the spine registers arrive %.1f ps, %.1f ps after the mean tap" \
-  $fast_spine [expr {$fast_spine - [mean $fast_taps]}]]
 
 # Read the constraints again, so that port budgets follow the built tree
 read_sdc constraints/c2c_top_func.sdc
@@ -141,6 +83,63 @@ run_hook top_route_start
 set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -guide_file $results/6_route.guide -congestion_report_file $results/6_congestion.rpt
 estimate_parasitics -global_routing
+
+# Hang the leaf tree on the stage of the spine's delay chain that brings
+# the spine's registers nearest the slices' mean register arrival at SS:
+# the tap arrival plus the slice's own insertion. This waits for the global
+# routes, because estimates from placement put the taps 94 ps and the spine
+# 157 ps later than the extracted wires did. Stages past the chosen one are
+# removed, and the changed nets are routed again.
+set spine_clock_pins [get_pins -of_objects [get_cells -filter "is_sequential == 1" u_spine.*] -filter "is_clock == 1"]
+set tap_arrivals {}
+foreach pin [get_pins u_slice*/core_clk] {
+  lappend tap_arrivals [clock_arrival $pin slow]
+}
+set slice_mean [expr {[mean $tap_arrivals] + $slice_latency}]
+set spine_mean [mean [lmap pin $spine_clock_pins { clock_arrival $pin slow }]]
+set last_out [clock_arrival [get_pins $spine_tap/Y] slow]
+set chain [lsort -dictionary [lmap inst [$block getInsts] {
+  if {![string match htree_spine_delay* [$inst getName]]} continue
+  $inst getName
+}]]
+set best ""
+foreach stage $chain {
+  set off [expr {$spine_mean - ($last_out - [clock_arrival [get_pins $stage/Y] slow]) - $slice_mean}]
+  if {$best eq "" || abs($off) < abs($best_off)} {
+    set best $stage
+    set best_off $off
+  }
+}
+if {$best ne $spine_tap} {
+  global_route -start_incremental
+  set leaf_net [[[$block findInst $best] findITerm Y] getNet]
+  set removed [lrange $chain [expr {[lsearch -exact $chain $best] + 1}] end]
+  set removed_nets [lmap stage $removed { [[[$block findInst $stage] findITerm Y] getNet] getName }]
+  unset_dont_touch [get_nets [concat [list [$leaf_net getName]] $removed_nets]]
+  unset_dont_touch [get_cells $removed]
+  foreach iterm [$spine_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+  }
+  foreach stage $removed {
+    odb::dbInst_destroy [$block findInst $stage]
+  }
+  foreach name $removed_nets {
+    odb::dbNet_destroy [$block findNet $name]
+  }
+  set_dont_touch [get_nets [$leaf_net getName]]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+set spine_mean [mean [lmap pin $spine_clock_pins { clock_arrival $pin slow }]]
+set fast_taps [lmap pin [get_pins u_slice*/core_clk] { clock_arrival $pin fast }]
+set fast_spine [mean [lmap pin $spine_clock_pins { clock_arrival $pin fast }]]
+puts [format "route: spine leaf tree on %s, spine registers at %.1f ps against %.1f ps at SS (%+.1f)" \
+  $best $spine_mean $slice_mean [expr {$spine_mean - $slice_mean}]]
+puts [format "route: at FF the spine registers arrive %.1f ps, %.1f ps after the mean tap" \
+  $fast_spine [expr {$fast_spine - [mean $fast_taps]}]]
 report_stage global
 
 # Repair on global routes

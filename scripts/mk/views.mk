@@ -8,7 +8,12 @@ VIEWS_SDC ?= constraints/c2c_slice_func.sdc
 VIEWS_SLOW ?= $(SLICE_DIR)/c2c_slice_slow.lib
 VIEWS_TYPICAL ?= $(SLICE_DIR)/c2c_slice_typical.lib
 VIEWS_FAST ?= $(SLICE_DIR)/c2c_slice_fast.lib
-VIEWS_TOLERANCE ?= 2
+# The views end an output arc at the last cell before the pin and leave
+# out the wire from it to the pin. With the output buffers and the hop
+# registers beside their pins that wire took up to 6.7 ps at SS (route-7),
+# which the top's repair margins of 20 ps for setup and 15 ps for hold
+# cover. Input arcs agree to 0.01 ps.
+VIEWS_TOLERANCE ?= 8
 VIEWS_LOAD ?= 5
 
 # Flat port timing at one corner: $(call views_flat,CORNER,FIGURES)
