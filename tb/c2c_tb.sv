@@ -14,7 +14,7 @@ module c2c_tb;
   localparam int OVERLOAD_VECTORS = 220;
   localparam int FILL_VECTORS = 24;
   localparam int RX_SLOTS = 21;
-  localparam int SATURATE_BEATS = 66500;
+  localparam int SATURATE_BEATS = 67000;
 
   // Run options
   string test_name = "workload";
@@ -2321,6 +2321,89 @@ module c2c_tb;
     sweep_summary();
   endtask
 
+  // A receive reset against the RX_FULL toggle: every slice fills its buffer as the
+  // overload run does, and its reset comes offset word cycles after the first frame
+  // that finds the buffer full has left the channel
+  task automatic sweep_full_step(int step);
+    string name;
+    int targets [$];
+    int active;
+    logic [31:0] count;
+    logic [31:0] load;
+    longint now;
+    longint hold;
+    longint start;
+    vector_record fill [SLICES][FILL_VECTORS];
+
+    name = "RX_FULL toggle, phy_rx_rst_n";
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    program_slices(targets, 32'h0000_0200 + 32'd270, 32'h0000_0200);
+    now = edge_count + 1;
+    void'(count_at(now, count));
+    load = count + 32'd200;
+    write_register(0, register_address(SPINE, REG_SYNC_LOAD), load);
+    hold = now + 380;
+    start = hold - 237;
+    if (edge_count + 2 > start) begin
+      fail($sformatf("SYNC_LOAD write answered at edge %0d, too late for the fill starting at %0d", edge_count, start));
+      return;
+    end
+    schedule_sync(hold - 6, load);
+    for (int k = 0; k < SLICES; k++) begin
+      for (int index = 0; index < FILL_VECTORS; index++) begin
+        fill[k][index] = slices[k].queue_vector(start + k + 10 * index);
+        fill[k][index].full = index >= RX_SLOTS;
+      end
+      slices[k].arm_sweep(1, 1, fill[k][RX_SLOTS], (step * SLICES + k) % (RX_SWEEP_WORDS + 1));
+    end
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      fork
+        begin
+          logic [31:0] status;
+          longint release_edge;
+          wait_sweep(slice, 800);
+          wait_link_resets(slice);
+          release_edge = edge_count + 1;
+          sweep_hit(name, (step * SLICES + slice) % (RX_SWEEP_WORDS + 1));
+          wait_until(release_edge + 30);
+          read_register(slice, register_address(slice, REG_STATUS), status);
+          if (!status[1]) begin
+            fail($sformatf("slice %0d receive buffer closed 30 cycles after phy_rx_rst_n rose", slice));
+          end
+          await_lock(slice, slice);
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+    drain(1500);
+    check_event_counters_all();
+  endtask
+
+  task automatic test_sweep_full();
+    int targets [$];
+    longint pulse;
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    sweep_window("RX_FULL toggle, phy_rx_rst_n", 0, RX_SWEEP_WORDS);
+    bring_up(8);
+    program_slices(targets, 32'h0000_0078, 32'h0);
+    load_and_sync(0, random32(), pulse);
+    wait_until(pulse + 8);
+    for (int step = 0; step * SLICES <= RX_SWEEP_WORDS; step++) begin
+      sweep_full_step(step);
+    end
+    check_counters(targets, '{RX_LATE, RX_EARLY, RX_ERROR, REG_DROP});
+    sweep_summary();
+  endtask
+
   // The receive PHY port takes words from the third edge after its reset: the
   // channel blanks the link through the reset and its first two edges, then sends
   // three clean idle words and a frame, which must be released on time. Three is
@@ -2376,8 +2459,9 @@ module c2c_tb;
     sweep_summary();
   endtask
 
-  // Counters stop at 0xFFFF: access beats on every cycle of every slice keep the
-  // queue full, so nearly all are dropped and counted in REG_DROP
+  // Counters stop at 0xFFFF. On odd slices access beats on every cycle keep the
+  // queue full, so nearly all are dropped and counted in REG_DROP. On even slices a
+  // first beat on every cycle cuts the vector before it, each counted in TX_DROP.
   task automatic test_saturate();
     int targets [$];
     for (int k = 0; k < SLICES; k++) begin
@@ -2385,18 +2469,24 @@ module c2c_tb;
     end
     bring_up(8);
     for (int k = 0; k < SLICES; k++) begin
+      slices[k].flood_vectors = k % 2 == 0;
       slices[k].flood_left = SATURATE_BEATS;
     end
-    note($sformatf("%0d access beats back to back on every slice", SATURATE_BEATS));
+    note($sformatf("%0d beats back to back on every slice", SATURATE_BEATS));
     wait_edges(SATURATE_BEATS + 600);
     for (int k = 0; k < SLICES; k++) begin
       int dropped;
       dropped = slices[k].flood_sent - slices[k].flood_answers;
-      note($sformatf("slice %0d: %0d beats sent, %0d answered", k, slices[k].flood_sent, slices[k].flood_answers));
-      if (dropped < 65535 + 100) begin
-        fail($sformatf("slice %0d: only %0d beats dropped, too few to saturate REG_DROP", k, dropped));
+      if (slices[k].flood_vectors) begin
+        note($sformatf("slice %0d: %0d first beats sent", k, slices[k].flood_sent));
+      end else begin
+        note($sformatf("slice %0d: %0d access beats sent, %0d answered", k, slices[k].flood_sent,
+                       slices[k].flood_answers));
       end
-      slices[k].expect_count(REG_DROP, 65535, 65535);
+      if (dropped < 65535 + 100) begin
+        fail($sformatf("slice %0d: only %0d beats dropped, too few to saturate a counter", k, dropped));
+      end
+      slices[k].expect_count(slices[k].flood_vectors ? TX_DROP : REG_DROP, 65535, 65535);
     end
     check_counters(targets, '{REG_DROP, TX_DROP});
   endtask
@@ -2536,6 +2626,10 @@ module c2c_tb;
       "lockloss": test_lockloss();
       "reset_min": test_reset_min();
       "reset_phy_first": test_reset_phy_first();
+      "sweep_full": begin
+        watchdog_edges = 100000;
+        test_sweep_full();
+      end
       "saturate": begin
         watchdog_edges = 80000;
         test_saturate();

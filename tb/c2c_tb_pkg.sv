@@ -566,7 +566,9 @@ package c2c_tb_pkg;
     int wrong_lock_allowances = 0;
     longint last_cut_edge = -NEVER;
 
-    // Access beats on every cycle, with an identifier of their own, to saturate REG_DROP
+    // Access beats on every cycle, with an identifier of their own, to saturate
+    // REG_DROP, or first beats on every cycle to saturate TX_DROP
+    bit flood_vectors = 0;
     int flood_left = 0;
     int flood_sent = 0;
     int flood_answers = 0;
@@ -1326,7 +1328,7 @@ package c2c_tb_pkg;
     function void take_response(longint cycle, logic [255:0] data);
       access_record a;
       int found;
-      if (flood_sent > 0 && data[63:56] == FLOOD_ID) begin
+      if (flood_sent > 0 && !flood_vectors && data[63:56] == FLOOD_ID) begin
         flood_answers++;
         return;
       end
@@ -1387,10 +1389,14 @@ package c2c_tb_pkg;
       end
       if (jobs.size() == 0 && flood_left > 0) begin
         valid = 1'b1;
-        access_beat = 1'b1;
         data = '0;
-        data[47:32] = {4'(slice), REG_STATUS};
-        data[63:56] = FLOOD_ID;
+        if (flood_vectors) begin
+          first = 1'b1;
+        end else begin
+          access_beat = 1'b1;
+          data[47:32] = {4'(slice), REG_STATUS};
+          data[63:56] = FLOOD_ID;
+        end
         flood_left--;
         flood_sent++;
         return;
@@ -1712,13 +1718,23 @@ package c2c_tb_pkg;
         vector_record r;
         r = expected[index];
 
-        // A head that would be dropped as late or early may be lost to the reset first
+        // A head that would be dropped as late or early may be lost to the reset first,
+        // and so may the count of a frame that met a full buffer just before
         if (r.fate == FATE_DROP && (r.cause == CAUSE_LATE || r.cause == CAUSE_EARLY)
             && r.link_edge + ARRIVAL_MAX >= edge_count) begin
           account(r, -1);
           r.maybe_lost = 1;
           r.cause = CAUSE_UNCOUNTED;
           account(r, 1);
+        end
+        if (r.fate == FATE_DROP && r.cause == CAUSE_FULL && r.link_edge + ARRIVAL_MAX >= edge_count) begin
+          account(r, -1);
+          r.full = 0;
+          r.lost = 1;
+          r.maybe_lost = 1;
+          r.cause = CAUSE_OTHER;
+          account(r, 1);
+          expect_count(RX_FULL, 0, 1);
         end
         if (r.fate != FATE_DROP && (r.fate == FATE_ANY || r.release_edge > edge_count)) begin
           account(r, -1);
@@ -1733,6 +1749,19 @@ package c2c_tb_pkg;
           end
           account(r, 1);
         end
+      end
+      // The reset empties the buffer, so no later frame finds it full
+      foreach (sent[index]) begin
+        sent[index].full = 0;
+      end
+      foreach (jobs[index]) begin
+        if (jobs[index].vector != null) begin
+          jobs[index].vector.full = 0;
+        end
+      end
+      if (link_record != null && link_record.full) begin
+        link_record.full = 0;
+        expect_count(RX_FULL, 0, 1);
       end
       rx_unsettled_until = first_settle ? edge_count : NEVER;
       first_settle = 0;

@@ -3,7 +3,7 @@
 RESETS_DIR := $(BUILD)/resets
 RESETS_THREADS ?= 3
 RESETS_SEEDS ?= 1 2 3
-RESETS_RUNS ?= reset_min reset_phy_first sweep_rx sweep_tx sweep_core sweep_handshake reset_core reset_rx reset_tx reset_all
+RESETS_RUNS ?= reset_min reset_phy_first sweep_rx sweep_full sweep_tx sweep_core sweep_handshake reset_core reset_rx reset_tx reset_all
 RESETS_BAD_RUN ?= sweep_tx
 RESETS_BENCH_SOURCES := $(shell grep -v '^//' tb/c2c_tb.f)
 
