@@ -31,22 +31,26 @@ foreach inst [$block getInsts] {
 # M8 pairs: one centred on each margin, the rest evenly between, so that
 # the short M5 straps of the margins reach the grid. The via stacks down to
 # M5 leave an M6 pad as wide as the strap, and M6 allows 640 nm at most, so
-# the straps are 0.6 um wide (0.8 um broke the rule 3,808 times).
+# the straps are 0.6 um wide (0.8 um broke the rule 3,808 times). Because
+# they cannot be wider, the pairs stand about 2.6 um apart, which gives each
+# slice pin a via stack every 2.6 um and halves the resistance of M8.
 set m8_width 0.6
 set m8_spacing 0.5
 set pair [expr {2 * $m8_width + $m8_spacing}]
 set south_centre [expr {$south_margin / 2}]
 set north_centre [expr {($north_edge + $die_height) / 2}]
 set span [expr {$north_centre - $south_centre}]
-set m8_pitch [expr {round($span / round($span / 5.2) * 1000) / 1000.0}]
+set m8_pitch [expr {round($span / round($span / 2.6) * 1000) / 1000.0}]
 set m8_offset [expr {$south_centre - $pair / 2}]
 puts [format "pdn: M8 pairs of %.2f um at %.3f um pitch from %.3f um" $m8_width $m8_pitch $m8_offset]
 
-# Rails and straps of the spine, channels and margins; the slices cut the M5 straps
+# Rails and straps of the spine, channels and margins; the slices cut the M5
+# straps. M5 every 2.7 um, as in the slices, because the H-tree's buffers in
+# the spine were the worst point with 5.4 um.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
