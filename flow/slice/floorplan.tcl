@@ -48,8 +48,10 @@ foreach inst [$block getInsts] {
 # hold buffers and taps added in the last routed run, plus the macros, at
 # 62% utilization once routed, about 1.2 wide to 1 high. route-6 grew
 # 7,878 um2 of cells with scan to 8,763 um2 (11.2%) with the falling-edge
-# capture, route-5 to 8,928 um2 without it.
-set routed_growth 1.12
+# capture, route-5 to 8,928 um2 without it. The core keeps 1.8 points of
+# growth in hand, because at 11.2% (route-7, route-8) the router left the
+# receive link's CRC logic crowded.
+set routed_growth 1.13
 set utilization 0.62
 set aspect 1.2
 set routed_cell_area [expr {($cell_area + $scan_growth) * $routed_growth}]
