@@ -191,14 +191,23 @@ foreach entry $macro_clocks {
 # Drive each register file clock pin through a buffer of its own beside
 # the pin. The pin loads 25 fF, as much as 50 flops, and slowed every
 # register on a shared tree net by up to 150 ps.
+# The receive register files have their clock pins 2 um below their top
+# edge, in the channel between a facing pair, whose short rows get no
+# supply vias inside the macros' halo: buffers there dropped 0.73% of the
+# supply (signoff-slice-2). Those buffers stand in the open strip above the
+# row instead.
 set macro_buffers {}
 set index 0
 dict for {pin tap} $macro_taps {
   lassign $tap inst pin_name clock register_arrival register_count pin_x pin_y
   lassign [pick_tap $clock $register_arrival 65 $pin_x $pin_y] net_name
   [$inst findITerm $pin_name] connect [$block findNet $net_name]
+  set buffer_y [expr {$pin_y / double($dbu)}]
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set buffer_y [expr {[[$inst getBBox] yMax] / double($dbu) + 1.08 + 0.54}]
+  }
   set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list $pin] \
-    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -location [list [expr {$pin_x / double($dbu)}] $buffer_y] \
     -buffer_name macro_clock_buffer_$index -net_name macro_clock_net_$index]
   dict set macro_buffers $pin [get_full_name $buffer]
   incr index

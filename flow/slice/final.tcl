@@ -23,10 +23,11 @@ puts "final: wrote $build/6_final.def, 6_final.v, 6_final.spef and c2c_slice.lef
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
+read_spef $build/6_final.spef
 # Each register's clock arrival midway between early and late, as the tree
-# stage and the top's spine branch measure it. The property arrival_max_rise
-# read 193.9 ps here where flat timing put the registers 250 ps after the
-# slice pin (route-7).
+# stage and the top's spine branch measure it, on the extracted wires.
+# Without them the registers seemed 157 ps after the slice pin where flat
+# timing put them about 250 ps after it (route-9).
 proc clock_arrival {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   set values {}
