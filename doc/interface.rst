@@ -177,6 +177,7 @@ offset   name                 access  reset    function
 0x011    ``RX_EARLY``         RC      0        heads dropped as more than 231 cycles ahead
 0x012    ``RX_BAD_HEADER``    RC      0        heads dropped for a bad header word
 0x013    ``RX_FULL``          RC      0        frames dropped because the receive buffer was full
+                                               or closed
 0x014    ``RX_ABORT``         RC      0        frames cut by an idle word, lock loss or reset
 0x015    ``RX_CORRECTED``     RC      0        frames written with at least one corrected codeword
 0x016    ``RX_ERROR``         RC      0        vectors released with ``rx_error``
@@ -222,7 +223,7 @@ two frames whose tags are equal or closer than     The second head's time comes 
 ten cycles                                         the second is dropped and counted in ``RX_LATE``.
 frame that arrives after its release time          Dropped and counted in ``RX_LATE``.
 frame more than 231 cycles ahead                   Dropped and counted in ``RX_EARLY``.
-receive buffer full at a frame's first word        That frame is dropped and counted in ``RX_FULL``.
+receive buffer full or closed at word 0            That frame is dropped and counted in ``RX_FULL``.
 transmit buffer full or closed at a first beat     That vector is dropped and counted in ``TX_DROP``.
 sync pulse or ``RX_OFFSET`` write during traffic   Heads are judged against the new count from the cycle it takes
                                                    effect. A vector already leaving, or decided in the three cycles

@@ -273,7 +273,10 @@ bits         status
 
 The writer admits a frame at its word 0 only if a slot is free, that is, if
 fewer than 21 frames are published and unreleased as far as the writer knows.
-Otherwise the whole frame is dropped and counted in ``RX_FULL``. The writer and
+Otherwise the whole frame is dropped and counted in ``RX_FULL``. A frame whose
+word 0 reaches the writer while the buffer is closed by a reset is dropped and
+counted in ``RX_FULL`` too, as the transmit side counts vectors that find its
+buffer closed in ``TX_DROP``. The writer and
 the reader each keep a frame count modulo 32 and derive their word addresses
 locally. Only the counts cross between the clocks, in Gray code, through
 two-stage synchronizers. The write count advances once a frame's sixth word is
