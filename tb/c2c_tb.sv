@@ -510,7 +510,7 @@ module c2c_tb;
     realtime assert_time;
     core_rst_n = 1'b0;
     for (int k = 0; k < SLICES; k++) begin
-      slices[k].core_reset();
+      slices[k].core_reset(closed_frames_max(2 * half_period_ps));
     end
     sync_edges.delete();
     sync_loads.delete();
@@ -1977,7 +1977,7 @@ module c2c_tb;
 
     core_rst_n = 1'b0;
     for (int k = 0; k < SLICES; k++) begin
-      slices[k].core_reset();
+      slices[k].core_reset(closed_frames_max(2 * half_period_ps));
     end
     sync_edges.delete();
     sync_loads.delete();

@@ -324,6 +324,25 @@ package c2c_tb_pkg;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam logic [7:0] FLOOD_ID = 8'hF7;
 
+  // Receive buffer closed by a core reset
+  localparam int CORE_RESET_CYCLES_MAX = 5;
+  localparam int REOPEN_CYCLES = 24;
+  localparam real WORD_PS_MIN = 1204.7 * (1.0 - 0.0002);
+
+  // A core reset closes the receive buffer from its assertion, which is asynchronous,
+  // until at most 24 core cycles after it ends, and every frame whose word 0 reaches
+  // the writer in between is counted in RX_FULL. The bench releases core_rst_n on the
+  // first falling edge at least four cycles after asserting it, so the window is
+  // shorter than 5 + 24 core cycles (19.7 ns at 678 ps). Word 0s come at least six
+  // words apart on the fastest word clock (7227 ps), so at most floor(window / 7227)
+  // + 1 of them fall inside it: 3 at 678 ps. The word side learns of the reset
+  // through its handshake later than the core side, which only shortens the window.
+  function automatic int closed_frames_max(longint core_period_ps);
+    real window_ps;
+    window_ps = real'((CORE_RESET_CYCLES_MAX + REOPEN_CYCLES) * core_period_ps);
+    return int'($floor(window_ps / (6.0 * WORD_PS_MIN))) + 1;
+  endfunction
+
   longint edge_count = 0;
   longint sync_edges [$];
   logic [31:0] sync_loads [$];
@@ -1572,8 +1591,9 @@ package c2c_tb_pkg;
       count_max[index] = count_max[index] - counter_base[index];
     endfunction
 
-    // Core reset: playout, queues, registers and counters are lost
-    function void core_reset();
+    // Core reset: playout, queues, registers and counters are lost, and frames that
+    // reach the closed receive buffer are counted in RX_FULL
+    function void core_reset(int closed_frames);
       foreach (expected[index]) begin
         if (expected[index].fate == FATE_RELEASE || expected[index].fate == FATE_ERROR) begin
           expected[index].fate = FATE_DROP;
@@ -1609,6 +1629,7 @@ package c2c_tb_pkg;
         count_min[index] = 0;
         count_max[index] = 0;
       end
+      expect_count(RX_FULL, 0, closed_frames);
       sequence_known = 0;
       gap_last.delete();
       gap_last.push_back(-1);
