@@ -242,8 +242,11 @@ puts [format "htree: tap arrivals %s ps, mean %.1f, spread %.1f" \
 # same at SS and FF. LVT delay cells then stand in for the slice's own LVT
 # tree. A branch of delay cells alone came 27 ps late at SS and 24 ps early
 # at FF, because the H-tree's wire scales less between corners than cells.
-# The chain runs two stages past the target, and the routing step hangs
-# the leaf tree on the stage that meets it once that tree is built.
+# The chain runs four stages past the target, and the routing step hangs
+# the leaf tree on the stage that meets it once that tree is built. Stages
+# of BUFx2 (about 12 ps) keep that choice within 6 ps: BUFx4 stages of 23 ps
+# left the spine 20 ps after the slices' registers at SS (top-route-10),
+# which flat timing saw as a 1.2 ps miss on a stream output of slice 0.
 set spine_leaf 60.0
 set spine_target [expr {$tap_mean + $slice_latency - $spine_leaf}]
 set return_x [expr {$inner_x(east) - 2.0}]
@@ -258,7 +261,7 @@ set spine_arrival [get_property [get_pins htree_spine_return/Y] arrival_max_rise
 while {$stages < 40} {
   set spine_y [expr {$spine_y - 2.0}]
   incr stages
-  set spine_net [add_buffer htree_spine_delay$stages BUFx4_ASAP7_75t_L [expr {$root_x + 2.0}] $spine_y $spine_net]
+  set spine_net [add_buffer htree_spine_delay$stages BUFx2_ASAP7_75t_L [expr {$root_x + 2.0}] $spine_y $spine_net]
   estimate_parasitics -placement
   set previous $spine_arrival
   set spine_arrival [get_property [get_pins htree_spine_delay$stages/Y] arrival_max_rise]
@@ -266,7 +269,7 @@ while {$stages < 40} {
     set extra 0
     set target_stage $stages
   }
-  if {$extra >= 0 && [incr extra] > 2} break
+  if {$extra >= 0 && [incr extra] > 4} break
 }
 foreach iterm $sinks {
   if {[[$iterm getInst] getMaster] ne [$slice(0) getMaster]} {
