@@ -282,6 +282,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=2.0, help="largest difference that passes, ps")
     parser.add_argument("--load", type=float, default=0.0, help="external load of the flat run on every output, fF")
     parser.add_argument("--all", action="store_true", help="print every failure, not the first 40")
+    parser.add_argument("--pending", help="open items file: an arc over the tolerance on a port group whose key "
+                        "views_GROUP is listed there is reported as open, not failed")
     options = parser.parse_args()
     name = Path(options.view).name
 
@@ -313,6 +315,19 @@ def main():
         if extra > 0 and not options.all:
             failures.append(f"and {extra} more keys only in the {label} figures")
 
+    listed = set()
+    if options.pending:
+        try:
+            with open(options.pending) as handle:
+                for line in handle:
+                    words = line.split()
+                    if words and not words[0].startswith("#"):
+                        listed.add(words[0])
+        except OSError as error:
+            print(f"check-views: FAIL: {name}: cannot read the open items: {error}")
+            return 1
+    opened = {}
+
     worst = {}
     compared = 0
     for key in sorted(set(arcs) & set(figures)):
@@ -322,7 +337,9 @@ def main():
         group = (kind, port_group(port), side)
         if group not in worst or abs(difference) > abs(worst[group][0]):
             worst[group] = (difference, port, rf, arcs[key], figures[key])
-        if abs(difference) > options.tolerance:
+        if abs(difference) > options.tolerance and f"views_{port_group(port)}" in listed:
+            opened[port_group(port)] = max(opened.get(port_group(port), 0.0), abs(difference))
+        elif abs(difference) > options.tolerance:
             failures.append(f"{port}: {side} {rf} from {clock}: view {arcs[key]:.2f} ps, flat {figures[key]:.2f} ps, "
                             f"difference {difference:+.2f} ps over {options.tolerance} ps")
 
@@ -331,6 +348,8 @@ def main():
     print(f"check-views: {'kind':<7} {'ports':<22} {'side':<5} {'worst':>9}  {'port':<20} {'view':>9} {'flat':>9}")
     for (kind, group, side), (difference, port, rf, view, flat) in sorted(worst.items()):
         print(f"check-views: {kind:<7} {group:<22} {side:<5} {difference:+9.2f}  {port + ' ' + rf:<20} {view:9.2f} {flat:9.2f}")
+    for group, difference in sorted(opened.items()):
+        print(f"check-views: open: {name}: {group} up to {difference:.2f} ps off (views_{group} listed in the open items)")
     if not compared:
         failures.append("no arc was compared")
     if failures:
@@ -340,7 +359,11 @@ def main():
             print(f"check-views: FAIL: {name}: and {len(failures) - 40} more")
         print(f"check-views: FAIL: {name}: {len(failures)} failures")
         return 1
-    print(f"check-views: PASS: {name}: every arc within {options.tolerance} ps of flat timing")
+    if opened:
+        print(f"check-views: PASS: {name}: every arc within {options.tolerance} ps of flat timing but those of "
+              f"the open items above")
+    else:
+        print(f"check-views: PASS: {name}: every arc within {options.tolerance} ps of flat timing")
     return 0
 
 

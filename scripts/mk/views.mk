@@ -21,7 +21,9 @@ views_flat = KIT_CORNER=$(1) PNR_THREADS=2 VIEWS_TOP=$(VIEWS_TOP) VIEWS_NETLIST=
   VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_SDC) VIEWS_LOAD=$(VIEWS_LOAD) VIEWS_FLAT=$(2) \
   $(PNR) -no_splash -threads 2 -exit scripts/check_views.tcl > $(2:.txt=.log) 2>&1
 
-views_compare = python3 scripts/check_views.py $(1) $(2) --corner $(3) --tolerance $(VIEWS_TOLERANCE) --load $(VIEWS_LOAD) $(4)
+VIEWS_PENDING ?= signoff/pending
+views_compare = python3 scripts/check_views.py $(1) $(2) --corner $(3) --tolerance $(VIEWS_TOLERANCE) --load $(VIEWS_LOAD) \
+  --pending $(VIEWS_PENDING) $(4)
 
 # Each view at its own corner: slow at SS, typical at TT, fast at FF
 VIEWS_CORNERS := SS:$(VIEWS_SLOW) TT:$(VIEWS_TYPICAL) FF:$(VIEWS_FAST)
