@@ -66,6 +66,16 @@ step reset-x make reset-x
 # Every reset at every offset of each crossing, on three seeds
 step reset-sweep make reset-sweep
 
+# Slice timing views against flat timing of the routed slice, top ports
+# over their slice pins, placed cells by class
+step check-views make check-views
+step check-ports make check-ports
+step cell-classes make cell-classes
+
+# Each own check on a bad input
+step selftests make check-floorplan-selftest check-ports-selftest check-views-selftest \
+  cell-classes-selftest
+
 echo "failed steps:${failed_steps:- none}"
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
