@@ -22,7 +22,9 @@ set spine_x0 [lindex $span($west_last) 1]
 set spine_x1 [lindex $span([expr {$west_last + 1}]) 0]
 set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
 
-# Pins go on M5 tracks, every second one, clear of the margins' supply straps
+# Pins go on M5 tracks clear of the margins' supply straps. Every track is
+# offered: with every second one, the M5 straps every 2.7 um pushed PHY
+# ports up to 5.7 um from their slice pins.
 set layer [[$block getTech] findLayer M5]
 set track_pitch 0.048
 set track_offset 0.012
@@ -42,7 +44,7 @@ proc free_tracks {x0 x1} {
   global track_pitch track_offset blocked
   set tracks {}
   set first [expr {int(ceil(($x0 - $track_offset) / $track_pitch))}]
-  for {set n $first} {$track_offset + $n * $track_pitch <= $x1} {incr n 2} {
+  for {set n $first} {$track_offset + $n * $track_pitch <= $x1} {incr n} {
     set x [expr {$track_offset + $n * $track_pitch}]
     set free 1
     foreach range $blocked {
