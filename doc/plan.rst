@@ -497,10 +497,11 @@ Floorplan
 ---------
 
 The slice is sized from its own synthesized netlist each time the floorplan
-runs. The growth to the routed slice is the one measured in ``route-5``
-(7,872 um2 of cells with scan grew to 8,928 um2, 13.4%), less part of its
-396 um2 of hold cells on the PHY inputs, which the falling-edge capture does
-without. The figures below are from the floorplan of ``route-6``.
+runs. The growth to the routed slice is the one measured in ``route-6``,
+the first run with the falling-edge capture (7,878 um2 of cells with scan grew
+to 8,763 um2, 11.2%), with 1.8 points in hand, because at 11.2% the router
+left the CRC logic of the receive link crowded (``route-7``, ``route-8``). The
+figures below are from the floorplan of ``route-10``.
 
 .. list-table::
    :header-rows: 1
@@ -510,22 +511,22 @@ without. The figures below are from the floorplan of ``route-6``.
      - value
    * - standard cells, synthesized
      - measured
-     - 7,030 um2
+     - 7,016 um2
    * - scan swap
      - each DFFHQN against its SDFH twin, each DFFLQN against its SDFL
      - +848 um2
    * - growth to the routed slice
      - clock tree, repair, hold cells and taps, 13%
-     - 8,902 um2
+     - 8,886 um2
    * - macros
      - 8 x 8.36 x 33.6 um plus 8 x 8.36 x 28.0 um
      - 4,120 um2
    * - core
      - (cells + macros) / 0.62, cut at 1.2 to 1
-     - 158.76 x 132.30 um
+     - 158.65 x 132.30 um
    * - die
      - core plus 1.08 um on each side for pins and rings
-     - 160.92 x 134.46 um (21,637 um2, goal 21,700 um2)
+     - 160.81 x 134.46 um (21,622 um2, goal 21,700 um2)
    * - receive/transmit boundary
      - synthesized area of the receive units against the transmit unit
      - 64% of the width from the inner edge
@@ -542,7 +543,7 @@ PHY pins sit on the south edge under their part, stream pins on the north edge
 above it, and ``core_clk`` at the middle of the north edge. The neighbour ports
 stand on the inner and outer edges in the strip above the receive macros, each
 level with its partner. The slice routes on M1 to M5 and brings its supplies up
-on M5. The routed slice uses 61.08% of its core, and hold cells take 4.43% of
+on M5. The routed slice (``route-10``) uses 61.38% of its core, and hold cells take 1.59% of
 its cell area.
 
 The top places the six slices in one row, the west three mirrored, with the
@@ -566,22 +567,22 @@ cells:
    * - spine width
      - cells grown by 50% for scan, leaf tree and hold cells, at 30% density
        over the slice height, at least one channel
-     - 15.44 um
+     - 15.55 um
    * - die width
-     - 2 x 2.43 + 6 x 160.92 + 4 x 11.88 + 15.44
-     - 1,033.3 um
+     - 2 x 2.43 + 6 x 160.81 + 4 x 11.88 + 15.55, to whole sites
+     - 1,032.80 um
    * - die height
      - 134.46 + 2 x 2.43, to whole rows
      - 139.32 um
    * - die area
      - goal 152,000 um2
-     - 143,960 um2
+     - 143,890 um2
    * - channels
      - between neighbouring slices, after snapping to the M5 tracks
-     - 11.87 to 11.92 um
+     - 11.84 to 11.89 um
    * - slice pitch P
      - slice width plus channel
-     - 172.8 um
+     - 172.7 um
 
 The strip is 7.4:1, shorter than the planned 11:1 because it holds six slices.
 
@@ -651,26 +652,26 @@ equal lengths, so each side has an outer buffer in the channel between
 positions 1 and 2, driven from the root, for the tap at position 2, and an inner
 buffer in the channel between positions 0 and 1 for the taps at positions 0 and
 1. The root reaches the inner buffer through a turn buffer placed in the spine
-half a slice pitch below it, so both paths are equally long, 484.6 um by
-design and 483.3 to 486.4 um as placed in ``top-route-3``. The tree's buffers
-are SLVT.
+half a slice pitch below it, so both paths are equally long, 437.0 to
+440.0 um as placed in ``top-route-12``. The tree's buffers are SLVT.
 
 Each slice builds its own trees from LVT buffers and hangs each register
 file's clock pin, through a buffer of its own, on the tree net that arrives 30
 to 40 ps ahead of the macro's interface registers. The slice hand-off states
-the mean arrival of its core clock at its registers, 172.5 ps from the slice
-pin at SS in ``route-5``. The spine's own registers hang on an LVT leaf tree
+the mean arrival of its core clock at its registers, 220.0 ps from the slice
+pin at SS on its extracted wires in ``route-10``. The spine's own registers hang on an LVT leaf tree
 below a branch that copies a tap's path and then the slice's own tree. From
 the root it runs to a tree buffer in the east inner channel and back into the
 spine over about the wire of a root-to-tap path, then through LVT delay
-cells, and the routing step hangs the leaf tree on the delay stage that brings
-the spine's registers nearest the slices' mean register arrival at SS, the
-tap arrival plus the slice's own. Because the H-tree's wire scales less from
+cells (BUFx2 stages of about 12 ps), and the routing step hangs the leaf
+tree, once the global routes exist, on the delay stage that brings the
+spine's registers nearest the slices' mean register arrival at SS, the tap
+arrival plus the slice's own. Because the H-tree's wire scales less from
 SS to FF than cells do, a branch of delay cells alone arrived 27 ps after the
 slices' registers at SS and 24 ps before them at FF (``flat-4``), and the
 spine's scan output missed hold at FF against the block's mean arrival.
 
-Flat timing of the routed block (``flat-2``) gave these figures at SS:
+Flat timing of the routed block (``flat-8``) gave these figures at SS:
 
 .. list-table::
    :header-rows: 1
@@ -679,17 +680,20 @@ Flat timing of the routed block (``flat-2``) gave these figures at SS:
      - value
      - target
    * - core clock arrival spread at the slice taps
-     - 10.8 ps
+     - 6.9 ps
      - 20 ps
    * - flop skew within a slice
-     - 27.4 ps
+     - 32.7 ps
      - 60 ps
    * - flop skew across the block
-     - 41.6 ps
+     - 42.3 ps
      - 120 ps
    * - insertion delay
-     - 426.7 ps
+     - 405.1 ps
      - 650 ps
+   * - spine registers against the slices' registers
+     - 374 to 378 ps against 363 to 405 ps
+     - the slices' mean
 
 These are estimates, because the register files have a typical view only.
 
@@ -700,9 +704,31 @@ The 3% static drop per rail is split between the levels, since their drops add:
 0.5% inside the slice and 2.5% from the bumps to the slice pins, with 1.5 mW per
 SRAM macro. The slice builds its grid from M1 and M2 rails and M5 straps every
 2.7 um, which are its supply pins and cross the macros to join their M4 supply
-pins. Straps every 5.4 um gave 1.1% of drop at the register files. The top adds
-M8 and M9 straps with via stacks to the slices' M5 pins. The bumps are modelled
-as pad-sized source areas on the M9 straps.
+pins. Straps every 5.4 um gave 1.1% of drop at the register files. The
+register files' clock buffers stand in the strip above the receive macro row,
+because the channel rows between facing macros get no supply vias inside the
+macros' halo. The top adds M5 straps every 2.7 um in the spine, channels and
+margins, M8 pairs of 0.6 um straps about 2.6 um apart and M9 straps of 1.6 um
+every 10.8 um, with via stacks to the slices' M5 pins. Each M8 pair halves
+the sideways path from the M9 straps that a bump covers to those between
+bumps, which carried most of the drop over slice 0.
+
+The drop figures assume that the chip feeds each rail through bumps above the
+block: 16 um pads in four rows at 1/8, 3/8, 5/8 and 7/8 of the block's height,
+25 um apart along a row, alternating between VDD and VSS and shifted by one
+pad from row to row, so that each rail has a pad every 50 um in a row. Each
+pad is an ideal source on its rail's M9 straps under it. The chip must feed
+every rail at least this densely. Two rows at 1/4 and 3/4 of the height with
+a pad of each rail every 50 um gave 1.2% in the own check, and two rows with
+a pad every 100 um reached 2.5%.
+
+The sign-off command counts each register file at its kit Liberty's internal
+energy, 1.345 pJ on each edge of each clock pin, which is 6.2 mW per macro at
+1.475 GHz and 830 MHz, and its macro power setting can only add to that. The
+project's own drop check (``make ir-slice``, ``make ir-top``) therefore runs
+the router's drop analysis with each register file at 1.5 mW, every other
+slice instance at the sign-off workload's power and each slice at the top at
+its own logic power plus 16 x 1.5 mW.
 
 Verification
 ------------
@@ -727,7 +753,8 @@ One change has been made since. Commit ``522343c`` samples the receive word
 at the pins on the falling edge of the word clock (see Receive path). Its
 reason is the routed run ``route-5``, which carried 4,770 hold cells, almost
 all on the 512 receive inputs, behind the rising-edge capture. ``route-6``,
-the same RTL with the falling-edge capture, has 1,744.
+the same RTL with the falling-edge capture, has 1,744, and ``route-10``
+2,168.
 
 The outlines at freeze, which miss the die-area goals of 21,700 um2 and
 152,000 um2, were:

@@ -231,6 +231,166 @@ slice after the stage, without macros.
      - 0
      - 0
      - n/m
+   * - ``route-6``
+     - slice
+     - 5d51000
+     - route, falling-edge capture, 21,637 um2
+     - +7.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 8,763
+   * - ``top-route-5``
+     - top
+     - 30496a7
+     - route, 15.4 um spine on route-5
+     - +2.3
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat-4``
+     - block
+     - 30496a7
+     - flat timing on top-route-5
+     - -12.9
+     - n/m
+     - +2.8 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``top-route-6``
+     - top
+     - 11be7b8
+     - route on route-6, spine branch over a tap's wire
+     - -9.9
+     - -53.3
+     - +18.4 (FF)
+     - 0
+     - 147
+     - n/m
+   * - ``route-7``
+     - slice
+     - 2c712f1
+     - route and repair, 21,471 um2, stream budgets 415/465
+     - +12.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - n/m
+   * - ``top-route-7``
+     - top
+     - 2c712f1
+     - route on route-7
+     - -25.3
+     - -168.6
+     - +13.9 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat-5``
+     - block
+     - 2c712f1
+     - flat timing on top-route-7
+     - -48.7
+     - n/m
+     - +19.4 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``route-8``
+     - slice
+     - 5fc405d
+     - route, cells held at pins
+     - -11.3
+     - -15.6
+     - +9.7
+     - 0
+     - 1,514
+     - n/m
+   * - ``route-9``
+     - slice
+     - 304fd77
+     - route and repair, CRC padding, 21,622 um2
+     - +5.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - n/m
+   * - ``route-10``
+     - slice
+     - 16f343e
+     - route and repair, clock buffers above the receive row
+     - +2.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 8,763
+   * - ``top-route-10``
+     - top
+     - 16f343e
+     - route on route-10, leaf stage after global route
+     - +20.7
+     - 0
+     - +17.6 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat-6``
+     - block
+     - 16f343e
+     - flat timing on top-route-10
+     - -1.2
+     - n/m
+     - +10.5 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``top-route-11``
+     - top
+     - b170ba6
+     - route, BUFx2 spine stages, denser top grid
+     - +12.1
+     - 0
+     - +18.7 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat-7``
+     - block
+     - b170ba6
+     - flat timing on top-route-11
+     - pass
+     - n/m
+     - pass (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``top-route-12``
+     - top
+     - 70861a2
+     - route, pins on every free track
+     - +20.6
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat-8``
+     - block
+     - 70861a2
+     - flat timing on top-route-12
+     - +20.6
+     - n/m
+     - +10.5 (FF)
+     - n/m
+     - n/m
+     - n/m
 
 Records
 -------
@@ -242,9 +402,14 @@ Records
 * ``route-2.rst``: hold cells, hop budgets and the floorplan that routed the slice clean.
 * ``top-route.rst``: the top's spine tree, routing and flat timing.
 * ``signoff-1.rst``: the first whole sign-off runs of both levels.
+* ``closure.rst``: the falling-edge capture, the outlines for the die-area goals,
+  the slice's views, pins and held output buffers, and the spine's clock branch
+  (``route-6`` to ``route-10``, ``top-route-5`` to ``top-route-12``, ``flat-4``
+  to ``flat-8``).
 
 The layout pictures ``c2c_slice_place.png`` and ``c2c_top_place.png`` are from
-``place-7`` and ``top-place-7``, ``c2c_slice_route.png`` from ``route-5`` and
-``c2c_top_route.png`` from ``top-route-3``. ``signoff.csv`` holds the main
+``place-7`` and ``top-place-7``, ``c2c_slice_route.png`` from ``route-10``, and
+``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-12``; they
+are drawn by ``flow/common/picture.tcl`` and ``flow/top/image.tcl``. ``signoff.csv`` holds the main
 figures of the last recorded sign-off run of each level, as the sign-off
 command's ``--record`` option writes them.
