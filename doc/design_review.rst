@@ -115,7 +115,7 @@ Third review
 This review covered the specification's changes to the receive capture, the
 outlines, the spine's clock branch and the stream budgets, and its findings
 rest on the requirements, the specification and the interface document alone.
-The fixes below are proposed and not yet carried by the specification.
+The specification and the interface document now carry the fixes, except where a row says otherwise; the covering runs and their results follow each row.
 
 .. list-table::
    :header-rows: 1
@@ -130,47 +130,47 @@ The fixes below are proposed and not yet carried by the specification.
      - The interface document still says that ``phy_rx_data`` is sampled at each rising edge of ``phy_rx_clk``. A PHY or a bench built from it centres each word on that edge by launching it at the falling edge, which is now the capture edge, so all 512 input registers sample their data while it changes.
      - serious
      - State under PHY ports in the interface document that the PHY changes its data 0 to 420 ps after the rising edge of the clock it forwards, that the slice samples at the falling edge with a 50% duty cycle assumed, and which word is the first taken after ``phy_rx_rst_n`` rises. Give the receive word clock's insertion at the input registers at SS, on which the 300 ps of setup margin rests.
-     - flat timing of the PHY inputs at SS and FF; ``test=reset_rx`` with the PHY model launching 0 to 420 ps after the rising edge
+     - flat timing of the PHY inputs (``flat-8``: setup +314.0 ps at SS, hold +307.8 ps at FF); ``test=reset_rx`` and ``test=reset_phy_first`` with the PHY model changing its data just after the rising edge (pass)
    * - 17
      - The receive word chain now holds falling-edge flops, but Test says only that no chain mixes clock domains. If an SDFL follows an SDFH in a chain stitched by location, the SDFL samples half a cycle after the SDFH has taken its next bit, so the chain shifts as one flop shorter than it is and every pattern bit behind that point is off by one.
      - minor
      - State the order in Test: the falling-edge input registers lead each receive word chain, straight behind ``scan_in[1]``, and no falling-edge flop follows a rising-edge one, which is why no lock-up latch is needed.
-     - scan shift simulation through every receive word chain; chain order check on the placed slice
+     - chain order check on the placed slice (``make check-floorplan``, ``route-10``: 512 falling-edge flops lead chain 1, pass, and its self-test fails on a swapped flop); scan shift simulation (``make scan-shift``)
    * - 18
      - The 100 ps for the top covers its port path (79 ps on outputs) and the tap spread (20 ps), but not the 5% variation on the H-tree from the root to the tap, which the slice's own budget run never sees. A far slice's stream output that meets 440 ps at the slice and 79 ps at the top has its launch clock derated late by 5% of 254.2 ps (the 426.7 ps insertion less the slice's own 172.5 ps), which is 12.7 ps. It needs 79 + 20 + 12.7 = 111.7 ps, and 102.5 ps even at the 10.8 ps spread measured, so a slice and a top that each just meet their budgets miss flat timing. The hop budgets of the same section allow 60 ps for the same tree.
      - serious
      - Derive the top's share for each direction from its port path, the tap spread and the tree's variation on both clock paths, about 125 ps for outputs (79 + 20 + 2 x 12.7) and 75 ps for inputs (30 + 20 + 2 x 12.7). That gives ``rx_*`` 0 to 465 ps and ``tx_*`` 0 to 415 ps. Otherwise give the top a bound on its output path that keeps the total under 100 ps.
-     - flat timing of the stream ports at SS on all six slices; top timing on the slices' views
+     - fixed with ``rx_*`` 0 to 465 ps and ``tx_*`` 0 to 415 ps; ``flat-8``: stream outputs +28.7 ps and inputs +27.6 ps at SS on all six slices; ``top-route-12`` on the slices' views: +20.6 ps
    * - 19
      - RTL freeze still gives the slice as 162.324 x 135.540 um (22,001 um2) and the top as 1126.332 x 140.400 um (158,137 um2), while Floorplan gives 160.92 x 134.46 um and 1,033.3 x 139.32 um. The freeze outlines miss both die area goals (21,700 and 152,000 um2), and a reader cannot tell which outline the specification sets. The 61.08% utilization and 4.43% of hold cells in Floorplan also belong to the former outline.
      - minor
      - Give one outline per level. Replace the freeze table by the Floorplan outlines, or mark it as the outlines of the frozen runs and refer to Floorplan. Name ``route-5`` as the source of the utilization and hold cell figures.
-     - die area, utilization and hold cell share by ``make check-targets`` on the next routed slice and top
+     - ``route-10`` and ``top-route-12``: 21,622 um2 and 143,890 um2, utilization 61.38%, hold cells 1.59% of the slice's cell area (``make check-targets``)
    * - 20
      - The 13% growth is given as route-5's 13.4% less part of its 396 um2 of hold cells, which yields no number. Route-5 grew by 1,056 um2, of which the 396 um2 of PHY input hold cells were part, so without them the growth is 8.4%. At 13% the core is at 62.0%, and 490 rows is the largest outline of 1.2 to 1 within the 21,700 um2 goal, so 13.0% is the most growth both targets allow.
      - note
      - State the growth as derived, 8.4% measured without the PHY hold cells against 13.0% allowed by the 62% and 21,700 um2 targets, so the margin of 4.6 points is visible.
-     - utilization on the next routed slice
+     - the growth is now route-6's measured 11.2% with 1.8 points in hand, which route-7 and route-8 showed to be needed; ``route-10``: 61.38%
    * - 21
      - The spine's width does not follow from its derivation. 417.6 um2 x 1.5 at 30% density over the 134.46 um slice height is 15.53 um, or 288 sites (15.55 um). The 15.44 um given is 286 sites, the result for the former height of 135.54 um, and puts the spine at 30.2%. Its north pins are 42 (``core_clk``, ``core_rst_n``, ``sync_pulse``, ``scan_en`` and 19 of each scan port), not 41.
      - note
      - Recompute with the new height: spine 15.55 um, die width 1,033.45 um, die area 143,980 um2, still within the 152,000 um2 goal. Correct the pin count.
-     - top floorplan of the next run; die area by ``make check-targets``
+     - the floorplan computes the width from the present slice (15.55 um in ``top-route-12``); the pin count is corrected to 42
    * - 22
      - Core clock tree still gives the root-to-tap paths as 484.6 um by design, a figure of the 100 um spine and the 174.2 um pitch. With the 15.44 um spine and the 172.8 um pitch the tap at position 2 lies 433.8 um from the spine's centre, so the paths are about 438.8 um. The spine's branch is to carry about the wire of a root-to-tap path, and built to 484.6 um it would carry some 46 um of M6 and M7 wire that no tap has.
      - minor
      - Derive the tree's lengths from the new pitch and spine width, and give the branch's wire length from the same derivation.
-     - tap spread and the spine's offset from the slices' mean arrival in flat timing at SS and FF
+     - ``top-route-12``: 437.0 to 440.0 um; ``flat-8``: tap spread 6.9 ps, spine registers at 374 to 378 ps against the slices' 363 to 405 ps at SS
    * - 23
      - The spine's leaf tree is hung on the delay stage nearest the slices' mean arrival at SS only. Its delay cells stand in for the slice's own 172.5 ps tree, whose wire inside the slice scales less from SS to FF than cells do, the cause that the specification gives for the all-cell branch being 24 ps early at FF. The chosen stage can also be half a stage off at SS. Nothing bounds the spine's arrival at FF, where an early spine can fail hold on its scan output against the block's mean arrival and on its counter and ring outputs into slices 2 and 3.
      - minor
      - Choose the stage at both corners, and state the window around the slices' mean arrival that the spine's registers must meet at SS and at FF, taken from the hop and scan port hold budgets.
-     - flat timing at SS and FF: the spine's scan output, the counter hops and the ring hops at the spine
+     - open in part: the stage is still chosen at SS, where ``flat-8`` puts the spine within the slices' spread; at FF the routed top's estimate puts it about 16 ps before the slices' mean, and ``flat-8`` meets hold on the spine's scan output and its hops at FF (core clock +10.5 ps); no FF window is stated
    * - 24
      - Port budgets says that, of the 658 ps left after uncertainty, the sending slice takes 200 ps to its pin. The hop output budget of 478 ps leaves it 180 ps after uncertainty, by the same count that gives the stream budgets' 218 ps. Nor does the sum close, since 200 + 60 + 10 is 270 ps, not the 300 ps of the input budget.
      - note
      - Write the hop derivation in one convention, either 180 ps to the pin with 478 ps or 200 ps with 458 ps, and name the margin between the sum and 300 ps.
-     - slice timing of the hop ports; flat timing of the counter and ring hops at SS and FF
+     - fixed (180 ps to the pin, 50 ps margin); ``flat-8``: counter and ring hops met at SS and FF
 
 Results
 -------

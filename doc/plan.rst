@@ -552,7 +552,7 @@ counter copies at its edges, the configuration decoder, the ring register on
 the crossing, the H-tree's root and turn buffers, the spine branch, and the
 north pins of the spine, scan and reset. The ring and counter crossings are
 about 200 horizontal wires, which the spine's height gives room for many times
-over, and its 41 north pins take 4 um of its edge. Its width therefore follows from its
+over, and its 42 north pins take 4 um of its edge. Its width therefore follows from its
 cells:
 
 .. list-table::
