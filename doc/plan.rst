@@ -486,10 +486,11 @@ chain per clock domain (``scan_in[0]``/``scan_out[0]`` for the core clock, ``[1]
 for the receive word clock, ``[2]`` for the transmit word clock) and the spine
 has one, so the top has 19 chains. No chain mixes clock domains, so no lock-up
 latches are needed. The receive word chain holds the 512 falling-edge input
-registers, which come first, right behind ``scan_in[1]``: a falling-edge flop
-behind a rising-edge one would take its bit in the same cycle, and the chain
-would shift as one flop shorter. No chain ends on the first stage of a
-synchronizer. Clock
+registers, which come first, right behind ``scan_in[1]``. The first of them
+takes each bit at the falling edge after the rising edge behind which the
+tester drives it, so that chain of 5,780 flops shifts in 5,779 rising edges.
+No falling-edge flop stands behind a rising-edge one, which would cost one
+more edge. No chain ends on the first stage of a synchronizer. Clock
 gates are the kit's ICG cells behind a wrapper, with their test enable on
 ``scan_en``.
 

@@ -353,10 +353,22 @@ def main():
         for path in [models, *LOCAL_MODELS, args.netlist, os.path.join(HERE, "scan_shift_tb.sv")]:
             out.write(os.path.abspath(path) + "\n")
 
-    # Simulate, all chains at once
+    # Simulate, all chains at once. A falling-edge flop behind a rising-edge
+    # one, or behind scan_in, which the bench drives after each rising edge,
+    # takes its bit in the same cycle, so the chain shifts one edge fewer
     plusargs = []
     for chain in chains:
-        plusargs += [f"+length{chain['index']}={len(chain['flops'])}", f"+invert{chain['index']}={chain['inversions'] % 2}"]
+        shifts = len(chain['flops'])
+        previous = "rise"
+        for flop in chain['flops']:
+            edge = "fall" if instances[flop][0].startswith(("SDFL", "DFFL")) else "rise"
+            if previous == "rise" and edge == "fall":
+                shifts -= 1
+            previous = edge
+        chain['shifts'] = shifts
+        if shifts != len(chain['flops']):
+            log(f"chain {chain['index']}: {len(chain['flops'])} flops shift in {shifts} edges")
+        plusargs += [f"+length{chain['index']}={shifts}", f"+invert{chain['index']}={chain['inversions'] % 2}"]
     command = shlex.split(args.simulator) + [file_list] + plusargs
     log("running " + " ".join(command))
     sim_log = os.path.join(args.out, "simulation.log")

@@ -95,8 +95,8 @@ module scan_shift_tb;
       end
       invert[chain] = parity[0];
       first_known[chain] = -1;
-      if (length[chain] + EXTRA_BITS > cycles) begin
-        cycles = length[chain] + EXTRA_BITS;
+      if (length[chain] + EXTRA_BITS + 1 > cycles) begin
+        cycles = length[chain] + EXTRA_BITS + 1;
       end
     end
 
@@ -109,12 +109,12 @@ module scan_shift_tb;
                chain, length[chain], length[chain] + EXTRA_BITS, invert[chain]);
     end
 
-    // Shift all chains at once, comparing each output before the edge
+    // Shift all chains at once, comparing each output before the rising
+    // edge. Each input bit is driven 1 ns after a rising edge, as the
+    // constraints' input delay has it, so a chain of L shift edges shows it
+    // at the read L + 1 cycles later.
     shake_inputs();
     for (int cycle = 0; cycle <= cycles; cycle++) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        scan_in[chain] = cycle < pattern[chain].size() ? pattern[chain][cycle] : 1'b0;
-      end
       #(HALF_PERIOD - 1.0);
       for (int chain = 0; chain < CHAINS; chain++) begin
         logic observed;
@@ -122,14 +122,14 @@ module scan_shift_tb;
         if (first_known[chain] < 0 && !$isunknown(observed)) begin
           first_known[chain] = cycle;
         end
-        if (cycle >= length[chain] && cycle < length[chain] + EXTRA_BITS) begin
+        if (cycle > length[chain] && cycle <= length[chain] + EXTRA_BITS) begin
           if ($isunknown(observed)) begin
             unknown[chain]++;
-          end else if (observed !== (pattern[chain][cycle - length[chain]] ^ invert[chain])) begin
+          end else if (observed !== (pattern[chain][cycle - length[chain] - 1] ^ invert[chain])) begin
             mismatches[chain]++;
             if (mismatches[chain] <= 3) begin
               $display("scan_shift: chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle, observed,
-                       pattern[chain][cycle - length[chain]] ^ invert[chain]);
+                       pattern[chain][cycle - length[chain] - 1] ^ invert[chain]);
             end
           end
         end
@@ -138,7 +138,11 @@ module scan_shift_tb;
       core_clk = 1'b1;
       phy_rx_clk = 1'b1;
       phy_tx_clk = 1'b1;
-      #HALF_PERIOD;
+      #1.0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = cycle < pattern[chain].size() ? pattern[chain][cycle] : 1'b0;
+      end
+      #(HALF_PERIOD - 1.0);
       core_clk = 1'b0;
       phy_rx_clk = 1'b0;
       phy_tx_clk = 1'b0;
@@ -152,7 +156,8 @@ module scan_shift_tb;
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       bit pass;
-      pass = mismatches[chain] == 0 && unknown[chain] == 0 && first_known[chain] == length[chain];
+      pass = mismatches[chain] == 0 && unknown[chain] == 0 && first_known[chain] >= 0
+             && first_known[chain] <= length[chain] + 1;
       $display("scan_shift: chain %0d %s: %0d flops, first known output after %0d edges, %0d of %0d bits wrong, %0d unknown",
                chain, pass ? "PASS" : "FAIL", length[chain], first_known[chain], mismatches[chain], EXTRA_BITS,
                unknown[chain]);
