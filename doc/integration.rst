@@ -24,53 +24,57 @@ Outline and orientation
 -----------------------
 
 The outline is the one that the specification derives in its Floorplan
-section. The slices are 172.8 um apart, and a margin of nine rows (2.43 um)
-on each side holds the port buffers and the ring's turns at the two ends.
+section. A margin of nine rows (2.43 um) on each side holds the port buffers
+and the ring's turns at the two ends. The figures below are those of the
+routed slice (``route-10``) and the routed block (``top-route-12``).
 
 =====================  ====================================================
 item                   size
 =====================  ====================================================
-block (die)            1,033.3 x 139.32 um (143,960 um2)
-slice                  160.92 x 134.46 um
-spine                  15.44 um wide, between slices 2 and 3
-channel                11.88 um between neighbouring slices
-margin                 2.43 um on each side
+block (die)            1,032.804 x 139.320 um (143,890 um2)
+slice                  160.812 x 134.460 um (21,623 um2)
+spine                  15.552 um planned, between slices 2 and 3
+channel                11.880 um planned between neighbouring slices
+margin                 2.43 um planned on each side
 =====================  ====================================================
 
 Slices are numbered 0 to 5 from west to east. Slices 0 to 2 are placed
-mirrored about the vertical axis (MY), so that the inner edge of each slice
-faces the spine. The positions below follow from the figures above. The
+mirrored about the vertical axis (``FN`` in the DEF), so that the inner edge
+of each slice faces the spine, and slices 3 to 5 unmirrored (``N``). The
 floorplan snaps each slice to the routing tracks, which moves it by a few
-hundredths of a micron, so the channels come out 11.87 to 11.92 um wide.
+hundredths of a micron, so the channels come out 11.844 to 11.892 um wide, the
+spine 15.576 um and the margins 2.412 to 2.460 um. The positions below are the
+slices' placements in the routed block's DEF (``top-route-12``).
 
 =========  ===========  ===========  ===========  ===================
 instance   x from (um)  x to (um)    orientation  position from spine
 =========  ===========  ===========  ===========  ===================
-u_slice0   2.43         163.35       MY           2
-u_slice1   175.23       336.15       MY           1
-u_slice2   348.03       508.95       MY           0
-spine      508.95       524.39
-u_slice3   524.39       685.31       R0           0
-u_slice4   697.19       858.11       R0           1
-u_slice5   869.99       1,030.91     R0           2
+u_slice0   2.460        163.272      FN           2
+u_slice1   175.164      335.976      FN           1
+u_slice2   347.820      508.632      FN           0
+spine      508.632      524.208
+u_slice3   524.208      685.020      N            0
+u_slice4   696.912      857.724      N            1
+u_slice5   869.568      1,030.380    N            2
 =========  ===========  ===========  ===========  ===================
 
-All slices span y = 2.43 to 136.89 um. Within a slice, the receive path
+All slices span y = 2.448 to 136.908 um. Within a slice, the receive path
 occupies the inner 64% of the width and the transmit path the outer 36%,
 so in the west half the receive part of a slice lies on its east side.
 
 Pin map
 ~~~~~~~
 
-Signal pins are on M5, 0.024 um wide and 0.3 um deep, on alternate M5
-tracks (0.096 um apart at least). The top places each stream and PHY port on
-the free track nearest the slice pin that it serves, in the same order, so
-the block's pins repeat the slice's pin order over each slice.
+Signal pins are on M5, 0.024 um wide and 0.3 um deep, on the M5 tracks
+(0.048 um pitch) that the top's M5 supply straps leave free. The top places
+each stream and PHY port on the free track nearest the slice pin that it
+serves, in the same order, so the block's pins repeat the slice's pin order
+over each slice.
 
 =========  ===============================  ==========================================================
 edge       ports                            place along the edge
 =========  ===============================  ==========================================================
-north      ``core_clk``                     centre of the spine (x = 516.7 um)
+north      ``core_clk``                     centre of the spine (x = 516.444 um)
 north      ``core_rst_n``, ``sync_pulse``,  beside ``core_clk`` within the spine, 41 pins on about
            ``scan_en``, ``scan_in[18:0]``,  4 um, the slices' chains ordered west to east by slice,
            ``scan_out[18:0]``               the reset, sync pulse, ``scan_en`` and the spine's
@@ -94,7 +98,8 @@ all six, and data bits ascend away from the spine on both sides. The
 block has no pins on its east and west edges other than the supply stubs
 described under Power. The project's port check (``make check-ports``) fails
 when a stream or PHY port of the routed block lies more than 2 um from the
-slice pin that it reaches.
+slice pin that it reaches. In ``top-route-12`` every stream and PHY port lies
+within 0.48 um of its slice pin.
 
 Layers
 ~~~~~~
@@ -133,10 +138,10 @@ layer        run       strap
 M1, M2       along     rails in the spine, channels and margins, 0.018 um, following the rows
              rows
 M5           vertical  straps in the spine, channels and margins, 0.12 um wide, 0.072 um
-                       between VDD and VSS, every 5.4 um from 1.5 um, cut by the slices
+                       between VDD and VSS, every 2.7 um from 1.5 um, cut by the slices
 M8           east to   VDD and VSS pairs over the full length, 0.6 um wide and 0.5 um apart,
              west      one pair over each of the north and south margins and the rest evenly
-                       between, at the pitch nearest 5.2 um (5.265 um on this outline)
+                       between, at the pitch nearest 2.6 um (2.583 um in ``top-route-12``)
 M9           north to  VDD and VSS over the full height, 1.6 um wide and 1.0 um apart, every
              south     10.8 um from 2.0 um at the grid's west edge
 ===========  ========  =========================================================================
@@ -156,34 +161,43 @@ Connect your grid as follows:
   blockage, so take the M9 strap positions from the block's DEF or GDS.
 * Continue the block's M8 pairs and its M9 pitch in your grid where it
   meets the block at the east and west edges.
-* Feed the M9 straps at least as densely as the bump model below, because
-  the drop figures in this guide rest on it. That model still misses the
-  top's share, so plan a denser feed.
+* Feed every rail at least as densely as the bump model below, because the
+  drop figures in this guide rest on it.
 
 The drop analysis models the bumps as 16 um pads on the M9 straps, in four
 rows at 1/8, 3/8, 5/8 and 7/8 of the block's height (y = 17.4, 52.2, 87.1 and
 121.9 um). Along a row the bumps stand every 25 um from x = 25 um and alternate
-between VDD and VSS, and each row starts with the other rail, so each rail's
-bumps are 50 um apart along a row. That gives 41 bumps a row and 164 in all.
-Each M9 strap of the pad's rail under a pad gets four source points, 2 um and
-6 um on either side of the row's centre line. The kit gives M8 and M9 no
-resistance, so the grid step sets a resistance on each for the analysis.
+between VDD and VSS, and each row starts with the other rail, so each rail has
+a pad every 50 um in a row. That gives 41 bumps a row and 164 in all. Each M9
+strap of the pad's rail under a pad gets four source points, 2 um and 6 um on
+either side of the row's centre line. The kit gives M8 and M9 no resistance,
+so the grid step sets a resistance on each for the analysis. A sparser feed
+does not meet the block's share: in the project's own check, two rows at 1/4
+and 3/4 of the height with a pad of each rail every 50 um gave 1.2%, and two
+rows with a pad every 100 um reached 2.5%.
+
+The project's own drop check (``make ir-slice``, ``make ir-top``) counts each
+register file at 1.5 mW, as the specification does:
 
 =================  ===============  ==============  ==================================
 level              VDD              VSS             run
 =================  ===============  ==============  ==================================
-slice (0.5%)       0.73%            0.62%           ``signoff-slice-2``
-block (2.5%)       7.4%             6.9%            ``signoff-top-2`` on ``top-route-4``
+slice (0.5%)       0.566%           0.390%          ``make ir-slice`` on ``route-10``
+block (2.5%)       0.567%           0.515%          ``make ir-top`` on ``top-route-12``
 =================  ===============  ==============  ==================================
 
-Both levels miss their share. The block's worst point lies midway between two
-bump rows over slice 0. These runs took each slice's power from the bench
-workload, about 154 mW a slice with 125 mW of it in the register files'
-typical views, which is far more than the 1.5 mW per macro that the
-specification assumes. ``top-route-4`` was built on the outline at RTL freeze
-(1,126.3 x 140.40 um) with this grid and four rows of bumps. The project's own
-drop check at 1.5 mW per register file (``make ir-slice`` and ``make ir-top``)
-has no recorded run.
+The block meets its share on both rails, with its worst point in slice 0.
+The slice misses its share on VDD. Its worst point lies at a transmit register
+file's clock buffer in a channel row of the upper transmit macro pair, which
+gets no supply vias inside the macros' halo.
+
+The sign-off command (``signoff-slice-3`` on ``route-10``) gives the slice
+0.563% on VDD and keeps VSS within 0.5%. It counts each register file at 6.33
+to 6.35 mW, from the 1.345 pJ per clock edge in the kit's Liberty, against the
+1.5 mW per macro that the Lynton-C2C requirements assume. The two slice
+figures differ by 0.003 points, so the slice's drop does not come from the
+macros' power. The block's sign-off figure comes from ``signoff-top-3``; see
+the project README for its result.
 
 Clocks
 ------
@@ -195,19 +209,20 @@ Drive ``core_clk`` at 1.475 GHz (678 ps) into its pin at the centre of the
 spine's north edge. The block builds its tree from there to all its
 registers, and its timing views count their arcs from that pin.
 
-=================================================  ===========  ============  ============
-figure at SS                                       target       ``flat-2``    ``flat-3``
-=================================================  ===========  ============  ============
-clock arrival spread at the slice taps             20 ps        10.8 ps       14.3 ps
-flop skew within a slice                           60 ps        27.4 ps       27.4 ps
-flop skew across the block                         120 ps       41.6 ps       45.8 ps
-insertion delay, pin to registers                  650 ps       426.7 ps      430.8 ps
-=================================================  ===========  ============  ============
+=================================================  ===========  ============
+figure at SS                                       target       ``flat-8``
+=================================================  ===========  ============
+clock arrival spread at the slice taps             20 ps        6.9 ps
+flop skew within a slice                           60 ps        32.7 ps
+flop skew across the block                         120 ps       42.3 ps
+insertion delay, pin to registers                  650 ps       405.1 ps
+=================================================  ===========  ============
 
-``flat-2`` timed ``top-route-3`` and ``flat-3`` timed ``top-route-4``, both on
-the outline at RTL freeze with a 100 um spine. No flat run of the present
-outline is recorded. The mean arrival of the core clock at a slice's registers
-is 172.5 ps from the slice pin at SS (``route-5``).
+``flat-8`` is the flat timing of the routed block ``top-route-12``. In it the
+spine's registers see the core clock 374 to 378 ps after the pin, within the
+363 to 405 ps of the slices' registers. The mean arrival of the core clock at
+a slice's registers is 220.0 ps from the slice pin at SS on extracted wires
+(``route-10``).
 
 The port budgets below count from the mean arrival of ``core_clk`` at the
 block's registers, not from the pin. Balance your clock tree so that the core
@@ -237,10 +252,9 @@ The root drives the outer and turn buffers. The turn's detour down and back
 makes up the slice pitch by which the inner channel is nearer, so all paths
 from the root to a tap have the same wire. With ``d`` the distance from the
 root to the inner channel (half the spine, one slice and half a channel,
-174.58 um) and ``P`` the slice pitch, each path is ``d + P + P/2`` plus the
-5 um rise to the tap, 438.8 um on the present outline. On the outline at
-freeze the design length was 484.6 um, and the paths came to 483.3 to
-486.4 um as placed in ``top-route-3``.
+174.53 um) and ``P`` the slice pitch (172.69 um), each path is
+``d + P + P/2`` plus the 5 um rise to the tap, 438.6 um on the planned
+outline. As placed in ``top-route-12`` the paths are 437.0 to 440.0 um.
 
 The tree's buffers are SLVT, because in RVT its stages and wire take far more
 than the 250 ps that the clock budget gives the tree. The tree step sweeps the
@@ -249,13 +263,14 @@ sides alike, keeps the set with the least tap spread and prints it. The tree's
 buffers and nets are marked don't-touch. The script is handed off as
 ``c2c_top/htree.tcl``.
 
-The spine's registers hang on a branch from the root. It runs to a tree
-buffer in the east inner channel and back into the spine over about the wire
-of a root-to-tap path, so that the wire's share of its delay scales from SS to
-FF as a tap's does. A chain of LVT delay buffers follows, standing in for the
-slice's LVT tree, and the routing step hangs the spine's LVT leaf tree
-(10 ps skew target) on the delay stage that brings the spine's registers
-nearest the slices' mean register arrival at SS. A branch of delay cells alone
+The spine's registers hang on a branch from the root. It runs to a tree buffer
+in the east inner channel and back into the spine over about the wire of a
+root-to-tap path, so that the wire's share of its delay scales from SS to FF
+as a tap's does. A chain of LVT delay buffers follows, standing in for the
+slice's LVT tree, and the routing step hangs the spine's LVT leaf tree (10 ps
+skew target) on the delay stage that brings the spine's registers nearest the
+slices' mean register arrival at SS. The chain is built from BUFx2 stages of
+about 12 ps. A branch of delay cells alone, without the copy of a tap's path,
 arrived 27 ps after the slices' registers at SS and 24 ps before them at FF
 (``flat-4``).
 
@@ -273,8 +288,9 @@ clock              edge at the registers            insertion
 =================  ===============================  ================================================
 ``phy<k>_rx_clk``  falling edge at the 512 input    falling edge at the input registers about 200 ps
                    registers, rising edge           after the slice pin at SS and 120 ps at FF
-                   everywhere else                  (``route-6``)
-``phy<k>_tx_clk``  rising edge                      no recorded figure
+                   everywhere else                  (``route-6``), 278.9 ps from the block's pin at
+                                                    SS (``flat-8``)
+``phy<k>_tx_clk``  rising edge                      188 ps from the block's pin at SS (``flat-8``)
 =================  ===============================  ================================================
 
 The PHY forwards the receive word clock with its data and changes
@@ -373,35 +389,38 @@ latency equal to that mean.
 Slice budgets
 ~~~~~~~~~~~~~
 
-The slice budgets follow from the block's. A stream budget is the block's
-340 ps plus the top's share, which covers its port buffer and wire as measured
-at the top's placement (``top-route-5``: up to 30 ps on the inputs and 79 ps on
+The slice budgets follow from the block's. A stream budget is the block's 340
+ps plus the top's share, which covers its port buffer and wire as measured at
+the top's placement (``top-route-5``: up to 30 ps on the inputs and 79 ps on
 the outputs), the tap spread (20 ps) and 5% on the clock paths that the slice
-and the block's reference do not share. That gives the top 75 ps on the
-inputs and 125 ps on the outputs, so the slice's ``tx_*`` inputs have 0 to
-415 ps and its ``rx_*`` outputs 0 to 465 ps. The PHY budgets are the block's
-420 ps plus 50 ps. The neighbour hops (schedule count and ring) are derived
-from one core cycle and have no block port. The specification gives the whole
-derivation in its section Port budgets, and the hand-off's
+and the block's reference do not share. That gives the top 75 ps on the inputs
+and 125 ps on the outputs, so the slice's ``tx_*`` inputs have 0 to 415 ps and
+its ``rx_*`` outputs 0 to 465 ps. The PHY budgets are the block's 420 ps plus
+50 ps, 0 to 470 ps. The neighbour hops (schedule count and ring) are derived
+from one core cycle and have no block port. Their inputs have -20 to 300 ps
+and their outputs -20 to 478 ps. The specification gives the whole derivation
+in its section Port budgets, and the hand-off's
 ``c2c_slice/c2c_slice_budgets.toml`` lists each window with its derivation.
 
 Results at the ports
 ~~~~~~~~~~~~~~~~~~~~
 
-These figures predate the present slice budgets and outline, and no run since
-is recorded.
+Flat timing of the routed block (``flat-8`` on ``top-route-12``) meets setup
+at SS and hold at FF in functional and shift mode. The worst slack of each
+group in functional mode is:
 
-===============================  ===========================================  ===================
-ports                            figure                                       run
-===============================  ===========================================  ===================
-``tx<k>_*``                      setup -8.8 ps at SS (``tx0_data[6]``), flat  ``flat-3``
-``tx<k>_*``                      setup -6.3 ps at SS on 3 and hold -4.5 ps    ``signoff-top-2``
-                                 at FF on 10 inputs of slice 0, on the
-                                 slices' views
-``rx<k>_*``                      setup +3.5 ps at SS, flat                    ``flat-3``
-``phy<k>_rx_data``               setup +254.7 ps at SS, flat                  ``flat-3``
-``scan_out[18]``                 hold -4.2 ps at FF in both modes, flat       ``flat-3``
-===============================  ===========================================  ===================
+==================================  =============  =============
+paths                               setup (SS)     hold (FF)
+==================================  =============  =============
+core clock, register to register    +20.6 ps       +10.5 ps
+``tx<k>_*`` inputs                  +27.6 ps       +19.9 ps
+``rx<k>_*`` outputs                 +28.7 ps       +49.1 ps
+``phy<k>_rx_data`` inputs           +314.0 ps      +440.7 ps
+``phy<k>_tx_data`` outputs          +297.3 ps      +162.1 ps
+==================================  =============  =============
+
+On the slices' timing views the top meets setup by +20.6 ps and hold by +16.7
+ps (``top-route-12``).
 
 Resets
 ------
@@ -435,7 +454,10 @@ running, that is 2.7 ns for ``core_rst_n`` and 4.8 ns for a word reset in
 functional mode. The specification sets no order between the resets. A
 buffer reopens within 24 core cycles after the later of its two resets ends,
 with both clocks running, and a reset that ends while the other clock of a
-buffer is stopped takes effect in that buffer when that clock runs again. The
+buffer is stopped takes effect in that buffer when that clock runs again. A
+frame that reaches the receive buffer while a reset keeps it closed is
+dropped and counted in ``RX_FULL``, as the specification states in its
+section Receive buffer, so expect such counts after a reset. The
 ports accept transfers from the third rising edge of their clock at which the
 reset input is high, and ignore a beat or access before it. The
 specification's section Resets gives the full effect of each reset.
@@ -462,24 +484,29 @@ chains. No chain mixes clock domains, so there are no lock-up latches.
 ==============  ==================  ========================================================
 chain bits      clock               flops
 ==============  ==================  ========================================================
-``3k``          ``core_clk``        5,247 in slice ``k`` (``place-6``)
-``3k+1``        ``phy<k>_rx_clk``   5,780 in slice ``k`` (``place-6``), the 512 falling-edge
+``3k``          ``core_clk``        5,247 in slice ``k`` (``route-10``)
+``3k+1``        ``phy<k>_rx_clk``   5,780 in slice ``k`` (``route-10``), the 512 falling-edge
                                     input registers first, right behind ``scan_in[3k+1]``
-``3k+2``        ``phy<k>_tx_clk``   606 in slice ``k`` (``place-6``)
-``18``          ``core_clk``        the spine's flops, no recorded figure
+``3k+2``        ``phy<k>_tx_clk``   606 in slice ``k`` (``route-10``)
+``18``          ``core_clk``        805, the spine's flops (``top-route-12``)
 ==============  ==================  ========================================================
 
 The slice's placement stage and the top's placement stage print each chain's
 length as they stitch it, and ``make scan-shift`` prints it again with the
 chain's inversion. The data inverts from flop to flop, because the scan flop
-has only an inverted output, so take each chain's inversion from that run.
+has only an inverted output, so take each chain's inversion from that run. On
+the ``route-10`` slice it passes all three chains, and chain 0 inverts while
+chains 1 and 2 do not. The spine's chain is not part of that simulation.
 
 In shift mode hold ``scan_en`` at 1 and run all clocks at 100 MHz, each from
 its port. The receive and transmit word chains of slice ``k`` shift on
-``phy<k>_rx_clk`` and ``phy<k>_tx_clk``, so your PHY or test logic must pass
-a 100 MHz shift clock on those ports. The falling-edge flops lead their chain
-because a falling-edge flop behind a rising-edge one would take its bit in the
-same cycle, and the chain would shift as one flop shorter. At 100 MHz the
+``phy<k>_rx_clk`` and ``phy<k>_tx_clk``, so your PHY or test logic must pass a
+100 MHz shift clock on those ports. Drive each ``scan_in`` after the rising
+edge of its chain's clock, within the first 20% of the shift period (2 ns), as
+the constraints have it. The falling-edge flops lead their chain because a
+falling-edge flop behind a rising-edge one would take its bit in the same
+cycle. The head of the receive word chain takes ``scan_in`` at the falling
+edge, so that chain of 5,780 flops loads in 5,779 rising edges. At 100 MHz the
 longest chain takes 57.8 us to load. Clock gates take their test enable from
 ``scan_en``. In functional mode hold ``scan_en`` at 0.
 
