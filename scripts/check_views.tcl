@@ -24,11 +24,45 @@ foreach input [list $views_netlist $views_spef $views_sdc] {
   }
 }
 
-# Read the kit at one corner, the netlist and its parasitics
+# Read the kit at one corner, the netlist and its parasitics. A block with
+# hardened parts reads their netlist too, and their parasitics at each
+# instance.
+set views_part [setting VIEWS_PART ""]
+set views_part_netlist [setting VIEWS_PART_NETLIST ""]
+set views_part_spef [setting VIEWS_PART_SPEF ""]
 source flow/common/kit.tcl
+if {$views_part ne ""} {
+  foreach input [list $views_part_netlist $views_part_spef] {
+    if {![file readable $input]} {
+      fail "input $input is missing"
+    }
+  }
+  read_verilog $views_part_netlist
+}
 read_verilog $views_netlist
-link_design $views_top
+if {$views_part ne ""} {
+  link_design -hier $views_top
+} else {
+  link_design $views_top
+}
 read_spef $views_spef
+if {$views_part ne ""} {
+  # Linking may give each instance a module of its own, named after it
+  set part_instances {}
+  foreach cell [get_cells -filter "is_hierarchical == 1" *] {
+    set module [get_property $cell ref_name]
+    if {$module eq $views_part || $module eq "${views_part}_[get_full_name $cell]"} {
+      lappend part_instances $cell
+    }
+  }
+  if {![llength $part_instances]} {
+    fail "no instance of $views_part in $views_top"
+  }
+  foreach instance $part_instances {
+    read_spef -path [get_full_name $instance] $views_part_spef
+  }
+  puts "check-views: [llength $part_instances] instances of $views_part read with $views_part_spef"
+}
 with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $annotation all unannotated]} {
   fail "no parasitic annotation summary"

@@ -73,10 +73,15 @@ handoff:
 	  scripts/mk/handoff.mk
 	@$(MAKE) --no-print-directory handoff-check BUILD=$(BUILD)
 
-# The block's Liberty against flat timing. check-views times one netlist with
-# one SPEF and cannot read the block's hierarchy, so this stays empty, and the
-# step fails, until a command that compares the block's views is given here.
-HANDOFF_VIEWS_CHECK ?=
+# The block's Liberty against flat timing of both levels, the slices read
+# at each instance
+HANDOFF_VIEWS_CHECK ?= $(if $(wildcard scripts/mk/views.mk),$(MAKE) --no-print-directory check-views \
+  BUILD=$(BUILD) VIEWS_DIR=$(HANDOFF_LOGS)/block_views VIEWS_TOP=c2c_top \
+  VIEWS_NETLIST=$(HANDOFF_DIR)/c2c_top/c2c_top.v VIEWS_SPEF=$(HANDOFF_DIR)/c2c_top/c2c_top.spef \
+  VIEWS_PART=c2c_slice VIEWS_PART_NETLIST=$(HANDOFF_DIR)/c2c_slice/c2c_slice.v \
+  VIEWS_PART_SPEF=$(HANDOFF_DIR)/c2c_slice/c2c_slice.spef VIEWS_SDC=$(HANDOFF_DIR)/constraints/c2c_top_func.sdc \
+  VIEWS_SLOW=$(HANDOFF_DIR)/c2c_top/c2c_top_slow.lib VIEWS_TYPICAL=$(HANDOFF_DIR)/c2c_top/c2c_top_typical.lib \
+  VIEWS_FAST=$(HANDOFF_DIR)/c2c_top/c2c_top_fast.lib)
 
 # The slice's views against flat timing, on the handed-off files
 HANDOFF_SLICE_VIEWS_CHECK ?= $(if $(wildcard scripts/mk/views.mk),$(MAKE) --no-print-directory check-views \
