@@ -391,6 +391,26 @@ slice after the stage, without macros.
      - n/m
      - n/m
      - n/m
+   * - ``signoff-slice-3``
+     - slice
+     - 70861a2
+     - whole sign-off (open: drop)
+     - +19.4
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 8,763
+   * - ``signoff-top-3``
+     - top
+     - 70861a2
+     - whole sign-off (fails DRC)
+     - +25.7
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 34
+     - n/m
 
 Records
 -------
@@ -402,6 +422,8 @@ Records
 * ``route-2.rst``: hold cells, hop budgets and the floorplan that routed the slice clean.
 * ``top-route.rst``: the top's spine tree, routing and flat timing.
 * ``signoff-1.rst``: the first whole sign-off runs of both levels.
+* ``signoff-2.rst``: the whole sign-off runs of both levels on ``route-10`` and
+  ``top-route-12``.
 * ``closure.rst``: the falling-edge capture, the outlines for the die-area goals,
   the slice's views, pins and held output buffers, and the spine's clock branch
   (``route-6`` to ``route-10``, ``top-route-5`` to ``top-route-12``, ``flat-4``
