@@ -191,11 +191,25 @@ foreach entry $macro_clocks {
 # Drive each register file clock pin through a buffer of its own beside
 # the pin. The pin loads 25 fF, as much as 50 flops, and slowed every
 # register on a shared tree net by up to 150 ps.
-# The receive register files have their clock pins 2 um below their top
+# The register files have their clock pins 2 to 3 um below their top
 # edge, in the channel between a facing pair, whose short rows get no
 # supply vias inside the macros' halo: buffers there dropped 0.73% of the
-# supply (signoff-slice-2). Those buffers stand in the open strip above the
-# row instead.
+# supply at the receive row (signoff-slice-2) and 0.563% at the upper
+# transmit row (signoff-slice-3), against the slice's 0.5%. A buffer
+# stands in the open strip above its macro's halo instead, wherever no
+# other macro lies within 10 um above it; the lower transmit row, under
+# the upper one, keeps its buffers beside the pins (0.35% in the same run).
+proc macro_above {inst} {
+  set box [$inst getBBox]
+  foreach other [$::block getInsts] {
+    if {$other eq $inst || ![[$other getMaster] isBlock]} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} continue
+    set gap [expr {([$other_box yMin] - [$box yMax]) / double($::dbu)}]
+    if {$gap >= 0 && $gap < 10.0} { return 1 }
+  }
+  return 0
+}
 set macro_buffers {}
 set index 0
 dict for {pin tap} $macro_taps {
@@ -203,7 +217,7 @@ dict for {pin tap} $macro_taps {
   lassign [pick_tap $clock $register_arrival 65 $pin_x $pin_y] net_name
   [$inst findITerm $pin_name] connect [$block findNet $net_name]
   set buffer_y [expr {$pin_y / double($dbu)}]
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+  if {![macro_above $inst]} {
     set buffer_y [expr {[[$inst getBBox] yMax] / double($dbu) + 1.08 + 0.54}]
   }
   set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list $pin] \
