@@ -83,6 +83,28 @@ foreach side {early late} {
   set_timing_derate -$side 1.0 -cell_delay
   set_timing_derate -$side 1.0 -net_delay
 }
+# A block with hardened parts keeps their register files' 10% derates,
+# which the part's own constraints set inside it, as flat timing does
+if {$views_part ne ""} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_*]
+  puts "check-views: register files of $views_part derated 10% either way, as in its constraints"
+}
+# Bounds that a Liberty arc cannot hold are taken out, so that flat timing
+# gives the clocked checks that the view carries in their place: the top
+# bounds each reset input by a delay that ignores clock latency, and its
+# view holds the reset synchronizers' recovery checks against the clock
+# pin. Each group is a list of port patterns as the constraints name them.
+foreach group [split [setting VIEWS_UNBOUND ""] ";"] {
+  if {[string trim $group] eq ""} continue
+  set ports [get_ports -quiet [string trim $group]]
+  if {![llength $ports]} {
+    fail "no port matches '$group' of VIEWS_UNBOUND"
+  }
+  unset_path_exceptions -setup -from $ports
+  puts "check-views: setup bounds from [llength $ports] ports ($group) taken out, the view holds clocked checks"
+}
 set_clock_uncertainty 0 [all_clocks]
 set clock_ports [get_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
 set data_inputs {}

@@ -59,8 +59,18 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
+# Leave on-chip variation to the level that reads the view, which derates
+# the block's arcs again, as the slice's views do: with the top's 5% in
+# them the block's Liberty asked about 16 ps more than flat timing on the
+# PHY inputs at SS.
+foreach side {early late} {
+  set_timing_derate -$side 1.0 -cell_delay
+  set_timing_derate -$side 1.0 -net_delay
+}
+
 # Add the slices' register file derates, which the top's constraints do not
-# hold, as flat timing does
+# hold, as flat timing does. They stand in for the corners that these
+# macros lack, so they stay in the view.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_*]

@@ -79,6 +79,7 @@ HANDOFF_VIEWS_CHECK ?= $(if $(wildcard scripts/mk/views.mk),$(MAKE) --no-print-d
   BUILD=$(BUILD) VIEWS_DIR=$(HANDOFF_LOGS)/block_views VIEWS_TOP=c2c_top \
   VIEWS_NETLIST=$(HANDOFF_DIR)/c2c_top/c2c_top.v VIEWS_SPEF=$(HANDOFF_DIR)/c2c_top/c2c_top.spef \
   VIEWS_PART=c2c_slice VIEWS_PART_NETLIST=$(HANDOFF_DIR)/c2c_slice/c2c_slice.v \
+  VIEWS_UNBOUND='core_rst_n;phy*_rx_rst_n phy*_tx_rst_n' \
   VIEWS_PART_SPEF=$(HANDOFF_DIR)/c2c_slice/c2c_slice.spef VIEWS_SDC=$(HANDOFF_DIR)/constraints/c2c_top_func.sdc \
   VIEWS_SLOW=$(HANDOFF_DIR)/c2c_top/c2c_top_slow.lib VIEWS_TYPICAL=$(HANDOFF_DIR)/c2c_top/c2c_top_typical.lib \
   VIEWS_FAST=$(HANDOFF_DIR)/c2c_top/c2c_top_fast.lib)
