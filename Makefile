@@ -123,13 +123,17 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from the sources to GDS, the whole sign-off of each level
-# (slice first), then the project's own checks. Outside CI.
+# (slice first), then the project's own checks. Outside CI. A release run
+# passes SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: ci-flow
-	signoff run signoff/c2c_slice.toml -j $(THREADS) --out $(BUILD)/signoff/c2c_slice
-	signoff run signoff/c2c_top.toml -j $(THREADS) --out $(BUILD)/signoff/c2c_top
+	@status=0; \
+	signoff run signoff/c2c_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/c2c_slice || status=1; \
+	signoff run signoff/c2c_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/c2c_top || status=1; \
 	$(MAKE) -k flat-timing counter-latency check-targets scan-shift reset-x eqcheck ir-slice ir-top \
-	  check-views check-ports cell-classes reset-sweep
+	  check-views check-ports cell-classes reset-sweep handoff || status=1; \
+	exit $$status
 
 # The flow at full size through routing and the hand-off views, both levels
 CI_FLOW_TARGETS := synth slice-place slice-cts slice-route slice-eco slice-final top-place top-route top-final
