@@ -195,17 +195,23 @@ foreach entry $macro_clocks {
 # edge, in the channel between a facing pair, whose short rows get no
 # supply vias inside the macros' halo: buffers there dropped 0.73% of the
 # supply at the receive row (signoff-slice-2) and 0.563% at the upper
-# transmit row (signoff-slice-3), against the slice's 0.5%. A buffer
-# stands in the open strip above its macro's halo instead, wherever no
-# other macro lies within 10 um above it; the lower transmit row, under
-# the upper one, keeps its buffers beside the pins (0.35% in the same run).
-proc macro_above {inst} {
+# transmit row (signoff-slice-3) and 0.539% at the lower transmit row
+# (signoff-slice-4), against the slice's 0.5%: a channel row ends up to
+# 2.2 um past its last supply via, and a clock buffer there switches every
+# cycle. A buffer stands in the open strip above its macro's halo instead,
+# wherever no other macro lies within 10 um above it, and else in the
+# strip below, wherever none lies within 10 um below.
+proc macro_near {inst side} {
   set box [$inst getBBox]
   foreach other [$::block getInsts] {
     if {$other eq $inst || ![[$other getMaster] isBlock]} continue
     set other_box [$other getBBox]
     if {[$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} continue
-    set gap [expr {([$other_box yMin] - [$box yMax]) / double($::dbu)}]
+    if {$side eq "above"} {
+      set gap [expr {([$other_box yMin] - [$box yMax]) / double($::dbu)}]
+    } else {
+      set gap [expr {([$box yMin] - [$other_box yMax]) / double($::dbu)}]
+    }
     if {$gap >= 0 && $gap < 10.0} { return 1 }
   }
   return 0
@@ -217,8 +223,10 @@ dict for {pin tap} $macro_taps {
   lassign [pick_tap $clock $register_arrival 65 $pin_x $pin_y] net_name
   [$inst findITerm $pin_name] connect [$block findNet $net_name]
   set buffer_y [expr {$pin_y / double($dbu)}]
-  if {![macro_above $inst]} {
+  if {![macro_near $inst above]} {
     set buffer_y [expr {[[$inst getBBox] yMax] / double($dbu) + 1.08 + 0.54}]
+  } elseif {![macro_near $inst below]} {
+    set buffer_y [expr {[[$inst getBBox] yMin] / double($dbu) - 1.08 - 0.54}]
   }
   set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list $pin] \
     -location [list [expr {$pin_x / double($dbu)}] $buffer_y] \
@@ -251,6 +259,110 @@ dict for {pin tap} $macro_taps {
   puts [format "cts: macro clock %-46s from %-28s %6.1f ps, %5.1f ps ahead of %3d registers" \
     $pin $net_name $arrival [expr {$register_arrival - $arrival}] $register_count]
 }
+
+# Put each clock buffer over a supply via stack of both rails. A row gets
+# its M2-M5 vias only where an M5 strap crosses it, every 2.7 um, and a row
+# in a channel between facing register files ends up to 2.2 um past its
+# last via, since the straps inside the macros' halo get none. Clock
+# buffers switch every cycle, and at such ends they gave the slice's worst
+# static drops (0.42% on VSS at a leaf buffer beside a receive register
+# file in signoff-slice-4, 0.558% in the own check). A buffer more than
+# 0.8 um from a via of either rail trades places with a cell of its row
+# that is at least as wide and stands nearest the middle of the nearest
+# VDD and VSS via pair.
+set rail_vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} { set via [$sbox getTechVia] }
+      if {![string match VIA23* [$via getName]]} continue
+      dict lappend rail_vias "$net_name [expr {[$sbox yCenter] / 100}]" [$sbox xCenter]
+    }
+  }
+}
+proc nearest {values target} {
+  set best ""
+  foreach value $values {
+    if {$best eq "" || abs($value - $target) < abs($best - $target)} {
+      set best $value
+    }
+  }
+  return $best
+}
+# Movable cells of each row, by the row's lower edge
+set row_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+  if {[regexp {^(clkbuf_|macro_clock_buffer_)} [$inst getName]]} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+  dict lappend row_cells [[$inst getBBox] yMin] $inst
+}
+set reach [expr {round(0.8 * $dbu)}]
+set slack_y [expr {round(0.03 * $dbu)}]
+set traded 0
+set left 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf_|macro_clock_buffer_)} [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set on_row {}
+  foreach net_name {VDD VSS} {
+    dict set on_row $net_name {}
+    for {set bucket [expr {([$box yMin] - $slack_y) / 100}]} {$bucket <= ([$box yMax] + $slack_y) / 100} {incr bucket} {
+      if {[dict exists $rail_vias "$net_name $bucket"]} {
+        foreach via_x [dict get $rail_vias "$net_name $bucket"] {
+          if {abs($via_x - $x) < 20 * $dbu} {
+            dict lappend on_row $net_name $via_x
+          }
+        }
+      }
+    }
+  }
+  if {![llength [dict get $on_row VDD]] || ![llength [dict get $on_row VSS]]} continue
+  if {abs([nearest [dict get $on_row VDD] $x] - $x) <= $reach && abs([nearest [dict get $on_row VSS] $x] - $x) <= $reach} continue
+  set target ""
+  foreach value [dict get $on_row VDD] {
+    set partner [nearest [dict get $on_row VSS] $value]
+    if {abs($partner - $value) > $reach} continue
+    set middle [expr {($value + $partner) / 2}]
+    if {$target eq "" || abs($middle - $x) < abs($target - $x)} {
+      set target $middle
+    }
+  }
+  if {$target eq "" || ![dict exists $row_cells [$box yMin]]} {
+    incr left
+    continue
+  }
+  # The cell of the same row, as wide or wider, whose place would put the
+  # buffer's middle nearest the via pair, within half a micron
+  set best ""
+  foreach other [dict get $row_cells [$box yMin]] {
+    set other_box [$other getBBox]
+    if {[$other_box dx] < $width} continue
+    set offset [expr {abs([$other_box xMin] + $width / 2 - $target)}]
+    if {$offset > 500} continue
+    if {$best eq "" || [$other_box dx] < $best_width || ([$other_box dx] == $best_width && $offset < $best_offset)} {
+      set best $other
+      set best_width [$other_box dx]
+      set best_offset $offset
+    }
+  }
+  if {$best eq ""} {
+    incr left
+    continue
+  }
+  set other_x [[$best getBBox] xMin]
+  $best setLocation [$box xMin] [$box yMin]
+  $inst setLocation $other_x [$box yMin]
+  # The traded cell now stands where the buffer stood
+  dict set row_cells [$box yMin] [lsearch -all -inline -not -exact [dict get $row_cells [$box yMin]] $best]
+  incr traded
+}
+detailed_placement
+puts "cts: $traded clock buffers traded places onto a supply via pair, $left left where they were"
 
 report_tree tree
 report_stage tree
