@@ -123,19 +123,31 @@ foreach clock $chain_clocks {
   set flops [dict get $chains $clock]
 
   # Order the flops in an even number of strips, north to south in the
-  # first strip, south to north in the next
+  # first strip, south to north in the next. The chain starts in the strip
+  # under its scan pins, runs west to the end, jumps to the east end and
+  # comes back, so that its last flop stands near the scan output pin:
+  # ending in the east strip put 130 ps of wire between the last flop and
+  # the pin. The jump is a shift path only.
   set xs [lmap inst $flops { lindex [centre $inst] 0 }]
   set x_low [tcl::mathfunc::min {*}$xs]
   set x_high [tcl::mathfunc::max {*}$xs]
   set strip_dbu [expr {$strip_width * [$block getDefUnits]}]
   set strip_count [expr {max(2, 2 * round(($x_high - $x_low) / $strip_dbu / 2))}]
   set strip_span [expr {($x_high - $x_low + 1.0) / $strip_count}]
+  set pin_box [[$block findBTerm "scan_out\[$chain_index\]"] getBBox]
+  set pin_strip [expr {int((([$pin_box xMin] + [$pin_box xMax]) / 2 - $x_low) / $strip_span)}]
+  set pin_strip [expr {min(max($pin_strip, 0), $strip_count - 1)}]
   set keyed {}
   foreach inst $flops {
     lassign [centre $inst] x y
     set strip [expr {int(($x - $x_low) / $strip_span)}]
-    set key [expr {$strip % 2 ? $y : -$y}]
-    lappend keyed [list $strip $key $inst]
+    if {$strip <= $pin_strip} {
+      set rank [expr {$pin_strip - $strip}]
+    } else {
+      set rank [expr {$pin_strip + $strip_count - $strip}]
+    }
+    set key [expr {$rank % 2 ? $y : -$y}]
+    lappend keyed [list $rank $key $inst]
   }
   set order [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
 
