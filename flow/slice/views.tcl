@@ -19,5 +19,33 @@ foreach side {early late} {
 read_spef $build/6_final.spef
 
 set view [dict get {SS slow TT typical FF fast} $corner]
+
+# Mean core clock arrival at the registers at this corner, counted from the
+# slice pin, which the top's spine branch is built to match at SS and FF.
+# Each register's arrival is taken midway between early and late, as the
+# tree stage and the top's spine branch measure it, on the extracted wires.
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  set values {}
+  foreach {all early late} [regexp -all -inline {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+    lappend values [expr {($early + $late) / 2}]
+  }
+  if {![llength $values]} {
+    error "views: no clock arrival at [get_full_name $pin]"
+  }
+  tcl::mathfunc::min {*}$values
+}
+set arrivals {}
+foreach pin [get_pins [all_registers -clock core_clk -edge_triggered -clock_pins]] {
+  if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lappend arrivals [clock_arrival $pin]
+}
+set latency [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set file [open $build/core_clk_latency_$view.txt w]
+puts $file [format %.1f $latency]
+close $file
+puts [format "views: core clock arrives at %d registers %.1f ps after the pin on average (%s)" \
+  [llength $arrivals] $latency $corner]
+
 write_timing_model -library_name c2c_slice_$view $build/c2c_slice_$view.lib
 puts "views: wrote $build/c2c_slice_$view.lib for the $view corner from the routed slice"

@@ -39,6 +39,9 @@ if {![info exists top_corners]} {
 # The slices' own clock insertion from their taps to their registers, ps.
 # 400 is the plan's share: 650 in all, of which about 250 in the H-tree.
 set slice_latency [expr {[info exists ::env(TOP_SLICE_LATENCY)] ? $::env(TOP_SLICE_LATENCY) : 400.0}]
+# The same at FF, where the spine branch is chosen at both corners; without
+# it the branch is chosen at SS alone
+set slice_latency_fast [expr {[info exists ::env(TOP_SLICE_LATENCY_FAST)] ? $::env(TOP_SLICE_LATENCY_FAST) : ""}]
 
 # A slice view written before the slice's own clock tree puts every
 # register's clock pin on core_clk. The H-tree is then timed against this

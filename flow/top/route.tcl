@@ -62,6 +62,11 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# The repairs weigh area against period; the top has ample free area, and
+# at the default weight they stopped on the spine's counter and the far
+# slices' scan outputs, so a period is given more weight
+set_opt_config -area_per_period 10
+
 # Read the constraints again, so that port budgets follow the built tree
 read_sdc constraints/c2c_top_func.sdc
 set_propagated_clock [all_clocks]
@@ -85,31 +90,46 @@ global_route -guide_file $results/6_route.guide -congestion_report_file $results
 estimate_parasitics -global_routing
 
 # Hang the leaf tree on the stage of the spine's delay chain that brings
-# the spine's registers nearest the slices' mean register arrival at SS:
-# the tap arrival plus the slice's own insertion. This waits for the global
-# routes, because estimates from placement put the taps 94 ps and the spine
-# 157 ps later than the extracted wires did. Stages past the chosen one are
+# the spine's registers nearest the slices' mean register arrival: the tap
+# arrival plus the slice's own insertion. The stage with the smaller of the
+# two corners' offsets is taken, SS and FF: chosen at SS alone, the spine
+# arrived 16 ps before the slices at FF, and the top added about 4,000
+# hold cells on the transmit stream inputs, whose budgets count from the
+# spine's registers (top-route-12). This waits for the global routes,
+# because estimates from placement put the taps 94 ps and the spine 157 ps
+# later than the extracted wires did. Stages past the chosen one are
 # removed, and the changed nets are routed again.
 set spine_clock_pins [get_pins -of_objects [get_cells -filter "is_sequential == 1" u_spine.*] -filter "is_clock == 1"]
-set tap_arrivals {}
-foreach pin [get_pins u_slice*/core_clk] {
-  lappend tap_arrivals [clock_arrival $pin slow]
-}
-set slice_mean [expr {[mean $tap_arrivals] + $slice_latency}]
-set spine_mean [mean [lmap pin $spine_clock_pins { clock_arrival $pin slow }]]
-set last_out [clock_arrival [get_pins $spine_tap/Y] slow]
 set chain [lsort -dictionary [lmap inst [$block getInsts] {
   if {![string match htree_spine_delay* [$inst getName]]} continue
   $inst getName
 }]]
-set best ""
-foreach stage $chain {
-  set off [expr {$spine_mean - ($last_out - [clock_arrival [get_pins $stage/Y] slow]) - $slice_mean}]
-  if {$best eq "" || abs($off) < abs($best_off)} {
-    set best $stage
-    set best_off $off
+set corners [list slow $slice_latency]
+if {$slice_latency_fast ne ""} {
+  lappend corners fast $slice_latency_fast
+}
+set offsets {}
+foreach {scene latency} $corners {
+  set tap_mean [mean [lmap pin [get_pins u_slice*/core_clk] { clock_arrival $pin $scene }]]
+  set slice_at($scene) [expr {$tap_mean + $latency}]
+  set spine_at($scene) [mean [lmap pin $spine_clock_pins { clock_arrival $pin $scene }]]
+  set last_out [clock_arrival [get_pins $spine_tap/Y] $scene]
+  foreach stage $chain {
+    dict lappend offsets $stage \
+      [expr {$spine_at($scene) - ($last_out - [clock_arrival [get_pins $stage/Y] $scene]) - $slice_at($scene)}]
   }
 }
+set best ""
+foreach stage $chain {
+  set worst [tcl::mathfunc::max {*}[lmap off [dict get $offsets $stage] { expr {abs($off)} }]]
+  puts [format "route: spine stage %-22s offsets %s ps" $stage \
+    [join [lmap off [dict get $offsets $stage] { format %+.1f $off }] " / "]]
+  if {$best eq "" || $worst < $best_worst} {
+    set best $stage
+    set best_worst $worst
+  }
+}
+set slice_mean $slice_at(slow)
 if {$best ne $spine_tap} {
   global_route -start_incremental
   set leaf_net [[[$block findInst $best] findITerm Y] getNet]
@@ -140,6 +160,10 @@ puts [format "route: spine leaf tree on %s, spine registers at %.1f ps against %
   $best $spine_mean $slice_mean [expr {$spine_mean - $slice_mean}]]
 puts [format "route: at FF the spine registers arrive %.1f ps, %.1f ps after the mean tap" \
   $fast_spine [expr {$fast_spine - [mean $fast_taps]}]]
+if {[info exists slice_at(fast)]} {
+  puts [format "route: at FF the spine registers arrive %+.1f ps from the slices' mean register" \
+    [expr {$fast_spine - $slice_at(fast)}]]
+}
 report_stage global
 
 # Repair on global routes

@@ -5,18 +5,22 @@ TOP_NETLIST ?= $(SYNTH_DIR)/c2c_top.v
 TOP_SLICE_LEF ?= $(SLICE_DIR)/c2c_slice.lef
 TOP_SLICE_LIB ?= $(SLICE_DIR)/c2c_slice_slow.lib
 TOP_SLICE_GDS ?= $(SLICE_DIR)/6_final.gds
-TOP_SLICE_LATENCY_FILE ?= $(SLICE_DIR)/core_clk_latency.txt
+TOP_SLICE_LATENCY_FILE ?= $(SLICE_DIR)/core_clk_latency_slow.txt
+TOP_SLICE_LATENCY_FAST_FILE ?= $(SLICE_DIR)/core_clk_latency_fast.txt
 TOP_CONSTRAINTS_ALL := constraints/c2c_top_func.sdc constraints/c2c_top_common.sdc
-TOP_VIEWS := flow/top/libs.tcl flow/common/kit.tcl flow/common/hooks.tcl $(TOP_SLICE_LIB) $(TOP_SLICE_LATENCY_FILE)
+TOP_VIEWS := flow/top/libs.tcl flow/common/kit.tcl flow/common/hooks.tcl $(TOP_SLICE_LIB) $(TOP_SLICE_LATENCY_FILE) \
+  $(TOP_SLICE_LATENCY_FAST_FILE)
 TOP_ENV := TOP_BUILD=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SLICE_LEF=$(TOP_SLICE_LEF) \
   TOP_SLICE_GDS=$(TOP_SLICE_GDS) TOP_SLICE_LATENCY=$$(cat $(TOP_SLICE_LATENCY_FILE)) \
+  TOP_SLICE_LATENCY_FAST=$$(cat $(TOP_SLICE_LATENCY_FAST_FILE)) \
   TOP_SLICE_LIB=$(TOP_SLICE_LIB)
 
 $(TOP_DIR):
 	mkdir -p $@
 
 # Floorplan: die from the slice outline, slices in one row, taps
-$(TOP_DIR)/1_floorplan.md5: FORCE $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) | $(TOP_DIR)
+$(TOP_DIR)/1_floorplan.md5: FORCE $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_LATENCY_FILE) \
+  $(TOP_SLICE_LATENCY_FAST_FILE) | $(TOP_DIR)
 	$(call update_stamp,$(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_VIEWS) flow/top/floorplan.tcl)
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.md5
