@@ -619,7 +619,17 @@ file                                             contents
 The block views are written in a flat session, with both netlists, the
 block's parasitics and each slice's parasitics at its instance, one corner a
 session and without a port driving cell, so each arc includes the slices'
-insides. The slice views come from the slice flow, written the same way.
+insides. The derates are 1 in them, since on-chip variation is left to the
+level that reads a view; only the register files keep their 10%, which
+stands in for the corners that these macros lack. The slice views come from
+the slice flow, written the same way.
+
+A Liberty arc cannot hold the bound that the block's constraints put on each
+reset input, one clock period from the pin to the reset synchronizers with
+the clock latency left out. The block views carry the synchronizers'
+recovery checks against the clock pin in its place. Bound the reset wires in
+the chip's constraints as the block's own constraints do: one period of the
+clock that each reset serves, without clock latency, and no hold.
 
 ASAP7 has one RC corner. The kit's extraction rules hold one density model,
 so each level has one SPEF, which serves both minimum and maximum RC, and no
@@ -640,11 +650,12 @@ manifest                        every listed file exists, is not empty and match
 constraints as built            no constraint file, nor the H-tree script, changed after the
                                 stage that read it
 slice views                     ``make check-views`` passes on the handed-off slice files
-block views                     a comparison of the block's views with flat timing passes
+block views                     ``make check-views`` passes on the handed-off block files, with
+                                each slice's netlist and parasitics at its instance, the
+                                register files derated as in the slice, and the reset inputs'
+                                bounds taken out of the flat run so that it gives the recovery
+                                checks that the views carry
 ==============================  ===============================================================
 
-No comparison of the block's views with flat timing exists yet, so the last
-check fails and says so, and ``make handoff`` fails with it until one is given
-as ``HANDOFF_VIEWS_CHECK``. ``make handoff-selftest`` feeds each check a bad
-input and passes only when each of them fails with its own message. No run of
-``make handoff`` is recorded in the runs table.
+``make handoff-selftest`` feeds each check a bad input and passes only when
+each of them fails with its own message.

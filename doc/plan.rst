@@ -490,7 +490,14 @@ registers, which come first, right behind ``scan_in[1]``. The first of them
 takes each bit at the falling edge after the rising edge behind which the
 tester drives it, so that chain of 5,780 flops shifts in 5,779 rising edges.
 No falling-edge flop stands behind a rising-edge one, which would cost one
-more edge. No chain ends on the first stage of a synchronizer. Clock
+more edge. No chain ends on the first stage of a synchronizer. Each chain
+is stitched by location in vertical strips of about 6 um, down one strip and
+up the next; it starts in the strip under its scan pins on the north edge,
+runs to the west end, jumps to the east end and comes back, so that its last
+flop stands near its scan output pin. A chain that ended in the east strip
+put about 130 ps of wire between its last flop and the pin, and the far
+slices' scan outputs then missed their functional-mode budget at the spine
+by up to 24.5 ps. The jump is a shift path only. Clock
 gates are the kit's ICG cells behind a wrapper, with their test enable on
 ``scan_en``.
 
@@ -666,8 +673,12 @@ the root it runs to a tree buffer in the east inner channel and back into the
 spine over about the wire of a root-to-tap path, then through LVT delay
 cells (BUFx2 stages of about 12 ps), and the routing step hangs the leaf
 tree, once the global routes exist, on the delay stage that brings the
-spine's registers nearest the slices' mean register arrival at SS, the tap
-arrival plus the slice's own. Because the H-tree's wire scales less from
+spine's registers nearest the slices' mean register arrival, the tap arrival
+plus the slice's own, at SS and FF together: the stage whose larger offset of
+the two corners is the smallest. Chosen at SS alone (``top-route-12``), the
+spine arrived about 16 ps before the slices at FF, and since the stream
+budgets count from the spine's registers, the top added about 4,000 hold
+cells on the transmit stream inputs. Because the H-tree's wire scales less from
 SS to FF than cells do, a branch of delay cells alone arrived 27 ps after the
 slices' registers at SS and 24 ps before them at FF (``flat-4``), and the
 spine's scan output missed hold at FF against the block's mean arrival.
@@ -706,9 +717,19 @@ The 3% static drop per rail is split between the levels, since their drops add:
 SRAM macro. The slice builds its grid from M1 and M2 rails and M5 straps every
 2.7 um, which are its supply pins and cross the macros to join their M4 supply
 pins. Straps every 5.4 um gave 1.1% of drop at the register files. The
-register files' clock buffers stand in the strip above the receive macro row,
-because the channel rows between facing macros get no supply vias inside the
-macros' halo. The top adds M5 straps every 2.7 um in the spine, channels and
+register files' clock buffers stand in the open strip above their macros'
+halo wherever no other macro lies within 10 um above (the receive row and
+the upper transmit row), and else in the strip below (the lower transmit
+row), because a channel row between facing macros ends up to 2.2 um past
+its last supply via, the straps inside the macros' halo getting none, and a
+clock buffer there switches every cycle: buffers in the channels gave 0.73%
+(receive row, ``signoff-slice-2``), 0.563% (upper transmit row,
+``signoff-slice-3``) and 0.539% (lower transmit row, ``signoff-slice-4``).
+Where a strap crosses a
+register file's pin edge, its M4-M5 vias onto the macro's supply pins would
+stand 27 nm from the ends of the signal pins on the same tracks, against the
+deck's 40 nm (M4.S.2); the floorplan step takes those vias out (44 in one
+receive register file), and the strap keeps its vias on the rails. The top adds M5 straps every 2.7 um in the spine, channels and
 margins, M8 pairs of 0.6 um straps about 2.6 um apart and M9 straps of 1.6 um
 every 10.8 um, with via stacks to the slices' M5 pins. Each M8 pair halves
 the sideways path from the M9 straps that a bump covers to those between
