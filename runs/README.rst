@@ -411,6 +411,106 @@ slice after the stage, without macros.
      - 0
      - 34
      - n/m
+   * - ``route-11``
+     - slice
+     - 48b37fe
+     - route and repair, no vias at pin edges, upper transmit clock buffers above
+     - +5.0
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - n/m
+   * - ``top-route-13``
+     - top
+     - 48b37fe
+     - route on route-11
+     - +20.0
+     - 0
+     - +17.4 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat-9``
+     - block
+     - 48b37fe
+     - flat timing on top-route-13
+     - +16.3
+     - n/m
+     - +10.1 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``signoff-slice-4``
+     - slice
+     - 48b37fe
+     - whole sign-off (open: drop 0.539%)
+     - +18.7
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 8,773
+   * - ``route-12``
+     - slice
+     - after 47d0ba7, not committed
+     - lower transmit clock buffers below the row
+     - -2.6
+     - -2.6
+     - +10.2
+     - 0
+     - 0
+     - n/m
+   * - ``top-route-14``
+     - top
+     - after 47d0ba7, not committed
+     - route on route-12
+     - -24.5
+     - -114.1
+     - +9.4 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``top-route-15``
+     - top
+     - after 47d0ba7, not committed
+     - repairs weigh period over area
+     - -17.4
+     - -24.0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``route-13``
+     - slice
+     - ebd4b1a
+     - clock buffers traded onto via pairs, chains end at their pins
+     - +0.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - n/m
+   * - ``top-route-16``
+     - top
+     - ebd4b1a
+     - route on route-13, spine stage at SS and FF
+     - +1.4
+     - 0
+     - +15.2 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat-10``
+     - block
+     - ebd4b1a
+     - flat timing on top-route-16
+     - +10.8
+     - n/m
+     - +10.1 (FF)
+     - n/m
+     - n/m
+     - n/m
 
 Records
 -------
@@ -424,6 +524,10 @@ Records
 * ``signoff-1.rst``: the first whole sign-off runs of both levels.
 * ``signoff-2.rst``: the whole sign-off runs of both levels on ``route-10`` and
   ``top-route-12``.
+* ``closure-2.rst``: the M4 spacing at a register file's pin edge, the slice's
+  drop, the scan chain ends and the spine stage at two corners (``route-11``
+  to ``route-13``, ``top-route-13`` to ``top-route-16``, ``flat-9`` and
+  ``flat-10``), and the hand-off's block views.
 * ``closure.rst``: the falling-edge capture, the outlines for the die-area goals,
   the slice's views, pins and held output buffers, and the spine's clock branch
   (``route-6`` to ``route-10``, ``top-route-5`` to ``top-route-12``, ``flat-4``
