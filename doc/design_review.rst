@@ -165,7 +165,7 @@ The specification and the interface document now carry the fixes, except where a
      - The spine's leaf tree is hung on the delay stage nearest the slices' mean arrival at SS only. Its delay cells stand in for the slice's own 172.5 ps tree, whose wire inside the slice scales less from SS to FF than cells do, the cause that the specification gives for the all-cell branch being 24 ps early at FF. The chosen stage can also be half a stage off at SS. Nothing bounds the spine's arrival at FF, where an early spine can fail hold on its scan output against the block's mean arrival and on its counter and ring outputs into slices 2 and 3.
      - minor
      - Choose the stage at both corners, and state the window around the slices' mean arrival that the spine's registers must meet at SS and at FF, taken from the hop and scan port hold budgets.
-     - open in part: the stage is still chosen at SS, where ``flat-8`` puts the spine within the slices' spread; at FF the routed top's estimate puts it about 16 ps before the slices' mean, and ``flat-8`` meets hold on the spine's scan output and its hops at FF (core clock +10.5 ps); no FF window is stated
+     - fixed in part: each slice view's session writes the slices' mean register arrival at its corner, and the stage is chosen at SS and FF together (the stage whose larger offset of the two is the smaller). Measured so, the stage chosen at SS alone had been 3.6 ps early to 0.9 ps late at FF, not the 16 ps that the earlier estimate gave. ``top-route-16``: +9.0 ps at SS, +8.0 ps at FF; ``flat-10`` meets setup at SS (+10.8 ps) and hold at FF (+10.1 ps). No window is stated: the stages stand 18 ps apart at SS, so the offset can reach 9 ps
    * - 24
      - Port budgets says that, of the 658 ps left after uncertainty, the sending slice takes 200 ps to its pin. The hop output budget of 478 ps leaves it 180 ps after uncertainty, by the same count that gives the stream budgets' 218 ps. Nor does the sum close, since 200 + 60 + 10 is 270 ps, not the 300 ps of the input budget.
      - note
