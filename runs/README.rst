@@ -534,8 +534,8 @@ Records
   to ``flat-8``).
 
 The layout pictures ``c2c_slice_place.png`` and ``c2c_top_place.png`` are from
-``place-7`` and ``top-place-7``, ``c2c_slice_route.png`` from ``route-10``, and
-``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-12``; they
+``place-7`` and ``top-place-7``, ``c2c_slice_route.png`` from ``route-13``, and
+``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-16``; they
 are drawn by ``flow/common/picture.tcl`` and ``flow/top/image.tcl``. ``signoff.csv`` holds the main
 figures of the last recorded sign-off run of each level, as the sign-off
 command's ``--record`` option writes them.
