@@ -497,7 +497,9 @@ runs to the west end, jumps to the east end and comes back, so that its last
 flop stands near its scan output pin. A chain that ended in the east strip
 put about 130 ps of wire between its last flop and the pin, and the far
 slices' scan outputs then missed their functional-mode budget at the spine
-by up to 24.5 ps. The jump is a shift path only. Clock
+by up to 24.5 ps. The jump is a shift path only. Each chain's scan input and scan output pass through a
+buffer beside the pin, held there, so that no port meets a flop directly and
+the timing views keep the wire between the pin and the chain. Clock
 gates are the kit's ICG cells behind a wrapper, with their test enable on
 ``scan_en``.
 

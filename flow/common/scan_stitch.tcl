@@ -172,13 +172,26 @@ foreach clock $chain_clocks {
   }
   set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
-  # Scan input to the first flop, each flop's QN to the next flop's SI
+  # Scan input through a buffer beside its pin to the first flop, each
+  # flop's QN to the next flop's SI. Without the buffer the port met its
+  # first flop directly wherever repair added nothing on the way, which the
+  # sign-off's port buffer check fails (scan_in[1] of a trial slice).
   set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
-  set previous_net [$scan_in getNet]
-  if {$previous_net eq "NULL"} {
-    set previous_net [odb::dbNet_create $block "scan_in\[$chain_index\]"]
-    $scan_in connect $previous_net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain_index\]"]
+    $scan_in connect $port_net
   }
+  set previous_net [odb::dbNet_create $block "scan_chain_in_$chain_index"]
+  set in_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain_index"]
+  [$in_buffer findITerm A] connect $port_net
+  [$in_buffer findITerm Y] connect $previous_net
+  set core [$block getCoreArea]
+  set in_pin_box [$scan_in getBBox]
+  set dbu [$block getDefUnits]
+  $in_buffer setLocation [expr {min(max([$in_pin_box xCenter], [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu)}] \
+    [expr {min(max([$in_pin_box yCenter], [$core yMin]), [$core yMax] - $dbu)}]
+  $in_buffer setPlacementStatus PLACED
   set link 0
   foreach inst $order {
     set scan_input [$inst findITerm SI]

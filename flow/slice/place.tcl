@@ -175,18 +175,19 @@ puts "place: $output_buffers output buffers moved beside their pins and held the
 # Scan chains by the placed flops
 source flow/common/scan_stitch.tcl
 
-# Legalize the scan output buffers beside their pins and hold them there
-# as well: left free, later passes moved them away and the timing views
-# left out the wire after them (9 to 19 ps on the scan outputs in route-10)
+# Legalize the scan input and output buffers beside their pins and hold
+# them there as well: left free, later passes moved them away and the
+# timing views left out the wire after them (9 to 19 ps on the scan
+# outputs in route-10)
 detailed_placement
 set scan_out_buffers 0
 foreach inst [$block getInsts] {
-  if {[string match scan_out_buffer_* [$inst getName]]} {
+  if {[regexp {^scan_(in|out)_buffer_} [$inst getName]]} {
     $inst setPlacementStatus FIRM
     incr scan_out_buffers
   }
 }
-puts "place: $scan_out_buffers scan output buffers held beside their pins"
+puts "place: $scan_out_buffers scan input and output buffers held beside their pins"
 checkpoint 3_2_stitch
 
 # Slew, load and fanout, the scan enable tree among them
