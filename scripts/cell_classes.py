@@ -23,7 +23,7 @@ NAME_RULES = [
     (r"^(clkbuf_|clkload|macro_clock_buffer_)|_clk_buffer\d*$", "clock tree"),
     (r"^hold\d", "hold"),
     (r"^(rebuffer|load_slew|wire|split|max_cap|max_length|remap|gate_clone|place)\d", "repair"),
-    (r"^(input|output)\d|^scan_out_buffer_\d", "port buffer"),
+    (r"^(input|output)\d|^scan_(in|out)_buffer_\d", "port buffer"),
 ]
 SEQUENTIAL_RULES = [
     (r"^(S?DFF|SDF|ASYNC_DFF)", "flip-flop"),
