@@ -14,9 +14,9 @@ The ports, the register map and what is seen at them are defined in the
 Lynton-C2C interface document, and the frame format, the data paths and the
 derivation of the sizes in the Lynton-C2C specification.
 
-The block is not signed off yet. Its open items, with their figures, are kept
-in the sign-off configuration, and the ones that concern you are named in the
-sections below. Each measured figure here names the run that produced it.
+These notes go with release 1.0 (see the Lynton-C2C release 1.0 notes for
+its sign-off verdicts and open items). Each measured figure here names the
+run that produced it.
 Figures that rest on the register files' typical-only timing view are
 estimates.
 
@@ -176,28 +176,22 @@ does not meet the block's share: in the project's own check, two rows at 1/4
 and 3/4 of the height with a pad of each rail every 50 um gave 1.2%, and two
 rows with a pad every 100 um reached 2.5%.
 
-The project's own drop check (``make ir-slice``, ``make ir-top``) counts each
-register file at 1.5 mW, as the specification does:
+The sign-off command and the project's own drop check (``make ir-slice``,
+``make ir-top``, which counts each register file at the requirements' 1.5 mW)
+give, on the release layouts:
 
-=================  ===============  ==============  ==================================
-level              VDD              VSS             run
-=================  ===============  ==============  ==================================
-slice (0.5%)       0.566%           0.390%          ``make ir-slice`` on ``route-10``
-block (2.5%)       0.567%           0.515%          ``make ir-top`` on ``top-route-12``
-=================  ===============  ==============  ==================================
+=================  ======================  ======================  ========================================
+level (share)      VDD                     VSS                     run
+=================  ======================  ======================  ========================================
+slice (0.5%)       0.368%, own 0.339%      0.372%, own 0.304%      ``signoff-slice-5``; ``make ir-slice``
+block (2.5%)       0.50%, own 0.565%       0.44%, own 0.515%       ``signoff-top-4``; ``make ir-top``
+=================  ======================  ======================  ========================================
 
-The block meets its share on both rails, with its worst point in slice 0.
-The slice misses its share on VDD. Its worst point lies at a transmit register
-file's clock buffer in a channel row of the upper transmit macro pair, which
-gets no supply vias inside the macros' halo.
-
-The sign-off command (``signoff-slice-3`` on ``route-10``) gives the slice
-0.563% on VDD and keeps VSS within 0.5%. It counts each register file at 6.33
-to 6.35 mW, from the 1.345 pJ per clock edge in the kit's Liberty, against the
-1.5 mW per macro that the Lynton-C2C requirements assume. The two slice
-figures differ by 0.003 points, so the slice's drop does not come from the
-macros' power. The block's sign-off figure comes from ``signoff-top-3``; see
-the project README for its result.
+The sign-off command counts each register file at its kit Liberty's internal
+energy (1.345 pJ per clock edge, 6.33 to 6.35 mW per macro) against the
+1.5 mW that the Lynton-C2C requirements assume; the slice meets its share
+under either count. At the block the command puts each slice at its own run's
+power.
 
 Clocks
 ------
@@ -209,20 +203,21 @@ Drive ``core_clk`` at 1.475 GHz (678 ps) into its pin at the centre of the
 spine's north edge. The block builds its tree from there to all its
 registers, and its timing views count their arcs from that pin.
 
-=================================================  ===========  ============
-figure at SS                                       target       ``flat-8``
-=================================================  ===========  ============
-clock arrival spread at the slice taps             20 ps        6.9 ps
-flop skew within a slice                           60 ps        32.7 ps
-flop skew across the block                         120 ps       42.3 ps
-insertion delay, pin to registers                  650 ps       405.1 ps
-=================================================  ===========  ============
+=================================================  ===========  =============
+figure at SS                                       target       ``flat-11``
+=================================================  ===========  =============
+clock arrival spread at the slice taps             20 ps        5.1 ps
+flop skew within a slice                           60 ps        23.4 ps
+flop skew across the block                         120 ps       44.6 ps
+insertion delay, pin to registers                  650 ps       409.8 ps
+=================================================  ===========  =============
 
-``flat-8`` is the flat timing of the routed block ``top-route-12``. In it the
-spine's registers see the core clock 374 to 378 ps after the pin, within the
-363 to 405 ps of the slices' registers. The mean arrival of the core clock at
-a slice's registers is 220.0 ps from the slice pin at SS on extracted wires
-(``route-10``).
+``flat-11`` is the flat timing of the routed block ``top-route-17``. In it the
+spine's registers see the core clock 365 to 369 ps after the pin, 13 ps
+before the mean of the slices' registers, which see it 379 to 410 ps after
+the pin. The mean arrival of the core clock at a slice's registers, from the
+slice pin on extracted wires, is written by each of the slice's view
+sessions (``build/c2c_slice/core_clk_latency_slow.txt`` and ``_fast.txt``).
 
 The port budgets below count from the mean arrival of ``core_clk`` at the
 block's registers, not from the pin. Balance your clock tree so that the core
@@ -405,22 +400,22 @@ in its section Port budgets, and the hand-off's
 Results at the ports
 ~~~~~~~~~~~~~~~~~~~~
 
-Flat timing of the routed block (``flat-8`` on ``top-route-12``) meets setup
+Flat timing of the routed block (``flat-11`` on ``top-route-17``) meets setup
 at SS and hold at FF in functional and shift mode. The worst slack of each
 group in functional mode is:
 
 ==================================  =============  =============
 paths                               setup (SS)     hold (FF)
 ==================================  =============  =============
-core clock, register to register    +20.6 ps       +10.5 ps
-``tx<k>_*`` inputs                  +27.6 ps       +19.9 ps
-``rx<k>_*`` outputs                 +28.7 ps       +49.1 ps
-``phy<k>_rx_data`` inputs           +314.0 ps      +440.7 ps
-``phy<k>_tx_data`` outputs          +297.3 ps      +162.1 ps
+core clock, all paths               +11.8 ps       +10.2 ps
+``tx<k>_*`` inputs                  +11.8 ps       +28.4 ps
+``rx<k>_*`` outputs                 +45.0 ps       +33.2 ps
+``phy<k>_rx_data`` inputs           +313.2 ps      +447.5 ps
+``phy<k>_tx_data`` outputs          +278.6 ps      +172.1 ps
 ==================================  =============  =============
 
-On the slices' timing views the top meets setup by +20.6 ps and hold by +16.7
-ps (``top-route-12``).
+On the slices' timing views the routed top meets setup by +21.5 ps and hold
+by +12.9 ps (``top-route-17``, the router's own figures).
 
 Resets
 ------

@@ -1,29 +1,29 @@
 name,figure,value
 c2c_slice,bench_cycles_per_vector,11
-c2c_slice,cell_area_um2,8763.1
+c2c_slice,cell_area_um2,8771.28
 c2c_slice,core_area_um2,20989.7
 c2c_slice,die_area_um2,21622.8
 c2c_slice,excepted_endpoints,308
 c2c_slice,exceptions,18
-c2c_slice,hold_slack_ns,0.007775
+c2c_slice,hold_slack_ns,0.009534
 c2c_slice,max_delays_ns,11.8827
 c2c_slice,period_ns,0.678
-c2c_slice,power_mw,130.753
-c2c_slice,setup_slack_ns,0.019372
+c2c_slice,power_mw,130.324
+c2c_slice,setup_slack_ns,0.021535
 c2c_slice,synth_cells,44135
 c2c_slice,timed_endpoints,50724
-c2c_slice,wire_length_um,536758
+c2c_slice,wire_length_um,539355
 c2c_top,bench_cycles_per_vector,11
-c2c_top,cell_area_um2,1738.39
+c2c_top,cell_area_um2,1563.27
 c2c_top,core_area_um2,143273
 c2c_top,die_area_um2,143890
 c2c_top,excepted_endpoints,99
 c2c_top,exceptions,7
-c2c_top,hold_slack_ns,0.016736
+c2c_top,hold_slack_ns,0.012504
 c2c_top,max_delays_ns,11.8827
 c2c_top,period_ns,0.678
-c2c_top,power_mw,788.964
-c2c_top,setup_slack_ns,0.025747
+c2c_top,power_mw,4.20245
+c2c_top,setup_slack_ns,0.026875
 c2c_top,synth_cells,2642
 c2c_top,timed_endpoints,23045
-c2c_top,wire_length_um,61945.2
+c2c_top,wire_length_um,62591.6
