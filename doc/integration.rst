@@ -626,6 +626,13 @@ recovery checks against the clock pin in its place. Bound the reset wires in
 the chip's constraints as the block's own constraints do: one period of the
 clock that each reset serves, without clock latency, and no hold.
 
+The block views give the scan outputs up to 20.8 ps (SS), 13.7 ps (TT) and
+10.1 ps (FF) earlier than flat timing of the block, because the top's output
+buffer of each scan output stands away from its pin at the spine and the
+view leaves out the wire after it; the sign-off configuration lists this as
+open. Every other arc of the block views agrees with flat timing within
+8 ps. Allow that much more on the scan outputs, or time them flat.
+
 ASAP7 has one RC corner. The kit's extraction rules hold one density model,
 so each level has one SPEF, which serves both minimum and maximum RC, and no
 scaled SPEF is written. For flat timing, read ``c2c_top.spef`` and then
