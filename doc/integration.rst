@@ -184,14 +184,16 @@ give, on the release layouts:
 level (share)      VDD                     VSS                     run
 =================  ======================  ======================  ========================================
 slice (0.5%)       0.368%, own 0.339%      0.372%, own 0.304%      ``signoff-slice-5``; ``make ir-slice``
-block (2.5%)       0.50%, own 0.565%       0.44%, own 0.515%       ``signoff-top-4``; ``make ir-top``
+block (2.5%)       5.30%, own 0.565%       4.46%, own 0.515%       ``release-top-1``; ``make ir-top``
 =================  ======================  ======================  ========================================
 
 The sign-off command counts each register file at its kit Liberty's internal
 energy (1.345 pJ per clock edge, 6.33 to 6.35 mW per macro) against the
 1.5 mW that the Lynton-C2C requirements assume; the slice meets its share
 under either count. At the block the command puts each slice at its own run's
-power.
+power, register files at 6.33 mW included, and misses the block's share; the
+own check with 1.5 mW a register file meets it, and the sign-off
+configuration keeps the command's figure as a tool item.
 
 Clocks
 ------

@@ -751,11 +751,11 @@ energy, 1.345 pJ on each edge of each clock pin, which is 6.2 mW per macro at
 1.475 GHz and 830 MHz, and its macro power setting can only add to that; the
 slice's own run reads 130.3 mW, most of it in the register files
 (``signoff-slice-5``). The slice meets its 0.5% under that count (0.368% on
-VDD, 0.372% on VSS, ``signoff-slice-5``), and the block its share with each
-slice at its own run's power (0.50% and 0.44%, ``signoff-top-4``). The same
-command had given 5.32% and 4.47% on ``top-route-12`` (``signoff-top-3``),
-while the slice's own run was open on its drop; the cause of that difference
-was not analysed. The project's own drop check (``make ir-slice``,
+VDD, 0.372% on VSS, ``signoff-slice-5``). At the top the command puts each
+slice at its own run's power and gives 5.30% and 4.46% (``release-top-1``)
+against the top's 2.5%, which stays a tool item; run before any slice run
+existed, it counted the slices at no power (0.50% and 0.44%,
+``signoff-top-4``). The project's own drop check (``make ir-slice``,
 ``make ir-top``) runs the router's drop analysis with each register file at
 the requirements' 1.5 mW, every other slice instance at the sign-off
 workload's power and each slice at the top at its own logic power plus

@@ -511,6 +511,76 @@ slice after the stage, without macros.
      - n/m
      - n/m
      - n/m
+   * - ``route-14``
+     - slice
+     - 4651a25
+     - release build: scan input buffers held at their pins
+     - +1.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,771
+   * - ``top-route-17``
+     - top
+     - 4651a25
+     - release build, route on route-14
+     - +21.5
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat-11``
+     - block
+     - 4651a25
+     - flat timing on top-route-17
+     - +11.8
+     - n/m
+     - +10.2 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``signoff-slice-5``
+     - slice
+     - 4651a25
+     - whole sign-off, --record: PASS
+     - +21.5
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 8,771
+   * - ``release-slice-1``
+     - slice
+     - 4651a25
+     - whole sign-off, --release: PASS
+     - +21.5
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 8,771
+   * - ``signoff-top-4``
+     - top
+     - 4651a25
+     - whole sign-off, --record: fails levels only
+     - +26.9
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``release-top-1``
+     - top
+     - 980c452 (layout of 4651a25)
+     - whole sign-off, --release: fails ir (tool) and record
+     - +26.9
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - n/m
 
 Records
 -------
@@ -524,6 +594,10 @@ Records
 * ``signoff-1.rst``: the first whole sign-off runs of both levels.
 * ``signoff-2.rst``: the whole sign-off runs of both levels on ``route-10`` and
   ``top-route-12``.
+* ``signoff-3.rst``: the release build and its sign-off runs, with the
+  project's own checks (``route-14``, ``top-route-17``, ``flat-11``,
+  ``signoff-slice-5``, ``release-slice-1``, ``signoff-top-4``,
+  ``release-top-1``).
 * ``closure-2.rst``: the M4 spacing at a register file's pin edge, the slice's
   drop, the scan chain ends and the spine stage at two corners (``route-11``
   to ``route-13``, ``top-route-13`` to ``top-route-16``, ``flat-9`` and
@@ -534,8 +608,8 @@ Records
   to ``flat-8``).
 
 The layout pictures ``c2c_slice_place.png`` and ``c2c_top_place.png`` are from
-``place-7`` and ``top-place-7``, ``c2c_slice_route.png`` from ``route-13``, and
-``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-16``; they
+``place-7`` and ``top-place-7``, ``c2c_slice_route.png`` from ``route-14``, and
+``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-17``; they
 are drawn by ``flow/common/picture.tcl`` and ``flow/top/image.tcl``. ``signoff.csv`` holds the main
 figures of the last recorded sign-off run of each level, as the sign-off
 command's ``--record`` option writes them.
