@@ -50,6 +50,57 @@ global_placement -timing_driven -density 0.6
 set chain_clocks {core_clk}
 set first_chain 18
 source flow/common/scan_stitch.tcl
+
+# Move the port buffer of each scan output beside its pin at the spine and
+# hold it there, with the spine chain's own scan buffers. Left free, the
+# placer stood them near the slices, repair then hung load and slew buffers
+# 11 to 54 um from the pins (top-route-17), and the block's timing views,
+# which end an output arc at the driving buffer, left out the wire after
+# it: up to 20.8 ps early against flat timing at SS. Held at the pin, the
+# long wire from a slice's scan output lies before the buffer, inside the
+# arc; the pin's own stub is kept free of further buffers.
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set held_cells {}
+foreach port [get_ports scan_out*] {
+  set bterm [$block findBTerm [get_name $port]]
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  set pin_box [$bterm getBBox]
+  set x [expr {min(max([$pin_box xCenter], [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu)}]
+  set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - $dbu)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend held_cells $inst
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_(in|out)_buffer_} [$inst getName]] && [lsearch -exact $held_cells $inst] < 0} {
+    lappend held_cells $inst
+  }
+}
+detailed_placement
+set scan_port_nets {}
+foreach inst $held_cells {
+  $inst setPlacementStatus FIRM
+}
+foreach port [get_ports scan_out*] {
+  lappend scan_port_nets [get_nets -of_objects $port]
+}
+set_dont_touch $scan_port_nets
+set farthest 0.0
+foreach port [get_ports scan_out*] {
+  set bterm [$block findBTerm [get_name $port]]
+  set inst [[[$bterm getNet] getFirstOutput] getInst]
+  set pin_box [$bterm getBBox]
+  set location [$inst getLocation]
+  set distance [expr {(abs([lindex $location 0] - [$pin_box xCenter]) + abs([lindex $location 1] - [$pin_box yCenter])) / double($dbu)}]
+  set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "place: %d scan buffers held beside their pins, scan output drivers at most %.1f um from their pins" \
+  [llength $held_cells] $farthest]
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -72,8 +72,12 @@ read_sdc constraints/c2c_top_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage tree
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+# No repair yet: the leaf tree hangs on the chain's last stage until the
+# stage is chosen below, about 170 ps after the slices' registers at SS,
+# and the port budgets count from the spine's registers. Repaired here,
+# the top took about 3,900 hold buffers for a spine that late, which stayed
+# on the stream outputs once the spine moved to its stage and cost them
+# about 20 ps of setup (a trial of this layout). Legalize the tree only.
 detailed_placement
 checkpoint 6_1_cts
 
@@ -97,8 +101,13 @@ estimate_parasitics -global_routing
 # hold cells on the transmit stream inputs, whose budgets count from the
 # spine's registers (top-route-12). This waits for the global routes,
 # because estimates from placement put the taps 94 ps and the spine 157 ps
-# later than the extracted wires did. Stages past the chosen one are
-# removed, and the changed nets are routed again.
+# later than the extracted wires did. Each stage's offset is first
+# predicted from the chain's own delays; the prediction missed the spine's
+# arrival after the move by 5 to 8 ps (top-route-17 and a trial of this
+# layout), against stages about 18 ps apart at SS, so the leaf tree is hung
+# on each of the two best predicted stages in turn and the offsets measured
+# there decide. Stages past the chosen one are removed, and the changed
+# nets are routed again.
 set spine_clock_pins [get_pins -of_objects [get_cells -filter "is_sequential == 1" u_spine.*] -filter "is_clock == 1"]
 set chain [lsort -dictionary [lmap inst [$block getInsts] {
   if {![string match htree_spine_delay* [$inst getName]]} continue
@@ -108,41 +117,89 @@ set corners [list slow $slice_latency]
 if {$slice_latency_fast ne ""} {
   lappend corners fast $slice_latency_fast
 }
+
+# Offset of the spine's mean register from the slices' mean register at
+# each corner, as the tree now hangs
+proc spine_offsets {} {
+  global corners spine_clock_pins slice_at spine_at
+  set result {}
+  foreach {scene latency} $corners {
+    set tap_mean [mean [lmap pin [get_pins u_slice*/core_clk] { clock_arrival $pin $scene }]]
+    set slice_at($scene) [expr {$tap_mean + $latency}]
+    set spine_at($scene) [mean [lmap pin $spine_clock_pins { clock_arrival $pin $scene }]]
+    lappend result [expr {$spine_at($scene) - $slice_at($scene)}]
+  }
+  return $result
+}
+proc worst_offset {offsets} {
+  tcl::mathfunc::max {*}[lmap off $offsets { expr {abs($off)} }]
+}
+proc format_offsets {offsets} {
+  join [lmap off $offsets { format %+.1f $off }] " / "
+}
+
+# The leaf tree's own inputs, on the last stage's net
+set leaf_sinks {}
+foreach iterm [$spine_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend leaf_sinks $iterm
+  }
+}
+proc hang_leaf_tree {stage} {
+  global block leaf_sinks
+  set net [[[$block findInst $stage] findITerm Y] getNet]
+  global_route -start_incremental
+  foreach iterm $leaf_sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# Predict each stage's offsets from the chain as it hangs now
+spine_offsets
 set offsets {}
 foreach {scene latency} $corners {
-  set tap_mean [mean [lmap pin [get_pins u_slice*/core_clk] { clock_arrival $pin $scene }]]
-  set slice_at($scene) [expr {$tap_mean + $latency}]
-  set spine_at($scene) [mean [lmap pin $spine_clock_pins { clock_arrival $pin $scene }]]
   set last_out [clock_arrival [get_pins $spine_tap/Y] $scene]
   foreach stage $chain {
     dict lappend offsets $stage \
       [expr {$spine_at($scene) - ($last_out - [clock_arrival [get_pins $stage/Y] $scene]) - $slice_at($scene)}]
   }
 }
-set best ""
 foreach stage $chain {
-  set worst [tcl::mathfunc::max {*}[lmap off [dict get $offsets $stage] { expr {abs($off)} }]]
-  puts [format "route: spine stage %-22s offsets %s ps" $stage \
-    [join [lmap off [dict get $offsets $stage] { format %+.1f $off }] " / "]]
-  if {$best eq "" || $worst < $best_worst} {
+  puts [format "route: spine stage %-22s predicted offsets %s ps" $stage [format_offsets [dict get $offsets $stage]]]
+}
+set candidates [lrange [lsort -real -index 1 [lmap stage $chain {
+  list $stage [worst_offset [dict get $offsets $stage]]
+}]] 0 1]
+
+# Measure the two best with the tree hung on each
+set best ""
+foreach candidate $candidates {
+  set stage [lindex $candidate 0]
+  hang_leaf_tree $stage
+  set measured [spine_offsets]
+  puts [format "route: spine stage %-22s measured offsets %s ps" $stage [format_offsets $measured]]
+  if {$best eq "" || [worst_offset $measured] < $best_worst} {
     set best $stage
-    set best_worst $worst
+    set best_worst [worst_offset $measured]
   }
 }
+if {$best ne $stage} {
+  hang_leaf_tree $best
+}
+spine_offsets
 set slice_mean $slice_at(slow)
-if {$best ne $spine_tap} {
+
+# Remove the stages past the chosen one
+set removed [lrange $chain [expr {[lsearch -exact $chain $best] + 1}] end]
+if {[llength $removed]} {
   global_route -start_incremental
   set leaf_net [[[$block findInst $best] findITerm Y] getNet]
-  set removed [lrange $chain [expr {[lsearch -exact $chain $best] + 1}] end]
   set removed_nets [lmap stage $removed { [[[$block findInst $stage] findITerm Y] getNet] getName }]
   unset_dont_touch [get_nets [concat [list [$leaf_net getName]] $removed_nets]]
   unset_dont_touch [get_cells $removed]
-  foreach iterm [$spine_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
-  }
   foreach stage $removed {
     odb::dbInst_destroy [$block findInst $stage]
   }

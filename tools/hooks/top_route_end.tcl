@@ -1,14 +1,19 @@
 # Timing repair of the routed top
 
 # Repair setup and hold at both corners on extracted wires, route the
-# changes and count the router's violations again. Flat timing and the
-# slices' views differ by up to 15 ps either way (a stream output was 15 ps
-# later flat, the spine's scan output 5 ps earlier at FF), so the top
-# closes on the views with a margin.
+# changes and count the router's violations again. The top closes on the
+# slices' views with a margin for their difference from flat timing. That
+# difference was up to 15 ps either way when the views were written with
+# a driving cell and several corners in one session; since each corner is
+# written alone, every arc of the slice views agrees with flat timing
+# within 8 ps (make check-views), so hold is repaired to 10 ps, as on the
+# global routes. At 15 ps the routed repair added about 4,000 hold buffers
+# on the transmit stream inputs of a trial layout whose worst hold was
+# already +8.0 ps.
 # The repair weighs area against period; at its default it stopped on the
 # spine's counter and the far slices' scan outputs with ample free area
 # (a trial top at -24.5 ps), so a period is given more weight here
 set_opt_config -area_per_period 10
-repair_routed_timing -setup_margin 20 -hold_margin 15 \
+repair_routed_timing -setup_margin 20 -hold_margin 10 \
   -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 detailed_route -check_only -output_drc $::results/6_drc.rpt
