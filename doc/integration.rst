@@ -184,7 +184,7 @@ give, on the release layouts:
 level (share)      VDD                     VSS                     run
 =================  ======================  ======================  ========================================
 slice (0.5%)       0.368%, own 0.339%      0.372%, own 0.304%      ``signoff-slice-5``; ``make ir-slice``
-block (2.5%)       5.30%, own 0.565%       4.46%, own 0.515%       ``release-top-1``; ``make ir-top``
+block (2.5%)       5.30%, own 0.562%       4.46%, own 0.555%       ``signoff-top-5``; ``make ir-top``
 =================  ======================  ======================  ========================================
 
 The sign-off command counts each register file at its kit Liberty's internal
@@ -206,18 +206,19 @@ spine's north edge. The block builds its tree from there to all its
 registers, and its timing views count their arcs from that pin.
 
 =================================================  ===========  =============
-figure at SS                                       target       ``flat-11``
+figure at SS                                       target       ``flat-12``
 =================================================  ===========  =============
-clock arrival spread at the slice taps             20 ps        5.1 ps
+clock arrival spread at the slice taps             20 ps        5.3 ps
 flop skew within a slice                           60 ps        23.4 ps
-flop skew across the block                         120 ps       44.6 ps
-insertion delay, pin to registers                  650 ps       409.8 ps
+flop skew across the block                         120 ps       41.5 ps
+insertion delay, pin to registers                  650 ps       409.7 ps
 =================================================  ===========  =============
 
-``flat-11`` is the flat timing of the routed block ``top-route-17``. In it the
-spine's registers see the core clock 365 to 369 ps after the pin, 13 ps
-before the mean of the slices' registers, which see it 379 to 410 ps after
-the pin. The mean arrival of the core clock at a slice's registers, from the
+``flat-12`` is the flat timing of the routed block ``top-route-20``. In it the
+spine's registers see the core clock 368 to 372 ps after the pin, about
+3 ps later than in ``flat-11``, where they were 13 ps before the mean of the
+slices' registers; the slices' registers see it 378 to 410 ps after the
+pin. The mean arrival of the core clock at a slice's registers, from the
 slice pin on extracted wires, is written by each of the slice's view
 sessions (``build/c2c_slice/core_clk_latency_slow.txt`` and ``_fast.txt``).
 
@@ -402,22 +403,23 @@ in its section Port budgets, and the hand-off's
 Results at the ports
 ~~~~~~~~~~~~~~~~~~~~
 
-Flat timing of the routed block (``flat-11`` on ``top-route-17``) meets setup
+Flat timing of the routed block (``flat-12`` on ``top-route-20``) meets setup
 at SS and hold at FF in functional and shift mode. The worst slack of each
 group in functional mode is:
 
 ==================================  =============  =============
 paths                               setup (SS)     hold (FF)
 ==================================  =============  =============
-core clock, all paths               +11.8 ps       +10.2 ps
-``tx<k>_*`` inputs                  +11.8 ps       +28.4 ps
-``rx<k>_*`` outputs                 +45.0 ps       +33.2 ps
-``phy<k>_rx_data`` inputs           +313.2 ps      +447.5 ps
+core clock, all paths               +21.0 ps       +10.2 ps
+``tx<k>_*`` inputs                  +26.0 ps       +17.9 ps
+``rx<k>_*`` outputs                 +48.8 ps       +23.5 ps
+``phy<k>_rx_data`` inputs           +313.2 ps      +447.1 ps
 ``phy<k>_tx_data`` outputs          +278.6 ps      +172.1 ps
 ==================================  =============  =============
 
-On the slices' timing views the routed top meets setup by +21.5 ps and hold
-by +12.9 ps (``top-route-17``, the router's own figures).
+On the slices' timing views the routed top meets setup by +21.0 ps and hold
+by +14.0 ps (``top-route-20``, the router's own figures), and by +26.9 ps and
++12.7 ps in the sign-off run ``signoff-top-5``.
 
 Resets
 ------
@@ -628,12 +630,10 @@ recovery checks against the clock pin in its place. Bound the reset wires in
 the chip's constraints as the block's own constraints do: one period of the
 clock that each reset serves, without clock latency, and no hold.
 
-The block views give the scan outputs up to 20.8 ps (SS), 13.7 ps (TT) and
-10.1 ps (FF) earlier than flat timing of the block, because the top's output
-buffer of each scan output stands away from its pin at the spine and the
-view leaves out the wire after it; the sign-off configuration lists this as
-open. Every other arc of the block views agrees with flat timing within
-8 ps. Allow that much more on the scan outputs, or time them flat.
+Every arc of the block views agrees with flat timing of the block within
+8 ps, the scan outputs within 1.25 ps (``make handoff`` on ``top-route-20``):
+the top's output buffer of each scan output stands beside its pin, so the
+wire from the slices lies inside the arc.
 
 ASAP7 has one RC corner. The kit's extraction rules hold one density model,
 so each level has one SPEF, which serves both minimum and maximum RC, and no

@@ -678,9 +678,18 @@ tree, once the global routes exist, on the delay stage that brings the
 spine's registers nearest the slices' mean register arrival, the tap arrival
 plus the slice's own, at SS and FF together: the stage whose larger offset of
 the two corners is the smallest. Chosen at SS alone (``top-route-12``), the
-spine arrived about 16 ps before the slices at FF, and since the stream
-budgets count from the spine's registers, the top added about 4,000 hold
-cells on the transmit stream inputs. Because the H-tree's wire scales less from
+spine arrived about 16 ps before the slices at FF. Each stage's offset is
+predicted from the chain's delays, but the prediction missed the arrival
+after the move by 5 to 8 ps against stages about 18 ps apart at SS, so the
+step hangs the tree on each of the two best predicted stages in turn and
+keeps the one whose measured offsets are smaller. No timing repair runs
+before the stage is chosen: repaired while the tree still hung on the
+chain's last stage, about 170 ps late, the top took about 3,900 hold buffers
+that stayed once the spine moved to its stage (``runs/closure-3.rst``).
+The routed top repairs hold to 10 ps, the slice views agreeing with flat
+timing within 8 ps. The port buffer of each of the top's scan outputs
+stands beside its pin at the spine and is held there, so that the block
+views' output arcs hold the wire from the slices. Because the H-tree's wire scales less from
 SS to FF than cells do, a branch of delay cells alone arrived 27 ps after the
 slices' registers at SS and 24 ps before them at FF (``flat-4``), and the
 spine's scan output missed hold at FF against the block's mean arrival.
@@ -752,7 +761,8 @@ energy, 1.345 pJ on each edge of each clock pin, which is 6.2 mW per macro at
 slice's own run reads 130.3 mW, most of it in the register files
 (``signoff-slice-5``). The slice meets its 0.5% under that count (0.368% on
 VDD, 0.372% on VSS, ``signoff-slice-5``). At the top the command puts each
-slice at its own run's power and gives 5.30% and 4.46% (``release-top-1``)
+slice at its own run's power and gives 5.30% and 4.46% (``release-top-1``,
+and the same on ``top-route-20`` in ``signoff-top-5``)
 against the top's 2.5%, which stays a tool item; run before any slice run
 existed, it counted the slices at no power (0.50% and 0.44%,
 ``signoff-top-4``). The project's own drop check (``make ir-slice``,

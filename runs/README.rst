@@ -581,6 +581,56 @@ slice after the stage, without macros.
      - 0
      - 0
      - n/m
+   * - ``top-route-18``
+     - top
+     - before 1fea295 (trial, working tree)
+     - scan output buffers held at their pins; spine stage 3 (+12.8 ps at SS)
+     - +2.5
+     - 0
+     - +17.4 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``top-route-19``
+     - top
+     - before 1fea295 (trial, working tree)
+     - no repair before the spine stage; stage measured (stage 2)
+     - +21.0
+     - 0
+     - +17.5 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``top-route-20``
+     - top
+     - 1fea295
+     - routed hold repaired to 10 ps; 1,714 hold cells
+     - +21.0
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat-12``
+     - block
+     - 1fea295
+     - flat timing on top-route-20
+     - +21.0
+     - n/m
+     - +10.2 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``signoff-top-5``
+     - top
+     - 1fea295 (layout of top-route-20)
+     - whole sign-off, --record: OPEN, ir only (tool row)
+     - +26.9
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - n/m
 
 Records
 -------
@@ -598,6 +648,10 @@ Records
   project's own checks (``route-14``, ``top-route-17``, ``flat-11``,
   ``signoff-slice-5``, ``release-slice-1``, ``signoff-top-4``,
   ``release-top-1``).
+* ``closure-3.rst``: the top's scan output buffers, the spine stage measured
+  before any repair, the routed hold margin, and the top's run with
+  ``--record`` (``top-route-18`` to ``top-route-20``, ``flat-12``,
+  ``signoff-top-5``).
 * ``closure-2.rst``: the M4 spacing at a register file's pin edge, the slice's
   drop, the scan chain ends and the spine stage at two corners (``route-11``
   to ``route-13``, ``top-route-13`` to ``top-route-16``, ``flat-9`` and
@@ -609,7 +663,7 @@ Records
 
 The layout pictures ``c2c_slice_place.png`` and ``c2c_top_place.png`` are from
 ``place-7`` and ``top-place-7``, ``c2c_slice_route.png`` from ``route-14``, and
-``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-17``; they
+``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-20``; they
 are drawn by ``flow/common/picture.tcl`` and ``flow/top/image.tcl``. ``signoff.csv`` holds the main
 figures of the last recorded sign-off run of each level, as the sign-off
 command's ``--record`` option writes them.
