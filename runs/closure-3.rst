@@ -47,12 +47,12 @@ prediction missed the spine's arrival after the move by 8.3 ps
 hangs the tree on each of the two best predicted stages in turn and keeps
 the one whose measured offsets, SS and FF, are smaller:
 
-=====================  =====================  =====================
-stage                  predicted (SS / FF)    measured (SS / FF)
-=====================  =====================  =====================
-``htree_spine_delay3``  +4.1 / +5.6 ps         +14.6 / +11.0 ps
-``htree_spine_delay2``  -14.3 / -4.5 ps        -3.4 / +0.8 ps
-=====================  =====================  =====================
+========================  =====================  =====================
+stage                     predicted (SS / FF)    measured (SS / FF)
+========================  =====================  =====================
+``htree_spine_delay3``    +4.1 / +5.6 ps         +14.6 / +11.0 ps
+``htree_spine_delay2``    -14.3 / -4.5 ps        -3.4 / +0.8 ps
+========================  =====================  =====================
 
 On stage 2 the spine's registers arrive 4.8 ps before the slices' mean at SS
 and 0.3 ps after it at FF. Before any repair the global routes then missed
@@ -122,6 +122,11 @@ of the block's cells, hold cells 2.06% of its cell area (2.47% before);
 
 A run under ``--release`` was not made on this layout: the release bars
 allow nothing open, so it would fail ``ir`` on the same row.
+
+The clean-clone CI run of ``f44f4f4`` (``.ci/run``, 8 threads, empty build
+folder) rebuilt both levels from the committed files; its slice DEF and GDS
+and its top DEF, GDS and netlist have the same SHA-256 sums as those signed
+off here.
 
 Not run on this layout: the slice's sign-off again (its files are unchanged),
 a release run of either level, the reset sweep, scan shift, reset-x and

@@ -47,7 +47,8 @@ every arc of the block and slice views within 8 ps of flat timing, the scan
 outputs within 1.25 ps) pass. The clean-clone CI run of `f44f4f4` passed
 16 of 16 steps (flow, sign-off sources and mutants, early sign-off,
 floorplan, slack and route checks, equivalence, scan shift, reset-x, reset
-sweep, views, ports, cell classes, self-tests). `signoff/pending` keeps the
+sweep, views, ports, cell classes, self-tests), and its rebuilt slice and
+block layouts have the same checksums as the ones signed off here. `signoff/pending` keeps the
 `tool:` row `c2c_top:ir` and three open items of the project's own checks:
 with ideal clocks before the spine's leaf tree exists, the placed top misses
 hold on the spine's registers and the stream outputs and setup on the stream
