@@ -1,6 +1,6 @@
 # Equivalence of each level's last netlist with the RTL
 
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equivalence
 EQUIV_THREADS ?= 2
 EQUIV_BUDGET_S ?= 3600
 
@@ -10,19 +10,19 @@ TOP_EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD)/c2c_top/7_final.v) $(BUILD)
 
 equiv_run = THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/eqcheck/run.sh $(1) $(2) $(EQUIV_DIR)/$(3)
 
-.PHONY: eqcheck eqcheck-slice eqcheck-top eqcheck-bad
-eqcheck: eqcheck-slice eqcheck-top
+.PHONY: equivalence equivalence-slice equivalence-top equivalence-bad
+equivalence: equivalence-slice equivalence-top
 
-eqcheck-slice:
+equivalence-slice:
 	$(call equiv_run,slice,$(SLICE_EQUIV_NETLIST),slice)
 
-eqcheck-top:
+equivalence-top:
 	$(call equiv_run,top,$(TOP_EQUIV_NETLIST),top)
 
 # Change one gate of the slice netlist: the proof must fail with exit 1
-eqcheck-bad:
+equivalence-bad:
 	@mkdir -p $(EQUIV_DIR)/bad
 	python3 tools/eqcheck/change_gate.py $(SLICE_EQUIV_NETLIST) $(EQUIV_DIR)/bad/changed.v
 	@status=0; $(call equiv_run,slice,$(EQUIV_DIR)/bad/changed.v,slice_bad) || status=$$?; \
-	if [ $$status -eq 1 ]; then echo "eqcheck-bad: PASS, the changed gate was found"; \
-	else echo "eqcheck-bad: FAIL, exit $$status instead of 1"; exit 1; fi
+	if [ $$status -eq 1 ]; then echo "equivalence-bad: PASS, the changed gate was found"; \
+	else echo "equivalence-bad: FAIL, exit $$status instead of 1"; exit 1; fi
