@@ -123,15 +123,16 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from the sources to GDS, the whole sign-off of each level
-# (slice first), then the project's own checks. Outside CI. A release run
-# passes SIGNOFF_FLAGS="--release --record".
+# (slice first), then the project's own checks. Outside CI. A recorded run
+# passes SIGNOFF_FLAGS=--record; the command takes --release only without
+# --record, so the release runs follow as runs of their own.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: ci-flow
 	@status=0; \
 	signoff run signoff/c2c_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/c2c_slice || status=1; \
 	signoff run signoff/c2c_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/c2c_top || status=1; \
-	$(MAKE) -k flat-timing counter-latency check-targets scan-shift reset-x eqcheck ir-slice ir-top \
+	$(MAKE) -k flat-timing counter-latency check-targets scan-shift reset-x equivalence ir-slice ir-top \
 	  check-views check-ports cell-classes reset-sweep handoff || status=1; \
 	exit $$status
 

@@ -107,7 +107,7 @@ check                   result
 ``check-targets``       0 failed (slice utilization 61.42%, SLVT 9.76%, hold cells 2.47%)
 ``scan-shift``          chains 0 to 2 pass (5,247, 5,780 and 606 flops)
 ``reset-x``             30 control outputs known in all 600 cycles
-``eqcheck``             slice and top netlists equivalent to the RTL
+``equivalence``         slice and top netlists equivalent to the RTL
 ``ir-slice``            0.339% VDD, 0.304% VSS (limit 0.5%)
 ``ir-top``              0.565% VDD, 0.515% VSS (limit 2.5%)
 ``check-views``         every arc of the slow, typical and fast views within 8 ps

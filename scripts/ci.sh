@@ -56,7 +56,7 @@ step slack-check make check-slack
 step route-check make check-route
 
 # Last netlist of each level against the RTL
-step equivalence make eqcheck
+step equivalence make equivalence
 
 # Scan shift through every chain of the routed slice, and the reset run in
 # four states
