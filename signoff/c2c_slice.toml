@@ -82,8 +82,10 @@ scheme = "static"
 from = ["slice_id"]
 reason = "strap tied to a constant at the top, so it never changes while a clock runs"
 
-# Port budgets of the slice, one set for every placement: the top's figures
-# plus 50 ps for the top's port buffer, wire and tap spread
+# Port budgets of the slice, one set for every placement. A stream budget is
+# the top's 340 ps plus the top's share (port buffer and wire, the H-tree's
+# tap spread and 5% on the unshared clock paths): 75 ps on the inputs and
+# 125 ps on the outputs. A PHY budget is the top's 420 ps plus 50 ps.
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
