@@ -1,10 +1,12 @@
 Lynton-C2C release 1.0
 ======================
 
-Release 1.0 of the Lynton-C2C block, tagged ``v1.0``. Its figures come from
-one build of commit ``4651a25`` in a clean checkout with an empty build
-folder. The commits after it and up to the tag change documents, the run
-records and the count of placed cells by class only.
+Release 1.0 of the Lynton-C2C block is commit ``7e727f0``. Its figures come
+from one build of commit ``4651a25`` in a clean checkout with an empty build
+folder. The commits after it and up to ``7e727f0`` change documents, the run
+records and the count of placed cells by class only. The tag ``v1.0`` was
+made in a working copy and is not in the repository, so the release is named
+by its commit.
 
 What the release holds
 ----------------------
