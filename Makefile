@@ -99,10 +99,11 @@ slice-place: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.png
 check-floorplan: $(SLICE_DIR)/3_place.def
 	python3 scripts/check_floorplan.py $(SLICE_DIR)/3_place.def
 
-# Placed slack of both levels against the open items
+# Placed slack of both levels against the open items, the top's with the
+# latencies of its clock trees
 .PHONY: check-slack
-check-slack:
-	python3 scripts/check_slack.py $(SLICE_DIR)/3_place.log $(BUILD)/c2c_top/5_place.log signoff/pending
+check-slack: place-top-slack
+	python3 scripts/check_slack.py $(SLICE_DIR)/3_place.log $(PLACE_TOP_LOG) signoff/pending
 
 # Routed slack and router faults of both levels against the open items
 .PHONY: check-route

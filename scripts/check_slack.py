@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 # Placed slack of both levels against the open items
 #
-# Reads the slack lines that the placement scripts print and fails on any
-# negative slack whose key is not listed in signoff/pending. A missing log, or
-# a log without the expected lines, fails too.
+# Reads the slice placement's slack lines and the placed top's interface lines,
+# timed with the latencies of its clock trees, and fails on any negative slack
+# whose key is not listed in signoff/pending. A missing log, or a log without
+# the expected lines, fails too.
 import re
 import sys
 from pathlib import Path
 
 SLICE_LINE = re.compile(r"^place: repair_timing\s+(\S+)\s+WNS\s+(-?[\d.]+) ps")
-TOP_LINE = re.compile(r"^place: (.+?)\s+(\d+) ends\s+max\s+(-?[\d.]+|none)(?: ps)?\s+min\s+(-?[\d.]+|none)")
+TOP_INTERFACES = 9
+TOP_LINE = re.compile(r"^place-check: (.+?)\s+(\d+) ends\s+max\s+(-?[\d.]+|none)(?: ps)?\s+min\s+(-?[\d.]+|none)")
 
 
 def pending_keys(path):
@@ -33,19 +35,24 @@ def slice_figures(log):
 
 def top_figures(log):
     figures = {}
+    interfaces = set()
     for line in log.read_text().splitlines():
         match = TOP_LINE.match(line)
         if match:
+            interfaces.add(match[1].strip())
             name = match[1].strip().replace(" ", "_").lower()
             for kind, value in (("setup", match[3]), ("hold", match[4])):
                 if value != "none":
                     figures[f"slack_place_top_{name}_{kind}"] = float(value)
+    if len(interfaces) < TOP_INTERFACES:
+        print(f"check_slack: FAIL: {log} reports {len(interfaces)} interfaces of the top, expected {TOP_INTERFACES}")
+        return None
     return figures
 
 
 def main():
     slice_log = Path(sys.argv[1] if len(sys.argv) > 1 else "build/c2c_slice/3_place.log")
-    top_log = Path(sys.argv[2] if len(sys.argv) > 2 else "build/c2c_top/5_place.log")
+    top_log = Path(sys.argv[2] if len(sys.argv) > 2 else "build/place_check/top_slack.log")
     pending = pending_keys(Path(sys.argv[3] if len(sys.argv) > 3 else "signoff/pending"))
     failed = 0
     for log, read, expected in ((slice_log, slice_figures, 3), (top_log, top_figures, 9)):
@@ -54,11 +61,16 @@ def main():
             failed += 1
             continue
         figures = read(log)
+        if figures is None:
+            failed += 1
+            continue
         if len(figures) < expected:
             print(f"check_slack: FAIL: {log} gives {len(figures)} slack figures, expected at least {expected}")
             failed += 1
         for key, value in sorted(figures.items()):
-            if value >= 0:
+            if value >= 0 and key in pending:
+                print(f"check_slack: pass: {key} {value:+.1f} ps (listed in signoff/pending, which can close it)")
+            elif value >= 0:
                 print(f"check_slack: pass: {key} {value:+.1f} ps")
             elif key in pending:
                 print(f"check_slack: open: {key} {value:+.1f} ps (listed in signoff/pending)")

@@ -73,7 +73,7 @@ step check-ports make check-ports
 step cell-classes make cell-classes
 
 # Each own check on a bad input
-step selftests make check-floorplan-selftest check-ports-selftest check-views-selftest \
+step selftests make check-floorplan-selftest check-ports-selftest check-views-selftest place-top-slack-selftest \
   cell-classes-selftest
 
 echo "failed steps:${failed_steps:- none}"
