@@ -652,6 +652,9 @@ Records
   before any repair, the routed hold margin, and the top's run with
   ``--record`` (``top-route-18`` to ``top-route-20``, ``flat-12``,
   ``signoff-top-5``).
+* ``drop-1.rst``: the top's static drop, where each analysis draws a slice's
+  current, the layer resistances, the command at the specification's power
+  and the flat own check (``drop-1`` to ``drop-4``).
 * ``closure-2.rst``: the M4 spacing at a register file's pin edge, the slice's
   drop, the scan chain ends and the spine stage at two corners (``route-11``
   to ``route-13``, ``top-route-13`` to ``top-route-16``, ``flat-9`` and
