@@ -172,28 +172,36 @@ a pad every 50 um in a row. That gives 41 bumps a row and 164 in all. Each M9
 strap of the pad's rail under a pad gets four source points, 2 um and 6 um on
 either side of the row's centre line. The kit gives M8 and M9 no resistance,
 so the grid step sets a resistance on each for the analysis. A sparser feed
-does not meet the block's share: in the project's own check, two rows at 1/4
-and 3/4 of the height with a pad of each rail every 50 um gave 1.2%, and two
-rows with a pad every 100 um reached 2.5%.
+does not meet the block's share: in an earlier form of the project's own
+check, with lower M8 and M9 resistances, two rows at 1/4 and 3/4 of the
+height with a pad of each rail every 50 um gave 1.2%, and two rows with a
+pad every 100 um reached 2.5%.
 
-The sign-off command and the project's own drop check (``make ir-slice``,
-``make ir-top``, which counts each register file at the requirements' 1.5 mW)
-give, on the release layouts:
+The block's drop figures assume the requirements' 1.5 mW per register file.
+Each slice then draws 52.80 mW: its logic power in its own sign-off run
+(28.80 mW in ``signoff-slice-5``) plus 16 x 1.5 mW. The top's sign-off
+configuration gives the slice that power (``macro_mw.c2c_slice``). The
+project's own check (``make ir-slice``, ``make ir-top``) analyses both levels
+flat, every cell at its own rails, with the same layer resistances as the
+command:
 
-=================  ======================  ======================  ========================================
-level (share)      VDD                     VSS                     run
-=================  ======================  ======================  ========================================
-slice (0.5%)       0.368%, own 0.339%      0.372%, own 0.304%      ``signoff-slice-5``; ``make ir-slice``
-block (2.5%)       5.30%, own 0.562%       4.46%, own 0.555%       ``signoff-top-5``; ``make ir-top``
-=================  ======================  ======================  ========================================
+========================  ===========  ===========  ==========================
+level (share)             VDD          VSS          run
+========================  ===========  ===========  ==========================
+slice (0.5%)              0.368%       0.372%       ``signoff-slice-5``
+slice, own check          0.339%       0.304%       ``drop-2``
+block (2.5%)              2.149%       1.808%       ``drop-1``
+block, own check          0.647%       0.594%       ``drop-2``
+both levels flat (3%)     0.963%       0.919%       ``drop-2``
+========================  ===========  ===========  ==========================
 
-The sign-off command counts each register file at its kit Liberty's internal
-energy (1.345 pJ per clock edge, 6.33 to 6.35 mW per macro) against the
-1.5 mW that the Lynton-C2C requirements assume; the slice meets its share
-under either count. At the block the command puts each slice at its own run's
-power, register files at 6.33 mW included, and misses the block's share; the
-own check with 1.5 mW a register file meets it, and the sign-off
-configuration keeps the command's figure as a tool item.
+The slice's own sign-off run keeps the kit's register file Liberty, 6.33 mW
+per macro (1.345 pJ per clock edge), and meets its share under it. At that
+power the block would read 5.30% on VDD in the sign-off command and 3.215% in
+the flat analysis, over the 3%: if your register files draw more than the
+requirements assume, the drop must be checked again. The command draws each
+slice's current at one node on each M5 pin strap at the slice's centre
+height, which overstates the block's figure against the flat analysis.
 
 Clocks
 ------

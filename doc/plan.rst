@@ -755,21 +755,41 @@ every rail at least this densely. Two rows at 1/4 and 3/4 of the height with
 a pad of each rail every 50 um gave 1.2% in the own check, and two rows with
 a pad every 100 um reached 2.5%.
 
-The sign-off command counts each register file at its kit Liberty's internal
-energy, 1.345 pJ on each edge of each clock pin, which is 6.2 mW per macro at
-1.475 GHz and 830 MHz, and its macro power setting can only add to that; the
-slice's own run reads 130.3 mW, most of it in the register files
-(``signoff-slice-5``). The slice meets its 0.5% under that count (0.368% on
-VDD, 0.372% on VSS, ``signoff-slice-5``). At the top the command puts each
-slice at its own run's power and gives 5.30% and 4.46% (``release-top-1``,
-and the same on ``top-route-20`` in ``signoff-top-5``)
-against the top's 2.5%, which stays a tool item; run before any slice run
-existed, it counted the slices at no power (0.50% and 0.44%,
-``signoff-top-4``). The project's own drop check (``make ir-slice``,
-``make ir-top``) runs the router's drop analysis with each register file at
-the requirements' 1.5 mW, every other slice instance at the sign-off
-workload's power and each slice at the top at its own logic power plus
-16 x 1.5 mW.
+The drop is judged at the requirements' power. At the top each slice draws
+its logic power from its own sign-off run plus 16 x 1.5 mW for its register
+files. In ``signoff-slice-5`` the slice draws 130.32 mW, of which 101.52 mW
+are in the 16 register files, so its logic draws 28.80 mW and the slice
+52.80 mW. The top's sign-off configuration sets that figure
+(``macro_mw.c2c_slice``), which replaces the slice run's power because the
+slice's Liberty views carry none. The command then reads 2.149% on VDD and
+1.808% on VSS against 2.5% (``drop-1``).
+
+The slice's own run keeps the power of the kit's register file Liberty,
+1.345 pJ on each edge of each clock pin, which is 6.33 mW per macro at
+1.475 GHz and 830 MHz. The slice meets its 0.5% under it (0.368% on VDD,
+0.372% on VSS, ``signoff-slice-5``). At the top the same power gives 5.30%
+and 4.46% (``signoff-top-5``), and 3.215% on VDD in the flat analysis below
+(``drop-4``), so the block meets the requirements only with register files
+near their 1.5 mW.
+
+The command's analysis draws each slice's current at one node on each of
+its M5 pin straps, at the height of the slice's centre, and that current
+runs along the 0.12 um strap to the nearest M5-M6 vias. This accounts for
+about three times the drop of an analysis that spreads the current over the
+straps. The project's own check (``make ir-slice``, ``make ir-top``) uses the
+command's layer resistances (the platform's per-length values at each
+layer's minimum width, 0.401 ohm per square on M8 and M9, which the platform
+leaves out) and judges both levels flat: every cell draws its current at its
+own rails, every slice cell at the sign-off workload's power and every
+register file at 1.5 mW. The level figures show the split.
+
+=======================  ===========  ===========  =======  ============
+analysis (``drop-2``)    VDD          VSS          limit    worst
+=======================  ===========  ===========  =======  ============
+both levels flat         0.963%       0.919%       3%       slice 0, left of the first VDD bump column
+top, slices as blocks    0.647%       0.594%       2.5%     slice 0's terminal at its centre
+slice alone              0.339%       0.304%       0.5%     a word clock buffer
+=======================  ===========  ===========  =======  ============
 
 Verification
 ------------
