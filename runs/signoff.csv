@@ -22,7 +22,7 @@ c2c_top,exceptions,7
 c2c_top,hold_slack_ns,0.012681
 c2c_top,max_delays_ns,11.8827
 c2c_top,period_ns,0.678
-c2c_top,power_mw,785.854
+c2c_top,power_mw,320.708
 c2c_top,setup_slack_ns,0.026948
 c2c_top,synth_cells,2642
 c2c_top,timed_endpoints,23045
