@@ -15,6 +15,10 @@ module c2c_tb;
   localparam int FILL_VECTORS = 24;
   localparam int RX_SLOTS = 21;
   localparam int SATURATE_BEATS = 67000;
+  localparam int GAP_SLICE = 5;
+  localparam int GAP_FRAMES_BEFORE = 65500;
+  localparam int GAP_FRAMES_ACROSS = 100;
+  localparam int GAP_FRAMES_AFTER = 1000;
 
   // Run options
   string test_name = "workload";
@@ -2562,6 +2566,77 @@ module c2c_tb;
     check_counters(targets, '{RX_GAP, REG_DROP});
   endtask
 
+  // Sequence gaps on one slice until RX_GAP saturates. Each vector is preceded by a
+  // first beat that it cuts, which takes a sequence number and never reaches the link,
+  // so every frame on the link skips one number.
+  task automatic gap_frames(int frames);
+    int queued;
+    queued = 0;
+    while (queued < frames) begin
+      int batch;
+      batch = frames - queued < 1024 ? frames - queued : 1024;
+      for (int index = 0; index < batch; index++) begin
+        longint send_edge;
+        send_edge = edge_count + 5 + 11 * longint'(index);
+        slices[GAP_SLICE].queue_record(slices[GAP_SLICE].make_vector(), send_edge, 1);
+        slices[GAP_SLICE].queue_record(slices[GAP_SLICE].make_vector(), send_edge + 1);
+      end
+      queued += batch;
+      while (slices[GAP_SLICE].jobs.size() > 0) begin
+        @(posedge core_clk);
+      end
+
+      // Forget the vectors made so far, which only the sync run looks up, to keep memory flat
+      slices[GAP_SLICE].made.delete();
+      if (queued % 8192 < 1024 || queued == frames) begin
+        note($sformatf("slice %0d: %0d gap frames sent, RX_GAP expected %0d to %0d", GAP_SLICE, queued,
+                       slices[GAP_SLICE].count_min[RX_GAP], slices[GAP_SLICE].count_max[RX_GAP]));
+      end
+    end
+    drain(2000, GAP_SLICE);
+  endtask
+
+  task automatic expect_gap_count(string when);
+    logic [31:0] got;
+    int low;
+    int high;
+    read_register(0, counter_address(GAP_SLICE, RX_GAP), got);
+    low = slices[GAP_SLICE].count_min[RX_GAP] > 65535 ? 65535 : slices[GAP_SLICE].count_min[RX_GAP];
+    high = slices[GAP_SLICE].count_max[RX_GAP] > 65535 ? 65535 : slices[GAP_SLICE].count_max[RX_GAP];
+    note($sformatf("%s: slice %0d RX_GAP reads %0d, expected %0d to %0d", when, GAP_SLICE, got, low, high));
+    if (int'(got) < low || int'(got) > high) begin
+      fail($sformatf("%s: slice %0d RX_GAP = %0d, expected %0d to %0d", when, GAP_SLICE, got, low, high));
+    end
+  endtask
+
+  task automatic test_gap_saturate();
+    int targets [$];
+    longint pulse;
+    targets.push_back(GAP_SLICE);
+    bring_up(8);
+    program_slices(targets, 32'h0000_2078, 32'h0000_2000);
+    load_and_sync(0, random32(), pulse);
+
+    // The model's own check of consecutive numbers does not apply here, so clear it on every cycle
+    fork
+      forever begin
+        @(posedge core_clk);
+        slices[GAP_SLICE].sequence_known = 0;
+      end
+    join_none
+
+    gap_frames(GAP_FRAMES_BEFORE);
+    expect_gap_count("before saturation");
+    gap_frames(GAP_FRAMES_ACROSS);
+    expect_gap_count("past saturation");
+    gap_frames(GAP_FRAMES_AFTER);
+    expect_gap_count("held");
+    if (slices[GAP_SLICE].count_min[RX_GAP] < 65536 + GAP_FRAMES_AFTER) begin
+      fail($sformatf("only %0d gaps reached the head, too few to show the counter held",
+                     slices[GAP_SLICE].count_min[RX_GAP]));
+    end
+  endtask
+
   // Run selection, clocks and watchdog
   function automatic int unsigned name_hash(string text);
     int unsigned hash;
@@ -2633,6 +2708,10 @@ module c2c_tb;
       "saturate": begin
         watchdog_edges = 80000;
         test_saturate();
+      end
+      "gap_saturate": begin
+        watchdog_edges = 1000000;
+        test_gap_saturate();
       end
       "sweep_rx": begin
         watchdog_edges = 200000;
