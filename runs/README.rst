@@ -631,6 +631,56 @@ slice after the stage, without macros.
      - 0
      - 0
      - n/m
+   * - ``signoff-slice-6``
+     - slice
+     - 7304283 (layout of route-14)
+     - whole sign-off, --record: PASS (28 checks)
+     - +21.5
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``signoff-top-6``
+     - top
+     - 7304283 (layout of top-route-20)
+     - whole sign-off, --record, slices at 52.80 mW: PASS (29 checks)
+     - +26.9
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``release-slice-2``
+     - slice
+     - 7304283 to 8f4922e (see signoff-4.rst)
+     - --release: PASS (29 checks)
+     - +21.5
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``release-top-2``
+     - top
+     - 8f4922e
+     - --release: PASS (30 checks)
+     - +26.9
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat-13``
+     - block
+     - 7304283
+     - flat timing on top-route-20 in the release build
+     - +21.0
+     - n/m
+     - +10.2 (FF)
+     - n/m
+     - n/m
+     - n/m
 
 Records
 -------
@@ -652,6 +702,9 @@ Records
   before any repair, the routed hold margin, and the top's run with
   ``--record`` (``top-route-18`` to ``top-route-20``, ``flat-12``,
   ``signoff-top-5``).
+* ``signoff-4.rst``: the release 1.1 build and its sign-off runs
+  (``signoff-slice-6``, ``signoff-top-6``, ``release-slice-2``,
+  ``release-top-2``, ``flat-13``, ``drop-5``).
 * ``drop-1.rst``: the top's static drop, where each analysis draws a slice's
   current, the layer resistances, the command at the specification's power
   and the flat own check (``drop-1`` to ``drop-4``).

@@ -12,49 +12,66 @@ word clocks 830.08 MHz.
 
 ![routed block: six slices around a 15.6 um spine, with the H-tree on M6 and M7](runs/c2c_top_route.png)
 
-Release 1.0 (tag `v1.0`, notes in `doc/release-1.0.rst`) was built from a
-clean checkout of `4651a25`. The layout of the top has changed since: the
-figures below come from the build of `1fea295` (routed slice `route-14`,
-unchanged and rebuilt byte for byte; routed block `top-route-20`; flat
-timing `flat-12`), recorded in `runs/closure-3.rst`. The routed slice is in
-`runs/c2c_slice_route.png`, the spine in `runs/c2c_top_route_spine.png`.
+Release 1.1 is commit `8f4922e` (notes in `doc/release-1.1.rst`): both
+levels are `SIGNOFF PASS` under the sign-off command's release bars, built
+from one clean checkout with an empty build folder. Release 1.0 is commit
+`7e727f0` (`doc/release-1.0.rst`); no release tag is in the repository. The
+layouts are the routed slice `route-14` and the routed block `top-route-20`
+(`runs/closure-3.rst`); the routed slice is in `runs/c2c_slice_route.png`,
+the spine in `runs/c2c_top_route_spine.png`.
 
 ## Status
 
-Both levels are routed without a router violation, streamed to GDS and run
-through the whole sign-off command (version 1.6d):
+Both levels are routed without a router violation, streamed to GDS and signed
+off by the sign-off command (version 1.6d), from the release build of
+`8f4922e` (`doc/release-1.1.rst` gives its steps):
 
-- The slice passes every check: `SIGNOFF PASS` in its own run
-  (`signoff-slice-5`, 28 checks) and under the release bars
-  (`release-slice-1`, 29 checks), on `route-14`. Setup +21.5 ps at SS, hold
-  +9.5 ps, static drop 0.368% on VDD and 0.372% on VSS against its 0.5% share.
-- The top's run with `--record` on `top-route-20` (`signoff-top-5`) is
-  `SIGNOFF OPEN`: 28 checks pass, `levels` and DRC on 292 sampled windows
-  among them, and the only open check is `ir`, 5.30% on VDD and 4.46% on VSS
-  against 2.5%. `ir` is the `tool:` row `c2c_top:ir` in `signoff/pending`:
-  the command counts each register file at its Liberty's 6.33 mW (781.95 of
-  the block's 785.85 mW) against the requirements' 1.5 mW. The own check
-  with 1.5 mW a register file gives 0.562% and 0.555% (`make ir-top`) and
-  stands in. The top is therefore **not signed off** by the command; no
-  `--release` run was made on this layout, since its bars allow nothing
-  open. `runs/signoff.csv` holds this run's figures, with the slices' power.
-- Flat timing of the whole block (`flat-12`) meets setup at SS (+21.0 ps)
+- The slice: `SIGNOFF PASS` in its run with `--record` (`signoff-slice-6`, 28
+  checks) and under the release bars (`release-slice-2`, 29 checks). Setup
+  +21.5 ps at SS, hold +9.5 ps, static drop 0.368% on VDD and 0.372% on VSS
+  against its 0.5% share.
+- The top: `SIGNOFF PASS` in its run with `--record` (`signoff-top-6`, 29
+  checks, `levels` and DRC on 292 sampled windows among them) and under the
+  release bars (`release-top-2`, 30 checks). Setup +26.9 ps, hold
+  +12.7 ps, static drop 2.149% on VDD and 1.808% on VSS against its 2.5%
+  share, with each slice at 52.80 mW, its logic power in its own run plus the
+  requirements' 1.5 mW for each of its 16 register files.
+- Flat timing of the whole block (`flat-13`) meets setup at SS (+21.0 ps)
   and hold at FF (+10.2 ps) in the functional and shift modes.
 
-On the same build: counter latency, layout targets, the own static drop
-checks, the placed and routed slack checks, and the hand-off (`make handoff`,
-every arc of the block and slice views within 8 ps of flat timing, the scan
-outputs within 1.25 ps) pass. The clean-clone CI run of `f44f4f4` passed
-16 of 16 steps (flow, sign-off sources and mutants, early sign-off,
-floorplan, slack and route checks, equivalence, scan shift, reset-x, reset
-sweep, views, ports, cell classes, self-tests), and its rebuilt slice and
-block layouts have the same checksums as the ones signed off here. `signoff/pending` keeps the
-`tool:` row `c2c_top:ir` and three open items of the project's own checks:
-with ideal clocks before the spine's leaf tree exists, the placed top misses
-hold on the spine's registers and the stream outputs and setup on the stream
-inputs; the routed top and flat timing meet them. The RTL was frozen at
-`b902ec5`; one change since, the falling-edge capture of the receive word,
-has its reason in the specification's section RTL freeze.
+The project's own checks pass on the same build: counter latency, layout
+targets, scan shift, reset-x, the reset sweep, equivalence, the static drop
+of both levels flat (0.963% on VDD against 3%, `drop-5`), views, ports,
+cell classes, the placed and routed slack checks and the hand-off with its
+check. `runs/signoff.csv` holds the recorded figures of both levels.
+A clean-clone CI run of `8f4922e` passed 16 of 16 steps, and its rebuilt
+slice and block layouts have the same checksums as the release build's. The
+commits after `8f4922e` add the long mutant run, the mutant proof scripts
+and documents; in that clone the sign-off command's lock, design, bench,
+mutant and coverage checks pass on `569686f` (top: bench 26 of 26, mutants
+28 of 30 and 17 of 20, coverage 100%; slice: lock, design and bench).
+
+The static drop depends strongly on the register files' power. The slice's
+own run keeps the kit Liberty's 6.33 mW per register file; at that power the
+top would read 5.30% on VDD in the sign-off command (`signoff-top-5`) and
+3.215% in the flat own check (`drop-4`), so the block meets the requirements'
+3% only with register files near their assumed 1.5 mW. `runs/drop-1.rst`
+compares the two drop analyses.
+
+Of the top's 50 drawn mutants five survive, within the bars. A long run,
+`gap_saturate` (outside CI), kills mutant 105; the four argued equivalent in
+`tb/README.rst` are not proven (the equivalence checker leaves them unequal
+at the register files' pins or undecided, and a bounded search reaches only a
+few frames). `make model` passes (ring and playout models, two seeded faults
+caught).
+
+`signoff/pending` holds no item of the sign-off command. Two items of the
+project's placed-top check stay open: judged with the latencies of its trees,
+the placed top misses setup on the outer slices' scan outputs (-129.4 ps)
+and hold on two scan inputs (-33.7 ps) before any repair; the route step
+repairs both (+117.4 and +28.5 ps). The RTL was frozen at `b902ec5`; one
+change since, the falling-edge capture of the receive word, has its reason
+in the specification's section RTL freeze.
 
 ## Targets and results
 
@@ -63,24 +80,24 @@ Figures that rest on the register files' typical-only view are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 678 ps, WNS >= 0 | slice +21.5 ps (sign-off); top +26.9 ps on the slices' views (sign-off); flat +21.0 ps | signoff-slice-5, signoff-top-5, flat-12 |
+| core clock, setup | 678 ps, WNS >= 0 | slice +21.5 ps (sign-off); top +26.9 ps on the slices' views (sign-off); flat +21.0 ps | signoff-slice-6, signoff-top-6, flat-13 |
 | word clocks, setup | 1204.7 ps | slice receive +25.4 ps, transmit +291.4 ps | route-14 |
-| hold at FF | >= 0 | slice +9.5 ps (sign-off); top +12.7 ps (sign-off); flat +10.2 ps in both modes | signoff-slice-5, signoff-top-5, flat-12 |
-| vector rate, each slice, each way | one every 11 core cycles | 11.000 cycles per vector | signoff-top-5 (test=workload) |
-| slice die area | at most 21,700 um2 | 160.81 x 134.46 um, 21,623 um2 | signoff-slice-5 |
-| block die area | at most 152,000 um2 | 1,032.80 x 139.32 um, 143,890 um2 | signoff-top-5 |
+| hold at FF | >= 0 | slice +9.5 ps (sign-off); top +12.7 ps (sign-off); flat +10.2 ps in both modes | signoff-slice-6, signoff-top-6, flat-13 |
+| vector rate, each slice, each way | one every 11 core cycles | 11.000 cycles per vector | signoff-top-6 (test=workload) |
+| slice die area | at most 21,700 um2 | 160.81 x 134.46 um, 21,623 um2 | signoff-slice-6 |
+| block die area | at most 152,000 um2 | 1,032.80 x 139.32 um, 143,890 um2 | signoff-top-6 |
 | slice utilization | 62% routed | 61.42% | route-14 (make check-targets) |
 | channels between slices | at most 12 um | 11.844 to 11.892 um | top-route-20 (make check-targets) |
 | layers | slice M1-M5, top M1-M7, tree M6-M7, supply M8-M9 | slice M2-M5, top M2-M7 with the tree on M6-M7, supply M8-M9 | route-14, top-route-20 |
-| tap arrival spread | 20 ps | 5.3 ps | flat-12 |
-| flop skew in a slice / across the block | 60 ps / 120 ps | 23.4 ps / 41.5 ps | flat-12 |
-| insertion delay | at most 650 ps | 409.7 ps | flat-12 |
+| tap arrival spread | 20 ps | 5.3 ps | flat-13 |
+| flop skew in a slice / across the block | 60 ps / 120 ps | 23.4 ps / 41.5 ps | flat-13 |
+| insertion delay | at most 650 ps | 409.7 ps | flat-13 |
 | SLVT share | at most 28% of cells | 9.85% of the block's cells | route-14, top-route-20 (make check-targets) |
 | hold buffers | under 7% of cell area | 2.06% of the block's cell area (slice 1.87%) | route-14, top-route-20 (make check-targets) |
 | counter latency | equal in every slice, at most 4 | 4 register stages in each slice | make counter-latency on top-route-20 |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | sign-off command: slice 0.368% VDD, 0.372% VSS; top 5.30% VDD, 4.46% VSS with register files at 6.33 mW (tool item). Own check at 1.5 mW a register file: slice 0.339% VDD, 0.304% VSS; top 0.562% VDD, 0.555% VSS | signoff-slice-5, signoff-top-5; make ir-slice on route-14, make ir-top on top-route-20 |
-| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% | signoff-slice-5, signoff-top-5 |
-| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 20 of 20; top 28 of 30 (93.3%), 17 of 20 (85%) | signoff-slice-5, signoff-top-5 |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top), 1.5 mW per register file | sign-off command: slice 0.368% VDD, 0.372% VSS (register files at the Liberty's 6.33 mW); top 2.149% VDD, 1.808% VSS (each slice at 52.80 mW). Own check: slice 0.339%, 0.304%; top 0.647%, 0.594%; both levels flat 0.963%, 0.919% | signoff-slice-6, signoff-top-6, drop-5 |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% | signoff-slice-6, signoff-top-6 |
+| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 20 of 20; top 28 of 30 (93.3%), 17 of 20 (85%) | signoff-slice-6, signoff-top-6 |
 
 ## Placed cells by class
 
@@ -132,10 +149,10 @@ placed cells by class, and each own check's self-test on a bad input.
 then the top, and the project's own checks: flat timing across both levels
 (`make flat-timing`), the counter latency, the layout targets
 (`make check-targets`), the scan shift and reset runs, the equivalence check,
-the own static drop check of both levels (`make ir-slice ir-top`), the view
+the own static drop check of the slice, the top and both levels flat (`make ir-slice ir-top`), the view
 check, the port check, the cell count, the reset sweep and the hand-off
 views. It runs outside CI. `SIGNOFF_FLAGS` passes options to both sign-off
-runs (for example `--record`). Two runs of the sign-off command cannot share
+runs (for example `--record`; the command takes `--release` only without `--record`, so the release runs are runs of their own). Two runs of the sign-off command cannot share
 a build folder at once: the command refuses the second.
 `make handoff` writes the hand-off folder (below). Other targets: `make synth`,
 `slice-place`, `slice-cts`, `slice-route`, `slice-eco`, `slice-final`,
@@ -155,8 +172,8 @@ and FF (each written in a session with one corner; the block's from a flat
 session of both levels), netlists, SPEF (ASAP7 has one RC corner, so one file
 serves the minimum and the maximum), the SDC of each mode, the slice budgets
 as a file of their own, the H-tree script and a generated manifest with
-checksums. On `top-route-20` every view was built and every check of
-`make handoff-check` passes, with no open item (`runs/closure-3.rst`).
+checksums. In the release 1.1 build every view was built and every check of
+`make handoff-check` passes, with no open item (`runs/signoff-4.rst`).
 The integration notes (`doc/integration.rst`)
 tell chip integration how to place and feed the block.
 
