@@ -31,6 +31,8 @@ SLICE_SDC := constraints/c2c_slice_func.sdc
 SLICE_CONSTRAINTS := $(SLICE_SDC) constraints/c2c_slice_common.sdc
 TOP_SDC := $(or $(wildcard constraints/c2c_top_func.sdc),-)
 TOP_CONSTRAINTS := $(wildcard constraints/c2c_top_*.sdc)
+TOP8_SDC := $(or $(wildcard constraints/c2c_top8_func.sdc),-)
+TOP8_CONSTRAINTS := $(wildcard constraints/c2c_top8_*.sdc)
 
 $(SYNTH_DIR)/rtl.f: FORCE | $(SYNTH_DIR)
 	@printf '%s\n' $(RTL) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -38,25 +40,25 @@ $(SYNTH_DIR)/rtl.f: FORCE | $(SYNTH_DIR)
 $(SYNTH_DIR)/c2c_slice.md5: FORCE | $(SYNTH_DIR)
 	$(call update_stamp,$(RTL) tools/synth.tcl $(SLICE_CONSTRAINTS))
 
-$(SYNTH_DIR)/c2c_spine.md5: FORCE | $(SYNTH_DIR)
-	$(call update_stamp,$(RTL) tools/synth.tcl)
-
 $(SYNTH_DIR)/c2c_top.md5: FORCE | $(SYNTH_DIR)
 	$(call update_stamp,$(RTL) tools/synth.tcl $(TOP_CONSTRAINTS))
+
+$(SYNTH_DIR)/c2c_top8.md5: FORCE | $(SYNTH_DIR)
+	$(call update_stamp,$(RTL) tools/synth.tcl $(TOP8_CONSTRAINTS))
 
 $(SYNTH_DIR)/c2c_slice.v: $(SYNTH_DIR)/c2c_slice.md5 $(SYNTH_DIR)/rtl.f
 	$(call synth_level,c2c_slice,$@,$(SLICE_SDC),$(SYNTH_DIR)/rtl.f,)
 
-$(SYNTH_DIR)/c2c_spine.v: $(SYNTH_DIR)/c2c_spine.md5 $(SYNTH_DIR)/rtl.f
-	$(call synth_level,c2c_spine,$@,-,$(SYNTH_DIR)/rtl.f,)
-
-# The top keeps every slice as a black box
+# Each block keeps every slice as a black box
 $(SYNTH_DIR)/c2c_top.v: $(SYNTH_DIR)/c2c_top.md5 $(SYNTH_DIR)/rtl.f
 	$(call synth_level,c2c_top,$@,$(TOP_SDC),$(SYNTH_DIR)/rtl.f,c2c_slice)
 
+$(SYNTH_DIR)/c2c_top8.v: $(SYNTH_DIR)/c2c_top8.md5 $(SYNTH_DIR)/rtl.f
+	$(call synth_level,c2c_top8,$@,$(TOP8_SDC),$(SYNTH_DIR)/rtl.f,c2c_slice)
+
 .PHONY: synth
-synth: $(SYNTH_DIR)/c2c_slice.v $(SYNTH_DIR)/c2c_spine.v $(SYNTH_DIR)/c2c_top.v
-	@for level in c2c_slice c2c_spine c2c_top; do \
+synth: $(SYNTH_DIR)/c2c_slice.v $(SYNTH_DIR)/c2c_top.v $(SYNTH_DIR)/c2c_top8.v
+	@for level in c2c_slice c2c_top c2c_top8; do \
 	  printf '%-10s ' $$level; grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/$$level.results.txt | tr '\n' ' '; echo; \
 	done
 

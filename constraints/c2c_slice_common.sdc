@@ -77,16 +77,16 @@ foreach chain {0 1 2} {
 
 # Strap and reset inputs are bounded by the exceptions below. A zero
 # delay on the clock that reads each of them marks them as timed inputs.
-set_input_delay -clock core_clk 0 [get_ports {slice_id[*] core_rst_n}]
+set_input_delay -clock core_clk 0 [get_ports {slice_id[*] slice_position[*] core_rst_n}]
 set_input_delay -clock phy_rx_clk 0 [get_ports phy_rx_rst_n]
 set_input_delay -clock phy_tx_clk 0 [get_ports phy_tx_rst_n]
 
-# slice_id is tied differently in each of the six copies, so case
-# analysis cannot fix it. It is static from power-up, so its wire keeps
-# only a bound of one core period.
-set_max_delay $core_period -from [get_ports {slice_id[*]}]
+# slice_id and slice_position are tied differently in each copy, so case
+# analysis cannot fix them. They are static from power-up, so their wires
+# keep only a bound of one core period.
+set_max_delay $core_period -from [get_ports {slice_id[*] slice_position[*]}]
 # A static strap has no hold relation to the clock
-set_false_path -hold -from [get_ports {slice_id[*]}]
+set_false_path -hold -from [get_ports {slice_id[*] slice_position[*]}]
 
 # Reset inputs assert asynchronously into the reset synchronizers and
 # their release is resynchronized, so the wire keeps a bound of one

@@ -1,8 +1,8 @@
 // Configuration decoder
 
-module c2c_decoder
-  import c2c_pkg::*;
-(
+module c2c_decoder #(
+  parameter int SLICE_COUNT
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [31:0] count,

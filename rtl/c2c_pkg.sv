@@ -2,7 +2,6 @@
 
 package c2c_pkg;
 
-  localparam int SLICE_COUNT = 6;
   localparam int LANES = 4;
   localparam int WORD_BITS = 512;
   localparam int MSG_BITS = 448;

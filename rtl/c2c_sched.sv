@@ -1,28 +1,16 @@
 // Schedule entry and compare registers
 
-module c2c_sched
-  import c2c_pkg::*;
-(
+module c2c_sched (
   input  logic        clk,
-  input  logic [2:0]  slice_id,
+  input  logic [1:0]  slice_position,
   input  logic [31:0] sched_in,
   output logic [31:0] sched_out,
   output logic [31:0] count
 );
 
-  logic [1:0]  position;
   logic [31:0] entry;
   logic [31:0] delay1;
   logic [31:0] delay2;
-
-  // Derive the position from the spine
-  always_comb begin
-    if (slice_id >= 3'(SLICE_COUNT / 2)) begin
-      position = 2'(slice_id - 3'(SLICE_COUNT / 2));
-    end else begin
-      position = 2'(3'(SLICE_COUNT / 2 - 1) - slice_id);
-    end
-  end
 
   // Register the count at the inner edge
   always_ff @(posedge clk) begin
@@ -33,9 +21,11 @@ module c2c_sched
 
   assign sched_out = entry;
 
-  // Pick the tap four cycles behind the spine
+  // Pick the tap four cycles behind the spine. The outermost position
+  // takes its input, which the next slice inward holds three cycles late.
   always_ff @(posedge clk) begin
-    case (position)
+    case (slice_position)
+      2'd3: count <= sched_in;
       2'd2: count <= entry;
       2'd1: count <= delay1;
       default: count <= delay2;

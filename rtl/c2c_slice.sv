@@ -7,6 +7,7 @@ module c2c_slice (
   input  logic [2:0]   scan_in,
   output logic [2:0]   scan_out,
   input  logic [2:0]   slice_id,
+  input  logic [1:0]   slice_position,
 
   // Streams
   input  logic         tx_valid,
@@ -107,11 +108,11 @@ module c2c_slice (
   );
 
   c2c_sched u_sched (
-    .clk       (core_clk),
-    .slice_id  (slice_id),
-    .sched_in  (sched_in),
-    .sched_out (sched_out),
-    .count     (count)
+    .clk            (core_clk),
+    .slice_position (slice_position),
+    .sched_in       (sched_in),
+    .sched_out      (sched_out),
+    .count          (count)
   );
 
   // Receive path

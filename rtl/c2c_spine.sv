@@ -1,6 +1,8 @@
 // Spine
 
-module c2c_spine (
+module c2c_spine #(
+  parameter int SLICE_COUNT
+) (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        sync_pulse,
@@ -53,7 +55,9 @@ module c2c_spine (
     cfg_east_out_data <= cfg_west_in_data;
   end
 
-  c2c_decoder u_decoder (
+  c2c_decoder #(
+    .SLICE_COUNT (SLICE_COUNT)
+  ) u_decoder (
     .clk            (core_clk),
     .rst_n          (rst_n),
     .count          (sched_west),

@@ -136,7 +136,9 @@ module c2c_top (
   ring_word_t  spine_east_out;
   ring_word_t  spine_east_in;
 
-  c2c_spine u_spine (
+  c2c_spine #(
+    .SLICE_COUNT (6)
+  ) u_spine (
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .sync_pulse         (sync_pulse),
@@ -196,6 +198,7 @@ module c2c_top (
     .scan_in           (scan_in[2:0]),
     .scan_out          (scan_out[2:0]),
     .slice_id          (3'd0),
+    .slice_position    (2'd2),
     .tx_valid          (tx0_valid),
     .tx_first          (tx0_first),
     .tx_reg            (tx0_reg),
@@ -235,6 +238,7 @@ module c2c_top (
     .scan_in           (scan_in[5:3]),
     .scan_out          (scan_out[5:3]),
     .slice_id          (3'd1),
+    .slice_position    (2'd1),
     .tx_valid          (tx1_valid),
     .tx_first          (tx1_first),
     .tx_reg            (tx1_reg),
@@ -274,6 +278,7 @@ module c2c_top (
     .scan_in           (scan_in[8:6]),
     .scan_out          (scan_out[8:6]),
     .slice_id          (3'd2),
+    .slice_position    (2'd0),
     .tx_valid          (tx2_valid),
     .tx_first          (tx2_first),
     .tx_reg            (tx2_reg),
@@ -313,6 +318,7 @@ module c2c_top (
     .scan_in           (scan_in[11:9]),
     .scan_out          (scan_out[11:9]),
     .slice_id          (3'd3),
+    .slice_position    (2'd0),
     .tx_valid          (tx3_valid),
     .tx_first          (tx3_first),
     .tx_reg            (tx3_reg),
@@ -352,6 +358,7 @@ module c2c_top (
     .scan_in           (scan_in[14:12]),
     .scan_out          (scan_out[14:12]),
     .slice_id          (3'd4),
+    .slice_position    (2'd1),
     .tx_valid          (tx4_valid),
     .tx_first          (tx4_first),
     .tx_reg            (tx4_reg),
@@ -391,6 +398,7 @@ module c2c_top (
     .scan_in           (scan_in[17:15]),
     .scan_out          (scan_out[17:15]),
     .slice_id          (3'd5),
+    .slice_position    (2'd2),
     .tx_valid          (tx5_valid),
     .tx_first          (tx5_first),
     .tx_reg            (tx5_reg),

@@ -24,7 +24,7 @@ EDGES = [
     ("south", r"phy_tx_.*"),
     ("north", r"(rx|tx)_(valid|first|last|error|reg|data)(\[\d+\])?"),
     ("north", r"core_clk|core_rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\]"),
-    ("west", r"sched_in\[\d+\]|cfg_fwd_in_.*|cfg_ret_out_.*|slice_id\[\d+\]"),
+    ("west", r"sched_in\[\d+\]|cfg_fwd_in_.*|cfg_ret_out_.*|slice_id\[\d+\]|slice_position\[\d+\]"),
     ("east", r"sched_out\[\d+\]|cfg_fwd_out_.*|cfg_ret_in_.*"),
 ]
 PARTNERS = [

@@ -79,8 +79,8 @@ reason = "lock state is a registered level shown in STATUS, which may lag by up 
 
 [[crossing]]
 scheme = "static"
-from = ["slice_id"]
-reason = "strap tied to a constant at the top, so it never changes while a clock runs"
+from = ["slice_id", "slice_position"]
+reason = "straps tied to constants at the top, so they never change while a clock runs"
 
 # Port budgets of the slice, one set for every placement. A stream budget is
 # the top's 340 ps plus the top's share (port buffer and wire, the H-tree's

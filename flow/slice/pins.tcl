@@ -86,7 +86,7 @@ foreach {inner outer} $hop_pairs {
 }
 
 # Strap inputs on the inner edge below the hops
-foreach name [port_names {slice_id[*]}] {
+foreach name [concat [port_names {slice_id[*]}] [port_names {slice_position[*]}]] {
   place_pin -pin_name $name -layer M4 -location [list 0 [on_track $y $m4_offset $m4_pitch]] -pin_size $m4_pin_size -force_to_die_boundary
   set y [expr {$y - $hop_pitch}]
 }

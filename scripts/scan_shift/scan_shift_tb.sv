@@ -27,6 +27,7 @@ module scan_shift_tb;
   logic [255:0] tx_data;
   logic [511:0] phy_rx_data;
   logic [2:0] slice_id;
+  logic [1:0] slice_position;
   logic [31:0] sched_in;
   logic cfg_fwd_in_valid;
   logic cfg_fwd_in_first;
@@ -74,6 +75,7 @@ module scan_shift_tb;
       phy_rx_data[32*word +: 32] = $urandom;
     end
     slice_id = 3'($urandom);
+    slice_position = 2'($urandom);
     sched_in = $urandom;
     cfg_fwd_in_valid = 1'($urandom);
     cfg_fwd_in_first = 1'($urandom);

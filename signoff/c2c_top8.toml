@@ -1,0 +1,87 @@
+# Sign-off configuration of the eight-slice block
+# The bump points come from the power grid step of the flow
+include = ["signoff/c2c_top8.limits.toml", "build/c2c_top8/power_sources.toml"]
+design = "designs/c2c_top8.json"
+
+# Each slice's power at the top under the requirements' 1.5 mW per register
+# file: the slice's logic power in its own sign-off run signoff-slice-5
+# (130.32 mW less 101.52 mW in its 16 register files, 28.80 mW) plus
+# 16 x 1.5 mW. The slice's Liberty views carry no power, so this sets the
+# figure rather than adding to one.
+power.macro_mw.c2c_slice = 52.80
+
+[files]
+synth = "build/synth/c2c_top8.v"
+def = "build/c2c_top8/7_final.def"
+gds = "build/c2c_top8/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/c2c_top8_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/c2c_top8_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "c2c_slice"
+lef = "build/c2c_slice/c2c_slice.lef"
+gds = "build/c2c_slice/6_final.gds"
+lib = { slow = "build/c2c_slice/c2c_slice_slow.lib", typical = "build/c2c_slice/c2c_slice_typical.lib", fast = "build/c2c_slice/c2c_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_spine.u_rst.stage*"]
+reason = "the spine's core reset enters through a two-stage reset synchronizer, asserted at once and released two edges after the input rises"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["core_rst_n"]
+to = ["u_spine.u_rst.stage*"]
+reason = "the spine's reset synchronizer keeps its asynchronous clear in shift mode and is on no scan chain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "phy*_rx_rst_n", "phy*_tx_rst_n"]
+to = ["u_slice*.core_rst_n", "u_slice*.phy_rx_rst_n", "u_slice*.phy_tx_rst_n"]
+reason = "the raw resets go to the slices' reset pins, and every slice synchronizes each reset to its own clock; the slice's own crossings check verifies those synchronizers"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "functional mode holds scan_en at 0, so no scan flop reads its scan input; the setup from the scan inputs is dropped in that mode only, and shift mode times these paths"
+
+# Scan ports carry a share of the shift period, and every port in shift mode
+# keeps the functional budget of the stream ports
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
