@@ -30,12 +30,12 @@ set core_outside [at_mean_arrival core_clk]
 # Transmit and receive streams: the top's 340 ps outside, plus the top's
 # port buffer and wire as measured at its placement (30 ps in, 79 ps out),
 # the H-tree's tap spread (20 ps) and 5% on the unshared clock paths of
-# the top (25 ps)
+# the longer, eight-slice tree (30 ps)
 set stream_inputs [get_ports {tx_valid tx_first tx_reg tx_data[*]}]
 set stream_outputs [get_ports {rx_valid rx_first rx_last rx_error rx_reg rx_data[*]}]
-set_input_delay {*}$core_outside -max 415 $stream_inputs
+set_input_delay {*}$core_outside -max 420 $stream_inputs
 set_input_delay {*}$core_outside -min 0 $stream_inputs
-set_output_delay {*}$core_outside -max 465 $stream_outputs
+set_output_delay {*}$core_outside -max 470 $stream_outputs
 set_output_delay {*}$core_outside -min 0 $stream_outputs
 
 # Neighbour hops (schedule count and ring) take one core cycle from the

@@ -172,6 +172,66 @@ The specification and the interface document now carry the fixes, except where a
      - Write the hop derivation in one convention, either 180 ps to the pin with 478 ps or 200 ps with 458 ps, and name the margin between the sum and 300 ps.
      - fixed (180 ps to the pin, 50 ps margin); ``flat-8``: counter and ring hops met at SS and FF
 
+Eight-slice derivative
+----------------------
+
+The eight-slice block ``c2c_top8`` and the slice change that serves it were
+reviewed twice. The first review read the requirements, the plan and the
+six-slice block's specification and interface, and recomputed the tree
+lengths (every root-to-tap path 611.5 um), the counter's four cycles at
+positions 0 to 3, the ring's 17 hop registers, the 54 spine pins, the
+channels, the die area and the capacity, which held (D12 to D14). A second,
+fresh review read only the requirements and the specification after it was
+brought to both blocks, and recomputed the straps and counter taps, the ring
+latencies, the decoder targets, the outlines, the tree segments, the spine
+pins, the power and bump counts and the frame format, which held apart from
+D15 to D18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D12
+     - The reused slice sets the height at 134.46 + 2 x 2.43 = 139.32 um and the width at 1,378.2 um, so the block is 9.9:1 against the requirements' about 11:1. An 11:1 strip of the same length would be 125.3 um tall, lower than the slice alone.
+     - minor
+     - None to the outline. The slice keeps its shape of about 1.2:1, since 11:1 would need a slice of about 1.34:1. The specification derives the 9.9:1 and the integration notes give the strip's height.
+     - the eight-slice floorplan run and the layout targets check, which report the die and its ratio
+   * - D13
+     - With the package's slice count left at 6 in the eight-slice block, a write to slice 7 (address 0x7000) gets the error response and slices 6 and 7 can never be configured. With the count at 8 in the six-slice block, an access to slice 6 goes round the ring, no slice takes it, and the response carries no error bit.
+     - serious
+     - The package holds no slice count. Each top passes its count through the spine to the decoder, and the bench and the reference model take it from the block. The slice takes its position on the strap ``slice_position[1:0]``, so one slice serves positions 0 to 3.
+     - a bench case in each block that writes and reads back a register of its last slice and expects the error response from the first slice number beyond it
+   * - D14
+     - The position strap and the fourth tap change the slice's pins, logic and layout, so the six-slice block built from the same tree no longer matches release 1.1, and every figure measured on it (tap spread, skew, insertion, drop, utilization) would describe a build that no longer exists.
+     - serious
+     - The six-slice block is released again with the eight-slice block, with a whole sign-off and every figure measured afresh. Release 1.1 stays buildable from its commit. The specification's RTL freeze section records the change with this finding as its reason.
+     - the release build of both blocks from one clean checkout, and the six-slice bench passing unchanged
+   * - D15
+     - The stream budgets gave the top 75 ps on inputs (30 + 20 + 25) and 125 ps on outputs (79 + 20 + 25), with 5% variation taken on the six-slice tree. The eight-slice tree is one pitch (172.7 um, about 73 ps at SS) longer, so its variation is about 28.6 ps and the top needs about 78.6 ps and 127.6 ps. One set of slice budgets would not hold in every placement.
+     - serious
+     - Derive the share on the longer tree with 30 ps of variation: the top takes 80 ps and 130 ps, the slice's ``tx_*`` budget becomes 0 to 420 ps and ``rx_*`` 0 to 470 ps, set before the slice is hardened again.
+     - the slice's sign-off run with the new budgets; flat timing of both blocks on every stream port at SS
+   * - D16
+     - The 60 ps skew allowance on a neighbour hop is smaller than the port rule's terms where two slices share only the root: 20 + 2 x 25 = 70 ps in the six-slice block and about 78 ps in the eight-slice block. Setup still closes (180 + 78 + 10 = 268 ps within 300 ps), but the 40 ps hold allowance at FF is not derived.
+     - note
+     - State that the 60 ps is an allowance and give the rule's figure for each block. Flat timing at SS and FF judges every hop.
+     - flat timing of each block, the hops across the spine and between positions 1 and 2 at SS and FF
+   * - D17
+     - The register file's power was given as 1.345 pJ on each edge of each clock pin, 6.33 mW per macro. Both edges of both clocks give 1.345 x 2 x (1.475 + 0.830) = 6.20 mW, while the command's report counts 101.52 / 16 = 6.345 mW.
+     - note
+     - State 6.20 mW from the edge energy and the 6.345 mW that the report counts. The 28.80 mW of logic comes from the measured total and does not change.
+     - the slice's sign-off power report
+   * - D18
+     - The six-slice block was said to behave exactly as before at its ports, but the chains are stitched by location in every layout run, so a shift pattern of release 1.1 gives another ``scan_out`` sequence on the new layout.
+     - note
+     - Limit the claim to functional mode and state that scan patterns change with each layout.
+     - the scan shift simulation through all 19 chains of the new six-slice block and all 25 of the eight-slice block
+
 Results
 -------
 

@@ -399,9 +399,10 @@ The slice budgets follow from the block's. A stream budget is the block's 340
 ps plus the top's share, which covers its port buffer and wire as measured at
 the top's placement (``top-route-5``: up to 30 ps on the inputs and 79 ps on
 the outputs), the tap spread (20 ps) and 5% on the clock paths that the slice
-and the block's reference do not share. That gives the top 75 ps on the inputs
-and 125 ps on the outputs, so the slice's ``tx_*`` inputs have 0 to 415 ps and
-its ``rx_*`` outputs 0 to 465 ps. The PHY budgets are the block's 420 ps plus
+and the block's reference do not share, taken on the eight-slice block's
+longer tree (30 ps). That gives the top 80 ps on the inputs and 130 ps on the
+outputs in both blocks, so the slice's ``tx_*`` inputs have 0 to 420 ps and
+its ``rx_*`` outputs 0 to 470 ps. The PHY budgets are the block's 420 ps plus
 50 ps, 0 to 470 ps. The neighbour hops (schedule count and ring) are derived
 from one core cycle and have no block port. Their inputs have -20 to 300 ps
 and their outputs -20 to 478 ps. The specification gives the whole derivation

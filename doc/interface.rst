@@ -1,16 +1,19 @@
 Lynton-C2C interface
 ====================
 
-This document gives what is seen at the ports and registers of ``c2c_top`` and
-of each ``c2c_slice``, in enough detail to verify the block from. Frame format,
-clocks and resets are defined in the Lynton-C2C specification; this document
-refers to its sections by name.
+This document gives what is seen at the ports and registers of the two
+blocks, ``c2c_top`` with six slices and ``c2c_top8`` with eight, and of each
+``c2c_slice``, in enough detail to verify either block from. Both blocks place
+the same slice and behave alike at their ports, and they differ only in the
+slice count. Frame format, clocks and resets are defined in the Lynton-C2C
+specification, and this document refers to its sections by name.
 
 Top ports
 ---------
 
-``<k>`` is the slice number, 0 to 5. Inputs on the core clock are sampled at the
-rising edge of ``core_clk``; outputs change after it.
+``<k>`` is the slice number, 0 to 5 in ``c2c_top`` and 0 to 7 in ``c2c_top8``.
+Inputs on the core clock are sampled at the rising edge of ``core_clk``, and
+outputs change after it.
 
 ==========================  =====  =====  ===========  ==================================================
 port                        dir    width  clock        function
@@ -19,8 +22,8 @@ port                        dir    width  clock        function
 ``core_rst_n``              in     1      async        core reset, active low
 ``sync_pulse``              in     1      core_clk     loads the schedule counter from ``SYNC_LOAD``
 ``scan_en``                 in     1                   scan shift enable; 0 in functional mode
-``scan_in``                 in     19                  scan chain inputs
-``scan_out``                out    19                  scan chain outputs
+``scan_in``                 in     19/25               scan chain inputs (``c2c_top``/``c2c_top8``)
+``scan_out``                out    19/25               scan chain outputs (``c2c_top``/``c2c_top8``)
 ``tx<k>_valid``             in     1      core_clk     transmit beat valid
 ``tx<k>_first``             in     1      core_clk     first beat of a vector
 ``tx<k>_reg``               in     1      core_clk     the beat is a register access
@@ -39,6 +42,40 @@ port                        dir    width  clock        function
 ``phy<k>_tx_data``          out    512    phy_tx_clk   transmitted PHY word, four lanes
 ==========================  =====  =====  ===========  ==================================================
 
+Each slice has three scan chains, one for each clock domain, and the spine
+has one. Slice ``k`` takes ``scan_in[3k+2:3k]`` and drives
+``scan_out[3k+2:3k]`` (bit ``3k`` for the core clock, ``3k+1`` for the receive
+word clock, ``3k+2`` for the transmit word clock). The spine's chain is on bit
+18 in ``c2c_top`` and bit 24 in ``c2c_top8``.
+
+Pins and outline
+----------------
+
+Both blocks are a strip 139.32 um tall, with the slices in one row and the
+spine in the middle. Every signal pin is on the north or the south edge.
+
+====================  ==============================================  ============================================
+edge                  ports                                           place
+====================  ==============================================  ============================================
+north, at the spine   ``core_clk``, ``core_rst_n``, ``sync_pulse``,   ``core_clk`` at the centre of the spine, the
+                      ``scan_en``, ``scan_in``, ``scan_out``          others beside it (42 pins in ``c2c_top``,
+                                                                      54 in ``c2c_top8``)
+north, over slice k   ``tx<k>_*``, ``rx<k>_*``                        over their slice, in slice order
+south, under slice k  ``phy<k>_rx_*``, ``phy<k>_tx_*``                in front of their slice's PHY
+====================  ==============================================  ============================================
+
+============  ========================================  ================================================
+block         die                                       source
+============  ========================================  ================================================
+``c2c_top``   1,032.80 x 139.32 um (143,890 um2)        measured as released in 1.1 (``signoff-top-6``)
+``c2c_top8``  about 1,378.2 x 139.32 um (192,000 um2)   derived in the specification (Floorplan),
+                                                        not yet placed
+============  ========================================  ================================================
+
+The slice keeps its outline with the position strap, so the six-slice block's
+outline is expected to stay as released in 1.1. Its next layout run measures
+it again.
+
 Slice ports
 -----------
 
@@ -50,6 +87,7 @@ The slice has the top's per-slice ports without the number (``tx_valid``,
 port                           dir    width  function
 =============================  =====  =====  ====================================================
 ``slice_id``                   in     3      slice number, tied at the top
+``slice_position``             in     2      position from the spine (0 nearest), tied at the top
 ``sched_in``                   in     32     schedule count from the spine side
 ``sched_out``                  out    32     schedule count to the outer neighbour
 ``cfg_fwd_in_valid``           in     1      ring, forward direction, from the spine side
@@ -66,10 +104,28 @@ port                           dir    width  function
 ``cfg_ret_out_data``           out    32
 =============================  =====  =====  ====================================================
 
-``sched_in``, ``cfg_fwd_in_*``, ``cfg_ret_out_*`` and ``slice_id`` are on the
-inner edge; ``sched_out``, ``cfg_fwd_out_*`` and ``cfg_ret_in_*`` are on the
-outer edge, each at the height of its partner. PHY ports are on the south edge,
-streams, clock, reset and scan on the north edge.
+``sched_in``, ``cfg_fwd_in_*``, ``cfg_ret_out_*``, ``slice_id`` and
+``slice_position`` are on the inner edge. ``sched_out``, ``cfg_fwd_out_*`` and
+``cfg_ret_in_*`` are on the outer edge, each at the height of its partner. PHY
+ports are on the south edge, and streams, clock, reset and scan on the north
+edge.
+
+The two straps must stay constant while ``core_clk`` runs. ``slice_position``
+selects the counter tap that the slice compares against (see Schedule counter
+in the specification), and each top ties it as follows:
+
+=====  ===================  ===================
+slice  ``c2c_top``          ``c2c_top8``
+=====  ===================  ===================
+0      2 (west)             3 (west)
+1      1 (west)             2 (west)
+2      0 (west)             1 (west)
+3      0 (east)             0 (west)
+4      1 (east)             0 (east)
+5      2 (east)             1 (east)
+6                           2 (east)
+7                           3 (east)
+=====  ===================  ===================
 
 Transmit stream
 ---------------
@@ -158,10 +214,23 @@ receiver hunts for lock, and no word is used before the lanes are aligned.
 Registers
 ---------
 
-An address is 16 bits. Bits 15:12 select the target: 0 to 5 a slice, 8 the
-spine. Bits 11:0 select the register. An address with any other target, or an
-offset that is not listed, decodes to no register: a read returns 0, a write
-changes nothing, and the response has its error bit set.
+An address is 16 bits. Bits 15:12 select the target and bits 11:0 the
+register.
+
+===========  ==================  ============
+target       ``c2c_top``         ``c2c_top8``
+===========  ==================  ============
+a slice      0 to 5              0 to 7
+the spine    8                   8
+none         6, 7 and 9 to 15    9 to 15
+===========  ==================  ============
+
+An address with a target that is no slice and not the spine, or an offset that
+is not listed, decodes to no register: a read returns 0, a write changes
+nothing, and the response has its error bit set. The decoder answers a target
+that is no slice itself, without sending the access round the ring. The
+specification (Configuration ring) gives the cycles from an access beat to its
+response in each block.
 
 Slice registers
 ~~~~~~~~~~~~~~~

@@ -2,8 +2,10 @@ Lynton-C2C specification
 ========================
 
 Lynton-C2C carries compiler-scheduled vectors between dies. It is a strip of
-six identical link slices (``c2c_slice``), three on each side of a spine, in
-ASAP7. Each slice serves one link of four PHY lanes in each direction. On
+identical link slices (``c2c_slice``) on both sides of a spine, in ASAP7, and
+it is built as two blocks from the same hardened slice: ``c2c_top`` with six
+slices, three on each side of the spine, and ``c2c_top8`` with eight, four on
+each side. Each slice serves one link of four PHY lanes in each direction. On
 receive it locks, deskews and descrambles the lanes, corrects and checks each
 frame, drops idle words, buffers the frame in two-clock SRAMs and releases its
 320-byte vector on the receive stream in exactly the core cycle that the frame's
@@ -18,8 +20,9 @@ pulse, and the configuration decoder. Register accesses arrive as reserved
 beats on a slice's transmit stream and travel on a 32-bit configuration ring
 that passes through every slice.
 
-Each slice moves one vector each way every 11 core cycles. The block has about
-294,000 placed cells and 128 SRAM macros.
+Each slice moves one vector each way every 11 core cycles and contains 16
+register file macros, so the six-slice block contains 96 and the eight-slice
+block 128.
 
 Levels
 ------
@@ -30,28 +33,60 @@ Levels
    * - level
      - module
      - contents
-     - instances
+     - design description
+     - sign-off configuration
    * - slice, hardened
      - ``c2c_slice``
      - receive and transmit paths, 16 SRAM macros, registers, schedule entry and compare registers, two ring hops
-     - 6
-   * - top
+     - ``designs/c2c_slice.json``
+     - ``signoff/c2c_slice.toml``
+   * - six-slice block
      - ``c2c_top``
      - spine, core clock H-tree, six slices, port buffers
-     - 1
+     - ``design.json``
+     - ``signoff/c2c_top.toml``
+   * - eight-slice block
+     - ``c2c_top8``
+     - spine, core clock H-tree, eight slices, port buffers
+     - ``designs/c2c_top8.json``
+     - ``signoff/c2c_top8.toml``
 
-Slices are numbered 0 to 5 from west to east. Slices 0 to 2 lie west of the
-spine and are placed mirrored about the vertical axis (MY). Slices 3 to 5 lie
-east of it and are placed as drawn. In the slice's own frame the spine side is
-the inner edge (west) and the far side is the outer edge (east). A slice learns
-its number from the strap input ``slice_id``, tied at the top. Its position from
-the spine is ``p = 2 - id`` in the west and ``p = id - 3`` in the east.
+Both blocks place one and the same hardened slice, so the slice is built and
+signed off once for both. Where this specification says "the top" or "the
+block", it means either block unless it names one.
+
+Slices are numbered from west to east, 0 to 5 in ``c2c_top`` and 0 to 7 in
+``c2c_top8``. The west half of the slices is placed mirrored about the
+vertical axis (MY) and the east half as drawn. In the slice's own frame the
+spine side is the inner edge (west) and the far side is the outer edge (east).
+Each slice gets two strap inputs, tied at the top: its number on ``slice_id``
+and its position from the spine on ``slice_position``. With ``N`` slices, the
+position is ``N/2 - 1 - id`` in the west and ``id - N/2`` in the east:
+
+=====  ===================  ===================
+slice  ``c2c_top``          ``c2c_top8``
+=====  ===================  ===================
+0      west, position 2     west, position 3
+1      west, position 1     west, position 2
+2      west, position 0     west, position 1
+3      east, position 0     west, position 0
+4      east, position 1     east, position 0
+5      east, position 2     east, position 1
+6                           east, position 2
+7                           east, position 3
+=====  ===================  ===================
+
+The slice count is a parameter of each top (``SLICE_COUNT``), which it
+passes through the spine to the configuration decoder. No package or slice
+file holds a slice count, and the slice's logic depends on the block that it
+stands in only through its two straps.
 
 The slice count is the sizing parameter, 4, 6 or 8 in mirrored pairs, planned
-at 8 and set from the trial synthesis. That synthesis gave 44,312 cells for one
-slice and 2,828 for the top's own logic, so six slices give 268,700 cells and
-eight give 357,300. Six is nearest the planned 294,000 cells, and the block has
-six slices. Every slice is the same hardened block, so the count changes only
+at 8. The trial synthesis gave 44,312 cells for one slice and 2,828 for the
+top's own logic, so six slices give 268,700 cells and eight give 357,300. Six
+is nearest the planned 294,000 cells, and ``c2c_top`` was released with six
+slices. ``c2c_top8`` places eight in the strip that the chip floorplan was
+drawn for. Every slice is the same hardened block, so the count changes only
 the top.
 
 Clocks and modes
@@ -379,11 +414,23 @@ core cycle, modulo 2^32. Each copy drives ``sched_in`` of the neighbouring slice
 
 Every slice registers ``sched_in`` at its inner edge (the entry register), which
 drives ``sched_out``. The entry register of the slice at position ``p`` holds the
-count ``p + 1`` cycles late. The compare register takes, through a multiplexer
-that ``slice_id`` holds static, the entry register at ``p = 2`` and the entry
-register behind one or two more registers at ``p = 1`` and ``p = 0``. Every
-slice's compare register holds the spine's count exactly
-four cycles late.
+count ``p + 1`` cycles late. The compare register takes one of four taps,
+through a multiplexer that ``slice_position`` holds static:
+
+==========  ========================================  ==================
+position    tap                                       count at the tap
+==========  ========================================  ==================
+3           ``sched_in``                              3 cycles late
+2           entry register                            3 cycles late
+1           entry register and one delay register     3 cycles late
+0           entry register and two delay registers    3 cycles late
+==========  ========================================  ==================
+
+Every slice's compare register therefore holds the spine's count exactly four
+cycles late, in both blocks. At position 3 the compare register takes its input
+pin, which the entry register of the slice at position 2 drives across one
+channel, so that path is timed like every other hop. The six-slice block uses
+positions 0 to 2 only.
 
 The slice's schedule count ``S(e)`` is the compare register's value in the core
 cycle that ends with rising edge ``e``. When ``sync_pulse`` is sampled high at
@@ -400,11 +447,24 @@ Configuration ring
 
 The ring is 32 data bits with a valid and a first-word flag and one register per
 hop. Each slice has two hops, forward and return. The ring runs from the
-decoder through the forward hops of slices 2, 1 and 0, turns at the west end
-into the return hops of 0, 1 and 2, crosses the spine through one ring
-register, runs through the forward hops of 3, 4 and 5, turns at the east end,
-returns through 5, 4 and 3, and ends at the decoder. The turn is a wire at
-the top from the end slice's ``cfg_fwd_out`` to its own ``cfg_ret_in``.
+decoder outward through the forward hops of the west slices, turns at the west
+end into their return hops back toward the spine, crosses the spine through one
+ring register, runs outward through the forward hops of the east slices, turns
+at the east end, returns through their return hops and ends at the decoder. The
+turn is a wire at the top from the end slice's ``cfg_fwd_out`` to its own
+``cfg_ret_in``.
+
+=============  =========================================================  =============
+block          order of the hops                                          hop registers
+=============  =========================================================  =============
+``c2c_top``    forward 2, 1, 0, return 0, 1, 2, spine, forward 3, 4, 5,   13
+               return 5, 4, 3
+``c2c_top8``   forward 3, 2, 1, 0, return 0, 1, 2, 3, spine, forward 4,   17
+               5, 6, 7, return 7, 6, 5, 4
+=============  =========================================================  =============
+
+The numbers in the table are slice numbers. A block of ``N`` slices has
+``2N + 1`` hop registers.
 
 The decoder frames the ring in slots of two words. It drives the first-word flag
 high on every other cycle, on valid and empty slots alike, and every hop keeps
@@ -424,21 +484,68 @@ word   bits    field
 =====  ======  =====================================================
 
 A slice puts a request into an empty slot at its return hop. The decoder takes
-requests in the order in which they arrive, into a queue of eight (more than
-the six slices can fill, since each has one access outstanding), and executes
-them one at a time. A spine
-register it executes itself. For a slice register it sends a command round the
-ring. The target slice executes the command at its forward hop, writes the
-register or puts the read data into word 1, and passes the command on. When the
-command returns, the decoder sends a response to the source slice, which takes
-it off the ring at its forward hop. An address of a slice that does not exist
-is answered by the decoder with the error bit set. Every access gets exactly one
-response, writes included.
+requests in the order in which they arrive, into a queue of eight, and executes
+them one at a time. Because each slice has at most one access outstanding, the
+queue cannot overflow in either block. The decoder sorts each request by the
+target in address bits 15:12:
+
+=====================================  ===================================================
+target                                 action
+=====================================  ===================================================
+below the block's slice count          a command round the ring to that slice
+8                                      executed in the spine
+any other                              a response with the error bit set, from the decoder
+=====================================  ===================================================
+
+Slice numbers therefore run 0 to 5 in ``c2c_top`` and 0 to 7 in ``c2c_top8``,
+and 8 is the spine's target in both. For a slice register the target slice
+executes the command at its forward hop, writes the register or puts the read
+data into word 1, and passes the command on. When the command returns, the
+decoder sends a response to the source slice, which takes it off the ring at
+its forward hop. Every access gets exactly one response, writes included.
 
 A slice has at most one access outstanding, from its request until its response
 has left on the receive stream. Further access beats wait in a queue of two. A
 beat that finds the queue full is dropped and counted in ``REG_DROP``, because
 neither the stream nor the ring can stall.
+
+With the ring idle and both queues empty, an access beat sampled at edge
+``e0`` on the transmit stream of the slice at position ``p`` has its response
+beat on the receive stream in the cycle that ends with edge ``e0 + L``:
+
+=============================================  =====================  =====================
+access                                         ``L``, ``c2c_top``     ``L``, ``c2c_top8``
+=============================================  =====================  =====================
+slice register                                 38 + 2p or 39 + 2p     44 + 2p or 45 + 2p
+spine register, or a target that is no slice   20 + 2p or 21 + 2p     22 + 2p or 23 + 2p
+=============================================  =====================  =====================
+
+These figures are derived from the RTL as follows, with ``N`` slices and
+``H = 2N + 1`` hop registers:
+
+* The request leaves the slice's return hop four edges after ``e0`` (stream
+  input register, access register, queue, return hop), or five when it must
+  wait for the first word of the next slot. This wait is the one cycle of
+  spread in each entry.
+* On its way to the decoder the request passes ``n`` hop registers, and the
+  response passes ``m`` hop registers from the decoder to the source slice.
+  The two skip only the ``N - 2p`` hops of the source slice and of the slices
+  outward of it, so ``n + m = H - N + 2p``.
+* The decoder takes five cycles from a request's first word at its input to
+  its own first word at its output (two input registers, the queue, the state
+  register and the output register).
+* A command for a slice register adds ``H`` hops round the ring and five
+  more decoder cycles. Because ``H`` is odd, the command returns in step with
+  the decoder's slots and waits no further.
+* At the source slice the forward hop, the response register and the stream's
+  output register place the response beat four edges after its first word
+  reaches the forward hop.
+
+This gives ``L = 13 + H - N + 2p`` for the spine or an error and
+``L = 18 + 2H - N + 2p`` for a slice register, with one cycle more when the
+request waits for a slot. The eight-slice block adds six cycles to a slice
+access and two to any other. Accesses ahead in the decoder's queue, and vector
+beats on the receive stream, delay the response further.
 
 Resets
 ------
@@ -484,8 +591,10 @@ Test
 Every flop except the reset synchronizers' is a scan flop. Each slice has one
 chain per clock domain (``scan_in[0]``/``scan_out[0]`` for the core clock, ``[1]``
 for the receive word clock, ``[2]`` for the transmit word clock) and the spine
-has one, so the top has 19 chains. No chain mixes clock domains, so no lock-up
-latches are needed. The receive word chain holds the 512 falling-edge input
+has one, so ``c2c_top`` has 19 chains and ``c2c_top8`` 25. Slice ``k``
+takes ``scan_in[3k+2:3k]`` and the spine the highest bit (18 or 24). No chain
+mixes clock domains, so no lock-up latches are needed. The receive word chain
+holds the 512 falling-edge input
 registers, which come first, right behind ``scan_in[1]``. The first of them
 takes each bit at the falling edge after the rising edge behind which the
 tester drives it, so that chain of 5,780 flops shifts in 5,779 rising edges.
@@ -512,6 +621,12 @@ the first run with the falling-edge capture (7,878 um2 of cells with scan grew
 to 8,763 um2, 11.2%), with 1.8 points in hand, because at 11.2% the router
 left the CRC logic of the receive link crowded (``route-7``, ``route-8``). The
 figures below are from the floorplan of ``route-10``.
+
+Figures measured on a layout in this section and the next come from runs of
+the slice and the six-slice block as released in 1.1, before the position
+strap, and each names its run. The slice with the strap keeps the same
+outline. No run of it or of the eight-slice block is recorded in this
+specification yet, so every eight-slice figure here is derived.
 
 .. list-table::
    :header-rows: 1
@@ -556,60 +671,104 @@ level with its partner. The slice routes on M1 to M5 and brings its supplies up
 on M5. The routed slice (``route-10``) uses 61.38% of its core, and hold cells take 1.59% of
 its cell area.
 
-The top places the six slices in one row, the west three mirrored, with the
-spine between slices 2 and 3. The spine holds the top's own cells: the two
-counter copies at its edges, the configuration decoder, the ring register on
-the crossing, the H-tree's root and turn buffers, the spine branch, and the
-north pins of the spine, scan and reset. The ring and counter crossings are
-about 200 horizontal wires, which the spine's height gives room for many times
-over, and its 42 north pins take 4 um of its edge. Its width therefore follows from its
-cells:
+The top places its slices in one row, the west half mirrored, with the spine
+between the two halves. The spine holds the top's own cells: the two counter
+copies at its edges, the configuration decoder, the ring register on the
+crossing, the H-tree's root and the buffers that stand in the spine, the spine
+branch, and the north pins of the spine, scan and reset. The ring and counter
+crossings are about 200 horizontal wires, which the spine's height gives room
+for many times over. Its north pins are ``core_clk``, ``core_rst_n``,
+``sync_pulse``, ``scan_en`` and the scan ports: 42 pins in ``c2c_top``, which
+take 4 um of its edge, and 54 in ``c2c_top8`` (25 of each scan port), which
+take about 5 um. The spine's width therefore follows from its cells. The
+spine of ``c2c_top8`` is the same module with another slice count, which
+changes only a compare in the decoder, so its width is taken to be the same
+until the eight-slice block is synthesized. The floorplan computes it from
+each block's own netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - derivation
-     - value
+     - ``c2c_top``
+     - ``c2c_top8``
    * - spine cells, synthesized
      - measured, every top cell outside the slices
      - 417.6 um2
+     - not yet synthesized
    * - spine width
      - cells grown by 50% for scan, leaf tree and hold cells, at 30% density
        over the slice height, at least one channel
      - 15.55 um
+     - 15.55 um, derived
    * - die width
-     - 2 x 2.43 + 6 x 160.81 + 4 x 11.88 + 15.55, to whole sites
+     - 2 x 2.43 + ``N`` x 160.81 + (``N`` - 2) x 11.88 + spine, to whole sites
      - 1,032.80 um
+     - 1,378.19 um, derived
    * - die height
      - 134.46 + 2 x 2.43, to whole rows
      - 139.32 um
+     - 139.32 um
    * - die area
-     - goal 152,000 um2
-     - 143,890 um2
+     - width x height
+     - 143,890 um2 (goal 152,000 um2)
+     - 192,010 um2, derived (goal 200,000 um2)
+   * - aspect ratio
+     - width / height
+     - 7.4:1
+     - 9.9:1
    * - channels
      - between neighbouring slices, after snapping to the M5 tracks
      - 11.84 to 11.89 um
+     - 11.88 um planned
    * - slice pitch P
      - slice width plus channel
      - 172.7 um
+     - 172.7 um
 
-The strip is 7.4:1, shorter than the planned 11:1 because it holds six slices.
+The six-slice figures are those of the release 1.1 floorplan. The eight-slice
+die area goal is the six-slice goal carried over to eight slices. The
+six-slice goal of 152,000 um2 leaves 13,400 um2 beyond six slices at their
+21,700 um2 goal and five 12 um channels over the 139.32 um height, for the
+spine and the margins. Eight slices at their goal (173,600 um2), seven
+channels (11,700 um2) and the same 13,400 um2 come to about 198,700 um2,
+which is rounded up to 200,000 um2.
+
+The requirements ask for a strip of about 11:1. ``c2c_top`` is 7.4:1 because
+it holds six slices, and ``c2c_top8`` is 9.9:1. An
+11:1 strip as long as the block would be 125.3 um tall, less than the slice
+alone. The slice outline is not reshaped to close the gap. With its area kept,
+11:1 would need a slice of about 170 x 127 um (1.34:1), which leaves the
+shape of about 1.2:1 that the requirements give the slices, and both blocks
+would have to take the new slice. The strip is therefore 139.3 um tall, as
+the six-slice block is, and the chip floorplan must give the block that height.
+
+In both blocks the stream pins leave north in slice order, the PHY pins leave
+south in front of each slice, and the core clock, sync pulse, reset and scan
+pins enter at the spine's north edge.
 
 Port budgets
 ------------
 
-Every slice has one set of port budgets, which holds in all six placements.
+Every slice has one set of port budgets, which holds in every placement in
+both blocks, so the budgets are derived on the block whose tree is longer.
 Core clock ports count from the mean arrival of ``core_clk`` at the slice's
 registers, and PHY ports from the word clock at the pin. A stream budget is
 the top's 340 ps plus the top's share: its port buffer and wire as measured
 at the top's placement (``top-route-5``: up to 30 ps on the inputs and 79 ps
 on the outputs), the H-tree's tap spread (20 ps) and 5% on the clock paths
-that the slice's registers and the top's reference do not share (25 ps). That
-gives the top 75 ps on the inputs and 125 ps on the outputs. The slice then
-keeps 243 ps of the cycle after uncertainty from its input pin to its
-register and 193 ps from its register to its output pin. The PHY budgets are
-the top's 420 ps plus 50 ps.
+that the slice's registers and the top's reference do not share. In
+``c2c_top`` those paths take about 500 ps (25 ps of variation). The
+eight-slice tree is one slice pitch (172.7 um) longer, about 73 ps more at
+SS, so its variation is about 29 ps, and the budgets allow 30 ps. That
+gives the top 80 ps on the inputs and 130 ps on the outputs. The slice then
+keeps 238 ps of the cycle after uncertainty from its input pin to its
+register and 188 ps from its register to its output pin. The PHY budgets are
+the top's 420 ps plus 50 ps. Release 1.1's slice had 75 ps and 125 ps
+(0 to 415 ps and 0 to 465 ps), derived on the six-slice tree alone, which
+leaves the eight-slice block short by about 4 ps (Design review, finding
+D15).
 
 .. list-table::
    :header-rows: 1
@@ -619,10 +778,10 @@ the top's 420 ps plus 50 ps.
      - delay (ps)
    * - ``tx_*``
      - input
-     - 0 to 415
+     - 0 to 420
    * - ``rx_*``
      - output
-     - 0 to 465
+     - 0 to 470
    * - ``phy_rx_data*``
      - input
      - 0 to 470
@@ -646,7 +805,13 @@ register in the next. Every slice has the same tree, so neighbours differ only
 by the tap spread of the H-tree and its variation. Of the 658 ps left after
 uncertainty, the sending slice takes 180 ps to its pin, 60 ps cover the skew
 and 10 ps the channel, so the inputs arrive by 250 ps, within the 300 ps that
-the receiving slice allows them, and it keeps 358 ps for the path across it. For hold, 40 ps cover the skew at FF, so
+the receiving slice allows them, and it keeps 358 ps for the path across it.
+The 60 ps is an allowance, not a sum of the port rule's terms. Where the two
+slices share only the root (the crossing of the spine), that rule gives
+20 ps plus 5% on both unshared paths, about 70 ps in ``c2c_top`` and 78 ps in
+``c2c_top8``. Setup still closes (180 + 78 + 10 = 268 ps, within 300 ps),
+and flat timing of each block checks every hop at SS and FF (Design review,
+finding D16). For hold, 40 ps cover the skew at FF, so
 outputs change no earlier than 20 ps after the clock and inputs may change
 20 ps before it. The register that drives each hop output stands beside its
 output pin, because the output side has the smaller share of the cycle.
@@ -657,13 +822,50 @@ Core clock tree
 The core clock enters at the middle of the spine's north edge. A scripted tree
 on M6 and M7 with a double-width, double-spacing rule drives one tap per slice,
 the slice's ``core_clk`` pin at the middle of its north edge, which is the same
-place in mirrored copies. With three taps a side a binary tree cannot give
-equal lengths, so each side has an outer buffer in the channel between
-positions 1 and 2, driven from the root, for the tap at position 2, and an inner
-buffer in the channel between positions 0 and 1 for the taps at positions 0 and
-1. The root reaches the inner buffer through a turn buffer placed in the spine
-half a slice pitch below it, so both paths are equally long, 437.0 to
-440.0 um as placed in ``top-route-12``. The tree's buffers are SLVT.
+place in mirrored copies. The tree runs 5 um below the taps, its buffers stand
+only in the spine and the channels, and they are SLVT. In both blocks the
+insertion delay must stay within 650 ps and the arrival spread at the taps
+within 20 ps.
+
+With four taps a side, ``c2c_top8`` has a full binary tree in one dimension.
+The root stands in the middle of the spine. On each side a first branch buffer
+stands in the channel between positions 1 and 2, and it drives two second
+branch buffers, in the channels between positions 0 and 1 and between
+positions 2 and 3. Each second branch buffer drives the taps of the two slices
+beside it. Every root-to-tap path passes three buffers and has the same wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - derivation
+     - length
+   * - root to first branch
+     - half the spine, two slices and one and a half channels
+       (7.78 + 2 x 160.81 + 1.5 x 11.88)
+     - 347.2 um
+   * - first to second branch
+     - one slice pitch
+     - 172.7 um
+   * - second branch to tap
+     - half a slice pitch, and 5 um up to the tap
+     - 91.3 um
+   * - root to tap
+     - sum, derived
+     - 611.3 um
+
+By the same count the longest path of the six-slice tree is 438.6 um, so every
+eight-slice path is one slice pitch longer than that. The slice's own tree takes
+220.0 ps (``route-10``, as released in 1.1), which leaves about 430 ps of the
+650 ps for the H-tree.
+
+With three taps a side, ``c2c_top`` cannot have a binary tree of equal lengths,
+so each side has an outer buffer in the channel between positions 1 and 2,
+driven from the root, for the tap at position 2, and an inner buffer in the
+channel between positions 0 and 1 for the taps at positions 0 and 1. The root
+reaches the inner buffer through a turn buffer placed in the spine half a slice
+pitch below it, so both paths are equally long, 437.0 to 440.0 um as placed in
+``top-route-12``.
 
 Each slice builds its own trees from LVT buffers and hangs each register
 file's clock pin, through a buffer of its own, on the tree net that arrives 30
@@ -672,7 +874,7 @@ the mean arrival of its core clock at its registers, 220.0 ps from the slice
 pin at SS on its extracted wires in ``route-10``. The spine's own registers hang on an LVT leaf tree
 below a branch that copies a tap's path and then the slice's own tree. From
 the root it runs to a tree buffer in the east inner channel and back into the
-spine over about the wire of a root-to-tap path, then through LVT delay
+spine over about the wire of a root-to-tap path of its block, then through LVT delay
 cells (BUFx2 stages of about 12 ps), and the routing step hangs the leaf
 tree, once the global routes exist, on the delay stage that brings the
 spine's registers nearest the slices' mean register arrival, the tap arrival
@@ -694,7 +896,8 @@ SS to FF than cells do, a branch of delay cells alone arrived 27 ps after the
 slices' registers at SS and 24 ps before them at FF (``flat-4``), and the
 spine's scan output missed hold at FF against the block's mean arrival.
 
-Flat timing of the routed block (``flat-8``) gave these figures at SS:
+Flat timing of the routed six-slice block of release 1.1 (``flat-8``) gave
+these figures at SS. The eight-slice block has not been timed.
 
 .. list-table::
    :header-rows: 1
@@ -744,33 +947,46 @@ receive register file), and the strap keeps its vias on the rails. The top adds 
 margins, M8 pairs of 0.6 um straps about 2.6 um apart and M9 straps of 1.6 um
 every 10.8 um, with via stacks to the slices' M5 pins. Each M8 pair halves
 the sideways path from the M9 straps that a bump covers to those between
-bumps, which carried most of the drop over slice 0.
+bumps, which carried most of the drop over slice 0. Both blocks have the same grid,
+which the eight-slice block extends over its longer strip at the same pitches.
 
 The drop figures assume that the chip feeds each rail through bumps above the
 block: 16 um pads in four rows at 1/8, 3/8, 5/8 and 7/8 of the block's height,
 25 um apart along a row, alternating between VDD and VSS and shifted by one
 pad from row to row, so that each rail has a pad every 50 um in a row. Each
 pad is an ideal source on its rail's M9 straps under it. The chip must feed
-every rail at least this densely. Two rows at 1/4 and 3/4 of the height with
+every rail at least this densely. A row holds a pad every 25 um along the
+block, 41 over ``c2c_top`` and 55 over ``c2c_top8`` (164 and 220 pads).
+Two rows at 1/4 and 3/4 of the height with
 a pad of each rail every 50 um gave 1.2% in the own check, and two rows with
 a pad every 100 um reached 2.5%.
 
-The drop is judged at the requirements' power. At the top each slice draws
-its logic power from its own sign-off run plus 16 x 1.5 mW for its register
-files. In ``signoff-slice-5`` the slice draws 130.32 mW, of which 101.52 mW
-are in the 16 register files, so its logic draws 28.80 mW and the slice
-52.80 mW. The top's sign-off configuration sets that figure
-(``macro_mw.c2c_slice``), which replaces the slice run's power because the
-slice's Liberty views carry none. The command then reads 2.149% on VDD and
-1.808% on VSS against 2.5% (``drop-1``).
+The drop is judged at the requirements' power, and its limits are the same in
+both blocks: 0.5% in the slice, 2.5% at the top and 3% for both levels flat.
+At the top each slice draws its logic power from the slice's own sign-off run
+plus 16 x 1.5 mW for its register files. The top's sign-off configuration sets
+that figure (``macro_mw.c2c_slice``), which replaces the slice run's power
+because the slice's Liberty views carry none.
+
+The slice with the position strap is signed off in a run of its own, and its
+logic power there will set the figure for both blocks. That run is not
+finished, so both configurations still carry release 1.1's figure. In
+``signoff-slice-5`` the slice draws 130.32 mW, of which 101.52 mW are in the
+16 register files, so its logic draws 28.80 mW and the slice 52.80 mW. At that
+figure the slices draw 316.8 mW in ``c2c_top`` and 422.4 mW in ``c2c_top8``.
+On the six-slice block of release 1.1 the command reads 2.149% on VDD and
+1.808% on VSS against 2.5% (``drop-1``). The eight-slice block's drop has not
+been run.
 
 The slice's own run keeps the power of the kit's register file Liberty,
-1.345 pJ on each edge of each clock pin, which is 6.33 mW per macro at
-1.475 GHz and 830 MHz. The slice meets its 0.5% under it (0.368% on VDD,
-0.372% on VSS, ``signoff-slice-5``). At the top the same power gives 5.30%
-and 4.46% (``signoff-top-5``), and 3.215% on VDD in the flat analysis below
-(``drop-4``), so the block meets the requirements only with register files
-near their 1.5 mW.
+1.345 pJ on each edge of each clock pin, which is 6.20 mW per macro at
+1.475 GHz and 830 MHz. The command's power report counts 6.345 mW per macro
+(101.52 mW in 16 macros, ``signoff-slice-5``). The 0.15 mW above the edge
+energy was not broken down. The slice meets its 0.5% under it (0.368% on VDD,
+0.372% on VSS, ``signoff-slice-5``). At the top of release 1.1 the same power
+gives 5.30% and 4.46% (``signoff-top-5``), and 3.215% on VDD in the flat
+analysis below (``drop-4``), so the block meets the requirements only with
+register files near their 1.5 mW.
 
 The command's analysis draws each slice's current at one node on each of
 its M5 pin straps, at the height of the slice's centre, and that current
@@ -781,7 +997,8 @@ command's layer resistances (the platform's per-length values at each
 layer's minimum width, 0.401 ohm per square on M8 and M9, which the platform
 leaves out) and judges both levels flat: every cell draws its current at its
 own rails, every slice cell at the sign-off workload's power and every
-register file at 1.5 mW. The level figures show the split.
+register file at 1.5 mW. The level figures show the split, on the six-slice
+block of release 1.1.
 
 =======================  ===========  ===========  =======  ============
 analysis (``drop-2``)    VDD          VSS          limit    worst
@@ -802,6 +1019,12 @@ flags, counters and register responses. The reference model in ``model/``
 generates its case files, and the protocol models in ``model/`` check the ring
 and the playout pipeline; their findings are part of this specification.
 
+The testbench and the reference model take the slice count from the block
+under test and run on either block. In each block a case writes and reads back
+a register of the last slice and expects the error response from the first
+slice number beyond it (6 in ``c2c_top``, 9 in ``c2c_top8``, since 8 is the
+spine). The workload run streams on every slice of the block.
+
 RTL freeze
 ----------
 
@@ -810,12 +1033,37 @@ streamed to GDS and run through the whole sign-off from that RTL, and the
 bench covered 100% of its lines and branches. From there on an RTL change
 needs a reason from a report, a review finding or a failing test.
 
-One change has been made since. Commit ``522343c`` samples the receive word
+Two changes have been made since. Commit ``522343c`` samples the receive word
 at the pins on the falling edge of the word clock (see Receive path). Its
 reason is the routed run ``route-5``, which carried 4,770 hold cells, almost
 all on the 512 receive inputs, behind the rising-edge capture. ``route-6``,
 the same RTL with the falling-edge capture, has 1,744, and ``route-10``
 2,168.
+
+The second change, commit ``bc8f07b``, lets one hardened slice serve both
+blocks. It adds the strap input ``slice_position[1:0]`` and a fourth counter
+tap, so that the compare register takes ``sched_in`` at position 3 (see
+Schedule counter), and it moves the slice count from the package to a
+parameter that each top passes through the spine to the decoder. Its reasons
+are review findings D13 and D14 (Design review, section Eight-slice
+derivative). The released slice derived its position from
+``slice_id`` and a slice count in the package, and its taps served positions 0
+to 2 only, so it could not stand at position 3. A slice count held in one
+package constant also gives one of the two blocks a wrong decoder. With the
+count at 6 in the eight-slice block, a write to slice 7 (address 0x7000) gets
+the error response, and slices 6 and 7 can never be configured. With the count
+at 8 in the six-slice block, an access to slice 6 goes round the ring, no
+slice executes it, and its response carries no error bit.
+
+The six-slice block ties the positions 2, 1, 0 and 0, 1, 2 and behaves exactly
+as before at its ports in functional mode. The scan chains are stitched by
+location in every layout run, so the order of flops in each chain, and every
+scan pattern, changes with the new layout (Design review, finding D18). Its
+slice's pins, logic and layout change, though, and
+so does every figure measured on it (tap spread, skew, insertion delay, drop
+and utilization). The six-slice block is therefore released again with the
+eight-slice block, with a whole sign-off and its figures measured afresh.
+Release 1.1 stays buildable from its commit, ``8f4922e``.
 
 The outlines at freeze, which miss the die-area goals of 21,700 um2 and
 152,000 um2, were:

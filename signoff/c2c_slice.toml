@@ -84,8 +84,8 @@ reason = "straps tied to constants at the top, so they never change while a cloc
 
 # Port budgets of the slice, one set for every placement. A stream budget is
 # the top's 340 ps plus the top's share (port buffer and wire, the H-tree's
-# tap spread and 5% on the unshared clock paths): 75 ps on the inputs and
-# 125 ps on the outputs. A PHY budget is the top's 420 ps plus 50 ps.
+# tap spread and 5% on the unshared clock paths of the eight-slice block's
+# longer tree): 80 ps on the inputs and 130 ps on the outputs. A PHY budget is the top's 420 ps plus 50 ps.
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
@@ -94,11 +94,11 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "tx_*"
-input_ns = [0.0, 0.415]
+input_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = "rx_*"
-output_ns = [0.0, 0.465]
+output_ns = [0.0, 0.470]
 
 [[timing.port]]
 name = "phy_rx_data*"
