@@ -93,13 +93,15 @@ puts "place: write masks of $shared_ties register files tied from one cell each"
 # it left 2,470 router violations where it stood, and 500 with one site.
 set_placement_padding -instances [get_cells u_rx_link.*] -left 1 -right 1
 
-# Two free sites beside each cell of the CRC check, whose column of full
-# adders and XOR gates left 911 router violations in route-8 with one. Its
-# gates lost their module's name in synthesis, so they are found as the
-# fan-in of the check's registers.
+# Three free sites beside each cell of the CRC check, whose column of full
+# adders and XOR gates left 911 router violations in route-8 with one, and
+# 676 in route-15 with two, where the netlist of the position strap packed
+# 142 full adders into one corner of the column. Its gates lost their
+# module's name in synthesis, so they are found as the fan-in of the check's
+# registers.
 set check_cells [get_fanin -to [get_pins u_rx_link.u_check.*/D] -only_cells]
-set_placement_padding -instances $check_cells -left 2 -right 2
-puts "place: [llength $check_cells] cells of the CRC check padded by two sites"
+set_placement_padding -instances $check_cells -left 3 -right 3
+puts "place: [llength $check_cells] cells of the CRC check padded by three sites"
 
 # Timing-driven global placement
 global_placement -timing_driven -routability_driven -density 0.60
