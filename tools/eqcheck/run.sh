@@ -4,7 +4,7 @@
 set -euo pipefail
 
 if [[ $# -ne 3 ]]; then
-  echo "usage: tools/eqcheck/run.sh slice|top NETLIST WORK_DIR" >&2
+  echo "usage: tools/eqcheck/run.sh slice|top|top8 NETLIST WORK_DIR" >&2
   exit 5
 fi
 level=$1
@@ -14,6 +14,7 @@ threads=${THREADS:-2}
 budget=${EQUIV_BUDGET_S:-3600}
 here=$(dirname "$0")
 platform=$FLOW_HOME/platforms/asap7
+design=design.json
 
 case $level in
   slice)
@@ -22,12 +23,17 @@ case $level in
     blackboxes=""
     clocks="'core_clk', 'phy_rx_clk', 'phy_tx_clk'"
     ;;
-  top)
-    top=c2c_top
-    sdc=constraints/c2c_top_func.sdc
+  top|top8)
+    top=c2c_$level
+    sdc=constraints/${top}_func.sdc
     blackboxes=c2c_slice
+    slices=6
+    if [[ $level == top8 ]]; then
+      design=designs/c2c_top8.json
+      slices=8
+    fi
     clocks="'core_clk'"
-    for slice in 0 1 2 3 4 5; do
+    for ((slice = 0; slice < slices; slice++)); do
       clocks+=", 'phy${slice}_rx_clk', 'phy${slice}_tx_clk'"
     done
     ;;
@@ -50,7 +56,7 @@ mkdir -p "$work/in/synth"
 echo "equiv: $level, $netlist in $work"
 
 # List the RTL and the slow-corner libraries, register files last
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 libs=()
 for vt in LVT RVT SLVT; do
   for group in AO INVBUF OA SIMPLE SEQ; do
