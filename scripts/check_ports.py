@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Top stream and PHY ports over the slice pins they connect to."""
+"""Top stream and PHY ports over the slice pins they connect to, and the spine's ports."""
 
 import argparse
 import glob
@@ -316,6 +316,55 @@ def transform(x, y, size, placement, orientation):
     return (placement[0] + (width - x if flip_x else x), placement[1] + (height - y if flip_y else y))
 
 
+def port_centre(port, units):
+    """Centre of a placed port's first shape, in um."""
+    (px, py), orientation = port["placement"]
+    (lx, ly), (hx, hy) = port["shapes"][0]
+    flip_x, flip_y = MIRRORS[orientation]
+    x = (px + (-(lx + hx) if flip_x else lx + hx) / 2) / units
+    y = (py + (-(ly + hy) if flip_y else ly + hy) / 2) / units
+    return x, y
+
+
+def check_spine(report, design, names, span, count):
+    scan_width = 3 * count + 1
+    expected = {"core_clk", "core_rst_n", "sync_pulse", "scan_en"}
+    expected |= {f"scan_{way}[{bit}]" for way in ("in", "out") for bit in range(scan_width)}
+    missing = sorted(expected - set(names))
+    extra = sorted(set(names) - expected)
+    for label, found in (("missing", missing), ("not expected", extra)):
+        if found:
+            print(f"check_ports: FAIL: spine: {len(found)} ports {label}: {', '.join(found[:8])}"
+                  + (" and more" if len(found) > 8 else ""))
+    west, east = count // 2 - 1, count // 2
+    if west not in span or east not in span:
+        report.check(False, f"spine: no slices {west} and {east} to bound it")
+        return
+    low, high = span[west][1], span[east][0]
+    units = design["units"]
+    die_top = design["die"][1][1] / units
+    faults = []
+    for name in sorted(set(names) & expected):
+        placed = [port for port in design["pins"][name]["ports"] if port["placement"] and port["shapes"]]
+        if len(placed) != 1 or placed[0]["placement"][1] not in MIRRORS:
+            faults.append(f"port {name} has {len(placed)} placed shapes")
+            continue
+        x, y = port_centre(placed[0], units)
+        if abs(y - die_top) > 0.5:
+            faults.append(f"port {name} at y {y:.3f} um is not on the north edge of the die")
+        elif not low < x < high:
+            faults.append(f"port {name} at x {x:.3f} um is outside the spine (x {low:.3f} to {high:.3f} um)")
+    for fault in faults[:SHOWN_PER_GROUP]:
+        print(f"check_ports: FAIL: {fault}")
+    if len(faults) > SHOWN_PER_GROUP:
+        print(f"check_ports: FAIL: spine: {len(faults) - SHOWN_PER_GROUP} more faulty ports not shown")
+    report.check(not (missing or extra or faults),
+                 f"spine: {len(set(names) & expected)} of {len(expected)} ports (core_clk, core_rst_n, sync_pulse, "
+                 f"scan_en, scan_in and scan_out [{scan_width - 1}:0]) on the north edge between u_slice{west} and "
+                 f"u_slice{east} (x {low:.3f} to {high:.3f} um), {len(faults)} faulty, "
+                 f"{len(missing)} missing, {len(extra)} not expected")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("top_def")
@@ -323,6 +372,7 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     parser.add_argument("--limit", type=float, default=LIMIT, help="largest horizontal offset in um")
+    parser.add_argument("--slices", type=int, default=6, help="slices in the block, half of them west of the spine")
     args = parser.parse_args()
     report = Report()
 
@@ -362,6 +412,17 @@ def main():
         slices[name] = ((xy[0] / units, xy[1] / units), orientation)
     print(f"check_ports: {len(slices)} slices: "
           + ", ".join(f"{name} {orientation}" for name, (_, orientation) in sorted(slices.items())))
+    report.check(len(slices) == args.slices, f"{len(slices)} slices placed, {args.slices} expected")
+
+    # Slices stand in one row, numbered west to east
+    span = {}
+    for name, ((x, _), _) in slices.items():
+        number = re.search(r"(\d+)$", name)
+        if number:
+            span[int(number.group(1))] = (x, x + block["size"][0])
+    order = sorted(span, key=lambda number: span[number][0])
+    report.check(order == sorted(span), "slices west to east in the order "
+                 + " ".join(str(number) for number in order))
 
     terminals_of = {}
     for net, terminals in design["nets"].items():
@@ -412,14 +473,17 @@ def main():
 
     # Measure every stream and PHY port against its slice pin
     groups = {}
+    spine = []
     for name, pin in sorted(design["pins"].items()):
         if pin["special"]:
             continue
         group = next(((edge, int(match.group(1))) for edge, pattern in GROUPS
                       for match in [pattern.fullmatch(name)] if match), None)
         if group is None:
+            spine.append(name)
             continue
-        entry = groups.setdefault(group, {"count": 0, "worst": 0.0, "faults": [], "depth": 0, "slices": set()})
+        entry = groups.setdefault(group, {"count": 0, "worst": 0.0, "faults": [], "depth": 0, "slices": set(),
+                                          "xs": []})
         entry["count"] += 1
         edge = group[0]
 
@@ -428,11 +492,7 @@ def main():
             entry["faults"].append(f"port {name} has {len(placed)} placed shapes"
                                    + (f" in orientation {placed[0]['placement'][1]}" if len(placed) == 1 else ""))
             continue
-        (px, py), pin_orientation = placed[0]["placement"]
-        (lx, ly), (hx, hy) = placed[0]["shapes"][0]
-        flip_x, flip_y = MIRRORS[pin_orientation]
-        port_x = (px + (-(lx + hx) if flip_x else lx + hx) / 2) / units
-        port_y = (py + (-(ly + hy) if flip_y else ly + hy) / 2) / units
+        port_x, port_y = port_centre(placed[0], units)
         die_y = die_high[1] if edge == "north" else die_low[1]
         if abs(port_y - die_y / units) > 0.5:
             entry["faults"].append(f"port {name} at y {port_y:.3f} um is not on the {edge} edge of the die")
@@ -454,6 +514,15 @@ def main():
             continue
         inst, slice_pin = reached[0]
         entry["slices"].add(inst)
+        if inst != f"u_slice{group[1]}":
+            entry["faults"].append(f"port {name} of slice {group[1]} reaches {inst}/{slice_pin}")
+            continue
+        slice_west, slice_east = span[group[1]]
+        if not slice_west <= port_x <= slice_east:
+            entry["faults"].append(f"port {name} at x {port_x:.3f} um is not in front of {inst} "
+                                   f"(x {slice_west:.3f} to {slice_east:.3f} um)")
+            continue
+        entry["xs"].append(port_x)
         shape = block["pins"].get(slice_pin)
         if shape is None:
             entry["faults"].append(f"port {name} reaches {inst}/{slice_pin}, which {args.slice_lef} does not hold")
@@ -497,6 +566,19 @@ def main():
                          f"{len(entry['faults'])} faulty, at most {entry['depth']} one-input cells on the way")
     if not groups:
         report.check(False, "no stream or PHY ports found")
+
+    # Stream ports follow the slices west to east
+    for edge in ("north", "south"):
+        runs = [(number, groups[(edge, number)]["xs"]) for number in sorted(span)
+                if groups.get((edge, number), {}).get("xs")]
+        crossed = [f"{edge}{west} reaches x {max(xs):.3f} um, east of {edge}{east} at {min(later):.3f} um"
+                   for (west, xs), (east, later) in zip(runs, runs[1:]) if max(xs) >= min(later)]
+        for fault in crossed:
+            print(f"check_ports: FAIL: {fault}")
+        report.check(not crossed, f"{edge} ports in slice order west to east over {len(runs)} slices")
+
+    # Clock, reset, sync, scan enable and every scan pin at the spine's north edge
+    check_spine(report, design, spine, span, args.slices)
 
     print(f"check_ports: {report.failures} failed")
     return 1 if report.failures else 0

@@ -1,17 +1,17 @@
-# c2c_top timing view of one corner, with the slices' insides
+# Block timing view of one corner, with the slices' insides
 
 proc setting {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
 
-set view_top c2c_top
+set view_top [setting VIEW_TOP c2c_top]
 set view_slice_module c2c_slice
-set view_slice_count [setting VIEW_SLICE_COUNT 6]
+set view_slice_count [setting VIEW_SLICE_COUNT [expr {$view_top eq "c2c_top8" ? 8 : 6}]]
 set view_top_netlist $::env(VIEW_TOP_NETLIST)
 set view_slice_netlist $::env(VIEW_SLICE_NETLIST)
 set view_top_spef $::env(VIEW_TOP_SPEF)
 set view_slice_spef $::env(VIEW_SLICE_SPEF)
-set view_sdc [setting VIEW_SDC constraints/c2c_top_func.sdc]
+set view_sdc [setting VIEW_SDC constraints/${view_top}_func.sdc]
 set view_output $::env(VIEW_OUTPUT)
 set view_name [dict get {SS slow TT typical FF fast} [setting KIT_CORNER SS]]
 
@@ -22,7 +22,7 @@ foreach input [list $view_top_netlist $view_slice_netlist $view_top_spef $view_s
     exit 1
   }
 }
-puts "views: $view_name corner from $view_top_netlist and $view_slice_netlist"
+puts "views: $view_top $view_name corner from $view_top_netlist and $view_slice_netlist"
 
 # Read the kit at this corner alone, then both netlists with their hierarchy
 source flow/common/kit.tcl

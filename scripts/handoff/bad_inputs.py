@@ -1,15 +1,20 @@
 # Inputs for the hand-off self-test, good and bad
 
+import argparse
 import hashlib
 import os
-import shutil
-import sys
 
 import klayout.db as db
 
-folder = sys.argv[1]
+parser = argparse.ArgumentParser(description="Write the hand-off self-test inputs")
+parser.add_argument("folder")
+parser.add_argument("--block", default="c2c_top")
+parser.add_argument("--slices", type=int, default=6)
+options = parser.parse_args()
+folder = options.folder
+block = options.block
 os.makedirs(folder, exist_ok=True)
-WIDTH, HEIGHT = 40.0, 10.0
+WIDTH, HEIGHT = 6.5 * options.slices + 1.5, 10.0
 
 
 def write_gds(path, top_name, slices, stray=False):
@@ -28,18 +33,18 @@ def write_gds(path, top_name, slices, stray=False):
 
 
 def write_lef(path, size=(WIDTH, HEIGHT), origin=(0.0, 0.0), with_size=True):
-    lines = ["VERSION 5.8 ;", "MACRO c2c_top", "  CLASS BLOCK ;", f"  ORIGIN {origin[0]} {origin[1]} ;"]
+    lines = ["VERSION 5.8 ;", f"MACRO {block}", "  CLASS BLOCK ;", f"  ORIGIN {origin[0]} {origin[1]} ;"]
     if with_size:
         lines.append(f"  SIZE {size[0]} BY {size[1]} ;")
-    lines += ["END c2c_top", "END LIBRARY"]
+    lines += [f"END {block}", "END LIBRARY"]
     open(path, "w").write("\n".join(lines) + "\n")
 
 
 # Layouts and abstracts
-write_gds(os.path.join(folder, "good.gds"), "c2c_top", 6)
-write_gds(os.path.join(folder, "renamed.gds"), "c2c_block", 6)
-write_gds(os.path.join(folder, "two_tops.gds"), "c2c_top", 6, stray=True)
-write_gds(os.path.join(folder, "five_slices.gds"), "c2c_top", 5)
+write_gds(os.path.join(folder, "good.gds"), block, options.slices)
+write_gds(os.path.join(folder, "renamed.gds"), "c2c_block", options.slices)
+write_gds(os.path.join(folder, "two_tops.gds"), block, options.slices, stray=True)
+write_gds(os.path.join(folder, "one_slice_less.gds"), block, options.slices - 1)
 write_lef(os.path.join(folder, "good.lef"))
 write_lef(os.path.join(folder, "wide.lef"), size=(WIDTH + 0.1, HEIGHT))
 write_lef(os.path.join(folder, "shifted.lef"), origin=(0.5, 0.0))
@@ -68,4 +73,4 @@ os.remove(os.path.join(write_folder("folder_none"), "MANIFEST.txt"))
 open(os.path.join(folder, "driver.sdc"), "w").write(
     "set_input_delay 10 -clock core_clk [get_ports tx0_valid]\n"
     "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports tx0_valid]\n")
-print(f"bad-inputs: wrote the self-test inputs to {folder}")
+print(f"bad-inputs: wrote the self-test inputs of {block} with {options.slices} slices to {folder}")

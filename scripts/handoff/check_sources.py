@@ -35,6 +35,13 @@ def main():
         if not os.path.isfile(path):
             failures.append(f"{path} is missing")
             continue
+        # Git compares tracked files alone, so an untracked one would pass unseen
+        if git("ls-files", "--error-unmatch", "--", path).returncode != 0:
+            failures.append(f"{path} is not tracked, so the version that the build read is unknown")
+            continue
+        if git("cat-file", "-e", f"{commit}:{path}").returncode != 0:
+            failures.append(f"{path} was added after the stamp, so the build read another version or none")
+            continue
         if git("diff", "--quiet", commit, "--", path).returncode == 0:
             continue
         later = git("log", "--format=%h", f"{commit}..HEAD", "--", path).stdout.split()

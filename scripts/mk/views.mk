@@ -90,19 +90,30 @@ check-views-selftest:
 	  $(PNR) -no_splash -threads 2 -exit scripts/check_views.tcl,spef_missing); \
 	exit $$status
 
-# Placed cells of the routed slice and top
+# Placed cells of the routed slice and block
 CELL_SLICE_DEF ?= $(SLICE_DIR)/6_final.def
 CELL_TOP_DEF ?= $(BUILD)/c2c_top/7_final.def
-CELL_CLASSES = python3 scripts/cell_classes.py --slice $(1) --top $(2)
+CELL_SLICES ?= 6
+CELL_CLASSES = python3 scripts/cell_classes.py --slices $(CELL_SLICES) --slice $(1) --top $(2)
 
 .PHONY: cell-classes
 cell-classes:
 	@$(call CELL_CLASSES,$(CELL_SLICE_DEF),$(CELL_TOP_DEF))
 
+# The eight-slice block, its self-test inputs under build/views8
+CELL8 := CELL_TOP_DEF=$(BUILD)/c2c_top8/7_final.def CELL_SLICES=8 VIEWS_DIR=$(BUILD)/views8
+
+.PHONY: cell-classes8 cell-classes8-selftest
+cell-classes8:
+	@$(MAKE) --no-print-directory cell-classes $(CELL8)
+
+cell-classes8-selftest:
+	@$(MAKE) --no-print-directory cell-classes-selftest $(CELL8)
+
 CELL_SELFTEST := $(VIEWS_DIR)/cell_selftest
 .PHONY: cell-classes-selftest
 cell-classes-selftest:
-	@mkdir -p $(CELL_SELFTEST); status=0; \
+	@mkdir -p $(CELL_SELFTEST) $(VIEWS_SELFTEST); status=0; \
 	$(call views_expect_failure,a missing top DEF,No such file,$(call \
 	  CELL_CLASSES,$(CELL_SLICE_DEF),$(CELL_SELFTEST)/none.def),cell_missing); \
 	awk '/^COMPONENTS/ { inside = 1 } inside && !done && $$1 == "-" { $$3 = ""; done = 1 } { print }' \
@@ -115,4 +126,7 @@ cell-classes-selftest:
 	sed 's/ c2c_slice + / c2c_slice_copy + /' $(CELL_TOP_DEF) > $(CELL_SELFTEST)/no_slices.def; \
 	$(call views_expect_failure,a top DEF whose slices have another master,holds 0 instances,$(call \
 	  CELL_CLASSES,$(CELL_SLICE_DEF),$(CELL_SELFTEST)/no_slices.def),cell_no_slices); \
+	sed 's/ u_slice0 c2c_slice + / u_slice0 c2c_slice_copy + /' $(CELL_TOP_DEF) > $(CELL_SELFTEST)/one_slice_less.def; \
+	$(call views_expect_failure,a top DEF with one slice fewer,holds $(shell echo $$(( $(CELL_SLICES) - 1 ))) instances,$(call \
+	  CELL_CLASSES,$(CELL_SLICE_DEF),$(CELL_SELFTEST)/one_slice_less.def),cell_one_slice_less); \
 	exit $$status

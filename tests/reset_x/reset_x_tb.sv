@@ -2,9 +2,16 @@
 
 `timescale 1ns/1ps
 
+`ifndef RESET_X_TOP
+`define RESET_X_TOP c2c_top
+`endif
+`ifndef RESET_X_SLICES
+`define RESET_X_SLICES 6
+`endif
+
 module reset_x_tb;
 
-  localparam int SLICES = 6;
+  localparam int SLICES = `RESET_X_SLICES;
   localparam realtime CORE_HALF = 0.339ns;
   localparam realtime WORD_HALF = 0.60235ns;
   localparam int RESET_CYCLES = 4;
@@ -31,7 +38,7 @@ module reset_x_tb;
 
   `include "ports.svh"
 
-  c2c_top dut (.*);
+  `RESET_X_TOP dut (.*);
 
   // Hold every input idle
   initial begin
