@@ -58,8 +58,19 @@ set routed_cell_area [expr {($cell_area + $scan_growth) * $routed_growth}]
 set core_area [expr {($routed_cell_area + $macro_area) / $utilization}]
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set derived_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+set derived_height [expr {$row_height * round($core_area / $derived_width / $row_height)}]
+puts [format "floorplan: derived core %.2f x %.2f um (%.0f um2)" $derived_width $derived_height \
+  [expr {$derived_width * $derived_height}]]
+
+# Hold the core at the released outline. Both blocks and the chip's strip
+# are drawn for a slice of 160.812 x 134.460 um, so the slice keeps it once
+# the derivation above stays within it.
+set core_width [expr {2938 * $site_width}]
+set core_height [expr {490 * $row_height}]
+if {$derived_width * $derived_height > $core_width * $core_height} {
+  error "floorplan: the derived core no longer fits the released outline"
+}
 
 # Keep a margin of four rows round the core for pins and the rings' ends
 set margin 1.08
