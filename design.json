@@ -196,7 +196,8 @@
       "+test=reset_rx",
       "+test=reset_tx",
       "+test=reset_all +verilator+rand+reset+2",
-      "+test=lockloss"
+      "+test=lockloss",
+      "+test=positions"
     ]
   },
   "spec": "doc/plan.rst",

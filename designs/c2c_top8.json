@@ -221,6 +221,9 @@
       "tb/c2c_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "C2C_TB_TOP8"
+    ],
     "data": [
       "tests/cases/*.hex"
     ],
@@ -236,7 +239,8 @@
       "+test=reset_rx",
       "+test=reset_tx",
       "+test=reset_all +verilator+rand+reset+2",
-      "+test=lockloss"
+      "+test=lockloss",
+      "+test=positions"
     ]
   },
   "spec": "doc/plan.rst",

@@ -26,6 +26,10 @@ LFSR_SEEDS = (0x1A2B, 0x2C3D, 0x3E4F, 0x5061)
 REACH = 231
 PIPELINE = 6
 
+SPINE_TARGET = 8
+SLICE_OFFSETS = (0x000, 0x001, 0x002) + tuple(range(0x010, 0x01A))
+SPINE_OFFSETS = (0x000, 0x001)
+
 OUTCOME_CORRECTED = 0x00
 OUTCOME_ERROR = 0x01
 OUTCOME_BAD_HEADER = 0x02
@@ -321,6 +325,36 @@ def playout(heads, rx_offset, sync_edge, sync_load):
     return results
 
 
+# Register decode
+
+def decode_address(address, slices):
+    """Register that a 16-bit address names in a block of the given slice count.
+
+    Returns ("slice", number, offset) or ("spine", offset), or None when the
+    address decodes to no register and gets the error response.
+    """
+    target = (address >> 12) & 0xF
+    offset = address & 0xFFF
+    if target < slices and offset in SLICE_OFFSETS:
+        return ("slice", target, offset)
+    if target == SPINE_TARGET and offset in SPINE_OFFSETS:
+        return ("spine", offset)
+    return None
+
+
+def first_target_beyond(slices):
+    """First slice number at or above the count that is not the spine."""
+    return slices + 1 if slices == SPINE_TARGET else slices
+
+
+def response_beat(address, write, data, identifier, read_value, slices):
+    """Register response beat: read data or the data written, address, write, error, identifier."""
+    error = decode_address(address, slices) is None
+    value = data if write else (0 if error else read_value)
+    return ((value & 0xFFFFFFFF) | (address & 0xFFFF) << 32 | int(bool(write)) << 48
+            | int(error) << 49 | (identifier & 0xFF) << 56)
+
+
 # Test case content
 
 def case_vector(case):
@@ -511,6 +545,10 @@ def write_cases(folder):
 def selftest(fault=None):
     crc32 = crc32_spec
     crc16 = crc16_spec
+    decode = decode_address
+    if fault == "count":
+        def decode(address, slices):
+            return decode_address(address, 6)
     if fault == "crc32":
         def crc32(data):
             return crc32_spec(data, poly=CRC32_POLY ^ 0x1)
@@ -657,6 +695,19 @@ def selftest(fault=None):
           [r[0] for r in results] == ["release", "late", "release", "late", "early", "bad"]
           and results[0][1] == base and results[2][1] == base + 15)
 
+    # register decode at each slice count: the last slice answers, the first number beyond errs
+    for slices in (6, 8):
+        last = slices - 1
+        beyond = first_target_beyond(slices)
+        check("%d slices: slice %d decodes, slice %d gets the error response" % (slices, last, beyond),
+              decode(last << 12 | 0x001, slices) == ("slice", last, 0x001)
+              and decode(beyond << 12 | 0x001, slices) is None
+              and decode(0x8000, slices) == ("spine", 0x000)
+              and all(decode(target << 12, slices) is None for target in range(slices, 16) if target != 8))
+    beat = response_beat(0x9000, 1, 0x12345678, 0xA5, 0, 8)
+    check("error response to a write returns the data written with bit 49 set",
+          beat == 0x12345678 | 0x9000 << 32 | 1 << 48 | 1 << 49 | 0xA5 << 56)
+
     print("%d passed, %d failed" % (count - len(failures), len(failures)))
     return not failures
 
@@ -665,8 +716,8 @@ def main():
     parser = argparse.ArgumentParser(description="Lynton-C2C reference model")
     commands = parser.add_subparsers(dest="command", required=True)
     test = commands.add_parser("selftest", help="known-answer checks")
-    test.add_argument("--fault", choices=["crc32", "crc16"],
-                      help="run the checks with a wrong polynomial; they must fail")
+    test.add_argument("--fault", choices=["crc32", "crc16", "count"],
+                      help="run the checks with a wrong polynomial or a fixed slice count; they must fail")
     cases = commands.add_parser("cases", help="write the testbench case files")
     cases.add_argument("folder")
     arguments = parser.parse_args()

@@ -58,114 +58,53 @@ module c2c_tb;
   wire [SLICES-1:0][255:0] rx_data;
   logic [SLICES-1:0][511:0] phy_rx_data = '0;
   wire [SLICES-1:0][511:0] phy_tx_data;
-  wire [18:0] scan_out;
+  wire [3*SLICES:0] scan_out;
 
   slice_model slices [SLICES];
 
+  // Connect the ports of slice k
+`define C2C_TB_SLICE(k) \
+    .tx``k``_valid(tx_valid[k]), \
+    .tx``k``_first(tx_first[k]), \
+    .tx``k``_reg(tx_reg[k]), \
+    .tx``k``_data(tx_data[k]), \
+    .rx``k``_valid(rx_valid[k]), \
+    .rx``k``_first(rx_first[k]), \
+    .rx``k``_last(rx_last[k]), \
+    .rx``k``_error(rx_error[k]), \
+    .rx``k``_reg(rx_reg[k]), \
+    .rx``k``_data(rx_data[k]), \
+    .phy``k``_rx_clk(phy_rx_clk[k]), \
+    .phy``k``_rx_rst_n(phy_rx_rst_n[k]), \
+    .phy``k``_rx_data(phy_rx_data[k]), \
+    .phy``k``_tx_clk(phy_tx_clk[k]), \
+    .phy``k``_tx_rst_n(phy_tx_rst_n[k]), \
+    .phy``k``_tx_data(phy_tx_data[k])
+
+`ifdef C2C_TB_TOP8
+  c2c_top8 dut (
+`else
   c2c_top dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .sync_pulse(sync_pulse),
     .scan_en(1'b0),
-    .scan_in(19'h0),
+    .scan_in('0),
     .scan_out(scan_out),
-    .tx0_valid(tx_valid[0]),
-    .tx0_first(tx_first[0]),
-    .tx0_reg(tx_reg[0]),
-    .tx0_data(tx_data[0]),
-    .rx0_valid(rx_valid[0]),
-    .rx0_first(rx_first[0]),
-    .rx0_last(rx_last[0]),
-    .rx0_error(rx_error[0]),
-    .rx0_reg(rx_reg[0]),
-    .rx0_data(rx_data[0]),
-    .phy0_rx_clk(phy_rx_clk[0]),
-    .phy0_rx_rst_n(phy_rx_rst_n[0]),
-    .phy0_rx_data(phy_rx_data[0]),
-    .phy0_tx_clk(phy_tx_clk[0]),
-    .phy0_tx_rst_n(phy_tx_rst_n[0]),
-    .phy0_tx_data(phy_tx_data[0]),
-    .tx1_valid(tx_valid[1]),
-    .tx1_first(tx_first[1]),
-    .tx1_reg(tx_reg[1]),
-    .tx1_data(tx_data[1]),
-    .rx1_valid(rx_valid[1]),
-    .rx1_first(rx_first[1]),
-    .rx1_last(rx_last[1]),
-    .rx1_error(rx_error[1]),
-    .rx1_reg(rx_reg[1]),
-    .rx1_data(rx_data[1]),
-    .phy1_rx_clk(phy_rx_clk[1]),
-    .phy1_rx_rst_n(phy_rx_rst_n[1]),
-    .phy1_rx_data(phy_rx_data[1]),
-    .phy1_tx_clk(phy_tx_clk[1]),
-    .phy1_tx_rst_n(phy_tx_rst_n[1]),
-    .phy1_tx_data(phy_tx_data[1]),
-    .tx2_valid(tx_valid[2]),
-    .tx2_first(tx_first[2]),
-    .tx2_reg(tx_reg[2]),
-    .tx2_data(tx_data[2]),
-    .rx2_valid(rx_valid[2]),
-    .rx2_first(rx_first[2]),
-    .rx2_last(rx_last[2]),
-    .rx2_error(rx_error[2]),
-    .rx2_reg(rx_reg[2]),
-    .rx2_data(rx_data[2]),
-    .phy2_rx_clk(phy_rx_clk[2]),
-    .phy2_rx_rst_n(phy_rx_rst_n[2]),
-    .phy2_rx_data(phy_rx_data[2]),
-    .phy2_tx_clk(phy_tx_clk[2]),
-    .phy2_tx_rst_n(phy_tx_rst_n[2]),
-    .phy2_tx_data(phy_tx_data[2]),
-    .tx3_valid(tx_valid[3]),
-    .tx3_first(tx_first[3]),
-    .tx3_reg(tx_reg[3]),
-    .tx3_data(tx_data[3]),
-    .rx3_valid(rx_valid[3]),
-    .rx3_first(rx_first[3]),
-    .rx3_last(rx_last[3]),
-    .rx3_error(rx_error[3]),
-    .rx3_reg(rx_reg[3]),
-    .rx3_data(rx_data[3]),
-    .phy3_rx_clk(phy_rx_clk[3]),
-    .phy3_rx_rst_n(phy_rx_rst_n[3]),
-    .phy3_rx_data(phy_rx_data[3]),
-    .phy3_tx_clk(phy_tx_clk[3]),
-    .phy3_tx_rst_n(phy_tx_rst_n[3]),
-    .phy3_tx_data(phy_tx_data[3]),
-    .tx4_valid(tx_valid[4]),
-    .tx4_first(tx_first[4]),
-    .tx4_reg(tx_reg[4]),
-    .tx4_data(tx_data[4]),
-    .rx4_valid(rx_valid[4]),
-    .rx4_first(rx_first[4]),
-    .rx4_last(rx_last[4]),
-    .rx4_error(rx_error[4]),
-    .rx4_reg(rx_reg[4]),
-    .rx4_data(rx_data[4]),
-    .phy4_rx_clk(phy_rx_clk[4]),
-    .phy4_rx_rst_n(phy_rx_rst_n[4]),
-    .phy4_rx_data(phy_rx_data[4]),
-    .phy4_tx_clk(phy_tx_clk[4]),
-    .phy4_tx_rst_n(phy_tx_rst_n[4]),
-    .phy4_tx_data(phy_tx_data[4]),
-    .tx5_valid(tx_valid[5]),
-    .tx5_first(tx_first[5]),
-    .tx5_reg(tx_reg[5]),
-    .tx5_data(tx_data[5]),
-    .rx5_valid(rx_valid[5]),
-    .rx5_first(rx_first[5]),
-    .rx5_last(rx_last[5]),
-    .rx5_error(rx_error[5]),
-    .rx5_reg(rx_reg[5]),
-    .rx5_data(rx_data[5]),
-    .phy5_rx_clk(phy_rx_clk[5]),
-    .phy5_rx_rst_n(phy_rx_rst_n[5]),
-    .phy5_rx_data(phy_rx_data[5]),
-    .phy5_tx_clk(phy_tx_clk[5]),
-    .phy5_tx_rst_n(phy_tx_rst_n[5]),
-    .phy5_tx_data(phy_tx_data[5])
+`ifdef C2C_TB_TOP8
+    `C2C_TB_SLICE(6),
+    `C2C_TB_SLICE(7),
+`endif
+    `C2C_TB_SLICE(0),
+    `C2C_TB_SLICE(1),
+    `C2C_TB_SLICE(2),
+    `C2C_TB_SLICE(3),
+    `C2C_TB_SLICE(4),
+    `C2C_TB_SLICE(5)
   );
+
+`undef C2C_TB_SLICE
 
   // Word clocks, channel and word resets of each link
   longint link_period_fs [SLICES];
@@ -862,6 +801,7 @@ module c2c_tb;
     longint send_edge;
     vector_record r;
     logic [7:0] previous_outcome;
+    logic [7:0] sweep_values [16][4];
 
     // Reference damage, each case vector twice
     // A good frame goes between two bad headers, because two in a row lose lock.
@@ -910,19 +850,29 @@ module c2c_tb;
     end
 
     // Sweep the symbol positions: frame n damages symbol n of all four codewords of one
-    // word (bytes 4n to 4n+3), so that every locator of the decoder is hit once
-    for (int symbol = 0; symbol < 16; symbol++) begin
-      r = slices[k].queue_vector(send_edge);
-      r.error_word = random_range(0, 5);
-      for (int codeword = 0; codeword < 4; codeword++) begin
-        r.error_mask[8*(4*symbol + codeword) +: 8] = 8'(random_range(1, 255));
+    // word (bytes 4n to 4n+3), so that every locator of the decoder is hit once. The
+    // second pass damages the same symbols with the complement of the first values, so
+    // that every bit of every error value is set in one of the two frames.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int symbol = 0; symbol < 16; symbol++) begin
+        r = slices[k].queue_vector(send_edge);
+        r.error_word = random_range(0, 5);
+        for (int codeword = 0; codeword < 4; codeword++) begin
+          if (pass == 0) begin
+            sweep_values[symbol][codeword] = 8'(random_range(1, 255));
+            r.error_mask[8*(4*symbol + codeword) +: 8] = sweep_values[symbol][codeword];
+          end else begin
+            r.error_mask[8*(4*symbol + codeword) +: 8] = sweep_values[symbol][codeword] == 8'hFF
+                                                         ? 8'h01 : ~sweep_values[symbol][codeword];
+          end
+        end
+        r.corrected_min = 1;
+        r.corrected_max = 1;
+        send_edge += 33;
       end
-      r.corrected_min = 1;
-      r.corrected_max = 1;
-      send_edge += 33;
     end
     note($sformatf("damaged frames queued on slice %0d", k));
-    drain(2000, k);
+    drain(2600, k);
 
     // Idle words damaged within what the receiver tolerates
     for (int index = 0; index < 4; index++) begin
@@ -969,9 +919,15 @@ module c2c_tb;
     vector_record a;
 
     decided = 0;
-    first = random_range(0, 2);
-    second = random_range(3, 5);
-    writer = (first + 1 + random_range(0, 1)) % 3;
+    first = random_range(0, HALF - 1);
+    second = random_range(HALF, SLICES - 1);
+
+    // Give the release cases to the two slices at position 3 in the eight-slice block
+    if (SLICES == 8) begin
+      first = 0;
+      second = SLICES - 1;
+    end
+    writer = (first + 1 + random_range(0, HALF - 2)) % HALF;
     offset = 32'h0000_1000;
     bring_up(8);
     // The writer carries no vectors, so that its SYNC_LOAD writes are answered in time
@@ -1077,7 +1033,7 @@ module c2c_tb;
 
   // Run 5: register accesses meeting on the ring and at the stream
   task automatic test_registers();
-    logic [15:0] targets [3];
+    logic [15:0] targets [HALF];
     access_record writes [SLICES];
     access_record reads [SLICES];
     access_record burst [SLICES][6];
@@ -1103,29 +1059,32 @@ module c2c_tb;
     end
     bring_up(8);
 
-    // Same register from a west and an east slice at once, three pairs on the ring together
-    targets[0] = register_address(2, REG_TX_OFFSET);
-    targets[1] = register_address(5, REG_RX_OFFSET);
+    // Same register from a west and an east slice at once, every slice on the ring together
+    targets[0] = register_address(HALF - 1, REG_TX_OFFSET);
+    targets[1] = register_address(SLICES - 1, REG_RX_OFFSET);
     targets[2] = register_address(SPINE, REG_SYNC_LOAD);
+    for (int pair = 3; pair < HALF; pair++) begin
+      targets[pair] = register_address(pair - 3, REG_RX_OFFSET);
+    end
     start = edge_count + 2;
     for (int k = 0; k < SLICES; k++) begin
-      writes[k] = slices[k].queue_access(targets[k % 3], 1, random32(), start);
-      reads[k] = slices[k].queue_access(targets[k % 3], 0, 32'h0, start + 1);
+      writes[k] = slices[k].queue_access(targets[k % HALF], 1, random32(), start);
+      reads[k] = slices[k].queue_access(targets[k % HALF], 0, 32'h0, start + 1);
     end
-    note("six slices write and read three registers in pairs");
+    note($sformatf("%0d slices write and read %0d registers in pairs", SLICES, HALF));
     for (int k = 0; k < SLICES; k++) begin
       wait_access(writes[k]);
       wait_access(reads[k]);
     end
-    for (int pair = 0; pair < 3; pair++) begin
+    for (int pair = 0; pair < HALF; pair++) begin
       logic [31:0] own;
       logic [31:0] other;
       logic [31:0] read_a;
       logic [31:0] read_b;
       own = writes[pair].data;
-      other = writes[pair + 3].data;
+      other = writes[pair + HALF].data;
       read_a = reads[pair].response_data;
-      read_b = reads[pair + 3].response_data;
+      read_b = reads[pair + HALF].response_data;
       read_register(pair, targets[pair], final_value);
       if ((read_a != own && read_a != other) || (read_b != own && read_b != other)) begin
         fail($sformatf("register %04h reads %08h and %08h, written %08h and %08h", targets[pair], read_a, read_b,
@@ -1148,17 +1107,20 @@ module c2c_tb;
       end
     end
 
-    // Read after write from one slice
+    // Read after write from one slice, on both offsets of the last slice
     value = random32();
-    write_register(1, register_address(5, REG_RX_OFFSET), value);
-    expect_register(1, register_address(5, REG_RX_OFFSET), value, "read after write");
-    write_register(1, register_address(5, REG_RX_OFFSET), 32'h0);
+    write_register(1, register_address(SLICES - 1, REG_RX_OFFSET), value);
+    expect_register(1, register_address(SLICES - 1, REG_RX_OFFSET), value, "read after write");
+    write_register(1, register_address(SLICES - 1, REG_RX_OFFSET), 32'h0);
+    write_register(0, register_address(SLICES - 1, REG_TX_OFFSET), ~value);
+    expect_register(0, register_address(SLICES - 1, REG_TX_OFFSET), ~value, "last slice TX_OFFSET");
+    note($sformatf("slice %0d offsets written and read back", SLICES - 1));
 
     // Spine SYNC_LOAD and COUNT
     load = random32();
-    load_and_sync(5, load, pulse);
+    load_and_sync(SLICES - 1, load, pulse);
     expect_register(3, register_address(SPINE, REG_SYNC_LOAD), load, "SYNC_LOAD");
-    count_read = slices[5].queue_access(register_address(SPINE, REG_COUNT), 0, 32'h0, edge_count + 1);
+    count_read = slices[SLICES - 1].queue_access(register_address(SPINE, REG_COUNT), 0, 32'h0, edge_count + 1);
     wait_access(count_read);
     void'(count_at(count_read.issue_edge + 4, low));
     void'(count_at(count_read.response_edge + 4, high));
@@ -1167,20 +1129,31 @@ module c2c_tb;
                      count_read.response_data, low, high));
     end
 
-    // Addresses that decode to no register change nothing
+    // Addresses that decode to no register change nothing. The first slice number
+    // above the count is the error target, and 8 is skipped because it is the spine.
     value = slices[0].tx_offset;
     write_register(2, 16'h0003, 32'h1234_5678);
     write_register(2, 16'h001A, 32'h1234_5678);
     write_register(2, 16'h9001, 32'h1234_5678);
-    write_register(2, register_address(6, REG_RX_OFFSET), 32'h1234_5678);
-    write_register(2, register_address(7, REG_TX_OFFSET), 32'h1234_5678);
+    write_register(2, register_address(BEYOND, REG_RX_OFFSET), 32'h1234_5678);
+    write_register(2, register_address(BEYOND + 1, REG_TX_OFFSET), 32'h1234_5678);
     expect_register(2, 16'h8002, 32'h0, "unmapped spine offset");
     expect_register(2, 16'hF000, 32'h0, "unmapped target");
-    expect_register(2, register_address(6, REG_RX_OFFSET), 32'h0, "target 6");
-    expect_register(2, register_address(7, REG_STATUS), 32'h0, "target 7");
+    expect_register(2, register_address(BEYOND, REG_RX_OFFSET), 32'h0, $sformatf("target %0d", BEYOND));
+    expect_register(2, register_address(BEYOND + 1, REG_STATUS), 32'h0, $sformatf("target %0d", BEYOND + 1));
     expect_register(2, register_address(9, REG_SYNC_LOAD), 32'h0, "target 9");
     expect_register(2, 16'h000F, 32'h0, "unmapped slice offset");
     expect_register(2, register_address(0, REG_TX_OFFSET), value, "TX_OFFSET after unmapped writes");
+
+    // A decoder that drops the target's top bit would write the slice below 8 instead
+    for (int target = BEYOND; target <= BEYOND + 1; target++) begin
+      if (target % 8 < SLICES) begin
+        expect_register(2, register_address(target % 8, target == BEYOND ? REG_RX_OFFSET : REG_TX_OFFSET),
+                        target == BEYOND ? slices[target % 8].rx_offset : slices[target % 8].tx_offset,
+                        $sformatf("slice %0d after writes to target %0d", target % 8, target));
+      end
+    end
+    note($sformatf("targets %0d and %0d answered with the error bit", BEYOND, BEYOND + 1));
 
     // Six access beats back to back on every slice: beats 0 and 1 are queued, and one
     // later beat finds room once beat 0 has gone on the ring, which depends on the slot timing
@@ -1225,13 +1198,16 @@ module c2c_tb;
     writer = (stream_slice + 1) % SLICES;
     program_slices(everyone, 32'h0000_0300 + 32'd120, 32'h0000_0300);
     // Send pairs of vectors ten cycles apart, so that releases run back to back for
-    // twenty cycles and a response can wait longer than one vector
+    // twenty cycles and a response can wait longer than one vector. With eight slices
+    // only every other slice reads in each round, because the decoder serves each
+    // access for longer on the longer ring, and a read every 63 cycles from seven
+    // slices fills their queues of two.
     start = edge_count + 5;
     for (int k = 0; k < SLICES; k++) begin
       for (int pair = 0; pair < 14; pair++) begin
         void'(slices[k].queue_vector(start + k + 21 * pair));
         void'(slices[k].queue_vector(start + k + 21 * pair + 10));
-        if (pair % 3 == 1 && k != writer) begin
+        if (pair % 3 == 1 && k != writer && (SLICES == 6 || (k + pair / 3) % 2 == 0)) begin
           void'(slices[k].queue_access(register_address(k, REG_STATUS), 0, 32'h0, start + k + 21 * pair + 20));
         end
       end
@@ -1582,13 +1558,13 @@ module c2c_tb;
     for (int k = 0; k < SLICES; k++) begin
       slices[k].cut_allowed = 0;
     end
-    program_slices('{1, 5}, 32'h0000_0078, 32'h0, 0);
+    program_slices('{1, SLICES - 1}, 32'h0000_0078, 32'h0, 0);
     load_and_sync(1, random32(), pulse);
     await_lock(1, 1);
-    await_lock(5, 5);
-    stream('{1, 5}, 12, 11, edge_count + 5);
+    await_lock(SLICES - 1, SLICES - 1);
+    stream('{1, SLICES - 1}, 12, 11, edge_count + 5);
     drain(1000);
-    check_counters('{1, 5}, '{RX_ERROR, RX_BAD_HEADER});
+    check_counters('{1, SLICES - 1}, '{RX_ERROR, RX_BAD_HEADER});
   endtask
 
   // Run 11: an idle inside a frame, and a lane slip
@@ -1647,6 +1623,144 @@ module c2c_tb;
     for (int idles = 1; idles <= 5; idles++) begin
       lose_lock_in_run(k, 1, idle_cases[4 + idles % 4], 0, 0, idles);
     end
+  endtask
+
+  // First edge e1 with S(e1 - 3) + 3 + RX_OFFSET = tag, the interface's release rule
+  function automatic longint release_by_rule(logic [31:0] tag, logic [31:0] rx_offset, longint from_edge);
+    logic [31:0] count;
+    for (longint edge_index = from_edge; edge_index < from_edge + 400; edge_index++) begin
+      if (count_at(edge_index - 3, count) && count + 32'd3 + rx_offset == tag) begin
+        return edge_index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Response latency of one access on an idle ring
+  task automatic check_ring_latency(int k, logic [15:0] address, int latency, string what, output longint seen);
+    access_record a;
+    a = slices[k].queue_access(address, 0, 32'h0, edge_count + 2);
+    wait_access(a);
+    seen = a.response_edge - a.issue_edge;
+    if (a.response_edge - a.issue_edge != latency && a.response_edge - a.issue_edge != latency + 1) begin
+      fail($sformatf("slice %0d (position %0d) %s read of %04h answered after %0d cycles, expected %0d or %0d",
+                     k, slice_position(k), what, address, a.response_edge - a.issue_edge, latency, latency + 1));
+    end
+    wait_edges(4);
+  endtask
+
+  // Run 12: what depends on each slice's position. Every slice reads a slice register,
+  // the spine and a target that is no slice on an idle ring, within the response
+  // latency of its position. Then tags and first beats of every slice are compared
+  // with the spine's count. Each reload meets a first beat at the last edge before
+  // it takes effect on half the slices and at the first edge after it on the other
+  // half, so a compare register that is not exactly four cycles behind the spine
+  // shows on every slice.
+  task automatic test_positions();
+    int targets [$];
+    vector_record records [$];
+    int exact [SLICES];
+    int total [SLICES];
+    string offsets [SLICES];
+    bit near [SLICES];
+    logic [31:0] count;
+    logic [31:0] load;
+    longint pulse;
+
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+      exact[k] = 0;
+      total[k] = 0;
+      offsets[k] = "";
+      near[k] = 0;
+    end
+    bring_up(8);
+    program_slices(targets, 32'h0000_0100 + 32'd120, 32'h0000_0100);
+
+    // Access latency on an idle ring, with 2 * SLICES + 1 hop registers
+    for (int k = 0; k < SLICES; k++) begin
+      int hops;
+      int base;
+      longint seen [3];
+      hops = 2 * SLICES + 1;
+      base = 13 + hops - SLICES + 2 * slice_position(k);
+      check_ring_latency(k, register_address((k + 1) % SLICES, REG_STATUS), base + 5 + hops, "slice register",
+                         seen[0]);
+      check_ring_latency(k, register_address(SPINE, REG_SYNC_LOAD), base, "spine", seen[1]);
+      check_ring_latency(k, register_address(BEYOND, REG_STATUS), base, "error", seen[2]);
+      $display("RING slice %0d position %0d: responses after %0d (slice register), %0d (spine), %0d (target %0d) cycles",
+               k, slice_position(k), seen[0], seen[1], seen[2], BEYOND);
+    end
+
+    // First sync: a first beat at the pulse edge plus six carries SYNC_LOAD + TX_OFFSET
+    load_and_sync(0, random32(), pulse);
+    for (int k = 0; k < SLICES; k++) begin
+      for (int index = 0; index < 8; index++) begin
+        records.push_back(slices[k].queue_vector(pulse + 6 + 11 * index));
+      end
+    end
+    note("eight vectors per slice from the first edge of the new count");
+    drain(1500);
+
+    // Two reloads that move the count 7 and 13 ahead during traffic
+    for (int step = 0; step < 2; step++) begin
+      pulse = edge_count + 150;
+      void'(count_at(pulse + 6, count));
+      load = count + (step == 0 ? 32'd7 : 32'd13);
+      write_register(SLICES - 1, register_address(SPINE, REG_SYNC_LOAD), load);
+      if (edge_count + 2 > pulse) begin
+        fail($sformatf("SYNC_LOAD write answered at edge %0d, after the planned pulse at %0d", edge_count, pulse));
+        return;
+      end
+      schedule_sync(pulse, load);
+      for (int k = 0; k < SLICES; k++) begin
+        records.push_back(slices[k].queue_vector(pulse + ((k + step) % 2 == 0 ? 5 : 6)));
+        for (int index = 0; index < 6; index++) begin
+          records.push_back(slices[k].queue_vector(pulse + 20 + 11 * index));
+        end
+      end
+      note($sformatf("pulse at edge %0d loads %08h, first beats at its edges plus five and six", pulse, load));
+      drain(1500);
+    end
+
+    // Compare each vector with the tag and first beat edge that the count gives
+    foreach (records[index]) begin
+      vector_record r;
+      logic [31:0] tag;
+      longint first_edge;
+      int k;
+      r = records[index];
+      k = r.slice;
+      void'(count_at(r.send_edge, count));
+      tag = count + 32'h0000_0178;
+      first_edge = release_by_rule(tag, 32'h0000_0100, r.send_edge + 1);
+      total[k]++;
+      if (!r.on_link || r.first_beat_edge < 0) begin
+        fail($sformatf("slice %0d vector %0d sent at edge %0d: on the PHY %0d, released %0d", k, r.number,
+                       r.send_edge, r.on_link, r.first_beat_edge >= 0));
+        if (offsets[k] == "") begin
+          offsets[k] = $sformatf(", miss at edge %0d: tag %0d cycles off, no first beat", r.send_edge,
+                                 int'(r.tag - tag));
+        end
+      end else if (r.tag != tag || r.first_beat_edge != first_edge) begin
+        fail($sformatf("slice %0d (position %0d) vector %0d sent at edge %0d: tag %08h, first beat at edge %0d; the spine's count gives %08h at edge %0d",
+                       k, slice_position(k), r.number, r.send_edge, r.tag, r.first_beat_edge, tag, first_edge));
+
+        // Report the first miss whose tag lies within a few cycles of the count
+        if (offsets[k] == "" || (!near[k] && int'(r.tag - tag) >= -8 && int'(r.tag - tag) <= 8)) begin
+          offsets[k] = $sformatf(", miss at edge %0d: tag %0d, first beat %0d cycles off", r.send_edge,
+                                 int'(r.tag - tag), r.first_beat_edge - first_edge);
+          near[k] = int'(r.tag - tag) >= -8 && int'(r.tag - tag) <= 8;
+        end
+      end else begin
+        exact[k]++;
+      end
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      $display("SCHEDULE slice %0d position %0d: %0d of %0d tags and first beats on the spine's count%s", k,
+               slice_position(k), exact[k], total[k], offsets[k]);
+    end
+    check_counters(targets, '{RX_LATE, RX_EARLY, TX_DROP});
   endtask
 
   // Reset sweeps: every cycle offset of a reset against a transfer between clocks
@@ -2699,6 +2813,7 @@ module c2c_tb;
       "reset_tx": test_reset_tx();
       "reset_all": test_reset_all();
       "lockloss": test_lockloss();
+      "positions": test_positions();
       "reset_min": test_reset_min();
       "reset_phy_first": test_reset_phy_first();
       "sweep_full": begin

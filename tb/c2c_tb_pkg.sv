@@ -27,8 +27,22 @@ package c2c_tb_pkg;
     CAUSE_OTHER       // never reaches the receive buffer
   } cause_e;
 
+  // Slice count of the block under test
+`ifdef C2C_TB_TOP8
+  localparam int SLICES = 8;
+`else
   localparam int SLICES = 6;
+`endif
+  localparam int HALF = SLICES / 2;
   localparam int SPINE = 8;
+
+  // First slice number above the block's count that is not the spine
+  localparam int BEYOND = SLICES == SPINE ? SPINE + 1 : SLICES;
+
+  // Position from the spine, 0 for the slices beside it
+  function automatic int slice_position(int slice);
+    return slice < HALF ? HALF - 1 - slice : slice - HALF;
+  endfunction
 
   // Register offsets
   localparam logic [11:0] REG_RX_OFFSET = 12'h000;
@@ -1287,6 +1301,14 @@ package c2c_tb_pkg;
       if (found < 0) begin
         fail($sformatf("slice %0d releases an unexpected vector at edge %0d (beat 0 low word %08h)",
                        slice, cycle, data[31:0]));
+
+        // Note where it came out all the same, for the comparison with the spine's count
+        foreach (expected[index]) begin
+          if (expected[index].data[0] == data && expected[index].first_beat_edge < 0) begin
+            expected[index].first_beat_edge = cycle;
+            break;
+          end
+        end
         return;
       end
       for (int index = 0; index < found; index++) begin
