@@ -1,0 +1,79 @@
+Slice for both blocks
+=====================
+
+The slice was hardened again after the position strap ``slice_position[1:0]``
+and the fourth counter tap went into its RTL (commit ``bc8f07b``), so that
+one layout serves the six-slice and the eight-slice block. The floorplan,
+flow and limits are those of ``route-14``; the stream budgets were derived
+again on the eight-slice tree (``tx_*`` 0 to 420 ps, ``rx_*`` 0 to 470 ps,
+Design review, finding D15). Timing is the flow's, at SS for setup and FF
+for hold on extracted wires, after the routed repair.
+
+Crowded CRC column (route-15)
+-----------------------------
+
+``route-15`` left 676 router violations after detailed routing and 117 after
+the routed repair, with one wiring fault, and missed setup on two stream
+outputs by 3.2 ps. The routability map of its placement showed the cause: one
+cell of 4.6 um at x = 36 um, y = 60 um held 538 crowding violations on 87 nets
+(``route-14``: at most 184 anywhere). The cells there were 142 full adders and
+206 XOR and XNOR gates that feed the CRC check's registers, padded by two
+sites like the rest of the check. The netlist of the new RTL had packed them
+into one corner of the column. ``flow/slice/place.tcl`` now pads the check's
+cells by three sites.
+
+Outline held (route-16 and route-17)
+------------------------------------
+
+``route-16`` routed with no violation, but its die came out at 160.758 x
+134.190 um instead of the released 160.812 x 134.460 um, because the
+floorplan sizes the core from the netlist's cell area. Both blocks and the
+chip's strip are drawn for the released outline, so the floorplan now holds
+the core at 158.652 x 132.300 um and reports the derived core beside it
+(158.60 x 132.03 um, which fits). ``route-17`` is the released outline with
+the three-site padding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outline (um)
+     - router violations
+     - setup core_clk (ps)
+     - hold (ps)
+   * - ``route-15``
+     - 160.758 x 134.190
+     - 676, 117 after repair, 1 wiring fault
+     - -3.2
+     - +10.0
+   * - ``route-16``
+     - 160.758 x 134.190
+     - 0
+     - +0.2
+     - +10.1
+   * - ``route-17``
+     - 160.812 x 134.460
+     - 0
+     - +0.6
+     - +10.2
+
+Sign-off (signoff-slice-7)
+--------------------------
+
+``signoff-slice-7`` is the whole sign-off of ``route-17`` with ``--record``,
+run from a clean worktree of commit ``a26e9ea``:
+
+.. code-block:: text
+
+   figures: bench_cycles_per_vector=11 synth_cells=43908 die_area_um2=21623
+     core_area_um2=20990 cell_area_um2=8783.4 power_mw=130.68
+     setup_slack_ns=0.012092 hold_slack_ns=0.009907
+   SIGNOFF PASS c2c_slice: 28 passed; not applicable: frozen, antenna, rebuilt,
+     levels, faults, record
+
+The static drop is 0.372% against the slice's 0.5% share, utilization 62.0%.
+The logic power is 130.68 mW less 101.52 mW in the 16 register files, 29.16
+mW, so each slice counts at 53.16 mW at the top of both blocks. The bench in
+that run is the six-slice bench of that commit, so the position-3 tap of the
+compare register was not reached there; the eight-slice block's bench
+reaches it.
