@@ -4,7 +4,8 @@
 # Reads the lines that the routing scripts print after extraction and fails
 # on negative slack, router violations or wiring faults whose key is not
 # listed in signoff/pending. A missing log, or one without those lines,
-# fails too.
+# fails too, and so does a block log that lacks a clock of one of its
+# slices.
 import re
 import sys
 from pathlib import Path
@@ -42,12 +43,21 @@ def route_figures(level, log):
 
 
 def main():
-    if len(sys.argv) < 4 or len(sys.argv) % 2:
-        print("usage: check_route.py PENDING LEVEL LOG [LEVEL LOG ...]")
+    arguments = sys.argv[1:]
+    slices = {}
+    while arguments[:1] == ["--slices"] and len(arguments) > 1:
+        level, _, count = arguments[1].partition("=")
+        if not count.isdigit():
+            print(f"check_route: FAIL: --slices takes LEVEL=COUNT, not {arguments[1]}")
+            return 2
+        slices[level] = int(count)
+        arguments = arguments[2:]
+    if len(arguments) < 3 or len(arguments) % 2 == 0:
+        print("usage: check_route.py [--slices LEVEL=COUNT ...] PENDING LEVEL LOG [LEVEL LOG ...]")
         return 2
-    pending = pending_keys(Path(sys.argv[1]))
+    pending = pending_keys(Path(arguments[0]))
     failed = 0
-    for level, name in zip(sys.argv[2::2], sys.argv[3::2]):
+    for level, name in zip(arguments[1::2], arguments[2::2]):
         log = Path(name)
         if not log.exists():
             print(f"check_route: FAIL: {log} is missing")
@@ -60,6 +70,16 @@ def main():
             print(f"check_route: FAIL: {log} gives {len(slacks)} slack figures and {len(counts)} counts, "
                   "expected a clock's setup and hold and the violation, wiring and antenna counts")
             failed += 1
+
+        # A block reports the core clock and both word clocks of every slice
+        if level in slices:
+            clocks = ["core_clk"] + [f"phy{index}_{side}_clk" for index in range(slices[level]) for side in ("rx", "tx")]
+            missing = [clock for clock in clocks if f"slack_route_{level}_{clock}_setup" not in figures
+                       or f"slack_route_{level}_{clock}_hold" not in figures]
+            if missing:
+                print(f"check_route: FAIL: {log} gives no routed setup and hold of {len(missing)} clocks of "
+                      f"{slices[level]} slices, such as {missing[0]}")
+                failed += 1
         for key, value in sorted(figures.items()):
             shown = f"{value:+.1f} ps" if key.startswith("slack") else f"{-value:.0f}"
             if value >= 0:

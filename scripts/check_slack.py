@@ -5,6 +5,8 @@
 # timed with the latencies of its clock trees, and fails on any negative slack
 # whose key is not listed in signoff/pending. A missing log, or a log without
 # the expected lines, fails too.
+import argparse
+import functools
 import re
 import sys
 from pathlib import Path
@@ -33,7 +35,7 @@ def slice_figures(log):
     return figures
 
 
-def top_figures(log):
+def top_figures(log, level="top"):
     figures = {}
     interfaces = set()
     for line in log.read_text().splitlines():
@@ -43,7 +45,7 @@ def top_figures(log):
             name = match[1].strip().replace(" ", "_").lower()
             for kind, value in (("setup", match[3]), ("hold", match[4])):
                 if value != "none":
-                    figures[f"slack_place_top_{name}_{kind}"] = float(value)
+                    figures[f"slack_place_{level}_{name}_{kind}"] = float(value)
     if len(interfaces) < TOP_INTERFACES:
         print(f"check_slack: FAIL: {log} reports {len(interfaces)} interfaces of the top, expected {TOP_INTERFACES}")
         return None
@@ -51,11 +53,18 @@ def top_figures(log):
 
 
 def main():
-    slice_log = Path(sys.argv[1] if len(sys.argv) > 1 else "build/c2c_slice/3_place.log")
-    top_log = Path(sys.argv[2] if len(sys.argv) > 2 else "build/place_check/top_slack.log")
-    pending = pending_keys(Path(sys.argv[3] if len(sys.argv) > 3 else "signoff/pending"))
+    parser = argparse.ArgumentParser(description="Placed slack of both levels against the open items")
+    parser.add_argument("slice_log", nargs="?", default="build/c2c_slice/3_place.log")
+    parser.add_argument("top_log", nargs="?", default="build/place_check/top_slack.log")
+    parser.add_argument("pending", nargs="?", default="signoff/pending")
+    parser.add_argument("--level", default="top", help="name of the block in the figures' keys (top, top8)")
+    arguments = parser.parse_args()
+    slice_log = Path(arguments.slice_log)
+    top_log = Path(arguments.top_log)
+    pending = pending_keys(Path(arguments.pending))
     failed = 0
-    for log, read, expected in ((slice_log, slice_figures, 3), (top_log, top_figures, 9)):
+    read_top = functools.partial(top_figures, level=arguments.level)
+    for log, read, expected in ((slice_log, slice_figures, 3), (top_log, read_top, 9)):
         if not log.exists():
             print(f"check_slack: FAIL: {log} is missing")
             failed += 1

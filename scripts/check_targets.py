@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
 CELL_LEFS = "asap7sc7p5t_28_{}_1x_220121a.lef"
 MACRO_LEFS = ("fakeregfile_128x64", "fakeregfile_64x64")
@@ -64,6 +65,8 @@ def read_def(path):
         text = handle.read()
     design = {"name": re.search(r"^DESIGN (\S+)", text, re.M).group(1)}
     design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    design["die"] = tuple(int(value) / design["units"] for value in die.groups()) if die else None
 
     rows = []
     for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
@@ -209,6 +212,21 @@ def channels(design, masters, slice_master, spine_prefix, report, limit):
                       width <= limit + 1e-6, note)
 
 
+def die_figures(design, args, report):
+    """Die area against the block's goal, and its ratio against the strip's."""
+    limit = f"at most {args.max_die_area:.0f} um2"
+    if design["die"] is None:
+        report.unmeasured("die_area_top", limit, "the DEF has no rectangular DIEAREA")
+        return
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    area = width * height
+    report.figure("die_area_top", f"{area:.0f} um2", limit, area <= args.max_die_area,
+                  f"({width:.3f} x {height:.3f} um)")
+    if args.ratio_goal:
+        print(f"figure: die_ratio_top {width / height:.2f}:1 (goal about {args.ratio_goal:g}:1, reported, not judged)")
+
+
 def share_figures(level, counts, areas, args, report):
     report.figure(f"slvt_share_{level}", f"{percent(counts['slvt'] / counts['cells'])}",
                   f"at most {percent(args.max_slvt)}", counts["slvt"] <= args.max_slvt * counts["cells"],
@@ -226,7 +244,12 @@ def main():
                "oversized and matches the placement check.")
     parser.add_argument("level", choices=("slice", "top"))
     parser.add_argument("def_file")
-    parser.add_argument("--slice-def", help="slice DEF whose cells count six times in the block figures")
+    parser.add_argument("--design", help="design name that the DEF must hold, c2c_LEVEL unless given")
+    parser.add_argument("--slices", type=int, default=6, help="slice instances placed in the block")
+    parser.add_argument("--limits", help="sign-off limits file whose die_area_um2 goal bounds the die")
+    parser.add_argument("--max-die-area", type=float, help="um2, in place of the limits file's goal")
+    parser.add_argument("--ratio-goal", type=float, help="die width over height that the strip asks for, reported only")
+    parser.add_argument("--slice-def", help="slice DEF whose cells count once for each slice in the block figures")
     parser.add_argument("--slice-lef", default="build/c2c_slice/c2c_slice.lef")
     parser.add_argument("--slice-master", default="c2c_slice")
     parser.add_argument("--spine-prefix", default="u_spine.")
@@ -241,6 +264,20 @@ def main():
                         help="name prefix of the buffers that hold repair inserts, followed by a number")
     args = parser.parse_args()
     report = Report()
+
+    # Take the die area goal from the sign-off limits
+    if args.limits and args.max_die_area is None:
+        try:
+            with open(args.limits, "rb") as handle:
+                goals = tomllib.load(handle).get("goal", [])
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            print(f"check_targets: FAIL: cannot read {args.limits}: {error}")
+            return 1
+        areas = [goal.get("max") for goal in goals if goal.get("figure") == "die_area_um2"]
+        if len(areas) != 1 or not isinstance(areas[0], (int, float)):
+            print(f"check_targets: FAIL: {args.limits} holds {len(areas)} die_area_um2 goals with a max, expected 1")
+            return 1
+        args.max_die_area = float(areas[0])
 
     # Read the kit and the slice abstract
     lefs = [os.path.join(args.platform, "lef", CELL_LEFS.format(vt)) for vt in ("L", "R", "SL")]
@@ -257,8 +294,9 @@ def main():
     masters, sites = read_lefs(lefs)
     print(f"check_targets: reading {args.def_file}")
     design = read_def(args.def_file)
-    if design["name"] != f"c2c_{args.level}":
-        report.unmeasured(f"design_{args.level}", f"c2c_{args.level}", f"the DEF holds {design['name']}")
+    expected = args.design or f"c2c_{args.level}"
+    if design["name"] != expected:
+        report.unmeasured(f"design_{args.level}", expected, f"the DEF holds {design['name']}")
 
     # Tally the level's own cells
     counts, areas, blocks = tally(design, masters, args.hold_prefix)
@@ -291,8 +329,13 @@ def main():
                           f"({areas['cells']:.1f} um2 cells + {areas['macros']:.1f} um2 macros "
                           f"in a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core)")
 
-    # Channels between the slices at the top
+    # Slice count, die and channels between the slices at the top
     if args.level == "top":
+        placed = blocks.get(args.slice_master, 0)
+        report.figure("slices_top", str(placed), f"exactly {args.slices}", placed == args.slices,
+                      f"(placed instances of {args.slice_master})")
+        if args.max_die_area:
+            die_figures(design, args, report)
         channels(design, masters, args.slice_master, args.spine_prefix, report, args.max_channel)
 
     # Threshold share and hold buffers of the level. The specification's
@@ -306,7 +349,7 @@ def main():
     else:
         share_figures(args.level, counts, areas, args, report)
 
-    # Add six slices to the top's own cells for the block
+    # Add every slice to the top's own cells for the block
     if args.level == "top":
         instances = blocks.get(args.slice_master, 0)
         if not args.slice_def:

@@ -697,7 +697,11 @@ def main():
                         help="regular expression for the counter registers in the top")
     parser.add_argument("--target", default=r"^u_sched\.count\[\d+\]",
                         help="regular expression for the compare registers in the slice")
-    parser.add_argument("--limit", type=int, default=4, help="most register stages allowed")
+    parser.add_argument("--stages", type=int, default=4, help="register stages required in every slice")
+    parser.add_argument("--entry", default=r"^u_sched\.entry\[\d+\]",
+                        help="regular expression for the entry registers in the slice")
+    parser.add_argument("--position-port", default="slice_position",
+                        help="slice input that the top ties to the slice's position")
     parser.add_argument("--hold", action="append", default=["scan_en=0"],
                         help="top port held constant, as PORT=VALUE (functional mode: scan_en=0)")
     parser.add_argument("--platform", default=DEFAULT_PLATFORM)
@@ -753,17 +757,38 @@ def main():
         forced[port] = int(value)
     design.propagate(forced)
 
-    # Find the counter registers and the compare registers
+    # Read the position strap of each slice as the top ties it
+    straps = {}
+    for context in slices:
+        path = design.contexts[context].path
+        graph = design.contexts[context].graph
+        bits = [name for name in graph.port_bits if name.split("[")[0] == arguments.position_port]
+        if not bits:
+            failures.append(f"{path}: {arguments.slice_module} has no {arguments.position_port} input")
+            continue
+        bits.sort(key=lambda name: int(name.split("[")[1].rstrip("]")) if "[" in name else 0)
+        values = [design.value(context, graph.port_net(name)) for name in bits]
+        if None in values:
+            failures.append(f"{path}: {arguments.position_port} is not tied to a constant at the top")
+            continue
+        straps[context] = sum(value << index for index, value in enumerate(values))
+        say(f"{path}: {arguments.position_port} tied to {straps[context]}")
+
+    # Find the counter registers and the compare and entry registers
     source_pattern = re.compile(arguments.source)
     target_pattern = re.compile(arguments.target)
+    entry_pattern = re.compile(arguments.entry)
     top_graph = design.contexts[0].graph
     sources = [(0, index) for index, (cell, name, pins) in enumerate(top_graph.cells)
                if cell.sequential and source_pattern.search(name)]
     targets = {}
+    entries = {}
     for context in slices:
         graph = design.contexts[context].graph
         targets[context] = [(context, index) for index, (cell, name, pins) in enumerate(graph.cells)
                             if cell.sequential and target_pattern.search(name)]
+        entries[context] = [(context, index) for index, (cell, name, pins) in enumerate(graph.cells)
+                            if cell.sequential and entry_pattern.search(name)]
     say(f"{len(sources)} counter registers match {arguments.source}")
     if not sources:
         failures.append("no counter register found")
@@ -772,10 +797,12 @@ def main():
     for context in slices:
         if not targets[context]:
             failures.append(f"{design.contexts[context].path}: no compare register matches {arguments.target}")
+        if not entries[context]:
+            failures.append(f"{design.contexts[context].path}: no entry register matches {arguments.entry}")
 
     # Trace register to register through the combinational cells
-    wanted = [register for context in slices for register in targets[context]]
-    stage, before = trace(design, sources, wanted, max(arguments.limit + 4, 8))
+    wanted = [register for context in slices for register in targets[context] + entries[context]]
+    stage, before = trace(design, sources, wanted, max(arguments.stages + 4, 8))
 
     # Report each slice with one traced chain
     counts = {}
@@ -804,8 +831,21 @@ def main():
         say(f"{path}: chain {' <- '.join(chain)}")
         if low != high:
             failures.append(f"{path}: compare bits reached after {low} to {high} stages")
-        if high > arguments.limit:
-            failures.append(f"{path}: {high} stages, more than {arguments.limit}")
+        if high > arguments.stages:
+            failures.append(f"{path}: {high} stages, more than {arguments.stages}")
+        if low < arguments.stages:
+            failures.append(f"{path}: {low} stages, fewer than {arguments.stages}")
+
+        # The entry register at position p holds the count p + 1 cycles late
+        entry_stages = {stage.get(register) for register in entries[context]}
+        if None in entry_stages or len(entry_stages) != 1:
+            failures.append(f"{path}: entry bits reached after {sorted(entry_stages, key=str)} stages")
+        elif context in straps:
+            position = entry_stages.pop() - 1
+            say(f"{path}: entry register at position {position} of its side")
+            if position != straps[context]:
+                failures.append(f"{path}: {arguments.position_port} tied to {straps[context]}, "
+                                f"but the schedule chain puts the slice at position {position}")
     if len({value for value in counts.values()}) > 1:
         failures.append("slices differ: " + ", ".join(
             f"{path} {low}" if low == high else f"{path} {low} to {high}" for path, (low, high) in counts.items()))
@@ -814,10 +854,9 @@ def main():
         say(f"FAIL: {failure}")
     if failures:
         return 1
-    value = next(iter(counts.values()))[0]
-    say(f"PASS: {value} register stages in each of the {len(counts)} slices (limit {arguments.limit})")
+    say(f"PASS: exactly {arguments.stages} register stages in each of the {len(counts)} slices, "
+        f"every {arguments.position_port} strap at its place on the chain")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

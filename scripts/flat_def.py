@@ -354,6 +354,7 @@ def main():
     parser.add_argument("block", help="routed block DEF, placed wherever the top holds an instance of it")
     parser.add_argument("output", help="flat DEF to write")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell, macro and block LEF")
+    parser.add_argument("--instances", type=int, help="instances of the block that the top must hold")
     args = parser.parse_args()
 
     # Read the block and its masters
@@ -395,6 +396,8 @@ def main():
         instance_lines.update(range(first, last + 1))
     if not instances:
         raise DefError(f"{args.top}: no instance of {block.design}")
+    if args.instances is not None and len(instances) != args.instances:
+        raise DefError(f"{args.top}: {len(instances)} instances of {block.design}, expected {args.instances}")
     for name, placement in instances:
         print(f"flat: {name} at ({placement.x / 1000:.3f}, {placement.y / 1000:.3f}) um, {placement.name}")
         for cell in block.cells:

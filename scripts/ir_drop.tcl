@@ -9,6 +9,7 @@ set report $::env(IR_REPORT)
 set limit_pct $::env(IR_LIMIT_PCT)
 set macro_mw $::env(IR_MACRO_MW)
 set supply [expr {[info exists ::env(IR_SUPPLY_V)] ? $::env(IR_SUPPLY_V) : 0.7}]
+set expected_slices [expr {[info exists ::env(IR_SLICE_COUNT)] ? $::env(IR_SLICE_COUNT) : ""}]
 file mkdir $report
 puts "ir: $level, limit $limit_pct% of $supply V per rail, $macro_mw mW per register file"
 
@@ -212,6 +213,9 @@ if {$level eq "slice"} {
   if {$slice_count == 0} {
     fail "no slice in $::env(IR_DEF)"
   }
+  if {$expected_slices ne "" && $slice_count != $expected_slices} {
+    fail "$slice_count slices in $::env(IR_DEF), expected $expected_slices"
+  }
   puts [format "ir: %d slices at %.3f mW each" $slice_count $slice_mw]
 } else {
   set top_table [read_power $::env(IR_TOP_POWER)]
@@ -223,6 +227,9 @@ if {$level eq "slice"} {
   }
   if {[llength $slices] == 0} {
     fail "$::env(IR_TOP_POWER) lists no slice"
+  }
+  if {$expected_slices ne "" && [llength $slices] != $expected_slices} {
+    fail "[llength $slices] slices in $::env(IR_TOP_POWER), expected $expected_slices"
   }
   set counts [dict create top 0]
   foreach inst [$block getInsts] {

@@ -13,6 +13,7 @@ set placed_db [setting PLACE_TOP_DB build/c2c_top/5_place.odb]
 set route_log [setting PLACE_TOP_ROUTE_LOG build/c2c_top/6_route.log]
 set latency_file [setting PLACE_TOP_LATENCY_FILE build/c2c_slice/core_clk_latency_slow.txt]
 set slice_view [setting TOP_SLICE_LIB ""]
+set slice_count [setting PLACE_TOP_SLICE_COUNT ""]
 
 # Check the inputs before reading the design
 if {[setting TOP_BUILD ""] eq "" || $slice_view eq ""} {
@@ -54,7 +55,7 @@ set spine_offset [expr {$routed_spine - $routed_slices}]
 source flow/top/libs.tcl
 read_db $placed_db
 set scan_en_free 1
-read_sdc constraints/c2c_top_func.sdc
+read_sdc $design_sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M6
 set block [ord::get_db_block]
@@ -70,10 +71,13 @@ set taps [get_pins -quiet -of_objects $slices -filter "name == core_clk"]
 if {![llength $slices] || [llength $taps] != [llength $slices]} {
   fail "$placed_db has [llength $slices] slices and [llength $taps] core clock taps"
 }
+if {$slice_count ne "" && [llength $slices] != $slice_count} {
+  fail "$placed_db holds [llength $slices] slices and $design needs $slice_count"
+}
 if {[$block findInst $spine_stage] eq "NULL"} {
   fail "the route step chose $spine_stage, which is not on the spine chain of $placed_db"
 }
-puts [format "place-check: %d slices, tap arrival %.1f ps, slice registers %.1f ps after their tap" \
+puts [format "place-check: $design, %d slices, tap arrival %.1f ps, slice registers %.1f ps after their tap" \
   [llength $taps] $tap_arrival $slice_mean]
 
 # Rising-edge clock arrival at a pin, early and late
@@ -139,7 +143,7 @@ if {$slice_mean < $shortest || $slice_mean > $longest} {
 # a whole word tree early.
 set word_clocks [get_clocks -quiet {phy*_rx_clk phy*_tx_clk}]
 if {![llength $word_clocks]} {
-  fail "constraints/c2c_top_func.sdc defines no word clocks"
+  fail "$design_sdc defines no word clocks"
 }
 set_propagated_clock $word_clocks
 set word_arrivals {}

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of the stitched slice."""
+"""Scan shift simulation of the stitched slice, or of a block with its slices."""
 
 import argparse
 import glob
@@ -50,8 +50,8 @@ def read_pin_directions(paths):
     return pins
 
 
-def read_netlist(path, module):
-    """Ports, instances and net aliases of one flat module."""
+def read_netlist(path, module, ranges=None):
+    """Ports, instances and net aliases of one flat module, and the bounds of its buses."""
     with open(path) as handle:
         text = handle.read()
     start = re.search(r"^\s*module\s+" + re.escape(module) + r"\b", text, re.M)
@@ -69,16 +69,19 @@ def read_netlist(path, module):
         end = tokens.index(";", position)
         words = tokens[position:end]
         position = end + 1
-        if head in ("input", "output", "inout"):
+        if head in ("input", "output", "inout", "wire", "supply0", "supply1", "tri"):
             width = 1
-            if re.fullmatch(r"\[\d+:\d+\]", words[1]):
+            if len(words) > 1 and re.fullmatch(r"\[\d+:\d+\]", words[1]):
                 high, low = (int(value) for value in words[1][1:-1].split(":"))
                 width = abs(high - low) + 1
-            ports[words[-1]] = (head, width)
+                if ranges is not None:
+                    for name in words[2:]:
+                        if name != ",":
+                            ranges[name] = (high, low)
+            if head in ("input", "output", "inout"):
+                ports[words[-1]] = (head, width)
         elif head == "assign":
             aliases.append((join_net(words[1:words.index("=")]), join_net(words[words.index("=") + 1:])))
-        elif head in ("wire", "supply0", "supply1", "tri"):
-            continue
         else:
             master, name = words[0], words[1]
             connections = {}
@@ -97,12 +100,93 @@ def read_netlist(path, module):
                                 break
                         closing += 1
                     inner = words[index + 3:closing]
-                    connections[pin] = join_net(inner) if inner and "{" not in inner else None
+                    if ranges is not None:
+                        connections[pin] = expand_bits(inner, ranges)
+                    else:
+                        connections[pin] = join_net(inner) if inner and "{" not in inner else None
                     index = closing + 1
                 else:
                     index += 1
             instances[name] = (master, connections)
     return ports, instances, aliases
+
+
+def expand_bits(words, ranges):
+    """Bit nets of a connection, most significant first, None for a constant bit."""
+    words = [word for word in words if word not in ("{", "}")]
+    bits = []
+    groups = []
+    for word in words:
+        if word == ",":
+            continue
+        if word.startswith("[") and groups:
+            groups[-1].append(word)
+        else:
+            groups.append([word])
+    for group in groups:
+        name = group[0]
+        if re.fullmatch(r"\d+'[bhd][0-9a-fA-FxXzZ_]+|\d+", name):
+            size = int(name.split("'")[0]) if "'" in name else 1
+            bits += [None] * size
+        elif len(group) == 2 and ":" in group[1]:
+            high, low = (int(value) for value in group[1][1:-1].split(":"))
+            step = -1 if high >= low else 1
+            bits += [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+        elif len(group) == 2:
+            bits.append(name + group[1])
+        elif name in ranges:
+            high, low = ranges[name]
+            step = -1 if high >= low else 1
+            bits += [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+        else:
+            bits.append(name)
+    return bits
+
+
+def flatten(top, part_module, part):
+    """Instances and aliases of the block with every part instance's contents under its name."""
+    top_instances, top_aliases = top
+    part_ports, part_ranges, part_instances, part_aliases = part
+    instances = {}
+    aliases = [(left, right) for left, right in top_aliases]
+    copies = []
+    for name, (master, connections) in top_instances.items():
+        if master != part_module:
+            instances[name] = (master, {pin: bits[0] if bits and len(bits) == 1 else None
+                                        for pin, bits in connections.items()})
+            continue
+        copies.append(name)
+        outside = {}
+        for port, bits in connections.items():
+            if not bits:
+                continue
+            high, low = part_ranges.get(port, (0, 0))
+            width = abs(high - low) + 1
+            if len(bits) != width:
+                raise SystemExit(f"scan_shift: FAIL: {name}.{port} takes {len(bits)} bits, "
+                                 f"{part_module} has {width}")
+            if port not in part_ranges:
+                outside[port] = bits[0]
+                continue
+            step = -1 if high >= low else 1
+            for bit, net in zip(range(high, low + step, step), bits):
+                outside[f"{port}[{bit}]"] = net
+
+        def local(net, name=name, outside=outside):
+            if net is None:
+                return None
+            if net in outside:
+                return outside[net]
+            return f"{name}/{net}"
+
+        for inner, (master, pins) in part_instances.items():
+            instances[f"{name}/{inner}"] = (master, {pin: local(bits[0]) if bits and len(bits) == 1 else None
+                                                    for pin, bits in pins.items()})
+        for left, right in part_aliases:
+            left, right = local(left), local(right)
+            if left and right:
+                aliases.append((left, right))
+    return instances, aliases, copies
 
 
 def join_net(words):
@@ -279,6 +363,48 @@ def write_cell_models(path, model_dir, masters, local_models):
     return written, missing
 
 
+def write_block_bench(template, path, module, ports, count):
+    """The slice's bench with the block's ports in place of the slice's."""
+    with open(template) as handle:
+        text = handle.read()
+    fixed = {"core_clk", "core_rst_n", "scan_en", "scan_in", "scan_out"}
+    declarations = ["  // Word clocks and resets of every slice, from the bench's pair",
+                    "  // Functional inputs, changed at random while shifting"]
+    word_lines, input_lines, output_lines, shakes = [], [], [], []
+    for name, (direction, width) in ports.items():
+        if name in fixed:
+            continue
+        kind = re.fullmatch(r"phy\d+_(rx|tx)_(clk|rst_n)", name)
+        bus = f"[{width - 1}:0] " if width > 1 else ""
+        if kind and direction == "input":
+            word_lines.append(f"  wire {name} = phy_{kind.group(1)}_{kind.group(2)};")
+        elif direction == "input":
+            input_lines.append(f"  logic {bus}{name};")
+            for low in range(0, width, 32):
+                size = min(32, width - low)
+                target = f"{name}[{low + size - 1}:{low}]" if width > 1 else name
+                shakes.append(f"    {target} = {size}'($urandom);")
+        else:
+            output_lines.append(f"  wire {bus}{name};")
+    ports_text = "\n".join([declarations[0], *word_lines, "", declarations[1], *input_lines, "",
+                            "  // Functional outputs, left open", *output_lines, "", f"  {module} dut (.*);"])
+    shake_text = "\n".join(shakes)
+    replacements = [
+        (r"^// Scan shift through the slice netlist$", lambda match: f"// Scan shift through the {module} netlist"),
+        (r"^  localparam int CHAINS = \d+;$", lambda match: f"  localparam int CHAINS = {count};"),
+        (r"^  // Functional inputs, changed at random while shifting\n.*?^  c2c_slice dut \(\.\*\);$",
+         lambda match: ports_text),
+        (r"(^  task automatic shake_inputs\(\);\n).*?(^  endtask$)",
+         lambda match: match.group(1) + shake_text + "\n" + match.group(2)),
+    ]
+    for pattern, replacement in replacements:
+        text, found = re.subn(pattern, replacement, text, count=1, flags=re.M | re.S)
+        if found != 1:
+            raise SystemExit(f"scan_shift: FAIL: {template} has no place for the block's ports ({pattern[:40]})")
+    with open(path, "w") as out:
+        out.write(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default="build/c2c_slice/3_place.v")
@@ -288,6 +414,9 @@ def main():
                         help="simulator command that takes a file list as its last argument, then plusargs")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
+    parser.add_argument("--part", help="netlist of the hardened part that the block netlist instantiates")
+    parser.add_argument("--part-module", default="c2c_slice")
+    parser.add_argument("--part-count", type=int, help="instances of the part that the block must hold")
     parser.add_argument("--trace-only", action="store_true", help="trace the chains and stop")
     args = parser.parse_args()
     began = time.time()
@@ -298,13 +427,26 @@ def main():
     # Read the netlist and the pin directions
     lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs += [os.path.join(args.platform, "lef", name + ".lef") for name in ("fakeregfile_128x64", "fakeregfile_64x64")]
-    for path in lefs + [args.netlist]:
+    for path in lefs + [args.netlist] + ([args.part] if args.part else []):
         if not os.path.isfile(path):
             log(f"FAIL: {path} is missing")
             return 1
     log(f"reading {args.netlist}")
     directions = read_pin_directions(lefs)
-    ports, instances, aliases = read_netlist(args.netlist, args.module)
+    if args.part:
+        top_ranges = {}
+        ports, top_instances, top_aliases = read_netlist(args.netlist, args.module, top_ranges)
+        log(f"reading {args.part}")
+        part_ranges = {}
+        part_ports, part_instances, part_aliases = read_netlist(args.part, args.part_module, part_ranges)
+        instances, aliases, copies = flatten((top_instances, top_aliases), args.part_module,
+                                             (part_ports, part_ranges, part_instances, part_aliases))
+        log(f"{len(copies)} instances of {args.part_module}: {' '.join(copies)}")
+        if args.part_count is not None and len(copies) != args.part_count:
+            log(f"FAIL: {len(copies)} instances of {args.part_module}, expected {args.part_count}")
+            return 1
+    else:
+        ports, instances, aliases = read_netlist(args.netlist, args.module)
     netlist = Netlist(instances, aliases, directions)
     unknown = sorted({master for master, _ in instances.values() if master not in directions})
     log(f"{len(instances)} instances, {len(aliases)} assignments, {len(unknown)} masters without a LEF "
@@ -348,9 +490,16 @@ def main():
         log(f"FAIL: no model for {', '.join(missing[:5])}")
         return 1
     log(f"wrote {models} with {written} cell models")
+    bench = os.path.join(HERE, "scan_shift_tb.sv")
+    sources = [args.netlist]
+    if args.part:
+        bench = os.path.join(args.out, "scan_shift_tb.sv")
+        write_block_bench(os.path.join(HERE, "scan_shift_tb.sv"), bench, args.module, ports, count)
+        log(f"wrote {bench} for {args.module} with {count} chains")
+        sources = [args.part, args.netlist]
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as out:
-        for path in [models, *LOCAL_MODELS, args.netlist, os.path.join(HERE, "scan_shift_tb.sv")]:
+        for path in [models, *LOCAL_MODELS, *sources, bench]:
             out.write(os.path.abspath(path) + "\n")
 
     # Simulate, all chains at once. A falling-edge flop behind a rising-edge
