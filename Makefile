@@ -110,7 +110,8 @@ check-slack: place-top-slack
 # Routed slack and router faults of both levels against the open items
 .PHONY: check-route
 check-route:
-	python3 scripts/check_route.py signoff/pending slice $(SLICE_DIR)/5_eco.log top $(BUILD)/c2c_top/6_route.log
+	python3 scripts/check_route.py --slices top=6 --slices top8=8 signoff/pending slice $(SLICE_DIR)/5_eco.log \
+	  top $(BUILD)/c2c_top/6_route.log top8 $(BUILD)/c2c_top8/6_route.log
 
 # Models, bench and CI
 
@@ -121,26 +122,34 @@ model:
 bench:
 	signoff run signoff/c2c_slice.toml --only design,bench --out $(BUILD)/bench/c2c_slice
 	signoff run signoff/c2c_top.toml --only design,bench --out $(BUILD)/bench/c2c_top
+	signoff run signoff/c2c_top8.toml --only design,bench --out $(BUILD)/bench/c2c_top8
 
 ci:
 	bash scripts/ci.sh
 
-# Every level from the sources to GDS, the whole sign-off of each level
-# (slice first), then the project's own checks. Outside CI. A recorded run
-# passes SIGNOFF_FLAGS=--record; the command takes --release only without
-# --record, so the release runs follow as runs of their own.
+# Every level from the sources to GDS, the slice once and both blocks, the
+# whole sign-off of each level (slice first), then the project's own checks
+# of both blocks. Outside CI. A recorded run passes SIGNOFF_FLAGS=--record;
+# the command takes --release only without --record, so the release runs
+# follow as runs of their own.
 SIGNOFF_FLAGS ?=
+OWN_CHECKS := flat-timing counter-latency check-targets scan-shift scan-shift-top reset-x equivalence ir-slice ir-top \
+  check-views check-ports cell-classes reset-sweep handoff
+OWN_CHECKS8 := flat-timing8 counter-latency8 check-targets8 scan-shift-top8 reset-x8 equivalence-top8 ir-top8 \
+  check-ports8 cell-classes8 reset-sweep8 handoff8
 .PHONY: signoff
 signoff: ci-flow
 	@status=0; \
 	signoff run signoff/c2c_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/c2c_slice || status=1; \
 	signoff run signoff/c2c_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/c2c_top || status=1; \
-	$(MAKE) -k flat-timing counter-latency check-targets scan-shift reset-x equivalence ir-slice ir-top \
-	  check-views check-ports cell-classes reset-sweep handoff || status=1; \
+	signoff run signoff/c2c_top8.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/c2c_top8 || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS8) || status=1; \
 	exit $$status
 
 # The flow at full size through routing and the hand-off views, both levels
-CI_FLOW_TARGETS := synth slice-place slice-cts slice-route slice-eco slice-final top-place top-route top-final
+CI_FLOW_TARGETS := synth slice-place slice-cts slice-route slice-eco slice-final top-place top-route top-final \
+  top8-place top8-route top8-final
 -include flow/top/top.mk
 -include flow/slice/backend.mk
 
