@@ -32,7 +32,7 @@ SLICE_CONSTRAINTS := $(SLICE_SDC) constraints/c2c_slice_common.sdc
 TOP_SDC := $(or $(wildcard constraints/c2c_top_func.sdc),-)
 TOP_CONSTRAINTS := $(wildcard constraints/c2c_top_*.sdc)
 TOP8_SDC := $(or $(wildcard constraints/c2c_top8_func.sdc),-)
-TOP8_CONSTRAINTS := $(wildcard constraints/c2c_top8_*.sdc)
+TOP8_CONSTRAINTS := $(wildcard constraints/c2c_top8_*.sdc) constraints/c2c_top_common.sdc
 
 $(SYNTH_DIR)/rtl.f: FORCE | $(SYNTH_DIR)
 	@printf '%s\n' $(RTL) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

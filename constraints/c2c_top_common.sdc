@@ -1,7 +1,4 @@
-# c2c_top constraints shared by both modes
-
-# Slices of the strip, west to east
-set slices {0 1 2 3 4 5}
+# Block constraints shared by both modes and both slice counts
 
 # Core clock, from the spine's north pin
 create_clock -name core_clk -period $core_period [get_ports core_clk]

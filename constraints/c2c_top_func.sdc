@@ -3,6 +3,9 @@
 set core_period 678
 set word_period 1204.7
 
+# Slices of the strip, west to east
+set slices {0 1 2 3 4 5}
+
 # The layout flow sets scan_en_free, so that repair also sees the shift paths
 if {![info exists scan_en_free]} {
   # scan_en is 0 whenever the functional clocks run

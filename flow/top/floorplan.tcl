@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] libs.tcl]
 # Read the design
 read_lef $::env(TOP_SLICE_LEF)
 read_verilog $::env(TOP_NETLIST)
-link_design c2c_top
+link_design $design
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] libs.tcl]
 read_db $results/3_pins.odb
 set scan_en_free 1
-read_sdc constraints/c2c_top_func.sdc
+read_sdc $design_sdc
 source $platform/setRC.tcl
 
 # Estimate the tree's wires as M6, where it runs, not as the platform's clock wire
@@ -35,8 +35,8 @@ proc box_x {box} {
 # Order each side's slices by their position from the spine
 set slice_count [array size slice]
 set west_count [expr {$slice_count / 2}]
-if {$west_count != 3} {
-  error "htree: the tree is laid out for three slices a side, found $west_count"
+if {$west_count ni {3 4}} {
+  error "htree: the tree is laid out for three or four slices a side, found $west_count"
 }
 set side_slices(west) {}
 set side_slices(east) {}
@@ -49,7 +49,7 @@ for {set number 0} {$number < $slice_count} {incr number} {
 }
 
 # The root stands in the middle of the spine, the branch buffers in the
-# channels between positions 0 and 1 and between positions 1 and 2
+# channels between neighbouring positions
 set west_inner [lindex $side_slices(west) 0]
 set east_inner [lindex $side_slices(east) 0]
 set root_x [expr {([microns [[$slice($west_inner) getBBox] xMax]] + [microns [[$slice($east_inner) getBBox] xMin]]) / 2}]
@@ -61,11 +61,18 @@ proc channel_x {left right} {
   expr {([lindex $edges 1] + [lindex $edges 2]) / 2}
 }
 foreach side {west east} {
-  lassign $side_slices($side) position0 position1 position2
-  set inner_x($side) [channel_x $position0 $position1]
-  set outer_x($side) [channel_x $position1 $position2]
+  set channels($side) {}
+  for {set position 1} {$position < $west_count} {incr position} {
+    lappend channels($side) [channel_x [lindex $side_slices($side) [expr {$position - 1}]] \
+      [lindex $side_slices($side) $position]]
+  }
+  set inner_x($side) [lindex $channels($side) 0]
+  set outer_x($side) [lindex $channels($side) end]
+  if {$west_count == 4} {
+    set middle_x($side) [lindex $channels($side) 1]
+  }
 }
-set slice_pitch [expr {abs($outer_x(east) - $inner_x(east))}]
+set slice_pitch [expr {abs([lindex $channels(east) 1] - $inner_x(east))}]
 
 # The tree runs five um below the taps, which are on the slices' north edges
 set tree_y [expr {[microns [[$slice($east_inner) getBBox] yMax]] - 5.0}]
@@ -133,13 +140,6 @@ proc spread {values} {
   expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
 }
 
-# Build the tree. On each side the inner buffer in the channel between
-# positions 0 and 1 drives those two taps, and the outer buffer in the
-# channel between positions 1 and 2 drives the last, each over half a slice
-# pitch. The root drives the outer buffer straight and the inner one through
-# a turn buffer half a pitch below it in the spine. The turn's detour down
-# and back makes up the pitch by which the inner channel is nearer, so every
-# root-to-tap path has the same wire.
 # The tree takes SLVT buffers: in RVT its stages and 500 um of wire take
 # far more than the 250 ps that the clock budget gives it.
 set tree_buffer BUFx16f_ASAP7_75t_SL
@@ -151,19 +151,46 @@ foreach iterm $sinks {
 }
 set root_out [add_buffer htree_root $tree_buffer $root_x $tree_y $clock_net]
 set tree_nets [list $clock_net $root_out]
-set turn_y [expr {$tree_y - $slice_pitch / 2}]
-foreach side {west east} {
-  set sign [expr {$side eq "west" ? -1 : 1}]
-  lassign $side_slices($side) position0 position1 position2
-  set outer_out [add_buffer htree_${side}_outer $tree_buffer $outer_x($side) $tree_y $root_out]
-  $tap($position2) connect $outer_out
-  # The two turn buffers stand side by side; what one's offset adds to the
-  # leg down it takes off the leg out
-  set turn_out [add_buffer htree_${side}_turn $tree_buffer [expr {$root_x + $sign * 1.0}] $turn_y $root_out]
-  set inner_out [add_buffer htree_${side}_inner $tree_buffer $inner_x($side) $tree_y $turn_out]
-  $tap($position0) connect $inner_out
-  $tap($position1) connect $inner_out
-  lappend tree_nets $outer_out $turn_out $inner_out
+if {$west_count == 3} {
+  # Build the three-a-side tree. On each side the inner buffer in the
+  # channel between positions 0 and 1 drives those two taps, and the outer
+  # buffer in the channel between positions 1 and 2 drives the last, each
+  # over half a slice pitch. The root drives the outer buffer straight and
+  # the inner one through a turn buffer half a pitch below it in the spine.
+  # The turn's detour down and back makes up the pitch by which the inner
+  # channel is nearer, so every root-to-tap path has the same wire.
+  set turn_y [expr {$tree_y - $slice_pitch / 2}]
+  foreach side {west east} {
+    set sign [expr {$side eq "west" ? -1 : 1}]
+    lassign $side_slices($side) position0 position1 position2
+    set outer_out [add_buffer htree_${side}_outer $tree_buffer $outer_x($side) $tree_y $root_out]
+    $tap($position2) connect $outer_out
+    # The two turn buffers stand side by side; what one's offset adds to the
+    # leg down it takes off the leg out
+    set turn_out [add_buffer htree_${side}_turn $tree_buffer [expr {$root_x + $sign * 1.0}] $turn_y $root_out]
+    set inner_out [add_buffer htree_${side}_inner $tree_buffer $inner_x($side) $tree_y $turn_out]
+    $tap($position0) connect $inner_out
+    $tap($position1) connect $inner_out
+    lappend tree_nets $outer_out $turn_out $inner_out
+  }
+} else {
+  # Build the four-a-side tree as a full binary tree. The root drives the
+  # middle buffer in the channel between positions 1 and 2 on each side.
+  # That drives the inner and outer buffers one slice pitch either way, in
+  # the channels between positions 0 and 1 and between 2 and 3, and each of
+  # these drives the taps of its two neighbours over half a pitch. Every
+  # root-to-tap path has the same wire and the same loads.
+  foreach side {west east} {
+    lassign $side_slices($side) position0 position1 position2 position3
+    set middle_out [add_buffer htree_${side}_middle $tree_buffer $middle_x($side) $tree_y $root_out]
+    set inner_out [add_buffer htree_${side}_inner $tree_buffer $inner_x($side) $tree_y $middle_out]
+    set outer_out [add_buffer htree_${side}_outer $tree_buffer $outer_x($side) $tree_y $middle_out]
+    $tap($position0) connect $inner_out
+    $tap($position1) connect $inner_out
+    $tap($position2) connect $outer_out
+    $tap($position3) connect $outer_out
+    lappend tree_nets $middle_out $inner_out $outer_out
+  }
 }
 
 # Stand in for the slice's clock tree root at every tap while the slice
@@ -195,36 +222,42 @@ foreach net $tree_nets {
   assign_ndr -ndr clock_tree -net [$net getName]
 }
 
-# Size the inner and outer buffers against each other for equal arrival,
-# because the inner one carries two taps and the turn buffer's stage
+# Size the inner and outer buffers of the three-a-side tree against each
+# other for equal arrival, because the inner one carries two taps and the
+# turn buffer's stage. The full binary tree is balanced as built.
 set_propagated_clock [all_clocks]
-set candidates {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
-  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set best_spread [spread [tap_arrivals]]
 puts [format "htree: spread %.1f ps with %s throughout" $best_spread $tree_buffer]
-foreach pass {1 2} {
-  foreach role {outer inner turn} {
-    set chosen [[[$block findInst htree_west_$role] getMaster] getName]
-    foreach candidate $candidates {
+if {$west_count == 3} {
+  set candidates {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  foreach pass {1 2} {
+    foreach role {outer inner turn} {
+      set chosen [[[$block findInst htree_west_$role] getMaster] getName]
+      foreach candidate $candidates {
+        foreach side {west east} {
+          set inst [$block findInst htree_${side}_$role]
+          $inst swapMaster [$db findMaster $candidate]
+          place_at $inst [box_x [$inst getBBox]] [microns [[$inst getBBox] yMin]]
+        }
+        set candidate_spread [spread [tap_arrivals]]
+        if {$candidate_spread < $best_spread - 0.05} {
+          set best_spread $candidate_spread
+          set chosen $candidate
+        }
+      }
       foreach side {west east} {
         set inst [$block findInst htree_${side}_$role]
-        $inst swapMaster [$db findMaster $candidate]
+        $inst swapMaster [$db findMaster $chosen]
         place_at $inst [box_x [$inst getBBox]] [microns [[$inst getBBox] yMin]]
       }
-      set candidate_spread [spread [tap_arrivals]]
-      if {$candidate_spread < $best_spread - 0.05} {
-        set best_spread $candidate_spread
-        set chosen $candidate
-      }
-    }
-    foreach side {west east} {
-      set inst [$block findInst htree_${side}_$role]
-      $inst swapMaster [$db findMaster $chosen]
-      place_at $inst [box_x [$inst getBBox]] [microns [[$inst getBBox] yMin]]
     }
   }
+  set roles {turn inner outer}
+} else {
+  set roles {middle inner outer}
 }
-foreach role {turn inner outer} {
+foreach role $roles {
   puts "htree: $role buffers [[[$block findInst htree_west_$role] getMaster] getName]"
 }
 
@@ -250,6 +283,15 @@ puts [format "htree: tap arrivals %s ps, mean %.1f, spread %.1f" \
 set spine_leaf 60.0
 set spine_target [expr {$tap_mean + $slice_latency - $spine_leaf}]
 set return_x [expr {$inner_x(east) - 2.0}]
+if {$west_count == 4} {
+  # Put the branch's first buffer in the east middle channel, so that its
+  # way out and back holds 694 um of the tree's wire against the taps' 611.
+  # In the inner channel it held 348, and the spine's registers came 10 ps
+  # before the slices' at FF while they matched at SS. Hung on the middle
+  # buffer's net beside the inner buffer, it kept step at both corners, but
+  # its pin made the routed east inner taps 13 ps late.
+  set return_x [expr {$middle_x(east) - 2.0}]
+}
 set spine_net [add_buffer htree_spine_return $tree_buffer $return_x [expr {$tree_y - 2.0}] $root_out]
 assign_ndr -ndr clock_tree -net [$spine_net getName]
 lappend tree_nets $spine_net

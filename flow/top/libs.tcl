@@ -1,6 +1,8 @@
 # Top views
 
 set results $::env(TOP_BUILD)
+set design [expr {[info exists ::env(TOP_DESIGN)] ? $::env(TOP_DESIGN) : "c2c_top"}]
+set design_sdc constraints/${design}_func.sdc
 if {![info exists top_corners]} {
   source flow/common/kit.tcl
 

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] libs.tcl]
 read_db $results/4_htree.odb
 set scan_en_free 1
-read_sdc constraints/c2c_top_func.sdc
+read_sdc $design_sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M6
 set_routing_layers -signal M2-M7
@@ -45,10 +45,10 @@ source flow/common/scan_swap.tcl
 # Place the spine, the port buffers and the tie cells around the fixed tree
 global_placement -timing_driven -density 0.6
 
-# Stitch the spine's flops into the top's own chain, bit 18 of the scan
-# ports, by location
+# Stitch the spine's flops into the top's own chain by location. It is
+# the last scan bit, after three chains a slice.
 set chain_clocks {core_clk}
-set first_chain 18
+set first_chain [expr {3 * [llength [get_cells -filter "ref_name == c2c_slice" *]]}]
 source flow/common/scan_stitch.tcl
 
 # Move the port buffer of each scan output beside its pin at the spine and

@@ -4,7 +4,7 @@ set top_corners {slow fast}
 source [file join [file dirname [info script]] libs.tcl]
 read_db $results/5_place.odb
 set scan_en_free 1
-read_sdc constraints/c2c_top_func.sdc
+read_sdc $design_sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M6
 set_dont_use [concat $dont_use_cells {*_SL}]
@@ -68,7 +68,7 @@ proc mean {values} {
 set_opt_config -area_per_period 10
 
 # Read the constraints again, so that port budgets follow the built tree
-read_sdc constraints/c2c_top_func.sdc
+read_sdc $design_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage tree
