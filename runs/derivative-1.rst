@@ -77,3 +77,80 @@ mW, so each slice counts at 53.16 mW at the top of both blocks. The bench in
 that run is the six-slice bench of that commit, so the position-3 tap of the
 compare register was not reached there; the eight-slice block's bench
 reaches it.
+
+Both blocks on the new slice (top-route-22, top8-route-1 to top8-route-5)
+-------------------------------------------------------------------------
+
+The top flow now builds both blocks from the same scripts. The eight-slice
+H-tree is a full binary tree, so every root-to-tap path has the same wire by
+construction (609.6 to 612.6 um planned, 611.1 um derived). The open
+question was the spine's branch, which must copy a tap's wire so that the
+spine's registers track the slices' between SS and FF. Four places for its
+first buffer were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first buffer of the spine's branch
+     - spine against the slices, SS / FF (ps)
+     - routed tap spread (ps)
+     - hold buffers
+   * - ``top8-route-1``
+     - root net, inner channel
+     - +0.8 / -10.0
+     - n/m
+     - 7,561
+   * - ``top8-route-3``
+     - east middle net, beside the inner buffer
+     - +4.2 / +6.5
+     - 13.5
+     - 3,194
+   * - ``top8-route-4``
+     - east middle net, beside the middle buffer
+     - +18.6 / +23.9
+     - 3.0
+     - 6,351, hold repair at its buffer limit
+   * - ``top8-route-5``
+     - root net, middle channel
+     - -4.0 / +9.4
+     - 5.3
+     - 5,328
+
+``top8-route-5`` keeps the tap spread well inside its 20 ps and was kept.
+About 4,500 of its hold buffers stand on the receive stream outputs, because
+the spine's registers arrive about 8 ps after the slices' at FF and the
+chain's stages are about 18 ps apart, so no stage brings both corners
+closer. ``top8-route-3`` had fewer hold buffers but a spread of 13.5 ps.
+The hold buffers take 2.31% of the eight-slice block's cell area against the
+7% target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``c2c_top`` (``top-route-22``)
+     - ``c2c_top8`` (``top8-route-5``)
+   * - die (um)
+     - 1,032.75 x 139.32
+     - 1,378.19 x 139.32
+   * - placed WNS, ideal clocks (ps)
+     - -68.8
+     - -68.8
+   * - after global route and repair, setup / hold (ps)
+     - +33.9 / +12.7
+     - +1.9 / +11.2
+   * - extracted, setup / hold at FF (ps)
+     - +33.0 / +10.9
+     - +13.9 / +13.1
+   * - router violations, overflow
+     - 0, none
+     - 0, none
+   * - hold buffers
+     - 1,349
+     - 5,328
+
+Both blocks were rebuilt from commit ``1112415`` with every stage redone, and
+gave the same setup and hold figures again (the hold buffer counts are from
+the runs as first made). The routed pictures are
+``c2c_top_route.png`` and ``c2c_top8_route.png`` with their spines.
