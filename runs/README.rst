@@ -681,10 +681,123 @@ slice after the stage, without macros.
      - n/m
      - n/m
      - n/m
+   * - ``route-15``
+     - slice
+     - 499cf2c
+     - position strap, stream budgets 420/470 ps: crowded CRC column
+     - -3.2
+     - -4.2
+     - +10.0
+     - 0
+     - 676 (117 after repair)
+     - n/m
+   * - ``route-16``
+     - slice
+     - 59522fb
+     - CRC check padded by three sites; outline drifted to 160.758 x 134.190 um
+     - +0.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - n/m
+   * - ``route-17``
+     - slice
+     - a26e9ea
+     - outline held at 160.812 x 134.460 um
+     - +0.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 8,783
+   * - ``signoff-slice-7``
+     - slice
+     - a26e9ea (layout of route-17)
+     - whole sign-off, --record: PASS (28 checks)
+     - +12.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,783
+   * - ``top-route-22``
+     - top
+     - 1112415
+     - six slices on route-17
+     - +33.0
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``top8-route-1``
+     - top8
+     - before 1112415
+     - eight slices; spine branch from the root through the inner channel
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``top8-route-3``
+     - top8
+     - before 1112415
+     - spine branch beside the east inner buffer: tap spread 13.5 ps
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``top8-route-4``
+     - top8
+     - before 1112415
+     - spine branch beside the east middle buffer: spine 18.6 ps late at SS
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``top8-route-5``
+     - top8
+     - 1112415
+     - spine branch from the root through the middle channel
+     - +13.9
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat-14``
+     - block
+     - 1112415
+     - flat timing of c2c_top on top-route-22 and route-17
+     - +15.2
+     - n/m
+     - +8.0 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``flat8-1``
+     - block8
+     - 1112415
+     - flat timing of c2c_top8 on top8-route-5 and route-17
+     - +15.2
+     - n/m
+     - +3.2 (FF)
+     - n/m
+     - n/m
+     - n/m
 
 Records
 -------
 
+* ``derivative-1.rst``: the slice with the position strap and its sign-off,
+  and both blocks on it (``route-15`` to ``route-17``, ``signoff-slice-7``,
+  ``top-route-22``, ``top8-route-1`` to ``top8-route-5``).
 * ``synth-1.rst``: the trial synthesis and the slice count.
 * ``place.rst``: slice placement, density and the ring hop.
 * ``top-place.rst``: the six-slice top, its tree and its interfaces.
@@ -718,8 +831,9 @@ Records
   to ``flat-8``).
 
 The layout pictures ``c2c_slice_place.png`` and ``c2c_top_place.png`` are from
-``place-7`` and ``top-place-7``, ``c2c_slice_route.png`` from ``route-14``, and
-``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-20``; they
+``place-7`` and ``top-place-7``, ``c2c_slice_route.png`` from ``route-14``,
+``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-22``, and
+``c2c_top8_route.png`` and ``c2c_top8_route_spine.png`` from ``top8-route-5``; they
 are drawn by ``flow/common/picture.tcl`` and ``flow/top/image.tcl``. ``signoff.csv`` holds the main
 figures of the last recorded sign-off run of each level, as the sign-off
 command's ``--record`` option writes them.

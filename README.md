@@ -1,133 +1,133 @@
 # Lynton-C2C
 
 Lynton-C2C is the chip-to-chip link subsystem of a tensor inference
-accelerator, in ASAP7. Six hardened link slices (`c2c_slice`) stand in one row,
-three on each side of a spine (`c2c_spine`) that holds the schedule counter and
-the configuration decoder. Each slice serves one link of four PHY lanes each
-way: it locks, deskews, descrambles, corrects and checks 384-byte frames,
-buffers them in eight two-clock register files, and releases each 320-byte
-vector on a 256-bit stream in exactly the core cycle that its schedule tag
-names. Transmit mirrors this. The core clock is 1.475 GHz (678 ps), the PHY
-word clocks 830.08 MHz.
+accelerator, in ASAP7. Hardened link slices (`c2c_slice`) stand in one row on
+both sides of a spine that holds the schedule counter and the configuration
+decoder. Each slice serves one link of four PHY lanes each way: it locks,
+deskews, descrambles, corrects and checks 384-byte frames, buffers them in
+eight two-clock register files, and releases each 320-byte vector on a
+256-bit stream in exactly the core cycle that its schedule tag names.
+Transmit mirrors this. The core clock is 1.475 GHz (678 ps), the PHY word
+clocks 830.08 MHz.
 
-![routed block: six slices around a 15.6 um spine, with the H-tree on M6 and M7](runs/c2c_top_route.png)
+Two blocks use one hardened slice:
 
-Release 1.1 is commit `8f4922e` (notes in `doc/release-1.1.rst`): both
-levels are `SIGNOFF PASS` under the sign-off command's release bars, built
-from one clean checkout with an empty build folder. Release 1.0 is commit
-`7e727f0` (`doc/release-1.0.rst`); no release tag is in the repository. The
-layouts are the routed slice `route-14` and the routed block `top-route-20`
-(`runs/closure-3.rst`); the routed slice is in `runs/c2c_slice_route.png`,
-the spine in `runs/c2c_top_route_spine.png`.
+| block | slices | design file | sign-off configuration | die |
+|---|---|---|---|---|
+| `c2c_top8` | 8, four each side of the spine | `designs/c2c_top8.json` | `signoff/c2c_top8.toml` | 1,378.19 x 139.32 um |
+| `c2c_top` | 6, three each side | `design.json` | `signoff/c2c_top.toml` | 1,032.75 x 139.32 um |
+
+The chip has two subsystems and sixteen links, so it takes two `c2c_top8`.
+The slice (`designs/c2c_slice.json`, `signoff/c2c_slice.toml`) ties its
+position in the row on the strap `slice_position[1:0]`, so the same GDS
+stands at any of positions 0 to 3 from the spine.
+
+![routed eight-slice block: eight slices around a 15.6 um spine, with the H-tree on M6 and M7](runs/c2c_top8_route.png)
+
+Release 1.1 is commit `8f4922e` (`doc/release-1.1.rst`): the six-slice
+block and its slice, both `SIGNOFF PASS` under the release bars. It stays
+buildable from its commit. Release 1.0 is commit `7e727f0`
+(`doc/release-1.0.rst`); no release tag is in the repository. Release 2.0,
+with both blocks, has not been built: no clean-checkout build and no run
+under the release bars has been made of the present tree.
 
 ## Status
 
-Both levels are routed without a router violation, streamed to GDS and signed
-off by the sign-off command (version 1.6d), from the release build of
-`8f4922e` (`doc/release-1.1.rst` gives its steps):
+The present layouts are the routed slice `route-17` and the routed blocks
+`top-route-22` and `top8-route-5` (`runs/derivative-1.rst`), made in the
+working build folder from commits `a26e9ea` (slice) and `1112415` (blocks).
+The sign-off command is version 1.6d.
 
-- The slice: `SIGNOFF PASS` in its run with `--record` (`signoff-slice-6`, 28
-  checks) and under the release bars (`release-slice-2`, 29 checks). Setup
-  +21.5 ps at SS, hold +9.5 ps, static drop 0.368% on VDD and 0.372% on VSS
-  against its 0.5% share.
-- The top: `SIGNOFF PASS` in its run with `--record` (`signoff-top-6`, 29
-  checks, `levels` and DRC on 292 sampled windows among them) and under the
-  release bars (`release-top-2`, 30 checks). Setup +26.9 ps, hold
-  +12.7 ps, static drop 2.149% on VDD and 1.808% on VSS against its 2.5%
-  share, with each slice at 52.80 mW, its logic power in its own run plus the
-  requirements' 1.5 mW for each of its 16 register files.
-- Flat timing of the whole block (`flat-13`) meets setup at SS (+21.0 ps)
-  and hold at FF (+10.2 ps) in the functional and shift modes.
+- The slice: `SIGNOFF PASS` with `--record` (`signoff-slice-7`, 28 checks),
+  run from a clean worktree of `a26e9ea`. Setup +12.1 ps at SS, hold
+  +9.9 ps, static drop 0.372% against its 0.5% share, 130.68 mW.
+- The eight-slice block: TOP8_STATUS
+- The six-slice block: not signed off again on the new slice. Its layout
+  routes with setup +33.0 ps and hold +10.9 ps in the flow, and every own
+  check below passes on it; the whole sign-off run has not been made.
 
-The project's own checks pass on the same build: counter latency, layout
-targets, scan shift, reset-x, the reset sweep, equivalence, the static drop
-of both levels flat (0.963% on VDD against 3%, `drop-5`), views, ports,
-cell classes, the placed and routed slack checks and the hand-off with its
-check. `runs/signoff.csv` holds the recorded figures of both levels.
-A clean-clone CI run of `8f4922e` passed 16 of 16 steps, and its rebuilt
-slice and block layouts have the same checksums as the release build's. The
-commits after `8f4922e` add the long mutant run, the mutant proof scripts
-and documents; in that clone the sign-off command's lock, design, bench,
-mutant and coverage checks pass on `569686f` (top: bench 26 of 26, mutants
-28 of 30 and 17 of 20, coverage 100%; slice: lock, design and bench).
+Flat timing of both levels meets setup at SS and hold at FF in the
+functional and shift modes in both blocks: +4.5 ps and +3.2 ps in
+`c2c_top8` (`flat8-1`), +4.5 ps and +8.0 ps in `c2c_top` (`flat-14`); the
+worst setup path is inside a slice on its receive word clock in both. The
+project's own checks pass on both blocks: counter latency (four stages in
+every slice, position 3 included), layout targets, scan shift through every
+chain (25 and 19), reset-x, the reset sweeps, equivalence, the static drop,
+ports, cells by class and the placed and routed slack checks. The hand-off
+views of both blocks build, and their check fails only where it compares the
+sources against the commit that the build read (the build was made before
+the flow's last commit); it has not been rerun since.
 
-The static drop depends strongly on the register files' power. The slice's
-own run keeps the kit Liberty's 6.33 mW per register file; at that power the
-top would read 5.30% on VDD in the sign-off command (`signoff-top-5`) and
-3.215% in the flat own check (`drop-4`), so the block meets the requirements'
-3% only with register files near their assumed 1.5 mW. `runs/drop-1.rst`
-compares the two drop analyses.
+Each slice counts at the top at 53.16 mW, its logic power in
+`signoff-slice-7` plus the requirements' 1.5 mW for each of its 16 register
+files. At the kit Liberty's 6.33 mW per register file the block would not
+meet the requirements' 3% (`runs/drop-1.rst`, release 1.1).
 
-Of the top's 50 drawn mutants five survive, within the bars. A long run,
-`gap_saturate` (outside CI), kills mutant 105; the four argued equivalent in
-`tb/README.rst` are not proven (the equivalence checker leaves them unequal
-at the register files' pins or undecided, and a bounded search reaches only a
-few frames). `make model` passes (ring and playout models, two seeded faults
-caught).
+`signoff/pending` holds no item of the sign-off command. Three items of the
+project's placed-top check stay open: judged with the latencies of their
+trees, the placed blocks miss setup on the outer slices' scan outputs
+(`c2c_top8` -139.1 ps, `c2c_top` -118.8 ps) and `c2c_top` misses hold on two
+scan inputs before any repair; the route step repairs them.
 
-`signoff/pending` holds no item of the sign-off command. Two items of the
-project's placed-top check stay open: judged with the latencies of its trees,
-the placed top misses setup on the outer slices' scan outputs (-129.4 ps)
-and hold on two scan inputs (-33.7 ps) before any repair; the route step
-repairs both (+117.4 and +28.5 ps). The RTL was frozen at `b902ec5`; one
-change since, the falling-edge capture of the receive word, has its reason
-in the specification's section RTL freeze.
+The RTL was frozen at `b902ec5`. Two changes since have their reasons in the
+specification's section RTL freeze: the falling-edge capture of the receive
+word, and the position strap with the slice count passed from each top
+(commit `bc8f07b`, Design review, findings D13 and D14).
 
 ## Targets and results
 
 Timing is at SS with 5% OCV for setup and at FF for hold, on extracted wires.
 Figures that rest on the register files' typical-only view are estimates.
+The slice column holds the slice's own figures; the block columns the
+block's level, or both levels flat where the row says so.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, setup | 678 ps, WNS >= 0 | slice +21.5 ps (sign-off); top +26.9 ps on the slices' views (sign-off); flat +21.0 ps | signoff-slice-6, signoff-top-6, flat-13 |
-| word clocks, setup | 1204.7 ps | slice receive +25.4 ps, transmit +291.4 ps | route-14 |
-| hold at FF | >= 0 | slice +9.5 ps (sign-off); top +12.7 ps (sign-off); flat +10.2 ps in both modes | signoff-slice-6, signoff-top-6, flat-13 |
-| vector rate, each slice, each way | one every 11 core cycles | 11.000 cycles per vector | signoff-top-6 (test=workload) |
-| slice die area | at most 21,700 um2 | 160.81 x 134.46 um, 21,623 um2 | signoff-slice-6 |
-| block die area | at most 152,000 um2 | 1,032.80 x 139.32 um, 143,890 um2 | signoff-top-6 |
-| slice utilization | 62% routed | 61.42% | route-14 (make check-targets) |
-| channels between slices | at most 12 um | 11.844 to 11.892 um | top-route-20 (make check-targets) |
-| layers | slice M1-M5, top M1-M7, tree M6-M7, supply M8-M9 | slice M2-M5, top M2-M7 with the tree on M6-M7, supply M8-M9 | route-14, top-route-20 |
-| tap arrival spread | 20 ps | 5.3 ps | flat-13 |
-| flop skew in a slice / across the block | 60 ps / 120 ps | 23.4 ps / 41.5 ps | flat-13 |
-| insertion delay | at most 650 ps | 409.7 ps | flat-13 |
-| SLVT share | at most 28% of cells | 9.85% of the block's cells | route-14, top-route-20 (make check-targets) |
-| hold buffers | under 7% of cell area | 2.06% of the block's cell area (slice 1.87%) | route-14, top-route-20 (make check-targets) |
-| counter latency | equal in every slice, at most 4 | 4 register stages in each slice | make counter-latency on top-route-20 |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top), 1.5 mW per register file | sign-off command: slice 0.368% VDD, 0.372% VSS (register files at the Liberty's 6.33 mW); top 2.149% VDD, 1.808% VSS (each slice at 52.80 mW). Own check: slice 0.339%, 0.304%; top 0.647%, 0.594%; both levels flat 0.963%, 0.919% | signoff-slice-6, signoff-top-6, drop-5 |
-| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% | signoff-slice-6, signoff-top-6 |
-| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 20 of 20; top 28 of 30 (93.3%), 17 of 20 (85%) | signoff-slice-6, signoff-top-6 |
+| target | limit | slice | `c2c_top8` | `c2c_top` | runs |
+|---|---|---|---|---|---|
+| core clock setup | 678 ps | +12.1 ps (sign-off) | TOP8_SETUP; flat +15.2 ps | flow +33.0 ps; flat +15.2 ps | signoff-slice-7, SIGNOFF8, top-route-22, flat8-1, flat-14 |
+| word clocks setup | 1204.7 ps | receive +12.2 ps, transmit +350.5 ps (flow) | flat +4.5 ps | flat +4.5 ps | route-17, flat8-1, flat-14 |
+| hold at FF | >= 0 | +9.9 ps (sign-off) | TOP8_HOLD; flat +3.2 ps | flow +10.9 ps; flat +8.0 ps | signoff-slice-7, SIGNOFF8, top-route-22, flat8-1, flat-14 |
+| vector rate, each slice, each way | one every 11 core cycles | 11.000 | 11.000 | 11.000 | signoff-slice-7, bench runs of both blocks |
+| die area | slice 21,700 um2, `c2c_top8` 200,000 um2, `c2c_top` 152,000 um2 | 160.81 x 134.46 um, 21,623 um2 | 192,009 um2, 9.89:1 against about 11:1 | 143,883 um2 | signoff-slice-7, make check-targets8, make check-targets |
+| slice utilization | 62% routed | 61.47% | | | route-17 (make check-targets) |
+| channels between slices | at most 12 um | | 11.844 to 11.892 um | 11.844 to 11.892 um | top8-route-5, top-route-22 |
+| layers | slice M1-M5, top M1-M7, tree M6-M7, supply M8-M9 | M2-M5 | M2-M7, tree M6-M7, supply M8-M9 | the same | route-17, top8-route-5, top-route-22 |
+| tap arrival spread | 20 ps | | 4.0 ps | 5.1 ps | flat8-1, flat-14 |
+| flop skew in a slice / across the block | 60 ps / 120 ps | | 33.5 ps / 37.6 ps | 33.5 ps / 41.5 ps | flat8-1, flat-14 |
+| insertion delay | at most 650 ps | | 465.6 ps | 426.6 ps | flat8-1, flat-14 |
+| SLVT share | at most 28% of cells | 6.84% | 6.91% of the block | 6.89% of the block | make check-targets, check-targets8 |
+| hold buffers | under 7% of cell area | 1.75% | 2.31% of the block | 1.92% of the block | make check-targets, check-targets8 |
+| counter latency | equal in every slice, at most 4 | | 4 stages in all eight | 4 stages in all six | make counter-latency8, counter-latency |
+| static drop | 3% per rail (0.5% slice, 2.5% top), 1.5 mW per register file | 0.372% (sign-off, register files at the Liberty's power) | top part 0.648% VDD, 0.590% VSS; flat 0.967%, 0.843% (own check) | top part 0.652%, 0.590%; flat 0.967%, 0.843% (own check) | signoff-slice-7, drop8-1, drop-6 |
+| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | | signoff-slice-7, bench8 runs |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 27 of 30, 18 of 20 | | signoff-slice-7, bench8 runs |
 
 ## Placed cells by class
 
-`make cell-classes` counts the routed layouts `route-14` and `top-route-20`.
-The requirements estimate about 294,000 cells with eight slices; six slices
-place 380,896 cells without fill, and nothing is padded or cut to meet the
-estimate.
+`make cell-classes` and `make cell-classes8` count the routed layouts
+`route-17`, `top-route-22` and `top8-route-5`. The requirements estimate
+about 294,000 cells with eight slices; eight slices place 509,580 cells
+without fill, and nothing is padded or cut to meet the estimate.
 
-| class | c2c_slice | c2c_top | block (6 x slice + top) |
-|---|---|---|---|
-| logic | 30,682 | 1,827 | 185,919 |
-| flip-flop | 11,639 | 807 | 70,641 |
-| clock gate | 1 | 0 | 6 |
-| register file | 16 | 0 | 96 |
-| clock tree | 386 | 42 | 2,358 |
-| H-tree | 0 | 10 | 10 |
-| hold | 2,402 | 1,714 | 16,126 |
-| repair | 8,029 | 478 | 48,652 |
-| port buffer | 1,757 | 9,306 | 19,848 |
-| tap and end cap | 3,887 | 7,388 | 30,710 |
-| tie | 1,085 | 20 | 6,530 |
-| total without fill | 59,884 | 21,592 | 380,896 |
-| filler and decap | 72,076 | 53,982 | 486,438 |
+| class | c2c_slice | c2c_top8 top level | `c2c_top8` (8 x slice + top) | c2c_top top level | `c2c_top` (6 x slice + top) |
+|---|---|---|---|---|---|
+| logic | 30,287 | 1,749 | 244,045 | 1,763 | 183,485 |
+| flip-flop | 11,639 | 807 | 93,919 | 807 | 70,641 |
+| clock gate | 1 | 0 | 8 | 0 | 6 |
+| register file | 16 | 0 | 128 | 0 | 96 |
+| clock tree | 442 | 50 | 3,586 | 46 | 2,698 |
+| H-tree | 0 | 10 | 10 | 12 | 12 |
+| hold | 2,265 | 5,328 | 23,448 | 1,349 | 14,939 |
+| repair | 8,476 | 1,079 | 68,887 | 506 | 51,362 |
+| port buffer | 1,759 | 12,148 | 26,220 | 9,304 | 19,858 |
+| tap and end cap | 3,887 | 9,511 | 40,607 | 7,388 | 30,710 |
+| tie | 1,085 | 42 | 8,722 | 32 | 6,542 |
+| total without fill | 59,857 | 30,724 | 509,580 | 21,207 | 380,349 |
+| filler and decap | 71,278 | 73,077 | 643,301 | 51,526 | 479,194 |
 
-The top had 4,330 hold cells in `top-route-17`: its route step repaired hold
-while the spine's leaf tree still hung on the last stage of its delay chain,
-171 ps after the slices' registers, and again to a 15 ps margin after
-routing. It now repairs only once the spine's stage is chosen, and to 10 ps
-after routing, since the slice views agree with flat timing within 8 ps
-(`runs/closure-3.rst`).
+The eight-slice top level carries 5,328 hold cells, most on the receive
+stream outputs: its spine's registers arrive about 8 ps after the slices' at
+FF, and the spine's delay chain has stages about 18 ps apart
+(`runs/derivative-1.rst`).
 
 ## Building and testing
 
