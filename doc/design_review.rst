@@ -239,6 +239,9 @@ The table gives the result of the run or test that covers each finding, from
 the runs named (see the runs table). Bench runs pass on seeds 1 to 20 on the
 RTL, and on the synthesized and routed netlists in the sign-off command's
 gate-level check (``signoff-slice-2``, ``signoff-top-1``).
+Rows D12 to D18 come from the present layouts, the slice ``route-17`` and the
+blocks ``top-route-22`` (``c2c_top``) and ``top8-route-5`` (``c2c_top8``), with
+their flat timing runs ``flat-14`` and ``flat8-1``.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +266,17 @@ gate-level check (``signoff-slice-2``, ``signoff-top-1``).
      - Open in part. The top's port buffer and wire take up to 80 ps on stream outputs against the 50 ps reserve; flat timing misses one stream output by 12.7 ps (``flat-2``), and the top misses setup by 4.8 ps on stream inputs on the slices' views (``signoff-top-1``).
    * - 12 to 15
      - ``test=workload``, the reset runs, ``test=errors`` and ``test=sync`` pass; the slice's ``crossings`` check passes (11 of 11 items, ``signoff-slice-2``); the playout model passes.
+   * - D12
+     - ``make check-targets8`` on ``top8-route-5`` reports the die at 1,378.188 x 139.320 um, 192,009 um2 against the 200,000 um2 goal, and its ratio of 9.89:1, which is reported and not judged. The strip is 139.32 um tall in both blocks.
+   * - D13
+     - ``test=registers`` and ``test=positions`` pass in both blocks. The registers run writes and reads back a register of the last slice and gets the error response from slices 6 and 7 in ``c2c_top`` and from 9 and 10 in ``c2c_top8``, where 8 is the spine. The positions run checks every slice's tags and first beats against the spine's count, and it fails on a copy of the block with one slice tied to the wrong position (``make position-bad``). The counter reaches the compare register in four register stages in every slice of both blocks, position 3 included (``make counter-latency8``, ``make counter-latency``). ``test=workload`` gives 11.000 cycles per vector on all eight slices of ``c2c_top8``, and the eight-slice bench meets the mutant targets (27 of 30 and 18 of 20 against 26 and 14) and covers 100% of lines and branches.
+   * - D14
+     - Open until the release build of both blocks from one clean checkout. Both blocks' benches pass on the present RTL, and the six-slice block has been laid out and timed again on the new slice (``top-route-22``, ``flat-14``), but its whole sign-off has not been run again.
+   * - D15
+     - The slice signed off with ``tx_*`` at 0 to 420 ps and ``rx_*`` at 0 to 470 ps (``signoff-slice-7``: SIGNOFF PASS, setup +12.1 ps, hold +9.9 ps). Flat timing of both blocks meets every stream port at SS, the inputs by +44.4 ps and the outputs by +19.1 ps in ``c2c_top8`` (``flat8-1``), and by +37.3 ps and +44.7 ps in ``c2c_top`` (``flat-14``).
+   * - D16
+     - Flat timing of both blocks meets every counter and ring hop at SS and FF, setup by 156.2 ps or more and hold by 26.3 ps or more in ``c2c_top8`` (``flat8-1``), and by 153.9 ps and 26.3 ps in ``c2c_top`` (``flat-14``).
+   * - D17
+     - The specification now states both figures, 6.20 mW per macro from the edge energy and the 6.345 mW that the command's power report counts. ``signoff-slice-7`` again reports 101.52 mW in the 16 register files, so the slice's logic draws 29.16 mW.
+   * - D18
+     - The scan shift simulation passes through all 25 chains of ``top8-route-5`` and all 19 of ``top-route-22`` (``make scan-shift-top8``, ``make scan-shift-top``). The specification limits the claim to functional mode and states that scan patterns change with each layout.

@@ -1,84 +1,107 @@
 Lynton-C2C integration notes
 ============================
 
-Lynton-C2C is a hardened block, ``c2c_top``, that you place in the chip
-between the PHY row to the south and the core's memory slices to the north.
-It holds six identical link slices (``c2c_slice``) in one row, three on each
-side of a spine (``c2c_spine``). Each slice serves one link of four PHY lanes
-in each direction and moves one 320-byte vector each way every 11 core
-cycles. The spine holds the schedule counter, loaded by ``sync_pulse``, and
-the configuration decoder. Each slice contains 16 register file macros, so the
-block contains 96.
+Lynton-C2C comes as two hardened blocks built from one hardened link slice
+(``c2c_slice``). ``c2c_top8`` holds eight slices, four on each side of a
+spine (``c2c_spine``), and ``c2c_top`` holds six, three on each side. You
+place the block in the chip between the PHY row to the south and the core's
+memory slices to the north. Each slice serves one link of four PHY lanes in
+each direction and moves one 320-byte vector each way every 11 core cycles.
+The spine holds the schedule counter, loaded by ``sync_pulse``, and the
+configuration decoder. Each slice contains 16 register file macros, so
+``c2c_top8`` contains 128 and ``c2c_top`` 96.
+
+Take ``c2c_top8`` for a subsystem of eight links. The accelerator has two
+such subsystems, so its chip takes two ``c2c_top8``. ``c2c_top`` serves a
+subsystem of six links. Both blocks place the same slice layout, and each
+slice learns its place in the row from two straps (``slice_id`` and
+``slice_position[1:0]``) that are tied inside the block. The blocks behave
+alike at their ports and differ in the slice count, the die width and the
+width of the scan ports.
 
 The ports, the register map and what is seen at them are defined in the
 Lynton-C2C interface document, and the frame format, the data paths and the
 derivation of the sizes in the Lynton-C2C specification.
 
-These notes go with release 1.0 (see the Lynton-C2C release 1.0 notes for
-its sign-off verdicts and open items). Each measured figure here names the
-run that produced it.
-Figures that rest on the register files' typical-only timing view are
-estimates.
+These notes describe the present layouts: the routed slice ``route-17`` and
+the routed blocks ``top8-route-5`` (``c2c_top8``) and ``top-route-22``
+(``c2c_top``), timed flat in ``flat8-1`` and ``flat-14``. Each measured figure
+names the run that produced it. The slice is signed off on its layout
+(``signoff-slice-7``). The two blocks will be released together, and no
+release build of them has been made yet. Where no present figure exists, the
+figure of release 1.1 (commit ``8f4922e``, six-slice block only) is given and
+marked as such. Figures that rest on the register files' typical-only timing
+view are estimates.
 
 Outline and orientation
 -----------------------
 
-The outline is the one that the specification derives in its Floorplan
-section. A margin of nine rows (2.43 um) on each side holds the port buffers
-and the ring's turns at the two ends. The figures below are those of the
-routed slice (``route-10``) and the routed block (``top-route-12``).
+Both blocks are a strip 139.32 um tall, as the specification derives in its
+Floorplan section, and the chip floorplan must give the block that height.
+The strip is 9.89:1 for ``c2c_top8``, not the requirements' about 11:1,
+because the slice keeps its own shape (the specification, section
+Floorplan). A margin of nine rows (2.43 um) on each side holds the port
+buffers and the ring's turns at the two ends.
 
-=====================  ====================================================
-item                   size
-=====================  ====================================================
-block (die)            1,032.804 x 139.320 um (143,890 um2)
-slice                  160.812 x 134.460 um (21,623 um2)
-spine                  15.552 um planned, between slices 2 and 3
-channel                11.880 um planned between neighbouring slices
-margin                 2.43 um planned on each side
-=====================  ====================================================
+=====================  ======================================  ======================================
+item                   ``c2c_top8`` (``top8-route-5``)         ``c2c_top`` (``top-route-22``)
+=====================  ======================================  ======================================
+block (die)            1,378.188 x 139.320 um (192,009 um2)    1,032.750 x 139.320 um (143,883 um2)
+slice                  160.812 x 134.460 um (21,623 um2)       the same slice
+spine, planned         15.552 um, between slices 3 and 4       15.498 um, between slices 2 and 3
+channel, planned       11.880 um between neighbouring slices   11.880 um
+margin, planned        2.43 um on each side                    2.43 um
+cells without fill     509,580                                 380,349
+=====================  ======================================  ======================================
 
-Slices are numbered 0 to 5 from west to east. Slices 0 to 2 are placed
-mirrored about the vertical axis (``FN`` in the DEF), so that the inner edge
-of each slice faces the spine, and slices 3 to 5 unmirrored (``N``). The
-floorplan snaps each slice to the routing tracks, which moves it by a few
-hundredths of a micron, so the channels come out 11.844 to 11.892 um wide, the
-spine 15.576 um and the margins 2.412 to 2.460 um. The positions below are the
-slices' placements in the routed block's DEF (``top-route-12``).
+Slices are numbered from west to east. The west half is placed mirrored about
+the vertical axis (``FN`` in the DEF), so that the inner edge of each slice
+faces the spine, and the east half unmirrored (``N``). The floorplan snaps
+each slice to the routing tracks, which moves it by a few hundredths of a
+micron. The channels therefore come out 11.844 to 11.892 um wide in both
+blocks, the spine 15.576 um in ``c2c_top8`` and 15.528 um in ``c2c_top``, and
+the margins 2.400 to 2.460 um. Every slice is 160.812 um wide and spans
+y = 2.448 to 136.908 um. The slices' left edges in the routed DEFs are:
 
-=========  ===========  ===========  ===========  ===================
-instance   x from (um)  x to (um)    orientation  position from spine
-=========  ===========  ===========  ===========  ===================
-u_slice0   2.460        163.272      FN           2
-u_slice1   175.164      335.976      FN           1
-u_slice2   347.820      508.632      FN           0
-spine      508.632      524.208
-u_slice3   524.208      685.020      N            0
-u_slice4   696.912      857.724      N            1
-u_slice5   869.568      1,030.380    N            2
-=========  ===========  ===========  ===========  ===================
+=========  ==========================  ==========================
+instance   ``c2c_top8``: x, position   ``c2c_top``: x, position
+=========  ==========================  ==========================
+u_slice0   2.460 um, 3 (``FN``)        2.460 um, 2 (``FN``)
+u_slice1   175.164 um, 2 (``FN``)      175.164 um, 1 (``FN``)
+u_slice2   347.820 um, 1 (``FN``)      347.820 um, 0 (``FN``)
+u_slice3   520.524 um, 0 (``FN``)      524.160 um, 0 (``N``)
+u_slice4   696.912 um, 0 (``N``)       696.816 um, 1 (``N``)
+u_slice5   869.568 um, 1 (``N``)       869.520 um, 2 (``N``)
+u_slice6   1,042.272 um, 2 (``N``)
+u_slice7   1,214.976 um, 3 (``N``)
+spine      681.336 to 696.912 um       508.632 to 524.160 um
+=========  ==========================  ==========================
 
-All slices span y = 2.448 to 136.908 um. Within a slice, the receive path
-occupies the inner 64% of the width and the transmit path the outer 36%,
-so in the west half the receive part of a slice lies on its east side.
+Within a slice, the receive path occupies the inner 64% of the width and the
+transmit path the outer 36%, so in the west half the receive part of a slice
+lies on its east side.
 
 Pin map
 ~~~~~~~
 
 Signal pins are on M5, 0.024 um wide and 0.3 um deep, on the M5 tracks
-(0.048 um pitch) that the top's M5 supply straps leave free. The top places
-each stream and PHY port on the free track nearest the slice pin that it
-serves, in the same order, so the block's pins repeat the slice's pin order
-over each slice.
+(0.048 um pitch) that the top's M5 supply straps leave free. The stream pins
+leave north over their slices in slice order, and the PHY pins leave south in
+front of each slice. Each stream and PHY port stands on the free track
+nearest the slice pin that it serves, in the same order, so the block's pins
+repeat the slice's pin order over each slice.
 
 =========  ===============================  ==========================================================
 edge       ports                            place along the edge
 =========  ===============================  ==========================================================
-north      ``core_clk``                     centre of the spine (x = 516.444 um)
-north      ``core_rst_n``, ``sync_pulse``,  beside ``core_clk`` within the spine, 41 pins on about
-           ``scan_en``, ``scan_in[18:0]``,  4 um, the slices' chains ordered west to east by slice,
-           ``scan_out[18:0]``               the reset, sync pulse, ``scan_en`` and the spine's
-                                            chain in the middle
+north      ``core_clk``                     centre of the spine, x = 689.148 um in ``top8-route-5``
+                                            and 516.396 um in ``top-route-22``
+north      ``core_rst_n``, ``sync_pulse``,  beside ``core_clk`` within the spine. The slices' chains
+           ``scan_en``, ``scan_in``,        are ordered west to east by slice, with the reset,
+           ``scan_out``                     ``scan_en``, the clock, the spine's chain and the sync
+                                            pulse in the middle. With ``core_clk`` there are 54 pins
+                                            on about 5 um in ``c2c_top8`` and 42 on about 4 um in
+                                            ``c2c_top``.
 north      ``rx<k>_*`` (261 pins)           over the receive part of slice ``k``, control bits
                                             nearest the inner edge, then ``rx<k>_data`` ascending
                                             outward, with a gap of 6 um at the middle of the slice
@@ -94,12 +117,13 @@ south      ``phy<k>_tx_data``,              under the transmit part of slice ``k
 =========  ===============================  ==========================================================
 
 Because the west slices are mirrored, "inner" means toward the spine in
-all six, and data bits ascend away from the spine on both sides. The
+every slice, and data bits ascend away from the spine on both sides. The
 block has no pins on its east and west edges other than the supply stubs
-described under Power. The project's port check (``make check-ports``) fails
-when a stream or PHY port of the routed block lies more than 2 um from the
-slice pin that it reaches. In ``top-route-12`` every stream and PHY port lies
-within 0.48 um of its slice pin.
+described under Power. The project's port check (``make check-ports``, and
+``make check-ports8`` for ``c2c_top8``) fails when a stream or PHY port of
+the routed block lies more than 2 um from the slice pin that it reaches. In
+``top8-route-5`` and ``top-route-22`` every stream and PHY port lies within
+0.48 um of its slice pin.
 
 Layers
 ~~~~~~
@@ -124,13 +148,14 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, with no power domains.
-The specification (section Power) shares the 3% static drop per rail between
-the levels: 0.5% inside the slice and 2.5% from the bumps to the slice pins,
-with 1.5 mW per register file.
+The specification (section Power) splits the 3% static drop per rail into
+0.5% inside the slice and 2.5% from the bumps to the slice pins, with 1.5 mW
+per register file.
 
 Each slice has M1 and M2 rails and M5 straps (0.12 um wide, 0.072 um between
 VDD and VSS) every 2.7 um. The straps cross the register files, join their M4
-supply pins and are the slice's supply pins. The top builds the rest:
+supply pins and are the slice's supply pins. The top builds the rest, with the
+same pitches in both blocks:
 
 ===========  ========  =========================================================================
 layer        run       strap
@@ -141,7 +166,8 @@ M5           vertical  straps in the spine, channels and margins, 0.12 um wide, 
                        between VDD and VSS, every 2.7 um from 1.5 um, cut by the slices
 M8           east to   VDD and VSS pairs over the full length, 0.6 um wide and 0.5 um apart,
              west      one pair over each of the north and south margins and the rest evenly
-                       between, at the pitch nearest 2.6 um (2.583 um in ``top-route-12``)
+                       between, at the pitch nearest 2.6 um (2.583 um in ``top8-route-5`` and
+                       ``top-route-22``)
 M9           north to  VDD and VSS over the full height, 1.6 um wide and 1.0 um apart, every
              south     10.8 um from 2.0 um at the grid's west edge
 ===========  ========  =========================================================================
@@ -162,46 +188,56 @@ Connect your grid as follows:
 * Continue the block's M8 pairs and its M9 pitch in your grid where it
   meets the block at the east and west edges.
 * Feed every rail at least as densely as the bump model below, because the
-  drop figures in this guide rest on it.
+  drop figures in these notes rest on it.
 
 The drop analysis models the bumps as 16 um pads on the M9 straps, in four
 rows at 1/8, 3/8, 5/8 and 7/8 of the block's height (y = 17.4, 52.2, 87.1 and
 121.9 um). Along a row the bumps stand every 25 um from x = 25 um and alternate
 between VDD and VSS, and each row starts with the other rail, so each rail has
-a pad every 50 um in a row. That gives 41 bumps a row and 164 in all. Each M9
-strap of the pad's rail under a pad gets four source points, 2 um and 6 um on
-either side of the row's centre line. The kit gives M8 and M9 no resistance,
-so the grid step sets a resistance on each for the analysis. A sparser feed
-does not meet the block's share: in an earlier form of the project's own
-check, with lower M8 and M9 resistances, two rows at 1/4 and 3/4 of the
-height with a pad of each rail every 50 um gave 1.2%, and two rows with a
-pad every 100 um reached 2.5%.
+a pad every 50 um in a row. That gives 55 bumps a row and 220 in all over
+``c2c_top8``, and 41 a row and 164 in all over ``c2c_top``. Each M9 strap of
+the pad's rail under a pad gets four source points, 2 um and 6 um on either
+side of the row's centre line. The kit gives M8 and M9 no resistance, so the
+grid step sets a resistance on each for the analysis. A sparser feed does not
+meet the block's share. Two rows with a pad of each rail every 100 um reached
+2.5% in an earlier form of the project's own check.
 
-The block's drop figures assume the requirements' 1.5 mW per register file.
-Each slice then draws 52.80 mW: its logic power in its own sign-off run
-(28.80 mW in ``signoff-slice-5``) plus 16 x 1.5 mW. The top's sign-off
-configuration gives the slice that power (``macro_mw.c2c_slice``). The
-project's own check (``make ir-slice``, ``make ir-top``) analyses both levels
-flat, every cell at its own rails, with the same layer resistances as the
-command:
+Each slice counts at the top at 53.16 mW, which is its logic power in its own
+sign-off run (29.16 mW in ``signoff-slice-7``) plus the requirements'
+16 x 1.5 mW. The
+top's sign-off configuration of each block gives the slice that power
+(``macro_mw.c2c_slice``). With the top's own cells at the router's power, the
+project's drop check draws 432.85 mW for ``c2c_top8`` (``drop8-1``) and
+325.53 mW for ``c2c_top`` (``drop-6``).
 
-========================  ===========  ===========  ==========================
-level (share)             VDD          VSS          run
-========================  ===========  ===========  ==========================
-slice (0.5%)              0.368%       0.372%       ``signoff-slice-5``
-slice, own check          0.339%       0.304%       ``drop-2``
-block (2.5%)              2.149%       1.808%       ``drop-1``
-block, own check          0.647%       0.594%       ``drop-2``
-both levels flat (3%)     0.963%       0.919%       ``drop-2``
-========================  ===========  ===========  ==========================
+The project's own check (``make ir-top8`` and ``make ir-top``) analyses the
+top part with the slices as blocks, and both levels flat with every cell at
+its own rails, using the same layer resistances as the sign-off command. The
+figures are VDD and then VSS:
 
-The slice's own sign-off run keeps the kit's register file Liberty, 6.33 mW
-per macro (1.345 pJ per clock edge), and meets its share under it. At that
-power the block would read 5.30% on VDD in the sign-off command and 3.215% in
-the flat analysis, over the 3%: if your register files draw more than the
-requirements assume, the drop must be checked again. The command draws each
-slice's current at one node on each M5 pin strap at the slice's centre
-height, which overstates the block's figure against the flat analysis.
+=============================  ======================  ======================  ==========================
+level (share)                  ``c2c_top8``            ``c2c_top``             run
+=============================  ======================  ======================  ==========================
+slice (0.5%), sign-off         0.372% on the worse     the same slice          ``signoff-slice-7``
+                               rail
+top part (2.5%), own check     0.648%, 0.590%          0.652%, 0.590%          ``drop8-1``, ``drop-6``
+both levels flat (3%)          0.967%, 0.843%          0.967%, 0.843%          ``drop8-1``, ``drop-6``
+top part (2.5%), sign-off      not yet run             not yet run
+=============================  ======================  ======================  ==========================
+
+The sign-off command's drop analysis has not yet been run on either block
+with the new slice. On the six-slice block of release 1.1 it read 2.149% on
+VDD and 1.808% on VSS (``drop-1``), and the own check of the slice alone read
+0.339% and 0.304% (``drop-5``). The command draws each slice's current at one
+node on each M5 pin strap at the slice's centre height, which overstates the
+block's figure against the flat analysis.
+
+The slice's own sign-off run keeps the kit's register file Liberty, which the
+command's report counts at 6.345 mW per macro, and the slice meets its share
+under it. At that power the six-slice block of release 1.1 read 5.30% on VDD
+in the sign-off command (``signoff-top-5``) and 3.215% in the flat analysis
+(``drop-4``), over the 3%. If your register files draw more than the
+requirements assume, the drop must be checked again.
 
 Clocks
 ------
@@ -213,22 +249,22 @@ Drive ``core_clk`` at 1.475 GHz (678 ps) into its pin at the centre of the
 spine's north edge. The block builds its tree from there to all its
 registers, and its timing views count their arcs from that pin.
 
-=================================================  ===========  =============
-figure at SS                                       target       ``flat-12``
-=================================================  ===========  =============
-clock arrival spread at the slice taps             20 ps        5.3 ps
-flop skew within a slice                           60 ps        23.4 ps
-flop skew across the block                         120 ps       41.5 ps
-insertion delay, pin to registers                  650 ps       409.7 ps
-=================================================  ===========  =============
+=================================================  ===========  ================  ================
+figure at SS                                       target       ``c2c_top8``      ``c2c_top``
+                                                                (``flat8-1``)     (``flat-14``)
+=================================================  ===========  ================  ================
+clock arrival spread at the slice taps             20 ps        4.0 ps            5.1 ps
+flop skew within a slice                           60 ps        33.5 ps           33.5 ps
+flop skew across the block                         120 ps       37.6 ps           41.5 ps
+insertion delay, pin to registers                  650 ps       465.6 ps          426.6 ps
+=================================================  ===========  ================  ================
 
-``flat-12`` is the flat timing of the routed block ``top-route-20``. In it the
-spine's registers see the core clock 368 to 372 ps after the pin, about
-3 ps later than in ``flat-11``, where they were 13 ps before the mean of the
-slices' registers; the slices' registers see it 378 to 410 ps after the
-pin. The mean arrival of the core clock at a slice's registers, from the
-slice pin on extracted wires, is written by each of the slice's view
-sessions (``build/c2c_slice/core_clk_latency_slow.txt`` and ``_fast.txt``).
+In ``flat8-1`` the spine's registers see the core clock 444.0 to 447.5 ps
+after the pin and the slices' registers 428.1 to 465.6 ps after it. In
+``flat-14`` the figures are 391.9 to 394.6 ps and 385.1 to 426.6 ps. The mean
+arrival of the core clock at a slice's registers, from the slice pin on
+extracted wires, is written by each of the slice's view sessions
+(``build/c2c_slice/core_clk_latency_slow.txt`` and ``_fast.txt``).
 
 The port budgets below count from the mean arrival of ``core_clk`` at the
 block's registers, not from the pin. Balance your clock tree so that the core
@@ -241,9 +277,24 @@ H-tree
 A scripted tree on M6 and M7 drives one tap per slice, the slice's
 ``core_clk`` pin at the middle of its north edge, which is the same place in
 a mirrored slice. Its root stands in the middle of the spine, 5 um below the
-slices' north edges, and all horizontal runs are at that height. With three
-taps a side a binary tree cannot give equal lengths, so each side has three
-buffers:
+slices' north edges, and all horizontal runs are at that height.
+
+In ``c2c_top8`` the tree is a full binary tree on each side:
+
+==============  ===========================================  ======================================
+buffer          place                                        drives
+==============  ===========================================  ======================================
+middle          channel between positions 1 and 2            the inner and outer buffers
+inner           channel between positions 0 and 1            the taps at positions 0 and 1
+outer           channel between positions 2 and 3            the taps at positions 2 and 3
+==============  ===========================================  ======================================
+
+The root drives the middle buffer of each side. Every path from the root to a
+tap passes three buffers and has the same wire by construction, 609.6 to
+612.6 um as planned in ``top8-route-5``.
+
+In ``c2c_top``, with three taps a side, a binary tree cannot give equal
+lengths, so each side has three buffers of another kind:
 
 ==============  ===========================================  ======================================
 buffer          place                                        drives
@@ -256,29 +307,30 @@ inner           channel between positions 0 and 1            the taps at positio
 
 The root drives the outer and turn buffers. The turn's detour down and back
 makes up the slice pitch by which the inner channel is nearer, so all paths
-from the root to a tap have the same wire. With ``d`` the distance from the
-root to the inner channel (half the spine, one slice and half a channel,
-174.53 um) and ``P`` the slice pitch (172.69 um), each path is
-``d + P + P/2`` plus the 5 um rise to the tap, 438.6 um on the planned
-outline. As placed in ``top-route-12`` the paths are 437.0 to 440.0 um.
+from the root to a tap have the same wire, 437.0 to 440.0 um as planned in
+``top-route-22``. The specification (section Core clock tree) derives the
+lengths of both trees.
 
 The tree's buffers are SLVT, because in RVT its stages and wire take far more
 than the 250 ps that the clock budget gives the tree. The tree step sweeps the
-outer, inner and turn buffers over seven SLVT sizes from BUFx4 to BUFx24, both
-sides alike, keeps the set with the least tap spread and prints it. The tree's
-buffers and nets are marked don't-touch. The script is handed off as
-``c2c_top/htree.tcl``.
+buffers over seven SLVT sizes from BUFx4 to BUFx24, both sides alike, keeps
+the set with the least tap spread and prints it. The tree's buffers and nets
+are marked don't-touch. The script is handed off with each block as
+``htree.tcl``.
 
-The spine's registers hang on a branch from the root. It runs to a tree buffer
-in the east inner channel and back into the spine over about the wire of a
+The spine's registers hang on a branch from the root. It runs out to a tree
+buffer in an east channel and back into the spine over about the wire of a
 root-to-tap path, so that the wire's share of its delay scales from SS to FF
-as a tap's does. A chain of LVT delay buffers follows, standing in for the
-slice's LVT tree, and the routing step hangs the spine's LVT leaf tree (10 ps
-skew target) on the delay stage that brings the spine's registers nearest the
-slices' mean register arrival at SS. The chain is built from BUFx2 stages of
-about 12 ps. A branch of delay cells alone, without the copy of a tap's path,
-arrived 27 ps after the slices' registers at SS and 24 ps before them at FF
-(``flat-4``).
+as a tap's does. The channel is the one between positions 1 and 2 in
+``c2c_top8`` (about 694 um out and back) and the one between positions 0 and
+1 in ``c2c_top`` (about 348 um). A chain of LVT delay buffers (BUFx2, about
+12 ps a stage) follows, standing in for the slice's LVT tree. The routing
+step hangs the spine's LVT leaf tree (10 ps skew target) on the stage that
+brings the spine's registers nearest the slices' mean register arrival at SS
+and FF together. In ``c2c_top8`` the spine's registers arrive about 8 ps after
+the slices' at FF, and its top level carries 5,328 hold cells, most of them on
+the receive stream outputs. The top level of ``c2c_top`` carries 1,349. Hold
+cells take 2.31% and 1.92% of the two blocks' cell area, slices included.
 
 Word clocks
 ~~~~~~~~~~~
@@ -290,28 +342,28 @@ BUFx4 port buffer to the slice pin, and the slice builds an LVT tree
 (BUFx12 buffers, 25 ps skew target).
 
 =================  ===============================  ================================================
-clock              edge at the registers            insertion
+clock              edge at the registers            insertion from the block's pin at SS
 =================  ===============================  ================================================
-``phy<k>_rx_clk``  falling edge at the 512 input    falling edge at the input registers about 200 ps
-                   registers, rising edge           after the slice pin at SS and 120 ps at FF
-                   everywhere else                  (``route-6``), 278.9 ps from the block's pin at
-                                                    SS (``flat-8``)
-``phy<k>_tx_clk``  rising edge                      188 ps from the block's pin at SS (``flat-8``)
+``phy<k>_rx_clk``  falling edge at the 512 input    259.0 to 259.2 ps in both blocks (``flat8-1``,
+                   registers, rising edge           ``flat-14``)
+                   everywhere else
+``phy<k>_tx_clk``  rising edge                      190.9 to 191.2 ps in both blocks
 =================  ===============================  ================================================
 
 The PHY forwards the receive word clock with its data and changes
 ``phy<k>_rx_data`` 0 to 420 ps after each rising edge at the pin. The input
 register samples on the falling edge, in the middle of the word, so the high
 phase of ``phy<k>_rx_clk`` must last 40% to 60% of its period (482 to 723 ps),
-as the Lynton-C2C interface document states in its section PHY ports. The specification (section
-Receive path) gives about 300 ps of setup margin at SS behind this capture.
+as the Lynton-C2C interface document states in its section PHY ports. The
+specification (section Receive path) gives about 300 ps of setup margin at SS
+behind this capture.
 
 Port budgets
 ------------
 
-The block's constraints set one budget for each port group, in functional
-mode, at SS with 5% on-chip variation and hold also at FF. Setup uncertainty
-is 20 ps and hold uncertainty 8 ps. Each input is driven by a
+The constraints of both blocks set the same budget for each port group, in
+functional mode, at SS with 5% on-chip variation and hold also at FF. Setup
+uncertainty is 20 ps and hold uncertainty 8 ps. Each input is driven by a
 ``BUFx4_ASAP7_75t_R`` and each output loads 5 fF.
 
 .. list-table::
@@ -347,7 +399,7 @@ is 20 ps and hold uncertainty 8 ps. Each input is driven by a
      - ``phy<k>_tx_clk``
      - clock at the pin
      - 0 to 420
-   * - ``scan_in`` and ``scan_out``, bits ``3k`` and 18
+   * - ``scan_in`` and ``scan_out``, bits ``3k`` and the spine's bit (24 or 18)
      - both
      - ``core_clk``
      - mean register arrival
@@ -395,10 +447,11 @@ latency equal to that mean.
 Slice budgets
 ~~~~~~~~~~~~~
 
-The slice budgets follow from the block's. A stream budget is the block's 340
-ps plus the top's share, which covers its port buffer and wire as measured at
-the top's placement (``top-route-5``: up to 30 ps on the inputs and 79 ps on
-the outputs), the tap spread (20 ps) and 5% on the clock paths that the slice
+The slice budgets follow from the block's and hold for the slice in every
+position of both blocks. A stream budget is the block's 340 ps plus the top's
+share, which covers its port buffer and wire as measured at the top's
+placement (``top-route-5``: up to 30 ps on the inputs and 79 ps on the
+outputs), the tap spread (20 ps) and 5% on the clock paths that the slice
 and the block's reference do not share, taken on the eight-slice block's
 longer tree (30 ps). That gives the top 80 ps on the inputs and 130 ps on the
 outputs in both blocks, so the slice's ``tx_*`` inputs have 0 to 420 ps and
@@ -412,23 +465,26 @@ in its section Port budgets, and the hand-off's
 Results at the ports
 ~~~~~~~~~~~~~~~~~~~~
 
-Flat timing of the routed block (``flat-12`` on ``top-route-20``) meets setup
-at SS and hold at FF in functional and shift mode. The worst slack of each
-group in functional mode is:
+Flat timing of both routed blocks meets setup at SS and hold at FF in
+functional and shift mode. The worst slack of each group in functional mode
+is:
 
-==================================  =============  =============
-paths                               setup (SS)     hold (FF)
-==================================  =============  =============
-core clock, all paths               +21.0 ps       +10.2 ps
-``tx<k>_*`` inputs                  +26.0 ps       +17.9 ps
-``rx<k>_*`` outputs                 +48.8 ps       +23.5 ps
-``phy<k>_rx_data`` inputs           +313.2 ps      +447.1 ps
-``phy<k>_tx_data`` outputs          +278.6 ps      +172.1 ps
-==================================  =============  =============
+==================================  ==========================  ==========================
+paths                               ``c2c_top8`` (``flat8-1``)  ``c2c_top`` (``flat-14``)
+                                    setup SS, hold FF           setup SS, hold FF
+==================================  ==========================  ==========================
+core clock, all paths               +15.2 ps, +3.2 ps           +15.2 ps, +8.0 ps
+receive word clock, all paths       +4.5 ps, +11.0 ps           +4.5 ps, +11.0 ps
+``tx<k>_*`` inputs                  +44.4 ps, +3.2 ps           +37.3 ps, +8.0 ps
+``rx<k>_*`` outputs                 +19.1 ps, +44.4 ps          +44.7 ps, +23.6 ps
+``phy<k>_rx_data`` inputs           +291.5 ps, +462.5 ps        +291.5 ps, +462.5 ps
+``phy<k>_tx_data`` outputs          +336.9 ps, +149.2 ps        +337.0 ps, +149.2 ps
+==================================  ==========================  ==========================
 
-On the slices' timing views the routed top meets setup by +21.0 ps and hold
-by +14.0 ps (``top-route-20``, the router's own figures), and by +26.9 ps and
-+12.7 ps in the sign-off run ``signoff-top-5``.
+The worst setup path of each block lies inside a slice, on its receive word
+clock. On the slices' timing views the routed blocks meet setup by +13.9 ps
+(``top8-route-5``) and +33.0 ps (``top-route-22``), and hold at FF by
++13.1 ps and +10.9 ps, the router's own figures on extracted wires.
 
 Resets
 ------
@@ -486,25 +542,32 @@ Scan
 ----
 
 All flops except those of the reset synchronizers are scan flops. Each slice
-has one chain per clock domain and the spine has one, so the block has 19
-chains. No chain mixes clock domains, so there are no lock-up latches.
+has one chain per clock domain and the spine has one, so ``c2c_top8`` has 25
+chains and ``c2c_top`` 19. Slice ``k`` is on bits ``3k`` to ``3k+2``, and the
+spine is on bit 24 in ``c2c_top8`` and bit 18 in ``c2c_top``. No chain mixes
+clock domains, so there are no lock-up latches. The chain lengths below are
+those of the present layouts (slices ``route-17``, spine ``top8-route-5`` and
+``top-route-22``):
 
 ==============  ==================  ========================================================
 chain bits      clock               flops
 ==============  ==================  ========================================================
-``3k``          ``core_clk``        5,247 in slice ``k`` (``route-10``)
-``3k+1``        ``phy<k>_rx_clk``   5,780 in slice ``k`` (``route-10``), the 512 falling-edge
-                                    input registers first, right behind ``scan_in[3k+1]``
-``3k+2``        ``phy<k>_tx_clk``   606 in slice ``k`` (``route-10``)
-``18``          ``core_clk``        805, the spine's flops (``top-route-12``)
+``3k``          ``core_clk``        5,247 in slice ``k``
+``3k+1``        ``phy<k>_rx_clk``   5,780 in slice ``k``, the 512 falling-edge input
+                                    registers first, right behind ``scan_in[3k+1]``
+``3k+2``        ``phy<k>_tx_clk``   606 in slice ``k``
+24 or 18        ``core_clk``        805, the spine's flops
 ==============  ==================  ========================================================
 
 The slice's placement stage and the top's placement stage print each chain's
-length as they stitch it, and ``make scan-shift`` prints it again with the
-chain's inversion. The data inverts from flop to flop, because the scan flop
-has only an inverted output, so take each chain's inversion from that run. On
-the ``route-10`` slice it passes all three chains, and chain 0 inverts while
-chains 1 and 2 do not. The spine's chain is not part of that simulation.
+length as they stitch it, and ``make scan-shift-top8`` and ``make
+scan-shift-top`` simulate a shift through every chain of the block and print
+each chain's inversion. The data inverts from flop to flop, because the scan
+flop has only an inverted output, so take each chain's inversion from that
+run. On the present layouts all 25 and all 19 chains pass, and the chains on
+bits ``3k`` and the spine's chain invert while the word clock chains do not.
+The chains are stitched by location in every layout run, so scan patterns
+made for the release 1.1 layout do not apply to the present one.
 
 In shift mode hold ``scan_en`` at 1 and run all clocks at 100 MHz, each from
 its port. The receive and transmit word chains of slice ``k`` shift on
@@ -524,17 +587,19 @@ Registers
 Registers are reached by one-beat accesses on a slice's transmit stream
 (``tx<k>_reg`` high), and each answer comes back as one beat on the same
 slice's receive stream (``rx<k>_reg`` high). Bits 15:12 of the 16-bit address
-select the target and bits 11:0 the register. The Lynton-C2C interface
-document (section Registers) gives the beat formats, the full map and the
-outcome where requests meet.
+select the target and bits 11:0 the register. Targets 0 to 7 are the slices
+in ``c2c_top8`` and 0 to 5 in ``c2c_top``, and target 8 is the spine in both.
+Any other target gets the error response. The Lynton-C2C interface document
+(section Registers) gives the beat formats, the full map and the outcome
+where requests meet.
 
 =======  ========  ===================  ======  ==================================================
 target   offset    register             access  use
 =======  ========  ===================  ======  ==================================================
-0 to 5   0x000     ``RX_OFFSET``        RW      receive release offset of slice ``k``
-0 to 5   0x001     ``TX_OFFSET``        RW      transmit tag offset of slice ``k``
-0 to 5   0x002     ``STATUS``           RO      receiver locked, receive and transmit buffer open
-0 to 5   0x010 to  ``RX_LATE`` to       RC      event counters of slice ``k``
+slice    0x000     ``RX_OFFSET``        RW      receive release offset of slice ``k``
+slice    0x001     ``TX_OFFSET``        RW      transmit tag offset of slice ``k``
+slice    0x002     ``STATUS``           RO      receiver locked, receive and transmit buffer open
+slice    0x010 to  ``RX_LATE`` to       RC      event counters of slice ``k``
          0x019     ``REG_DROP``
 8        0x000     ``SYNC_LOAD``        RW      value loaded into the counter by ``sync_pulse``
 8        0x001     ``COUNT``            RO      the spine's count when the read executed
@@ -544,66 +609,47 @@ For example, ``RX_OFFSET`` of slice 3 is at 0x3000 and ``SYNC_LOAD`` at
 0x8000. Keep ``TX_OFFSET - RX_OFFSET`` between 96 and 231 cycles, so that
 frames arrive in time and no more than 231 cycles ahead of their release.
 
-Another slice count
--------------------
+Other slice counts
+------------------
 
-The slice count is the sizing parameter, 4, 6 or 8 in mirrored pairs, and
-this block has six. The slice is the same hardened block in all positions,
-but it reads the count, so another count needs a new slice as well as a new
-top. What the project supports today:
+The slice serves positions 0 to 3 from the spine, and each top passes its
+slice count through the spine to the decoder, so the same slice layout serves
+any row of up to four slices a side. The project builds the two blocks
+above, and for another count its parts stand as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - with 4 or 8 slices
-   * - ``SLICE_COUNT`` in the RTL package
-     - A parameter. The slice derives its position from ``slice_id`` and the count, and
-       the decoder answers slice addresses below the count, so the slice must be
-       synthesized and hardened again.
-   * - top RTL (``c2c_top``)
-     - Written out for six slices, with 19 scan bits. It must be rewritten for
-       ``3N + 1`` chains and the new instances.
-   * - schedule counter
-     - Four slices keep the four-cycle compare. With eight, the entry register at
-       position 3 already holds the count four cycles late, so its compare register
-       would see it five cycles late, past the four that the specification sets
-       (section Schedule counter). The counter's taps
-       need a change and a review.
+     - for another count
+   * - top RTL, constraints
+     - ``c2c_top`` and ``c2c_top8`` are written out for their counts, with
+       ``3N + 1`` scan chains. Another count needs its own top module and
+       mode files, which share ``constraints/c2c_top_common.sdc``.
    * - ring, decoder, ``slice_id``
      - A 3-bit slice number and a queue of eight, enough for eight slices.
-   * - block constraints
-     - The slice list is written out for six and must be edited.
-   * - floorplan
-     - Accepts 4, 6 or 8.
-   * - pins and power grid
-     - Find the slices and the spine by query, for any count.
+   * - floorplan, pins and power grid
+     - Find the slices and the spine by query, and accept 4, 6 or 8 slices.
    * - H-tree
-     - Three taps a side only, and stops with an error on any other count. Two or four
-       taps a side need a new tree layout in the script.
-   * - top placement
-     - The spine's chain is bit 18, which must become bit ``3N``.
-   * - flat timing, block views, counter latency
-     - A slice count setting, 6 by default.
-   * - hand-off
-     - Expects six slice instances in the block GDS.
+     - Takes three or four taps a side only. Two taps a side need a new tree
+       layout in the script.
    * - slice budgets
-     - The top's share was measured on six slices and must be measured again.
-   * - testbench
-     - Six slices.
-
-The specification (section Levels) gives the trial synthesis: 44,312 cells a
-slice and 2,828 for the top's logic, so eight slices would give 357,300
-cells and four about 180,000.
+     - Derived on the eight-slice tree, the longest that the H-tree script
+       builds.
+   * - testbench, reference model
+     - Take the slice count from the block under test.
 
 The hand-off
 ------------
 
-``make handoff`` gathers the views of both levels into ``build/handoff`` and
-checks them. It reads the routed slice and the routed block from the build
-folder and changes nothing there, so run it after the flow has written both
-levels' final stages (``make slice-final`` and ``make top-final``).
-``BUILD=DIR`` points it at another build folder.
+``make handoff8`` gathers the views of the slice and ``c2c_top8`` into
+``build/handoff8``, and ``make handoff`` those of the slice and ``c2c_top``
+into ``build/handoff``, and each checks its folder. They read the routed slice
+and the routed block from the build folder and change nothing there, so run
+them after the flow has written both levels' final stages (``make
+slice-final`` and ``make top8-final`` or ``make top-final``). ``BUILD=DIR``
+points them at another build folder. Below, ``BLOCK`` stands for
+``c2c_top8`` or ``c2c_top``.
 
 ===============================================  ========================================================
 file                                             contents
@@ -612,12 +658,14 @@ file                                             contents
 ``c2c_slice/c2c_slice.v``, ``.spef``             slice netlist and parasitics
 ``c2c_slice/c2c_slice_{slow,typical,fast}.lib``  slice timing views at SS, TT and FF
 ``c2c_slice/c2c_slice_budgets.toml``             slice port budgets with their derivation
-``c2c_top/c2c_top.gds``, ``.lef``                block with the six slices merged, and its abstract
-``c2c_top/c2c_top.v``, ``.spef``                 block netlist (each slice one instance) and the
+``BLOCK/BLOCK.gds``, ``.lef``                    block with its slices merged (eight or six), and its
+                                                 abstract
+``BLOCK/BLOCK.v``, ``.spef``                     block netlist (each slice one instance) and the
                                                  parasitics of the top's wires
-``c2c_top/c2c_top_{slow,typical,fast}.lib``      block timing views at SS, TT and FF
-``c2c_top/htree.tcl``                            the core clock H-tree script
-``constraints/*.sdc``                            constraints of both levels in both modes
+``BLOCK/BLOCK_{slow,typical,fast}.lib``          block timing views at SS, TT and FF
+``BLOCK/htree.tcl``                              the core clock H-tree script, the same for both blocks
+``constraints/*.sdc``                            constraints of the slice and the block in both modes,
+                                                 with ``c2c_top_common.sdc``, which both blocks source
 ``README.rst``                                   guide to the folder
 ``MANIFEST.txt``                                 each file with its size, SHA-256 sum and the stage
                                                  that made it
@@ -628,7 +676,7 @@ The block views are written in a flat session, with both netlists, the
 block's parasitics and each slice's parasitics at its instance, one corner a
 session and without a port driving cell, so each arc includes the slices'
 insides. The derates are 1 in them, since on-chip variation is left to the
-level that reads a view; only the register files keep their 10%, which
+level that reads a view. Only the register files keep their 10%, which
 stands in for the corners that these macros lack. The slice views come from
 the slice flow, written the same way.
 
@@ -639,24 +687,21 @@ recovery checks against the clock pin in its place. Bound the reset wires in
 the chip's constraints as the block's own constraints do: one period of the
 clock that each reset serves, without clock latency, and no hold.
 
-Every arc of the block views agrees with flat timing of the block within
-8 ps, the scan outputs within 1.25 ps (``make handoff`` on ``top-route-20``):
-the top's output buffer of each scan output stands beside its pin, so the
-wire from the slices lies inside the arc.
-
 ASAP7 has one RC corner. The kit's extraction rules hold one density model,
 so each level has one SPEF, which serves both minimum and maximum RC, and no
-scaled SPEF is written. For flat timing, read ``c2c_top.spef`` and then
-``c2c_slice.spef`` at each slice instance, ``u_slice0`` to ``u_slice5``.
+scaled SPEF is written. For flat timing, read ``BLOCK.spef`` and then
+``c2c_slice.spef`` at each slice instance, ``u_slice0`` to ``u_slice7`` or
+``u_slice5``.
 
-``make handoff`` ends with ``make handoff-check``, which runs all its checks
-and fails if any fails:
+The hand-off ends with ``make handoff-check`` (``make handoff-check8`` for
+``c2c_top8``), which runs all its checks and fails if any fails:
 
 ==============================  ===============================================================
 check                           passes when
 ==============================  ===============================================================
 GDS against LEF                 each GDS has one top cell named as its level, its extent
-                                matches the LEF, and the block holds six slice instances
+                                matches the LEF, and the block holds eight or six slice
+                                instances
 port drivers                    no block view session read a port driving cell
 manifest                        every listed file exists, is not empty and matches its sum, and
                                 every file outside ``logs/`` is listed
@@ -670,5 +715,11 @@ block views                     ``make check-views`` passes on the handed-off bl
                                 checks that the views carry
 ==============================  ===============================================================
 
-``make handoff-selftest`` feeds each check a bad input and passes only when
-each of them fails with its own message.
+``make handoff-selftest`` and ``make handoff-selftest8`` feed each check a
+bad input and pass only when each of them fails with its own message.
+
+The views of both blocks build from the present layouts, but the hand-off
+views of the new build are not yet checked. In the release 1.1 build every
+check passed, and every arc of the six-slice block's views agreed with flat
+timing within 8 ps, the scan outputs within 1.25 ps (``make handoff`` on
+``top-route-20``).
