@@ -897,7 +897,8 @@ slices' registers at SS and 24 ps before them at FF (``flat-4``), and the
 spine's scan output missed hold at FF against the block's mean arrival.
 
 Flat timing of the routed six-slice block of release 1.1 (``flat-8``) gave
-these figures at SS. The eight-slice block has not been timed.
+these figures at SS. Flat timing of both blocks on the new slice (``flat-14``,
+``flat8-1``) is given in the integration notes, section Clocks.
 
 .. list-table::
    :header-rows: 1
