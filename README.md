@@ -136,28 +136,37 @@ The test command, which CI runs, is
     make ci
 
 It runs the flow at full size through routing, the routed slice's timing
-repair and the hand-off views at both levels (`make ci-flow`), the sign-off
-command's lock, design, bench, mutant and coverage checks, the early sign-off
-on each level's placed design, the floorplan check, the placed and routed
-slack and router checks against `signoff/pending`, the equivalence of each
-level's last netlist with the RTL, the scan shift simulation, the four-state
-reset run, the reset sweep, the check of the slice's timing views against flat
-timing, the check that every top port stands over its slice pin, the count of
-placed cells by class, and each own check's self-test on a bad input.
+repair and the hand-off views, the slice first and then both blocks side by
+side (`make -j2 ci-flow`). Then, side by side, the sign-off command's lock,
+design and bench checks at every level with the mutant and coverage checks
+of both blocks, and the early sign-off of each level's placed design. Then
+the floorplan check, the placed and routed slack and router checks of both
+blocks against `signoff/pending`, the equivalence of each level's last
+netlist with the RTL, the scan shift simulation of the slice, the four-state
+reset run and the reset sweep of both blocks, the check of the slice's
+timing views against flat timing, the check that every block port stands
+over its slice pin, the count of placed cells by class, and each own check's
+self-test on a bad input. CI_TIME
 
-`make signoff` rebuilds every level, runs the whole sign-off of the slice and
-then the top, and the project's own checks: flat timing across both levels
-(`make flat-timing`), the counter latency, the layout targets
-(`make check-targets`), the scan shift and reset runs, the equivalence check,
-the own static drop check of the slice, the top and both levels flat (`make ir-slice ir-top`), the view
-check, the port check, the cell count, the reset sweep and the hand-off
-views. It runs outside CI. `SIGNOFF_FLAGS` passes options to both sign-off
-runs (for example `--record`; the command takes `--release` only without `--record`, so the release runs are runs of their own). Two runs of the sign-off command cannot share
-a build folder at once: the command refuses the second.
-`make handoff` writes the hand-off folder (below). Other targets: `make synth`,
-`slice-place`, `slice-cts`, `slice-route`, `slice-eco`, `slice-final`,
-`top-place`, `top-route`, `top-final`, `make bench`, and `make model` (the
-protocol models, outside CI; needs Debian's `rumur`).
+`make signoff` rebuilds every level, runs the whole sign-off of the slice,
+then of `c2c_top` and `c2c_top8`, and the project's own checks of each
+block: flat timing across both levels (`make flat-timing`,
+`flat-timing8`), the counter latency, the layout targets
+(`make check-targets`, `check-targets8`), the scan shift through every
+chain, the reset runs, the equivalence checks, the own static drop of the
+slice, the top part and both levels flat (`make ir-slice ir-top ir-top8`),
+the view check, the port checks, the cell counts, the reset sweeps and the
+hand-off views. The targets of the eight-slice block end in `8`. It runs
+outside CI. `SIGNOFF_FLAGS` passes options to the sign-off runs (for example
+`--record`; the command takes `--release` only without `--record`, so the
+release runs are runs of their own). Two runs of the sign-off command cannot
+share a build folder at once: the command refuses the second. Other
+targets: `make synth`, `slice-place`, `slice-cts`, `slice-route`,
+`slice-eco`, `slice-final`, `top-place`, `top-route`, `top-final`,
+`top8-place`, `top8-route`, `top8-final`, `make bench`, `make position-bad`
+(the bench on copies with a slice tied to the wrong position, which must
+fail), and `make model` (the protocol models, outside CI; needs Debian's
+`rumur`).
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts in
@@ -166,16 +175,18 @@ tools described in `tools/README.rst`. `build/` is created by the flow.
 
 ## Hand-off
 
-`make handoff` builds `build/handoff/` from the routed databases: both levels'
-GDS (the block's with every slice in place), LEF abstracts, Liberty at SS, TT
-and FF (each written in a session with one corner; the block's from a flat
-session of both levels), netlists, SPEF (ASAP7 has one RC corner, so one file
-serves the minimum and the maximum), the SDC of each mode, the slice budgets
-as a file of their own, the H-tree script and a generated manifest with
-checksums. In the release 1.1 build every view was built and every check of
-`make handoff-check` passes, with no open item (`runs/signoff-4.rst`).
-The integration notes (`doc/integration.rst`)
-tell chip integration how to place and feed the block.
+`make handoff` and `make handoff8` build `build/handoff/` and
+`build/handoff8/` from the routed databases of `c2c_top` and `c2c_top8`:
+the slice's and the block's GDS (the block's with every slice in place), LEF
+abstracts, Liberty at SS, TT and FF (each written in a session with one
+corner; the block's from a flat session of both levels), netlists, SPEF
+(ASAP7 has one RC corner, so one file serves the minimum and the maximum),
+the SDC of each mode, the slice budgets as a file of their own, the H-tree
+script and a generated manifest with checksums. On the present layouts
+`make handoff-check8` passes for `c2c_top8` (every view within 8 ps of flat
+timing, the sources as the build read them). HANDOFF6 The integration notes
+(`doc/integration.rst`) tell chip integration how to place and feed either
+block.
 
 ## Where things are
 
@@ -183,7 +194,8 @@ tell chip integration how to place and feed the block.
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
 - `doc/design_review.rst`: the review findings and what covers them
 - `doc/integration.rst`: the integration notes
-- `rtl/`: the RTL, one module per file; `tb/`: the top-level testbench and macro models
+- `rtl/`: the RTL, one module per file (`c2c_top.sv` and `c2c_top8.sv` are the blocks); `tb/`: the testbench of either block and the macro models
 - `model/`: the reference model and the protocol models; `tests/cases/`: the bench's case files
 - `constraints/`: SDC by level and mode; `flow/`: the layout scripts; `tools/`: the tool-specific parts
+- `design.json`, `designs/`: the design descriptions of the six-slice block, the slice and the eight-slice block
 - `signoff/`: sign-off configurations, the locked limits and the open items; `runs/`: run records
