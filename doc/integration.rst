@@ -718,8 +718,10 @@ block views                     ``make check-views`` passes on the handed-off bl
 ``make handoff-selftest`` and ``make handoff-selftest8`` feed each check a
 bad input and pass only when each of them fails with its own message.
 
-The views of both blocks build from the present layouts, but the hand-off
-views of the new build are not yet checked. In the release 1.1 build every
+On the present layouts (``top-route-22``, ``top8-route-5`` and ``route-17``)
+``make handoff-check`` and ``make handoff-check8`` pass: every arc of both
+blocks' views and of the slice's views agrees with flat timing within 8 ps,
+and the sources are as the build read them. In the release 1.1 build every
 check passed, and every arc of the six-slice block's views agreed with flat
 timing within 8 ps, the scan outputs within 1.25 ps (``make handoff`` on
 ``top-route-20``).

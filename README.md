@@ -52,11 +52,11 @@ functional and shift modes in both blocks: +4.5 ps and +3.2 ps in
 worst setup path is inside a slice on its receive word clock in both. The
 project's own checks pass on both blocks: counter latency (four stages in
 every slice, position 3 included), layout targets, scan shift through every
-chain (25 and 19), reset-x, the reset sweeps, equivalence, the static drop,
-ports, cells by class and the placed and routed slack checks. The hand-off
-views of both blocks build, and their check fails only where it compares the
-sources against the commit that the build read (the build was made before
-the flow's last commit); it has not been rerun since.
+chain (25 and 19), reset-x, the reset sweeps, equivalence, the static drop
+of the top part and of both levels flat (`drop8-1`, `drop-6`), ports, cells
+by class and the placed and routed slack checks. The hand-off
+views of both blocks build, and their checks pass (`make handoff-check`,
+`make handoff-check8`).
 
 Each slice counts at the top at 53.16 mW, its logic power in
 `signoff-slice-7` plus the requirements' 1.5 mW for each of its 16 register
@@ -184,7 +184,8 @@ corner; the block's from a flat session of both levels), netlists, SPEF
 the SDC of each mode, the slice budgets as a file of their own, the H-tree
 script and a generated manifest with checksums. On the present layouts
 `make handoff-check8` passes for `c2c_top8` (every view within 8 ps of flat
-timing, the sources as the build read them). HANDOFF6 The integration notes
+timing, the sources as the build read them), and `make handoff-check` passes for
+`c2c_top`. The integration notes
 (`doc/integration.rst`) tell chip integration how to place and feed either
 block.
 
