@@ -59,17 +59,16 @@ step flow make -j2 ci-flow THREADS="$threads"
 
 # Sign-off on sources: lock, design description and bench at every level,
 # mutants and coverage at both blocks, whose RTL holds every module, and the
-# early sign-off of each level's placed design. The blocks' configurations
-# read the bump points that their power grid steps write.
-signoff_threads=$((threads / 2 > 0 ? threads / 2 : 1))
+# early sign-off of each level's placed design, all side by side. The
+# blocks' configurations read the bump points that their power grid steps
+# write. The mutant runs are the longest steps, so they get the most threads.
+block_threads=$(((threads * 5 + 7) / 8))
+level_threads=$(((threads * 3 + 7) / 8))
 group \
-  "signoff-slice-sources:signoff run signoff/c2c_slice.toml -j $signoff_threads --only lock,design,bench --out build/ci/signoff_slice_sources" \
-  "signoff-top-sources:signoff run signoff/c2c_top.toml -j $signoff_threads --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_sources" \
-  "signoff-top8-sources:signoff run signoff/c2c_top8.toml -j $signoff_threads --only lock,design,bench,mutants,coverage --out build/ci/signoff_top8_sources"
-group \
-  "early-slice:signoff run signoff/c2c_slice.toml -j $signoff_threads --early build/c2c_slice/3_place.def --out build/ci/early_slice" \
-  "early-top:signoff run signoff/c2c_top.toml -j $signoff_threads --early build/c2c_top/5_place.def --out build/ci/early_top" \
-  "early-top8:signoff run signoff/c2c_top8.toml -j $signoff_threads --early build/c2c_top8/5_place.def --out build/ci/early_top8"
+  "signoff-top8-sources:signoff run signoff/c2c_top8.toml -j $block_threads --only lock,design,bench,mutants,coverage --out build/ci/signoff_top8_sources" \
+  "signoff-top-sources:signoff run signoff/c2c_top.toml -j $block_threads --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_sources" \
+  "signoff-slice-sources:signoff run signoff/c2c_slice.toml -j $level_threads --only lock,design,bench --out build/ci/signoff_slice_sources" \
+  "early:signoff run signoff/c2c_slice.toml -j $level_threads --early build/c2c_slice/3_place.def --out build/ci/early_slice && signoff run signoff/c2c_top.toml -j $level_threads --early build/c2c_top/5_place.def --out build/ci/early_top && signoff run signoff/c2c_top8.toml -j $level_threads --early build/c2c_top8/5_place.def --out build/ci/early_top8"
 
 # Placed designs against the floorplan, scan and pin targets, placed slack
 # and routed slack and router faults against the open items
