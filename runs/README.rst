@@ -791,6 +791,36 @@ slice after the stage, without macros.
      - n/m
      - n/m
      - n/m
+   * - ``drop-6``
+     - block
+     - 1112415
+     - own drop check of c2c_top at 53.16 mW a slice: top part 0.652% VDD, 0.590% VSS; flat 0.967%, 0.843%
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``drop8-1``
+     - block8
+     - 1112415
+     - own drop check of c2c_top8 at 53.16 mW a slice: top part 0.648% VDD, 0.590% VSS; flat 0.967%, 0.843%
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``ci-1``
+     - all
+     - e212b82
+     - clean-clone CI: 19 of 19 steps pass in 57 minutes, beside a whole sign-off run; c2c_top mutants 28 of 30 and 17 of 20, coverage 100%
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
 
 Records
 -------
