@@ -794,7 +794,7 @@ slice after the stage, without macros.
    * - ``drop-6``
      - block
      - 1112415
-     - own drop check of c2c_top at 53.16 mW a slice: top part 0.652% VDD, 0.590% VSS; flat 0.967%, 0.843%
+     - own drop check of c2c_top at 53.16 mW a slice: top part 0.652% VDD, 0.590% VSS; flat 0.967%, 0.843%; the slice alone (route-17) 0.299%, 0.331%
      - n/m
      - n/m
      - n/m
