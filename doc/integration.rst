@@ -220,15 +220,15 @@ level (share)                  ``c2c_top8``            ``c2c_top``             r
 =============================  ======================  ======================  ==========================
 slice (0.5%), sign-off         0.372% on the worse     the same slice          ``signoff-slice-7``
                                rail
+slice (0.5%), own check        0.299%, 0.331%          the same slice          ``drop-6``
 top part (2.5%), own check     0.648%, 0.590%          0.652%, 0.590%          ``drop8-1``, ``drop-6``
 both levels flat (3%)          0.967%, 0.843%          0.967%, 0.843%          ``drop8-1``, ``drop-6``
-top part (2.5%), sign-off      not yet run             not yet run
+top part (2.5%), sign-off      2.16%, 1.83%            not yet run             ``signoff-top8-1``
 =============================  ======================  ======================  ==========================
 
-The sign-off command's drop analysis has not yet been run on either block
+The sign-off command's drop analysis has not been run on the six-slice block
 with the new slice. On the six-slice block of release 1.1 it read 2.149% on
-VDD and 1.808% on VSS (``drop-1``), and the own check of the slice alone read
-0.339% and 0.304% (``drop-5``). The command draws each slice's current at one
+VDD and 1.808% on VSS (``drop-1``). The command draws each slice's current at one
 node on each M5 pin strap at the slice's centre height, which overstates the
 block's figure against the flat analysis.
 
