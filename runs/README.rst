@@ -821,6 +821,26 @@ slice after the stage, without macros.
      - n/m
      - n/m
      - n/m
+   * - ``signoff-top8-1``
+     - top8
+     - e212b82 (layout of top8-route-5)
+     - whole sign-off, --record: PASS (29 checks, DRC on 387 windows)
+     - +27.8
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``ci-2``
+     - all
+     - 0c1cb3e
+     - clean-clone CI with the source and early checks in one group: 17 of 17 steps pass in 46 minutes, beside a whole sign-off run
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
 
 Records
 -------

@@ -154,3 +154,25 @@ Both blocks were rebuilt from commit ``1112415`` with every stage redone, and
 gave the same setup and hold figures again (the hold buffer counts are from
 the runs as first made). The routed pictures are
 ``c2c_top_route.png`` and ``c2c_top8_route.png`` with their spines.
+
+Sign-off of the eight-slice block (signoff-top8-1)
+--------------------------------------------------
+
+``signoff-top8-1`` is the whole sign-off of ``top8-route-5`` with
+``--record``, run from a clean worktree of commit ``e212b82``, after
+``signoff-slice-7`` on the same slice GDS:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1266 s
+   PASS  drc          3 of 3 items passed, 6287 s
+           note: the deck ran on 387 of the die's 1932 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: bench_cycles_per_vector=11 synth_cells=2603 die_area_um2=1.9201e+05
+     power_mw=429.54 setup_slack_ns=0.02776 hold_slack_ns=0.005803
+   SIGNOFF PASS c2c_top8: 29 passed; not applicable: frozen, antenna, rebuilt,
+     faults, record
+
+The static drop reads 2.16% on VDD and 1.83% on VSS against the top's 2.5%,
+with each slice at 53.16 mW. Mutants 27 of 30 and 18 of 20, coverage 100% of
+lines and branches. The DRC took 105 minutes of the run, beside a CI run.

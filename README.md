@@ -41,7 +41,11 @@ The sign-off command is version 1.6d.
 - The slice: `SIGNOFF PASS` with `--record` (`signoff-slice-7`, 28 checks),
   run from a clean worktree of `a26e9ea`. Setup +12.1 ps at SS, hold
   +9.9 ps, static drop 0.372% against its 0.5% share, 130.68 mW.
-- The eight-slice block: TOP8_STATUS
+- The eight-slice block: `SIGNOFF PASS` with `--record` (`signoff-top8-1`,
+  29 checks, `levels` against `signoff-slice-7` and DRC on 387 sampled
+  windows among them), run from a clean worktree of `e212b82`. Setup
+  +27.8 ps, hold +5.8 ps at FF, static drop 2.16% on VDD and 1.83% on VSS
+  against its 2.5% share, 429.54 mW with each slice at 53.16 mW.
 - The six-slice block: not signed off again on the new slice. Its layout
   routes with setup +33.0 ps and hold +10.9 ps in the flow, and every own
   check below passes on it; the whole sign-off run has not been made.
@@ -83,9 +87,9 @@ block's level, or both levels flat where the row says so.
 
 | target | limit | slice | `c2c_top8` | `c2c_top` | runs |
 |---|---|---|---|---|---|
-| core clock setup | 678 ps | +12.1 ps (sign-off) | TOP8_SETUP; flat +15.2 ps | flow +33.0 ps; flat +15.2 ps | signoff-slice-7, signoff-top8-1, top-route-22, flat8-1, flat-14 |
+| core clock setup | 678 ps | +12.1 ps (sign-off) | +27.8 ps (sign-off); flat +15.2 ps | flow +33.0 ps; flat +15.2 ps | signoff-slice-7, signoff-top8-1, top-route-22, flat8-1, flat-14 |
 | word clocks setup | 1204.7 ps | receive +12.2 ps, transmit +350.5 ps (flow) | flat +4.5 ps | flat +4.5 ps | route-17, flat8-1, flat-14 |
-| hold at FF | >= 0 | +9.9 ps (sign-off) | TOP8_HOLD; flat +3.2 ps | flow +10.9 ps; flat +8.0 ps | signoff-slice-7, signoff-top8-1, top-route-22, flat8-1, flat-14 |
+| hold at FF | >= 0 | +9.9 ps (sign-off) | +5.8 ps (sign-off); flat +3.2 ps | flow +10.9 ps; flat +8.0 ps | signoff-slice-7, signoff-top8-1, top-route-22, flat8-1, flat-14 |
 | vector rate, each slice, each way | one every 11 core cycles | 11.000 | 11.000 | 11.000 | signoff-slice-7, bench runs of both blocks |
 | die area | slice 21,700 um2, `c2c_top8` 200,000 um2, `c2c_top` 152,000 um2 | 160.81 x 134.46 um, 21,623 um2 | 192,009 um2, 9.89:1 against about 11:1 | 143,883 um2 | signoff-slice-7, make check-targets8, make check-targets |
 | slice utilization | 62% routed | 61.47% | | | route-17 (make check-targets) |
@@ -97,7 +101,7 @@ block's level, or both levels flat where the row says so.
 | SLVT share | at most 28% of cells | 6.84% | 6.91% of the block | 6.89% of the block | make check-targets, check-targets8 |
 | hold buffers | under 7% of cell area | 1.75% | 2.31% of the block | 1.92% of the block | make check-targets, check-targets8 |
 | counter latency | equal in every slice, at most 4 | | 4 stages in all eight | 4 stages in all six | make counter-latency8, counter-latency |
-| static drop | 3% per rail (0.5% slice, 2.5% top), 1.5 mW per register file | 0.372% (sign-off, register files at the Liberty's power); own check 0.299% VDD, 0.331% VSS | top part 0.648% VDD, 0.590% VSS; flat 0.967%, 0.843% (own check) | top part 0.652%, 0.590%; flat 0.967%, 0.843% (own check) | signoff-slice-7, drop8-1, drop-6 |
+| static drop | 3% per rail (0.5% slice, 2.5% top), 1.5 mW per register file | 0.372% (sign-off, register files at the Liberty's power); own check 0.299% VDD, 0.331% VSS | sign-off 2.16% VDD, 1.83% VSS; own check top part 0.648%, 0.590%, flat 0.967%, 0.843% | top part 0.652%, 0.590%; flat 0.967%, 0.843% (own check) | signoff-slice-7, signoff-top8-1, drop8-1, drop-6 |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | signoff-slice-7, signoff-top8-1, ci-1 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 27 of 30, 18 of 20 | 28 of 30, 17 of 20 | signoff-slice-7, signoff-top8-1, ci-1 |
 
@@ -146,7 +150,12 @@ netlist with the RTL, the scan shift simulation of the slice, the four-state
 reset run and the reset sweep of both blocks, the check of the slice's
 timing views against flat timing, the check that every block port stands
 over its slice pin, the count of placed cells by class, and each own check's
-self-test on a bad input. CI_TIME
+self-test on a bad input. A clean-clone run of `0c1cb3e` passed 17 of 17
+steps in 46 minutes (`ci-2`), beside a whole sign-off run on the same
+machine; the first run with both blocks, with the source and early checks
+in groups of their own, took 57 minutes (`ci-1`). The aim is 30 minutes.
+The mutant runs of the two blocks, 22 to 26 minutes each, and the flow,
+about 10 minutes, set the time.
 
 `make signoff` rebuilds every level, runs the whole sign-off of the slice,
 then of `c2c_top` and `c2c_top8`, and the project's own checks of each
