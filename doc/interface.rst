@@ -67,14 +67,14 @@ south, under slice k  ``phy<k>_rx_*``, ``phy<k>_tx_*``                in front o
 ============  ========================================  ================================================
 block         die                                       source
 ============  ========================================  ================================================
-``c2c_top``   1,032.80 x 139.32 um (143,890 um2)        measured as released in 1.1 (``signoff-top-6``)
-``c2c_top8``  about 1,378.2 x 139.32 um (192,000 um2)   derived in the specification (Floorplan),
-                                                        not yet placed
+``c2c_top``   1,032.75 x 139.32 um (143,883 um2)        ``top-route-22`` (1,032.80 x 139.32 um in
+                                                        release 1.1, ``signoff-top-6``)
+``c2c_top8``  1,378.19 x 139.32 um (192,009 um2)        ``top8-route-5``, ``signoff-top8-1``
 ============  ========================================  ================================================
 
-The slice keeps its outline with the position strap, so the six-slice block's
-outline is expected to stay as released in 1.1. Its next layout run measures
-it again.
+The slice keeps its outline of 160.812 x 134.460 um with the position strap.
+The six-slice block's spine came out one site narrower on the new slice's
+netlist, so its die is 0.05 um shorter than in release 1.1.
 
 Slice ports
 -----------

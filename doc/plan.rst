@@ -695,8 +695,8 @@ each block's own netlist.
      - ``c2c_top8``
    * - spine cells, synthesized
      - measured, every top cell outside the slices
-     - 417.6 um2
-     - not yet synthesized
+     - 417.6 um2 (416.5 um2 in ``top-route-22``)
+     - 416.8 um2 (``top8-route-5``)
    * - spine width
      - cells grown by 50% for scan, leaf tree and hold cells, at 30% density
        over the slice height, at least one channel
@@ -969,15 +969,14 @@ plus 16 x 1.5 mW for its register files. The top's sign-off configuration sets
 that figure (``macro_mw.c2c_slice``), which replaces the slice run's power
 because the slice's Liberty views carry none.
 
-The slice with the position strap is signed off in a run of its own, and its
-logic power there will set the figure for both blocks. That run is not
-finished, so both configurations still carry release 1.1's figure. In
-``signoff-slice-5`` the slice draws 130.32 mW, of which 101.52 mW are in the
-16 register files, so its logic draws 28.80 mW and the slice 52.80 mW. At that
-figure the slices draw 316.8 mW in ``c2c_top`` and 422.4 mW in ``c2c_top8``.
-On the six-slice block of release 1.1 the command reads 2.149% on VDD and
-1.808% on VSS against 2.5% (``drop-1``). The eight-slice block's drop has not
-been run.
+In ``signoff-slice-7``, the slice with the position strap, the slice draws
+130.68 mW, of which 101.52 mW are in the 16 register files, so its logic
+draws 29.16 mW and the slice 53.16 mW at the top. The slices then draw
+318.96 mW in ``c2c_top`` and 425.28 mW in ``c2c_top8``. The command reads
+2.16% on VDD and 1.83% on VSS on the eight-slice block (``signoff-top8-1``).
+On the six-slice block it read 2.149% and 1.808% in release 1.1 (``drop-1``,
+with each slice at 52.80 mW from ``signoff-slice-5``), and it has not been
+run on the new slice.
 
 The slice's own run keeps the power of the kit's register file Liberty,
 1.345 pJ on each edge of each clock pin, which is 6.20 mW per macro at
