@@ -67,11 +67,12 @@ Each slice counts at the top at 53.16 mW, its logic power in
 files. At the kit Liberty's 6.33 mW per register file the block would not
 meet the requirements' 3% (`runs/drop-1.rst`, release 1.1).
 
-`signoff/pending` holds no item of the sign-off command. Three items of the
+`signoff/pending` holds no item of the sign-off command. Two items of the
 project's placed-top check stay open: judged with the latencies of their
 trees, the placed blocks miss setup on the outer slices' scan outputs
-(`c2c_top8` -139.1 ps, `c2c_top` -118.8 ps) and `c2c_top` misses hold on two
-scan inputs before any repair; the route step repairs them.
+(`c2c_top8` -139.1 ps, `c2c_top` -118.8 ps) before any repair, and the
+route step repairs them. The six-slice block's hold miss on two scan inputs
+of release 1.1 is gone on the new layout (+47.3 ps), and its row was closed.
 
 The RTL was frozen at `b902ec5`. Two changes since have their reasons in the
 specification's section RTL freeze: the falling-edge capture of the receive
