@@ -223,12 +223,12 @@ slice (0.5%), sign-off         0.372% on the worse     the same slice          `
 slice (0.5%), own check        0.299%, 0.331%          the same slice          ``drop-6``
 top part (2.5%), own check     0.648%, 0.590%          0.652%, 0.590%          ``drop8-1``, ``drop-6``
 both levels flat (3%)          0.967%, 0.843%          0.967%, 0.843%          ``drop8-1``, ``drop-6``
-top part (2.5%), sign-off      2.16%, 1.83%            not yet run             ``signoff-top8-1``
+top part (2.5%), sign-off      2.16%, 1.83%            2.16%, 1.82%            ``signoff-top8-1``,
+                                                                               ``signoff-top-7``
 =============================  ======================  ======================  ==========================
 
-The sign-off command's drop analysis has not been run on the six-slice block
-with the new slice. On the six-slice block of release 1.1 it read 2.149% on
-VDD and 1.808% on VSS (``drop-1``). The command draws each slice's current at one
+On the six-slice block of release 1.1 the sign-off command read 2.149% on
+VDD and 1.808% on VSS (``drop-1``, each slice at 52.80 mW). The command draws each slice's current at one
 node on each M5 pin strap at the slice's centre height, which overstates the
 block's figure against the flat analysis.
 

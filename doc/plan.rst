@@ -974,9 +974,9 @@ In ``signoff-slice-7``, the slice with the position strap, the slice draws
 draws 29.16 mW and the slice 53.16 mW at the top. The slices then draw
 318.96 mW in ``c2c_top`` and 425.28 mW in ``c2c_top8``. The command reads
 2.16% on VDD and 1.83% on VSS on the eight-slice block (``signoff-top8-1``).
-On the six-slice block it read 2.149% and 1.808% in release 1.1 (``drop-1``,
-with each slice at 52.80 mW from ``signoff-slice-5``), and it has not been
-run on the new slice.
+On the six-slice block it reads 2.16% and 1.82% (``signoff-top-7``), against
+2.149% and 1.808% in release 1.1 (``drop-1``, with each slice at 52.80 mW
+from ``signoff-slice-5``).
 
 The slice's own run keeps the power of the kit's register file Liberty,
 1.345 pJ on each edge of each clock pin, which is 6.20 mW per macro at

@@ -841,13 +841,24 @@ slice after the stage, without macros.
      - n/m
      - n/m
      - n/m
+   * - ``signoff-top-7``
+     - top
+     - 49d0ffa (layout of top-route-22)
+     - whole sign-off on the new slice, --record: PASS (29 checks, DRC on 292 windows)
+     - +48.3
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - n/m
 
 Records
 -------
 
 * ``derivative-1.rst``: the slice with the position strap and its sign-off,
-  and both blocks on it (``route-15`` to ``route-17``, ``signoff-slice-7``,
-  ``top-route-22``, ``top8-route-1`` to ``top8-route-5``).
+  and both blocks on it with theirs (``route-15`` to ``route-17``,
+  ``signoff-slice-7``, ``top-route-22``, ``top8-route-1`` to ``top8-route-5``,
+  ``signoff-top8-1``, ``signoff-top-7``).
 * ``synth-1.rst``: the trial synthesis and the slice count.
 * ``place.rst``: slice placement, density and the ring hop.
 * ``top-place.rst``: the six-slice top, its tree and its interfaces.

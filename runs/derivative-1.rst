@@ -176,3 +176,45 @@ Sign-off of the eight-slice block (signoff-top8-1)
 The static drop reads 2.16% on VDD and 1.83% on VSS against the top's 2.5%,
 with each slice at 53.16 mW. Mutants 27 of 30 and 18 of 20, coverage 100% of
 lines and branches. The DRC took 105 minutes of the run, beside a CI run.
+
+Sign-off of the six-slice block on the new slice (signoff-top-7)
+----------------------------------------------------------------
+
+``signoff-top-7`` is the whole sign-off of ``top-route-22`` with
+``--record``, run from a clean worktree of commit ``49d0ffa``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3271 s
+           note: the deck ran on 292 of the die's 1456 windows; --seed draws others
+   figures: bench_cycles_per_vector=11 synth_cells=2575 die_area_um2=1.4388e+05
+     power_mw=322.89 setup_slack_ns=0.048308 hold_slack_ns=0.0052
+   SIGNOFF PASS c2c_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+     faults, record
+
+Against release 1.1 (``signoff-top-6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-top-6``
+     - ``signoff-top-7``
+   * - setup at SS (ps)
+     - +26.9
+     - +48.3
+   * - hold at FF (ps)
+     - +12.7
+     - +5.2
+   * - static drop VDD / VSS
+     - 2.149% / 1.808%
+     - 2.16% / 1.82%
+   * - power (mW)
+     - 320.71
+     - 322.89
+   * - mutants
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+The bench's ``positions`` run is new in both blocks; every other run of the
+six-slice bench expects the same at its ports as in release 1.1.

@@ -46,9 +46,11 @@ The sign-off command is version 1.6d.
   windows among them), run from a clean worktree of `e212b82`. Setup
   +27.8 ps, hold +5.8 ps at FF, static drop 2.16% on VDD and 1.83% on VSS
   against its 2.5% share, 429.54 mW with each slice at 53.16 mW.
-- The six-slice block: not signed off again on the new slice. Its layout
-  routes with setup +33.0 ps and hold +10.9 ps in the flow, and every own
-  check below passes on it; the whole sign-off run has not been made.
+- The six-slice block: `SIGNOFF PASS` with `--record` on the new slice
+  (`signoff-top-7`, 29 checks, `levels` and DRC on 292 sampled windows
+  among them), run from a clean worktree of `49d0ffa`. Setup +48.3 ps, hold
+  +5.2 ps at FF, static drop 2.16% on VDD and 1.82% on VSS, 322.89 mW. Its
+  bench passes with no change to what it expects at its ports.
 
 Flat timing of both levels meets setup at SS and hold at FF in the
 functional and shift modes in both blocks: +4.5 ps and +3.2 ps in
@@ -88,9 +90,9 @@ block's level, or both levels flat where the row says so.
 
 | target | limit | slice | `c2c_top8` | `c2c_top` | runs |
 |---|---|---|---|---|---|
-| core clock setup | 678 ps | +12.1 ps (sign-off) | +27.8 ps (sign-off); flat +15.2 ps | flow +33.0 ps; flat +15.2 ps | signoff-slice-7, signoff-top8-1, top-route-22, flat8-1, flat-14 |
+| core clock setup | 678 ps | +12.1 ps (sign-off) | +27.8 ps (sign-off); flat +15.2 ps | +48.3 ps (sign-off); flat +15.2 ps | signoff-slice-7, signoff-top8-1, signoff-top-7, flat8-1, flat-14 |
 | word clocks setup | 1204.7 ps | receive +12.2 ps, transmit +350.5 ps (flow) | flat +4.5 ps | flat +4.5 ps | route-17, flat8-1, flat-14 |
-| hold at FF | >= 0 | +9.9 ps (sign-off) | +5.8 ps (sign-off); flat +3.2 ps | flow +10.9 ps; flat +8.0 ps | signoff-slice-7, signoff-top8-1, top-route-22, flat8-1, flat-14 |
+| hold at FF | >= 0 | +9.9 ps (sign-off) | +5.8 ps (sign-off); flat +3.2 ps | +5.2 ps (sign-off); flat +8.0 ps | signoff-slice-7, signoff-top8-1, signoff-top-7, flat8-1, flat-14 |
 | vector rate, each slice, each way | one every 11 core cycles | 11.000 | 11.000 | 11.000 | signoff-slice-7, bench runs of both blocks |
 | die area | slice 21,700 um2, `c2c_top8` 200,000 um2, `c2c_top` 152,000 um2 | 160.81 x 134.46 um, 21,623 um2 | 192,009 um2, 9.89:1 against about 11:1 | 143,883 um2 | signoff-slice-7, make check-targets8, make check-targets |
 | slice utilization | 62% routed | 61.47% | | | route-17 (make check-targets) |
@@ -102,9 +104,9 @@ block's level, or both levels flat where the row says so.
 | SLVT share | at most 28% of cells | 6.84% | 6.91% of the block | 6.89% of the block | make check-targets, check-targets8 |
 | hold buffers | under 7% of cell area | 1.75% | 2.31% of the block | 1.92% of the block | make check-targets, check-targets8 |
 | counter latency | equal in every slice, at most 4 | | 4 stages in all eight | 4 stages in all six | make counter-latency8, counter-latency |
-| static drop | 3% per rail (0.5% slice, 2.5% top), 1.5 mW per register file | 0.372% (sign-off, register files at the Liberty's power); own check 0.299% VDD, 0.331% VSS | sign-off 2.16% VDD, 1.83% VSS; own check top part 0.648%, 0.590%, flat 0.967%, 0.843% | top part 0.652%, 0.590%; flat 0.967%, 0.843% (own check) | signoff-slice-7, signoff-top8-1, drop8-1, drop-6 |
-| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | signoff-slice-7, signoff-top8-1, ci-1 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 27 of 30, 18 of 20 | 28 of 30, 17 of 20 | signoff-slice-7, signoff-top8-1, ci-1 |
+| static drop | 3% per rail (0.5% slice, 2.5% top), 1.5 mW per register file | 0.372% (sign-off, register files at the Liberty's power); own check 0.299% VDD, 0.331% VSS | sign-off 2.16% VDD, 1.83% VSS; own check top part 0.648%, 0.590%, flat 0.967%, 0.843% | sign-off 2.16%, 1.82%; own check top part 0.652%, 0.590%, flat 0.967%, 0.843% | signoff-slice-7, signoff-top8-1, signoff-top-7, drop8-1, drop-6 |
+| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | signoff-slice-7, signoff-top8-1, signoff-top-7 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 27 of 30, 18 of 20 | 28 of 30, 17 of 20 | signoff-slice-7, signoff-top8-1, signoff-top-7 |
 
 ## Placed cells by class
 
