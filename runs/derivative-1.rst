@@ -216,5 +216,7 @@ Against release 1.1 (``signoff-top-6``):
      - 28 of 30, 17 of 20
      - 28 of 30, 17 of 20
 
-The bench's ``positions`` run is new in both blocks; every other run of the
-six-slice bench expects the same at its ports as in release 1.1.
+The bench's ``positions`` run is new in both blocks, and ``registers`` adds
+accesses from all slices at once, the last slice and the numbers beyond the
+count. What the six-slice bench expects at the ports for the cases of
+release 1.1 is unchanged.
