@@ -50,7 +50,8 @@ The sign-off command is version 1.6d.
   (`signoff-top-7`, 29 checks, `levels` and DRC on 292 sampled windows
   among them), run from a clean worktree of `49d0ffa`. Setup +48.3 ps, hold
   +5.2 ps at FF, static drop 2.16% on VDD and 1.82% on VSS, 322.89 mW. Its
-  bench passes with no change to what it expects at its ports.
+  bench expects at its ports what it expected in release 1.1, and adds the
+  eight-slice bench's new cases.
 
 Flat timing of both levels meets setup at SS and hold at FF in the
 functional and shift modes in both blocks: +4.5 ps and +3.2 ps in
