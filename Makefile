@@ -131,8 +131,10 @@ ci:
 # whole sign-off of each level (slice first), then the project's own checks
 # of both blocks. Outside CI. A recorded run passes SIGNOFF_FLAGS=--record;
 # the command takes --release only without --record, so the release runs
-# follow as runs of their own.
+# follow as runs of their own. SIGNOFF_JOBS sets the sign-off runs' parallel
+# jobs apart from the flow's threads, which synthesis depends on.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 OWN_CHECKS := flat-timing counter-latency check-targets scan-shift scan-shift-top reset-x equivalence ir-slice ir-top \
   check-views check-ports cell-classes reset-sweep handoff
 OWN_CHECKS8 := flat-timing8 counter-latency8 check-targets8 scan-shift-top8 reset-x8 equivalence-top8 ir-top8 \
@@ -140,9 +142,9 @@ OWN_CHECKS8 := flat-timing8 counter-latency8 check-targets8 scan-shift-top8 rese
 .PHONY: signoff
 signoff: ci-flow
 	@status=0; \
-	signoff run signoff/c2c_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/c2c_slice || status=1; \
-	signoff run signoff/c2c_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/c2c_top || status=1; \
-	signoff run signoff/c2c_top8.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/c2c_top8 || status=1; \
+	signoff run signoff/c2c_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/c2c_slice || status=1; \
+	signoff run signoff/c2c_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/c2c_top || status=1; \
+	signoff run signoff/c2c_top8.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/c2c_top8 || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS8) || status=1; \
 	exit $$status
