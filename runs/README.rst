@@ -851,6 +851,96 @@ slice after the stage, without macros.
      - 0
      - 0
      - n/m
+   * - ``signoff-slice-8``
+     - slice
+     - a5a4122 (release build, route-17 rebuilt)
+     - whole sign-off, --record, in make signoff: PASS (28 checks)
+     - +12.1
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 8,783
+   * - ``signoff-top-8``
+     - top
+     - a5a4122 (release build, top-route-22 rebuilt)
+     - whole sign-off, --record, in make signoff: PASS (29 checks, DRC on 292 windows)
+     - +48.3
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat-15``
+     - block
+     - a5a4122 (release build)
+     - flat timing of c2c_top; figures equal flat-14's
+     - +15.2
+     - n/m
+     - +8.0 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``flat8-2``
+     - block8
+     - a5a4122 (release build)
+     - flat timing of c2c_top8; figures equal flat8-1's
+     - +15.2
+     - n/m
+     - +3.2 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``drop-7``
+     - block
+     - a5a4122 (release build)
+     - own drop check of c2c_top: top part 0.652% VDD, 0.590% VSS; flat 0.967%, 0.843%; the slice alone 0.299%, 0.331%
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``drop8-2``
+     - block8
+     - a5a4122 (release build)
+     - own drop check of c2c_top8: top part 0.648% VDD, 0.590% VSS; flat 0.967%, 0.843%
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``release-slice-3``
+     - slice
+     - a5a4122 (release build)
+     - --release: PASS (29 checks)
+     - +12.1
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 8,783
+   * - ``release-top-3``
+     - top
+     - a5a4122 (release build)
+     - --release: PASS (30 checks, DRC on 292 windows)
+     - +48.3
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``release-top8-1``
+     - top8
+     - a5a4122 (release build)
+     - --release: PASS (30 checks, DRC on 387 windows)
+     - +27.8
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - n/m
 
 Records
 -------
@@ -876,6 +966,10 @@ Records
   before any repair, the routed hold margin, and the top's run with
   ``--record`` (``top-route-18`` to ``top-route-20``, ``flat-12``,
   ``signoff-top-5``).
+* ``signoff-5.rst``: the release 2.0 build and its sign-off runs
+  (``signoff-slice-8``, ``signoff-top-8``, ``release-slice-3``,
+  ``release-top-3``, ``release-top8-1``, ``flat-15``, ``flat8-2``,
+  ``drop-7``, ``drop8-2``).
 * ``signoff-4.rst``: the release 1.1 build and its sign-off runs
   (``signoff-slice-6``, ``signoff-top-6``, ``release-slice-2``,
   ``release-top-2``, ``flat-13``, ``drop-5``).
