@@ -271,7 +271,7 @@ their flat timing runs ``flat-14`` and ``flat8-1``.
    * - D13
      - ``test=registers`` and ``test=positions`` pass in both blocks. The registers run writes and reads back a register of the last slice and gets the error response from slices 6 and 7 in ``c2c_top`` and from 9 and 10 in ``c2c_top8``, where 8 is the spine. The positions run checks every slice's tags and first beats against the spine's count, and it fails on a copy of the block with one slice tied to the wrong position (``make position-bad``). The counter reaches the compare register in four register stages in every slice of both blocks, position 3 included (``make counter-latency8``, ``make counter-latency``). ``test=workload`` gives 11.000 cycles per vector on all eight slices of ``c2c_top8``, and the eight-slice bench meets the mutant targets (27 of 30 and 18 of 20 against 26 and 14) and covers 100% of lines and branches.
    * - D14
-     - Open until the release build of both blocks from one clean checkout. Both blocks' benches pass on the present RTL, and the six-slice block has been laid out, timed and signed off again on the new slice (``top-route-22``, ``flat-14``, ``signoff-top-7``: SIGNOFF PASS), outside a release build.
+     - Closed by release 2.0 (commit ``a5a4122``): one clean checkout rebuilt the slice and both blocks, the six-slice block's bench passed with what it expects at its ports unchanged, and the slice, the six-slice block and the eight-slice block are SIGNOFF PASS under the release bars (``release-slice-3``, ``release-top-3``, ``release-top8-1``). Every figure of the six-slice block was measured afresh on the new slice (``signoff-top-8``, ``flat-15``, ``drop-7``), or is marked as release 1.1's.
    * - D15
      - The slice signed off with ``tx_*`` at 0 to 420 ps and ``rx_*`` at 0 to 470 ps (``signoff-slice-7``: SIGNOFF PASS, setup +12.1 ps, hold +9.9 ps). Flat timing of both blocks meets every stream port at SS, the inputs by +44.4 ps and the outputs by +19.1 ps in ``c2c_top8`` (``flat8-1``), and by +37.3 ps and +44.7 ps in ``c2c_top`` (``flat-14``).
    * - D16

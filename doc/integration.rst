@@ -27,8 +27,10 @@ These notes describe the present layouts: the routed slice ``route-17`` and
 the routed blocks ``top8-route-5`` (``c2c_top8``) and ``top-route-22``
 (``c2c_top``), timed flat in ``flat8-1`` and ``flat-14``. Each measured figure
 names the run that produced it. The slice is signed off on its layout
-(``signoff-slice-7``). The two blocks will be released together, and no
-release build of them has been made yet. Where no present figure exists, the
+(``signoff-slice-7``). Release 2.0 (commit ``a5a4122``) holds both blocks
+and this slice, each signed off under the release bars from one clean
+checkout that rebuilt these layouts byte for byte (``release-slice-3``,
+``release-top-3``, ``release-top8-1``). Where no present figure exists, the
 figure of release 1.1 (commit ``8f4922e``, six-slice block only) is given and
 marked as such. Figures that rest on the register files' typical-only timing
 view are estimates.

@@ -24,46 +24,49 @@ stands at any of positions 0 to 3 from the spine.
 
 ![routed eight-slice block: eight slices around a 15.6 um spine, with the H-tree on M6 and M7](runs/c2c_top8_route.png)
 
-Release 1.1 is commit `8f4922e` (`doc/release-1.1.rst`): the six-slice
-block and its slice, both `SIGNOFF PASS` under the release bars. It stays
-buildable from its commit. Release 1.0 is commit `7e727f0`
-(`doc/release-1.0.rst`); no release tag is in the repository. Release 2.0,
-with both blocks, has not been built: no clean-checkout build and no run
-under the release bars has been made of the present tree.
+Release 2.0 is commit `a5a4122` (`doc/release-2.0.rst`): the slice and
+both blocks, each `SIGNOFF PASS` under the release bars from one clean
+checkout of that commit with an empty build folder. Release 1.1 (commit
+`8f4922e`, `doc/release-1.1.rst`) holds the six-slice block alone, and
+release 1.0 is commit `7e727f0` (`doc/release-1.0.rst`). Each stays
+buildable from its commit; no release tag is in the repository.
 
 ## Status
 
-The present layouts are the routed slice `route-17` and the routed blocks
-`top-route-22` and `top8-route-5` (`runs/derivative-1.rst`), made in the
-working build folder from commits `a26e9ea` (slice) and `1112415` (blocks).
+The layouts are the routed slice `route-17` and the routed blocks
+`top-route-22` and `top8-route-5` (`runs/derivative-1.rst`). The release
+build of `a5a4122` rebuilt all three byte for byte (`runs/signoff-5.rst`).
 The sign-off command is version 1.6d.
 
-- The slice: `SIGNOFF PASS` with `--record` (`signoff-slice-7`, 28 checks),
-  run from a clean worktree of `a26e9ea`. Setup +12.1 ps at SS, hold
-  +9.9 ps, static drop 0.372% against its 0.5% share, 130.68 mW.
-- The eight-slice block: `SIGNOFF PASS` with `--record` (`signoff-top8-1`,
-  29 checks, `levels` against `signoff-slice-7` and DRC on 387 sampled
-  windows among them), run from a clean worktree of `e212b82`. Setup
-  +27.8 ps, hold +5.8 ps at FF, static drop 2.16% on VDD and 1.83% on VSS
-  against its 2.5% share, 429.54 mW with each slice at 53.16 mW.
-- The six-slice block: `SIGNOFF PASS` with `--record` on the new slice
-  (`signoff-top-7`, 29 checks, `levels` and DRC on 292 sampled windows
-  among them), run from a clean worktree of `49d0ffa`. Setup +48.3 ps, hold
-  +5.2 ps at FF, static drop 2.16% on VDD and 1.82% on VSS, 322.89 mW. Its
-  bench expects at its ports what it expected in release 1.1, and adds the
-  eight-slice bench's new cases.
+- The slice: `SIGNOFF PASS` under `--release` (`release-slice-3`, 29
+  checks) and with `--record` (`signoff-slice-8`, 28 checks), both of
+  `a5a4122`. Setup +12.1 ps at SS, hold +9.9 ps at FF, static drop 0.372%
+  against its 0.5% share, 130.68 mW.
+- The eight-slice block: `SIGNOFF PASS` under `--release` (`release-top8-1`,
+  30 checks, `levels` against the slice's runs of this build and DRC
+  on 387 sampled windows among them), of `a5a4122`. Setup +27.8 ps, hold
+  +5.8 ps at FF, static drop 2.16% on VDD and 1.83% on VSS against its 2.5%
+  share, 429.54 mW with each slice at 53.16 mW. Its recorded run is
+  `signoff-top8-1` (commit `e212b82`, the same layout): the release build
+  stopped `make signoff` before its recorded run for time, and the release
+  run's `record` check compares with it.
+- The six-slice block: `SIGNOFF PASS` under `--release` (`release-top-3`,
+  30 checks) and with `--record` (`signoff-top-8`, 29 checks), both of
+  `a5a4122`. Setup +48.3 ps, hold +5.2 ps at FF, static drop 2.16% on VDD and
+  1.82% on VSS, 322.89 mW. Its bench expects at its ports what it expected
+  in release 1.1, and adds the eight-slice bench's new cases.
 
 Flat timing of both levels meets setup at SS and hold at FF in the
 functional and shift modes in both blocks: +4.5 ps and +3.2 ps in
-`c2c_top8` (`flat8-1`), +4.5 ps and +8.0 ps in `c2c_top` (`flat-14`); the
+`c2c_top8` (`flat8-2`), +4.5 ps and +8.0 ps in `c2c_top` (`flat-15`); the
 worst setup path is inside a slice on its receive word clock in both. The
-project's own checks pass on both blocks: counter latency (four stages in
-every slice, position 3 included), layout targets, scan shift through every
-chain (25 and 19), reset-x, the reset sweeps, equivalence, the static drop
-of the top part and of both levels flat (`drop8-1`, `drop-6`), ports, cells
-by class and the placed and routed slack checks. The hand-off
-views of both blocks build, and their checks pass (`make handoff-check`,
-`make handoff-check8`).
+project's own checks pass on both blocks in the release build: counter
+latency (four stages in every slice, position 3 included), layout targets,
+scan shift through every chain (25 and 19), reset-x, the reset sweeps (33
+of 33 runs each), equivalence, the static drop of the top part and of both
+levels flat (`drop8-2`, `drop-7`), timing views, ports, cells by class, and
+the hand-off views of both blocks with their checks. The placed and routed
+slack checks pass against `signoff/pending` in CI (`ci-2`).
 
 Each slice counts at the top at 53.16 mW, its logic power in
 `signoff-slice-7` plus the requirements' 1.5 mW for each of its 16 register
@@ -74,8 +77,7 @@ meet the requirements' 3% (`runs/drop-1.rst`, release 1.1).
 project's placed-top check stay open: judged with the latencies of their
 trees, the placed blocks miss setup on the outer slices' scan outputs
 (`c2c_top8` -139.1 ps, `c2c_top` -118.8 ps) before any repair, and the
-route step repairs them. The six-slice block's hold miss on two scan inputs
-of release 1.1 is gone on the new layout (+47.3 ps), and its row was closed.
+route step repairs them.
 
 The RTL was frozen at `b902ec5`. Two changes since have their reasons in the
 specification's section RTL freeze: the falling-edge capture of the receive
@@ -91,23 +93,23 @@ block's level, or both levels flat where the row says so.
 
 | target | limit | slice | `c2c_top8` | `c2c_top` | runs |
 |---|---|---|---|---|---|
-| core clock setup | 678 ps | +12.1 ps (sign-off) | +27.8 ps (sign-off); flat +15.2 ps | +48.3 ps (sign-off); flat +15.2 ps | signoff-slice-7, signoff-top8-1, signoff-top-7, flat8-1, flat-14 |
-| word clocks setup | 1204.7 ps | receive +12.2 ps, transmit +350.5 ps (flow) | flat +4.5 ps | flat +4.5 ps | route-17, flat8-1, flat-14 |
-| hold at FF | >= 0 | +9.9 ps (sign-off) | +5.8 ps (sign-off); flat +3.2 ps | +5.2 ps (sign-off); flat +8.0 ps | signoff-slice-7, signoff-top8-1, signoff-top-7, flat8-1, flat-14 |
-| vector rate, each slice, each way | one every 11 core cycles | 11.000 | 11.000 | 11.000 | signoff-slice-7, bench runs of both blocks |
-| die area | slice 21,700 um2, `c2c_top8` 200,000 um2, `c2c_top` 152,000 um2 | 160.81 x 134.46 um, 21,623 um2 | 192,009 um2, 9.89:1 against about 11:1 | 143,883 um2 | signoff-slice-7, make check-targets8, make check-targets |
+| core clock setup | 678 ps | +12.1 ps (sign-off) | +27.8 ps (sign-off); flat +15.2 ps | +48.3 ps (sign-off); flat +15.2 ps | release-slice-3, release-top8-1, release-top-3, flat8-2, flat-15 |
+| word clocks setup | 1204.7 ps | receive +12.2 ps, transmit +350.5 ps (flow) | flat +4.5 ps | flat +4.5 ps | route-17, flat8-2, flat-15 |
+| hold at FF | >= 0 | +9.9 ps (sign-off) | +5.8 ps (sign-off); flat +3.2 ps | +5.2 ps (sign-off); flat +8.0 ps | release-slice-3, release-top8-1, release-top-3, flat8-2, flat-15 |
+| vector rate, each slice, each way | one every 11 core cycles | 11.000 | 11.000 | 11.000 | release-slice-3, release-top8-1, release-top-3 |
+| die area | slice 21,700 um2, `c2c_top8` 200,000 um2, `c2c_top` 152,000 um2 | 160.81 x 134.46 um, 21,623 um2 | 192,009 um2, 9.89:1 against about 11:1 | 143,883 um2 | release-slice-3, make check-targets8, make check-targets |
 | slice utilization | 62% routed | 61.47% | | | route-17 (make check-targets) |
 | channels between slices | at most 12 um | | 11.844 to 11.892 um | 11.844 to 11.892 um | top8-route-5, top-route-22 |
 | layers | slice M1-M5, top M1-M7, tree M6-M7, supply M8-M9 | M2-M5 | M2-M7, tree M6-M7, supply M8-M9 | the same | route-17, top8-route-5, top-route-22 |
-| tap arrival spread | 20 ps | | 4.0 ps | 5.1 ps | flat8-1, flat-14 |
-| flop skew in a slice / across the block | 60 ps / 120 ps | | 33.5 ps / 37.6 ps | 33.5 ps / 41.5 ps | flat8-1, flat-14 |
-| insertion delay | at most 650 ps | | 465.6 ps | 426.6 ps | flat8-1, flat-14 |
+| tap arrival spread | 20 ps | | 4.0 ps | 5.1 ps | flat8-2, flat-15 |
+| flop skew in a slice / across the block | 60 ps / 120 ps | | 33.5 ps / 37.6 ps | 33.5 ps / 41.5 ps | flat8-2, flat-15 |
+| insertion delay | at most 650 ps | | 465.6 ps | 426.6 ps | flat8-2, flat-15 |
 | SLVT share | at most 28% of cells | 6.84% | 6.91% of the block | 6.89% of the block | make check-targets, check-targets8 |
 | hold buffers | under 7% of cell area | 1.75% | 2.31% of the block | 1.92% of the block | make check-targets, check-targets8 |
 | counter latency | equal in every slice, at most 4 | | 4 stages in all eight | 4 stages in all six | make counter-latency8, counter-latency |
-| static drop | 3% per rail (0.5% slice, 2.5% top), 1.5 mW per register file | 0.372% (sign-off, register files at the Liberty's power); own check 0.299% VDD, 0.331% VSS | sign-off 2.16% VDD, 1.83% VSS; own check top part 0.648%, 0.590%, flat 0.967%, 0.843% | sign-off 2.16%, 1.82%; own check top part 0.652%, 0.590%, flat 0.967%, 0.843% | signoff-slice-7, signoff-top8-1, signoff-top-7, drop8-1, drop-6 |
-| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | signoff-slice-7, signoff-top8-1, signoff-top-7 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 27 of 30, 18 of 20 | 28 of 30, 17 of 20 | signoff-slice-7, signoff-top8-1, signoff-top-7 |
+| static drop | 3% per rail (0.5% slice, 2.5% top), 1.5 mW per register file | 0.372% (sign-off, register files at the Liberty's power); own check 0.299% VDD, 0.331% VSS | sign-off 2.16% VDD, 1.83% VSS; own check top part 0.648%, 0.590%, flat 0.967%, 0.843% | sign-off 2.16%, 1.82%; own check top part 0.652%, 0.590%, flat 0.967%, 0.843% | release-slice-3, release-top8-1, release-top-3, drop8-2, drop-7 |
+| coverage | 90% of lines and branches | 99.89%, 99.68% (the six-slice bench never reaches the position-3 tap, `rtl/c2c_sched.sv` line 28) | 100%, 100% | 100%, 100% | release-slice-3, release-top8-1, release-top-3 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 27 of 30, 18 of 20 | 28 of 30, 17 of 20 | release-slice-3, release-top8-1, release-top-3 |
 
 ## Placed cells by class
 
@@ -172,7 +174,10 @@ the view check, the port checks, the cell counts, the reset sweeps and the
 hand-off views. The targets of the eight-slice block end in `8`. It runs
 outside CI. `SIGNOFF_FLAGS` passes options to the sign-off runs (for example
 `--record`; the command takes `--release` only without `--record`, so the
-release runs are runs of their own). Two runs of the sign-off command cannot
+release runs are runs of their own) and `SIGNOFF_JOBS` their parallel jobs
+(default `THREADS`). Every layout of release 2.0 was built with
+`THREADS=8`, and a build with another thread count may not repeat them. The
+release 2.0 build and its order are in `doc/release-2.0.rst`. Two runs of the sign-off command cannot
 share a build folder at once: the command refuses the second. Other
 targets: `make synth`, `slice-place`, `slice-cts`, `slice-route`,
 `slice-eco`, `slice-final`, `top-place`, `top-route`, `top-final`,
