@@ -88,6 +88,10 @@ during the build:
    ``c2c_top8``, one at a time.
 5. ``make model`` ran in the same checkout during the slice's flow, and
    ``make position-bad`` beside the release run of ``c2c_top``.
+6. After the release runs, ``signoff run signoff/c2c_top8.toml -j 14
+   --record --out build/signoff/c2c_top8`` in the same checkout, the
+   recorded run that step 2 had left out, beside a clean-clone CI run of the
+   notes' commit. It wrote ``runs/signoff.csv`` equal to the committed file.
 
 Sign-off runs
 -------------
@@ -119,11 +123,16 @@ Sign-off runs
      - ``c2c_top8``
      - ``--release``
      - SIGNOFF PASS, 30 checks
+   * - ``signoff-top8-2``
+     - ``c2c_top8``
+     - ``--record``, after the release runs (step 6)
+     - SIGNOFF PASS, 29 checks
 
 Every run is of ``a5a4122``. The recorded runs gave the figures of
-``signoff-slice-7`` and ``signoff-top-7`` to the last digit. ``c2c_top8`` has
-no recorded run in this build (step 2); ``signoff-top8-1`` is its recorded
-run, on the same layout.
+``signoff-slice-7``, ``signoff-top-7`` and ``signoff-top8-1`` to the last
+digit. ``c2c_top8``'s recorded run came after its release run (step 6), so
+``release-top8-1``'s ``record`` check compared with ``signoff-top8-1``'s
+figures, which ``signoff-top8-2`` then repeated.
 
 Own checks
 ----------
@@ -322,10 +331,8 @@ project's placed-top check stay open, both repaired by the route step:
 
 Weaknesses that stay:
 
-* ``c2c_top8`` has no recorded sign-off run of this build. Its recorded
-  figures are those of ``signoff-top8-1`` (commit ``e212b82``), on the same
-  layout byte for byte, and ``release-top8-1``'s ``record`` check compares
-  this build's figures with them.
+* ``c2c_top8``'s recorded run of this build, ``signoff-top8-2``, came after
+  its release run and not inside ``make signoff`` (steps 2 and 6).
 * The slice's sign-off bench is the six-slice bench, which never sets the
   position strap to 3, so the slice's own run covers 99.89% of lines and
   99.68% of branches; ``c2c_top8``'s bench reaches the position-3 tap in
@@ -355,9 +362,9 @@ Weaknesses that stay:
 Not run
 -------
 
-* No recorded sign-off run of ``c2c_top8`` in this build (above).
-* No clean-clone CI run inside this build; CI runs on the commit that lands
-  these notes.
+* No clean-clone CI run of ``a5a4122`` itself. CI ran from a clean clone
+  of the notes' commit ``da69b5f`` beside step 6, on the same build inputs; 17 of 17 steps passed
+  (``ci-3``).
 * The own checks' self-tests were not run in this build; CI runs them.
 * No gate-level simulation beyond the sign-off command's own.
 * No silicon or chip-level run of any kind.

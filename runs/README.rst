@@ -941,6 +941,26 @@ slice after the stage, without macros.
      - 0
      - 0
      - n/m
+   * - ``signoff-top8-2``
+     - top8
+     - a5a4122 (release build, after the release runs)
+     - whole sign-off, --record: PASS (29 checks, DRC on 387 windows)
+     - +27.8
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``ci-3``
+     - all
+     - da69b5f
+     - clean-clone CI of the release notes' commit: 17 of 17 steps pass in 77 minutes, beside the whole run signoff-top8-2
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
 
 Records
 -------
@@ -968,8 +988,8 @@ Records
   ``signoff-top-5``).
 * ``signoff-5.rst``: the release 2.0 build and its sign-off runs
   (``signoff-slice-8``, ``signoff-top-8``, ``release-slice-3``,
-  ``release-top-3``, ``release-top8-1``, ``flat-15``, ``flat8-2``,
-  ``drop-7``, ``drop8-2``).
+  ``release-top-3``, ``release-top8-1``, ``signoff-top8-2``, ``flat-15``,
+  ``flat8-2``, ``drop-7``, ``drop8-2``).
 * ``signoff-4.rst``: the release 1.1 build and its sign-off runs
   (``signoff-slice-6``, ``signoff-top-6``, ``release-slice-2``,
   ``release-top-2``, ``flat-13``, ``drop-5``).

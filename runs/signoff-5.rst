@@ -39,8 +39,8 @@ and ``signoff-top-8`` (58 minutes)::
 Both wrote every figure of ``runs/signoff.csv`` as committed (``git status``
 stayed clean). ``make signoff`` was then stopped, before ``c2c_top8``'s
 recorded run: at these run times the six whole runs one after another would
-have ended past the time that the build had. ``signoff-top8-1`` stays the
-recorded run of ``c2c_top8``.
+have ended past the time that the build had. That run followed the release
+runs instead (below).
 
 Release runs
 ------------
@@ -91,6 +91,21 @@ with the figures of ``signoff-top8-1``)::
 
 Its ``ir`` read 2.1634% on VDD and 1.8316% on VSS, mutants 27 of 30 and 18
 of 20, coverage 100% of 988 lines and 368 branches.
+
+``signoff-top8-2`` (``signoff run signoff/c2c_top8.toml -j 14 --record
+--out build/signoff/c2c_top8`` in the same checkout after the release runs,
+62 minutes, beside the clean-clone CI run ``ci-3``)::
+
+    PASS  ir           2 of 2 items passed, 1016 s
+    PASS  mutants      2 of 2 items passed, 1446 s
+    PASS  drc          3 of 3 items passed, 3704 s
+            note: the deck ran on 387 of the die's 1932 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=429.54 period_ns=0.678 setup_slack_ns=0.02776 hold_slack_ns=0.005803 ...
+    SIGNOFF PASS c2c_top8: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It wrote ``runs/signoff.csv`` equal to the committed file, as the other two
+recorded runs did.
 
 Own checks
 ----------

@@ -46,10 +46,10 @@ The sign-off command is version 1.6d.
   30 checks, `levels` against the slice's runs of this build and DRC
   on 387 sampled windows among them), of `a5a4122`. Setup +27.8 ps, hold
   +5.8 ps at FF, static drop 2.16% on VDD and 1.83% on VSS against its 2.5%
-  share, 429.54 mW with each slice at 53.16 mW. Its recorded run is
-  `signoff-top8-1` (commit `e212b82`, the same layout): the release build
-  stopped `make signoff` before its recorded run for time, and the release
-  run's `record` check compares with it.
+  share, 429.54 mW with each slice at 53.16 mW. Its recorded run of
+  `a5a4122` (`signoff-top8-2`, 29 checks) came after the release runs: the
+  release build stopped `make signoff` before it for time, and the release
+  run's `record` check compared with `signoff-top8-1`'s equal figures.
 - The six-slice block: `SIGNOFF PASS` under `--release` (`release-top-3`,
   30 checks) and with `--record` (`signoff-top-8`, 29 checks), both of
   `a5a4122`. Setup +48.3 ps, hold +5.2 ps at FF, static drop 2.16% on VDD and
@@ -158,7 +158,8 @@ timing views against flat timing, the check that every block port stands
 over its slice pin, the count of placed cells by class, and each own check's
 self-test on a bad input. A clean-clone run of `0c1cb3e` passed 17 of 17
 steps in 46 minutes (`ci-2`), beside a whole sign-off run on the same
-machine; the first run with both blocks, with the source and early checks
+machine, and one of `da69b5f` passed 17 of 17 in 77 minutes (`ci-3`),
+beside the eight-slice block's whole run; the first run with both blocks, with the source and early checks
 in groups of their own, took 57 minutes (`ci-1`). The aim is 30 minutes.
 The mutant runs of the two blocks, 22 to 26 minutes each, and the flow,
 about 10 minutes, set the time.
