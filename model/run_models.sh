@@ -4,7 +4,9 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 work=${MODEL_BUILD:-$here/../build/model}
-limit=300
+# Allow three times the slowest run seen: the ring model took 295 s of
+# its states on two threads in the release 2.0 build
+limit=900
 mkdir -p "$work" || exit 1
 
 if ! command -v rumur >/dev/null; then
