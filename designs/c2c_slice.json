@@ -72,7 +72,7 @@
   "bench": {
     "top": "c2c_tb",
     "files": [
-      "rtl/c2c_top.sv",
+      "rtl/c2c_top8.sv",
       "rtl/c2c_spine.sv",
       "rtl/c2c_spine_counter.sv",
       "rtl/c2c_decoder.sv",
@@ -81,6 +81,9 @@
       "tb/c2c_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "C2C_TB_TOP8"
+    ],
     "data": [
       "tests/cases/*.hex"
     ],
@@ -97,7 +100,8 @@
       "+test=reset_rx",
       "+test=reset_tx",
       "+test=reset_all +verilator+rand+reset+2",
-      "+test=lockloss"
+      "+test=lockloss",
+      "+test=positions"
     ]
   },
   "spec": "doc/plan.rst",
