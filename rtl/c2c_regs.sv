@@ -95,15 +95,32 @@ module c2c_regs (
                    ev_abort, ev_full, ev_bad_header, ev_early, ev_late};
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    always_ff @(posedge clk) begin
+    logic [15:0] value;
+    logic        counter_enable;
+    logic        counter_clk;
+
+    // Stop at the top through the gate, which stays shut on a full counter
+    assign counter_enable = !rst_n || (reg_write && select[3+index]) ||
+                            (events[index] && value != 16'hFFFF);
+
+    c2c_clock_gate u_counter_gate (
+      .clk       (clk),
+      .enable    (counter_enable),
+      .scan_en   (scan_en),
+      .gated_clk (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
-        counters[index] <= '0;
+        value <= '0;
       end else if (reg_write && select[3+index]) begin
-        counters[index] <= '0;
-      end else if (events[index] && counters[index] != 16'hFFFF) begin
-        counters[index] <= counters[index] + 16'd1;
+        value <= '0;
+      end else begin
+        value <= value + 16'd1;
       end
     end
+
+    assign counters[index] = value;
   end
 
   // Select the read data

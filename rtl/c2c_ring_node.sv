@@ -3,6 +3,7 @@
 module c2c_ring_node (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [2:0]  slice_id,
 
   // Ring hops
@@ -56,13 +57,19 @@ module c2c_ring_node (
 
   logic          beat_valid;
   access_t       beat;
-  access_t       queue [2];
+  access_t       queue_head;
+  access_t       queue_tail;
   logic [1:0]    queue_count;
   logic          push;
   logic          pop;
   logic          outstanding;
   logic          inject;
   logic          inject_data;
+  logic          response_clk;
+  logic          head_enable;
+  logic          head_clk;
+  logic          tail_enable;
+  logic          tail_clk;
 
   // Recognize commands and responses for this slice
   assign fwd_head = cfg_fwd_in_valid && cfg_fwd_in_first;
@@ -117,9 +124,17 @@ module c2c_ring_node (
     end else if (rsp_taken) begin
       rsp_valid <= 1'b0;
     end
-    if (response_data) begin
-      rsp_data <= {cfg_fwd_out_data[23:16], 6'd0, cfg_fwd_out_data[25:24], cfg_fwd_out_data[15:0], cfg_fwd_in_data};
-    end
+  end
+
+  c2c_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (response_data),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rsp_data <= {cfg_fwd_out_data[23:16], 6'd0, cfg_fwd_out_data[25:24], cfg_fwd_out_data[15:0], cfg_fwd_in_data};
   end
 
   // Register each access beat before it meets the queue. The head leaves
@@ -144,15 +159,37 @@ module c2c_ring_node (
     end else begin
       queue_count <= queue_count + 2'(push) - 2'(pop);
     end
+  end
+
+  // Clock each queue entry only when it loads
+  assign head_enable = pop || (push && queue_count == 2'd0);
+  assign tail_enable = push && ((queue_count == 2'd1 && !pop) || queue_count == 2'd2);
+
+  c2c_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_enable),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  c2c_clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (tail_enable),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (pop) begin
-      queue[0] <= queue[1];
+      queue_head <= queue_tail;
     end
     if (push && (queue_count == 2'd0 || (queue_count == 2'd1 && pop))) begin
-      queue[0] <= beat;
+      queue_head <= beat;
     end
-    if (push && ((queue_count == 2'd1 && !pop) || queue_count == 2'd2)) begin
-      queue[1] <= beat;
-    end
+  end
+
+  always_ff @(posedge tail_clk) begin
+    queue_tail <= beat;
   end
 
   // Inject the head into an empty slot
@@ -182,9 +219,9 @@ module c2c_ring_node (
       cfg_ret_out_first <= cfg_ret_in_first;
     end
     if (inject) begin
-      cfg_ret_out_data <= {1'b0, KIND_REQUEST, slice_id, 1'b0, queue[0].write, queue[0].id, queue[0].addr};
+      cfg_ret_out_data <= {1'b0, KIND_REQUEST, slice_id, 1'b0, queue_head.write, queue_head.id, queue_head.addr};
     end else if (inject_data) begin
-      cfg_ret_out_data <= queue[0].wdata;
+      cfg_ret_out_data <= queue_head.wdata;
     end else begin
       cfg_ret_out_data <= cfg_ret_in_data;
     end

@@ -12,12 +12,13 @@ module c2c_rx_buffer
   input  logic                 read_rst_n,
   input  logic                 read_enable,
   input  logic [6:0]           read_address,
-  output logic [WORD_BITS-1:0] read_data
+  output logic [WORD_BITS-1:0] read_data,
+  input  logic                 scan_en
 );
 
   localparam int MACROS = WORD_BITS / 64;
 
-  // One set of interface registers beside each macro
+  // One set of interface registers and clock gates beside each macro
   // The copies are equal by design and must be kept apart in synthesis, so
   // that each macro is driven from its own registers.
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
@@ -26,6 +27,9 @@ module c2c_rx_buffer
     logic [63:0] wdata_q;
     logic        re_q;
     logic [6:0]  raddr_q;
+    logic        load_clk;
+    logic        write_port_clk;
+    logic        read_port_clk;
 
     always_ff @(posedge write_clk) begin
       if (!write_rst_n) begin
@@ -35,7 +39,15 @@ module c2c_rx_buffer
       end
     end
 
-    always_ff @(posedge write_clk) begin
+    // Load the write address and data only ahead of a write
+    c2c_clock_gate u_load_gate (
+      .clk       (write_clk),
+      .enable    (write_enable),
+      .scan_en   (scan_en),
+      .gated_clk (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
       waddr_q <= write_address;
       wdata_q <= write_data[64*macro +: 64];
     end
@@ -52,13 +64,30 @@ module c2c_rx_buffer
       raddr_q <= read_address;
     end
 
+    // Clock each port only in the cycles that use it
+    // The macro's own enables are tied high, so these gates alone decide
+    // every write and read.
+    c2c_clock_gate u_write_gate (
+      .clk       (write_clk),
+      .enable    (we_q),
+      .scan_en   (scan_en),
+      .gated_clk (write_port_clk)
+    );
+
+    c2c_clock_gate u_read_gate (
+      .clk       (read_clk),
+      .enable    (re_q),
+      .scan_en   (scan_en),
+      .gated_clk (read_port_clk)
+    );
+
     c2c_ram_128x64 u_ram (
-      .wclk  (write_clk),
-      .we    (we_q),
+      .wclk  (write_port_clk),
+      .we    (1'b1),
       .waddr (waddr_q),
       .wdata (wdata_q),
-      .rclk  (read_clk),
-      .re    (re_q),
+      .rclk  (read_port_clk),
+      .re    (1'b1),
       .raddr (raddr_q),
       .rdata (read_data[64*macro +: 64])
     );

@@ -5,6 +5,7 @@ module c2c_rx_check
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic [2:0]           in_index,
   input  logic                 in_abort,
@@ -77,6 +78,7 @@ module c2c_rx_check
   logic [3:0]            uncorrectable;
   logic                  crc_good_q;
   logic                  header_good_q;
+  logic                  crc_clk;
 
   // Run the frame CRC
   // Word 5 carries the CRC in its last four bytes, so only 52 bytes enter.
@@ -90,10 +92,15 @@ module c2c_rx_check
     crc_good = (in_index == 3'd5) & ((crc_last ^ 32'hFFFF_FFFF) == in_message[MSG_BITS-1 -: 32]);
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      crc <= crc_word;
-    end
+  c2c_clock_gate u_crc_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
+    crc <= crc_word;
   end
 
   // Check the header code

@@ -5,6 +5,7 @@ module c2c_rx_gearbox
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [WORD_BITS-1:0] read_data,
   input  logic                 header_capture,
   input  logic                 start,
@@ -29,6 +30,9 @@ module c2c_rx_gearbox
   logic [3:0][111:0][7:0] window;
   logic [3:0][7:0]     select;
   logic [3:0]          use_header;
+  logic                header_clk;
+  logic                newest_clk;
+  logic                older_clk;
 
   // Step through the release, one bit per cycle after the decision
   // Steps 2 to 11 carry beats 0 to 9, and words 1 to 5 of the frame arrive
@@ -45,20 +49,38 @@ module c2c_rx_gearbox
   assign shift = step[4] || step[5] || step[7] || step[9];
 
   // Hold the header word, bytes 12 to 55
-  always_ff @(posedge clk) begin
-    if (header_capture) begin
-      header <= read_data[447:96];
-    end
+  c2c_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (header_capture),
+    .scan_en   (scan_en),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= read_data[447:96];
   end
 
   // Hold the two latest frame words
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      newest <= read_data[MSG_BITS-1:0];
-    end
-    if (shift) begin
-      older <= newest;
-    end
+  c2c_clock_gate u_newest_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (newest_clk)
+  );
+
+  c2c_clock_gate u_older_gate (
+    .clk       (clk),
+    .enable    (shift),
+    .scan_en   (scan_en),
+    .gated_clk (older_clk)
+  );
+
+  always_ff @(posedge newest_clk) begin
+    newest <= read_data[MSG_BITS-1:0];
+  end
+
+  always_ff @(posedge older_clk) begin
+    older <= newest;
   end
 
   // Collect uncorrectable codewords and the CRC-32 result

@@ -5,6 +5,7 @@ module c2c_rx_link
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [WORD_BITS-1:0] phy_rx_data,
   output logic                 word_valid,
   output logic [2:0]           word_index,
@@ -84,6 +85,7 @@ module c2c_rx_link
   c2c_rx_check u_check (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .in_valid         (decode_valid),
     .in_index         (decode_index),
     .in_abort         (decode_abort),

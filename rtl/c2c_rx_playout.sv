@@ -5,6 +5,7 @@ module c2c_rx_playout
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [31:0]          count,
   input  logic [31:0]          rx_offset,
   input  logic [4:0]           write_count_gray,
@@ -76,6 +77,13 @@ module c2c_rx_playout
   logic [6:0]  scheduled_address;
   logic [7:0]  last_sequence;
   logic        sequence_known;
+  logic        sequence_check;
+  logic        header_clk;
+  logic        head_enable;
+  logic        head_clk;
+  logic        release_clk;
+  logic        sequence_enable;
+  logic        sequence_clk;
 
   c2c_sync #(
     .WIDTH (5)
@@ -154,14 +162,19 @@ module c2c_rx_playout
   assign header_capture = fetch_reading;
 
   // Hold the header fields of the head
-  always_ff @(posedge clk) begin
-    if (header_capture) begin
-      tag <= read_data[31:0];
-      kind <= read_data[39:32];
-      sequence_number <= read_data[47:40];
-      uncorrectable <= read_data[451:448];
-      check_good <= read_data[456];
-    end
+  c2c_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (header_capture),
+    .scan_en   (scan_en),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    tag <= read_data[31:0];
+    kind <= read_data[39:32];
+    sequence_number <= read_data[47:40];
+    uncorrectable <= read_data[451:448];
+    check_good <= read_data[456];
   end
 
   // Age the head from its capture, so that each stage below is used only once valid
@@ -232,7 +245,21 @@ module c2c_rx_playout
   assign read_address = release_now ? head_word1 : (scheduled ? scheduled_address : head_base);
 
   // Advance the head after a release or drop
-  always_ff @(posedge clk) begin
+  // The equality of the decision stays off the gate enables. The head gate
+  // opens for every head that can retire (a release implies armed, a busy
+  // drop blocked) and whenever the buffer is not open, which covers clear.
+  // The release gate opens while armed. Both banks keep their loads inside.
+  assign head_enable = !rst_n || !open || armed || blocked || (checked && !head_good) ||
+                       (judged && (late || early));
+
+  c2c_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_enable),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (!rst_n || clear) begin
       head_count <= '0;
       head_base <= '0;
@@ -249,7 +276,14 @@ module c2c_rx_playout
     end
   end
 
-  always_ff @(posedge clk) begin
+  c2c_clock_gate u_release_gate (
+    .clk       (clk),
+    .enable    (armed),
+    .scan_en   (scan_en),
+    .gated_clk (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
     if (release_now) begin
       release_count <= head_count;
       release_base <= head_base;
@@ -276,11 +310,21 @@ module c2c_rx_playout
   end
 
   // Check the sequence number of every good header
-  always_ff @(posedge clk) begin
+  assign sequence_check = checked && head_age == 3'd1 && head_good && open;
+  assign sequence_enable = !rst_n || sequence_check;
+
+  c2c_clock_gate u_sequence_gate (
+    .clk       (clk),
+    .enable    (sequence_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (!rst_n) begin
       sequence_known <= 1'b0;
       last_sequence <= '0;
-    end else if (checked && head_age == 3'd1 && head_good && open) begin
+    end else begin
       sequence_known <= 1'b1;
       last_sequence <= sequence_number;
     end
@@ -297,8 +341,7 @@ module c2c_rx_playout
       ev_late <= drop_busy || drop_late;
       ev_early <= drop_early;
       ev_bad_header <= drop_bad;
-      ev_gap <= checked && head_age == 3'd1 && head_good && open && sequence_known &&
-                sequence_number != last_sequence + 8'd1;
+      ev_gap <= sequence_check && sequence_known && sequence_number != last_sequence + 8'd1;
     end
   end
 

@@ -134,13 +134,15 @@ module c2c_rx_release
     .read_rst_n    (core_rst_n),
     .read_enable   (read_enable),
     .read_address  (read_address),
-    .read_data     (read_data)
+    .read_data     (read_data),
+    .scan_en       (scan_en)
   );
 
   // Core side
   c2c_rx_playout u_playout (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .count            (count),
     .rx_offset        (rx_offset),
     .write_count_gray (write_count_gray),
@@ -162,6 +164,7 @@ module c2c_rx_release
   c2c_rx_gearbox u_gearbox (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .read_data      (read_data),
     .header_capture (header_capture),
     .start          (start),
@@ -176,6 +179,7 @@ module c2c_rx_release
   c2c_rx_stream u_stream (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .beat_valid (beat_valid),
     .beat_first (beat_first),
     .beat_last  (beat_last),

@@ -119,6 +119,7 @@ module c2c_slice (
   c2c_rx_link u_rx_link (
     .clk         (phy_rx_clk),
     .rst_n       (rx_rst_sync_n),
+    .scan_en     (scan_en),
     .phy_rx_data (phy_rx_data),
     .word_valid  (word_valid),
     .word_index  (word_index),
@@ -185,6 +186,7 @@ module c2c_slice (
   c2c_ring_node u_ring (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .slice_id          (slice_id),
     .cfg_fwd_in_valid  (cfg_fwd_in_valid),
     .cfg_fwd_in_first  (cfg_fwd_in_first),

@@ -5,6 +5,7 @@ module c2c_tx_framer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 beat_valid,
   input  logic [3:0]           beat_index,
   input  logic [BEAT_BITS-1:0] beat_data,
@@ -17,6 +18,14 @@ module c2c_tx_framer
 );
 
   localparam int FIELD_BITS = 40;
+  localparam int PARTIAL_BITS = MSG_BITS - 32;
+
+  // Pieces of the partial word, each with the beat indices that load it
+  localparam int SEGMENTS = 7;
+  localparam int SEGMENT_LOW [SEGMENTS] = '{0, 32, 96, 160, 224, 288, 352};
+  localparam int SEGMENT_HIGH [SEGMENTS] = '{31, 95, 159, 223, 287, 351, 415};
+  localparam logic [15:0] SEGMENT_BEATS [SEGMENTS] = '{16'h015B, 16'h016B, 16'h01AB, 16'hFEAD,
+                                                       16'hFEA5, 16'hFE85, 16'hFE04};
 
   // Header bytes 0 to 11 from tag and sequence
   function automatic logic [79:0] head_of(input logic [FIELD_BITS-1:0] fields);
@@ -91,12 +100,15 @@ module c2c_tx_framer
   logic                  first;
   logic [31:0]           crc_kept;
   logic [FIELD_BITS-1:0] fields_kept;
-  logic [MSG_BITS-1:0]   partial;
-  logic [MSG_BITS-1:0]   partial_next;
+  logic [PARTIAL_BITS-1:0] partial;
+  logic [PARTIAL_BITS-1:0] partial_next;
   logic                  tail;
   logic                  emit;
   logic [2:0]            emit_index;
   logic [MSG_BITS-1:0]   emit_data;
+  logic                  crc_clk;
+  logic                  word_enable;
+  logic                  word_clk;
 
   // Header check code as XOR trees
   assign fields = {beat_sequence, beat_tag};
@@ -189,15 +201,48 @@ module c2c_tx_framer
     end
   end
 
-  always_ff @(posedge clk) begin
-    partial <= partial_next;
-    if (beat_valid) begin
-      crc <= crc_next;
+  // Load each piece of the partial word only on the beats that write it
+  for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
+    logic                                                   segment_clk;
+    logic [SEGMENT_HIGH[segment]-SEGMENT_LOW[segment]:0] bits;
+
+    c2c_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (beat_valid && SEGMENT_BEATS[segment][beat_index]),
+      .scan_en   (scan_en),
+      .gated_clk (segment_clk)
+    );
+
+    always_ff @(posedge segment_clk) begin
+      bits <= partial_next[SEGMENT_HIGH[segment]:SEGMENT_LOW[segment]];
     end
-    if (emit | tail) begin
-      word_index <= emit_index;
-      word_data <= emit_data;
-    end
+
+    assign partial[SEGMENT_HIGH[segment]:SEGMENT_LOW[segment]] = bits;
+  end
+
+  c2c_clock_gate u_crc_gate (
+    .clk       (clk),
+    .enable    (beat_valid),
+    .scan_en   (scan_en),
+    .gated_clk (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
+    crc <= crc_next;
+  end
+
+  assign word_enable = emit | tail;
+
+  c2c_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_enable),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_index <= emit_index;
+    word_data <= emit_data;
   end
 
 endmodule

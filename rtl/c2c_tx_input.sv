@@ -5,6 +5,7 @@ module c2c_tx_input
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 tx_valid,
   input  logic                 tx_first,
   input  logic                 tx_reg,
@@ -63,6 +64,9 @@ module c2c_tx_input
   logic       admit;
   logic [1:0] drop_events;
   logic [2:0] drops_total;
+  logic       sequence_enable;
+  logic       sequence_clk;
+  logic       header_clk;
 
   // Register the stream, count and offset at the pins
   always_ff @(posedge clk) begin
@@ -103,7 +107,6 @@ module c2c_tx_input
       admitted <= 1'b0;
       beat_count <= '0;
       reserved <= '0;
-      sequence_number <= '0;
     end else begin
       if (start) begin
         in_vector <= 1'b1;
@@ -124,9 +127,24 @@ module c2c_tx_input
         reserved <= reserved_kept + {3'b000, admit};
       end
 
-      if (admit) begin
-        sequence_number <= sequence_number + 8'd1;
-      end
+    end
+  end
+
+  // Count admitted vectors
+  assign sequence_enable = !rst_n || admit;
+
+  c2c_clock_gate u_sequence_gate (
+    .clk       (clk),
+    .enable    (sequence_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    if (!rst_n) begin
+      sequence_number <= '0;
+    end else begin
+      sequence_number <= sequence_number + 8'd1;
     end
   end
 
@@ -150,10 +168,19 @@ module c2c_tx_input
     end else begin
       beat_index <= beat_count + 4'd1;
     end
-    if (admit) begin
-      beat_tag <= pin_count + pin_offset;
-      beat_sequence <= sequence_number;
-    end
+  end
+
+  // Take the tag and sequence number of an admitted vector
+  c2c_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (admit),
+    .scan_en   (scan_en),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    beat_tag <= pin_count + pin_offset;
+    beat_sequence <= sequence_number;
   end
 
   // Split register accesses off

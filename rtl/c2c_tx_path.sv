@@ -48,14 +48,11 @@ module c2c_tx_path
   logic                 word_req;
   logic                 word_ack;
 
-  // No clock gates here, the port keeps the slice interface uniform
-  logic unused_scan_en;
-  assign unused_scan_en = scan_en;
-
   // Stage 1, input register and access split
   c2c_tx_input u_input (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .tx_valid      (tx_valid),
     .tx_first      (tx_first),
     .tx_reg        (tx_reg),
@@ -79,6 +76,7 @@ module c2c_tx_path
   c2c_tx_framer u_framer (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_index    (beat_index),
     .beat_data     (beat_data),
@@ -134,7 +132,8 @@ module c2c_tx_path
     .rrst_n (tx_rst_n),
     .re     (re),
     .raddr  (raddr),
-    .rdata  (rdata)
+    .rdata  (rdata),
+    .scan_en (scan_en)
   );
 
   // Stages 5 and 6, word side
