@@ -1008,6 +1008,158 @@ top, slices as blocks    0.647%       0.594%       2.5%     slice 0's terminal a
 slice alone              0.339%       0.304%       0.5%     a word clock buffer
 =======================  ===========  ===========  =======  ============
 
+Clock gating
+------------
+
+Release 2.0 had one clock gate in each slice, for the offset registers. At
+the sign-off workload its slice drew 130.68 mW (``release-slice-3``), and
+most of it went to clock pins that switched in cycles that did nothing.
+Each register file charges 1.345 pJ on each edge of each of its two clock
+pins whether or not the port is used, and the 11,639 flops took 17.07 mW,
+about 1.6 uW each on the core clock and 0.9 uW on a word clock, nearly all
+of it in their clock pins. The parts of the slice's power, from the
+command's power report and its instance list:
+
+=================================  ===================  ==================
+part                               ``release-slice-3``  ``power-1``
+=================================  ===================  ==================
+register files (16)                101.52 mW            101.46 mW
+flops (11,639)                     17.07 mW             16.63 mW
+clock tree buffers (410)           7.12 mW              7.12 mW
+register file clock buffers (32)   0.60 mW              0.60 mW
+hold cells and other logic         4.37 mW              3.19 mW
+slice                              130.68 mW            129.00 mW
+logic (slice less register files)  29.16 mW             27.54 mW
+=================================  ===================  ==================
+
+``release-slice-3`` ran the slice in ``c2c_top`` at position 2, as release
+2.0 did. ``power-1`` is the same layout with the slice in ``c2c_top8`` at
+position 3, where the sign-off bench now hosts it (see Verification). Its
+workload run is 2,370 ns long against 1,697 ns, with the same 48 vectors, so
+the logic draws 1.62 mW less on average. Every figure below is compared with
+``power-1``. By unit, the flops of the lane deskew draw 2.39 mW, the
+gearbox 2.17 mW, the decoder 1.73 mW, the transmit framer 1.68 mW and the
+transmit input 1.51 mW (``release-slice-3``).
+
+The workload releases 48 vectors in 2,493 core cycles after reset, so a
+register file port is in use in 11.55% of core cycles and 20.60% of word
+cycles (``make duty``, run ``duty-1``, window from reset to the end of the
+run). Gating each port to its use gives about 2.69 pJ x (1.475 GHz x 11.55%
++ 0.830 GHz x 20.60%) = 0.92 mW per macro, and about 17 mW for the 16
+register files with the report's 0.15 mW per macro that does not follow
+the clock.
+
+Register file ports
+~~~~~~~~~~~~~~~~~~~
+
+Every port of every macro has a gate of its own beside the macro: the
+receive buffer's write port (receive word clock) and read port (core
+clock), and the transmit buffer's write port (core clock) and read port
+(transmit word clock), 32 gates in a slice. A gate's enable is the port's
+registered enable beside the macro (``we_q`` and ``re_q``, ``write_enable``
+and ``read_enable``), which is decided one cycle ahead, and its output drives
+the macro's clock pin through one buffer. The macro's own enables are tied
+high, so the gates alone decide every write and read, and a wrong gate
+enable is a functional fault. The write address and data registers of each
+macro (71 flops in the receive buffer, 70 in the transmit buffer) load only
+in the cycle before a write, through a gate of their own that the buffer's
+write enable opens. The read address registers (7 and 6 flops) are left
+free-running.
+
+A vector takes exactly six reads of the receive buffer: the header
+prefetch of word 0, then words 1 to 5 in release steps 0, 2, 3, 5 and 7
+(``duty-1``: 288 reads for 48 vectors, 48 of them prefetches). The gearbox
+keeps bytes 12 to 55 of the prefetched header word, which stand in for word
+0 in beats 0 and 1, so word 0 is never read a second time. A seventh read
+would cost about 0.9 mW at the workload. Each frame takes six writes of each
+buffer and six reads of the transmit buffer.
+
+Register banks
+~~~~~~~~~~~~~~
+
+A bank is a group of flops with one clock and one load condition. Every
+bank of at least 8 flops whose load is off in a useful share of the
+workload's cycles has a gate in place of its hold multiplexers. The gate's
+enable is the OR of every synchronous load of the bank, its reset and clear
+included, so that a gated bank still takes its reset and clear. An enable
+comes straight from registers or from a few gates of logic on registers,
+because the gate's clock arrives ahead of the flops' by the delay of the
+gate and its tree. Where the exact load of a bank passes through a deep
+compare, the gate takes a wider enable made of registers and the flops keep
+their load condition inside. The duty is the share of cycles in which the
+bank's load is on at the workload (``duty-1``).
+
+===============  ============================  ======  =====  ========================================================================  ==============
+unit             registers                     flops   clock  gate enable                                                               duty
+===============  ============================  ======  =====  ========================================================================  ==============
+receive buffer   write port of each macro (8)  macro   rx     ``we_q``                                                                  20.60%
+receive buffer   read port of each macro (8)   macro   core   ``re_q``                                                                  11.55%
+receive buffer   write address and data (8)    71      rx     ``write_enable``                                                          20.60%
+transmit buffer  write port of each macro (8)  macro   core   ``write_enable``                                                          11.55%
+transmit buffer  read port of each macro (8)   macro   tx     ``read_enable``                                                           20.60%
+transmit buffer  write address and data (8)    70      core   ``we``                                                                    11.55%
+gearbox          ``header``                    352     core   ``header_capture``                                                        1.93%
+gearbox          ``newest``                    448     core   ``capture``                                                               9.63%
+gearbox          ``older``                     448     core   ``shift``                                                                 7.70%
+playout          header fields                 53      core   ``header_capture``                                                        1.93%
+playout          head count, base and word 1   19      core   reset, not open, ``armed``, ``blocked``, a dropped head (registers only)  1.97%
+playout          release count and base        12      core   ``armed`` (covers ``release_now``)                                        1.93%
+playout          last sequence number          9       core   reset or a checked good header                                            1.93%
+receive stream   ``rx_data``                   256     core   reset, a beat, a response, or ``rx_valid`` (clear)                        19.82%
+transmit framer  ``partial``, seven segments   416     core   a beat that writes the segment                                            3.85 to 11.55%
+transmit framer  ``crc``                       32      core   ``beat_valid``                                                            19.25%
+transmit framer  message word and index        451     core   ``emit`` or ``tail``                                                      11.55%
+transmit input   beat tag and sequence         40      core   ``admit``                                                                 1.93%
+transmit input   ``sequence_number``           8       core   reset or ``admit``                                                        1.93%
+check            ``crc``                       32      rx     ``in_valid``                                                              20.60%
+ring node        response data                 58      core   ``response_data``                                                         0.56%
+ring node        queue head, queue tail        57, 57  core   a pop or a push into that entry                                           1.12%, 0
+registers        event counters (10)           16      core   reset, a clearing write, or an event below 0xFFFF                         0
+registers        offsets                       64      core   reset or a write to either offset                                         0.08%
+===============  ============================  ======  =====  ========================================================================  ==============
+
+The event counters stop at 0xFFFF through their gates, which stay shut on a
+full counter. The stream register ``rx_data`` is zero in every cycle without
+``rx_valid``, so with its gate shut it already holds the value that it would
+load. Its gate is open in about 11 of 11 cycles while vectors stream, and
+saves power only while the links are idle.
+
+These banks stay ungated:
+
+- the read address and enable registers of the buffers, and the playout's
+  read count and head age, all under 8 flops;
+- the write and read pointers beside the buffers' Gray-coded crossings (12
+  and 14 flops), which load about once a frame and would save about 20 uW
+  each, left as signed off so that the crossings' sources do not change;
+- the transmit output register ``phy_tx_data`` (512 flops), which loads new
+  data in about 97% of word cycles, since idle words also change;
+- registers without a hold multiplexer, which load every cycle (the
+  transmit beat and CRC pipelines, the encoder, the counter taps, the
+  playout's arithmetic and the gearbox selects);
+- the receive word pipeline (lane input, deskew, framer and decoder, 4,100
+  flops on the receive word clock). Its stages carry a frame word in 20.60%
+  of word cycles (``duty-1``), but idle words carry the lane markers that
+  lock and deskew depend on, and the deskew's taps shift every word. A
+  deskew written once per word into three entries per lane, read through a
+  pointer set at lock, would save up to about 1.5 mW and was not built in
+  this release.
+
+No gate adds a cycle to a load. The gate's latch is open in the low phase
+before each edge, so an enable seen in a cycle passes the edge that ends it,
+the edge at which the multiplexer would have loaded. Every gated bank with
+a reset is on the core clock and has the core reset synchronizer's output in
+its enable, so one cycle of reset with the clock running clears it, and
+each reset's minimum of four cycles of its own clock (see Resets) stands.
+The playout's head bank clears while the buffer is not open, which holds
+throughout a clear. The port gates follow the registered port enables,
+which clear on the first edge of their domain's reset, as the macros' own
+enables did.
+
+Every gate is the kit's ICG behind ``c2c_clock_gate`` and stands beside the
+bank or macro that it drives. Its test enable is ``scan_en``, so shift
+clocks every flop and every macro, and every gated flop stays on its own
+domain's chain.
+
 Verification
 ------------
 
@@ -1025,6 +1177,13 @@ a register of the last slice and expects the error response from the first
 slice number beyond it (6 in ``c2c_top``, 9 in ``c2c_top8``, since 8 is the
 spine). The workload run streams on every slice of the block.
 
+The slice's own sign-off run hosts the slice in ``c2c_top8`` as
+``u_slice0``, at position 3, with the eight-slice block's runs, so that
+every tap of the schedule counter is reached. Hosted in ``c2c_top`` at
+position 2, as up to release 2.0, its run never reached the position-3 tap
+and covered 99.89% of lines and 99.68% of branches. The power of the
+slice's sign-off run is that of ``u_slice0`` in this host.
+
 RTL freeze
 ----------
 
@@ -1033,7 +1192,7 @@ streamed to GDS and run through the whole sign-off from that RTL, and the
 bench covered 100% of its lines and branches. From there on an RTL change
 needs a reason from a report, a review finding or a failing test.
 
-Two changes have been made since. Commit ``522343c`` samples the receive word
+Three changes have been made since. Commit ``522343c`` samples the receive word
 at the pins on the falling edge of the word clock (see Receive path). Its
 reason is the routed run ``route-5``, which carried 4,770 hold cells, almost
 all on the 512 receive inputs, behind the rising-edge capture. ``route-6``,
@@ -1064,6 +1223,17 @@ so does every figure measured on it (tap spread, skew, insertion delay, drop
 and utilization). The six-slice block is therefore released again with the
 eight-slice block, with a whole sign-off and its figures measured afresh.
 Release 1.1 stays buildable from its commit, ``8f4922e``.
+
+The third change, commit ``68aca68``, gates the clocks of the register
+file ports and of the register banks (see Clock gating). Its reason is the
+power report of release 2.0, in which the 16 register files drew 101.52 mW
+of the slice's 130.68 mW with their ports in use in 11.55% of core cycles
+and 20.60% of word cycles, and the flops 17.07 mW, mostly in their clock
+pins (``release-slice-3``, ``duty-1``). The change keeps every port of both
+blocks cycle for cycle as before in functional mode: the locked bench of
+release 2.0 passes unchanged on the slice, ``c2c_top`` and ``c2c_top8``.
+The scan chains, their lengths and the shift patterns change with the new
+layout, as after every layout run.
 
 The outlines at freeze, which miss the die-area goals of 21,700 um2 and
 152,000 um2, were:

@@ -86,20 +86,26 @@ proc report_tree {name} {
   report_clock_skew -hold -scenes fast -digits 1
 }
 
-# Take the register files off the clocks, so that the tree builder
-# balances the registers alone. The kit places macro and register sinks
-# on one tree otherwise, and the macros end up far ahead of their flops.
+# Take the register files' port gates off the clocks, so that the tree
+# builder balances the registers alone. The kit places macro and register
+# sinks on one tree otherwise, and the macros end up far ahead of their
+# flops. Each register file clock pin is driven by a clock gate of its
+# own port, which is hung on the tree after it is built.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin_name {wclk rclk} {
-    set iterm [$inst findITerm $pin_name]
-    set net [$iterm getNet]
-    lappend macro_clocks [list $inst $pin_name [$net getName]]
-    $iterm disconnect
+    set gated_net [[$inst findITerm $pin_name] getNet]
+    set gate [[$gated_net getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName]/$pin_name is driven by [$gate getName], not by a clock gate"
+    }
+    set clock_pin [$gate findITerm CLK]
+    lappend macro_clocks [list $inst $pin_name [[$clock_pin getNet] getName] $gate]
+    $clock_pin disconnect
   }
 }
-puts "cts: [llength $macro_clocks] register file clock pins taken off their trees"
+puts "cts: [llength $macro_clocks] register file port gates taken off their trees"
 
 # Estimate clock wires on M5 and build BUFx12 trees with bounded skew
 set_wire_rc -clock -layer M5
@@ -177,7 +183,7 @@ proc pick_tap {clock register_arrival lead pin_x pin_y} {
 # Measure the registers that drive each register file port
 set macro_taps {}
 foreach entry $macro_clocks {
-  lassign $entry inst pin_name clock
+  lassign $entry inst pin_name clock gate
   set inst_name [$inst getName]
   set pins [get_pins -quiet [lmap pattern [dict get $inputs_of $pin_name] { string cat $inst_name / $pattern }]]
   set registers [get_pins -quiet -filter "is_register_clock == 1" [get_fanin -to $pins -startpoints_only]]
@@ -185,7 +191,7 @@ foreach entry $macro_clocks {
   set arrivals [lsearch -all -inline -not $arrivals {}]
   set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
-  dict set macro_taps "$inst_name/$pin_name" [list $inst $pin_name $clock $register_arrival [llength $arrivals] $pin_x $pin_y]
+  dict set macro_taps "$inst_name/$pin_name" [list $inst $pin_name $clock $register_arrival [llength $arrivals] $pin_x $pin_y $gate]
 }
 
 # Drive each register file clock pin through a buffer of its own beside
@@ -219,9 +225,9 @@ proc macro_near {inst side} {
 set macro_buffers {}
 set index 0
 dict for {pin tap} $macro_taps {
-  lassign $tap inst pin_name clock register_arrival register_count pin_x pin_y
-  lassign [pick_tap $clock $register_arrival 65 $pin_x $pin_y] net_name
-  [$inst findITerm $pin_name] connect [$block findNet $net_name]
+  lassign $tap inst pin_name clock register_arrival register_count pin_x pin_y gate
+  lassign [pick_tap $clock $register_arrival 85 $pin_x $pin_y] net_name
+  [$gate findITerm CLK] connect [$block findNet $net_name]
   set buffer_y [expr {$pin_y / double($dbu)}]
   if {![macro_near $inst above]} {
     set buffer_y [expr {[[$inst getBBox] yMax] / double($dbu) + 1.08 + 0.54}]
@@ -233,28 +239,34 @@ dict for {pin tap} $macro_taps {
     -buffer_name macro_clock_buffer_$index -net_name macro_clock_net_$index]
   dict set macro_buffers $pin [get_full_name $buffer]
   incr index
-}
 
-# Move each buffer to the tree net that brings its pin 30 to 40 ps ahead,
-# by the buffer delay measured on the first choice
+  # Stand the gate beside its buffer, on the side away from the pin's row end
+  set gate_x [expr {round($pin_x - 2.0 * $dbu)}]
+  set gate_y [expr {round(($buffer_y - 0.54) * $dbu)}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
+
+# Move each gate to the tree net that brings its pin 30 to 40 ps ahead,
+# by the gate and buffer delay measured on the first choice
 estimate_parasitics -placement
 dict for {pin tap} $macro_taps {
-  lassign $tap inst pin_name clock register_arrival register_count pin_x pin_y
-  set buffer [$block findInst [dict get $macro_buffers $pin]]
-  set input [$buffer findITerm A]
-  set net_name [[$input getNet] getName]
-  set buffer_delay [expr {[clock_arrival [get_pins $pin] slow] - [clock_arrival [get_pins [dict get $macro_buffers $pin]/A] slow]}]
-  lassign [pick_tap $clock $register_arrival [expr {35 + $buffer_delay}] $pin_x $pin_y] net_name
+  lassign $tap inst pin_name clock register_arrival register_count pin_x pin_y gate
+  set gate_name [$gate getName]
+  set input [$gate findITerm CLK]
+  set gate_delay [expr {[clock_arrival [get_pins $pin] slow] - [clock_arrival [get_pins $gate_name/CLK] slow]}]
+  lassign [pick_tap $clock $register_arrival [expr {35 + $gate_delay}] $pin_x $pin_y] net_name
   $input disconnect
   $input connect [$block findNet $net_name]
   dict set macro_taps $pin [concat [dict get $macro_taps $pin] [list $net_name]]
 }
-set_dont_touch [get_cells [dict values $macro_buffers]]
+set_dont_touch [get_cells [concat [dict values $macro_buffers] [lmap tap [dict values $macro_taps] { [lindex $tap 7] getName }]]]
 
 # Report where the register file clocks arrive
 estimate_parasitics -placement
 dict for {pin tap} $macro_taps {
-  lassign $tap inst pin_name clock register_arrival register_count pin_x pin_y net_name
+  lassign $tap inst pin_name clock register_arrival register_count pin_x pin_y gate net_name
   set arrival [clock_arrival [get_pins $pin] slow]
   puts [format "cts: macro clock %-46s from %-28s %6.1f ps, %5.1f ps ahead of %3d registers" \
     $pin $net_name $arrival [expr {$register_arrival - $arrival}] $register_count]
@@ -291,11 +303,16 @@ proc nearest {values target} {
   }
   return $best
 }
+# Tree buffers and clock gates, which switch every cycle
+proc clock_cell {inst} {
+  expr {[regexp {^(clkbuf_|macro_clock_buffer_)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]}
+}
+
 # Movable cells of each row, by the row's lower edge
 set row_cells {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
-  if {[regexp {^(clkbuf_|macro_clock_buffer_)} [$inst getName]]} continue
+  if {[clock_cell $inst]} continue
   if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
   dict lappend row_cells [[$inst getBBox] yMin] $inst
 }
@@ -304,7 +321,7 @@ set slack_y [expr {round(0.03 * $dbu)}]
 set traded 0
 set left 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf_|macro_clock_buffer_)} [$inst getName]]} continue
+  if {![clock_cell $inst]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set width [expr {[$box xMax] - [$box xMin]}]
