@@ -285,21 +285,40 @@ set spine_target [expr {$tap_mean + $slice_latency - $spine_leaf}]
 set return_x [expr {$inner_x(east) - 2.0}]
 if {$west_count == 4} {
   # Put the branch's first buffer in the east middle channel, so that its
-  # way out and back holds 694 um of the tree's wire against the taps' 611.
-  # In the inner channel it held 348, and the spine's registers came 10 ps
-  # before the slices' at FF while they matched at SS. Hung on the middle
-  # buffer's net beside the inner buffer, it kept step at both corners, but
-  # its pin made the routed east inner taps 13 ps late.
+  # way out holds the 347 um of a tap's first leg.
   set return_x [expr {$middle_x(east) - 2.0}]
 }
 set spine_net [add_buffer htree_spine_return $tree_buffer $return_x [expr {$tree_y - 2.0}] $root_out]
 assign_ndr -ndr clock_tree -net [$spine_net getName]
 lappend tree_nets $spine_net
+if {$west_count == 4} {
+  # Load the end of the root's west arm with a tree buffer whose output
+  # stays open, as the branch loads the east one. Without it the east
+  # middle buffer's input came 3.9 ps (SS) and 5.2 ps (FF) after the west
+  # one on extracted wires, and the receive outputs of the west slices
+  # and the transmit inputs of the east ones took most of the hold cells.
+  set mirror [odb::dbInst_create $block [$db findMaster $tree_buffer] htree_spine_mirror]
+  place_at $mirror [expr {$middle_x(west) + 2.0}] [expr {$tree_y - 2.0}]
+  [$mirror findITerm A] connect $root_out
+}
 set spine_y [expr {$tree_y - $slice_pitch / 2}]
+if {$west_count == 4} {
+  # Bring the branch back through a second tree buffer in the east inner
+  # channel, so that its legs are 347, 173 and 260 um against a tap's 347,
+  # 173 and 91. A wire's delay grows with the square of its length and
+  # barely changes between corners. Returned in one leg of 433 um from the
+  # middle channel, the branch came 9 ps after the slices' registers at FF
+  # while 4 ps before them at SS (top8-route-5), which put hold cells on
+  # every receive stream output.
+  set spine_net [add_buffer htree_spine_inner $tree_buffer [expr {$inner_x(east) - 2.0}] [expr {$tree_y - 2.0}] \
+    $spine_net]
+  assign_ndr -ndr clock_tree -net [$spine_net getName]
+  lappend tree_nets $spine_net
+}
 set stages 0
 set extra -1
 estimate_parasitics -placement
-set spine_arrival [get_property [get_pins htree_spine_return/Y] arrival_max_rise]
+set spine_arrival [get_property [get_pins [[[$spine_net getFirstOutput] getInst] getName]/Y] arrival_max_rise]
 while {$stages < 40} {
   set spine_y [expr {$spine_y - 2.0}]
   incr stages

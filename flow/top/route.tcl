@@ -84,7 +84,7 @@ checkpoint 6_1_cts
 # Keep the H-tree on M6 and M7 and route globally
 set tree_nets [list core_clk]
 foreach inst [$block getInsts] {
-  if {[regexp {^htree_(root|west_|east_|spine_return)} [$inst getName]]} {
+  if {[regexp {^htree_(root|west_|east_|spine_return|spine_inner)} [$inst getName]]} {
     lappend tree_nets [[[$inst findITerm Y] getNet] getName]
   }
 }
@@ -94,20 +94,20 @@ global_route -guide_file $results/6_route.guide -congestion_report_file $results
 estimate_parasitics -global_routing
 
 # Hang the leaf tree on the stage of the spine's delay chain that brings
-# the spine's registers nearest the slices' mean register arrival: the tap
-# arrival plus the slice's own insertion. The stage with the smaller of the
-# two corners' offsets is taken, SS and FF: chosen at SS alone, the spine
-# arrived 16 ps before the slices at FF, and the top added about 4,000
-# hold cells on the transmit stream inputs, whose budgets count from the
-# spine's registers (top-route-12). This waits for the global routes,
-# because estimates from placement put the taps 94 ps and the spine 157 ps
-# later than the extracted wires did. Each stage's offset is first
-# predicted from the chain's own delays; the prediction missed the spine's
-# arrival after the move by 5 to 8 ps (top-route-17 and a trial of this
-# layout), against stages about 18 ps apart at SS, so the leaf tree is hung
-# on each of the two best predicted stages in turn and the offsets measured
-# there decide. Stages past the chosen one are removed, and the changed
-# nets are routed again.
+# the spine's registers to the slices' mean register arrival: the tap
+# arrival plus the slice's own insertion. The receive stream outputs and
+# the transmit stream inputs count their budgets from the spine's
+# registers, so hold on the one gains what the other loses, and the stage
+# is aimed at FF. Chosen at SS alone, the spine arrived 16 ps before the
+# slices at FF, and the top added about 4,000 hold cells on the transmit
+# inputs (top-route-12). This waits for the global routes, because
+# estimates from placement put the taps 94 ps and the spine 157 ps later
+# than the extracted wires did. Each stage's offset is first predicted
+# from the chain's own delays; the prediction missed the spine's arrival
+# after the move by 5 to 8 ps (top-route-17 and a trial of this layout),
+# so the leaf tree is hung on the nearest stages in turn, their last two
+# cells are trimmed, and the offsets measured there decide. Stages past
+# the chosen one are removed, and the changed nets are routed again.
 set spine_clock_pins [get_pins -of_objects [get_cells -filter "is_sequential == 1" u_spine.*] -filter "is_clock == 1"]
 set chain [lsort -dictionary [lmap inst [$block getInsts] {
   if {![string match htree_spine_delay* [$inst getName]]} continue
@@ -130,9 +130,6 @@ proc spine_offsets {} {
     lappend result [expr {$spine_at($scene) - $slice_at($scene)}]
   }
   return $result
-}
-proc worst_offset {offsets} {
-  tcl::mathfunc::max {*}[lmap off $offsets { expr {abs($off)} }]
 }
 proc format_offsets {offsets} {
   join [lmap off $offsets { format %+.1f $off }] " / "
@@ -170,25 +167,96 @@ foreach {scene latency} $corners {
 foreach stage $chain {
   puts [format "route: spine stage %-22s predicted offsets %s ps" $stage [format_offsets [dict get $offsets $stage]]]
 }
-set candidates [lrange [lsort -real -index 1 [lmap stage $chain {
-  list $stage [worst_offset [dict get $offsets $stage]]
-}]] 0 1]
 
-# Measure the two best with the tree hung on each
+set db [ord::get_db]
+proc set_stage_master {stage master} {
+  global block db
+  set inst [$block findInst $stage]
+  if {[[$inst getMaster] getName] eq $master} return
+  unset_dont_touch [get_cells $stage]
+  $inst swapMaster [$db findMaster $master]
+  set_dont_touch [get_cells $stage]
+}
+
+# Trim the chosen stage and the one before it by threshold voltage. The
+# three BUFx2 flavours share one footprint and pin shapes, so a swap needs
+# neither placement nor new routes. At FF an RVT last stage adds 2.8 ps and
+# an SLVT one takes 1.7 off, and on the stage before 7.1 and 2.9, so the
+# nine mixes of two stages leave no gap over 3 ps in the 10 ps between
+# stages.
+set stage_cell BUFx2_ASAP7_75t_L
+set trims [list $stage_cell BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL]
+
+# Aim the spine's registers a few ps after the slices' at FF on extracted
+# wires. Later, the routed repair pads more receive outputs, and earlier
+# more transmit inputs. It also pads many ends that meet the hold margin
+# by a few ps, so the count of hold cells moves by hundreds for 1 ps of
+# offset. With the tree's west arm loaded like the east one, the routed
+# c2c_top8 took 1,636 hold cells at +4.8 ps, 1,484 at +5.6, 1,267 at
+# +6.3, 2,293 at +7.0 and 2,305 at +7.9, and c2c_top took 866 at -2.2 and
+# 12 at +2.4. Global routes read the spine earlier at FF than the
+# extracted wires, by 2.0 to 3.0 ps in c2c_top8 and by -1.4 to -1.5 ps in
+# c2c_top, whose branch returns in one leg, so the target on them is that
+# much less.
+if {[llength [get_pins u_slice*/core_clk]] == 6} {
+  set spine_fast_target 4.0
+  set global_early -1.4
+} else {
+  set spine_fast_target 5.5
+  set global_early 2.5
+}
+set fast_target [expr {$spine_fast_target - $global_early}]
+# Aim at SS where the slice has no FF latency
+set fast_index [expr {[llength $corners] > 2 ? 1 : 0}]
+if {$fast_index == 0} {
+  set fast_target 0.0
+}
+
+# Try the stage predicted nearest at FF and its neighbours, with every
+# trim, and keep the one nearest the target at FF. The prediction was 5 ps
+# early at FF in a trial of this layout, more than half a stage.
+set nearest [lindex [lsort -real -index 1 [lmap stage $chain {
+  list $stage [expr {abs([lindex [dict get $offsets $stage] $fast_index] - $fast_target)}]
+}]] 0 0]
+set nearest_index [lsearch -exact $chain $nearest]
 set best ""
-foreach candidate $candidates {
-  set stage [lindex $candidate 0]
+foreach index [list [expr {$nearest_index - 1}] $nearest_index [expr {$nearest_index + 1}]] {
+  if {$index < 0 || $index >= [llength $chain]} continue
+  set stage [lindex $chain $index]
+  set trimmed [list $stage]
+  if {$index > 0} {
+    set trimmed [list [lindex $chain [expr {$index - 1}]] $stage]
+  }
   hang_leaf_tree $stage
-  set measured [spine_offsets]
-  puts [format "route: spine stage %-22s measured offsets %s ps" $stage [format_offsets $measured]]
-  if {$best eq "" || [worst_offset $measured] < $best_worst} {
-    set best $stage
-    set best_worst [worst_offset $measured]
+  foreach first $trims {
+    foreach second [expr {[llength $trimmed] > 1 ? $trims : [list ""]}] {
+      set_stage_master [lindex $trimmed 0] $first
+      if {$second ne ""} {
+        set_stage_master [lindex $trimmed 1] $second
+      }
+      set measured [spine_offsets]
+      set masters [lmap inst $trimmed { [[$block findInst $inst] getMaster] getName }]
+      puts [format "route: spine stage %-22s %-8s measured offsets %s ps" $stage \
+        [join [lmap master $masters { string map {BUFx2_ASAP7_75t_ ""} $master }] /] [format_offsets $measured]]
+      set miss [expr {abs([lindex $measured $fast_index] - $fast_target)}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $stage
+        set best_miss $miss
+        set best_masters [list $trimmed $masters]
+      }
+    }
+  }
+  foreach inst $trimmed {
+    set_stage_master $inst $stage_cell
   }
 }
 if {$best ne $stage} {
   hang_leaf_tree $best
 }
+foreach inst [lindex $best_masters 0] master [lindex $best_masters 1] {
+  set_stage_master $inst $master
+}
+puts "route: spine leaf tree on $best, [join [lindex $best_masters 1] { and }] on [join [lindex $best_masters 0] { and }]"
 spine_offsets
 set slice_mean $slice_at(slow)
 
@@ -223,11 +291,14 @@ if {[info exists slice_at(fast)]} {
 }
 report_stage global
 
-# Repair on global routes
+# Repair on global routes. A hook may narrow which ends the hold repair
+# pads, since the routed repair pads again on extracted wires.
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+set global_hold_options {}
+run_hook top_global_hold
+repair_timing -hold -hold_margin 10 {*}$global_hold_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

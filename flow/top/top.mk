@@ -74,7 +74,7 @@ $$($(3)_DIR)/5_place.png: $$($(3)_DIR)/5_place.def flow/top/image.tcl
 
 # Spine leaf tree, routing and fill
 $$($(3)_DIR)/6_route.md5: FORCE $$($(3)_DIR)/5_place.odb
-	$$(call update_stamp,$$($(3)_DIR)/5_place.def $$(TOP_VIEWS) $$(TOP_SLICE_LIB:_slow.lib=_fast.lib) flow/top/route.tcl tools/hooks/top_route_start.tcl tools/hooks/top_route_end.tcl $$($(3)_CONSTRAINTS_ALL))
+	$$(call update_stamp,$$($(3)_DIR)/5_place.def $$(TOP_VIEWS) $$(TOP_SLICE_LIB:_slow.lib=_fast.lib) flow/top/route.tcl tools/hooks/top_route_start.tcl tools/hooks/top_global_hold.tcl tools/hooks/top_route_end.tcl $$($(3)_CONSTRAINTS_ALL))
 
 $$($(3)_DIR)/6_route.odb: $$($(3)_DIR)/6_route.md5
 	$$($(3)_ENV) $$(call pnr_stage,flow/top/route.tcl,$$($(3)_DIR)/6_route.log)
