@@ -232,6 +232,92 @@ D15 to D18.
      - Limit the claim to functional mode and state that scan patterns change with each layout.
      - the scan shift simulation through all 19 chains of the new six-slice block and all 25 of the eight-slice block
 
+Clock gating
+------------
+
+The plan's power recovery was reviewed before the RTL changed, by one
+reviewer who read the requirements, the plan and the earlier findings and
+worked through the port gates' enable timing, scan shift through the gates,
+the port gates during a reset of one domain and the area at the fixed
+outline, which held apart from G1 to G4. The specification's section Clock
+gating then had one fresh review, by a reviewer who had no part in it and
+read only the requirements and the specification (G5 to G13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A read pointer written as a reset and an advance, gated on its advance alone, gets no edge while its own reset holds the advance low. After ``core_rst_n`` alone in mid-traffic it keeps its count while the writer restarts at 0, and the reader takes words that were never written. A rewind after loss of lock is lost the same way, and a gated offset stays unknown after power-up.
+     - serious
+     - A bank's gate enable is the OR of every synchronous load of the bank, its reset and clear included. The specification lists each bank's enable and checks each reset's minimum length against the gate (no gate adds a cycle).
+     - the bench's resets of each domain alone in mid-traffic, its loss-of-lock run and the four-state reset run, unchanged from release 2.0, on the gated RTL and netlist
+   * - G2
+     - The plan said that the write pointer crossing in Gray code moves by a frame of six words at once. From 2 to 8 four bits change, and a reader sampling mid-change can see 15 and take unwritten words.
+     - note
+     - None to the design. Each buffer crosses a count of whole frames in Gray code (modulo 32 in the receive buffer, 16 in the transmit buffer), one bit changing per frame, and each side keeps its own word address. The plan's wording was wrong.
+     - the command's crossing check and the bench's buffer-full and reset runs
+   * - G3
+     - 2.69 pJ x (1.475 + 0.830) GHz x 16 gives 99.2 mW for the register files. Gated to their use while vectors stream they give about 69 mW, so a slice target of 100.0 mW would never bind beside 26.0 mW of logic, and a seventh read of the header word would make the two targets conflict.
+     - note
+     - Two targets that each bind: register files at most 75.0 mW and logic at most 26.0 mW. The specification states the reads per vector with the header prefetch.
+     - the slice's sign-off power report and the own power runs
+   * - G4
+     - The spine's registers end about 200 paths of the eight-slice top, so a spine branch matched to the taps would remove about 200 hold cells, not 3,300; the neighbour hops would fit the count as well.
+     - note
+     - Break the hold cells down by endpoint group before the fix, and aim the fix at the largest group.
+     - ``make hold-groups8`` before and after (``runs/power-1.rst``) and the cell classes check
+   * - G5
+     - The release and head banks are gated on ``armed`` and ``blocked``, which the section did not define. Read as one-cycle predictions of the release, a release after a sync pulse, an offset write or a first-cycle publication would load neither bank, and beats 3 to 9 would come from the previous base.
+     - serious if so
+     - The section now defines both. ``release_now`` is ``due && armed`` and a busy drop ``due && blocked``, so every load of the two banks happens with the gate open. Both gates are open while a head waits.
+     - the bench's sync, registers and overload runs on the gated RTL and netlist; the structure of ``release_now`` and ``drop_busy`` in the RTL
+   * - G6
+     - The whole-run window of the workload is one vector in 52 cycles, so it understates the register files' power at the stated rate (about 72 mW against about 17 mW) and the logic power that the blocks' drop analysis takes.
+     - serious
+     - The sign-off figure keeps the whole run, for comparison with release 2.0 and the targets. The own power runs add the streaming window, and each block counts each slice at its streaming-window logic power.
+     - the own power runs (streaming and idle windows) and the blocks' drop analysis
+   * - G7
+     - The duties were measured in the six-slice bench (2,493 cycles), while the power is compared in the eight-slice host (3,496 cycles), so the duties and the power come from different runs.
+     - minor
+     - ``make duty`` runs the eight-slice host, as the slice's sign-off bench does, and reports the streaming window's times.
+     - ``make duty`` (``duty-2``)
+   * - G8
+     - With gated ports the register files' Liberty power falls below the requirements' 1.5 mW per macro, so the slice's drop in sign-off no longer bounds the required case.
+     - minor
+     - The own flat drop check stays at 1.5 mW per register file and judges the required case. The command's figure is reported beside it.
+     - ``make ir-slice``, ``make ir-top``
+   * - G9
+     - A port gate beside its macro in the channel between facing macros would switch every cycle where the rows end far from their supply vias, and the gate's delay ahead of the pin's buffer eats the pin's lead over its interface registers.
+     - minor
+     - Each port gate stands beside its pin's buffer in the strip above or below the macro's halo, on a supply via pair, and is hung on the tree net that gives the pin its lead after the gate and buffer.
+     - the slice's drop in sign-off and ``make ir-slice``; setup and hold at the macro pins
+   * - G10
+     - The transmit framer's message word and index bank has no reset in its enable; if the index were a running count, a core reset mid-vector would misnumber the next frame.
+     - note
+     - None. The bank had no reset before the change either, and its reader takes it only with ``message_valid``, which the reset clears. The section says so.
+     - the bench's core reset run and the reset sweeps
+   * - G11
+     - The seventh read was costed at 0.9 mW against 0.6 mW from the section's own duties, and the per-flop power did not match the instance list.
+     - minor
+     - Figures corrected from the instance list and the duty run.
+     - the specification's figures against ``release-slice-3`` and ``duty-2``
+   * - G12
+     - ``phy_tx_data`` was left ungated because idle words change, but idle words are constant; the decoder's later stages see frame words only.
+     - note
+     - Reasons corrected. Both could be gated (about 0.4 mW and 1.4 mW at the workload); neither was built in this release.
+     - ``make duty``
+   * - G13
+     - A counter that stops at 0xFFFF through its gate would pass it if an event could add more than one in a cycle.
+     - note
+     - None. Each event is a one-bit register, so a counter rises by at most one a cycle. The section says so.
+     - the bench's registers run
+
 Results
 -------
 

@@ -1016,8 +1016,8 @@ the sign-off workload its slice drew 130.68 mW (``release-slice-3``), and
 most of it went to clock pins that switched in cycles that did nothing.
 Each register file charges 1.345 pJ on each edge of each of its two clock
 pins whether or not the port is used, and the 11,639 flops took 17.07 mW,
-about 1.6 uW each on the core clock and 0.9 uW on a word clock, nearly all
-of it in their clock pins. The parts of the slice's power, from the
+a median of 1.8 uW each on the core clock and 1.1 uW on a word clock,
+nearly all of it in their clock pins. The parts of the slice's power, from the
 command's power report and its instance list:
 
 =================================  ===================  ==================
@@ -1046,8 +1046,20 @@ register file port is in use in 11.55% of core cycles and 20.60% of word
 cycles (``make duty``, run ``duty-1``, window from reset to the end of the
 run). Gating each port to its use gives about 2.69 pJ x (1.475 GHz x 11.55%
 + 0.830 GHz x 20.60%) = 0.92 mW per macro, and about 17 mW for the 16
-register files with the report's 0.15 mW per macro that does not follow
-the clock.
+register files with the 0.15 mW per macro that the report counts above the
+edge energy.
+
+The workload run spends most of its time bringing the links up and
+draining them, so its whole-run figure is a light load, about one vector in
+52 core cycles. While vectors stream both ways, one every 11 cycles, each
+register file port is in use in 6 of 11 core cycles and in 6 of about 6.19
+word cycles, which gives 2.69 pJ x (1.475 GHz x 54.5% + 0.830 GHz x
+96.9%) + 0.15 mW = 4.5 mW per macro and about 72 mW for the 16. The power
+section of the sign-off configuration keeps the whole run, so that the
+figures compare with release 2.0's, and the own power runs add the
+streaming window and an idle window (see Measurements below). Each block
+counts each slice at its logic power in the streaming window, the larger
+of the two.
 
 Register file ports
 ~~~~~~~~~~~~~~~~~~~
@@ -1071,7 +1083,8 @@ prefetch of word 0, then words 1 to 5 in release steps 0, 2, 3, 5 and 7
 (``duty-1``: 288 reads for 48 vectors, 48 of them prefetches). The gearbox
 keeps bytes 12 to 55 of the prefetched header word, which stand in for word
 0 in beats 0 and 1, so word 0 is never read a second time. A seventh read
-would cost about 0.9 mW at the workload. Each frame takes six writes of each
+would cost about 0.6 mW at the workload (2.69 pJ x 1.475 GHz x 48 reads in
+2,493 cycles x 8 macros), and about 2.9 mW while vectors stream. Each frame takes six writes of each
 buffer and six reads of the transmit buffer.
 
 Register banks
@@ -1118,8 +1131,25 @@ registers        event counters (10)           16      core   reset, a clearing 
 registers        offsets                       64      core   reset or a write to either offset                                         0.08%
 ===============  ============================  ======  =====  ========================================================================  ==============
 
+The release bank's enable is ``armed``, a register set while the head's
+release value is held and no read is under way, and a release is
+``release_now = due && armed``, where ``due`` is the equality of the count
+and the release value. A busy drop is ``due && blocked``, with ``blocked``
+the register set in the same cycle as ``armed`` would be but with a read
+under way. So every load of the release bank happens with its gate open, and
+so does every retirement of the head, by release, busy drop, late or early
+drop, or bad header, which the head bank's enable names one by one. Both
+gates are open for every cycle in which a head waits, not only in the cycle
+of its release, so the duty of their enables is higher than that of the
+loads in the table.
+
+The message word and index of the transmit framer have no reset, before
+this change as after it, and load on ``emit`` or ``tail``. Their reader
+takes them only with ``message_valid``, which the core reset clears.
+
 The event counters stop at 0xFFFF through their gates, which stay shut on a
-full counter. The stream register ``rx_data`` is zero in every cycle without
+full counter. Each event is a one-bit register, so a counter rises by at
+most one in a cycle and cannot pass 0xFFFF. The stream register ``rx_data`` is zero in every cycle without
 ``rx_valid``, so with its gate shut it already holds the value that it would
 load. Its gate is open in about 11 of 11 cycles while vectors stream, and
 saves power only while the links are idle.
@@ -1131,8 +1161,11 @@ These banks stay ungated:
 - the write and read pointers beside the buffers' Gray-coded crossings (12
   and 14 flops), which load about once a frame and would save about 20 uW
   each, left as signed off so that the crossings' sources do not change;
-- the transmit output register ``phy_tx_data`` (512 flops), which loads new
-  data in about 97% of word cycles, since idle words also change;
+- the transmit output register ``phy_tx_data`` (512 flops), a port register
+  that loads a frame word or the idle word in every word cycle. Idle words
+  are constant, so a gate open for frame words and the first idle word after
+  a frame would keep its value in every cycle and save about 0.4 mW at the
+  workload. It was not built in this release;
 - registers without a hold multiplexer, which load every cycle (the
   transmit beat and CRC pipelines, the encoder, the counter taps, the
   playout's arithmetic and the gearbox selects);
@@ -1142,7 +1175,10 @@ These banks stay ungated:
   lock and deskew depend on, and the deskew's taps shift every word. A
   deskew written once per word into three entries per lane, read through a
   pointer set at lock, would save up to about 1.5 mW and was not built in
-  this release.
+  this release. The decoder's stages after the idle drop (1,527 flops, 1.73
+  mW in ``release-slice-3``) see frame words only and could load on their
+  stage's valid bit, saving up to about 1.4 mW at the workload. This was not
+  built either.
 
 No gate adds a cycle to a load. The gate's latch is open in the low phase
 before each edge, so an enable seen in a cycle passes the edge that ends it,

@@ -52,31 +52,39 @@ set scan_netlist_area [cell_area]
 repair_tie_fanout
 buffer_ports
 
-# Tie the 64 write mask pins of each register file from one cell. A tie
-# cell for each pin put 1,024 cells into the channels between the
-# macros, where the pins crowd the routes already.
+# Tie the constant pins of each register file (the 64 write mask pins and
+# both port enables) from one cell, and keep later repairs from splitting
+# the net again. A tie cell for each pin put 1,056 cells into the channels
+# between the macros, where the pins crowd the routes already: the repair
+# after global placement gave each pin its own tie once more, and in the
+# first layout of the gated slice that channel overflowed global routing.
+# The tie output has no capacitance limit, and the 66 pins load 0.33 pF.
 set block [ord::get_db_block]
 set shared_ties 0
+set shared_nets {}
 set macros [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set inst
 }]
 foreach macro $macros {
-  set mask_net ""
+  set tie_net ""
   foreach iterm [$macro getITerms] {
-    if {![string match wmask_in* [[$iterm getMTerm] getName]]} continue
+    if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
-    if {$mask_net eq ""} {
-      set mask_net $net
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIEHI* [[[$driver getInst] getMaster] getName]]} continue
+    if {$tie_net eq ""} {
+      set tie_net $net
       continue
     }
-    if {[$net getName] eq [$mask_net getName]} continue
+    if {[$net getName] eq [$tie_net getName]} continue
     set ties [lmap driver [$net getITerms] {
       if {![$driver isOutputSignal]} continue
       $driver getInst
     }]
     $iterm disconnect
-    $iterm connect $mask_net
+    $iterm connect $tie_net
     if {[llength [$net getITerms]] == 1} {
       foreach tie $ties {
         odb::dbInst_destroy $tie
@@ -84,9 +92,11 @@ foreach macro $macros {
       odb::dbNet_destroy $net
     }
   }
+  lappend shared_nets [$tie_net getName]
   incr shared_ties
 }
-puts "place: write masks of $shared_ties register files tied from one cell each"
+set_dont_touch [get_nets $shared_nets]
+puts "place: constant pins of $shared_ties register files tied from one cell each"
 
 # Keep a free site on each side of every cell of the receive link. Its Reed-Solomon
 # and CRC logic is small cells with many pins, and at the placer's density

@@ -30,6 +30,8 @@ module c2c_duty_monitor #(
   bit     ended;
   longint start_cycles [3];
   longint end_cycles [3];
+  realtime start_time;
+  realtime end_time;
   longint core_start [CORE_SIGNALS];
   longint rx_start [RX_SIGNALS];
   longint tx_start [TX_SIGNALS];
@@ -80,6 +82,7 @@ module c2c_duty_monitor #(
   always @(negedge core_clk) begin
     if (!started && traffic_start === 1'b1) begin
       started = 1;
+      start_time = $realtime;
       start_cycles = '{core_cycles, rx_cycles, tx_cycles};
       core_start = core_count;
       rx_start = rx_count;
@@ -87,6 +90,7 @@ module c2c_duty_monitor #(
     end
     if (started && traffic_end === 1'b1) begin
       ended = 1;
+      end_time = $realtime;
       end_cycles = '{core_cycles, rx_cycles, tx_cycles};
       core_end = core_count;
       rx_end = rx_count;
@@ -100,8 +104,8 @@ module c2c_duty_monitor #(
     name = $sformatf("%m");
     $display("DUTY %s cycles core %0d rx %0d tx %0d", name, core_cycles, rx_cycles, tx_cycles);
     if (started && ended) begin
-      $display("DUTY %s traffic core %0d rx %0d tx %0d", name, end_cycles[0] - start_cycles[0],
-               end_cycles[1] - start_cycles[1], end_cycles[2] - start_cycles[2]);
+      $display("DUTY %s traffic core %0d rx %0d tx %0d ns %0.3f %0.3f", name, end_cycles[0] - start_cycles[0],
+               end_cycles[1] - start_cycles[1], end_cycles[2] - start_cycles[2], start_time, end_time);
     end
     for (int index = 0; index < CORE_SIGNALS; index++) begin
       $display("DUTY %s load core %0d %0d %0d", name, index, core_count[index],

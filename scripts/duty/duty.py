@@ -73,12 +73,14 @@ def write_bind(rows, slots, path):
 
 def read_counts(log):
     # Per monitor instance: cycles, traffic cycles and counts by domain and slot
-    monitors = collections.defaultdict(lambda: {"cycles": {}, "traffic": {}, "load": {}})
+    monitors = collections.defaultdict(lambda: {"cycles": {}, "traffic": {}, "load": {}, "times": None})
     for line in log.splitlines():
-        match = re.match(r"DUTY (\S+) (cycles|traffic) core (\d+) rx (\d+) tx (\d+)", line)
+        match = re.match(r"DUTY (\S+) (cycles|traffic) core (\d+) rx (\d+) tx (\d+)( ns (\S+) (\S+))?$", line)
         if match:
             instance = re.sub(r"\.u_duty(\..*)?$", "", match.group(1))
             monitors[instance][match.group(2)] = dict(zip(DOMAINS, map(int, match.group(3, 4, 5))))
+            if match.group(6):
+                monitors[instance]["times"] = (float(match.group(7)), float(match.group(8)))
             continue
         match = re.match(r"DUTY (\S+) load (\w+) (\d+) (\d+) (-?\d+)", line)
         if match:
@@ -101,6 +103,7 @@ def main():
     parser.add_argument("--slice", default="c2c_tb.dut.u_slice0")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--plusargs", default="+verilator+seed+1 +test=workload +period_ns=0.678")
+    parser.add_argument("--define", action="append", default=[], help="bench define, as the sign-off design file gives")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
@@ -120,7 +123,7 @@ def main():
                if line.strip() and not line.startswith("//")]
     sources += [arguments.monitor, str(bind)]
     stamp = out / "obj" / "sources.txt"
-    listing = "\n".join(sources + [Path(name).read_text() for name in sources]) + "\n"
+    listing = "\n".join(arguments.define + sources + [Path(name).read_text() for name in sources]) + "\n"
     binary = out / "obj" / "tb"
     if binary.exists() and stamp.exists() and stamp.read_text() == listing:
         print(f"duty: bench unchanged, reusing {binary}", flush=True)
@@ -129,7 +132,7 @@ def main():
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
                    "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique",
                    "-j", str(arguments.threads), "--Mdir", str(out / "obj"), "--top-module", "c2c_tb",
-                   "-o", "tb"] + sources
+                   "-o", "tb"] + [f"+define+{name}" for name in arguments.define] + sources
         (out / "build.cmd").write_text(" ".join(command) + "\n")
         print(f"duty: building the bench with the monitor in {out / 'obj'}", flush=True)
         begin = time.time()
@@ -199,9 +202,16 @@ def main():
         row = next(row for row in counted if row["unit"] == unit and row["registers"].startswith(registers))
         return chosen["load"][(row["clock"], row["slot"])][1 if window else 0]
     names = {"core": "core_clk", "rx": "phy_rx_clk", "tx": "phy_tx_clk"}
+    window_rows = [row for row in rows if row["kind"] == "window"]
+    if not chosen["times"]:
+        fail(f"{arguments.slice} printed no window times")
+    window_text = (f"Window A runs from each domain's reset release to the end of the run. Window B runs from "
+                   f"the first `{window_rows[0]['load']}` to the last `{window_rows[0]['all_loads']}`, "
+                   f"{chosen['times'][0]:.3f} to {chosen['times'][1]:.3f} ns.")
+    print(f"duty: window B of {arguments.slice} from {chosen['times'][0]:.3f} to {chosen['times'][1]:.3f} ns",
+          flush=True)
     markdown = [f"Workload ({arguments.plusargs}), {arguments.slice}, {len(monitors)} slices", "",
-                "Window A runs from each domain's reset release to the end of the run. Window B runs from "
-                "the first tx_first into the slice to the last rx_last out of it.", "",
+                window_text, "",
                 "| domain | cycles A | cycles B |", "|---|---:|---:|"]
     for domain in DOMAINS:
         markdown.append(f"| {names[domain]} | {chosen['cycles'][domain]} | {chosen['traffic'][domain]} |")
