@@ -280,8 +280,8 @@ read only the requirements and the specification (G5 to G13).
    * - G6
      - The whole-run window of the workload is one vector in 52 cycles, so it understates the register files' power at the stated rate (about 72 mW against about 17 mW) and the logic power that the blocks' drop analysis takes.
      - serious
-     - The sign-off figure keeps the whole run, for comparison with release 2.0 and the targets. The own power runs add the streaming window, and each block counts each slice at its streaming-window logic power.
-     - the own power runs (streaming and idle windows) and the blocks' drop analysis
+     - Open in part. The sign-off figure keeps the whole run, for comparison with release 2.0 and with the targets, and each block still counts each slice at its whole-run logic power. The own power runs add the streaming and idle windows, and the specification gives the streaming figures beside the judged ones. The drop of a block whose slices all stream at the stated rate is not judged.
+     - the own power runs (``stream-1``, ``stream-2``, ``idle-1``, ``idle-2``)
    * - G7
      - The duties were measured in the six-slice bench (2,493 cycles), while the power is compared in the eight-slice host (3,496 cycles), so the duties and the power come from different runs.
      - minor

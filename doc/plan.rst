@@ -1056,10 +1056,13 @@ register file port is in use in 6 of 11 core cycles and in 6 of about 6.19
 word cycles, which gives 2.69 pJ x (1.475 GHz x 54.5% + 0.830 GHz x
 96.9%) + 0.15 mW = 4.5 mW per macro and about 72 mW for the 16. The power
 section of the sign-off configuration keeps the whole run, so that the
-figures compare with release 2.0's, and the own power runs add the
-streaming window and an idle window (see Measurements below). Each block
-counts each slice at its logic power in the streaming window, the larger
-of the two.
+figures compare with release 2.0's and with the targets, and the own power
+runs add the streaming window and an idle window (see Measurements below).
+Each block counts each slice at its whole-run logic power, as release 2.0
+did. While vectors stream, release 2.0's slice drew 153.67 mW, of which
+51.06 mW were logic (``stream-1``), so a block whose slices all stream at
+the stated rate draws more than its sign-off figure, and its static drop
+rises with it (see Measurements).
 
 Register file ports
 ~~~~~~~~~~~~~~~~~~~
@@ -1072,10 +1075,10 @@ registered enable beside the macro (``we_q`` and ``re_q``, ``write_enable``
 and ``read_enable``), which is decided one cycle ahead, and its output drives
 the macro's clock pin through one buffer. The macro's own enables are tied
 high, so the gates alone decide every write and read, and a wrong gate
-enable is a functional fault. The write address and data registers of each
-macro (71 flops in the receive buffer, 70 in the transmit buffer) load only
-in the cycle before a write, through a gate of their own that the buffer's
-write enable opens. The read address registers (7 and 6 flops) are left
+enable is a functional fault. The transmit buffer's write address and data registers (70 flops a macro)
+load only in the cycle before a write, through a gate of their own that the
+buffer's write enable opens. The receive buffer's (71 flops a macro) and the
+read address registers of both buffers (7 and 6 flops) are left
 free-running.
 
 A vector takes exactly six reads of the receive buffer: the header
@@ -1107,7 +1110,6 @@ unit             registers                     flops   clock  gate enable       
 ===============  ============================  ======  =====  ========================================================================  ==============
 receive buffer   write port of each macro (8)  macro   rx     ``we_q``                                                                  20.60%
 receive buffer   read port of each macro (8)   macro   core   ``re_q``                                                                  11.55%
-receive buffer   write address and data (8)    71      rx     ``write_enable``                                                          20.60%
 transmit buffer  write port of each macro (8)  macro   core   ``write_enable``                                                          11.55%
 transmit buffer  read port of each macro (8)   macro   tx     ``read_enable``                                                           20.60%
 transmit buffer  write address and data (8)    70      core   ``we``                                                                    11.55%
@@ -1118,7 +1120,6 @@ playout          header fields                 53      core   ``header_capture``
 playout          head count, base and word 1   19      core   reset, not open, ``armed``, ``blocked``, a dropped head (registers only)  1.97%
 playout          release count and base        12      core   ``armed`` (covers ``release_now``)                                        1.93%
 playout          last sequence number          9       core   reset or a checked good header                                            1.93%
-receive stream   ``rx_data``                   256     core   reset, a beat, a response, or ``rx_valid`` (clear)                        19.82%
 transmit framer  ``partial``, seven segments   416     core   a beat that writes the segment                                            3.85 to 11.55%
 transmit framer  ``crc``                       32      core   ``beat_valid``                                                            19.25%
 transmit framer  message word and index        451     core   ``emit`` or ``tail``                                                      11.55%
@@ -1149,10 +1150,7 @@ takes them only with ``message_valid``, which the core reset clears.
 
 The event counters stop at 0xFFFF through their gates, which stay shut on a
 full counter. Each event is a one-bit register, so a counter rises by at
-most one in a cycle and cannot pass 0xFFFF. The stream register ``rx_data`` is zero in every cycle without
-``rx_valid``, so with its gate shut it already holds the value that it would
-load. Its gate is open in about 11 of 11 cycles while vectors stream, and
-saves power only while the links are idle.
+most one in a cycle and cannot pass 0xFFFF.
 
 These banks stay ungated:
 
@@ -1161,6 +1159,20 @@ These banks stay ungated:
 - the write and read pointers beside the buffers' Gray-coded crossings (12
   and 14 flops), which load about once a frame and would save about 20 uW
   each, left as signed off so that the crossings' sources do not change;
+- the receive buffer's write address and data registers (71 flops a
+  macro, on the receive word clock). They load in 97% of word cycles while
+  vectors stream, so their gates would save about 0.45 mW over the whole run
+  and nothing at the stated rate. Each gate also pulled its 71 registers
+  into a tight cluster in the channel between its pair of macros, where the
+  placement's routability check failed and global routing overflowed by a
+  few tracks (``route-18`` and ``route-20``);
+- the stream output register ``rx_data`` (256 flops). It is zero in every
+  cycle without ``rx_valid``, so a gate could keep its value exactly, but its
+  registers drive the stream output ports, whose budget counts from the
+  slice's mean clock arrival. Behind a gate they arrived 20 to 25 ps after
+  the mean, and the routed slice missed setup on ``rx_data`` by 18 ps
+  (``route-19``). The gate would save about 0.3 mW over the whole run and
+  nothing while vectors stream, since it is open in 11 of 11 cycles then;
 - the transmit output register ``phy_tx_data`` (512 flops), a port register
   that loads a frame word or the idle word in every word cycle. Idle words
   are constant, so a gate open for frame words and the first idle word after

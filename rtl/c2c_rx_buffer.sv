@@ -18,7 +18,7 @@ module c2c_rx_buffer
 
   localparam int MACROS = WORD_BITS / 64;
 
-  // One set of interface registers and clock gates beside each macro
+  // One set of interface registers and port clock gates beside each macro
   // The copies are equal by design and must be kept apart in synthesis, so
   // that each macro is driven from its own registers.
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
@@ -27,7 +27,6 @@ module c2c_rx_buffer
     logic [63:0] wdata_q;
     logic        re_q;
     logic [6:0]  raddr_q;
-    logic        load_clk;
     logic        write_port_clk;
     logic        read_port_clk;
 
@@ -39,15 +38,7 @@ module c2c_rx_buffer
       end
     end
 
-    // Load the write address and data only ahead of a write
-    c2c_clock_gate u_load_gate (
-      .clk       (write_clk),
-      .enable    (write_enable),
-      .scan_en   (scan_en),
-      .gated_clk (load_clk)
-    );
-
-    always_ff @(posedge load_clk) begin
+    always_ff @(posedge write_clk) begin
       waddr_q <= write_address;
       wdata_q <= write_data[64*macro +: 64];
     end

@@ -179,7 +179,6 @@ module c2c_rx_release
   c2c_rx_stream u_stream (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
     .beat_valid (beat_valid),
     .beat_first (beat_first),
     .beat_last  (beat_last),

@@ -5,7 +5,6 @@ module c2c_rx_stream
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
   input  logic                 beat_valid,
   input  logic                 beat_first,
   input  logic                 beat_last,
@@ -23,8 +22,6 @@ module c2c_rx_stream
 );
 
   logic take;
-  logic data_enable;
-  logic data_clk;
 
   // Send a response only in a cycle without a vector beat
   // The response is still offered in the cycle after it was taken, because
@@ -38,6 +35,7 @@ module c2c_rx_stream
       rx_last <= 1'b0;
       rx_error <= 1'b0;
       rx_reg <= 1'b0;
+      rx_data <= '0;
       rsp_taken <= 1'b0;
     end else begin
       rx_valid <= beat_valid || take;
@@ -46,30 +44,13 @@ module c2c_rx_stream
       rx_error <= beat_error;
       rx_reg <= take;
       rsp_taken <= take;
-    end
-  end
-
-  // Load the data for a beat or a response, and once more to clear it
-  // The data is zero in every cycle without rx_valid, so with the gate shut
-  // it already holds the value that it would load.
-  assign data_enable = !rst_n || beat_valid || take || rx_valid;
-
-  c2c_clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (data_enable),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    if (!rst_n) begin
-      rx_data <= '0;
-    end else if (beat_valid) begin
-      rx_data <= beat_data;
-    end else if (take) begin
-      rx_data <= {192'd0, rsp_data};
-    end else begin
-      rx_data <= '0;
+      if (beat_valid) begin
+        rx_data <= beat_data;
+      end else if (take) begin
+        rx_data <= {192'd0, rsp_data};
+      end else begin
+        rx_data <= '0;
+      end
     end
   end
 

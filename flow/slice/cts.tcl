@@ -240,9 +240,15 @@ dict for {pin tap} $macro_taps {
   dict set macro_buffers $pin [get_full_name $buffer]
   incr index
 
-  # Stand the gate beside its buffer, on the side away from the pin's row end
+  # Stand the gate beside its buffer, on the side away from the macro. Put
+  # between the buffer and the macro's edge, the gates crowded the wires that
+  # leave the macro's pins there, and the first gated layout kept 32 router
+  # violations at the receive row's clock pins.
   set gate_x [expr {round($pin_x - 2.0 * $dbu)}]
   set gate_y [expr {round(($buffer_y - 0.54) * $dbu)}]
+  if {$buffer_y * $dbu > [[$inst getBBox] yMax]} {
+    set gate_y [expr {round(($buffer_y + 0.54) * $dbu)}]
+  }
   $gate setLocation $gate_x $gate_y
   $gate setPlacementStatus PLACED
 }
