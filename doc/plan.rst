@@ -868,8 +868,16 @@ pitch below it, so both paths are equally long, 437.0 to 440.0 um as placed in
 ``top-route-12``.
 
 Each slice builds its own trees from LVT buffers and hangs each register
-file's clock pin, through a buffer of its own, on the tree net that arrives 30
-to 40 ps ahead of the macro's interface registers. The slice hand-off states
+file's clock pin, through its port's clock gate and a buffer of its own, on
+the tree net that arrives 30 to 40 ps ahead of the macro's interface
+registers after the gate and the buffer. The gate stands beside the buffer,
+on its far side from the macro. Where the tree offers no net early enough,
+the pin arrives later: in ``route-21`` the pins lead their registers by
+28.3 ps at most and trail them by 10.3 ps at worst, as the clock tree step
+reports them, and the flow's hold repair covers the macros' inputs. The tree builder builds each gated bank's own
+tree below its gate and balances it against the ungated registers, so the
+gates set the depth of the slice's trees: the core clock's mean insertion
+at SS is 337.8 ps in ``route-21`` against 252.5 ps in ``route-17``. The slice hand-off states
 the mean arrival of its core clock at its registers, 220.0 ps from the slice
 pin at SS on its extracted wires in ``route-10``. The spine's own registers hang on an LVT leaf tree
 below a branch that copies a tap's path and then the slice's own tree. From
