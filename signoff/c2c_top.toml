@@ -4,11 +4,11 @@ include = ["signoff/c2c_top.limits.toml", "build/c2c_top/power_sources.toml"]
 design = "design.json"
 
 # Each slice's power at the top under the requirements' 1.5 mW per register
-# file: the slice's logic power in its own sign-off run signoff-slice-7
-# (130.68 mW less 101.52 mW in its 16 register files, 29.16 mW) plus
-# 16 x 1.5 mW. The slice's Liberty views carry no power, so this sets the
-# figure rather than adding to one.
-power.macro_mw.c2c_slice = 53.16
+# file: the slice's logic power in its own sign-off run signoff-slice-9
+# (34.01 mW less 12.68 mW in its 16 register files, 21.33 mW, over the
+# whole workload run) plus 16 x 1.5 mW. The slice's Liberty views carry no
+# power, so this sets the figure rather than adding to one.
+power.macro_mw.c2c_slice = 45.33
 
 [files]
 synth = "build/synth/c2c_top.v"
