@@ -961,10 +961,226 @@ slice after the stage, without macros.
      - n/m
      - n/m
      - n/m
+   * - ``bench-host8-1``
+     - slice
+     - ddde1d3
+     - design, bench and coverage with the slice hosted in c2c_top8 at position 3, release 2.0 RTL: 100% of lines and branches
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``power-1``
+     - slice
+     - ddde1d3 on route-17
+     - power check alone in the new host, whole run: 129.00 mW, 101.46 mW register files, 27.54 mW logic
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``idle-1``
+     - slice
+     - c918aaa on route-17
+     - power check, idle window 150 to 480 ns: 125.01 mW, 101.25 mW register files
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``stream-1``
+     - slice
+     - c918aaa on route-17
+     - power check, streaming window 582.4 to 851.6 ns: 153.67 mW, 102.61 mW register files, 51.06 mW logic
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``duty-1``
+     - slice
+     - f2c02ba
+     - make duty in the six-slice host, release 2.0 RTL: ports in use in 11.55% of core and 20.60% of word cycles, 6 reads a vector
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``duty-2``
+     - slice
+     - c918aaa
+     - make duty in the eight-slice host, gated RTL: 8.26% and 14.73% over the whole run, 54.7% and 96.9% while streaming
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``hold8-1``
+     - top8
+     - 6fd0d19 and a trial branch
+     - spine branch through a tree buffer in the east inner channel, chain from the tree's height: hold repair at its buffer cap
+     - +20.6 (extracted)
+     - 0
+     - +14.7 (FF), 7,618 hold cells
+     - 0
+     - 0
+     - n/m
+   * - ``hold8-2``
+     - top8
+     - 6fd0d19 and a trial branch
+     - the same buffer, chain start unchanged: the branch keeps step between corners, stage 11.5 ps late at FF
+     - +20.3 (extracted)
+     - 0
+     - +12.7 (FF), 5,970 hold cells
+     - 0
+     - 0
+     - n/m
+   * - ``hold8-3``
+     - top8
+     - e5e2024 on route-17
+     - mirror load on the west arm, stage aimed at FF and trimmed, global repair pads only misses
+     - +21.0 (extracted)
+     - 0
+     - +11.0 (FF), 1,484 hold cells
+     - 0
+     - 0
+     - n/m
+   * - ``route-18``
+     - slice
+     - 68aca68
+     - first gated RTL, port gates hung on the tree: global routing overflowed in a receive macro channel
+     - n/m
+     - n/m
+     - n/m
+     - 44 edges
+     - n/m
+     - n/m
+   * - ``route-19``
+     - slice
+     - 2d5a05b and shared ties
+     - constant pins on one tie each: routed with 32 violations, rx_data 18 ps short
+     - -18.0
+     - -1,017.9
+     - +9.2 (FF)
+     - 0
+     - 32
+     - n/m
+   * - ``route-20``
+     - slice
+     - 472c8fe before the receive interface change
+     - rx_data ungated, gates beyond their buffers: global routing overflowed in the same channel
+     - n/m
+     - n/m
+     - n/m
+     - 47 edges
+     - n/m
+     - n/m
+   * - ``route-21``
+     - slice
+     - 472c8fe
+     - receive interface registers ungated, 73 gates: routed clean; the command's slack check later found hold 2.6 ps short at FF
+     - +1.2
+     - 0
+     - +2.7 (FF, flow)
+     - 0
+     - 0
+     - n/m
+   * - ``route21-signoff``
+     - slice
+     - 3bcd1d5 on route-21
+     - whole sign-off with --record, stopped after slack failed: hold -2.6 ps at FF on sched_in and tx_data
+     - n/m
+     - n/m
+     - -2.6 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``route-22``
+     - slice
+     - 42037a4
+     - routed repair pads the hop and stream inputs 15 ps past their budgets; slack check alone passes
+     - +17.8 (sign-off)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 8,631
+   * - ``top-route-23``
+     - top
+     - 3bcd1d5 on route-21
+     - c2c_top on the first routed gated slice: 4,702 top-level hold cells
+     - +23.6
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``top8-route-6``
+     - top8
+     - 3bcd1d5 on route-21
+     - c2c_top8 on the first routed gated slice: 4,821 top-level hold cells, scan outputs 43.5 ps short
+     - -43.5
+     - -81.4
+     - +11.0 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``top-route-24``
+     - top
+     - 3bcd1d5 on route-22
+     - c2c_top on the repaired gated slice: 1,379 top-level hold cells
+     - +20.5
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``top8-route-7``
+     - top8
+     - 3bcd1d5 on route-22
+     - c2c_top8 on the repaired gated slice: 1,510 top-level hold cells
+     - +23.0
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``signoff-slice-9``
+     - slice
+     - f7e6ef1 on route-22
+     - whole sign-off, --record: PASS (28 checks), 34.01 mW, 12.68 mW register files
+     - +17.8
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 8,631
+   * - ``stream-2``
+     - slice
+     - 2ee7999 on route-22
+     - power check, streaming window: 120.82 mW, 72.41 mW register files, 48.41 mW logic
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
 
 Records
 -------
 
+* ``power-1.rst``: the power recovery of release 2.1, where the slice's
+  power went, the gated slice's layouts and sign-off, and the hold cells of
+  the blocks' top levels (``power-1``, ``idle-1``, ``stream-1``,
+  ``stream-2``, ``duty-1``, ``duty-2``, ``route-18`` to ``route-22``,
+  ``signoff-slice-9``, ``hold8-1`` to ``hold8-3``, ``top-route-23``,
+  ``top-route-24``, ``top8-route-6``, ``top8-route-7``).
 * ``derivative-1.rst``: the slice with the position strap and its sign-off,
   and both blocks on it with theirs (``route-15`` to ``route-17``,
   ``signoff-slice-7``, ``top-route-22``, ``top8-route-1`` to ``top8-route-5``,
@@ -1005,8 +1221,8 @@ Records
   (``route-6`` to ``route-10``, ``top-route-5`` to ``top-route-12``, ``flat-4``
   to ``flat-8``).
 
-The layout pictures ``c2c_slice_place.png`` and ``c2c_top_place.png`` are from
-``place-7`` and ``top-place-7``, ``c2c_slice_route.png`` from ``route-14``,
+The layout pictures ``c2c_slice_place.png`` and ``c2c_slice_route.png`` are
+from ``route-22``, ``c2c_top_place.png`` from ``top-place-7``,
 ``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-22``, and
 ``c2c_top8_route.png`` and ``c2c_top8_route_spine.png`` from ``top8-route-5``; they
 are drawn by ``flow/common/picture.tcl`` and ``flow/top/image.tcl``. ``signoff.csv`` holds the main

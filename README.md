@@ -33,6 +33,14 @@ buildable from its commit; no release tag is in the repository.
 
 ## Status
 
+Release 2.1, in progress, gates the clocks of the slice's register file
+ports and register banks to recover power, with the bench of release 2.0
+unchanged, and moves the eight-slice block's spine branch to remove its
+top level's hold cells at their cause (specification, section Clock gating;
+`runs/power-1.rst`). Its slice layout is `route-22` and its blocks are
+`top-route-24` and `top8-route-7`; the section Release 2.1 below gives the
+state of each run. The release 2.0 figures follow.
+
 The layouts are the routed slice `route-17` and the routed blocks
 `top-route-22` and `top8-route-5` (`runs/derivative-1.rst`). The release
 build of `a5a4122` rebuilt all three byte for byte (`runs/signoff-5.rst`).
@@ -84,9 +92,35 @@ specification's section RTL freeze: the falling-edge capture of the receive
 word, and the position strap with the slice count passed from each top
 (commit `bc8f07b`, Design review, findings D13 and D14).
 
+## Release 2.1, in progress
+
+Figures of the gated slice and its blocks, against release 2.0's. Power is
+the sign-off command's figure at the workload, whole run, with the slice
+hosted in `c2c_top8` at position 3 in both columns (`power-1` is release
+2.0's layout in that host).
+
+| target | limit | release 2.0 | release 2.1 | runs |
+|---|---|---|---|---|
+| slice register files | at most 75.0 mW | 101.46 mW | 12.68 mW | power-1, signoff-slice-9 |
+| slice logic (slice less register files) | at most 26.0 mW | 27.54 mW | 21.33 mW | power-1, signoff-slice-9 |
+| slice, whole run | at most 101.0 mW | 129.00 mW | 34.01 mW | power-1, signoff-slice-9 |
+| slice while vectors stream (own run) | | 153.67 mW | 120.82 mW (72.41 mW register files, 48.41 mW logic) | stream-1, stream-2 |
+| slice with links idle (own run) | | 125.01 mW | see `runs/power-1.rst` | idle-1, idle-2 |
+| `c2c_top8` top-level hold cells | at most 2,000 | 5,328 | 1,510 | top8-route-5, top8-route-7 |
+| `c2c_top` top-level hold cells | | 1,349 | 1,379 | top-route-22, top-route-24 |
+| slice sign-off | SIGNOFF PASS | release-slice-3 | PASS, 28 checks, setup +17.8 ps, hold +6.0 ps | signoff-slice-9 |
+| slice coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.89% / 99.68%; 30, 20 | 100% / 100%; 30 of 30, 19 of 20 | signoff-slice-9 |
+
+The slice's sign-off bench now hosts it in `c2c_top8` at position 3, so
+that every counter tap is reached. Each block counts each slice at 45.33
+mW, its new logic power plus 16 x 1.5 mW. The blocks' whole sign-off runs
+on the gated slice, the own checks of both blocks and the release build
+from one clean checkout are not yet run; `runs/power-1.rst` records what was
+run.
+
 ## Targets and results
 
-Timing is at SS with 5% OCV for setup and at FF for hold, on extracted wires.
+The table gives release 2.0's figures. Timing is at SS with 5% OCV for setup and at FF for hold, on extracted wires.
 Figures that rest on the register files' typical-only view are estimates.
 The slice column holds the slice's own figures; the block columns the
 block's level, or both levels flat where the row says so.
