@@ -366,3 +366,21 @@ their flat timing runs ``flat-14`` and ``flat8-1``.
      - The specification now states both figures, 6.20 mW per macro from the edge energy and the 6.345 mW that the command's power report counts. ``signoff-slice-7`` again reports 101.52 mW in the 16 register files, so the slice's logic draws 29.16 mW.
    * - D18
      - The scan shift simulation passes through all 25 chains of ``top8-route-5`` and all 19 of ``top-route-22`` (``make scan-shift-top8``, ``make scan-shift-top``). The specification limits the claim to functional mode and states that scan patterns change with each layout.
+   * - G1, G10
+     - On the gated RTL the bench's resets of each domain alone, its loss-of-lock run and the whole bench pass unchanged on the slice, ``c2c_top`` and ``c2c_top8`` (``signoff-slice-9``: 17 of 17 runs, on RTL and both netlists); the four-state reset runs and the reset sweeps of both blocks ran in CI on the gated RTL.
+   * - G2
+     - ``signoff-slice-9``: crossings 11 of 11.
+   * - G3, G6
+     - ``signoff-slice-9``: 12.68 mW in the register files and 21.33 mW of logic over the whole run, against 75.0 and 26.0 mW. While vectors stream: 72.41 mW and 48.41 mW (``stream-2``). The blocks count each slice at 45.33 mW.
+   * - G4
+     - ``make hold-groups8``: 4,475 of release 2.0's 5,328 top-level hold cells were on the receive stream outputs; ``top8-route-7`` carries 1,510, of which 40 on those outputs.
+   * - G5
+     - ``signoff-slice-9``: bench 17 of 17 on RTL and both netlists, sync, registers and overload runs among them.
+   * - G7
+     - ``duty-2``: 48 vectors in 3,496 core cycles, the host of ``power-1``.
+   * - G8
+     - ``make ir-slice`` on ``route-22`` at 1.5 mW per register file: 0.420% on VDD and 0.322% on VSS against 0.5%; the command reads 0.302%.
+   * - G9
+     - ``route-22``: 0 router violations; the port gates stand beyond their buffers from the macros.
+   * - G11, G12, G13
+     - The specification's figures and reasons, as corrected; ``signoff-slice-9``'s registers run passes.

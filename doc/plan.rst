@@ -985,6 +985,8 @@ draws 29.16 mW and the slice 53.16 mW at the top. The slices then draw
 On the six-slice block it reads 2.16% and 1.82% (``signoff-top-7``), against
 2.149% and 1.808% in release 1.1 (``drop-1``, with each slice at 52.80 mW
 from ``signoff-slice-5``).
+With the gated slice of release 2.1 each slice counts at 45.33 mW
+(``signoff-slice-9``, section Clock gating).
 
 The slice's own run keeps the power of the kit's register file Liberty,
 1.345 pJ on each edge of each clock pin, which is 6.20 mW per macro at
