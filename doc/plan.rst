@@ -1228,17 +1228,18 @@ and the idle window (150 to 480 ns, links up, no vector), from the
 configurations ``signoff/c2c_slice_stream.toml`` and
 ``signoff/c2c_slice_idle.toml``.
 
-=================  ==================  ==================  ==================
-slice (mW)         release 2.0         gated, whole run    gated, streaming
-=================  ==================  ==================  ==================
-whole              129.00 (power-1)    34.01               120.82
-register files     101.46              12.68               72.41
-logic              27.54               21.33               48.41
-=================  ==================  ==================  ==================
+=================  ==================  ==================  ==================  ==================
+slice (mW)         release 2.0         gated, whole run    gated, streaming    gated, idle
+=================  ==================  ==================  ==================  ==================
+whole              129.00 (power-1)    34.01               120.82              18.72
+register files     101.46              12.68               72.41               2.06
+logic              27.54               21.33               48.41               16.66
+=================  ==================  ==================  ==================  ==================
 
-The gated figures are those of ``signoff-slice-9`` and ``stream-2`` on
-``route-22``; release 2.0 draws 153.67 mW while streaming, 51.06 mW of it
-logic (``stream-1``). Each block counts each slice at its whole-run logic
+The gated figures are those of ``signoff-slice-9``, ``stream-2`` and
+``idle-2`` on ``route-22``; release 2.0 draws 153.67 mW while streaming,
+51.06 mW of it logic (``stream-1``), and 125.01 mW with the links idle
+(``idle-1``). Each block counts each slice at its whole-run logic
 power plus 16 x 1.5 mW, 21.33 + 24.00 = 45.33 mW, in both configurations
 (``macro_mw.c2c_slice``). The own flat drop check stays at 1.5 mW per
 register file, the requirements' case.

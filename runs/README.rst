@@ -1171,6 +1171,16 @@ slice after the stage, without macros.
      - n/m
      - n/m
      - n/m
+   * - ``idle-2``
+     - slice
+     - 2ee7999 on route-22
+     - power check, idle window: 18.72 mW, 2.06 mW register files, 16.66 mW logic
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
 
 Records
 -------
@@ -1178,7 +1188,7 @@ Records
 * ``power-1.rst``: the power recovery of release 2.1, where the slice's
   power went, the gated slice's layouts and sign-off, and the hold cells of
   the blocks' top levels (``power-1``, ``idle-1``, ``stream-1``,
-  ``stream-2``, ``duty-1``, ``duty-2``, ``route-18`` to ``route-22``,
+  ``stream-2``, ``idle-2``, ``duty-1``, ``duty-2``, ``route-18`` to ``route-22``,
   ``signoff-slice-9``, ``hold8-1`` to ``hold8-3``, ``top-route-23``,
   ``top-route-24``, ``top8-route-6``, ``top8-route-7``).
 * ``derivative-1.rst``: the slice with the position strap and its sign-off,

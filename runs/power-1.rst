@@ -161,25 +161,27 @@ Results
 ``signoff-slice-9`` is the whole sign-off of ``route-22`` with ``--record``:
 SIGNOFF PASS, 28 checks, setup +17.8 ps and hold +6.0 ps, 100% of lines and
 branches, 30 of 30 and 19 of 20 mutants. ``stream-2`` is the same layout's
-power check over the streaming window.
+power check over the streaming window, and ``idle-2`` over the idle
+window.
 
-=================  ===========  ===================  ============  ============
-figure (mW)        ``power-1``  ``signoff-slice-9``  ``stream-1``  ``stream-2``
-=================  ===========  ===================  ============  ============
-slice              129.00       34.01                153.67        120.82
-register files     101.46       12.68                102.61        72.41
-logic              27.54        21.33                51.06         48.41
-sequential         16.63        11.69                23.65         20.67
-clock              7.72         6.41                 7.72          8.20
-combinational      3.20         3.23                 19.69         19.55
-=================  ===========  ===================  ============  ============
+=================  ===========  ===================  ============  ============  ==========  ==========
+figure (mW)        ``power-1``  ``signoff-slice-9``  ``stream-1``  ``stream-2``  ``idle-1``  ``idle-2``
+=================  ===========  ===================  ============  ============  ==========  ==========
+slice              129.00       34.01                153.67        120.82        125.01      18.72
+register files     101.46       12.68                102.61        72.41         101.25      2.06
+logic              27.54        21.33                51.06         48.41         23.76       16.66
+sequential         16.63        11.69                23.65         20.67         15.80       10.26
+clock              7.72         6.41                 7.72          8.20          7.72        6.08
+combinational      3.20         3.23                 19.69         19.55         0.25        0.32
+=================  ===========  ===================  ============  ============  ==========  ==========
 
 Over the whole run the register files fall from 101.46 to 12.68 mW and the
 logic from 27.54 to 21.33 mW, against targets of 75.0 and 26.0 mW. While
 vectors stream the register files draw 72.41 mW, near the 72 mW that their
 ports' use predicts, and the logic 48.41 mW: at the stated rate most gated
 banks load in most cycles, and the deeper trees draw more. Each block now
-counts each slice at 45.33 mW (21.33 mW plus 16 x 1.5 mW).
+counts each slice at 45.33 mW (21.33 mW plus 16 x 1.5 mW). With the links
+trained and idle the gated slice draws 18.72 mW against 125.01 mW.
 
 What stayed open
 ----------------

@@ -105,7 +105,7 @@ hosted in `c2c_top8` at position 3 in both columns (`power-1` is release
 | slice logic (slice less register files) | at most 26.0 mW | 27.54 mW | 21.33 mW | power-1, signoff-slice-9 |
 | slice, whole run | at most 101.0 mW | 129.00 mW | 34.01 mW | power-1, signoff-slice-9 |
 | slice while vectors stream (own run) | | 153.67 mW | 120.82 mW (72.41 mW register files, 48.41 mW logic) | stream-1, stream-2 |
-| slice with links idle (own run) | | 125.01 mW | see `runs/power-1.rst` | idle-1, idle-2 |
+| slice with links idle (own run) | | 125.01 mW | 18.72 mW (2.06 mW register files, 16.66 mW logic) | idle-1, idle-2 |
 | `c2c_top8` top-level hold cells | at most 2,000 | 5,328 | 1,510 | top8-route-5, top8-route-7 |
 | `c2c_top` top-level hold cells | | 1,349 | 1,379 | top-route-22, top-route-24 |
 | slice sign-off | SIGNOFF PASS | release-slice-3 | PASS, 28 checks, setup +17.8 ps, hold +6.0 ps | signoff-slice-9 |
