@@ -1181,6 +1181,36 @@ slice after the stage, without macros.
      - n/m
      - n/m
      - n/m
+   * - ``signoff-top8-3``
+     - top8
+     - f7e6ef1 on top8-route-7
+     - whole sign-off, --record: SIGNOFF PASS, 29 checks, 366.69 mW, drop 1.84% / 1.56%
+     - +27.4 ps
+     - 0
+     - +7.9 ps (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat8-3``
+     - block
+     - f7e6ef1 on top8-route-7
+     - flat timing of both levels: func SS setup -3.4 ps on tx5_data[222] (FAIL), hold +3.0 ps; tap spread 2.3 ps, skew 50.1 / 52.7 ps, insertion 574.6 ps
+     - -3.4
+     - n/m
+     - +3.0 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``ci-5``
+     - all
+     - 3bcd1d5
+     - clean-clone CI: 17 of 17 steps pass in 72 minutes, beside the sign-off runs
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
 
 Records
 -------
@@ -1190,7 +1220,7 @@ Records
   the blocks' top levels (``power-1``, ``idle-1``, ``stream-1``,
   ``stream-2``, ``idle-2``, ``duty-1``, ``duty-2``, ``route-18`` to ``route-22``,
   ``signoff-slice-9``, ``hold8-1`` to ``hold8-3``, ``top-route-23``,
-  ``top-route-24``, ``top8-route-6``, ``top8-route-7``).
+  ``top-route-24``, ``top8-route-6``, ``top8-route-7``, ``signoff-top8-3``, ``flat8-3``).
 * ``derivative-1.rst``: the slice with the position strap and its sign-off,
   and both blocks on it with theirs (``route-15`` to ``route-17``,
   ``signoff-slice-7``, ``top-route-22``, ``top8-route-1`` to ``top8-route-5``,

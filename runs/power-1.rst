@@ -183,9 +183,23 @@ banks load in most cycles, and the deeper trees draw more. Each block now
 counts each slice at 45.33 mW (21.33 mW plus 16 x 1.5 mW). With the links
 trained and idle the gated slice draws 18.72 mW against 125.01 mW.
 
+``signoff-top8-3`` is the eight-slice block's whole sign-off on
+``top8-route-7`` with ``--record``: SIGNOFF PASS, 29 checks, setup +27.4 ps, hold +7.9 ps,
+366.69 mW with each slice at 45.33 mW, static drop 1.84% on VDD and 1.56% on
+VSS. Its flat timing (``flat8-3``) misses setup at SS by 3.4 ps on one
+transmit stream input of slice 5 (``tx5_data[222]``), where the slice's
+routed repair now pads those inputs for hold; hold is met by 3.0 ps at FF,
+the tap spread is 2.3 ps, the flop skew 50.1 ps in a slice and 52.7 ps
+across the block, and the insertion 574.6 ps.
+
 What stayed open
 ----------------
 
+- ``flat8-3``'s setup miss of 3.4 ps on a transmit stream input: the
+  15 ps of hold padding on the stream inputs is more than those inputs
+  need, and takes setup slack that flat timing does not have.
+- ``c2c_top``'s whole sign-off on the gated slice, the blocks' remaining
+  own checks and the release build, which were not run.
 - The slice's own hold cells, 4,880 in ``route-21``, about twice release
   2.0's, and its deeper trees (core clock insertion 337.8 ps at SS against
   252.5 ps).

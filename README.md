@@ -109,14 +109,22 @@ hosted in `c2c_top8` at position 3 in both columns (`power-1` is release
 | `c2c_top8` top-level hold cells | at most 2,000 | 5,328 | 1,510 | top8-route-5, top8-route-7 |
 | `c2c_top` top-level hold cells | | 1,349 | 1,379 | top-route-22, top-route-24 |
 | slice sign-off | SIGNOFF PASS | release-slice-3 | PASS, 28 checks, setup +17.8 ps, hold +6.0 ps | signoff-slice-9 |
+| `c2c_top8` sign-off | SIGNOFF PASS | release-top8-1 | SIGNOFF PASS, 29 checks, setup +27.4 ps, hold +7.9 ps, 366.69 mW, drop 1.84% VDD / 1.56% VSS | signoff-top8-3 |
+| `c2c_top8` flat timing (own check) | setup and hold met in both modes | +4.5 ps / +3.2 ps | FAIL: func SS setup -3.4 ps (tx5_data[222] into slice 5); hold +3.0 ps; tap spread 2.3 ps, skew 50.1 / 52.7 ps, insertion 574.6 ps | flat8-2, flat8-3 |
+| `c2c_top8` layout targets, counter latency (own checks) | | pass | pass: SLVT 10.91%, hold buffers 3.99% of block area, 4 stages in every slice | check-targets8, counter-latency8 |
 | slice coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.89% / 99.68%; 30, 20 | 100% / 100%; 30 of 30, 19 of 20 | signoff-slice-9 |
 
 The slice's sign-off bench now hosts it in `c2c_top8` at position 3, so
 that every counter tap is reached. Each block counts each slice at 45.33
-mW, its new logic power plus 16 x 1.5 mW. The blocks' whole sign-off runs
-on the gated slice, the own checks of both blocks and the release build
-from one clean checkout are not yet run; `runs/power-1.rst` records what was
-run.
+mW, its new logic power plus 16 x 1.5 mW. Not yet run on the gated slice:
+`c2c_top`'s whole sign-off (its routed layout meets setup +20.5 ps and hold
++13.2 ps in the flow), the remaining own checks of both blocks (scan shift
+of the blocks, drop, views, ports, hand-off), and the release build from one
+clean checkout. The eight-slice block's flat timing misses one stream input
+by 3.4 ps at SS, where the slice's routed repair pads the stream inputs for
+hold. `runs/power-1.rst` records what was run. A clean-clone CI run of
+`3bcd1d5` passed 17 of 17 steps in 72 minutes (`ci-5`), beside the
+sign-off runs.
 
 ## Targets and results
 
