@@ -8,6 +8,8 @@ module c2c_rx_gearbox
   input  logic                 scan_en,
   input  logic [WORD_BITS-1:0] read_data,
   input  logic                 header_capture,
+  input  logic                 capture_place,
+  input  logic                 release_place,
   input  logic                 start,
   output logic                 beat_valid,
   output logic                 beat_first,
@@ -21,7 +23,7 @@ module c2c_rx_gearbox
   localparam int OFFSETS [8] = '{12, 28, 36, 44, 52, 60, 68, 76};
 
   logic [STEPS:2]      step;
-  logic [43:0][7:0]    header;
+  logic [1:0][43:0][7:0] header;
   logic [55:0][7:0]    older;
   logic [55:0][7:0]    newest;
   logic                failed;
@@ -29,8 +31,8 @@ module c2c_rx_gearbox
   logic                shift;
   logic [3:0][111:0][7:0] window;
   logic [3:0][7:0]     select;
-  logic [3:0]          use_header;
-  logic                header_clk;
+  logic [1:0][3:0]     use_header;
+  logic [1:0]          header_clk;
   logic                newest_clk;
   logic                older_clk;
 
@@ -48,16 +50,18 @@ module c2c_rx_gearbox
   assign capture = step[2] || step[4] || step[5] || step[7] || step[9];
   assign shift = step[4] || step[5] || step[7] || step[9];
 
-  // Hold the header word, bytes 12 to 55
-  c2c_clock_gate u_header_gate (
-    .clk       (clk),
-    .enable    (header_capture),
-    .scan_en   (scan_en),
-    .gated_clk (header_clk)
-  );
+  // Hold the header word, bytes 12 to 55, of each of the playout's two places
+  for (genvar place = 0; place < 2; place++) begin : g_header
+    c2c_clock_gate u_header_gate (
+      .clk       (clk),
+      .enable    (header_capture && capture_place == 1'(place)),
+      .scan_en   (scan_en),
+      .gated_clk (header_clk[place])
+    );
 
-  always_ff @(posedge header_clk) begin
-    header <= read_data[447:96];
+    always_ff @(posedge header_clk[place]) begin
+      header[place] <= read_data[447:96];
+    end
   end
 
   // Hold the two latest frame words
@@ -92,15 +96,19 @@ module c2c_rx_gearbox
     end
   end
 
-  // Place the header word or the older word below the newest
+  // Place the released head's header word or the older word below the newest
   // The header stands in for word 0 in beats 0 and 1, and its bytes 0 to 11
   // are never selected.
   always_comb begin
     for (int quarter = 0; quarter < 4; quarter++) begin
       window[quarter][55:0] = older;
-      if (use_header[quarter]) begin
+      if (use_header[0][quarter]) begin
         window[quarter][11:0] = '0;
-        window[quarter][55:12] = header;
+        window[quarter][55:12] = header[0];
+      end
+      if (use_header[1][quarter]) begin
+        window[quarter][11:0] = '0;
+        window[quarter][55:12] = header[1];
       end
       window[quarter][111:56] = newest;
     end
@@ -116,7 +124,8 @@ module c2c_rx_gearbox
       for (int quarter = 0; quarter < 4; quarter++) begin
         select[quarter] <= {step[3] || step[10], step[8], step[6], step[4], step[2] || step[9],
                             step[7], step[5], start};
-        use_header[quarter] <= start || step[2];
+        use_header[0][quarter] <= (start || step[2]) && !release_place;
+        use_header[1][quarter] <= (start || step[2]) && release_place;
       end
     end
   end

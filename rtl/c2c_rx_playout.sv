@@ -17,6 +17,8 @@ module c2c_rx_playout
   output logic [6:0]           read_address,
   output logic [4:0]           read_count_gray,
   output logic                 header_capture,
+  output logic                 capture_place,
+  output logic                 release_place,
   output logic                 start,
   output logic                 ev_late,
   output logic                 ev_early,
@@ -31,9 +33,12 @@ module c2c_rx_playout
 
   logic [4:0]  write_count_seen;
   logic [4:0]  write_count;
-  logic [4:0]  frames_waiting;
-  logic [4:0]  frames_after;
+  logic [4:0]  frames_unread;
   logic        frame_waits;
+  logic        place_free;
+  logic [4:0]  fetch_count;
+  logic [6:0]  fetch_base;
+  logic [4:0]  fetched;
   logic [4:0]  head_count;
   logic [6:0]  head_base;
   logic [6:0]  head_word1;
@@ -44,27 +49,41 @@ module c2c_rx_playout
   logic [STEPS:1] step;
   logic        reading;
   logic        busy;
+  logic        fetch;
+  logic        fetch_go;
   logic        fetch_issued;
   logic        fetch_reading;
-  logic        fetch;
+  logic        issued_place;
+  logic        head;
+  logic        next;
+  logic        target;
+  logic [1:0]  valid;
+  logic [1:0][2:0] age;
+  logic [1:0][31:0] tag;
+  logic [1:0][7:0] kind;
+  logic [1:0][7:0] sequence_number;
+  logic [1:0][3:0] uncorrectable;
+  logic [1:0]  check_good;
+  logic [1:0]  good;
+  logic [1:0][31:0] tag_early;
+  logic [1:0][31:0] release_values;
+  logic [1:0][31:0] distance;
+  logic [1:0]  late_flags;
+  logic [1:0]  early_flags;
+  logic [1:0]  header_clk;
+  logic [1:0]  place_capture;
+  logic [1:0]  place_retire;
+  logic [1:0]  place_check;
   logic        head_valid;
-  logic [2:0]  head_age;
-  logic [31:0] tag;
-  logic [7:0]  kind;
-  logic [7:0]  sequence_number;
-  logic [3:0]  uncorrectable;
-  logic        check_good;
   logic        head_good;
   logic [31:0] release_value;
-  logic [31:0] distance;
   logic        late;
   logic        early;
   logic        checked;
   logic        judged;
-  logic        held_next;
+  logic        ready_next;
   logic        armed;
   logic        blocked;
-  logic [31:0] tag_early;
   logic [31:0] count_delayed;
   logic        due;
   logic        release_now;
@@ -78,7 +97,7 @@ module c2c_rx_playout
   logic [7:0]  last_sequence;
   logic        sequence_known;
   logic        sequence_check;
-  logic        header_clk;
+  logic [7:0]  checked_sequence;
   logic        head_enable;
   logic        head_clk;
   logic        release_clk;
@@ -130,99 +149,149 @@ module c2c_rx_playout
   assign reading = |step[8:1];
   assign permit = !reading && !release_now;
 
-  // Fetch the next header word as soon as a whole frame waits and the port is free
-  // Whether a frame waits is registered, for the head as it will be after
-  // this cycle's release or drop.
-  assign frames_waiting = write_count - head_count;
-  assign frames_after = frames_waiting - 5'd1;
+  // Hold the headers of two frames: the head and the next one
+  // Frame k of the buffer uses header place k mod 2, so the head's place is
+  // the low bit of the head count and the next frame's the other place.
+  assign head = head_count[0];
+  assign next = ~head_count[0];
+
+  // Read the next unread header word as soon as its frame waits whole, a place
+  // is free, no header read is in flight and the port is free
+  // Whether a frame waits and a place is free are registered, for the counts
+  // as they will be after this cycle's header read and retirement. A read
+  // that meets a release decision loses the port and is made again.
+  assign frames_unread = write_count - fetch_count;
+  assign fetched = fetch_count - head_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       frame_waits <= 1'b0;
-    end else if (retire) begin
-      frame_waits <= frames_after != 5'd0 && frames_after <= 5'(RX_SLOTS);
+      place_free <= 1'b0;
     end else begin
-      frame_waits <= frames_waiting != 5'd0 && frames_waiting <= 5'(RX_SLOTS);
+      if (fetch_go) begin
+        frame_waits <= frames_unread > 5'd1 && frames_unread <= 5'(RX_SLOTS + 1);
+      end else begin
+        frame_waits <= frames_unread != 5'd0 && frames_unread <= 5'(RX_SLOTS);
+      end
+      case ({fetch_go, retire})
+        2'b10: place_free <= fetched == 5'd0;
+        2'b01: place_free <= 1'b1;
+        default: place_free <= fetched < 5'd2;
+      endcase
     end
   end
 
-  assign fetch = open && !clear && !head_valid && !fetch_issued && !fetch_reading && !scheduled &&
-                 frame_waits;
+  assign fetch = open && !clear && place_free && frame_waits && !fetch_issued && !fetch_reading &&
+                 !scheduled;
+  assign fetch_go = fetch && !release_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      fetch_count <= '0;
+      fetch_base <= '0;
+    end else if (fetch_go) begin
+      fetch_count <= fetch_count + 5'd1;
+      fetch_base <= fetch_base == LAST_SLOT_BASE ? '0 : fetch_base + 7'(FRAME_WORDS);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       fetch_issued <= 1'b0;
       fetch_reading <= 1'b0;
     end else begin
-      fetch_issued <= fetch;
+      fetch_issued <= fetch_go;
       fetch_reading <= fetch_issued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_go) begin
+      issued_place <= fetch_count[0];
+    end
+    if (fetch_issued) begin
+      capture_place <= issued_place;
     end
   end
 
   assign header_capture = fetch_reading;
 
-  // Hold the header fields of the head
-  c2c_clock_gate u_header_gate (
-    .clk       (clk),
-    .enable    (header_capture),
-    .scan_en   (scan_en),
-    .gated_clk (header_clk)
-  );
-
-  always_ff @(posedge header_clk) begin
-    tag <= read_data[31:0];
-    kind <= read_data[39:32];
-    sequence_number <= read_data[47:40];
-    uncorrectable <= read_data[451:448];
-    check_good <= read_data[456];
-  end
-
-  // Age the head from its capture, so that each stage below is used only once valid
+  // Each place: its header fields, its age and its own release value and flags
   // Age 1: header check; age 2: release value; age 4: late and early flags.
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear || retire) begin
-      head_valid <= 1'b0;
-      head_age <= '0;
-    end else if (header_capture) begin
-      head_valid <= 1'b1;
-      head_age <= '0;
-    end else if (head_valid && head_age != 3'd4) begin
-      head_age <= head_age + 3'd1;
-    end
-  end
-
-  assign checked = head_valid && head_age != 3'd0;
-  assign judged = head_valid && head_age == 3'd4;
-
-  // Hold the release value, recomputed every cycle from the current offset
-  always_ff @(posedge clk) begin
-    head_good <= kind == KIND_VECTOR && check_good && uncorrectable == '0;
-    tag_early <= tag - LATENCY;
-    release_value <= tag_early - rx_offset;
-  end
-
-  // Measure the distance to the release time off the decision path
-  // The count is registered first, so the difference of this cycle is the
-  // distance three cycles on, when the flags made from it are used.
+  // The arithmetic is recomputed every cycle from the count and the offset,
+  // so that a place that becomes the head brings its flags with it.
   always_ff @(posedge clk) begin
     count_delayed <= count;
-    distance <= release_value - count_delayed;
-    late <= distance[31] || distance < LATENCY;
-    early <= !distance[31] && distance > EARLY_LIMIT;
   end
+
+  for (genvar place = 0; place < 2; place++) begin : g_place
+    assign place_capture[place] = header_capture && capture_place == 1'(place);
+    assign place_retire[place] = retire && head == 1'(place);
+
+    c2c_clock_gate u_header_gate (
+      .clk       (clk),
+      .enable    (place_capture[place]),
+      .scan_en   (scan_en),
+      .gated_clk (header_clk[place])
+    );
+
+    always_ff @(posedge header_clk[place]) begin
+      tag[place] <= read_data[31:0];
+      kind[place] <= read_data[39:32];
+      sequence_number[place] <= read_data[47:40];
+      uncorrectable[place] <= read_data[451:448];
+      check_good[place] <= read_data[456];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear || place_retire[place]) begin
+        valid[place] <= 1'b0;
+        age[place] <= '0;
+      end else if (place_capture[place]) begin
+        valid[place] <= 1'b1;
+        age[place] <= '0;
+      end else if (valid[place] && age[place] != 3'd4) begin
+        age[place] <= age[place] + 3'd1;
+      end
+    end
+
+    // The count is registered first, so the difference of this cycle is the
+    // distance three cycles on, when the flags made from it are used.
+    always_ff @(posedge clk) begin
+      good[place] <= kind[place] == KIND_VECTOR && check_good[place] && uncorrectable[place] == '0;
+      tag_early[place] <= tag[place] - LATENCY;
+      release_values[place] <= tag_early[place] - rx_offset;
+      distance[place] <= release_values[place] - count_delayed;
+      late_flags[place] <= distance[place][31] || distance[place] < LATENCY;
+      early_flags[place] <= !distance[place][31] && distance[place] > EARLY_LIMIT;
+    end
+
+    assign place_check[place] = valid[place] && age[place] == 3'd1 && good[place] && open;
+  end
+
+  // The head's place
+  assign head_valid = valid[head];
+  assign head_good = good[head];
+  assign release_value = release_values[head];
+  assign late = late_flags[head];
+  assign early = early_flags[head];
+  assign checked = head_valid && age[head] != 3'd0;
+  assign judged = head_valid && age[head] == 3'd4;
 
   // Arm the decision a cycle ahead
   // Armed: a good head with its release value held next cycle and no vector
-  // then being read out. Blocked: the same head while a vector is out.
-  assign held_next = head_valid && head_age >= 3'd1 && !retire && !clear;
+  // then being read out. Blocked: the same head while a vector is out. When
+  // the head retires in this cycle, the next place is the head of the next.
+  assign ready_next = retire ? valid[next] && age[next] != 3'd0 && good[next] :
+                               head_valid && age[head] != 3'd0 && head_good;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
       blocked <= 1'b0;
     end else begin
-      armed <= held_next && head_good && open && !reading && !release_now;
-      blocked <= held_next && head_good && open && (reading || release_now);
+      armed <= ready_next && !clear && open && !reading && !release_now;
+      blocked <= ready_next && !clear && open && (reading || release_now);
     end
   end
 
@@ -242,7 +311,7 @@ module c2c_rx_playout
 
   // Drive the read port beside each macro
   assign read_enable = release_now || scheduled || fetch;
-  assign read_address = release_now ? head_word1 : (scheduled ? scheduled_address : head_base);
+  assign read_address = release_now ? head_word1 : (scheduled ? scheduled_address : fetch_base);
 
   // Advance the head after a release or drop
   // The equality of the decision stays off the gate enables. The head gate
@@ -287,6 +356,7 @@ module c2c_rx_playout
     if (release_now) begin
       release_count <= head_count;
       release_base <= head_base;
+      release_place <= head;
     end
   end
 
@@ -309,8 +379,11 @@ module c2c_rx_playout
     end
   end
 
-  // Check the sequence number of every good header
-  assign sequence_check = checked && head_age == 3'd1 && head_good && open;
+  // Check the sequence number of every good header, in frame order
+  // Header reads are at least three cycles apart, so only one place is at
+  // age 1 in any cycle.
+  assign sequence_check = |place_check;
+  assign checked_sequence = place_check[1] ? sequence_number[1] : sequence_number[0];
   assign sequence_enable = !rst_n || sequence_check;
 
   c2c_clock_gate u_sequence_gate (
@@ -326,7 +399,7 @@ module c2c_rx_playout
       last_sequence <= '0;
     end else begin
       sequence_known <= 1'b1;
-      last_sequence <= sequence_number;
+      last_sequence <= checked_sequence;
     end
   end
 
@@ -341,7 +414,7 @@ module c2c_rx_playout
       ev_late <= drop_busy || drop_late;
       ev_early <= drop_early;
       ev_bad_header <= drop_bad;
-      ev_gap <= sequence_check && sequence_known && sequence_number != last_sequence + 8'd1;
+      ev_gap <= sequence_check && sequence_known && checked_sequence != last_sequence + 8'd1;
     end
   end
 

@@ -56,6 +56,8 @@ module c2c_rx_release
   logic [6:0]           read_address;
   logic [WORD_BITS-1:0] read_data;
   logic                 header_capture;
+  logic                 capture_place;
+  logic                 release_place;
   logic                 start;
   logic                 beat_valid;
   logic                 beat_first;
@@ -154,6 +156,8 @@ module c2c_rx_release
     .read_address     (read_address),
     .read_count_gray  (read_count_gray),
     .header_capture   (header_capture),
+    .capture_place    (capture_place),
+    .release_place    (release_place),
     .start            (start),
     .ev_late          (ev_late),
     .ev_early         (ev_early),
@@ -167,6 +171,8 @@ module c2c_rx_release
     .scan_en        (scan_en),
     .read_data      (read_data),
     .header_capture (header_capture),
+    .capture_place  (capture_place),
+    .release_place  (release_place),
     .start          (start),
     .beat_valid     (beat_valid),
     .beat_first     (beat_first),
