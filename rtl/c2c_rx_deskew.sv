@@ -8,6 +8,7 @@ module c2c_rx_deskew
   input  logic [WORD_BITS-1:0]      word,
   input  logic [LANES-1:0]          marker,
   input  logic                      relock,
+  input  logic                      relock_unproven,
   output logic [WORD_BITS-1:0]      deskew_word,
   output logic [LANES-1:0][4:0]     lane_count,
   output logic                      aligned
@@ -18,6 +19,9 @@ module c2c_rx_deskew
   logic [WORD_BITS-1:0] tap [1:3];
   logic [LANES-1:0]     marker_last;
   logic [LANES-1:0]     rising;
+  logic [LANES-1:0]     falling;
+  logic [LANES-1:0]     edges;
+  logic                 use_falling;
   logic                 hunting;
   logic [2:0]           age [LANES];
   logic [2:0]           age_next [LANES];
@@ -33,7 +37,9 @@ module c2c_rx_deskew
     tap[3] <= tap[2];
   end
 
-  // Find rising markers
+  // Find rising and falling markers
+  // A rising marker is a lane's first idle word after a frame, a falling one
+  // its first frame word after idle words.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       marker_last <= '1;
@@ -43,13 +49,29 @@ module c2c_rx_deskew
   end
 
   assign rising = marker & ~marker_last;
+  assign falling = ~marker & marker_last;
 
-  // Age the last rising marker of each lane
-  // Age 4 means no rising marker in the last four words.
+  // Choose the edge of the hunt
+  // A hunt takes the frames' ends, unless the lock that the last hunt gave
+  // was lost before its first good header. The next hunt then takes the
+  // other edge, so that vector data that looks idle in a lane of a frame's
+  // last word, or of its first word, cannot mislead two hunts in a row.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      use_falling <= 1'b0;
+    end else if (relock) begin
+      use_falling <= relock_unproven && !use_falling;
+    end
+  end
+
+  assign edges = use_falling ? falling : rising;
+
+  // Age the last marker edge of each lane
+  // Age 4 means no edge in the last four words.
   always_comb begin
     found = hunting;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (rising[lane]) begin
+      if (edges[lane]) begin
         age_next[lane] = 3'd0;
       end else if (age[lane] == AGE_NONE) begin
         age_next[lane] = AGE_NONE;
@@ -61,7 +83,7 @@ module c2c_rx_deskew
   end
 
   // Run the hunt
-  // The lane that rose last has age 0, so each lane's age is its delay.
+  // The lane whose edge came last has age 0, so each lane's age is its delay.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hunting <= 1'b1;

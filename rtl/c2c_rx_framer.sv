@@ -11,6 +11,7 @@ module c2c_rx_framer
   input  logic                  header_done,
   input  logic                  header_bad,
   output logic                  relock,
+  output logic                  relock_unproven,
   output logic                  locked,
   output logic                  frame_valid,
   output logic [2:0]            frame_index,
@@ -28,6 +29,7 @@ module c2c_rx_framer
   logic [6:0]           idle_total;
   logic                 idle;
   logic                 bad_last;
+  logic                 proven;
   logic                 lose;
   logic [1:0]           drain;
   logic [2:0]           position;
@@ -59,6 +61,16 @@ module c2c_rx_framer
     end
   end
 
+  // Note whether the lock has seen a good header
+  // A lock lost before its first good header points to a wrong alignment.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !locked) begin
+      proven <= 1'b0;
+    end else if (header_done && !header_bad) begin
+      proven <= 1'b1;
+    end
+  end
+
   // Hold off the next lock while the old one drains
   // Header results of words sent before a loss leave stage 7 up to four
   // cycles after it, and must not count against the new lock.
@@ -76,6 +88,7 @@ module c2c_rx_framer
   // On a loss the frame in progress is aborted in place of its next word.
   always_comb begin
     relock = lose;
+    relock_unproven = lose & ~proven;
     emit = locked & ~idle & ~lose;
     cut = locked & (position != 3'd0) & (idle | lose);
   end

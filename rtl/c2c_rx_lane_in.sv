@@ -9,14 +9,23 @@ module c2c_rx_lane_in
   output logic [LANES-1:0]     marker
 );
 
-  logic [4:0] idle_count [LANES];
+  logic [WORD_BITS-1:0] pin_word;
+  logic [4:0]           idle_count [LANES];
 
   // Register the word at the pins on the falling edge
   // The PHY changes its data at the rising edge of the word clock that it
   // forwards, so a rising-edge capture behind the clock tree needed hold
   // delay on every input. The falling edge samples the middle of the word.
   always_ff @(negedge clk) begin
-    word <= phy_rx_data;
+    pin_word <= phy_rx_data;
+  end
+
+  // Hold the word on the rising edge
+  // Only this register follows the falling-edge one, with no logic between,
+  // so that the high phase of the word clock may last 40% to 60% of its
+  // period while every later path keeps a whole period.
+  always_ff @(posedge clk) begin
+    word <= pin_word;
   end
 
   // Count idle bytes per lane
@@ -30,7 +39,7 @@ module c2c_rx_lane_in
   end
 
   // Register the markers
-  // A marker belongs to the word one cycle older than the pin register, so it
+  // A marker belongs to the word one cycle older than the held word, so it
   // lines up with the first delay tap of the deskew.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin

@@ -14,9 +14,10 @@ module c2c_rx_link
   output logic                 locked
 );
 
-  logic [WORD_BITS-1:0]  pin_word;
+  logic [WORD_BITS-1:0]  held_word;
   logic [LANES-1:0]      marker;
   logic                  relock;
+  logic                  relock_unproven;
   logic [WORD_BITS-1:0]  deskew_word;
   logic [LANES-1:0][4:0] lane_count;
   logic                  aligned;
@@ -36,16 +37,17 @@ module c2c_rx_link
   c2c_rx_lane_in u_lane_in (
     .clk         (clk),
     .phy_rx_data (phy_rx_data),
-    .word        (pin_word),
+    .word        (held_word),
     .marker      (marker)
   );
 
   c2c_rx_deskew u_deskew (
     .clk         (clk),
     .rst_n       (rst_n),
-    .word        (pin_word),
+    .word        (held_word),
     .marker      (marker),
     .relock      (relock),
+    .relock_unproven (relock_unproven),
     .deskew_word (deskew_word),
     .lane_count  (lane_count),
     .aligned     (aligned)
@@ -60,6 +62,7 @@ module c2c_rx_link
     .header_done (header_done),
     .header_bad  (header_bad),
     .relock      (relock),
+    .relock_unproven (relock_unproven),
     .locked      (locked),
     .frame_valid (frame_valid),
     .frame_index (frame_index),
