@@ -4,6 +4,13 @@
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Receive word clock duty cycle. The 60% high phase of its waveform leaves
+# the falling-to-rising paths their shortest time. The PHY inputs, captured
+# on the falling edge, have theirs at a 40% high phase, so a rising-to-falling
+# path loses the 20% of the period between the two as setup uncertainty.
+set_clock_uncertainty -setup [expr {20 + 0.2 * $word_period}] \
+  -rise_from [get_clocks phy_rx_clk] -fall_to [get_clocks phy_rx_clk]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -4,7 +4,11 @@ set core_period 10000
 set word_period 10000
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name phy_rx_clk -period $word_period [get_ports phy_rx_clk]
+# The PHY may hold its forwarded clock high for 40% to 60% of the period.
+# The clock takes the longest high phase, and the common constraints charge
+# the shortest one to the paths that it limits.
+create_clock -name phy_rx_clk -period $word_period -waveform [list 0 [expr {0.6 * $word_period}]] \
+  [get_ports phy_rx_clk]
 create_clock -name phy_tx_clk -period $word_period [get_ports phy_tx_clk]
 
 # Scan shift holds scan_en at 1 for the whole mode

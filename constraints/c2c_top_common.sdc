@@ -3,15 +3,27 @@
 # Core clock, from the spine's north pin
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
-# Word clocks, one pair per slice from its PHY on the south edge
+# Word clocks, one pair per slice from its PHY on the south edge. A receive
+# word clock may be high for 40% to 60% of its period, and takes the
+# longest high phase here.
 foreach k $slices {
-  create_clock -name phy${k}_rx_clk -period $word_period [get_ports phy${k}_rx_clk]
+  create_clock -name phy${k}_rx_clk -period $word_period -waveform [list 0 [expr {0.6 * $word_period}]] \
+    [get_ports phy${k}_rx_clk]
   create_clock -name phy${k}_tx_clk -period $word_period [get_ports phy${k}_tx_clk]
 }
 
 # Clock margins
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# Receive word clock duty cycle. The 60% high phase of the waveforms leaves
+# the falling-to-rising paths their shortest time. The PHY inputs, captured
+# on the falling edge, have theirs at a 40% high phase, so a rising-to-falling
+# path loses the 20% of the period between the two as setup uncertainty.
+foreach k $slices {
+  set_clock_uncertainty -setup [expr {20 + 0.2 * $word_period}] \
+    -rise_from [get_clocks phy${k}_rx_clk] -fall_to [get_clocks phy${k}_rx_clk]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
