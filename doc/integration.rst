@@ -357,8 +357,9 @@ The PHY forwards the receive word clock with its data and changes
 register samples on the falling edge, in the middle of the word, so the high
 phase of ``phy<k>_rx_clk`` must last 40% to 60% of its period (482 to 723 ps),
 as the Lynton-C2C interface document states in its section PHY ports. The
-specification (section Receive path) gives about 300 ps of setup margin at SS
-behind this capture.
+constraints time the PHY inputs with a 482 ps high phase and the paths from
+the falling-edge input register with a 723 ps one (specification, section
+Receive path).
 
 Port budgets
 ------------
@@ -537,8 +538,10 @@ Bring the block up in this order:
    Registers).
 #. Pulse ``sync_pulse``. The counter's phase after reset depends on the
    synchronizer, so schedules must start with a sync pulse.
-#. Start traffic once ``STATUS`` shows the receiver locked and both buffers
-   open.
+#. Send one vector on every transmit stream once ``STATUS`` shows its transmit
+   buffer open. The receiver aligns its lanes on the idle word after the first
+   frame that it sees and does not deliver that frame. Start traffic once
+   ``STATUS`` shows the receiver locked.
 
 Scan
 ----

@@ -153,7 +153,10 @@ Other bits are ignored.
 The link carries one frame per six PHY words, 10.66 core cycles. Vectors may
 start every 10 cycles for a while, but a sustained rate above one vector every
 11 cycles fills the transmit buffer (10 frames), after which vectors are dropped
-and counted in ``TX_DROP``.
+and counted in ``TX_DROP``. Each vector that starts 10 cycles after the one
+before adds 0.66 cycles to the link's backlog, which ``TX_OFFSET - RX_OFFSET``
+must cover: 96 cycles cover a run of 39 with lane skew up to three words, and
+of 51 without skew.
 
 The tag of a vector is ``S(e0) + TX_OFFSET``, where ``e0`` is the edge that
 samples its first beat.
@@ -205,11 +208,11 @@ and until the transmit buffer has reopened, the sender sends idle words.
 
 The PHY changes ``phy_rx_data`` 0 to 420 ps after each rising edge of
 ``phy_rx_clk`` at the pins, and the slice samples it at each falling edge, in
-the middle of the word. The falling edge reaches the input register about
-200 ps after it reaches the pin at SS and 120 ps at FF (``route-6``), so the
-word clock's high phase must last 40% to 60% of its period. Each lane may lag
+the middle of the word. The word clock's high phase must last 40% to 60% of
+its period, and both blocks are timed at both ends of that range. Each lane may lag
 the earliest lane by up to three words. After ``phy_rx_rst_n`` rises the
-receiver hunts for lock, and no word is used before the lanes are aligned.
+receiver hunts for lock, and no word is used before the lanes are aligned. A
+link that carries only idle words does not lock.
 
 Registers
 ---------
@@ -247,7 +250,8 @@ offset   name                 access  reset    function
 0x012    ``RX_BAD_HEADER``    RC      0        heads dropped for a bad header word
 0x013    ``RX_FULL``          RC      0        frames dropped because the receive buffer was full
                                                or closed
-0x014    ``RX_ABORT``         RC      0        frames cut by an idle word, lock loss or reset
+0x014    ``RX_ABORT``         RC      0        frames cut by an idle word or by lock loss (a frame
+                                               cut by a receive reset is not counted)
 0x015    ``RX_CORRECTED``     RC      0        frames written with at least one corrected codeword
 0x016    ``RX_ERROR``         RC      0        vectors released with ``rx_error``
 0x017    ``RX_GAP``           RC      0        good headers whose sequence number skipped
@@ -297,7 +301,11 @@ transmit buffer full or closed at a first beat     That vector is dropped and co
 sync pulse or ``RX_OFFSET`` write during traffic   Heads are judged against the new count from the cycle it takes
                                                    effect. A vector already leaving, or decided in the three cycles
                                                    before, completes. Heads now behind are dropped as late, heads too
-                                                   far ahead as early.
+                                                   far ahead as early, the first two in consecutive cycles and then
+                                                   one every four cycles on average. A head due within 4k + 8
+                                                   cycles of the change, with ``k`` the heads ahead of it that are
+                                                   dropped, may be dropped as late too. Every later head is
+                                                   released on time.
 counter write and counted event, same cycle        The counter is cleared; the event is not counted.
 ``TX_OFFSET`` write during traffic                 Vectors whose first beat is sampled after the write completes
                                                    carry the new offset.

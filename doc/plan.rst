@@ -227,7 +227,8 @@ Receive path
 ============  =========  ===============================================================
 stage         domain     work
 ============  =========  ===============================================================
-1             rx word    input register at the south pins on the falling edge, lane markers
+1             rx word    input register at the south pins on the falling edge, held on the
+                         rising edge, lane markers
 2             rx word    deskew of up to three words per lane in flops, lock state machine
 3             rx word    idle decision, frame tracking, idle drop, descrambling
 4 to 6        rx word    RS syndromes, error location, correction
@@ -237,27 +238,51 @@ stage         domain     work
 ============  =========  ===============================================================
 
 The PHY changes its data on the rising edge of the word clock that it
-forwards, anywhere from 0 to 420 ps after it. The input register therefore
-samples on the falling edge, in the middle of the word, and every later stage
-uses the rising edge. At SS the falling edge reaches the input register about
-600 ps plus the slice's word clock insertion after the rising edge at the pin,
-so the 470 ps that the slice allows for the PHY and the top leaves about
-300 ps of setup margin, and the next change of the data comes about 450 ps
-after the sampling edge at FF. A rising-edge capture behind a tree of 130 ps
-at FF needed hold delay on each of the 512 inputs (4,770 hold cells in
-``route-5``). The half cycle from the input register to the first deskew tap
-and the lane marker register holds only the idle byte count, and the receive
-path is one word cycle shorter than with a rising-edge capture.
+forwards, anywhere from 0 to 420 ps after it, and may hold that clock high for
+40% to 60% of its period (482 to 723 ps). The input register therefore samples
+on the falling edge, in the middle of the word, and a register on the rising
+edge holds the word before any logic, so that every later path has a whole
+word period whatever the duty cycle. The half cycle from the input register to
+that register is its shortest, 482 ps, at a 60% high phase, and the PHY
+inputs have theirs at a 40% high phase, when the falling edge comes 482 ps
+after the rising edge. The constraints create the receive word clock with a
+60% high phase and charge the PHY inputs 20% of the period as extra setup
+uncertainty, so that both are timed at their worst. At SS the falling edge
+then reaches the input register 482 ps plus the slice's word clock insertion
+after the rising edge at the pin, within which the slice allows 470 ps for
+the PHY and the top. A rising-edge capture behind a tree of 130 ps at FF
+needed hold delay on each of the 512 inputs (4,770 hold cells in
+``route-5``).
 
 Lock and deskew
 ~~~~~~~~~~~~~~~
 
 After reset the receiver hunts. It watches each lane for a marker that follows a
-word without one (a rising marker). When all four lanes show a rising marker
-within four consecutive words, the receiver delays each lane by the number of
-words by which its rising marker came before the latest one (0 to 3 words) and
-waits for a deskewed idle word. It is then locked, and the first deskewed word
-that is not idle is word 0 of a frame.
+word without one (a rising marker), which is the lane's first idle word after a
+frame. When all four lanes show a rising marker within four consecutive words,
+the receiver delays each lane by the number of words by which its rising marker
+came before the latest one (0 to 3 words) and waits for a deskewed idle word.
+The idle word that locks it is at least the second after the aligning word, so
+it is the third of a gap or one of a later gap, and the frames before it are
+not delivered. The receiver is then locked, and the first deskewed word that is
+not idle is word 0 of a frame.
+
+A hunt that follows a lock lost before its first good header takes falling
+markers instead, a lane's first word without a marker after one with, which is
+word 0 of a frame. The lanes are then delayed by the number of words by which
+their falling markers came before the latest one, the aligning frame is not
+delivered, and the hunt after that takes rising markers again. Vector data can
+make one lane of a frame's last word look idle, with 12 of that lane's 16 bytes
+equal to its idle byte after scrambling. That lane's marker then rises a word
+early, a hunt on rising markers delays the lane by one word too many, and the
+next two headers are bad. The following hunt takes the frame starts, which such
+data does not move. After a receive reset such a link therefore delivers every
+frame from the fifth on when the gap after the first frame holds three or more
+idle words, and from the sixth on when it holds one or two, since the first
+lock then comes in the gap after the second frame. Data that looks idle in a lane of a frame's
+first word misleads only a hunt on falling markers. Data that does both, in
+lanes of the first and the last word of every frame, can keep a link from
+locking. Random data meets the pattern in one lane with negligible probability.
 
 While locked the receiver counts words in frame. At a frame boundary an idle
 word is dropped, and any other word starts a frame. Inside a frame (words 1 to
@@ -272,8 +297,8 @@ later header is bad. A single bad header, from errors on the link, does not
 lose lock. The decision is made when the second bad header has been checked,
 about five words after that header entered the receiver; the frame then in
 progress is aborted and counted in ``RX_ABORT``, and the receiver hunts again.
-Lock state is shown in ``STATUS``. A frame aborted by an idle counts as a bad
-header toward the two in a row.
+Lock state is shown in ``STATUS``. An aborted frame counts toward the two only
+when its word 0 is a bad header.
 
 The hunt can lock with a lane one or two words off when a frame cut short by a
 reset at the far end makes the lanes' rising markers come apart. The two-bad-
@@ -322,8 +347,14 @@ discarded by returning the local write address to the slot's first word.
 Playout
 ~~~~~~~
 
-The core side reads the header word of the oldest unreleased frame (the head)
-ahead of time. A head is dropped, and counted, when:
+The core side keeps the header words of two frames: the oldest unreleased frame
+(the head) and the frame after it. Frame ``k`` of the buffer uses header place
+``k mod 2``. A header word is read as soon as its frame is whole in the buffer,
+a place is free, no other header read is in flight and the read port is not
+taken by a release, so the next frame's header is read while the head waits.
+Each place holds its own header fields, release value and late and early flags,
+recomputed every cycle, and a place that becomes the head brings them along.
+A head is dropped, and counted, when:
 
 ==============================================================  ===================
 condition                                                       counter
@@ -368,12 +399,33 @@ released on time. ``rx_error`` is then high on its last beat.
 In one cycle the decisions on a head take this priority: a bad header, then the
 equality (a release, or a drop as late when a vector is being sent), then the
 late flag, then the early flag. The late and early flags come from the
-difference registered in the previous cycle, and are ignored until the current
-head's held release value has been valid for one cycle, so that a stale
-difference never drops a new head. The header word of the next head is read in
-the cycle after the previous head is released or dropped, so that a tag
-exactly ten cycles after the previous one is released on time. A write to
-``RX_OFFSET`` reaches the held release value one cycle after the write.
+difference registered in the previous cycle, and are ignored until the place's
+held release value has been valid for one cycle, so that a stale difference
+never drops a new head. A write to ``RX_OFFSET`` reaches the held release values
+one cycle after the write.
+
+Counted from the cycle of its header read, a frame can be dropped for a bad
+header from the fourth cycle, released from the fifth, and dropped as late or
+early from the seventh. When a head retires at edge ``X``, the next frame
+becomes the head at once:
+
+==============================  ====================================================
+the head at ``X`` was           earliest decision on the next head
+==============================  ====================================================
+released                        release at ``X + 10``, when the last word of the
+                                vector has been read; a drop as late before that
+dropped (bad header, late,      release or drop at ``X + 1``
+early, or while a vector is
+being sent)
+==============================  ====================================================
+
+provided that the next header was read long enough before (the cycles above).
+The place freed at ``X`` takes the following frame's header, read at ``X + 1``
+at the earliest, so a run of heads that are all dropped as late or early goes
+at two in consecutive cycles and then one every four cycles on average. A tag
+ten or more cycles after the last released vector is therefore released on
+time whatever was dropped between them, since the next header was read while
+the vector before was being sent.
 
 The read count that crosses to the writer advances when a dropped head is
 retired, or after the last word of a released vector has been read, never at the
@@ -507,7 +559,9 @@ its forward hop. Every access gets exactly one response, writes included.
 A slice has at most one access outstanding, from its request until its response
 has left on the receive stream. Further access beats wait in a queue of two. A
 beat that finds the queue full is dropped and counted in ``REG_DROP``, because
-neither the stream nor the ring can stall.
+neither the stream nor the ring can stall. An access stays in the queue until
+its request enters a slot, so a third beat sent while the first still waits for
+its slot is dropped.
 
 With the ring idle and both queues empty, an access beat sampled at edge
 ``e0`` on the transmit stream of the slice at position ``p`` has its response
@@ -547,6 +601,11 @@ request waits for a slot. The eight-slice block adds six cycles to a slice
 access and two to any other. Accesses ahead in the decoder's queue, and vector
 beats on the receive stream, delay the response further.
 
+The decoder starts its slot framing when the core reset ends, and the framing
+reaches the last return hop ``2N`` cycles later, so an access beat sampled
+within ``2N - 3`` cycles of the first edge at which the ports accept transfers
+can wait up to that many cycles more (9 in ``c2c_top``, 13 in ``c2c_top8``).
+
 Resets
 ------
 
@@ -568,8 +627,8 @@ reset alone             effect
 ``phy<k>_rx_rst_n``      The receiver returns to hunting. A frame in progress is discarded, and every
                          frame in the receive buffer that has not started to leave is dropped. A
                          vector already leaving on the receive stream completes.
-``phy<k>_tx_rst_n``      The sender drives idle words. Every frame in the transmit buffer is dropped,
-                         including one in progress on the PHY, which is cut. The receiver at the
+``phy<k>_tx_rst_n``      The sender drives idle words. Every frame in the transmit buffer is dropped
+                         without a count, including one in progress on the PHY, which is cut. The receiver at the
                          far end aborts that frame. Vectors arriving on the transmit stream are
                          dropped and counted until the buffer reopens. A vector already taken
                          whole but not yet written into the buffer is lost without a count.
@@ -1094,8 +1153,9 @@ free-running.
 A vector takes exactly six reads of the receive buffer: the header
 prefetch of word 0, then words 1 to 5 in release steps 0, 2, 3, 5 and 7
 (``duty-1``: 288 reads for 48 vectors, 48 of them prefetches). The gearbox
-keeps bytes 12 to 55 of the prefetched header word, which stand in for word
-0 in beats 0 and 1, so word 0 is never read a second time. A seventh read
+keeps bytes 12 to 55 of the prefetched header word of each header place,
+which stand in for word 0 in beats 0 and 1, so word 0 is never read a second
+time. A seventh read
 would cost about 0.6 mW at the workload (2.69 pJ x 1.475 GHz x 48 reads in
 2,493 cycles x 8 macros), and about 2.9 mW while vectors stream. Each frame takes six writes of each
 buffer and six reads of the transmit buffer.
@@ -1123,10 +1183,10 @@ receive buffer   read port of each macro (8)   macro   core   ``re_q``          
 transmit buffer  write port of each macro (8)  macro   core   ``write_enable``                                                          11.55%
 transmit buffer  read port of each macro (8)   macro   tx     ``read_enable``                                                           20.60%
 transmit buffer  write address and data (8)    70      core   ``we``                                                                    11.55%
-gearbox          ``header``                    352     core   ``header_capture``                                                        1.93%
+gearbox          ``header`` of each place (2)  352     core   ``header_capture`` into that place                                        1.93%
 gearbox          ``newest``                    448     core   ``capture``                                                               9.63%
 gearbox          ``older``                     448     core   ``shift``                                                                 7.70%
-playout          header fields                 53      core   ``header_capture``                                                        1.93%
+playout          header fields of each place   53      core   ``header_capture`` into that place                                        1.93%
 playout          head count, base and word 1   19      core   reset, not open, ``armed``, ``blocked``, a dropped head (registers only)  1.97%
 playout          release count and base        12      core   ``armed`` (covers ``release_now``)                                        1.93%
 playout          last sequence number          9       core   reset or a checked good header                                            1.93%
@@ -1165,7 +1225,7 @@ most one in a cycle and cannot pass 0xFFFF.
 These banks stay ungated:
 
 - the read address and enable registers of the buffers, and the playout's
-  read count and head age, all under 8 flops;
+  read and header read counts and each place's age, all under 8 flops;
 - the write and read pointers beside the buffers' Gray-coded crossings (12
   and 14 flops), which load about once a frame and would save about 20 uW
   each, left as signed off so that the crossings' sources do not change;
@@ -1191,8 +1251,8 @@ These banks stay ungated:
 - registers without a hold multiplexer, which load every cycle (the
   transmit beat and CRC pipelines, the encoder, the counter taps, the
   playout's arithmetic and the gearbox selects);
-- the receive word pipeline (lane input, deskew, framer and decoder, 4,100
-  flops on the receive word clock). Its stages carry a frame word in 20.60%
+- the receive word pipeline (lane input, deskew, framer and decoder, about
+  4,600 flops on the receive word clock). Its stages carry a frame word in 20.60%
   of word cycles (``duty-1``), but idle words carry the lane markers that
   lock and deskew depend on, and the deskew's taps shift every word. A
   deskew written once per word into three entries per lane, read through a
