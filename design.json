@@ -197,7 +197,10 @@
       "+test=reset_tx",
       "+test=reset_all +verilator+rand+reset+2",
       "+test=lockloss",
-      "+test=positions"
+      "+test=positions",
+      "+test=playout_gap",
+      "+test=offset_drop",
+      "+test=hunt_pattern"
     ]
   },
   "spec": "doc/plan.rst",

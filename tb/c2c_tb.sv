@@ -1763,6 +1763,547 @@ module c2c_tb;
     check_counters(targets, '{RX_LATE, RX_EARLY, TX_DROP});
   endtask
 
+  // Run 13: one head dropped between two vectors. A leaves at its time, B is
+  // late, has a bad header, is early or comes due while A is sent, and C
+  // follows A by 10 to 14 or 20 cycles. The channel forges the tags of B and C.
+  localparam int GAP_KINDS = 5;
+  localparam int GAP_SPACINGS [6] = '{10, 11, 12, 13, 14, 20};
+  localparam int DROP_COUNTERS [3] = '{RX_LATE, RX_EARLY, RX_BAD_HEADER};
+
+  // Case labels are kept per slice, because Verilator shares a string local
+  // among the concurrent calls of a task that waits
+  int drop_seen [SLICES][3];
+  string case_label [SLICES];
+  longint ring_quiet_edge = 0;
+
+  function automatic string gap_kind_name(int kind);
+    case (kind)
+      0: return "late";
+      1: return "kind 9";
+      2: return "damaged header";
+      3: return "early";
+      default: return "busy";
+    endcase
+  endfunction
+
+  // Two equal error bytes in one codeword of the header word leave S0 at zero,
+  // which the decoder never corrects, so the header is bad whatever the data
+  function automatic word_t header_damage();
+    word_t mask;
+    int codeword;
+    int first;
+    int second;
+    logic [7:0] value;
+    mask = '0;
+    codeword = random_range(0, 3);
+    first = random_range(0, 13);
+    second = (first + random_range(1, 13)) % 14;
+    value = 8'(random_range(1, 255));
+    mask[8*(16*(first / 4) + 4*(first % 4) + codeword) +: 8] = value;
+    mask[8*(16*(second / 4) + 4*(second % 4) + codeword) +: 8] = value;
+    return mask;
+  endfunction
+
+  // Read RX_LATE, RX_EARLY and RX_BAD_HEADER, and compare their rise with the expected one
+  task automatic check_drop_counters(int k, int late, int early, int bad_header);
+    logic [31:0] value;
+    for (int index = 0; index < 3; index++) begin
+      int rise;
+      int expected;
+      expected = index == 0 ? late : index == 1 ? early : bad_header;
+      read_register(k, counter_address(k, DROP_COUNTERS[index]), value);
+      rise = int'(value) - drop_seen[k][index];
+      drop_seen[k][index] = int'(value);
+      if (rise != expected) begin
+        fail($sformatf("%s: %s rose by %0d, expected %0d", case_label[k], counter_name(DROP_COUNTERS[index]), rise,
+                       expected));
+      end
+    end
+  endtask
+
+  task automatic read_drop_counters(int k);
+    logic [31:0] value;
+    for (int index = 0; index < 3; index++) begin
+      read_register(k, counter_address(k, DROP_COUNTERS[index]), value);
+      drop_seen[k][index] = int'(value);
+    end
+  endtask
+
+  task automatic playout_gap_case(int k, int kind, int spacing);
+    vector_record a;
+    vector_record b;
+    vector_record c;
+    longint start;
+    longint a_edge;
+    longint c_edge;
+    int late;
+    int early;
+    int bad_header;
+
+    // Send three vectors whose frames follow each other on the link
+    start = edge_count + 5;
+    a = slices[k].queue_vector(start);
+    b = slices[k].queue_vector(start + 10);
+    c = slices[k].queue_vector(start + 20);
+    c.tag_shift = spacing - 20;
+    late = 0;
+    early = 0;
+    bad_header = 0;
+    case (kind)
+      0: begin
+        b.tag_shift = -510;
+        late = 1;
+      end
+      1: begin
+        b.forge_kind = 8'h09;
+        b.bad_header = 1;
+        bad_header = 1;
+      end
+      2: begin
+        b.error_word = 0;
+        b.error_mask = header_damage();
+        b.bad_header = 1;
+        bad_header = 1;
+      end
+      3: begin
+        b.tag_shift = 590;
+        early = 1;
+      end
+      default: begin
+        b.tag_shift = -5;
+        late = 1;
+      end
+    endcase
+    drain(800, k);
+
+    // A and C leave at the edges of the interface's rule, B never
+    case_label[k] = $sformatf("slice %0d B %s, y = %0d", k, gap_kind_name(kind), spacing);
+    a_edge = release_by_rule(a.tag, slices[k].rx_offset, a.send_edge + 1);
+    c_edge = release_by_rule(c.tag, slices[k].rx_offset, a.send_edge + 1);
+    if (!c.on_link || c.tag != a.tag + 32'(spacing)) begin
+      fail($sformatf("%s: C carries tag %08h on the link, A %08h", case_label[k], c.tag, a.tag));
+    end
+    if (!a.released || a.first_beat_edge != a_edge) begin
+      fail($sformatf("%s: A (tag %08h) first beat at edge %0d, expected %0d", case_label[k], a.tag,
+                     a.first_beat_edge, a_edge));
+    end
+    if (b.released || b.first_beat_edge >= 0) begin
+      fail($sformatf("%s: B (tag %08h) released at edge %0d, expected dropped", case_label[k], b.tag,
+                     b.first_beat_edge));
+    end
+    if (!c.released || c.first_beat_edge != c_edge) begin
+      fail($sformatf("%s: C (tag %08h) first beat at edge %0d, expected %0d", case_label[k], c.tag,
+                     c.first_beat_edge, c_edge));
+    end
+    check_drop_counters(k, late, early, bad_header);
+    $display("GAP %s: A at edge %0d, C at edge %0d (due %0d)", case_label[k], a.first_beat_edge, c.first_beat_edge,
+             c_edge);
+  endtask
+
+  task automatic test_playout_gap();
+    int targets [$];
+    int active;
+    longint pulse;
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    bring_up(8);
+    program_slices(targets, 32'h0000_0078, 32'h0);
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+    wait_until(pulse + 8);
+
+    // Deal the cases out over the slices, each slice running its own in turn
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      fork
+        begin
+          read_drop_counters(slice);
+          for (int number = slice; number < GAP_KINDS * 6; number += SLICES) begin
+            playout_gap_case(slice, number / 6, GAP_SPACINGS[number % 6]);
+          end
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+    check_counters(targets, '{RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_GAP, RX_ERROR, RX_ABORT, RX_CORRECTED, TX_DROP});
+  endtask
+
+  // Run 14: heads put behind by a change of RX_OFFSET or of the count while
+  // fourteen frames wait in the buffer
+  localparam int DROP_FRAMES = 14;
+  localparam int DROP_LEAD = 200;
+  localparam int DROP_WRITE_AHEAD = 40;
+  localparam int DROP_JUMPS [3] = '{40, 60, 80};
+  localparam int DROP_SYNC_JUMP = 60;
+
+  // RX_OFFSET as the slice holds it. The ports do not show the edge at which a
+  // write takes effect, so the run reads the register inside the block.
+  function automatic logic [31:0] held_rx_offset(int k);
+    case (k)
+      0: return dut.u_slice0.rx_offset;
+      1: return dut.u_slice1.rx_offset;
+      2: return dut.u_slice2.rx_offset;
+      3: return dut.u_slice3.rx_offset;
+      4: return dut.u_slice4.rx_offset;
+`ifdef C2C_TB_TOP8
+      6: return dut.u_slice6.rx_offset;
+      7: return dut.u_slice7.rx_offset;
+`endif
+      default: return dut.u_slice5.rx_offset;
+    endcase
+  endfunction
+
+  // Judge one burst against a change that takes effect at edge W: the held
+  // release value or the count is new from the cycle that ends with W + 1.
+  // Walking the heads in buffer order with k dropped so far, a head behind at W
+  // is dropped, a later head may be dropped as late while its new decision edge
+  // is before W + 4k + 8, and every other head leaves at its new time.
+  task automatic judge_drop_burst(int k, vector_record burst [$], longint w, logic [31:0] rx_old,
+                                  logic [31:0] rx_new);
+    logic [31:0] old_count;
+    logic [31:0] new_count;
+    longint old_decision [$];
+    longint new_decision [$];
+    int behind;
+    int decided_old;
+    int released;
+    int dropped;
+    longint last_decision;
+
+    void'(count_at(w, old_count));
+    old_count = old_count + 32'd1;
+    void'(count_at(w + 1, new_count));
+    behind = 0;
+    decided_old = 0;
+    foreach (burst[index]) begin
+      old_decision.push_back(w + 1 + longint'($signed(burst[index].tag - 32'd3 - rx_old - old_count)));
+      new_decision.push_back(w + 1 + longint'($signed(burst[index].tag - 32'd3 - rx_new - new_count)));
+      if (!burst[index].on_link) begin
+        fail($sformatf("%s: vector %0d never reached the link", case_label[k], burst[index].number));
+      end else if (old_decision[index] <= w) begin
+        decided_old++;
+      end else if (new_decision[index] <= w) begin
+        behind++;
+      end
+    end
+
+    // Wait for the last head's time, because the bench model no longer holds the run open
+    last_decision = w;
+    foreach (burst[index]) begin
+      last_decision = max2(last_decision, old_decision[index] <= w ? old_decision[index] : new_decision[index]);
+    end
+    wait_until(last_decision + DECISION_LEAD + 20);
+
+    released = 0;
+    dropped = 0;
+    foreach (burst[index]) begin
+      vector_record r;
+      longint first_beat;
+      int ahead;
+      r = burst[index];
+      ahead = dropped;
+      if (r.released) begin
+        released++;
+      end else begin
+        dropped++;
+      end
+
+      // A head decided on the old value leaves at its old time
+      if (old_decision[index] <= w) begin
+        first_beat = old_decision[index] + DECISION_LEAD;
+        if (!r.released || r.first_beat_edge != first_beat) begin
+          fail($sformatf("%s: head %0d, decided at edge %0d before the change, first beat at edge %0d", case_label[k],
+                         index, old_decision[index], r.first_beat_edge));
+        end
+        continue;
+      end
+      first_beat = new_decision[index] + DECISION_LEAD;
+      if (new_decision[index] <= w) begin
+        if (r.released || r.first_beat_edge >= 0) begin
+          fail($sformatf("%s: head %0d behind (new decision edge %0d) released at edge %0d", case_label[k], index,
+                         new_decision[index], r.first_beat_edge));
+        end
+      end else if (new_decision[index] >= w + 4 * ahead + 8) begin
+        if (!r.released || r.first_beat_edge != first_beat) begin
+          fail($sformatf("%s: head %0d (new decision edge %0d, %0d dropped ahead) first beat at edge %0d, expected %0d",
+                         case_label[k], index, new_decision[index], ahead, r.first_beat_edge, first_beat));
+        end
+      end else if ((r.released || r.first_beat_edge >= 0) && r.first_beat_edge != first_beat) begin
+        fail($sformatf("%s: head %0d (new decision edge %0d) first beat at edge %0d, expected %0d or dropped", case_label[k],
+                       index, new_decision[index], r.first_beat_edge, first_beat));
+      end
+    end
+    wait_until(ring_quiet_edge);
+    check_drop_counters(k, dropped, 0, 0);
+    $display("DROP %s: takes effect at edge %0d, first head's new decision edge %0d, n = %0d behind, %0d dropped, %0d released%s",
+             case_label[k], w, new_decision[0], behind, dropped, released,
+             decided_old > 0 ? $sformatf(", %0d decided before the change", decided_old) : "");
+  endtask
+
+  // Fourteen vectors 11 cycles apart, left to the run's own checks. Each
+  // vector stays unsettled, so the bench model takes any release or drop and
+  // checks only the data of a released one.
+  function automatic vector_record drop_vector(int k, longint send_edge);
+    vector_record r;
+    r = slices[k].queue_vector(send_edge);
+    r.unsettled = 1;
+    return r;
+  endfunction
+
+  // Raise RX_OFFSET by jump 40 cycles before the first head's time
+  task automatic offset_drop_on_slice(int k, int jump, longint start);
+    vector_record burst [$];
+    access_record write;
+    logic [31:0] rx_old;
+    logic [31:0] rx_new;
+    longint issue;
+    longint w;
+
+    for (int index = 0; index < DROP_FRAMES; index++) begin
+      burst.push_back(drop_vector(k, start + 11 * index));
+    end
+    rx_old = slices[k].rx_offset;
+    rx_new = rx_old + 32'(jump);
+    issue = start + DROP_LEAD - DROP_WRITE_AHEAD;
+    wait_until(issue - 1);
+    slices[k].offset_write_begins(1, rx_new);
+    write = slices[k].queue_access(register_address(k, REG_RX_OFFSET), 1, rx_new, issue);
+
+    // Find the edge at which the register takes the new value
+    do begin
+      @(negedge core_clk);
+    end while (held_rx_offset(k) != rx_new && edge_count < issue + 300);
+    w = edge_count + 1;
+    wait_access(write);
+    slices[k].offset_write_ends(1, rx_new, write.response_edge);
+    if (write.issue_edge != issue) begin
+      fail($sformatf("slice %0d RX_OFFSET write issued at edge %0d, planned %0d", k, write.issue_edge, issue));
+    end
+    drain(1500, k);
+    case_label[k] = $sformatf("slice %0d RX_OFFSET +%0d written at edge %0d", k, jump, issue);
+    judge_drop_burst(k, burst, w, rx_old, rx_new);
+  endtask
+
+  task automatic test_offset_drop();
+    int targets [$];
+    int active;
+    longint pulse;
+    longint start;
+    logic [31:0] count;
+    logic [31:0] load;
+
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    bring_up(8);
+    program_slices(targets, 32'h0000_1000 + 32'(DROP_LEAD), 32'h0000_1000);
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+    wait_until(pulse + 8);
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      fork
+        begin
+          read_drop_counters(slice);
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+
+    // RX_OFFSET writes, each slice 64 cycles after the one before. The counters
+    // are read only after the last write, because accesses queued on the ring
+    // delayed the later writes by up to 120 cycles.
+    start = edge_count + 10;
+    ring_quiet_edge = start + 64 * (SLICES - 1) + DROP_LEAD;
+    note($sformatf("RX_OFFSET raised by %0d, %0d and %0d cycles on the slices in turn", DROP_JUMPS[0],
+                   DROP_JUMPS[1], DROP_JUMPS[2]));
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      fork
+        begin
+          offset_drop_on_slice(slice, DROP_JUMPS[slice % 3], start + 64 * slice);
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+
+    // A sync pulse that moves the count ahead, on every slice at once
+    program_slices(targets, 32'h0000_1000 + 32'(DROP_LEAD), 32'h0000_1000, 0);
+    start = edge_count + 80;
+    pulse = start + DROP_LEAD - 20;
+    void'(count_at(pulse + 6, count));
+    load = count + 32'(DROP_SYNC_JUMP);
+    write_register(0, register_address(SPINE, REG_SYNC_LOAD), load);
+    if (edge_count + 10 > start) begin
+      fail($sformatf("SYNC_LOAD write answered at edge %0d, too late for the burst at edge %0d", edge_count, start));
+      return;
+    end
+    schedule_sync(pulse, load);
+    note($sformatf("pulse at edge %0d moves the count %0d ahead", pulse, DROP_SYNC_JUMP));
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      fork
+        begin
+          vector_record burst [$];
+          for (int index = 0; index < DROP_FRAMES; index++) begin
+            burst.push_back(drop_vector(slice, start + slice + 11 * index));
+          end
+          drain(1500, slice);
+          case_label[slice] = $sformatf("slice %0d count +%0d at edge %0d", slice, DROP_SYNC_JUMP, pulse + 6);
+          judge_drop_burst(slice, burst, pulse + 5, slices[slice].rx_offset, slices[slice].rx_offset);
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+    check_counters(targets, '{RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_GAP, RX_ERROR, TX_DROP});
+  endtask
+
+  // Run 15: after a receive reset on an idle link, vectors whose data makes
+  // lane l of word 5 equal that lane's idle pattern on the link. The first
+  // hunt takes a frame's end and is misled; the next takes frame starts.
+  localparam int HUNT_VECTORS = 30;
+
+  task automatic hunt_on_slice(int k);
+    int lane;
+    int gap;
+    int first_due;
+    int delivered;
+    int missed;
+    int first_delivered;
+    int first_missed;
+    longint start;
+    longint idle_mark;
+    vector_record burst [$];
+
+    // Hold the receive reset for six word cycles on an idle link
+    lane = 1 + k % 2;
+    rx_reset_request[k] = 6;
+    wait_link_resets(k);
+    start = edge_count + 30;
+
+    // Set vector bytes 268 + 16l to 283 + 16l to the idle byte under the keystream
+    for (int index = 0; index < HUNT_VECTORS; index++) begin
+      vector_record r;
+      r = slices[k].queue_vector(start + 14 * index);
+      for (int offset = 0; offset < 16; offset++) begin
+        int position;
+        position = 268 + 16 * lane + offset;
+        r.data[position / 32][8*(position % 32) +: 8] = (8'hB4 + 8'(lane)) ^ scramble_key[5][8*(16*lane + offset) +: 8];
+      end
+      burst.push_back(r);
+    end
+    note($sformatf("slice %0d: %0d vectors with lane %0d of word 5 idle on the link", k, HUNT_VECTORS, lane));
+
+    // Count the idle words between the first two frames on the link. The
+    // channel takes a word on each falling edge of the transmit word clock, so
+    // it is sampled while that clock is high. The wait is on the whole clock
+    // vector, because Verilator loses the task's slice number across an event
+    // control on a bit that a variable selects.
+    idle_mark = slices[k].idle_count;
+    while (!burst[1].on_link && edge_count < start + 400) begin
+      @(phy_tx_clk);
+      if (phy_tx_clk[k] && !burst[0].on_link) begin
+        idle_mark = slices[k].idle_count;
+      end
+    end
+    gap = burst[0].on_link && burst[1].on_link ? int'(slices[k].idle_count - idle_mark) : -1;
+
+    // Three idle words after the first frame let the first lock come in that gap
+    if (gap >= 3) begin
+      first_due = 5;
+    end else begin
+      first_due = 6;
+      if (gap < 0) begin
+        fail($sformatf("slice %0d: the first two frames not seen on the link by edge %0d", k, edge_count));
+      end else if (gap == 0) begin
+        fail($sformatf("slice %0d: the first two frames back to back on the link, expected an idle word", k));
+      end
+    end
+    drain(HUNT_VECTORS * 14 + 800, k);
+
+    // Every vector from the first due one on leaves at its time
+    delivered = 0;
+    missed = 0;
+    first_delivered = -1;
+    first_missed = -1;
+    foreach (burst[index]) begin
+      vector_record r;
+      r = burst[index];
+      if (r.on_link && r.released
+          && r.first_beat_edge == release_by_rule(r.tag, slices[k].rx_offset, r.send_edge + 1)) begin
+        delivered++;
+        if (first_delivered < 0) begin
+          first_delivered = index + 1;
+        end
+
+        // Take back the late and early allowance of a vector that had to leave
+        if (index + 1 >= first_due && r.fate == FATE_MAYBE) begin
+          slices[k].account(r, -1);
+          r.fate = FATE_RELEASE;
+          slices[k].account(r, 1);
+        end
+      end else if (index + 1 >= first_due) begin
+        missed++;
+        if (first_missed < 0) begin
+          first_missed = index + 1;
+        end
+      end
+    end
+    if (missed > 0) begin
+      fail($sformatf("slice %0d lane %0d: %0d of vectors %0d to %0d not delivered at their time, the first is vector %0d",
+                     k, lane, missed, first_due, HUNT_VECTORS, first_missed));
+    end
+    $display("HUNT slice %0d lane %0d: %0d idle words after the first frame, %0d of %0d vectors delivered, from vector %0d (due from %0d)",
+             k, lane, gap, delivered, HUNT_VECTORS, first_delivered, first_due);
+    expect_locked(k, "after the hunt");
+  endtask
+
+  task automatic test_hunt_pattern();
+    int targets [$];
+    int active;
+    longint pulse;
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+      for (int lane = 0; lane < 4; lane++) begin
+        slices[k].lane_skew[lane] = 0;
+      end
+    end
+    note("no lane skew on any link");
+    bring_up(8);
+    program_slices(targets, 32'h0000_0078, 32'h0);
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+    wait_until(pulse + 8);
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      fork
+        begin
+          hunt_on_slice(slice);
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+    check_counters(targets, '{RX_BAD_HEADER, RX_ABORT, RX_CORRECTED, RX_LATE, RX_EARLY, RX_ERROR, RX_FULL, TX_DROP});
+  endtask
+
   // Reset sweeps: every cycle offset of a reset against a transfer between clocks
   localparam int RX_SWEEP_WORDS = 20;
   localparam int TX_SWEEP_WORDS = 26;
@@ -2814,6 +3355,9 @@ module c2c_tb;
       "reset_all": test_reset_all();
       "lockloss": test_lockloss();
       "positions": test_positions();
+      "playout_gap": test_playout_gap();
+      "offset_drop": test_offset_drop();
+      "hunt_pattern": test_hunt_pattern();
       "reset_min": test_reset_min();
       "reset_phy_first": test_reset_phy_first();
       "sweep_full": begin

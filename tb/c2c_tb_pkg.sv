@@ -327,6 +327,50 @@ package c2c_tb_pkg;
     return plain[39:32] == 8'h01 && plain[95:80] == header_check(frame);
   endfunction
 
+  // Parity symbols 14 and 15 of every codeword, from symbols 0 to 13
+  function automatic word_t rs_encode(word_t plain);
+    logic [7:0] symbol;
+    logic [7:0] sum;
+    logic [7:0] weighted;
+    logic [7:0] parity14;
+    logic [7:0] inverse;
+    inverse = gf_exp[255 - gf_log[8'h03]];
+    for (int codeword = 0; codeword < 4; codeword++) begin
+      sum = 8'h00;
+      weighted = 8'h00;
+      for (int index = 0; index < 14; index++) begin
+        symbol = plain[8*(16*(index / 4) + 4*(index % 4) + codeword) +: 8];
+        sum = sum ^ symbol;
+        weighted = weighted ^ gf_mul(symbol, gf_exp[15 - index]);
+      end
+      parity14 = gf_mul(sum ^ weighted, inverse);
+      plain[8*(56 + codeword) +: 8] = parity14;
+      plain[8*(60 + codeword) +: 8] = sum ^ parity14;
+    end
+    return plain;
+  endfunction
+
+  // Masks that turn a sent frame into one with another tag or kind, its header
+  // check code, CRC-32 and parity made good again
+  function automatic frame_t forge_masks(frame_t sent, logic [31:0] tag_shift, logic [7:0] kind);
+    frame_t plain;
+    frame_t forged;
+    for (int word_index = 0; word_index < 6; word_index++) begin
+      plain[word_index] = sent[word_index] ^ scramble_key[word_index];
+    end
+    forged = plain;
+    forged[0][31:0] = plain[0][31:0] + tag_shift;
+    forged[0][39:32] = kind;
+    forged[0][95:80] = header_check(forged);
+    forged[5][447:416] = frame_crc(forged);
+    forged[0] = rs_encode(forged[0]);
+    forged[5] = rs_encode(forged[5]);
+    if (!word_code_ok(forged[0]) || !word_code_ok(forged[5])) begin
+      fail("bench: a forged frame word fails its own parity");
+    end
+    return forged ^ plain;
+  endfunction
+
   // Bench time and the schedule count model, shared by every slice
   localparam int ARRIVAL_MAX = 48;
   localparam int PREFETCH_MAX = 8;
@@ -466,6 +510,11 @@ package c2c_tb_pkg;
     int error_word = -1;
     word_t error_mask = '0;
     int cut_word = -1;
+
+    // Header forged in the channel: the tag moved by tag_shift, another kind
+    int tag_shift = 0;
+    logic [7:0] forge_kind = 8'h01;
+    frame_t forge_mask = '0;
 
     // Receive outcome as the test sets it up
     bit lost = 0;
@@ -946,6 +995,7 @@ package c2c_tb_pkg;
         if (link_record.error_word == position) begin
           damaged = damaged ^ link_record.error_mask;
         end
+        damaged = damaged ^ link_record.forge_mask[position];
         if (link_record.cut_word >= 0 && position >= link_record.cut_word) begin
           damaged = idle_word;
           link_record.cut_passed = 1;
@@ -1100,6 +1150,24 @@ package c2c_tb_pkg;
       end
       link_record = sent.pop_front();
 
+      // Forge the header from the whole frame, which the channel already holds
+      if (link_record.tag_shift != 0 || link_record.forge_kind != 8'h01) begin
+        frame_t frame;
+        bit whole;
+        frame[0] = word;
+        whole = pipe_word.size() >= 5;
+        for (int word_index = 1; word_index < 6 && whole; word_index++) begin
+          frame[word_index] = pipe_word[word_index - 1];
+          whole = frame[word_index] != idle_word;
+        end
+        if (whole) begin
+          link_record.forge_mask = forge_masks(frame, 32'(link_record.tag_shift), link_record.forge_kind);
+        end else begin
+          fail($sformatf("slice %0d vector %0d: frame not whole in the channel, header not forged", slice,
+                         link_record.number));
+        end
+      end
+
       // Only one whole frame, started within a few words, may follow a reset
       if (link_record.stale && epoch == reset_epoch) begin
         stale_starts++;
@@ -1204,7 +1272,7 @@ package c2c_tb_pkg;
         fail($sformatf("slice %0d vector %0d sent at edge %0d carries tag %08h, expected %08h",
                        slice, r.number, r.send_edge, tag, r.tag));
       end
-      r.tag = tag;
+      r.tag = tag + 32'(r.tag_shift);
       r.tag_known = 1;
       r.seq_number = seq_number;
       r.on_link = 1;
