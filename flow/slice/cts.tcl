@@ -278,6 +278,120 @@ dict for {pin tap} $macro_taps {
     $pin $net_name $arrival [expr {$register_arrival - $arrival}] $register_count]
 }
 
+# Lift the leaves of the core port registers by one tree level
+# Port budgets count from the register nearest the mean arrival, and the
+# tree builder left the output registers among its latest sinks, the
+# stream outputs 13 ps and the return ring outputs 24 ps after the mean at
+# SS, which cost the routed slice 19 ps of setup at rx_data. A leaf buffer
+# that drives mostly port registers, and drives them 8 ps or more late,
+# takes its input from the net ahead of its parent buffer instead, which
+# brings them one buffer earlier. Only tree buffers drive the nets taken, so
+# no clock gate gets another load.
+estimate_parasitics -placement
+set core_arrivals {}
+foreach pin [get_pins [all_registers -clock core_clk -edge_triggered -clock_pins]] {
+  if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set arrival [clock_arrival $pin slow]
+  if {$arrival ne ""} { lappend core_arrivals $arrival }
+}
+set core_mean [expr {[tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrivals]}]
+set output_registers {}
+set output_ports [get_ports {rx_valid rx_first rx_last rx_error rx_reg rx_data[*] sched_out[*] cfg_fwd_out_* cfg_ret_out_* scan_out[0]}]
+foreach pin [get_pins -quiet -filter "is_register_clock == 1" [get_fanin -to $output_ports -startpoints_only]] {
+  dict set output_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+set input_ports [get_ports {tx_valid tx_first tx_reg tx_data[*] sched_in[*] cfg_fwd_in_* cfg_ret_in_* scan_in[0]}]
+foreach endpoint [get_fanout -from $input_ports -endpoints_only] {
+  set name [get_full_name [get_cells -of_objects $endpoint]]
+  if {![dict exists $output_registers $name]} {
+    dict set output_registers $name 0
+  }
+}
+set lifted {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set registers 0
+  set outputs 0
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {![[$load getMaster] isSequential] || [[$load getMaster] isBlock]} continue
+    incr registers
+    if {[dict exists $output_registers [string map {\\ {}} [$load getName]]]} {
+      incr outputs
+      lappend arrivals [clock_arrival [get_pins "[$load getName]/[[$iterm getMTerm] getName]"] slow]
+    }
+  }
+  if {$registers == 0 || 2 * $outputs < $registers} continue
+  set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $core_mean}]
+  if {$late < 8.0} continue
+  set parent [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]} continue
+  set grandparent_net [[[$parent getInst] findITerm A] getNet]
+  set grandparent [$grandparent_net getFirstOutput]
+  if {$grandparent eq "NULL" || ![string match clkbuf_* [[$grandparent getInst] getName]]} continue
+  lappend lifted [list $inst $grandparent_net $outputs $late]
+}
+foreach entry $lifted {
+  lassign $entry inst grandparent_net outputs late
+  set input [$inst findITerm A]
+  $input disconnect
+  $input connect $grandparent_net
+}
+estimate_parasitics -placement
+foreach entry $lifted {
+  lassign $entry inst grandparent_net outputs late
+  set arrivals {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal] || ![dict exists $output_registers [string map {\\ {}} [[$iterm getInst] getName]]]} continue
+    lappend arrivals [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slow]
+  }
+  puts [format "cts: leaf %s lifted onto %s, %d port registers from %.1f to %.1f ps after the mean of %.1f ps" \
+    [$inst getName] [$grandparent_net getName] $outputs $late \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $core_mean}] $core_mean]
+}
+
+# Lift each port register that its leaf still brings late onto the net
+# ahead of that leaf buffer: an output register 6 ps after the mean, an
+# input register 18 ps after it. The sign-off holds every register on a
+# port path within 5% of the period of the mean, and an input register
+# lifted gives up setup time.
+set port_pins {}
+foreach pin [get_pins -quiet -filter "is_register_clock == 1" [get_fanin -to $output_ports -startpoints_only]] {
+  dict set port_pins [get_full_name $pin] [list $pin 6.0]
+}
+foreach endpoint [get_fanout -from $input_ports -endpoints_only] {
+  set cell [get_cells -of_objects $endpoint]
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$pin eq "" || [dict exists $port_pins [get_full_name $pin]]} continue
+  dict set port_pins [get_full_name $pin] [list $pin 18.0]
+}
+set lifted_registers 0
+dict for {name entry} $port_pins {
+  lassign $entry pin threshold
+  set arrival [clock_arrival $pin slow]
+  if {$arrival eq "" || $arrival < $core_mean + $threshold} continue
+  set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]
+  set leaf [[$iterm getNet] getFirstOutput]
+  if {$leaf eq "NULL" || ![string match clkbuf_* [[$leaf getInst] getName]]} continue
+  set parent_net [[[$leaf getInst] findITerm A] getNet]
+  set parent [$parent_net getFirstOutput]
+  if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]} continue
+  $iterm disconnect
+  $iterm connect $parent_net
+  incr lifted_registers
+}
+estimate_parasitics -placement
+set port_arrivals {}
+dict for {name entry} $port_pins {
+  set arrival [clock_arrival [lindex $entry 0] slow]
+  if {$arrival ne ""} { lappend port_arrivals [expr {$arrival - $core_mean}] }
+}
+puts [format "cts: %d port registers lifted alone, %d core port registers %.1f to %.1f ps from the mean" \
+  $lifted_registers [llength $port_arrivals] [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals]]
+
 # Put each clock buffer over a supply via stack of both rails. A row gets
 # its M2-M5 vias only where an M5 strap crosses it, every 2.7 um, and a row
 # in a channel between facing register files ends up to 2.2 um past its

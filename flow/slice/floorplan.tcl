@@ -46,13 +46,15 @@ foreach inst [$block getInsts] {
 
 # Size the core: cells with scan, grown by what the clock tree, repair,
 # hold buffers and taps added in the last routed run, plus the macros, at
-# 62% utilization once routed, about 1.2 wide to 1 high. route-6 grew
+# 63.5% utilization once routed, about 1.2 wide to 1 high. route-6 grew
 # 7,878 um2 of cells with scan to 8,763 um2 (11.2%) with the falling-edge
 # capture, route-5 to 8,928 um2 without it. The core keeps 1.8 points of
 # growth in hand, because at 11.2% (route-7, route-8) the router left the
-# receive link's CRC logic crowded.
+# receive link's CRC logic crowded. The receive playout's second header
+# place and the held input word added about 1,000 registers, and the core
+# is sized at 63.5% to stay within the released outline.
 set routed_growth 1.13
-set utilization 0.62
+set utilization 0.635
 set aspect 1.2
 set routed_cell_area [expr {($cell_area + $scan_growth) * $routed_growth}]
 set core_area [expr {($routed_cell_area + $macro_area) / $utilization}]
@@ -85,6 +87,16 @@ source $platform/openRoad/make_tracks.tcl
 set rx_share [expr {([dict get $unit_area rx] + [dict get $unit_area shared] / 2) \
   / ([dict get $unit_area rx] + [dict get $unit_area tx] + [dict get $unit_area shared])}]
 set boundary_x [expr {$margin + $site_width * round($rx_share * $core_width / $site_width)}]
+
+# Keep the transmit part wide enough for its macro channels of 10.8 um. At
+# 9.45 um the pins at the channels' sides overflowed in global routing.
+set tx_macro_width [expr {[[$db findMaster fakeregfile_64x64] getWidth] / double($dbu)}]
+set tx_part_width [expr {4 * $tx_macro_width + 2 * 10.8 + 3 * 1.08}]
+set boundary_limit [expr {$site_width * floor(($margin + $core_width - $tx_part_width) / $site_width)}]
+if {$boundary_x > $boundary_limit} {
+  puts [format "floorplan: boundary held at x = %.2f um for the transmit channels" $boundary_limit]
+  set boundary_x $boundary_limit
+}
 
 puts [format "floorplan: cells %.0f um2, scan swap %+.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
 puts [format "floorplan: core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um" \
