@@ -1,4 +1,5 @@
-# Sign-off configuration of the hardened link slice
+# Sign-off configuration of the hardened link slice, shared by the sign-off
+# and the slice's own power runs
 include = "signoff/c2c_slice.limits.toml"
 design = "designs/c2c_slice.json"
 
