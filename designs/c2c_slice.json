@@ -101,10 +101,7 @@
       "+test=reset_tx",
       "+test=reset_all +verilator+rand+reset+2",
       "+test=lockloss",
-      "+test=positions",
-      "+test=playout_gap",
-      "+test=offset_drop",
-      "+test=hunt_pattern"
+      "+test=positions"
     ]
   },
   "spec": "doc/plan.rst",

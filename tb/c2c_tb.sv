@@ -593,7 +593,8 @@ module c2c_tb;
                               TX_DROP, REG_DROP});
   endtask
 
-  // Run 2: reference frames on the PHY, close tags, a frame after its time
+  // Run 2: reference frames on the PHY, close tags, a frame after its time, then
+  // a head dropped between two vectors on every slice
   task automatic test_frames();
     int k;
     logic [31:0] offset;
@@ -686,6 +687,9 @@ module c2c_tb;
     note("vector with a lane marker in its first word");
     drain(1000);
     check_counters('{k}, '{RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_ERROR, RX_ABORT, TX_DROP});
+
+    // Drop one head between two vectors on every slice
+    playout_gap_cases();
   endtask
 
   // Damage one idle word, four idle words from now, that another idle word follows
@@ -903,7 +907,8 @@ module c2c_tb;
     note($sformatf("slice %0d lock-loss idle errors done", k));
   endtask
 
-  // Run 4: sync reloads and an RX_OFFSET write during traffic
+  // Run 4: sync reloads and an RX_OFFSET write during traffic, then waiting heads
+  // put behind by RX_OFFSET writes and a reload
   task automatic test_sync();
     int first;
     int second;
@@ -1029,6 +1034,9 @@ module c2c_tb;
     write_register(writer, register_address(second, REG_TX_OFFSET), offset - 32'd180);
     drain(SYNC_VECTORS * 11 + 800);
     check_counters(targets, '{RX_LATE, RX_EARLY, TX_DROP, RX_BAD_HEADER, RX_ABORT, RX_ERROR, RX_CORRECTED, RX_GAP});
+
+    // Put waiting heads behind on every slice
+    offset_drop_cases();
   endtask
 
   // Run 5: register accesses meeting on the ring and at the stream
@@ -1567,7 +1575,7 @@ module c2c_tb;
     check_counters('{1, SLICES - 1}, '{RX_ERROR, RX_BAD_HEADER});
   endtask
 
-  // Run 11: an idle inside a frame, and a lane slip
+  // Run 11: an idle inside a frame, a lane slip, then a hunt misled by vector data
   task automatic test_lockloss();
     int targets [$];
     int active;
@@ -1596,6 +1604,9 @@ module c2c_tb;
       @(posedge core_clk);
     end
     check_counters(targets, '{RX_ABORT, RX_BAD_HEADER, RX_GAP, RX_LATE, RX_EARLY, RX_ERROR, RX_FULL, TX_DROP});
+
+    // Hunt after a receive reset with an idle pattern inside every frame
+    hunt_pattern_cases();
   endtask
 
   task automatic lockloss_on_slice(int k);
@@ -1763,9 +1774,9 @@ module c2c_tb;
     check_counters(targets, '{RX_LATE, RX_EARLY, TX_DROP});
   endtask
 
-  // Run 13: one head dropped between two vectors. A leaves at its time, B is
-  // late, has a bad header, is early or comes due while A is sent, and C
-  // follows A by 10 to 14 or 20 cycles. The channel forges the tags of B and C.
+  // Frames run, last part: one head dropped between two vectors. A leaves at its
+  // time, B is late, has a bad header, is early or comes due while A is sent, and
+  // C follows A by 10 to 14 or 20 cycles. The channel forges the tags of B and C.
   localparam int GAP_KINDS = 5;
   localparam int GAP_SPACINGS [6] = '{10, 11, 12, 13, 14, 20};
   localparam int DROP_COUNTERS [3] = '{RX_LATE, RX_EARLY, RX_BAD_HEADER};
@@ -1900,14 +1911,13 @@ module c2c_tb;
              c_edge);
   endtask
 
-  task automatic test_playout_gap();
+  task automatic playout_gap_cases();
     int targets [$];
     int active;
     longint pulse;
     for (int k = 0; k < SLICES; k++) begin
       targets.push_back(k);
     end
-    bring_up(8);
     program_slices(targets, 32'h0000_0078, 32'h0);
     load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
     wait_until(pulse + 8);
@@ -1932,37 +1942,34 @@ module c2c_tb;
     check_counters(targets, '{RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_GAP, RX_ERROR, RX_ABORT, RX_CORRECTED, TX_DROP});
   endtask
 
-  // Run 14: heads put behind by a change of RX_OFFSET or of the count while
-  // fourteen frames wait in the buffer
+  // Sync run, last part: heads put behind by a change of RX_OFFSET or of the
+  // count while fourteen frames wait in the buffer
   localparam int DROP_FRAMES = 14;
   localparam int DROP_LEAD = 200;
   localparam int DROP_WRITE_AHEAD = 40;
   localparam int DROP_JUMPS [3] = '{40, 60, 80};
   localparam int DROP_SYNC_JUMP = 60;
 
-  // RX_OFFSET as the slice holds it. The ports do not show the edge at which a
-  // write takes effect, so the run reads the register inside the block.
-  function automatic logic [31:0] held_rx_offset(int k);
-    case (k)
-      0: return dut.u_slice0.rx_offset;
-      1: return dut.u_slice1.rx_offset;
-      2: return dut.u_slice2.rx_offset;
-      3: return dut.u_slice3.rx_offset;
-      4: return dut.u_slice4.rx_offset;
-`ifdef C2C_TB_TOP8
-      6: return dut.u_slice6.rx_offset;
-      7: return dut.u_slice7.rx_offset;
-`endif
-      default: return dut.u_slice5.rx_offset;
-    endcase
+  // Edges between which an RX_OFFSET write that a slice sends to its own
+  // register takes effect, taken from its access and response beats. The command
+  // reaches the slice's forward hop at least 9 + H - N + 2p cycles after the
+  // access beat and at least H + 9 cycles before the response beat. The register
+  // is written from the slot as it passes the hop, within two cycles, and the held
+  // release values follow one cycle later.
+  function automatic void write_window(int k, access_record write, output longint w_lo, output longint w_hi);
+    int hops;
+    hops = 2 * SLICES + 1;
+    w_lo = write.issue_edge + 9 + hops - SLICES + 2 * slice_position(k) + 1;
+    w_hi = write.response_edge - hops - 9 + 3;
   endfunction
 
-  // Judge one burst against a change that takes effect at edge W: the held
-  // release value or the count is new from the cycle that ends with W + 1.
-  // Walking the heads in buffer order with k dropped so far, a head behind at W
-  // is dropped, a later head may be dropped as late while its new decision edge
-  // is before W + 4k + 8, and every other head leaves at its new time.
-  task automatic judge_drop_burst(int k, vector_record burst [$], longint w, logic [31:0] rx_old,
+  // Judge one burst against a change whose last edge decided on the old value,
+  // W, lies in [w_lo, w_hi]. Walking the heads in buffer order with k dropped so
+  // far: a head decided on the old value at or before w_lo leaves at its old time,
+  // a head behind at w_lo is dropped, a head due within the window may be dropped,
+  // a later head may be dropped as late while its new decision edge is before
+  // w_hi + 4k + 8, and every other head leaves at its new time.
+  task automatic judge_drop_burst(int k, vector_record burst [$], longint w_lo, longint w_hi, logic [31:0] rx_old,
                                   logic [31:0] rx_new);
     logic [31:0] old_count;
     logic [31:0] new_count;
@@ -1974,27 +1981,30 @@ module c2c_tb;
     int dropped;
     longint last_decision;
 
-    void'(count_at(w, old_count));
+    void'(count_at(w_hi, old_count));
     old_count = old_count + 32'd1;
-    void'(count_at(w + 1, new_count));
+    void'(count_at(w_hi + 1, new_count));
     behind = 0;
     decided_old = 0;
     foreach (burst[index]) begin
-      old_decision.push_back(w + 1 + longint'($signed(burst[index].tag - 32'd3 - rx_old - old_count)));
-      new_decision.push_back(w + 1 + longint'($signed(burst[index].tag - 32'd3 - rx_new - new_count)));
+      old_decision.push_back(w_hi + 1 + longint'($signed(burst[index].tag - 32'd3 - rx_old - old_count)));
+      new_decision.push_back(w_hi + 1 + longint'($signed(burst[index].tag - 32'd3 - rx_new - new_count)));
       if (!burst[index].on_link) begin
         fail($sformatf("%s: vector %0d never reached the link", case_label[k], burst[index].number));
-      end else if (old_decision[index] <= w) begin
+      end else if (old_decision[index] <= w_lo) begin
         decided_old++;
-      end else if (new_decision[index] <= w) begin
+      end else if (old_decision[index] > w_hi && new_decision[index] <= w_lo) begin
         behind++;
       end
     end
 
     // Wait for the last head's time, because the bench model no longer holds the run open
-    last_decision = w;
+    last_decision = w_hi;
     foreach (burst[index]) begin
-      last_decision = max2(last_decision, old_decision[index] <= w ? old_decision[index] : new_decision[index]);
+      last_decision = max2(last_decision, new_decision[index]);
+      if (old_decision[index] <= w_hi) begin
+        last_decision = max2(last_decision, old_decision[index]);
+      end
     end
     wait_until(last_decision + DECISION_LEAD + 20);
 
@@ -2003,6 +2013,7 @@ module c2c_tb;
     foreach (burst[index]) begin
       vector_record r;
       longint first_beat;
+      longint old_beat;
       int ahead;
       r = burst[index];
       ahead = dropped;
@@ -2011,23 +2022,34 @@ module c2c_tb;
       end else begin
         dropped++;
       end
+      first_beat = new_decision[index] + DECISION_LEAD;
+      old_beat = old_decision[index] + DECISION_LEAD;
 
       // A head decided on the old value leaves at its old time
-      if (old_decision[index] <= w) begin
-        first_beat = old_decision[index] + DECISION_LEAD;
-        if (!r.released || r.first_beat_edge != first_beat) begin
+      if (old_decision[index] <= w_lo) begin
+        if (!r.released || r.first_beat_edge != old_beat) begin
           fail($sformatf("%s: head %0d, decided at edge %0d before the change, first beat at edge %0d", case_label[k],
                          index, old_decision[index], r.first_beat_edge));
         end
         continue;
       end
-      first_beat = new_decision[index] + DECISION_LEAD;
-      if (new_decision[index] <= w) begin
+
+      // Decided within the window: the old time, the new time or a drop
+      if (old_decision[index] <= w_hi) begin
+        if ((r.released || r.first_beat_edge >= 0) && r.first_beat_edge != old_beat && r.first_beat_edge != first_beat)
+        begin
+          fail($sformatf("%s: head %0d (decision edge %0d old, %0d new) first beat at edge %0d, expected %0d, %0d or dropped",
+                         case_label[k], index, old_decision[index], new_decision[index], r.first_beat_edge, old_beat,
+                         first_beat));
+        end
+        continue;
+      end
+      if (new_decision[index] <= w_lo) begin
         if (r.released || r.first_beat_edge >= 0) begin
           fail($sformatf("%s: head %0d behind (new decision edge %0d) released at edge %0d", case_label[k], index,
                          new_decision[index], r.first_beat_edge));
         end
-      end else if (new_decision[index] >= w + 4 * ahead + 8) begin
+      end else if (new_decision[index] > w_hi && new_decision[index] >= w_hi + 4 * ahead + 8) begin
         if (!r.released || r.first_beat_edge != first_beat) begin
           fail($sformatf("%s: head %0d (new decision edge %0d, %0d dropped ahead) first beat at edge %0d, expected %0d",
                          case_label[k], index, new_decision[index], ahead, r.first_beat_edge, first_beat));
@@ -2039,9 +2061,9 @@ module c2c_tb;
     end
     wait_until(ring_quiet_edge);
     check_drop_counters(k, dropped, 0, 0);
-    $display("DROP %s: takes effect at edge %0d, first head's new decision edge %0d, n = %0d behind, %0d dropped, %0d released%s",
-             case_label[k], w, new_decision[0], behind, dropped, released,
-             decided_old > 0 ? $sformatf(", %0d decided before the change", decided_old) : "");
+    $display("DROP %s: takes effect at edge %0d%s, first head's new decision edge %0d, n = %0d behind, %0d dropped, %0d released%s",
+             case_label[k], w_lo, w_hi > w_lo ? $sformatf(" to %0d", w_hi) : "", new_decision[0], behind, dropped,
+             released, decided_old > 0 ? $sformatf(", %0d decided before the change", decided_old) : "");
   endtask
 
   // Fourteen vectors 11 cycles apart, left to the run's own checks. Each
@@ -2061,7 +2083,8 @@ module c2c_tb;
     logic [31:0] rx_old;
     logic [31:0] rx_new;
     longint issue;
-    longint w;
+    longint w_lo;
+    longint w_hi;
 
     for (int index = 0; index < DROP_FRAMES; index++) begin
       burst.push_back(drop_vector(k, start + 11 * index));
@@ -2072,23 +2095,26 @@ module c2c_tb;
     wait_until(issue - 1);
     slices[k].offset_write_begins(1, rx_new);
     write = slices[k].queue_access(register_address(k, REG_RX_OFFSET), 1, rx_new, issue);
-
-    // Find the edge at which the register takes the new value
-    do begin
-      @(negedge core_clk);
-    end while (held_rx_offset(k) != rx_new && edge_count < issue + 300);
-    w = edge_count + 1;
     wait_access(write);
     slices[k].offset_write_ends(1, rx_new, write.response_edge);
     if (write.issue_edge != issue) begin
       fail($sformatf("slice %0d RX_OFFSET write issued at edge %0d, planned %0d", k, write.issue_edge, issue));
     end
+    case_label[k] = $sformatf("slice %0d RX_OFFSET +%0d written at edge %0d, answered at %0d", k, jump, issue,
+                              write.response_edge);
+
+    // Bound the edge of the change by the access and response beats
+    write_window(k, write, w_lo, w_hi);
+    if (w_hi < w_lo) begin
+      fail($sformatf("%s: response %0d cycles after the access, sooner than the ring allows", case_label[k],
+                     write.response_edge - write.issue_edge));
+      w_hi = w_lo;
+    end
     drain(1500, k);
-    case_label[k] = $sformatf("slice %0d RX_OFFSET +%0d written at edge %0d", k, jump, issue);
-    judge_drop_burst(k, burst, w, rx_old, rx_new);
+    judge_drop_burst(k, burst, w_lo, w_hi, rx_old, rx_new);
   endtask
 
-  task automatic test_offset_drop();
+  task automatic offset_drop_cases();
     int targets [$];
     int active;
     longint pulse;
@@ -2099,7 +2125,6 @@ module c2c_tb;
     for (int k = 0; k < SLICES; k++) begin
       targets.push_back(k);
     end
-    bring_up(8);
     program_slices(targets, 32'h0000_1000 + 32'(DROP_LEAD), 32'h0000_1000);
     load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
     wait_until(pulse + 8);
@@ -2162,7 +2187,7 @@ module c2c_tb;
           end
           drain(1500, slice);
           case_label[slice] = $sformatf("slice %0d count +%0d at edge %0d", slice, DROP_SYNC_JUMP, pulse + 6);
-          judge_drop_burst(slice, burst, pulse + 5, slices[slice].rx_offset, slices[slice].rx_offset);
+          judge_drop_burst(slice, burst, pulse + 5, pulse + 5, slices[slice].rx_offset, slices[slice].rx_offset);
           active--;
         end
       join_none
@@ -2173,9 +2198,9 @@ module c2c_tb;
     check_counters(targets, '{RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_GAP, RX_ERROR, TX_DROP});
   endtask
 
-  // Run 15: after a receive reset on an idle link, vectors whose data makes
-  // lane l of word 5 equal that lane's idle pattern on the link. The first
-  // hunt takes a frame's end and is misled; the next takes frame starts.
+  // Lockloss run, last part: after a receive reset on an idle link, vectors
+  // whose data makes lane l of word 5 equal that lane's idle pattern on the link.
+  // The first hunt takes a frame's end and is misled, the next takes frame starts.
   localparam int HUNT_VECTORS = 30;
 
   task automatic hunt_on_slice(int k);
@@ -2273,10 +2298,13 @@ module c2c_tb;
     expect_locked(k, "after the hunt");
   endtask
 
-  task automatic test_hunt_pattern();
+  task automatic hunt_pattern_cases();
     int targets [$];
     int active;
     longint pulse;
+
+    // Remove the lane skew while the links are idle. The receive reset of each
+    // slice then clears the deskew that the receiver still holds.
     for (int k = 0; k < SLICES; k++) begin
       targets.push_back(k);
       for (int lane = 0; lane < 4; lane++) begin
@@ -2284,7 +2312,6 @@ module c2c_tb;
       end
     end
     note("no lane skew on any link");
-    bring_up(8);
     program_slices(targets, 32'h0000_0078, 32'h0);
     load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
     wait_until(pulse + 8);
@@ -3355,9 +3382,14 @@ module c2c_tb;
       "reset_all": test_reset_all();
       "lockloss": test_lockloss();
       "positions": test_positions();
-      "playout_gap": test_playout_gap();
-      "offset_drop": test_offset_drop();
-      "hunt_pattern": test_hunt_pattern();
+      "playout_gap", "offset_drop", "hunt_pattern": begin
+        bring_up(8);
+        case (test_name)
+          "playout_gap": playout_gap_cases();
+          "offset_drop": offset_drop_cases();
+          default: hunt_pattern_cases();
+        endcase
+      end
       "reset_min": test_reset_min();
       "reset_phy_first": test_reset_phy_first();
       "sweep_full": begin
