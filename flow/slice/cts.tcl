@@ -521,8 +521,17 @@ report_stage setup
 # of a buffer for 1.4 times its area. The PHY inputs need about 130 ps each
 # (0 ps minimum input delay against the tree's insertion at FF), and
 # buffers alone took 6,694 cells and crowded the south edge.
+# The stream inputs are padded against a bound 15 ps short of their budget.
+# Their budget counts from the register nearest the mean arrival, which
+# this step picks once for both corners and the sign-off afresh at each
+# corner, and the sign-off's fast corner gave them at least 30.5 ps of hold
+# where this step padded to 15 ps, at the cost of 11.9 ps of setup at SS.
+# The timing of the stage reads the budget again.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_input_delay {*}$::core_outside -min 15 [get_ports {tx_valid tx_first tx_reg tx_data[*]}]
 repair_timing -hold -hold_margin 10
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 estimate_parasitics -placement

@@ -62,17 +62,18 @@ proc report_stage {name} {
 # fillers out of the way, then fill the rows again
 remove_fillers
 
-# Repair hold on the hop inputs 15 ps and the stream inputs 5 ps past their
-# budgets. Their budgets count from the register nearest the slice's mean
-# clock arrival, which this step and the sign-off command each pick on their
-# own extraction. On route-21 this step took a gated gearbox register and
-# the sign-off an ungated playout register, and the sign-off found sched_in
-# and tx_data 2.6 ps short of hold at FF where this step saw 10 ps in hand.
-# At 15 ps the stream inputs' hold cells cost them their setup (tx_data[46]
-# 8 ps short at SS in the sign-off's timing), while their hold kept more
-# than 14 ps. The final stage reads the constraints afresh.
+# Repair hold on the hop inputs 15 ps past their budgets, and on the stream
+# inputs 10 ps short of theirs. Their budgets count from the register
+# nearest the slice's mean clock arrival, which this step picks once for
+# both corners and the sign-off command afresh at each corner. On route-21
+# the sign-off found sched_in and tx_data 2.6 ps short of hold at FF where
+# this step saw 10 ps in hand. On the repaired receive path the stream
+# inputs went the other way: with their hold repaired 5 ps past the budget
+# here, the sign-off found at least 30.5 ps of hold on every one of them at
+# FF and tx_data[192] 11.9 ps short of setup at SS behind two hold cells.
+# The final stage reads the constraints afresh.
 set_input_delay {*}$::core_outside -min -35 [get_ports {sched_in[*] cfg_fwd_in_* cfg_ret_in_*}]
-set_input_delay {*}$::core_outside -min -5 [get_ports {tx_valid tx_first tx_reg tx_data[*]}]
+set_input_delay {*}$::core_outside -min 10 [get_ports {tx_valid tx_first tx_reg tx_data[*]}]
 run_hook slice_route_eco
 set report [open $build/5_eco_drc.rpt]
 set drc_count [regexp -all -line {^violation type:} [read $report]]

@@ -88,10 +88,13 @@ set rx_share [expr {([dict get $unit_area rx] + [dict get $unit_area shared] / 2
   / ([dict get $unit_area rx] + [dict get $unit_area tx] + [dict get $unit_area shared])}]
 set boundary_x [expr {$margin + $site_width * round($rx_share * $core_width / $site_width)}]
 
-# Keep the transmit part wide enough for its macro channels of 10.8 um. At
-# 9.45 um the pins at the channels' sides overflowed in global routing.
+# Keep the transmit part wide enough for macro channels of 9.45 um. The
+# register block stands in the transmit part, so that both parts stay
+# within the slice's 62% once the receive path has grown (the receive part
+# reached 63.9% with the register block left to the placer). Narrower
+# transmit channels overflowed in global routing at their pins' sides.
 set tx_macro_width [expr {[[$db findMaster fakeregfile_64x64] getWidth] / double($dbu)}]
-set tx_part_width [expr {4 * $tx_macro_width + 2 * 10.8 + 3 * 1.08}]
+set tx_part_width [expr {4 * $tx_macro_width + 2 * 9.45 + 3 * 1.08}]
 set boundary_limit [expr {$site_width * floor(($margin + $core_width - $tx_part_width) / $site_width)}]
 if {$boundary_x > $boundary_limit} {
   puts [format "floorplan: boundary held at x = %.2f um for the transmit channels" $boundary_limit]
@@ -241,7 +244,7 @@ proc part_region {name patterns left right} {
 }
 
 part_region receive_part {u_rx_link.* u_rx_rel.*} $core_left $boundary_x
-part_region transmit_part {u_tx.*} $boundary_x $core_right
+part_region transmit_part {u_tx.* u_regs.*} $boundary_x $core_right
 
 report_design_area
 write_db $build/2_floorplan.odb

@@ -68,8 +68,13 @@ report_stage global
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
+# The stream inputs are padded against a bound 15 ps short of their budget,
+# as in the clock tree step
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_input_delay {*}$::core_outside -min 15 [get_ports {tx_valid tx_first tx_reg tx_data[*]}]
 repair_timing -hold -hold_margin 10
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup
 detailed_placement
