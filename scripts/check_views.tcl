@@ -106,6 +106,9 @@ foreach group [split [setting VIEWS_UNBOUND ""] ";"] {
   puts "check-views: setup bounds from [llength $ports] ports ($group) taken out, the view holds clocked checks"
 }
 set_clock_uncertainty 0 [all_clocks]
+foreach clock [all_clocks] {
+  set_clock_uncertainty 0 -rise_from $clock -fall_to $clock
+}
 set clock_ports [get_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
 set data_inputs {}
 foreach port [all_inputs] {
@@ -132,6 +135,8 @@ set timed_ports {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set period [get_property $clock period]
+  lassign [$clock waveform] rise_time fall_time
+  set fall_time [expr {$period * $fall_time / [$clock period]}]
   set_input_delay 0 -clock $clock $data_inputs
   foreach port $data_inputs {
     set name [get_full_name $port]
@@ -142,13 +147,13 @@ foreach clock [all_clocks] {
           if {[get_name [get_property $path startpoint_clock]] ne $clock_name} continue
           set slack [get_property $path slack]
 
-          # A falling-edge register captures half a period after the
+          # A falling-edge register captures at the falling edge after the
           # launch for setup, and its hold counts from the falling edge
-          # half a period before it
+          # before it, as the clock's waveform puts them
           set end_cell [get_cells -of_objects [get_property $path endpoint]]
           if {[regexp {^(SDFL|DFFL)} [get_property $end_cell ref_name]]} {
             set edge fall
-            set value [expr {$period / 2 - $slack}]
+            set value [expr {$side eq "max" ? $fall_time - $slack : $period - $fall_time - $slack}]
           } else {
             set edge rise
             set value [expr {$side eq "max" ? $period - $slack : -$slack}]
