@@ -1,18 +1,18 @@
 name,figure,value
 c2c_slice,bench_cycles_per_vector,11
-c2c_slice,cell_area_um2,8631.26
+c2c_slice,cell_area_um2,9136.13
 c2c_slice,core_area_um2,20989.7
 c2c_slice,die_area_um2,21622.8
 c2c_slice,excepted_endpoints,308
 c2c_slice,exceptions,18
-c2c_slice,hold_slack_ns,0.005999
+c2c_slice,hold_slack_ns,0.009522
 c2c_slice,max_delays_ns,11.8827
 c2c_slice,period_ns,0.678
-c2c_slice,power_mw,34.0046
-c2c_slice,setup_slack_ns,0.017847
-c2c_slice,synth_cells,41265
-c2c_slice,timed_endpoints,50792
-c2c_slice,wire_length_um,548599
+c2c_slice,power_mw,121.634
+c2c_slice,setup_slack_ns,0.001895
+c2c_slice,synth_cells,43727
+c2c_slice,timed_endpoints,54964
+c2c_slice,wire_length_um,521573
 c2c_top,bench_cycles_per_vector,11
 c2c_top,cell_area_um2,1339.52
 c2c_top,core_area_um2,143265

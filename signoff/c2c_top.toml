@@ -3,12 +3,19 @@
 include = ["signoff/c2c_top.limits.toml", "build/c2c_top/power_sources.toml"]
 design = "design.json"
 
-# Each slice's power at the top under the requirements' 1.5 mW per register
-# file: the slice's logic power in its own sign-off run signoff-slice-9
-# (34.01 mW less 12.68 mW in its 16 register files, 21.33 mW, over the
-# whole workload run) plus 16 x 1.5 mW. The slice's Liberty views carry no
-# power, so this sets the figure rather than adding to one.
-power.macro_mw.c2c_slice = 45.33
+# Power, and the static drop at that power, are judged while vectors
+# stream both ways at the sustained rate of one every 11 cycles: the
+# workload run's window from the first vector released on a receive
+# stream to the last vector taken on a transmit stream (make duty, window
+# B, in this block's bench). Each slice counts at its logic power over the
+# same window in its own sign-off run signoff-slice-10 (121.63 mW less
+# 72.43 mW in its 16 register files, 49.20 mW) plus the
+# requirements' 16 x 1.5 mW. The slice's Liberty views carry no power, so
+# this sets the figure rather than adding to one.
+power.workload = "test=workload"
+power.from_ns = 424.4
+power.to_ns = 693.6
+power.macro_mw.c2c_slice = 73.20
 
 [files]
 synth = "build/synth/c2c_top.v"
