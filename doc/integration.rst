@@ -192,25 +192,27 @@ Connect your grid as follows:
 * Feed every rail at least as densely as the bump model below, because the
   drop figures in these notes rest on it.
 
-The drop analysis models the bumps as 16 um pads on the M9 straps, in four
-rows at 1/8, 3/8, 5/8 and 7/8 of the block's height (y = 17.4, 52.2, 87.1 and
-121.9 um). Along a row the bumps stand every 25 um from x = 25 um and alternate
-between VDD and VSS, and each row starts with the other rail, so each rail has
-a pad every 50 um in a row. That gives 55 bumps a row and 220 in all over
-``c2c_top8``, and 41 a row and 164 in all over ``c2c_top``. Each M9 strap of
+The drop analysis models the bumps as 16 um pads on the M9 straps, in five
+rows at 1/10, 3/10, 5/10, 7/10 and 9/10 of the block's height (y = 13.9, 41.8,
+69.7, 97.5 and 125.4 um). Along a row the bumps stand every 25 um from x = 25
+um and alternate between VDD and VSS, and each row starts with the other rail,
+so each rail has a pad every 50 um in a row. That gives 55 bumps a row and 275
+in all over ``c2c_top8``, and 41 a row and 205 in all over ``c2c_top``. Each M9 strap of
 the pad's rail under a pad gets four source points, 2 um and 6 um on either
 side of the row's centre line. The kit gives M8 and M9 no resistance, so the
 grid step sets a resistance on each for the analysis. A sparser feed does not
 meet the block's share. Two rows with a pad of each rail every 100 um reached
 2.5% in an earlier form of the project's own check.
 
-Each slice counts at the top at 53.16 mW, which is its logic power in its own
-sign-off run (29.16 mW in ``signoff-slice-7``) plus the requirements'
-16 x 1.5 mW. The
-top's sign-off configuration of each block gives the slice that power
-(``macro_mw.c2c_slice``). With the top's own cells at the router's power, the
-project's drop check draws 432.85 mW for ``c2c_top8`` (``drop8-1``) and
-325.53 mW for ``c2c_top`` (``drop-6``).
+Power and drop are judged while vectors stream both ways at the sustained
+rate of one every 11 cycles. Each slice then draws 121.63 mW, 72.43 mW of it
+in its register files at their Liberty power (``signoff-slice-10``), and
+counts at the top at 73.20 mW, which is its logic power over that window
+(49.20 mW) plus the requirements' 16 x 1.5 mW. The top's sign-off
+configuration of each block gives the slice that power
+(``macro_mw.c2c_slice``). With four bump rows the drop at the slices' centre
+height, midway between two rows, would have been about 3% on VDD at this
+power, so the fifth row stands at that height.
 
 The project's own check (``make ir-top8`` and ``make ir-top``) analyses the
 top part with the slices as blocks, and both levels flat with every cell at

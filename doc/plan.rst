@@ -938,7 +938,19 @@ tree below its gate and balances it against the ungated registers, so the
 gates set the depth of the slice's trees: the core clock's mean insertion
 at SS is 337.8 ps in ``route-21`` against 252.5 ps in ``route-17``. The slice hand-off states
 the mean arrival of its core clock at its registers, 220.0 ps from the slice
-pin at SS on its extracted wires in ``route-10``. The spine's own registers hang on an LVT leaf tree
+pin at SS on its extracted wires in ``route-10``.
+
+Port budgets count from the register nearest the mean arrival, and the
+sign-off holds every register on a port path within 5% of the period (33.9
+ps) of it. After the tree is built, a leaf buffer that drives mostly port
+registers that arrive 8 ps or more after the mean takes its input from the
+net ahead of its parent buffer, and each port register still late (outputs
+6 ps, inputs 18 ps after the mean) moves alone onto the net ahead of its
+leaf, always a net that a tree buffer drives. In an earlier layout of this
+receive path the tree had left the stream and return ring outputs 13 and 24
+ps after the mean, and rx_data missed setup by 19 ps once routed. In
+``route-23`` every core port register arrives 16.3 to 0.6 ps before the mean
+at SS as the tree step estimates it, and none is moved. The spine's own registers hang on an LVT leaf tree
 below a branch that copies a tap's path and then the slice's own tree. From
 the root it runs to a tree buffer in the east inner channel and back into the
 spine over about the wire of a root-to-tap path of its block, then through LVT delay
@@ -1019,22 +1031,34 @@ bumps, which carried most of the drop over slice 0. Both blocks have the same gr
 which the eight-slice block extends over its longer strip at the same pitches.
 
 The drop figures assume that the chip feeds each rail through bumps above the
-block: 16 um pads in four rows at 1/8, 3/8, 5/8 and 7/8 of the block's height,
-25 um apart along a row, alternating between VDD and VSS and shifted by one
-pad from row to row, so that each rail has a pad every 50 um in a row. Each
-pad is an ideal source on its rail's M9 straps under it. The chip must feed
-every rail at least this densely. A row holds a pad every 25 um along the
-block, 41 over ``c2c_top`` and 55 over ``c2c_top8`` (164 and 220 pads).
+block: 16 um pads in five rows at 1/10, 3/10, 5/10, 7/10 and 9/10 of the
+block's height, 25 um apart along a row, alternating between VDD and VSS and
+shifted by one pad from row to row, so that each rail has a pad every 50 um in
+a row. Each pad is an ideal source on its rail's M9 straps under it. The chip
+must feed every rail at least this densely. A row holds a pad every 25 um
+along the block, 41 over ``c2c_top`` and 55 over ``c2c_top8`` (205 and 275
+pads). Four rows at 1/8 to 7/8 served while each slice counted at its power
+over the whole workload run. At the sustained rate the slices' centre
+height, midway between the two middle rows, would have dropped about 3% on
+VDD in the sign-off command's analysis, against 2.5%, and the middle row of
+five stands at that height.
 Two rows at 1/4 and 3/4 of the height with
 a pad of each rail every 50 um gave 1.2% in the own check, and two rows with
 a pad every 100 um reached 2.5%.
 
 The drop is judged at the requirements' power, and its limits are the same in
 both blocks: 0.5% in the slice, 2.5% at the top and 3% for both levels flat.
-At the top each slice draws its logic power from the slice's own sign-off run
-plus 16 x 1.5 mW for its register files. The top's sign-off configuration sets
-that figure (``macro_mw.c2c_slice``), which replaces the slice run's power
-because the slice's Liberty views carry none.
+The sustained workload, one vector each way every 11 cycles, gives the
+activity: every level's power and drop are taken over the workload run's
+window in which vectors stream both ways at that rate (``make duty``, window
+B). At the top each slice draws its logic power over that window in the
+slice's own sign-off run plus 16 x 1.5 mW for its register files. The top's
+sign-off configuration sets that figure (``macro_mw.c2c_slice``), which
+replaces the slice run's power because the slice's Liberty views carry none.
+In ``signoff-slice-10`` the slice draws 121.63 mW, of which 72.43 mW are in
+the 16 register files at their Liberty power, so its logic draws 49.20 mW and
+the slice 73.20 mW at the top. The slice's own drop at its Liberty register
+file power is 0.323% (``signoff-slice-10``).
 
 In ``signoff-slice-7``, the slice with the position strap, the slice draws
 130.68 mW, of which 101.52 mW are in the 16 register files, so its logic

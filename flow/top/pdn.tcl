@@ -67,11 +67,15 @@ add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch {0.114 0.114}
 
 pdngen
 
-# Model the bumps as 16 um pads in four rows, 25 um apart along a row and
-# alternating between the rails, so that each rail's bumps stand 50 um
-# apart. Two rows left 10.5% of drop midway between them. Every M9 strap of
-# the pad's rail under the pad gets four source points, because one point
-# per bump overstates the drop on the thin M9.
+# Model the bumps as 16 um pads in five rows, at 1/10 to 9/10 of the
+# block's height, 25 um apart along a row and alternating between the
+# rails, so that each rail's bumps stand 50 um apart. Two rows left 10.5%
+# of drop midway between them. With four rows (1/8 to 7/8) and each slice at
+# its power while vectors stream, 73.20 mW, the drop at the slices' centre
+# height, midway between two rows, would have been about 3% against the
+# top's 2.5%; the middle row stands at that height. Every M9 strap of the
+# pad's rail under the pad gets four source points, because one point per
+# bump overstates the drop on the thin M9.
 set die_width [expr {[$die dx] / double($dbu)}]
 set pad 16.0
 foreach net {VDD VSS} {
@@ -86,7 +90,7 @@ foreach net {VDD VSS} {
   set sources($net) {}
 }
 set bumps 0
-foreach row {0 1 2 3} bump_y [lmap eighth {1 3 5 7} { expr {$eighth * $die_height / 8} }] {
+foreach row {0 1 2 3 4} bump_y [lmap tenth {1 3 5 7 9} { expr {$tenth * $die_height / 10} }] {
   for {set index 0} {25.0 * ($index + 1) < $die_width} {incr index} {
     set net [expr {($index + $row) % 2 ? "VSS" : "VDD"}]
     set bump_x [expr {25.0 * ($index + 1)}]
