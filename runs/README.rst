@@ -1211,6 +1211,136 @@ slice after the stage, without macros.
      - n/m
      - n/m
      - n/m
+   * - ``route-23a``
+     - slice
+     - c4f7657
+     - global route: 4 gcell edges overflowed at the transmit macros' pin sides, channels 9.45 um, boundary x = 104.11 um, register block free
+     - n/m
+     - n/m
+     - n/m
+     - 4
+     - n/m
+     - n/m
+   * - ``route-23b``
+     - slice
+     - c4f7657
+     - routed: stream outputs 19.5 ps short, their registers up to 77 ps after the budget's reference register; transmit channels 10.8 um
+     - -19.5
+     - -421.2
+     - +2.8 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``route-23c``
+     - slice
+     - c4f7657
+     - routed with late output leaves lifted: flow +0.1 ps; sign-off timing tx_data[46] -8.0 ps (hold padding 15 ps past the budget), port skew 34.5 ps against 33.9 ps
+     - +0.1
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``route-23e``
+     - slice
+     - c4f7657
+     - stream registers moved beside their pins: stream inputs -16.7 ps, north edge crowded; reverted
+     - -16.7
+     - -303.8
+     - +5.6 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``route-23f``
+     - slice
+     - c4f7657
+     - leaves of port registers lifted: sign-off timing +1.2 / +9.2 ps, but 14 router shorts and the receive part 63.9% used against 62%
+     - +2.6
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 14 (sign-off)
+     - n/m
+   * - ``route-23``
+     - slice
+     - 2363e10
+     - routed, register block in the transmit part, transmit channels 9.45 um (parts 61.8% and 61.4% placed), stream inputs' hold repaired 15 ps short of their budget
+     - +6.0 (flow)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 9,136
+   * - ``top-route-25``
+     - top
+     - 2363e10 on route-23
+     - routed, 4,085 top-level hold cells
+     - +21.4
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``top8-route-8``
+     - top8
+     - 2363e10 on route-23
+     - routed, 5,278 top-level hold cells (4,385 on the receive stream outputs)
+     - +22.9
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``signoff-slice-10``
+     - slice
+     - 2363e10 on route-23
+     - whole sign-off, --record: SIGNOFF PASS, 28 checks, 121.63 mW over the streaming window (register files 72.43 mW), drop 0.323%
+     - +1.9 ps
+     - 0
+     - +9.5 ps (FF)
+     - 0
+     - 0
+     - 9,136
+   * - ``flat8-4``
+     - block
+     - 2363e10 on top8-route-8
+     - flat timing of both levels: func SS setup -42.3 ps on core_rst_n to slice 7's reset synchronizer (FAIL), every other group met; receive word clocks +46.2 ps
+     - -42.3
+     - n/m
+     - +29.3 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``flat-16``
+     - block
+     - 2363e10 on top-route-25
+     - flat timing of both levels: func SS setup -7.2 ps on tx5_data[72] into slice 5 (FAIL)
+     - -7.2
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``drop-8``
+     - top
+     - e79075b on top-route-25
+     - own drop at 73.20 mW a slice, five bump rows: slice 0.327% / 0.288%, top part 0.598% / 0.655%, flat 0.916% / 0.966%
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``drop8-3``
+     - top8
+     - e79075b on top8-route-8
+     - own drop at 73.20 mW a slice, five bump rows: top part 0.598% / 0.655%, flat 0.916% / 0.963%
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
 
 Records
 -------
@@ -1228,6 +1358,8 @@ Records
 * ``synth-1.rst``: the trial synthesis and the slice count.
 * ``place.rst``: slice placement, density and the ring hop.
 * ``top-place.rst``: the six-slice top, its tree and its interfaces.
+* ``receive-1.rst``: the receive repairs, their bench cases and the slice's
+  layouts ``route-23a`` to ``route-23``, with both blocks on it.
 * ``route-1.rst``: the first clock tree and routing of the slice, which failed.
 * ``route-2.rst``: hold cells, hop budgets and the floorplan that routed the slice clean.
 * ``top-route.rst``: the top's spine tree, routing and flat timing.
@@ -1262,9 +1394,9 @@ Records
   to ``flat-8``).
 
 The layout pictures ``c2c_slice_place.png`` and ``c2c_slice_route.png`` are
-from ``route-22``, ``c2c_top_place.png`` from ``top-place-7``,
-``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-22``, and
-``c2c_top8_route.png`` and ``c2c_top8_route_spine.png`` from ``top8-route-5``; they
+from ``route-23``, ``c2c_top_place.png`` from ``top-place-7``,
+``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-25``, and
+``c2c_top8_route.png`` and ``c2c_top8_route_spine.png`` from ``top8-route-8``; they
 are drawn by ``flow/common/picture.tcl`` and ``flow/top/image.tcl``. ``signoff.csv`` holds the main
 figures of the last recorded sign-off run of each level, as the sign-off
 command's ``--record`` option writes them.
