@@ -28,16 +28,16 @@ c2c_top,synth_cells,2575
 c2c_top,timed_endpoints,23045
 c2c_top,wire_length_um,59364.3
 c2c_top8,bench_cycles_per_vector,11
-c2c_top8,cell_area_um2,1605.17
+c2c_top8,cell_area_um2,1983.33
 c2c_top8,core_area_um2,191205
 c2c_top8,die_area_um2,192009
 c2c_top8,excepted_endpoints,129
 c2c_top8,exceptions,7
-c2c_top8,hold_slack_ns,0.007911
+c2c_top8,hold_slack_ns,0.009739
 c2c_top8,max_delays_ns,11.8827
 c2c_top8,period_ns,0.678
-c2c_top8,power_mw,366.693
-c2c_top8,setup_slack_ns,0.027435
+c2c_top8,power_mw,599.848
+c2c_top8,setup_slack_ns,0.024206
 c2c_top8,synth_cells,2603
 c2c_top8,timed_endpoints,29651
-c2c_top8,wire_length_um,82455.5
+c2c_top8,wire_length_um,83512.2
