@@ -222,19 +222,18 @@ figures are VDD and then VSS:
 =============================  ======================  ======================  ==========================
 level (share)                  ``c2c_top8``            ``c2c_top``             run
 =============================  ======================  ======================  ==========================
-slice (0.5%), sign-off         0.372% on the worse     the same slice          ``signoff-slice-7``
+slice (0.5%), sign-off         0.323% on the worse     the same slice          ``signoff-slice-10``
                                rail
-slice (0.5%), own check        0.299%, 0.331%          the same slice          ``drop-6``
-top part (2.5%), own check     0.648%, 0.590%          0.652%, 0.590%          ``drop8-1``, ``drop-6``
-both levels flat (3%)          0.967%, 0.843%          0.967%, 0.843%          ``drop8-1``, ``drop-6``
-top part (2.5%), sign-off      2.16%, 1.83%            2.16%, 1.82%            ``signoff-top8-1``,
-                                                                               ``signoff-top-7``
+slice (0.5%), own check        0.327%, 0.288%          the same slice          ``drop-8``
+top part (2.5%), own check     0.598%, 0.655%          0.598%, 0.655%          ``drop8-3``, ``drop-8``
+both levels flat (3%)          0.916%, 0.963%          0.916%, 0.966%          ``drop8-3``, ``drop-8``
+top part (2.5%), sign-off      1.875%, 1.845%          1.875%, 1.839%          ``signoff-top8-4``,
+                                                                               ``signoff-top-9``
 =============================  ======================  ======================  ==========================
 
-On the six-slice block of release 1.1 the sign-off command read 2.149% on
-VDD and 1.808% on VSS (``drop-1``, each slice at 52.80 mW). The command draws each slice's current at one
-node on each M5 pin strap at the slice's centre height, which overstates the
-block's figure against the flat analysis.
+The command draws each slice's current at one node on each M5 pin strap at
+the slice's centre height, which overstates the block's figure against the
+flat analysis.
 
 The slice's own sign-off run keeps the kit's register file Liberty, which the
 command's report counts at 6.345 mW per macro, and the slice meets its share

@@ -1058,18 +1058,9 @@ replaces the slice run's power because the slice's Liberty views carry none.
 In ``signoff-slice-10`` the slice draws 121.63 mW, of which 72.43 mW are in
 the 16 register files at their Liberty power, so its logic draws 49.20 mW and
 the slice 73.20 mW at the top. The slice's own drop at its Liberty register
-file power is 0.323% (``signoff-slice-10``).
-
-In ``signoff-slice-7``, the slice with the position strap, the slice draws
-130.68 mW, of which 101.52 mW are in the 16 register files, so its logic
-draws 29.16 mW and the slice 53.16 mW at the top. The slices then draw
-318.96 mW in ``c2c_top`` and 425.28 mW in ``c2c_top8``. The command reads
-2.16% on VDD and 1.83% on VSS on the eight-slice block (``signoff-top8-1``).
-On the six-slice block it reads 2.16% and 1.82% (``signoff-top-7``), against
-2.149% and 1.808% in release 1.1 (``drop-1``, with each slice at 52.80 mW
-from ``signoff-slice-5``).
-With the gated slice of release 2.1 each slice counts at 45.33 mW
-(``signoff-slice-9``, section Clock gating).
+file power is 0.323% (``signoff-slice-10``). The slices then draw 439.20 mW in ``c2c_top`` and 585.60 mW in ``c2c_top8``.
+The command reads 1.875% on VDD and 1.845% on VSS on the eight-slice block
+(``signoff-top8-4``) and 1.875% and 1.839% on the six-slice block (``signoff-top-9``).
 
 The slice's own run keeps the power of the kit's register file Liberty,
 1.345 pJ on each edge of each clock pin, which is 6.20 mW per macro at

@@ -1341,6 +1341,26 @@ slice after the stage, without macros.
      - n/m
      - n/m
      - n/m
+   * - ``signoff-top8-4``
+     - top8
+     - e79075b on top8-route-8
+     - whole sign-off, --record: SIGNOFF PASS, 29 checks, 599.85 mW with each slice at 73.20 mW, drop 1.875% / 1.845% with five bump rows
+     - +24.2 ps
+     - 0
+     - +9.7 ps (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``signoff-top-9``
+     - top
+     - a2977cd on top-route-25
+     - whole sign-off, --record: SIGNOFF PASS, 29 checks, 450.44 mW with each slice at 73.20 mW, drop 1.875% / 1.839% with five bump rows
+     - +27.8 ps
+     - 0
+     - +11.1 ps (FF)
+     - 0
+     - 0
+     - n/m
 
 Records
 -------

@@ -14,19 +14,19 @@ c2c_slice,synth_cells,43727
 c2c_slice,timed_endpoints,54964
 c2c_slice,wire_length_um,521573
 c2c_top,bench_cycles_per_vector,11
-c2c_top,cell_area_um2,1339.52
+c2c_top,cell_area_um2,1664.15
 c2c_top,core_area_um2,143265
 c2c_top,die_area_um2,143883
 c2c_top,excepted_endpoints,99
 c2c_top,exceptions,7
-c2c_top,hold_slack_ns,0.005231
+c2c_top,hold_slack_ns,0.011075
 c2c_top,max_delays_ns,11.8827
 c2c_top,period_ns,0.678
-c2c_top,power_mw,322.887
-c2c_top,setup_slack_ns,0.048308
+c2c_top,power_mw,450.436
+c2c_top,setup_slack_ns,0.027778
 c2c_top,synth_cells,2575
 c2c_top,timed_endpoints,23045
-c2c_top,wire_length_um,59364.3
+c2c_top,wire_length_um,61459.7
 c2c_top8,bench_cycles_per_vector,11
 c2c_top8,cell_area_um2,1983.33
 c2c_top8,core_area_um2,191205

@@ -33,98 +33,72 @@ buildable from its commit; no release tag is in the repository.
 
 ## Status
 
-Release 2.1, in progress, gates the clocks of the slice's register file
-ports and register banks to recover power, with the bench of release 2.0
-unchanged, and moves the eight-slice block's spine branch to remove its
-top level's hold cells at their cause (specification, section Clock gating;
-`runs/power-1.rst`). Its slice layout is `route-22` and its blocks are
-`top-route-24` and `top8-route-7`; the section Release 2.1 below gives the
-state of each run. The release 2.0 figures follow.
+The receive path was repaired and the slice and both blocks laid out again
+(`runs/receive-1.rst`): the playout keeps the headers of two frames, so that
+a dropped head no longer holds up the next one; a hunt whose lock was lost
+before its first good header aligns the lanes on their falling markers, so
+that vector data cannot keep a link from locking; the receive word clock is
+timed at both ends of its documented duty cycle range; and power and static
+drop are judged while vectors stream both ways at one every 11 cycles. The
+specification's sections Playout, Lock and deskew, Receive path and Power,
+the interface's Where requests meet and PHY ports, and the integration notes'
+Word clocks, Resets and Power state the rules. The layouts are the slice
+`route-23` and the blocks `top-route-25` and `top8-route-8`. The sign-off
+command is version 1.6d.
 
-The layouts are the routed slice `route-17` and the routed blocks
-`top-route-22` and `top8-route-5` (`runs/derivative-1.rst`). The release
-build of `a5a4122` rebuilt all three byte for byte (`runs/signoff-5.rst`).
-The sign-off command is version 1.6d.
+Release 2.0 (commit `a5a4122`) stays the last release built from a clean
+checkout. The power recovery of release 2.1 (clock gating) is part of these
+layouts; release 2.1 was not built as a release.
 
-- The slice: `SIGNOFF PASS` under `--release` (`release-slice-3`, 29
-  checks) and with `--record` (`signoff-slice-8`, 28 checks), both of
-  `a5a4122`. Setup +12.1 ps at SS, hold +9.9 ps at FF, static drop 0.372%
-  against its 0.5% share, 130.68 mW.
-- The eight-slice block: `SIGNOFF PASS` under `--release` (`release-top8-1`,
-  30 checks, `levels` against the slice's runs of this build and DRC
-  on 387 sampled windows among them), of `a5a4122`. Setup +27.8 ps, hold
-  +5.8 ps at FF, static drop 2.16% on VDD and 1.83% on VSS against its 2.5%
-  share, 429.54 mW with each slice at 53.16 mW. Its recorded run of
-  `a5a4122` (`signoff-top8-2`, 29 checks) came after the release runs: the
-  release build stopped `make signoff` before it for time, and the release
-  run's `record` check compared with `signoff-top8-1`'s equal figures.
-- The six-slice block: `SIGNOFF PASS` under `--release` (`release-top-3`,
-  30 checks) and with `--record` (`signoff-top-8`, 29 checks), both of
-  `a5a4122`. Setup +48.3 ps, hold +5.2 ps at FF, static drop 2.16% on VDD and
-  1.82% on VSS, 322.89 mW. Its bench expects at its ports what it expected
-  in release 1.1, and adds the eight-slice bench's new cases.
+| target | limit | result | runs |
+|---|---|---|---|
+| slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +1.9 ps, hold +9.5 ps | signoff-slice-10 |
+| `c2c_top8` sign-off | SIGNOFF PASS | PASS, 29 checks: setup +24.2 ps, hold +9.7 ps, 599.85 mW | signoff-top8-4 |
+| `c2c_top` sign-off | SIGNOFF PASS | PASS, 29 checks: setup +27.8 ps, hold +11.1 ps, 450.44 mW | signoff-top-9 |
+| slice power while vectors stream | register files at most 75.0 mW, logic at most 26.0 mW at the workload | 121.63 mW: register files 72.43 mW, logic 49.20 mW (the logic limit is stated for the whole workload run, which the sign-off no longer measures) | signoff-slice-10 |
+| each slice at the top | 16 x 1.5 mW per register file | 73.20 mW (49.20 mW of logic) | signoff-slice-10 |
+| static drop, slice | 0.5% | 0.323% (sign-off, register files at their Liberty power); own check 0.327% VDD, 0.288% VSS | signoff-slice-10, drop-8 |
+| static drop, top part | 2.5% | sign-off 1.875% VDD, 1.845% VSS (`c2c_top8`), 1.875%, 1.839% (`c2c_top`), five bump rows; own check 0.598% VDD, 0.655% VSS in both blocks | signoff-top8-4, signoff-top-9, drop8-3, drop-8 |
+| static drop, both levels flat | 3% | own check 0.916% VDD, 0.963% VSS (`c2c_top8`), 0.916%, 0.966% (`c2c_top`) | drop8-3, drop-8 |
+| receive word clock high phase | 40% to 60% timed | timed at both ends in every mode and level; slice receive word clock setup +46.2 ps (flow), flat +46.2 ps in `c2c_top8` | route-23, flat8-4 |
+| slice utilization | 62% | **missed**: 63.15% routed (both parts 61.8% and 61.4% placed) | make check-targets |
+| `c2c_top8` top-level hold cells | 2,000 (release 2.1's aim) | **missed**: 5,278, of which 4,385 on the receive stream outputs | make hold-groups8 |
+| `c2c_top` top-level hold cells | | 4,085, of which 1,818 on tx_data and 1,332 on phy_rx_data | make hold-groups |
+| flat timing, both levels (own check) | setup and hold met | **fails**: `c2c_top8` core_rst_n to slice 7's reset synchronizer -42.3 ps against its one-period bound; `c2c_top` tx5_data[72] into slice 5 -7.2 ps at SS; every other group passes | flat8-4, flat-16 |
+| slice coverage, mutants | 90%; 26 of 30, 14 of 20 | pass (sign-off) | signoff-slice-10 |
 
-Flat timing of both levels meets setup at SS and hold at FF in the
-functional and shift modes in both blocks: +4.5 ps and +3.2 ps in
-`c2c_top8` (`flat8-2`), +4.5 ps and +8.0 ps in `c2c_top` (`flat-15`); the
-worst setup path is inside a slice on its receive word clock in both. The
-project's own checks pass on both blocks in the release build: counter
-latency (four stages in every slice, position 3 included), layout targets,
-scan shift through every chain (25 and 19), reset-x, the reset sweeps (33
-of 33 runs each), equivalence, the static drop of the top part and of both
-levels flat (`drop8-2`, `drop-7`), timing views, ports, cells by class, and
-the hand-off views of both blocks with their checks. The placed and routed
-slack checks pass against `signoff/pending` in CI (`ci-2`).
+The slice has about 1,000 more registers than release 2.1's, at the same
+outline, so it is 63.15% utilized against the 62% of the requirements; its
+receive and transmit parts each stay within 62% when placed, which the
+floorplan check holds in CI. The blocks' top-level hold cells rose because
+the slice's port registers now arrive before the slice's mean clock, so the
+top pads its stream outputs and, in `c2c_top`, its transmit stream and PHY
+inputs. Both flat timing misses are of the project's own check, which the sign-off
+command does not make. The top bounds the core reset's wire by one period
+ignoring clock latency, and reads the slice's reset input through a timing
+view whose setup arc counts the slice's clock insertion, so the top level
+passes while the flat path to the farthest slice's reset synchronizer is
+42.3 ps over the bound. The stream input miss is the one that `flat8-3`
+showed before these repairs: the top's input wire and the slice's input
+hold cells together exceed the stream budget.
 
-Each slice counts at the top at 53.16 mW, its logic power in
-`signoff-slice-7` plus the requirements' 1.5 mW for each of its 16 register
-files. At the kit Liberty's 6.33 mW per register file the block would not
-meet the requirements' 3% (`runs/drop-1.rst`, release 1.1).
+The six-slice block's mutant run passes with survivors 91, 97, 101 and 109,
+of the same four kinds as 93, 101, 107 and 109 below. The eight-slice
+block's mutant run passes its bar with six survivors: 20
+(a counter's write select), 29 (an inverted synchronizer stage of the
+corrected-codeword event), 93 (the transmit framer's word valid), 101 (the
+receive writer's word valid), 107 (the playout's `!fetch_reading` term, which
+keeps a second header read from starting while one is in flight; dropping it
+lets reads start a cycle earlier, which the bench does not see) and 109 (the
+transmit input's start). They have no better test yet.
 
-`signoff/pending` holds no item of the sign-off command. Two items of the
-project's placed-top check stay open: judged with the latencies of their
-trees, the placed blocks miss setup on the outer slices' scan outputs
-(`c2c_top8` -139.1 ps, `c2c_top` -118.8 ps) before any repair, and the
-route step repairs them.
-
-The RTL was frozen at `b902ec5`. Two changes since have their reasons in the
-specification's section RTL freeze: the falling-edge capture of the receive
-word, and the position strap with the slice count passed from each top
-(commit `bc8f07b`, Design review, findings D13 and D14).
-
-## Release 2.1, in progress
-
-Figures of the gated slice and its blocks, against release 2.0's. Power is
-the sign-off command's figure at the workload, whole run, with the slice
-hosted in `c2c_top8` at position 3 in both columns (`power-1` is release
-2.0's layout in that host).
-
-| target | limit | release 2.0 | release 2.1 | runs |
-|---|---|---|---|---|
-| slice register files | at most 75.0 mW | 101.46 mW | 12.68 mW | power-1, signoff-slice-9 |
-| slice logic (slice less register files) | at most 26.0 mW | 27.54 mW | 21.33 mW | power-1, signoff-slice-9 |
-| slice, whole run | at most 101.0 mW | 129.00 mW | 34.01 mW | power-1, signoff-slice-9 |
-| slice while vectors stream (own run) | | 153.67 mW | 120.82 mW (72.41 mW register files, 48.41 mW logic) | stream-1, stream-2 |
-| slice with links idle (own run) | | 125.01 mW | 18.72 mW (2.06 mW register files, 16.66 mW logic) | idle-1, idle-2 |
-| `c2c_top8` top-level hold cells | at most 2,000 | 5,328 | 1,510 | top8-route-5, top8-route-7 |
-| `c2c_top` top-level hold cells | | 1,349 | 1,379 | top-route-22, top-route-24 |
-| slice sign-off | SIGNOFF PASS | release-slice-3 | PASS, 28 checks, setup +17.8 ps, hold +6.0 ps | signoff-slice-9 |
-| `c2c_top8` sign-off | SIGNOFF PASS | release-top8-1 | SIGNOFF PASS, 29 checks, setup +27.4 ps, hold +7.9 ps, 366.69 mW, drop 1.84% VDD / 1.56% VSS | signoff-top8-3 |
-| `c2c_top8` flat timing (own check) | setup and hold met in both modes | +4.5 ps / +3.2 ps | FAIL: func SS setup -3.4 ps (tx5_data[222] into slice 5); hold +3.0 ps; tap spread 2.3 ps, skew 50.1 / 52.7 ps, insertion 574.6 ps | flat8-2, flat8-3 |
-| `c2c_top8` layout targets, counter latency (own checks) | | pass | pass: SLVT 10.91%, hold buffers 3.99% of block area, 4 stages in every slice | check-targets8, counter-latency8 |
-| slice coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.89% / 99.68%; 30, 20 | 100% / 100%; 30 of 30, 19 of 20 | signoff-slice-9 |
-
-The slice's sign-off bench now hosts it in `c2c_top8` at position 3, so
-that every counter tap is reached. Each block counts each slice at 45.33
-mW, its new logic power plus 16 x 1.5 mW. Not yet run on the gated slice:
-`c2c_top`'s whole sign-off (its routed layout meets setup +20.5 ps and hold
-+13.2 ps in the flow), the remaining own checks of both blocks (scan shift
-of the blocks, drop, views, ports, hand-off), and the release build from one
-clean checkout. The eight-slice block's flat timing misses one stream input
-by 3.4 ps at SS, where the slice's routed repair pads the stream inputs for
-hold. `runs/power-1.rst` records what was run. A clean-clone CI run of
-`3bcd1d5` passed 17 of 17 steps in 72 minutes (`ci-5`), beside the
-sign-off runs.
+Own checks run on these layouts: counter latency (four stages in every
+slice), scan shift through every chain of the slice and both blocks,
+equivalence of the slice and the eight-slice block, reset-x and the reset
+sweeps of both blocks, timing views, ports, cells by class, the drop of
+every level, the hand-off views of `c2c_top`, the floorplan, placed and
+routed slack checks. The hand-off views of `c2c_top8` and their checks pass as well. Not run: the release build from a clean
+checkout, and CI on the final commit.
 
 ## Targets and results
 
