@@ -1296,12 +1296,14 @@ domain's chain.
 Measurements
 ~~~~~~~~~~~~
 
-The slice's sign-off run gives its power at the workload over the whole
-run, and two own runs of the command's power check give it over the
+The table below was measured on the gated slice before the receive repairs
+(``route-22``). Its sign-off run then gave the power over the whole workload
+run, and two own runs of the command's power check gave it over the
 streaming window (582.4 to 851.6 ns, one vector every 11 cycles each way)
-and the idle window (150 to 480 ns, links up, no vector), from the
-configurations ``signoff/c2c_slice_stream.toml`` and
-``signoff/c2c_slice_idle.toml``.
+and the idle window (150 to 480 ns, links up, no vector). The slice's
+sign-off now judges the streaming window itself (``signoff-slice-10``:
+121.63 mW, 72.43 mW in the register files), and the idle window keeps its
+own configuration (``signoff/c2c_slice_idle.toml``).
 
 =================  ==================  ==================  ==================  ==================
 slice (mW)         release 2.0         gated, whole run    gated, streaming    gated, idle
