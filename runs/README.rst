@@ -1361,6 +1361,16 @@ slice after the stage, without macros.
      - 0
      - 0
      - n/m
+   * - ``ci-6``
+     - all
+     - f1c046a
+     - clean-clone CI: 17 of 17 steps pass in 29 minutes, the three layouts rebuilt byte for byte
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
 
 Records
 -------

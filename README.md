@@ -97,8 +97,9 @@ slice), scan shift through every chain of the slice and both blocks,
 equivalence of the slice and the eight-slice block, reset-x and the reset
 sweeps of both blocks, timing views, ports, cells by class, the drop of
 every level, the hand-off views of `c2c_top`, the floorplan, placed and
-routed slack checks. The hand-off views of `c2c_top8` and their checks pass as well. Not run: the release build from a clean
-checkout, and CI on the final commit.
+routed slack checks. The hand-off views of `c2c_top8` and their checks pass as well. A clean-clone CI run of `f1c046a` passed
+17 of 17 steps in 29 minutes (`ci-6`). Not run: the release build from a
+clean checkout with `--release`.
 
 ## Targets and results
 
@@ -172,7 +173,9 @@ netlist with the RTL, the scan shift simulation of the slice, the four-state
 reset run and the reset sweep of both blocks, the check of the slice's
 timing views against flat timing, the check that every block port stands
 over its slice pin, the count of placed cells by class, and each own check's
-self-test on a bad input. A clean-clone run of `0c1cb3e` passed 17 of 17
+self-test on a bad input. A clean-clone run of `f1c046a`, these layouts,
+passed 17 of 17 steps in 29 minutes with the machine otherwise idle and
+rebuilt all three layouts byte for byte (`ci-6`). A clean-clone run of `0c1cb3e` passed 17 of 17
 steps in 46 minutes (`ci-2`), beside a whole sign-off run on the same
 machine, and one of `da69b5f` passed 17 of 17 in 77 minutes (`ci-3`),
 beside the eight-slice block's whole run; the first run with both blocks, with the source and early checks
