@@ -105,12 +105,12 @@ check-floorplan: $(SLICE_DIR)/3_place.def
 # latencies of its clock trees
 .PHONY: check-slack
 check-slack: place-top-slack
-	python3 scripts/check_slack.py $(SLICE_DIR)/3_place.log $(PLACE_TOP_LOG) signoff/pending
+	python3 scripts/check_slack.py $(SLICE_DIR)/3_place.log $(PLACE_TOP_LOG) tb/pending
 
 # Routed slack and router faults of both levels against the open items
 .PHONY: check-route
 check-route:
-	python3 scripts/check_route.py --slices top=6 --slices top8=8 signoff/pending slice $(SLICE_DIR)/5_eco.log \
+	python3 scripts/check_route.py --slices top=6 --slices top8=8 tb/pending slice $(SLICE_DIR)/5_eco.log \
 	  top $(BUILD)/c2c_top/6_route.log top8 $(BUILD)/c2c_top8/6_route.log
 
 # Models, bench and CI

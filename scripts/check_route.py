@@ -3,7 +3,7 @@
 #
 # Reads the lines that the routing scripts print after extraction and fails
 # on negative slack, router violations or wiring faults whose key is not
-# listed in signoff/pending. A missing log, or one without those lines,
+# listed in tb/pending. A missing log, or one without those lines,
 # fails too, and so does a block log that lacks a clock of one of its
 # slices.
 import re
@@ -85,9 +85,9 @@ def main():
             if value >= 0:
                 print(f"check_route: pass: {key} {shown}")
             elif key in pending:
-                print(f"check_route: open: {key} {shown} (listed in signoff/pending)")
+                print(f"check_route: open: {key} {shown} (listed in tb/pending)")
             else:
-                print(f"check_route: FAIL: {key} {shown}, not listed in signoff/pending")
+                print(f"check_route: FAIL: {key} {shown}, not listed in tb/pending")
                 failed += 1
     print(f"check_route: {failed} failed")
     return 1 if failed else 0

@@ -3,7 +3,7 @@
 #
 # Reads the slice placement's slack lines and the placed top's interface lines,
 # timed with the latencies of its clock trees, and fails on any negative slack
-# whose key is not listed in signoff/pending. A missing log, or a log without
+# whose key is not listed in tb/pending. A missing log, or a log without
 # the expected lines, fails too.
 import argparse
 import functools
@@ -56,7 +56,7 @@ def main():
     parser = argparse.ArgumentParser(description="Placed slack of both levels against the open items")
     parser.add_argument("slice_log", nargs="?", default="build/c2c_slice/3_place.log")
     parser.add_argument("top_log", nargs="?", default="build/place_check/top_slack.log")
-    parser.add_argument("pending", nargs="?", default="signoff/pending")
+    parser.add_argument("pending", nargs="?", default="tb/pending")
     parser.add_argument("--level", default="top", help="name of the block in the figures' keys (top, top8)")
     arguments = parser.parse_args()
     slice_log = Path(arguments.slice_log)
@@ -78,13 +78,13 @@ def main():
             failed += 1
         for key, value in sorted(figures.items()):
             if value >= 0 and key in pending:
-                print(f"check_slack: pass: {key} {value:+.1f} ps (listed in signoff/pending, which can close it)")
+                print(f"check_slack: pass: {key} {value:+.1f} ps (listed in tb/pending, which can close it)")
             elif value >= 0:
                 print(f"check_slack: pass: {key} {value:+.1f} ps")
             elif key in pending:
-                print(f"check_slack: open: {key} {value:+.1f} ps (listed in signoff/pending)")
+                print(f"check_slack: open: {key} {value:+.1f} ps (listed in tb/pending)")
             else:
-                print(f"check_slack: FAIL: {key} {value:+.1f} ps, not listed in signoff/pending")
+                print(f"check_slack: FAIL: {key} {value:+.1f} ps, not listed in tb/pending")
                 failed += 1
     print(f"check_slack: {failed} failed")
     return 1 if failed else 0

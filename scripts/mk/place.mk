@@ -96,7 +96,7 @@ place-top-slack-selftest place-top-slack-selftest8:
 # Placed slack of the slice and the eight-slice block against the open items
 .PHONY: check-slack8
 check-slack8: place-top-slack8
-	python3 scripts/check_slack.py $(SLICE_DIR)/3_place.log $(PLACE_TOP_LOG) signoff/pending --level $(PLACE_LEVEL)
+	python3 scripts/check_slack.py $(SLICE_DIR)/3_place.log $(PLACE_TOP_LOG) tb/pending --level $(PLACE_LEVEL)
 
 # The routed check on the block's route log, then on bad inputs: a missing
 # log, a log without the last slice's word clocks, and a core clock miss
@@ -112,7 +112,7 @@ check-route-selftest check-route-selftest8:
 	@rm -rf $(ROUTE_SELFTEST); mkdir -p $(ROUTE_SELFTEST); passed=0; failed=0; \
 	: > $(ROUTE_SELFTEST)/no_pending; \
 	echo "check-route-selftest: $(PLACE_BLOCK), $(PLACE_SLICE_COUNT) slices, $(PLACE_TOP_ROUTE_LOG)"; \
-	$(call route_expect_pass,the route log against the open items,$(call check_route,$(PLACE_TOP_ROUTE_LOG),signoff/pending),as_is) \
+	$(call route_expect_pass,the route log against the open items,$(call check_route,$(PLACE_TOP_ROUTE_LOG),tb/pending),as_is) \
 	$(call route_expect_failure,a missing route log,is missing,$(call check_route,$(ROUTE_SELFTEST)/none.log),missing) \
 	grep -v '^route: extracted $(ROUTE_LAST_SLICE)_' $(PLACE_TOP_ROUTE_LOG) > $(ROUTE_SELFTEST)/no_last_slice.log; \
 	$(call route_expect_failure,a route log without $(ROUTE_LAST_SLICE)'s clocks,no routed setup and hold of 2 clocks,$(call \
