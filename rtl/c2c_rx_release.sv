@@ -55,9 +55,6 @@ module c2c_rx_release
   logic                 read_enable;
   logic [6:0]           read_address;
   logic [WORD_BITS-1:0] read_data;
-  logic                 header_capture;
-  logic                 capture_place;
-  logic                 release_place;
   logic                 start;
   logic                 beat_valid;
   logic                 beat_first;
@@ -155,9 +152,6 @@ module c2c_rx_release
     .read_enable      (read_enable),
     .read_address     (read_address),
     .read_count_gray  (read_count_gray),
-    .header_capture   (header_capture),
-    .capture_place    (capture_place),
-    .release_place    (release_place),
     .start            (start),
     .ev_late          (ev_late),
     .ev_early         (ev_early),
@@ -170,9 +164,6 @@ module c2c_rx_release
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .read_data      (read_data),
-    .header_capture (header_capture),
-    .capture_place  (capture_place),
-    .release_place  (release_place),
     .start          (start),
     .beat_valid     (beat_valid),
     .beat_first     (beat_first),
