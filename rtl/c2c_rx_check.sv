@@ -17,7 +17,9 @@ module c2c_rx_check
   output logic [WORD_BITS-1:0] word_data,
   output logic                 frame_abort,
   output logic                 header_done,
-  output logic                 header_bad
+  output logic                 header_bad,
+  output logic                 frame_done,
+  output logic                 frame_bad
 );
 
   localparam int CRC_INPUTS = MSG_BITS + 32;
@@ -73,6 +75,9 @@ module c2c_rx_check
   logic                  header_good;
   logic                  header_first;
   logic                  header_fault;
+  logic                  header_kept;
+  logic                  body_fault;
+  logic                  frame_last;
   logic [MSG_BITS-1:0]   message;
   logic [3:0]            corrected;
   logic [3:0]            uncorrectable;
@@ -117,6 +122,21 @@ module c2c_rx_check
     header_fault = ~header_good | (|in_uncorrectable) | (in_message[39:32] != KIND_VECTOR);
   end
 
+  // Judge the rest of a frame whose header was good
+  assign frame_last = in_valid & (in_index == 3'd5);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_kept <= 1'b0;
+      body_fault <= 1'b0;
+    end else if (header_first) begin
+      header_kept <= ~header_fault;
+      body_fault <= 1'b0;
+    end else if (in_valid) begin
+      body_fault <= body_fault | (|in_uncorrectable);
+    end
+  end
+
   // Register the word with its status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,11 +144,15 @@ module c2c_rx_check
       frame_abort <= 1'b0;
       header_done <= 1'b0;
       header_bad <= 1'b0;
+      frame_done <= 1'b0;
+      frame_bad <= 1'b0;
     end else begin
       word_valid <= in_valid;
       frame_abort <= in_abort;
       header_done <= header_first;
       header_bad <= header_first & header_fault;
+      frame_done <= frame_last & header_kept;
+      frame_bad <= frame_last & (body_fault | (|in_uncorrectable) | ~crc_good);
     end
   end
 

@@ -10,6 +10,8 @@ module c2c_rx_framer
   input  logic                  aligned,
   input  logic                  header_done,
   input  logic                  header_bad,
+  input  logic                  frame_done,
+  input  logic                  frame_bad,
   output logic                  relock,
   output logic                  relock_unproven,
   output logic                  locked,
@@ -31,6 +33,8 @@ module c2c_rx_framer
   logic                 bad_last;
   logic                 proven;
   logic                 lose;
+  logic                 header_loss;
+  logic                 frame_loss;
   logic [1:0]           drain;
   logic [2:0]           position;
   logic                 emit;
@@ -46,27 +50,35 @@ module c2c_rx_framer
     idle = idle_total >= 7'd60;
   end
 
-  // Count bad headers in a row
+  // Count bad frames in a row
   // A header result comes back from stage 7 five cycles after its word 0
-  // stood here, so a loss cuts that frame in place of its word 5.
-  assign lose = locked & header_done & header_bad & bad_last;
+  // stood here, so a loss cuts that frame in place of its word 5. Until the
+  // lock has seen a good frame, a frame with a good header but an
+  // uncorrectable codeword or a CRC-32 error in words 1 to 5 counts as bad
+  // too, because a lane delayed by a word can leave word 0 whole. That
+  // result comes five cycles after the frame's word 5 stood here.
+  assign header_loss = header_done & header_bad;
+  assign frame_loss = frame_done & frame_bad & ~proven;
+  assign lose = locked & (header_loss | frame_loss) & bad_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bad_last <= 1'b0;
     end else if (!locked) begin
       bad_last <= 1'b0;
-    end else if (header_done) begin
+    end else if (header_done && (header_bad || proven)) begin
       bad_last <= header_bad;
+    end else if (frame_done && !proven) begin
+      bad_last <= frame_bad;
     end
   end
 
-  // Note whether the lock has seen a good header
-  // A lock lost before its first good header points to a wrong alignment.
+  // Note whether the lock has seen a good frame
+  // A lock lost before its first good frame points to a wrong alignment.
   always_ff @(posedge clk) begin
     if (!rst_n || !locked) begin
       proven <= 1'b0;
-    end else if (header_done && !header_bad) begin
+    end else if (frame_done && !frame_bad) begin
       proven <= 1'b1;
     end
   end

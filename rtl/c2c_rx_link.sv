@@ -26,6 +26,8 @@ module c2c_rx_link
   logic                  framer_abort;
   logic                  header_done;
   logic                  header_bad;
+  logic                  frame_done;
+  logic                  frame_bad;
   logic [WORD_BITS-1:0]  frame_word;
   logic                  decode_valid;
   logic [2:0]            decode_index;
@@ -61,6 +63,8 @@ module c2c_rx_link
     .aligned     (aligned),
     .header_done (header_done),
     .header_bad  (header_bad),
+    .frame_done  (frame_done),
+    .frame_bad   (frame_bad),
     .relock      (relock),
     .relock_unproven (relock_unproven),
     .locked      (locked),
@@ -100,7 +104,9 @@ module c2c_rx_link
     .word_data        (word_data),
     .frame_abort      (frame_abort),
     .header_done      (header_done),
-    .header_bad       (header_bad)
+    .header_bad       (header_bad),
+    .frame_done       (frame_done),
+    .frame_bad        (frame_bad)
   );
 
 endmodule
