@@ -29,7 +29,7 @@ module c2c_rs_decode
   logic                syndrome_valid;
   logic [2:0]          syndrome_index;
   logic                syndrome_abort;
-  logic [MSG_BITS-1:0] syndrome_message;
+  logic [MSG_BITS-1:0] syndrome_message_n;
   logic [7:0]          syndrome_0_q [CODEWORDS];
   logic [7:0]          syndrome_1_q [CODEWORDS];
 
@@ -78,9 +78,12 @@ module c2c_rs_decode
     end
   end
 
+  // Carry the message as its complement for one stage, so that this stage
+  // and the next each take the one before straight from the inverted output,
+  // the only one that the kit's scan flops have
   always_ff @(posedge clk) begin
     syndrome_index <= in_index;
-    syndrome_message <= in_word[MSG_BITS-1:0];
+    syndrome_message_n <= ~in_word[MSG_BITS-1:0];
     syndrome_0_q <= syndrome_0;
     syndrome_1_q <= syndrome_1;
   end
@@ -116,7 +119,7 @@ module c2c_rs_decode
 
   always_ff @(posedge clk) begin
     locate_index <= syndrome_index;
-    locate_message <= syndrome_message;
+    locate_message <= ~syndrome_message_n;
     for (int codeword = 0; codeword < CODEWORDS; codeword++) begin
       error_value[codeword] <= syndrome_0_q[codeword];
       for (int symbol = 0; symbol < MESSAGE_SYMBOLS; symbol++) begin

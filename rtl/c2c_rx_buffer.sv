@@ -20,11 +20,13 @@ module c2c_rx_buffer
 
   // One set of interface registers and port clock gates beside each macro
   // The copies are equal by design and must be kept apart in synthesis, so
-  // that each macro is driven from its own registers.
+  // that each macro is driven from its own registers. The write data is held
+  // as its complement, so that the macro's pins are driven straight from the
+  // flops' inverted outputs, the only ones that the kit's scan flops have.
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     logic        we_q;
     logic [6:0]  waddr_q;
-    logic [63:0] wdata_q;
+    logic [63:0] wdata_q_n;
     logic        re_q;
     logic [6:0]  raddr_q;
     logic        write_port_clk;
@@ -40,7 +42,7 @@ module c2c_rx_buffer
 
     always_ff @(posedge write_clk) begin
       waddr_q <= write_address;
-      wdata_q <= write_data[64*macro +: 64];
+      wdata_q_n <= ~write_data[64*macro +: 64];
     end
 
     always_ff @(posedge read_clk) begin
@@ -76,7 +78,7 @@ module c2c_rx_buffer
       .wclk  (write_port_clk),
       .we    (1'b1),
       .waddr (waddr_q),
-      .wdata (wdata_q),
+      .wdata (~wdata_q_n),
       .rclk  (read_port_clk),
       .re    (1'b1),
       .raddr (raddr_q),

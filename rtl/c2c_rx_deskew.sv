@@ -20,7 +20,9 @@ module c2c_rx_deskew
   localparam logic [4:0] AGE_RUN = 5'd13;
   localparam logic [2:0] RUN_FULL = 3'd6;
 
-  logic [WORD_BITS-1:0] tap [1:3];
+  logic [WORD_BITS-1:0] tap_1;
+  logic [WORD_BITS-1:0] tap_2_n;
+  logic [WORD_BITS-1:0] tap_3;
   logic [LANES-1:0]     marker_last;
   logic [LANES-1:0]     rising;
   logic [LANES-1:0]     falling;
@@ -54,10 +56,13 @@ module c2c_rx_deskew
   logic [4:0]           select_count [LANES];
 
   // Shift the delay line
+  // The middle tap holds the complement, so that each tap takes the one
+  // before it straight from the inverted output, the only one that the
+  // kit's scan flops have.
   always_ff @(posedge clk) begin
-    tap[1] <= word;
-    tap[2] <= tap[1];
-    tap[3] <= tap[2];
+    tap_1 <= word;
+    tap_2_n <= ~tap_1;
+    tap_3 <= ~tap_2_n;
   end
 
   // Find rising and falling markers
@@ -242,9 +247,9 @@ module c2c_rx_deskew
     for (int lane = 0; lane < LANES; lane++) begin
       case (delay[lane])
         2'd0: select_word[128*lane +: 128] = word[128*lane +: 128];
-        2'd1: select_word[128*lane +: 128] = tap[1][128*lane +: 128];
-        2'd2: select_word[128*lane +: 128] = tap[2][128*lane +: 128];
-        default: select_word[128*lane +: 128] = tap[3][128*lane +: 128];
+        2'd1: select_word[128*lane +: 128] = tap_1[128*lane +: 128];
+        2'd2: select_word[128*lane +: 128] = ~tap_2_n[128*lane +: 128];
+        default: select_word[128*lane +: 128] = tap_3[128*lane +: 128];
       endcase
     end
   end

@@ -20,7 +20,7 @@ module c2c_rx_gearbox
   localparam int OFFSETS [7] = '{28, 36, 44, 52, 60, 68, 76};
 
   logic [STEPS:2]      step;
-  logic [55:0][7:0]    older;
+  logic [55:0][7:0]    older_n;
   logic [55:0][7:0]    newest;
   logic                failed;
   logic                capture;
@@ -42,6 +42,8 @@ module c2c_rx_gearbox
   assign capture = step[2] || step[3] || step[5] || step[6] || step[8] || step[10];
 
   // Hold the two latest frame words
+  // The older word is held as its complement, taken straight from the
+  // newest word's inverted output (the kit's scan flops have no other).
   c2c_clock_gate u_word_gate (
     .clk       (clk),
     .enable    (capture),
@@ -51,7 +53,7 @@ module c2c_rx_gearbox
 
   always_ff @(posedge word_clk) begin
     newest <= read_data[MSG_BITS-1:0];
-    older <= newest;
+    older_n <= ~newest;
   end
 
   // Collect uncorrectable codewords of words 1 to 5 and the CRC-32 result
@@ -67,7 +69,7 @@ module c2c_rx_gearbox
   // Bytes 0 to 11 of word 0 hold the header and are never selected.
   always_comb begin
     for (int quarter = 0; quarter < 4; quarter++) begin
-      window[quarter] = {newest, older};
+      window[quarter] = {newest, ~older_n};
     end
   end
 

@@ -10,6 +10,7 @@ module c2c_rx_lane_in
 );
 
   logic [WORD_BITS-1:0] pin_word;
+  logic [WORD_BITS-1:0] held_word_n;
   logic [4:0]           idle_count [LANES];
 
   // Register the word at the pins on the falling edge
@@ -23,10 +24,14 @@ module c2c_rx_lane_in
   // Hold the word on the rising edge
   // Only this register follows the falling-edge one, with no logic between,
   // so that the high phase of the word clock may last 40% to 60% of its
-  // period while every later path keeps a whole period.
+  // period while every later path keeps a whole period. It holds the
+  // complement: the kit's scan flops have only an inverted output, so each
+  // register then takes the one before it straight from that output.
   always_ff @(posedge clk) begin
-    word <= pin_word;
+    held_word_n <= ~pin_word;
   end
+
+  assign word = ~held_word_n;
 
   // Count idle bytes per lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

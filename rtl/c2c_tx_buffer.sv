@@ -22,7 +22,7 @@ module c2c_tx_buffer
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     logic        write_enable;
     logic [5:0]  write_address;
-    logic [63:0] write_data;
+    logic [63:0] write_data_n;
     logic        read_enable;
     logic [5:0]  read_address;
     logic        load_clk;
@@ -38,6 +38,9 @@ module c2c_tx_buffer
     end
 
     // Load the write address and data only ahead of a write
+    // The data is held as its complement, so that the macro's pins are
+    // driven straight from the flops' inverted outputs, the only ones that
+    // the kit's scan flops have.
     c2c_clock_gate u_load_gate (
       .clk       (wclk),
       .enable    (we),
@@ -47,7 +50,7 @@ module c2c_tx_buffer
 
     always_ff @(posedge load_clk) begin
       write_address <= waddr;
-      write_data <= wdata[64*macro +: 64];
+      write_data_n <= ~wdata[64*macro +: 64];
     end
 
     always_ff @(posedge rclk) begin
@@ -83,7 +86,7 @@ module c2c_tx_buffer
       .wclk  (write_port_clk),
       .we    (1'b1),
       .waddr (write_address),
-      .wdata (write_data),
+      .wdata (~write_data_n),
       .rclk  (read_port_clk),
       .re    (1'b1),
       .raddr (read_address),

@@ -45,6 +45,8 @@ module c2c_tx_input
   logic                 pin_first;
   logic                 pin_reg;
   logic [BEAT_BITS-1:0] pin_data;
+  logic [BEAT_BITS-1:0] beat_data_n;
+  logic [63:0]          acc_data_n;
   logic [31:0]          pin_count;
   logic [31:0]          pin_offset;
 
@@ -158,8 +160,11 @@ module c2c_tx_input
   end
 
   // Register the beat with its CRC-32 term, which the framer adds to the running state
+  // The beat and the access data are held as complements, taken straight
+  // from the pin register's inverted outputs (the kit's scan flops have no
+  // other), and the framer's registers take them back the same way.
   always_ff @(posedge clk) begin
-    beat_data <= pin_data;
+    beat_data_n <= ~pin_data;
     for (int out = 0; out < 32; out++) begin
       beat_crc[out] <= ^(pin_data & BEAT_MASKS[out]);
     end
@@ -193,8 +198,11 @@ module c2c_tx_input
   end
 
   always_ff @(posedge clk) begin
-    acc_data <= pin_data[63:0];
+    acc_data_n <= ~pin_data[63:0];
   end
+
+  assign beat_data = ~beat_data_n;
+  assign acc_data = ~acc_data_n;
 
   // Pulse once per drop, holding a second drop of the same cycle for the next one
   assign drop_events = {1'b0, start & ~admit} + {1'b0, discard};

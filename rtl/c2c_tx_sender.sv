@@ -35,6 +35,7 @@ module c2c_tx_sender
   logic       start;
   logic       issue;
   logic       read_valid;
+  logic [WORD_BITS-1:0] send_word_n;
 
   c2c_sync #(
     .WIDTH (2)
@@ -118,14 +119,19 @@ module c2c_tx_sender
   end
 
   // Send the read word or an idle word
+  // The output register holds the complement, so that the pins are driven
+  // straight from the flops' inverted outputs, the only ones that the kit's
+  // scan flops have.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      phy_tx_data <= idle_word();
+      send_word_n <= ~idle_word();
     end else begin
       read_valid <= active;
-      phy_tx_data <= read_valid ? rdata : idle_word();
+      send_word_n <= ~(read_valid ? rdata : idle_word());
     end
   end
+
+  assign phy_tx_data = ~send_word_n;
 
 endmodule
