@@ -688,8 +688,9 @@ module c2c_tb;
     drain(1000);
     check_counters('{k}, '{RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_ERROR, RX_ABORT, TX_DROP});
 
-    // Drop one head between two vectors on every slice
+    // Drop one head between two vectors on every slice, then three to six
     playout_gap_cases();
+    playout_heads_cases();
   endtask
 
   // Damage one idle word, four idle words from now, that another idle word follows
@@ -982,7 +983,7 @@ module c2c_tb;
     note($sformatf("pulse at edge %0d puts the count 300 back", pulse));
     wait_until(pulse + 120);
 
-    // Vectors decided in the three cycles before a reload leave as decided
+    // Vectors decided in the four cycles before a reload leave as decided
     foreach (slices[first].made[index]) begin
       vector_record record;
       record = slices[first].made[index];
@@ -993,7 +994,7 @@ module c2c_tb;
       end
     end
     if (decided == 0) begin
-      fail($sformatf("no vector of slice %0d was decided in the three cycles before the reload at edge %0d", first,
+      fail($sformatf("no vector of slice %0d was decided in the four cycles before the reload at edge %0d", first,
                      pulse + 6));
     end
 
@@ -1035,8 +1036,48 @@ module c2c_tb;
     drain(SYNC_VECTORS * 11 + 800);
     check_counters(targets, '{RX_LATE, RX_EARLY, TX_DROP, RX_BAD_HEADER, RX_ABORT, RX_ERROR, RX_CORRECTED, RX_GAP});
 
-    // Put waiting heads behind on every slice
+    // A reload that takes effect three cycles before a first beat comes after its decision
+    reload_after_decision(first, writer);
+
+    // Put waiting heads behind on every slice, then lower TX_OFFSET during traffic
     offset_drop_cases();
+    tx_offset_cases();
+  endtask
+
+  // The release is decided four cycles ahead of the first beat, so a count five
+  // ahead from three cycles before it does not move the vector. The edge is set
+  // here from that figure, not from the model's DECISION_LEAD, so that a model
+  // or a block with another lead fails.
+  localparam int RELOAD_BEFORE_BEAT = 3;
+
+  task automatic reload_after_decision(int k, int writer);
+    vector_record r;
+    logic [31:0] count;
+    logic [31:0] load;
+    longint send;
+    longint due;
+    longint pulse;
+
+    send = edge_count + 10;
+    r = slices[k].queue_vector(send);
+    void'(count_at(send, count));
+    due = release_by_rule(count + slices[k].tx_offset, slices[k].rx_offset, send + 1);
+    pulse = due - RELOAD_BEFORE_BEAT - 6;
+    void'(count_at(pulse + 6, count));
+    load = count + 32'd5;
+    write_register(writer, register_address(SPINE, REG_SYNC_LOAD), load);
+    if (edge_count >= pulse) begin
+      fail($sformatf("SYNC_LOAD write answered at edge %0d, after the pulse edge %0d", edge_count, pulse));
+      return;
+    end
+    schedule_sync(pulse, load);
+    note($sformatf("pulse at edge %0d moves the count five ahead three cycles before the first beat of slice %0d vector %0d",
+                   pulse, k, r.number));
+    wait_until(due + 20);
+    if (!r.released || r.first_beat_edge != due) begin
+      fail($sformatf("slice %0d vector %0d, count moved at edge %0d, first beat at edge %0d, expected %0d as decided before",
+                     k, r.number, pulse + 6, r.first_beat_edge, due));
+    end
   endtask
 
   // Run 5: register accesses meeting on the ring and at the stream
@@ -1605,8 +1646,10 @@ module c2c_tb;
     end
     check_counters(targets, '{RX_ABORT, RX_BAD_HEADER, RX_GAP, RX_LATE, RX_EARLY, RX_ERROR, RX_FULL, TX_DROP});
 
-    // Hunt after a receive reset with an idle pattern inside every frame
+    // Hunt after a receive reset with an idle pattern inside every frame, at the
+    // frame's end and then at both ends
     hunt_pattern_cases();
+    hunt_word0_cases();
   endtask
 
   task automatic lockloss_on_slice(int k);
@@ -1636,11 +1679,11 @@ module c2c_tb;
     end
   endtask
 
-  // First edge e1 with S(e1 - 3) + 3 + RX_OFFSET = tag, the interface's release rule
+  // First edge e1 with S(e1 - 4) + 4 + RX_OFFSET = tag, the release rule
   function automatic longint release_by_rule(logic [31:0] tag, logic [31:0] rx_offset, longint from_edge);
     logic [31:0] count;
     for (longint edge_index = from_edge; edge_index < from_edge + 400; edge_index++) begin
-      if (count_at(edge_index - 3, count) && count + 32'd3 + rx_offset == tag) begin
+      if (count_at(edge_index - DECISION_LEAD, count) && count + 32'(DECISION_LEAD) + rx_offset == tag) begin
         return edge_index;
       end
     end
@@ -1942,6 +1985,172 @@ module c2c_tb;
     check_counters(targets, '{RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_GAP, RX_ERROR, RX_ABORT, RX_CORRECTED, TX_DROP});
   endtask
 
+  // Frames run, last part: three to six heads dropped between two vectors, each
+  // as late, early, busy or for a bad header, with C ten to 25 cycles after A
+  localparam int HEADS_MIN = 3;
+  localparam int HEADS_MAX = 6;
+  localparam int HEADS_SPACING_MIN = 10;
+  localparam int HEADS_SPACING_MAX = 25;
+  localparam int HEADS_LEAD = 200;
+
+  function automatic string heads_kind_name(int kind);
+    case (kind)
+      0: return "late";
+      1: return "kind 9";
+      2: return "damaged";
+      3: return "early";
+      default: return "busy";
+    endcase
+  endfunction
+
+  // Heads of one case: all late first, then late, early or busy alone every fourth
+  // spacing, a mix otherwise. Two bad headers in a row would end the lock, so a
+  // bad header never follows another.
+  localparam int HEADS_GOOD_KINDS [3] = '{0, 3, 4};
+
+  function automatic int heads_kind(int heads, int spacing, int index);
+    int step;
+    int kind;
+    int previous;
+    step = spacing - HEADS_SPACING_MIN;
+    if (step == 0) begin
+      return 0;
+    end
+    if (step % 4 == 0) begin
+      return HEADS_GOOD_KINDS[(step / 4 + heads) % 3];
+    end
+    kind = (step + heads + 2 * index) % 5;
+    previous = index == 0 ? 0 : (step + heads + 2 * (index - 1)) % 5;
+    if ((kind == 1 || kind == 2) && (previous == 1 || previous == 2)) begin
+      return HEADS_GOOD_KINDS[index % 3];
+    end
+    return kind;
+  endfunction
+
+  task automatic playout_heads_case(int k, int heads, int spacing);
+    vector_record a;
+    vector_record c;
+    vector_record dropped [$];
+    longint start;
+    longint a_edge;
+    longint c_edge;
+    int late;
+    int early;
+    int bad_header;
+
+    // Send A, the heads and C ten cycles apart, so that their frames follow each other
+    start = edge_count + 5;
+    a = slices[k].queue_vector(start);
+    late = 0;
+    early = 0;
+    bad_header = 0;
+    case_label[k] = $sformatf("slice %0d %0d heads (", k, heads);
+    for (int index = 0; index < heads; index++) begin
+      vector_record b;
+      int kind;
+      int behind;
+      kind = heads_kind(heads, spacing, index);
+      behind = 10 * (index + 1);
+      b = slices[k].queue_vector(start + behind);
+      case (kind)
+        0: begin
+          b.tag_shift = -500 - index - behind;
+          late++;
+        end
+        1: begin
+          b.forge_kind = 8'h09;
+          b.bad_header = 1;
+          bad_header++;
+        end
+        2: begin
+          b.error_word = 0;
+          b.error_mask = header_damage();
+          b.bad_header = 1;
+          bad_header++;
+        end
+        3: begin
+          b.tag_shift = 600 + index - behind;
+          early++;
+        end
+        default: begin
+          b.tag_shift = 1 + index - behind;
+          late++;
+        end
+      endcase
+      case_label[k] = {case_label[k], index == 0 ? "" : ", ", heads_kind_name(kind)};
+      dropped.push_back(b);
+    end
+    c = slices[k].queue_vector(start + 10 * (heads + 1));
+    c.tag_shift = spacing - 10 * (heads + 1);
+    drain(900, k);
+
+    // A and C leave at the edges of the release rule, no head leaves
+    case_label[k] = $sformatf("%s), y = %0d", case_label[k], spacing);
+    a_edge = release_by_rule(a.tag, slices[k].rx_offset, a.send_edge + 1);
+    c_edge = release_by_rule(c.tag, slices[k].rx_offset, a.send_edge + 1);
+    if (!c.on_link || c.tag != a.tag + 32'(spacing)) begin
+      fail($sformatf("%s: C carries tag %08h on the link, A %08h", case_label[k], c.tag, a.tag));
+    end
+
+    // C must be judged before A is decided, or the case proves nothing
+    if (c.on_link && c.link_edge + ARRIVAL_MAX >= a_edge - DECISION_LEAD) begin
+      fail($sformatf("%s: C reached the link at edge %0d, too late to be judged before A's decision at %0d",
+                     case_label[k], c.link_edge, a_edge - DECISION_LEAD));
+    end
+    if (!a.released || a.first_beat_edge != a_edge) begin
+      fail($sformatf("%s: A (tag %08h) first beat at edge %0d, expected %0d", case_label[k], a.tag,
+                     a.first_beat_edge, a_edge));
+    end
+    foreach (dropped[index]) begin
+      if (dropped[index].released || dropped[index].first_beat_edge >= 0) begin
+        fail($sformatf("%s: head %0d (tag %08h) released at edge %0d, expected dropped", case_label[k], index + 1,
+                       dropped[index].tag, dropped[index].first_beat_edge));
+      end
+    end
+    if (!c.released || c.first_beat_edge != c_edge) begin
+      fail($sformatf("%s: C (tag %08h) first beat at edge %0d, expected %0d", case_label[k], c.tag,
+                     c.first_beat_edge, c_edge));
+    end
+    check_drop_counters(k, late, early, bad_header);
+    $display("HEADS %s: A at edge %0d, C at edge %0d (due %0d)", case_label[k], a.first_beat_edge,
+             c.first_beat_edge, c_edge);
+  endtask
+
+  task automatic playout_heads_cases();
+    int targets [$];
+    int active;
+    int cases;
+    longint pulse;
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    program_slices(targets, 32'(HEADS_LEAD), 32'h0);
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+    wait_until(pulse + 8);
+
+    // Deal the cases out over the slices, each slice running its own in turn
+    cases = (HEADS_MAX - HEADS_MIN + 1) * (HEADS_SPACING_MAX - HEADS_SPACING_MIN + 1);
+    note($sformatf("%0d cases of %0d to %0d dropped heads between two vectors", cases, HEADS_MIN, HEADS_MAX));
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      fork
+        begin
+          read_drop_counters(slice);
+          for (int number = slice; number < cases; number += SLICES) begin
+            playout_heads_case(slice, HEADS_MIN + number / (HEADS_SPACING_MAX - HEADS_SPACING_MIN + 1),
+                               HEADS_SPACING_MIN + number % (HEADS_SPACING_MAX - HEADS_SPACING_MIN + 1));
+          end
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+    check_counters(targets, '{RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_GAP, RX_ERROR, RX_ABORT, RX_CORRECTED, TX_DROP});
+  endtask
+
   // Sync run, last part: heads put behind by a change of RX_OFFSET or of the
   // count while fourteen frames wait in the buffer
   localparam int DROP_FRAMES = 14;
@@ -1987,8 +2196,8 @@ module c2c_tb;
     behind = 0;
     decided_old = 0;
     foreach (burst[index]) begin
-      old_decision.push_back(w_hi + 1 + longint'($signed(burst[index].tag - 32'd3 - rx_old - old_count)));
-      new_decision.push_back(w_hi + 1 + longint'($signed(burst[index].tag - 32'd3 - rx_new - new_count)));
+      old_decision.push_back(w_hi + 1 + longint'($signed(burst[index].tag - 32'(DECISION_LEAD) - rx_old - old_count)));
+      new_decision.push_back(w_hi + 1 + longint'($signed(burst[index].tag - 32'(DECISION_LEAD) - rx_new - new_count)));
       if (!burst[index].on_link) begin
         fail($sformatf("%s: vector %0d never reached the link", case_label[k], burst[index].number));
       end else if (old_decision[index] <= w_lo) begin
@@ -2198,12 +2407,182 @@ module c2c_tb;
     check_counters(targets, '{RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_GAP, RX_ERROR, TX_DROP});
   endtask
 
+  // Sync run, last part: TX_OFFSET lowered during traffic by a write from the
+  // next slice's stream, so that the vectors after it fall due before or just
+  // after the last vector with the old offset
+  localparam int SHIFT_VECTORS = 14;
+  localparam int SHIFT_LEAD = 200;
+  localparam int SHIFT_WRITE_AT = 4;
+  localparam int SHIFT_STAGGER = 200;
+  localparam int SHIFT_STEPS [2] = '{31, 42};
+
+  task automatic tx_offset_on_slice(int k, int lower, longint start);
+    vector_record burst [$];
+    logic [31:0] old_offset;
+    logic [31:0] new_offset;
+    logic [31:0] count;
+    logic [31:0] kept_tag;
+    longint last_due;
+    int writer;
+    int changed;
+    int dropped;
+    int released;
+    int first_released;
+    bit have_kept;
+
+    // Queue the burst only now, because the writer's access waits behind any vector queued before it
+    writer = (k + 1) % SLICES;
+    old_offset = slices[k].tx_offset;
+    new_offset = old_offset - 32'(lower);
+    wait_until(start - 20);
+    for (int index = 0; index < SHIFT_VECTORS; index++) begin
+      vector_record r;
+      r = slices[k].queue_vector(start + 11 * index);
+      r.unsettled = 1;
+      burst.push_back(r);
+    end
+    wait_until(start + 11 * SHIFT_WRITE_AT + 2);
+    write_register(writer, register_address(k, REG_TX_OFFSET), new_offset);
+    drain(SHIFT_VECTORS * 11 + SHIFT_LEAD + 600, k);
+    case_label[k] = $sformatf("slice %0d TX_OFFSET -%0d by slice %0d", k, lower, writer);
+
+    // Wait for the last vector's time, because the bench model does not hold the run open
+    last_due = edge_count;
+    foreach (burst[index]) begin
+      if (burst[index].on_link) begin
+        last_due = max2(last_due, release_by_rule(burst[index].tag, slices[k].rx_offset, burst[index].send_edge + 1));
+      end
+    end
+    wait_until(last_due + 20);
+
+    // Find the change from the tags, and walk the vectors against the last kept tag:
+    // a tag less than ten after it, or before it, is dropped, any other leaves on time
+    changed = -1;
+    dropped = 0;
+    released = 0;
+    first_released = -1;
+    have_kept = 0;
+    kept_tag = 32'h0;
+    foreach (burst[index]) begin
+      vector_record r;
+      longint due;
+      r = burst[index];
+      if (!r.on_link || !count_at(r.send_edge, count)) begin
+        fail($sformatf("%s: vector %0d never reached the link", case_label[k], r.number));
+        continue;
+      end
+      if (r.tag == count + new_offset) begin
+        if (changed < 0) begin
+          changed = index;
+        end
+      end else if (r.tag != count + old_offset || changed >= 0) begin
+        fail($sformatf("%s: vector %0d carries tag %08h, offsets %08h and %08h give %08h and %08h", case_label[k],
+                       r.number, r.tag, old_offset, new_offset, count + old_offset, count + new_offset));
+      end
+      due = release_by_rule(r.tag, slices[k].rx_offset, r.send_edge + 1);
+      if (have_kept && $signed(r.tag - kept_tag) < 10) begin
+        dropped++;
+        if (r.released || r.first_beat_edge >= 0) begin
+          fail($sformatf("%s: vector %0d (tag %08h, %0d after the last kept) released at edge %0d, expected dropped",
+                         case_label[k], r.number, r.tag, $signed(r.tag - kept_tag), r.first_beat_edge));
+        end
+        continue;
+      end
+      if (!r.released || r.first_beat_edge != due) begin
+        fail($sformatf("%s: vector %0d (tag %08h, %0d after the last kept) first beat at edge %0d, expected %0d",
+                       case_label[k], r.number, r.tag, have_kept ? $signed(r.tag - kept_tag) : 0,
+                       r.first_beat_edge, due));
+      end
+      if (changed >= 0 && first_released < 0 && r.released) begin
+        first_released = index - changed + 1;
+        $display("TXOFF %s: vector %0d after the change released %0d cycles after the last kept vector",
+                 case_label[k], first_released, $signed(r.tag - kept_tag));
+      end
+      released++;
+      have_kept = 1;
+      kept_tag = r.tag;
+    end
+    if (changed < 0 || changed + 6 > SHIFT_VECTORS) begin
+      fail($sformatf("%s: the new offset shows from vector %0d of %0d, too late for the case", case_label[k], changed,
+                     SHIFT_VECTORS));
+    end
+    wait_until(ring_quiet_edge);
+    check_drop_counters(k, dropped, 0, 0);
+    $display("TXOFF %s: new offset from vector %0d, %0d dropped, %0d released", case_label[k], changed + 1, dropped,
+             released);
+  endtask
+
+  task automatic tx_offset_cases();
+    int targets [$];
+    int active;
+    longint pulse;
+    longint start;
+
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+    wait_until(pulse + 8);
+    for (int step = 0; step < 2; step++) begin
+      program_slices(targets, 32'h0000_1000 + 32'(SHIFT_LEAD), 32'h0000_1000);
+      active = SLICES;
+      for (int k = 0; k < SLICES; k++) begin
+        automatic int slice = k;
+        fork
+          begin
+            read_drop_counters(slice);
+            active--;
+          end
+        join_none
+      end
+      while (active > 0) begin
+        @(posedge core_clk);
+      end
+
+      // Run each slice in turn, while the slice that writes to it has no burst of its own
+      start = edge_count + 10;
+      ring_quiet_edge = start + SHIFT_STAGGER * SLICES + SHIFT_LEAD;
+      note($sformatf("TX_OFFSET lowered by %0d to %0d cycles on the slices in turn", SHIFT_STEPS[step],
+                     SHIFT_STEPS[step] + 3));
+      active = SLICES;
+      for (int k = 0; k < SLICES; k++) begin
+        automatic int slice = k;
+        fork
+          begin
+            tx_offset_on_slice(slice, SHIFT_STEPS[step] + slice % 4, start + SHIFT_STAGGER * slice);
+            active--;
+          end
+        join_none
+      end
+      while (active > 0) begin
+        @(posedge core_clk);
+      end
+    end
+    check_counters(targets, '{RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_GAP, RX_ERROR, TX_DROP});
+  endtask
+
   // Lockloss run, last part: after a receive reset on an idle link, vectors
   // whose data makes lane l of word 5 equal that lane's idle pattern on the link.
-  // The first hunt takes a frame's end and is misled, the next takes frame starts.
+  // The first hunt takes the rising markers and is misled, the next searches on.
   localparam int HUNT_VECTORS = 30;
 
-  task automatic hunt_on_slice(int k);
+  // With lanes of word 0 idle too, every vector from this one on must arrive
+  // intact: the fifteenth, the latest over every lane skew at 14 cycles a vector
+  localparam int HUNT_DELIVERY_FROM = 15;
+
+  // Set the vector bytes that fall in one lane of a frame word to that lane's idle
+  // byte under the keystream. Word 0 carries vector bytes from its byte 12 on, and
+  // word 5 from vector byte 268.
+  function automatic void idle_lane(vector_record r, int word_index, int lane);
+    for (int offset = 0; offset < 16; offset++) begin
+      int position;
+      position = (word_index == 0 ? -12 : 268) + 16 * lane + offset;
+      r.data[position / 32][8*(position % 32) +: 8] = (8'hB4 + 8'(lane)) ^ scramble_key[word_index][8*(16*lane + offset) +: 8];
+    end
+  endfunction
+
+  // Lane of word 5 idle on every slice, and of word 0 too where word0_lane is 1 or 2
+  task automatic hunt_on_slice(int k, int word0_lane = 0);
     int lane;
     int gap;
     int first_due;
@@ -2221,18 +2600,35 @@ module c2c_tb;
     wait_link_resets(k);
     start = edge_count + 30;
 
-    // Set vector bytes 268 + 16l to 283 + 16l to the idle byte under the keystream
+    // Pair the lanes of words 0 and 5 unequal on slices 0, 1, 4 and 5 and equal on the others.
+    // A vector before the first due one may leave damaged while the lock is wrong.
+    if (word0_lane > 0) begin
+      lane = k / 2 % 2 == 0 ? 3 - word0_lane : word0_lane;
+    end
     for (int index = 0; index < HUNT_VECTORS; index++) begin
       vector_record r;
       r = slices[k].queue_vector(start + 14 * index);
-      for (int offset = 0; offset < 16; offset++) begin
-        int position;
-        position = 268 + 16 * lane + offset;
-        r.data[position / 32][8*(position % 32) +: 8] = (8'hB4 + 8'(lane)) ^ scramble_key[5][8*(16*lane + offset) +: 8];
+      idle_lane(r, 5, lane);
+      if (word0_lane > 0) begin
+        idle_lane(r, 0, word0_lane);
+        if (index + 1 < HUNT_DELIVERY_FROM) begin
+          r.loose = 1;
+          r.override = FATE_ANY;
+          slices[k].expect_count(RX_ERROR, 0, 1);
+          slices[k].expect_count(RX_BAD_HEADER, 0, 1);
+          slices[k].expect_count(RX_ABORT, 0, 1);
+          slices[k].expect_count(RX_CORRECTED, 0, 1);
+          slices[k].expect_count(RX_GAP, 0, 1);
+        end
       end
       burst.push_back(r);
     end
-    note($sformatf("slice %0d: %0d vectors with lane %0d of word 5 idle on the link", k, HUNT_VECTORS, lane));
+    if (word0_lane > 0) begin
+      note($sformatf("slice %0d: %0d vectors with lane %0d of word 0 and lane %0d of word 5 idle on the link", k,
+                     HUNT_VECTORS, word0_lane, lane));
+    end else begin
+      note($sformatf("slice %0d: %0d vectors with lane %0d of word 5 idle on the link", k, HUNT_VECTORS, lane));
+    end
 
     // Count the idle words between the first two frames on the link. The
     // channel takes a word on each falling edge of the transmit word clock, so
@@ -2249,7 +2645,12 @@ module c2c_tb;
     gap = burst[0].on_link && burst[1].on_link ? int'(slices[k].idle_count - idle_mark) : -1;
 
     // Three idle words after the first frame let the first lock come in that gap
-    if (gap >= 3) begin
+    if (word0_lane > 0) begin
+      first_due = HUNT_DELIVERY_FROM;
+      if (gap < 0) begin
+        fail($sformatf("slice %0d: the first two frames not seen on the link by edge %0d", k, edge_count));
+      end
+    end else if (gap >= 3) begin
       first_due = 5;
     end else begin
       first_due = 6;
@@ -2269,7 +2670,7 @@ module c2c_tb;
     foreach (burst[index]) begin
       vector_record r;
       r = burst[index];
-      if (r.on_link && r.released
+      if (r.on_link && r.released && !r.damaged
           && r.first_beat_edge == release_by_rule(r.tag, slices[k].rx_offset, r.send_edge + 1)) begin
         delivered++;
         if (first_delivered < 0) begin
@@ -2290,15 +2691,22 @@ module c2c_tb;
       end
     end
     if (missed > 0) begin
-      fail($sformatf("slice %0d lane %0d: %0d of vectors %0d to %0d not delivered at their time, the first is vector %0d",
-                     k, lane, missed, first_due, HUNT_VECTORS, first_missed));
+      fail($sformatf("slice %0d %s: %0d of vectors %0d to %0d not delivered intact at their time, the first is vector %0d",
+                     k, hunt_lanes(word0_lane, lane), missed, first_due, HUNT_VECTORS, first_missed));
     end
-    $display("HUNT slice %0d lane %0d: %0d idle words after the first frame, %0d of %0d vectors delivered, from vector %0d (due from %0d)",
-             k, lane, gap, delivered, HUNT_VECTORS, first_delivered, first_due);
+    $display("HUNT slice %0d %s: %0d idle words after the first frame, %0d of %0d vectors delivered, from vector %0d (due from %0d)",
+             k, hunt_lanes(word0_lane, lane), gap, delivered, HUNT_VECTORS, first_delivered, first_due);
     expect_locked(k, "after the hunt");
   endtask
 
-  task automatic hunt_pattern_cases();
+  function automatic string hunt_lanes(int word0_lane, int word5_lane);
+    if (word0_lane > 0) begin
+      return $sformatf("lanes %0d and %0d", word0_lane, word5_lane);
+    end
+    return $sformatf("lane %0d", word5_lane);
+  endfunction
+
+  task automatic hunt_pattern_cases(bit word0 = 0);
     int targets [$];
     int active;
     longint pulse;
@@ -2320,7 +2728,7 @@ module c2c_tb;
       automatic int slice = k;
       fork
         begin
-          hunt_on_slice(slice);
+          hunt_on_slice(slice, word0 ? 1 + slice % 2 : 0);
           active--;
         end
       join_none
@@ -2328,7 +2736,13 @@ module c2c_tb;
     while (active > 0) begin
       @(posedge core_clk);
     end
-    check_counters(targets, '{RX_BAD_HEADER, RX_ABORT, RX_CORRECTED, RX_LATE, RX_EARLY, RX_ERROR, RX_FULL, TX_DROP});
+    check_counters(targets, '{RX_BAD_HEADER, RX_ABORT, RX_CORRECTED, RX_LATE, RX_EARLY, RX_ERROR, RX_FULL, RX_GAP,
+                              TX_DROP});
+  endtask
+
+  // The same with lane 1 or 2 of word 0 idle as well, the two lanes equal on half the slices
+  task automatic hunt_word0_cases();
+    hunt_pattern_cases(1);
   endtask
 
   // Reset sweeps: every cycle offset of a reset against a transfer between clocks
@@ -3382,12 +3796,15 @@ module c2c_tb;
       "reset_all": test_reset_all();
       "lockloss": test_lockloss();
       "positions": test_positions();
-      "playout_gap", "offset_drop", "hunt_pattern": begin
+      "playout_gap", "playout_heads", "offset_drop", "tx_offset_drop", "hunt_pattern", "hunt_word0": begin
         bring_up(8);
         case (test_name)
           "playout_gap": playout_gap_cases();
+          "playout_heads": playout_heads_cases();
           "offset_drop": offset_drop_cases();
-          default: hunt_pattern_cases();
+          "tx_offset_drop": tx_offset_cases();
+          "hunt_pattern": hunt_pattern_cases();
+          default: hunt_word0_cases();
         endcase
       end
       "reset_min": test_reset_min();

@@ -374,7 +374,9 @@ package c2c_tb_pkg;
   // Bench time and the schedule count model, shared by every slice
   localparam int ARRIVAL_MAX = 48;
   localparam int PREFETCH_MAX = 8;
-  localparam int DECISION_LEAD = 3;
+  localparam int KEPT_MAX = 10;
+  localparam int QUEUE_RESUME_MAX = 16;
+  localparam int DECISION_LEAD = 4;
   localparam int EARLY_LIMIT = 231;
   localparam int LOOKAHEAD = 13;
   localparam int SETTLE_WORDS = 8;
@@ -526,6 +528,7 @@ package c2c_tb_pkg;
     int corrected_max = 0;
     fate_e override = FATE_RELEASE;
     bit unsettled = 0;
+    bit loose = 0;
 
     // Seen on the link and judged
     bit on_link = 0;
@@ -537,6 +540,7 @@ package c2c_tb_pkg;
     bit gap_max = 0;
     longint release_edge = -1;
     bit released = 0;
+    bit damaged = 0;
 
     // Moments that a reset sweep counts from
     bit cut_passed = 0;
@@ -626,6 +630,13 @@ package c2c_tb_pkg;
     longint judge_start = -NEVER;
     bit judge_certain = 1;
     longint judge_head = -NEVER;
+    longint kept_retire [$];
+    bit kept_known = 0;
+    logic [31:0] kept_tag = 32'h0;
+    longint kept_retire_min = -NEVER;
+    longint kept_retire_max = -NEVER;
+    bit kept_maybe = 0;
+    logic [31:0] last_release_tag = 32'h0;
     int gap_last [$];
     bit gap_wild = 0;
     int beat_streak = 0;
@@ -746,23 +757,34 @@ package c2c_tb_pkg;
     endfunction
 
     // Receive outcome of a frame on the link, judged in link order against the
-    // count model. The release is decided DECISION_LEAD cycles ahead of the first
-    // beat, on the count at the decision edge. head_latest bounds when the frame
-    // can be judged as the head; judge_start is the previous decision edge.
+    // count model. A frame is judged once at its header read, no later than
+    // judge_latest. A kept frame is checked again for late and early only as the
+    // head, no later than head_latest, and is decided DECISION_LEAD cycles ahead
+    // of its first beat on the count at the decision edge. judge_start is the
+    // decision edge of the last frame that may be released, kept_tag the tag of
+    // the last frame that may have been kept.
     function void judge(vector_record r, longint from_edge);
       logic [31:0] count;
       logic [31:0] distance;
       longint at;
       longint boundary;
+      longint judge_latest;
       longint head_latest;
+      longint latest;
       longint decision;
       bit uncertain;
+      bit first_segment;
 
       r.release_edge = -1;
       r.cause = CAUSE_NONE;
       uncertain = 0;
-      head_latest = max2(r.link_edge + ARRIVAL_MAX, max2(judge_start, judge_head) + PREFETCH_MAX);
-      judge_head = head_latest;
+      first_segment = 1;
+      judge_latest = max2(r.link_edge + ARRIVAL_MAX, judge_head + PREFETCH_MAX);
+      if (kept_retire.size() >= KEPT_MAX) begin
+        judge_latest = max2(judge_latest, kept_retire[kept_retire.size() - KEPT_MAX] + QUEUE_RESUME_MAX);
+      end
+      judge_head = judge_latest;
+      head_latest = max2(judge_latest, judge_start + PREFETCH_MAX);
 
       if (r.lost) begin
         r.fate = FATE_DROP;
@@ -787,6 +809,7 @@ package c2c_tb_pkg;
       if (r.unsettled || rx_offset_moving) begin
         r.unsettled = 1;
         r.fate = FATE_ANY;
+        keep(r, r.link_edge, head_latest + EARLY_LIMIT, 1);
         return;
       end
 
@@ -795,26 +818,45 @@ package c2c_tb_pkg;
       forever begin
         if (!count_at(at, count)) begin
           r.fate = FATE_ANY;
+          keep(r, r.link_edge, head_latest + EARLY_LIMIT, 1);
           return;
         end
         distance = r.tag - rx_offset - 32'(DECISION_LEAD) - count;
         boundary = next_boundary(at);
+        latest = first_segment ? judge_latest : head_latest;
 
         // Take a late or early drop as certain only if the count cannot jump
-        // before the head is judged
-        if (distance[31]) begin
-          if (boundary <= head_latest) begin
+        // before the head is judged. Before its judgement a frame is late two
+        // cycles ahead of its decision already.
+        if (distance[31] || (first_segment && at <= r.link_edge && distance < 2)) begin
+          if (boundary <= latest) begin
             r.fate = FATE_ANY;
+            keep(r, r.link_edge, head_latest + PREFETCH_MAX, 1);
             return;
           end
           r.fate = FATE_DROP;
           r.cause = CAUSE_LATE;
+          if (!first_segment) begin
+            keep(r, at, at + PREFETCH_MAX, 1);
+          end
           return;
         end
         if (longint'(distance) + 2 > EARLY_LIMIT) begin
-          if (longint'(distance) + 2 - max2(head_latest - at, 0) > EARLY_LIMIT && boundary > head_latest) begin
+          if (longint'(distance) + 2 - max2(latest - at, 0) > EARLY_LIMIT && boundary > latest) begin
             r.fate = FATE_DROP;
             r.cause = CAUSE_EARLY;
+
+            // A crowded frame is counted as late ahead of early
+            if (first_segment && crowded(r) != 0) begin
+              if (crowded(r) == 2) begin
+                r.cause = CAUSE_LATE;
+              end else begin
+                r.fate = FATE_ANY;
+              end
+            end
+            if (!first_segment) begin
+              keep(r, at, at + PREFETCH_MAX, 1);
+            end
             return;
           end
           uncertain = 1;
@@ -824,22 +866,38 @@ package c2c_tb_pkg;
           break;
         end
         at = boundary;
+        first_segment = 0;
         head_latest = max2(head_latest, at + PREFETCH_MAX);
       end
       r.release_edge = decision + DECISION_LEAD;
 
-      // Judge timing against the head wait and the vector before
-      if (decision < head_latest) begin
-        if (next_boundary(decision) <= head_latest) begin
+      // Judge timing against the judgement window and the vector before
+      latest = first_segment ? judge_latest : head_latest;
+      if (decision < latest + 2) begin
+        if (next_boundary(decision) <= latest) begin
           r.fate = FATE_ANY;
+          keep(r, r.link_edge, head_latest + PREFETCH_MAX, 1);
           return;
         end
         uncertain = 1;
       end
+      case (crowded(r))
+        2: begin
+          if (!uncertain) begin
+            r.fate = FATE_DROP;
+            r.cause = CAUSE_LATE;
+            return;
+          end
+        end
+        1: uncertain = 1;
+        default: begin
+        end
+      endcase
       if (decision < judge_start + 10) begin
         if (judge_certain && !uncertain) begin
           r.fate = FATE_DROP;
           r.cause = CAUSE_LATE;
+          keep(r, decision, decision, 1);
           return;
         end
         uncertain = 1;
@@ -849,6 +907,7 @@ package c2c_tb_pkg;
       end
       if (r.override == FATE_ANY) begin
         r.fate = FATE_ANY;
+        keep(r, r.link_edge, decision, 1);
         return;
       end
       if (uncertain || r.override == FATE_MAYBE) begin
@@ -856,8 +915,37 @@ package c2c_tb_pkg;
       end else begin
         r.fate = r.expect_error ? FATE_ERROR : FATE_RELEASE;
       end
+      keep(r, decision, decision, r.fate == FATE_MAYBE);
       judge_start = decision;
       judge_certain = (r.fate != FATE_MAYBE);
+    endfunction
+
+    // The frame that a later one is compared with at its judgement, and when it retires
+    function void keep(vector_record r, longint retire_min, longint retire_max, bit maybe);
+      kept_known = 1;
+      kept_tag = r.tag;
+      kept_retire_min = retire_min;
+      kept_retire_max = retire_max;
+      kept_maybe = maybe;
+      kept_retire.push_back(retire_max);
+      if (kept_retire.size() > KEPT_MAX) begin
+        void'(kept_retire.pop_front());
+      end
+    endfunction
+
+    // A tag less than ten after the last kept one, or before it, is dropped at the
+    // judgement while that frame is not retired: 2 certainly, 1 perhaps, 0 never
+    function int crowded(vector_record r);
+      if (!kept_known || $signed(r.tag - kept_tag) >= 10) begin
+        return 0;
+      end
+      if (!kept_maybe && kept_retire_min > judge_head) begin
+        return 2;
+      end
+      if (kept_retire_max < r.link_edge) begin
+        return 0;
+      end
+      return 1;
     endfunction
 
     // Judge every waiting frame again, after the count model or an offset changed;
@@ -866,6 +954,12 @@ package c2c_tb_pkg;
       judge_start = last_release_edge - DECISION_LEAD;
       judge_certain = 1;
       judge_head = last_release_edge - DECISION_LEAD;
+      kept_retire.delete();
+      kept_known = last_release_edge > -NEVER;
+      kept_tag = last_release_tag;
+      kept_retire_min = last_release_edge - DECISION_LEAD;
+      kept_retire_max = last_release_edge - DECISION_LEAD;
+      kept_maybe = 0;
       foreach (expected[index]) begin
         vector_record r;
         r = expected[index];
@@ -1321,12 +1415,16 @@ package c2c_tb_pkg;
         if (last != (beat == 9)) begin
           fail($sformatf("slice %0d rx_last %0d on beat %0d, edge %0d", slice, last, beat, cycle));
         end
-        if (rx_record != null) begin
+        if (rx_record != null && rx_record.loose) begin
+          rx_record.damaged |= error || data != rx_record.data[beat];
+        end else if (rx_record != null) begin
           if (error != (beat == 9 && rx_record.fate == FATE_ERROR)) begin
+            rx_record.damaged = 1;
             fail($sformatf("slice %0d rx_error %0d on beat %0d of vector %0d, edge %0d", slice, error, beat,
                            rx_record.number, cycle));
           end
           if (rx_record.fate != FATE_ERROR && data != rx_record.data[beat]) begin
+            rx_record.damaged = 1;
             fail($sformatf("slice %0d beat %0d of vector %0d differs at edge %0d", slice, beat, rx_record.number,
                            cycle));
           end
@@ -1396,6 +1494,7 @@ package c2c_tb_pkg;
       r.released = 1;
       r.first_beat_edge = cycle;
       last_release_edge = cycle;
+      last_release_tag = r.tag;
       if (r.send_edge >= measure_from && r.send_edge < measure_to) begin
         if (release_count == 0) begin
           release_first = cycle;
@@ -1727,6 +1826,9 @@ package c2c_tb_pkg;
       judge_start = -NEVER;
       judge_certain = 1;
       judge_head = -NEVER;
+      kept_retire.delete();
+      kept_known = 0;
+      last_release_edge = -NEVER;
     endfunction
 
     // Transmit word reset: buffered frames are dropped, a frame on the PHY is cut
