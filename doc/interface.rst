@@ -172,10 +172,10 @@ other beats.
 The first beat of a frame with tag ``T`` is seen in the core cycle that ends with
 edge ``e1``, where
 
-    ``S(e1 - 3) + 3 + RX_OFFSET = T`` (modulo 2^32).
+    ``S(e1 - 4) + 4 + RX_OFFSET = T`` (modulo 2^32).
 
-The release is decided at edge ``e1 - 3``. Without a sync pulse or ``RX_OFFSET``
-write taking effect between ``e1 - 3`` and ``e1``, this is ``S(e1) + RX_OFFSET = T``.
+The release is decided at edge ``e1 - 4``. Without a sync pulse or ``RX_OFFSET``
+write taking effect between ``e1 - 4`` and ``e1``, this is ``S(e1) + RX_OFFSET = T``.
 A vector whose release was decided before a reload or offset write leaves as
 decided.
 
@@ -292,20 +292,26 @@ register response and vector beat, same cycle      The vector beat goes out; the
                                                    until the run of beats ends; it is never lost.
 access beat with the queue full                    Dropped and counted in ``REG_DROP``; no response.
 access beat inside a vector                        The vector is discarded (``TX_DROP``) and the access is taken.
-two frames whose tags are equal or closer than     The second head's time comes while the first is being sent:
-ten cycles                                         the second is dropped and counted in ``RX_LATE``.
-frame that arrives after its release time          Dropped and counted in ``RX_LATE``.
+two frames whose tags are equal or closer than     The second frame is dropped at its judgement and counted in
+ten cycles                                         ``RX_LATE``, as is a frame whose tag lies before that of the
+                                                   frame kept before it. Frames dropped so cost the frames after
+                                                   them nothing: a frame whose tag is ten or more cycles after
+                                                   that of the frame kept before it is released on time.
+frame that arrives after its release time, or     Dropped and counted in ``RX_LATE``.
+too close to it to be judged and placed
 frame more than 231 cycles ahead                   Dropped and counted in ``RX_EARLY``.
 receive buffer full or closed at word 0            That frame is dropped and counted in ``RX_FULL``.
 transmit buffer full or closed at a first beat     That vector is dropped and counted in ``TX_DROP``.
-sync pulse or ``RX_OFFSET`` write during traffic   Heads are judged against the new count from the cycle it takes
-                                                   effect. A vector already leaving, or decided in the three cycles
-                                                   before, completes. Heads now behind are dropped as late, heads too
-                                                   far ahead as early, the first two in consecutive cycles and then
-                                                   one every four cycles on average. A head due within 4k + 8
-                                                   cycles of the change, with ``k`` the heads ahead of it that are
-                                                   dropped, may be dropped as late too. Every later head is
-                                                   released on time.
+sync pulse or ``RX_OFFSET`` write during traffic   Frames are judged against the new count from the cycle it takes
+                                                   effect, and frames already judged stay dropped or kept. A vector
+                                                   already leaving, or decided in the four cycles before, completes.
+                                                   Kept frames now behind are dropped as late, and those too far
+                                                   ahead as early, as each becomes the head: the two in places
+                                                   within four cycles of the change, and each further one within
+                                                   four cycles of the one before. A kept frame due within 4k + 8
+                                                   cycles of the change, with ``k`` the kept frames ahead of it
+                                                   that are dropped, may be dropped as late too. Every later frame
+                                                   is released on time.
 counter write and counted event, same cycle        The counter is cleared; the event is not counted.
 ``TX_OFFSET`` write during traffic                 Vectors whose first beat is sampled after the write completes
                                                    carry the new offset.

@@ -229,12 +229,14 @@ stage         domain     work
 ============  =========  ===============================================================
 1             rx word    input register at the south pins on the falling edge, held on the
                          rising edge, lane markers
-2             rx word    deskew of up to three words per lane in flops, lock state machine
-3             rx word    idle decision, frame tracking, idle drop, descrambling
+2             rx word    deskew of up to three words per lane in flops, hunt and lane delay
+                         search
+3             rx word    idle decision, frame tracking, idle drop, descrambling, lock
 4 to 6        rx word    RS syndromes, error location, correction
-7             rx word    CRC-32 and header check code
+7             rx word    CRC-32 and header check code, frame check for the lock
 8             rx word    write one word into the receive buffer
-9 and on      core       header prefetch, tag compare, read, 448-to-256 gearbox, stream register
+9 and on      core       header judgement, tag compare, read, 448-to-256 gearbox, stream
+                         register
 ============  =========  ===============================================================
 
 The PHY changes its data on the rising edge of the word clock that it
@@ -257,53 +259,146 @@ needed hold delay on each of the 512 inputs (4,770 hold cells in
 Lock and deskew
 ~~~~~~~~~~~~~~~
 
-After reset the receiver hunts. It watches each lane for a marker that follows a
-word without one (a rising marker), which is the lane's first idle word after a
-frame. When all four lanes show a rising marker within four consecutive words,
-the receiver delays each lane by the number of words by which its rising marker
-came before the latest one (0 to 3 words) and waits for a deskewed idle word.
-The idle word that locks it is at least the second after the aligning word, so
-it is the third of a gap or one of a later gap, and the frames before it are
-not delivered. The receiver is then locked, and the first deskewed word that is
-not idle is word 0 of a frame.
+After reset the receiver hunts. In each lane it looks for a run, the words from
+a falling marker (the lane's first word without a marker after one with) up to
+the next rising marker (its first word with a marker again). Vector data can
+make a frame word look idle, but an idle word never looks like data, so the run
+of a frame can only be shorter than the frame's six words and lies inside
+them. A longer run, from a reset at the far end or from frames back to back, is
+taken as a run of six words at its end.
 
-A hunt that follows a lock lost before its first good header takes falling
-markers instead, a lane's first word without a marker after one with, which is
-word 0 of a frame. The lanes are then delayed by the number of words by which
-their falling markers came before the latest one, the aligning frame is not
-delivered, and the hunt after that takes rising markers again. Vector data can
-make one lane of a frame's last word look idle, with 12 of that lane's 16 bytes
-equal to its idle byte after scrambling. That lane's marker then rises a word
-early, a hunt on rising markers delays the lane by one word too many, and the
-next two headers are bad. The following hunt takes the frame starts, which such
-data does not move. After a receive reset such a link therefore delivers every
-frame from the fifth on when the gap after the first frame holds three or more
-idle words, and from the sixth on when it holds one or two, since the first
-lock then comes in the gap after the second frame. Data that looks idle in a lane of a frame's
-first word misleads only a hunt on falling markers. Data that does both, in
-lanes of the first and the last word of every frame, can keep a link from
-locking. Random data meets the pattern in one lane with negligible probability.
+The hunt ends in the word in which every lane has a run whose rising marker
+came in the last four words. Vector data can bring the rising marker of a run
+of ``n`` words up to ``6 - n`` words early, so the window of such a run is
+``6 - n`` words longer. The window is kept that short so that a lane three
+words late is not paired with its run of the frame before, which a full run
+would otherwise be when frames are one or two idle words apart.
+
+A set of lane delays, 0 to 3 words each with at least one lane at 0, is a
+candidate when the four runs, each delayed by its lane's delay, fit in one
+window of six words. The true delays are always a candidate when the four runs
+belong to one frame. With ordinary data every run
+is six words long, and the true delays are the only candidate.
+
+The first hunt after reset, and every hunt after a lock that has seen a good
+frame, starts from the delays that line up the rising markers. Each lane is
+delayed by the number of words by which its rising marker came before the
+latest one, at most 3. When every rising marker came in the last four words
+these delays are a candidate, and the hunt takes them at once. Otherwise it
+searches from them. A hunt after a lock that was lost before its first good
+frame searches from the candidate below the delays of that lock. It keeps the
+runs seen during that lock, because the lanes have usually passed the end of
+the frame that lost it by then, so it can end at once and lock in the gap
+after the next frame.
+
+The search runs through the delay sets in a fixed order. Lane 0's delay is the
+low digit, and the delays of lanes 1 to 3 form a six-bit number whose bits are,
+from the lowest, bit 0 of the delays of lanes 1, 2 and 3 and then their bit 1.
+The order runs downward through lane 0's delay and then through that number,
+from 0 back to 63, so one lane's delay falls by a word within four steps. A
+step takes two words: the search tests the four delays of lane 0 for one value
+of lanes 1 to 3 in the first and moves on in the second, so it ends within 128
+words. A search that finds no candidate, which happens only with runs of
+different frames, starts the hunt again. The frames that pass during a search
+are not delivered.
+
+Once the delays are set, the receiver waits for a deskewed idle word. The idle
+word that locks it is at least the second after the hunt's end, so it is the
+third of a gap or one of a later gap, and the frames before it are not
+delivered. The receiver is then locked, and the first deskewed word that is not
+idle is word 0 of a frame.
 
 While locked the receiver counts words in frame. At a frame boundary an idle
 word is dropped, and any other word starts a frame. Inside a frame (words 1 to
 5) a deskewed idle word aborts the frame: the frame is discarded, counted in
 ``RX_ABORT``, and the idle is dropped.
 
-Lock is lost when two frames in a row have a bad header word, that is, an
-uncorrectable codeword in word 0, a failed header check code or a kind other
-than 0x01. A lane that slips by a word, or an idle damaged beyond four bytes and
-taken for a frame's first word, puts every later frame out of place, so every
-later header is bad. A single bad header, from errors on the link, does not
-lose lock. The decision is made when the second bad header has been checked,
-about five words after that header entered the receiver; the frame then in
-progress is aborted and counted in ``RX_ABORT``, and the receiver hunts again.
-Lock state is shown in ``STATUS``. An aborted frame counts toward the two only
-when its word 0 is a bad header.
+A frame is good when its header is good, every codeword of words 1 to 5 is
+correct or corrected, and its CRC-32 passes. Lock is lost when two frames in a
+row are bad:
 
-The hunt can lock with a lane one or two words off when a frame cut short by a
-reset at the far end makes the lanes' rising markers come apart. The two-bad-
-header rule then recovers lock, at a cost of up to two ``RX_BAD_HEADER``, one
-``RX_ABORT`` and two ``RX_CORRECTED`` counts for that receive reset.
+* A frame whose header word is bad (an uncorrectable codeword in word 0, a
+  failed header check code or a kind other than 0x01) is always bad.
+* Until the lock has seen its first good frame, a frame with a good header is
+  also bad when words 1 to 5 hold an uncorrectable codeword or its CRC-32
+  fails. Once the lock has seen a good frame, such a frame is released with
+  ``rx_error`` and does not count.
+
+A single bad frame, from errors on the link, does not lose lock, and a good
+frame between two bad ones ends the count. An aborted frame counts toward the
+two only when its word 0 is a bad header. Lock is lost when the second bad
+frame has been checked, about five words after its word 0 entered the receiver
+for a bad header, or after its word 5 for the rest of the frame. The frame then
+in progress is aborted and counted in ``RX_ABORT``, and the receiver hunts
+again. Lock state is shown in ``STATUS``. A lane that slips by a word, or an
+idle damaged beyond four bytes and taken for a frame's first word, puts every
+later frame out of place, so every later header is bad.
+
+Recovery from a wrong alignment
+"""""""""""""""""""""""""""""""
+
+Vector data that makes a lane of a frame's first or last word look idle (12 of
+its 16 bytes equal to the lane's idle byte after scrambling) shortens that
+lane's run, and more than one delay set can then be a candidate. A lane that is
+delayed by a word too many or too few takes each of its words from the wrong
+word of the frame, under the wrong keystream, so the header, a codeword of
+words 1 to 5 or the CRC-32 fails, and the lock is lost before its first good
+frame. The next hunt resumes the search below the failed delays. The true
+delays are a candidate in every hunt, so the search never passes them, and the
+lanes are aligned after at most 174 wrong hunts (there are 175 delay sets with
+a lane at 0), for any vector data within the limits below. Each wrong hunt
+costs the frame that it sees, the frames that pass during its search and before
+its locking idle word, and the two frames that lose its lock.
+
+This bound holds while the runs that a hunt sees belong to one frame. That is
+the case when the frame follows at least eleven idle words, or seven when no
+lane shows fewer than five of its words as data. A lane whose six words all
+look idle shows no run, and a link whose every frame does that cannot lock.
+Vector data can also be built under which a frame passes every check at two
+alignments. No check can tell them apart, and the receiver keeps the first of
+them that it tries. A lock at the true delays that link errors lose before its
+first good frame sends the search past them, and it then comes back to them
+after at most another 174 wrong hunts.
+
+After a receive reset on an idle link with no lane skew, with vectors 14
+cycles apart (one or two idle words between frames), the two cases of such data
+cost one wrong hunt. The first lock comes in the gap after the first frame when
+that gap holds three or more idle words, and in the gap after the second frame
+otherwise. Every vector is then delivered from the frame given below, or one
+frame later with a first gap of one or two idle words.
+
+=================================  ==============================================
+vector data                        result
+=================================  ==============================================
+lane ``a`` of word 0 and lane      The first hunt delays lane ``b`` by a word. The
+``b`` of word 5 look idle,         next two headers are bad, and lock is lost at
+``a`` different from ``b``         the second, whose frame is aborted. Every
+                                   vector from the fifth on is delivered.
+                                   ``RX_BAD_HEADER`` 1, ``RX_ABORT`` 1,
+                                   ``RX_CORRECTED`` 0 or 1.
+lane ``a`` of word 0 and of word   The first hunt delays lane ``a`` by a word.
+5 looks idle                       Word 0 stays whole, and the next two frames
+                                   are released on time with ``rx_error`` and
+                                   wrong data in lane ``a``. Lock is lost when
+                                   the second has been checked, which aborts the
+                                   frame after it. Every vector from the sixth on
+                                   is delivered. ``RX_ERROR`` 2, ``RX_ABORT`` 1,
+                                   ``RX_CORRECTED`` 0 to 2, no
+                                   ``RX_BAD_HEADER``.
+only lane ``b`` of word 5 looks    As the first case.
+idle
+=================================  ==============================================
+
+With lane skew the same data can take a second wrong hunt, and a search can
+then last up to 128 words, about 16 frames 14 cycles apart. Over every skew of
+0 to 3 words per lane, with vectors 14 cycles apart, each case above took at
+most two wrong hunts and delivered every vector from the 25th on at the latest.
+Random data meets the idle pattern in a lane with negligible probability.
+
+The hunt can also lock with a lane one or two words off when a frame cut short
+by a reset at the far end shortens the lanes' runs. The two-bad-frame rule then
+recovers lock, at a cost of up to two ``RX_BAD_HEADER``, one ``RX_ABORT`` and
+two ``RX_CORRECTED`` counts for that receive reset.
 
 A lane alignment check on markers at frame boundaries was considered and
 rejected: a vector whose bytes 4 to 19 are ``a2847b21e1dacad995986da82f3c1e93``
@@ -347,41 +442,68 @@ discarded by returning the local write address to the slot's first word.
 Playout
 ~~~~~~~
 
-The core side keeps the header words of two frames: the oldest unreleased frame
-(the head) and the frame after it. Frame ``k`` of the buffer uses header place
-``k mod 2``. A header word is read as soon as its frame is whole in the buffer,
-a place is free, no other header read is in flight and the read port is not
-taken by a release, so the next frame's header is read while the head waits.
-Each place holds its own header fields, release value and late and early flags,
-recomputed every cycle, and a place that becomes the head brings them along.
-A head is dropped, and counted, when:
+Every frame's header word is read and judged once, in frame order, as soon as
+the frame is whole in the buffer and the read port is free. A frame that fails
+the judgement is dropped there and then, and counted. A frame that passes is
+kept. The core side holds the header fields of the kept frames in two places,
+the oldest kept frame not yet retired (the head) and the one after it, and a
+queue of up to eight further kept frames by slot. A kept frame that finds the
+queue empty and a place free enters the place at its judgement. Any other
+kept frame waits in the queue, and its header word is read again into the first
+place that comes free. Judgement stops while the queue is full.
+
+A frame is judged at edge ``J``, four cycles after its header read, with
+
+    ``d = (tag - RX_OFFSET - 4 - S(J)) mod 2^32``,
+
+where ``S`` is the slice's schedule count defined under Schedule counter, taken
+from the cycle before ``J`` and advanced by one. It is dropped, in this order of
+priority, when:
+
+=======================================================================  ===================
+condition at the judgement                                               counter
+=======================================================================  ===================
+a codeword of word 0 is uncorrectable, the header check code fails, or   ``RX_BAD_HEADER``
+the kind is not 0x01
+its release time has passed or is too close (``d`` from 2^31 to          ``RX_LATE``
+2^32 - 1, or 0)
+its tag is less than ten after the tag of the last kept frame, or        ``RX_LATE``
+before it, while that frame is not yet retired, or less than ten after
+the tag of a vector whose words are still being read
+its release time is more than 231 cycles ahead (``d + 2`` from 232 to    ``RX_EARLY``
+2^31 - 1)
+=======================================================================  ===================
+
+Tags are compared modulo 2^32 as release times are, and a tag less than ten
+after the last kept or released one would come due while that vector is sent. Because the
+comparison is between tags, a later sync pulse or ``RX_OFFSET`` write does not
+change it. A frame whose sequence number is not one more than that of the
+previous good header is still judged as above, and counted in ``RX_GAP``.
+
+The release is decided four cycles ahead of its first beat. At each core edge
+``D`` the head's place computes ``d`` as above with ``S(D)``. The head is
+released when ``d`` is zero, and its first beat is seen in the cycle that ends
+with edge ``e1 = D + 4``. Without a sync pulse or ``RX_OFFSET`` write in those
+four cycles, ``S(e1) + RX_OFFSET = tag``. A reload or an offset write that
+takes effect within them does not stop a decided release. Its ten beats then
+leave on consecutive cycles. A head is still dropped at its decision, and
+counted, when:
 
 ==============================================================  ===================
-condition                                                       counter
+condition at the head                                           counter
 ==============================================================  ===================
-a codeword of word 0 is uncorrectable, the header check code     ``RX_BAD_HEADER``
-fails, or the kind is not 0x01
-its release time has passed (``d`` from 2^31 to 2^32 - 1)        ``RX_LATE``
 its release decision comes while a vector is being sent         ``RX_LATE``
+its release time has passed (``d`` from 2^31 to 2^32 - 1)        ``RX_LATE``
 its release time is more than 231 cycles ahead (``d + 2`` from   ``RX_EARLY``
 232 to 2^31 - 1)
 ==============================================================  ===================
 
-The release is decided three cycles ahead of its first beat. At a core edge
-``D`` the playout computes
-
-    ``d = (tag - RX_OFFSET - 3 - S(D)) mod 2^32``,
-
-with ``S`` the slice's schedule count defined under Schedule counter. A good head
-is released when ``d`` is zero, and its first beat is seen in the cycle that
-ends with edge ``e1 = D + 3``. Without a sync pulse or ``RX_OFFSET`` write in
-those three cycles, ``S(e1) + RX_OFFSET = tag``. A reload or an offset write that
-takes effect within them does not stop a decided release. Its ten beats then
-leave on consecutive cycles. The late and early flags are taken from the
-difference of two cycles before, so the early bound is met when ``d + 2``
-exceeds 231, and a head whose ``d`` has passed zero is late. A head
-whose sequence number is not one more than that of the previous good header
-is still released, and counted in ``RX_GAP``.
+After the judgement these arise only from a sync pulse or an ``RX_OFFSET``
+write, or for a frame kept too close to its time to be placed. The head's late
+and early flags are taken from the difference of two cycles before, and are
+ignored until the place's release value has been valid for two cycles, so
+that a stale difference never drops a new head. A write to ``RX_OFFSET``
+reaches the held release values one cycle after the write.
 
 The limit of 231 cycles is the reach of a full buffer: 21 frames at one frame
 per 11 cycles. A legal schedule never puts the head further ahead, and a
@@ -393,43 +515,39 @@ all eight receive macros are decided in one cycle, with a read-enable and
 address register beside each macro. Beside the equality, off that path, a
 registered modular difference gives the late and early flags.
 
-A frame with a CRC-32 error or an uncorrectable codeword in words 1 to 5 is
-released on time. ``rx_error`` is then high on its last beat.
+A released frame is read again from word 0, in the decision cycle, and words
+1 to 5 follow in the first, third, fourth, sixth and eighth cycles after it, so
+the gearbox holds no header. A frame with a CRC-32 error or an uncorrectable
+codeword in words 1 to 5 is released on time. ``rx_error`` is then high on its
+last beat.
 
-In one cycle the decisions on a head take this priority: a bad header, then the
-equality (a release, or a drop as late when a vector is being sent), then the
-late flag, then the early flag. The late and early flags come from the
-difference registered in the previous cycle, and are ignored until the place's
-held release value has been valid for one cycle, so that a stale difference
-never drops a new head. A write to ``RX_OFFSET`` reaches the held release values
-one cycle after the write.
-
-Counted from the cycle of its header read, a frame can be dropped for a bad
-header from the fourth cycle, released from the fifth, and dropped as late or
-early from the seventh. When a head retires at edge ``X``, the next frame
-becomes the head at once:
+Counted from the cycle of its header read, a frame is judged in the fourth
+cycle, and a kept frame that enters a place at its judgement can be released
+from the fifth. A frame read again from the queue can be released from the
+fifth cycle after that read. Judgements are at least five cycles apart, and a
+frame arrives at most every 10.7 core cycles (six words at 830.08 MHz), so
+judgement keeps pace with the link while the port is shared with a vector
+being sent. When a head retires at edge ``X``:
 
 ==============================  ====================================================
-the head at ``X`` was           earliest decision on the next head
+the head at ``X`` was           earliest decision on the next kept frame
 ==============================  ====================================================
 released                        release at ``X + 10``, when the last word of the
                                 vector has been read; a drop as late before that
-dropped (bad header, late,      release or drop at ``X + 1``
-early, or while a vector is
-being sent)
+dropped as late or early        release or drop at ``X + 1``
 ==============================  ====================================================
 
-provided that the next header was read long enough before (the cycles above).
-The place freed at ``X`` takes the following frame's header, read at ``X + 1``
-at the earliest, so a run of heads that are all dropped as late or early goes
-at two in consecutive cycles and then one every four cycles on average. A tag
-ten or more cycles after the last released vector is therefore released on
-time whatever was dropped between them, since the next header was read while
-the vector before was being sent.
+provided that the next kept frame was judged or read again early enough (the
+cycles above). Frames dropped at their judgement never reach a place, so they
+cost the heads after them nothing. A kept frame whose tag is ten or more cycles
+after that of the kept frame before it is therefore released on time, whatever
+was dropped between them, as long as it was judged before the vector before it
+was released.
 
-The read count that crosses to the writer advances when a dropped head is
-retired, or after the last word of a released vector has been read, never at the
-release decision, so the writer cannot reuse a slot that is still being read.
+The read count that crosses to the writer advances over every frame older than
+the oldest kept frame not yet retired, one frame a cycle, and never past a
+released vector whose last word has not been read, so the writer cannot reuse a
+slot that is still being read.
 
 Transmit path
 -------------
@@ -1353,7 +1471,7 @@ streamed to GDS and run through the whole sign-off from that RTL, and the
 bench covered 100% of its lines and branches. From there on an RTL change
 needs a reason from a report, a review finding or a failing test.
 
-Three changes have been made since. Commit ``522343c`` samples the receive word
+Eight changes have been made since. Commit ``522343c`` samples the receive word
 at the pins on the falling edge of the word clock (see Receive path). Its
 reason is the routed run ``route-5``, which carried 4,770 hold cells, almost
 all on the 512 receive inputs, behind the rising-edge capture. ``route-6``,
@@ -1395,6 +1513,32 @@ blocks cycle for cycle as before in functional mode: the locked bench of
 release 2.0 passes unchanged on the slice, ``c2c_top`` and ``c2c_top8``.
 The scan chains, their lengths and the shift patterns change with the new
 layout, as after every layout run.
+
+Commits ``8afb143`` and ``c4f7657`` repaired the receive path. The first kept
+the headers of two frames in the playout, because a vector on time behind a
+dropped head was lost. The second holds the falling-edge input word on the
+rising edge before any logic, because a receive word clock whose high phase
+lasts 40% of its period left the paths from the input register less than half
+a period, and it made a hunt whose lock was lost before its first good header
+take the lanes' falling markers, because vector data that looks idle in a lane
+of a frame's last word kept a link from locking.
+
+Three changes follow them. Commit ``5ff88e9`` judges every frame once, at its
+header read (see Playout), because behind three or more dropped heads a vector
+on time was still lost, and a ``TX_OFFSET`` lowered during traffic lost the
+first vector ten or more cycles after the last one with the old offset.
+Commit ``e8ab16d`` aligns the lanes by a search over the delays that fit every
+lane's run of frame words and counts a frame with a bad body as bad until the
+lock's first good frame (see Lock and deskew), because vector data that looks
+idle in lanes of both the first and the last word of every frame kept a link
+from locking, or held it with a lane a word late and every vector damaged.
+Commit ``0486f51`` lets flop-to-flop banks hold alternate polarities, so that
+each register takes the one before it from the scan flops' only, inverted,
+output, because the receive repairs had taken the routed slice to 63.15% of
+its core against the requirements' 62% (``route-23``). It removes 3,171
+inverters from the slice and changes no port. The bench as it stood before
+these three passes unchanged on them, and so does the bench with its new cases
+for the first two.
 
 The outlines at freeze, which miss the die-area goals of 21,700 um2 and
 152,000 um2, were:
