@@ -318,6 +318,84 @@ read only the requirements and the specification (G5 to G13).
      - None. Each event is a one-bit register, so a counter rises by at most one a cycle. The section says so.
      - the bench's registers run
 
+Receive path
+------------
+
+The receive path's architecture changed twice after release 2.1: the playout
+now judges every frame once at its header read, and the lane hunt searches the
+lane delays that fit every lane's run of frame words. The changed sections
+(specification: Receive path, Lock and deskew, Receive buffer, Playout;
+interface: Receive stream, Transmit stream, Where requests meet) had one
+review by a reviewer who had no part in the change and read only the
+requirements, the specification and the interface document. It found no case
+in which a legal vector is lost or released at the wrong cycle. The documents
+carry the fixes named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Clock gating still says that a vector takes exactly six reads of the receive buffer and that the gearbox keeps each place's header word, while Playout reads word 0 at the judgement and again at the release, and once more for a frame that waited in the queue. The read-port duty and the power figures built on six reads no longer hold.
+     - moderate
+     - State the reads under the new playout in Clock gating and in its bank table, measured on the repaired RTL.
+     - ``duty-3``; the slice's power at the streaming window in the sign-off run of the present layout
+   * - R2
+     - The interface drops any frame whose tag lies before that of the frame kept before it, the specification only while that frame waits or is being sent. After a sync pulse that moves the count back, frames of the new schedule are released by the specification and dropped by the interface.
+     - moderate
+     - Give the interface the specification's condition.
+     - ``test=sync`` (reloads with kept frames, and ``tx_offset_drop``)
+   * - R3
+     - The early rule at the judgement was written as ``d + 2`` from 232, the form of the head's flags, whose difference is two cycles old. At the judgement ``d`` is fresh, so frames with ``d`` of 230 and 231 are dropped, which "more than 231 cycles ahead" does not say. "Due" in the 4k + 8 rule names no edge.
+     - moderate
+     - State the judgement's early rule on the fresh ``d`` (230 and more, a first beat more than 233 cycles ahead) and the 4k + 8 rule on the release decision.
+     - no legal frame is affected: one that arrives 231 cycles ahead is judged with ``d`` below 224. ``test=frames`` (early heads at y = 18)
+   * - R4
+     - The backlog figures, runs of 39 with three words of skew and 51 without, imply that the skew costs about 8 cycles, where three words are 5.33.
+     - moderate
+     - The figures are measured over the word clocks' phases on the repaired RTL: 40 and 48, eight vectors or 5.3 cycles apart.
+     - ``backlog-1``
+   * - R5
+     - The transmit stream is said to fill above one vector every 11 cycles, but the link carries a frame every 10.66 cycles, and the receive stream's condition of 96 cycles leaves out the run limit.
+     - moderate
+     - The threshold is one vector every 10.66 cycles, and the receive stream's condition names the run limit.
+     - ``test=workload`` (11.000 cycles a vector, nothing dropped)
+   * - R6
+     - A frame judged at the edge at which a sync pulse takes effect uses the count of the cycle before, advanced by one, so the interface's "from the cycle it takes effect" is a cycle early.
+     - minor
+     - The interface says from the cycle after.
+     - ``test=sync``
+   * - R7
+     - The counters ``RX_LATE``, ``RX_EARLY`` and ``RX_BAD_HEADER`` are described as head drops, though most drops now come at the judgement.
+     - minor
+     - Describe them as frame drops.
+     - ``test=frames`` (``playout_heads`` checks all three counters)
+   * - R8
+     - The retirement table gives the next release at X + 10 because the last word has been read then, but it is read at X + 8.
+     - minor
+     - State that the decision is armed again a cycle after the last read, and a decision before X + 10 is a drop as late.
+     - ``test=frames`` (``playout_gap``: C released at y = 10)
+   * - R9
+     - The order in which the read port serves a release, the read-out, a read into a freed place and a judgement read is not stated, and the drop rate after a sync pulse depends on it.
+     - minor
+     - State the order and the earliest read into a freed place.
+     - ``test=sync`` (``offset_drop``: the 4k + 8 window)
+   * - R10
+     - "A run lies inside its frame" is false for frames back to back, where a long run taken at its end can span two frames.
+     - minor
+     - Say that it holds for a frame that follows an idle word. The bound of 174 wrong hunts already asks for idle words before the frame.
+     - ``test=lockloss``
+   * - R11
+     - The documents do not say what a receive reset does to a vector that has been decided but has not put out its first beat, nor that the places and the queue are cleared.
+     - minor
+     - A decided vector is read out and leaves whole, and the places and the queue are cleared with the buffer.
+     - ``test=reset_rx`` and the receive reset sweep
+
 Results
 -------
 

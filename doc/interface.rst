@@ -152,7 +152,7 @@ Other bits are ignored.
 
 The link carries one frame per six PHY words, 10.66 core cycles. Vectors may
 start every 10 cycles for a while, but a sustained rate above one vector every
-11 cycles fills the transmit buffer (10 frames), after which vectors are dropped
+10.66 cycles fills the transmit buffer (10 frames), after which vectors are dropped
 and counted in ``TX_DROP``. Each vector that starts 10 cycles after the one
 before adds 0.66 cycles to the link's backlog, which ``TX_OFFSET - RX_OFFSET``
 must cover: 96 cycles cover a run of 40 with lane skew up to three words, and
@@ -183,7 +183,8 @@ With no sync pulse in between, a vector sampled at edge ``e0`` on one slice's
 transmit stream therefore leaves the receiving slice at
 ``e1 = e0 + TX_OFFSET - RX_OFFSET``, provided it arrives in time. It arrives in
 time if ``TX_OFFSET - RX_OFFSET`` is at least 96 cycles, with lane skew up to
-three words and idle words as the sender inserts them.
+three words and idle words as the sender inserts them, unless it ends a longer
+run of vectors 10 cycles apart than the Transmit stream section gives.
 
 A register response is one beat with ``rx_valid`` and ``rx_reg`` high, in a cycle
 with no vector beat:
@@ -245,9 +246,10 @@ offset   name                 access  reset    function
 0x001    ``TX_OFFSET``        RW      0        transmit tag offset
 0x002    ``STATUS``           RO      0        bit 0: receiver locked; bit 1: receive buffer open;
                                                bit 2: transmit buffer open
-0x010    ``RX_LATE``          RC      0        heads dropped as late, or released while busy
-0x011    ``RX_EARLY``         RC      0        heads dropped as more than 231 cycles ahead
-0x012    ``RX_BAD_HEADER``    RC      0        heads dropped for a bad header word
+0x010    ``RX_LATE``          RC      0        frames dropped as late, too close behind the frame
+                                               kept before them, or due while a vector is sent
+0x011    ``RX_EARLY``         RC      0        frames dropped as more than 231 cycles ahead
+0x012    ``RX_BAD_HEADER``    RC      0        frames dropped for a bad header word
 0x013    ``RX_FULL``          RC      0        frames dropped because the receive buffer was full
                                                or closed
 0x014    ``RX_ABORT``         RC      0        frames cut by an idle word or by lock loss (a frame
@@ -294,7 +296,8 @@ access beat with the queue full                    Dropped and counted in ``REG_
 access beat inside a vector                        The vector is discarded (``TX_DROP``) and the access is taken.
 two frames whose tags are equal or closer than     The second frame is dropped at its judgement and counted in
 ten cycles                                         ``RX_LATE``, as is a frame whose tag lies before that of the
-                                                   frame kept before it. Frames dropped so cost the frames after
+                                                   frame kept before it while that frame waits or is being sent.
+                                                   Frames dropped so cost the frames after
                                                    them nothing: a frame whose tag is ten or more cycles after
                                                    that of the frame kept before it is released on time.
 frame that arrives after its release time, or     Dropped and counted in ``RX_LATE``.
@@ -302,14 +305,15 @@ too close to it to be judged and placed
 frame more than 231 cycles ahead                   Dropped and counted in ``RX_EARLY``.
 receive buffer full or closed at word 0            That frame is dropped and counted in ``RX_FULL``.
 transmit buffer full or closed at a first beat     That vector is dropped and counted in ``TX_DROP``.
-sync pulse or ``RX_OFFSET`` write during traffic   Frames are judged against the new count from the cycle it takes
-                                                   effect, and frames already judged stay dropped or kept. A vector
+sync pulse or ``RX_OFFSET`` write during traffic   Frames are judged against the new count from the cycle after it
+                                                   takes effect, and frames already judged stay dropped or kept. A vector
                                                    already leaving, or decided in the four cycles before, completes.
                                                    Kept frames now behind are dropped as late, and those too far
                                                    ahead as early, as each becomes the head: the two in places
                                                    within four cycles of the change, and each further one within
-                                                   four cycles of the one before. A kept frame due within 4k + 8
-                                                   cycles of the change, with ``k`` the kept frames ahead of it
+                                                   four cycles of the one before. A kept frame whose release is
+                                                   decided within 4k + 8 cycles of the change, with ``k`` the kept
+                                                   frames ahead of it
                                                    that are dropped, may be dropped as late too. Every later frame
                                                    is released on time.
 counter write and counted event, same cycle        The counter is cleared; the event is not counted.

@@ -263,9 +263,10 @@ After reset the receiver hunts. In each lane it looks for a run, the words from
 a falling marker (the lane's first word without a marker after one with) up to
 the next rising marker (its first word with a marker again). Vector data can
 make a frame word look idle, but an idle word never looks like data, so the run
-of a frame can only be shorter than the frame's six words and lies inside
-them. A longer run, from a reset at the far end or from frames back to back, is
-taken as a run of six words at its end.
+of a frame that follows an idle word can only be shorter than the frame's six
+words and lies inside them. A longer run, from a reset at the far end or from
+frames back to back, is taken as a run of six words at its end, which then
+need not be one frame's words.
 
 The hunt ends in the word in which every lane has a run whose rising marker
 came in the last four words. Vector data can bring the rising marker of a run
@@ -470,8 +471,8 @@ its release time has passed or is too close (``d`` from 2^31 to          ``RX_LA
 its tag is less than ten after the tag of the last kept frame, or        ``RX_LATE``
 before it, while that frame is not yet retired, or less than ten after
 the tag of a vector whose words are still being read
-its release time is more than 231 cycles ahead (``d + 2`` from 232 to    ``RX_EARLY``
-2^31 - 1)
+its release time is more than 229 cycles ahead (``d`` from 230 to        ``RX_EARLY``
+2^31 - 1), which puts its first beat more than 233 cycles ahead
 =======================================================================  ===================
 
 Tags are compared modulo 2^32 as release times are, and a tag less than ten
@@ -532,13 +533,17 @@ being sent. When a head retires at edge ``X``:
 ==============================  ====================================================
 the head at ``X`` was           earliest decision on the next kept frame
 ==============================  ====================================================
-released                        release at ``X + 10``, when the last word of the
-                                vector has been read; a drop as late before that
+released                        release at ``X + 10``: the last word is read at
+                                ``X + 8`` and the decision is armed a cycle after
+                                it; a decision before that is a drop as late
 dropped as late or early        release or drop at ``X + 1``
 ==============================  ====================================================
 
 provided that the next kept frame was judged or read again early enough (the
-cycles above). Frames dropped at their judgement never reach a place, so they
+cycles above). The read port serves, in this order, a release decision, the
+read-out of a released vector, a read into a freed place and a judgement read,
+and a read that meets a release decision loses the port and is made again. A
+place freed at ``X`` is read into at ``X + 1`` at the earliest. Frames dropped at their judgement never reach a place, so they
 cost the heads after them nothing. A kept frame whose tag is ten or more cycles
 after that of the kept frame before it is therefore released on time, whatever
 was dropped between them, as long as it was judged before the vector before it
@@ -743,8 +748,9 @@ reset alone             effect
                          reopens at a frame boundary once both sides show reset done. Register
                          values return to their reset values.
 ``phy<k>_rx_rst_n``      The receiver returns to hunting. A frame in progress is discarded, and every
-                         frame in the receive buffer that has not started to leave is dropped. A
-                         vector already leaving on the receive stream completes.
+                         frame in the receive buffer whose release has not been decided is dropped,
+                         the playout's places and queue with it. A vector whose release was decided
+                         is read out and leaves on the receive stream whole.
 ``phy<k>_tx_rst_n``      The sender drives idle words. Every frame in the transmit buffer is dropped
                          without a count, including one in progress on the PHY, which is cut. The receiver at the
                          far end aborts that frame. Vectors arriving on the transmit stream are
@@ -1283,15 +1289,17 @@ buffer's write enable opens. The receive buffer's (71 flops a macro) and the
 read address registers of both buffers (7 and 6 flops) are left
 free-running.
 
-A vector takes exactly six reads of the receive buffer: the header
-prefetch of word 0, then words 1 to 5 in release steps 0, 2, 3, 5 and 7
-(``duty-1``: 288 reads for 48 vectors, 48 of them prefetches). The gearbox
-keeps bytes 12 to 55 of the prefetched header word of each header place,
-which stand in for word 0 in beats 0 and 1, so word 0 is never read a second
-time. A seventh read
-would cost about 0.6 mW at the workload (2.69 pJ x 1.475 GHz x 48 reads in
-2,493 cycles x 8 macros), and about 2.9 mW while vectors stream. Each frame takes six writes of each
-buffer and six reads of the transmit buffer.
+At the workload a vector takes eight reads of the receive buffer: word 0 at
+its judgement, word 0 again into a place, because at the workload's offset
+every kept frame waits in the queue behind two placed ones, word 0 once more
+in its release decision cycle, and words 1 to 5 in release steps 1, 3, 4, 6
+and 8 (``duty-3``: 382 reads for 48 vectors, 48 of them judgements and 46
+into places). The gearbox holds no header word. The two reads beyond the six
+that a release needs cost about 1.2 mW at the workload (2.69 pJ x 1.475 GHz x
+96 reads in 3,486 cycles x 8 macros) and about 5.8 mW while vectors stream.
+Holding the tags of the queued frames would save the read into a place for
+256 more flops. Each frame takes six writes of each buffer and six reads of
+the transmit buffer.
 
 Register banks
 ~~~~~~~~~~~~~~
@@ -1306,33 +1314,32 @@ because the gate's clock arrives ahead of the flops' by the delay of the
 gate and its tree. Where the exact load of a bank passes through a deep
 compare, the gate takes a wider enable made of registers and the flops keep
 their load condition inside. The duty is the share of cycles in which the
-bank's load is on at the workload (``duty-1``).
+bank's load is on at the workload (``duty-3``).
 
 ===============  ============================  ======  =====  ========================================================================  ==============
 unit             registers                     flops   clock  gate enable                                                               duty
 ===============  ============================  ======  =====  ========================================================================  ==============
-receive buffer   write port of each macro (8)  macro   rx     ``we_q``                                                                  20.60%
-receive buffer   read port of each macro (8)   macro   core   ``re_q``                                                                  11.55%
-transmit buffer  write port of each macro (8)  macro   core   ``write_enable``                                                          11.55%
-transmit buffer  read port of each macro (8)   macro   tx     ``read_enable``                                                           20.60%
-transmit buffer  write address and data (8)    70      core   ``we``                                                                    11.55%
-gearbox          ``header`` of each place (2)  352     core   ``header_capture`` into that place                                        1.93%
-gearbox          ``newest``                    448     core   ``capture``                                                               9.63%
-gearbox          ``older``                     448     core   ``shift``                                                                 7.70%
-playout          header fields of each place   53      core   ``header_capture`` into that place                                        1.93%
-playout          head count, base and word 1   19      core   reset, not open, ``armed``, ``blocked``, a dropped head (registers only)  1.97%
-playout          release count and base        12      core   ``armed`` (covers ``release_now``)                                        1.93%
-playout          last sequence number          9       core   reset or a checked good header                                            1.93%
-transmit framer  ``partial``, seven segments   416     core   a beat that writes the segment                                            3.85 to 11.55%
-transmit framer  ``crc``                       32      core   ``beat_valid``                                                            19.25%
-transmit framer  message word and index        451     core   ``emit`` or ``tail``                                                      11.55%
-transmit input   beat tag and sequence         40      core   ``admit``                                                                 1.93%
-transmit input   ``sequence_number``           8       core   reset or ``admit``                                                        1.93%
-check            ``crc``                       32      rx     ``in_valid``                                                              20.60%
-ring node        response data                 58      core   ``response_data``                                                         0.56%
-ring node        queue head, queue tail        57, 57  core   a pop or a push into that entry                                           1.12%, 0
+receive buffer   write port of each macro (8)  macro   rx     ``we_q``                                                                  14.73%
+receive buffer   read port of each macro (8)   macro   core   ``re_q``                                                                  10.96%
+transmit buffer  write port of each macro (8)  macro   core   ``write_enable``                                                          8.26%
+transmit buffer  read port of each macro (8)   macro   tx     ``read_enable``                                                           14.72%
+transmit buffer  write address and data (8)    70      core   ``we``                                                                    8.26%
+gearbox          ``newest`` and ``older_n``    896     core   ``capture``                                                               8.26%
+playout          judged header fields          53      core   ``judge_reading``                                                         1.38%
+playout          tag of each place (2)         32      core   a read into that place, or a kept frame placed at its judgement           0.69%
+playout          queue entries (8)             12      core   a push into that entry                                                    1.32% in all
+playout          release count, base and tag   44      core   ``armed`` (covers ``release_now``)                                        1.38%
+playout          last sequence number          9       core   reset or a judged good header                                             1.38%
+transmit framer  ``partial``, seven segments   416     core   a beat that writes the segment                                            2.75 to 8.26%
+transmit framer  ``crc``                       32      core   ``beat_valid``                                                            13.77%
+transmit framer  message word and index        451     core   ``emit`` or ``tail``                                                      8.26%
+transmit input   beat tag and sequence         40      core   ``admit``                                                                 1.38%
+transmit input   ``sequence_number``           8       core   reset or ``admit``                                                        1.38%
+check            ``crc``                       32      rx     ``in_valid``                                                              14.73%
+ring node        response data                 58      core   ``response_data``                                                         0.40%
+ring node        queue head, queue tail        57, 57  core   a pop or a push into that entry                                           0.80%, 0
 registers        event counters (10)           16      core   reset, a clearing write, or an event below 0xFFFF                         0
-registers        offsets                       64      core   reset or a write to either offset                                         0.08%
+registers        offsets                       64      core   reset or a write to either offset                                         0.06%
 ===============  ============================  ======  =====  ========================================================================  ==============
 
 The release bank's enable is ``armed``, a register set while the head's
@@ -1340,11 +1347,9 @@ release value is held and no read is under way, and a release is
 ``release_now = due && armed``, where ``due`` is the equality of the count
 and the release value. A busy drop is ``due && blocked``, with ``blocked``
 the register set in the same cycle as ``armed`` would be but with a read
-under way. So every load of the release bank happens with its gate open, and
-so does every retirement of the head, by release, busy drop, late or early
-drop, or bad header, which the head bank's enable names one by one. Both
-gates are open for every cycle in which a head waits, not only in the cycle
-of its release, so the duty of their enables is higher than that of the
+under way. So every load of the release bank happens with its gate open.
+The gate is open in every cycle in which an armed head waits, not only in the
+cycle of its release, so the duty of its enable is higher than that of the
 loads in the table.
 
 The message word and index of the transmit framer have no reset, before

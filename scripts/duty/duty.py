@@ -238,7 +238,7 @@ def main():
     for label, numerator, denominator in (
             ("receive buffer reads per released vector", ("c2c_rx_playout", "buffer reads"),
              ("c2c_rx_stream", "vectors released")),
-            ("header prefetch reads per released vector", ("c2c_rx_playout", "header prefetch"),
+            ("header judgement reads per released vector", ("c2c_rx_playout", "header judgement"),
              ("c2c_rx_stream", "vectors released")),
             ("release and scheduled reads per released vector", None, ("c2c_rx_stream", "vectors released")),
             ("receive buffer writes per published frame", ("c2c_rx_writer", "buffer writes"),
