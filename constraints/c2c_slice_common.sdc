@@ -97,16 +97,18 @@ set_false_path -hold -from [get_ports {slice_id[*] slice_position[*]}]
 
 # Reset inputs assert asynchronously into the reset synchronizers and
 # their release is resynchronized, so the wire keeps a bound of one
-# period of the clock that it resets
-set_max_delay $core_period -from [get_ports core_rst_n]
+# period of the clock that it resets. The bound leaves out clock latency,
+# as the blocks' bound does, so that the slice's share of it is the same
+# here, at the top and in flat timing.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Hold has no meaning on an asynchronous assertion
 set_false_path -hold -from [get_ports core_rst_n]
 # Receive word reset, bounded as the core reset
-set_max_delay $word_period -from [get_ports phy_rx_rst_n]
+set_max_delay $word_period -ignore_clock_latency -from [get_ports phy_rx_rst_n]
 # Hold has no meaning on an asynchronous assertion
 set_false_path -hold -from [get_ports phy_rx_rst_n]
 # Transmit word reset, bounded as the core reset
-set_max_delay $word_period -from [get_ports phy_tx_rst_n]
+set_max_delay $word_period -ignore_clock_latency -from [get_ports phy_tx_rst_n]
 # Hold has no meaning on an asynchronous assertion
 set_false_path -hold -from [get_ports phy_tx_rst_n]
 

@@ -76,13 +76,10 @@ set ::clock_tree_built 0
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 
-# Take out what a timing view leaves to the level that reads it: the
-# design's derates (those of single cells stay), uncertainty, port delays
-# and loads
-foreach side {early late} {
-  set_timing_derate -$side 1.0 -cell_delay
-  set_timing_derate -$side 1.0 -net_delay
-}
+# Take out what a timing view leaves to the level that reads it:
+# uncertainty, port delays and loads. The design's derates stay for the
+# input checks, which the views carry with them, and are taken out for the
+# output arcs below.
 # A block with hardened parts keeps their register files' 10% derates,
 # which the part's own constraints set inside it, as flat timing does
 if {$views_part ne ""} {
@@ -174,7 +171,13 @@ foreach port $data_inputs {
 set timed [dict size $timed_ports]
 puts "check-views: [llength $data_inputs] inputs, $timed with timed paths, [expr {[clock seconds] - $start}] s"
 
-# Clock to output, earliest and latest, from each clock edge
+# Clock to output, earliest and latest, from each clock edge, without the
+# design's derates (those of single cells stay), which the reading level
+# puts on these arcs
+foreach side {early late} {
+  set_timing_derate -$side 1.0 -cell_delay
+  set_timing_derate -$side 1.0 -net_delay
+}
 set clock_edges {}
 foreach clock [all_clocks] {
   lassign [$clock waveform] rise_time fall_time

@@ -56,6 +56,7 @@ source flow/top/libs.tcl
 read_db $placed_db
 set scan_en_free 1
 read_sdc $design_sdc
+bound_slice_resets
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M6
 set block [ord::get_db_block]

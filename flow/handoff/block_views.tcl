@@ -53,20 +53,14 @@ foreach instance $view_slices {
 with_output_to_variable annotation {report_parasitic_annotation}
 puts "views: parasitics: [string trim $annotation]"
 
-# Read the constraints without port drivers and with the built tree
+# Read the constraints without port drivers and with the built tree. Their
+# 5% derates stay, as in the slice's views: the delay arcs come out without
+# them and the reading level derates those again, but its derates never
+# reach a check arc, so the input checks keep the block's own variation.
 set port_drivers 0
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-
-# Leave on-chip variation to the level that reads the view, which derates
-# the block's arcs again, as the slice's views do: with the top's 5% in
-# them the block's Liberty asked about 16 ps more than flat timing on the
-# PHY inputs at SS.
-foreach side {early late} {
-  set_timing_derate -$side 1.0 -cell_delay
-  set_timing_derate -$side 1.0 -net_delay
-}
 
 # Add the slices' register file derates, which the top's constraints do not
 # hold, as flat timing does. They stand in for the corners that these

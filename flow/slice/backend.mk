@@ -62,9 +62,10 @@ $(SLICE_DIR)/c2c_slice_fast.lib: $(SLICE_DIR)/views.md5
 $(SLICE_DIR)/c2c_slice_typical.lib: $(SLICE_DIR)/views.md5
 	$(SLICE_ENV) KIT_CORNER=TT $(call pnr_stage,flow/slice/views.tcl,$(SLICE_DIR)/views_typical.log)
 
-# Each view's session also writes the slices' mean core clock arrival
-$(SLICE_DIR)/core_clk_latency_slow.txt: $(SLICE_DIR)/c2c_slice_slow.lib
-$(SLICE_DIR)/core_clk_latency_fast.txt: $(SLICE_DIR)/c2c_slice_fast.lib
+# Each view's session also writes the slices' mean core clock arrival and
+# the clock insertion of the reset synchronizers
+$(SLICE_DIR)/core_clk_latency_slow.txt $(SLICE_DIR)/reset_insertion_slow.txt: $(SLICE_DIR)/c2c_slice_slow.lib
+$(SLICE_DIR)/core_clk_latency_fast.txt $(SLICE_DIR)/reset_insertion_fast.txt: $(SLICE_DIR)/c2c_slice_fast.lib
 
 .PHONY: slice-final
 slice-final: $(SLICE_DIR)/6_final.def $(SLICE_DIR)/c2c_slice_slow.lib $(SLICE_DIR)/c2c_slice_fast.lib \

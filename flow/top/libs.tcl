@@ -50,3 +50,44 @@ set slice_latency_fast [expr {[info exists ::env(TOP_SLICE_LATENCY_FAST)] ? $::e
 # stand-in for the slice's tree root at each tap.
 set tap_standin BUFx4_ASAP7_75t_R
 set tap_standin_above 100.0
+
+# Early clock insertion of the slices' reset synchronizers at SS, from the
+# views stage, one reset input a line
+set slice_reset_file [expr {[info exists ::env(TOP_SLICE_RESETS)] ? $::env(TOP_SLICE_RESETS) :
+  [file join [file dirname $::env(TOP_SLICE_LIB)] reset_insertion_slow.txt]}]
+
+# Tighten the reset bounds by that insertion. The block's bound from a
+# reset port leaves out clock latency, but a slice view takes its reset
+# pin's arc against the slice's clock pin and so counts the synchronizers'
+# insertion as time in hand (260 to 280 ps at SS). Without this the top gave
+# the core reset's wire up to 940 ps where flat timing leaves it about
+# 636 ps (top8-route-8). The bound stays on the port alone, because one
+# that ends at the slice pin makes that pin an endpoint without the view's
+# arc. The spine's own synchronizer gets the tighter bound too, which its
+# short wire meets. Call this after every read_sdc of the block's
+# constraints; flat timing needs no such step.
+proc bound_slice_resets {} {
+  set handle [open $::slice_reset_file]
+  set insertions [string trim [read $handle]]
+  close $handle
+  set bounds 0
+  foreach {port insertion} $insertions {
+    if {$port eq "core_rst_n"} {
+      set pairs [list core_rst_n core_clk]
+    } else {
+      regexp {^phy_(rx|tx)_rst_n$} $port -> direction
+      set pairs {}
+      foreach pin [get_pins -quiet u_slice*/$port] {
+        regexp {^u_slice(\d+)/} [get_full_name $pin] -> index
+        lappend pairs phy${index}_${direction}_rst_n phy${index}_${direction}_clk
+      }
+    }
+    foreach {source clock} $pairs {
+      set period [get_property [get_clocks $clock] period]
+      set_max_delay [expr {$period - $insertion}] -ignore_clock_latency -from [get_ports $source]
+      incr bounds
+    }
+  }
+  puts [format "constraints: %d reset bounds cut by the slice synchronizers' insertion (%s)" \
+    $bounds [join $insertions " "]]
+}

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] libs.tcl]
 read_db $results/4_htree.odb
 set scan_en_free 1
 read_sdc $design_sdc
+bound_slice_resets
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M6
 set_routing_layers -signal M2-M7

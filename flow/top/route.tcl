@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] libs.tcl]
 read_db $results/5_place.odb
 set scan_en_free 1
 read_sdc $design_sdc
+bound_slice_resets
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M6
 set_dont_use [concat $dont_use_cells {*_SL}]
@@ -69,6 +70,7 @@ set_opt_config -area_per_period 10
 
 # Read the constraints again, so that port budgets follow the built tree
 read_sdc $design_sdc
+bound_slice_resets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage tree

@@ -5,8 +5,9 @@ TOP_SLICE_LIB ?= $(SLICE_DIR)/c2c_slice_slow.lib
 TOP_SLICE_GDS ?= $(SLICE_DIR)/6_final.gds
 TOP_SLICE_LATENCY_FILE ?= $(SLICE_DIR)/core_clk_latency_slow.txt
 TOP_SLICE_LATENCY_FAST_FILE ?= $(SLICE_DIR)/core_clk_latency_fast.txt
+TOP_SLICE_RESETS ?= $(SLICE_DIR)/reset_insertion_slow.txt
 TOP_VIEWS := flow/top/libs.tcl flow/common/kit.tcl flow/common/hooks.tcl $(TOP_SLICE_LIB) $(TOP_SLICE_LATENCY_FILE) \
-  $(TOP_SLICE_LATENCY_FAST_FILE)
+  $(TOP_SLICE_LATENCY_FAST_FILE) $(TOP_SLICE_RESETS)
 
 # Stages of one block: $(call top_flow,TARGET,DESIGN,VARIABLE). TARGET
 # starts the block's target names (top-place), DESIGN names its netlist,
@@ -19,14 +20,14 @@ $(3)_CONSTRAINTS_ALL := constraints/$(2)_func.sdc constraints/c2c_top_common.sdc
 $(3)_ENV := TOP_DESIGN=$(2) TOP_BUILD=$$($(3)_DIR) TOP_NETLIST=$$($(3)_NETLIST) TOP_SLICE_LEF=$$(TOP_SLICE_LEF) \
   TOP_SLICE_GDS=$$(TOP_SLICE_GDS) TOP_SLICE_LATENCY=$$$$(cat $$(TOP_SLICE_LATENCY_FILE)) \
   TOP_SLICE_LATENCY_FAST=$$$$(cat $$(TOP_SLICE_LATENCY_FAST_FILE)) \
-  TOP_SLICE_LIB=$$(TOP_SLICE_LIB)
+  TOP_SLICE_LIB=$$(TOP_SLICE_LIB) TOP_SLICE_RESETS=$$(TOP_SLICE_RESETS)
 
 $$($(3)_DIR):
 	mkdir -p $$@
 
 # Floorplan: die from the slice outline, slices in one row, taps
 $$($(3)_DIR)/1_floorplan.md5: FORCE $$($(3)_NETLIST) $$(TOP_SLICE_LEF) $$(TOP_SLICE_LIB) $$(TOP_SLICE_LATENCY_FILE) \
-  $$(TOP_SLICE_LATENCY_FAST_FILE) | $$($(3)_DIR)
+  $$(TOP_SLICE_LATENCY_FAST_FILE) $$(TOP_SLICE_RESETS) | $$($(3)_DIR)
 	$$(call update_stamp,$$($(3)_NETLIST) $$(TOP_SLICE_LEF) $$(TOP_VIEWS) flow/top/floorplan.tcl)
 
 $$($(3)_DIR)/1_floorplan.odb: $$($(3)_DIR)/1_floorplan.md5

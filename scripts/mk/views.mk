@@ -20,14 +20,16 @@ VIEWS_LOAD ?= 5
 VIEWS_PART ?=
 VIEWS_PART_NETLIST ?=
 VIEWS_PART_SPEF ?=
-VIEWS_UNBOUND ?=
+# The slice bounds its reset inputs without clock latency, as the blocks
+# do, and its views hold the synchronizers' recovery checks in their place
+VIEWS_UNBOUND ?= core_rst_n;phy_rx_rst_n phy_tx_rst_n
 views_flat = KIT_CORNER=$(1) PNR_THREADS=2 VIEWS_TOP=$(VIEWS_TOP) VIEWS_NETLIST=$(VIEWS_NETLIST) \
   VIEWS_UNBOUND='$(VIEWS_UNBOUND)' \
   VIEWS_PART=$(VIEWS_PART) VIEWS_PART_NETLIST=$(VIEWS_PART_NETLIST) VIEWS_PART_SPEF=$(VIEWS_PART_SPEF) \
   VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_SDC) VIEWS_LOAD=$(VIEWS_LOAD) VIEWS_FLAT=$(2) \
   $(PNR) -no_splash -threads 2 -exit scripts/check_views.tcl > $(2:.txt=.log) 2>&1
 
-VIEWS_PENDING ?= signoff/pending
+VIEWS_PENDING ?= tb/pending
 views_compare = python3 scripts/check_views.py $(1) $(2) --corner $(3) --tolerance $(VIEWS_TOLERANCE) --load $(VIEWS_LOAD) \
   --pending $(VIEWS_PENDING) $(4)
 
