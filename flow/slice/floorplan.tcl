@@ -101,6 +101,21 @@ if {$boundary_x > $boundary_limit} {
   set boundary_x $boundary_limit
 }
 
+# Keep the receive macro channels at 6.858 um, the width that routed in
+# route-23, however small the receive logic. Each channel carries the write
+# and read data of two macros; at 6.588 um the global router found 623
+# nets for 594 tracks across the channel between macros 2 and 3.
+set rx_macro_width [expr {[[$db findMaster fakeregfile_128x64] getWidth] / double($dbu)}]
+set rx_part_width [expr {8 * $rx_macro_width + 4 * 6.858 + 8 * 1.08}]
+set boundary_floor [expr {$site_width * ceil(($margin + $rx_part_width) / $site_width)}]
+if {$boundary_x < $boundary_floor} {
+  puts [format "floorplan: boundary held at x = %.2f um for the receive channels" $boundary_floor]
+  set boundary_x $boundary_floor
+}
+if {$boundary_x > $boundary_limit} {
+  error "floorplan: the receive and transmit channels no longer fit the core"
+}
+
 puts [format "floorplan: cells %.0f um2, scan swap %+.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
 puts [format "floorplan: core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um" \
   $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
@@ -227,11 +242,13 @@ source flow/common/scan_swap.tcl
 set free_north 6.48
 set free_south 2.16
 
-proc part_region {name patterns left right} {
+proc part_region {name patterns left right {low ""} {high ""}} {
   global block dbu margin core_top free_north free_south
+  if {$low eq ""} { set low [expr {$margin + $free_south}] }
+  if {$high eq ""} { set high [expr {$core_top - $free_north}] }
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round(($margin + $free_south) * $dbu)}] \
-    [expr {round($right * $dbu)}] [expr {round(($core_top - $free_north) * $dbu)}]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($high * $dbu)}]
   set group [odb::dbGroup_create $region $name]
   set area 0.0
   foreach cell [get_cells $patterns] {
@@ -239,11 +256,19 @@ proc part_region {name patterns left right} {
     $group addInst $inst
     set area [expr {$area + [master_area [$inst getMaster]]}]
   }
-  puts [format "floorplan: region %s from x = %.2f to %.2f um, %d cells, %.0f um2" \
-    $name $left $right [llength [$group getInsts]] $area]
+  puts [format "floorplan: region %s from x = %.2f to %.2f um, y = %.2f to %.2f um, %d cells, %.0f um2" \
+    $name $left $right $low $high [llength [$group getInsts]] $area]
 }
 
-part_region receive_part {u_rx_link.* u_rx_rel.*} $core_left $boundary_x
+# Split the receive part at 20 rows below the register files: the link's
+# word-side stages south, the buffer, the playout, the gearbox and the stream
+# registers over the rest. Once the gearbox no longer held header words, the
+# placer filled the strip north of the register files with link cells, whose
+# nets then crossed the macro channels (673 nets for 642 tracks between
+# register files 2 and 3 in global routing).
+set rx_split [expr {[lindex $rx_block 1] - $halo - 20 * $row_height}]
+part_region receive_link {u_rx_link.*} $core_left $boundary_x "" $rx_split
+part_region receive_release {u_rx_rel.*} $core_left $boundary_x $rx_split ""
 part_region transmit_part {u_tx.* u_regs.*} $boundary_x $core_right
 
 report_design_area
