@@ -72,7 +72,6 @@ module c2c_rx_playout
 
   logic [4:0]  queue_count [QUEUE];
   logic [6:0]  queue_base [QUEUE];
-  logic [QUEUE-1:0]      queue_clk;
   logic [2:0]  queue_head;
   logic [2:0]  queue_tail;
   logic [3:0]  queue_used;
@@ -127,7 +126,6 @@ module c2c_rx_playout
   logic [7:0]  last_sequence;
   logic        sequence_known;
   logic        sequence_check;
-  logic        sequence_clk;
   logic        head_late_event;
   logic        judge_late_event;
   logic        judge_early_event;
@@ -285,20 +283,18 @@ module c2c_rx_playout
   end
 
   // Queue of kept frames waiting for a place
+  // The entries load through their enables rather than gates of their own,
+  // because gated banks this small arrived up to 46 ps after the slice's
+  // mean clock, and the slice's flops must stay within 60 ps of one another.
   for (genvar entry = 0; entry < QUEUE; entry++) begin : g_queue
-    c2c_clock_gate u_queue_gate (
-      .clk       (clk),
-      .enable    (queue_push && queue_tail == 3'(entry)),
-      .scan_en   (scan_en),
-      .gated_clk (queue_clk[entry])
-    );
-
     logic [4:0] stored_count;
     logic [6:0] stored_base;
 
-    always_ff @(posedge queue_clk[entry]) begin
-      stored_count <= judge_count;
-      stored_base <= judge_base;
+    always_ff @(posedge clk) begin
+      if (queue_push && queue_tail == 3'(entry)) begin
+        stored_count <= judge_count;
+        stored_base <= judge_base;
+      end
     end
 
     assign queue_count[entry] = stored_count;
@@ -516,18 +512,11 @@ module c2c_rx_playout
   // Check the sequence number of every good header, in frame order
   assign sequence_check = judge_done && judge_good;
 
-  c2c_clock_gate u_sequence_gate (
-    .clk       (clk),
-    .enable    (!rst_n || sequence_check),
-    .scan_en   (scan_en),
-    .gated_clk (sequence_clk)
-  );
-
-  always_ff @(posedge sequence_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sequence_known <= 1'b0;
       last_sequence <= '0;
-    end else begin
+    end else if (sequence_check) begin
       sequence_known <= 1'b1;
       last_sequence <= judge_sequence;
     end
