@@ -1327,9 +1327,7 @@ transmit buffer  write address and data (8)    70      core   ``we``            
 gearbox          ``newest`` and ``older_n``    896     core   ``capture``                                                               8.26%
 playout          judged header fields          53      core   ``judge_reading``                                                         1.38%
 playout          tag of each place (2)         32      core   a read into that place, or a kept frame placed at its judgement           0.69%
-playout          queue entries (8)             12      core   a push into that entry                                                    1.32% in all
 playout          release count, base and tag   44      core   ``armed`` (covers ``release_now``)                                        1.38%
-playout          last sequence number          9       core   reset or a judged good header                                             1.38%
 transmit framer  ``partial``, seven segments   416     core   a beat that writes the segment                                            2.75 to 8.26%
 transmit framer  ``crc``                       32      core   ``beat_valid``                                                            13.77%
 transmit framer  message word and index        451     core   ``emit`` or ``tail``                                                      8.26%
@@ -1341,6 +1339,11 @@ ring node        queue head, queue tail        57, 57  core   a pop or a push in
 registers        event counters (10)           16      core   reset, a clearing write, or an event below 0xFFFF                         0
 registers        offsets                       64      core   reset or a write to either offset                                         0.06%
 ===============  ============================  ======  =====  ========================================================================  ==============
+
+The playout's queue entries (8 of 12 flops) and its last sequence number
+load through enables without gates of their own: gated banks this small came
+up to 46 ps after the slice's mean clock, against the 60 ps that the slice's
+flops may spread.
 
 The release bank's enable is ``armed``, a register set while the head's
 release value is held and no read is under way, and a release is

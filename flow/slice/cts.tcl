@@ -332,7 +332,7 @@ foreach inst [$block getInsts] {
   set grandparent_net [[[$parent getInst] findITerm A] getNet]
   set grandparent [$grandparent_net getFirstOutput]
   if {$grandparent eq "NULL" || ![string match clkbuf_* [[$grandparent getInst] getName]]} continue
-  lappend lifted [list $inst $grandparent_net $outputs $late]
+  lappend lifted [list $inst $grandparent_net $outputs $late [[$inst findITerm A] getNet]]
 }
 foreach entry $lifted {
   lassign $entry inst grandparent_net outputs late
@@ -340,18 +340,32 @@ foreach entry $lifted {
   $input disconnect
   $input connect $grandparent_net
 }
+
+# Take back a lift that brings the leaf's registers more than 10 ps ahead
+# of the mean. A buffer level is 20 to 45 ps, and in route-24 two lifts
+# put their leaves 23 and 38 ps ahead, which with the gated banks 49 ps
+# behind left the slice's flops 82 ps apart against the 60 ps allowed.
 estimate_parasitics -placement
 foreach entry $lifted {
-  lassign $entry inst grandparent_net outputs late
+  lassign $entry inst grandparent_net outputs late parent_net
   set arrivals {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal] || ![dict exists $output_registers [string map {\\ {}} [[$iterm getInst] getName]]]} continue
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential] || [[[$iterm getInst] getMaster] isBlock]} continue
     lappend arrivals [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slow]
   }
-  puts [format "cts: leaf %s lifted onto %s, %d port registers from %.1f to %.1f ps after the mean of %.1f ps" \
-    [$inst getName] [$grandparent_net getName] $outputs $late \
-    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $core_mean}] $core_mean]
+  set early [expr {[tcl::mathfunc::min {*}$arrivals] - $core_mean}]
+  if {$early < -10.0} {
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect $parent_net
+    puts [format "cts: leaf %s left on %s, since lifted its registers came %.1f ps ahead of the mean of %.1f ps" \
+      [$inst getName] [$parent_net getName] [expr {-$early}] $core_mean]
+  } else {
+    puts [format "cts: leaf %s lifted onto %s, %d port registers from %.1f ps, the earliest register now %.1f ps after the mean of %.1f ps" \
+      [$inst getName] [$grandparent_net getName] $outputs $late $early $core_mean]
+  }
 }
+estimate_parasitics -placement
 
 # Lift each port register that its leaf still brings late onto the net
 # ahead of that leaf buffer: an output register 6 ps after the mean, an
@@ -369,6 +383,7 @@ foreach endpoint [get_fanout -from $input_ports -endpoints_only] {
   dict set port_pins [get_full_name $pin] [list $pin 18.0]
 }
 set lifted_registers 0
+set single_lifts {}
 dict for {name entry} $port_pins {
   lassign $entry pin threshold
   set arrival [clock_arrival $pin slow]
@@ -381,7 +396,19 @@ dict for {name entry} $port_pins {
   if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]} continue
   $iterm disconnect
   $iterm connect $parent_net
+  lappend single_lifts [list $iterm $pin [$leaf getNet]]
   incr lifted_registers
+}
+
+# Take back a lift alone that brings its register more than 10 ps ahead
+estimate_parasitics -placement
+foreach entry $single_lifts {
+  lassign $entry iterm pin leaf_net
+  if {[clock_arrival $pin slow] < $core_mean - 10.0} {
+    $iterm disconnect
+    $iterm connect $leaf_net
+    incr lifted_registers -1
+  }
 }
 estimate_parasitics -placement
 set port_arrivals {}
@@ -391,6 +418,67 @@ dict for {name entry} $port_pins {
 }
 puts [format "cts: %d port registers lifted alone, %d core port registers %.1f to %.1f ps from the mean" \
   $lifted_registers [llength $port_arrivals] [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals]]
+
+# Lift each leaf of the core clock whose registers arrive more than 22 ps
+# after the mean onto the net ahead of its parent buffer, and take the lift
+# back where it brings a register more than 45 ps ahead of the mean; the
+# next step delays a leaf that ends up early. The tree builder
+# left the receive side's read address, counter delay and gearbox select
+# registers up to 52 ps after the mean in route-24, and the slice's flops
+# must stay within 60 ps of one another.
+proc leaf_arrivals {inst} {
+  set arrivals {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { return {} }
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential] || [[[$iterm getInst] getMaster] isBlock]} continue
+    set arrival [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slow]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  return $arrivals
+}
+set core_earliest [tcl::mathfunc::min {*}[lmap pin [get_pins [all_registers -clock core_clk -edge_triggered -clock_pins]] {
+  if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set arrival [clock_arrival $pin slow]
+  if {$arrival eq ""} continue
+  set arrival
+}]]
+set late_lifts {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_core_clk [$inst getName]]} continue
+  set arrivals [leaf_arrivals $inst]
+  if {![llength $arrivals]} continue
+  set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $core_mean}]
+  if {$late < 22.0} continue
+  set parent_net [[$inst findITerm A] getNet]
+  set parent [$parent_net getFirstOutput]
+  if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]} continue
+  set grandparent_net [[[$parent getInst] findITerm A] getNet]
+  if {[$grandparent_net getFirstOutput] eq "NULL"} continue
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $grandparent_net
+  lappend late_lifts [list $inst $parent_net $late]
+}
+estimate_parasitics -placement
+set kept_lifts 0
+foreach entry $late_lifts {
+  lassign $entry inst parent_net late
+  set arrivals [leaf_arrivals $inst]
+  if {[tcl::mathfunc::min {*}$arrivals] < $core_mean - 45.0} {
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $parent_net
+  } else {
+    incr kept_lifts
+  }
+}
+estimate_parasitics -placement
+set core_arrivals {}
+foreach pin [get_pins [all_registers -clock core_clk -edge_triggered -clock_pins]] {
+  if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set arrival [clock_arrival $pin slow]
+  if {$arrival ne ""} { lappend core_arrivals $arrival }
+}
+puts [format "cts: %d of %d late leaves lifted; core clock registers %.1f to %.1f ps" $kept_lifts \
+  [llength $late_lifts] [tcl::mathfunc::min {*}$core_arrivals] [tcl::mathfunc::max {*}$core_arrivals]]
 
 # Put each clock buffer over a supply via stack of both rails. A row gets
 # its M2-M5 vias only where an M5 strap crosses it, every 2.7 um, and a row

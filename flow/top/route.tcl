@@ -294,13 +294,18 @@ if {[info exists slice_at(fast)]} {
 report_stage global
 
 # Repair on global routes. A hook may narrow which ends the hold repair
-# pads, since the routed repair pads again on extracted wires.
+# pads, since the routed repair pads again on extracted wires. Hold is
+# padded to 5 ps: this step counts the stream ports from one register near
+# the mean arrival at both corners, and the sign-off from the register
+# nearest the mean at each corner, which gave the stream inputs 25 to 35 ps
+# more hold at FF than this step saw (tx3_data[114]: 34.7 ps with two hold
+# cells, and 1.6 ps short of setup at SS, in top8-route-9).
 global_route -start_incremental
 repair_design
 repair_timing -setup
 set global_hold_options {}
 run_hook top_global_hold
-repair_timing -hold -hold_margin 10 {*}$global_hold_options
+repair_timing -hold -hold_margin 5 {*}$global_hold_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
