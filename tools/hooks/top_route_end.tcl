@@ -14,12 +14,12 @@
 # spine's counter and the far slices' scan outputs with ample free area
 # (a trial top at -24.5 ps), so a period is given more weight here
 set_opt_config -area_per_period 10
-# Pad only the ends that miss the hold margin of 5 ps, as on the global
-# routes, where the reason for 5 ps is given.
+# Pad only the ends that miss the block's hold margin, as on the global
+# routes, where the margins are given.
 # Padding ends that met it narrowly put 3,997 hold cells into c2c_top
 # (top-route-25), two of them on tx5_data[72], whose 58.8 ps at SS then
 # failed flat timing by 7.2 ps. Without the cells, flat timing still gave
 # that input 16 ps of hold at FF.
-repair_routed_timing -setup_margin 20 -hold_margin 5 -hold_args {-hold_missed_only} \
+repair_routed_timing -setup_margin 20 -hold_margin $::hold_margin -hold_args {-hold_missed_only} \
   -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 detailed_route -check_only -output_drc $::results/6_drc.rpt
