@@ -294,18 +294,22 @@ if {[info exists slice_at(fast)]} {
 report_stage global
 
 # Repair on global routes. A hook may narrow which ends the hold repair
-# pads, since the routed repair pads again on extracted wires. Hold is
-# padded to 5 ps: this step counts the stream ports from one register near
-# the mean arrival at both corners, and the sign-off from the register
-# nearest the mean at each corner, which gave the stream inputs 25 to 35 ps
-# more hold at FF than this step saw (tx3_data[114]: 34.7 ps with two hold
-# cells, and 1.6 ps short of setup at SS, in top8-route-9).
+# pads, since the routed repair pads again on extracted wires. This step
+# counts the stream ports from one register near the mean arrival at both
+# corners, and the sign-off from the register nearest the mean at each
+# corner. In c2c_top8 that gave the stream inputs 25 to 35 ps more hold at
+# FF than this step saw, and padding to 10 ps left tx3_data[114] 1.6 ps
+# short of setup at SS with 34.7 ps of hold (top8-route-9), so it pads to
+# 5 ps. In c2c_top the sign-off saw up to 6 ps less hold than this step at
+# 5 ps (tx1_data[62], top-route-27), and its stream inputs have 20 ps of
+# setup to spare, so it pads to 10 ps.
 global_route -start_incremental
 repair_design
 repair_timing -setup
 set global_hold_options {}
 run_hook top_global_hold
-repair_timing -hold -hold_margin 5 {*}$global_hold_options
+set ::hold_margin [dict get {c2c_top 10 c2c_top8 5} $::env(TOP_DESIGN)]
+repair_timing -hold -hold_margin $::hold_margin {*}$global_hold_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
