@@ -1616,7 +1616,8 @@ module c2c_tb;
     check_counters('{1, SLICES - 1}, '{RX_ERROR, RX_BAD_HEADER});
   endtask
 
-  // Run 11: an idle inside a frame, a lane slip, then a hunt misled by vector data
+  // Run 11: an idle inside a frame, a lane slip, a hunt misled by vector data, then
+  // a lock lost to uncorrectable codewords before its first good frame
   task automatic test_lockloss();
     int targets [$];
     int active;
@@ -1650,6 +1651,9 @@ module c2c_tb;
     // frame's end and then at both ends
     hunt_pattern_cases();
     hunt_word0_cases();
+
+    // A receive reset, then an uncorrectable codeword in words 1 to 4 of the first two frames
+    lock_body_cases();
   endtask
 
   task automatic lockloss_on_slice(int k);
@@ -2745,6 +2749,179 @@ module c2c_tb;
     hunt_pattern_cases(1);
   endtask
 
+  // An uncorrectable codeword in words 1 to 4 of the first two frames after a
+  // lock, with the message and its CRC-32 intact. Both frames are bad before the
+  // lock's first good frame, so the second loses lock and cuts the frame behind it.
+  localparam int BODY_VECTORS = 20;
+  localparam int BODY_DELIVERY_FROM = 15;
+
+  // Damage both parity symbols of one codeword with a pair of values that the
+  // decoder cannot take for a single error, so it reports the codeword uncorrectable
+  function automatic word_t parity_damage(int codeword);
+    logic [7:0] first;
+    logic [7:0] second;
+    logic [7:0] syndrome0;
+    logic [7:0] syndrome1;
+    bit single;
+    word_t mask;
+
+    do begin
+      first = 8'(random_range(1, 255));
+      second = 8'(random_range(1, 255));
+      syndrome0 = first ^ second;
+      syndrome1 = gf_mul(first, gf_exp[1]) ^ second;
+      single = 0;
+      for (int power = 0; power < 16; power++) begin
+        single |= syndrome0 != 0 && syndrome1 != 0 && syndrome1 == gf_mul(syndrome0, gf_exp[power]);
+      end
+    end while (single);
+    mask = '0;
+    mask[8*(4*14 + codeword) +: 8] = first;
+    mask[8*(4*15 + codeword) +: 8] = second;
+    return mask;
+  endfunction
+
+  task automatic body_fault_on_slice(int k);
+    logic [31:0] aborts_before;
+    logic [31:0] errors_before;
+    logic [31:0] aborts;
+    logic [31:0] errors;
+    longint send_edge;
+    int delivered;
+    int missed;
+    int first_delivered;
+    int first_missed;
+    string fourth;
+    vector_record burst [$];
+
+    read_register(k, counter_address(k, RX_ABORT), aborts_before);
+    read_register(k, counter_address(k, RX_ERROR), errors_before);
+
+    // Hold the receive reset for six word cycles on an idle link
+    rx_reset_request[k] = 6;
+    wait_link_resets(k);
+
+    // Queue a frame for the hunt and a long gap to lock in, the two damaged frames,
+    // a frame close behind them for the lock loss to cut, then frames for the next hunt
+    send_edge = edge_count + 30;
+    for (int index = 0; index < BODY_VECTORS; index++) begin
+      vector_record r;
+      r = slices[k].queue_vector(send_edge);
+      if (index + 1 < BODY_DELIVERY_FROM) begin
+        r.loose = 1;
+        r.override = FATE_ANY;
+      end
+      if (index == 1 || index == 2) begin
+        r.error_word = random_range(1, 4);
+        r.error_mask = parity_damage(random_range(0, 3));
+        r.expect_error = 1;
+        note($sformatf("slice %0d vector %0d: parity of one codeword in word %0d damaged", k, r.number,
+                       r.error_word));
+      end
+      burst.push_back(r);
+      send_edge += index == 0 ? 40 : index < 3 ? 14 : 30;
+    end
+    drain(BODY_VECTORS * 30 + 800, k);
+
+    // Both damaged frames leave at their time with rx_error
+    for (int index = 1; index <= 2; index++) begin
+      vector_record r;
+      r = burst[index];
+      if (!r.on_link || !r.released || !r.damaged
+          || r.first_beat_edge != release_by_rule(r.tag, slices[k].rx_offset, r.send_edge + 1)) begin
+        fail($sformatf("slice %0d vector %0d with an uncorrectable codeword in word %0d not released at its time with rx_error",
+                       k, r.number, r.error_word));
+      end
+    end
+
+    // The second bad frame loses lock, which cuts the frame behind it
+    if (burst[3].released) begin
+      fail($sformatf("slice %0d vector %0d, the fourth, released, expected cut by the lock loss after two bad frames",
+                     k, burst[3].number));
+    end
+
+    // Every vector from the first due one on leaves at its time
+    delivered = 0;
+    missed = 0;
+    first_delivered = -1;
+    first_missed = -1;
+    foreach (burst[index]) begin
+      vector_record r;
+      r = burst[index];
+      if (index < 3) begin
+        continue;
+      end
+      if (r.on_link && r.released && !r.damaged
+          && r.first_beat_edge == release_by_rule(r.tag, slices[k].rx_offset, r.send_edge + 1)) begin
+        delivered++;
+        if (first_delivered < 0) begin
+          first_delivered = index + 1;
+        end
+        if (index + 1 >= BODY_DELIVERY_FROM && r.fate == FATE_MAYBE) begin
+          slices[k].account(r, -1);
+          r.fate = FATE_RELEASE;
+          slices[k].account(r, 1);
+        end
+      end else if (index + 1 >= BODY_DELIVERY_FROM) begin
+        missed++;
+        if (first_missed < 0) begin
+          first_missed = index + 1;
+        end
+      end
+    end
+    if (missed > 0) begin
+      fail($sformatf("slice %0d: %0d of vectors %0d to %0d not delivered intact at their time, the first is vector %0d",
+                     k, missed, BODY_DELIVERY_FROM, BODY_VECTORS, first_missed));
+    end
+
+    // Exactly the cut frame is aborted, and exactly the two damaged frames carry rx_error
+    read_register(k, counter_address(k, RX_ABORT), aborts);
+    read_register(k, counter_address(k, RX_ERROR), errors);
+    if (aborts - aborts_before != 1) begin
+      fail($sformatf("slice %0d RX_ABORT rose by %0d, expected 1 for the frame cut by the lock loss", k,
+                     aborts - aborts_before));
+    end
+    if (errors - errors_before != 2) begin
+      fail($sformatf("slice %0d RX_ERROR rose by %0d, expected 2", k, errors - errors_before));
+    end
+    fourth = burst[3].released ? "released" : "cut";
+    $display("BODY slice %0d: fourth vector %s, %0d of vectors 4 to %0d delivered, from vector %0d, RX_ABORT +%0d, RX_ERROR +%0d",
+             k, fourth, delivered, BODY_VECTORS, first_delivered,
+             aborts - aborts_before, errors - errors_before);
+    expect_locked(k, "after the hunt that follows the lock loss");
+  endtask
+
+  task automatic lock_body_cases();
+    int targets [$];
+    int active;
+    longint pulse;
+
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+      for (int lane = 0; lane < 4; lane++) begin
+        slices[k].lane_skew[lane] = 0;
+      end
+    end
+    program_slices(targets, 32'h0000_0078, 32'h0);
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+    wait_until(pulse + 8);
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      fork
+        begin
+          body_fault_on_slice(slice);
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+    check_counters(targets, '{RX_BAD_HEADER, RX_ABORT, RX_CORRECTED, RX_LATE, RX_EARLY, RX_ERROR, RX_FULL, RX_GAP,
+                              TX_DROP});
+  endtask
+
   // Reset sweeps: every cycle offset of a reset against a transfer between clocks
   localparam int RX_SWEEP_WORDS = 20;
   localparam int TX_SWEEP_WORDS = 26;
@@ -3796,7 +3973,8 @@ module c2c_tb;
       "reset_all": test_reset_all();
       "lockloss": test_lockloss();
       "positions": test_positions();
-      "playout_gap", "playout_heads", "offset_drop", "tx_offset_drop", "hunt_pattern", "hunt_word0": begin
+      "playout_gap", "playout_heads", "offset_drop", "tx_offset_drop", "hunt_pattern", "hunt_word0",
+      "lock_body": begin
         bring_up(8);
         case (test_name)
           "playout_gap": playout_gap_cases();
@@ -3804,7 +3982,8 @@ module c2c_tb;
           "offset_drop": offset_drop_cases();
           "tx_offset_drop": tx_offset_cases();
           "hunt_pattern": hunt_pattern_cases();
-          default: hunt_word0_cases();
+          "hunt_word0": hunt_word0_cases();
+          default: lock_body_cases();
         endcase
       end
       "reset_min": test_reset_min();
