@@ -1372,9 +1372,218 @@ slice after the stage, without macros.
      - n/m
      - n/m
 
+   * - ``route-24``
+     - slice
+     - 90b8a10
+     - routed, repaired receive RTL, receive part split below the register files: 62.68% utilized counting tap and end-cap cells, core clock flops 82 ps apart at SS
+     - -2.2 (flow)
+     - -2.2
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 9,036
+   * - ``route-24a``
+     - slice
+     - 90b8a10 and clock tree trials
+     - clock tree step only: port register lifts taken back beyond 10 ps ahead of the mean, late bank gates moved onto earlier tree nets; core clock flops 77.4 ps apart
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``route-24b``
+     - slice
+     - 90b8a10 and clock tree trials
+     - clock tree step only: lifts taken back, late leaves lifted; 73.6 ps apart
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``route-24c``
+     - slice
+     - 90b8a10 and clock tree trials
+     - clock tree step only: as route-24b with early leaves delayed by a buffer; 60.5 ps apart at placement estimates
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``route-25``
+     - slice
+     - 06b332c
+     - routed, the playout's small banks on enables: core clock flops 37.0 ps apart at SS, 61.98% utilized (make check-targets), 3,989 hold cells
+     - +2.3 (flow)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 8,889
+   * - ``top8-route-9``
+     - top8
+     - 06b332c before 2d58d22 on route-25
+     - routed, hold padded to 10 ps: the sign-off's timing misses setup by 1.6 ps on tx3_data[114] behind two hold cells with 34.7 ps of hold
+     - -0.4 (flow)
+     - -0.7
+     - +10.0 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``top8-route-10``
+     - top8
+     - 2d58d22 on route-25
+     - routed, hold padded to 5 ps: 3,526 top-level hold cells; the sign-off's timing gives setup +11.0 ps and hold +3.2 ps
+     - +1.1 (flow)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``top-route-26``
+     - top
+     - 06b332c before 2d58d22 on route-25
+     - routed, hold padded to 10 ps
+     - +21.6 (flow)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``top-route-27``
+     - top
+     - 2d58d22 on route-25
+     - routed, hold padded to 5 ps: the sign-off's timing misses hold by 0.8 ps on tx1_data[62] (23 ends)
+     - +21.9 (flow)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``top-route-28``
+     - top
+     - 02fdef8 on route-25
+     - routed, hold padded to 10 ps again in this block alone: 1,667 top-level hold cells; the sign-off's timing gives setup +26.3 ps and hold +4.5 ps
+     - +21.6 (flow)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat8-5``
+     - block
+     - 02fdef8 on top8-route-10
+     - flat timing of both levels: PASS in both modes at SS and FF; flops 58.5 ps apart in a slice, 61.2 ps across the block, insertion 556.7 ps, tap spread 2.3 ps
+     - +9.7
+     - n/m
+     - +2.6 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``flat-17``
+     - block
+     - 02fdef8 on top-route-28
+     - flat timing of both levels: PASS in both modes at SS and FF; flops 58.5 ps apart in a slice, 66.5 ps across the block, insertion 515.5 ps, tap spread 5.2 ps
+     - +9.7
+     - n/m
+     - +9.1 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``drop-9``
+     - top
+     - 02fdef8 on top-route-28
+     - own drop at 73.20 mW a slice: slice 0.510% / 0.582% (FAIL against 0.5%), top part 0.592% / 0.649%, flat 1.108% / 1.335%
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``drop8-4``
+     - top8
+     - 02fdef8 on top8-route-10
+     - own drop: top part 0.592% / 0.649%, flat 1.108% / 1.335%
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``signoff-slice-11``
+     - slice
+     - 06b332c on route-25
+     - whole sign-off, --record: SIGNOFF PASS, 28 checks, 126.40 mW over the streaming window (register files 77.92 mW), drop 0.456% / 0.472%
+     - +13.8 ps
+     - 0
+     - +1.3 ps (FF)
+     - 0
+     - 0
+     - 8,889
+   * - ``signoff-top8-5``
+     - top8
+     - 8e879b8 on top8-route-10
+     - whole sign-off, --record: SIGNOFF PASS, 29 checks, 598.50 mW with each slice at 73.20 mW, drop 1.87% / 1.85%, mutants 26 of 30 and 17 of 20, coverage 100%
+     - +11.0 ps
+     - 0
+     - +3.2 ps (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``signoff-top-10``
+     - top
+     - 8e879b8 on top-route-28
+     - whole sign-off, --record: SIGNOFF PASS, 29 checks, 448.80 mW with each slice at 73.20 mW, drop 1.87% / 1.84%, mutants 28 of 30 and 16 of 20, coverage 100%
+     - +26.3 ps
+     - 0
+     - +4.5 ps (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``duty-3``
+     - slice
+     - e8ab16d
+     - load enable duties of the repaired playout and gearbox at the workload: 382 receive buffer reads for 48 vectors, window B 582.402 to 851.568 ns
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``backlog-1``
+     - block
+     - e8ab16d
+     - runs of vectors 10 cycles apart at an offset of 119 cycles in the bench (96 without its channel): first late vector the 41st to 49th over 576 slice runs with lane skew, the 49th to 52nd over 240 without
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``ci-7``
+     - all
+     - 06b332c
+     - clean-clone CI: 16 of 17 steps pass in 47 minutes; c2c_top8's mutant run catches 25 of 30 against 26
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+
 Records
 -------
 
+* ``receive-2.rst``: the playout that judges every frame at its header
+  read, the lane hunt's search, the bench cases on the old and the repaired
+  RTL, the backlog figures, the slice's utilization and clock tree, the
+  blocks' hold margins and flat timing (``route-24`` to ``route-25``,
+  ``top-route-26`` to ``top-route-28``, ``top8-route-9``, ``top8-route-10``,
+  ``flat-17``, ``flat8-5``, ``drop-9``, ``drop8-4``, ``duty-3``,
+  ``backlog-1``, ``signoff-slice-11``, ``signoff-top8-5``,
+  ``signoff-top-10``, ``ci-7``).
 * ``power-1.rst``: the power recovery of release 2.1, where the slice's
   power went, the gated slice's layouts and sign-off, and the hold cells of
   the blocks' top levels (``power-1``, ``idle-1``, ``stream-1``,
@@ -1424,9 +1633,9 @@ Records
   to ``flat-8``).
 
 The layout pictures ``c2c_slice_place.png`` and ``c2c_slice_route.png`` are
-from ``route-23``, ``c2c_top_place.png`` from ``top-place-7``,
-``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-25``, and
-``c2c_top8_route.png`` and ``c2c_top8_route_spine.png`` from ``top8-route-8``; they
+from ``route-25``, ``c2c_top_place.png`` from ``top-place-7``,
+``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-28``, and
+``c2c_top8_route.png`` and ``c2c_top8_route_spine.png`` from ``top8-route-10``; they
 are drawn by ``flow/common/picture.tcl`` and ``flow/top/image.tcl``. ``signoff.csv`` holds the main
 figures of the last recorded sign-off run of each level, as the sign-off
 command's ``--record`` option writes them.

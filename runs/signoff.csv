@@ -1,43 +1,43 @@
 name,figure,value
 c2c_slice,bench_cycles_per_vector,11
-c2c_slice,cell_area_um2,9136.13
+c2c_slice,cell_area_um2,8888.9
 c2c_slice,core_area_um2,20989.7
 c2c_slice,die_area_um2,21622.8
 c2c_slice,excepted_endpoints,308
 c2c_slice,exceptions,18
-c2c_slice,hold_slack_ns,0.009522
+c2c_slice,hold_slack_ns,0.001344
 c2c_slice,max_delays_ns,11.8827
 c2c_slice,period_ns,0.678
-c2c_slice,power_mw,121.634
-c2c_slice,setup_slack_ns,0.001895
-c2c_slice,synth_cells,43727
-c2c_slice,timed_endpoints,54964
-c2c_slice,wire_length_um,521573
+c2c_slice,power_mw,126.403
+c2c_slice,setup_slack_ns,0.013806
+c2c_slice,synth_cells,41119
+c2c_slice,timed_endpoints,52588
+c2c_slice,wire_length_um,530424
 c2c_top,bench_cycles_per_vector,11
-c2c_top,cell_area_um2,1664.15
+c2c_top,cell_area_um2,1359.89
 c2c_top,core_area_um2,143265
 c2c_top,die_area_um2,143883
 c2c_top,excepted_endpoints,99
 c2c_top,exceptions,7
-c2c_top,hold_slack_ns,0.011075
+c2c_top,hold_slack_ns,0.004498
 c2c_top,max_delays_ns,11.8827
 c2c_top,period_ns,0.678
-c2c_top,power_mw,450.436
-c2c_top,setup_slack_ns,0.027778
+c2c_top,power_mw,448.8
+c2c_top,setup_slack_ns,0.026334
 c2c_top,synth_cells,2575
 c2c_top,timed_endpoints,23045
-c2c_top,wire_length_um,61459.7
+c2c_top,wire_length_um,59607.8
 c2c_top8,bench_cycles_per_vector,11
-c2c_top8,cell_area_um2,1983.33
+c2c_top8,cell_area_um2,1762.36
 c2c_top8,core_area_um2,191205
 c2c_top8,die_area_um2,192009
 c2c_top8,excepted_endpoints,129
 c2c_top8,exceptions,7
-c2c_top8,hold_slack_ns,0.009739
+c2c_top8,hold_slack_ns,0.00321
 c2c_top8,max_delays_ns,11.8827
 c2c_top8,period_ns,0.678
-c2c_top8,power_mw,599.848
-c2c_top8,setup_slack_ns,0.024206
+c2c_top8,power_mw,598.504
+c2c_top8,setup_slack_ns,0.011008
 c2c_top8,synth_cells,2603
 c2c_top8,timed_endpoints,29651
-c2c_top8,wire_length_um,83512.2
+c2c_top8,wire_length_um,84016.6
