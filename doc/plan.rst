@@ -1072,9 +1072,12 @@ net ahead of its parent buffer, and each port register still late (outputs
 6 ps, inputs 18 ps after the mean) moves alone onto the net ahead of its
 leaf, always a net that a tree buffer drives. In an earlier layout of this
 receive path the tree had left the stream and return ring outputs 13 and 24
-ps after the mean, and rx_data missed setup by 19 ps once routed. In
-``route-23`` every core port register arrives 16.3 to 0.6 ps before the mean
-at SS as the tree step estimates it, and none is moved. The spine's own registers hang on an LVT leaf tree
+ps after the mean, and rx_data missed setup by 19 ps once routed. A lift
+that brings its registers more than 10 ps ahead of the mean is taken back:
+in ``route-24`` two lifted leaves came 23 and 38 ps ahead, which spread the
+slice's flops past the 60 ps allowed. In ``route-25`` every core port
+register arrives 14.1 ps before to 13.2 ps after the mean at SS as the tree
+step estimates it, and none is moved. The spine's own registers hang on an LVT leaf tree
 below a branch that copies a tap's path and then the slice's own tree. From
 the root it runs to a tree buffer in the east inner channel and back into the
 spine over about the wire of a root-to-tap path of its block, then through LVT delay
@@ -1179,12 +1182,16 @@ B). At the top each slice draws its logic power over that window in the
 slice's own sign-off run plus 16 x 1.5 mW for its register files. The top's
 sign-off configuration sets that figure (``macro_mw.c2c_slice``), which
 replaces the slice run's power because the slice's Liberty views carry none.
-In ``signoff-slice-10`` the slice draws 121.63 mW, of which 72.43 mW are in
-the 16 register files at their Liberty power, so its logic draws 49.20 mW and
-the slice 73.20 mW at the top. The slice's own drop at its Liberty register
-file power is 0.323% (``signoff-slice-10``). The slices then draw 439.20 mW in ``c2c_top`` and 585.60 mW in ``c2c_top8``.
-The command reads 1.875% on VDD and 1.845% on VSS on the eight-slice block
-(``signoff-top8-4``) and 1.875% and 1.839% on the six-slice block (``signoff-top-9``).
+In ``signoff-slice-11`` the slice draws 126.40 mW, of which 77.92 mW are in
+the 16 register files at their Liberty power, so its logic draws 48.49 mW and
+the slice 72.49 mW at the top. The blocks' configurations still count each
+slice at 73.20 mW, the figure of the slice before the last receive repair
+(``signoff-slice-10``: 121.63 mW, 49.20 mW of it logic), which is 0.71 mW a
+slice high. The slice's own drop at its Liberty register file power is
+0.472% (``signoff-slice-11``). The slices then draw 439.20 mW in ``c2c_top``
+and 585.60 mW in ``c2c_top8`` by the configurations' figure. The command reads 1.87% on VDD and 1.85% on VSS on the eight-slice block
+(``signoff-top8-5``) and 1.87% and 1.84% on the six-slice block
+(``signoff-top-10``).
 
 The slice's own run keeps the power of the kit's register file Liberty,
 1.345 pJ on each edge of each clock pin, which is 6.20 mW per macro at
@@ -1429,7 +1436,11 @@ streaming window (582.4 to 851.6 ns, one vector every 11 cycles each way)
 and the idle window (150 to 480 ns, links up, no vector). The slice's
 sign-off now judges the streaming window itself (``signoff-slice-10``:
 121.63 mW, 72.43 mW in the register files), and the idle window keeps its
-own configuration (``signoff/c2c_slice_idle.toml``).
+own configuration (``signoff/c2c_slice_idle.toml``). The table was not
+measured again after the receive repairs; ``signoff-slice-11`` gives the
+present slice 126.40 mW while streaming, 77.92 mW of it in the register
+files, since the release reads word 0 of a frame again (see Register file
+ports).
 
 =================  ==================  ==================  ==================  ==================
 slice (mW)         release 2.0         gated, whole run    gated, streaming    gated, idle
