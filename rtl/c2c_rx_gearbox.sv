@@ -57,10 +57,13 @@ module c2c_rx_gearbox
   end
 
   // Collect uncorrectable codewords of words 1 to 5 and the CRC-32 result
+  // The flag clears at the capture of word 0, not at the start, because the
+  // next release may start ten cycles after this one, a cycle before this
+  // vector's last beat.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (step[2]) begin
       failed <= 1'b0;
-    end else if (capture && !step[2]) begin
+    end else if (capture) begin
       failed <= failed || |read_data[451:448] || (step[10] && !read_data[457]);
     end
   end
