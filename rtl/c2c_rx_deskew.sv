@@ -23,6 +23,7 @@ module c2c_rx_deskew
   logic [WORD_BITS-1:0] tap_1;
   logic [WORD_BITS-1:0] tap_2_n;
   logic [WORD_BITS-1:0] tap_3;
+  logic [2:0]           accepted;
   logic [LANES-1:0]     marker_last;
   logic [LANES-1:0]     rising;
   logic [LANES-1:0]     falling;
@@ -67,17 +68,24 @@ module c2c_rx_deskew
 
   // Find rising and falling markers
   // A rising marker is a lane's first idle word after a frame, a falling one
-  // its first frame word after idle words.
+  // its first frame word after idle words. The markers of the first two
+  // words after reset belong to words that stood at the pins before the port
+  // accepts any, and the first accepted word follows none, so edges count
+  // from the second accepted word on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      marker_last <= '1;
+      accepted <= '0;
     end else begin
-      marker_last <= marker;
+      accepted <= {accepted[1:0], 1'b1};
     end
   end
 
-  assign rising = marker & ~marker_last;
-  assign falling = ~marker & marker_last;
+  always_ff @(posedge clk) begin
+    marker_last <= marker;
+  end
+
+  assign rising = marker & ~marker_last & {LANES{accepted[2]}};
+  assign falling = ~marker & marker_last & {LANES{accepted[2]}};
 
   // Count the words since each lane's falling marker
   always_ff @(posedge clk) begin
