@@ -51,6 +51,68 @@ proc clock_arrival {pin corner} {
   tcl::mathfunc::min {*}$values
 }
 
+# Clock pins of the registers below a tree net, through buffers and gates
+proc tree_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^(clkbuf_|macro_clock_buffer_)} [$inst getName]] || [string match ICG* [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[tree_registers [$output getNet]]
+        }
+      }
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+# Latest register clock arrival of the core clock at SS
+proc core_latest {} {
+  tcl::mathfunc::max {*}[lmap pin [get_pins [all_registers -clock core_clk -edge_triggered -clock_pins]] {
+    if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [clock_arrival $pin slow]
+    if {$arrival eq ""} continue
+    set arrival
+  }]
+}
+
+# Take back the moves onto each tree net below which a register now arrives
+# later than the latest one before the moves. Each entry holds the moved
+# input, the net it left and the net it took. A tree buffer slows with every
+# load that a lift hangs on it, and so does every branch below it: with the
+# receive repairs' placement, 128 stream output registers lifted onto one
+# net brought the leaves beside them to 443.6 ps at SS against a mean of
+# 369 ps, and the flops spread 72 ps after CTS against the 60 ps allowed.
+proc guard_lifts {moves latest label} {
+  estimate_parasitics -placement
+  set groups {}
+  foreach move $moves {
+    dict lappend groups [[lindex $move 2] getName] $move
+  }
+  set kept {}
+  dict for {net_name group} $groups {
+    set worst [tcl::mathfunc::max {*}[lmap pin [tree_registers [lindex $group 0 2]] { clock_arrival [get_pins $pin] slow }]]
+    if {$worst <= $latest + 1.0} {
+      lappend kept {*}$group
+      continue
+    }
+    foreach move $group {
+      lassign $move iterm old_net
+      $iterm disconnect
+      $iterm connect $old_net
+    }
+    puts [format "cts: %s: %d moves onto %s taken back, since a register below it came at %.1f ps, after the latest of %.1f ps before" \
+      $label [llength $group] $net_name $worst $latest]
+  }
+  estimate_parasitics -placement
+  return $kept
+}
+
 proc tns {paths} {
   tcl::mathop::+ 0.0 {*}[lmap path $paths { get_property $path slack }]
 }
@@ -334,12 +396,14 @@ foreach inst [$block getInsts] {
   if {$grandparent eq "NULL" || ![string match clkbuf_* [[$grandparent getInst] getName]]} continue
   lappend lifted [list $inst $grandparent_net $outputs $late [[$inst findITerm A] getNet]]
 }
+set leaf_latest [core_latest]
 foreach entry $lifted {
   lassign $entry inst grandparent_net outputs late
   set input [$inst findITerm A]
   $input disconnect
   $input connect $grandparent_net
 }
+guard_lifts [lmap entry $lifted { list [[lindex $entry 0] findITerm A] [lindex $entry 4] [lindex $entry 1] }] $leaf_latest "port leaves"
 
 # Take back a lift that brings the leaf's registers more than 10 ps ahead
 # of the mean. A buffer level is 20 to 45 ps, and in route-24 two lifts
@@ -348,6 +412,7 @@ foreach entry $lifted {
 estimate_parasitics -placement
 foreach entry $lifted {
   lassign $entry inst grandparent_net outputs late parent_net
+  if {[[$inst findITerm A] getNet] ne $grandparent_net} continue
   set arrivals {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential] || [[[$iterm getInst] getMaster] isBlock]} continue
@@ -382,6 +447,7 @@ foreach endpoint [get_fanout -from $input_ports -endpoints_only] {
   if {$pin eq "" || [dict exists $port_pins [get_full_name $pin]]} continue
   dict set port_pins [get_full_name $pin] [list $pin 18.0]
 }
+set single_latest [core_latest]
 set lifted_registers 0
 set single_lifts {}
 dict for {name entry} $port_pins {
@@ -396,14 +462,16 @@ dict for {name entry} $port_pins {
   if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]} continue
   $iterm disconnect
   $iterm connect $parent_net
-  lappend single_lifts [list $iterm $pin [$leaf getNet]]
+  lappend single_lifts [list $iterm [$leaf getNet] $parent_net $pin]
   incr lifted_registers
 }
+set single_lifts [guard_lifts $single_lifts $single_latest "port registers alone"]
+set lifted_registers [llength $single_lifts]
 
 # Take back a lift alone that brings its register more than 10 ps ahead
 estimate_parasitics -placement
 foreach entry $single_lifts {
-  lassign $entry iterm pin leaf_net
+  lassign $entry iterm leaf_net parent_net pin
   if {[clock_arrival $pin slow] < $core_mean - 10.0} {
     $iterm disconnect
     $iterm connect $leaf_net
@@ -442,6 +510,7 @@ set core_earliest [tcl::mathfunc::min {*}[lmap pin [get_pins [all_registers -clo
   if {$arrival eq ""} continue
   set arrival
 }]]
+set late_latest [core_latest]
 set late_lifts {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_*_core_clk [$inst getName]]} continue
@@ -456,9 +525,13 @@ foreach inst [$block getInsts] {
   if {[$grandparent_net getFirstOutput] eq "NULL"} continue
   [$inst findITerm A] disconnect
   [$inst findITerm A] connect $grandparent_net
-  lappend late_lifts [list $inst $parent_net $late]
+  lappend late_lifts [list $inst $parent_net $late $grandparent_net]
 }
-estimate_parasitics -placement
+guard_lifts [lmap entry $late_lifts { list [[lindex $entry 0] findITerm A] [lindex $entry 1] [lindex $entry 3] }] $late_latest "late leaves"]
+set late_lifts [lmap entry $late_lifts {
+  if {[[[lindex $entry 0] findITerm A] getNet] ne [lindex $entry 3]} continue
+  set entry
+}]
 set kept_lifts 0
 foreach entry $late_lifts {
   lassign $entry inst parent_net late
