@@ -358,7 +358,7 @@ carry the fixes named below.
    * - R4
      - The backlog figures, runs of 39 with three words of skew and 51 without, imply that the skew costs about 8 cycles, where three words are 5.33.
      - moderate
-     - The figures are measured over the word clocks' phases on the repaired RTL: 40 and 48, eight vectors or 5.3 cycles apart.
+     - Give figures that hold at every phase of the word clocks against the core clock: 39 with three words of skew and 47 without, eight vectors or 5.3 cycles apart. At some phases a run of 40 or 48, the longest runs seen in ``backlog-1``, loses its last vector.
      - ``backlog-1``
    * - R5
      - The transmit stream is said to fill above one vector every 11 cycles, but the link carries a frame every 10.66 cycles, and the receive stream's condition of 96 cycles leaves out the run limit.

@@ -517,9 +517,12 @@ reset                  clock              pin                        traffic whi
                                                                      word side starts in the two or three word
                                                                      cycles before the reset reaches it.
 ``phy<k>_rx_rst_n``    ``phy<k>_rx_clk``  south, mid receive word    The receiver hunts for lock again. The
-                                                                     frame in progress and all frames that have
-                                                                     not started to leave are dropped. A vector
-                                                                     already leaving completes.
+                                                                     frame in progress is discarded, and every
+                                                                     frame in the receive buffer whose release
+                                                                     has not been decided is dropped, the
+                                                                     playout's places and queue with it. A
+                                                                     vector whose release was decided is read
+                                                                     out and leaves on the receive stream whole.
 ``phy<k>_tx_rst_n``    ``phy<k>_tx_clk``  south, mid transmit word   The sender drives idle words. All frames
                                                                      in the transmit buffer are dropped, and one
                                                                      in progress on the PHY is cut. Vectors on

@@ -155,8 +155,9 @@ start every 10 cycles for a while, but a sustained rate above one vector every
 10.66 cycles fills the transmit buffer (10 frames), after which vectors are dropped
 and counted in ``TX_DROP``. Each vector that starts 10 cycles after the one
 before adds 0.66 cycles to the link's backlog, which ``TX_OFFSET - RX_OFFSET``
-must cover: 96 cycles cover a run of 40 with lane skew up to three words, and
-of 48 without skew.
+must cover: at every phase of the word clocks against the core clock, 96
+cycles cover a run of 39 with lane skew up to three words, and of 47 without
+skew.
 
 The tag of a vector is ``S(e0) + TX_OFFSET``, where ``e0`` is the edge that
 samples its first beat.

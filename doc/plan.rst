@@ -266,7 +266,10 @@ make a frame word look idle, but an idle word never looks like data, so the run
 of a frame that follows an idle word can only be shorter than the frame's six
 words and lies inside them. A longer run, from a reset at the far end or from
 frames back to back, is taken as a run of six words at its end, which then
-need not be one frame's words.
+need not be one frame's words. After a receive reset, markers count from the
+first word that the port accepts, and that word follows none, so it begins no
+run. A lane whose first accepted word is a frame word therefore starts with
+a long run.
 
 The hunt ends in the word in which every lane has a run whose rising marker
 came in the last four words. Vector data can bring the rising marker of a run
@@ -299,9 +302,14 @@ The order runs downward through lane 0's delay and then through that number,
 from 0 back to 63, so one lane's delay falls by a word within four steps. A
 step takes two words: the search tests the four delays of lane 0 for one value
 of lanes 1 to 3 in the first and moves on in the second, so it ends within 128
-words. A search that finds no candidate, which happens only with runs of
-different frames, starts the hunt again. The frames that pass during a search
-are not delivered.
+words. A search finds no candidate when the runs belong to different frames,
+and also after a lock at the true delays that was lost before its first good
+frame, because it starts below those delays and does not come back to them
+within its 64 steps. The hunt after a search without a candidate clears the
+runs, waits for new ones and searches on below the delays that the search last
+held, so with ordinary data it takes the true delays on the next frame. Such a
+loss costs about 20 vectors at one every 11 cycles. The frames that pass
+during a search are not delivered.
 
 Once the delays are set, the receiver waits for a deskewed idle word. The idle
 word that locks it is at least the second after the hunt's end, so it is the
@@ -1490,7 +1498,7 @@ streamed to GDS and run through the whole sign-off from that RTL, and the
 bench covered 100% of its lines and branches. From there on an RTL change
 needs a reason from a report, a review finding or a failing test.
 
-Eight changes have been made since. Commit ``522343c`` samples the receive word
+Eleven changes have been made since. Commit ``522343c`` samples the receive word
 at the pins on the falling edge of the word clock (see Receive path). Its
 reason is the routed run ``route-5``, which carried 4,770 hold cells, almost
 all on the 512 receive inputs, behind the rising-edge capture. ``route-6``,
@@ -1558,6 +1566,23 @@ its core against the requirements' 62% (``route-23``). It removes 3,171
 inverters from the slice and changes no port. The bench as it stood before
 these three passes unchanged on them, and so does the bench with its new cases
 for the first two.
+
+Commit ``934516e`` loads the playout's queue entries and last sequence number
+through enables instead of clock gates of their own (see Clock gating),
+because such small gated banks arrived up to 49 ps after the slice's mean
+core clock in ``route-24`` and spread the slice's flops past the 60 ps
+allowed. It changes no port.
+
+The last two repair the receive path once more. Commit ``fce5f38`` clears the
+gearbox's error flag at the capture of word 0 instead of at the release's
+start, because a release decided ten cycles after another cleared the flag a
+cycle before that vector's last beat, which then left without ``rx_error``.
+Commit ``c4ac731`` counts the hunt's marker edges from the second word that
+the port accepts after a receive reset, because the first word taken after
+the reset counted as a falling marker. A reset released inside a frame then
+made that frame's tail a short run, and with a lane three words late and
+frames one idle word apart the hunt took delays six words off and the
+receiver never locked.
 
 The outlines at freeze, which miss the die-area goals of 21,700 um2 and
 152,000 um2, were:
