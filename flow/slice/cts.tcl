@@ -527,7 +527,7 @@ foreach inst [$block getInsts] {
   [$inst findITerm A] connect $grandparent_net
   lappend late_lifts [list $inst $parent_net $late $grandparent_net]
 }
-guard_lifts [lmap entry $late_lifts { list [[lindex $entry 0] findITerm A] [lindex $entry 1] [lindex $entry 3] }] $late_latest "late leaves"]
+guard_lifts [lmap entry $late_lifts { list [[lindex $entry 0] findITerm A] [lindex $entry 1] [lindex $entry 3] }] $late_latest "late leaves"
 set late_lifts [lmap entry $late_lifts {
   if {[[[lindex $entry 0] findITerm A] getNet] ne [lindex $entry 3]} continue
   set entry
