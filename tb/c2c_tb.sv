@@ -154,6 +154,9 @@ module c2c_tb;
       if (rx_reset_request[k] == 0 && rx_reset_left[k] == 0 && slices[k] != null
           && (slices[k].sweep_due(1) || slices[k].take_phy_reset())) begin
         rx_reset_request[k] = 4;
+      end else if (rx_reset_request[k] == 0 && rx_reset_left[k] == 0 && slices[k] != null
+                   && slices[k].take_aimed_reset()) begin
+        rx_reset_request[k] = IN_FRAME_RESET_WORDS;
       end
       if (rx_reset_request[k] > 0) begin
         phy_rx_rst_n[k] <= 1'b0;
@@ -800,6 +803,9 @@ module c2c_tb;
     end
     check_counters(targets, '{RX_ERROR, RX_BAD_HEADER, RX_CORRECTED, RX_ABORT, RX_GAP, RX_LATE, RX_EARLY, RX_FULL,
                               TX_DROP});
+
+    // Damaged frames released just ahead of a clean one
+    error_pairs_cases();
   endtask
 
   task automatic errors_on_slice(int k);
@@ -1567,6 +1573,9 @@ module c2c_tb;
 
   task automatic test_reset_rx();
     reset_every_slice(1);
+
+    // A receive reset released inside a frame, with the lanes skewed
+    reset_in_frame_cases();
   endtask
 
   task automatic test_reset_tx();
@@ -2755,9 +2764,9 @@ module c2c_tb;
   localparam int BODY_VECTORS = 20;
   localparam int BODY_DELIVERY_FROM = 15;
 
-  // Damage both parity symbols of one codeword with a pair of values that the
-  // decoder cannot take for a single error, so it reports the codeword uncorrectable
-  function automatic word_t parity_damage(int codeword);
+  // Damage two symbols of one codeword with a pair of values that the decoder
+  // cannot take for a single error, so it reports the codeword uncorrectable
+  function automatic word_t codeword_damage(int codeword, int first_symbol, int second_symbol);
     logic [7:0] first;
     logic [7:0] second;
     logic [7:0] syndrome0;
@@ -2769,16 +2778,29 @@ module c2c_tb;
       first = 8'(random_range(1, 255));
       second = 8'(random_range(1, 255));
       syndrome0 = first ^ second;
-      syndrome1 = gf_mul(first, gf_exp[1]) ^ second;
+      syndrome1 = gf_mul(first, gf_exp[15 - first_symbol]) ^ gf_mul(second, gf_exp[15 - second_symbol]);
       single = 0;
       for (int power = 0; power < 16; power++) begin
         single |= syndrome0 != 0 && syndrome1 != 0 && syndrome1 == gf_mul(syndrome0, gf_exp[power]);
       end
     end while (single);
     mask = '0;
-    mask[8*(4*14 + codeword) +: 8] = first;
-    mask[8*(4*15 + codeword) +: 8] = second;
+    mask[8*(4*first_symbol + codeword) +: 8] = first;
+    mask[8*(4*second_symbol + codeword) +: 8] = second;
     return mask;
+  endfunction
+
+  function automatic word_t parity_damage(int codeword);
+    return codeword_damage(codeword, 14, 15);
+  endfunction
+
+  // Change one CRC-32 byte of word 5 and the parity of its codeword with it, so
+  // that every codeword stays correct and only the CRC-32 fails
+  function automatic word_t crc_damage();
+    word_t mask;
+    mask = '0;
+    mask[8*random_range(52, 55) +: 8] = 8'(random_range(1, 255));
+    return rs_encode(mask);
   endfunction
 
   task automatic body_fault_on_slice(int k);
@@ -2919,6 +2941,301 @@ module c2c_tb;
       @(posedge core_clk);
     end
     check_counters(targets, '{RX_BAD_HEADER, RX_ABORT, RX_CORRECTED, RX_LATE, RX_EARLY, RX_ERROR, RX_FULL, RX_GAP,
+                              TX_DROP});
+  endtask
+
+  // Damaged frames just ahead of clean ones: frames one idle word apart on the
+  // link, their tags ten apart by forged headers, so that they leave back to back
+  localparam int PAIR_TRIES = 4;
+
+  function automatic string pair_kind_name(int kind);
+    case (kind)
+      0: return "message symbols";
+      1: return "parity symbols";
+      default: return "CRC-32";
+    endcase
+  endfunction
+
+  // Keep the last RX_ERROR reading per slice, next to case_label
+  logic [31:0] pair_errors [SLICES];
+  int pair_spread [SLICES];
+
+  task automatic error_pair_case(int k, int frames, int damaged, int kind, int word_index, output bit single_idle);
+    vector_record burst [$];
+    vector_record r;
+    longint start;
+    longint due;
+    logic [31:0] value;
+    int codeword;
+    int first_symbol;
+    longint min_idles;
+    longint max_idles;
+    longint offset;
+
+    // Send the frames seven words apart on this link's word clock, one of them damaged
+    start = edge_count + 5;
+    for (int index = 0; index < frames; index++) begin
+      offset = (longint'(index) * 7 * link_period_fs[k] / 1000 + half_period_ps) / (2 * half_period_ps);
+      r = slices[k].queue_vector(start + offset);
+      r.tag_shift = 10 * index - int'(offset);
+      if (index == damaged) begin
+        codeword = random_range(0, 3);
+        r.error_word = word_index;
+        case (kind)
+          0: begin
+            first_symbol = random_range(0, 13);
+            r.error_mask = codeword_damage(codeword, first_symbol, (first_symbol + random_range(1, 13)) % 14);
+          end
+          1: r.error_mask = parity_damage(codeword);
+          default: r.error_mask = crc_damage();
+        endcase
+        r.expect_error = 1;
+        r.error_data_known = 1;
+        r.error_data = damaged_vector(r.data, word_index, r.error_mask);
+      end
+      burst.push_back(r);
+    end
+    drain(frames * 13 + 600, k);
+
+    // Every frame leaves at its time, rx_error only on the damaged one
+    case_label[k] = $sformatf("slice %0d run of %0d, frame %0d with %s damaged in word %0d", k, frames, damaged + 1,
+                              pair_kind_name(kind), word_index);
+    min_idles = NEVER;
+    max_idles = 0;
+    foreach (burst[index]) begin
+      r = burst[index];
+      if (index > 0) begin
+        min_idles = r.idles_before < min_idles ? r.idles_before : min_idles;
+        max_idles = max2(r.idles_before, max_idles);
+      end
+      due = release_by_rule(r.tag, slices[k].rx_offset, burst[0].send_edge + 1);
+      if (!r.on_link || r.tag != burst[0].tag + 32'(10 * index)) begin
+        fail($sformatf("%s: frame %0d carries tag %08h, the first %08h", case_label[k], index + 1, r.tag, burst[0].tag));
+      end
+      if (!r.released || r.first_beat_edge != due) begin
+        fail($sformatf("%s: vector %0d (tag %08h) first beat at edge %0d, expected %0d", case_label[k], r.number,
+                       r.tag, r.first_beat_edge, due));
+      end else if (r.error_seen != (index == damaged)) begin
+        fail($sformatf("%s: vector %0d (tag %08h) left with rx_error %0d on its last beat, expected %0d",
+                       case_label[k], r.number, r.tag, r.error_seen, index == damaged));
+      end else if (r.damaged) begin
+        fail($sformatf("%s: vector %0d (tag %08h) left with other data", case_label[k], r.number, r.tag));
+      end
+    end
+
+    // RX_ERROR counts the damaged vector alone
+    read_register(k, counter_address(k, RX_ERROR), value);
+    if (value - pair_errors[k] != 1) begin
+      fail($sformatf("%s: RX_ERROR rose by %0d, expected 1", case_label[k], value - pair_errors[k]));
+    end
+    pair_errors[k] = value;
+    single_idle = min_idles == 1 && max_idles == 1;
+    $display("PAIR %s: idle words between %0d to %0d, first beats at edges %0d to %0d, RX_ERROR %0d",
+             case_label[k], min_idles, max_idles, burst[0].first_beat_edge,
+             burst[frames - 1].first_beat_edge, value);
+  endtask
+
+  // Repeat a case until its frames come exactly one idle word apart. The sender
+  // starts a frame at the word after it is ready, so where the word clock stands
+  // then can add an idle word or take one away.
+  task automatic error_pair(int k, int frames, int damaged, int kind, int word_index);
+    bit single_idle;
+    for (int attempt = 0; attempt < PAIR_TRIES; attempt++) begin
+      error_pair_case(k, frames, damaged, kind, word_index, single_idle);
+      if (single_idle) begin
+        return;
+      end
+    end
+    pair_spread[k]++;
+  endtask
+
+  task automatic error_pairs_on_slice(int k);
+    vector_record r;
+
+    // Prove the lock with a good frame
+    r = slices[k].queue_vector(edge_count + 5);
+    drain(600, k);
+    if (!r.released) begin
+      fail($sformatf("slice %0d vector %0d, a clean frame ahead of the pairs, not released", k, r.number));
+    end
+    read_register(k, counter_address(k, RX_ERROR), pair_errors[k]);
+    pair_spread[k] = 0;
+
+    // Pairs with an uncorrectable codeword in each of words 1 to 5, then with a wrong CRC-32
+    for (int word_index = 1; word_index <= 5; word_index++) begin
+      error_pair(k, 2, 0, 0, word_index);
+      error_pair(k, 2, 0, 1, word_index);
+    end
+    for (int index = 0; index < 3; index++) begin
+      error_pair(k, 2, 0, 2, 5);
+    end
+
+    // Runs of three and four
+    error_pair(k, 3, 1, 0, random_range(1, 5));
+    error_pair(k, 3, 1, 2, 5);
+    error_pair(k, 4, 0, 0, random_range(1, 5));
+    error_pair(k, 4, 0, 2, 5);
+    error_pair(k, 4, 2, 1, random_range(1, 5));
+    $display("PAIRS slice %0d: %0d cases never one idle word apart in %0d tries", k, pair_spread[k], PAIR_TRIES);
+    expect_locked(k, "after the damaged frames ahead of clean ones");
+  endtask
+
+  task automatic error_pairs_cases();
+    int targets [$];
+    int active;
+    longint pulse;
+
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    program_slices(targets, 32'h0000_0078, 32'h0);
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+    wait_until(pulse + 8);
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      fork
+        begin
+          error_pairs_on_slice(slice);
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+    check_counters(targets, '{RX_ERROR, RX_BAD_HEADER, RX_CORRECTED, RX_ABORT, RX_GAP, RX_LATE, RX_EARLY, RX_FULL,
+                              TX_DROP});
+  endtask
+
+  // Receive reset released inside a frame: the first accepted word falls at each
+  // word of the frame, with lanes skewed, and every frame from the sixth after the
+  // third edge on must be delivered
+  localparam int IN_FRAME_VECTORS = 34;
+  localparam int IN_FRAME_SPACING = 13;
+  localparam int IN_FRAME_REQUIRED = 20;
+
+  task automatic reset_in_frame_step(int k, int word_position);
+    vector_record burst [$];
+    longint start;
+    longint limit;
+    int required;
+    int missed;
+    int first_missed;
+    int first_delivered;
+    longint idles [3];
+
+    // Send frames one or two idle words apart, and aim the reset once two have passed
+    start = edge_count + 5;
+    for (int index = 0; index < IN_FRAME_VECTORS; index++) begin
+      burst.push_back(slices[k].queue_vector(start + IN_FRAME_SPACING * index));
+    end
+    limit = edge_count + 300;
+    while (!burst[1].on_link && edge_count < limit) begin
+      @(posedge core_clk);
+    end
+    slices[k].reset_aim = word_position;
+    limit = edge_count + 200;
+    while (slices[k].reset_aim >= 0 && edge_count < limit) begin
+      @(posedge core_clk);
+    end
+    if (slices[k].reset_aim >= 0) begin
+      fail($sformatf("slice %0d: no word %0d of a frame came to aim the receive reset at", k, word_position));
+      slices[k].reset_aim = -1;
+    end
+    wait_link_resets(k);
+    drain(IN_FRAME_VECTORS * IN_FRAME_SPACING + 800, k);
+    slices[k].aim_words = -1;
+
+    // Every frame from the sixth after the reset's end leaves at its time
+    required = 0;
+    missed = 0;
+    first_missed = -1;
+    first_delivered = -1;
+    idles = '{-1, -1, -1};
+    foreach (burst[index]) begin
+      vector_record r;
+      r = burst[index];
+      if (r.reset_frame == 1) begin
+        for (int place = 0; place < 3; place++) begin
+          if (index + place > 0 && index + place <= burst.size()) begin
+            idles[place] = burst[index + place - 1].idles_before;
+          end
+        end
+      end
+      if (r.reset_frame > 0 && r.released && first_delivered < 0) begin
+        first_delivered = r.reset_frame;
+      end
+      if (r.reset_frame >= IN_FRAME_DELIVERY_FROM) begin
+        required++;
+        if (!r.released || r.damaged
+            || r.first_beat_edge != release_by_rule(r.tag, slices[k].rx_offset, r.send_edge + 1)) begin
+          missed++;
+          if (first_missed < 0) begin
+            first_missed = r.reset_frame;
+          end
+        end
+      end
+    end
+    if (required < IN_FRAME_REQUIRED) begin
+      fail($sformatf("slice %0d: only %0d frames from the sixth after the reset, expected %0d", k, required,
+                     IN_FRAME_REQUIRED));
+    end
+    if (missed > 0) begin
+      fail($sformatf("slice %0d reset ending at word %0d: %0d of %0d frames from the sixth after it not delivered at their time, the first is frame %0d",
+                     k, word_position, missed, required, first_missed));
+    end
+    $display("INFRAME slice %0d skew %0d %0d %0d %0d, first word taken at word %0d (edge %0d), idle words before frames 0 to 2: %0d %0d %0d, %0d of %0d delivered from frame %0d, first delivered frame %0d",
+             k, slices[k].lane_skew[0], slices[k].lane_skew[1], slices[k].lane_skew[2], slices[k].lane_skew[3],
+             word_position, slices[k].reset_end_edge, idles[0], idles[1], idles[2], required - missed, required,
+             IN_FRAME_DELIVERY_FROM, first_delivered);
+    expect_locked(k, "after a receive reset inside a frame");
+  endtask
+
+  task automatic reset_in_frame_on_slice(int k);
+    int skews [3][4];
+    skews = '{'{3, 3, 0, 0}, '{3, 0, 0, 0}, '{2, 0, 3, 1}};
+    foreach (skews[choice]) begin
+      // Set the skew on the idle link and lock on it
+      for (int lane = 0; lane < 4; lane++) begin
+        slices[k].lane_skew[lane] = skews[choice][lane];
+      end
+      start_phy_reset(k, 1);
+      wait_link_resets(k);
+      await_lock(k, k);
+      drain(600, k);
+
+      for (int word_position = 0; word_position <= 6; word_position++) begin
+        reset_in_frame_step(k, word_position);
+      end
+    end
+  endtask
+
+  task automatic reset_in_frame_cases();
+    int targets [$];
+    int active;
+    longint pulse;
+
+    for (int k = 0; k < SLICES; k++) begin
+      targets.push_back(k);
+    end
+    program_slices(targets, 32'h0000_0078, 32'h0);
+    load_and_sync(random_range(0, SLICES - 1), random32(), pulse);
+    wait_until(pulse + 8);
+    active = SLICES;
+    for (int k = 0; k < SLICES; k++) begin
+      automatic int slice = k;
+      fork
+        begin
+          reset_in_frame_on_slice(slice);
+          active--;
+        end
+      join_none
+    end
+    while (active > 0) begin
+      @(posedge core_clk);
+    end
+    check_counters(targets, '{RX_LATE, RX_EARLY, RX_BAD_HEADER, RX_ABORT, RX_CORRECTED, RX_ERROR, RX_FULL, RX_GAP,
                               TX_DROP});
   endtask
 
@@ -3974,7 +4291,7 @@ module c2c_tb;
       "lockloss": test_lockloss();
       "positions": test_positions();
       "playout_gap", "playout_heads", "offset_drop", "tx_offset_drop", "hunt_pattern", "hunt_word0",
-      "lock_body": begin
+      "lock_body", "error_pairs", "reset_in_frame": begin
         bring_up(8);
         case (test_name)
           "playout_gap": playout_gap_cases();
@@ -3983,6 +4300,8 @@ module c2c_tb;
           "tx_offset_drop": tx_offset_cases();
           "hunt_pattern": hunt_pattern_cases();
           "hunt_word0": hunt_word0_cases();
+          "error_pairs": error_pairs_cases();
+          "reset_in_frame": reset_in_frame_cases();
           default: lock_body_cases();
         endcase
       end

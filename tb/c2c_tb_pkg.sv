@@ -258,6 +258,18 @@ package c2c_tb_pkg;
     return vector;
   endfunction
 
+  // Vector as the receiver leaves it when the damage to one word is not corrected
+  function automatic vector_t damaged_vector(vector_t data, int word_index, word_t mask);
+    int place;
+    for (int index = 0; index < 320; index++) begin
+      place = 12 + index - 56 * word_index;
+      if (place >= 0 && place < 56) begin
+        data[index / 32][8*(index % 32) +: 8] ^= mask[8*place +: 8];
+      end
+    end
+    return data;
+  endfunction
+
   // Beat 0 as it stands in word 0 (vector bytes 0 to 31 are message bytes 12 to 43)
   function automatic beat_t word0_beat(word_t plain_word0);
     return plain_word0[351:96];
@@ -382,6 +394,8 @@ package c2c_tb_pkg;
   localparam int SETTLE_WORDS = 8;
   localparam int STALE_START_MAX = 8;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int IN_FRAME_RESET_WORDS = 5;
+  localparam int IN_FRAME_DELIVERY_FROM = 6;
   localparam logic [7:0] FLOOD_ID = 8'hF7;
 
   // Receive buffer closed by a core reset
@@ -545,6 +559,16 @@ package c2c_tb_pkg;
     // Moments that a reset sweep counts from
     bit cut_passed = 0;
     longint first_beat_edge = -1;
+
+    // Data of a vector released with rx_error, where the test knows it
+    bit error_data_known = 0;
+    vector_t error_data = '0;
+    bit error_seen = 0;
+
+    // Idle words just before the frame on the link, and its number from the end of
+    // an aimed receive reset (0 before it)
+    longint idles_before = -1;
+    int reset_frame = 0;
   endclass
 
   // A transmit stream job: a vector, possibly cut short, or a register access
@@ -672,6 +696,15 @@ package c2c_tb_pkg;
     int blank_words = 0;
     bit phy_reset_request = 0;
     bit first_settle = 0;
+
+    // A receive reset of IN_FRAME_RESET_WORDS aimed so that its first accepted word,
+    // in the earliest lanes, is word reset_aim of a frame (6 for the idle word after it)
+    int reset_aim = -1;
+    bit aimed_reset_request = 0;
+    longint aim_words = -1;
+    int reset_frames = 0;
+    int last_position = -1;
+    longint reset_end_edge = -1;
 
     function new(int slice_index);
       slice = slice_index;
@@ -1027,9 +1060,16 @@ package c2c_tb_pkg;
       word_t damaged;
       word_t out;
       int position;
+      int current;
 
       damaged = word;
       position = -1;
+      if (aim_words >= 0) begin
+        aim_words++;
+        if (aim_words == IN_FRAME_RESET_WORDS + 2) begin
+          reset_end_edge = edge_count;
+        end
+      end
       if ($isunknown(word)) begin
         fail($sformatf("slice %0d phy_tx_data unknown at edge %0d", slice, edge_count));
       end else begin
@@ -1066,8 +1106,8 @@ package c2c_tb_pkg;
               run_action = 0;
             end
           end else begin
-            idle_streak = 0;
             frame_start(word, age, epoch);
+            idle_streak = 0;
             position = 0;
             link_word = 1;
           end
@@ -1104,6 +1144,20 @@ package c2c_tb_pkg;
         damaged = '0;
         blank_words--;
       end
+
+      // Request the aimed reset on the falling edge ahead of its first cycle. Word N
+      // passes now, so a reset of L cycles takes word N + L + 2 first, which the
+      // earliest lanes show at pipe index L + 1 less the smallest skew.
+      current = position >= 0 ? position : !$isunknown(word) && word == idle_word && last_position == 5 ? 6 : -1;
+      if (reset_aim >= 0 && !aimed_reset_request
+          && position_ahead(current, IN_FRAME_RESET_WORDS + 1 - smallest_skew()) == reset_aim) begin
+        note($sformatf("slice %0d: receive reset aimed at word %0d of a frame", slice, reset_aim));
+        aimed_reset_request = 1;
+        aim_words = 0;
+        reset_frames = 0;
+        reset_aim = -1;
+      end
+      last_position = current;
 
       // Delay each lane by its skew
       for (int depth = 3; depth > 0; depth--) begin
@@ -1182,6 +1236,46 @@ package c2c_tb_pkg;
       return 1;
     endfunction
 
+    function bit take_aimed_reset();
+      if (!aimed_reset_request) begin
+        return 0;
+      end
+      aimed_reset_request = 0;
+      return 1;
+    endfunction
+
+    function int smallest_skew();
+      int low;
+      low = 3;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_skew[lane] < low) begin
+          low = lane_skew[lane];
+        end
+      end
+      return low;
+    endfunction
+
+    // Place in its frame of the word ahead words into the channel: 0 to 5, 6 for
+    // the first idle word after a frame, -1 for another idle word, -2 unknown
+    function int position_ahead(int current, int ahead);
+      int place;
+      place = current;
+      if (pipe_word.size() <= ahead) begin
+        return -2;
+      end
+      for (int index = 0; index <= ahead; index++) begin
+        if ($isunknown(pipe_word[index]) || pipe_in_reset[index]) begin
+          return -2;
+        end
+        if (pipe_word[index] == idle_word) begin
+          place = place == 5 ? 6 : -1;
+        end else begin
+          place = place >= 0 && place < 5 ? place + 1 : 0;
+        end
+      end
+      return place;
+    endfunction
+
     // Count the idle words up to the next frame in view; with no frame in view, spoil
     function bit spoil_idle();
       int ahead;
@@ -1243,6 +1337,13 @@ package c2c_tb_pkg;
         not_transmitted(sent.pop_front());
       end
       link_record = sent.pop_front();
+      link_record.idles_before = idle_streak;
+
+      // Number the frames whose word 0 reaches the earliest lanes from the end of an aimed reset
+      if (aim_words >= 0 && aim_words + smallest_skew() >= IN_FRAME_RESET_WORDS + 2) begin
+        reset_frames++;
+        link_record.reset_frame = reset_frames;
+      end
 
       // Forge the header from the whole frame, which the channel already holds
       if (link_record.tag_shift != 0 || link_record.forge_kind != 8'h01) begin
@@ -1374,6 +1475,11 @@ package c2c_tb_pkg;
       if (r.cut_word >= 0) begin
         r.lost = 1;
       end
+
+      // Expect every frame from the sixth after an aimed reset's end
+      if (r.reset_frame == IN_FRAME_DELIVERY_FROM) begin
+        rx_unsettled_until = r.link_edge;
+      end
       if (r.link_edge < rx_unsettled_until) begin
         r.maybe_lost = 1;
       end
@@ -1428,6 +1534,14 @@ package c2c_tb_pkg;
             fail($sformatf("slice %0d beat %0d of vector %0d differs at edge %0d", slice, beat, rx_record.number,
                            cycle));
           end
+          if (rx_record.fate == FATE_ERROR && rx_record.error_data_known && data != rx_record.error_data[beat]) begin
+            rx_record.damaged = 1;
+            fail($sformatf("slice %0d beat %0d of vector %0d, released with rx_error, differs from the damaged data at edge %0d",
+                           slice, beat, rx_record.number, cycle));
+          end
+        end
+        if (rx_record != null && beat == 9) begin
+          rx_record.error_seen = error;
         end
         rx_beat = beat == 9 ? 0 : beat + 1;
         return;
@@ -1489,6 +1603,11 @@ package c2c_tb_pkg;
       if (r.fate != FATE_ERROR && data != r.data[0]) begin
         fail($sformatf("slice %0d beat 0 at edge %0d differs from vector %0d (low word %08h, expected %08h)",
                        slice, cycle, r.number, data[31:0], r.data[0][31:0]));
+      end
+      if (r.fate == FATE_ERROR && r.error_data_known && data != r.error_data[0]) begin
+        r.damaged = 1;
+        fail($sformatf("slice %0d beat 0 at edge %0d differs from the damaged data of vector %0d", slice, cycle,
+                       r.number));
       end
       rx_record = r;
       r.released = 1;
