@@ -242,18 +242,23 @@ proc pick_tap {clock register_arrival lead pin_x pin_y} {
   return $best
 }
 
+# Mean clock arrival and count of the registers that drive a register file port
+proc port_register_arrival {inst pin_name} {
+  set inst_name [$inst getName]
+  set pins [get_pins -quiet [lmap pattern [dict get $::inputs_of $pin_name] { string cat $inst_name / $pattern }]]
+  set registers [get_pins -quiet -filter "is_register_clock == 1" [get_fanin -to $pins -startpoints_only]]
+  set arrivals [lmap pin $registers { clock_arrival $pin slow }]
+  set arrivals [lsearch -all -inline -not $arrivals {}]
+  list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]
+}
+
 # Measure the registers that drive each register file port
 set macro_taps {}
 foreach entry $macro_clocks {
   lassign $entry inst pin_name clock gate
-  set inst_name [$inst getName]
-  set pins [get_pins -quiet [lmap pattern [dict get $inputs_of $pin_name] { string cat $inst_name / $pattern }]]
-  set registers [get_pins -quiet -filter "is_register_clock == 1" [get_fanin -to $pins -startpoints_only]]
-  set arrivals [lmap pin $registers { clock_arrival $pin slow }]
-  set arrivals [lsearch -all -inline -not $arrivals {}]
-  set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lassign [port_register_arrival $inst $pin_name] register_arrival register_count
   lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
-  dict set macro_taps "$inst_name/$pin_name" [list $inst $pin_name $clock $register_arrival [llength $arrivals] $pin_x $pin_y $gate]
+  dict set macro_taps "[$inst getName]/$pin_name" [list $inst $pin_name $clock $register_arrival $register_count $pin_x $pin_y $gate]
 }
 
 # Drive each register file clock pin through a buffer of its own beside
@@ -329,12 +334,43 @@ dict for {pin tap} $macro_taps {
   $input connect [$block findNet $net_name]
   dict set macro_taps $pin [concat [dict get $macro_taps $pin] [list $net_name]]
 }
+# Correct each choice twice by the lead that it gave, and keep the new net
+# only where the pin then lands nearer 35 ps ahead of its registers as they
+# then arrive. The gate and its buffer delay a pin by about 100 ps, and the
+# tree's own arrivals move as the gates are hung, so the first choice left
+# the receive write clocks 20 to 40 ps after their registers, which cost hold
+# cells on all 512 write data inputs.
+estimate_parasitics -placement
+foreach pass {1 2} {
+  dict for {pin tap} $macro_taps {
+    lassign $tap inst pin_name clock register_arrival register_count pin_x pin_y gate net_name
+    set register_arrival [lindex [port_register_arrival $inst $pin_name] 0]
+    set lead [expr {$register_arrival - [clock_arrival [get_pins $pin] slow]}]
+    if {$lead >= 30.0 && $lead <= 40.0} continue
+    set input [$gate findITerm CLK]
+    set gate_delay [expr {[clock_arrival [get_pins $pin] slow] - [clock_arrival [get_pins [$gate getName]/CLK] slow]}]
+    lassign [pick_tap $clock $register_arrival [expr {$gate_delay + 70.0 - $lead}] $pin_x $pin_y] new_net
+    if {$new_net eq $net_name} continue
+    $input disconnect
+    $input connect [$block findNet $new_net]
+    estimate_parasitics -placement
+    set new_lead [expr {[lindex [port_register_arrival $inst $pin_name] 0] - [clock_arrival [get_pins $pin] slow]}]
+    if {abs($new_lead - 35.0) < abs($lead - 35.0)} {
+      dict set macro_taps $pin [lreplace $tap 8 8 $new_net]
+    } else {
+      $input disconnect
+      $input connect [$block findNet $net_name]
+    }
+  }
+}
+
 set_dont_touch [get_cells [concat [dict values $macro_buffers] [lmap tap [dict values $macro_taps] { [lindex $tap 7] getName }]]]
 
 # Report where the register file clocks arrive
 estimate_parasitics -placement
 dict for {pin tap} $macro_taps {
   lassign $tap inst pin_name clock register_arrival register_count pin_x pin_y gate net_name
+  set register_arrival [lindex [port_register_arrival $inst $pin_name] 0]
   set arrival [clock_arrival [get_pins $pin] slow]
   puts [format "cts: macro clock %-46s from %-28s %6.1f ps, %5.1f ps ahead of %3d registers" \
     $pin $net_name $arrival [expr {$register_arrival - $arrival}] $register_count]
