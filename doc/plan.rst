@@ -528,7 +528,10 @@ A released frame is read again from word 0, in the decision cycle, and words
 1 to 5 follow in the first, third, fourth, sixth and eighth cycles after it, so
 the gearbox holds no header. A frame with a CRC-32 error or an uncorrectable
 codeword in words 1 to 5 is released on time. ``rx_error`` is then high on its
-last beat.
+last beat. The gearbox gathers that flag over the vector's own words 1 to 5
+and clears it when word 0 of the next released frame arrives, at the
+earliest in the cycle of this vector's last beat, so vectors released back
+to back keep their own flags.
 
 Counted from the cycle of its header read, a frame is judged in the fourth
 cycle, and a kept frame that enters a place at its judgement can be released
@@ -1062,10 +1065,13 @@ Each slice builds its own trees from LVT buffers and hangs each register
 file's clock pin, through its port's clock gate and a buffer of its own, on
 the tree net that arrives 30 to 40 ps ahead of the macro's interface
 registers after the gate and the buffer. The gate stands beside the buffer,
-on its far side from the macro. Where the tree offers no net early enough,
-the pin arrives later: in ``route-21`` the pins lead their registers by
-28.3 ps at most and trail them by 10.3 ps at worst, as the clock tree step
-reports them, and the flow's hold repair covers the macros' inputs. The tree builder builds each gated bank's own
+on its far side from the macro. Hanging the gates moves the trees, so each
+pin is placed twice more against its registers as they then arrive, and a
+new net is kept only where the pin lands nearer 35 ps ahead. Where the tree
+offers no net that does, the pin arrives earlier or later: in ``route-26``
+the receive write clocks lead their registers by 11.4 to 123.9 ps and every
+other pin by 23.2 to 56.1 ps, as the clock tree step reports them, and the
+flow's hold repair covers the macros' inputs. The tree builder builds each gated bank's own
 tree below its gate and balances it against the ungated registers, so the
 gates set the depth of the slice's trees: the core clock's mean insertion
 at SS is 337.8 ps in ``route-21`` against 252.5 ps in ``route-17``. The slice hand-off states
@@ -1083,9 +1089,14 @@ receive path the tree had left the stream and return ring outputs 13 and 24
 ps after the mean, and rx_data missed setup by 19 ps once routed. A lift
 that brings its registers more than 10 ps ahead of the mean is taken back:
 in ``route-24`` two lifted leaves came 23 and 38 ps ahead, which spread the
-slice's flops past the 60 ps allowed. In ``route-25`` every core port
-register arrives 14.1 ps before to 13.2 ps after the mean at SS as the tree
-step estimates it, and none is moved. The spine's own registers hang on an LVT leaf tree
+slice's flops past the 60 ps allowed. Each lift step also takes back all
+its moves onto one tree net when a register below that net then arrives
+later than the slice's latest register before the step, because a tree
+buffer slows with every load hung on it, and so does every branch below it.
+In ``route-26`` this took back every lift: moved alone, 128 stream output
+registers on one net would have brought the leaves beside them 69 ps after
+the mean. Every core port register there arrives 11.7 ps before to 14.9 ps
+after the mean at SS as the tree step estimates it. The spine's own registers hang on an LVT leaf tree
 below a branch that copies a tap's path and then the slice's own tree. From
 the root it runs to a tree buffer in the east inner channel and back into the
 spine over about the wire of a root-to-tap path of its block, then through LVT delay
