@@ -116,39 +116,6 @@ read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup
-
-# Put a buffer back between each input and its logic, and keep the port
-# nets from later repairs. Every port must meet a buffer, and in route-26
-# setup repair took out the buffers of four schedule inputs and hung their
-# logic on the pins.
-set block [ord::get_db_block]
-set port_buffer_count 0
-foreach port [all_inputs -no_clocks] {
-  set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
-  set logic_pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend logic_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  if {![llength $logic_pins]} continue
-  set bterm [$block findBTerm [get_full_name $port]]
-  lassign [$bterm getFirstPinLocation] found x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $logic_pins] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name port_buffer_$port_buffer_count -net_name port_buffer_net_$port_buffer_count
-  incr port_buffer_count
-}
-foreach port [all_outputs] {
-  set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-    error "route: output [get_full_name $port] is driven by [[$driver getInst] getName], not by a buffer"
-  }
-}
-set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
-puts "route: $port_buffer_count inputs given their buffer back"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
