@@ -62,6 +62,93 @@ proc report_stage {name} {
 # fillers out of the way, then fill the rows again
 remove_fillers
 
+# Trim the core clock's flop spread and give every input its buffer back,
+# then route what moved. The block's flat timing holds a slice's flops
+# within 60 ps, and it sees the slice's spread about 18% wider than the slice
+# alone, behind the top's tap (51.2 ps alone and 60.2 ps flat on route-26),
+# so a leaf buffer whose flops all come more than 48 ps before the latest
+# one is cut to BUFx4f, which delays them about 5 ps. Setup repair on the
+# global routes had taken out the buffers of four schedule inputs in
+# route-26, which the sign-off refuses.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set block [ord::get_db_block]
+set leaf_arrivals {}
+foreach pin [get_pins [all_registers -rise_clock core_clk -edge_triggered -clock_pins]] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match fakeregfile* [get_property $cell ref_name]]} continue
+  set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  set driver [[[[$block findInst [get_full_name $cell]] findITerm CLK] getNet] getFirstOutput]
+  dict lappend leaf_arrivals [[$driver getInst] getName] $arrival
+}
+set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaf_arrivals]]]
+set touched {}
+global_route -start_incremental
+dict for {leaf arrivals} $leaf_arrivals {
+  set leaf_inst [$block findInst $leaf]
+  if {![string match BUFx12* [[$leaf_inst getMaster] getName]]} continue
+  if {[tcl::mathfunc::max {*}$arrivals] >= $latest - 48.0} continue
+  replace_cell [get_cells $leaf] BUFx4f_ASAP7_75t_L
+  lappend touched $leaf_inst
+  puts [format "route: leaf %s cut to BUFx4f, its %d flops %.1f to %.1f ps against the latest at %.1f ps" \
+    $leaf [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $latest]
+}
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer_count 0
+foreach port [all_inputs -no_clocks] {
+  set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+  set logic_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend logic_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {![llength $logic_pins]} continue
+  lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found x y
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $logic_pins] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name port_buffer_$port_buffer_count -net_name port_buffer_net_$port_buffer_count]
+  lappend touched [$block findInst port_buffer_$port_buffer_count]
+  puts "route: [get_full_name $port] given a buffer for [llength $logic_pins] logic pins"
+  incr port_buffer_count
+}
+foreach port [all_outputs] {
+  set driver [[$block findNet [get_full_name [get_nets -of_objects $port]]] getFirstOutput]
+  if {$driver ne "NULL" && ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    error "route: output [get_full_name $port] is driven by [[$driver getInst] getName], not by a buffer"
+  }
+}
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+
+# Legalize, and route again every net of a cell that changed or moved
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict get $places [$inst getName]] ne [$inst getLocation]} {
+    lappend touched $inst
+  }
+}
+set touched_nets {}
+foreach inst [lsort -unique $touched] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+global_route -end_incremental
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "route: [llength [lsort -unique $touched]] cells changed or moved, [dict size $touched_nets] nets routed again"
+detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -verbose 0
+
 # Repair hold on the hop inputs 15 ps past their budgets, and on the stream
 # inputs 10 ps short of theirs. Their budgets count from the register
 # nearest the slice's mean clock arrival, which this step picks once for
