@@ -62,36 +62,12 @@ proc report_stage {name} {
 # fillers out of the way, then fill the rows again
 remove_fillers
 
-# Trim the core clock's flop spread and give every input its buffer back,
-# then route what moved. The block's flat timing holds a slice's flops
-# within 60 ps, and it sees the slice's spread about 18% wider than the slice
-# alone, behind the top's tap (51.2 ps alone and 60.2 ps flat on route-26),
-# so a leaf buffer whose flops all come more than 48 ps before the latest
-# one is cut to BUFx4f, which delays them about 5 ps. Setup repair on the
-# global routes had taken out the buffers of four schedule inputs in
+# Give every input its buffer back, then route what moved. Setup repair on
+# the global routes had taken out the buffers of four schedule inputs in
 # route-26, which the sign-off refuses.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set block [ord::get_db_block]
-set leaf_arrivals {}
-foreach pin [get_pins [all_registers -rise_clock core_clk -edge_triggered -clock_pins]] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match fakeregfile* [get_property $cell ref_name]]} continue
-  set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-  set driver [[[[$block findInst [get_full_name $cell]] findITerm CLK] getNet] getFirstOutput]
-  dict lappend leaf_arrivals [[$driver getInst] getName] $arrival
-}
-set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaf_arrivals]]]
 set touched {}
 global_route -start_incremental
-dict for {leaf arrivals} $leaf_arrivals {
-  set leaf_inst [$block findInst $leaf]
-  if {![string match BUFx12* [[$leaf_inst getMaster] getName]]} continue
-  if {[tcl::mathfunc::max {*}$arrivals] >= $latest - 48.0} continue
-  replace_cell [get_cells $leaf] BUFx4f_ASAP7_75t_L
-  lappend touched $leaf_inst
-  puts [format "route: leaf %s cut to BUFx4f, its %d flops %.1f to %.1f ps against the latest at %.1f ps" \
-    $leaf [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $latest]
-}
 set dbu [$block getDbUnitsPerMicron]
 set port_buffer_count 0
 foreach port [all_inputs -no_clocks] {
@@ -107,7 +83,7 @@ foreach port [all_inputs -no_clocks] {
   set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $logic_pins] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name port_buffer_$port_buffer_count -net_name port_buffer_net_$port_buffer_count]
-  lappend touched [$block findInst port_buffer_$port_buffer_count]
+  lappend touched [sta::sta_to_db_inst $buffer]
   puts "route: [get_full_name $port] given a buffer for [llength $logic_pins] logic pins"
   incr port_buffer_count
 }
