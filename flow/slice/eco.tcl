@@ -62,12 +62,43 @@ proc report_stage {name} {
 # fillers out of the way, then fill the rows again
 remove_fillers
 
-# Give every input its buffer back, then route what moved. Setup repair on
-# the global routes had taken out the buffers of four schedule inputs in
+# Trim the core clock's flop spread, give every input its buffer back, then
+# route what moved. The block's flat timing holds a slice's flops within
+# 60 ps, by the midpoint of their SS arrivals. On route-26 it found 60.3 ps:
+# two leaves of transmit input and register block flops came 4.7 ps before
+# every other leaf, and the gated leaves of one transmit register file's
+# write registers last. By the late SS arrival on these wires the slice
+# spreads 64.4 ps, so a leaf BUFx12 whose flops all come more than 60 ps
+# before the latest flop is cut to BUFx4f, about 5 ps later. The timer reads
+# the extracted wires back from a file, as the hand-off does, since it did
+# not take the clock wires from the extraction itself. Setup repair on the
+# global routes had taken out the buffers of four schedule inputs in
 # route-26, which the sign-off refuses.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_eco_before.spef
+read_spef $build/5_eco_before.spef
 set block [ord::get_db_block]
+set leaf_arrivals {}
+foreach pin [get_pins [all_registers -rise_clock core_clk -edge_triggered -clock_pins]] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match fakeregfile* [get_property $cell ref_name]]} continue
+  set driver [[[[$block findInst [get_full_name $cell]] findITerm CLK] getNet] getFirstOutput]
+  dict lappend leaf_arrivals [[$driver getInst] getName] [get_property $pin arrival_max_rise]
+}
+set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaf_arrivals]]]
+puts [format "route: core clock flops %.1f to %.1f ps late at SS, %d leaves" \
+  [tcl::mathfunc::min {*}[concat {*}[dict values $leaf_arrivals]]] $latest [dict size $leaf_arrivals]]
 set touched {}
 global_route -start_incremental
+dict for {leaf arrivals} $leaf_arrivals {
+  set leaf_inst [$block findInst $leaf]
+  if {![string match BUFx12* [[$leaf_inst getMaster] getName]]} continue
+  if {[tcl::mathfunc::max {*}$arrivals] >= $latest - 60.0} continue
+  replace_cell [get_cells $leaf] BUFx4f_ASAP7_75t_L
+  lappend touched $leaf_inst
+  puts [format "route: leaf %s cut to BUFx4f, its %d flops %.1f to %.1f ps against the latest at %.1f ps" \
+    $leaf [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $latest]
+}
 set dbu [$block getDbUnitsPerMicron]
 set port_buffer_count 0
 foreach port [all_inputs -no_clocks] {
