@@ -23,12 +23,12 @@ The ports, the register map and what is seen at them are defined in the
 Lynton-C2C interface document, and the frame format, the data paths and the
 derivation of the sizes in the Lynton-C2C specification.
 
-These notes describe the present layouts: the routed slice ``route-25`` and
-the routed blocks ``top8-route-10`` (``c2c_top8``) and ``top-route-28``
-(``c2c_top``), timed flat in ``flat8-5`` and ``flat-17``. Each measured figure
+These notes describe the present layouts: the routed slice ``route-26`` and
+the routed blocks ``top8-route-11`` (``c2c_top8``) and ``top-route-29``
+(``c2c_top``), timed flat in ``flat8-6`` and ``flat-18``. Each measured figure
 names the run that produced it. The slice and both blocks give SIGNOFF PASS
-on these layouts (``signoff-slice-11``, ``signoff-top8-5`` and
-``signoff-top-10``). Release 2.0 (commit ``a5a4122``) holds the earlier
+on these layouts (``signoff-slice-12``, ``signoff-top8-6`` and
+``signoff-top-11``). Release 2.0 (commit ``a5a4122``) holds the earlier
 layouts ``route-17``, ``top8-route-5`` and ``top-route-22``, each signed off
 under the release bars from one clean checkout that rebuilt them byte for
 byte (``release-slice-3``, ``release-top-3``, ``release-top8-1``). Where no
@@ -47,14 +47,14 @@ Floorplan). A margin of nine rows (2.43 um) on each side holds the port
 buffers and the ring's turns at the two ends.
 
 =====================  ======================================  ======================================
-item                   ``c2c_top8`` (``top8-route-10``)        ``c2c_top`` (``top-route-28``)
+item                   ``c2c_top8`` (``top8-route-11``)        ``c2c_top`` (``top-route-29``)
 =====================  ======================================  ======================================
 block (die)            1,378.188 x 139.320 um (192,009 um2)    1,032.750 x 139.320 um (143,883 um2)
 slice                  160.812 x 134.460 um (21,623 um2)       the same slice
 spine, planned         15.552 um, between slices 3 and 4       15.498 um, between slices 2 and 3
 channel, planned       11.880 um between neighbouring slices   11.880 um
 margin, planned        2.43 um on each side                    2.43 um
-cells without fill     491,514                                 368,513
+cells without fill     491,627                                 368,653
 =====================  ======================================  ======================================
 
 Slices are numbered from west to east. The west half is placed mirrored about
@@ -97,8 +97,8 @@ repeat the slice's pin order over each slice.
 =========  ===============================  ==========================================================
 edge       ports                            place along the edge
 =========  ===============================  ==========================================================
-north      ``core_clk``                     centre of the spine, x = 689.148 um in ``top8-route-10``
-                                            and 516.396 um in ``top-route-28``
+north      ``core_clk``                     centre of the spine, x = 689.148 um in ``top8-route-11``
+                                            and 516.396 um in ``top-route-29``
 north      ``core_rst_n``, ``sync_pulse``,  beside ``core_clk`` within the spine. The slices' chains
            ``scan_en``, ``scan_in``,        are ordered west to east by slice, with the reset,
            ``scan_out``                     ``scan_en``, the clock, the spine's chain and the sync
@@ -125,7 +125,7 @@ block has no pins on its east and west edges other than the supply stubs
 described under Power. The project's port check (``make check-ports``, and
 ``make check-ports8`` for ``c2c_top8``) fails when a stream or PHY port of
 the routed block lies more than 2 um from the slice pin that it reaches. In
-``top8-route-10`` and ``top-route-28`` every stream and PHY port lies within
+``top8-route-11`` and ``top-route-29`` every stream and PHY port lies within
 0.48 um of its slice pin.
 
 Layers
@@ -169,8 +169,8 @@ M5           vertical  straps in the spine, channels and margins, 0.12 um wide, 
                        between VDD and VSS, every 2.7 um from 1.5 um, cut by the slices
 M8           east to   VDD and VSS pairs over the full length, 0.6 um wide and 0.5 um apart,
              west      one pair over each of the north and south margins and the rest evenly
-                       between, at the pitch nearest 2.6 um (2.583 um in ``top8-route-10`` and
-                       ``top-route-28``)
+                       between, at the pitch nearest 2.6 um (2.583 um in ``top8-route-11`` and
+                       ``top-route-29``)
 M9           north to  VDD and VSS over the full height, 1.6 um wide and 1.0 um apart, every
              south     10.8 um from 2.0 um at the grid's west edge
 ===========  ========  =========================================================================
@@ -206,14 +206,14 @@ meet the block's share. Two rows with a pad of each rail every 100 um reached
 2.5% in an earlier form of the project's own check.
 
 Power and drop are judged while vectors stream both ways at the sustained
-rate of one every 11 cycles. Each slice then draws 126.40 mW, 77.92 mW of it
-in its register files at their Liberty power, which leaves 48.49 mW of logic
-power over that window (``signoff-slice-11``). At the top a slice counts at
-its logic power plus the requirements' 16 x 1.5 mW, which is 72.49 mW. The
-top's sign-off configuration of each block still gives the slice 73.20 mW
+rate of one every 11 cycles. Each slice then draws 127.35 mW, 77.93 mW of it
+in its register files at their Liberty power, which leaves 49.42 mW of logic
+power over that window (``signoff-slice-12``). At the top a slice counts at
+its logic power plus the requirements' 16 x 1.5 mW, which is 73.42 mW. The
+top's sign-off configuration of each block gives the slice 73.20 mW
 (``macro_mw.c2c_slice``), taken from the earlier slice ``route-23``
 (``signoff-slice-10``: 121.63 mW, 49.20 mW of it logic), so the blocks'
-sign-off figures below count 0.71 mW a slice more than the present slice
+sign-off figures below count 0.22 mW a slice less than the present slice
 draws. With four bump rows the drop at the slices' centre height, midway
 between two rows, would have been about 3% on VDD at 73.20 mW, so the fifth
 row stands at that height.
@@ -221,23 +221,23 @@ row stands at that height.
 The project's own check (``make ir-top8`` and ``make ir-top``) analyses the
 top part with the slices as blocks, and both levels flat with every cell at
 its own rails, using the same layer resistances as the sign-off command, with
-each slice at 73.20 mW. The figures are VDD and then VSS:
+each slice at its own power (73.42 mW in ``route-26``). The figures are VDD and then VSS:
 
 =============================  ======================  ======================  ==========================
 level (share)                  ``c2c_top8``            ``c2c_top``             run
 =============================  ======================  ======================  ==========================
-slice (0.5%), sign-off         0.456%, 0.472%          the same slice          ``signoff-slice-11``
-slice (0.5%), own check        0.510%, 0.582%          the same slice          ``drop-9``
-top part (2.5%), own check     0.592%, 0.649%          0.592%, 0.649%          ``drop8-4``, ``drop-9``
-both levels flat (3%)          1.108%, 1.335%          1.108%, 1.335%          ``drop8-4``, ``drop-9``
-top part (2.5%), sign-off      1.87%, 1.85%            1.87%, 1.84%            ``signoff-top8-5``,
-                                                                               ``signoff-top-10``
+slice (0.5%), sign-off         0.500%, 0.402%          the same slice          ``signoff-slice-12``
+slice (0.5%), own check        0.587%, 0.448%          the same slice          ``drop-10``
+top part (2.5%), own check     0.600%, 0.657%          0.600%, 0.657%          ``drop8-5``, ``drop-10``
+both levels flat (3%)          1.315%, 1.148%          1.315%, 1.148%          ``drop8-5``, ``drop-10``
+top part (2.5%), sign-off      1.875%, 1.845%          1.875%, 1.839%          ``signoff-top8-6``,
+                                                                               ``signoff-top-11``
 =============================  ======================  ======================  ==========================
 
 The command draws each slice's current at one node on each M5 pin strap at
 the slice's centre height, which overstates the block's figure against the
-flat analysis. The slice's own check misses its 0.5% share at two clock
-buffers in the transmit part (x = 143 um), where the sign-off reads 0.472%;
+flat analysis. The slice's own check misses its 0.5% share on VDD at a clock
+buffer in the transmit part (x = 143 um), where the sign-off reads 0.4997%;
 both levels flat stay well within the 3%.
 
 The slice's own sign-off run keeps the kit's register file Liberty, which the
@@ -259,17 +259,17 @@ registers, and its timing views count their arcs from that pin.
 
 =================================================  ===========  ================  ================
 figure at SS                                       target       ``c2c_top8``      ``c2c_top``
-                                                                (``flat8-5``)     (``flat-17``)
+                                                                (``flat8-6``)     (``flat-18``)
 =================================================  ===========  ================  ================
-clock arrival spread at the slice taps             20 ps        2.3 ps            5.2 ps
-flop skew within a slice                           60 ps        58.5 ps           58.5 ps
-flop skew across the block                         120 ps       61.2 ps           66.5 ps
-insertion delay, pin to registers                  650 ps       556.7 ps          515.5 ps
+clock arrival spread at the slice taps             20 ps        1.5 ps            6.2 ps
+flop skew within a slice                           60 ps        53.0 ps           53.0 ps
+flop skew across the block                         120 ps       54.6 ps           62.4 ps
+insertion delay, pin to registers                  650 ps       611.3 ps          571.9 ps
 =================================================  ===========  ================  ================
 
-In ``flat8-5`` the spine's registers see the core clock 529.1 to 532.9 ps
-after the pin and the slices' registers 495.6 to 556.7 ps after it. In
-``flat-17`` the figures are 459.7 to 462.9 ps and 449.0 to 515.5 ps. The mean
+In ``flat8-6`` the spine's registers see the core clock 565.6 to 569.0 ps
+after the pin and the slices' registers 556.7 to 611.3 ps after it. In
+``flat-18`` the figures are 524.8 to 527.1 ps and 509.5 to 571.9 ps. The mean
 arrival of the core clock at a slice's registers, from the slice pin on
 extracted wires, is written by each of the slice's view sessions
 (``build/c2c_slice/core_clk_latency_slow.txt`` and ``_fast.txt``).
@@ -299,7 +299,7 @@ outer           channel between positions 2 and 3            the taps at positio
 
 The root drives the middle buffer of each side. Every path from the root to a
 tap passes three buffers and has the same wire by construction, 609.6 to
-612.6 um as planned in ``top8-route-10``.
+612.6 um as planned in ``top8-route-11``.
 
 In ``c2c_top``, with three taps a side, a binary tree cannot give equal
 lengths, so each side has three buffers of another kind:
@@ -316,7 +316,7 @@ inner           channel between positions 0 and 1            the taps at positio
 The root drives the outer and turn buffers. The turn's detour down and back
 makes up the slice pitch by which the inner channel is nearer, so all paths
 from the root to a tap have the same wire, 437.0 to 440.0 um as planned in
-``top-route-28``. The specification (section Core clock tree) derives the
+``top-route-29``. The specification (section Core clock tree) derives the
 lengths of both trees.
 
 The tree's buffers are SLVT, because in RVT its stages and wire take far more
@@ -332,15 +332,15 @@ root-to-tap path, so that the wire's share of its delay scales from SS to FF
 as a tap's does. The channel is the one between positions 1 and 2 in
 ``c2c_top8`` (about 694 um out and back) and the one between positions 0 and
 1 in ``c2c_top`` (about 348 um). A chain of LVT delay buffers (BUFx2, about
-18 ps a stage at SS and 10 ps at FF in ``top8-route-10`` and
-``top-route-28``) follows, standing in for the slice's LVT tree. The routing
+18 ps a stage at SS and 10 ps at FF in ``top8-route-11`` and
+``top-route-29``) follows, standing in for the slice's LVT tree. The routing
 step hangs the spine's LVT leaf tree (10 ps skew target) on the stage that
 brings the spine's registers nearest the slices' mean register arrival at SS
-and FF together. At FF the spine's registers arrive 1.5 ps after the slices'
-mean register in ``top8-route-10`` and 5.3 ps after it in ``top-route-28``.
-The top level of ``c2c_top8`` carries 3,526 hold cells and that of
-``c2c_top`` 1,667, nearly all of them (3,424 and 1,578) on the transmit
-stream inputs. Hold cells take 3.27% and 3.09% of the two blocks' cell area,
+and FF together. At FF the spine's registers arrive 1.2 ps after the slices'
+mean register in ``top8-route-11`` and 4.2 ps after it in ``top-route-29``.
+The top level of ``c2c_top8`` carries 3,279 hold cells and that of
+``c2c_top`` 1,518, nearly all of them (3,160 and 1,398) on the transmit
+stream inputs. Hold cells take 3.49% and 3.33% of the two blocks' cell area,
 slices included.
 
 Word clocks
@@ -355,10 +355,10 @@ BUFx4 port buffer to the slice pin, and the slice builds an LVT tree
 =================  ===============================  ================================================
 clock              edge at the registers            insertion from the block's pin at SS
 =================  ===============================  ================================================
-``phy<k>_rx_clk``  falling edge at the 512 input    307.1 to 307.2 ps in both blocks (``flat8-5``,
-                   registers, rising edge           ``flat-17``)
+``phy<k>_rx_clk``  falling edge at the 512 input    321.3 to 321.4 ps in both blocks (``flat8-6``,
+                   registers, rising edge           ``flat-18``)
                    everywhere else
-``phy<k>_tx_clk``  rising edge                      245.0 to 245.3 ps in both blocks
+``phy<k>_tx_clk``  rising edge                      237.8 to 238.1 ps in both blocks
 =================  ===============================  ================================================
 
 The PHY forwards the receive word clock with its data and changes
@@ -477,28 +477,32 @@ in its section Port budgets, and the hand-off's
 Results at the ports
 ~~~~~~~~~~~~~~~~~~~~
 
-Flat timing of both routed blocks meets setup at SS and hold at FF in
-functional and shift mode. The worst slack of each group in functional mode
-is:
+Flat timing of ``c2c_top`` meets setup at SS and hold at FF in functional
+and shift mode. That of ``c2c_top8`` meets all but one transmit stream input,
+which misses setup at SS by 1.0 ps. The worst slack of each group in
+functional mode is:
 
 ==================================  ==========================  ==========================
-paths                               ``c2c_top8`` (``flat8-5``)  ``c2c_top`` (``flat-17``)
+paths                               ``c2c_top8`` (``flat8-6``)  ``c2c_top`` (``flat-18``)
                                     setup SS, hold FF           setup SS, hold FF
 ==================================  ==========================  ==========================
-core clock, all paths               +9.7 ps, +2.6 ps            +9.7 ps, +9.1 ps
-receive word clock, all paths       +48.8 ps, +10.7 ps          +48.8 ps, +10.7 ps
-``tx<k>_*`` inputs                  +15.9 ps, +4.6 ps           +37.2 ps, +13.5 ps
-``rx<k>_*`` outputs                 +59.9 ps, +8.6 ps           +76.5 ps, +15.7 ps
-``phy<k>_rx_data`` inputs           +214.0 ps, +303.8 ps        +214.0 ps, +303.8 ps
-``phy<k>_tx_data`` outputs          +209.9 ps, +174.8 ps        +210.4 ps, +174.9 ps
+core clock, all paths               -1.0 ps, +6.1 ps            +11.1 ps, +10.3 ps
+receive word clock, all paths       +45.4 ps, +10.5 ps          +74.7 ps, +10.5 ps
+``tx<k>_*`` inputs                  -1.0 ps, +7.2 ps            +16.0 ps, +16.1 ps
+``rx<k>_*`` outputs                 +51.1 ps, +6.3 ps           +77.5 ps, +12.4 ps
+``phy<k>_rx_data`` inputs           +260.9 ps, +282.7 ps        +261.1 ps, +282.7 ps
+``phy<k>_tx_data`` outputs          +291.9 ps, +181.3 ps        +296.3 ps, +181.3 ps
 ==================================  ==========================  ==========================
 
-The worst setup path of each block lies inside a slice, on its core clock.
-It ends at the transmit encoder's output register
-(``u_tx.u_encode.out_data[490]``) with the same slack in every slice. On the
-slices' timing views the routed blocks meet setup by +1.1 ps
-(``top8-route-10``) and +21.6 ps (``top-route-28``), and hold at FF by
-+5.1 ps and +10.2 ps, the router's own figures on extracted wires.
+The worst setup path of ``c2c_top8`` runs from ``tx5_data[183]`` through two
+top-level hold buffers and the slice's own hold cell to the input register
+``pin_data[183]`` of slice 5, which its leaf clocks 88 ps before the block's
+reference arrival for the stream inputs. On the slices' timing views the
+routed blocks meet setup by +6.3 ps (``top8-route-11``) and +20.0 ps
+(``top-route-29``), and hold at FF by +5.5 ps and +10.0 ps, the router's own
+figures on extracted wires. The views may differ from flat timing by up to
+8 ps on an arc, which the 7.3 ps between the two figures of ``c2c_top8``
+stays within.
 
 Resets
 ------
@@ -565,14 +569,14 @@ has one chain per clock domain and the spine has one, so ``c2c_top8`` has 25
 chains and ``c2c_top`` 19. Slice ``k`` is on bits ``3k`` to ``3k+2``, and the
 spine is on bit 24 in ``c2c_top8`` and bit 18 in ``c2c_top``. No chain mixes
 clock domains, so there are no lock-up latches. The chain lengths below are
-those of the present layouts (slices ``route-25``, spine ``top8-route-10`` and
-``top-route-28``):
+those of the present layouts (slices ``route-26``, spine ``top8-route-11`` and
+``top-route-29``):
 
 ==============  ==================  ========================================================
 chain bits      clock               flops
 ==============  ==================  ========================================================
 ``3k``          ``core_clk``        5,126 in slice ``k``
-``3k+1``        ``phy<k>_rx_clk``   6,351 in slice ``k``, the 512 falling-edge input
+``3k+1``        ``phy<k>_rx_clk``   6,354 in slice ``k``, the 512 falling-edge input
                                     registers first, right behind ``scan_in[3k+1]``
 ``3k+2``        ``phy<k>_tx_clk``   606 in slice ``k``
 24 or 18        ``core_clk``        805, the spine's flops
@@ -583,10 +587,8 @@ length as they stitch it, and ``make scan-shift-top8`` and ``make
 scan-shift-top`` simulate a shift through every chain of the block and print
 each chain's inversion. The data inverts from flop to flop, because the scan
 flop has only an inverted output, so take each chain's inversion from that
-run. On ``top8-route-10`` and ``top-route-28`` all 25 and all 19 chains pass.
-The receive word clock chains (bits ``3k+1``) and the spine's chain invert,
-while the core clock chains (bits ``3k``) and the transmit word clock chains
-do not. The chains are stitched by location in every layout run, so scan
+run. On ``top8-route-11`` and ``top-route-29`` all 25 and all 19 chains pass.
+The spine's chain inverts, while every slice chain does not. The chains are stitched by location in every layout run, so scan
 patterns made for the release 1.1 layout do not apply to the present one.
 
 In shift mode hold ``scan_en`` at 1 and run all clocks at 100 MHz, each from

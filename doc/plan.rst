@@ -1201,16 +1201,16 @@ B). At the top each slice draws its logic power over that window in the
 slice's own sign-off run plus 16 x 1.5 mW for its register files. The top's
 sign-off configuration sets that figure (``macro_mw.c2c_slice``), which
 replaces the slice run's power because the slice's Liberty views carry none.
-In ``signoff-slice-11`` the slice draws 126.40 mW, of which 77.92 mW are in
-the 16 register files at their Liberty power, so its logic draws 48.49 mW and
-the slice 72.49 mW at the top. The blocks' configurations still count each
-slice at 73.20 mW, the figure of the slice before the last receive repair
-(``signoff-slice-10``: 121.63 mW, 49.20 mW of it logic), which is 0.71 mW a
-slice high. The slice's own drop at its Liberty register file power is
-0.472% (``signoff-slice-11``). The slices then draw 439.20 mW in ``c2c_top``
-and 585.60 mW in ``c2c_top8`` by the configurations' figure. The command reads 1.87% on VDD and 1.85% on VSS on the eight-slice block
-(``signoff-top8-5``) and 1.87% and 1.84% on the six-slice block
-(``signoff-top-10``).
+In ``signoff-slice-12`` the slice draws 127.35 mW, of which 77.93 mW are in
+the 16 register files at their Liberty power, so its logic draws 49.42 mW and
+the slice 73.42 mW at the top. The blocks' configurations count each slice
+at 73.20 mW, the figure of an earlier slice (``signoff-slice-10``:
+121.63 mW, 49.20 mW of it logic), which is 0.22 mW a slice low. The slice's
+own drop at its Liberty register file power is 0.4997% (``signoff-slice-12``).
+The slices then draw 439.20 mW in ``c2c_top`` and 585.60 mW in ``c2c_top8``
+by the configurations' figure. The command reads 1.875% on VDD and 1.845% on VSS on the eight-slice
+block (``signoff-top8-6``) and 1.875% and 1.839% on the six-slice block
+(``signoff-top-11``).
 
 The slice's own run keeps the power of the kit's register file Liberty,
 1.345 pJ on each edge of each clock pin, which is 6.20 mW per macro at
@@ -1456,8 +1456,8 @@ and the idle window (150 to 480 ns, links up, no vector). The slice's
 sign-off now judges the streaming window itself (``signoff-slice-10``:
 121.63 mW, 72.43 mW in the register files), and the idle window keeps its
 own configuration (``signoff/c2c_slice_idle.toml``). The table was not
-measured again after the receive repairs; ``signoff-slice-11`` gives the
-present slice 126.40 mW while streaming, 77.92 mW of it in the register
+measured again after the receive repairs; ``signoff-slice-12`` gives the
+present slice 127.35 mW while streaming, 77.93 mW of it in the register
 files, since the release reads word 0 of a frame again (see Register file
 ports).
 

@@ -1572,10 +1572,176 @@ slice after the stage, without macros.
      - n/m
      - n/m
      - n/m
+   * - ``route-26a``
+     - slice
+     - c4ac731
+     - clock tree with the receive repairs: the port register lifts hang 128 stream output registers on one net, core clock flops 72.2 ps apart at SS; stopped
+     - -54.7 (CTS)
+     - -4,549
+     - -4.9 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``route-26b``
+     - slice
+     - dc73313
+     - lifts taken back where they delay a register past the latest: 28.8 ps apart; global route ends on 5 zero-capacity edges inside the transmit register files (from 18,532; the placement of a4bdb71's RTL ends on none from 17,991; an encoder held above the register files ends on 590); routed on with the overflow allowed, no router violation
+     - -8.8 (routed, before repair)
+     - -42
+     - -5.3 (FF)
+     - 5
+     - 0
+     - n/m
+   * - ``route-26c``
+     - slice
+     - 6f6b980
+     - routed: 62.14% utilized (make check-targets), 4,651 hold cells, the receive write clocks 20 to 40 ps after their registers
+     - +1.1 (flow)
+     - 0
+     - +3.0 (FF)
+     - 5
+     - 0
+     - 8,924
+   * - ``route-26d``
+     - slice
+     - cb90ed1
+     - register file clock pins placed again against their registers: 61.89%, 4,261 hold cells; the sign-off's electrical check refuses four schedule inputs without buffers; flat flops 60.3 ps apart
+     - +1.8 (flow)
+     - 0
+     - +1.5 (FF)
+     - 2
+     - 0
+     - 8,870
+   * - ``route-26e``
+     - slice
+     - f5e492f
+     - input buffers put back before detailed routing: 50 router violations, 15 after the routed repair; dropped
+     - -155.5 (flow)
+     - -603
+     - +1.5 (FF)
+     - 2
+     - 15
+     - n/m
+   * - ``route-26``
+     - slice
+     - 079768a
+     - route-26d's route with the routed repair's input buffers and two early clock leaves cut to BUFx4f: flat flops 53.0 ps apart, 61.89% utilized, 4,262 hold cells
+     - +1.9 (flow)
+     - 0
+     - +1.5 (FF)
+     - 2
+     - 0
+     - 8,871
+   * - ``top-route-29``
+     - top
+     - 079768a on route-26
+     - routed: 1,518 top-level hold cells
+     - +20.0 (flow)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``top8-route-11``
+     - top8
+     - 079768a on route-26
+     - routed: 3,279 top-level hold cells
+     - +6.3 (flow)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``flat-18``
+     - block
+     - 079768a on top-route-29
+     - flat timing of both levels: PASS in both modes at SS and FF; flops 53.0 ps apart in a slice, 62.4 ps across the block, insertion 571.9 ps, tap spread 6.2 ps
+     - +11.1
+     - n/m
+     - +10.3 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``flat8-6``
+     - block
+     - 079768a on top8-route-11
+     - flat timing of both levels: FAIL at SS by 1.0 ps from tx5_data[183] into slice 5, eleven more stream inputs under 2 ps; hold and shift mode pass; flops 53.0 ps apart in a slice, 54.6 ps across the block, insertion 611.3 ps, tap spread 1.5 ps
+     - -1.0
+     - n/m
+     - +6.1 (FF)
+     - n/m
+     - n/m
+     - n/m
+   * - ``drop-10``
+     - top
+     - 079768a on top-route-29
+     - own drop at 73.42 mW a slice: slice 0.587% / 0.448% (FAIL on VDD against 0.5%), top part 0.600% / 0.657%, flat 1.315% / 1.148%
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``drop8-5``
+     - top8
+     - 079768a on top8-route-11
+     - own drop: top part 0.600% / 0.657%, flat 1.315% / 1.148%
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - ``signoff-slice-12``
+     - slice
+     - 079768a on route-26
+     - whole sign-off, --record: SIGNOFF PASS, 28 checks, 127.35 mW over the streaming window (register files 77.93 mW), drop 0.4997% / 0.402%, mutants 30 of 30 and 18 of 20
+     - +7.9 ps
+     - 0
+     - +4.4 ps (FF)
+     - 0
+     - 0
+     - 8,871
+   * - ``signoff-top8-6``
+     - top8
+     - f53ea39 on top8-route-11
+     - whole sign-off, --record: SIGNOFF PASS, 29 checks, 598.79 mW with each slice at 73.20 mW, drop 1.875% / 1.845%, mutants 26 of 30 and 17 of 20, coverage 100% of lines and 99.76% of branches
+     - +12.0 ps
+     - 0
+     - +1.8 ps (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``signoff-top-11``
+     - top
+     - f53ea39 on top-route-29
+     - whole sign-off, --record: SIGNOFF PASS, 29 checks, 449.03 mW with each slice at 73.20 mW, drop 1.875% / 1.839%, mutants 28 of 30 and 16 of 20, coverage 100% of lines and 99.76% of branches
+     - +26.4 ps
+     - 0
+     - +3.7 ps (FF)
+     - 0
+     - 0
+     - n/m
+   * - ``ci-8``
+     - all
+     - f53ea39
+     - clean-clone CI: 17 of 17 steps pass in 58 minutes beside the sign-off runs; the slice's and c2c_top8's final DEF equal this build's
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
 
 Records
 -------
 
+* ``receive-3.rst``: the read-out error flag and the first hunt after a
+  receive reset, their bench cases on the old and the repaired RTL, and the
+  slice's clock tree lifts, register file clocks, global route, input
+  buffers and flop spread (``route-26a`` to ``route-26``, ``top-route-29``,
+  ``top8-route-11``, ``flat-18``, ``flat8-6``, ``drop-10``, ``drop8-5``,
+  ``signoff-slice-12``, ``signoff-top8-6``, ``signoff-top-11``, ``ci-8``).
 * ``receive-2.rst``: the playout that judges every frame at its header
   read, the lane hunt's search, the bench cases on the old and the repaired
   RTL, the backlog figures, the slice's utilization and clock tree, the
@@ -1633,9 +1799,9 @@ Records
   to ``flat-8``).
 
 The layout pictures ``c2c_slice_place.png`` and ``c2c_slice_route.png`` are
-from ``route-25``, ``c2c_top_place.png`` from ``top-place-7``,
-``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-28``, and
-``c2c_top8_route.png`` and ``c2c_top8_route_spine.png`` from ``top8-route-10``; they
+from ``route-26``, ``c2c_top_place.png`` from ``top-place-7``,
+``c2c_top_route.png`` and ``c2c_top_route_spine.png`` from ``top-route-29``, and
+``c2c_top8_route.png`` and ``c2c_top8_route_spine.png`` from ``top8-route-11``; they
 are drawn by ``flow/common/picture.tcl`` and ``flow/top/image.tcl``. ``signoff.csv`` holds the main
 figures of the last recorded sign-off run of each level, as the sign-off
 command's ``--record`` option writes them.

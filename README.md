@@ -34,93 +34,89 @@ buildable from its commit; no release tag is in the repository.
 ## Status
 
 The receive path was repaired once more and the slice and both blocks laid
-out again (`runs/receive-2.rst`). The playout judges every frame once, when
-its header is read, and drops a late, early, badly headed or crowded frame
-there, so that no number of frames dropped between two vectors costs a later
-one whose tag is ten or more cycles after the last kept one. The lane hunt
-takes each lane's run of frame words and searches the lane delays that fit
-all four runs, and until a lock has seen a good frame a frame with a bad body
-counts as bad. Vector data that looks idle in lanes of a frame's first or
-last word then costs a bounded number of hunts, at most 174 wrong ones.
-Vector data can still keep a link from locking where a whole lane of every
-frame looks idle, and data built to pass every check at two alignments is
-kept at the first one tried (specification, Lock and deskew). The
-specification's sections Playout, Lock and deskew, Receive path, Clock gating
-and RTL freeze, the interface's Where requests meet, Receive stream and
-Transmit stream, and the design review's section Receive path state the rules.
-The layouts are the slice `route-25` and the blocks `top-route-28` and
-`top8-route-10`. The sign-off command is version 1.6d.
+out again (`runs/receive-3.rst`). A vector released ten cycles before the
+next keeps its `rx_error`, and a receive reset released inside a frame no
+longer leaves a link with lane skew without lock: the hunt counts marker
+edges from the second word that the port accepts. The specification's
+sections Playout, Lock and deskew and RTL freeze, the interface's Transmit
+stream and the integration notes' Resets state the rules. The layouts are
+the slice `route-26` and the blocks `top-route-29` and `top8-route-11`. The
+sign-off command is version 1.6d.
 
-Every level gives SIGNOFF PASS with `--record` on these layouts: the slice (`signoff-slice-11`), `c2c_top8` (`signoff-top8-5`) and `c2c_top` (`signoff-top-10`). The design is not signed off in full, because one of the project's own checks fails: the slice's own static drop check (0.582% against its 0.5% share, `ir_slice` in `tb/pending`). Every other own check passes, flat timing of both blocks included.
+Every level gives SIGNOFF PASS with `--record` on these layouts: the slice (`signoff-slice-12`), `c2c_top8` (`signoff-top8-6`) and `c2c_top` (`signoff-top-11`).
+
+The design is not signed off in full, because two of the project's own
+checks fail: the slice's own static drop check (0.587% on VDD against its
+0.5% share, `ir_slice` in `tb/pending`) and the flat timing of `c2c_top8`,
+which misses setup by 1.0 ps at one transmit stream input
+(`flat_top8_stream_in_setup`). Every other own check passes, the flat timing
+of `c2c_top` included.
 
 Release 2.0 (commit `a5a4122`) stays the last release built from a clean
 checkout; the release build with `--release` was not run for these layouts.
-No ECO script or metal change outside the flow was needed: the flow's routed
-repair stages closed every level.
+The routed repair step of the slice (`flow/slice/eco.tcl`) now changes the
+routed layout itself: it gives five schedule inputs their buffers back and
+cuts two early clock leaves, and routes the touched nets again. No other
+ECO script or metal change is in the tree.
 
 | target | limit | result | runs |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +13.8 ps, hold +1.3 ps (FF) | signoff-slice-11 |
-| `c2c_top8` sign-off | SIGNOFF PASS | PASS, 29 checks: setup +11.0 ps, hold +3.2 ps (FF), 598.50 mW | signoff-top8-5 |
-| `c2c_top` sign-off | SIGNOFF PASS | PASS, 29 checks: setup +26.3 ps, hold +4.5 ps (FF), 448.80 mW | signoff-top-10 |
-| slice utilization | 62% | 61.98% routed by `make check-targets`, which leaves out the 3,887 tap and end-cap cells; 62.52% in the sign-off's report, which counts them | route-25, signoff-slice-11 |
-| core clock setup, both levels flat | met | +9.7 ps at SS in both blocks | flat8-5, flat-17 |
-| hold, both levels flat | met | +2.6 ps (`c2c_top8`) and +9.1 ps (`c2c_top`) at FF | flat8-5, flat-17 |
-| flop skew in a slice / across the block | 60 ps / 120 ps | 58.5 ps / 61.2 ps (`c2c_top8`), 58.5 ps / 66.5 ps (`c2c_top`) | flat8-5, flat-17 |
-| tap spread / insertion | 20 ps / 650 ps | 2.3 ps / 556.7 ps (`c2c_top8`), 5.2 ps / 515.5 ps (`c2c_top`) | flat8-5, flat-17 |
-| vector rate, each slice, each way | one every 11 core cycles | 11.000 | signoff-slice-11, signoff-top8-5, signoff-top-10 |
-| slice power while vectors stream | none | 126.40 mW: register files 77.92 mW, logic 48.49 mW | signoff-slice-11 |
-| static drop, slice | 0.5% | sign-off 0.456% VDD, 0.472% VSS; **own check 0.510% VDD, 0.582% VSS** | signoff-slice-11, drop-9 |
-| static drop, top part | 2.5% | sign-off 1.87% VDD, 1.85% VSS (`c2c_top8`), 1.87%, 1.84% (`c2c_top`), five bump rows; own check 0.592% VDD, 0.649% VSS in both blocks | signoff-top8-5, signoff-top-10, drop8-4, drop-9 |
-| static drop, both levels flat | 3% | own check 1.108% VDD, 1.335% VSS in both blocks | drop8-4, drop-9 |
+| slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +7.9 ps, hold +4.4 ps (FF) | signoff-slice-12 |
+| `c2c_top8` sign-off | SIGNOFF PASS | PASS, 29 checks: setup +12.0 ps, hold +1.8 ps (FF), 598.79 mW | signoff-top8-6 |
+| `c2c_top` sign-off | SIGNOFF PASS | PASS, 29 checks: setup +26.4 ps, hold +3.7 ps (FF), 449.03 mW | signoff-top-11 |
+| slice utilization | 62% | 61.89% routed by `make check-targets`, which leaves out the 3,887 tap and end-cap cells | route-26 |
+| core clock setup, both levels flat | met | **-1.0 ps at SS in `c2c_top8`** (tx5_data[183]), +11.1 ps in `c2c_top` | flat8-6, flat-18 |
+| hold, both levels flat | met | +6.1 ps (`c2c_top8`) and +10.3 ps (`c2c_top`) at FF | flat8-6, flat-18 |
+| flop skew in a slice / across the block | 60 ps / 120 ps | 53.0 ps / 54.6 ps (`c2c_top8`), 53.0 ps / 62.4 ps (`c2c_top`) | flat8-6, flat-18 |
+| tap spread / insertion | 20 ps / 650 ps | 1.5 ps / 611.3 ps (`c2c_top8`), 6.2 ps / 571.9 ps (`c2c_top`) | flat8-6, flat-18 |
+| vector rate, each slice, each way | one every 11 core cycles | 11.000 | signoff-slice-12, signoff-top8-6, signoff-top-11 |
+| slice power while vectors stream | none | 127.35 mW: register files 77.93 mW, logic 49.42 mW | signoff-slice-12 |
+| static drop, slice | 0.5% | sign-off 0.4997% VDD, 0.402% VSS; **own check 0.587% VDD**, 0.448% VSS | signoff-slice-12, drop-10 |
+| static drop, top part | 2.5% | sign-off 1.875% VDD, 1.845% VSS (`c2c_top8`), 1.875%, 1.839% (`c2c_top`), five bump rows; own check 0.600% VDD, 0.657% VSS in both blocks | signoff-top8-6, signoff-top-11, drop8-5, drop-10 |
+| static drop, both levels flat | 3% | own check 1.315% VDD, 1.148% VSS in both blocks | drop8-5, drop-10 |
 | die area | slice 21,700 um2, `c2c_top8` 200,000 um2, `c2c_top` 152,000 um2 | 21,623 um2; 192,009 um2; 143,883 um2 | make check-targets, check-targets8 |
-| SLVT share | at most 28% of cells | slice 7.91%; 8.96% of `c2c_top8`, 8.97% of `c2c_top` | make check-targets, check-targets8 |
-| hold buffers | under 7% of cell area | slice 2.92%; 3.27% of `c2c_top8`, 3.09% of `c2c_top` | make check-targets, check-targets8 |
-| top-level hold cells | none (release 2.1's aim was 2,000 in `c2c_top8`) | 3,526 in `c2c_top8`, 1,667 in `c2c_top`, nearly all on the transmit stream inputs | make hold-groups8, hold-groups |
-| coverage | 90% of lines and branches | slice 99.52%, 99.72%; 100%, 100% in `c2c_top8`; 100%, 100% in `c2c_top` | signoff-slice-11, signoff-top8-5, signoff-top-10 |
-| mutants | 26 of 30, 14 of 20 caught | slice 30 of 30, 18 of 20; `c2c_top8` 26 of 30, 17 of 20; 28 of 30, 16 of 20 in `c2c_top` | signoff-slice-11, signoff-top8-5, signoff-top-10 |
+| SLVT share | at most 28% of cells | slice 11.35%; 12.05% of `c2c_top8`, 12.00% of `c2c_top` | make check-targets, check-targets8 |
+| hold buffers | under 7% of cell area | slice 3.20%; 3.49% of `c2c_top8`, 3.33% of `c2c_top` | make check-targets, check-targets8 |
+| top-level hold cells | none (release 2.1's aim was 2,000 in `c2c_top8`) | 3,279 in `c2c_top8`, 1,518 in `c2c_top`, nearly all on the transmit stream inputs | make hold-groups8, hold-groups |
+| coverage | 90% of lines and branches | slice 100%, 99.72%; 100%, 99.76% in `c2c_top8`; 100%, 99.76% in `c2c_top` (the one branch not reached is the hunt's delay of 3 for a lane whose rising marker came four or more words before the hunt ends, in `rtl/c2c_rx_deskew.sv`) | signoff-slice-12, signoff-top8-6, signoff-top-11 |
+| mutants | 26 of 30, 14 of 20 caught | slice 30 of 30, 18 of 20; `c2c_top8` 26 of 30, 17 of 20; 28 of 30, 16 of 20 in `c2c_top` | signoff-slice-12, signoff-top8-6, signoff-top-11 |
 
 Timing is at SS with 5% OCV for setup and at FF for hold, on extracted wires.
 Figures that rest on the register files' typical-only view are estimates.
 
 What is not met, or is thin:
 
-- The slice's own static drop check reads 0.510% on VDD and 0.582% on VSS
-  against the slice's 0.5% share, at two clock buffers in the transmit part,
-  while the sign-off reads 0.456% and 0.472%; both levels flat stay within the
-  3% at 1.335%. It is listed as `ir_slice` in `tb/pending`.
-- The slice's flops spread 58.5 ps in flat timing against 60 ps, and the
-  slice's sign-off hold is +1.3 ps. The eight-slice block's flat hold is
-  +2.6 ps at FF.
-- The slice's utilization is 61.98% by the project's count and 62.52% by the
-  sign-off's, which adds the tap and end-cap cells; the outline has about
-  80 um2 left within the die-area goal.
-- The top level pads the transmit stream inputs with 3,526 hold cells in
-  `c2c_top8`. The flow and the sign-off count those ports from different
-  registers near the mean clock arrival at FF, so the flow pads hold that
-  the sign-off does not need; the hold margin is 5 ps in `c2c_top8` and 10 ps
-  in `c2c_top` for that reason (`flow/top/route.tcl`).
-- The blocks' sign-off configurations count each slice at 73.20 mW, measured on
-  `route-23`; `route-25` draws 72.48 mW by the same count, so the blocks'
-  power and drop are 0.72 mW a slice high.
-- The slice's stream input budget gives the top 30 ps of wire, but the top's
-  routed share reaches 79 to 102 ps at SS once its hold cells are counted.
-  Flat timing closes because the slice's inputs keep about 22 ps in hand.
-- Mutant survivors with no better test: in `c2c_top8`, 0 (the playout's crowded term in its early drop: a frame both crowded and more than 229 cycles ahead, which the bench never sends), 2 and 98 (the end of a lane delay search that finds no candidate, which the bench never reaches), 19 (a counter cleared instead of counted when an event meets an access to its own address), 28 (an inverted synchronizer stage of the corrected-codeword event), 93 (the transmit framer's word valid) and 102 (the receive writer's word valid); 0 and 2 as above, 91, 94 and 98 of the same kinds as 93, 98 and 102, and 106 (the playout's released tag loaded on every armed cycle rather than only at a release; the tag is read only while a vector is out) in `c2c_top`.
-- The placed blocks miss scan timing before the route step's repair, and the
-  placed slice its PHY inputs before the clock tree; `tb/pending` lists the
-  four figures, each met after routing.
+- The flat timing of `c2c_top8` misses setup by 1.0 ps at SS from
+  `tx5_data[183]` into slice 5, and eleven more transmit stream inputs keep
+  less than 2 ps; their hold at FF keeps 7.2 ps or more. Each such input
+  carries two top-level hold buffers and a hold cell of the slice, and its
+  register is clocked 88 ps before the block's reference arrival. The top's
+  own timing on the slice views gives +6.3 ps. The slice's stream input
+  budget gives the top 30 ps of wire, and the top's routed share, hold cells
+  counted, is far more.
+- The slice's own static drop check reads 0.587% on VDD against the slice's
+  0.5% share, at a clock buffer in the transmit part, while the sign-off
+  reads 0.4997%; both levels flat stay within the 3% at 1.315%.
+- The slice's routed setup is +1.9 ps and hold +1.5 ps in the flow, and its
+  core clock tree is two levels deeper than in `route-25`.
+- The blocks' sign-off configurations count each slice at 73.20 mW, measured
+  on `route-23`; `route-26` draws 73.42 mW by the same count, so the blocks'
+  power and drop are 0.22 mW a slice low.
+- The slice's global route ends on overflowed edges of zero capacity inside
+  the transmit register files (two in `route-26`), which the route step
+  allows up to ten; the detailed router leaves no violation.
+- Mutant survivors with no better test: in `c2c_top8`, 0 (the playout's crowded term in its early drop: a frame both crowded and more than 229 cycles ahead, which the bench never sends), 2 and 98 (the end of a lane delay search that finds no candidate, which the bench never reaches), 19 (a counter cleared instead of counted when an event meets an access to its own address), 28 (an inverted synchronizer stage of the corrected-codeword event), 93 (the transmit framer's word valid) and 102 (the receive writer's word valid); 0 and 2 as above, 91, 94 and 98 of the same kinds as 93, 98 and 102, and 106 (the playout's released tag loaded on every armed cycle rather than only at a release) in `c2c_top`.
+- The placed blocks miss scan output and spine register timing before the
+  route step's repair, and the placed slice its PHY inputs before the clock
+  tree; `tb/pending` lists the five figures, each met after routing.
 
 Own checks run on these layouts: flat timing of both blocks, counter
 latency, the layout targets, scan shift through every chain of the slice and
-both blocks, reset-x, equivalence of the slice and `c2c_top8`, the reset
+both blocks, reset-x, equivalence of the slice and both blocks, the reset
 sweeps of both blocks, the timing views, ports, cells by class, the drop of
 every level, the hand-off views of both blocks, and the floorplan, placed and
-routed slack checks. All of them pass except the slice's own drop check. A clean-clone CI run of `06b332c` passed 16 of
-17 steps in 47 minutes beside the sign-off runs: the eight-slice block's
-mutant run caught 25 of 30 against 26 (`ci-7`). The bench has since gained
-the `lock_body` case, which catches the 17th (a frame check that ignores
-uncorrectable codewords in words 1 to 4).
+routed slack checks. All of them pass except the slice's own drop check and
+the flat timing of `c2c_top8`. A clean-clone CI run of `f53ea39`, these layouts, passed 17 of 17 steps in 58 minutes beside the sign-off runs and rebuilt the slice and `c2c_top8` byte for byte (`ci-8`).
 
 ## Targets and results
 
@@ -131,25 +127,26 @@ sign-off run of each level.
 ## Placed cells by class
 
 `make cell-classes` and `make cell-classes8` count the routed layouts
-`route-25`, `top-route-28` and `top8-route-10`. The requirements estimate
-about 294,000 cells with eight slices; eight slices place 491,514 cells
+`route-26`, `top-route-29` and `top8-route-11`. The requirements estimate
+about 294,000 cells with eight slices; eight slices place 491,627 cells
 without fill, and nothing is padded or cut to meet the estimate.
 
 | class | c2c_slice | c2c_top8 top level | `c2c_top8` (8 x slice + top) | c2c_top top level | `c2c_top` (6 x slice + top) |
 |---|---|---|---|---|---|
-| logic | 24,912 | 1,790 | 201,086 | 1,765 | 151,237 |
-| flip-flop | 12,089 | 807 | 97,519 | 807 | 73,341 |
+| logic | 26,773 | 1,787 | 215,971 | 1,757 | 162,395 |
+| flip-flop | 12,092 | 807 | 97,543 | 807 | 73,359 |
 | clock gate | 71 | 0 | 568 | 0 | 426 |
 | register file | 16 | 0 | 128 | 0 | 96 |
-| clock tree | 613 | 51 | 4,955 | 48 | 3,726 |
-| H-tree | 0 | 17 | 17 | 16 | 16 |
-| hold | 3,989 | 3,526 | 35,438 | 1,667 | 25,601 |
-| repair | 10,416 | 944 | 84,272 | 476 | 62,972 |
-| port buffer | 1,758 | 12,146 | 26,210 | 9,304 | 19,852 |
+| clock tree | 693 | 53 | 5,597 | 46 | 4,204 |
+| H-tree | 0 | 20 | 20 | 19 | 19 |
+| hold | 4,262 | 3,279 | 37,375 | 1,518 | 27,090 |
+| repair | 8,231 | 1,068 | 66,916 | 596 | 49,982 |
+| port buffer | 1,750 | 12,148 | 26,148 | 9,306 | 19,806 |
+| other (input buffers put back on the routed slice) | 5 | 0 | 40 | 0 | 30 |
 | tap and end cap | 3,887 | 9,511 | 40,607 | 7,388 | 30,710 |
 | tie | 84 | 42 | 714 | 32 | 536 |
-| total without fill | 57,835 | 28,834 | 491,514 | 21,503 | 368,513 |
-| filler and decap | 69,374 | 71,781 | 626,773 | 51,143 | 467,387 |
+| total without fill | 57,864 | 28,715 | 491,627 | 21,469 | 368,653 |
+| filler and decap | 70,663 | 73,419 | 638,723 | 51,694 | 475,672 |
 
 ## Building and testing
 
@@ -168,9 +165,10 @@ netlist with the RTL, the scan shift simulation of the slice, the four-state
 reset run and the reset sweep of both blocks, the check of the slice's
 timing views against flat timing, the check that every block port stands
 over its slice pin, the count of placed cells by class, and each own check's
-self-test on a bad input. A clean-clone run of `f1c046a`, these layouts,
-passed 17 of 17 steps in 29 minutes with the machine otherwise idle and
-rebuilt all three layouts byte for byte (`ci-6`). A clean-clone run of `0c1cb3e` passed 17 of 17
+self-test on a bad input. A clean-clone run of `f53ea39`, the present
+layouts, passed 17 of 17 steps in 58 minutes beside the sign-off runs and
+rebuilt the slice and `c2c_top8` byte for byte (`ci-8`); one of `f1c046a`
+passed in 29 minutes with the machine otherwise idle (`ci-6`). A clean-clone run of `0c1cb3e` passed 17 of 17
 steps in 46 minutes (`ci-2`), beside a whole sign-off run on the same
 machine, and one of `da69b5f` passed 17 of 17 in 77 minutes (`ci-3`),
 beside the eight-slice block's whole run; the first run with both blocks, with the source and early checks
